@@ -1,0 +1,116 @@
+Warkworth-PZR design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
+plan alone. A second reading of the plan later added four cases (S1 to S4). Each row gives the failing case, its
+severity, the fix that the specification now states, and the testbench run or flow step that exercises it. Testbench
+runs are named by their ``+test`` argument.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - X empty and one Y peak of 100: every assignment sums to 100, so a plain minimum with second best sets the ghost
+       flag on the commonest crossing. X peaks 200 and 100 with one Y peak of 190: two assignments both sum to 110.
+     - serious
+     - Assignments are grouped by the present pairs they make, one per class is kept by a mask chosen from the peak
+       counts, and the flag needs two kept assignments.
+     - ``empty``, ``ghost``
+   * - R2
+     - Commit A, a tolerance write and commit B eight cycles later give one crossing the thresholds of A and the
+       tolerance of B.
+     - serious
+     - Each unit loads its copy as the commit marker passes, and no write is accepted until the commit's marker has
+       left the classifier (see S2).
+     - ``commit``
+   * - R3
+     - A staging register gated by its write enable never sees the AXI reset; core copies gated by the commit are never
+       clocked at power-up.
+     - serious
+     - Every clock gate's enable includes the registered reset of its domain.
+     - ``axi_reset`` (registers read back after the reset); four-state reset simulation (not yet run)
+   * - R4
+     - With d = 100 committed, a core reset restarted the fill at the default delay while the register still read 100.
+     - serious
+     - Core copies return to their reset values on a core reset, and follow the staging registers until the first
+       ``link_start`` (implied commit).
+     - ``core_reset``
+   * - R5
+     - With d = 127 a one-word slip of the links misframes 128 crossings that leave with ``trig_valid`` high.
+     - serious
+     - A ``link_start`` out of phase realigns, restarts the fill and sets a sticky status bit; a missing one sets the
+       bit and the phase runs on.
+     - ``sync``
+   * - R6
+     - Selection, pairing, classifier and registers fill the logic column to 61-69% at synthesis while the channels
+       sit near 35%.
+     - serious
+     - Per-group selection moves into the east third of each channel; channels of 155 um and a 10 um spine.
+     - floorplan check (utilization per region) on the placed design
+   * - R7
+     - Strips of 12 and 12 with thresholds of 10, a peak cut of 30 and a core cut of 20 gave one core or none
+       depending on where the cut applied.
+     - minor
+     - A peak needs a 3-strip energy that reaches the peak cut.
+     - ``saturation``
+   * - R8
+     - Strips of 170, 171 and 170 sum to exactly 511 without clipping.
+     - minor
+     - Bit 44 means the unclipped sum exceeded 511; a clip bit travels with each slot.
+     - ``saturation``
+   * - R9
+     - X and Y peaks of 200, 150, 120 and 90 with a tolerance of 10 give four cores, which a 2-bit count wraps to 0.
+     - minor
+     - The core count saturates at 2.
+     - ``saturation``
+   * - R10
+     - Write registers between the input registers and port A would move edge r by one cycle.
+     - minor
+     - The input registers drive port A directly.
+     - every run (each trigger word is checked at its cycle)
+   * - R11
+     - The bank inputs need 1.15 to 1.2 ns of hold at the slow corner with uncertainty and derate, not 1.0 ns.
+     - minor
+     - Budget 1.2 ns and 400 to 800 delay cells in the channels.
+     - hold at both corners in the first full sign-off (not yet run)
+   * - R12
+     - A scan port on ``core_clk`` has 1.37 ns inside the block in functional mode, and a chain ending at bank 0 would
+       be 2,390 um from its pin.
+     - minor
+     - Each chain starts and ends at registers beside its south pins.
+     - floorplan check (chain ends); sign-off timing of the scan ports in both modes (not yet run)
+   * - S1
+     - One peak per plane of 12 each and a margin of 32: pairing X0 with Y0 sums 0, leaving both unpaired sums 24, and
+       the flag was set for a single photon.
+     - serious
+     - The mask also drops every assignment that leaves a present peak unpaired in both planes.
+     - ``ghost``
+   * - S2
+     - Commit 1, a margin write and commit 2 seven cycles later: marker 1 loads the margin of set 2; a write two cycles
+       after a commit is copied with it.
+     - serious
+     - After a commit no write is accepted, and its response is withheld, until its own marker has left the
+       classifier.
+     - ``commit``
+   * - S3
+     - A core reset drops the marker in flight; with silent links no boundary ever comes, and a commit waits forever.
+     - serious
+     - A core reset clears the marker record; until the first ``link_start`` a commit is answered at once and the
+       implied commit applies it.
+     - ``core_reset``
+   * - S4
+     - A ``link_start`` one cycle late pairs a crossing in flight with peaks of the next one, and the plan left its
+       validity open.
+     - serious
+     - A realignment invalidates every crossing in the pipeline and keeps commit markers; a delay change lets crossings
+       read before it leave valid.
+     - ``sync``, ``delay``

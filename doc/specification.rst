@@ -1,0 +1,316 @@
+Warkworth-PZR specification
+===========================
+
+Warkworth-PZR separates neutral-pion pairs from single photons in one 48 x 48 strip sector of the preshower front
+layer of the barrel calorimeter Level-1 trigger. Eight front-end links deliver the strip energies of one bunch
+crossing in three core cycles, and the block emits one 48-bit trigger word per crossing at a fixed latency of 14 core
+cycles after the first bank read of that crossing. It is hardened as one flat level, ``pzr``, in IHP SG13G2 with a
+120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 31,000 standard cells.
+
+The ports and registers are specified in *Warkworth-PZR interface*. This document states the function, the pipeline,
+the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
+(``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
+
+Data flow
+---------
+
+Each crossing arrives as three words on each of the eight links, one word per core cycle, with ``link_start`` high
+during word 0. Links 0 to 3 carry the X plane and links 4 to 7 the Y plane. Word ``w`` (0, 1, 2) of link ``l``
+carries strips ``16w + 4(l mod 4) + b`` of its plane, with byte ``b`` in bits ``8b+7:8b``. Every strip energy is an
+unsigned 8-bit number with an LSB of 0.25 MIP. Each core cycle therefore brings 16 consecutive strips of each plane,
+called a group, and group ``g`` holds strips ``16g`` to ``16g+15``.
+
+The block has five units:
+
+=================  ===============================================================================================
+Unit               Function
+=================  ===============================================================================================
+Link capture       Writes each link into its own bank and reads it back after the programmed alignment delay.
+Peak finder        Marks the local maxima of each plane and forms their 3-strip energies, 16 strips per cycle.
+Peak selection     Keeps the ``PEAK_SLOTS`` highest peaks of each plane.
+Pairing            Matches X peaks to Y peaks with the least summed energy mismatch and flags ghost ambiguity.
+Classifier         Builds the trigger word from the cores of the best assignment.
+=================  ===============================================================================================
+
+An AXI4-Lite port on the 60.12 MHz ``axi_clk`` holds the configuration. ``PEAK_SLOTS`` is 4 (see `Size`_).
+
+Link capture and alignment delay
+--------------------------------
+
+The input registers take every link word and ``link_start`` at every core edge, with no logic in front of them. Let
+``e0`` be the core edge at which ``link_start`` and word 0 of a crossing are sampled. Port A of bank ``l`` writes word
+``w`` of link ``l`` at edge ``e0 + 1 + w`` at the write pointer, which advances by one at every edge. The edge
+``e0 + 1`` is a boundary edge.
+
+Port B of every bank reads word ``w`` of a crossing at edge ``r + w``, where ``r`` is a boundary edge, from the
+address written at edge ``r - 3(d+1)``. The delay code ``d`` (0 to 127) thus delays the strips by ``d + 1`` crossings,
+from 3 to 384 words, which lines them up with the crystal trigger primitives. Because ``3(d+1)`` is never 0 modulo 512,
+the two ports never address the same word in one cycle. The read registers take ``B_DOUT`` at ``r + 1`` to ``r + 3``
+with no logic in between. The crossing whose word 0 was sampled at ``e0`` is therefore read from
+
+   r = e0 + 1 + 3(d + 1).
+
+Edge ``r`` is the reference of every later stage and of the latency.
+
+Framing
+~~~~~~~
+
+The banks store strip energies only, so the block keeps the crossing phase itself. After a core reset the block is
+unsynchronized, and every crossing read is invalid. The first ``link_start`` sampled after the reset synchronizes the
+phase, and the next edge is a boundary edge. From then on the phase advances by one every cycle, modulo 3.
+
+* A ``link_start`` out of phase realigns. The next edge becomes a boundary edge, the fill restarts there, the sticky
+  ``STATUS.sync_error`` bit sets, and every crossing in the pipeline is invalidated: a valid bit that any stage
+  register would load at that edge is loaded as 0. The trigger word emitted at an earlier edge stands. Commit markers
+  in flight are kept (see `Configuration`_).
+* A missing ``link_start`` (none sampled where the phase expects word 0) sets ``STATUS.sync_error`` and the phase runs
+  on.
+
+Fill
+~~~~
+
+The fill restarts at the first synchronization, at a realignment, and at the boundary edge at which a changed delay
+code first applies. With the restart at edge ``b0``, the crossing read at boundary ``r`` is valid when every word it
+reads was written at or after the restart, that is when ``r - 3(d+1) >= b0``, and no realignment has occurred since
+``r``. After a restart, exactly ``d + 1`` crossings are invalid. A delay change lets every crossing read before it
+leave with ``trig_valid`` high.
+
+Peak finder
+-----------
+
+For each plane, with strip energies ``e[0]`` to ``e[47]`` of one crossing and ``e[-1] = e[48] = 0``:
+
+============  ============================================================================
+Quantity      Definition
+============  ============================================================================
+``E3u(s)``    ``e[s-1] + e[s] + e[s+1]``, from 0 to 765
+``E3(s)``     ``min(E3u(s), 511)``, 9 bits
+``clip(s)``   ``E3u(s) > 511``
+``peak(s)``   ``e[s] > thr`` and ``e[s] > e[s-1]`` and ``e[s] >= e[s+1]`` and ``E3(s) >= peak_cut``
+============  ============================================================================
+
+``thr`` is the threshold of the strip's plane. On a plateau the lowest strip of the plateau is the peak, because a
+peak must exceed its left neighbor and needs only to equal its right one. No strip of another crossing is ever a
+neighbor. The peak finder takes the right neighbor of a group's last strip from the next group, one cycle later, so
+group ``g`` is finished at edge ``r + 3 + g``.
+
+Peak selection
+--------------
+
+Each plane keeps its ``PEAK_SLOTS`` peaks of highest ``E3``, and ties go to the lower strip index. Slot 0 holds the
+first in this order. A slot holds a present bit, ``E3``, the clip bit and the 6-bit strip index. Slots fill in rank
+order, and an empty slot holds zeros and is absent. The unit selects the top ``PEAK_SLOTS`` of each group at
+``r + 4 + g`` and merges them into a running list at ``r + 5 + g``. The running list wins every tie against a new
+group, because its strips are lower. The list is complete at ``r + 7``.
+
+Pairing
+-------
+
+Let ``N = PEAK_SLOTS``, ``Ex(i)`` and ``Ey(j)`` the energies of X slot ``i`` and Y slot ``j`` (0 when absent), and
+``nx`` and ``ny`` the numbers of present X and Y slots.
+
+* The mismatch of a slot pair is ``m(i, j) = |Ex(i) - Ey(j)|`` (9 bits), formed at ``r + 8``.
+* An assignment is a permutation ``p`` of ``0 .. N-1`` that pairs X slot ``i`` with Y slot ``p(i)``. Assignments are
+  numbered in lexicographic order, 0 being the identity. Its sum is ``S(p) = sum of m(i, p(i))`` over all ``i``
+  (11 bits), formed at ``r + 9`` for all ``N!`` assignments.
+* The class of ``p`` is the set of its pairs ``(i, p(i))`` with ``i < nx`` and ``p(i) < ny``. An assignment is kept
+  when its class holds exactly ``min(nx, ny)`` pairs, so that no present peak is left unpaired in both planes, and it
+  is the first assignment of its class. The kept set depends only on ``nx`` and ``ny``, so a constant table of masks
+  selects it.
+* The best assignment is the kept one of least sum, with ties to the lower number. The second best is the least sum
+  among the other kept assignments. Both are found at ``r + 10`` and ``r + 11``.
+* The ghost ambiguity flag is set at ``r + 12`` when at least two assignments are kept and ``S(second) - S(best)`` is
+  less than the margin.
+
+With ``nx`` or ``ny`` equal to 0, or both equal to 1, a single assignment is kept and the flag is clear. With
+``X = Y = (200, 10)`` the kept assignments are the identity (sum 0) and the swap (sum 380), so a margin of 32 leaves
+the flag clear.
+
+A pair ``(i, p(i))`` of the best assignment is a core when both slots are present, ``m(i, p(i))`` is at most the
+tolerance, and its core energy ``Ex(i) + Ey(p(i))`` (10 bits) reaches the core energy cut.
+
+Classifier and trigger word
+---------------------------
+
+The core count saturates at 2. The leading core is the core of highest core energy, with ties to the lower X strip,
+and the second core is the next in the same order. The trigger word is loaded at ``r + 14`` together with
+``trig_valid``, and it is 0 in every cycle in which ``trig_valid`` is low.
+
+=========  ==========================================================================================
+Bits       Field
+=========  ==========================================================================================
+47:46      core count (0, 1 or 2)
+45         ghost ambiguity
+44         the unclipped 3-strip energy of a selected peak exceeded 511
+43:38      X spacing ``|x(lead) - x(second)|`` of the two leading cores, 0 with fewer than two cores
+37:32      Y spacing ``|y(lead) - y(second)|``, 0 with fewer than two cores
+31:22      core energy of the leading core, 0 when absent
+21:12      core energy of the second core, 0 when absent
+11:6       X strip of the leading core, 0 when absent
+5:0        Y strip of the leading core, 0 when absent
+=========  ==========================================================================================
+
+A selected peak is one held in a present slot of either plane's final list.
+
+Pipeline and latency
+--------------------
+
+Each register of a stage carries the prefix of its stage, so that the stage table groups timing endpoints by name.
+
+=======================  ========  ==========================================================
+Edge                     Prefix    Work finished at this edge
+=======================  ========  ==========================================================
+``r - 3(d+1) - 1``       ``in_``   input registers take word 0 from the links
+``r - 3(d+1)``                     port A writes word 0
+``r``                              port B samples the address of word 0
+``r + 1`` to ``r + 3``   ``s1_``   read registers take words 0, 1 and 2 from ``B_DOUT``
+``r + 2`` to ``r + 4``   ``s2_``   previous group held for its right neighbor
+``r + 3`` to ``r + 5``   ``s3_``   peak flags and 3-strip energies of groups 0, 1 and 2
+``r + 4`` to ``r + 6``   ``s4_``   top ``PEAK_SLOTS`` of each group
+``r + 5`` to ``r + 7``   ``s5_``   running list, complete at ``r + 7``
+``r + 8``                ``s8_``   mismatch of every slot pair
+``r + 9``                ``s9_``   summed mismatch of every assignment
+``r + 10``               ``s10_``  partial best and second best
+``r + 11``               ``s11_``  best and second-best assignment
+``r + 12``               ``s12_``  ambiguity flag and the cores of the best assignment
+``r + 13``               ``s13_``  two leading cores, spacings and energies
+``r + 14``               ``s14_``  ``trig_word`` and ``trig_valid``
+=======================  ========  ==========================================================
+
+The latency is 14 core cycles from edge ``r`` for every crossing, which leaves 4 cycles of the 18-cycle bound in
+reserve. From the links, the trigger word of the crossing sampled at ``e0`` is loaded at edge ``e0 + 3d + 18``. A new
+crossing enters every three cycles, and every stage finishes one crossing every three cycles, so the throughput is one
+crossing per three cycles with no back-pressure.
+
+Configuration
+-------------
+
+The AXI registers are staging registers in the ``axi_clk`` domain. A write of the commit bit requests a copy of all of
+them into one core-domain set. The core takes a request at the next boundary edge ``b``: it loads the core set and
+marks the crossing read at the following boundary edge (normally ``b + 3``). That crossing and every later one are
+processed with the new configuration in full, delay code included, and every earlier crossing with the old one in
+full. Each unit keeps its own copy of the fields it uses next to its logic and loads it as the marked crossing passes:
+the link capture takes the delay code for the marked read, the peak finder the thresholds and the peak energy cut at
+``r + 2``, and the pairing the tolerance, the margin and the core energy cut at ``r + 9``. No configuration net
+therefore crosses the die within a cycle.
+
+The write response of a commit is withheld, and no other write is accepted, until the marked crossing has reached the
+classifier's output registers. The staging registers and the core set therefore never change under a marked crossing
+in flight. A commit changes the core set only when the core is synchronized. While the core is in reset every core copy
+holds its reset value. From the end of a core reset until the first ``link_start``, the core set and every unit copy
+follow the staging registers at every edge (an implied commit), and a commit is answered at once.
+
+If the committed delay code differs from the one in force, the fill restarts at the marked read. If a realignment cuts
+short the read of the marked crossing, the marker moves to the crossing read at the realignment's boundary edge, so
+that every commit reaches the classifier. The core answers a marker only if the request has stayed up since the core
+took it. After an AXI reset the old marker therefore finishes without an answer, and a new commit is taken once it
+has.
+
+Clocks and resets
+-----------------
+
+==============  ============  ===================================================================================
+Clock           Frequency     Use
+==============  ============  ===================================================================================
+``core_clk``    120.24 MHz    every unit, the banks (both ports), the trigger word; 4.8096 Gb/s over 40 bits
+``axi_clk``     60.12 MHz     the AXI4-Lite port and its staging registers
+==============  ============  ===================================================================================
+
+Both clocks come from the chip's clock unit, and every rising edge of ``axi_clk`` coincides with a rising edge of
+``core_clk``. Paths between the domains are timed as ordinary synchronous paths, so no synchronizer is needed. A core
+register changed at a core edge is seen by the AXI logic at the next ``axi_clk`` edge, and an AXI register changed at
+an ``axi_clk`` edge is seen by the core at the next core edge.
+
+Both resets are synchronous and active low, and each is registered at its port before it fans out. The logic of a
+domain is reset at every edge of its clock that follows an edge at which the reset input was sampled low.
+
+Core reset alone
+   The pipeline clears, ``trig_valid`` is held low, the phase becomes unsynchronized, the fill restarts at the next
+   ``link_start``, ``TRIG_COUNT`` and ``STATUS`` clear, and every core copy of the configuration returns to its reset
+   value. A pending commit is answered, and its marker is dropped. The AXI registers keep their values, and the AXI
+   port keeps working.
+
+AXI reset alone
+   The staging registers return to their reset values, every ``s_axi_*ready`` and ``s_axi_*valid`` output is held
+   low, and a pending commit request is dropped. The core keeps running on the configuration it last committed.
+
+Every flip-flop is a scan flip-flop. Eight chains are stitched by placement: chains 0 to 6 on ``core_clk`` and chain 7
+on ``axi_clk``, so no chain mixes clock domains and no lockup latch is needed. Each chain starts and ends at registers
+next to its south pins. ``scan_en`` selects shift and is also the test enable of every clock gate. Clock gates are the
+kit's ``sg13g2_slgcp_1`` behind one wrapper. Registers that load once per crossing are gated by their crossing token,
+and configuration registers by their load condition. Every gate's enable includes the registered reset of its domain,
+because a synchronous reset reaches no register whose clock is stopped.
+
+Memories
+--------
+
+Bank ``l`` is an ``RM_IHPSG13_2P_512x32_c2_bm_bist`` that stores link ``l``. Port A writes at every core edge and port
+B reads at every core edge. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs inactive and the bit masks all
+ones. At the slow corner ``B_DOUT`` is valid about 6.6 ns after the clock, or 6.9 ns with the 5% derate, which leaves
+about 1.1 ns of the 8.32 ns period less 0.25 ns of uncertainty. The read registers therefore take ``B_DOUT`` with no
+logic in between and stand next to the bank pins. The bank inputs need up to 1.2 ns of hold at the slow corner with
+uncertainty and derate, which the flow meets with delay cells on the driven pins.
+
+Floorplan
+---------
+
+The die is about 1,860 x 1,240 um. The two SRAM columns take the west 1,420 um, and each plane's four banks face one
+horizontal channel.
+
+=====================  ==========  ==========  ===========  ==================================
+Rows, north to south   West        East        Orientation  Pins face
+=====================  ==========  ==========  ===========  ==================================
+X north                bank 0      bank 1      R0           south, into the X channel
+X channel, 155 um
+X south                bank 2      bank 3      MX           north, into the X channel
+spine, 10 um
+Y north                bank 4      bank 5      R0           south, into the Y channel
+Y channel, 155 um
+Y south                bank 6      bank 7      MX           north, into the Y channel
+=====================  ==========  ==========  ===========  ==================================
+
+Each channel holds its plane's input and read registers, its peak finder and, in its east third, the per-group
+selection. East of the columns a logic column about 440 um wide holds the running-list merges, the pairing between
+them, the classifier and the AXI registers. The links enter on the west edge level with their plane's channel. The
+trigger word leaves in the middle of the east edge, below the keep-out. AXI, scan, clock and reset pins sit on the
+south edge under the logic column.
+
+The 200 x 200 um square at the northeast corner is kept free of cells, signal wires and supply wires for the chip's
+process and total-dose monitor. Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5 and
+TopMetal1 straps, crosses the banks' Metal4 supply pins with Metal5, and offers its pins on TopMetal1. TopMetal2
+belongs to the chip.
+
+Budgets
+-------
+
+Port budgets
+   The links arrive 3.7 ns after the clock, which leaves 8.3167 - 3.7 - 0.25 = 4.37 ns inside the block. The trigger
+   word must leave 4.2 ns before the next edge, which leaves 3.87 ns. The AXI and scan ports have 6.7 ns outside, which
+   leaves 16.6334 - 6.7 - 0.5 = 9.43 ns on ``axi_clk`` and, for a scan port of a ``core_clk`` chain in functional mode,
+   8.3167 - 6.7 - 0.25 = 1.37 ns. The last figure is why every chain starts and ends at the south edge.
+
+Macro stack
+   Four bank rows of 219.77 um, two channels of 155 um and the spine of 10 um take 1,199 of the 1,240 um height. Two
+   banks of 685.49 um with their halos take 1,371 of the 1,420 um column width.
+
+Static IR drop
+   The block's share of the drop is 3% per rail. With about 100 mW in total the Metal5 and TopMetal1 straps keep the
+   estimate well inside it; the sign-off run measures it.
+
+Size
+----
+
+========================================================  ============
+Unit                                                      Cells, plan
+========================================================  ============
+Link capture, 8 banks, pointers and fill tracking         2,500
+Peak finder, 2 planes of 16 strips                        5,000
+Peak selection, 2 planes                                  9,000
+Pairing                                                   9,000
+Classifier                                                2,500
+AXI4-Lite registers and configuration copies              2,500
+Total                                                     30,500
+========================================================  ============
+
+Pairing and selection grow fastest with ``PEAK_SLOTS``. The first synthesis counts the cells at 4 and at 3 slots, and
+the value nearest 31,000 is kept. The counts stand in the run record of synthesis.
