@@ -1,0 +1,376 @@
+module pzr #(
+    parameter PEAK_SLOTS = 4
+) (
+    input  wire        core_clk,
+    input  wire        core_rst_n,
+    input  wire        axi_clk,
+    input  wire        axi_rst_n,
+
+    input  wire [31:0] link0_data,
+    input  wire [31:0] link1_data,
+    input  wire [31:0] link2_data,
+    input  wire [31:0] link3_data,
+    input  wire [31:0] link4_data,
+    input  wire [31:0] link5_data,
+    input  wire [31:0] link6_data,
+    input  wire [31:0] link7_data,
+    input  wire        link_start,
+
+    output wire [47:0] trig_word,
+    output wire        trig_valid,
+
+    input  wire        s_axi_awvalid,
+    output wire        s_axi_awready,
+    input  wire [7:0]  s_axi_awaddr,
+    input  wire        s_axi_wvalid,
+    output wire        s_axi_wready,
+    input  wire [31:0] s_axi_wdata,
+    input  wire [3:0]  s_axi_wstrb,
+    output wire        s_axi_bvalid,
+    input  wire        s_axi_bready,
+    output wire [1:0]  s_axi_bresp,
+    input  wire        s_axi_arvalid,
+    output wire        s_axi_arready,
+    input  wire [7:0]  s_axi_araddr,
+    output wire        s_axi_rvalid,
+    input  wire        s_axi_rready,
+    output wire [31:0] s_axi_rdata,
+    output wire [1:0]  s_axi_rresp,
+
+    input  wire        scan_en,
+    input  wire [7:0]  scan_in,
+    output wire [7:0]  scan_out
+);
+
+    localparam LIST_WIDTH = 17 * PEAK_SLOTS;
+
+    // reset port registers
+    reg core_rst_q;
+    reg axi_rst_q;
+
+    always @(posedge core_clk) begin
+        core_rst_q <= core_rst_n;
+    end
+
+    always @(posedge axi_clk) begin
+        axi_rst_q <= axi_rst_n;
+    end
+
+    wire core_rst = ~core_rst_q;
+
+    // chains are stitched after placement
+    assign scan_out = 8'd0;
+
+    wire [7:0] unused_scan_in = scan_in;
+
+    // core set and staging
+    wire [7:0]  stage_thr_x;
+    wire [7:0]  stage_thr_y;
+    wire [8:0]  stage_peak_cut;
+    wire [8:0]  stage_tolerance;
+    wire [10:0] stage_margin;
+    wire [9:0]  stage_core_cut;
+    wire [6:0]  stage_delay;
+
+    wire [7:0]  cfg_thr_x;
+    wire [7:0]  cfg_thr_y;
+    wire [8:0]  cfg_peak_cut;
+    wire [8:0]  cfg_tolerance;
+    wire [10:0] cfg_margin;
+    wire [9:0]  cfg_core_cut;
+    wire [6:0]  cfg_delay;
+    wire        cfg_track;
+
+    wire commit_req;
+    wire commit_ack;
+    wire marker_attach;
+    wire marker_taken;
+    wire marker_done;
+
+    // link capture and banks
+    wire [8:0]   bank_write_addr;
+    wire [255:0] bank_write_data;
+    wire [8:0]   bank_read_addr;
+    wire [255:0] bank_read_data;
+
+    wire [255:0] s1_data;
+    wire [3:0]   s1_tag;
+    wire         flush;
+    wire         boundary_next;
+    wire         synced;
+    wire         sync_error_set;
+    wire         filled;
+
+    pzr_link_capture u_link_capture (
+        .clk             (core_clk),
+        .rst             (core_rst),
+        .scan_en         (scan_en),
+        .link0_data      (link0_data),
+        .link1_data      (link1_data),
+        .link2_data      (link2_data),
+        .link3_data      (link3_data),
+        .link4_data      (link4_data),
+        .link5_data      (link5_data),
+        .link6_data      (link6_data),
+        .link7_data      (link7_data),
+        .link_start      (link_start),
+        .cfg_track       (cfg_track),
+        .cfg_delay       (cfg_delay),
+        .marker_attach   (marker_attach),
+        .bank_write_addr (bank_write_addr),
+        .bank_write_data (bank_write_data),
+        .bank_read_addr  (bank_read_addr),
+        .bank_read_data  (bank_read_data),
+        .s1_data         (s1_data),
+        .s1_tag          (s1_tag),
+        .flush           (flush),
+        .boundary_next   (boundary_next),
+        .synced          (synced),
+        .marker_taken    (marker_taken),
+        .sync_error_set  (sync_error_set),
+        .filled          (filled)
+    );
+
+    pzr_bank u_bank0 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[31:0]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[31:0])
+    );
+
+    pzr_bank u_bank1 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[63:32]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[63:32])
+    );
+
+    pzr_bank u_bank2 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[95:64]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[95:64])
+    );
+
+    pzr_bank u_bank3 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[127:96]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[127:96])
+    );
+
+    pzr_bank u_bank4 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[159:128]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[159:128])
+    );
+
+    pzr_bank u_bank5 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[191:160]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[191:160])
+    );
+
+    pzr_bank u_bank6 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[223:192]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[223:192])
+    );
+
+    pzr_bank u_bank7 (
+        .clk        (core_clk),
+        .write_addr (bank_write_addr),
+        .write_data (bank_write_data[255:224]),
+        .read_addr  (bank_read_addr),
+        .read_data  (bank_read_data[255:224])
+    );
+
+    // datapath
+    wire [175:0] s3_x;
+    wire [175:0] s3_y;
+    wire [3:0]   s3_tag;
+
+    wire [LIST_WIDTH-1:0] s5_x_list;
+    wire [LIST_WIDTH-1:0] s5_y_list;
+    wire [3:0]            s5_tag;
+
+    pzr_peak_finder u_peak_finder (
+        .clk          (core_clk),
+        .rst          (core_rst),
+        .scan_en      (scan_en),
+        .flush        (flush),
+        .s1_data      (s1_data),
+        .s1_tag       (s1_tag),
+        .cfg_track    (cfg_track),
+        .cfg_thr_x    (cfg_thr_x),
+        .cfg_thr_y    (cfg_thr_y),
+        .cfg_peak_cut (cfg_peak_cut),
+        .s3_x         (s3_x),
+        .s3_y         (s3_y),
+        .s3_tag       (s3_tag)
+    );
+
+    pzr_peak_select #(
+        .PEAK_SLOTS (PEAK_SLOTS)
+    ) u_peak_select (
+        .clk       (core_clk),
+        .rst       (core_rst),
+        .scan_en   (scan_en),
+        .flush     (flush),
+        .s3_x      (s3_x),
+        .s3_y      (s3_y),
+        .s3_tag    (s3_tag),
+        .s5_x_list (s5_x_list),
+        .s5_y_list (s5_y_list),
+        .s5_tag    (s5_tag)
+    );
+
+    wire                       s12_load;
+    wire                       s12_marker;
+    wire                       s12_valid;
+    wire                       s12_ambiguous;
+    wire                       s12_clip;
+    wire [PEAK_SLOTS-1:0]      s12_core;
+    wire [10*PEAK_SLOTS-1:0]   s12_energy;
+    wire [6*PEAK_SLOTS-1:0]    s12_x_strip;
+    wire [6*PEAK_SLOTS-1:0]    s12_y_strip;
+
+    pzr_pairing #(
+        .PEAK_SLOTS (PEAK_SLOTS)
+    ) u_pairing (
+        .clk           (core_clk),
+        .rst           (core_rst),
+        .scan_en       (scan_en),
+        .flush         (flush),
+        .cfg_track     (cfg_track),
+        .cfg_tolerance (cfg_tolerance),
+        .cfg_margin    (cfg_margin),
+        .cfg_core_cut  (cfg_core_cut),
+        .s5_x_list     (s5_x_list),
+        .s5_y_list     (s5_y_list),
+        .s5_tag        (s5_tag),
+        .s12_load      (s12_load),
+        .s12_marker    (s12_marker),
+        .s12_valid     (s12_valid),
+        .s12_ambiguous (s12_ambiguous),
+        .s12_clip      (s12_clip),
+        .s12_core      (s12_core),
+        .s12_energy    (s12_energy),
+        .s12_x_strip   (s12_x_strip),
+        .s12_y_strip   (s12_y_strip)
+    );
+
+    pzr_classifier #(
+        .PEAK_SLOTS (PEAK_SLOTS)
+    ) u_classifier (
+        .clk           (core_clk),
+        .rst           (core_rst),
+        .scan_en       (scan_en),
+        .flush         (flush),
+        .s12_load      (s12_load),
+        .s12_marker    (s12_marker),
+        .s12_valid     (s12_valid),
+        .s12_ambiguous (s12_ambiguous),
+        .s12_clip      (s12_clip),
+        .s12_core      (s12_core),
+        .s12_energy    (s12_energy),
+        .s12_x_strip   (s12_x_strip),
+        .s12_y_strip   (s12_y_strip),
+        .trig_word     (trig_word),
+        .trig_valid    (trig_valid),
+        .marker_done   (marker_done)
+    );
+
+    // configuration and status
+    pzr_core_config u_core_config (
+        .clk             (core_clk),
+        .rst             (core_rst),
+        .scan_en         (scan_en),
+        .stage_thr_x     (stage_thr_x),
+        .stage_thr_y     (stage_thr_y),
+        .stage_peak_cut  (stage_peak_cut),
+        .stage_tolerance (stage_tolerance),
+        .stage_margin    (stage_margin),
+        .stage_core_cut  (stage_core_cut),
+        .stage_delay     (stage_delay),
+        .commit_req      (commit_req),
+        .boundary_next   (boundary_next),
+        .synced          (synced),
+        .marker_taken    (marker_taken),
+        .marker_done     (marker_done),
+        .cfg_thr_x       (cfg_thr_x),
+        .cfg_thr_y       (cfg_thr_y),
+        .cfg_peak_cut    (cfg_peak_cut),
+        .cfg_tolerance   (cfg_tolerance),
+        .cfg_margin      (cfg_margin),
+        .cfg_core_cut    (cfg_core_cut),
+        .cfg_delay       (cfg_delay),
+        .cfg_track       (cfg_track),
+        .marker_attach   (marker_attach),
+        .commit_ack      (commit_ack)
+    );
+
+    wire        sync_error;
+    wire        sync_error_clear;
+    wire [31:0] trig_count;
+
+    pzr_core_status u_core_status (
+        .clk              (core_clk),
+        .rst              (core_rst),
+        .scan_en          (scan_en),
+        .sync_error_set   (sync_error_set),
+        .sync_error_clear (sync_error_clear),
+        .trig_valid       (trig_valid),
+        .sync_error       (sync_error),
+        .trig_count       (trig_count)
+    );
+
+    pzr_axi_regs u_axi_regs (
+        .clk              (axi_clk),
+        .rst_n            (axi_rst_n),
+        .rst_q            (axi_rst_q),
+        .scan_en          (scan_en),
+        .s_axi_awvalid    (s_axi_awvalid),
+        .s_axi_awready    (s_axi_awready),
+        .s_axi_awaddr     (s_axi_awaddr),
+        .s_axi_wvalid     (s_axi_wvalid),
+        .s_axi_wready     (s_axi_wready),
+        .s_axi_wdata      (s_axi_wdata),
+        .s_axi_wstrb      (s_axi_wstrb),
+        .s_axi_bvalid     (s_axi_bvalid),
+        .s_axi_bready     (s_axi_bready),
+        .s_axi_bresp      (s_axi_bresp),
+        .s_axi_arvalid    (s_axi_arvalid),
+        .s_axi_arready    (s_axi_arready),
+        .s_axi_araddr     (s_axi_araddr),
+        .s_axi_rvalid     (s_axi_rvalid),
+        .s_axi_rready     (s_axi_rready),
+        .s_axi_rdata      (s_axi_rdata),
+        .s_axi_rresp      (s_axi_rresp),
+        .commit_ack       (commit_ack),
+        .sync_error       (sync_error),
+        .synced           (synced),
+        .filled           (filled),
+        .trig_count       (trig_count),
+        .stage_thr_x      (stage_thr_x),
+        .stage_thr_y      (stage_thr_y),
+        .stage_peak_cut   (stage_peak_cut),
+        .stage_tolerance  (stage_tolerance),
+        .stage_margin     (stage_margin),
+        .stage_core_cut   (stage_core_cut),
+        .stage_delay      (stage_delay),
+        .commit_req       (commit_req),
+        .sync_error_clear (sync_error_clear)
+    );
+
+endmodule

@@ -1,0 +1,49 @@
+module pzr_bank (
+    input  wire        clk,
+    input  wire [8:0]  write_addr,
+    input  wire [31:0] write_data,
+    input  wire [8:0]  read_addr,
+    output wire [31:0] read_data
+);
+
+    wire [31:0] unused_a_dout;
+
+    // port a writes and port b reads at every edge, bist held off
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (1'b1),
+        .A_WEN       (1'b1),
+        .A_REN       (1'b0),
+        .A_ADDR      (write_addr),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (unused_a_dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0),
+        .B_CLK       (clk),
+        .B_MEN       (1'b1),
+        .B_WEN       (1'b0),
+        .B_REN       (1'b1),
+        .B_ADDR      (read_addr),
+        .B_DIN       (32'd0),
+        .B_DLY       (1'b1),
+        .B_DOUT      (read_data),
+        .B_BM        ({32{1'b1}}),
+        .B_BIST_CLK  (1'b0),
+        .B_BIST_EN   (1'b0),
+        .B_BIST_MEN  (1'b0),
+        .B_BIST_WEN  (1'b0),
+        .B_BIST_REN  (1'b0),
+        .B_BIST_ADDR (9'd0),
+        .B_BIST_DIN  (32'd0),
+        .B_BIST_BM   (32'd0)
+    );
+
+endmodule
