@@ -1,0 +1,91 @@
+{
+  "top": "pzr",
+  "files": [
+    "rtl/pzr.v",
+    "rtl/pzr_axi_regs.v",
+    "rtl/pzr_bank.v",
+    "rtl/pzr_best_second.v",
+    "rtl/pzr_classifier.v",
+    "rtl/pzr_clock_gate.v",
+    "rtl/pzr_core_config.v",
+    "rtl/pzr_core_status.v",
+    "rtl/pzr_group_select.v",
+    "rtl/pzr_link_capture.v",
+    "rtl/pzr_list_merge.v",
+    "rtl/pzr_pairing.v",
+    "rtl/pzr_peak_finder.v",
+    "rtl/pzr_peak_select.v",
+    "rtl/pzr_strip_peak.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.6334,
+      "target_ns": 16.6334
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "pzr_tb",
+    "files": [
+      "tb/pzr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=ghost",
+      "+test=saturation",
+      "+test=empty",
+      "+test=delay",
+      "+test=commit",
+      "+test=sync",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi_protocol",
+      "+test=mixed",
+      "+test=mixed_long"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pzr_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pzr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

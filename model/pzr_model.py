@@ -1,0 +1,626 @@
+import itertools
+from dataclasses import dataclass, field, replace
+
+STRIPS = 48
+LINKS = 8
+MEM_WORDS = 512
+LATENCY = 14
+
+OKAY = 0
+SLVERR = 2
+
+# register map, addr[7:2]
+REG_CONTROL = 0
+REG_THRESHOLD = 1
+REG_PEAK_CUT = 2
+REG_TOLERANCE = 3
+REG_MARGIN = 4
+REG_CORE_CUT = 5
+REG_DELAY = 6
+REG_STATUS = 7
+REG_TRIG_COUNT = 8
+
+REG_MASKS = {
+    REG_THRESHOLD: 0xFFFF,
+    REG_PEAK_CUT: 0x1FF,
+    REG_TOLERANCE: 0x1FF,
+    REG_MARGIN: 0x7FF,
+    REG_CORE_CUT: 0x3FF,
+    REG_DELAY: 0x7F,
+}
+
+REG_DEFAULTS = {
+    REG_THRESHOLD: 0x0404,
+    REG_PEAK_CUT: 12,
+    REG_TOLERANCE: 32,
+    REG_MARGIN: 16,
+    REG_CORE_CUT: 40,
+    REG_DELAY: 0,
+}
+
+
+class ModelAmbiguity(Exception):
+    """stimulus reaches a case that the contract leaves open"""
+
+
+@dataclass(frozen=True)
+class Config:
+    thr_x: int = 4
+    thr_y: int = 4
+    peak_cut: int = 12
+    tolerance: int = 32
+    margin: int = 16
+    core_cut: int = 40
+    delay: int = 0
+
+    @staticmethod
+    def from_registers(regs):
+        return Config(
+            thr_x=regs[REG_THRESHOLD] & 0xFF,
+            thr_y=(regs[REG_THRESHOLD] >> 8) & 0xFF,
+            peak_cut=regs[REG_PEAK_CUT],
+            tolerance=regs[REG_TOLERANCE],
+            margin=regs[REG_MARGIN],
+            core_cut=regs[REG_CORE_CUT],
+            delay=regs[REG_DELAY],
+        )
+
+
+# arithmetic
+
+@dataclass(frozen=True)
+class Slot:
+    present: int = 0
+    e3: int = 0
+    clip: int = 0
+    strip: int = 0
+
+
+def find_peaks(energies, threshold, peak_cut):
+    e = [0] + list(energies) + [0]
+    peaks = []
+    for s in range(STRIPS):
+        left, mid, right = e[s], e[s + 1], e[s + 2]
+        e3u = left + mid + right
+        e3 = min(e3u, 511)
+        if mid > threshold and mid > left and mid >= right and e3 >= peak_cut:
+            peaks.append(Slot(1, e3, int(e3u > 511), s))
+    return peaks
+
+
+def select_peaks(peaks, slots):
+    ranked = sorted(peaks, key=lambda p: (-p.e3, p.strip))[:slots]
+    return ranked + [Slot()] * (slots - len(ranked))
+
+
+def kept_permutations(nx, ny, slots):
+    seen = set()
+    kept = []
+    need = min(nx, ny)
+    for index, p in enumerate(itertools.permutations(range(slots))):
+        cls = frozenset((i, p[i]) for i in range(slots) if i < nx and p[i] < ny)
+        if len(cls) == need and cls not in seen:
+            seen.add(cls)
+            kept.append(index)
+    return kept
+
+
+def assignment_sums(xs, ys, slots, plain_minimum=False):
+    nx = sum(s.present for s in xs)
+    ny = sum(s.present for s in ys)
+    perms = list(itertools.permutations(range(slots)))
+    mism = [[abs(xs[i].e3 - ys[j].e3) for j in range(slots)] for i in range(slots)]
+    sums = [sum(mism[i][p[i]] for i in range(slots)) for p in perms]
+    kept = list(range(len(perms))) if plain_minimum else kept_permutations(nx, ny, slots)
+    best = min(kept, key=lambda k: (sums[k], k))
+    others = [sums[k] for k in kept if k != best]
+    second = min(others) if others else None
+    return perms[best], sums[best], second, nx, ny, mism
+
+
+def pair_planes(xs, ys, slots, tolerance, margin, core_cut, plain_minimum=False):
+    p, best, second, nx, ny, mism = assignment_sums(xs, ys, slots, plain_minimum)
+    ambiguity = int(second is not None and second - best < margin)
+    cores = []
+    for i in range(slots):
+        j = p[i]
+        if i < nx and j < ny and mism[i][j] <= tolerance and xs[i].e3 + ys[j].e3 >= core_cut:
+            cores.append((xs[i].e3 + ys[j].e3, xs[i].strip, ys[j].strip))
+    cores.sort(key=lambda c: (-c[0], c[1]))
+    return ambiguity, cores
+
+
+def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False):
+    xs = select_peaks(find_peaks(x_energies, cfg.thr_x, cfg.peak_cut), slots)
+    ys = select_peaks(find_peaks(y_energies, cfg.thr_y, cfg.peak_cut), slots)
+    ambiguity, cores = pair_planes(xs, ys, slots, cfg.tolerance, cfg.margin, cfg.core_cut, plain_minimum)
+    clip = int(any(s.present and s.clip for s in xs + ys))
+    count = min(len(cores), 2)
+    word = count << 46 | ambiguity << 45 | clip << 44
+    if len(cores) >= 2:
+        lead, second = cores[0], cores[1]
+        word |= abs(lead[1] - second[1]) << 38 | abs(lead[2] - second[2]) << 32
+        word |= second[0] << 12
+    if cores:
+        lead = cores[0]
+        word |= lead[0] << 22 | lead[1] << 6 | lead[2]
+    return word
+
+
+# link packing
+
+def pack_crossing(x_energies, y_energies):
+    """three cycles of eight link words for one crossing"""
+    words = []
+    for w in range(3):
+        cycle = []
+        for link in range(LINKS):
+            plane = x_energies if link < 4 else y_energies
+            value = 0
+            for b in range(4):
+                value |= (plane[16 * w + 4 * (link % 4) + b] & 0xFF) << (8 * b)
+            cycle.append(value)
+        words.append(tuple(cycle))
+    return words
+
+
+def unpack_crossing(words):
+    x = [0] * STRIPS
+    y = [0] * STRIPS
+    for w in range(3):
+        for link in range(LINKS):
+            plane = x if link < 4 else y
+            for b in range(4):
+                plane[16 * w + 4 * (link % 4) + b] = (words[w][link] >> (8 * b)) & 0xFF
+    return x, y
+
+
+# stimulus and the testbench's axi master
+
+@dataclass
+class Cycle:
+    core_rst_n: int = 1
+    axi_rst_n: int = 1
+    link_start: int = 0
+    links: tuple = (0,) * LINKS
+
+
+@dataclass
+class WriteOp:
+    t: int
+    addr: int
+    data: int
+    strb: int = 0xF
+    aw_off: int = 0
+    w_off: int = 0
+    b_off: int = 0
+
+
+@dataclass
+class ReadOp:
+    t: int
+    addr: int
+    r_off: int = 0
+
+
+class Master:
+    """reactive axi4-lite master; outputs for axi edge j from the state after edge j-1"""
+
+    def __init__(self, writes, reads):
+        self.writes = writes
+        self.reads = reads
+        self.aw = self.w = self.b = self.ar = self.r = 0
+
+    def drive(self, j):
+        out = dict(awvalid=0, awaddr=0, wvalid=0, wdata=0, wstrb=0, bready=0, arvalid=0, araddr=0, rready=0)
+        if self.aw < len(self.writes) and j >= self.writes[self.aw].t + self.writes[self.aw].aw_off:
+            out["awvalid"] = 1
+            out["awaddr"] = self.writes[self.aw].addr
+        if self.w < len(self.writes) and j >= self.writes[self.w].t + self.writes[self.w].w_off:
+            out["wvalid"] = 1
+            out["wdata"] = self.writes[self.w].data
+            out["wstrb"] = self.writes[self.w].strb
+        if self.b < len(self.writes) and j >= self.writes[self.b].t + self.writes[self.b].b_off:
+            out["bready"] = 1
+        if self.ar < len(self.reads) and j >= self.reads[self.ar].t:
+            out["arvalid"] = 1
+            out["araddr"] = self.reads[self.ar].addr
+        if self.r < len(self.reads) and j >= self.reads[self.r].t + self.reads[self.r].r_off:
+            out["rready"] = 1
+        return out
+
+    def advance(self, hs):
+        self.aw += hs["aw"]
+        self.w += hs["w"]
+        self.b += hs["b"]
+        self.ar += hs["ar"]
+        self.r += hs["r"]
+
+    def done(self):
+        return (self.aw, self.w, self.b) == (len(self.writes),) * 3 and (self.ar, self.r) == (len(self.reads),) * 2
+
+
+# block state
+
+@dataclass
+class AxiState:
+    rst_q: int = 0
+    regs: dict = field(default_factory=lambda: dict(REG_DEFAULTS))
+    aw_full: int = 0
+    aw_addr: int = 0
+    w_full: int = 0
+    w_data: int = 0
+    w_strb: int = 0
+    awready: int = 0
+    wready: int = 0
+    bvalid: int = 0
+    bresp: int = 0
+    arready: int = 0
+    rvalid: int = 0
+    rdata: int = 0
+    rresp: int = 0
+    commit_wait: int = 0
+    commit_req: int = 0
+
+
+@dataclass
+class Crossing:
+    r: int
+    delay: int
+    marker: int
+    fill_valid: int
+    words: list = field(default_factory=list)
+    truncated: int = 0
+    flushed: int = 0
+    pf_cfg: Config = None
+    pair_cfg: Config = None
+
+
+@dataclass
+class CoreState:
+    rst_q: int = 0
+    in_start_q: int = 0
+    in_link_q: tuple = (0,) * LINKS
+    wptr: int = 0
+    exp_phase: int = 0
+    synced: int = 0
+    sync_error: int = 0
+    restart: int = 0
+    core_set: Config = Config()
+    link_delay: int = 0
+    pf_cfg: Config = Config()
+    pair_cfg: Config = Config()
+    commit_taken: int = 0
+    commit_ack: int = 0
+    marker_pending: int = 0
+    trig_valid: int = 0
+    trig_word: int = 0
+    trig_count: int = 0
+    filled: int = 0
+
+
+class PzrModel:
+    """cycle model on core_clk; axi edges at even core edges"""
+
+    def __init__(self, slots=4, faults=()):
+        self.slots = slots
+        self.faults = set(faults)
+
+    def run(self, stim, writes, reads):
+        self.master = Master(writes, reads)
+        core = CoreState()
+        axi = AxiState()
+        mem = [None] * MEM_WORDS
+        flight = []
+        current = None
+        last_read = None
+        clear_edge = None
+        staging_log = []
+        pf_log = []
+        pair_log = []
+        self.trig = []
+        self.trig_check = []
+        self.axi_out = []
+        self.axi_check = []
+        self.words = []
+        self.events = []
+        core_known = False
+        axi_known = False
+
+        for n, cyc in enumerate(stim):
+            # the port reset registers are unknown before edge 0
+            in_reset = not core.rst_q
+            if n >= 1 and stim[n - 1].core_rst_n == 0:
+                core_known = True
+            staging = Config.from_registers(axi.regs)
+            staging_log.append(staging)
+            req_seen = axi.commit_req
+            nxt = replace(core)
+
+            # axi edge
+            axi_next = None
+            if n % 2 == 0:
+                j = n // 2
+                if j >= 1 and stim[n - 2].axi_rst_n == 0:
+                    axi_known = True
+                drive = self.master.drive(j)
+                axi_next, hs, write_event = self.axi_edge(axi, core, drive, cyc.axi_rst_n, j)
+                if write_event == "status_clear":
+                    clear_edge = n + 1
+                self.master.advance(hs)
+
+            # port registers
+            nxt.rst_q = cyc.core_rst_n
+            nxt.in_start_q = cyc.link_start
+            nxt.in_link_q = cyc.links
+
+            # bank port a writes at every edge
+            mem[core.wptr] = core.in_link_q
+
+            if in_reset:
+                nxt.wptr = 0
+                nxt.exp_phase = 0
+                nxt.synced = 0
+                nxt.sync_error = 0
+                nxt.restart = 0
+                nxt.core_set = Config()
+                nxt.link_delay = 0
+                nxt.pf_cfg = Config()
+                nxt.pair_cfg = Config()
+                nxt.commit_taken = 0
+                nxt.marker_pending = 0
+                nxt.commit_ack = req_seen
+                nxt.trig_valid = 0
+                nxt.trig_word = 0
+                nxt.trig_count = 0
+                nxt.filled = 0
+                for c in flight:
+                    if c.marker:
+                        self.events.append(("marker_lost_reset", n, c.r))
+                flight = []
+                current = None
+                last_read = None
+            else:
+                self.core_edge(n, core, nxt, staging, staging_log, req_seen, clear_edge)
+                boundary, realign, tracking, marker_now = self.edge_info
+
+                # realign invalidates every crossing in the pipeline
+                if realign:
+                    for c in flight:
+                        if c.r < n <= c.r + LATENCY:
+                            c.flushed = 1
+                            if n <= c.r + 2:
+                                c.truncated = 1
+                                if c.marker:
+                                    raise ModelAmbiguity(f"realign at {n} cuts the marked crossing read at {c.r}")
+
+                # port b read at a boundary
+                if boundary:
+                    for c in flight:
+                        if n <= c.r + 2:
+                            c.truncated = 1
+                    if tracking:
+                        delay = nxt.link_delay
+                    elif marker_now:
+                        delay = core.core_set.delay
+                        if delay != core.link_delay:
+                            nxt.restart = n
+                            self.events.append(("delay_restart", n, delay))
+                        nxt.link_delay = delay
+                    else:
+                        delay = core.link_delay
+                    fill_valid = int(n - 3 * (delay + 1) >= nxt.restart)
+                    current = Crossing(r=n, delay=delay, marker=int(marker_now), fill_valid=fill_valid)
+                    flight.append(current)
+                    if marker_now:
+                        self.events.append(("marker", n))
+
+                # s1 tag takes the word read at the previous edge
+                nxt.filled = int(last_read is not None and last_read.fill_valid and not realign)
+                last_read = None
+                if current is not None and current.r <= n <= current.r + 2:
+                    address = (core.wptr - 3 * (current.delay + 1)) % MEM_WORDS
+                    current.words.append(mem[address])
+                    last_read = current
+
+                # unit copies load as the marked crossing passes
+                if "early_copies" not in self.faults:
+                    for c in flight:
+                        if c.marker and n == c.r + 2:
+                            nxt.pf_cfg = core.core_set
+                        if c.marker and n == c.r + 9:
+                            nxt.pair_cfg = core.core_set
+
+                # output registers
+                nxt.trig_valid = 0
+                nxt.trig_word = 0
+                for c in [c for c in flight if c.r + LATENCY == n]:
+                    if c.truncated:
+                        continue
+                    if c.fill_valid and not c.flushed:
+                        self.emit(c, n, nxt, core, pf_log, pair_log)
+                    if c.marker:
+                        if req_seen:
+                            nxt.commit_ack = 1
+                        nxt.commit_taken = 0
+                        self.events.append(("marker_done", n))
+                flight = [c for c in flight if c.r + LATENCY > n]
+                if not tracking and core.commit_ack and not req_seen:
+                    nxt.commit_ack = 0
+
+            pf_log.append(nxt.pf_cfg)
+            pair_log.append(nxt.pair_cfg)
+            self.trig.append((nxt.trig_valid, nxt.trig_word))
+            self.trig_check.append(int(core_known))
+            if axi_next is not None:
+                self.axi_out.append(axi_next)
+                self.axi_check.append(int(axi_known))
+                axi = axi_next
+            core = nxt
+
+        self.final_core = core
+        self.final_axi = axi
+        return self
+
+    def core_edge(self, n, core, nxt, staging, staging_log, req_seen, clear_edge):
+        nxt.wptr = (core.wptr + 1) % MEM_WORDS
+        cur_phase = 0 if core.in_start_q else core.exp_phase
+        nxt.exp_phase = (cur_phase + 1) % 3
+        tracking = not core.synced
+        boundary = False
+        realign = False
+        sync_set = False
+        marker_now = False
+        if tracking:
+            if core.in_start_q:
+                boundary = True
+                nxt.synced = 1
+                nxt.restart = n
+                self.events.append(("sync", n))
+        else:
+            boundary = cur_phase == 0
+            if core.in_start_q and core.exp_phase != 0:
+                sync_set = True
+                self.events.append(("realign", n))
+                if "no_realign" not in self.faults:
+                    realign = True
+                    nxt.restart = n
+            if not core.in_start_q and core.exp_phase == 0:
+                sync_set = True
+                self.events.append(("missing", n))
+
+        # sticky status, a new set wins over the clear
+        if sync_set:
+            nxt.sync_error = 1
+            if clear_edge == n:
+                self.events.append(("set_on_clear", n))
+        elif clear_edge == n:
+            nxt.sync_error = 0
+
+        if tracking:
+            if "stale_after_reset" not in self.faults:
+                nxt.core_set = staging
+                nxt.link_delay = staging.delay
+                nxt.pf_cfg = staging
+                nxt.pair_cfg = staging
+            nxt.commit_ack = req_seen
+            if boundary and n >= 1 and staging_log[n - 1] != staging:
+                raise ModelAmbiguity(f"staging changes at the sync edge {n}")
+        else:
+            if boundary and core.marker_pending:
+                marker_now = True
+                nxt.marker_pending = 0
+            if boundary and req_seen and not core.commit_taken and not core.commit_ack:
+                nxt.core_set = staging
+                nxt.commit_taken = 1
+                nxt.marker_pending = 1
+                self.events.append(("commit_taken", n))
+                if "early_copies" in self.faults:
+                    nxt.pf_cfg = staging
+                    nxt.pair_cfg = staging
+        self.edge_info = (boundary, realign, tracking, marker_now)
+
+    def emit(self, c, n, nxt, core, pf_log, pair_log):
+        if any(word is None for group in c.words for word in group):
+            raise RuntimeError(f"valid crossing read at {c.r} uses unwritten bank words")
+        pf = pf_log[c.r + 2]
+        pair = pair_log[c.r + 9]
+        if not self.faults and (pf_log[c.r + 3] != pf or pf_log[c.r + 4] != pf):
+            raise ModelAmbiguity(f"peak finder copy changes under the crossing read at {c.r}")
+        if not self.faults and (pair_log[c.r + 10] != pair or pair_log[c.r + 11] != pair):
+            raise ModelAmbiguity(f"pairing copy changes under the crossing read at {c.r}")
+        cfg = replace(pf, tolerance=pair.tolerance, margin=pair.margin, core_cut=pair.core_cut)
+        x, y = unpack_crossing(c.words)
+        nxt.trig_valid = 1
+        nxt.trig_word = trigger_word(x, y, cfg, self.slots, "plain_minimum" in self.faults)
+        nxt.trig_count = (core.trig_count + 1) & 0xFFFFFFFF
+        self.words.append((n, c.r - 1 - 3 * (c.delay + 1), c.delay))
+
+    def read_value(self, axi, core, index):
+        regs = axi.regs
+        if index == REG_CONTROL:
+            return 0, OKAY
+        if index in REG_MASKS:
+            return regs[index], OKAY
+        if index == REG_STATUS:
+            value = core.sync_error | core.synced << 1 | core.filled << 2 | axi.commit_req << 3
+            return value, OKAY
+        if index == REG_TRIG_COUNT:
+            return core.trig_count, OKAY
+        return 0, SLVERR
+
+    def axi_edge(self, axi, core, drive, rst_n, j):
+        nxt = replace(axi, regs=dict(axi.regs))
+        hs = dict(aw=0, w=0, b=0, ar=0, r=0)
+        event = None
+        nxt.rst_q = rst_n
+        if not axi.rst_q:
+            nxt.regs = dict(REG_DEFAULTS) if "stale_axi_reset" not in self.faults else dict(axi.regs)
+            nxt.aw_full = nxt.w_full = 0
+            nxt.aw_addr = nxt.w_data = nxt.w_strb = 0
+            nxt.awready = nxt.wready = nxt.bvalid = nxt.arready = nxt.rvalid = 0
+            nxt.bresp = nxt.rresp = nxt.rdata = 0
+            nxt.commit_wait = nxt.commit_req = 0
+            for key in ("awvalid", "wvalid", "arvalid"):
+                if drive[key]:
+                    self.events.append(("valid_in_reset", j, key))
+            return nxt, hs, event
+        run = rst_n and axi.rst_q
+        hs["aw"] = drive["awvalid"] and axi.awready
+        hs["w"] = drive["wvalid"] and axi.wready
+        hs["b"] = drive["bready"] and axi.bvalid
+        hs["ar"] = drive["arvalid"] and axi.arready
+        hs["r"] = drive["rready"] and axi.rvalid
+        if not rst_n and any(hs.values()):
+            self.events.append(("handshake_as_reset_starts", j))
+        do_write = axi.aw_full and axi.w_full
+        commit = False
+        ack_seen = core.commit_ack
+        if do_write:
+            index = (axi.aw_addr >> 2) & 0x3F
+            self.events.append(("do_write", j, axi.aw_addr, axi.w_data, axi.w_strb))
+            resp = OKAY
+            if index == REG_CONTROL:
+                commit = bool(axi.w_strb & 1 and axi.w_data & 1)
+            elif index in REG_MASKS:
+                old = axi.regs[index]
+                new = old
+                for b in range(4):
+                    if axi.w_strb >> b & 1:
+                        new = (new & ~(0xFF << 8 * b)) | (axi.w_data & (0xFF << 8 * b))
+                nxt.regs[index] = new & REG_MASKS[index]
+            elif index == REG_STATUS:
+                if axi.w_strb & 1 and axi.w_data & 1:
+                    event = "status_clear"
+            else:
+                resp = SLVERR
+            if not commit:
+                nxt.bresp = resp
+        release = axi.commit_wait and ack_seen
+        if release:
+            nxt.bresp = OKAY
+            self.events.append(("release", j))
+        if hs["aw"]:
+            nxt.aw_addr = drive["awaddr"]
+        if hs["w"]:
+            nxt.w_data = drive["wdata"]
+            nxt.w_strb = drive["wstrb"]
+        nxt.aw_full = int((axi.aw_full or hs["aw"]) and not do_write)
+        nxt.w_full = int((axi.w_full or hs["w"]) and not do_write)
+        nxt.bvalid = int((axi.bvalid and not hs["b"]) or (do_write and not commit) or release)
+        nxt.commit_wait = int((axi.commit_wait and not ack_seen) or (do_write and commit))
+        nxt.commit_req = int((axi.commit_req and not release) or (do_write and commit))
+        if do_write and commit:
+            self.events.append(("commit_req", j))
+        nxt.awready = int(run and not nxt.aw_full and not nxt.bvalid and not nxt.commit_wait)
+        nxt.wready = int(run and not nxt.w_full and not nxt.bvalid and not nxt.commit_wait)
+        if hs["ar"]:
+            value, resp = self.read_value(axi, core, (drive["araddr"] >> 2) & 0x3F)
+            nxt.rdata = value
+            nxt.rresp = resp
+            self.events.append(("read", j, drive["araddr"], value, resp))
+        nxt.rvalid = int((axi.rvalid and not hs["r"]) or hs["ar"])
+        nxt.arready = int(run and not nxt.rvalid)
+        if hs["b"]:
+            self.events.append(("bresp", j, axi.bresp))
+        return nxt, hs, event

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# builds the testbench in Verilator and runs every case under tests/cases
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-$root/build/tb}
+period=${PERIOD_NS:-8.3167}
+jobs=${JOBS:-3}
+pdk=${PDK_ROOT:-/opt/pdk}
+sram=$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+cd "$root"
+if [ $# -gt 0 ]; then
+    runs=("$@")
+else
+    runs=()
+    for dir in tests/cases/*/; do
+        runs+=("$(basename "$dir")")
+    done
+fi
+
+mkdir -p "$build"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module pzr_tb -DFUNCTIONAL -j "$jobs" -Mdir "$build/obj" -o pzr_tb \
+        rtl/*.v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+        "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" tb/models/sg13g2_slgcp_1.v tb/pzr_tb.sv \
+        > "$build/build.log" 2>&1; then
+    tail -n 20 "$build/build.log"
+    echo "build failed"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+fi
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+    start=$(date +%s.%N)
+    "$build/obj/pzr_tb" +test="$run" +verilator+error+limit+1000 +period_ns="$period" > "$build/$run.log" 2>&1
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    # the simulator's own closing statistics start with a dash
+    last=$(grep -v '^- ' "$build/$run.log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$run.log"; then
+        passed=$((passed + 1))
+        verdict=PASS
+    else
+        failed=$((failed + 1))
+        verdict=FAIL
+    fi
+    latency=$(grep -h "FIGURE latency_cycles_max" "$build/$run.log" | awk '{print $3}')
+    printf "%-14s %s  %6.2f s  latency %s  log %s\n" "$run" "$verdict" "$seconds" "${latency:--}" "$build/$run.log"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
