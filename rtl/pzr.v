@@ -225,7 +225,6 @@ module pzr #(
     ) u_peak_select (
         .clk       (core_clk),
         .rst       (core_rst),
-        .scan_en   (scan_en),
         .flush     (flush),
         .s3_x      (s3_x),
         .s3_y      (s3_y),
