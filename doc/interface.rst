@@ -157,8 +157,8 @@ Case                                              Outcome
 ``core_rst_n`` sampled low at edge ``k``          core logic reset from ``k+1``; ``trig_valid`` low after ``k+1``
 ``core_rst_n`` sampled high again at edge ``m``   core logic runs from ``m+1``; a ``link_start`` sampled at ``m`` or
                                                   later synchronizes
-``axi_rst_n`` sampled low at ``axi_clk`` edge     every AXI ready and valid output low after that edge; AXI logic
-``k``                                             reset from ``k+1``
+``axi_rst_n`` sampled low at ``axi_clk`` edge     every AXI ready output low after that edge; AXI logic reset,
+``k``                                             and every valid output low, from ``k+1``
 ``axi_rst_n`` sampled high again at edge ``m``    readies rise after edge ``m+1``; the first handshake can fall on
                                                   edge ``m+2``
 access in the first cycle after either reset      held by the master until ready, then handled normally
