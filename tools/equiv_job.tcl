@@ -1,0 +1,71 @@
+lassign $argv kind work golden candidate stages scan threads wall
+set libraries [lmap library [lrange $argv 8 end] { file normalize $library }]
+
+# copy of a netlist, with scan_out turned into an inner wire where the chains are stitched
+proc copy_netlist {from to scan} {
+    set channel [open $from]
+    set text [read $channel]
+    close $channel
+    if {$scan} {
+        if {![regexp {module\s+pzr\s*\(([^;]*)\);} $text header ports]} {
+            error "no module header of pzr in $from"
+        }
+        set kept [lsearch -all -inline -not -regexp [split $ports ,] {^\s*scan_out\s*$}]
+        set text [string map [list $header "module pzr ([join $kept ,]);"] $text]
+        if {![regsub {\n\s*output\s+(\[7:0\]\s*)?scan_out\s*;} $text "\nwire \\1scan_out;" text]} {
+            error "no scan_out output in $from"
+        }
+    }
+    set channel [open $to w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# the checker refuses linked paths and inputs in its own folder
+set work [file normalize $work]
+set inputs [file join $work inputs]
+file delete -force $work
+file mkdir $inputs
+
+set job [open $work/job.yaml w]
+switch -- $kind {
+    rtl {
+        file copy $golden $inputs/reference.v
+        file copy $golden.boxes $inputs/reference.v.boxes
+        copy_netlist $candidate $inputs/netlist.v $scan
+        puts $job "input_paths:"
+        puts $job "  - \['inputs/reference.v', 'inputs/reference.v.boxes'\]"
+        puts $job "  - \['inputs/netlist.v', 'inputs/reference.v.boxes'\]"
+        puts $job "mode: replace"
+        puts $job "golden_x: free"
+        puts $job "coarse_cells: true"
+        if {[file isdirectory $stages]} {
+            file copy $stages $inputs/stages
+            puts $job "hints: \['inputs/stages'\]"
+        }
+    }
+    layout {
+        copy_netlist $golden $inputs/golden.v $scan
+        copy_netlist $candidate $inputs/netlist.v $scan
+        puts $job "input_paths: \['inputs/golden.v', 'inputs/netlist.v'\]"
+        puts $job "registers: paired"
+    }
+    default {
+        error "unknown kind $kind, rtl or layout"
+    }
+}
+puts $job "verilog_design1_top: 'pzr'"
+puts $job "verilog_design2_top: 'pzr'"
+puts $job "liberty_files: \[[join [lmap library $libraries { string cat ' $library ' }] {, }]\]"
+puts $job "clock: \['core_clk', 'axi_clk'\]"
+
+# two clocks, whose crossings the timer covers
+puts $job "control_rule: off"
+
+if {$scan} {
+    puts $job "constants: {scan_en: 0}"
+}
+puts $job "threads: $threads"
+puts $job "budget_wall_s: $wall"
+puts $job "report_json: 'report.json'"
+close $job

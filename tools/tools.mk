@@ -1,0 +1,89 @@
+# tools of each step
+SYNTH_CMD ?= gatesyn
+PNR_CMD ?= laypnr
+SIM_CMD ?= poppy
+EQUIV_CMD ?= eqcheck
+TCLSH ?= tclsh
+
+THREADS ?= 4
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+PEAK_SLOTS ?= 4
+
+# content stamps
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage reruns on a
+# change of content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_INPUTS = $(RTL_SOURCES) $(SLOW_LIBS) constraints/pzr_flow.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(shell $(SYNTH_CMD) --version) PEAK_SLOTS=$(PEAK_SLOTS))
+
+$(SYNTH_DIR)/pzr.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(SYNTH_CMD) tools/synth.tcl $(SYNTH_DIR) $(PEAK_SLOTS) $(THREADS) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/pzr.v
+
+# equivalence with the rtl
+# The synthesized netlist is proved against the rtl. A netlist of the layout is proved against the synthesized
+# one, register by register, with scan_en held at 0 and scan_out left out where the chains are stitched. A
+# direct proof of a repaired netlist against the rtl ended without an answer after eight minutes.
+# Set EQUIV_NETLIST and EQUIV_SCAN before this file is included, since the rules below read them.
+EQUIV_NETLIST ?= $(SYNTH_DIR)/pzr.v
+EQUIV_SCAN ?= 0
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_WALL ?= 1200
+
+define prove
+	rm -f $@
+	$(TCLSH) tools/equiv_job.tcl $(1) $(EQUIV_DIR)/$(1) $(2) $(3) $(SYNTH_DIR)/stages $(4) $(THREADS) $(EQUIV_WALL) $(SLOW_LIBS)
+	cd "$$(realpath $(EQUIV_DIR)/$(1))" && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; tail -n 1 equiv.log; \
+	    if [ $$status -ne 0 ]; then echo "$(1) equivalence not proved (exit $$status)"; exit 1; fi
+	cp $(EQUIV_DIR)/$(1)/equiv.log $@
+endef
+
+$(EQUIV_DIR)/reference.sha256: FORCE
+	$(call content_stamp,$(RTL_SOURCES) $(SLOW_LIBS),$(shell $(SYNTH_CMD) --version) PEAK_SLOTS=$(PEAK_SLOTS))
+
+$(EQUIV_DIR)/reference.v: $(EQUIV_DIR)/reference.sha256
+	$(SYNTH_CMD) ref --top pzr -G PEAK_SLOTS=$(PEAK_SLOTS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(EQUIV_DIR)/reference.findings -o $@ $(RTL_SOURCES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -n 40 $(EQUIV_DIR)/reference.log; exit 1; }
+
+$(EQUIV_DIR)/rtl.sha256: $(SYNTH_DIR)/pzr.v $(EQUIV_DIR)/reference.v FORCE
+	$(call content_stamp,$(SYNTH_DIR)/pzr.v $(EQUIV_DIR)/reference.v $(SLOW_LIBS) tools/equiv_job.tcl,$(shell $(EQUIV_CMD) --version))
+
+$(EQUIV_DIR)/rtl.proved: $(EQUIV_DIR)/rtl.sha256
+	$(call prove,rtl,$(EQUIV_DIR)/reference.v,$(SYNTH_DIR)/pzr.v,0)
+
+$(EQUIV_DIR)/layout.sha256: $(SYNTH_DIR)/pzr.v $(EQUIV_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_DIR)/pzr.v $(EQUIV_NETLIST) $(SLOW_LIBS) tools/equiv_job.tcl,$(shell $(EQUIV_CMD) --version) scan=$(EQUIV_SCAN))
+
+$(EQUIV_DIR)/layout.proved: $(EQUIV_DIR)/layout.sha256
+	$(call prove,layout,$(SYNTH_DIR)/pzr.v,$(EQUIV_NETLIST),$(EQUIV_SCAN))
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/rtl.proved $(if $(filter-out $(SYNTH_DIR)/pzr.v,$(EQUIV_NETLIST)),$(EQUIV_DIR)/layout.proved)
