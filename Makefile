@@ -1,0 +1,131 @@
+include tools/tools.mk
+
+PNR_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(SYNTH_DIR)/pzr.v
+PNR_SDC ?= constraints/pzr_flow.sdc
+PNR_FUNC_SDC ?= constraints/pzr_func.sdc
+PNR = $(PNR_CMD) -threads $(PNR_THREADS) -exit
+PNR_VERSION := $(shell $(PNR_CMD) -version 2>/dev/null)
+export PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_FUNC_SDC FLOW_HOME
+
+# layout stages
+# Each stage starts from the previous checkpoint and reruns only when the content of its scripts or of the
+# stages before it changes.
+define pnr_stage
+$(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).sha256) $(4) FORCE
+	$$(call content_stamp,$(if $(3),$(PNR_DIR)/$(3).sha256) flow/setup.tcl flow/$(2) $(4),$$(PNR_VERSION))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$$(PNR) flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call pnr_stage,1_floorplan,floorplan.tcl,,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call pnr_stage,2_scan,scan_swap.tcl,1_floorplan))
+$(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
+$(eval $(call pnr_stage,4_global,place.tcl,3_grid))
+$(eval $(call pnr_stage,5_stitch,scan_stitch.tcl,4_global))
+$(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl))
+$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts))
+$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
+$(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
+
+.PHONY: floorplan place
+floorplan: $(PNR_DIR)/3_grid.odb
+place: $(PNR_DIR)/6_placed.odb
+	@grep -E "^(flow|func) " $(PNR_DIR)/6_placed.timing.rpt
+
+# floorplan and scan targets of the placed design
+CHECK_DEF ?= $(PNR_DIR)/6_placed.def
+CHECK = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(PNR_DIR)/6_placed.odb
+	CHECK_DEF=$(CHECK_DEF) $(CHECK)
+
+# the check must reject a design with one bank turned the wrong way
+check-floorplan-fails: $(PNR_DIR)/6_placed.odb
+	@mkdir -p $(PNR_DIR)/bad_macro
+	BAD_DEF=$(PNR_DIR)/bad_macro/placed.def openroad -no_init -exit tests/cases/bad_macro.tcl > $(PNR_DIR)/bad_macro/make.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/bad_macro/make.log; exit 1; }
+	@if CHECK_DEF=$(PNR_DIR)/bad_macro/placed.def $(CHECK) > $(PNR_DIR)/bad_macro/check.log 2>&1; then \
+	    echo "check-floorplan passed a bank turned the wrong way"; exit 1; fi
+	@grep -q '^FAIL macro' $(PNR_DIR)/bad_macro/check.log || { tail -n 20 $(PNR_DIR)/bad_macro/check.log; exit 1; }
+	@grep '^FAIL' $(PNR_DIR)/bad_macro/check.log
+	@echo "check-floorplan rejects the broken design, as it must"
+
+# layout picture
+runs/placed.png: $(PNR_DIR)/6_placed.odb scripts/picture.tcl
+	DEF=$(PNR_DIR)/6_placed.def PNG=$(PNR_DIR)/placed.png WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	cp $(PNR_DIR)/placed.png $@
+
+# sign-off of constraints on the placed design
+.PHONY: early
+early: $(PNR_DIR)/6_placed.odb
+	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def
+
+# clock tree, routing and the final views
+.PHONY: cts route gds stage-table check-routed check-routed-fails
+cts: $(PNR_DIR)/7_cts.odb
+	@grep -E "^(delay cells|(slow|fast) )" $(PNR_DIR)/7_cts.timing.rpt
+
+route: $(PNR_DIR)/10_final.odb
+	@grep -E "^(func|flow) |violations|delay cells" $(PNR_DIR)/10_final.timing.rpt
+
+PYTHON_EXE ?= python3
+
+$(PNR_DIR)/pzr.gds: $(PNR_DIR)/10_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(PNR_DIR)/10_final.def $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/gds.log
+
+gds: $(PNR_DIR)/pzr.gds
+
+# worst setup slack per pipeline stage, from the routed database
+stage-table runs/stage_table.rst: $(PNR_DIR)/10_final.odb scripts/stage_table.tcl
+	$(PNR) scripts/stage_table.tcl > $(PNR_DIR)/stage_table.log 2>&1 || { tail -n 20 $(PNR_DIR)/stage_table.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/stage_table.log
+
+# keep-out, pin edges, layers and banks of the routed design
+ROUTED_DEF ?= $(PNR_DIR)/10_final.def
+CHECK_ROUTED = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_routed.tcl
+
+check-routed: $(PNR_DIR)/10_final.odb
+	CHECK_DEF=$(ROUTED_DEF) $(CHECK_ROUTED)
+
+# the check must reject a routed design with wires on wrong layers, in the keep-out and a bank mirrored
+check-routed-fails: $(PNR_DIR)/10_final.odb
+	@mkdir -p $(PNR_DIR)/bad_routed
+	ROUTED_DEF=$(ROUTED_DEF) BAD_DEF=$(PNR_DIR)/bad_routed/routed.def openroad -no_init -exit tests/cases/bad_routed.tcl \
+	    > $(PNR_DIR)/bad_routed/make.log 2>&1 || { tail -n 20 $(PNR_DIR)/bad_routed/make.log; exit 1; }
+	@if CHECK_DEF=$(PNR_DIR)/bad_routed/routed.def $(CHECK_ROUTED) > $(PNR_DIR)/bad_routed/check.log 2>&1; then \
+	    echo "check-routed passed a broken routed design"; exit 1; fi
+	@for topic in macro keepout layers; do \
+	    grep -q "^FAIL $$topic" $(PNR_DIR)/bad_routed/check.log || { echo "check-routed missed the $$topic fault"; exit 1; }; done
+	@grep '^FAIL' $(PNR_DIR)/bad_routed/check.log
+	@echo "check-routed rejects the broken design, as it must"
+
+# routed picture
+runs/routed.png: $(PNR_DIR)/10_final.odb scripts/picture.tcl
+	DEF=$(PNR_DIR)/10_final.def PNG=$(PNR_DIR)/routed.png WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_routed.log; exit 1; }
+	cp $(PNR_DIR)/routed.png $@
+
+# continuous integration: function, flow through placement, constraints, floorplan and equivalence
+SIGNOFF_JOBS ?= 8
+
+.PHONY: check model-test
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+check: model-test
+	signoff run signoff/pzr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
+	$(MAKE) check-floorplan check-floorplan-fails
+	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early

@@ -1,0 +1,73 @@
+# read registers no earlier than their bank
+
+proc mid_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc read_registers {bank} {
+    set found {}
+    set queue [lmap iterm [$bank getITerms] {
+        expr {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                lappend queue {*}[lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? [$out getNet] : [continue]}}]
+            } elseif {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+            }
+        }
+    }
+    if {![llength $found]} { error "no read register behind [$bank getName]" }
+    lsort -unique $found
+}
+
+# {register lead} of each read register over its bank, the least of both corners
+proc read_leads {bank} {
+    set leads {}
+    foreach scene {slow fast} {
+        set bank_time [tcl::mathfunc::max {*}[lmap pin {A_CLK B_CLK} {mid_arrival [get_pins [$bank getName]/$pin] $scene}]]
+        foreach inst [read_registers $bank] {
+            set lead [expr {[mid_arrival [get_pins [$inst getName]/CLK] $scene] - $bank_time}]
+            if {![dict exists $leads $inst] || $lead < [dict get $leads $inst]} { dict set leads $inst $lead }
+        }
+    }
+    return $leads
+}
+
+# a buffer ahead of the clock pins of the read registers that lead their bank by less than the margin
+proc delay_read_clocks {margin} {
+    set added 0
+    foreach bank [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
+        set early {}
+        dict for {inst lead} [read_leads $bank] {
+            if {$lead < $margin} { dict lappend early [[[$inst findITerm CLK] getNet] getName] [$inst getName]/CLK }
+        }
+        dict for {net pins} $early {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name read_clock -net_name read_clock
+            incr added
+        }
+    }
+    return $added
+}
+
+# least lead over every bank, and a line for each into the channel given
+proc least_lead {{channel ""}} {
+    set least inf
+    foreach bank [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
+        set leads [read_leads $bank]
+        set lead [tcl::mathfunc::min {*}[dict values $leads]]
+        if {$channel ne ""} {
+            puts $channel [format "bank %s: %d read registers, %.3f ns or more after the bank" [$bank getName] [dict size $leads] $lead]
+        }
+        set least [expr {min($least, $lead)}]
+    }
+    return $least
+}

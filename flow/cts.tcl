@@ -1,0 +1,103 @@
+source [file dirname [info script]]/setup.tcl
+
+# slow and fast corners, banks included
+define_corners slow fast
+read_liberty -corner slow $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/lib/${sram_master}_slow_1p08V_125C.lib
+read_liberty -corner fast $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/lib/${sram_master}_fast_1p32V_m55C.lib
+read_db $build/6_placed.odb
+read_sdc $::env(PNR_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# trees of both clocks, gated branches and bank clock pins included
+# The fanout limit of 8 in the kit's Liberty holds on clock nets too, so leaf clusters stop at 8.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2
+
+# no clock port drives registers without a buffer
+foreach port {core_clk axi_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set sinks [lmap iterm [$net getITerms] {
+        expr {[regexp {^(sg13g2_s?df|RM_IHPSG13)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $sinks]} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name ${port}_root
+        puts "cts: buffer added at $port, which drove [llength $sinks] clock pins"
+    }
+}
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PNR_FUNC_SDC)
+estimate_parasitics -placement
+
+# read registers no earlier than their bank
+# The tree clocks the banks with their read registers. Read registers that arrive less than 100 ps after their bank
+# get a buffer ahead of their clock pins, one leaf net at a time. The delay also widens the read path, whose data
+# leaves the bank late.
+source [file dirname [info script]]/bank_clocks.tcl
+
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc count_cells {masters} {
+    llength [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] getName] in $masters ? $inst : [continue]}}]
+}
+set delay_before [count_cells $delay_cells]
+
+# setup in functional mode, then hold with scan_en free so that shift paths are padded too
+set read_buffers [delay_read_clocks 0.1]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+estimate_parasitics -placement
+
+# repairs can move the leaves again
+if {[set more [delay_read_clocks 0.05]]} {
+    incr read_buffers $more
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {[set lead [least_lead]] < 0} { error [format "a read register is clocked %.3f ns before its bank" [expr {-$lead}]] }
+puts [format "cts: %d buffers ahead of read registers, which follow their banks by %.3f ns or more" $read_buffers $lead]
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage 7_cts
+
+# reports
+read_sdc $::env(PNR_FUNC_SDC)
+estimate_parasitics -placement
+set report [open $build/7_cts.timing.rpt w]
+puts $report "delay cells added by hold repair: [expr {[count_cells $delay_cells] - $delay_before}]"
+puts $report "buffers ahead of read registers: $read_buffers"
+least_lead $report
+foreach scene {slow fast} {
+    foreach side {max min} {
+        foreach clock {core_clk axi_clk} {
+            set worst [find_timing_paths -path_delay $side -path_group $clock -scene $scene -sort_by_slack -group_path_count 1]
+            set failing [find_timing_paths -path_delay $side -path_group $clock -scene $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set total [tcl::mathop::+ 0.0 {*}[lmap path $failing {get_property $path slack}]]
+            set line [format "%s %s %s wns %.3f tns %.3f" $scene [expr {$side eq "max" ? "setup" : "hold"}] $clock \
+                [get_property [lindex $worst 0] slack] $total]
+            puts $report $line
+            puts "cts: $line"
+        }
+    }
+}
+close $report
+report_cts -out_file $build/7_cts.tree.rpt
+foreach scene {slow fast} {
+    report_clock_latency -scene $scene >> $build/7_cts.timing.rpt
+    report_checks -path_delay max -scene $scene -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $build/7_cts.timing.rpt
+    report_checks -path_delay min -scene $scene -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $build/7_cts.timing.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/7_cts.timing.rpt

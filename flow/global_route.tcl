@@ -1,0 +1,58 @@
+source [file dirname [info script]]/setup.tcl
+
+define_corners slow fast
+read_liberty -corner slow $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/lib/${sram_master}_slow_1p08V_125C.lib
+read_liberty -corner fast $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/lib/${sram_master}_fast_1p32V_m55C.lib
+read_db $build/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(PNR_FUNC_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# signals on Metal2 to Metal5, pins on Metal1
+# Crowding Metal2 slows the detailed router most, so it keeps the largest share of its tracks free. Metal3 carries
+# the channels' horizontal wiring, and at half its tracks the selection in the channels' east thirds overflowed.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+global_route -congestion_report_file $build/8_grt.congestion.rpt
+
+# repair on global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
+
+# antennas, diodes beside the gates
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage 8_grt
+
+# reports
+estimate_parasitics -global_routing
+set report [open $build/8_grt.timing.rpt w]
+foreach scene {slow fast} {
+    foreach side {max min} {
+        foreach clock {core_clk axi_clk} {
+            set worst [find_timing_paths -path_delay $side -path_group $clock -scene $scene -sort_by_slack -group_path_count 1]
+            set line [format "%s %s %s wns %.3f" $scene [expr {$side eq "max" ? "setup" : "hold"}] $clock \
+                [get_property [lindex $worst 0] slack]]
+            puts $report $line
+            puts "global route: $line"
+        }
+    }
+}
+puts $report "antenna violations on global routes: [check_antennas]"
+close $report

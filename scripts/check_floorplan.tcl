@@ -1,0 +1,315 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/$sram_master.lef
+read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram/lib/${sram_master}_slow_1p08V_125C.lib
+read_def $::env(CHECK_DEF)
+read_sdc $::env(PNR_SDC)
+
+# targets
+set keepout 200.0
+set halo 12.0
+set utilization_max 0.65
+set utilization_spread 0.15
+set chain_end_max 250.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+proc fail {topic message} {
+    global failures
+    puts "FAIL $topic: $message"
+    incr failures
+}
+proc pass {topic message} { puts "ok   $topic: $message" }
+proc um {value} { expr {$value / $::dbu} }
+proc box_layers {box} {
+    if {![$box isVia]} { return [[$box getTechLayer] getName] }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}
+}
+
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set keepout_box [list [expr {$die_width - $keepout}] [expr {$die_height - $keepout}] $die_width $die_height]
+
+# banks: X north R0, X south MX, Y north R0, Y south MX, two columns
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    regexp {(\d+)\D*$} [$inst getName] -> index
+    dict set banks $index $inst
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
+    fail macro "expected banks 0 to 7, found [lsort [dict keys $banks]]"
+    exit 1
+}
+set expected {0 R0 3 0  1 R0 3 1  2 MX 2 0  3 MX 2 1  4 R0 1 0  5 R0 1 1  6 MX 0 0  7 MX 0 1}
+set rows [lsort -real -unique [lmap inst [dict values $banks] {um [[$inst getBBox] yMin]}]]
+set columns [lsort -real -unique [lmap inst [dict values $banks] {um [[$inst getBBox] xMin]}]]
+if {[llength $rows] != 4 || [llength $columns] != 2} {
+    fail macro "banks stand in [llength $rows] rows and [llength $columns] columns, not 4 and 2"
+}
+foreach {index orient row column} $expected {
+    set inst [dict get $banks $index]
+    set box [$inst getBBox]
+    set where [list [lsearch -real $rows [um [$box yMin]]] [lsearch -real $columns [um [$box xMin]]]]
+    if {[$inst getOrient] ne $orient} {
+        fail macro "bank $index is [$inst getOrient], not $orient"
+    } elseif {$where ne [list $row $column]} {
+        fail macro "bank $index stands in row $where, not [list $row $column]"
+    } elseif {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+        fail macro "bank $index is not fixed"
+    } else {
+        pass macro "bank $index $orient in row $row column $column"
+    }
+}
+set column_end [expr {[tcl::mathfunc::max {*}[lmap inst [dict values $banks] {um [[$inst getBBox] xMax]}]] + $halo}]
+set rows_top [lmap row $rows {expr {$row + [um [[[dict get $banks 0] getMaster] getHeight]]}}]
+
+# regions: the two channels and the logic column east of the banks
+set regions [dict create \
+    x_channel [list 0 [lindex $rows_top 2] $column_end [lindex $rows 3]] \
+    y_channel [list 0 [lindex $rows_top 0] $column_end [lindex $rows 1]] \
+    logic_column [list $column_end 0 $die_width $die_height] \
+    overall [list 0 0 $die_width $die_height]]
+proc inside {x y region} {
+    lassign $region x0 y0 x1 y1
+    expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+proc clipped_area {box region} {
+    lassign $region x0 y0 x1 y1
+    set width [expr {min([um [$box xMax]], $x1) - max([um [$box xMin]], $x0)}]
+    set height [expr {min([um [$box yMax]], $y1) - max([um [$box yMin]], $y0)}]
+    expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
+}
+set free {}
+set used {}
+dict for {name region} $regions {
+    dict set free $name 0.0
+    dict set used $name 0.0
+    foreach row [$block getRows] {
+        dict set free $name [expr {[dict get $free $name] + [clipped_area [$row getBBox] $region]}]
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    dict for {name region} $regions {
+        if {[inside $x $y $region]} { dict set used $name [expr {[dict get $used $name] + $area}] }
+    }
+}
+set overall [expr {[dict get $used overall] / [dict get $free overall]}]
+dict for {name region} $regions {
+    if {[dict get $free $name] <= 0} { fail utilization "$name has no rows"; continue }
+    set ratio [expr {[dict get $used $name] / [dict get $free $name]}]
+    set text [format "%s %.1f%% (%.0f of %.0f um2)" $name [expr {100 * $ratio}] [dict get $used $name] [dict get $free $name]]
+    if {$ratio > $utilization_max} {
+        fail utilization "$text, above [expr {100 * $utilization_max}]%"
+    } elseif {abs($ratio - $overall) > $utilization_spread} {
+        fail utilization [format "%s, %.1f points from the overall figure" $text [expr {100 * abs($ratio - $overall)}]]
+    } else {
+        pass utilization $text
+    }
+}
+
+# keep-out: no cell, pin, wire or via
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] {*}$keepout_box]} { lappend intruders [$inst getName] }
+}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[overlaps $box {*}$keepout_box]} { lappend intruders "pin [$term getName]" }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[overlaps $box {*}$keepout_box]} { lappend intruders "[$net getName] on [box_layers $box]" }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$keepout_box]} {
+        lappend intruders "[$net getName] wiring"
+    }
+}
+if {[llength $intruders]} {
+    fail keepout "[llength $intruders] objects in the northeast keep-out, such as [lrange $intruders 0 4]"
+} else {
+    pass keepout "nothing in $keepout_box"
+}
+
+# pins: links west beside their channel, trigger word east below the keep-out, the rest south
+set x_channel [dict get $regions x_channel]
+set y_channel [dict get $regions y_channel]
+set misplaced {}
+set count 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set box [$term getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^link([0-7])_data} $name -> link]} {
+        set channel [expr {$link < 4 ? $x_channel : $y_channel}]
+        set ok [expr {$x < 1 && $y > [lindex $channel 1] && $y < [lindex $channel 3]}]
+    } elseif {$name eq "link_start"} {
+        set ok [expr {$x < 1 && (($y > [lindex $x_channel 1] && $y < [lindex $x_channel 3]) || ($y > [lindex $y_channel 1] && $y < [lindex $y_channel 3]))}]
+    } elseif {[string match trig_* $name]} {
+        set ok [expr {$x > $die_width - 1 && $y > $die_height / 3 && $y < 2 * $die_height / 3}]
+    } else {
+        set ok [expr {$y < 1 && $x > $column_end}]
+    }
+    if {!$ok} { lappend misplaced [format "%s at (%.1f %.1f)" $name $x $y] }
+    incr count
+}
+if {[llength $misplaced]} {
+    fail pins "[llength $misplaced] off their edge, such as [lrange $misplaced 0 4]"
+} else {
+    pass pins "$count signal pins on their edges"
+}
+
+# layers: signals on Metal1 to Metal5, supplies up to TopMetal1, nothing on TopMetal2
+set wrong {}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            foreach layer [box_layers $box] {
+                if {$layer eq "TopMetal2" || (!$supply && $layer ni $signal_layers)} { lappend wrong "[$net getName] on $layer" }
+            }
+        }
+    }
+}
+foreach term [$block getBTerms] {
+    set supply [expr {[$term getSigType] in {POWER GROUND}}]
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply ? $layer ne "TopMetal1" : $layer ni $signal_layers} { lappend wrong "pin [$term getName] on $layer" }
+        }
+    }
+}
+foreach script [glob -nocomplain [file dirname [info script]]/../flow/*.tcl] {
+    set text [read [set channel [open $script]]]
+    close $channel
+    foreach {match range} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
+        foreach layer [split $range -] {
+            if {$layer ni $signal_layers} { lappend wrong "[file tail $script] routes signals on $layer" }
+        }
+    }
+}
+if {[llength $wrong]} {
+    fail layers "[llength $wrong] shapes or settings on the wrong layer, such as [lrange $wrong 0 4]"
+} else {
+    pass layers "signals on Metal1 to Metal5, supply pins on TopMetal1, nothing on TopMetal2"
+}
+
+# scan chains: follow each scan_in through buffers to scan_out
+proc loads_through_buffers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            }
+        }
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "OUTPUT"} { lappend found $term }
+        }
+    }
+    return $found
+}
+proc centre {box} {
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} { expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])} }
+
+set domain {}
+foreach clock {core_clk axi_clk} {
+    foreach cell [all_registers -clock $clock -cells] { dict set domain [[sta::sta_to_db_inst $cell] getName] $clock }
+}
+set scan_flops [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? [$inst getName] : [continue]}}]
+set plain [lmap inst [$block getInsts] {expr {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+if {[llength $plain]} { fail scan "[llength $plain] flops without scan, such as [lrange $plain 0 4]" }
+
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set clock [expr {$chain < 7 ? "core_clk" : "axi_clk"}]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        fail scan "chain $chain has no ports"
+        continue
+    }
+    set order {}
+    set net [$scan_in getNet]
+    set end ""
+    while {1} {
+        set next [loads_through_buffers $net]
+        set flops [lmap item $next {expr {[string match *dbInst* $item] ? $item : [continue]}}]
+        if {[lsearch -exact $next $scan_out] >= 0} { set end $scan_out }
+        if {[llength $flops] > 1} { fail scan "chain $chain forks after [llength $order] flops"; break }
+        if {![llength $flops]} break
+        set inst [lindex $flops 0]
+        if {[lsearch -exact $order $inst] >= 0} { fail scan "chain $chain loops"; break }
+        lappend order $inst
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {$end eq "" || ![llength $order]} {
+        fail scan "chain $chain does not reach scan_out\[$chain\] ([llength $order] flops)"
+        continue
+    }
+    set mixed [lmap inst $order {
+        expr {[dict exists $domain [$inst getName]] && [dict get $domain [$inst getName]] eq $clock ? [continue] : [$inst getName]}
+    }]
+    set head [distance [centre [[lindex $order 0] getBBox]] [centre [$scan_in getBBox]]]
+    set tail [distance [centre [[lindex $order end] getBBox]] [centre [$scan_out getBBox]]]
+    set text [format "chain %d on %s, %d flops, ends %.0f and %.0f um from its pins" $chain $clock [llength $order] $head $tail]
+    if {[llength $mixed]} {
+        fail scan "$text, [llength $mixed] not on $clock, such as [lrange $mixed 0 2]"
+    } elseif {$head > $chain_end_max || $tail > $chain_end_max} {
+        fail scan "$text, beyond $chain_end_max um"
+    } else {
+        pass scan $text
+    }
+    incr chained [llength $order]
+}
+if {$chained != [llength $scan_flops]} {
+    fail scan "$chained of [llength $scan_flops] scan flops in the chains"
+} else {
+    pass scan "every one of $chained scan flops in a chain"
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: passed"
