@@ -87,3 +87,66 @@ $(EQUIV_DIR)/layout.proved: $(EQUIV_DIR)/layout.sha256
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/rtl.proved $(if $(filter-out $(SYNTH_DIR)/pzr.v,$(EQUIV_NETLIST)),$(EQUIV_DIR)/layout.proved)
+
+# four-state reset simulation
+# RESET_SOURCES may name a netlist instead of the rtl; the cells then come from the kit's models.
+RESET_DIR ?= $(BUILD)/reset
+RESET_SOURCES ?= $(RTL_SOURCES)
+RESET_MODELS = -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+RESET_SIM = $(SIM_CMD) sim --top reset_tb -nospecify +define+FUNCTIONAL --threads 1 --build-threads $(THREADS) $(RESET_MODELS)
+
+.PHONY: reset-sim reset-sim-fails
+reset-sim:
+	@mkdir -p $(RESET_DIR)
+	@for order in core_first axi_first; do \
+	    $(RESET_SIM) $(RESET_SOURCES) tests/reset/reset_tb.sv +$$order > $(RESET_DIR)/$$order.log 2>&1; status=$$?; \
+	    grep -h 'ERROR' $(RESET_DIR)/$$order.log | head -n 10; \
+	    echo "$$order: $$(grep -ho 'reset-sim .*' $(RESET_DIR)/$$order.log)"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^reset-sim PASS' $(RESET_DIR)/$$order.log; then exit 1; fi; \
+	done
+
+# the simulation must reject a threshold register whose clock gate ignores the reset, and a skipped core reset
+reset-sim-fails:
+	@mkdir -p $(RESET_DIR)/ungated
+	sed 's/(we_threshold & write_high) | rst)/(we_threshold \& write_high))/' rtl/pzr_axi_regs.v > $(RESET_DIR)/ungated/pzr_axi_regs.v
+	@! cmp -s rtl/pzr_axi_regs.v $(RESET_DIR)/ungated/pzr_axi_regs.v || { echo "no clock gate to break"; exit 1; }
+	@if $(RESET_SIM) $(filter-out rtl/pzr_axi_regs.v,$(RTL_SOURCES)) $(RESET_DIR)/ungated/pzr_axi_regs.v tests/reset/reset_tb.sv \
+	        > $(RESET_DIR)/ungated/sim.log 2>&1; then echo "reset-sim passed an ungated reset"; exit 1; fi
+	@grep -q 'THRESHOLD reads' $(RESET_DIR)/ungated/sim.log || { tail -n 20 $(RESET_DIR)/ungated/sim.log; exit 1; }
+	@grep -h 'ERROR' $(RESET_DIR)/ungated/sim.log | head -n 3
+	@if $(RESET_SIM) $(RTL_SOURCES) tests/reset/reset_tb.sv +skip_core_reset > $(RESET_DIR)/skipped.log 2>&1; then \
+	    echo "reset-sim passed a skipped core reset"; exit 1; fi
+	@grep -q 'trig_valid is unknown' $(RESET_DIR)/skipped.log || { tail -n 20 $(RESET_DIR)/skipped.log; exit 1; }
+	@grep -h 'ERROR' $(RESET_DIR)/skipped.log | head -n 3
+	@echo "reset-sim rejects both faults, as it must"
+
+# scan shift through every chain of a netlist of the layout, in the four-state simulator with the kit's cell models
+SCAN_STAGE ?= 6_placed
+SCAN_NETLIST = $(PNR_DIR)/$(SCAN_STAGE).v
+SCAN_DIR ?= $(BUILD)/scan
+SCAN_SIM = $(SIM_CMD) sim --top scan_tb -nospecify +define+FUNCTIONAL --threads 1 --build-threads $(THREADS) $(RESET_MODELS)
+
+.PHONY: scan-sim scan-sim-fails
+.SECONDEXPANSION:
+scan-sim: $$(PNR_DIR)/$$(SCAN_STAGE).odb
+	@mkdir -p $(SCAN_DIR)
+	$(TCLSH) tests/scan/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)
+	@$(SCAN_SIM) -I $(SCAN_DIR) $(SCAN_NETLIST) tests/scan/scan_tb.sv > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(chain|scan-sim)' $(SCAN_DIR)/sim.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^scan-sim PASS' $(SCAN_DIR)/sim.log; then tail -n 5 $(SCAN_DIR)/sim.log; exit 1; fi
+
+# the simulation must reject chains 1 and 2 crossed at one flop, against the chains of the intact netlist
+scan-sim-fails: $$(PNR_DIR)/$$(SCAN_STAGE).odb
+	@mkdir -p $(SCAN_DIR)/crossed/trace
+	$(TCLSH) tests/scan/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/crossed > /dev/null
+	$(TCLSH) tests/scan/cross_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/crossed/chains.txt $(SCAN_DIR)/crossed/pzr.v
+	@if $(TCLSH) tests/scan/scan_chains.tcl $(SCAN_DIR)/crossed/pzr.v $(SCAN_DIR)/crossed/trace > $(SCAN_DIR)/crossed/trace.log; then \
+	    echo "chain tracing passed crossed chains"; exit 1; fi
+	@grep FAIL $(SCAN_DIR)/crossed/trace.log
+	@if $(SCAN_SIM) -I $(SCAN_DIR)/crossed $(SCAN_DIR)/crossed/pzr.v tests/scan/scan_tb.sv > $(SCAN_DIR)/crossed/sim.log 2>&1; then \
+	    echo "scan-sim passed crossed chains"; exit 1; fi
+	@grep -q 'scan-sim FAIL' $(SCAN_DIR)/crossed/sim.log || { tail -n 20 $(SCAN_DIR)/crossed/sim.log; exit 1; }
+	@grep -E '^chain|scan-sim FAIL' $(SCAN_DIR)/crossed/sim.log | sed 's/^.*scan-sim/scan-sim/'
+	@echo "scan-sim rejects the crossed chains, as it must"
