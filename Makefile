@@ -42,7 +42,7 @@ place: $(PNR_DIR)/6_placed.odb
 
 # floorplan and scan targets of the placed design
 CHECK_DEF ?= $(PNR_DIR)/6_placed.def
-CHECK = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
+CHECK = CHECK_SYNTH_RESULTS=$(SYNTH_DIR)/results.txt openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(PNR_DIR)/6_placed.odb
