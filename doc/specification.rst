@@ -254,23 +254,24 @@ uncertainty and derate, which the flow meets with delay cells on the driven pins
 Floorplan
 ---------
 
-The die is about 1,860 x 1,240 um. The two SRAM columns take the west 1,420 um, and each plane's four banks face one
-horizontal channel.
+The die is 1,716.48 x 1,144.08 um (1,963,790 um2), a 3:2 rectangle fixed at RTL freeze (see `Outline`_). The two SRAM
+columns take the west 1,419 um, and each plane's four banks face one horizontal channel.
 
 =====================  ==========  ==========  ===========  ==================================
 Rows, north to south   West        East        Orientation  Pins face
 =====================  ==========  ==========  ===========  ==================================
 X north                bank 0      bank 1      R0           south, into the X channel
-X channel, 155 um
+X channel, 115.5 um
 X south                bank 2      bank 3      MX           north, into the X channel
 spine, 10 um
 Y north                bank 4      bank 5      R0           south, into the Y channel
-Y channel, 155 um
+Y channel, 115.5 um
 Y south                bank 6      bank 7      MX           north, into the Y channel
 =====================  ==========  ==========  ===========  ==================================
 
-Each channel holds its plane's input and read registers, its peak finder and, in its east third, the per-group
-selection. East of the columns a logic column about 440 um wide holds the running-list merges, the pairing between
+The outer banks stand one 12 um halo from the die edge, and the channels take the rest of the height. Each channel
+holds its plane's input and read registers, its peak finder and, in its east third, the per-group selection. East of
+the columns a logic column 297.5 um wide holds the running-list merges, the pairing between
 them, the classifier and the AXI registers. The links enter on the west edge level with their plane's channel. The
 trigger word leaves in the middle of the east edge, below the keep-out. AXI, scan, clock and reset pins sit on the
 south edge under the logic column.
@@ -290,12 +291,35 @@ Port budgets
    8.3167 - 6.7 - 0.25 = 1.37 ns. The last figure is why every chain starts and ends at the south edge.
 
 Macro stack
-   Four bank rows of 219.77 um, two channels of 155 um and the spine of 10 um take 1,199 of the 1,240 um height. Two
-   banks of 685.49 um with their halos take 1,371 of the 1,420 um column width.
+   Four bank rows of 219.77 um, the spine of 10 um and the two halos of 12 um at the die edges take 913.08 um of the
+   1,144.08 um height, which leaves 115.5 um between the banks of each channel, 91.5 um of it outside the halos. Two
+   banks of 685.49 um with their halos take 1,418.98 um of the width.
 
 Static IR drop
    The block's share of the drop is 3% per rail. With about 100 mW in total the Metal5 and TopMetal1 straps keep the
    estimate well inside it; the sign-off run measures it.
+
+Outline
+-------
+
+The RTL is frozen as committed in 502aeb1, and from then on a change to it is an ECO. The outline was fixed at that
+freeze so that the synthesized cells fill 52% of the area that the banks, their 12 um
+halos and the keep-out leave free. The frozen RTL synthesizes to 18,974 cells with 291,521 um2 of standard cells at
+the slow corner (``PEAK_SLOTS`` = 4, see `Size`_).
+
+=============================================================  ==============
+Quantity                                                       um2
+=============================================================  ==============
+free area needed, 291,521 / 0.52                               560,617
+banks with halos, 1,418.98 x 961.08 (halos merge in the spine)   1,363,753
+keep-out, 200 x 200                                            40,000
+die, sum of the above                                          1,964,370
+=============================================================  ==============
+
+A 3:2 rectangle of that area is 1,716.6 x 1,144.4 um. On the placement grid (0.48 um across, 0.42 um up) the die is
+1,716.48 x 1,144.08 um, or 1,963,790 um2, and the synthesized cells then fill 52.0% of the 560,128 um2 left free.
+The floorplan check recomputes this figure on every placed design. Placement adds scan flip-flops, port buffers,
+tie cells and repairs, which bring the placed cells to about 69% of the row area.
 
 Size
 ----

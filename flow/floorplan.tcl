@@ -6,8 +6,8 @@ link_design pzr
 read_sdc $::env(PNR_SDC)
 
 # die and rows, the core notched around the northeast keep-out
-set die_width 1860
-set die_height 1240
+set die_width 1716.48
+set die_height 1144.08
 set keepout 200
 set margin_x 7.68
 set margin_y 7.56

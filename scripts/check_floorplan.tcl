@@ -13,8 +13,12 @@ read_sdc $::env(PNR_SDC)
 # targets
 set keepout 200.0
 set halo 12.0
-set utilization_max 0.65
-set utilization_spread 0.15
+set start_utilization 0.52
+set start_tolerance 0.01
+# after scan, buffers and repair the cells grow by about a third; 71% routed clean
+set utilization_max 0.75
+# the regions stay within ten points of each other (design-review finding R6)
+set utilization_spread 0.10
 set chain_end_max 250.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
@@ -114,6 +118,50 @@ foreach inst [$block getInsts] {
     }
 }
 set overall [expr {[dict get $used overall] / [dict get $free overall]}]
+
+# starting utilization: synthesized cell area over the die less the banks with their halos and the keep-out
+proc union_area {boxes} {
+    set xs [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+    set ys [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2}]
+            set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2}]
+            foreach box $boxes {
+                if {[inside $x $y $box]} {
+                    set area [expr {$area + ([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+set blocked [lmap inst [dict values $banks] {
+    set box [$inst getBBox]
+    list [expr {max(0, [um [$box xMin]] - $halo)}] [expr {max(0, [um [$box yMin]] - $halo)}] \
+        [expr {min($die_width, [um [$box xMax]] + $halo)}] [expr {min($die_height, [um [$box yMax]] + $halo)}]
+}]
+lappend blocked $keepout_box
+set start_free [expr {$die_width * $die_height - [union_area $blocked]}]
+set results [open $::env(CHECK_SYNTH_RESULTS)]
+set text [read $results]
+close $results
+if {![regexp -line {^area (\S+)$} $text -> synth_area]} {
+    fail utilization "no area in $::env(CHECK_SYNTH_RESULTS)"
+} else {
+    set bank_master [[lindex [dict values $banks] 0] getMaster]
+    set cell_area [expr {$synth_area - 8 * [um [$bank_master getWidth]] * [um [$bank_master getHeight]]}]
+    set ratio [expr {$cell_area / $start_free}]
+    set text [format "start %.1f%% (synthesized cells %.0f of %.0f um2 free, die %.2f x %.2f um)" \
+        [expr {100 * $ratio}] $cell_area $start_free $die_width $die_height]
+    if {abs($ratio - $start_utilization) > $start_tolerance} {
+        fail utilization "$text, not [expr {100 * $start_utilization}]%"
+    } else {
+        pass utilization $text
+    }
+}
 dict for {name region} $regions {
     if {[dict get $free $name] <= 0} { fail utilization "$name has no rows"; continue }
     set ratio [expr {[dict get $used $name] / [dict get $free $name]}]
