@@ -12,7 +12,8 @@ export PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_FUNC_SDC FLOW_HOME
 
 # layout stages
 # Each stage starts from the previous checkpoint and reruns only when the content of its scripts or of the
-# stages before it changes.
+# stages before it changes. A failed stage loses its checkpoint, because the placement stage checks the functional
+# constraints after it has written it.
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).sha256) $(4) FORCE
 	$$(call content_stamp,$(if $(3),$(PNR_DIR)/$(3).sha256) flow/setup.tcl flow/$(2) $(4),$$(PNR_VERSION))
@@ -20,7 +21,7 @@ $(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).sha256) $(4) FORCE
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
-	$$(PNR) flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
+	$$(PNR) flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || { rm -f $(PNR_DIR)/$(1).odb; tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
@@ -58,6 +59,45 @@ check-floorplan-fails: $(PNR_DIR)/6_placed.odb
 	@grep -q '^FAIL macro' $(PNR_DIR)/bad_macro/check.log || { tail -n 20 $(PNR_DIR)/bad_macro/check.log; exit 1; }
 	@grep '^FAIL' $(PNR_DIR)/bad_macro/check.log
 	@echo "check-floorplan rejects the broken design, as it must"
+
+# the placement stage must stop on a name that matches nothing, an unconstrained endpoint, an illegal bank and a
+# supply pin off its net, and a failed stage must leave no checkpoint behind
+FAILS_DIR = $(PNR_DIR)/place_fails
+
+define stage_must_fail
+	@if PNR_DIR=$(FAILS_DIR)/$(1) $(3) $(PNR) flow/$(2) > $(FAILS_DIR)/$(1)/stage.log 2>&1; then \
+	    echo "flow/$(2) passed the $(1) case"; exit 1; fi
+	@grep -q '$(4)' $(FAILS_DIR)/$(1)/stage.log || { tail -n 20 $(FAILS_DIR)/$(1)/stage.log; exit 1; }
+	@echo "$(1): $$(grep -m 1 -o '$(4).*' $(FAILS_DIR)/$(1)/stage.log | cut -c 1-160)"
+endef
+
+.PHONY: place-fails
+place-fails: $(PNR_DIR)/5_stitch.odb
+	@rm -rf $(FAILS_DIR)
+	@mkdir -p $(addprefix $(FAILS_DIR)/,unmatched unconstrained off_grid overlap open_supply)
+	@cp constraints/pzr_flow.sdc constraints/pzr_func.sdc $(FAILS_DIR)/unmatched
+	@echo 'set_false_path -from [get_ports link8_data*]' >> $(FAILS_DIR)/unmatched/pzr_flow.sdc
+	$(call stage_must_fail,unmatched,floorplan.tcl,PNR_SDC=$(FAILS_DIR)/unmatched/pzr_flow.sdc,names something)
+	@cp constraints/pzr_flow.sdc $(FAILS_DIR)/unconstrained
+	@sed '/$$link_inputs$$/d' constraints/pzr_func.sdc > $(FAILS_DIR)/unconstrained/pzr_func.sdc
+	@! cmp -s constraints/pzr_func.sdc $(FAILS_DIR)/unconstrained/pzr_func.sdc || { echo "no link input delay to remove"; exit 1; }
+	@cp $(PNR_DIR)/5_stitch.odb $(FAILS_DIR)/unconstrained
+	$(call stage_must_fail,unconstrained,repair.tcl,PNR_SDC=$(FAILS_DIR)/unconstrained/pzr_flow.sdc,constraints leave)
+	@for fault in off_grid overlap open_supply; do \
+	    FAULT=$$fault GOOD_DB=$(PNR_DIR)/5_stitch.odb BAD_DB=$(FAILS_DIR)/$$fault/5_stitch.odb $(PNR) tests/cases/bad_placement.tcl \
+	        > $(FAILS_DIR)/$$fault/make.log 2>&1 || { tail -n 20 $(FAILS_DIR)/$$fault/make.log; exit 1; }; done
+	$(call stage_must_fail,off_grid,repair.tcl,,off the)
+	$(call stage_must_fail,overlap,repair.tcl,,overlaps)
+	$(call stage_must_fail,open_supply,repair.tcl,,supply pins off)
+	@mkdir -p $(FAILS_DIR)/functional
+	@cp constraints/pzr_func.sdc $(FAILS_DIR)/functional
+	@echo 'set_max_delay 5.0 -to [get_ports trig_flag]' >> $(FAILS_DIR)/functional/pzr_func.sdc
+	@if $(MAKE) --no-print-directory place PNR_DIR=$(FAILS_DIR)/functional PNR_FUNC_SDC=$(FAILS_DIR)/functional/pzr_func.sdc \
+	        > $(FAILS_DIR)/functional/make.log 2>&1; then echo "make place passed a functional constraint that names nothing"; exit 1; fi
+	@grep -q 'names something' $(FAILS_DIR)/functional/make.log || { tail -n 20 $(FAILS_DIR)/functional/make.log; exit 1; }
+	@test ! -e $(FAILS_DIR)/functional/6_placed.odb || { echo "the failed placement stage kept its checkpoint"; exit 1; }
+	@echo "functional: $$(grep -m 1 -o 'names something.*' $(FAILS_DIR)/functional/make.log | cut -c 1-160), no checkpoint kept"
+	@echo "the placement stage stops on every fault, as it must"
 
 # layout picture
 runs/placed.png: $(PNR_DIR)/6_placed.odb scripts/picture.tcl
@@ -127,5 +167,14 @@ check: model-test
 	signoff run signoff/pzr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
-	$(MAKE) check-floorplan check-floorplan-fails
+	$(MAKE) check-floorplan check-floorplan-fails place-fails
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
+
+# whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
+
+.PHONY: signoff
+signoff: gds
+	$(MAKE) check-routed check-routed-fails check-floorplan scan-sim reset-sim stage-table
+	$(MAKE) scan-sim SCAN_STAGE=10_final
+	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)

@@ -38,6 +38,11 @@ set before [net_pins]
 global_route -start_incremental
 source [file dirname [info script]]/bank_clocks.tcl
 puts "route: [delay_read_clocks 0.05] buffers added ahead of read registers"
+# sign-off extracts the slow corner with 12% more capacitance than these nominal rules, and judges the scan
+# enable's nets, which the functional constraints hold constant, in both modes
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.1
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_libraries
 read_verilog $::env(PNR_NETLIST)
 link_design pzr
-read_sdc $::env(PNR_SDC)
+read_constraints $::env(PNR_SDC)
 
 # die and rows, the core notched around the northeast keep-out
 set die_width 1716.48
@@ -85,6 +85,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # rows cleared from halos and blockages
 cut_rows -halo_width_x $halo -halo_width_y $halo
+check_macros
 
 # pins
 proc spread_pins {names layer edge from to} {

@@ -23,7 +23,10 @@ global_route -congestion_report_file $build/8_grt.congestion.rpt
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+# margins for the detour that detailed routing adds, with the scan enable's nets free as in shift mode
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1

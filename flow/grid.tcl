@@ -27,5 +27,6 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 pdngen
 
 foreach net {VDD VSS} { check_power_grid -net $net }
+check_supplies
 
 save_stage 3_grid

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 load_stage 5_stitch
+check_macros
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -14,6 +15,8 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies
+check_constraints flow
 
 save_stage 6_placed
 write_verilog $build/6_placed.v
@@ -46,7 +49,8 @@ foreach clock {core_clk axi_clk} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 
-read_sdc $::env(PNR_FUNC_SDC)
+read_constraints $::env(PNR_FUNC_SDC)
+check_constraints func
 set channel [open $report a]
 report_slack $channel func
 close $channel

@@ -20,7 +20,7 @@ proc load_stage {name} {
     global build platform
     read_libraries
     read_db $build/$name.odb
-    read_sdc $::env(PNR_SDC)
+    read_constraints $::env(PNR_SDC)
     source $platform/setRC.tcl
 }
 
@@ -28,6 +28,67 @@ proc save_stage {name} {
     global build
     write_db $build/$name.odb
     write_def $build/$name.def
+}
+
+# stage gates
+# The constraints read without a single warning, so a name that matches nothing stops the stage.
+proc read_constraints {file} {
+    with_output_to_variable text [list read_sdc $file]
+    puts -nonewline $text
+    if {[regexp -nocase -line {^.*warning.*$} $text line]} { error "[file tail $file] names something that is not there: $line" }
+}
+
+proc check_constraints {mode} {
+    with_output_to_variable text {check_setup -verbose}
+    puts -nonewline $text
+    if {[string trim $text] ne ""} { error "$mode constraints leave endpoints, ports or clock pins unconstrained" }
+}
+
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} { lappend open [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins off their supply net, such as [lrange $open 0 4]" }
+}
+
+# banks fixed on the track grid, inside the die and clear of each other and of the blockages
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set areas [lmap blockage [$block getBlockages] {list "a placement blockage" [$blockage getBBox]}]
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is [$inst getPlacementStatus]" }
+        if {([$box xMin] - $x_origin) % $x_step || ([$box yMin] - $y_origin) % $y_step} {
+            lappend faults [format "%s at (%.3f %.3f) is off the %.2f x %.2f um grid" $name \
+                [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {$x_step / $dbu}] [expr {$y_step / $dbu}]]
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name reaches outside the die"
+        }
+        foreach area $areas {
+            lassign $area other other_box
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend areas [list $name $box]
+    }
+    if {[llength $faults]} { error "illegal banks: [join $faults {, }]" }
 }
 
 # flip-flops and their scan twins

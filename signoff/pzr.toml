@@ -1,10 +1,14 @@
 include = "signoff/pzr.limits.toml"
 design = "design.json"
 
+# the layout folder can be switched for trial layouts: -D layout=pnr_trial
+[vars]
+layout = "pnr"
+
 [files]
 synth = "build/synth/pzr.v"
-def = "build/pnr/10_final.def"
-gds = "build/pnr/pzr.gds"
+def = "build/$layout/10_final.def"
+gds = "build/$layout/pzr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
