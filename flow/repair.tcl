@@ -5,11 +5,8 @@ check_macros
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# port buffers, tie cells beside their loads, then limits, scan_en tree included
-# A tie cell drives weakly, so one that global placement left far from its flop breaks the slew limit.
+# port buffers, then limits, scan_en tree and tie cells included
 buffer_ports -inputs -outputs
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design
 detailed_placement
