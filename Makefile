@@ -178,3 +178,42 @@ signoff: gds
 	$(MAKE) check-routed check-routed-fails check-floorplan scan-sim reset-sim stage-table
 	$(MAKE) scan-sim SCAN_STAGE=10_final
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# hand-off views for the top level
+# Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
+# takes figures of the slow one.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC ?= constraints/pzr_views.sdc
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+
+$(HANDOFF_DIR)/pzr.gds: $(PNR_DIR)/pzr.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pzr.v: $(PNR_DIR)/10_final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/10_final.v $@
+
+$(HANDOFF_DIR)/pzr_%.lib $(HANDOFF_DIR)/pzr_%.spef: $(PNR_DIR)/10_final.odb flow/setup.tcl flow/handoff.tcl $(HANDOFF_SDC)
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	    || { rm -f $(HANDOFF_DIR)/pzr_$*.lib $(HANDOFF_DIR)/pzr_$*.spef; tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+$(HANDOFF_DIR)/pzr.lef $(HANDOFF_DIR)/pzr.sdc &: $(PNR_DIR)/10_final.odb flow/setup.tcl flow/handoff_abstract.tcl $(PNR_FUNC_SDC)
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) $(PNR) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	    || { rm -f $(HANDOFF_DIR)/pzr.lef $(HANDOFF_DIR)/pzr.sdc; tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pzr.gds pzr.v pzr.lef pzr.sdc pzr_slow.lib pzr_fast.lib pzr_slow.spef pzr_fast.spef)
+
+# every view read back: the abstract against the routed design, both timing views, and the netlist with its
+# constraints and parasitics timed at each corner
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	$(HANDOFF_ENV) openroad -no_init -threads $(PNR_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/check.log; exit 1; }
+	@grep -E '^(FAIL|supply|signal|slow|fast|pzr)' $(HANDOFF_DIR)/check.log
+	@for corner in slow fast; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner sta -no_init -exit flow/handoff_timing.tcl > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
+	    grep -E ' slack |drivers without' $(HANDOFF_DIR)/timing_$$corner.log; done

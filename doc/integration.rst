@@ -1,0 +1,206 @@
+Warkworth-PZR integration notes
+===============================
+
+``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and about
+28,000 standard cells, fill cells aside. It runs on ``core_clk`` at 120.24 MHz and on ``axi_clk`` at 60.12 MHz, both
+from the chip's clock unit. The top level takes it as a hard macro through the views below. Its function and ports are
+specified in *Warkworth-PZR specification* and *Warkworth-PZR interface*.
+
+Views
+-----
+
+``make handoff`` writes every view from the routed database into ``build/handoff`` (``HANDOFF_DIR``) and then reads
+each one back. The routed database itself comes from ``make route gds``.
+
+=================  ===============================================================================================
+File               Contents
+=================  ===============================================================================================
+``pzr.gds``        merged layout, with every standard cell and bank taken from the kit's own GDS
+``pzr.lef``        abstract: outline, pins with antenna data, obstructions (see `Obstructions`_)
+``pzr.v``          routed netlist without fill cells, as the layout flow writes it
+``pzr.sdc``        functional constraints of the block, written from the routed design
+``pzr_slow.lib``   timing view at 1.08 V, 125 C, with the slow cell and SRAM Liberty
+``pzr_fast.lib``   timing view at 1.32 V, -40 C, with the fast cell Liberty and the SRAM's -55 C view
+``pzr_slow.spef``  parasitics of the routed wires, for the slow view
+``pzr_fast.spef``  parasitics of the routed wires, for the fast view
+=================  ===============================================================================================
+
+The Liberty cell is named ``pzr`` in both views, in the libraries ``pzr_slow`` and ``pzr_fast``. The netlist, the SDC
+and either SPEF together time the block on its own, and serve for flat timing across the levels, with the SPEF read
+for the instance path of the block.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a session that holds its corner alone, because with both corners loaded the fast view takes
+the slow corner's figures. The views are built from constraints that differ from the functional ones as follows:
+
+* The 5% early and late derates on cells and nets are kept, so setup and hold include the block's own on-chip
+  variation. A top that derates the block's instance again counts the clock-to-output twice, which costs about
+  0.1 ns at the slow corner and is on the safe side.
+* Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
+* ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode. The other arcs are within
+  0.4 ps of those with ``scan_en`` held low.
+
+Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
+below are read at the first point of each table (an ideal clock edge and the least load), in ns.
+
+==========================================  ============  ============
+Figure                                      Slow          Fast
+==========================================  ============  ============
+``core_clk`` insertion, least to most       0.75 to 1.17  0.34 to 0.51
+``axi_clk`` insertion, least to most        0.35 to 0.44  0.16 to 0.20
+``trig_word``, ``trig_valid`` clock-to-Q    1.52 to 1.90  0.64 to 0.80
+``s_axi_*`` outputs, clock-to-Q             0.89 to 1.12  0.37 to 0.47
+``scan_out``, clock-to-Q                    0.97 to 1.66  0.41 to 0.72
+Link inputs and ``link_start``, setup       0.92          0.35
+Link inputs and ``link_start``, hold        0.53          0.24
+``s_axi_*`` inputs, setup                   2.25          0.91
+``s_axi_*`` inputs, hold                    -0.04         -0.01
+``core_rst_n``, ``axi_rst_n``, setup        0.59          0.23
+``core_rst_n``, ``axi_rst_n``, hold         0.39          0.18
+``scan_in``, setup and hold                 0.28, 0.41    0.10, 0.19
+``scan_en``, setup                          5.91          2.53
+==========================================  ============  ============
+
+Setup and hold are the worst of each group, counted from the clock edge at the block's pin.
+
+Parasitics
+~~~~~~~~~~
+
+Both SPEF files are extracted with the platform's rules for the kit, which hold one nominal model, so the two files
+carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
+capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views built from such scaled
+parasitics differ from the handed-over ones, at the first point of each table, within these ranges in ps:
+
+=========================  ==============  ==============
+Arc                        Slow            Fast
+=========================  ==============  ==============
+clock-to-Q                 0 to +92        -36 to 0
+setup, ``scan_en``         up to +296      down to -116
+setup, other inputs        -38 to +116     -46 to +17
+hold                       -96 to +41      -19 to +37
+clock insertion            up to +41       down to -20
+=========================  ==============  ==============
+
+A top that times against the sign-off command's corners should keep that much margin at the block's ports.
+
+Physical interface
+------------------
+
+Pins
+~~~~
+
+Every signal pin is 1.0 um deep and 0.2 um wide and touches the die edge. Positions are pin centres in um along the
+edge, counted from the southwest corner.
+
+==================================================  ======  ======  =====================
+Pins                                                Edge    Layer   Position
+==================================================  ======  ======  =====================
+``link_start``, ``link0_data`` to ``link3_data``    west    Metal3  y 801.36 to 908.04
+``link4_data`` to ``link7_data``                    west    Metal3  y 236.04 to 342.72
+``trig_valid``, ``trig_word``                       east    Metal3  y 513.24 to 630.84
+``scan_*``, ``core_clk``, ``axi_clk``, resets       south   Metal2  x 1,429.92 to 1,475.04
+``s_axi_*``                                         south   Metal2  x 1,477.44 to 1,695.36
+==================================================  ======  ======  =====================
+
+Links 0 to 3 carry the X plane and links 4 to 7 the Y plane. No pin lies on the north edge. The exact order stands
+in the abstract.
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are offered as vertical TopMetal1 straps, 2.2 um wide, 22 for ``VDD`` and 23 for ``VSS``, each net
+at a pitch of 75.6 um with the two nets 37.8 um apart. They run from about y 7 to y 1,134.22, except the five straps
+east of x 1,516.48, which end at y 942.44 below the keep-out. The banks' array supply is joined to ``VDD`` inside the
+block. The top joins the straps from TopMetal2 with vias alone. TopMetal2 carries nothing of the block and is
+free for the top everywhere but in the keep-out.
+
+Obstructions
+~~~~~~~~~~~~
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so the top routes over the block on
+TopMetal2 only. The supply straps stay reachable as pins within the TopMetal1 obstruction.
+
+Keep-out
+~~~~~~~~
+
+The square of 200 x 200 um at the northeast corner (x 1,516.48 to 1,716.48, y 944.08 to 1,144.08) holds no cell, wire
+or pin of the block, on any layer. It is kept for the chip's process and total-dose monitor. The abstract obstructs it
+on TopMetal2 as well, so the top must route no wire of its own across it.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
+rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
+with both edges at the same time at its pins. On the handed-over netlist, the domain crossings leave room for
+``axi_clk`` to reach its pin up to 0.21 ns before ``core_clk`` or up to 0.40 ns after it, both set by hold at the fast
+corner with the hold uncertainty below already counted. The top must keep the two pins within that window.
+
+=============  ============  ======================  =====================
+Clock          Frequency     Setup uncertainty       Hold uncertainty
+=============  ============  ======================  =====================
+``core_clk``   120.24 MHz    250 ps                  50 ps
+``axi_clk``    60.12 MHz     500 ps                  50 ps
+=============  ============  ======================  =====================
+
+``core_rst_n`` and ``axi_rst_n`` are synchronous and active low, each sampled by a register on its own clock. Their
+clocks must run while they are asserted, and either can be asserted alone. What each reset alone does is stated in
+*Warkworth-PZR specification*, Clocks and resets.
+
+``scan_en`` must be low in functional operation. In scan shift both clocks run at 25 MHz and every port gets the
+tester's 6.7 ns budget.
+
+Port budgets
+------------
+
+The block was closed against the delays below at both corners. Each counts from the mean arrival of its clock at the
+block's registers, not from the clock pin, so the top's own path to a port must fit the budget measured from the same
+edge. Their derivation is in *Warkworth-PZR specification*, Budgets.
+
+========================================================  ============  ============  ============  ======
+Ports                                                     Clock         Max, ns       Min, ns       Load
+========================================================  ============  ============  ============  ======
+``link*_data``, ``link_start``                            ``core_clk``  input 3.7     input 0.0     10 fF
+``trig_word``, ``trig_valid``                             ``core_clk``  output 4.2    output 0.0    20 fF
+``s_axi_*``                                               ``axi_clk``   6.7           0.0           10 fF
+``core_rst_n``                                            ``core_clk``  input 6.7     input 0.0     10 fF
+``axi_rst_n``                                             ``axi_clk``   input 6.7     input 0.0     10 fF
+``scan_en``, ``scan_in`` and ``scan_out`` of chains 0-6   ``core_clk``  6.7           0.0           10 fF
+``scan_in[7]``, ``scan_out[7]``                           ``axi_clk``   6.7           0.0           10 fF
+========================================================  ============  ============  ============  ======
+
+The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In ``pzr.sdc`` each port
+delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in ``pzr.v``.
+
+SRAM models
+-----------
+
+Every timing figure of the block and of its views rests on the kit's Liberty views of
+``RM_IHPSG13_2P_512x32_c2_bm_bist``. The slow corner uses its 1.08 V, 125 C view. The kit has no -40 C view, so the
+fast corner pairs the cells at 1.32 V, -40 C with the SRAM's 1.32 V, -55 C view. These are the kit's corner views,
+not a typical-only or abstract model.
+
+Static IR drop
+--------------
+
+The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
+(*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the
+pads to these pins, within what remains of the chip's limit. The block draws about 100 mW.
+
+Checks
+------
+
+``make handoff`` fails unless the following hold:
+
+* Every port of the routed design has a pin in the abstract on the same layer and at the same place, and no pin is in
+  the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
+* Metal1 to TopMetal1 are obstructed over the outline, and TopMetal2 in the keep-out only.
+* Both Liberty views read back, hold every signal pin, and every output's clock-to-output at the fast corner is below
+  that at the slow corner.
+* ``pzr.v`` links with the kit's Liberty at each corner and reads ``pzr.sdc`` without a warning. Every net with a load
+  has parasitics in that corner's SPEF, and setup and hold slack of both clocks are positive.
+
+The GDS is a copy of the merged layout and is not read back here. The views are not compared with flat timing of a
+top, and the antenna figures of the abstract are the writer's and are not checked against the layout.
