@@ -6,6 +6,7 @@ from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from directed import core_bins, near_equal, peak_bins, peak_shapes, pick_more, scattered, search_bins  # noqa: E402
 from pzr_model import (  # noqa: E402
     STRIPS, Config, Cycle, ModelAmbiguity, PzrModel, ReadOp, WriteOp, assignment_sums, find_peaks,
     pack_crossing, select_peaks, trigger_word,
@@ -23,9 +24,10 @@ DELAY = 0x18
 STATUS = 0x1C
 TRIG_COUNT = 0x20
 REGISTERS = [CONTROL, THRESHOLD, PEAK_CUT, TOLERANCE, MARGIN, CORE_CUT, DELAY, STATUS, TRIG_COUNT]
+RW_REGISTERS = [THRESHOLD, PEAK_CUT, TOLERANCE, MARGIN, CORE_CUT, DELAY]
 
 MAX_CYCLES = 16384
-MAX_OPS = 256
+MAX_OPS = 1024
 
 # the testbench runs the default PEAK_SLOTS; --slots 3 writes cases for a build with 3
 SLOTS = 4
@@ -133,6 +135,14 @@ class Builder:
     def configure(self, t, values):
         for addr, value in values.items():
             self.write(addr, value, t)
+        return t
+
+    def reconfigure(self, values):
+        """commit new values with traffic running, and wait until the marked crossing has passed"""
+        t = self.configure(self.axi_now(), values)
+        self.commit(t)
+        while self.now() < 2 * (t + 3 * len(values) + 6) + 30:
+            self.traffic(1)
         return t
 
     # resets, as core cycle and axi edge ranges
@@ -294,6 +304,29 @@ def run_ghost(seed=2):
             b.cross(x, y)
     b.traffic(6)
 
+    # second best in every reachable place, margins around the real difference
+    covered = set()
+    for margin, tolerance in ((3, 6), (8, 10), (14, 16), (24, 8), (40, 20)):
+        cfg = Config(peak_cut=8, tolerance=tolerance, margin=margin, core_cut=0)
+        picked = pick_more(lambda: near_equal(rng, SLOTS), lambda c: search_bins(c[0], c[1], cfg, SLOTS),
+                           covered, 60, 400)
+        b.reconfigure({MARGIN: margin, TOLERANCE: tolerance, CORE_CUT: 0})
+        for x, y in picked:
+            b.cross(x, y)
+    b.search_bins = len(covered)
+
+    # every bit of the strips of both leading cores
+    covered = set()
+    for tolerance, core_cut in ((0x1FF, 0), (12, 0), (40, 200), (5, 0)):
+        cfg = Config(peak_cut=8, tolerance=tolerance, margin=32, core_cut=core_cut)
+        picked = pick_more(lambda: scattered(rng, SLOTS), lambda c: core_bins(c[0], c[1], cfg, SLOTS),
+                           covered, 120, 600)
+        b.reconfigure({MARGIN: 32, TOLERANCE: tolerance, CORE_CUT: core_cut})
+        for x, y in picked:
+            b.cross(x, y)
+    b.core_bins = len(covered)
+    b.traffic(6)
+
     def check(model):
         flags = [(w >> 45) & 1 for v, w in model.trig if v]
         if not any(flags) or all(flags):
@@ -391,6 +424,19 @@ def run_saturation(seed=3):
     b.traffic(4)
     for x, y in cases:
         b.cross(x, y)
+
+    # peak tests with neighbours a few LSB apart at every strip of both planes
+    covered = set()
+    for thr_x, thr_y, peak_cut in ((0x55, 0xAA, 0x0AA), (0xAA, 0x55, 0x155), (0x0F, 0x30, 0x0F0), (4, 4, 12),
+                                   (0x33, 0xCC, 0x066)):
+        cfg = Config(thr_x=thr_x, thr_y=thr_y, peak_cut=peak_cut, tolerance=0x1FF, core_cut=0)
+        picked = pick_more(lambda: peak_shapes(rng, cfg), lambda c: peak_bins(c[0], c[1], cfg, SLOTS), covered,
+                           400, 250)
+        b.reconfigure({THRESHOLD: thr_y << 8 | thr_x, PEAK_CUT: peak_cut, TOLERANCE: 0x1FF, CORE_CUT: 0})
+        for x, y in picked:
+            b.cross(x, y)
+    b.peak_bins = len(covered)
+    b.traffic(4)
 
     def check(model):
         words = [w for v, w in model.trig if v]
@@ -595,8 +641,32 @@ def run_sync(seed=7):
     b.traffic(132)
     sync_faults(b, 127)
     b.traffic(4)
-    b.checks.append(expect_events(["realign", "missing"]))
+    b.write(DELAY, 2)
+    b.commit(b.axi_now(2))
+    b.traffic(20)
+    realign_on_marker(b, {THRESHOLD: 0x0908, TOLERANCE: 12, MARGIN: 60}, 1)
+    realign_on_marker(b, {THRESHOLD: 0x0506, CORE_CUT: 90, PEAK_CUT: 20}, 2)
+    realign_on_marker(b, {DELAY: 4, TOLERANCE: 50}, 1)
+    realign_on_marker(b, {DELAY: 1, MARGIN: 3}, 2)
+    b.traffic(10)
+    b.checks.append(expect_events(["realign", "missing", "marker_moved"]))
     return b
+
+
+def realign_on_marker(b, values, late):
+    """a start that cuts short the read of the marked crossing, at its edge r + late"""
+    t = b.configure(b.axi_now(), values)
+    b.commit(t)
+    first = b.now()
+    b.traffic(40)
+    b.apply_resets()
+    model = PzrModel(b.slots).run(b.cycles, sorted(b.writes, key=lambda op: op.t),
+                                  sorted(b.reads, key=lambda op: op.t))
+    r = min(e[1] for e in model.events if e[0] == "marker" and e[1] >= first)
+    del b.cycles[r + late - 1:]
+    b.traffic(20)
+    b.read(STATUS)
+    b.traffic(20)
 
 
 def run_core_reset(seed=8):
@@ -698,6 +768,39 @@ def run_axi_reset(seed=9):
         b.read(addr)
     b.commit()
     b.traffic(30)
+
+    # a commit cut by a reset while it waits, before and after the core took it; the master issues it again,
+    # sometimes while the old marker is still in flight
+    for offset, length in ((0, 1), (1, 2), (3, 1), (5, 3), (7, 1), (9, 2), (12, 1), (16, 1)):
+        t = b.axi_now(1)
+        b.write(TOLERANCE, 40 + offset, t)
+        b.commit(t)
+        b.read(STATUS, t + 6 + offset)
+        j = t + 5 + offset
+        b.axi_reset(j, length)
+        while b.now() < 2 * (j + length + 30):
+            b.traffic(1)
+        b.read(STATUS)
+        b.read(TOLERANCE)
+        b.traffic(12)
+
+    # a write with the address taken and the data not, then the reverse, then a read waiting for rready
+    for aw, w, r in ((0, 9, 0), (9, 0, 0), (0, 0, 9)):
+        t = b.axi_now(1)
+        b.write(MARGIN, 0x300 + 16 * aw + w, t, aw=aw, w=w)
+        b.read(CORE_CUT, t, r=r)
+        b.axi_reset(t + 4, 1 + aw % 2)
+        b.traffic(20)
+        b.read(MARGIN)
+        b.read(STATUS)
+        b.commit()
+        b.traffic(30)
+    b.checks.append(expect_events(["marker_unanswered", "release"]))
+
+    def check(model):
+        if model.master.restarts < 6:
+            raise RuntimeError(f"only {model.master.restarts} transfers cut by a reset")
+    b.checks.append(check)
     return b
 
 
@@ -751,6 +854,26 @@ def run_axi_protocol(seed=10):
     b.commit()
     b.read(STATUS, b.axi_now(1))
     b.traffic(20)
+
+    # walking one and walking zero through every RW register, as whole words and through one byte lane
+    t = b.axi_now()
+    for k in range(32):
+        steps = [(1 << k, 0xF), (~(1 << k), 0xF)]
+        if k < 16:
+            other = 0x2 if k < 8 else 0x1
+            steps = [(1 << k, 0xF), (~(1 << k), other), (~(1 << k), 0xF), (1 << k, other)]
+        for data, strb in steps:
+            for addr in RW_REGISTERS:
+                b.write(addr, data, t, strb=strb)
+            for addr in RW_REGISTERS:
+                b.read(addr, t + 20)
+            t += 34
+        if k in (2, 5, 9, 12):
+            b.commit(t)
+            t += 14
+        while b.now() < 2 * t:
+            b.traffic(1)
+    b.traffic(30)
 
     def check(model):
         writes = {e[1] for e in model.events if e[0] == "do_write"}
@@ -919,8 +1042,10 @@ def main():
         b = build(name)
         write_case(b, args.out)
         m = b.model
+        bins = "".join(f", {key} {getattr(b, key)}" for key in ("peak_bins", "search_bins", "core_bins")
+                       if hasattr(b, key))
         print(f"{name}: {len(b.cycles)} cycles, {len(m.words)} valid words, {len(b.writes)} writes, "
-              f"{len(b.reads)} reads")
+              f"{len(b.reads)} reads{bins}")
 
 
 if __name__ == "__main__":

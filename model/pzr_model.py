@@ -120,9 +120,13 @@ def assignment_sums(xs, ys, slots, plain_minimum=False):
 
 def pair_planes(xs, ys, slots, tolerance, margin, core_cut, plain_minimum=False):
     p, best, second, nx, ny, mism = assignment_sums(xs, ys, slots, plain_minimum)
+    return decide(xs, ys, p, best, second, nx, ny, mism, tolerance, margin, core_cut)
+
+
+def decide(xs, ys, p, best, second, nx, ny, mism, tolerance, margin, core_cut):
     ambiguity = int(second is not None and second - best < margin)
     cores = []
-    for i in range(slots):
+    for i in range(len(p)):
         j = p[i]
         if i < nx and j < ny and mism[i][j] <= tolerance and xs[i].e3 + ys[j].e3 >= core_cut:
             cores.append((xs[i].e3 + ys[j].e3, xs[i].strip, ys[j].strip))
@@ -130,11 +134,11 @@ def pair_planes(xs, ys, slots, tolerance, margin, core_cut, plain_minimum=False)
     return ambiguity, cores
 
 
-def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False):
-    xs = select_peaks(find_peaks(x_energies, cfg.thr_x, cfg.peak_cut), slots)
-    ys = select_peaks(find_peaks(y_energies, cfg.thr_y, cfg.peak_cut), slots)
-    ambiguity, cores = pair_planes(xs, ys, slots, cfg.tolerance, cfg.margin, cfg.core_cut, plain_minimum)
-    clip = int(any(s.present and s.clip for s in xs + ys))
+def list_clip(xs, ys):
+    return int(any(s.present and s.clip for s in xs + ys))
+
+
+def assemble_word(ambiguity, cores, clip):
     count = min(len(cores), 2)
     word = count << 46 | ambiguity << 45 | clip << 44
     if len(cores) >= 2:
@@ -145,6 +149,13 @@ def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False):
         lead = cores[0]
         word |= lead[0] << 22 | lead[1] << 6 | lead[2]
     return word
+
+
+def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False):
+    xs = select_peaks(find_peaks(x_energies, cfg.thr_x, cfg.peak_cut), slots)
+    ys = select_peaks(find_peaks(y_energies, cfg.thr_y, cfg.peak_cut), slots)
+    ambiguity, cores = pair_planes(xs, ys, slots, cfg.tolerance, cfg.margin, cfg.core_cut, plain_minimum)
+    return assemble_word(ambiguity, cores, list_clip(xs, ys))
 
 
 # link packing
@@ -210,9 +221,12 @@ class Master:
         self.writes = writes
         self.reads = reads
         self.aw = self.w = self.b = self.ar = self.r = 0
+        self.restarts = 0
 
-    def drive(self, j):
+    def drive(self, j, rst_n=1):
         out = dict(awvalid=0, awaddr=0, wvalid=0, wdata=0, wstrb=0, bready=0, arvalid=0, araddr=0, rready=0)
+        if not rst_n:
+            return out
         if self.aw < len(self.writes) and j >= self.writes[self.aw].t + self.writes[self.aw].aw_off:
             out["awvalid"] = 1
             out["awaddr"] = self.writes[self.aw].addr
@@ -229,12 +243,18 @@ class Master:
             out["rready"] = 1
         return out
 
-    def advance(self, hs):
+    def advance(self, hs, rst_n=1):
         self.aw += hs["aw"]
         self.w += hs["w"]
         self.b += hs["b"]
         self.ar += hs["ar"]
         self.r += hs["r"]
+        # a transfer cut by an axi reset is issued again from its start
+        if not rst_n:
+            if (self.aw, self.w) != (self.b, self.b) or self.ar != self.r:
+                self.restarts += 1
+            self.aw = self.w = self.b
+            self.ar = self.r
 
     def done(self):
         return (self.aw, self.w, self.b) == (len(self.writes),) * 3 and (self.ar, self.r) == (len(self.reads),) * 2
@@ -291,6 +311,7 @@ class CoreState:
     pf_cfg: Config = Config()
     pair_cfg: Config = Config()
     commit_taken: int = 0
+    commit_live: int = 0
     commit_ack: int = 0
     marker_pending: int = 0
     trig_valid: int = 0
@@ -343,11 +364,11 @@ class PzrModel:
                 j = n // 2
                 if j >= 1 and stim[n - 2].axi_rst_n == 0:
                     axi_known = True
-                drive = self.master.drive(j)
+                drive = self.master.drive(j, cyc.axi_rst_n)
                 axi_next, hs, write_event = self.axi_edge(axi, core, drive, cyc.axi_rst_n, j)
                 if write_event == "status_clear":
                     clear_edge = n + 1
-                self.master.advance(hs)
+                self.master.advance(hs, cyc.axi_rst_n)
 
             # port registers
             nxt.rst_q = cyc.core_rst_n
@@ -368,6 +389,7 @@ class PzrModel:
                 nxt.pf_cfg = Config()
                 nxt.pair_cfg = Config()
                 nxt.commit_taken = 0
+                nxt.commit_live = 0
                 nxt.marker_pending = 0
                 nxt.commit_ack = req_seen
                 nxt.trig_valid = 0
@@ -385,14 +407,17 @@ class PzrModel:
                 boundary, realign, tracking, marker_now = self.edge_info
 
                 # realign invalidates every crossing in the pipeline
+                moved = False
                 if realign:
                     for c in flight:
                         if c.r < n <= c.r + LATENCY:
                             c.flushed = 1
                             if n <= c.r + 2:
                                 c.truncated = 1
-                                if c.marker:
-                                    raise ModelAmbiguity(f"realign at {n} cuts the marked crossing read at {c.r}")
+                                if c.marker and "marker_stays" not in self.faults:
+                                    c.marker = 0
+                                    moved = True
+                                    self.events.append(("marker_moved", n, c.r))
 
                 # port b read at a boundary
                 if boundary:
@@ -410,7 +435,7 @@ class PzrModel:
                     else:
                         delay = core.link_delay
                     fill_valid = int(n - 3 * (delay + 1) >= nxt.restart)
-                    current = Crossing(r=n, delay=delay, marker=int(marker_now), fill_valid=fill_valid)
+                    current = Crossing(r=n, delay=delay, marker=int(marker_now or moved), fill_valid=fill_valid)
                     flight.append(current)
                     if marker_now:
                         self.events.append(("marker", n))
@@ -440,8 +465,10 @@ class PzrModel:
                     if c.fill_valid and not c.flushed:
                         self.emit(c, n, nxt, core, pf_log, pair_log)
                     if c.marker:
-                        if req_seen:
+                        if req_seen and core.commit_live:
                             nxt.commit_ack = 1
+                        elif req_seen:
+                            self.events.append(("marker_unanswered", n))
                         nxt.commit_taken = 0
                         self.events.append(("marker_done", n))
                 flight = [c for c in flight if c.r + LATENCY > n]
@@ -504,15 +531,22 @@ class PzrModel:
                 nxt.pf_cfg = staging
                 nxt.pair_cfg = staging
             nxt.commit_ack = req_seen
+            nxt.commit_taken = 0
+            nxt.commit_live = 0
+            nxt.marker_pending = 0
             if boundary and n >= 1 and staging_log[n - 1] != staging:
                 raise ModelAmbiguity(f"staging changes at the sync edge {n}")
         else:
             if boundary and core.marker_pending:
                 marker_now = True
                 nxt.marker_pending = 0
+            # the answer goes only to a request that stayed up since it was taken
+            if not req_seen and "no_commit_live" not in self.faults:
+                nxt.commit_live = 0
             if boundary and req_seen and not core.commit_taken and not core.commit_ack:
                 nxt.core_set = staging
                 nxt.commit_taken = 1
+                nxt.commit_live = 1
                 nxt.marker_pending = 1
                 self.events.append(("commit_taken", n))
                 if "early_copies" in self.faults:

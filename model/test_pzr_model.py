@@ -126,6 +126,12 @@ class Findings(unittest.TestCase):
     def test_r5_sync(self):
         self.assertTrue(self.differs("sync", "no_realign"))
 
+    def test_marker_moves_at_realign(self):
+        self.assertTrue(self.differs("sync", "marker_stays"))
+
+    def test_answer_needs_live_request(self):
+        self.assertTrue(self.differs("axi_reset", "no_commit_live"))
+
 
 if __name__ == "__main__":
     unittest.main()

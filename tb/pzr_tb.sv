@@ -4,7 +4,7 @@ module pzr_tb;
 
     localparam int MAX_CYCLES = 16384;
     localparam int MAX_AXI = MAX_CYCLES / 2;
-    localparam int MAX_OPS = 256;
+    localparam int MAX_OPS = 1024;
 
     // ports
     reg core_clk = 1'b0;
@@ -140,6 +140,8 @@ module pzr_tb;
         s_axi_arvalid = 1'b0;
         s_axi_araddr = 8'd0;
         s_axi_rready = 1'b0;
+        if (axi_rst_n !== 1'b1)
+            return;
         if (aw_index < write_count) begin
             wop = write_ops[aw_index];
             if (j >= int'(wop[95:72]) + int'(wop[71:64])) begin
@@ -186,6 +188,13 @@ module pzr_tb;
             ar_index++;
         if (s_axi_rready && s_axi_rvalid === 1'b1)
             r_index++;
+
+        // a transfer cut by the reset is issued again from its start
+        if (axi_rst_n !== 1'b1) begin
+            aw_index = b_index;
+            w_index = b_index;
+            ar_index = r_index;
+        end
     endtask
 
     task automatic check_trigger(input int n);
