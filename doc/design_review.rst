@@ -37,7 +37,8 @@ Findings
        clocked at power-up.
      - serious
      - Every clock gate's enable includes the registered reset of its domain.
-     - ``axi_reset`` (registers read back after the reset); four-state reset simulation (not yet run)
+     - ``axi_reset`` (registers read back after the reset); four-state reset simulation (``make reset-sim``); gate-level
+       bench runs from random starts in the sign-off gatesim check
    * - R4
      - With d = 100 committed, a core reset restarted the fill at the default delay while the register still read 100.
      - serious
@@ -81,13 +82,13 @@ Findings
      - The bank inputs need 1.15 to 1.2 ns of hold at the slow corner with uncertainty and derate, not 1.0 ns.
      - minor
      - Budget 1.2 ns and 400 to 800 delay cells in the channels.
-     - hold at both corners in the first full sign-off (not yet run)
+     - hold at both corners in the sign-off slack check; delay cells counted in the route record
    * - R12
      - A scan port on ``core_clk`` has 1.37 ns inside the block in functional mode, and a chain ending at bank 0 would
        be 2,390 um from its pin.
      - minor
      - Each chain starts and ends at registers beside its south pins.
-     - floorplan check (chain ends); sign-off timing of the scan ports in both modes (not yet run)
+     - floorplan check (chain ends); sign-off slack check of the scan ports in both modes
    * - S1
      - One peak per plane of 12 each and a margin of 32: pairing X0 with Y0 sums 0, leaving both unpaired sums 24, and
        the flag was set for a single photon.

@@ -122,6 +122,10 @@ Let ``N = PEAK_SLOTS``, ``Ex(i)`` and ``Ey(j)`` the energies of X slot ``i`` and
 * The ghost ambiguity flag is set at ``r + 12`` when at least two assignments are kept and ``S(second) - S(best)`` is
   less than the margin.
 
+Both lists are sorted by energy, and a sorted pairing minimizes a sum of absolute differences, so the identity is
+always the best assignment. The search therefore decides the second best and the flag alone. The RTL keeps the full
+search that this section states, and mutants inside its best-assignment part cannot change an output.
+
 With ``nx`` or ``ny`` equal to 0, or both equal to 1, a single assignment is kept and the flag is clear. With
 ``X = Y = (200, 10)`` the kept assignments are the identity (sum 0) and the swap (sum 380), so a margin of 32 leaves
 the flag clear.
