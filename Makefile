@@ -164,7 +164,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 check: model-test
-	signoff run signoff/pzr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
+	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
