@@ -1,0 +1,23 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synthesis_slots4,synthesis,-0.904,-46.44,,,,1496722,PEAK_SLOTS 4 kept. Ideal clocks and no repair
+synthesis_slots3,synthesis,-1.085,-48.00,,,,1414480,PEAK_SLOTS 3
+grid_metal5_trial,grid,,,,,,,Failed. Metal5 straps over the cells block the rails' via stacks so the grid keeps Metal5 over the banks only
+frozen_placed,placement,0.588,0.000,,0,,1573737,Worst of both clocks in both modes. Utilization 68.6% overall and 52.0% at the start
+tree_alone_trial,cts,,,,,,,Read registers up to 73 ps ahead of bank 5 without buffers so the read-clock buffers stay
+frozen_routed,cts,0.473,0.000,0.094,,,,148 read-clock buffers and 563 delay cells
+grt_adjust_trial,global_route,,,,0,,,First routes 12795 tracks over at 0.65/0.5/0.15 and 7583 at 0.6/0.3/0.1 (kept)
+frozen_routed,global_route,0.464,0.000,0.101,0,,,
+first_extracted_route,detailed_route,0.503,0.000,0.085,,0,,Before the repair round after routing. Least read lead 33 ps
+frozen_routed,final,0.220,0.000,0.124,0,0,1592955,Slow setup and fast hold on extracted wires. Antennas 0. 687 delay cells. DRC is the router's check
+ci_gates,placement,,,,,,,Six broken inputs and each stops the placement stage
+signoff_first_whole,signoff,0.361,,0.076,,,,Earlier outline. Electrical failed on 11 RESET_B pins up to 1.055 ns against 1.0 ns and structure on 22 unlisted unread inputs
+signoff_frozen,signoff,0.228,,0.130,,,,Layout of run frozen_routed. Electrical failed on 18 RESET_B pins behind the buffered tie net up to 1.532 ns
+tie_per_pin_trial,placement,,,,,,,Failed. One tie cell per tied pin cleared the RESET_B slews but added 4800 cells and put the Y channel at 75.2%
+signoff_tie_fix,signoff,,,,,,,Tie net fixed and no repair margins. Electrical failed on 3 SCE pins of clock gates up to 1.003 ns
+final_placed,placement,0.668,0.000,,0,,1572791,Worst of both clocks in both modes. 2445 tie cells. Utilization 68.4% overall and 71.5% and 71.9% in the channels
+final_routed,cts,0.201,0.000,0.098,,,,138 read-clock buffers and 582 delay cells
+final_routed,global_route,0.207,0.000,0.100,0,,,
+final_first_extract,detailed_route,0.299,0.000,0.041,,0,,Before the repair round after routing. Read registers up to 16 ps ahead of bank 6
+final_routed,final,0.299,0.000,0.107,0,0,1591024,Slow setup and fast hold on extracted wires. Antennas 0. 657 delay cells. DRC is the router's check
+signoff_final,signoff,0.248,,0.128,,,,Electrical and slack checks alone on the DEF of run final_routed. Electrical 19 of 19 and slack 30 of 30
+signoff_whole_final,signoff,0.248,0.000,0.128,0,0,1963790,Whole sign-off run on the layout of run final_routed: SIGNOFF PASS with 29 checks passed. IR drop 0.077% on VDD. Power 94.2 mW. Area is the die
