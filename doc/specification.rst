@@ -311,14 +311,14 @@ freeze so that the synthesized cells fill 52% of the area that the banks, their 
 halos and the keep-out leave free. The frozen RTL synthesizes to 18,974 cells with 291,521 um2 of standard cells at
 the slow corner (``PEAK_SLOTS`` = 4, see `Size`_).
 
-=============================================================  ==============
-Quantity                                                       um2
-=============================================================  ==============
-free area needed, 291,521 / 0.52                               560,617
-banks with halos, 1,418.98 x 961.08 (halos merge in the spine)   1,363,753
-keep-out, 200 x 200                                            40,000
-die, sum of the above                                          1,964,370
-=============================================================  ==============
+================================================================  ==============
+Quantity                                                          um2
+================================================================  ==============
+free area needed, 291,521 / 0.52                                  560,617
+banks with halos, 1,418.98 x 961.08 (halos merge in the spine)    1,363,753
+keep-out, 200 x 200                                               40,000
+die, sum of the above                                             1,964,370
+================================================================  ==============
 
 A 3:2 rectangle of that area is 1,716.6 x 1,144.4 um. On the placement grid (0.48 um across, 0.42 um up) the die is
 1,716.48 x 1,144.08 um, or 1,963,790 um2, and the synthesized cells then fill 52.0% of the 560,128 um2 left free.
