@@ -238,6 +238,11 @@ AXI reset alone
    The staging registers return to their reset values, every ``s_axi_*ready`` and ``s_axi_*valid`` output is held
    low, and a pending commit request is dropped. The core keeps running on the configuration it last committed.
 
+The sign-off constraints hold ``scan_en`` low in functional mode and time every port at the tester's 25 MHz in
+shift mode, with no exception. The layout flow's own constraints free ``scan_en`` so that repairs see the shift
+paths, and give paths from it four core periods (33.3 ns). This is safe because ``scan_en`` changes only while the
+tester runs both clocks at 25 MHz, a period of 40 ns, and the shift mode times those paths in full at sign-off.
+
 Every flip-flop is a scan flip-flop. Eight chains are stitched by placement: chains 0 to 6 on ``core_clk`` and chain 7
 on ``axi_clk``, so no chain mixes clock domains and no lockup latch is needed. Each chain starts and ends at registers
 next to its south pins. ``scan_en`` selects shift and is also the test enable of every clock gate. Clock gates are the
