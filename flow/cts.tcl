@@ -1,11 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-# slow and fast corners, banks included
-define_corners slow fast
-read_liberty -corner slow $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram/lib/${sram_master}_fast_1p32V_m55C.lib
+read_corners
 read_db $build/6_placed.odb
 read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl

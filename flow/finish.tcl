@@ -1,10 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-define_corners slow fast
-read_liberty -corner slow $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram/lib/${sram_master}_fast_1p32V_m55C.lib
+read_corners
 read_db $build/9_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(PNR_FUNC_SDC)

@@ -16,6 +16,16 @@ proc read_libraries {} {
     read_liberty $sram/lib/${sram_master}_slow_1p08V_125C.lib
 }
 
+# slow and fast corners, banks included
+proc read_corners {} {
+    global stdcell sram sram_master
+    define_corners slow fast
+    read_liberty -corner slow $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $sram/lib/${sram_master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $sram/lib/${sram_master}_fast_1p32V_m55C.lib
+}
+
 proc load_stage {name} {
     global build platform
     read_libraries
