@@ -969,7 +969,7 @@ RUNS = {
 
 
 def build(name, attempts=20):
-    """retry seeds that land on a case the contract leaves open"""
+    """retry seeds that land on a case the specification leaves open"""
     maker = RUNS[name]
     last = None
     for attempt in range(attempts):

@@ -40,7 +40,7 @@ REG_DEFAULTS = {
 
 
 class ModelAmbiguity(Exception):
-    """stimulus reaches a case that the contract leaves open"""
+    """stimulus reaches a case that the specification leaves open"""
 
 
 @dataclass(frozen=True)

@@ -26,7 +26,7 @@ def fields(word):
 
 
 class Arithmetic(unittest.TestCase):
-    def test_contract_ghost_examples(self):
+    def test_specification_ghost_examples(self):
         cfg = Config(margin=32, peak_cut=8)
         self.assertEqual(fields(trigger_word(plane([(10, (12,))]), plane([(20, (12,))]), cfg))["ambiguity"], 0)
         same = plane([(10, (200,)), (30, (10,))])
