@@ -21,3 +21,4 @@ final_first_extract,detailed_route,0.299,0.000,0.041,,0,,Before the repair round
 final_routed,final,0.299,0.000,0.107,0,0,1591024,Slow setup and fast hold on extracted wires. Antennas 0. 657 delay cells. DRC is the router's check
 signoff_final,signoff,0.248,,0.128,,,,Electrical and slack checks alone on the DEF of run final_routed. Electrical 19 of 19 and slack 30 of 30
 signoff_whole_final,signoff,0.248,0.000,0.128,0,0,1963790,Whole sign-off run on the layout of run final_routed: SIGNOFF PASS with 29 checks passed. IR drop 0.077% on VDD. Power 94.2 mW. Area is the die
+signoff_clean_build,signoff,0.248,0.000,0.128,0,0,1963790,make signoff from a fresh checkout: every stage rebuilt and SIGNOFF PASS with 30 checks including record. Stage table identical

@@ -47,5 +47,10 @@ its 3% share. The mutant check ran the default draw, which catches 26 of 30 over
 logic; a second draw (``--seed 2``) caught 25 of 30, and its five survivors sit in the best-assignment search, which
 cannot change an output (see *Warkworth-PZR specification*, Pairing).
 
-Not run here: the project's own checks, which passed on the same build (``make check-routed``,
+A second whole run, ``make signoff`` from a fresh checkout with no build folder (run signoff_clean_build, 22
+minutes), rebuilt every stage to GDS, passed the project's own checks and gave ``SIGNOFF PASS pzr: 30 passed``, its
+record check included: every figure matched ``runs/signoff.csv``. The stage table it regenerated was identical to
+the committed one.
+
+Not run in the first run: the project's own checks, which passed on the same build (``make check-routed``,
 ``make scan-sim SCAN_STAGE=10_final``, ``make reset-sim``, ``make check-floorplan``).
