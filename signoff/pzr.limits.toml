@@ -1,5 +1,5 @@
 # Warkworth-PZR block limits, from the specification (requirements sections 2 to 4).
-# The outline joins these as a goal on die_area_um2 at RTL freeze.
+# The outline, fixed at RTL freeze, stands as a goal on die_area_um2.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -38,9 +38,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# link inputs, west edge (the link receivers abut)
+# link data and link_start, west edge (the link receivers abut)
 [[timing.port]]
-name = "link_*"
+name = "link*"
 modes = ["func"]
 input_ns = [0.0, 3.7]
 
@@ -64,10 +64,10 @@ name = "*_rst_n"
 modes = ["func"]
 input_ns = [0.0, 6.7]
 
-# scan, south edge; every other port is held to the tester's budget in shift
+# scan, south edge, in both modes; every other port is held to the tester's budget in shift
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 6.7]
 output_ns = [0.0, 6.7]
 
@@ -82,6 +82,13 @@ output_ns = [0.0, 6.7]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# outline fixed at RTL freeze: 1,716.48 x 1,144.08 um, 3:2, from 52% starting utilization
+# of the area left free by the banks, their halos and the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 1963780
+max = 1963800
 
 # throughput: one crossing every three core cycles, in every run
 [[goal]]

@@ -23,19 +23,6 @@ name = "shift"
 sdc = ["constraints/pzr_shift.sdc"]
 
 # the flow swaps every flop for its scan twin and stitches the chains after global placement
-# the locked link_* entry reaches link_start alone, so the link data ports get the same budget here
-[[timing.port]]
-name = "link*_data"
-modes = ["func"]
-input_ns = [0.0, 3.7]
-
-# scan ports keep the tester's budget in functional mode too, on their chain's clock
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 6.7]
-output_ns = [0.0, 6.7]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
