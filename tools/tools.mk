@@ -46,6 +46,19 @@ $(SYNTH_DIR)/pzr.v: $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_DIR)/pzr.v
 
+# cells by unit
+# A second synthesis keeps the modules so that every cell can be given to a unit. Its netlist is a report only,
+# and its cell types are compared with those of the flat netlist above.
+UNITS_DIR ?= $(BUILD)/synth_units
+
+.PHONY: synth-units
+synth-units: $(SYNTH_DIR)/pzr.v
+	@mkdir -p $(UNITS_DIR)
+	$(SYNTH_CMD) tools/synth_units.tcl $(UNITS_DIR) $(PEAK_SLOTS) $(THREADS) $(SYNTH_DIR)/cells.txt $(RTL_SOURCES) \
+	    > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 40 $(UNITS_DIR)/synth.log; exit 1; }
+	@sed -n '2,/^$$/p' $(UNITS_DIR)/units.txt
+	@grep -E '^(cells|difference)' $(UNITS_DIR)/units.txt
+
 # equivalence with the rtl
 # The synthesized netlist is proved against the rtl. A netlist of the layout is proved against the synthesized
 # one, register by register, with scan_en held at 0 and scan_out left out where the chains are stitched. A
