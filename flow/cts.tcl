@@ -51,9 +51,9 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 estimate_parasitics -placement
 
-# repairs can move the leaves again
-if {[set more [delay_read_clocks 0.05]]} {
-    incr read_buffers $more
+# repairs can move the leaves again, so up to three more rounds
+for {set round 0} {$round < 3 && [least_lead] < 0.05} {incr round} {
+    incr read_buffers [delay_read_clocks 0.05]
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 0.1
     detailed_placement

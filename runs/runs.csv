@@ -22,3 +22,5 @@ final_routed,final,0.299,0.000,0.107,0,0,1591024,Slow setup and fast hold on ext
 signoff_final,signoff,0.248,,0.128,,,,Electrical and slack checks alone on the DEF of run final_routed. Electrical 19 of 19 and slack 30 of 30
 signoff_whole_final,signoff,0.248,0.000,0.128,0,0,1963790,Whole sign-off run on the layout of run final_routed: SIGNOFF PASS with 29 checks passed. IR drop 0.077% on VDD. Power 94.2 mW. Area is the die
 signoff_clean_build,signoff,0.248,0.000,0.128,0,0,1963790,make signoff from a fresh checkout: every stage rebuilt and SIGNOFF PASS with 30 checks including record. Stage table identical
+tie_before,signoff,0.248,,0.128,,,385823,Electrical slack and placement checks on the layout of commit f62940b. 2445 tie cells. Overall utilization 68.4%. Area is the cells
+tie_after,signoff,0.224,,0.102,,,373153,Same checks with tie cells split by neighbourhood: 606 tie cells. Overall utilization 65.9%. Electrical 19 of 19 and slack 30 of 30
