@@ -127,9 +127,70 @@ $(PNR_DIR)/pzr.gds: $(PNR_DIR)/10_final.odb flow/gds.py
 gds: $(PNR_DIR)/pzr.gds
 
 # worst setup slack per pipeline stage, from the routed database
-stage-table runs/stage_table.rst: $(PNR_DIR)/10_final.odb scripts/stage_table.tcl
-	$(PNR) scripts/stage_table.tcl > $(PNR_DIR)/stage_table.log 2>&1 || { tail -n 20 $(PNR_DIR)/stage_table.log; exit 1; }
+# The table is written into the build folder and compared with the committed one, which only stage-table-update
+# replaces.
+STAGE_TABLE = $(PNR_DIR)/stage_table.rst
+
+define compare_stage_table
+diff -u $(1) $(STAGE_TABLE) || { echo "$(1) differs from the table of $(PNR_DIR)/10_final.odb"; exit 1; }
+endef
+
+.PHONY: stage-table-update stage-table-fails
+$(STAGE_TABLE): $(PNR_DIR)/10_final.odb scripts/stage_table.tcl $(PNR_FUNC_SDC)
+	$(PNR) scripts/stage_table.tcl > $(PNR_DIR)/stage_table.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/stage_table.log; exit 1; }
 	@tail -n 1 $(PNR_DIR)/stage_table.log
+
+stage-table: $(STAGE_TABLE)
+	@$(call compare_stage_table,runs/stage_table.rst)
+	@echo "runs/stage_table.rst matches $(PNR_DIR)/10_final.odb"
+
+stage-table-update: $(STAGE_TABLE)
+	cp $(STAGE_TABLE) runs/stage_table.rst
+
+# the comparison must reject a committed table with one slack figure changed by 1 ps
+BAD_STAGE_TABLE = $(PNR_DIR)/bad_stage_table
+
+stage-table-fails: $(STAGE_TABLE)
+	@mkdir -p $(BAD_STAGE_TABLE)
+	awk '!done && /^     - -?[0-9]+\.[0-9][0-9][0-9]$$/ { printf "     - %.3f\n", $$2 + 0.001; done = 1; next } { print }' \
+	    runs/stage_table.rst > $(BAD_STAGE_TABLE)/stage_table.rst
+	@diff runs/stage_table.rst $(BAD_STAGE_TABLE)/stage_table.rst | sed -n 's/^> //p' > $(BAD_STAGE_TABLE)/edited.txt; \
+	    test -s $(BAD_STAGE_TABLE)/edited.txt || { echo "no slack figure to change"; exit 1; }
+	@if ( $(call compare_stage_table,$(BAD_STAGE_TABLE)/stage_table.rst) ) > $(BAD_STAGE_TABLE)/compare.log 2>&1; then \
+	    echo "stage-table passed an edited table"; exit 1; fi
+	@grep -qxF -- "-$$(cat $(BAD_STAGE_TABLE)/edited.txt)" $(BAD_STAGE_TABLE)/compare.log || { cat $(BAD_STAGE_TABLE)/compare.log; exit 1; }
+	@grep -E '^[-+]     - |differs' $(BAD_STAGE_TABLE)/compare.log
+	@echo "stage-table rejects the edited table, as it must"
+
+# clock insertion and skew of every sink and port group, one corner a session
+CLOCK_REPORTS = $(PNR_DIR)/clock_report_slow.txt $(PNR_DIR)/clock_report_fast.txt
+
+.PHONY: clock-report clock-report-fails
+$(PNR_DIR)/clock_report_%.txt: $(PNR_DIR)/10_final.odb scripts/clock_report.tcl flow/bank_clocks.tcl $(PNR_FUNC_SDC)
+	CLOCK_CORNER=$* $(PNR) scripts/clock_report.tcl > $(PNR_DIR)/clock_report_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(PNR_DIR)/clock_report_$*.log; exit 1; }
+
+clock-report: $(CLOCK_REPORTS)
+	@for corner in slow fast; do \
+	    echo "$$corner:"; grep -E '^(all sinks|read registers  |other core registers)' $(PNR_DIR)/clock_report_$$corner.txt; done
+
+# the report must stop on a clock held at a constant, which reaches no register, and on link inputs held at a
+# constant, which reach no register
+BAD_CLOCKS = $(PNR_DIR)/bad_clocks
+
+clock-report-fails: $(PNR_DIR)/10_final.odb
+	@mkdir -p $(BAD_CLOCKS)/stopped $(BAD_CLOCKS)/unlinked
+	@cp $(PNR_FUNC_SDC) $(BAD_CLOCKS)/stopped/pzr_func.sdc
+	@echo 'set_case_analysis 0 [get_ports axi_clk]' >> $(BAD_CLOCKS)/stopped/pzr_func.sdc
+	@cp $(PNR_FUNC_SDC) $(BAD_CLOCKS)/unlinked/pzr_func.sdc
+	@echo 'set_case_analysis 0 [get_ports {link*_data* link_start}]' >> $(BAD_CLOCKS)/unlinked/pzr_func.sdc
+	@for fault in stopped unlinked; do \
+	    if CLOCK_CORNER=slow PNR_FUNC_SDC=$(BAD_CLOCKS)/$$fault/pzr_func.sdc $(PNR) scripts/clock_report.tcl \
+	            > $(BAD_CLOCKS)/$$fault/report.log 2>&1; then echo "clock-report passed the $$fault case"; exit 1; fi; done
+	@grep -q 'axi_clk reaches no register' $(BAD_CLOCKS)/stopped/report.log || { tail -n 20 $(BAD_CLOCKS)/stopped/report.log; exit 1; }
+	@grep -q 'port groups: link inputs$$' $(BAD_CLOCKS)/unlinked/report.log || { tail -n 20 $(BAD_CLOCKS)/unlinked/report.log; exit 1; }
+	@grep -h '^Error' $(BAD_CLOCKS)/stopped/report.log $(BAD_CLOCKS)/unlinked/report.log
+	@echo "clock-report stops on both faults, as it must"
 
 # keep-out, pin edges, layers and banks of the routed design
 ROUTED_DEF ?= $(PNR_DIR)/10_final.def
@@ -170,13 +231,17 @@ check: model-test
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
 
-# whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+# whole sign-off: every stage to GDS, the project's own checks with their failing cases, the hand-off views with
+# their read-back, and the sign-off command
 SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
 
 .PHONY: signoff
 signoff: gds
-	$(MAKE) check-routed check-routed-fails check-floorplan scan-sim reset-sim stage-table
-	$(MAKE) scan-sim SCAN_STAGE=10_final
+	$(MAKE) check-routed check-routed-fails check-floorplan check-floorplan-fails
+	$(MAKE) scan-sim scan-sim-fails SCAN_STAGE=10_final
+	$(MAKE) reset-sim reset-sim-fails
+	$(MAKE) stage-table stage-table-fails clock-report
+	$(MAKE) handoff handoff-fails
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # hand-off views for the top level
@@ -184,7 +249,9 @@ signoff: gds
 # takes figures of the slow one.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SDC ?= constraints/pzr_views.sdc
+HANDOFF_SHIFT_SDC ?= constraints/pzr_shift.sdc
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+CHECK_GDS = $(PYTHON_EXE) scripts/check_gds.py
 
 $(HANDOFF_DIR)/pzr.gds: $(PNR_DIR)/pzr.gds
 	@mkdir -p $(@D)
@@ -199,21 +266,61 @@ $(HANDOFF_DIR)/pzr_%.lib $(HANDOFF_DIR)/pzr_%.spef: $(PNR_DIR)/10_final.odb flow
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
 	    || { rm -f $(HANDOFF_DIR)/pzr_$*.lib $(HANDOFF_DIR)/pzr_$*.spef; tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
 
-$(HANDOFF_DIR)/pzr.lef $(HANDOFF_DIR)/pzr.sdc &: $(PNR_DIR)/10_final.odb flow/setup.tcl flow/handoff_abstract.tcl $(PNR_FUNC_SDC)
+$(HANDOFF_DIR)/pzr.lef: $(PNR_DIR)/10_final.odb flow/setup.tcl flow/handoff_abstract.tcl
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) $(PNR) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
-	    || { rm -f $(HANDOFF_DIR)/pzr.lef $(HANDOFF_DIR)/pzr.sdc; tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	    || { rm -f $@; tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pzr.gds pzr.v pzr.lef pzr.sdc pzr_slow.lib pzr_fast.lib pzr_slow.spef pzr_fast.spef)
+# constraints of each mode, written in a session of its own
+HANDOFF_MODES = func shift
+MODE_SDC_func = $(PNR_FUNC_SDC)
+MODE_SDC_shift = $(HANDOFF_SHIFT_SDC)
 
-# every view read back: the abstract against the routed design, both timing views, and the netlist with its
-# constraints and parasitics timed at each corner
-.PHONY: handoff
+$(HANDOFF_DIR)/pzr_func.sdc: $(MODE_SDC_func)
+$(HANDOFF_DIR)/pzr_shift.sdc: $(MODE_SDC_shift)
+$(HANDOFF_DIR)/pzr_%.sdc: $(PNR_DIR)/10_final.odb flow/setup.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(MODE_SDC_$*) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/specification.rst: doc/specification.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pzr.gds pzr.v pzr.lef $(HANDOFF_MODES:%=pzr_%.sdc) pzr_slow.lib pzr_fast.lib \
+    pzr_slow.spef pzr_fast.spef specification.rst)
+
+# every view read back: the abstract against the routed design, both timing views, the netlist timed in each mode at
+# each corner with its constraints and parasitics, and the GDS against the abstract
+# The committed stage table is handed over as it stands, and make stage-table holds it to the routed database.
+.PHONY: handoff handoff-fails
 handoff: $(HANDOFF_VIEWS)
+	cp runs/stage_table.rst $(HANDOFF_DIR)/stage_table.rst
 	$(HANDOFF_ENV) openroad -no_init -threads $(PNR_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/check.log; exit 1; }
-	@grep -E '^(FAIL|supply|signal|slow|fast|pzr)' $(HANDOFF_DIR)/check.log
-	@for corner in slow fast; do \
-	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner sta -no_init -exit flow/handoff_timing.tcl > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
-	    grep -E ' slack |drivers without' $(HANDOFF_DIR)/timing_$$corner.log; done
+	@grep -E '^(FAIL|supply|signal|slow|fast|pzr|spec|stage)' $(HANDOFF_DIR)/check.log
+	@for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner sta -no_init -exit flow/handoff_timing.tcl \
+	        > $(HANDOFF_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -E ' slack |drivers without' $(HANDOFF_DIR)/timing_$${mode}_$$corner.log; done; done
+	$(CHECK_GDS) $(HANDOFF_DIR)/pzr.gds $(HANDOFF_DIR)/pzr.lef > $(HANDOFF_DIR)/gds_check.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/gds_check.log; exit 1; }
+	@grep -E '^(FAIL|gds)' $(HANDOFF_DIR)/gds_check.log
+
+# the GDS read-back must reject a renamed top cell, a missing and a moved pin label, a wire and a cell in the
+# keep-out, and a wider outline
+GDS_FAULTS = top_cell:'FAIL top cell' missing_label:'FAIL label: pin .* has no label' \
+    moved_label:'FAIL label: .* outside its pin' keepout_wire:'FAIL keep-out: .* Metal3' \
+    keepout_cell:'FAIL keep-out: .* Activ' outline:'FAIL outline'
+
+handoff-fails: $(HANDOFF_DIR)/pzr.gds $(HANDOFF_DIR)/pzr.lef
+	@rm -rf $(HANDOFF_DIR)/bad_gds
+	$(PYTHON_EXE) tests/cases/bad_gds.py $(HANDOFF_DIR)/pzr.gds $(HANDOFF_DIR)/bad_gds > $(HANDOFF_DIR)/bad_gds.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/bad_gds.log; exit 1; }
+	@for fault in $(GDS_FAULTS); do \
+	    name=$${fault%%:*}; expected=$${fault#*:}; \
+	    if $(CHECK_GDS) $(HANDOFF_DIR)/bad_gds/$$name.gds $(HANDOFF_DIR)/pzr.lef > $(HANDOFF_DIR)/bad_gds/$$name.log 2>&1; then \
+	        echo "check_gds.py passed the $$name case"; exit 1; fi; \
+	    grep -q "^$$expected" $(HANDOFF_DIR)/bad_gds/$$name.log || { echo "$$name: no line $$expected"; tail -n 10 $(HANDOFF_DIR)/bad_gds/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -m 1 "^$$expected" $(HANDOFF_DIR)/bad_gds/$$name.log)"; done
+	@echo "the GDS read-back rejects every damaged copy, as it must"
