@@ -2,32 +2,51 @@ Warkworth-PZR integration notes
 ===============================
 
 ``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and about
-28,000 standard cells, fill cells aside. It runs on ``core_clk`` at 120.24 MHz and on ``axi_clk`` at 60.12 MHz, both
+23,900 standard cells besides fill. It runs on ``core_clk`` at 120.24 MHz and on ``axi_clk`` at 60.12 MHz, both
 from the chip's clock unit. The top level takes it as a hard macro through the views below. Its function and ports are
 specified in *Warkworth-PZR specification* and *Warkworth-PZR interface*.
 
 Views
 -----
 
-``make handoff`` writes every view from the routed database into ``build/handoff`` (``HANDOFF_DIR``) and then reads
-each one back. The routed database itself comes from ``make route gds``.
+``make handoff`` writes the views below into ``build/handoff`` (``HANDOFF_DIR``) and then reads each one back (see
+`Checks`_). It starts from the routed database ``10_final.odb``, the last stage of ``make route``, and from the merged
+layout of ``make gds``.
 
-=================  ===============================================================================================
-File               Contents
-=================  ===============================================================================================
-``pzr.gds``        merged layout, with every standard cell and bank taken from the kit's own GDS
-``pzr.lef``        abstract: outline, pins with antenna data, obstructions (see `Obstructions`_)
-``pzr.v``          routed netlist without fill cells, as the layout flow writes it
-``pzr.sdc``        functional constraints of the block, written from the routed design
-``pzr_slow.lib``   timing view at 1.08 V, 125 C, with the slow cell and SRAM Liberty
-``pzr_fast.lib``   timing view at 1.32 V, -40 C, with the fast cell Liberty and the SRAM's -55 C view
-``pzr_slow.spef``  parasitics of the routed wires, for the slow view
-``pzr_fast.spef``  parasitics of the routed wires, for the fast view
-=================  ===============================================================================================
+======================  =====================================================  =======================================
+File                    Contents                                               Written by
+======================  =====================================================  =======================================
+``pzr.gds``             merged layout, with every standard cell and bank       ``make gds`` from ``10_final.def``
+                        taken from the kit's own GDS                           (``flow/gds.py``), copied
+``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff``
+                        obstructions (see `Obstructions`_)                     (``flow/handoff_abstract.tcl``)
+``pzr.v``               routed netlist without fill cells                      ``make route``, stage ``10_final``
+                                                                               (``flow/finish.tcl``), copied
+``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff``
+                                                                               (``flow/handoff_sdc.tcl``)
+``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff``
+                                                                               (``flow/handoff_sdc.tcl``)
+``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff``, slow session
+                        and SRAM Liberty                                       (``flow/handoff.tcl``)
+``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff``, fast session
+                        Liberty and the SRAM's -55 C view                      (``flow/handoff.tcl``)
+``pzr_slow.spef``       parasitics of the routed wires, for the slow view      with ``pzr_slow.lib``
+``pzr_fast.spef``       parasitics of the routed wires, for the fast view      with ``pzr_fast.lib``
+``specification.rst``   *Warkworth-PZR specification*                          ``make handoff``, copied
+``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make stage-table`` from
+                        corner                                                 ``10_final.odb``, copied from ``runs/``
+======================  =====================================================  =======================================
 
-The Liberty cell is named ``pzr`` in both views, in the libraries ``pzr_slow`` and ``pzr_fast``. The netlist, the SDC
-and either SPEF together time the block on its own, and serve for flat timing across the levels, with the SPEF read
-for the instance path of the block.
+The trigger word of a crossing reaches ``trig_word`` 14 core cycles after the first bank read of that crossing, for
+every crossing. The specification states this latency, with the edge of every pipeline stage, under Pipeline and
+latency. The stage table in the hand-off is the committed one, and ``make stage-table`` fails unless it matches the
+routed database.
+
+Each SDC is written from the routed database in a session of its own, from the block's constraints of that mode
+(``constraints/pzr_func.sdc`` and ``constraints/pzr_shift.sdc``). The modes are named ``func`` and ``shift``, as in
+the sign-off configuration. The Liberty cell is named ``pzr`` in both views, in the libraries ``pzr_slow`` and
+``pzr_fast``. The netlist, either SDC and either SPEF together time the block on its own, and serve for flat timing
+across the levels, with the SPEF read for the instance path of the block.
 
 Timing views
 ~~~~~~~~~~~~
@@ -35,32 +54,34 @@ Timing views
 Each view is written in a session that holds its corner alone, because with both corners loaded the fast view takes
 the slow corner's figures. The views are built from constraints that differ from the functional ones as follows:
 
-* The 5% early and late derates on cells and nets are kept, so setup and hold include the block's own on-chip
-  variation. A top that derates the block's instance again counts the clock-to-output twice, which costs about
-  0.1 ns at the slow corner and is on the safe side.
+* The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
+  clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` they agree within 2 ps with
+  ``pzr.v`` timed from the same SPEF without derates, and are 5% below the derated arrival. A top must therefore derate the block's instance like its own cells to count
+  on-chip variation on the outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
 * ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode. The other arcs are within
-  0.4 ps of those with ``scan_en`` held low.
+  1 ps of those of views written with ``scan_en`` held low.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read at the first point of each table (an ideal clock edge and the least load), in ns.
+below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the views that
+``make handoff`` wrote from the final layout (commit 8c00102, run signoff_closure).
 
 ==========================================  ============  ============
 Figure                                      Slow          Fast
 ==========================================  ============  ============
-``core_clk`` insertion, least to most       0.75 to 1.17  0.34 to 0.51
-``axi_clk`` insertion, least to most        0.35 to 0.44  0.16 to 0.20
-``trig_word``, ``trig_valid`` clock-to-Q    1.52 to 1.90  0.64 to 0.80
-``s_axi_*`` outputs, clock-to-Q             0.89 to 1.12  0.37 to 0.47
-``scan_out``, clock-to-Q                    0.97 to 1.66  0.41 to 0.72
-Link inputs and ``link_start``, setup       0.92          0.35
-Link inputs and ``link_start``, hold        0.53          0.24
-``s_axi_*`` inputs, setup                   2.25          0.91
+``core_clk`` insertion, least to most       0.92 to 1.48  0.39 to 0.62
+``axi_clk`` insertion, least to most        0.37 to 0.50  0.16 to 0.22
+``trig_word``, ``trig_valid`` clock-to-Q    1.68 to 2.23  0.70 to 0.92
+``s_axi_*`` outputs, clock-to-Q             0.92 to 1.19  0.39 to 0.50
+``scan_out``, clock-to-Q                    1.03 to 1.87  0.43 to 0.78
+Link inputs and ``link_start``, setup       0.78          0.30
+Link inputs and ``link_start``, hold        0.57          0.27
+``s_axi_*`` inputs, setup                   2.28          0.92
 ``s_axi_*`` inputs, hold                    -0.04         -0.01
-``core_rst_n``, ``axi_rst_n``, setup        0.59          0.23
-``core_rst_n``, ``axi_rst_n``, hold         0.39          0.18
-``scan_in``, setup and hold                 0.28, 0.41    0.10, 0.19
-``scan_en``, setup                          5.91          2.53
+``core_rst_n``, ``axi_rst_n``, setup        0.70          0.27
+``core_rst_n``, ``axi_rst_n``, hold         0.54          0.22
+``scan_in``, setup and hold                 0.23, 0.53    0.09, 0.22
+``scan_en``, setup                          5.31          2.29
 ==========================================  ============  ============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin.
@@ -71,7 +92,8 @@ Parasitics
 Both SPEF files are extracted with the platform's rules for the kit, which hold one nominal model, so the two files
 carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
 capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views built from such scaled
-parasitics differ from the handed-over ones, at the first point of each table, within these ranges in ps:
+parasitics differed from the handed-over ones, at the first point of each table, within these ranges in ps on the
+layout of run final_routed (commit f62940b). They were not measured again on the final layout.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
@@ -134,9 +156,10 @@ Clocks and resets
 
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
-with both edges at the same time at its pins. On the handed-over netlist, the domain crossings leave room for
+with both edges at the same time at its pins. On the layout of run final_routed, the domain crossings left room for
 ``axi_clk`` to reach its pin up to 0.21 ns before ``core_clk`` or up to 0.40 ns after it, both set by hold at the fast
-corner with the hold uncertainty below already counted. The top must keep the two pins within that window.
+corner with the hold uncertainty below already counted. The window was not measured again on the final layout. The top
+must keep the two pins within that window.
 
 =============  ============  ======================  =====================
 Clock          Frequency     Setup uncertainty       Hold uncertainty
@@ -150,7 +173,7 @@ clocks must run while they are asserted, and either can be asserted alone. What 
 *Warkworth-PZR specification*, Clocks and resets.
 
 ``scan_en`` must be low in functional operation. In scan shift both clocks run at 25 MHz and every port gets the
-tester's 6.7 ns budget.
+tester's 6.7 ns budget, as ``pzr_shift.sdc`` states.
 
 Port budgets
 ------------
@@ -171,8 +194,9 @@ Ports                                                     Clock         Max, ns 
 ``scan_in[7]``, ``scan_out[7]``                           ``axi_clk``   6.7           0.0           10 fF
 ========================================================  ============  ============  ============  ======
 
-The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In ``pzr.sdc`` each port
-delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in ``pzr.v``.
+The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In ``pzr_func.sdc`` and
+``pzr_shift.sdc`` each port delay names the clock pin of one register near the mean arrival (``-reference_pin``),
+which exists only in ``pzr.v``.
 
 SRAM models
 -----------
@@ -198,9 +222,33 @@ Checks
   the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
 * Metal1 to TopMetal1 are obstructed over the outline, and TopMetal2 in the keep-out only.
 * Both Liberty views read back, hold every signal pin, and every output's clock-to-output at the fast corner is below
-  that at the slow corner.
-* ``pzr.v`` links with the kit's Liberty at each corner and reads ``pzr.sdc`` without a warning. Every net with a load
-  has parasitics in that corner's SPEF, and setup and hold slack of both clocks are positive.
+  that at the slow corner. The constraints of the views hold no ``set_driving_cell``.
+* ``pzr.v`` links with the kit's Liberty at each corner and reads ``pzr_func.sdc`` and ``pzr_shift.sdc`` without a
+  warning. Every net with a load has parasitics in that corner's SPEF, and in each mode the setup and hold slack of
+  both clocks are positive at both corners.
+* The GDS has exactly one top cell, ``pzr``. Its outline on the kit's boundary layer (prBoundary) equals the
+  abstract's size and origin within one database unit, and no other shape reaches beyond it.
+* Every pin of the abstract has a label of its name in the top cell of the GDS, on the text layer of the pin's metal
+  and inside one of the pin's rectangles, and the top cell has no other label.
+* No shape of the GDS on any layer but the boundary lies inside the keep-out. The keep-out is taken from the
+  abstract's TopMetal2 obstruction, which must be the 200 x 200 um square at the northeast corner.
 
-The GDS is a copy of the merged layout and is not read back here. The views are not compared with flat timing of a
-top, and the antenna figures of the abstract are the writer's and are not checked against the layout.
+The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties. It reads the
+labels of the top cell only, since the labels inside the kit's cells name the cells' own pins. ``make handoff-fails``
+writes damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the
+keep-out, a wider outline) and fails unless the read-back rejects each with its own fault.
+
+The timing read-back of ``make handoff`` on the final layout (commit 8c00102) gave these worst slacks, in ns:
+
+==========  ========  ===================  ===================  ===================  ===================
+Mode        Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
+==========  ========  ===================  ===================  ===================  ===================
+``func``    slow      0.221                2.078                0.267                0.409
+``func``    fast      0.873                5.429                0.120                0.139
+``shift``   slow      26.546               27.705               0.267                0.409
+``shift``   fast      30.244               30.726               0.120                0.139
+==========  ========  ===================  ===================  ===================  ===================
+
+The views are not compared with flat timing of a top, and the antenna figures of the abstract are the writer's and are
+not checked against the layout. The GDS read-back compares the layout with the abstract only. DRC and LVS of the
+layout are left to the sign-off command.

@@ -98,6 +98,12 @@ proc clock_to_output {file} {
     return $found
 }
 
+# A driving cell in the views' constraints would enter every input arc of both views.
+set channel [open $::env(HANDOFF_SDC)]
+set text [read $channel]
+close $channel
+if {[regexp -line {^\s*set_driving_cell.*$} $text line]} { fail "[file tail $::env(HANDOFF_SDC)] drives the inputs: $line" }
+
 set arcs {}
 foreach corner {slow fast} {
     read_liberty $views/pzr_$corner.lib
@@ -122,6 +128,6 @@ dict for {pin times} [dict get $arcs slow] {
     }
 }
 
-foreach file [lsort [glob $views/pzr*]] { puts [format "%-16s %10d bytes" [file tail $file] [file size $file]] }
+foreach file [lsort [glob $views/pzr* $views/*.rst]] { puts [format "%-18s %10d bytes" [file tail $file] [file size $file]] }
 if {$failures} { error "$failures faults in the hand-off views" }
 puts "hand-off views PASS"

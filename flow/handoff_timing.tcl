@@ -2,6 +2,8 @@ set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set constraints pzr_$mode.sdc
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
@@ -11,12 +13,12 @@ read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 read_verilog $views/pzr.v
 link_design pzr
 sta::redirect_string_begin
-set status [catch {read_sdc $views/pzr.sdc} message]
+set status [catch {read_sdc $views/$constraints} message]
 set text [sta::redirect_string_end]
 puts -nonewline $text
-if {$status} { error "pzr.sdc stops: $message" }
-if {[regexp -nocase -line {^.*warning.*$} $text line]} { error "pzr.sdc names something that pzr.v lacks: $line" }
-if {[llength [all_clocks]] != 2} { error "pzr.sdc gave [llength [all_clocks]] clocks, not core_clk and axi_clk" }
+if {$status} { error "$constraints stops: $message" }
+if {[regexp -nocase -line {^.*warning.*$} $text line]} { error "$constraints names something that pzr.v lacks: $line" }
+if {[llength [all_clocks]] != 2} { error "$constraints gave [llength [all_clocks]] clocks, not core_clk and axi_clk" }
 read_spef $views/pzr_$corner.spef
 
 # drivers without a load (the write ports' read data, spare buffers) have no wire to annotate
@@ -32,11 +34,15 @@ if {[llength $open]} { error "[llength $open] loaded nets have no parasitics in 
 
 set failures 0
 foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set clocks {}
     foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] {
         set slack [get_property $path slack]
-        puts [format "%s %s %s slack %.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-            [get_name [get_property $path endpoint_clock]] $slack]
+        set clock [get_name [get_property $path endpoint_clock]]
+        lappend clocks $clock
+        puts [format "%s %s %s %s slack %.3f ns" $mode $corner $check $clock $slack]
         if {$slack < 0} { incr failures }
     }
+    if {[lsort $clocks] ne {axi_clk core_clk}} { error "$constraints times $check paths of [llength $clocks] clocks, not of both" }
 }
-if {$failures} { error "the hand-off netlist misses timing at $corner" }
+if {$failures} { error "the hand-off netlist misses timing in $mode mode at $corner" }
