@@ -5,7 +5,8 @@ Warkworth-PZR separates neutral-pion pairs from single photons in one 48 x 48 st
 layer of the barrel calorimeter Level-1 trigger. Eight front-end links deliver the strip energies of one bunch
 crossing in three core cycles, and the block emits one 48-bit trigger word per crossing at a fixed latency of 14 core
 cycles after the first bank read of that crossing. It is hardened as one flat level, ``pzr``, in IHP SG13G2 with a
-120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 31,000 standard cells.
+120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 24,000 standard cells after layout (see
+`Size`_).
 
 The ports and registers are specified in *Warkworth-PZR interface*. This document states the function, the pipeline,
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
@@ -304,6 +305,15 @@ Macro stack
    1,144.08 um height, which leaves 115.5 um between the banks of each channel, 91.5 um of it outside the halos. Two
    banks of 685.49 um with their halos take 1,418.98 um of the width.
 
+Tie cells
+   The kit's tie cells have no timing arcs, so their drive is taken from the cell with the same output transistor. The
+   pull-up of ``sg13g2_tiehi`` is 1.155 um wide and that of ``sg13g2_inv_1`` 1.12 um, both 0.13 um long, and the
+   inverter's rising edge at the slow corner reaches the 1.0 ns slew limit at 0.16 pF with a sharp input. The
+   pull-down of ``sg13g2_tielo`` (0.88 um) is wider than the inverter's (0.74 um), so the same bound holds for it. A
+   reset pin loads 4.8 fF and a wire 0.17 fF per um, so the Liberty fanout limit of eight pins binds first, and eight
+   reset pins may spread over 700 um of wire. The flow gives each tie cell the eight nearest pins of its constant, or
+   fewer where the pins and the star wire from the first of them would pass 0.16 pF.
+
 Static IR drop
    The block's share of the drop is 3% per rail. With about 100 mW in total the Metal5 and TopMetal1 straps keep the
    estimate well inside it; the sign-off run measures it.
@@ -328,22 +338,54 @@ die, sum of the above                                             1,964,370
 A 3:2 rectangle of that area is 1,716.6 x 1,144.4 um. On the placement grid (0.48 um across, 0.42 um up) the die is
 1,716.48 x 1,144.08 um, or 1,963,790 um2, and the synthesized cells then fill 52.0% of the 560,128 um2 left free.
 The floorplan check recomputes this figure on every placed design. Placement adds scan flip-flops, port buffers,
-tie cells and repairs, which bring the placed cells to about 69% of the row area.
+tie cells and repairs, which bring the placed cells to about 66% of the row area.
 
 Size
 ----
 
-========================================================  ============
-Unit                                                      Cells, plan
-========================================================  ============
-Link capture, 8 banks, pointers and fill tracking         2,500
-Peak finder, 2 planes of 16 strips                        5,000
-Peak selection, 2 planes                                  9,000
-Pairing                                                   9,000
-Classifier                                                2,500
-AXI4-Lite registers and configuration copies              2,500
-Total                                                     30,500
-========================================================  ============
+The requirements estimate about 31,000 placed cells and name the number of peak slots per plane as the parameter
+that moves the size most, with 3 or 4 slots accepted and the throughput the same at either. ``PEAK_SLOTS`` is 4, the
+top of that range, so the count cannot be raised by the parameter, and no logic is added to reach a size. At 3 slots
+the synthesized netlist has 12,380 cells, further from the estimate.
 
-Pairing and selection grow fastest with ``PEAK_SLOTS``. The first synthesis counts the cells at 4 and at 3 slots, and
-the value nearest 31,000 is kept. The counts stand in the run record of synthesis.
+The table gives the plan beside the synthesized netlist at the slow corner. The units are counted in a second
+synthesis that keeps the modules, optimises across their borders all the same and then gives every cell to a module.
+A unit holds the top-level instances below and everything inside them, its own clock gates included:
+
+* link capture: ``u_link_capture`` and the banks ``u_bank0`` to ``u_bank7``
+* peak finder: ``u_peak_finder``
+* peak selection: ``u_peak_select``
+* pairing: ``u_pairing``
+* classifier: ``u_classifier``
+* AXI4-Lite registers and configuration copies: ``u_axi_regs``, ``u_core_config`` and ``u_core_status``
+
+The top level keeps the two reset registers, the buffers of the reset trees, the two tie cells and the gates on nets
+between units that the grouping gives to no unit. Cell area leaves out the eight banks (150,650 um2 each).
+
+=================================================  ===========  ==================  =========  ===============
+Unit                                               Cells, plan  Cells, synthesized  Registers  Cell area (um2)
+=================================================  ===========  ==================  =========  ===============
+Link capture, 8 banks, pointers and fill tracking  2,500        743                 558        29,034
+Peak finder, 2 planes of 16 strips                 5,000        4,143               657        67,310
+Peak selection, 2 planes                           9,000        3,661               280        46,731
+Pairing                                            9,000        8,524               913        118,657
+Classifier                                         2,500        914                 100        12,599
+AXI4-Lite registers and configuration copies       2,500        775                 232        16,403
+Top level                                                       222                 2          1,646
+Total                                              30,500       18,982              2,742      292,379
+=================================================  ===========  ==================  =========  ===============
+
+The link capture count holds the eight banks as one cell each. The 21 clock gates sit in the AXI registers and
+configuration copies (12), the pairing (6) and one each in link capture, peak finder and classifier.
+
+The units add up to 8 cells and 858 um2 more than the flat netlist of the flow (18,974 cells and 291,521 um2),
+because the two runs map the logic near the borders a little differently. The second run also places 328 buffers
+inside the banks to spread the constant inputs of the SRAMs, where the flat netlist drives all of them from one pair
+of tie cells. These buffers exist in no netlist of the flow and are left out of the table.
+
+Layout adds cells but no registers. The final layout holds 22,496 placed cells and 23,925 routed cells, both with
+the eight banks and without fill cells (commit 8c00102, run signoff_closure). The additions are tie cells, one for
+up to eight tied pins, buffers and delay cells of timing repair, port buffers and the clock trees. The planned size
+is therefore restated as about 19,000 synthesized and 24,000 routed cells at 4 slots, below the requirements'
+estimate of 31,000. ``make synth-units`` writes the unit counts, and the run record *Cell count by unit* gives each
+figure by cell type.
