@@ -16,6 +16,8 @@ set tie_load 0.160
 set wire_cap [expr {[rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
 set tie_nets {}
 set tie_count 0
 foreach tie [get_cells -filter "ref_name =~ sg13g2_tie*"] {
@@ -62,6 +64,11 @@ foreach tie [get_cells -filter "ref_name =~ sg13g2_tie*"] {
         set x [lindex [lsort -real [lmap load $cluster {lindex $load 1}]] $middle]
         set y [lindex [lsort -real [lmap load $cluster {lindex $load 2}]] $middle]
         set cell [odb::dbInst_create $block $master ${name}_$index]
+        foreach iterm [$cell getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind eq "POWER"} { $iterm connect $power }
+            if {$kind eq "GROUND"} { $iterm connect $ground }
+        }
         set cluster_net [odb::dbNet_create $block ${name}_net_$index]
         [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $cluster_net
         foreach load $cluster { [lindex $load 0] connect $cluster_net }
@@ -72,7 +79,6 @@ foreach tie [get_cells -filter "ref_name =~ sg13g2_tie*"] {
     }
     incr tie_count $index
 }
-global_connect
 puts "tie cells: $tie_count, each for at most $tie_fanout pins and $tie_load pF"
 set_dont_touch $tie_nets
 
