@@ -123,9 +123,13 @@ Let ``N = PEAK_SLOTS``, ``Ex(i)`` and ``Ey(j)`` the energies of X slot ``i`` and
 * The ghost ambiguity flag is set at ``r + 12`` when at least two assignments are kept and ``S(second) - S(best)`` is
   less than the margin.
 
-Both lists are sorted by energy, and a sorted pairing minimizes a sum of absolute differences, so the identity is
-always the best assignment. The search therefore decides the second best and the flag alone. The RTL keeps the full
-search that this section states, and mutants inside its best-assignment part cannot change an output.
+Both lists are sorted by energy, and a sorted pairing minimizes a sum of absolute differences, so the identity always
+has the least sum, and as number 0 it wins every tie. Another kept assignment can still reach the same sum with other
+cores. With ``X = (100, 50, 10)``, ``Y = (50, 10)``, a tolerance of 32 and a core energy cut of 40, the identity sums
+50 + 40 + 10 = 100 and gives no core. Pairing X slot 1 with Y slot 0 and X slot 2 with Y slot 1 also sums 100 and
+would give one core of energy 100. The trigger word has core count 0 and, for any margin above 0, the flag set. A
+search that broke such a tie the other way would change the cores. The RTL keeps the full search that this section
+states, and the testbench checks it through the trigger word.
 
 With ``nx`` or ``ny`` equal to 0, or both equal to 1, a single assignment is kept and the flag is clear. With
 ``X = Y = (200, 10)`` the kept assignments are the identity (sum 0) and the swap (sum 380), so a margin of 32 leaves

@@ -175,6 +175,27 @@ def search_bins(x, y, cfg, slots):
     return bins
 
 
+def tie_bins(x, y, cfg, slots):
+    """first assignment of each group of eight that ties the identity and gives other cores, by peak counts"""
+    xs = select_peaks(find_peaks(x, cfg.thr_x, cfg.peak_cut), slots)
+    ys = select_peaks(find_peaks(y, cfg.thr_y, cfg.peak_cut), slots)
+    perms, sums, order, nx, ny, mism = ranking(xs, ys, slots)
+    if len(order) < 2:
+        return set()
+    best, second = order[0], order[1]
+
+    def cores(p):
+        return decide(xs, ys, perms[p], sums[best], sums[second], nx, ny, mism, cfg.tolerance, cfg.margin,
+                      cfg.core_cut)[1]
+
+    bins = set()
+    for g in range((len(perms) + 7) // 8):
+        tied = [k for k in order[1:] if k // 8 == g and sums[k] == sums[best]]
+        if tied and assemble_word(0, cores(tied[0]), 0) != assemble_word(0, cores(best), 0):
+            bins.add(("tie", g, tied[0] % 8, nx, ny))
+    return bins
+
+
 def near_equal(rng, slots):
     """one to four peaks per plane, energies drawn from a few close values so that sums tie"""
     base = rng.randint(20, 230)

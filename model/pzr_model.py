@@ -1,3 +1,4 @@
+import functools
 import itertools
 from dataclasses import dataclass, field, replace
 
@@ -93,6 +94,7 @@ def select_peaks(peaks, slots):
     return ranked + [Slot()] * (slots - len(ranked))
 
 
+@functools.lru_cache(maxsize=None)
 def kept_permutations(nx, ny, slots):
     seen = set()
     kept = []
@@ -116,6 +118,11 @@ def assignment_sums(xs, ys, slots, plain_minimum=False):
     others = [sums[k] for k in kept if k != best]
     second = min(others) if others else None
     return perms[best], sums[best], second, nx, ny, mism
+
+
+def identity_first(xs, ys, slots, search=assignment_sums):
+    """the search picks the identity, as sorted lists make it a least sum and its number 0 wins ties"""
+    return tuple(search(xs, ys, slots)[0]) == tuple(range(slots))
 
 
 def pair_planes(xs, ys, slots, tolerance, margin, core_cut, plain_minimum=False):
@@ -344,6 +351,7 @@ class PzrModel:
         self.axi_out = []
         self.axi_check = []
         self.words = []
+        self.crossings = []
         self.events = []
         core_known = False
         axi_known = False
@@ -567,6 +575,7 @@ class PzrModel:
         x, y = unpack_crossing(c.words)
         nxt.trig_valid = 1
         nxt.trig_word = trigger_word(x, y, cfg, self.slots, "plain_minimum" in self.faults)
+        self.crossings.append((x, y, cfg))
         nxt.trig_count = (core.trig_count + 1) & 0xFFFFFFFF
         self.words.append((n, c.r - 1 - 3 * (c.delay + 1), c.delay))
 

@@ -1,3 +1,4 @@
+import itertools
 import os
 import sys
 import unittest
@@ -5,9 +6,10 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
+from directed import ranking  # noqa: E402
 from pzr_model import (  # noqa: E402
-    Config, Cycle, PzrModel, find_peaks, kept_permutations, pack_crossing, select_peaks, trigger_word,
-    unpack_crossing,
+    Config, Cycle, PzrModel, Slot, assemble_word, assignment_sums, decide, find_peaks, identity_first,
+    kept_permutations, list_clip, pack_crossing, select_peaks, trigger_word, unpack_crossing,
 )
 
 
@@ -17,6 +19,37 @@ def plane(peaks):
         for k, v in enumerate(values):
             e[strip + k] = v
     return e
+
+
+def sorted_lists(top, slots):
+    """every slot list of 0 to slots present peaks with energies 0 to top, in selection order"""
+    lists = []
+    for count in range(slots + 1):
+        for energies in itertools.combinations_with_replacement(range(top, -1, -1), count):
+            present = [Slot(1, e, 0, 3 * k) for k, e in enumerate(energies)]
+            lists.append(present + [Slot()] * (slots - count))
+    return lists
+
+
+def first_miss(search, slots, top=7):
+    """first pair of slot lists for which the search does not return the identity"""
+    lists = sorted_lists(top, slots)
+    for xs in lists:
+        for ys in lists:
+            if not identity_first(xs, ys, slots, search):
+                return xs, ys
+    return None
+
+
+def late_ties(xs, ys, slots):
+    perms, sums, order, _, _, _ = ranking(xs, ys, slots)
+    last = max(k for k in order if sums[k] == sums[order[0]])
+    return (perms[last],)
+
+
+def without_identity(xs, ys, slots):
+    perms, _, order, _, _, _ = ranking(xs, ys, slots)
+    return (perms[order[1]] if len(order) > 1 else perms[order[0]],)
 
 
 def fields(word):
@@ -35,6 +68,13 @@ class Arithmetic(unittest.TestCase):
         # best pairs 200 with 190: mismatch 10 within 32, core energy 390
         self.assertEqual(fields(word), dict(count=1, ambiguity=0, clip=0, dx=0, dy=0, lead=390, second=0,
                                             x=10, y=20))
+
+    def test_tied_identity(self):
+        # X slot 1 on Y slot 0 and X slot 2 on Y slot 1 tie the identity at 100, with one core of energy 100
+        word = trigger_word(plane([(5, (100,)), (20, (50,)), (35, (10,))]), plane([(8, (50,)), (23, (10,))]),
+                            Config(peak_cut=8))
+        self.assertEqual(fields(word), dict(count=0, ambiguity=1, clip=0, dx=0, dy=0, lead=0, second=0, x=0,
+                                            y=0))
 
     def test_kept_masks(self):
         self.assertEqual(kept_permutations(0, 0, 4), [0])
@@ -74,6 +114,50 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(words[0][1] & 0xFF, 4)
         self.assertEqual(words[2][7] >> 24, 255 - 47)
         self.assertEqual(unpack_crossing(words), (x, y))
+
+
+class Search(unittest.TestCase):
+    def test_identity_first(self):
+        for slots in (3, 4):
+            self.assertIsNone(first_miss(assignment_sums, slots))
+
+    def test_identity_check_fails_on_broken_search(self):
+        for search in (late_ties, without_identity):
+            self.assertIsNotNone(first_miss(search, 4))
+
+    def test_unreached_ranks(self):
+        # the RTL ranks the assignments in groups of eight. the least kept sum of group 0 after the identity is
+        # never above a kept sum of a later group, and assignments 3, 11 and 23 never rank second in their group
+        for xs in sorted_lists(5, 4):
+            for ys in sorted_lists(5, 4):
+                _, sums, order, _, _, _ = ranking(xs, ys, 4)
+                runner_up = [sums[k] for k in order if 0 < k < 8]
+                later = [sums[k] for k in order if k >= 8]
+                if later:
+                    self.assertTrue(runner_up and runner_up[0] <= min(later))
+                for k in (3, 11, 23):
+                    inside = [j for j in order if j // 8 == k // 8]
+                    self.assertFalse(len(inside) > 1 and inside[1] == k)
+
+    def test_ghost_run_sees_every_group_tie(self):
+        b = gen_cases.build("ghost")
+        for group in range(3):
+            seen = False
+            for x, y, cfg in b.model.crossings:
+                xs = select_peaks(find_peaks(x, cfg.thr_x, cfg.peak_cut), 4)
+                ys = select_peaks(find_peaks(y, cfg.thr_y, cfg.peak_cut), 4)
+                perms, sums, order, nx, ny, mism = ranking(xs, ys, 4)
+                tied = [k for k in order[1:] if k // 8 == group and sums[k] == sums[order[0]]]
+                if not tied:
+                    continue
+                second = sums[order[1]]
+                words = []
+                for p in (order[0], tied[0]):
+                    ambiguity, cores = decide(xs, ys, perms[p], sums[p], second, nx, ny, mism, cfg.tolerance,
+                                              cfg.margin, cfg.core_cut)
+                    words.append(assemble_word(ambiguity, cores, list_clip(xs, ys)))
+                seen = seen or words[0] != words[1]
+            self.assertTrue(seen, f"no tie with group {group} changes the word")
 
 
 class Cycles(unittest.TestCase):

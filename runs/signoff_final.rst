@@ -44,8 +44,10 @@ cores and wrote the figures of ``runs/signoff.csv`` (``signoff run signoff/pzr.t
 Power on the workload run is 94.2 mW at the typical corner, 75.7 mW of it in the banks. The static drop is 0.077%
 on VDD and 0.071% on VSS with the supplies ideal at the block's TopMetal1 pins, so the block uses a small part of
 its 3% share. The mutant check ran the default draw, which catches 26 of 30 over all modules and 20 of 20 in control
-logic; a second draw (``--seed 2``) caught 25 of 30, and its five survivors sit in the best-assignment search, which
-cannot change an output (see *Warkworth-PZR specification*, Pairing).
+logic; a second draw (``--seed 2``) caught 25 of 30. This record first said that its five survivors sit in the
+best-assignment search, which cannot change an output. That was wrong on both counts: one survivor is in the
+classifier, and another assignment can tie the search's best with other cores. The run record *Mutant survivors*
+gives the reason that no input reaches each of them.
 
 A second whole run, ``make signoff`` from a fresh checkout with no build folder (run signoff_clean_build, 22
 minutes), rebuilt every stage to GDS, passed the project's own checks and gave ``SIGNOFF PASS pzr: 30 passed``, its

@@ -1,0 +1,161 @@
+Mutant survivors
+================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and the testbench must
+catch 26 of the 30. The default draw caught 26 (run mut_before_s1) and a second draw, ``--seed 2``, caught 25 with
+one more proved equivalent (run mut_before_s2). Both caught 20 of 20 in control logic. The record had put the second
+draw's shortfall down to the best-assignment search, on the grounds that the identity is always the best assignment.
+That holds for the sum, but another kept assignment can tie the identity with other cores (see *Warkworth-PZR
+specification*, Pairing), so the search is not hidden from the outputs in general. This run looked at each survivor
+in turn.
+
+Survivors
+---------
+
+The loop indices of each mutant were read from the mutated netlist of its run (``mutants/mutated.v``), from the
+comparisons that feed the mutated net. In the pairing, the 24 assignment sums are ranked in three groups of eight
+(``g_group[g]`` holds assignments 8g to 8g+7), and ``u_best_final`` ranks the three group bests (entries 0 to 2) and
+the three group seconds (entries 3 to 5). In ``pzr_best_second``, row ``a`` counts the entries that beat entry ``a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Line and change
+     - Reached by
+   * - default
+     - 1
+     - ``pzr_best_second.v:38`` in ``u_best_final``, row 5 (group 2 second) after column 2: ``seen_one`` stuck at 0
+     - no input (facts 1 and 2)
+   * - default
+     - 10
+     - ``pzr_peak_finder.v:36``, reset value of ``peak_cut_copy`` 12 becomes 268
+     - no input (reset value)
+   * - default
+     - 24
+     - ``pzr_best_second.v:37`` in group 2, row 7 (assignment 23) from column 3 on: ``seen_two`` stuck at 1
+     - no input (fact 3)
+   * - default
+     - 27
+     - ``pzr_pairing.v:527``, X slot 3 after the step of Y slot 0: bit 4 of ``core_y_strip`` inverted
+     - no input (fact 1)
+   * - seed 2
+     - 2
+     - ``pzr_best_second.v:38`` in group 1, row 3 (assignment 11) after column 2: ``seen_one`` stuck at 0
+     - no input (facts 2 and 3)
+   * - seed 2
+     - 15
+     - ``pzr_best_second.v:40`` in group 1, row 7 (assignment 15): ``seen_one`` stuck at 0 in ``!seen_one``
+     - no input (fact 2)
+   * - seed 2
+     - 17
+     - ``pzr_classifier.v:32``, bit 1 of ``~s12_x_strip`` of slot 2 inverted in ``order_key``
+     - no input (peak spacing)
+   * - seed 2
+     - 23
+     - ``pzr_best_second.v:28`` in group 0, ``beaten[29]`` (assignment 3 beaten by assignment 5) stuck at 1
+     - no input (fact 3)
+   * - seed 2
+     - 25
+     - ``pzr_best_second.v:38`` in group 2, row 7 (assignment 23): ``beaten[62]`` (by assignment 22) stuck at 0
+       in ``seen_one``
+     - no input (fact 3)
+
+Why no input reaches them
+-------------------------
+
+Three facts of the sorted lists decide the search mutants. Absent slots hold energy 0, so both lists stay sorted,
+and the cost ``|Ex(i) - Ey(j)|`` cannot rise when two crossing pairs are swapped into order.
+
+1. The identity has the least sum and wins every tie as entry 0, so the best index is always 0.
+2. Among the kept assignments, the least sum of assignments 1 to 7 is at most every kept sum of assignments 8 to 23.
+   The second best overall therefore always has the value of group 0's second.
+3. Assignments 3, 11 and 23 never rank second in their group. Each has two earlier assignments of its own group one
+   swap away (1 and 2, 9 and 10, 21 and 22), whose sums are no larger.
+
+Facts 2 and 3 follow from the swap argument when all eight slots are present. For the other peak counts the kept set
+takes assignments out, and both were checked over every pair of counts. The unit test ``Search.test_unreached_ranks``
+sweeps every pair of sorted slot lists with energies 0 to 5, and an SMT query (z3 4.13.3, linear integer arithmetic,
+energies 1 to 511, every pair of counts) returned unsat for fact 2 and for each assignment of fact 3. The query was
+run once from a scratch script and is not kept, and the same query found the cases in which assignment 1 does rank
+second.
+
+With these facts each mutant either changes nothing or needs a case that cannot occur.
+
+* Mutant 1. Row 5 is beaten by the identity and by group 2's best, so ``seen_two`` is complete at column 2 and only
+  ``first[5]`` can change. It rises only when group 2's second lies below the seconds of groups 0 and 1, which fact 2
+  rules out.
+* Mutant 15. Group 1's best key is ORed with the key of assignment 15, which can only raise it. By fact 2 the value of
+  the second best and the best index stay as they were.
+* Mutant 2. With its count restarted after column 2, assignment 11 can be taken as a best of group 1 (which only
+  raises that key, harmless by fact 2), or lose second place, which would leave group 1 with a second key of 0. Fact
+  3 rules out the second case.
+* Mutants 23, 24 and 25. Each changes group 0 or group 2 only when assignment 3 or 23 ranks second in its group,
+  where the lost second key would read 0. Fact 3 rules this out.
+* Mutant 27. The inverted value survives only when ``best_perm`` sends X slot 3 to Y slot 0. By fact 1 it sends it to
+  Y slot 3, whose step overwrites the value.
+* Mutant 17. The bit takes part only when slot 2 and another slot are cores of equal energy. With the identity and
+  both lists sorted, equal core energies need equal X and equal Y energies, so the X strips are in slot order. Over
+  all strip pairs, the inverted bit reverses the order only for neighboring strips within one block of four. Two
+  peaks of one plane are never on neighboring strips, because a peak exceeds its left neighbor and is not below its
+  right one.
+* Mutant 10. ``cfg_track`` resets to 1 and stays 1 until the first ``link_start`` is taken, so the copy loads the
+  core set at every edge from the first edge after the reset until the edge after synchronization. No crossing is
+  read before that, and the crossing read at the synchronizing boundary is invalid. The reset value meets only the
+  peak flags of invalid crossings, and the trigger word is 0 while ``trig_valid`` is low.
+
+Changes
+-------
+
+The model now checks the search on every crossing. ``identity_first`` in the model asks whether a search returns
+the identity, and ``gen_cases.py`` applies it to every valid trigger word of every run it writes, stopping on a
+miss. All twelve runs pass it. ``Search.test_identity_first`` sweeps every pair of sorted slot lists with energies 0
+to 7 and any number of present slots in each plane, at 3 and 4 slots, which covers every kept set. The same check
+reports a miss on a search that gives ties to the last number and on one that skips the identity
+(``Search.test_identity_check_fails_on_broken_search``).
+
+The ghost run already held ties of the identity with later assignments of other cores among its near-equal cases. It
+gained cases in which the first tying assignment of each group of eight ties the identity with other cores, binned
+by group, position and peak counts (54 bins at three settings of tolerance, core cut and margin), and the
+specification's example. It grew from 1,630 to 1,948 cycles and from 524 to 630 trigger words.
+``Search.test_ghost_run_sees_every_group_tie`` keeps at least one crossing per group on which the tie, broken the
+other way, changes the word. These cases catch a search that breaks such a tie the other way, but none of the nine
+survivors, which no input reaches.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (run)
+     - After (run)
+     - Survivors after
+   * - default, all modules
+     - 26 of 30 (mut_before_s1)
+     - 26 of 30 (a_s1)
+     - 1, 10, 24, 27
+   * - default, control logic
+     - 20 of 20 (mut_before_s1)
+     - 20 of 20 (a_s1)
+     - none
+   * - ``--seed 2``, all modules
+     - 25 of 30, 1 equivalent (mut_before_s2)
+     - 25 of 30, 1 equivalent (a_s2)
+     - 2, 15, 17, 23, 25
+   * - ``--seed 2``, control logic
+     - 20 of 20 (mut_before_s2)
+     - 20 of 20 (a_s2)
+     - none
+
+Run a_s2 still ends with::
+
+    FAIL  mutants      1 of 2 items passed, 144 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The second draw stays one below its bar, because all five of its survivors are out of reach of any input. The RTL
+and the draw were left as they are, and both runs drew the same mutants as before. The bench passed in both runs with
+latency 14 and interval 3. Run a_cov (design, bench and coverage) passed with 461 of 461 lines and 159 of 159
+branches, and the model's tests passed (``python3 -m unittest discover -s model -p 'test_*.py'``, 19 tests).
