@@ -11,7 +11,8 @@ Views
 
 ``make handoff`` writes the views below into ``build/handoff`` (``HANDOFF_DIR``) and then reads each one back (see
 `Checks`_). It starts from the routed database ``10_final.odb``, the last stage of ``make route``, and from the merged
-layout of ``make gds``.
+layout of ``make gds``. The views of release 1.0 were built and read back by run release_1.0, a ``make signoff`` in a
+fresh clone of commit c822893 (tag ``v1.0``), which also ran the whole sign-off on the same layout.
 
 ======================  =====================================================  =======================================
 File                    Contents                                               Written by

@@ -25,3 +25,4 @@ signoff_clean_build,signoff,0.248,0.000,0.128,0,0,1963790,make signoff from a fr
 tie_before,signoff,0.248,,0.128,,,385823,Electrical slack and placement checks on the layout of commit f62940b. 2445 tie cells. Overall utilization 68.4%. Area is the cells
 tie_after,signoff,0.224,,0.102,,,373153,Same checks with tie cells split by neighbourhood: 606 tie cells. Overall utilization 65.9%. Electrical 19 of 19 and slack 30 of 30
 signoff_closure,signoff,0.224,0.000,0.102,0,0,1963790,Whole sign-off under the corrected limits on the layout with tie cells by neighbourhood: SIGNOFF PASS with 29 checks. IR drop 0.091% on VSS. Power 94.6 mW. 23917 cells. Area is the die
+release_1.0,signoff,0.224,0.000,0.102,0,0,1963790,make signoff from a fresh clone of commit c822893 (tag v1.0) in 1628 s: every stage to GDS and the project checks passed and SIGNOFF PASS with 29 checks including record. Area is the die
