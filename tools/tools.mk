@@ -105,6 +105,8 @@ equiv: $(EQUIV_DIR)/rtl.proved $(if $(filter-out $(SYNTH_DIR)/pzr.v,$(EQUIV_NETL
 # RESET_SOURCES may name a netlist instead of the rtl; the cells then come from the kit's models.
 RESET_DIR ?= $(BUILD)/reset
 RESET_SOURCES ?= $(RTL_SOURCES)
+RESET_TB ?= tests/reset/reset_tb.sv
+RTL_DIR ?= rtl
 RESET_MODELS = -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
@@ -114,7 +116,7 @@ RESET_SIM = $(SIM_CMD) sim --top reset_tb -nospecify +define+FUNCTIONAL --thread
 reset-sim:
 	@mkdir -p $(RESET_DIR)
 	@for order in core_first axi_first; do \
-	    $(RESET_SIM) $(RESET_SOURCES) tests/reset/reset_tb.sv +$$order > $(RESET_DIR)/$$order.log 2>&1; status=$$?; \
+	    $(RESET_SIM) $(RESET_SOURCES) $(RESET_TB) +$$order > $(RESET_DIR)/$$order.log 2>&1; status=$$?; \
 	    grep -h 'ERROR' $(RESET_DIR)/$$order.log | head -n 10; \
 	    echo "$$order: $$(grep -ho 'reset-sim .*' $(RESET_DIR)/$$order.log)"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^reset-sim PASS' $(RESET_DIR)/$$order.log; then exit 1; fi; \
@@ -123,13 +125,13 @@ reset-sim:
 # the simulation must reject a threshold register whose clock gate ignores the reset, and a skipped core reset
 reset-sim-fails:
 	@mkdir -p $(RESET_DIR)/ungated
-	sed 's/(we_threshold & write_high) | rst)/(we_threshold \& write_high))/' rtl/pzr_axi_regs.v > $(RESET_DIR)/ungated/pzr_axi_regs.v
-	@! cmp -s rtl/pzr_axi_regs.v $(RESET_DIR)/ungated/pzr_axi_regs.v || { echo "no clock gate to break"; exit 1; }
-	@if $(RESET_SIM) $(filter-out rtl/pzr_axi_regs.v,$(RTL_SOURCES)) $(RESET_DIR)/ungated/pzr_axi_regs.v tests/reset/reset_tb.sv \
+	sed 's/(we_threshold & write_high) | rst)/(we_threshold \& write_high))/' $(RTL_DIR)/pzr_axi_regs.v > $(RESET_DIR)/ungated/pzr_axi_regs.v
+	@! cmp -s $(RTL_DIR)/pzr_axi_regs.v $(RESET_DIR)/ungated/pzr_axi_regs.v || { echo "no clock gate to break"; exit 1; }
+	@if $(RESET_SIM) $(filter-out $(RTL_DIR)/pzr_axi_regs.v,$(RTL_SOURCES)) $(RESET_DIR)/ungated/pzr_axi_regs.v $(RESET_TB) \
 	        > $(RESET_DIR)/ungated/sim.log 2>&1; then echo "reset-sim passed an ungated reset"; exit 1; fi
 	@grep -q 'THRESHOLD reads' $(RESET_DIR)/ungated/sim.log || { tail -n 20 $(RESET_DIR)/ungated/sim.log; exit 1; }
 	@grep -h 'ERROR' $(RESET_DIR)/ungated/sim.log | head -n 3
-	@if $(RESET_SIM) $(RTL_SOURCES) tests/reset/reset_tb.sv +skip_core_reset > $(RESET_DIR)/skipped.log 2>&1; then \
+	@if $(RESET_SIM) $(RTL_SOURCES) $(RESET_TB) +skip_core_reset > $(RESET_DIR)/skipped.log 2>&1; then \
 	    echo "reset-sim passed a skipped core reset"; exit 1; fi
 	@grep -q 'trig_valid is unknown' $(RESET_DIR)/skipped.log || { tail -n 20 $(RESET_DIR)/skipped.log; exit 1; }
 	@grep -h 'ERROR' $(RESET_DIR)/skipped.log | head -n 3
