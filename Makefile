@@ -1,3 +1,22 @@
+BUILD ?= build
+
+# ECO 1 (link mask) builds from a patched copy of the sources, in folders of its own
+ECO1_DIR = $(BUILD)/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ifneq ($(ECO),)
+RTL_SOURCES = $(sort $(wildcard $(ECO1_SRC)/rtl/*.v))
+RTL_DIR = $(ECO1_SRC)/rtl
+RESET_TB = $(ECO1_SRC)/tests/reset/reset_tb.sv
+SYNTH_DIR = $(ECO1_DIR)/synth
+PNR_DIR = $(ECO1_DIR)/pnr
+PNR_NETLIST = $(ECO1_DIR)/synth/pzr.v
+EQUIV_DIR = $(ECO1_DIR)/equiv
+RESET_DIR = $(ECO1_DIR)/reset
+SCAN_DIR = $(ECO1_DIR)/scan
+HANDOFF_DIR = $(BUILD)/handoff_1.1
+COMMITTED_STAGE_TABLE = runs/stage_table_eco1.rst
+endif
+
 include tools/tools.mk
 
 PNR_THREADS ?= 8
@@ -25,6 +44,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+ifeq ($(ECO),)
 $(eval $(call pnr_stage,1_floorplan,floorplan.tcl,,$(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call pnr_stage,2_scan,scan_swap.tcl,1_floorplan))
 $(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
@@ -35,6 +55,42 @@ $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
+else
+# ECO 1 on the routed database of release 1.0
+# The patch is found from the release's routed netlist and the netlist of the patched rtl. Each step is a script of
+# its own, and the release's finish script then fills, extracts and reports, so the ECO's last two checkpoints take
+# the release's names and every check of a routed layout runs on either folder.
+ECO_BASE ?= $(BUILD)/pnr
+ECO_LIBS = $(SLOW_LIBS)
+export ECO_BASE_DB = $(ECO_BASE)/10_final.odb
+
+$(PNR_DIR)/patch.sha256: $(ECO_BASE)/10_final.sha256 $(PNR_NETLIST) flow/eco_patch.py FORCE
+	$(call content_stamp,$(ECO_BASE)/10_final.sha256 $(PNR_NETLIST) flow/eco_patch.py)
+
+$(PNR_DIR)/patch.tcl: $(PNR_DIR)/patch.sha256
+	python3 flow/eco_patch.py $(ECO_BASE)/10_final.v $(PNR_NETLIST) $@ $(PNR_DIR)/patch.txt $(PNR_DIR)/removed.toml $(ECO_LIBS) \
+	    > $(PNR_DIR)/patch.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
+	@head -n 7 $(PNR_DIR)/patch.txt
+
+$(eval $(call pnr_stage,e1_import,eco_import.tcl,,flow/eco_procs.tcl $(PNR_DIR)/patch.tcl $(ECO_BASE)/10_final.sha256))
+$(eval $(call pnr_stage,e2_placed,eco_place.tcl,e1_import,flow/eco_procs.tcl))
+$(eval $(call pnr_stage,e3_routed,eco_route.tcl,e2_placed,$(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,9_route,eco_repair.tcl,e3_routed,$(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
+
+# the import must stop when the patch removes a cell that still drives a load
+BAD_IMPORT = $(PNR_DIR)/bad_import
+
+.PHONY: eco1-import-fails
+eco1-import-fails: $(PNR_DIR)/e1_import.odb
+	@mkdir -p $(BAD_IMPORT)
+	python3 tests/cases/bad_patch.py $(PNR_DIR)/patch.tcl $(ECO_BASE)/10_final.v $(BAD_IMPORT)/patch.tcl
+	@if PNR_DIR=$(BAD_IMPORT) $(PNR) flow/eco_import.tcl > $(BAD_IMPORT)/import.log 2>&1; then \
+	    echo "the import passed a patch that removes a live cell"; exit 1; fi
+	@grep -q 'without a single driver' $(BAD_IMPORT)/import.log || { tail -n 20 $(BAD_IMPORT)/import.log; exit 1; }
+	@grep -o 'nets of the change without.*' $(BAD_IMPORT)/import.log | cut -c 1-160
+	@echo "the import stops on a removed live cell, as it must"
+endif
 
 .PHONY: floorplan place
 floorplan: $(PNR_DIR)/3_grid.odb
@@ -130,6 +186,7 @@ gds: $(PNR_DIR)/pzr.gds
 # The table is written into the build folder and compared with the committed one, which only stage-table-update
 # replaces.
 STAGE_TABLE = $(PNR_DIR)/stage_table.rst
+COMMITTED_STAGE_TABLE ?= runs/stage_table.rst
 
 define compare_stage_table
 diff -u $(1) $(STAGE_TABLE) || { echo "$(1) differs from the table of $(PNR_DIR)/10_final.odb"; exit 1; }
@@ -141,11 +198,11 @@ $(STAGE_TABLE): $(PNR_DIR)/10_final.odb scripts/stage_table.tcl $(PNR_FUNC_SDC)
 	@tail -n 1 $(PNR_DIR)/stage_table.log
 
 stage-table: $(STAGE_TABLE)
-	@$(call compare_stage_table,runs/stage_table.rst)
-	@echo "runs/stage_table.rst matches $(PNR_DIR)/10_final.odb"
+	@$(call compare_stage_table,$(COMMITTED_STAGE_TABLE))
+	@echo "$(COMMITTED_STAGE_TABLE) matches $(PNR_DIR)/10_final.odb"
 
 stage-table-update: $(STAGE_TABLE)
-	cp $(STAGE_TABLE) runs/stage_table.rst
+	cp $(STAGE_TABLE) $(COMMITTED_STAGE_TABLE)
 
 # the comparison must reject a committed table with one slack figure changed by 1 ps
 BAD_STAGE_TABLE = $(PNR_DIR)/bad_stage_table
@@ -153,8 +210,8 @@ BAD_STAGE_TABLE = $(PNR_DIR)/bad_stage_table
 stage-table-fails: $(STAGE_TABLE)
 	@mkdir -p $(BAD_STAGE_TABLE)
 	awk '!done && /^     - -?[0-9]+\.[0-9][0-9][0-9]$$/ { printf "     - %.3f\n", $$2 + 0.001; done = 1; next } { print }' \
-	    runs/stage_table.rst > $(BAD_STAGE_TABLE)/stage_table.rst
-	@diff runs/stage_table.rst $(BAD_STAGE_TABLE)/stage_table.rst | sed -n 's/^> //p' > $(BAD_STAGE_TABLE)/edited.txt; \
+	    $(COMMITTED_STAGE_TABLE) > $(BAD_STAGE_TABLE)/stage_table.rst
+	@diff $(COMMITTED_STAGE_TABLE) $(BAD_STAGE_TABLE)/stage_table.rst | sed -n 's/^> //p' > $(BAD_STAGE_TABLE)/edited.txt; \
 	    test -s $(BAD_STAGE_TABLE)/edited.txt || { echo "no slack figure to change"; exit 1; }
 	@if ( $(call compare_stage_table,$(BAD_STAGE_TABLE)/stage_table.rst) ) > $(BAD_STAGE_TABLE)/compare.log 2>&1; then \
 	    echo "stage-table passed an edited table"; exit 1; fi
@@ -231,23 +288,87 @@ check: model-test
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
 
-# whole sign-off: every stage to GDS, the project's own checks with their failing cases, the hand-off views with
-# their read-back, and the sign-off command
+# whole sign-off: both layouts to GDS, the project's own checks on each with their failing cases, the hand-off views
+# of release 1.1 with their read-back, and the sign-off command on both configurations
 SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
+SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pzr_eco1
 
 .PHONY: signoff
-signoff: gds
+signoff: gds eco1-gds
 	$(MAKE) check-routed check-routed-fails check-floorplan check-floorplan-fails
 	$(MAKE) scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) reset-sim reset-sim-fails
 	$(MAKE) stage-table stage-table-fails clock-report
-	$(MAKE) handoff handoff-fails
+	$(MAKE) eco1-cases eco1-cases-fails eco1-removed eco1-removed-fails
+	$(MAKE) ECO=1 check-routed check-routed-fails eco1-import-fails
+	$(MAKE) ECO=1 scan-sim scan-sim-fails SCAN_STAGE=10_final
+	$(MAKE) ECO=1 reset-sim reset-sim-fails
+	$(MAKE) ECO=1 stage-table stage-table-fails clock-report
+	$(MAKE) handoff-1.1
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/pzr_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO1_OUT)
+
+# ECO 1 sources: the patches applied to a copy of the checkout, and every case regenerated from the patched model
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_COPIED = rtl model tb tests design.json
+
+.PHONY: eco1-src eco1-gds
+$(ECO1_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(sort $(shell find $(ECO1_COPIED) -type f)) scripts/eco_design.py)
+
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sha256
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	cd $(ECO1_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py $(ECO1_SRC) > $@
+
+eco1-src: $(ECO1_DIR)/design.json
+
+# layout of ECO 1, after the release layout that it starts from
+eco1-gds: gds eco1-src
+	$(MAKE) ECO=1 synth
+	$(MAKE) ECO=1 gds
+
+# cells that the ECO removes, against the exception list of its sign-off configuration
+# The list is written by the patch step and committed, so that a change of the patch shows in review.
+COMMITTED_REMOVED = signoff/pzr_eco1_removed.toml
+BAD_REMOVED = $(ECO1_DIR)/bad_removed
+
+define compare_removed
+diff -u $(1) $(ECO1_DIR)/pnr/removed.toml > $(2) || { head -n 20 $(2); echo "$(1) differs from the cells that the ECO removes"; exit 1; }
+endef
+
+.PHONY: eco1-removed eco1-removed-update eco1-removed-fails
+eco1-removed: eco1-gds
+	@$(call compare_removed,$(COMMITTED_REMOVED),$(ECO1_DIR)/removed.diff)
+	@echo "$(COMMITTED_REMOVED) lists the $$(grep -c '^    "' $(COMMITTED_REMOVED)) cells that the ECO removes"
+
+eco1-removed-update: eco1-gds
+	cp $(ECO1_DIR)/pnr/removed.toml $(COMMITTED_REMOVED)
+
+# the comparison must reject a list with one cell left out
+eco1-removed-fails: eco1-gds
+	@mkdir -p $(BAD_REMOVED)
+	awk '/^    "/ && !done { done = 1; next } { print }' $(COMMITTED_REMOVED) > $(BAD_REMOVED)/removed.toml
+	@if ( $(call compare_removed,$(BAD_REMOVED)/removed.toml,$(BAD_REMOVED)/compare.log) ) > /dev/null 2>&1; then \
+	    echo "eco1-removed passed a list with a cell left out"; exit 1; fi
+	@grep '^+    "' $(BAD_REMOVED)/compare.log
+	@echo "eco1-removed rejects the shortened list, as it must"
 
 # hand-off views for the top level
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
-# takes figures of the slow one.
-HANDOFF_DIR ?= $(BUILD)/handoff
+# takes figures of the slow one. Release 1.1 hands off the ECO layout, and release 1.0 stays buildable.
+HANDOFF_DIR ?= $(BUILD)/handoff_1.0
+
+.PHONY: handoff-1.0 handoff-1.1
+handoff-1.0: gds
+	$(MAKE) handoff handoff-fails
+
+handoff-1.1: eco1-gds
+	$(MAKE) ECO=1 handoff handoff-fails
+
 HANDOFF_SDC ?= constraints/pzr_views.sdc
 HANDOFF_SHIFT_SDC ?= constraints/pzr_shift.sdc
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
@@ -295,7 +416,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pzr.gds pzr.v pzr.lef $(HANDOFF_MODE
 # The committed stage table is handed over as it stands, and make stage-table holds it to the routed database.
 .PHONY: handoff handoff-fails
 handoff: $(HANDOFF_VIEWS)
-	cp runs/stage_table.rst $(HANDOFF_DIR)/stage_table.rst
+	cp $(COMMITTED_STAGE_TABLE) $(HANDOFF_DIR)/stage_table.rst
 	$(HANDOFF_ENV) openroad -no_init -threads $(PNR_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/check.log; exit 1; }
 	@grep -E '^(FAIL|supply|signal|slow|fast|pzr|spec|stage)' $(HANDOFF_DIR)/check.log

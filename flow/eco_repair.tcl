@@ -1,0 +1,96 @@
+source [file dirname [info script]]/setup.tcl
+
+read_corners
+read_db $build/e3_routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(PNR_FUNC_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set block [ord::get_db_block]
+set touched [split [string trim [read [set channel [open $build/eco_touched.txt]]]] \n]
+close $channel
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+        }]]
+    }
+    return $pins
+}
+
+# repair reaches the changed nets and the new cells alone
+# Every other net is held and every cell of the release layout is locked, so the repairs cannot rework or move
+# what met timing as it stands. They size and buffer the new cells and the changed nets.
+set changed_nets {}
+foreach name $touched { dict set changed_nets $name 1 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+source $build/patch.tcl
+set new_cells {}
+foreach item $eco_added { dict set new_cells [lindex $item 0] 1 }
+set held_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_cells $name] || [string match eco1_* $name] || [string match clkbuf_eco1_* $name]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held_cells $inst
+}
+puts "repair: [llength $held_nets] nets and [llength $held_cells] cells held"
+
+# one round on extracted wires, as in the release layout
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/e3_routed.spef
+read_spef $build/e3_routed.spef
+set before [net_pins]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.1
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+
+# repair cells to legal rows, among the locked ones
+detailed_placement
+check_placement -verbose
+
+set rerouted 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {![dict exists $changed_nets $name]} { lappend touched $name }
+    incr rerouted
+}
+puts "repair: $rerouted nets rerouted after repair"
+global_route -end_incremental
+
+# antennas of the rerouted nets, diodes beside their gates
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+check_placement -verbose
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_route.drc.rpt -verbose 1
+global_connect
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst $held_cells { $inst setPlacementStatus PLACED }
+
+set channel [open $build/eco_touched.txt w]
+puts $channel [join [lsort -unique $touched] \n]
+close $channel
+
+# the release's finish script fills, extracts and reports from here
+save_stage 9_route
