@@ -113,15 +113,20 @@ foreach item $eco_clocks {
 set new_buffers {}
 dict for {root members} $by_root {
     set net [clock_net $root]
-    set module [lindex [split [lindex $members 0 0] .] 0]
     set insts [lmap member $members {$block findInst [lindex $member 0]}]
     set x [expr {[tcl::mathop::+ {*}[lmap inst $insts {lindex [centre $inst] 0}]] / [llength $insts]}]
     set y [expr {[tcl::mathop::+ {*}[lmap inst $insts {lindex [centre $inst] 1}]] / [llength $insts]}]
     set assigned {}
-    if {[lsearch -exact [lmap item $eco_added {lindex $item 0}] $root] >= 0} {
+    set ranked {}
+    set rest $members
+
+    # a new clock gate adds a buffer stage of its own below it, so it hangs on the root net where that has room
+    set gates [lmap inst $insts {expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set root_loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {[llength $gates] == [llength $insts] && $root_loads + [llength $insts] <= 8} {
         dict set assigned $net $members
-    } else {
-        set ranked {}
+        set rest {}
+    } elseif {[lsearch -exact [lmap item $eco_added {lindex $item 0}] $root] < 0} {
         foreach item [clock_leaves $net] {
             lassign $item leaf sinks
             set output [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -131,7 +136,6 @@ dict for {root members} $by_root {
             lappend ranked [list $leaf [llength $sinks] [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}] $driver]
         }
         set ranked [lsort -real -index 2 $ranked]
-        set rest $members
         foreach item $ranked {
             lassign $item leaf sinks distance
             set room [expr {8 - $sinks}]
@@ -139,33 +143,35 @@ dict for {root members} $by_root {
             dict set assigned $leaf [lrange $rest 0 [expr {$room - 1}]]
             set rest [lrange $rest $room end]
         }
-        if {[llength $rest]} {
-            set leaf [odb::dbNet_create $block clknet_eco1_$module]
-            $leaf setSigType CLOCK
-            if {[$block findInst $root] ne "NULL"} {
-                set buffer [add_cell sg13g2_buf_4 clkbuf_eco1_$module]
-                set source $net
-                while {1} {
-                    set loads [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-                    if {[llength $loads] != 1} break
-                    set next [[lindex $loads 0] getInst]
-                    if {![string match clkbuf_* [$next getName]] || ![string match sg13g2_buf_* [[$next getMaster] getName]]} break
-                    set source [[output_of $next] getNet]
-                }
-            } else {
-                set driver [lindex $ranked 0 3]
-                set buffer [add_cell [[$driver getMaster] getName] clkbuf_eco1_$module]
-                set source [[$driver findITerm A] getNet]
+    }
+
+    # what no near leaf has room for, and every register of a new gate, goes on a new leaf buffer among them
+    if {[llength $rest]} {
+        set leaf [odb::dbNet_create $block clknet_eco1_[string map {. _} $root]]
+        $leaf setSigType CLOCK
+        if {[$block findInst $root] ne "NULL"} {
+            set buffer [add_cell sg13g2_buf_4 clkbuf_eco1_[string map {. _} $root]]
+            set source $net
+            while {1} {
+                set loads [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                if {[llength $loads] != 1} break
+                set next [[lindex $loads 0] getInst]
+                if {![string match clkbuf_* [$next getName]] || ![string match sg13g2_buf_* [[$next getMaster] getName]]} break
+                set source [[output_of $next] getNet]
             }
-            [$buffer findITerm A] connect $source
-            [output_of $buffer] connect $leaf
-            $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-            $buffer setPlacementStatus PLACED
-            lappend new_buffers $buffer
-            lappend touched [$source getName]
-            dict set assigned $leaf $rest
-            puts "place: leaf buffer [$buffer getName] on [$source getName] for [llength $rest] sinks of $root, no leaf within $near_leaf um has room"
+        } else {
+            set driver [lindex $ranked 0 3]
+            set buffer [add_cell [[$driver getMaster] getName] clkbuf_eco1_[string map {. _} $root]]
+            set source [[$driver findITerm A] getNet]
         }
+        [$buffer findITerm A] connect $source
+        [output_of $buffer] connect $leaf
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend new_buffers $buffer
+        lappend touched [$source getName]
+        dict set assigned $leaf $rest
+        puts "place: leaf buffer [$buffer getName] on [$source getName] for [llength $rest] sinks of $root"
     }
     dict for {leaf group} $assigned {
         foreach member $group {

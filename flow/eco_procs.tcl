@@ -1,16 +1,23 @@
+# names as the database keeps them, with the brackets of a flattened name escaped
+proc db_name {name} {
+    regsub -all {(^|[^\\])([][])} $name {\1\\\2} name
+    regsub -all {(^|[^\\])([][])} $name {\1\\\2} name
+    return $name
+}
+
 proc eco_net {name} {
     global block
     set net [$block findNet $name]
     if {$net ne "NULL"} { return $net }
     if {![string match eco1_* $name]} { error "the routed design has no net $name" }
-    return [odb::dbNet_create $block $name]
+    return [odb::dbNet_create $block [db_name $name]]
 }
 
 proc add_cell {master_name name} {
     global block db power ground
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no cell $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     if {$inst eq "NULL"} { error "$name is already in the routed design" }
     foreach iterm [$inst getITerms] {
         set kind [[$iterm getMTerm] getSigType]

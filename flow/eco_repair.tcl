@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 read_corners
 read_db $build/e3_routed.odb
@@ -39,7 +40,7 @@ foreach net [$block getNets] {
 }
 source $build/patch.tcl
 set new_cells {}
-foreach item $eco_added { dict set new_cells [lindex $item 0] 1 }
+foreach item $eco_added { dict set new_cells [db_name [lindex $item 0]] 1 }
 set held_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
