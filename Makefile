@@ -75,7 +75,7 @@ $(PNR_DIR)/patch.tcl: $(PNR_DIR)/patch.sha256
 $(eval $(call pnr_stage,e1_import,eco_import.tcl,,flow/eco_procs.tcl $(PNR_DIR)/patch.tcl $(ECO_BASE)/10_final.sha256))
 $(eval $(call pnr_stage,e2_placed,eco_place.tcl,e1_import,flow/eco_procs.tcl))
 $(eval $(call pnr_stage,e3_routed,eco_route.tcl,e2_placed,$(PNR_FUNC_SDC)))
-$(eval $(call pnr_stage,9_route,eco_repair.tcl,e3_routed,$(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,9_route,eco_repair.tcl,e3_routed,flow/eco_procs.tcl $(PNR_FUNC_SDC)))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 
 # the import must stop when the patch removes a cell that still drives a load
@@ -287,6 +287,8 @@ check: model-test
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
+	$(MAKE) eco1-model-test eco1-cases eco1-cases-fails
+	signoff run signoff/pzr_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_eco1
 
 # whole sign-off: both layouts to GDS, the project's own checks on each with their failing cases, the hand-off views
 # of release 1.1 with their read-back, and the sign-off command on both configurations
@@ -325,6 +327,34 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sha256
 	python3 scripts/eco_design.py $(ECO1_SRC) > $@
 
 eco1-src: $(ECO1_DIR)/design.json
+
+# the patched model's own tests, and the trigger words of every release 1.0 case against release 1.0
+.PHONY: eco1-model-test eco1-cases eco1-cases-fails
+eco1-model-test: eco1-src
+	cd $(ECO1_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
+
+eco1-cases: eco1-src
+	python3 scripts/compare_cases.py $(ECO1_SRC)/tests/cases
+
+# the comparison must reject a copy with one trigger word changed and a copy with a file missing
+BAD_CASES = $(ECO1_DIR)/bad_cases
+
+eco1-cases-fails: eco1-src
+	rm -rf $(BAD_CASES)
+	mkdir -p $(BAD_CASES)
+	cp -r $(ECO1_SRC)/tests/cases $(BAD_CASES)/changed
+	sed -i '0,/^3/{/^3/{s/0$$/1/;t;s/.$$/0/}}' $(BAD_CASES)/changed/workload/trig.hex
+	@! cmp -s $(ECO1_SRC)/tests/cases/workload/trig.hex $(BAD_CASES)/changed/workload/trig.hex || { echo "no trigger word to change"; exit 1; }
+	@if python3 scripts/compare_cases.py $(BAD_CASES)/changed > $(BAD_CASES)/changed.log 2>&1; then \
+	    echo "compare_cases.py passed a changed trigger word"; exit 1; fi
+	@grep -q '^FAIL workload/trig.hex: core edge' $(BAD_CASES)/changed.log || { cat $(BAD_CASES)/changed.log; exit 1; }
+	cp -r $(ECO1_SRC)/tests/cases $(BAD_CASES)/missing
+	rm $(BAD_CASES)/missing/delay/words.hex
+	@if python3 scripts/compare_cases.py $(BAD_CASES)/missing > $(BAD_CASES)/missing.log 2>&1; then \
+	    echo "compare_cases.py passed a missing file"; exit 1; fi
+	@grep -q '^FAIL delay/words.hex: missing' $(BAD_CASES)/missing.log || { cat $(BAD_CASES)/missing.log; exit 1; }
+	@grep -h '^FAIL' $(BAD_CASES)/changed.log $(BAD_CASES)/missing.log
+	@echo "compare_cases.py rejects both altered copies, as it must"
 
 # layout of ECO 1, after the release layout that it starts from
 eco1-gds: gds eco1-src
