@@ -3,7 +3,7 @@ Warkworth-PZR interface
 
 This document specifies what is seen at the ports and registers of ``pzr``, cycle by cycle where it matters. The
 function behind them is in *Warkworth-PZR specification*. Every input is sampled into a register at the block's edge,
-and every output is driven by a register.
+and every output is driven by a register. Release 1.1 differs from release 1.0 only by the LINK_MASK register.
 
 Ports
 -----
@@ -68,7 +68,11 @@ Address  Name         Access  Bits   Field                                      
                               2      ``filled``: the crossing read last was valid             0
                               3      ``commit_busy``: a commit waits for its response         0
 0x20     TRIG_COUNT   R       31:0   trigger words emitted since core reset, wrapping         0
+0x24     LINK_MASK    RW      7:0    bit ``k`` set masks link ``k`` (release 1.1)             0
 =======  ===========  ======  =====  =======================================================  =========
+
+LINK_MASK is added in release 1.1. A masked link is still captured and delayed, and the peak finder takes its strips
+as zero (*Warkworth-PZR specification*, section *Link mask*). Release 1.0 has no register at 0x24.
 
 Reads of the RW registers return the staging values, not the values in force. A configuration takes effect only
 through a commit, or through the implied commit that follows a core reset. Byte strobes apply per byte, and COMMIT
@@ -80,9 +84,10 @@ Responses
 ==========================================================  ======  =========================================
 Access                                                      Resp    Effect
 ==========================================================  ======  =========================================
-read or write of 0x00 to 0x20                               OKAY    as the table above
+read or write of 0x00 to 0x24                               OKAY    as the table above
 write to TRIG_COUNT                                         SLVERR  none
-read or write of 0x24 to 0xFF                               SLVERR  none; read data 0
+read or write of 0x28 to 0xFF                               SLVERR  none; read data 0
+read or write of 0x24 in release 1.0                        SLVERR  none; read data 0
 ==========================================================  ======  =========================================
 
 AXI4-Lite timing
@@ -125,7 +130,7 @@ Case                                                   Outcome
 =====================================================  ===========================================================
 second commit while one waits                          not accepted until the first is answered; each crossing
                                                        sees one complete configuration
-write of a field while a commit waits                  not accepted until the commit is answered
+write of a field while a commit waits                  not accepted until the commit is answered (LINK_MASK too)
 core reset while a commit waits                        the commit is answered; its values apply by the implied
                                                        commit at the first ``link_start``
 AXI reset while a commit waits                         the request and the response are dropped; a marker already

@@ -12,6 +12,9 @@ The ports and registers are specified in *Warkworth-PZR interface*. This documen
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
 (``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
 
+Release 1.0 is the design as frozen. Release 1.1 adds the link mask (`Link mask`_) and is the same in every other
+respect, latency included.
+
 Data flow
 ---------
 
@@ -28,6 +31,7 @@ Unit               Function
 =================  ===============================================================================================
 Link capture       Writes each link into its own bank and reads it back after the programmed alignment delay.
 Peak finder        Marks the local maxima of each plane and forms their 3-strip energies, 16 strips per cycle.
+                   Strips of masked links count as zero (release 1.1).
 Peak selection     Keeps the ``PEAK_SLOTS`` highest peaks of each plane.
 Pairing            Matches X peaks to Y peaks with the least summed energy mismatch and flags ghost ambiguity.
 Classifier         Builds the trigger word from the cores of the best assignment.
@@ -90,10 +94,29 @@ Quantity      Definition
 ``peak(s)``   ``e[s] > thr`` and ``e[s] > e[s-1]`` and ``e[s] >= e[s+1]`` and ``E3(s) >= peak_cut``
 ============  ============================================================================
 
-``thr`` is the threshold of the strip's plane. On a plateau the lowest strip of the plateau is the peak, because a
-peak must exceed its left neighbor and needs only to equal its right one. No strip of another crossing is ever a
-neighbor. The peak finder takes the right neighbor of a group's last strip from the next group, one cycle later, so
-group ``g`` is finished at edge ``r + 3 + g``.
+``thr`` is the threshold of the strip's plane, and ``e[s]`` is 0 for every strip of a masked link. On a plateau the
+lowest strip of the plateau is the peak, because a peak must exceed its left neighbor and needs only to equal its
+right one. No strip of another crossing is ever a neighbor. The peak finder takes the right neighbor of a group's last
+strip from the next group, one cycle later, so group ``g`` is finished at edge ``r + 3 + g``.
+
+Link mask
+~~~~~~~~~
+
+Release 1.1 can take a dead or noisy link out of the trigger. Release 1.0 has no link mask. While bit ``l`` of
+LINK_MASK is set, the peak finder takes every strip that link ``l`` carries (strips ``16w + 4(l mod 4) + b`` of its
+plane) as 0. Such a strip is never a peak and adds nothing to the 3-strip energy of its neighbors, including a
+neighbor in the next or previous group and one on the adjacent link. Its energy therefore reaches neither peak
+selection nor the saturation flag. Masking links 0 to 3 (or 4 to 7) empties that plane. The banks still capture and
+delay a masked link, so clearing its bit takes effect at the crossing marked by the commit, with no new fill.
+
+LINK_MASK is a staging field like the others. A commit, or the implied commit after a core reset, copies it into the
+core set, and it applies to exactly the crossings to which the other fields of that commit apply (see
+`Configuration`_). The peak finder keeps its own copy beside the threshold copies, loads it on their gated clock at
+``r + 2`` of the marked crossing, and applies it at the inputs of the peak test. These are the held group
+``s2_data``, its left neighbors ``s2_x_left`` and ``s2_y_left``, and the right neighbor taken from ``s1_data``, on
+paths that end on ``s3_`` as before. No register stage is added, and the latency stays 14 cycles. The mask is not
+applied in link capture, because the delay copy there loads while the crossing read at the commit's boundary edge,
+which must keep the old mask, is still in the read registers.
 
 Peak selection
 --------------
@@ -199,9 +222,9 @@ them into one core-domain set. The core takes a request at the next boundary edg
 marks the crossing read at the following boundary edge (normally ``b + 3``). That crossing and every later one are
 processed with the new configuration in full, delay code included, and every earlier crossing with the old one in
 full. Each unit keeps its own copy of the fields it uses next to its logic and loads it as the marked crossing passes:
-the link capture takes the delay code for the marked read, the peak finder the thresholds and the peak energy cut at
-``r + 2``, and the pairing the tolerance, the margin and the core energy cut at ``r + 9``. No configuration net
-therefore crosses the die within a cycle.
+the link capture takes the delay code for the marked read, the peak finder the thresholds, the peak energy cut and
+the link mask at ``r + 2``, and the pairing the tolerance, the margin and the core energy cut at ``r + 9``. No
+configuration net therefore crosses the die within a cycle.
 
 The write response of a commit is withheld, and no other write is accepted, until the marked crossing has reached the
 classifier's output registers. The staging registers and the core set therefore never change under a marked crossing
@@ -253,7 +276,9 @@ on ``axi_clk``, so no chain mixes clock domains and no lockup latch is needed. E
 next to its south pins. ``scan_en`` selects shift and is also the test enable of every clock gate. Clock gates are the
 kit's ``sg13g2_slgcp_1`` behind one wrapper. Registers that load once per crossing are gated by their crossing token,
 and configuration registers by their load condition. Every gate's enable includes the registered reset of its domain,
-because a synchronous reset reaches no register whose clock is stopped.
+because a synchronous reset reaches no register whose clock is stopped. Each staging field has its own gate, enabled
+by its write strobe or the AXI reset, and the LINK_MASK staging register of release 1.1 gets one more such gate. Its
+core-set field shares the gate of the core set, and the peak finder's copy the gate of the threshold copies.
 
 Memories
 --------
@@ -393,3 +418,8 @@ up to eight tied pins, buffers and delay cells of timing repair, port buffers an
 is therefore restated as about 19,000 synthesized and 24,000 routed cells at 4 slots, below the requirements'
 estimate of 31,000. ``make synth-units`` writes the unit counts, and the run record *Cell count by unit* gives each
 figure by cell type.
+
+The figures of this section are those of release 1.0. The link mask of release 1.1 adds 24 flip-flops and one clock
+gate. The LINK_MASK staging register and its core-set field hold 16 of them, with the new gate, in the AXI registers
+and configuration copies, and the peak finder's copy holds the other 8. The mask also gates the 288 strip bits at the
+inputs of the peak test (256 of the held group and 32 of the neighbors).
