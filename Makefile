@@ -161,6 +161,13 @@ runs/placed.png: $(PNR_DIR)/6_placed.odb scripts/picture.tcl
 	    openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 	cp $(PNR_DIR)/placed.png $@
 
+# picture of the ECO layout, with every cell that the release layout lacks in red
+runs/eco1.png: $(ECO1_DIR)/pnr/10_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO1_DIR)/pnr/10_final.def $(PNR_DIR)/10_final.def 640 $(ECO1_DIR)/eco1.png \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+	cp $(ECO1_DIR)/eco1.png $@
+
 # sign-off of constraints on the placed design
 .PHONY: early
 early: $(PNR_DIR)/6_placed.odb
@@ -303,6 +310,7 @@ signoff: gds eco1-gds
 	$(MAKE) stage-table stage-table-fails clock-report
 	$(MAKE) eco1-cases eco1-cases-fails eco1-removed eco1-removed-fails
 	$(MAKE) ECO=1 check-routed check-routed-fails eco1-import-fails
+	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(ECO1_DIR)/pnr/10_final.v EQUIV_SCAN=1
 	$(MAKE) ECO=1 scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) ECO=1 reset-sim reset-sim-fails
 	$(MAKE) ECO=1 stage-table stage-table-fails clock-report

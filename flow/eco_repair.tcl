@@ -51,39 +51,52 @@ foreach inst [$block getInsts] {
 }
 puts "repair: [llength $held_nets] nets and [llength $held_cells] cells held"
 
-# one round on extracted wires, as in the release layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/e3_routed.spef
-read_spef $build/e3_routed.spef
-set before [net_pins]
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15 -cap_margin 15
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.1
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports scan_en]
+# two rounds on extracted wires
+# Each round extracts the routed wires, repairs, legalises the repair cells among the locked ones and routes again
+# every net whose pins changed. The second round sees the wires of the first round's buffers, which the first could
+# only estimate: with one round the mask copy's paths lost up to 0.6 ns between repair and the final extraction.
+proc repair_round {round} {
+    global block build platform touched changed_nets
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/e4_round$round.spef
+    read_spef $build/e4_round$round.spef
+    set before [net_pins]
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.1
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.1
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    check_placement -verbose
 
-# repair cells to legal rows, among the locked ones
-detailed_placement
-check_placement -verbose
-
-set rerouted 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    if {![dict exists $changed_nets $name]} { lappend touched $name }
-    incr rerouted
+    set rerouted 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {![dict exists $changed_nets $name]} {
+            lappend touched $name
+            dict set changed_nets $name 1
+        }
+        incr rerouted
+    }
+    puts "repair: round $round, $rerouted nets rerouted"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_route.drc.rpt -verbose 1
 }
-puts "repair: $rerouted nets rerouted after repair"
-global_route -end_incremental
+
+repair_round 1
+repair_round 2
 
 # antennas of the rerouted nets, diodes beside their gates
+global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_route.drc.rpt -verbose 1
 global_connect
 foreach net $held_nets { $net setDoNotTouch 0 }

@@ -47,15 +47,16 @@ start = "build/pnr/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the cells excepted are the gates of the old peak test and of the read decode, which drive nothing once their registers take the cones of the patched netlist"
 
-# bounds from the size of the patch (runs/eco1.rst): 3,957 cells copied from the patched netlist and 3,899 dead
-# cells removed, 8,676 nets touched by the import and placement steps, and a margin of 3.5% for the repairs
+# bounds from the size of the patch (runs/eco1.rst): 3,957 cells copied from the patched netlist, 3,727 dead cells
+# removed, about 8,900 nets touched by the steps, and margins of 3% on the nets and of 343 cells (8.7%) for the leaf
+# and tie cells, repair buffers and diodes, of which the ECO of this release adds 215
 [[goal]]
 figure = "cells_added"
-max = 4100
+max = 4300
 
 [[goal]]
 figure = "cells_removed"
-max = 3899
+max = 3727
 
 [[goal]]
 figure = "cells_moved"
@@ -67,4 +68,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9000
+max = 9200
