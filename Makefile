@@ -75,7 +75,7 @@ $(PNR_DIR)/patch.tcl: $(PNR_DIR)/patch.sha256
 $(eval $(call pnr_stage,e1_import,eco_import.tcl,,flow/eco_procs.tcl $(PNR_DIR)/patch.tcl $(ECO_BASE)/10_final.sha256))
 $(eval $(call pnr_stage,e2_placed,eco_place.tcl,e1_import,flow/eco_procs.tcl))
 $(eval $(call pnr_stage,e3_routed,eco_route.tcl,e2_placed,$(PNR_FUNC_SDC)))
-$(eval $(call pnr_stage,9_route,eco_repair.tcl,e3_routed,flow/eco_procs.tcl $(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,9_route,eco_repair.tcl,e3_routed,flow/eco_procs.tcl flow/scale_spef.py $(PNR_FUNC_SDC)))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 
 # the import must stop when the patch removes a cell that still drives a load

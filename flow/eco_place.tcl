@@ -93,8 +93,9 @@ foreach inst $movable point $position {
 
 # spread among the locked cells, then legal rows
 # The averaged places pile up where the old cones stood. The placer spreads them over the room that the removed
-# cells left, and the legaliser then moves them little.
-global_placement -incremental -density 0.9 -keep_resize_below_overflow 0 -skip_io
+# cells left, and the legaliser then moves them little. At a density of 0.75 the mask copy's paths came out
+# 0.05 ns faster than at 0.9, because the cones reach further along the channels towards their s2_ registers.
+global_placement -incremental -density 0.75 -keep_resize_below_overflow 0 -skip_io
 detailed_placement
 check_placement -verbose
 

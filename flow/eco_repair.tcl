@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_procs.tcl
+set scripts [file dirname [info script]]
 
 read_corners
 read_db $build/e3_routed.odb
@@ -53,19 +54,26 @@ puts "repair: [llength $held_nets] nets and [llength $held_cells] cells held"
 
 # two rounds on extracted wires
 # Each round extracts the routed wires, repairs, legalises the repair cells among the locked ones and routes again
-# every net whose pins changed. The second round sees the wires of the first round's buffers, which the first could
+# every net whose pins changed. The wire capacitance is taken 12% higher at the slow corner and 12% lower at the
+# fast one, as sign-off takes it, because the mask copy's long nets made its paths lose 0.37 ns to that alone.
+# The setup margin of 0.25 ns on those wires leaves the mask copy's paths about as much slack as the release's
+# worst path keeps under the same scaling. The second round sees the wires of the first round's buffers, which the first could
 # only estimate: with one round the mask copy's paths lost up to 0.6 ns between repair and the final extraction.
 proc repair_round {round} {
     global block build platform touched changed_nets
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/e4_round$round.spef
-    read_spef $build/e4_round$round.spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        exec python3 $::scripts/scale_spef.py $build/e4_round$round.spef \
+            $build/e4_round${round}_$corner.spef $factor
+        read_spef -corner $corner $build/e4_round${round}_$corner.spef
+    }
     set before [net_pins]
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin 0.25
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.1
     set_case_analysis 0 [get_ports scan_en]
