@@ -144,7 +144,7 @@ foreach inst $added {
 }
 if {[llength $open]} { error "[llength $open] pins left open, such as [lrange $open 0 4]" }
 
-set channel [open $build/eco_touched.txt w]
+set channel [open $build/e1_import.touched w]
 puts $channel [join [lsort -unique $touched] \n]
 close $channel
 save_stage e1_import

@@ -8,7 +8,7 @@ set power [$block findNet VDD]
 set ground [$block findNet VSS]
 source $build/patch.tcl
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set touched [split [string trim [read [set channel [open $build/eco_touched.txt]]]] \n]
+set touched [split [string trim [read [set channel [open $build/e1_import.touched]]]] \n]
 close $channel
 
 proc centre {inst} {
@@ -264,7 +264,7 @@ dict for {key flops} $groups {
 }
 
 check_supplies
-set channel [open $build/eco_touched.txt w]
+set channel [open $build/e2_placed.touched w]
 puts $channel [join [lsort -unique $touched] \n]
 close $channel
 save_stage e2_placed

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 set block [ord::get_db_block]
-set touched [split [string trim [read [set channel [open $build/eco_touched.txt]]]] \n]
+set touched [split [string trim [read [set channel [open $build/e3_routed.touched]]]] \n]
 close $channel
 
 proc net_pins {} {
@@ -110,7 +110,7 @@ global_connect
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $held_cells { $inst setPlacementStatus PLACED }
 
-set channel [open $build/eco_touched.txt w]
+set channel [open $build/9_route.touched w]
 puts $channel [join [lsort -unique $touched] \n]
 close $channel
 

@@ -7,7 +7,7 @@ read_sdc $::env(PNR_FUNC_SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set touched [split [string trim [read [set channel [open $build/eco_touched.txt]]]] \n]
+set touched [split [string trim [read [set channel [open $build/e2_placed.touched]]]] \n]
 close $channel
 
 # the global router's settings of the release layout
@@ -38,7 +38,7 @@ puts "route: $rerouted nets of the change lose their wires"
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/e3_routed.drc.rpt -verbose 1
 global_connect
 
-set channel [open $build/eco_touched.txt w]
+set channel [open $build/e3_routed.touched w]
 puts $channel [join [lsort -unique $touched] \n]
 close $channel
 save_stage e3_routed
