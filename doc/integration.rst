@@ -2,46 +2,53 @@ Warkworth-PZR integration notes
 ===============================
 
 ``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and about
-23,900 standard cells besides fill. It runs on ``core_clk`` at 120.24 MHz and on ``axi_clk`` at 60.12 MHz, both
-from the chip's clock unit. The top level takes it as a hard macro through the views below. Its function and ports are
-specified in *Warkworth-PZR specification* and *Warkworth-PZR interface*.
+24,400 standard cells besides fill. It runs on ``core_clk`` at 120.24 MHz and on ``axi_clk`` at 60.12 MHz, both
+from the chip's clock unit. Its function and ports are specified in *Warkworth-PZR specification* and
+*Warkworth-PZR interface*.
+
+Release 1.1 adds the LINK_MASK register through an ECO on the routed database of release 1.0, and keeps the ports,
+pins, outline, latency, clocks and limits of that release. The top level takes release 1.1 as a hard macro through the
+views below.
 
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff`` (``HANDOFF_DIR``) and then reads each one back (see
-`Checks`_). It starts from the routed database ``10_final.odb``, the last stage of ``make route``, and from the merged
-layout of ``make gds``. The views of release 1.0 were built and read back by run release_1.0, a ``make signoff`` in a
-fresh clone of commit c822893 (tag ``v1.0``), which also ran the whole sign-off on the same layout.
+``make handoff-1.1`` writes the views below into ``build/handoff_1.1`` (``HANDOFF_DIR``) and then reads each one back
+(see `Checks`_). It starts from the ECO layout that ``make eco1-gds`` builds in ``build/eco1/pnr``. Its routed
+database is again ``10_final.odb``, written by the finish script of release 1.0 after the ECO steps
+(``flow/eco_*.tcl``), and its GDS is merged as for release 1.0. ``make signoff`` builds these views as well.
+``make handoff-1.0`` still builds the views of release 1.0 (commit c822893, tag ``v1.0``) from the release layout in
+``build/pnr`` into ``build/handoff_1.0``, with the same read-back.
 
 ======================  =====================================================  =======================================
 File                    Contents                                               Written by
 ======================  =====================================================  =======================================
-``pzr.gds``             merged layout, with every standard cell and bank       ``make gds`` from ``10_final.def``
+``pzr.gds``             merged layout, with every standard cell and bank       ``make eco1-gds`` from ``10_final.def``
                         taken from the kit's own GDS                           (``flow/gds.py``), copied
-``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff``
+``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff-1.1``
                         obstructions (see `Obstructions`_)                     (``flow/handoff_abstract.tcl``)
-``pzr.v``               routed netlist without fill cells                      ``make route``, stage ``10_final``
+``pzr.v``               routed netlist without fill cells                      ``make eco1-gds``, stage ``10_final``
                                                                                (``flow/finish.tcl``), copied
-``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff``
+``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff-1.1``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff``
+``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff-1.1``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff``, slow session
+``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff-1.1``, slow session
                         and SRAM Liberty                                       (``flow/handoff.tcl``)
-``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff``, fast session
+``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff-1.1``, fast session
                         Liberty and the SRAM's -55 C view                      (``flow/handoff.tcl``)
 ``pzr_slow.spef``       parasitics of the routed wires, for the slow view      with ``pzr_slow.lib``
 ``pzr_fast.spef``       parasitics of the routed wires, for the fast view      with ``pzr_fast.lib``
-``specification.rst``   *Warkworth-PZR specification*                          ``make handoff``, copied
-``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make stage-table`` from
-                        corner                                                 ``10_final.odb``, copied from ``runs/``
+``specification.rst``   *Warkworth-PZR specification*                          ``make handoff-1.1``, copied
+``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make ECO=1 stage-table`` from
+                        corner                                                 ``10_final.odb``, copied from
+                                                                               ``runs/stage_table_eco1.rst``
 ======================  =====================================================  =======================================
 
 The trigger word of a crossing reaches ``trig_word`` 14 core cycles after the first bank read of that crossing, for
 every crossing. The specification states this latency, with the edge of every pipeline stage, under Pipeline and
-latency. The stage table in the hand-off is the committed one, and ``make stage-table`` fails unless it matches the
-routed database.
+latency. The stage table in the hand-off is the committed one, and ``make ECO=1 stage-table`` fails unless it matches
+the routed database of the ECO layout.
 
 Each SDC is written from the routed database in a session of its own, from the block's constraints of that mode
 (``constraints/pzr_func.sdc`` and ``constraints/pzr_shift.sdc``). The modes are named ``func`` and ``shift``, as in
@@ -57,32 +64,32 @@ the slow corner's figures. The views are built from constraints that differ from
 
 * The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
   clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` they agree within 2 ps with
-  ``pzr.v`` timed from the same SPEF without derates, and are 5% below the derated arrival. A top must therefore derate the block's instance like its own cells to count
-  on-chip variation on the outputs.
+  ``pzr.v`` timed from the same SPEF without derates, and are 5% below the derated arrival. A top must therefore
+  derate the block's instance like its own cells to count on-chip variation on the outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
 * ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode. The other arcs are within
   1 ps of those of views written with ``scan_en`` held low.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the views that
-``make handoff`` wrote from the final layout (commit 8c00102, run signoff_closure).
+below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the views of
+the ECO 1 layout built by ``make handoff-1.1`` (run eco1_closure).
 
 ==========================================  ============  ============
 Figure                                      Slow          Fast
 ==========================================  ============  ============
-``core_clk`` insertion, least to most       0.92 to 1.48  0.39 to 0.62
-``axi_clk`` insertion, least to most        0.37 to 0.50  0.16 to 0.22
-``trig_word``, ``trig_valid`` clock-to-Q    1.68 to 2.23  0.70 to 0.92
-``s_axi_*`` outputs, clock-to-Q             0.92 to 1.19  0.39 to 0.50
-``scan_out``, clock-to-Q                    1.03 to 1.87  0.43 to 0.78
+``core_clk`` insertion, least to most       0.92 to 1.49  0.39 to 0.62
+``axi_clk`` insertion, least to most        0.28 to 0.50  0.12 to 0.22
+``trig_word``, ``trig_valid`` clock-to-Q    1.69 to 2.14  0.70 to 0.88
+``s_axi_*`` outputs, clock-to-Q             0.93 to 1.19  0.39 to 0.50
+``scan_out``, clock-to-Q                    1.03 to 1.89  0.43 to 0.79
 Link inputs and ``link_start``, setup       0.78          0.30
-Link inputs and ``link_start``, hold        0.57          0.27
-``s_axi_*`` inputs, setup                   2.28          0.92
+Link inputs and ``link_start``, hold        0.58          0.28
+``s_axi_*`` inputs, setup                   2.41          0.98
 ``s_axi_*`` inputs, hold                    -0.04         -0.01
-``core_rst_n``, ``axi_rst_n``, setup        0.70          0.27
-``core_rst_n``, ``axi_rst_n``, hold         0.54          0.22
-``scan_in``, setup and hold                 0.23, 0.53    0.09, 0.22
-``scan_en``, setup                          5.31          2.29
+``core_rst_n``, ``axi_rst_n``, setup        0.69          0.27
+``core_rst_n``, ``axi_rst_n``, hold         0.55          0.22
+``scan_in``, setup and hold                 0.23, 0.55    0.09, 0.22
+``scan_en``, setup                          5.82          2.52
 ==========================================  ============  ============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin.
@@ -92,24 +99,31 @@ Parasitics
 
 Both SPEF files are extracted with the platform's rules for the kit, which hold one nominal model, so the two files
 carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
-capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views built from such scaled
-parasitics differed from the handed-over ones, at the first point of each table, within these ranges in ps on the
-layout of run final_routed (commit f62940b). They were not measured again on the final layout.
+capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
+handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
+views, at the first point of each table, within the ranges below in ps. They were measured on the views of the ECO 1
+layout built by ``make handoff-1.1`` (run eco1_closure).
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
 =========================  ==============  ==============
-clock-to-Q                 0 to +92        -36 to 0
-setup, ``scan_en``         up to +296      down to -116
-setup, other inputs        -38 to +116     -46 to +17
-hold                       -96 to +41      -19 to +37
-clock insertion            up to +41       down to -20
+clock-to-Q                 +7 to +102      -39 to -3
+setup, ``scan_en``         +199 to +302    -115 to -76
+setup, other inputs        -43 to +125     -49 to +20
+hold                       -83 to +47      -23 to +33
+clock insertion            +4 to +44       -17 to -1
 =========================  ==============  ==============
 
-A top that times against the sign-off command's corners should keep that much margin at the block's ports.
+A top that times against the sign-off command's corners should keep that much margin at the block's ports. Timed
+from these views alone at the slow corner, the paths from the peak finder's link-mask copy to ``u_peak_finder.s3_*`` keep 0.581 ns of
+setup slack with the handed-over SPEF but only 0.242 ns with its capacitance scaled by 1.12.
 
 Physical interface
 ------------------
+
+The ECO left the abstract as it was. Compared line by line with the abstract of release 1.0, the abstract of release
+1.1 has the same outline, signal and supply pins and obstructions. It differs only in the antenna figures of
+``axi_clk``, because the clock gate of the LINK_MASK staging register is joined to that pin's net.
 
 Pins
 ~~~~
@@ -157,10 +171,11 @@ Clocks and resets
 
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
-with both edges at the same time at its pins. On the layout of run final_routed, the domain crossings left room for
-``axi_clk`` to reach its pin up to 0.21 ns before ``core_clk`` or up to 0.40 ns after it, both set by hold at the fast
-corner with the hold uncertainty below already counted. The window was not measured again on the final layout. The top
-must keep the two pins within that window.
+with both edges at the same time at its pins. The domain crossings leave room for ``axi_clk`` to reach its pin up to
+0.20 ns before ``core_clk`` or up to 0.40 ns after it. Both limits are the worst hold slack of the paths from one
+domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``, so the hold
+uncertainty below is already counted. They were measured on the views of the ECO 1 layout built by
+``make handoff-1.1`` (run eco1_closure). The top must keep the two pins within that window.
 
 =============  ============  ======================  =====================
 Clock          Frequency     Setup uncertainty       Hold uncertainty
@@ -212,12 +227,13 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the
-pads to these pins, within what remains of the chip's limit. The block draws about 100 mW.
+pads to these pins, within what remains of the chip's limit. The block draws about 100 mW. This figure rests on the
+94.6 mW of the release 1.0 sign-off (run signoff_closure), because the power of release 1.1 has not been measured.
 
 Checks
 ------
 
-``make handoff`` fails unless the following hold:
+``make handoff-1.1`` and ``make handoff-1.0`` each fail unless the following hold for their views:
 
 * Every port of the routed design has a pin in the abstract on the same layer and at the same place, and no pin is in
   the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
@@ -235,19 +251,20 @@ Checks
   abstract's TopMetal2 obstruction, which must be the 200 x 200 um square at the northeast corner.
 
 The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties. It reads the
-labels of the top cell only, since the labels inside the kit's cells name the cells' own pins. ``make handoff-fails``
-writes damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the
-keep-out, a wider outline) and fails unless the read-back rejects each with its own fault.
+labels of the top cell only, since the labels inside the kit's cells name the cells' own pins. Both targets also
+write damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the
+keep-out, a wider outline) and fail unless the read-back rejects each with its own fault.
 
-The timing read-back of ``make handoff`` on the final layout (commit 8c00102) gave these worst slacks, in ns:
+The timing read-back of the views of the ECO 1 layout built by ``make handoff-1.1`` (run eco1_closure) gave these
+worst slacks, in ns:
 
 ==========  ========  ===================  ===================  ===================  ===================
 Mode        Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==========  ========  ===================  ===================  ===================  ===================
-``func``    slow      0.221                2.078                0.267                0.409
-``func``    fast      0.873                5.429                0.120                0.139
-``shift``   slow      26.546               27.705               0.267                0.409
-``shift``   fast      30.244               30.726               0.120                0.139
+``func``    slow      0.218                1.993                0.311                0.409
+``func``    fast      0.871                5.393                0.124                0.138
+``shift``   slow      26.030               27.261               0.311                0.409
+``shift``   fast      30.015               30.528               0.124                0.138
 ==========  ========  ===================  ===================  ===================  ===================
 
 The views are not compared with flat timing of a top, and the antenna figures of the abstract are the writer's and are

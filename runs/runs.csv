@@ -26,3 +26,6 @@ tie_before,signoff,0.248,,0.128,,,385823,Electrical slack and placement checks o
 tie_after,signoff,0.224,,0.102,,,373153,Same checks with tie cells split by neighbourhood: 606 tie cells. Overall utilization 65.9%. Electrical 19 of 19 and slack 30 of 30
 signoff_closure,signoff,0.224,0.000,0.102,0,0,1963790,Whole sign-off under the corrected limits on the layout with tie cells by neighbourhood: SIGNOFF PASS with 29 checks. IR drop 0.091% on VSS. Power 94.6 mW. 23917 cells. Area is the die
 release_1.0,signoff,0.224,0.000,0.102,0,0,1963790,make signoff from a fresh clone of commit c822893 (tag v1.0) in 1628 s: every stage to GDS and the project checks passed and SIGNOFF PASS with 29 checks including record. Area is the die
+eco1_trial1,signoff,0.131,0.000,0.108,0,,1963790,ECO 1 first full layout (finish script's slack) and sign-off without function checks: structure found 83 undriven pins because the dead-cell sweep removed 172 live drivers and parasitics missed 67 nets on unescaped names. Area is the die
+eco1_trial4,signoff,0.188,0.000,0.116,0,0,1963790,ECO 1 whole sign-off: electrical failed on 3 pins at 1.068 ns of slew at slow after one repair round and goals on 4160 added cells against 4100. Everything else passed. Area is the die
+eco1_closure,signoff,0.222,0.000,0.116,0,0,1963790,ECO 1 whole sign-off on the layout of commit 14823ce with two repair rounds against scaled wire capacitance: SIGNOFF PASS pzr-eco1 with 30 checks. 24371 cells. Power 94.9 mW. IR drop 0.094% on VSS. Area is the die
