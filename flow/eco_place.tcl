@@ -101,10 +101,10 @@ check_placement -verbose
 
 # clocks after placement: a leaf with room near the new registers, else a new leaf buffer among them
 # A leaf counts as near when its driver stands within 60 um of the registers' centre, so its wire stays as short
-# as those that the tree builder made. Behind a clock gate the new leaf buffer hangs next to the top of the gated tree. The
-# gated trees reach their registers about 0.5 ns later than the s2_ registers, which the threshold copies can
-# afford but the mask copy cannot, because its paths run through the whole peak test like those of s2_data. The
-# new leaf takes the output of the gate's root buffer, which the gate's weak output does not feel.
+# as those that the tree builder made. Behind a clock gate the new leaf buffer takes the output of the gated tree's
+# root buffer, whose load the gate's weak output does not feel. Hung on the peak finder's leaves with room, 150 um
+# away, the mask copy was clocked 0.49 ns after the s2_ registers, whose paths through the whole peak test it
+# shares, and its paths failed setup by 0.35 ns; from the root buffer it is clocked with the threshold copies.
 set near_leaf 60.0
 set by_root {}
 foreach item $eco_clocks {
