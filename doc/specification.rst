@@ -278,7 +278,9 @@ kit's ``sg13g2_slgcp_1`` behind one wrapper. Registers that load once per crossi
 and configuration registers by their load condition. Every gate's enable includes the registered reset of its domain,
 because a synchronous reset reaches no register whose clock is stopped. Each staging field has its own gate, enabled
 by its write strobe or the AXI reset, and the LINK_MASK staging register of release 1.1 gets one more such gate. Its
-core-set field shares the gate of the core set, and the peak finder's copy the gate of the threshold copies.
+core-set field shares the gate of the core set, and the peak finder's copy the gate of the threshold copies. Both
+hang on new leaf buffers placed among them and driven from the top of those gated trees, because the leaves with
+room stood too far away (run record *ECO 1, link mask*).
 
 Memories
 --------
@@ -422,4 +424,6 @@ figure by cell type.
 The figures of this section are those of release 1.0. The link mask of release 1.1 adds 24 flip-flops and one clock
 gate. The LINK_MASK staging register and its core-set field hold 16 of them, with the new gate, in the AXI registers
 and configuration copies, and the peak finder's copy holds the other 8. The mask also gates the 288 strip bits at the
-inputs of the peak test (256 of the held group and 32 of the neighbors).
+inputs of the peak test (256 of the held group and 32 of the neighbors). Release 1.1 synthesizes to 19,565 cells and
+routes to 24,371 (run eco1_closure), because its layout ECO replaces the whole peak test (run record *ECO 1, link
+mask*).
