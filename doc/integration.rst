@@ -115,8 +115,8 @@ clock insertion            +4 to +44       -17 to -1
 =========================  ==============  ==============
 
 A top that times against the sign-off command's corners should keep that much margin at the block's ports. Timed
-from these views alone at the slow corner, the paths from the peak finder's link-mask copy to ``u_peak_finder.s3_*`` keep 0.581 ns of
-setup slack with the handed-over SPEF but only 0.242 ns with its capacitance scaled by 1.12.
+from these views alone at the slow corner, the paths from the peak finder's link-mask copy to ``u_peak_finder.s3_*``
+keep 0.581 ns of setup slack with the handed-over SPEF but only 0.242 ns with its capacitance scaled by 1.12.
 
 Physical interface
 ------------------
@@ -227,8 +227,8 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the
-pads to these pins, within what remains of the chip's limit. The block draws about 100 mW. This figure rests on the
-94.6 mW of the release 1.0 sign-off (run signoff_closure), because the power of release 1.1 has not been measured.
+pads to these pins, within what remains of the chip's limit. The block draws about 95 mW: 94.9 mW at
+the typical corner on the workload run of the release 1.1 sign-off (run eco1_closure), 75.7 mW of it in the banks.
 
 Checks
 ------

@@ -203,7 +203,10 @@ Not run, and weak points
 * ``make check-floorplan`` checks the placement stage of a full flow and has no ECO stage to read. The routed check,
   the scan flush and the sign-off placement and routing checks cover the ECO layout.
 * The sign-off mutant check drew its default sample on the patched RTL and caught 27 of 30 and 20 of 20 in control
-  logic; no second draw was run. Both mutants drawn in the new logic were caught.
+  logic. Both mutants drawn in the new logic were caught. A second draw (``signoff run signoff/pzr_eco1.toml --only
+  mutants --seed 2``, after the release build) caught 25 of 30, one below the bar of 26, as on release 1.0: its five
+  survivors are the five of release 1.0's second draw, in the pairing and classifier logic, each explained in the run
+  record *Mutant survivors*. None lies in the new logic.
 * The patch step's equal values are tested on random patterns. The sign-off equiv and rtl checks and the
   equivalence checker prove the result.
 * The layout repeats exactly at eight threads. Another thread count gives another layout, whose stage table and

@@ -98,6 +98,7 @@ Not run or open
 
 Nothing failed. Not run in this build: the CI's placement gates and the equivalence proof of the placed netlist,
 the patched model's unit tests and the ECO's function checks, which ``make check`` runs on every landing, the
-release 1.0 hand-off and the typical-corner clock report. No second mutant draw was run on release 1.1. After this
+release 1.0 hand-off and the typical-corner clock report. A second mutant draw on release 1.1, run after this build
+(run record *ECO 1, link mask*), catches 25 of 30 with the five survivors of release 1.0's second draw. After this
 commit, one comment of ``flow/eco_place.tcl`` was corrected; the ECO layout rebuilt after it equals the one of this
 build. No item stands in ``signoff/pending``.
