@@ -91,14 +91,16 @@ Hand-off
 ``build/handoff_1.1`` of the clone holds ``pzr.gds``, ``pzr.lef``, ``pzr.v``, ``pzr_func.sdc``, ``pzr_shift.sdc``,
 ``pzr_slow.lib``, ``pzr_fast.lib``, ``pzr_slow.spef``, ``pzr_fast.spef``, ``specification.rst`` (with the link mask)
 and ``stage_table.rst`` (that of the ECO layout). *Warkworth-PZR integration notes* list each view with the command
-that builds it. ``make handoff-1.0`` still writes the views of release 1.0; it was not run in this build.
+that builds it. ``make handoff-1.0`` still writes the views of release 1.0 into ``build/handoff_1.0``. It was not run in this build,
+but after it in the project's own tree, where it wrote and read back every view of release 1.0 (``func`` slow setup
++0.221 ns, fast hold +0.120 ns with the flow's parasitics, as in run release_1.0).
 
 Not run or open
 ---------------
 
 Nothing failed. Not run in this build: the CI's placement gates and the equivalence proof of the placed netlist,
 the patched model's unit tests and the ECO's function checks, which ``make check`` runs on every landing, the
-release 1.0 hand-off and the typical-corner clock report. A second mutant draw on release 1.1, run after this build
+release 1.0 hand-off (run afterwards, see above) and the typical-corner clock report. A second mutant draw on release 1.1, run after this build
 (run record *ECO 1, link mask*), catches 25 of 30 with the five survivors of release 1.0's second draw. After this
 commit, one comment of ``flow/eco_place.tcl`` was corrected; the ECO layout rebuilt after it equals the one of this
 build. No item stands in ``signoff/pending``.
