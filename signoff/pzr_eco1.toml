@@ -48,8 +48,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the cells excepted are the gates of the old peak test and of the read decode, which drive nothing once their registers take the cones of the patched netlist"
 
 # bounds from the size of the patch (runs/eco1.rst): 3,957 cells copied from the patched netlist, 3,727 dead cells
-# removed, about 8,900 nets touched by the steps, and margins of 3% on the nets and of 343 cells (8.7%) for the leaf
-# and tie cells, repair buffers and diodes, of which the ECO of this release adds 223
+# removed, and 8,923 nets rerouted, about 5,400 of them touched by the steps and the rest moved by the router to make
+# room; margins of 3% on the nets and of 343 cells (8.7%) for the leaf and tie cells, repair buffers and diodes, of
+# which the ECO of this release adds 224
 [[goal]]
 figure = "cells_added"
 max = 4300
