@@ -99,7 +99,7 @@ copies into chain 5 (now 381 flops each), each group spliced in ahead of the exi
 Sign-off
 --------
 
-Run eco1_closure is ``signoff run signoff/pzr_eco1.toml -j 10 --record`` on the layout of commit 14823ce, after
+Run eco1_closure is ``signoff run signoff/pzr_eco1.toml -j 10 --record`` on the layout of commit 2285da3, after
 every project check of the ECO layout had passed. It took 23 minutes and wrote the ``pzr-eco1`` rows of
 ``runs/signoff.csv``::
 

@@ -28,6 +28,6 @@ signoff_closure,signoff,0.224,0.000,0.102,0,0,1963790,Whole sign-off under the c
 release_1.0,signoff,0.224,0.000,0.102,0,0,1963790,make signoff from a fresh clone of commit c822893 (tag v1.0) in 1628 s: every stage to GDS and the project checks passed and SIGNOFF PASS with 29 checks including record. Area is the die
 eco1_trial1,signoff,0.131,0.000,0.108,0,,1963790,ECO 1 first full layout (finish script's slack) and sign-off without function checks: structure found 83 undriven pins because the dead-cell sweep removed 172 live drivers and parasitics missed 67 nets on unescaped names. Area is the die
 eco1_trial4,signoff,0.188,0.000,0.116,0,0,1963790,ECO 1 whole sign-off: electrical failed on 3 pins at 1.068 ns of slew at slow after one repair round and goals on 4160 added cells against 4100. Everything else passed. Area is the die
-eco1_closure,signoff,0.222,0.000,0.116,0,0,1963790,ECO 1 whole sign-off on the layout of commit 14823ce with two repair rounds against scaled wire capacitance: SIGNOFF PASS pzr-eco1 with 30 checks. 24371 cells. Power 94.9 mW. IR drop 0.094% on VSS. Area is the die
+eco1_closure,signoff,0.222,0.000,0.116,0,0,1963790,ECO 1 whole sign-off on the layout of commit 2285da3 with two repair rounds against scaled wire capacitance: SIGNOFF PASS pzr-eco1 with 30 checks. 24371 cells. Power 94.9 mW. IR drop 0.094% on VSS. Area is the die
 release_1.1,signoff,0.222,0.000,0.116,0,0,1963790,make signoff from a fresh clone of commit d5e25b3 in 3215 s: both layouts to GDS and every project check on each passed; SIGNOFF PASS pzr with 29 checks and SIGNOFF PASS pzr-eco1 with 30 checks including record. Figures are those of pzr-eco1. Area is the die
 eco1_mut_s2,signoff,,,,,,,Mutant check alone with --seed 2 on the patched RTL of release 1.1: 25 of 30 caught (bar 26) and the five survivors of the same draw on release 1.0. None in the new logic
