@@ -121,6 +121,12 @@ listed name that matches no change. Its figures, against the goals of the config
     cells_added=4181 (at most 4300) cells_removed=3727 (at most 3727) cells_resized=0 cells_moved=0
     nets_rerouted=8923 (at most 9200)
 
+The goals follow from the patch. Cells removed are bounded by the 3,727 dead cells that the patch step lists, and no
+cell of the release may move or change size. Cells added are bounded by the 3,957 copied cells and 343 more (8.7%)
+for leaf and tie cells, repair buffers and diodes, of which this layout uses 224. Rerouted nets are bounded at 3%
+over the 8,923 of run eco1_closure, of which about 5,400 are nets that the steps touched and the rest nets that the
+router moved to make room.
+
 .. list-table::
    :header-rows: 1
 
