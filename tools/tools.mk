@@ -5,6 +5,9 @@ SIM_CMD ?= poppy
 EQUIV_CMD ?= eqcheck
 TCLSH ?= tclsh
 
+# options and checks of the router that the layout scripts take from a hook
+export PNR_ROUTE_HOOK := $(abspath tools/route_hook.tcl)
+
 THREADS ?= 4
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
