@@ -13,7 +13,7 @@ PNR_NETLIST = $(ECO1_DIR)/synth/pzr.v
 EQUIV_DIR = $(ECO1_DIR)/equiv
 RESET_DIR = $(ECO1_DIR)/reset
 SCAN_DIR = $(ECO1_DIR)/scan
-HANDOFF_DIR = $(BUILD)/handoff_1.1
+HANDOFF_DIR = $(BUILD)/handoff_1.2
 COMMITTED_STAGE_TABLE = runs/stage_table_eco1.rst
 endif
 
@@ -40,7 +40,7 @@ $(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).sha256) $(4) FORCE
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
-	$$(PNR) flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || { rm -f $(PNR_DIR)/$(1).odb; tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
+	STAGE_IN=$(3) STAGE_OUT=$(1) $$(PNR) flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || { rm -f $(PNR_DIR)/$(1).odb; tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
@@ -57,39 +57,66 @@ $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 else
 # ECO 1 on the routed database of release 1.0
-# The patch is found from the release's routed netlist and the netlist of the patched rtl. Each step is a script of
-# its own, and the release's finish script then fills, extracts and reports, so the ECO's last two checkpoints take
-# the release's names and every check of a routed layout runs on either folder.
+# The cut script patches the release's routed database at the cut points that the patched rtl names, and the
+# equivalence checker proves its netlist against the patched rtl before anything is placed. Each later step
+# releases the wires of the nets that it changes, and each routing step routes those alone with every other wire
+# held. The release's finish script then fills, extracts and reports, so the last two checkpoints take the
+# release's names and every check of a routed layout runs on either folder.
 ECO_BASE ?= $(BUILD)/pnr
-ECO_LIBS = $(SLOW_LIBS)
 export ECO_BASE_DB = $(ECO_BASE)/10_final.odb
+ECO_ROUTE_INPUTS = flow/eco_route_held.tcl flow/eco_route_load.tcl flow/def_splice.py tools/route_hook.tcl
+ECO_REPAIR_INPUTS = flow/eco_procs.tcl flow/scale_spef.py $(PNR_FUNC_SDC)
 
-$(PNR_DIR)/patch.sha256: $(ECO_BASE)/10_final.sha256 $(PNR_NETLIST) flow/eco_patch.py FORCE
-	$(call content_stamp,$(ECO_BASE)/10_final.sha256 $(PNR_NETLIST) flow/eco_patch.py)
-
-$(PNR_DIR)/patch.tcl: $(PNR_DIR)/patch.sha256
-	python3 flow/eco_patch.py $(ECO_BASE)/10_final.v $(PNR_NETLIST) $@ $(PNR_DIR)/patch.txt $(PNR_DIR)/removed.toml $(ECO_LIBS) \
-	    > $(PNR_DIR)/patch.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
-	@head -n 7 $(PNR_DIR)/patch.txt
-
-$(eval $(call pnr_stage,e1_import,eco_import.tcl,,flow/eco_procs.tcl $(PNR_DIR)/patch.tcl $(ECO_BASE)/10_final.sha256))
-$(eval $(call pnr_stage,e2_placed,eco_place.tcl,e1_import,flow/eco_procs.tcl))
-$(eval $(call pnr_stage,e3_routed,eco_route.tcl,e2_placed,$(PNR_FUNC_SDC)))
-$(eval $(call pnr_stage,9_route,eco_repair.tcl,e3_routed,flow/eco_procs.tcl flow/scale_spef.py $(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,e1_import,eco_cut.tcl,,flow/eco_procs.tcl $(ECO_BASE)/10_final.sha256))
+$(eval $(call pnr_stage,e2_placed,eco_place.tcl,e1_import,flow/eco_procs.tcl $(ECO1_DIR)/cut.proved))
+$(eval $(call pnr_stage,e3_routed,eco_route.tcl,e2_placed,$(ECO_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,e4_repaired,eco_repair.tcl,e3_routed,$(ECO_REPAIR_INPUTS)))
+$(eval $(call pnr_stage,e5_routed,eco_route.tcl,e4_repaired,$(ECO_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,e6_repaired,eco_repair.tcl,e5_routed,$(ECO_REPAIR_INPUTS)))
+$(eval $(call pnr_stage,e7_routed,eco_route.tcl,e6_repaired,$(ECO_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,e8_antenna,eco_antenna.tcl,e7_routed,flow/eco_procs.tcl))
+$(eval $(call pnr_stage,9_route,eco_route.tcl,e8_antenna,$(ECO_ROUTE_INPUTS)))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 
-# the import must stop when the patch removes a cell that still drives a load
-BAD_IMPORT = $(PNR_DIR)/bad_import
+# the patch proved against the patched rtl, through its synthesized netlist, before placement
+CUT_EQUIV_DIR = $(ECO1_DIR)/equiv_cut
 
-.PHONY: eco1-import-fails
-eco1-import-fails: $(PNR_DIR)/e1_import.odb
-	@mkdir -p $(BAD_IMPORT)
-	python3 tests/cases/bad_patch.py $(PNR_DIR)/patch.tcl $(ECO_BASE)/10_final.v $(BAD_IMPORT)/patch.tcl
-	@if PNR_DIR=$(BAD_IMPORT) $(PNR) flow/eco_import.tcl > $(BAD_IMPORT)/import.log 2>&1; then \
-	    echo "the import passed a patch that removes a live cell"; exit 1; fi
-	@grep -q 'without a single driver' $(BAD_IMPORT)/import.log || { tail -n 20 $(BAD_IMPORT)/import.log; exit 1; }
-	@grep -o 'nets of the change without.*' $(BAD_IMPORT)/import.log | cut -c 1-160
-	@echo "the import stops on a removed live cell, as it must"
+$(ECO1_DIR)/cut.proved: $(PNR_DIR)/e1_import.odb
+	$(MAKE) --no-print-directory ECO=1 $(EQUIV_DIR)/rtl.proved
+	$(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(CUT_EQUIV_DIR) EQUIV_NETLIST=$(PNR_DIR)/e1_import.v EQUIV_SCAN=1 \
+	    $(CUT_EQUIV_DIR)/layout.proved
+	cp $(CUT_EQUIV_DIR)/layout.proved $@
+
+# the cut script must stop on a renamed signal, and the proof must reject a read term that ignores the AXI reset
+# and a patch that moves a cell shared across the cut instead of cloning it
+BAD_CUT = $(ECO1_DIR)/bad_cut
+BAD_CUT_CASES = renamed:'s/u_peak_finder.s2_x_left 8/u_peak_finder.s2_x_held 8/' \
+    unreset:'s/A \$$read_hit B \[nearest_copy \$$axi_reset \$$read_point\]/A $$read_hit B $$read_hit/' \
+    unshared:'s/if {\$$classes eq "peak"}/if {"peak" in $$classes}/; s/if {\$$classes ne {other peak}} continue/continue/'
+
+.PHONY: eco1-cut-fails
+eco1-cut-fails: $(ECO1_DIR)/cut.proved
+	@for case in $(BAD_CUT_CASES); do \
+	    name=$${case%%:*}; edit=$${case#*:}; rm -rf $(BAD_CUT)/$$name; mkdir -p $(BAD_CUT)/$$name/flow; \
+	    cp flow/*.tcl flow/*.py $(BAD_CUT)/$$name/flow/; \
+	    sed -e "$$edit" flow/eco_cut.tcl > $(BAD_CUT)/$$name/flow/eco_cut.tcl; \
+	    if cmp -s flow/eco_cut.tcl $(BAD_CUT)/$$name/flow/eco_cut.tcl; then echo "$$name: the edit changes nothing"; exit 1; fi; \
+	done
+	@if PNR_DIR=$(BAD_CUT)/renamed $(PNR) $(BAD_CUT)/renamed/flow/eco_cut.tcl > $(BAD_CUT)/renamed/cut.log 2>&1; then \
+	    echo "the cut script passed a renamed signal"; exit 1; fi
+	@grep -q 's2_x_held matches 0 registers' $(BAD_CUT)/renamed/cut.log || { tail -n 20 $(BAD_CUT)/renamed/cut.log; exit 1; }
+	@echo "renamed: $$(grep -o 'cut: u_peak_finder.s2_x_held matches.*' $(BAD_CUT)/renamed/cut.log)"
+	@for name in unreset unshared; do \
+	    PNR_DIR=$(BAD_CUT)/$$name $(PNR) $(BAD_CUT)/$$name/flow/eco_cut.tcl > $(BAD_CUT)/$$name/cut.log 2>&1 \
+	        || { tail -n 20 $(BAD_CUT)/$$name/cut.log; exit 1; }; \
+	    if $(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(BAD_CUT)/$$name/equiv EQUIV_NETLIST=$(BAD_CUT)/$$name/e1_import.v \
+	            EQUIV_SCAN=1 $(BAD_CUT)/$$name/equiv/layout.proved > $(BAD_CUT)/$$name/equiv.log 2>&1; then \
+	        echo "the proof passed the $$name patch"; exit 1; fi; \
+	    grep -q 'Verdict: NOT-EQUIVALENT' $(BAD_CUT)/$$name/equiv/layout/equiv.log || { tail -n 5 $(BAD_CUT)/$$name/equiv.log; exit 1; }; \
+	    first=$$(grep -m 1 -o 'Found difference for PO: [^ ]*' $(BAD_CUT)/$$name/equiv/layout/equiv.log | cut -d ' ' -f 5); \
+	    echo "$$name: $$(grep -c 'Found difference for PO' $(BAD_CUT)/$$name/equiv/layout/equiv.log) registers differ, such as $$first"; \
+	done
+	@echo "the cut script and its proof reject every faulty patch, as they must"
 endif
 
 .PHONY: floorplan place
@@ -298,7 +325,7 @@ check: model-test
 	signoff run signoff/pzr_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_eco1
 
 # whole sign-off: both layouts to GDS, the project's own checks on each with their failing cases, the hand-off views
-# of release 1.1 with their read-back, and the sign-off command on both configurations
+# of release 1.2 with their read-back, and the sign-off command on both configurations
 SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
 SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pzr_eco1
 
@@ -308,13 +335,13 @@ signoff: gds eco1-gds
 	$(MAKE) scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) reset-sim reset-sim-fails
 	$(MAKE) stage-table stage-table-fails clock-report
-	$(MAKE) eco1-cases eco1-cases-fails eco1-removed eco1-removed-fails
-	$(MAKE) ECO=1 check-routed check-routed-fails eco1-import-fails
+	$(MAKE) eco1-cases eco1-cases-fails
+	$(MAKE) ECO=1 check-routed check-routed-fails eco1-cut-fails
 	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(ECO1_DIR)/pnr/10_final.v EQUIV_SCAN=1
 	$(MAKE) ECO=1 scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) ECO=1 reset-sim reset-sim-fails
 	$(MAKE) ECO=1 stage-table stage-table-fails clock-report
-	$(MAKE) handoff-1.1
+	$(MAKE) handoff-1.2
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO1_OUT)
 
@@ -369,42 +396,16 @@ eco1-gds: gds eco1-src
 	$(MAKE) ECO=1 synth
 	$(MAKE) ECO=1 gds
 
-# cells that the ECO removes, against the exception list of its sign-off configuration
-# The list is written by the patch step and committed, so that a change of the patch shows in review.
-COMMITTED_REMOVED = signoff/pzr_eco1_removed.toml
-BAD_REMOVED = $(ECO1_DIR)/bad_removed
-
-define compare_removed
-diff -u $(1) $(ECO1_DIR)/pnr/removed.toml > $(2) || { head -n 20 $(2); echo "$(1) differs from the cells that the ECO removes"; exit 1; }
-endef
-
-.PHONY: eco1-removed eco1-removed-update eco1-removed-fails
-eco1-removed: eco1-gds
-	@$(call compare_removed,$(COMMITTED_REMOVED),$(ECO1_DIR)/removed.diff)
-	@echo "$(COMMITTED_REMOVED) lists the $$(grep -c '^    "' $(COMMITTED_REMOVED)) cells that the ECO removes"
-
-eco1-removed-update: eco1-gds
-	cp $(ECO1_DIR)/pnr/removed.toml $(COMMITTED_REMOVED)
-
-# the comparison must reject a list with one cell left out
-eco1-removed-fails: eco1-gds
-	@mkdir -p $(BAD_REMOVED)
-	awk '/^    "/ && !done { done = 1; next } { print }' $(COMMITTED_REMOVED) > $(BAD_REMOVED)/removed.toml
-	@if ( $(call compare_removed,$(BAD_REMOVED)/removed.toml,$(BAD_REMOVED)/compare.log) ) > /dev/null 2>&1; then \
-	    echo "eco1-removed passed a list with a cell left out"; exit 1; fi
-	@grep '^+    "' $(BAD_REMOVED)/compare.log
-	@echo "eco1-removed rejects the shortened list, as it must"
-
 # hand-off views for the top level
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
-# takes figures of the slow one. Release 1.1 hands off the ECO layout, and release 1.0 stays buildable.
+# takes figures of the slow one. Release 1.2 hands off the ECO layout, and release 1.0 stays buildable.
 HANDOFF_DIR ?= $(BUILD)/handoff_1.0
 
-.PHONY: handoff-1.0 handoff-1.1
+.PHONY: handoff-1.0 handoff-1.2
 handoff-1.0: gds
 	$(MAKE) handoff handoff-fails
 
-handoff-1.1: eco1-gds
+handoff-1.2: eco1-gds
 	$(MAKE) ECO=1 handoff handoff-fails
 
 HANDOFF_SDC ?= constraints/pzr_views.sdc

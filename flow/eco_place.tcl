@@ -6,10 +6,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set power [$block findNet VDD]
 set ground [$block findNet VSS]
-source $build/patch.tcl
+source $build/e1_import.eco.tcl
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set touched [split [string trim [read [set channel [open $build/e1_import.touched]]]] \n]
-close $channel
+set before [step_start]
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -75,8 +74,20 @@ set position [lmap fixed $anchors {
             [expr {[tcl::mathop::+ {*}[lmap point $fixed {lindex $point 1}]] / [llength $fixed]}]
     }
 }]
+
+# new registers stand beside a register of their field group, near the clock leaves that serve the group
+# Placed by their loads, the mask copies drifted 600 um from the peak finder's configuration copies and their
+# clock tree, towards the far channel.
+set beside {}
+foreach item $eco_beside {
+    lassign $item name reference
+    set i [dict get $index_of $name]
+    lset position $i [centre [$block findInst $reference]]
+    dict set beside $i 1
+}
 for {set round 0} {$round < 60} {incr round} {
     for {set i 0} {$i < $count} {incr i} {
+        if {[dict exists $beside $i]} continue
         set points [lindex $anchors $i]
         foreach j [lindex $neighbours $i] { lappend points [lindex $position $j] }
         if {![llength $points]} continue
@@ -91,11 +102,7 @@ foreach inst $movable point $position {
     $inst setPlacementStatus PLACED
 }
 
-# spread among the locked cells, then legal rows
-# The averaged places pile up where the old cones stood. The placer spreads them over the room that the removed
-# cells left, and the legaliser then moves them little. At a density of 0.75 the mask copy's paths came out
-# 0.05 ns faster than at 0.9, because the cones reach further along the channels towards their s2_ registers.
-global_placement -incremental -density 0.75 -keep_resize_below_overflow 0 -skip_io
+# legal rows, each new cell in the free site nearest its averaged place
 detailed_placement
 check_placement -verbose
 
@@ -121,13 +128,9 @@ dict for {root members} $by_root {
     set ranked {}
     set rest $members
 
-    # a new clock gate adds a buffer stage of its own below it, so it hangs on the root net where that has room
-    set gates [lmap inst $insts {expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-    set root_loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {[llength $gates] == [llength $insts] && $root_loads + [llength $insts] <= 8} {
-        dict set assigned $net $members
-        set rest {}
-    } elseif {[lsearch -exact [lmap item $eco_added {lindex $item 0}] $root] < 0} {
+    # A new clock gate hangs on a leaf like the release's gates. On the port's own net it made that net be routed
+    # again, and the new wire beside the core clock's port net delayed the whole core tree by 0.05 ns.
+    if {[lsearch -exact $eco_added $root] < 0} {
         foreach item [clock_leaves $net] {
             lassign $item leaf sinks
             set output [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -170,7 +173,6 @@ dict for {root members} $by_root {
         $buffer setLocation [expr {round($x)}] [expr {round($y)}]
         $buffer setPlacementStatus PLACED
         lappend new_buffers $buffer
-        lappend touched [$source getName]
         dict set assigned $leaf $rest
         puts "place: leaf buffer [$buffer getName] on [$source getName] for [llength $rest] sinks of $root"
     }
@@ -179,7 +181,6 @@ dict for {root members} $by_root {
             lassign $member name pin
             [[$block findInst $name] findITerm $pin] connect $leaf
         }
-        lappend touched [$leaf getName]
         puts "place: [llength $group] sinks of $root on [$leaf getName]"
     }
 }
@@ -208,6 +209,19 @@ proc clock_port {iterm} {
     return ""
 }
 
+# a chain's first flop, whose scan data comes from a scan_in port through buffers and delay cells
+proc chain_head {scan_data} {
+    set net [$scan_data getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 1
+}
+
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -230,7 +244,7 @@ dict for {key flops} $groups {
     foreach inst [$block getInsts] {
         if {$inst in $flops} continue
         set scan_data [$inst findITerm SCD]
-        if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL" || [llength [[$scan_data getNet] getBTerms]]} continue
+        if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL" || [chain_head $scan_data]} continue
         set d [distance [centre $inst] $centroid]
         if {$d < $best_distance && [clock_port [$inst findITerm CLK]] eq $clock} {
             set best $inst
@@ -252,19 +266,15 @@ dict for {key flops} $groups {
     set scan_data [$best findITerm SCD]
     set previous [$scan_data getNet]
     $scan_data disconnect
-    lappend touched [$previous getName]
     foreach inst $order {
         [$inst findITerm SCD] connect $previous
         set previous [[$inst findITerm Q] getNet]
-        lappend touched [$previous getName]
-    }
+        }
     $scan_data connect $previous
     incr spliced [llength $order]
     puts "place: [llength $order] flops of $unit on $clock spliced in ahead of [$best getName]"
 }
 
 check_supplies
-set channel [open $build/e2_placed.touched w]
-puts $channel [join [lsort -unique $touched] \n]
-close $channel
+puts "place: [llength [release_wires $before e2_placed]] nets touched"
 save_stage e2_placed
