@@ -1,8 +1,9 @@
-include = ["signoff/pzr.limits.toml", "signoff/pzr_eco1_removed.toml"]
+include = "signoff/pzr.limits.toml"
 name = "pzr-eco1"
 design = "build/eco1/design.json"
 
-# release 1.1: ECO 1 (link mask) on the routed database of release 1.0, built by make from the patches in eco/
+# release 1.2: ECO 1 (link mask) as a netlist patch at its cut points on the routed database of release 1.0, built by
+# make from the patches in eco/ and the scripts flow/eco_*.tcl
 [vars]
 layout = "eco1/pnr"
 
@@ -40,24 +41,23 @@ reason = "registers are decoded by address bits 7:2, and no register field lies 
 [power]
 workload = "+test=workload +cases=build/eco1/src/tests/cases/"
 
-# the routed database of release 1.0, of which ECO 1 keeps every port, pin and placed cell; the cells that it removes
-# as dead logic are listed in the included exception list
+# the routed database of release 1.0, of which ECO 1 keeps every cell, port, pin and place
 [frozen]
 start = "build/pnr/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the cells excepted are the gates of the old peak test and of the read decode, which drive nothing once their registers take the cones of the patched netlist"
+reason = "ECO 1 adds cells and moves pins between nets on the routed release 1.0 database, and removes, moves or resizes no cell of it"
 
-# bounds from the size of the patch (runs/eco1.rst): 3,957 cells copied from the patched netlist, 3,727 dead cells
-# removed, and 8,923 nets rerouted, about 5,400 of them touched by the steps and the rest moved by the router to make
-# room; margins of 3% on the nets and of 343 cells (8.7%) for the leaf and tie cells, repair buffers and diodes, of
-# which the ECO of this release adds 224
+# bounds from the patch (runs/eco1.rst): the cut script adds 442 cells, placement one leaf clock buffer for each
+# of the three new register groups, and repair and antenna diodes at most 100 more; the steps touch 811 (cut),
+# 1,205 (placement, with the nets released beside new pins), 283 and 21 (the two repair rounds) and 0 (antennas)
+# nets, 2,320 in all, with a margin of 120 for a rebuild whose repair touches a few more
 [[goal]]
 figure = "cells_added"
-max = 4300
+max = 545
 
 [[goal]]
 figure = "cells_removed"
-max = 3727
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -69,4 +69,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9200
+max = 2440
