@@ -163,16 +163,17 @@ proc hold_release_cells {} {
     foreach name $names {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error "the release cell $name is missing" }
+        lappend held [list $inst [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
         $inst setDoNotTouch 1
-        lappend held $inst
     }
     return $held
 }
 
 proc free_release_cells {held} {
-    foreach inst $held {
+    foreach item $held {
+        lassign $item inst status
         $inst setDoNotTouch 0
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus $status
     }
 }
