@@ -91,7 +91,7 @@ $(ECO1_DIR)/cut.proved: $(PNR_DIR)/e1_import.odb
 # and a patch that moves a cell shared across the cut instead of cloning it
 BAD_CUT = $(ECO1_DIR)/bad_cut
 BAD_CUT_CASES = renamed:'s/u_peak_finder.s2_x_left 8/u_peak_finder.s2_x_held 8/' \
-    unreset:'s/A \$$read_hit B \[nearest_copy \$$axi_reset \$$read_point\]/A $$read_hit B $$read_hit/' \
+    unreset:'s/A \$$read_hit B \[quiet_copy \$$axi_reset \$$slacks \$$read_point\]/A $$read_hit B $$read_hit/' \
     unshared:'s/if {\$$classes eq "peak"}/if {"peak" in $$classes}/; s/if {\$$classes ne {other peak}} continue/continue/'
 
 .PHONY: eco1-cut-fails

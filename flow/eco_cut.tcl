@@ -9,6 +9,12 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set power [$block findNet VDD]
 set ground [$block findNet VSS]
 remove_fillers
+
+# timing of the release, to keep new loads off the copies of a reset that carry its worst paths
+set ::clock_tree_built 1
+read_sdc $::env(PNR_FUNC_SDC)
+read_spef [file rootname $::env(ECO_BASE_DB)].spef
+
 set channel [open $build/e1_import.release_cells w]
 puts $channel [join [lsort [lmap inst [$block getInsts] {$inst getName}]] \n]
 close $channel
@@ -109,6 +115,36 @@ proc nearest_copy {copies point} {
         if {$d < $best_distance} {
             set best $net
             set best_distance $d
+        }
+    }
+    if {$best eq "NULL"} { error "cut: no copy of [[lindex $copies 0] getName] has a load to spare" }
+    return $best
+}
+
+# worst setup slack through each copy, taken from the release before any change
+proc copy_slacks {copies} {
+    set slacks {}
+    foreach net $copies {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+        dict set slacks [$net getName] [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    }
+    return $slacks
+}
+
+# the copy with most slack among those with a load to spare, the nearest of equals
+# New loads on the nearest copy of the core reset cost the worst s14_ path, through that copy, 0.034 ns.
+proc quiet_copy {copies slacks point} {
+    set best NULL
+    foreach net $copies {
+        if {[llength [loads_of $net]] >= 8 || ![dict exists $slacks [$net getName]]} continue
+        set key [list [dict get $slacks [$net getName]] [expr {-[distance [centre [[driver_of $net] getInst]] $point]}]]
+        if {$best eq "NULL" || [lindex $key 0] > [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+            set best $net
+            set best_key $key
         }
     }
     if {$best eq "NULL"} { error "cut: no copy of [[lindex $copies 0] getName] has a load to spare" }
@@ -241,6 +277,8 @@ proc new_register {name data} {
 
 set axi_reset [copies_of [pin_net [register axi_rst_q] Q]]
 set core_reset [copies_of [pin_net [register core_rst_q] Q]]
+set scan_enable [copies_of [[$block findBTerm scan_en] getNet]]
+set slacks [copy_slacks [concat $axi_reset $core_reset $scan_enable]]
 set write_data [register_bits u_axi_regs.write_data_q 16]
 set core_delay [register_bits u_core_config.cfg_delay 7]
 set copy_peak_cut [register_bits u_peak_finder.peak_cut_copy 9]
@@ -248,7 +286,7 @@ set copy_peak_cut [register_bits u_peak_finder.peak_cut_copy 9]
 # staging register LINK_MASK, reset to 0 under the AXI reset
 # Each field's eight reset terms share a new buffer, since the repair trees of both resets are full but for a
 # few loads near their roots.
-set reset [gate sg13g2_buf_2 eco1_stage_link_mask_reset [dict create A [nearest_copy $axi_reset [centre [lindex $write_data 0]]]]]
+set reset [gate sg13g2_buf_2 eco1_stage_link_mask_reset [dict create A [quiet_copy $axi_reset $slacks [centre [lindex $write_data 0]]]]]
 set stage_mask {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set source [lindex $write_data $bit]
@@ -257,7 +295,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # core set, loaded with the other fields at a commit and cleared under the core reset
-set reset [gate sg13g2_buf_2 eco1_cfg_link_mask_reset [dict create A [nearest_copy $core_reset [centre [lindex $core_delay 0]]]]]
+set reset [gate sg13g2_buf_2 eco1_cfg_link_mask_reset [dict create A [quiet_copy $core_reset $slacks [centre [lindex $core_delay 0]]]]]
 set core_mask {}
 foreach inst $stage_mask bit {0 1 2 3 4 5 6 7} {
     set data [gate sg13g2_and2_1 eco1_cfg_link_mask_next_$bit [dict create A $reset B [pin_net $inst Q]]]
@@ -265,7 +303,7 @@ foreach inst $stage_mask bit {0 1 2 3 4 5 6 7} {
 }
 
 # copy of the crossing under test, beside the threshold copies of the peak finder
-set reset [gate sg13g2_buf_2 eco1_link_mask_copy_reset [dict create A [nearest_copy $core_reset [centre [lindex $copy_peak_cut 0]]]]]
+set reset [gate sg13g2_buf_2 eco1_link_mask_copy_reset [dict create A [quiet_copy $core_reset $slacks [centre [lindex $copy_peak_cut 0]]]]]
 set copy_mask {}
 foreach inst $core_mask bit {0 1 2 3 4 5 6 7} {
     set data [gate sg13g2_and2_1 eco1_link_mask_copy_next_$bit [dict create A $reset B [pin_net $inst Q]]]
@@ -370,7 +408,7 @@ set index [lmap inst $write_index { pin_net $inst Q }]
 set read_zeros [gate sg13g2_nor4_1 eco1_read_index_9_zeros [dict create \
     A [lindex $address 1] B [lindex $address 2] C [lindex $address 4] D [lindex $address 5]]]
 set read_hit [gate sg13g2_and3_1 eco1_read_index_9 [dict create A [lindex $address 0] B [lindex $address 3] C $read_zeros]]
-set read_live [gate sg13g2_and2_1 eco1_read_index_9_live [dict create A $read_hit B [nearest_copy $axi_reset $read_point]]]
+set read_live [gate sg13g2_and2_1 eco1_read_index_9_live [dict create A $read_hit B [quiet_copy $axi_reset $slacks $read_point]]]
 foreach inst [lrange $read_data 0 7] stage $stage_mask bit {0 1 2 3 4 5 6 7} {
     set old [pin_net $inst D]
     set new [gate sg13g2_a21o_1 eco1_read_data_$bit [dict create A1 $read_live A2 [pin_net $stage Q] B1 $old]]
@@ -388,13 +426,12 @@ set write_hit [gate sg13g2_and2_1 eco1_write_index_9 [dict create A $write_zeros
 set inst [lindex $write_response 1]
 move_pin [$inst findITerm D] [gate sg13g2_nor2b_1 eco1_write_response_1 [dict create A $write_hit B_N [pin_net $inst D]]]
 set write_low [gate sg13g2_nand2_1 eco1_write_link_mask_n [dict create A $write_hit B [pin_net [lindex $write_strobe 0] Q]]]
-set enable [gate sg13g2_nand2_1 eco1_link_mask_enable [dict create A $write_low B [nearest_copy $axi_reset $write_point]]]
+set enable [gate sg13g2_nand2_1 eco1_link_mask_enable [dict create A $write_low B [quiet_copy $axi_reset $slacks $write_point]]]
 
 # the staging register's own clock gate, scan enable as on the other gates
-set scan_enable [copies_of [[$block findBTerm scan_en] getNet]]
 set reference_gate [single_instance u_axi_regs.u_delay_gate.u_icg]
 set link_mask_gate [new_cell sg13g2_slgcp_1 u_axi_regs.u_link_mask_gate.u_icg [dict create \
-    GATE $enable SCE [nearest_copy $scan_enable [centre $reference_gate]]]]
+    GATE $enable SCE [quiet_copy $scan_enable $slacks [centre $reference_gate]]]]
 set link_mask_clock [new_net u_axi_regs.link_mask_clk]
 $link_mask_clock setSigType CLOCK
 [$link_mask_gate findITerm GCLK] connect $link_mask_clock
@@ -402,7 +439,7 @@ $link_mask_clock setSigType CLOCK
 # scan enables of the new flops, a new buffer for each field off the scan enable tree beside its neighbours
 foreach group [list $stage_mask $core_mask $copy_mask] reference [list [lindex $write_data 0] [lindex $core_delay 0] [lindex $copy_peak_cut 0]] \
         name {stage_link_mask cfg_link_mask link_mask_copy} {
-    set enable_copy [gate sg13g2_buf_2 eco1_${name}_scan_enable [dict create A [nearest_copy $scan_enable [centre $reference]]]]
+    set enable_copy [gate sg13g2_buf_2 eco1_${name}_scan_enable [dict create A [quiet_copy $scan_enable $slacks [centre $reference]]]]
     foreach inst $group { [$inst findITerm SCE] connect $enable_copy }
 }
 
