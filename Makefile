@@ -340,6 +340,7 @@ signoff: gds eco1-gds
 	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(ECO1_DIR)/pnr/10_final.v EQUIV_SCAN=1
 	$(MAKE) ECO=1 scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) ECO=1 reset-sim reset-sim-fails
+	$(MAKE) ECO=1 reset-sim RESET_SOURCES=$(ECO1_DIR)/pnr/10_final.v RESET_DIR=$(ECO1_DIR)/reset_netlist
 	$(MAKE) ECO=1 stage-table stage-table-fails clock-report
 	$(MAKE) handoff-1.2
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)

@@ -22,16 +22,16 @@ pzr-eco1,bench_interval_cycles_max,3
 pzr-eco1,bench_interval_cycles_min,3
 pzr-eco1,bench_latency_cycles_max,14
 pzr-eco1,bench_latency_cycles_min,14
-pzr-eco1,cell_area_um2,377190
+pzr-eco1,cell_area_um2,379206
 pzr-eco1,core_area_um2,1.91621e+06
 pzr-eco1,die_area_um2,1.96379e+06
 pzr-eco1,excepted_endpoints,0
 pzr-eco1,exceptions,1
-pzr-eco1,hold_slack_ns,0.116302
+pzr-eco1,hold_slack_ns,0.117787
 pzr-eco1,latency_spread_cycles,0
 pzr-eco1,period_ns,8.3167
-pzr-eco1,power_mw,94.8579
-pzr-eco1,setup_slack_ns,0.22204
+pzr-eco1,power_mw,94.7109
+pzr-eco1,setup_slack_ns,0.221493
 pzr-eco1,synth_cells,19565
 pzr-eco1,timed_endpoints,14890
-pzr-eco1,wire_length_um,1.58118e+06
+pzr-eco1,wire_length_um,1.50858e+06

@@ -30,7 +30,7 @@ def components(path):
     die = [int(v) / units for v in re.search(r'DIEAREA\s*\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)', text).groups()]
     section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
     cells = {}
-    for match in re.finditer(r'-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)',
+    for match in re.finditer(r'-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)',
                              section):
         name, master, x, y, orient = match.groups()
         cells[name] = (master, int(x) / units, int(y) / units, orient)
