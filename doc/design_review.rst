@@ -3,7 +3,9 @@ Warkworth-PZR design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
 plan alone. A second reading of the plan later added four cases (S1 to S4). The plan of ECO 1, which adds the link
-mask of release 1.1, was reviewed in the same way against the requirements and release 1.0, and gave E1 to E3. Each
+mask of release 1.1, was reviewed in the same way against the requirements and release 1.0, and gave E1 to E3. The
+plan of release 1.2, which makes the same ECO as a netlist patch at its cut points, was reviewed against both plans
+of ECO 1 and the release 1.0 and 1.1 scripts and records, and gave M1 to M5. Each
 row gives the failing case, its severity, the fix that the specification now states, and the testbench run or flow
 step that exercises it. Testbench runs are named by their ``+test`` argument.
 
@@ -143,3 +145,53 @@ Findings
        ``scan_en`` as test enable. Its core copies join the gates of their groups.
      - the staging register's own gate in the patched RTL; the sign-off equiv and rtl checks of ``pzr-eco1``; the
        scan flush of every chain (``make ECO=1 scan-sim``); the clocks and electrical checks of that sign-off run
+   * - M1
+     - Release 1.1 stripped the wires of the 4,921 nets that its steps touched, and the router moved 4,000 more:
+       the frozen check counted 8,923 rerouted nets, and ``s4_`` lost 0.287 ns with no changed cell on its paths.
+       A goal of the patch's count plus a margin, and a bound of 20 ps on unchanged stages, rest on the router
+       leaving other nets alone, while clock leaves, scan splices, repair and antenna diodes touch nets after the
+       patch.
+     - serious
+     - Each step releases the wires of the nets that it changes, and lists them. Every routing step routes those
+       alone, with every other wire held as a special wire in a session of its own, and splices them back; it stops
+       if any other net's wiring differs. The goal on rerouted nets is the sum of the steps' counts and a margin.
+     - the frozen check's ``nets_rerouted`` against that goal in ``pzr-eco1``; the stage table of release 1.2
+       (``runs/stage_table_eco1.rst``) against release 1.0's, in ``runs/eco1.rst``
+   * - M2
+     - One cell can serve both sides of a cut, such as an inverter on ``s2_data[127]`` that feeds a comparator of
+       strip 15 and the next state of ``s2_x_left[7]``. Moved, it masks ``s2_x_left[7]``; left, the comparator
+       reads strip 15 unmasked. With LINK_MASK bit 3 set, one of the two registers takes another next state than the
+       patched RTL.
+     - serious
+     - Every cell in the fan-out of a cut net is classed by the register inputs that it reaches (42 reach both), and
+       such a cell is cloned onto the masked side. The patched netlist is proved equal to the patched RTL before
+       placement.
+     - the proof before placement (``build/eco1/cut.proved``) and its failing case ``unshared`` in
+       ``make ECO=1 eco1-cut-fails`` (16 registers differ); the sign-off equiv and rtl checks of ``pzr-eco1``
+   * - M3
+     - The read data registers take their synchronous reset in their data logic, so a term ``(index == 9) &
+       stage_link_mask[k]`` ORed into it ignores the reset: an AXI reset with ``s_axi_araddr`` at 0x24 and LINK_MASK
+       0x05 loads 0x05 where the RTL loads 0.
+     - serious
+     - The added term is ``(index == 9) & ~rst & stage_link_mask[k]``.
+     - the proof before placement and its failing case ``unreset`` (the eight ``s_axi_rdata[7:0]`` registers
+       differ); the reset simulation's read-back of LINK_MASK after an AXI reset, which a reset of two or more edges
+       cannot tell from the fault, since the second edge loads 0 again
+   * - M4
+     - In a repair tree Q, B1, B2 that serves both peak test inputs and a scan input or the ``s2_x_left`` next state,
+       moving only the other loads back onto Q leaves B2 without loads, which [frozen] forbids removing, and strips
+       those paths of their delay and hold buffers.
+     - minor
+     - A buffer is a cell of the fan-out like any other: the subtree that serves only other loads stays on the
+       unmasked net with its buffers, and a buffer that serves both sides is cloned.
+     - hold at the fast corner on the scan paths into the affected registers, in the sign-off slack check of
+       ``pzr-eco1``
+   * - M5
+     - The splice skipped a flop whose scan input net reaches a port, but every ``scan_in`` port drives a buffer or a
+       delay cell first, so the test never fires. A new flop ahead of a chain head would take the 1.37 ns
+       ``scan_in`` budget, the path that sets the design's worst slack.
+     - minor
+     - A chain head is found by tracing its scan input through buffers and delay cells to the port, and no new flop
+       goes ahead of one.
+     - the scan flush of every chain (``make ECO=1 scan-sim``); the scan-path slack in the sign-off slack check of
+       ``pzr-eco1``
