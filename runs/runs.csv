@@ -31,3 +31,10 @@ eco1_trial4,signoff,0.188,0.000,0.116,0,0,1963790,ECO 1 whole sign-off: electric
 eco1_closure,signoff,0.222,0.000,0.116,0,0,1963790,ECO 1 whole sign-off on the layout of commit 2285da3 with two repair rounds against scaled wire capacitance: SIGNOFF PASS pzr-eco1 with 30 checks. 24371 cells. Power 94.9 mW. IR drop 0.094% on VSS. Area is the die
 release_1.1,signoff,0.222,0.000,0.116,0,0,1963790,make signoff from a fresh clone of commit d5e25b3 in 3215 s: both layouts to GDS and every project check on each passed; SIGNOFF PASS pzr with 29 checks and SIGNOFF PASS pzr-eco1 with 30 checks including record. Figures are those of pzr-eco1. Area is the die
 eco1_mut_s2,signoff,,,,,,,Mutant check alone with --seed 2 on the patched RTL of release 1.1: 25 of 30 caught (bar 26) and the five survivors of the same draw on release 1.0. None in the new logic
+eco12_trial1,final,0.249,0.000,0.088,0,0,,ECO 1 at its cut points: first layout with every untouched wire held and routed nets at the minimum spacing (flow's slack). Stage table against release 1.0: s4_ -0.193 ns and in_ -0.054 ns from new wires beside held ones and 50 fF more on the core clock trunks
+eco12_trial2,final,0.237,0.000,0.093,0,0,,Routed nets at twice the spacing: s4_ -0.099 ns. The staging gate on the axi_clk port net still delayed the core tree through the rerouted port net. s14_ -0.079 ns through a core reset copy with new loads
+eco12_trial3,final,0.229,0.000,0.036,0,0,,Staging gate on an axi_clk leaf: s4_ back to -0.185 ns and every core path's clock still 0.06 ns later; new wires ran beside the core clock trunks
+eco12_trial4,final,0.236,0.000,0.111,0,0,,Keep-outs of 1 um beside clock wires on Metal4 and Metal5: the core tree's delay as in release 1.0; s4_ -0.137 ns and s14_ -0.069 ns left. Frozen check alone: 521 cells added and 1354 nets rerouted
+eco12_final,final,0.235,0.000,0.108,0,0,,New reset and scan-enable buffers on the copy with most slack: s14_ -0.019 ns and s4_ -0.058 ns against release 1.0. Layout of the release 1.2 records; two builds gave the same DEF
+eco12_closure,signoff,0.221,0.000,0.118,0,0,1963790,ECO 1 at its cut points: whole sign-off with --record on the layout of commit d0b8e73. 28 checks passed; drc and lvs failed on a GDS that a build beside the run was rewriting and passed on the current GDS (drc and lvs alone). 515 cells added and 1346 nets rerouted. Power 94.7 mW. IR drop 0.090% on VSS. Area is the die
+release_1.2,signoff,0.221,0.000,0.118,0,0,1963790,make signoff from a fresh clone of commit b224103 in 2921 s: both layouts to GDS (each equal to the project's) and every project check on each passed; SIGNOFF PASS pzr with 29 checks and SIGNOFF PASS pzr-eco1 with 30 checks including record. Figures are those of pzr-eco1. Area is the die
