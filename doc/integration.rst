@@ -6,40 +6,43 @@ Warkworth-PZR integration notes
 from the chip's clock unit. Its function and ports are specified in *Warkworth-PZR specification* and
 *Warkworth-PZR interface*.
 
-Release 1.1 adds the LINK_MASK register through an ECO on the routed database of release 1.0, and keeps the ports,
-pins, outline, latency, clocks and limits of that release. The top level takes release 1.1 as a hard macro through the
-views below.
+Release 1.2 adds the LINK_MASK register through ECO 1, made as a netlist patch at its cut points on the routed
+database of release 1.0, which keeps every cell of that release. It keeps the ports, pins, outline, latency, clocks and
+limits of release 1.0. Release 1.2 replaces release 1.1 as the hand-off. Release 1.1 has the same function, but its
+ECO replaced the whole peak test with a copy of its logic cone. The top level takes release 1.2 as a hard macro through
+the views below.
 
 Views
 -----
 
-``make handoff-1.1`` writes the views below into ``build/handoff_1.1`` (``HANDOFF_DIR``) and then reads each one back
+``make handoff-1.2`` writes the views below into ``build/handoff_1.2`` (``HANDOFF_DIR``) and then reads each one back
 (see `Checks`_). It starts from the ECO layout that ``make eco1-gds`` builds in ``build/eco1/pnr``. Its routed
 database is again ``10_final.odb``, written by the finish script of release 1.0 after the ECO steps
 (``flow/eco_*.tcl``), and its GDS is merged as for release 1.0. ``make signoff`` builds these views as well.
 ``make handoff-1.0`` still builds the views of release 1.0 (commit c822893, tag ``v1.0``) from the release layout in
-``build/pnr`` into ``build/handoff_1.0``, with the same read-back.
+``build/pnr`` into ``build/handoff_1.0``, with the same read-back. Release 1.1 stays buildable from its commit
+d5e25b3 (``git checkout d5e25b3``, then ``make handoff-1.1`` there).
 
 ======================  =====================================================  =======================================
 File                    Contents                                               Written by
 ======================  =====================================================  =======================================
 ``pzr.gds``             merged layout, with every standard cell and bank       ``make eco1-gds`` from ``10_final.def``
                         taken from the kit's own GDS                           (``flow/gds.py``), copied
-``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff-1.1``
+``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff-1.2``
                         obstructions (see `Obstructions`_)                     (``flow/handoff_abstract.tcl``)
 ``pzr.v``               routed netlist without fill cells                      ``make eco1-gds``, stage ``10_final``
                                                                                (``flow/finish.tcl``), copied
-``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff-1.1``
+``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff-1.2``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff-1.1``
+``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff-1.2``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff-1.1``, slow session
+``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff-1.2``, slow session
                         and SRAM Liberty                                       (``flow/handoff.tcl``)
-``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff-1.1``, fast session
+``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff-1.2``, fast session
                         Liberty and the SRAM's -55 C view                      (``flow/handoff.tcl``)
 ``pzr_slow.spef``       parasitics of the routed wires, for the slow view      with ``pzr_slow.lib``
 ``pzr_fast.spef``       parasitics of the routed wires, for the fast view      with ``pzr_fast.lib``
-``specification.rst``   *Warkworth-PZR specification*                          ``make handoff-1.1``, copied
+``specification.rst``   *Warkworth-PZR specification*                          ``make handoff-1.2``, copied
 ``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make ECO=1 stage-table`` from
                         corner                                                 ``10_final.odb``, copied from
                                                                                ``runs/stage_table_eco1.rst``
@@ -71,25 +74,25 @@ the slow corner's figures. The views are built from constraints that differ from
   1 ps of those of views written with ``scan_en`` held low.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the views of
-the ECO 1 layout built by ``make handoff-1.1`` (run eco1_closure).
+below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the release
+1.2 views built by ``make handoff-1.2``.
 
 ==========================================  ============  ============
 Figure                                      Slow          Fast
 ==========================================  ============  ============
-``core_clk`` insertion, least to most       0.92 to 1.49  0.39 to 0.62
-``axi_clk`` insertion, least to most        0.28 to 0.50  0.12 to 0.22
-``trig_word``, ``trig_valid`` clock-to-Q    1.69 to 2.14  0.70 to 0.88
-``s_axi_*`` outputs, clock-to-Q             0.93 to 1.19  0.39 to 0.50
-``scan_out``, clock-to-Q                    1.03 to 1.89  0.43 to 0.79
-Link inputs and ``link_start``, setup       0.78          0.30
-Link inputs and ``link_start``, hold        0.58          0.28
-``s_axi_*`` inputs, setup                   2.41          0.98
+``core_clk`` insertion, least to most       0.92 to 1.49  0.39 to 0.63
+``axi_clk`` insertion, least to most        0.38 to 0.60  0.17 to 0.26
+``trig_word``, ``trig_valid`` clock-to-Q    1.68 to 2.23  0.70 to 0.92
+``s_axi_*`` outputs, clock-to-Q             0.92 to 1.21  0.39 to 0.50
+``scan_out``, clock-to-Q                    1.20 to 1.89  0.50 to 0.79
+Link inputs and ``link_start``, setup       0.76          0.30
+Link inputs and ``link_start``, hold        0.56          0.27
+``s_axi_*`` inputs, setup                   2.46          1.01
 ``s_axi_*`` inputs, hold                    -0.04         -0.01
-``core_rst_n``, ``axi_rst_n``, setup        0.69          0.27
-``core_rst_n``, ``axi_rst_n``, hold         0.55          0.22
-``scan_in``, setup and hold                 0.23, 0.55    0.09, 0.22
-``scan_en``, setup                          5.82          2.52
+``core_rst_n``, ``axi_rst_n``, setup        0.68          0.26
+``core_rst_n``, ``axi_rst_n``, hold         0.54          0.22
+``scan_in``, setup and hold                 0.22, 0.54    0.08, 0.22
+``scan_en``, setup                          5.36          2.31
 ==========================================  ============  ============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin.
@@ -101,29 +104,29 @@ Both SPEF files are extracted with the platform's rules for the kit, which hold 
 carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
 capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
 handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
-views, at the first point of each table, within the ranges below in ps. They were measured on the views of the ECO 1
-layout built by ``make handoff-1.1`` (run eco1_closure).
+views, at the first point of each table, within the ranges below in ps. They were measured on the release 1.2 views
+built by ``make handoff-1.2``.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
 =========================  ==============  ==============
-clock-to-Q                 +7 to +102      -39 to -3
-setup, ``scan_en``         +199 to +302    -115 to -76
-setup, other inputs        -43 to +125     -49 to +20
-hold                       -83 to +47      -23 to +33
-clock insertion            +4 to +44       -17 to -1
+clock-to-Q                 +7 to +101      -39 to -3
+setup, ``scan_en``         +189 to +261    -101 to -73
+setup, other inputs        -42 to +128     -46 to +20
+hold                       -82 to +47      -22 to +32
+clock insertion            +6 to +46       -18 to -3
 =========================  ==============  ==============
 
 A top that times against the sign-off command's corners should keep that much margin at the block's ports. Timed
 from these views alone at the slow corner, the paths from the peak finder's link-mask copy to ``u_peak_finder.s3_*``
-keep 0.581 ns of setup slack with the handed-over SPEF but only 0.242 ns with its capacitance scaled by 1.12.
+keep 0.715 ns of setup slack with the handed-over SPEF but only 0.431 ns with its capacitance scaled by 1.12.
 
 Physical interface
 ------------------
 
-The ECO left the abstract as it was. Compared line by line with the abstract of release 1.0, the abstract of release
-1.1 has the same outline, signal and supply pins and obstructions. It differs only in the antenna figures of
-``axi_clk``, because the clock gate of the LINK_MASK staging register is joined to that pin's net.
+The ECO left the abstract as it was. Compared pin by pin with the abstract of release 1.0, the abstract of release
+1.2 has the same outline, signal and supply pins, antenna figures and obstructions, because the patch joins no cell to
+the net of a pin. Only the order in which the pins are listed differs.
 
 Pins
 ~~~~
@@ -174,8 +177,8 @@ rising edge of ``core_clk``. Paths between the two domains are timed as synchron
 with both edges at the same time at its pins. The domain crossings leave room for ``axi_clk`` to reach its pin up to
 0.20 ns before ``core_clk`` or up to 0.40 ns after it. Both limits are the worst hold slack of the paths from one
 domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``, so the hold
-uncertainty below is already counted. They were measured on the views of the ECO 1 layout built by
-``make handoff-1.1`` (run eco1_closure). The top must keep the two pins within that window.
+uncertainty below is already counted. They were measured on the release 1.2 views built by ``make handoff-1.2``.
+The top must keep the two pins within that window.
 
 =============  ============  ======================  =====================
 Clock          Frequency     Setup uncertainty       Hold uncertainty
@@ -227,13 +230,13 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the
-pads to these pins, within what remains of the chip's limit. The block draws about 95 mW: 94.9 mW at
-the typical corner on the workload run of the release 1.1 sign-off (run eco1_closure), 75.7 mW of it in the banks.
+pads to these pins, within what remains of the chip's limit. The block draws about 95 mW: 94.7 mW at the typical
+corner on the workload run of the release 1.2 sign-off (run eco12_closure), 75.7 mW of it in the banks.
 
 Checks
 ------
 
-``make handoff-1.1`` and ``make handoff-1.0`` each fail unless the following hold for their views:
+``make handoff-1.2`` and ``make handoff-1.0`` each fail unless the following hold for their views:
 
 * Every port of the routed design has a pin in the abstract on the same layer and at the same place, and no pin is in
   the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
@@ -255,16 +258,15 @@ labels of the top cell only, since the labels inside the kit's cells name the ce
 write damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the
 keep-out, a wider outline) and fail unless the read-back rejects each with its own fault.
 
-The timing read-back of the views of the ECO 1 layout built by ``make handoff-1.1`` (run eco1_closure) gave these
-worst slacks, in ns:
+The timing read-back of the release 1.2 views built by ``make handoff-1.2`` gave these worst slacks, in ns:
 
 ==========  ========  ===================  ===================  ===================  ===================
 Mode        Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==========  ========  ===================  ===================  ===================  ===================
-``func``    slow      0.218                1.993                0.311                0.409
-``func``    fast      0.871                5.393                0.124                0.138
-``shift``   slow      26.030               27.261               0.311                0.409
-``shift``   fast      30.015               30.528               0.124                0.138
+``func``    slow      0.192                2.078                0.283                0.401
+``func``    fast      0.859                5.429                0.108                0.136
+``shift``   slow      26.463               27.621               0.283                0.401
+``shift``   fast      30.208               30.689               0.108                0.136
 ==========  ========  ===================  ===================  ===================  ===================
 
 The views are not compared with flat timing of a top, and the antenna figures of the abstract are the writer's and are
