@@ -103,12 +103,15 @@ Hand-off
 ``pzr_slow.lib``, ``pzr_fast.lib``, ``pzr_slow.spef``, ``pzr_fast.spef``, ``specification.rst`` (with the link mask)
 and ``stage_table.rst`` (that of the ECO layout). *Warkworth-PZR integration notes* list each view with the command
 that builds it and give the figures measured on these views. ``make handoff-1.0`` still writes the views of release
-1.0 into ``build/handoff_1.0``; it was not run in this build. Release 1.1 rebuilds from its commit d5e25b3.
+1.0 into ``build/handoff_1.0``. It was not run in this build, but after it in the project's own tree, where it wrote
+and read back every view of release 1.0 (``func`` slow setup +0.221 ns, fast hold +0.120 ns with the flow's
+parasitics, as in run release_1.0) and the GDS read-back rejected every damaged copy. Release 1.1 rebuilds from its
+commit d5e25b3.
 
 Not run or open
 ---------------
 
 Nothing failed. Not run in this build: the CI's placement gates and the equivalence proof of the placed netlist,
 the patched model's unit tests and the ECO's function checks, which ``make check`` runs on every landing, the
-release 1.0 hand-off and the typical-corner clock report. The commits after b224103 hold records and documents
+release 1.0 hand-off (run afterwards, see above) and the typical-corner clock report. The commits after b224103 hold records and documents
 only. No item stands in ``signoff/pending``.
