@@ -1,22 +1,5 @@
 BUILD ?= build
 
-# ECO 1 (link mask) builds from a patched copy of the sources, in folders of its own
-ECO1_DIR = $(BUILD)/eco1
-ECO1_SRC = $(ECO1_DIR)/src
-ifneq ($(ECO),)
-RTL_SOURCES = $(sort $(wildcard $(ECO1_SRC)/rtl/*.v))
-RTL_DIR = $(ECO1_SRC)/rtl
-RESET_TB = $(ECO1_SRC)/tests/reset/reset_tb.sv
-SYNTH_DIR = $(ECO1_DIR)/synth
-PNR_DIR = $(ECO1_DIR)/pnr
-PNR_NETLIST = $(ECO1_DIR)/synth/pzr.v
-EQUIV_DIR = $(ECO1_DIR)/equiv
-RESET_DIR = $(ECO1_DIR)/reset
-SCAN_DIR = $(ECO1_DIR)/scan
-HANDOFF_DIR = $(BUILD)/handoff_1.2
-COMMITTED_STAGE_TABLE = runs/stage_table_eco1.rst
-endif
-
 include tools/tools.mk
 
 PNR_THREADS ?= 8
@@ -44,7 +27,6 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-ifeq ($(ECO),)
 $(eval $(call pnr_stage,1_floorplan,floorplan.tcl,,$(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call pnr_stage,2_scan,scan_swap.tcl,1_floorplan))
 $(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
@@ -55,69 +37,6 @@ $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
-else
-# ECO 1 on the routed database of release 1.0
-# The cut script patches the release's routed database at the cut points that the patched rtl names, and the
-# equivalence checker proves its netlist against the patched rtl before anything is placed. Each later step
-# releases the wires of the nets that it changes, and each routing step routes those alone with every other wire
-# held. The release's finish script then fills, extracts and reports, so the last two checkpoints take the
-# release's names and every check of a routed layout runs on either folder.
-ECO_BASE ?= $(BUILD)/pnr
-export ECO_BASE_DB = $(ECO_BASE)/10_final.odb
-ECO_ROUTE_INPUTS = flow/eco_route_held.tcl flow/eco_route_load.tcl flow/def_splice.py tools/route_hook.tcl
-ECO_REPAIR_INPUTS = flow/eco_procs.tcl flow/scale_spef.py $(PNR_FUNC_SDC)
-
-$(eval $(call pnr_stage,e1_import,eco_cut.tcl,,flow/eco_procs.tcl $(ECO_BASE)/10_final.sha256))
-$(eval $(call pnr_stage,e2_placed,eco_place.tcl,e1_import,flow/eco_procs.tcl $(ECO1_DIR)/cut.proved))
-$(eval $(call pnr_stage,e3_routed,eco_route.tcl,e2_placed,$(ECO_ROUTE_INPUTS)))
-$(eval $(call pnr_stage,e4_repaired,eco_repair.tcl,e3_routed,$(ECO_REPAIR_INPUTS)))
-$(eval $(call pnr_stage,e5_routed,eco_route.tcl,e4_repaired,$(ECO_ROUTE_INPUTS)))
-$(eval $(call pnr_stage,e6_repaired,eco_repair.tcl,e5_routed,$(ECO_REPAIR_INPUTS)))
-$(eval $(call pnr_stage,e7_routed,eco_route.tcl,e6_repaired,$(ECO_ROUTE_INPUTS)))
-$(eval $(call pnr_stage,e8_antenna,eco_antenna.tcl,e7_routed,flow/eco_procs.tcl))
-$(eval $(call pnr_stage,9_route,eco_route.tcl,e8_antenna,$(ECO_ROUTE_INPUTS)))
-$(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
-
-# the patch proved against the patched rtl, through its synthesized netlist, before placement
-CUT_EQUIV_DIR = $(ECO1_DIR)/equiv_cut
-
-$(ECO1_DIR)/cut.proved: $(PNR_DIR)/e1_import.odb
-	$(MAKE) --no-print-directory ECO=1 $(EQUIV_DIR)/rtl.proved
-	$(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(CUT_EQUIV_DIR) EQUIV_NETLIST=$(PNR_DIR)/e1_import.v EQUIV_SCAN=1 \
-	    $(CUT_EQUIV_DIR)/layout.proved
-	cp $(CUT_EQUIV_DIR)/layout.proved $@
-
-# the cut script must stop on a renamed signal, and the proof must reject a read term that ignores the AXI reset
-# and a patch that moves a cell shared across the cut instead of cloning it
-BAD_CUT = $(ECO1_DIR)/bad_cut
-BAD_CUT_CASES = renamed:'s/u_peak_finder.s2_x_left 8/u_peak_finder.s2_x_held 8/' \
-    unreset:'s/A \$$read_hit B \[quiet_copy \$$axi_reset \$$slacks \$$read_point\]/A $$read_hit B $$read_hit/' \
-    unshared:'s/if {\$$classes eq "peak"}/if {"peak" in $$classes}/; s/if {\$$classes ne {other peak}} continue/continue/'
-
-.PHONY: eco1-cut-fails
-eco1-cut-fails: $(ECO1_DIR)/cut.proved
-	@for case in $(BAD_CUT_CASES); do \
-	    name=$${case%%:*}; edit=$${case#*:}; rm -rf $(BAD_CUT)/$$name; mkdir -p $(BAD_CUT)/$$name/flow; \
-	    cp flow/*.tcl flow/*.py $(BAD_CUT)/$$name/flow/; \
-	    sed -e "$$edit" flow/eco_cut.tcl > $(BAD_CUT)/$$name/flow/eco_cut.tcl; \
-	    if cmp -s flow/eco_cut.tcl $(BAD_CUT)/$$name/flow/eco_cut.tcl; then echo "$$name: the edit changes nothing"; exit 1; fi; \
-	done
-	@if PNR_DIR=$(BAD_CUT)/renamed $(PNR) $(BAD_CUT)/renamed/flow/eco_cut.tcl > $(BAD_CUT)/renamed/cut.log 2>&1; then \
-	    echo "the cut script passed a renamed signal"; exit 1; fi
-	@grep -q 's2_x_held matches 0 registers' $(BAD_CUT)/renamed/cut.log || { tail -n 20 $(BAD_CUT)/renamed/cut.log; exit 1; }
-	@echo "renamed: $$(grep -o 'cut: u_peak_finder.s2_x_held matches.*' $(BAD_CUT)/renamed/cut.log)"
-	@for name in unreset unshared; do \
-	    PNR_DIR=$(BAD_CUT)/$$name $(PNR) $(BAD_CUT)/$$name/flow/eco_cut.tcl > $(BAD_CUT)/$$name/cut.log 2>&1 \
-	        || { tail -n 20 $(BAD_CUT)/$$name/cut.log; exit 1; }; \
-	    if $(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(BAD_CUT)/$$name/equiv EQUIV_NETLIST=$(BAD_CUT)/$$name/e1_import.v \
-	            EQUIV_SCAN=1 $(BAD_CUT)/$$name/equiv/layout.proved > $(BAD_CUT)/$$name/equiv.log 2>&1; then \
-	        echo "the proof passed the $$name patch"; exit 1; fi; \
-	    grep -q 'Verdict: NOT-EQUIVALENT' $(BAD_CUT)/$$name/equiv/layout/equiv.log || { tail -n 5 $(BAD_CUT)/$$name/equiv.log; exit 1; }; \
-	    first=$$(grep -m 1 -o 'Found difference for PO: [^ ]*' $(BAD_CUT)/$$name/equiv/layout/equiv.log | cut -d ' ' -f 5); \
-	    echo "$$name: $$(grep -c 'Found difference for PO' $(BAD_CUT)/$$name/equiv/layout/equiv.log) registers differ, such as $$first"; \
-	done
-	@echo "the cut script and its proof reject every faulty patch, as they must"
-endif
 
 .PHONY: floorplan place
 floorplan: $(PNR_DIR)/3_grid.odb
@@ -187,13 +106,6 @@ runs/placed.png: $(PNR_DIR)/6_placed.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/6_placed.def PNG=$(PNR_DIR)/placed.png WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 	cp $(PNR_DIR)/placed.png $@
-
-# picture of the ECO layout, with every cell that the release layout lacks in red
-runs/eco1.png: $(ECO1_DIR)/pnr/10_final.odb scripts/eco_picture.py
-	python3 scripts/eco_picture.py $(ECO1_DIR)/pnr/10_final.def $(PNR_DIR)/10_final.def 640 $(ECO1_DIR)/eco1.png \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-	cp $(ECO1_DIR)/eco1.png $@
 
 # sign-off of constraints on the placed design
 .PHONY: early
@@ -315,99 +227,83 @@ SIGNOFF_JOBS ?= 8
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-check: model-test
+check: model-test release-1.0-cases release-1.0-cases-fails
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
-	$(MAKE) eco1-model-test eco1-cases eco1-cases-fails
-	signoff run signoff/pzr_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_eco1
 
-# whole sign-off: both layouts to GDS, the project's own checks on each with their failing cases, the hand-off views
-# of release 1.2 with their read-back, and the sign-off command on both configurations
+# whole sign-off: the layout to GDS, the project's own checks with their failing cases, the hand-off views with
+# their read-back, and the sign-off command
 SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
-SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pzr_eco1
 
 .PHONY: signoff
-signoff: gds eco1-gds
+signoff: gds
 	$(MAKE) check-routed check-routed-fails check-floorplan check-floorplan-fails
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/10_final.v EQUIV_SCAN=1
 	$(MAKE) scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) reset-sim reset-sim-fails
 	$(MAKE) stage-table stage-table-fails clock-report
-	$(MAKE) eco1-cases eco1-cases-fails
-	$(MAKE) ECO=1 check-routed check-routed-fails eco1-cut-fails
-	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(ECO1_DIR)/pnr/10_final.v EQUIV_SCAN=1
-	$(MAKE) ECO=1 scan-sim scan-sim-fails SCAN_STAGE=10_final
-	$(MAKE) ECO=1 reset-sim reset-sim-fails
-	$(MAKE) ECO=1 reset-sim RESET_SOURCES=$(ECO1_DIR)/pnr/10_final.v RESET_DIR=$(ECO1_DIR)/reset_netlist
-	$(MAKE) ECO=1 stage-table stage-table-fails clock-report
-	$(MAKE) handoff-1.2
+	$(MAKE) handoff handoff-fails
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
-	signoff run signoff/pzr_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO1_OUT)
 
-# ECO 1 sources: the patches applied to a copy of the checkout, and every case regenerated from the patched model
-ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO1_COPIED = rtl model tb tests design.json
+# the trigger words of the release 1.0 cases, regenerated by the model, against those of release 1.0
+# The link mask is 0 in every one of these cases, so release 2.0 must give the same words. The reference is the
+# release's own cases, taken from its commit by make release-1.0-reference.
+RELEASE_1.0 = c822893
+RELEASE_1.0_CASES = tests/release_1.0
+MODEL_CASES = $(BUILD)/cases
 
-.PHONY: eco1-src eco1-gds
-$(ECO1_DIR)/src.sha256: FORCE
-	$(call content_stamp,$(ECO1_PATCHES) $(sort $(shell find $(ECO1_COPIED) -type f)) scripts/eco_design.py)
+.PHONY: release-1.0-reference release-1.0-cases release-1.0-cases-fails
+release-1.0-reference:
+	rm -rf $(RELEASE_1.0_CASES)/*/
+	git archive $(RELEASE_1.0) tests/cases | tar -x -C $(BUILD) --transform 's|^tests/cases|release_1.0_cases|'
+	for case in $(BUILD)/release_1.0_cases/*/meta.hex; do \
+	    name=$$(basename $$(dirname $$case)); mkdir -p $(RELEASE_1.0_CASES)/$$name; \
+	    cp $(BUILD)/release_1.0_cases/$$name/meta.hex $(BUILD)/release_1.0_cases/$$name/trig.hex \
+	        $(BUILD)/release_1.0_cases/$$name/words.hex $(RELEASE_1.0_CASES)/$$name/; done
+	rm -rf $(BUILD)/release_1.0_cases
 
-$(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sha256
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	cd $(ECO1_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
-	python3 scripts/eco_design.py $(ECO1_SRC) > $@
+$(MODEL_CASES)/cases.sha256: FORCE
+	$(call content_stamp,$(sort $(wildcard model/*.py)))
 
-eco1-src: $(ECO1_DIR)/design.json
+$(MODEL_CASES)/done: $(MODEL_CASES)/cases.sha256
+	rm -rf $(MODEL_CASES)/out
+	python3 model/gen_cases.py --out $(MODEL_CASES)/out > $(MODEL_CASES)/gen_cases.log 2>&1 \
+	    || { tail -n 20 $(MODEL_CASES)/gen_cases.log; exit 1; }
+	touch $@
 
-# the patched model's own tests, and the trigger words of every release 1.0 case against release 1.0
-.PHONY: eco1-model-test eco1-cases eco1-cases-fails
-eco1-model-test: eco1-src
-	cd $(ECO1_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
-
-eco1-cases: eco1-src
-	python3 scripts/compare_cases.py $(ECO1_SRC)/tests/cases
+release-1.0-cases: $(MODEL_CASES)/done
+	python3 scripts/compare_cases.py $(MODEL_CASES)/out --reference $(RELEASE_1.0_CASES)
+	@for case in $(MODEL_CASES)/out/*/; do diff -r $$case tests/cases/$$(basename $$case) > /dev/null \
+	    || { echo "tests/cases/$$(basename $$case) differs from the model's case"; exit 1; }; done
+	@echo "every committed case equals the model's"
 
 # the comparison must reject a copy with one trigger word changed and a copy with a file missing
-BAD_CASES = $(ECO1_DIR)/bad_cases
+BAD_CASES = $(MODEL_CASES)/bad_cases
 
-eco1-cases-fails: eco1-src
+release-1.0-cases-fails: $(MODEL_CASES)/done
 	rm -rf $(BAD_CASES)
 	mkdir -p $(BAD_CASES)
-	cp -r $(ECO1_SRC)/tests/cases $(BAD_CASES)/changed
+	cp -r $(MODEL_CASES)/out $(BAD_CASES)/changed
 	sed -i '0,/^3/{/^3/{s/0$$/1/;t;s/.$$/0/}}' $(BAD_CASES)/changed/workload/trig.hex
-	@! cmp -s $(ECO1_SRC)/tests/cases/workload/trig.hex $(BAD_CASES)/changed/workload/trig.hex || { echo "no trigger word to change"; exit 1; }
-	@if python3 scripts/compare_cases.py $(BAD_CASES)/changed > $(BAD_CASES)/changed.log 2>&1; then \
+	@! cmp -s $(MODEL_CASES)/out/workload/trig.hex $(BAD_CASES)/changed/workload/trig.hex || { echo "no trigger word to change"; exit 1; }
+	@if python3 scripts/compare_cases.py $(BAD_CASES)/changed --reference $(RELEASE_1.0_CASES) > $(BAD_CASES)/changed.log 2>&1; then \
 	    echo "compare_cases.py passed a changed trigger word"; exit 1; fi
 	@grep -q '^FAIL workload/trig.hex: core edge' $(BAD_CASES)/changed.log || { cat $(BAD_CASES)/changed.log; exit 1; }
-	cp -r $(ECO1_SRC)/tests/cases $(BAD_CASES)/missing
+	cp -r $(MODEL_CASES)/out $(BAD_CASES)/missing
 	rm $(BAD_CASES)/missing/delay/words.hex
-	@if python3 scripts/compare_cases.py $(BAD_CASES)/missing > $(BAD_CASES)/missing.log 2>&1; then \
+	@if python3 scripts/compare_cases.py $(BAD_CASES)/missing --reference $(RELEASE_1.0_CASES) > $(BAD_CASES)/missing.log 2>&1; then \
 	    echo "compare_cases.py passed a missing file"; exit 1; fi
 	@grep -q '^FAIL delay/words.hex: missing' $(BAD_CASES)/missing.log || { cat $(BAD_CASES)/missing.log; exit 1; }
 	@grep -h '^FAIL' $(BAD_CASES)/changed.log $(BAD_CASES)/missing.log
 	@echo "compare_cases.py rejects both altered copies, as it must"
 
-# layout of ECO 1, after the release layout that it starts from
-eco1-gds: gds eco1-src
-	$(MAKE) ECO=1 synth
-	$(MAKE) ECO=1 gds
-
 # hand-off views for the top level
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
-# takes figures of the slow one. Release 1.2 hands off the ECO layout, and release 1.0 stays buildable.
-HANDOFF_DIR ?= $(BUILD)/handoff_1.0
-
-.PHONY: handoff-1.0 handoff-1.2
-handoff-1.0: gds
-	$(MAKE) handoff handoff-fails
-
-handoff-1.2: eco1-gds
-	$(MAKE) ECO=1 handoff handoff-fails
+# takes figures of the slow one.
+HANDOFF_DIR ?= $(BUILD)/handoff
 
 HANDOFF_SDC ?= constraints/pzr_views.sdc
 HANDOFF_SHIFT_SDC ?= constraints/pzr_shift.sdc

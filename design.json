@@ -56,12 +56,12 @@
     "plusargs": [
       "+test=workload",
       "+test=ghost",
-      "+test=saturation",
-      "+test=empty",
-      "+test=delay",
-      "+test=commit",
+      "+test=saturation+link_saturation",
+      "+test=empty+link_plane",
+      "+test=delay+link_each",
+      "+test=commit+link_commit",
       "+test=sync",
-      "+test=core_reset",
+      "+test=core_reset+link_reset",
       "+test=axi_reset",
       "+test=axi_protocol",
       "+test=mixed",

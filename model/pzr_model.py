@@ -20,6 +20,7 @@ REG_CORE_CUT = 5
 REG_DELAY = 6
 REG_STATUS = 7
 REG_TRIG_COUNT = 8
+REG_LINK_MASK = 9
 
 REG_MASKS = {
     REG_THRESHOLD: 0xFFFF,
@@ -28,6 +29,7 @@ REG_MASKS = {
     REG_MARGIN: 0x7FF,
     REG_CORE_CUT: 0x3FF,
     REG_DELAY: 0x7F,
+    REG_LINK_MASK: 0xFF,
 }
 
 REG_DEFAULTS = {
@@ -37,6 +39,7 @@ REG_DEFAULTS = {
     REG_MARGIN: 16,
     REG_CORE_CUT: 40,
     REG_DELAY: 0,
+    REG_LINK_MASK: 0,
 }
 
 
@@ -53,6 +56,7 @@ class Config:
     margin: int = 16
     core_cut: int = 40
     delay: int = 0
+    link_mask: int = 0
 
     @staticmethod
     def from_registers(regs):
@@ -64,6 +68,7 @@ class Config:
             margin=regs[REG_MARGIN],
             core_cut=regs[REG_CORE_CUT],
             delay=regs[REG_DELAY],
+            link_mask=regs[REG_LINK_MASK],
         )
 
 
@@ -159,6 +164,7 @@ def assemble_word(ambiguity, cores, clip):
 
 
 def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False):
+    x_energies, y_energies = mask_links(x_energies, y_energies, cfg.link_mask)
     xs = select_peaks(find_peaks(x_energies, cfg.thr_x, cfg.peak_cut), slots)
     ys = select_peaks(find_peaks(y_energies, cfg.thr_y, cfg.peak_cut), slots)
     ambiguity, cores = pair_planes(xs, ys, slots, cfg.tolerance, cfg.margin, cfg.core_cut, plain_minimum)
@@ -180,6 +186,22 @@ def pack_crossing(x_energies, y_energies):
             cycle.append(value)
         words.append(tuple(cycle))
     return words
+
+
+def link_strips(link):
+    """plane and strips of the three words of one link"""
+    return link // 4, [16 * w + 4 * (link % 4) + b for w in range(3) for b in range(4)]
+
+
+def mask_links(x_energies, y_energies, mask):
+    """the planes as the peak finder sees them, with the strips of masked links at zero"""
+    planes = [list(x_energies), list(y_energies)]
+    for link in range(LINKS):
+        if mask >> link & 1:
+            plane, strips = link_strips(link)
+            for s in strips:
+                planes[plane][s] = 0
+    return planes[0], planes[1]
 
 
 def unpack_crossing(words):
@@ -571,13 +593,31 @@ class PzrModel:
             raise ModelAmbiguity(f"peak finder copy changes under the crossing read at {c.r}")
         if not self.faults and (pair_log[c.r + 10] != pair or pair_log[c.r + 11] != pair):
             raise ModelAmbiguity(f"pairing copy changes under the crossing read at {c.r}")
-        cfg = replace(pf, tolerance=pair.tolerance, margin=pair.margin, core_cut=pair.core_cut)
+        cfg = replace(pf, tolerance=pair.tolerance, margin=pair.margin, core_cut=pair.core_cut,
+                      link_mask=self.crossing_mask(c, pf_log))
         x, y = unpack_crossing(c.words)
         nxt.trig_valid = 1
         nxt.trig_word = trigger_word(x, y, cfg, self.slots, "plain_minimum" in self.faults)
         self.crossings.append((x, y, cfg))
         nxt.trig_count = (core.trig_count + 1) & 0xFFFFFFFF
         self.words.append((n, c.r - 1 - 3 * (c.delay + 1), c.delay))
+
+    def crossing_mask(self, c, pf_log):
+        """the mask of the crossing read at c.r, or the one that a design with the fault would use"""
+        mask = pf_log[c.r + 2].link_mask
+        if "mask_ignored" in self.faults:
+            return 0
+        if "mask_early" in self.faults:
+            return pf_log[c.r + 5].link_mask
+        if "mask_late" in self.faults:
+            return pf_log[c.r - 1].link_mask
+        if "mask_rotate" in self.faults:
+            return (mask << 1 | mask >> 7) & 0xFF
+        for fault in self.faults:
+            if fault.startswith("mask_xor_"):
+                step = int(fault[len("mask_xor_"):])
+                return sum(1 << (link ^ step) for link in range(LINKS) if mask >> link & 1)
+        return mask
 
     def read_value(self, axi, core, index):
         regs = axi.regs

@@ -2,14 +2,16 @@ import itertools
 import os
 import sys
 import unittest
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
 from directed import ranking  # noqa: E402
 from pzr_model import (  # noqa: E402
-    Config, Cycle, PzrModel, Slot, assemble_word, assignment_sums, decide, find_peaks, identity_first,
-    kept_permutations, list_clip, pack_crossing, select_peaks, trigger_word, unpack_crossing,
+    OKAY, SLVERR, Config, Cycle, PzrModel, Slot, assemble_word, assignment_sums, decide, find_peaks,
+    identity_first, kept_permutations, list_clip, mask_links, pack_crossing, select_peaks, trigger_word,
+    unpack_crossing,
 )
 
 
@@ -184,6 +186,98 @@ class Cycles(unittest.TestCase):
             self.assertEqual(n - (e0 + 1 + 3 * (d + 1)), 14)
 
 
+class LinkMask(unittest.TestCase):
+    def test_masked_strips(self):
+        x = list(range(1, 49))
+        y = [100 + s for s in range(48)]
+        mx, my = mask_links(x, y, 0x42)
+        # link 1 holds X strips 4 to 7, 20 to 23 and 36 to 39; link 6 the same strips of Y
+        zero = [s for w in range(3) for s in range(16 * w + 4, 16 * w + 8)]
+        self.assertEqual([s for s in range(48) if mx[s] == 0], zero)
+        self.assertEqual([s for s in range(48) if my[s] == 0], [s + 4 for s in zero])
+        self.assertEqual(mask_links(x, y, 0x0F), ([0] * 48, y))
+        self.assertEqual(mask_links(x, y, 0), (x, y))
+
+    def test_plane_masked(self):
+        x = plane([(5, (200,)), (15, (150,)), (25, (120,)), (35, (90,))])
+        y = plane([(8, (205,)), (18, (145,)), (28, (124,)), (38, (95,))])
+        self.assertEqual(fields(trigger_word(x, y, Config()))["count"], 2)
+        self.assertEqual(trigger_word(x, y, Config(link_mask=0x0F)), 0)
+        self.assertEqual(trigger_word(x, y, Config(link_mask=0xF0)), 0)
+
+    def test_neighbours_across_groups(self):
+        # strip 15 is byte 3 of link 3, strip 16 byte 0 of link 0 in the next word
+        x = plane([(15, (100, 80))])
+        self.assertEqual(fields(trigger_word(x, plane([(30, (170,))]), Config()))["x"], 15)
+        masked = fields(trigger_word(x, plane([(30, (90,))]), Config(link_mask=0x08)))
+        self.assertEqual((masked["x"], masked["lead"]), (16, 80 + 90))
+        x = plane([(14, (30, 80, 100))])
+        self.assertEqual(fields(trigger_word(x, plane([(30, (170,))]), Config()))["x"], 16)
+        masked = fields(trigger_word(x, plane([(30, (120,))]), Config(link_mask=0x01)))
+        self.assertEqual((masked["x"], masked["lead"]), (15, 30 + 80 + 120))
+
+    def test_neighbours_across_banks(self):
+        # strip 3 is byte 3 of link 0, strip 4 byte 0 of link 1
+        y = plane([(30, (160,))])
+        x = plane([(2, (40, 90, 60))])
+        self.assertEqual(fields(trigger_word(x, y, Config()))["lead"], 40 + 90 + 60 + 160)
+        self.assertEqual(fields(trigger_word(x, y, Config(link_mask=0x02)))["lead"], 40 + 90 + 160)
+
+    def test_masked_saturation(self):
+        cfg = Config(thr_x=10, thr_y=10, peak_cut=30, core_cut=20, tolerance=10)
+        x = plane([(4, (200, 255, 200))])
+        y = plane([(20, (90,))])
+        self.assertEqual(fields(trigger_word(x, y, cfg))["clip"], 1)
+        self.assertEqual(fields(trigger_word(x, y, replace(cfg, link_mask=0x02)))["clip"], 0)
+        # a saturating strip of a masked link beside an unmasked peak
+        x = plane([(2, (200, 255, 255))])
+        self.assertEqual(fields(trigger_word(x, y, cfg))["clip"], 1)
+        self.assertEqual(fields(trigger_word(x, y, replace(cfg, link_mask=0x02)))["clip"], 0)
+        y = plane([(40, (200, 255, 200))])
+        self.assertEqual(fields(trigger_word(x, y, replace(cfg, link_mask=0x02)))["clip"], 1)
+
+    def test_register(self):
+        b = gen_cases.Builder("link_mask_register", 1)
+        b.start()
+        b.settle()
+        t = b.axi_now()
+        b.read(gen_cases.LINK_MASK, t)
+        b.write(gen_cases.LINK_MASK, 0xFFFFFF5A, t + 2)
+        b.write(gen_cases.LINK_MASK, 0x000000C3, t + 2, strb=0x2)
+        b.write(0x28, 0x11, t + 2)
+        b.read(gen_cases.LINK_MASK, t + 20)
+        b.read(0x28, t + 20)
+        b.read(0xFC, t + 20)
+        b.idle(60)
+        model = b.finish()
+        reads = [(e[2], e[3], e[4]) for e in model.events if e[0] == "read"]
+        self.assertEqual(reads, [(0x24, 0, OKAY), (0x24, 0x5A, OKAY), (0x28, 0, SLVERR), (0xFC, 0, SLVERR)])
+        self.assertEqual([e[2] for e in model.events if e[0] == "bresp"], [OKAY, OKAY, SLVERR])
+
+    def test_e1_crossing_before_the_marker(self):
+        # the crossing read just before the marked one keeps the old mask, with its X peak in word 2 of link 0
+        b = gen_cases.Builder("e1", 1)
+        b.start()
+        b.settle()
+        pair = (plane([(34, (200,))]), plane([(20, (190,))]))
+        for _ in range(6):
+            b.cross(*pair)
+        t = b.write(gen_cases.LINK_MASK, 0x01)
+        b.commit(t)
+        while b.now() < 2 * t + 60:
+            b.cross(*pair)
+        b.idle(30)
+        good = b.finish()
+        r = next(e[1] for e in good.events if e[0] == "marker")
+        core = fields(good.trig[r - 3 + 14][1])
+        self.assertEqual((good.trig[r - 3 + 14][0], core["count"], core["lead"]), (1, 1, 390))
+        self.assertEqual(good.trig[r + 14], (1, 0))
+        early = PzrModel(faults=["mask_early"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(early.trig[r - 3 + 14], (1, 0))
+        late = PzrModel(faults=["mask_late"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(fields(late.trig[r + 14][1])["lead"], 390)
+
+
 class Findings(unittest.TestCase):
     """each serious finding's run must fail against a model with the finding's fault"""
 
@@ -215,6 +309,23 @@ class Findings(unittest.TestCase):
 
     def test_answer_needs_live_request(self):
         self.assertTrue(self.differs("axi_reset", "no_commit_live"))
+
+    def test_e1_mask_early(self):
+        self.assertTrue(self.differs("link_commit", "mask_early"))
+
+    def test_mask_late(self):
+        self.assertTrue(self.differs("link_commit", "mask_late"))
+
+    def test_mask_ignored(self):
+        for run in ("link_each", "link_plane", "link_saturation"):
+            self.assertTrue(self.differs(run, "mask_ignored"))
+
+    def test_mask_on_other_links(self):
+        for fault in ["mask_rotate"] + [f"mask_xor_{step}" for step in range(1, 8)]:
+            self.assertTrue(self.differs("link_each", fault))
+
+    def test_mask_after_core_reset(self):
+        self.assertTrue(self.differs("link_reset", "stale_after_reset"))
 
 
 if __name__ == "__main__":

@@ -71,6 +71,7 @@ module pzr #(
     wire [10:0] stage_margin;
     wire [9:0]  stage_core_cut;
     wire [6:0]  stage_delay;
+    wire [7:0]  stage_link_mask;
 
     wire [7:0]  cfg_thr_x;
     wire [7:0]  cfg_thr_y;
@@ -79,6 +80,7 @@ module pzr #(
     wire [10:0] cfg_margin;
     wire [9:0]  cfg_core_cut;
     wire [6:0]  cfg_delay;
+    wire [7:0]  cfg_link_mask;
     wire        cfg_track;
 
     wire commit_req;
@@ -215,6 +217,7 @@ module pzr #(
         .cfg_thr_x    (cfg_thr_x),
         .cfg_thr_y    (cfg_thr_y),
         .cfg_peak_cut (cfg_peak_cut),
+        .cfg_link_mask (cfg_link_mask),
         .s3_x         (s3_x),
         .s3_y         (s3_y),
         .s3_tag       (s3_tag)
@@ -302,6 +305,7 @@ module pzr #(
         .stage_margin    (stage_margin),
         .stage_core_cut  (stage_core_cut),
         .stage_delay     (stage_delay),
+        .stage_link_mask (stage_link_mask),
         .commit_req      (commit_req),
         .boundary_next   (boundary_next),
         .synced          (synced),
@@ -314,6 +318,7 @@ module pzr #(
         .cfg_margin      (cfg_margin),
         .cfg_core_cut    (cfg_core_cut),
         .cfg_delay       (cfg_delay),
+        .cfg_link_mask   (cfg_link_mask),
         .cfg_track       (cfg_track),
         .marker_attach   (marker_attach),
         .commit_ack      (commit_ack)
@@ -368,6 +373,7 @@ module pzr #(
         .stage_margin     (stage_margin),
         .stage_core_cut   (stage_core_cut),
         .stage_delay      (stage_delay),
+        .stage_link_mask  (stage_link_mask),
         .commit_req       (commit_req),
         .sync_error_clear (sync_error_clear)
     );

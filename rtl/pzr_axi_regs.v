@@ -32,6 +32,7 @@ module pzr_axi_regs (
     output reg  [10:0] stage_margin,
     output reg  [9:0]  stage_core_cut,
     output reg  [6:0]  stage_delay,
+    output reg  [7:0]  stage_link_mask,
     output reg         commit_req,
     output reg         sync_error_clear
 );
@@ -96,7 +97,7 @@ module pzr_axi_regs (
 
     // write decode
     wire do_write = aw_full_q & w_full_q;
-    wire write_error = (write_index_q >= 6'd8);
+    wire write_error = (write_index_q == 6'd8) | (write_index_q >= 6'd10);
     wire commit = do_write & (write_index_q == 6'd0) & write_strb_q[0] & write_data_q[0];
     wire release_commit = commit_req & commit_ack;
 
@@ -109,6 +110,7 @@ module pzr_axi_regs (
     wire we_core_cut = do_write & (write_index_q == 6'd5);
     wire we_delay = do_write & (write_index_q == 6'd6);
     wire we_status = do_write & (write_index_q == 6'd7);
+    wire we_link_mask = do_write & (write_index_q == 6'd9);
 
     // handshake state
     wire aw_full_next = (aw_full_q | hs_aw) & ~do_write;
@@ -155,6 +157,7 @@ module pzr_axi_regs (
     wire margin_clk;
     wire core_cut_clk;
     wire delay_clk;
+    wire link_mask_clk;
 
     pzr_clock_gate u_thr_x_gate (
         .clk         (clk),
@@ -203,6 +206,13 @@ module pzr_axi_regs (
         .enable      ((we_delay & write_low) | rst),
         .test_enable (scan_en),
         .gated_clk   (delay_clk)
+    );
+
+    pzr_clock_gate u_link_mask_gate (
+        .clk         (clk),
+        .enable      ((we_link_mask & write_low) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (link_mask_clk)
     );
 
     always @(posedge thr_x_clk) begin
@@ -270,6 +280,13 @@ module pzr_axi_regs (
             stage_delay <= write_data_q[6:0];
     end
 
+    always @(posedge link_mask_clk) begin
+        if (rst)
+            stage_link_mask <= 8'd0;
+        else
+            stage_link_mask <= write_data_q[7:0];
+    end
+
     // read data, taken from the values before the edge
     wire [5:0] read_index = s_axi_araddr[7:2];
     reg [31:0] read_value;
@@ -284,6 +301,7 @@ module pzr_axi_regs (
             6'd6: read_value = {25'd0, stage_delay};
             6'd7: read_value = {28'd0, commit_req, filled, synced, sync_error};
             6'd8: read_value = trig_count;
+            6'd9: read_value = {24'd0, stage_link_mask};
             default: read_value = 32'd0;
         endcase
     end
@@ -303,7 +321,7 @@ module pzr_axi_regs (
             s_axi_rresp <= RESP_OKAY;
         end else begin
             s_axi_rdata <= read_value;
-            s_axi_rresp <= (read_index >= 6'd9) ? RESP_SLVERR : RESP_OKAY;
+            s_axi_rresp <= (read_index >= 6'd10) ? RESP_SLVERR : RESP_OKAY;
         end
     end
 

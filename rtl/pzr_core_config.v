@@ -9,6 +9,7 @@ module pzr_core_config (
     input  wire [10:0] stage_margin,
     input  wire [9:0]  stage_core_cut,
     input  wire [6:0]  stage_delay,
+    input  wire [7:0]  stage_link_mask,
     input  wire        commit_req,
     input  wire        boundary_next,
     input  wire        synced,
@@ -21,6 +22,7 @@ module pzr_core_config (
     output reg  [10:0] cfg_margin,
     output reg  [9:0]  cfg_core_cut,
     output reg  [6:0]  cfg_delay,
+    output reg  [7:0]  cfg_link_mask,
     output reg         cfg_track,
     output wire        marker_attach,
     output reg         commit_ack
@@ -51,6 +53,7 @@ module pzr_core_config (
             cfg_margin <= 11'd16;
             cfg_core_cut <= 10'd40;
             cfg_delay <= 7'd0;
+            cfg_link_mask <= 8'd0;
         end else begin
             cfg_thr_x <= stage_thr_x;
             cfg_thr_y <= stage_thr_y;
@@ -59,6 +62,7 @@ module pzr_core_config (
             cfg_margin <= stage_margin;
             cfg_core_cut <= stage_core_cut;
             cfg_delay <= stage_delay;
+            cfg_link_mask <= stage_link_mask;
         end
     end
 

@@ -9,6 +9,7 @@ module pzr_peak_finder (
     input  wire [7:0]   cfg_thr_x,
     input  wire [7:0]   cfg_thr_y,
     input  wire [8:0]   cfg_peak_cut,
+    input  wire [7:0]   cfg_link_mask,
     output reg  [175:0] s3_x,
     output reg  [175:0] s3_y,
     output reg  [3:0]   s3_tag
@@ -31,16 +32,19 @@ module pzr_peak_finder (
     reg [7:0] thr_x_copy;
     reg [7:0] thr_y_copy;
     reg [8:0] peak_cut_copy;
+    reg [7:0] link_mask_copy;
 
     always @(posedge config_clk) begin
         if (rst) begin
             thr_x_copy    <= THRESHOLD_RESET;
             thr_y_copy    <= THRESHOLD_RESET;
             peak_cut_copy <= PEAK_CUT_RESET;
+            link_mask_copy <= 8'd0;
         end else begin
             thr_x_copy    <= cfg_thr_x;
             thr_y_copy    <= cfg_thr_y;
             peak_cut_copy <= cfg_peak_cut;
+            link_mask_copy <= cfg_link_mask;
         end
     end
 
@@ -67,8 +71,25 @@ module pzr_peak_finder (
     wire [7:0] x_right = last_group ? 8'd0 : s1_data[7:0];
     wire [7:0] y_right = last_group ? 8'd0 : s1_data[135:128];
 
-    wire [143:0] x_strips = {x_right, s2_data[127:0], s2_x_left};
-    wire [143:0] y_strips = {y_right, s2_data[255:128], s2_y_left};
+    // masked links read as zero in the peak test, under the mask copy of the crossing under test
+    wire [255:0] word_mask;
+
+    genvar link;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_link
+            assign word_mask[32*link +: 32] = {32{~link_mask_copy[link]}};
+        end
+    endgenerate
+
+    wire [255:0] s2_held = s2_data & word_mask;
+    wire [7:0]   x_left = s2_x_left & word_mask[127:120];
+    wire [7:0]   y_left = s2_y_left & word_mask[255:248];
+    wire [7:0]   x_right_held = x_right & word_mask[7:0];
+    wire [7:0]   y_right_held = y_right & word_mask[135:128];
+
+    wire [143:0] x_strips = {x_right_held, s2_held[127:0], x_left};
+    wire [143:0] y_strips = {y_right_held, s2_held[255:128], y_left};
 
     // peak test of every strip
     wire [175:0] x_result;

@@ -84,6 +84,8 @@ module pzr_tb;
     reg [31:0] meta [0:3];
 
     string test;
+    string cases;
+    string names [$];
     string folder;
     real period_ns;
     real half;
@@ -93,6 +95,7 @@ module pzr_tb;
     int word_count;
     int errors;
     int report_limit;
+    int total_cycles;
 
     // master state
     int aw_index;
@@ -109,6 +112,7 @@ module pzr_tb;
     int interval_max;
     int previous_edge;
     int previous_origin;
+    bit interval_seen;
 
     task automatic mismatch(input string what);
         errors++;
@@ -205,8 +209,8 @@ module pzr_tb;
         e = trig_expected[n];
         if (e[49]) begin
             if (trig_valid !== e[48] || trig_word !== e[47:0])
-                mismatch($sformatf("core edge %0d: trig_valid %b trig_word %012h, expected %b %012h",
-                                   n, trig_valid, trig_word, e[48], e[47:0]));
+                mismatch($sformatf("%s core edge %0d: trig_valid %b trig_word %012h, expected %b %012h",
+                                   folder, n, trig_valid, trig_word, e[48], e[47:0]));
         end
         if (trig_valid === 1'b1 && e[49]) begin
             if (words_seen < word_count) begin
@@ -218,6 +222,7 @@ module pzr_tb;
                 if (latency > latency_max)
                     latency_max = latency;
                 if (words_seen > 0 && int'(origin[31:8]) == previous_origin + 3) begin
+                    interval_seen = 1;
                     if (n - previous_edge < interval_min)
                         interval_min = n - previous_edge;
                     if (n - previous_edge > interval_max)
@@ -237,53 +242,47 @@ module pzr_tb;
             return;
         if (s_axi_awready !== e[46] || s_axi_wready !== e[45] || s_axi_bvalid !== e[44]
             || s_axi_arready !== e[43] || s_axi_rvalid !== e[42])
-            mismatch($sformatf("axi edge %0d: awready %b wready %b bvalid %b arready %b rvalid %b, expected %b %b %b %b %b",
-                               j, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+            mismatch($sformatf("%s axi edge %0d: awready %b wready %b bvalid %b arready %b rvalid %b, expected %b %b %b %b %b",
+                               folder, j, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
                                e[46], e[45], e[44], e[43], e[42]));
         if (e[44] && s_axi_bresp !== e[37:36])
-            mismatch($sformatf("axi edge %0d: bresp %b, expected %b", j, s_axi_bresp, e[37:36]));
+            mismatch($sformatf("%s axi edge %0d: bresp %b, expected %b", folder, j, s_axi_bresp, e[37:36]));
         if (e[42] && (s_axi_rresp !== e[33:32] || s_axi_rdata !== e[31:0]))
-            mismatch($sformatf("axi edge %0d: rresp %b rdata %08h, expected %b %08h",
-                               j, s_axi_rresp, s_axi_rdata, e[33:32], e[31:0]));
+            mismatch($sformatf("%s axi edge %0d: rresp %b rdata %08h, expected %b %08h",
+                               folder, j, s_axi_rresp, s_axi_rdata, e[33:32], e[31:0]));
     endtask
 
-    initial begin
-        for (int l = 0; l < 8; l++)
-            link_data[l] = 32'd0;
-        errors = 0;
-        if (!$value$plusargs("report_limit=%d", report_limit))
-            report_limit = 40;
-        aw_index = 0;
-        w_index = 0;
-        b_index = 0;
-        ar_index = 0;
-        r_index = 0;
-        words_seen = 0;
-        latency_min = 1 << 30;
-        latency_max = -1;
-        interval_min = 1 << 30;
-        interval_max = -1;
-        previous_edge = 0;
-        previous_origin = -10;
-
-        if (!$value$plusargs("test=%s", test)) begin
-            $display("BENCH FAIL");
-            $fatal(1, "no +test=NAME given");
+    // the case folders of one run, separated by '+'
+    task automatic split_names(input string list);
+        int first;
+        first = 0;
+        for (int k = 0; k <= list.len(); k++) begin
+            if (k == list.len() || list[k] == "+") begin
+                if (k > first)
+                    names.push_back(list.substr(first, k - 1));
+                first = k + 1;
+            end
         end
-        if (!$value$plusargs("period_ns=%f", period_ns))
-            period_ns = 8.3167;
-        half = period_ns / 2.0;
-        folder = {"tests/cases/", test, "/"};
-        meta[0] = 0;
+    endtask
+
+    task automatic read_meta(input string name);
+        folder = {cases, name, "/"};
+        for (int k = 0; k < 4; k++)
+            meta[k] = 0;
         $readmemh({folder, "meta.hex"}, meta);
         cycles = int'(meta[0]);
         write_count = int'(meta[1]);
         read_count = int'(meta[2]);
         word_count = int'(meta[3]);
-        if (cycles < 16 || cycles > MAX_CYCLES) begin
+        if (cycles < 16 || cycles > MAX_CYCLES || cycles % 2 != 0) begin
             $display("BENCH FAIL");
-            $fatal(1, "case %s missing or too long", test);
+            $fatal(1, "case %s missing, too long or of odd length", folder);
         end
+    endtask
+
+    // one case folder from its own resets; it starts on an axi edge, as every case has an even length
+    task automatic run_case(input string name);
+        read_meta(name);
         $readmemh({folder, "stim.hex"}, stim);
         $readmemh({folder, "trig.hex"}, trig_expected);
         $readmemh({folder, "axi.hex"}, axi_expected);
@@ -294,27 +293,17 @@ module pzr_tb;
         if (read_count > 0)
             $readmemh({folder, "reads.hex"}, read_ops);
         $display("run %s: %0d core cycles, %0d writes, %0d reads, %0d trigger words, period %f ns",
-                 test, cycles, write_count, read_count, word_count, period_ns);
+                 folder, cycles, write_count, read_count, word_count, period_ns);
 
-        // both clocks from time, axi_clk rising with every second core_clk rising edge
-        fork
-            forever begin
-                #(half) core_clk = ~core_clk;
-            end
-            begin
-                #(half) axi_clk = 1'b1;
-                forever begin
-                    #(half);
-                    #(half) axi_clk = ~axi_clk;
-                end
-            end
-            begin
-                #(half * 2.0 * (cycles + 400));
-                mismatch("watchdog: the run did not end in time");
-                $display("BENCH FAIL");
-                $finish;
-            end
-        join_none
+        aw_index = 0;
+        w_index = 0;
+        b_index = 0;
+        ar_index = 0;
+        r_index = 0;
+        words_seen = 0;
+        previous_edge = 0;
+        previous_origin = -10;
+        interval_seen = 0;
 
         // inputs for edge 0
         apply_stimulus(0);
@@ -339,12 +328,69 @@ module pzr_tb;
 
         if (aw_index != write_count || w_index != write_count || b_index != write_count
             || ar_index != read_count || r_index != read_count)
-            mismatch($sformatf("master left operations open: aw %0d w %0d b %0d of %0d, ar %0d r %0d of %0d",
-                               aw_index, w_index, b_index, write_count, ar_index, r_index, read_count));
+            mismatch($sformatf("%s: master left operations open: aw %0d w %0d b %0d of %0d, ar %0d r %0d of %0d",
+                               folder, aw_index, w_index, b_index, write_count, ar_index, r_index, read_count));
         if (words_seen != word_count)
-            mismatch($sformatf("%0d trigger words seen, expected %0d", words_seen, word_count));
-        if (latency_max < 0 || interval_max < 0)
-            mismatch("no pair of consecutive valid trigger words to measure");
+            mismatch($sformatf("%s: %0d trigger words seen, expected %0d", folder, words_seen, word_count));
+        if (!interval_seen)
+            mismatch($sformatf("%s: no pair of consecutive valid trigger words to measure", folder));
+    endtask
+
+    initial begin
+        for (int l = 0; l < 8; l++)
+            link_data[l] = 32'd0;
+        errors = 0;
+        if (!$value$plusargs("report_limit=%d", report_limit))
+            report_limit = 40;
+        latency_min = 1 << 30;
+        latency_max = -1;
+        interval_min = 1 << 30;
+        interval_max = -1;
+
+        if (!$value$plusargs("test=%s", test)) begin
+            $display("BENCH FAIL");
+            $fatal(1, "no +test=NAME given");
+        end
+        if (!$value$plusargs("cases=%s", cases))
+            cases = "tests/cases/";
+        if (cases.len() > 0 && cases[cases.len() - 1] != "/")
+            cases = {cases, "/"};
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 8.3167;
+        half = period_ns / 2.0;
+        split_names(test);
+        if (names.size() == 0) begin
+            $display("BENCH FAIL");
+            $fatal(1, "no case named in +test=%s", test);
+        end
+        total_cycles = 0;
+        foreach (names[k]) begin
+            read_meta(names[k]);
+            total_cycles += cycles + 400;
+        end
+
+        // both clocks from time, axi_clk rising with every second core_clk rising edge
+        fork
+            forever begin
+                #(half) core_clk = ~core_clk;
+            end
+            begin
+                #(half) axi_clk = 1'b1;
+                forever begin
+                    #(half);
+                    #(half) axi_clk = ~axi_clk;
+                end
+            end
+            begin
+                #(half * 2.0 * total_cycles);
+                mismatch("watchdog: the run did not end in time");
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        foreach (names[k])
+            run_case(names[k]);
 
         $display("FIGURE interval_cycles_min %0d", interval_min);
         $display("FIGURE interval_cycles_max %0d", interval_max);

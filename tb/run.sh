@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# builds the testbench in Verilator and runs every case under tests/cases
+# builds the testbench in Verilator and runs the cases under tests/cases, as design.json groups them
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,13 +9,24 @@ jobs=${JOBS:-3}
 pdk=${PDK_ROOT:-/opt/pdk}
 sram=$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
+cases=${CASES:-tests/cases/}
+
+# the runs of design.json unless runs are named, each a list of case folders joined by +
 cd "$root"
 if [ $# -gt 0 ]; then
     runs=("$@")
 else
-    runs=()
-    for dir in tests/cases/*/; do
-        runs+=("$(basename "$dir")")
+    mapfile -t runs < <(python3 -c '
+import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(" ".join(arg[len("+test="):] for arg in entry.split() if arg.startswith("+test=")))
+')
+    for dir in "$cases"/*/; do
+        name=$(basename "$dir")
+        if ! printf '%s\n' "${runs[@]}" | tr '+' '\n' | grep -qxF "$name"; then
+            echo "case folder $name is in no run of design.json"
+            exit 1
+        fi
     done
 fi
 
@@ -35,7 +46,7 @@ passed=0
 failed=0
 for run in "${runs[@]}"; do
     start=$(date +%s.%N)
-    "$build/obj/pzr_tb" +test="$run" +verilator+error+limit+1000 +period_ns="$period" > "$build/$run.log" 2>&1
+    "$build/obj/pzr_tb" +test="$run" +cases="$cases" +verilator+error+limit+1000 +period_ns="$period" > "$build/$run.log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     # the simulator's own closing statistics start with a dash
     last=$(grep -v '^- ' "$build/$run.log" | tail -n 1)
@@ -47,7 +58,7 @@ for run in "${runs[@]}"; do
         verdict=FAIL
     fi
     latency=$(grep -h "FIGURE latency_cycles_max" "$build/$run.log" | awk '{print $3}')
-    printf "%-14s %s  %6.2f s  latency %s  log %s\n" "$run" "$verdict" "$seconds" "${latency:--}" "$build/$run.log"
+    printf "%-24s %s  %6.2f s  latency %s  log %s\n" "$run" "$verdict" "$seconds" "${latency:--}" "$build/$run.log"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -45,18 +45,29 @@ module reset_tb;
     end
 
     // register map and reset values
-    localparam int REGISTERS = 9;
-    localparam logic [7:0] ADDRESS [REGISTERS] = '{8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14, 8'h18, 8'h1c, 8'h20};
-    localparam logic [31:0] RESET_VALUE [REGISTERS] = '{0, 32'h0404, 12, 32, 16, 40, 0, 0, 0};
-    localparam logic [31:0] TEST_VALUE [REGISTERS] = '{0, 32'h3a5c, 32'h1a5, 32'h0c3, 32'h5a5, 32'h2c7, 32'h55, 0, 0};
+    localparam int REGISTERS = 10;
+    localparam logic [7:0] ADDRESS [REGISTERS] = '{8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14, 8'h18, 8'h1c, 8'h20,
+                                                   8'h24};
+    localparam logic [31:0] RESET_VALUE [REGISTERS] = '{0, 32'h0404, 12, 32, 16, 40, 0, 0, 0, 0};
+    localparam logic [31:0] TEST_VALUE [REGISTERS] = '{0, 32'h3a5c, 32'h1a5, 32'h0c3, 32'h5a5, 32'h2c7, 32'h55, 0, 0,
+                                                       32'ha5};
     localparam string NAME [REGISTERS] = '{"CONTROL", "THRESHOLD", "PEAK_CUT", "TOLERANCE", "MARGIN", "CORE_CUT",
-                                           "DELAY", "STATUS", "TRIG_COUNT"};
+                                           "DELAY", "STATUS", "TRIG_COUNT", "LINK_MASK"};
+
+    function automatic bit staging(input int index);
+        return index != 0 && index != 7 && index != 8;
+    endfunction
+
+    function automatic bit core_register(input int index);
+        return index == 7 || index == 8;
+    endfunction
 
     int errors = 0;
     bit core_known = 0;
     bit axi_known = 0;
     bit core_reset_done = 0;
     int trig_seen = 0;
+    int trig_nonzero = 0;
 
     task automatic error(input string message);
         errors++;
@@ -69,6 +80,7 @@ module reset_tb;
         else if ($isunknown(trig_word)) error($sformatf("trig_word is unknown (%h)", trig_word));
         else if (!trig_valid && trig_word != 0) error($sformatf("trig_word %h while trig_valid is low", trig_word));
         if (trig_valid === 1) trig_seen++;
+        if (trig_valid === 1 && trig_word != 0) trig_nonzero++;
     end
 
     always @(posedge axi_clk) if (axi_known) begin
@@ -142,7 +154,7 @@ module reset_tb;
         logic [31:0] data;
         int wrong = 0;
         for (int index = 0; index < REGISTERS; index++) begin
-            if (index >= 7 && !core_reset_done) continue;
+            if (core_register(index) && !core_reset_done) continue;
             axi_read(ADDRESS[index], data);
             if (data !== RESET_VALUE[index]) begin
                 error($sformatf("%s reads %h after %s, reset value %h", NAME[index], data, when, RESET_VALUE[index]));
@@ -154,8 +166,10 @@ module reset_tb;
 
     task automatic write_test_values();
         logic [31:0] data;
-        for (int index = 1; index <= 6; index++) axi_write(ADDRESS[index], TEST_VALUE[index], 4'b0011);
-        for (int index = 1; index <= 6; index++) begin
+        for (int index = 1; index < REGISTERS; index++)
+            if (staging(index)) axi_write(ADDRESS[index], TEST_VALUE[index], 4'b0011);
+        for (int index = 1; index < REGISTERS; index++) begin
+            if (!staging(index)) continue;
             axi_read(ADDRESS[index], data);
             if (data !== TEST_VALUE[index]) error($sformatf("%s reads %h after a write of %h", NAME[index], data,
                                                            TEST_VALUE[index]));
@@ -197,6 +211,7 @@ module reset_tb;
     initial begin
         logic [31:0] data;
         int earlier;
+        int nonzero;
 
         for (int link = 0; link < 8; link++) link_data[link] = 0;
 
@@ -223,6 +238,18 @@ module reset_tb;
         end
         read_back("the first two resets");
 
+        // traffic before any commit runs on the core copies that the resets and the implied commit left
+        earlier = trig_seen;
+        nonzero = trig_nonzero;
+        traffic = 1;
+        repeat (90) @(posedge core_clk);
+        traffic = 0;
+        if (trig_seen == earlier) error("no trigger word before the first commit");
+        if (trig_nonzero == nonzero) error("no trigger word other than 0 before the first commit");
+        $display("%t traffic before any commit: %0d trigger words", $time, trig_seen - earlier);
+        core_reset();
+        repeat (10) @(posedge core_clk);
+
         // staging registers written, then an AXI reset alone
         write_test_values();
         axi_write(8'h00, 32'd1, 4'b0001);
@@ -240,9 +267,12 @@ module reset_tb;
         axi_write(8'h18, 32'd2, 4'b0001);
         axi_write(8'h04, 32'h0808, 4'b0011);
         axi_write(8'h00, 32'd1, 4'b0001);
+        earlier = trig_seen;
+        nonzero = trig_nonzero;
         traffic = 1;
         repeat (120) @(posedge core_clk);
-        if (trig_seen == 0) error("no trigger word before the core reset");
+        if (trig_seen == earlier) error("no trigger word before the core reset");
+        if (trig_nonzero == nonzero) error("no trigger word other than 0 before the core reset");
         earlier = trig_seen;
         core_reset();
         repeat (120) @(posedge core_clk);
@@ -256,6 +286,19 @@ module reset_tb;
         axi_read(8'h04, data);
         if (data !== 32'h0808) error($sformatf("THRESHOLD reads %h after the core reset, 0808 written", data));
         $display("%t core reset in traffic: %0d trigger words before, %0d after", $time, earlier, trig_seen - earlier);
+
+        // a core reset with every link masked in the staging register: the implied commit applies it
+        axi_write(8'h24, 32'hff, 4'b0001);
+        core_reset();
+        earlier = trig_seen;
+        nonzero = trig_nonzero;
+        repeat (120) @(posedge core_clk);
+        if (trig_seen == earlier) error("no trigger word after the core reset with every link masked");
+        if (trig_nonzero != nonzero)
+            error($sformatf("%0d trigger words other than 0 with every link masked", trig_nonzero - nonzero));
+        axi_read(8'h24, data);
+        if (data !== 32'hff) error($sformatf("LINK_MASK reads %h after the core reset, ff written", data));
+        $display("%t core reset with every link masked: %0d trigger words, all 0", $time, trig_seen - earlier);
 
         if (errors) $fatal(1, "reset-sim FAIL: %0d errors", errors);
         $display("reset-sim PASS: no unknown control output after any reset, registers read back at reset values");
