@@ -8,6 +8,9 @@ TCLSH ?= tclsh
 # options and checks of the router that the layout scripts take from a hook
 export PNR_ROUTE_HOOK := $(abspath tools/route_hook.tcl)
 
+# wire estimates of the tree stage from the extraction rules
+export PNR_ESTIMATE_HOOK := $(abspath tools/estimate_hook.tcl)
+
 THREADS ?= 4
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
