@@ -42,20 +42,37 @@ proc read_leads {bank} {
     return $leads
 }
 
-# a buffer ahead of the clock pins of the read registers that lead their bank by less than the margin
+# one delay cell ahead of the clock pins of the read registers that lead their bank by less than the margin
+# A register that is still early behind its delay cell gets the next larger cell in its place, so that each read
+# register waits behind one cell and never behind a stack.
+set read_clock_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 proc delay_read_clocks {margin} {
-    set added 0
+    global read_clock_cells
+    set changed 0
     foreach bank [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
         set early {}
         dict for {inst lead} [read_leads $bank] {
             if {$lead < $margin} { dict lappend early [[[$inst findITerm CLK] getNet] getName] [$inst getName]/CLK }
         }
         dict for {net pins} $early {
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name read_clock -net_name read_clock
-            incr added
+            set driver [lindex [lmap iterm [[[ord::get_db_block] findNet $net] getITerms] {
+                expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+            }] 0]
+            set step [expr {$driver eq "" ? -1 : [lsearch -exact $read_clock_cells [[$driver getMaster] getName]]}]
+            if {$step >= 0 && [string match read_clock* [$driver getName]]} {
+                if {$step == [llength $read_clock_cells] - 1} {
+                    error "[$driver getName] is the largest delay cell and its registers still lead their bank"
+                }
+                replace_cell [get_cells [$driver getName]] [lindex $read_clock_cells [expr {$step + 1}]]
+            } else {
+                insert_buffer -buffer_cell [lindex $read_clock_cells 0] -load_pins [get_pins $pins] \
+                    -buffer_name read_clock -net_name read_clock
+            }
+            incr changed
         }
     }
-    return $added
+    return $changed
 }
 
 # least lead over every bank, and a line for each into the channel given
@@ -70,4 +87,25 @@ proc least_lead {{channel ""}} {
         set least [expr {min($least, $lead)}]
     }
     return $least
+}
+
+# skew of the balanced core tree
+# The registers and bank clock pins of core_clk, the read registers aside, are one balanced group. Insertion is taken
+# midway between early and late arrival, which removes the derates.
+set tree_skew_limit 0.15
+
+proc balanced_sinks {} {
+    set read {}
+    foreach bank [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
+        foreach inst [read_registers $bank] { dict set read [string map {\\ {}} [$inst getName]] 1 }
+    }
+    lmap pin [all_registers -clock core_clk -clock_pins] {
+        expr {[dict exists $read [string map {\\ {}} [get_full_name [get_property $pin instance]]]] ? [continue] : $pin}
+    }
+}
+
+proc tree_skew {scene} {
+    set times [lmap pin [balanced_sinks] {mid_arrival $pin $scene}]
+    if {![llength $times]} { error "core_clk reaches no register" }
+    list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }

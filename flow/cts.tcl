@@ -9,9 +9,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
 # trees of both clocks, gated branches and bank clock pins included
-# The fanout limit of 8 in the kit's Liberty holds on clock nets too, so leaf clusters stop at 8.
+# The fanout limit of 8 in the kit's Liberty holds on clock nets too, so leaf clusters stop at 8. The tree is balanced
+# on wire estimates taken from the extraction rules, because the layer values of the platform put the clock wires'
+# resistance at three times what extraction gives on Metal4 and Metal5. It is built for skew alone, without
+# looking at the data paths, since skew spent on timing left the gated branches 50 ps behind the rest.
+source $::env(PNR_ESTIMATE_HOOK)
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2 -no_timing
 
 # no clock port drives registers without a buffer
 foreach port {core_clk axi_clk} {
@@ -43,7 +47,7 @@ proc count_cells {masters} {
 set delay_before [count_cells $delay_cells]
 
 # setup in functional mode, then hold with scan_en free so that shift paths are padded too
-set read_buffers [delay_read_clocks 0.1]
+set read_cells [delay_read_clocks 0.1]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
@@ -53,14 +57,14 @@ estimate_parasitics -placement
 
 # repairs can move the leaves again, so up to three more rounds
 for {set round 0} {$round < 3 && [least_lead] < 0.05} {incr round} {
-    incr read_buffers [delay_read_clocks 0.05]
+    incr read_cells [delay_read_clocks 0.05]
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 0.1
     detailed_placement
     estimate_parasitics -placement
 }
 if {[set lead [least_lead]] < 0} { error [format "a read register is clocked %.3f ns before its bank" [expr {-$lead}]] }
-puts [format "cts: %d buffers ahead of read registers, which follow their banks by %.3f ns or more" $read_buffers $lead]
+puts [format "cts: %d delay cells placed or enlarged ahead of read registers, which follow their banks by %.3f ns or more" $read_cells $lead]
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -72,7 +76,7 @@ read_sdc $::env(PNR_FUNC_SDC)
 estimate_parasitics -placement
 set report [open $build/7_cts.timing.rpt w]
 puts $report "delay cells added by hold repair: [expr {[count_cells $delay_cells] - $delay_before}]"
-puts $report "buffers ahead of read registers: $read_buffers"
+puts $report "delay cells placed or enlarged ahead of read registers: $read_cells"
 least_lead $report
 foreach scene {slow fast} {
     foreach side {max min} {

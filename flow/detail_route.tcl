@@ -33,7 +33,7 @@ read_spef $build/9_route.first.spef
 set before [net_pins]
 global_route -start_incremental
 source [file dirname [info script]]/bank_clocks.tcl
-puts "route: [delay_read_clocks 0.05] buffers added ahead of read registers"
+puts "route: [delay_read_clocks 0.05] delay cells placed or enlarged ahead of read registers"
 # sign-off extracts the slow corner with 12% more capacitance than these nominal rules, and judges the scan
 # enable's nets, which the functional constraints hold constant, in both modes
 unset_case_analysis [get_ports scan_en]

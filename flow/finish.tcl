@@ -82,6 +82,17 @@ source [file dirname [info script]]/bank_clocks.tcl
 if {[set lead [least_lead $channel]] < 0} {
     puts [format "final: a read register is clocked %.3f ns before its bank" [expr {-$lead}]]
 }
+
+# skew of the balanced core tree at both corners
+set skew_faults {}
+foreach scene {slow fast} {
+    lassign [tree_skew $scene] count least most
+    set line [format "core tree skew %s: %d registers and bank clock pins from %.3f to %.3f ns, %.3f ns" \
+        $scene $count $least $most [expr {$most - $least}]]
+    puts $channel $line
+    puts "final: $line"
+    if {$most - $least > $tree_skew_limit} { lappend skew_faults $line }
+}
 close $channel
 foreach scene {slow fast} {
     report_clock_latency -scene $scene >> $report
@@ -90,3 +101,5 @@ foreach scene {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+
+if {[llength $skew_faults]} { error "the core tree passes its skew limit of $tree_skew_limit ns: [join $skew_faults {; }]" }

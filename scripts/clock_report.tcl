@@ -193,10 +193,10 @@ set others [dict merge $gated $ungated]
 
 heading $channel "core clock by branch"
 row $channel "read registers" core_clk $read_pins
-row $channel "read registers, ahead of buffers" core_clk [dict filter $before script {name time} {dict exists $read_pins $name}]
-row $channel "read-clock buffers, delay" core_clk [dict filter $added script {name time} {dict exists $read_pins $name}]
+row $channel "read registers, ahead of delay cells" core_clk [dict filter $before script {name time} {dict exists $read_pins $name}]
+row $channel "read-clock delay cells, delay" core_clk [dict filter $added script {name time} {dict exists $read_pins $name}]
 foreach count [lsort -integer [dict keys $by_buffers]] {
-    row $channel [format "read registers, %d buffer%s" $count [expr {$count == 1 ? "" : "s"}]] core_clk [dict get $by_buffers $count]
+    row $channel [format "read registers, %d delay cell%s" $count [expr {$count == 1 ? "" : "s"}]] core_clk [dict get $by_buffers $count]
 }
 row $channel "other core registers" core_clk $others
 row $channel "other registers, ungated" core_clk $ungated
@@ -208,7 +208,7 @@ foreach depth [lsort -integer [dict keys $by_depth]] {
 }
 set stray [dict size [dict filter $before script {name time} {expr {![dict exists $read_pins $name]}}]]
 puts $channel ""
-puts $channel [format "%d of %d read registers sit behind read-clock buffers, and %d other sinks" \
+puts $channel [format "%d of %d read registers sit behind read-clock delay cells, and %d other sinks" \
     [dict size [dict filter $before script {name time} {dict exists $read_pins $name}]] [dict size $read_pins] $stray]
 close $channel
 puts "clock report: [dict size $core] core_clk and [dict size [dict get $insertion axi_clk]] axi_clk sinks written to $report"
