@@ -2,6 +2,8 @@ lassign $argv kind work golden candidate stages scan threads wall
 set libraries [lmap library [lrange $argv 8 end] { file normalize $library }]
 
 # copy of a netlist, with scan_out turned into an inner wire where the chains are stitched
+# With scan_en held at 0 no scan data pin is read, so each is tied low in the copy. Spare flip-flops, whose outputs
+# reach only scan data pins, then stand unpaired and unread, and the report counts them.
 proc copy_netlist {from to scan} {
     set channel [open $from]
     set text [read $channel]
@@ -15,6 +17,7 @@ proc copy_netlist {from to scan} {
         if {![regsub {\n\s*output\s+(\[7:0\]\s*)?scan_out\s*;} $text "\nwire \\1scan_out;" text]} {
             error "no scan_out output in $from"
         }
+        if {![regsub -all {\.SCD\s*\([^()]*\)} $text ".SCD(1'b0)" text]} { error "no scan data pin in $from" }
     }
     set channel [open $to w]
     puts -nonewline $channel $text

@@ -5,9 +5,6 @@ SIM_CMD ?= poppy
 EQUIV_CMD ?= eqcheck
 TCLSH ?= tclsh
 
-# options and checks of the router that the layout scripts take from a hook
-export PNR_ROUTE_HOOK := $(abspath tools/route_hook.tcl)
-
 # wire estimates of the tree stage from the extraction rules
 export PNR_ESTIMATE_HOOK := $(abspath tools/estimate_hook.tcl)
 
