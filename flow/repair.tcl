@@ -10,7 +10,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # at most 8 pins (the library's fanout limit) and at most 0.16 pF of pins and star-routed wire, the load at which a
 # tie cell's pull-up edge reaches the 1.0 ns slew limit (Warkworth-PZR specification, Budgets). The star counts from
 # the seed pin, and the tie cell goes to the cluster's median, whose star is no longer. The nets are then kept whole
-# through the repairs, which would otherwise give most reset pins a tie cell of their own.
+# through the repairs, which would otherwise give most reset pins a tie cell of their own. The spare clusters' tie
+# cells are built to the same rule and kept under dont_touch, so they are left as they are.
 set tie_fanout 8
 set tie_load 0.160
 set wire_cap [expr {[rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
@@ -22,6 +23,7 @@ set tie_nets {}
 set tie_count 0
 foreach tie [get_cells -filter "ref_name =~ sg13g2_tie*"] {
     set inst [sta::sta_to_db_inst $tie]
+    if {[$inst isDoNotTouch]} continue
     set master [$inst getMaster]
     set net [get_nets -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
     set loads {}

@@ -20,6 +20,8 @@ set utilization_max 0.75
 # the regions stay within ten points of each other (design-review finding R6)
 set utilization_spread 0.10
 set chain_end_max 250.0
+# spare cells and their tie cells, counted apart from the function's cells
+set spare_pattern {^spare_(\d+)_}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 set block [ord::get_db_block]
@@ -99,13 +101,18 @@ proc clipped_area {box region} {
 }
 set free {}
 set used {}
+set spare_used {}
 dict for {name region} $regions {
     dict set free $name 0.0
     dict set used $name 0.0
+    dict set spare_used $name 0.0
     foreach row [$block getRows] {
         dict set free $name [expr {[dict get $free $name] + [clipped_area [$row getBBox] $region]}]
     }
 }
+set spare_clusters {}
+set spare_count {cells 0 ties 0}
+set spare_area {cells 0.0 ties 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
@@ -113,8 +120,17 @@ foreach inst [$block getInsts] {
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set spare [regexp $spare_pattern [$inst getName] -> cluster]
     dict for {name region} $regions {
-        if {[inside $x $y $region]} { dict set used $name [expr {[dict get $used $name] + $area}] }
+        if {![inside $x $y $region]} continue
+        dict set used $name [expr {[dict get $used $name] + $area}]
+        if {$spare} { dict set spare_used $name [expr {[dict get $spare_used $name] + $area}] }
+    }
+    if {$spare} {
+        dict set spare_clusters $cluster 1
+        set kind [expr {[regexp {^sg13g2_tie} [$master getName]] ? "ties" : "cells"}]
+        dict incr spare_count $kind
+        dict set spare_area $kind [expr {[dict get $spare_area $kind] + $area}]
     }
 }
 set overall [expr {[dict get $used overall] / [dict get $free overall]}]
@@ -165,7 +181,9 @@ if {![regexp -line {^area (\S+)$} $text -> synth_area]} {
 dict for {name region} $regions {
     if {[dict get $free $name] <= 0} { fail utilization "$name has no rows"; continue }
     set ratio [expr {[dict get $used $name] / [dict get $free $name]}]
-    set text [format "%s %.1f%% (%.0f of %.0f um2)" $name [expr {100 * $ratio}] [dict get $used $name] [dict get $free $name]]
+    set text [format "%s %.1f%% (%.0f of %.0f um2), %.1f%% without the %.0f um2 of spares" $name [expr {100 * $ratio}] \
+        [dict get $used $name] [dict get $free $name] \
+        [expr {100 * ([dict get $used $name] - [dict get $spare_used $name]) / [dict get $free $name]}] [dict get $spare_used $name]]
     if {$ratio > $utilization_max} {
         fail utilization "$text, above [expr {100 * $utilization_max}]%"
     } elseif {abs($ratio - $overall) > $utilization_spread} {
@@ -174,6 +192,10 @@ dict for {name region} $regions {
         pass utilization $text
     }
 }
+
+pass spares [format "%d cells of %.0f um2 in %d clusters, with %d tie cells of %.0f um2, %.1f%% of the placed cell area" \
+    [dict get $spare_count cells] [dict get $spare_area cells] [dict size $spare_clusters] \
+    [dict get $spare_count ties] [dict get $spare_area ties] [expr {100 * [dict get $spare_used overall] / [dict get $used overall]}]]
 
 # keep-out: no cell, pin, wire or via
 set intruders {}
