@@ -35,7 +35,7 @@ $(eval $(call pnr_stage,4_spares,spares.tcl,4_global))
 $(eval $(call pnr_stage,5_stitch,scan_stitch.tcl,4_spares))
 $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl))
-$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts))
+$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl tools/estimate_hook.tcl))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 

@@ -16,6 +16,19 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -congestion_report_file $build/8_grt.congestion.rpt
 
+# core tree balanced on its global routes, which extraction follows to within a few picoseconds
+source [file dirname [info script]]/bank_clocks.tcl
+source [file dirname [info script]]/clock_balance.tcl
+source $::env(PNR_ESTIMATE_HOOK)
+for {set round 0} {$round < 3} {incr round} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    set changed [balance_leaves 0.04]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
+    if {!$changed} break
+}
+
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
