@@ -1,0 +1,37 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $::env(SPARE_DEF)
+source [file join [file dirname [info script]] spare_procs.tcl]
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+lassign [spare_cells $block] spares unnamed
+if {[llength $unnamed]} { error "[llength $unnamed] cells named spare_ but not spare_<cluster>_<cell>_<k>, such as [lrange $unnamed 0 2]" }
+if {![dict size $spares]} { error "no spare cells in $::env(SPARE_DEF)" }
+
+# orientations as the DEF writes them
+set orientations {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set lines {}
+set clusters {}
+foreach name [lsort -dictionary [dict keys $spares]] {
+    lassign [dict get $spares $name] inst cluster cell
+    set clock -
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL"} {
+        set clock [clock_port $pin]
+        if {$clock eq ""} { error "$name has no path from a clock port" }
+    }
+    lassign [$inst getLocation] x y
+    lappend lines [format "%-28s %-20s %9.3f %9.3f %-2s %s" $name [[$inst getMaster] getName] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] [dict get $orientations [$inst getOrient]] $clock]
+    dict set clusters $cluster {}
+}
+
+set channel [open $::env(SPARE_LIST) w]
+puts $channel "# spare cells: name, cell, placement origin x and y (um), orientation, clock port of the clock pin"
+puts $channel [join $lines \n]
+close $channel
+puts "spares: [llength $lines] cells in [dict size $clusters] clusters written to $::env(SPARE_LIST)"
