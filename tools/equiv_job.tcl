@@ -17,11 +17,12 @@ proc copy_netlist {from to scan} {
         if {![regsub {\n\s*output\s+(\[7:0\]\s*)?scan_out\s*;} $text "\nwire \\1scan_out;" text]} {
             error "no scan_out output in $from"
         }
-        if {![regsub -all {\.SCD\s*\([^()]*\)} $text ".SCD(1'b0)" text]} { error "no scan data pin in $from" }
+        set tied [regsub -all {\.SCD\s*\([^()]*\)} $text ".SCD(1'b0)" text]
     }
     set channel [open $to w]
     puts -nonewline $channel $text
     close $channel
+    expr {$scan ? $tied : 0}
 }
 
 # the checker refuses linked paths and inputs in its own folder
@@ -49,7 +50,7 @@ switch -- $kind {
     }
     layout {
         copy_netlist $golden $inputs/golden.v $scan
-        copy_netlist $candidate $inputs/netlist.v $scan
+        if {[copy_netlist $candidate $inputs/netlist.v $scan] == 0 && $scan} { error "no scan data pin in $candidate" }
         puts $job "input_paths: \['inputs/golden.v', 'inputs/netlist.v'\]"
         puts $job "registers: paired"
     }
