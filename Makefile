@@ -452,19 +452,23 @@ CHECK_SPARES = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_spa
 check-spares: $(SPARES_STAGE)
 	CHECK_DEF=$(SPARES_DEF) $(CHECK_SPARES)
 
-# the check must reject a layout with one cluster taken out
+# the check must reject a layout with one cluster taken out, and one with an axi_clk cluster beside the AXI registers
+# taken out
 BAD_SPARES = $(PNR_DIR)/bad_spares
 
 check-spares-fails: $(SPARES_STAGE)
-	@mkdir -p $(BAD_SPARES)
-	GOOD_DEF=$(SPARES_DEF) BAD_DEF=$(BAD_SPARES)/spares.def openroad -no_init -exit tests/cases/bad_spares.tcl \
-	    > $(BAD_SPARES)/make.log 2>&1 || { tail -n 20 $(BAD_SPARES)/make.log; exit 1; }
-	@grep '^cluster' $(BAD_SPARES)/make.log
-	@if CHECK_DEF=$(BAD_SPARES)/spares.def $(CHECK_SPARES) > $(BAD_SPARES)/check.log 2>&1; then \
-	    echo "check-spares passed a layout with a cluster taken out"; exit 1; fi
-	@grep -q '^FAIL clusters: [0-9]* clusters, not' $(BAD_SPARES)/check.log || { tail -n 20 $(BAD_SPARES)/check.log; exit 1; }
-	@grep '^FAIL' $(BAD_SPARES)/check.log
-	@echo "check-spares rejects the layout without one cluster, as it must"
+	@mkdir -p $(BAD_SPARES)/first $(BAD_SPARES)/axi
+	GOOD_DEF=$(SPARES_DEF) BAD_DEF=$(BAD_SPARES)/first/spares.def openroad -no_init -exit tests/cases/bad_spares.tcl \
+	    > $(BAD_SPARES)/first/make.log 2>&1 || { tail -n 20 $(BAD_SPARES)/first/make.log; exit 1; }
+	SPARE_CLOCK=axi_clk GOOD_DEF=$(SPARES_DEF) BAD_DEF=$(BAD_SPARES)/axi/spares.def openroad -no_init -exit tests/cases/bad_spares.tcl \
+	    > $(BAD_SPARES)/axi/make.log 2>&1 || { tail -n 20 $(BAD_SPARES)/axi/make.log; exit 1; }
+	@for case in first:'^FAIL clusters: [0-9]* clusters, not' axi:'^FAIL registers: .* fewer than'; do \
+	    name=$${case%%:*}; expected=$${case#*:}; grep '^cluster' $(BAD_SPARES)/$$name/make.log; \
+	    if CHECK_DEF=$(BAD_SPARES)/$$name/spares.def $(CHECK_SPARES) > $(BAD_SPARES)/$$name/check.log 2>&1; then \
+	        echo "check-spares passed a layout with a cluster taken out"; exit 1; fi; \
+	    grep -q "$$expected" $(BAD_SPARES)/$$name/check.log || { tail -n 20 $(BAD_SPARES)/$$name/check.log; exit 1; }; \
+	    grep '^FAIL' $(BAD_SPARES)/$$name/check.log | grep -v '^FAIL reach'; done
+	@echo "check-spares rejects both layouts without a cluster, as it must"
 
 # layout picture with the spares marked
 runs/base2.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
