@@ -159,3 +159,119 @@ The second draw stays one below its bar, because all five of its survivors are o
 and the draw were left as they are, and both runs drew the same mutants as before. The bench passed in both runs with
 latency 14 and interval 3. Run a_cov (design, bench and coverage) passed with 461 of 461 lines and 159 of 159
 branches, and the model's tests passed (``python3 -m unittest discover -s model -p 'test_*.py'``, 19 tests).
+
+Release 2.0
+-----------
+
+Release 2.0 carries the link mask in its own RTL, so both draws were run again on it, each alone with
+``signoff run signoff/pzr.toml --only mutants -j 4`` and once more with ``--seed 2``. They took 123 s and 133 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.0
+     - Release 2.0
+     - Survivors in release 2.0
+   * - default, all modules
+     - 26 of 30
+     - 27 of 30
+     - 2, 24, 27
+   * - default, control logic
+     - 20 of 20
+     - 20 of 20
+     - none
+   * - ``--seed 2``, all modules
+     - 25 of 30, 1 equivalent
+     - 25 of 30, 1 equivalent
+     - 2, 15, 17, 23, 25
+   * - ``--seed 2``, control logic
+     - 20 of 20
+     - 20 of 20
+     - none
+
+The second draw over all modules is that of release 1.0 with the line numbers moved. Its control draw takes one
+mutant in the new logic (``we_link_mask`` stuck at 1), which the reset run catches. The default draw changed in one
+place. The peak finder's text is new, so the mutant that fell on the reset value of ``peak_cut_copy`` (mutant 10
+above) now falls on ``word_mask[128]``, bit 0 of the word mask of link 4, inverted. The empty-plane run catches it. The second draw
+still ends one below its bar::
+
+    FAIL  mutants      1 of 2 items passed, 131 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Survivors
+~~~~~~~~~
+
+Every survivor of release 2.0 is a survivor of release 1.0. The places were read again from the mutated netlists of
+these runs and agree with the table above. One reading is finer. The netlist drops the comparison of an entry with
+itself, so the stuck value of mutant 2 of the second draw reaches only the ``seen_one`` term of column 4, while
+``seen_two`` at column 4 still takes the true ``seen_one``. Both readings were checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Line and change
+     - Release 1.0
+     - Reached by
+   * - default
+     - 2
+     - ``pzr_best_second.v:38`` in ``u_best_final``, row 5 after column 2: ``seen_one`` stuck at 0
+     - default 1
+     - no input (facts 1 and 2)
+   * - default
+     - 24
+     - ``pzr_best_second.v:37`` in group 2, row 7 from column 3 on: ``seen_two`` stuck at 1
+     - default 24
+     - no input (fact 3)
+   * - default
+     - 27
+     - ``pzr_pairing.v:527``, X slot 3 after the step of Y slot 0: bit 4 of ``core_y_strip`` inverted
+     - default 27
+     - no input (fact 1)
+   * - seed 2
+     - 2
+     - ``pzr_best_second.v:38`` in group 1, row 3 after column 3: ``seen_one`` stuck at 0 in the ``seen_one`` term
+     - seed 2, 2
+     - no input (facts 2 and 3)
+   * - seed 2
+     - 15
+     - ``pzr_best_second.v:40`` in group 1, row 7: ``seen_one`` stuck at 0 in ``!seen_one``
+     - seed 2, 15
+     - no input (fact 2)
+   * - seed 2
+     - 17
+     - ``pzr_classifier.v:32``, bit 1 of ``~s12_x_strip`` of slot 2 inverted in ``order_key``
+     - seed 2, 17
+     - no input (peak spacing)
+   * - seed 2
+     - 23
+     - ``pzr_best_second.v:28`` in group 0, ``beaten[29]`` stuck at 1
+     - seed 2, 23
+     - no input (fact 3)
+   * - seed 2
+     - 25
+     - ``pzr_best_second.v:38`` in group 2, row 7: ``beaten[62]`` stuck at 0 in ``seen_one``
+     - seed 2, 25
+     - no input (fact 3)
+
+The link mask sets strips to 0 ahead of the peak test and changes neither the order of the lists nor the peak rule,
+so the facts and the reasons above hold for release 2.0. They were checked once more, this time at the place of each
+mutant rather than through the facts. For each of the 25 pairs of peak counts, a query in linear integer arithmetic
+(z3 4.13.3) took sorted slot lists with energies 1 to 511 and absent slots at 0, the kept table of the RTL, and the
+three group searches and the final pick written term for term as in ``pzr_best_second``, once as written and once
+with the mutant. A bitwise OR of several flagged keys was replaced by any value from the largest of them to 2047,
+which can only widen the search. No pair of counts lets any of the six search mutants, in either reading of mutant 2,
+change the best index, the best sum or the second sum. The same query found that the search, as written, never
+returns a best index other than 0, which leaves mutant 27 unreached. It also found the cases of two mutants that
+inputs do reach (``seen_two`` of group 0, row 1, stuck at 1, and ``seen_one`` of row 3 of the final pick stuck at 0
+after column 0), so it is not blind to them. A bit-exact evaluation of the same logic over 94,100 pairs of lists
+(every sorted pair with energies 1 to 6 and 50,000 drawn at random up to 511) agreed with the queries. For mutant 17,
+a sweep over every pair of X strips confirmed that the inverted bit reverses the order of two equal cores only for
+strips one apart, which are never both peaks. The queries ran from a scratch script and are not kept.
+
+No test was added, because no input reaches any survivor, and the RTL was left as it is. After the runs,
+``signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j 4`` passed in 159 s. The bench passed
+all 12 runs with latency 14, interval 3 and 2,062 crossings, and coverage reached 470 of 470 lines and 162 of 162
+branches. ``make release-1.0-cases release-1.0-cases-fails`` passed, and so did the model's 31 tests.
