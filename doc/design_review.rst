@@ -5,12 +5,14 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan alone. A second reading of the plan later added four cases (S1 to S4). The plan of ECO 1, which adds the link
 mask of release 1.1, was reviewed in the same way against the requirements and release 1.0, and gave E1 to E3. The
 plan of release 1.2, which makes the same ECO as a netlist patch at its cut points, was reviewed against both plans
-of ECO 1 and the release 1.0 and 1.1 scripts and records, and gave M1 to M5. Each
-row gives the failing case, its severity, the fix that the specification now states, and the testbench run or flow
-step that exercises it. Testbench runs are named by their ``+test`` argument.
+of ECO 1 and the release 1.0 and 1.1 scripts and records, and gave M1 to M5. The plan of release 2.0, the next base
+built from RTL with spare cells and a rebalanced clock tree, was reviewed against the requirements and the release
+1.0 records and flow scripts, and its findings have a table of their own (`Review of release 2.0`_). Each row gives
+the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
+exercises it. Testbench runs are named by their ``+test`` argument.
 
-Findings
---------
+Findings up to release 1.2
+--------------------------
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +197,74 @@ Findings
        goes ahead of one.
      - the scan flush of every chain (``make ECO=1 scan-sim``); the scan-path slack in the sign-off slack check of
        ``pzr-eco1``
+
+Review of release 2.0
+---------------------
+
+The rows of this table are the findings of the review of release 2.0, numbered S1 to S5 within it. They are not the
+rows S1 to S4 of the table above. The reviewer worked a spare flip-flop through placement, the tie rule, the checks,
+scan and a later metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the clock pins of every spare flip-flop and clock gate on a tie cell, the flow's constraint check after
+       repair finds about 100 unclocked registers, reports their pins as unconstrained endpoints and stops the
+       placement stage, so CI fails. Sign-off's constrained check judges the same. A fix that needs a clock would
+       also find no leaf with room, since the leaves are built to the fanout limit of eight.
+     - serious
+     - Every spare flip-flop and clock gate is clocked, by ``axi_clk`` in the four clusters nearest the AXI registers
+       and by ``core_clk`` elsewhere, and the tree builder gives it a leaf.
+     - the placement stage's constraint check; the sign-off constrained and clocks checks; the sink counts of
+       ``make clock-report`` (2,708 on ``core_clk``, 148 on ``axi_clk``)
+   * - S2
+     - The floorplan check counts every cell with a scan data pin as a scan flip-flop that must be in a chain, so
+       spares outside the chains fail it. Chained with their scan enable tied low, they would load their tied ``D``
+       during shift and break the flush.
+     - serious
+     - Spare flip-flops are stitched into the chains of their own clock, with their scan enable on ``scan_en``.
+     - the floorplan check's chain count (2,840 scan flip-flops, every one in a chain); the scan flush of every chain
+       (``make scan-sim``)
+   * - S3
+     - A new configuration bit staged on ``axi_clk`` and copied on ``core_clk`` meets a clock up to 0.2 ns later at
+       its capture flip-flop at the fast corner, so a bare wire misses hold by about 0.1 ns. The design pads such
+       paths with ``dlygate4sd3_1``, which the spare set lacked, and a ``buf_2`` gives only 0.054 ns at the fast
+       corner. ECO 1 needed 60 hold cells and three ``buf_4`` leaf buffers for one 8-bit field.
+     - serious, for release 2.1
+     - Each cluster holds two ``dlygate4sd3_1`` and one ``buf_4``.
+     - the spare check's count of every cluster's cells; the fix itself is tested by the metal-only ECO of release
+       2.1, timed at both corners, which has not yet been run
+   * - S4
+     - On a 150 um grid the logic column holds two clusters a row, which puts 4 to 8 spare flip-flops within 150 um
+       of the AXI registers and configuration copies, against 16 for one 8-bit field with its staging register and
+       core-set copy. ECO 1 showed that flip-flops 150 um from their leaves already cost 0.35 ns of setup. A check
+       of the distance from any logic cell by cell type would not see the shortage.
+     - minor
+     - Eight clusters stand beside those registers in two rows of four, the four nearest the AXI registers on
+       ``axi_clk``, for 16 spare flip-flops within 150 um, half of them on ``axi_clk``.
+     - the spare check's count there (21, 8 of them on ``axi_clk``); its failing case, one cluster taken out,
+       removes a channel cluster and leaves this count passing
+   * - S5
+     - Resizing or adding tree buffers after routing strips the wires of their nets, and the detailed router then
+       moves neighbours and clock trunks (in ECO 1 one new wire beside the core clock's port net delayed the whole
+       tree by 0.05 ns). The hold repair that follows times on estimates with +0.10 ns of worst hold, and no stage
+       fails when the final skew passes 0.15 ns.
+     - serious
+     - The tree is built on wire estimates that follow extraction and balanced again on its global routes, which
+       extraction follows within a few picoseconds, before detailed routing, so no routed wire has to be held. The
+       finish stage stops when the skew of the balanced group passes 0.15 ns at either corner on extracted wires.
+     - the finish stage's stop, seen once on a real layout (with spares and without the balance on global routes it
+       stopped at 0.172 ns slow) and in ``make finish-skew-fails``; the clock report of the final layout at both
+       corners (0.090 ns slow, 0.074 ns fast)
+
+The review also recomputed the cluster area from the LEF, the tie load inside a cluster, the cluster count and reach,
+the channel utilization with spares, the single delay cell ahead of each read register against the stage slack, and
+the reuse of the pins, outline and keep-out, and found them sound. The X channel rises to about 71%, under the
+floorplan check's 75% but with little margin for routing.

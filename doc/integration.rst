@@ -1,57 +1,60 @@
 Warkworth-PZR integration notes
 ===============================
 
-``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and about
-24,400 standard cells besides fill. It runs on ``core_clk`` at 120.24 MHz and on ``axi_clk`` at 60.12 MHz, both
-from the chip's clock unit. Its function and ports are specified in *Warkworth-PZR specification* and
-*Warkworth-PZR interface*.
+``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and 25,852
+standard cells besides fill, 1,221 of them spare cells and their tie cells. It runs on ``core_clk`` at 120.24 MHz and
+on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit. Its function and ports are specified in
+*Warkworth-PZR specification* and *Warkworth-PZR interface*.
 
-Release 1.2 adds the LINK_MASK register through ECO 1, made as a netlist patch at its cut points on the routed
-database of release 1.0, which keeps every cell of that release. It keeps the ports, pins, outline, latency, clocks and
-limits of release 1.0. Release 1.2 replaces release 1.1 as the hand-off. Release 1.1 has the same function, but its
-ECO replaced the whole peak test with a copy of its logic cone. The top level takes release 1.2 as a hard macro through
-the views below.
+Release 2.0 is built from RTL that holds the LINK_MASK register, which release 1.2 added as a netlist patch on the
+routed database of release 1.0. It has the function, latency, clocks and limits of release 1.2. Its outline, pins,
+bank places, power grid and keep-out are those of releases 1.0 and 1.2, so the chip's floorplan takes it in place of
+release 1.2 without change. Its layout adds 37 clusters of spare cells for a later fix on the metal layers alone (see
+`Spare cells`_), and its core clock tree is balanced for skew (*Warkworth-PZR specification*, Clock trees). Release
+2.0 replaces release 1.2 as the hand-off, and the top level takes it as a hard macro through the views below. Every
+figure in these notes comes from the layout of release 2.0 (run base2_final) and its views, unless another release is
+named.
 
 Views
 -----
 
-``make handoff-1.2`` writes the views below into ``build/handoff_1.2`` (``HANDOFF_DIR``) and then reads each one back
-(see `Checks`_). It starts from the ECO layout that ``make eco1-gds`` builds in ``build/eco1/pnr``. Its routed
-database is again ``10_final.odb``, written by the finish script of release 1.0 after the ECO steps
-(``flow/eco_*.tcl``), and its GDS is merged as for release 1.0. ``make signoff`` builds these views as well.
-``make handoff-1.0`` still builds the views of release 1.0 (commit c822893, tag ``v1.0``) from the release layout in
-``build/pnr`` into ``build/handoff_1.0``, with the same read-back. Release 1.1 stays buildable from its commit
-d5e25b3 (``git checkout d5e25b3``, then ``make handoff-1.1`` there).
+``make handoff`` writes the views below into ``build/handoff`` (``HANDOFF_DIR``) and then reads each one back (see
+`Checks`_). It starts from the routed database ``10_final.odb`` of the layout in ``build/pnr`` and from its merged
+GDS. ``make signoff`` builds these views as well. Only the files in the table make up the hand-off. Releases 1.0, 1.1
+and 1.2 are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make handoff``, d5e25b3 with
+``make handoff-1.1`` and b224103 with ``make handoff-1.2``.
 
 ======================  =====================================================  =======================================
 File                    Contents                                               Written by
 ======================  =====================================================  =======================================
-``pzr.gds``             merged layout, with every standard cell and bank       ``make eco1-gds`` from ``10_final.def``
+``pzr.gds``             merged layout, with every standard cell and bank       ``make gds`` from ``10_final.def``
                         taken from the kit's own GDS                           (``flow/gds.py``), copied
-``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff-1.2``
+``pzr.lef``             abstract: outline, pins with antenna data,             ``make handoff``
                         obstructions (see `Obstructions`_)                     (``flow/handoff_abstract.tcl``)
-``pzr.v``               routed netlist without fill cells                      ``make eco1-gds``, stage ``10_final``
-                                                                               (``flow/finish.tcl``), copied
-``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff-1.2``
+``pzr.v``               routed netlist without fill cells                      stage ``10_final`` (``flow/finish.tcl``),
+                                                                               copied
+``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff-1.2``
+``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff-1.2``, slow session
+``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff``, slow session
                         and SRAM Liberty                                       (``flow/handoff.tcl``)
-``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff-1.2``, fast session
+``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff``, fast session
                         Liberty and the SRAM's -55 C view                      (``flow/handoff.tcl``)
 ``pzr_slow.spef``       parasitics of the routed wires, for the slow view      with ``pzr_slow.lib``
 ``pzr_fast.spef``       parasitics of the routed wires, for the fast view      with ``pzr_fast.lib``
-``specification.rst``   *Warkworth-PZR specification*                          ``make handoff-1.2``, copied
-``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make ECO=1 stage-table`` from
+``specification.rst``   *Warkworth-PZR specification*                          ``make handoff``, copied
+``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make stage-table`` from
                         corner                                                 ``10_final.odb``, copied from
-                                                                               ``runs/stage_table_eco1.rst``
+                                                                               ``runs/stage_table.rst``
+``spares.txt``          every spare cell with its place and clock (see         ``make handoff`` from ``10_final.def``
+                        `Spare cells`_)                                        (``scripts/spare_list.tcl``)
 ======================  =====================================================  =======================================
 
 The trigger word of a crossing reaches ``trig_word`` 14 core cycles after the first bank read of that crossing, for
 every crossing. The specification states this latency, with the edge of every pipeline stage, under Pipeline and
-latency. The stage table in the hand-off is the committed one, and ``make ECO=1 stage-table`` fails unless it matches
-the routed database of the ECO layout.
+latency. The stage table in the hand-off is the committed one, and ``make stage-table`` fails unless it matches the
+routed database.
 
 Each SDC is written from the routed database in a session of its own, from the block's constraints of that mode
 (``constraints/pzr_func.sdc`` and ``constraints/pzr_shift.sdc``). The modes are named ``func`` and ``shift``, as in
@@ -66,7 +69,7 @@ Each view is written in a session that holds its corner alone, because with both
 the slow corner's figures. The views are built from constraints that differ from the functional ones as follows:
 
 * The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
-  clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` they agree within 2 ps with
+  clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` they agree within 1 ps with
   ``pzr.v`` timed from the same SPEF without derates, and are 5% below the derated arrival. A top must therefore
   derate the block's instance like its own cells to count on-chip variation on the outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
@@ -74,28 +77,33 @@ the slow corner's figures. The views are built from constraints that differ from
   1 ps of those of views written with ``scan_en`` held low.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the release
-1.2 views built by ``make handoff-1.2``.
+below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the views of
+run base2_final built by ``make handoff``.
 
 ==========================================  ============  ============
 Figure                                      Slow          Fast
 ==========================================  ============  ============
-``core_clk`` insertion, least to most       0.92 to 1.49  0.39 to 0.63
-``axi_clk`` insertion, least to most        0.38 to 0.60  0.17 to 0.26
-``trig_word``, ``trig_valid`` clock-to-Q    1.68 to 2.23  0.70 to 0.92
-``s_axi_*`` outputs, clock-to-Q             0.92 to 1.21  0.39 to 0.50
-``scan_out``, clock-to-Q                    1.20 to 1.89  0.50 to 0.79
-Link inputs and ``link_start``, setup       0.76          0.30
-Link inputs and ``link_start``, hold        0.56          0.27
-``s_axi_*`` inputs, setup                   2.46          1.01
-``s_axi_*`` inputs, hold                    -0.04         -0.01
+``core_clk`` insertion, least to most       1.15 to 1.64  0.54 to 0.74
+``axi_clk`` insertion, least to most        0.43 to 0.59  0.19 to 0.25
+``trig_word``, ``trig_valid`` clock-to-Q    1.80 to 2.38  0.81 to 1.06
+``s_axi_*`` outputs, clock-to-Q             1.06 to 1.26  0.44 to 0.53
+``scan_out``, clock-to-Q                    1.07 to 1.95  0.44 to 0.89
+Link inputs and ``link_start``, setup       0.78          0.23
+Link inputs and ``link_start``, hold        0.83          0.41
+``s_axi_*`` inputs, setup                   2.89          1.16
+``s_axi_*`` inputs, hold                    0.08          0.04
 ``core_rst_n``, ``axi_rst_n``, setup        0.68          0.26
-``core_rst_n``, ``axi_rst_n``, hold         0.54          0.22
-``scan_in``, setup and hold                 0.22, 0.54    0.08, 0.22
-``scan_en``, setup                          5.36          2.31
+``core_rst_n``, ``axi_rst_n``, hold         0.57          0.32
+``scan_in``, setup and hold                 0.32, 0.56    0.13, 0.32
+``scan_en``, setup                          6.88          2.93
 ==========================================  ============  ============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin.
+
+Against release 1.2, ``core_clk`` reaches the block's registers 0.15 to 0.23 ns later at the slow corner and 0.11 to
+0.15 ns later at the fast one, with its tree balanced for skew. The hold at the inputs and the clock-to-Q of
+``trig_word`` and the AXI outputs grow with it. The largest change is the hold of the link inputs, 0.83 ns at the slow
+corner against 0.56 ns. The setup of ``scan_en`` grows from 5.36 to 6.88 ns at the slow corner.
 
 Parasitics
 ~~~~~~~~~~
@@ -104,29 +112,32 @@ Both SPEF files are extracted with the platform's rules for the kit, which hold 
 carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
 capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
 handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
-views, at the first point of each table, within the ranges below in ps. They were measured on the release 1.2 views
-built by ``make handoff-1.2``.
+views, at the first point of each table, within the ranges below in ps. They were measured on the views of run
+base2_final.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
 =========================  ==============  ==============
-clock-to-Q                 +7 to +101      -39 to -3
-setup, ``scan_en``         +189 to +261    -101 to -73
-setup, other inputs        -42 to +128     -46 to +20
-hold                       -82 to +47      -22 to +32
-clock insertion            +6 to +46       -18 to -3
+clock-to-Q                 +18 to +102     -46 to -7
+setup, ``scan_en``         +168 to +376    -143 to -64
+setup, other inputs        -53 to +145     -55 to +26
+hold                       -100 to +60     -30 to +34
+clock insertion            +7 to +56       -26 to -3
 =========================  ==============  ==============
 
-A top that times against the sign-off command's corners should keep that much margin at the block's ports. Timed
-from these views alone at the slow corner, the paths from the peak finder's link-mask copy to ``u_peak_finder.s3_*``
-keep 0.715 ns of setup slack with the handed-over SPEF but only 0.431 ns with its capacitance scaled by 1.12.
+A top that times against the sign-off command's corners should keep that much margin at the block's ports. The block's
+own paths move as well. Timed from these views alone in functional mode at the slow corner, the path from
+``u_pairing.s12_x_strip`` to ``u_classifier.s13_x_spacing`` keeps 0.185 ns of setup slack with the handed-over SPEF but
+only 0.010 ns with its capacitance scaled by 1.12, and becomes the worst of ``core_clk``. The sign-off command's own
+timing of this layout at the slow corner finds 0.193 ns at worst. Its extraction holds 2% less capacitance than the
+handed-over SPEF (252.3 against 258.1 pF before scaling).
 
 Physical interface
 ------------------
 
-The ECO left the abstract as it was. Compared pin by pin with the abstract of release 1.0, the abstract of release
-1.2 has the same outline, signal and supply pins, antenna figures and obstructions, because the patch joins no cell to
-the net of a pin. Only the order in which the pins are listed differs.
+Compared pin by pin with the abstract of release 1.2, the abstract of release 2.0 has the same outline, signal and
+supply pins and obstructions. The antenna figures differ at 389 of the 427 pins, because the block was placed and
+routed anew, and the pins are listed in another order.
 
 Pins
 ~~~~
@@ -175,10 +186,10 @@ Clocks and resets
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
 with both edges at the same time at its pins. The domain crossings leave room for ``axi_clk`` to reach its pin up to
-0.20 ns before ``core_clk`` or up to 0.40 ns after it. Both limits are the worst hold slack of the paths from one
+0.20 ns before ``core_clk`` or up to 0.53 ns after it. Both limits are the worst hold slack of the paths from one
 domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``, so the hold
-uncertainty below is already counted. They were measured on the release 1.2 views built by ``make handoff-1.2``.
-The top must keep the two pins within that window.
+uncertainty below is already counted. They were measured on the views of run base2_final. The top must keep the two
+pins within that window.
 
 =============  ============  ======================  =====================
 Clock          Frequency     Setup uncertainty       Hold uncertainty
@@ -192,7 +203,9 @@ clocks must run while they are asserted, and either can be asserted alone. What 
 *Warkworth-PZR specification*, Clocks and resets.
 
 ``scan_en`` must be low in functional operation. In scan shift both clocks run at 25 MHz and every port gets the
-tester's 6.7 ns budget, as ``pzr_shift.sdc`` states.
+tester's 6.7 ns budget, as ``pzr_shift.sdc`` states. Chains 0 to 6 are on ``core_clk`` and hold 384 or 385 flip-flops
+each, and chain 7 is on ``axi_clk`` and holds 148. The 2,840 flip-flops of the chains include the 74 spare flip-flops,
+so the chains are longer than the 2,766 of release 1.2.
 
 Port budgets
 ------------
@@ -229,14 +242,61 @@ Static IR drop
 --------------
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
-(*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the
-pads to these pins, within what remains of the chip's limit. The block draws about 95 mW: 94.7 mW at the typical
-corner on the workload run of the release 1.2 sign-off (run eco12_closure), 75.7 mW of it in the banks.
+(*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the pads
+to these pins, within what remains of the chip's limit. On the layout of run base2_final the sign-off command measured
+0.93 mV (0.08%) on ``VDD`` and 1.01 mV (0.08%) on ``VSS``. The block draws about 95 mW: 95.3 mW at the typical corner on
+the workload run of that sign-off, 75.7 mW of it in the banks, against 94.7 mW for release 1.2.
+
+Spare cells
+-----------
+
+The layout holds 37 clusters of spare cells, spread through the channels and the logic column, so that a later fix
+can be made on the metal and via layers alone. They take no part in the function and are left free for such a fix.
+Nothing is required of the top for them. They add no port, pin, constraint or timing arc to the views, and the
+sign-off configuration has no entry for them.
+
+===================================================  ==========  ============
+Cells (``sg13g2_``)                                  A cluster   In all
+===================================================  ==========  ============
+``sdfrbpq_1``, scan flip-flop with reset             2           74
+``slgcp_1``, clock gate with test enable             1           37
+``nand2_1``, ``nor2_1``                              3 each      111 each
+``nor2b_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``   2 each      74 each
+``mux2_1``, ``inv_1``, ``buf_2``, ``dlygate4sd3_1``  2 each      74 each
+``buf_4``                                            1           37
+``tielo``, ``tiehi``, for the tied inputs            6 and 1     222 and 37
+all cells                                            33          1,221
+===================================================  ==========  ============
+
+``spares.txt`` lists every one of these cells, tie cells included, on a line of its own after one comment line:
+
+================  ===============================================================================================
+Field             Contents
+================  ===============================================================================================
+name              ``spare_<NN>_<cell>_<k>``, with the cluster ``NN`` (00 to 36), the cell less its ``sg13g2_``
+                  prefix and ``k`` counting that cell in the cluster (``spare_07_nand2_1_2``)
+cell              the kit's cell (``sg13g2_nand2_1``)
+x, y              placement origin in um
+orientation       as the DEF writes it (``N``, ``S``, ``FN``, ``FS``)
+clock             the clock port behind the cell's clock pin (``core_clk`` or ``axi_clk``), or ``-`` for a cell
+                  without one
+================  ===============================================================================================
+
+Every spare flip-flop and clock gate is clocked and has a leaf of its clock tree: 99 on ``core_clk`` in 33 clusters and
+12 on ``axi_clk`` in the four clusters beside the AXI registers (clusters 20 to 23). Every spare flip-flop is
+a scan flip-flop in a chain of its own clock, with its scan enable on ``scan_en``, so the scan flush covers it (66 in
+chains 0 to 6 and 8 in chain 7). Every other input of a spare is tied to a constant by the tie cells of its cluster. The
+outputs are left open, except the spare flip-flops' outputs on the scan path, so 888 spare outputs drive no load and
+have no parasitics in the SPEF. A flat timing of the top therefore finds 1,152 drivers without parasitics in the block,
+none of them with a load, against 264 in release 1.2, most of them the read data outputs of the banks' write ports.
+
+A fix takes the cells it needs from the nearest clusters and wires them on the metal and via layers. The
+specification gives their places and the use of each cell under Spare cells.
 
 Checks
 ------
 
-``make handoff-1.2`` and ``make handoff-1.0`` each fail unless the following hold for their views:
+``make handoff`` fails unless the following hold for its views:
 
 * Every port of the routed design has a pin in the abstract on the same layer and at the same place, and no pin is in
   the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
@@ -252,23 +312,34 @@ Checks
   and inside one of the pin's rectangles, and the top cell has no other label.
 * No shape of the GDS on any layer but the boundary lies inside the keep-out. The keep-out is taken from the
   abstract's TopMetal2 obstruction, which must be the 200 x 200 um square at the northeast corner.
+* ``spares.txt`` is written only when every cell named ``spare_`` follows the naming above and the clock pin of every
+  spare flip-flop and clock gate leads back to a clock port.
 
 The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties. It reads the
-labels of the top cell only, since the labels inside the kit's cells name the cells' own pins. Both targets also
-write damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the
-keep-out, a wider outline) and fail unless the read-back rejects each with its own fault.
+labels of the top cell only, since the labels inside the kit's cells name the cells' own pins. ``make handoff-fails``
+writes damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the
+keep-out, a wider outline) and fails unless the read-back rejects each with its own fault.
 
-The timing read-back of the release 1.2 views built by ``make handoff-1.2`` gave these worst slacks, in ns:
+``make check-pins`` compares the layer, shape and place of every pin in the abstract with a list of the pins of release
+1.2 (``tests/release_1.2/pins.txt``), generated from the abstract of release 1.2 by ``make release-1.2-pins``, and
+fails on any difference. ``make check-pins-fails`` moves ``core_clk`` by two tracks and fails unless the check
+rejects it. ``make signoff`` runs all four targets.
+
+On the views of run base2_final the abstract and the GDS passed: 427 signal and supply pins, 22 ``VDD`` and 23 ``VSS``
+straps, 98 outputs with a clock-to-output arc at each corner, all 427 pins labelled in the GDS, 32 layers clear of
+the keep-out, and every damaged copy rejected. The pin check found all 427 pins (470 shapes) as in the list of release
+1.2, and rejected the moved ``core_clk``. ``spares.txt`` lists 1,221 cells in 37 clusters. The timing read-back gave
+these worst slacks, in ns:
 
 ==========  ========  ===================  ===================  ===================  ===================
 Mode        Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==========  ========  ===================  ===================  ===================  ===================
-``func``    slow      0.192                2.078                0.283                0.401
-``func``    fast      0.859                5.429                0.108                0.136
-``shift``   slow      26.463               27.621               0.283                0.401
-``shift``   fast      30.208               30.689               0.108                0.136
+``func``    slow      0.160                2.392                0.324                0.357
+``func``    fast      0.864                5.487                0.107                0.114
+``shift``   slow      24.756               27.406               0.324                0.357
+``shift``   fast      29.459               30.574               0.107                0.114
 ==========  ========  ===================  ===================  ===================  ===================
 
 The views are not compared with flat timing of a top, and the antenna figures of the abstract are the writer's and are
-not checked against the layout. The GDS read-back compares the layout with the abstract only. DRC and LVS of the
-layout are left to the sign-off command.
+not checked against the layout. The GDS read-back compares the layout with the abstract only, and ``spares.txt`` is not
+read back. DRC and LVS of the layout are left to the sign-off command.

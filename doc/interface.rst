@@ -3,7 +3,8 @@ Warkworth-PZR interface
 
 This document specifies what is seen at the ports and registers of ``pzr``, cycle by cycle where it matters. The
 function behind them is in *Warkworth-PZR specification*. Every input is sampled into a register at the block's edge,
-and every output is driven by a register. Release 1.1 differs from release 1.0 only by the LINK_MASK register.
+and every output is driven by a register. The ports and registers are those of release 2.0, and releases 1.1 and 1.2
+have the same.
 
 Ports
 -----
@@ -68,11 +69,12 @@ Address  Name         Access  Bits   Field                                      
                               2      ``filled``: the crossing read last was valid             0
                               3      ``commit_busy``: a commit waits for its response         0
 0x20     TRIG_COUNT   R       31:0   trigger words emitted since core reset, wrapping         0
-0x24     LINK_MASK    RW      7:0    bit ``k`` set masks link ``k`` (release 1.1)             0
+0x24     LINK_MASK    RW      7:0    bit ``k`` set masks link ``k``                           0
 =======  ===========  ======  =====  =======================================================  =========
 
-LINK_MASK is added in release 1.1. A masked link is still captured and delayed, and the peak finder takes its strips
-as zero (*Warkworth-PZR specification*, section *Link mask*). Release 1.0 has no register at 0x24.
+A masked link is still captured and delayed, and the peak finder takes its strips as zero (*Warkworth-PZR
+specification*, section *Link mask*). LINK_MASK is part of the register map of release 2.0. Release 1.0 had no
+register at 0x24 and answered a read or write of it with SLVERR and read data 0.
 
 Reads of the RW registers return the staging values, not the values in force. A configuration takes effect only
 through a commit, or through the implied commit that follows a core reset. Byte strobes apply per byte, and COMMIT
@@ -87,7 +89,6 @@ Access                                                      Resp    Effect
 read or write of 0x00 to 0x24                               OKAY    as the table above
 write to TRIG_COUNT                                         SLVERR  none
 read or write of 0x28 to 0xFF                               SLVERR  none; read data 0
-read or write of 0x24 in release 1.0                        SLVERR  none; read data 0
 ==========================================================  ======  =========================================
 
 AXI4-Lite timing
@@ -130,7 +131,7 @@ Case                                                   Outcome
 =====================================================  ===========================================================
 second commit while one waits                          not accepted until the first is answered; each crossing
                                                        sees one complete configuration
-write of a field while a commit waits                  not accepted until the commit is answered (LINK_MASK too)
+write of a field while a commit waits                  not accepted until the commit is answered
 core reset while a commit waits                        the commit is answered; its values apply by the implied
                                                        commit at the first ``link_start``
 AXI reset while a commit waits                         the request and the response are dropped; a marker already

@@ -5,15 +5,19 @@ Warkworth-PZR separates neutral-pion pairs from single photons in one 48 x 48 st
 layer of the barrel calorimeter Level-1 trigger. Eight front-end links deliver the strip energies of one bunch
 crossing in three core cycles, and the block emits one 48-bit trigger word per crossing at a fixed latency of 14 core
 cycles after the first bank read of that crossing. It is hardened as one flat level, ``pzr``, in IHP SG13G2 with a
-120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 24,000 standard cells after layout (see
-`Size`_).
+120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 26,000 standard cells after layout, 1,221 of them
+spare cells and their ties (see `Size`_).
 
 The ports and registers are specified in *Warkworth-PZR interface*. This document states the function, the pipeline,
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
 (``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
 
-Release 1.0 is the design as frozen. Release 1.1 adds the link mask (`Link mask`_) and is the same in every other
-respect, latency included.
+This document specifies release 2.0, which is built from its RTL and is the base for later fixes. The link mask
+(`Link mask`_) is part of its RTL. Release 1.0 had no link mask. Releases 1.1 and 1.2 added it as ECOs on the routed
+database of release 1.0, release 1.1 with copies of the patched logic cones and release 1.2 as a netlist patch at the
+cut points that the RTL patch names. Release 2.0 has the function, latency and limits of release 1.2, and adds spare
+cells for a fix on the metal layers alone (`Spare cells`_). Releases 1.0, 1.1 and 1.2 rebuild from commits c822893,
+d5e25b3 and b224103.
 
 Data flow
 ---------
@@ -31,7 +35,7 @@ Unit               Function
 =================  ===============================================================================================
 Link capture       Writes each link into its own bank and reads it back after the programmed alignment delay.
 Peak finder        Marks the local maxima of each plane and forms their 3-strip energies, 16 strips per cycle.
-                   Strips of masked links count as zero (release 1.1).
+                   Strips of masked links count as zero.
 Peak selection     Keeps the ``PEAK_SLOTS`` highest peaks of each plane.
 Pairing            Matches X peaks to Y peaks with the least summed energy mismatch and flags ghost ambiguity.
 Classifier         Builds the trigger word from the cores of the best assignment.
@@ -102,21 +106,21 @@ strip from the next group, one cycle later, so group ``g`` is finished at edge `
 Link mask
 ~~~~~~~~~
 
-Release 1.1 can take a dead or noisy link out of the trigger. Release 1.0 has no link mask. While bit ``l`` of
-LINK_MASK is set, the peak finder takes every strip that link ``l`` carries (strips ``16w + 4(l mod 4) + b`` of its
-plane) as 0. Such a strip is never a peak and adds nothing to the 3-strip energy of its neighbors, including a
-neighbor in the next or previous group and one on the adjacent link. Its energy therefore reaches neither peak
-selection nor the saturation flag. Masking links 0 to 3 (or 4 to 7) empties that plane. The banks still capture and
-delay a masked link, so clearing its bit takes effect at the crossing marked by the commit, with no new fill.
+The link mask takes a dead or noisy link out of the trigger. While bit ``l`` of LINK_MASK is set, the peak finder
+takes every strip that link ``l`` carries (strips ``16w + 4(l mod 4) + b`` of its plane) as 0. Such a strip is never
+a peak and adds nothing to the 3-strip energy of its neighbors, including a neighbor in the next or previous group
+and one on the adjacent link. Its energy therefore reaches neither peak selection nor the saturation flag. Masking
+links 0 to 3 (or 4 to 7) empties that plane. The banks still capture and delay a masked link, so clearing its bit
+takes effect at the crossing marked by the commit, with no new fill.
 
 LINK_MASK is a staging field like the others. A commit, or the implied commit after a core reset, copies it into the
 core set, and it applies to exactly the crossings to which the other fields of that commit apply (see
 `Configuration`_). The peak finder keeps its own copy beside the threshold copies, loads it on their gated clock at
 ``r + 2`` of the marked crossing, and applies it at the inputs of the peak test. These are the held group
 ``s2_data``, its left neighbors ``s2_x_left`` and ``s2_y_left``, and the right neighbor taken from ``s1_data``, on
-paths that end on ``s3_`` as before. No register stage is added, and the latency stays 14 cycles. The mask is not
-applied in link capture, because the delay copy there loads while the crossing read at the commit's boundary edge,
-which must keep the old mask, is still in the read registers.
+paths that end on ``s3_``. The mask has no register stage of its own, so the latency is 14 cycles with or without
+it. The mask is not applied in link capture, because the delay copy there loads while the crossing read at the
+commit's boundary edge, which must keep the old mask, is still in the read registers.
 
 Peak selection
 --------------
@@ -271,16 +275,56 @@ shift mode, with no exception. The layout flow's own constraints free ``scan_en`
 paths, and give paths from it four core periods (33.3 ns). This is safe because ``scan_en`` changes only while the
 tester runs both clocks at 25 MHz, a period of 40 ns, and the shift mode times those paths in full at sign-off.
 
-Every flip-flop is a scan flip-flop. Eight chains are stitched by placement: chains 0 to 6 on ``core_clk`` and chain 7
-on ``axi_clk``, so no chain mixes clock domains and no lockup latch is needed. Each chain starts and ends at registers
-next to its south pins. ``scan_en`` selects shift and is also the test enable of every clock gate. Clock gates are the
-kit's ``sg13g2_slgcp_1`` behind one wrapper. Registers that load once per crossing are gated by their crossing token,
-and configuration registers by their load condition. Every gate's enable includes the registered reset of its domain,
-because a synchronous reset reaches no register whose clock is stopped. Each staging field has its own gate, enabled
-by its write strobe or the AXI reset, and the LINK_MASK staging register of release 1.1 gets one more such gate. Its
-core-set field shares the gate of the core set, and the peak finder's copy the gate of the threshold copies. Both
-hang on new leaf buffers placed among them and driven from the top of those gated trees, because the leaves with
-room stood too far away (run record *ECO 1, link mask*).
+Every flip-flop is a scan flip-flop, the spare flip-flops included (`Spare cells`_). Eight chains are stitched by
+placement: chains 0 to 6 on ``core_clk`` with 384 or 385 flip-flops each and chain 7 on ``axi_clk`` with 148, 2,840
+in all, so no chain mixes clock domains and no lockup latch is needed. Each chain starts and ends at registers next to
+its south pins. ``scan_en`` selects shift and is also the test enable of every clock gate. Clock gates are the kit's
+``sg13g2_slgcp_1`` behind one wrapper. Registers that load once per crossing are gated by their crossing token, and
+configuration registers by their load condition. Every gate's enable includes the registered reset of its domain,
+because a synchronous reset reaches no register whose clock is stopped. Each staging field, LINK_MASK included, has
+its own gate, enabled by its write strobe or the AXI reset. The core set shares one gate, and the peak finder's copy
+of the link mask shares the gate of its threshold copies.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its south pin. The tree of ``core_clk`` clocks 2,692 flip-flops, their clock gates and
+the ``A_CLK`` and ``B_CLK`` pins of the eight banks, and the tree of ``axi_clk`` clocks 148 flip-flops and their
+gates. Both count the spare flip-flops and clock gates among their sinks. A leaf drives at most eight clock pins, the
+fanout limit of the kit's Liberty.
+
+The core tree is balanced over one group: the registers and bank clock pins of ``core_clk``, the read registers
+aside. The group's skew must stay within 0.15 ns at both corners on the extracted wires of the final layout, with
+each insertion taken midway between early and late arrival, which removes the derates. The finish stage stops when
+the skew passes this limit at either corner.
+
+The tree builder balances for skew alone, without regard to the data paths, on wire estimates that follow the
+platform's extraction rules. The platform's layer values put the resistance of a clock wire on Metal4 and Metal5 at
+about three times the extracted figure (2.49 ohm/um and 0.145 fF/um, against 0.6 to 0.8 ohm/um and 0.12 to
+0.13 fF/um extracted), so a tree balanced on those values is skewed once extracted. The placement estimates still
+leave some leaves 50 to 100 ps early or late once their wires are routed, so the global-route stage balances the core
+tree again on its global routes, which extraction follows to within a few picoseconds. A leaf whose registers lie
+more than 40 ps from the group's median at the slow corner gets a larger driver when late, and a smaller driver or a
+buffer ahead of its driver when early, in up to three rounds. This is done before detailed routing, so no routed wire
+has to be held.
+
+A read register must be clocked no earlier than its bank (see `Memories`_). Each takes its lead from one delay cell
+ahead of its clock pin, an ``sg13g2_dlygate4sd1_1`` that is replaced in place by the ``sd2`` or ``sd3`` cell where
+its registers are still early. Delay cells are never stacked. The tree stage places them for a lead of 0.1 ns and
+restores 0.05 ns after its repairs, and stops if a read register leads its bank. The routing stage restores 0.05 ns
+again on the extracted wires of the first detailed route, and the final timing report gives each bank's least lead
+(0.057 ns or more on the final layout).
+
+``make clock-report`` gives insertion and skew by group at both corners and sets them beside those of release 1.0,
+where 96 read registers sat behind stacks of two to four buffers. On the final layout of release 2.0:
+
+=================================================  ============  ============
+Core tree, extracted wires                         Release 1.0   Release 2.0
+=================================================  ============  ============
+registers and bank clock pins in the group         2,370         2,452
+skew of the group, slow corner                     0.197 ns      0.090 ns
+skew of the group, fast corner                     0.068 ns      0.074 ns
+=================================================  ============  ============
 
 Memories
 --------
@@ -295,8 +339,8 @@ uncertainty and derate, which the flow meets with delay cells on the driven pins
 Floorplan
 ---------
 
-The die is 1,716.48 x 1,144.08 um (1,963,790 um2), a 3:2 rectangle fixed at RTL freeze (see `Outline`_). The two SRAM
-columns take the west 1,419 um, and each plane's four banks face one horizontal channel.
+The die is 1,716.48 x 1,144.08 um (1,963,790 um2), a 3:2 rectangle fixed at the first RTL freeze (see `Outline`_). The
+two SRAM columns take the west 1,419 um, and each plane's four banks face one horizontal channel.
 
 =====================  ==========  ==========  ===========  ==================================
 Rows, north to south   West        East        Orientation  Pins face
@@ -322,6 +366,85 @@ process and total-dose monitor. Signals use Metal1 to Metal5. The power grid use
 TopMetal1 straps, crosses the banks' Metal4 supply pins with Metal5, and offers its pins on TopMetal1. TopMetal2
 belongs to the chip.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a late fix can be made on the metal and via layers alone. They take no part in
+the function. The layout stage ``4_spares`` creates them after global placement in 37 clusters at planned places,
+and they are legalized with the function's cells. The cells of a cluster suit the fixes that this block can expect:
+a configuration bit or field with its hold padding, a gate or a mask on a strip or a flag, a changed comparison and a
+select.
+
+======================================================  ==========  ============================================
+Cells (``sg13g2_``)                                     Each        Use in a fix
+======================================================  ==========  ============================================
+``sdfrbpq_1``, the design's scan flip-flop              2           a new register or configuration bit
+``slgcp_1``, the design's clock gate                    1           the gated clock of new registers
+``nand2_1``, ``nor2_1``                                 3           gates and masks
+``nor2b_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``      2           masks and changed comparisons
+``mux2_1``                                              2           a select
+``inv_1``, ``buf_2``                                    2           polarity and drive
+``dlygate4sd3_1``                                       2           hold padding of a new register
+``buf_4``                                               1           the leaf buffer of a new gated clock
+``tielo``, ``tiehi``                                    6 and 1     constant inputs of the cluster's spares
+======================================================  ==========  ============================================
+
+A cluster thus holds 26 spare cells of 397 um2 and 7 tie cells of 51 um2.
+
+=================================================  ======  ==========
+Spares of the layout                               Cells   Area (um2)
+=================================================  ======  ==========
+spare cells, 37 clusters of 26                     962     14,702
+tie cells of the spares, 7 a cluster               259     1,880
+spares in all, 4.4% of the placed cell area        1,221   16,582
+=================================================  ======  ==========
+
+Ten clusters stand along the middle of each channel, about 155 um apart in its west two thirds and 117 um apart in
+its east third, where the per-group selection packs the logic closer. Eight stand in two rows of four across the
+south end of the logic column, beside the AXI registers and the configuration copies. Nine more stand up the logic
+column, two a row about 190 um apart, and the top row, level with the keep-out, holds one cluster west of it. Every
+cluster keeps 20 um from the banks' pin strips, the port pins and the keep-out. With the spares the placed cells fill
+the rows of each region as below, under the floorplan check's bound of 75%.
+
+==============  ==============  ================
+Region          With spares     Without spares
+==============  ==============  ================
+X channel       70.6%           67.1%
+Y channel       70.1%           66.5%
+logic column    69.8%           67.1%
+overall         70.0%           67.0%
+==============  ==============  ================
+
+The spare check (``make check-spares``) counts the clusters and their cells, and measures for each type of spare the
+largest distance from a logic cell to the nearest spare of that type. It fails above 150 um, and on the final layout
+the largest distance is 122 to 131 um. One new 8-bit field with its staging register and core-set copy needs 16 spare
+flip-flops within 150 um of the AXI registers and configuration copies, 8 of them on ``axi_clk``, and the check
+counts 21 there, 8 on ``axi_clk``.
+
+Every spare flip-flop and clock gate is clocked, by ``axi_clk`` in the four clusters nearest the AXI registers and by
+``core_clk`` in the others, and the tree builder gives its clock pin a leaf like any register's. An unclocked register
+would stop the flow's constraint check and sign-off's, and a fix that needs a clock would find no leaf with room.
+Every spare flip-flop is a scan flip-flop in a chain of its own clock with its scan enable on ``scan_en``, so the scan
+flush covers it and a register that a fix adds has full scan. The spare clock gate takes ``scan_en`` as its test
+enable, as every clock gate does. Every other input is held inactive: ``D`` and ``GATE`` low, ``RESET_B`` high and
+every input of the gates low. The cluster's own tie cells drive these constants under the rule of the design
+(`Budgets`_, Tie cells). The outputs are left open, except that the output of a spare flip-flop drives the scan input
+of the next one in its chain. The gates, tie cells and tie nets are set dont_touch, so that the repairs leave them as
+built, and the flip-flops and the clock gate are left free, because the tree builder must connect their clock pins.
+
+A spare is named ``spare_<NN>_<cell>_<k>``, with its cluster ``NN`` and ``k`` counting the cells of one type in the
+cluster (``spare_07_nand2_1_2``). The tie nets are ``spare_<NN>_low_<k>`` and ``spare_<NN>_high_<k>``. The hand-off
+lists every spare cell with its cell type, placement, orientation and clock port (``spares.txt``). The equivalence
+proof of the layout holds ``scan_en`` at 0 and ties every scan data pin low, so the spare flip-flops have no
+counterpart in the RTL and the proof reads none of them. The sign-off configuration has no entry for the spares.
+
+A fix takes the cells it needs from the nearest clusters. It moves their inputs from the tie nets to the logic and
+wires their outputs, on the metal and via layers alone. A spare flip-flop that becomes a register keeps its clock
+leaf and its place in the chain, and only its ``D`` pin and the loads of its output change. New registers take their
+gated clock from the spare clock gate, whose ``GATE`` takes the enable, and from the ``buf_4`` where they need a leaf
+of their own. The delay cells pad the hold of a field copied from ``axi_clk`` to ``core_clk``, which a bare wire
+misses at the fast corner.
+
 Budgets
 -------
 
@@ -343,7 +466,8 @@ Tie cells
    pull-down of ``sg13g2_tielo`` (0.88 um) is wider than the inverter's (0.74 um), so the same bound holds for it. A
    reset pin loads 4.8 fF and a wire 0.17 fF per um, so the Liberty fanout limit of eight pins binds first, and eight
    reset pins may spread over 700 um of wire. The flow gives each tie cell the eight nearest pins of its constant, or
-   fewer where the pins and the star wire from the first of them would pass 0.16 pF.
+   fewer where the pins and the star wire from the first of them would pass 0.16 pF. The tie cells of the spare
+   clusters follow the same rule.
 
 Static IR drop
    The block's share of the drop is 3% per rail. With about 100 mW in total the Metal5 and TopMetal1 straps keep the
@@ -352,10 +476,9 @@ Static IR drop
 Outline
 -------
 
-The RTL is frozen as committed in 502aeb1, and from then on a change to it is an ECO. The outline was fixed at that
-freeze so that the synthesized cells fill 52% of the area that the banks, their 12 um
-halos and the keep-out leave free. The frozen RTL synthesizes to 18,974 cells with 291,521 um2 of standard cells at
-the slow corner (``PEAK_SLOTS`` = 4, see `Size`_).
+The RTL was first frozen as committed in 502aeb1, and the outline was fixed at that freeze so that the synthesized
+cells fill 52% of the area that the banks, their 12 um halos and the keep-out leave free. The frozen RTL synthesizes
+to 18,974 cells with 291,521 um2 of standard cells at the slow corner (``PEAK_SLOTS`` = 4, see `Size`_).
 
 ================================================================  ==============
 Quantity                                                          um2
@@ -368,8 +491,23 @@ die, sum of the above                                             1,964,370
 
 A 3:2 rectangle of that area is 1,716.6 x 1,144.4 um. On the placement grid (0.48 um across, 0.42 um up) the die is
 1,716.48 x 1,144.08 um, or 1,963,790 um2, and the synthesized cells then fill 52.0% of the 560,128 um2 left free.
-The floorplan check recomputes this figure on every placed design. Placement adds scan flip-flops, port buffers,
-tie cells and repairs, which bring the placed cells to about 66% of the row area.
+The floorplan check recomputes this figure on every placed design and allows one point either way. Placement adds scan
+flip-flops, port buffers, tie cells and repairs, which bring the function's placed cells to about 67% of the row area,
+and the spare cells raise that to 70% (see `Spare cells`_).
+
+ECO 1, released as 1.2, added the link mask after this freeze as a patch to the RTL and a netlist patch to the layout.
+The next mask set starts from RTL, so release 2.0 takes the mask into the RTL, model, testbench and cases as their own
+text. This is a change of the RTL after the freeze, made for ECO 1, and the freeze moves to the commit that made it,
+eae72b3. From there on a change to the RTL is an ECO. Nothing else in the RTL changed. The 17 cases of release 2.0
+were compared once with those that release 1.2's patched model regenerates, and they are the same byte for byte,
+trigger words and AXI read data included. CI compares the trigger words of every release 1.0 case, in which the link
+mask is 0, with those of release 1.0 (``make release-1.0-cases``).
+
+The outline stays that of the first freeze, and the bank places and orientations, the channels, the keep-out, the
+grid and the pins are those of release 1.0, so the chip's floorplan takes release 2.0 in place of release 1.2. The
+RTL of release 2.0 synthesizes to 295,260 um2 of standard cells, 52.7% of the free area. ``make check-pins`` compares
+every pin of the hand-off abstract of release 2.0 with a list of the pins of release 1.2, generated from its hand-off
+abstract.
 
 Size
 ----
@@ -379,9 +517,10 @@ that moves the size most, with 3 or 4 slots accepted and the throughput the same
 top of that range, so the count cannot be raised by the parameter, and no logic is added to reach a size. At 3 slots
 the synthesized netlist has 12,380 cells, further from the estimate.
 
-The table gives the plan beside the synthesized netlist at the slow corner. The units are counted in a second
-synthesis that keeps the modules, optimises across their borders all the same and then gives every cell to a module.
-A unit holds the top-level instances below and everything inside them, its own clock gates included:
+The table gives the plan beside the synthesized netlist of release 1.0, which has no link mask, at the slow corner.
+The units are counted in a second synthesis that keeps the modules, optimises across their borders all the same and
+then gives every cell to a module. A unit holds the top-level instances below and everything inside them, its own
+clock gates included:
 
 * link capture: ``u_link_capture`` and the banks ``u_bank0`` to ``u_bank7``
 * peak finder: ``u_peak_finder``
@@ -414,16 +553,28 @@ because the two runs map the logic near the borders a little differently. The se
 inside the banks to spread the constant inputs of the SRAMs, where the flat netlist drives all of them from one pair
 of tie cells. These buffers exist in no netlist of the flow and are left out of the table.
 
-Layout adds cells but no registers. The final layout holds 22,496 placed cells and 23,925 routed cells, both with
-the eight banks and without fill cells (commit 8c00102, run signoff_closure). The additions are tie cells, one for
-up to eight tied pins, buffers and delay cells of timing repair, port buffers and the clock trees. The planned size
-is therefore restated as about 19,000 synthesized and 24,000 routed cells at 4 slots, below the requirements'
-estimate of 31,000. ``make synth-units`` writes the unit counts, and the run record *Cell count by unit* gives each
-figure by cell type.
+The link mask adds 24 flip-flops and one clock gate. The LINK_MASK staging register and its core-set field hold 16
+of them, with the new gate, in the AXI registers and configuration copies, and the peak finder's copy holds the other
+8. The mask also gates the 288 strip bits at the inputs of the peak test (256 of the held group and 32 of the
+neighbors). ``make synth-units`` writes the unit counts, and the run record *Cell count by unit* gives each figure of
+release 1.0 by cell type.
 
-The figures of this section are those of release 1.0. The link mask of release 1.1 adds 24 flip-flops and one clock
-gate. The LINK_MASK staging register and its core-set field hold 16 of them, with the new gate, in the AXI registers
-and configuration copies, and the peak finder's copy holds the other 8. The mask also gates the 288 strip bits at the
-inputs of the peak test (256 of the held group and 32 of the neighbors). Release 1.1 synthesizes to 19,565 cells and
-routes to 24,371 (run eco1_closure), because its layout ECO replaces the whole peak test (run record *ECO 1, link
-mask*).
+Layout adds tie cells, one for up to eight tied pins, buffers and delay cells of timing repair, port buffers and the
+clock trees, but no register of the function. It also adds the spare cells, which the table below keeps apart from
+the function's cells. Cell counts hold the eight banks and leave out fill cells. The figures of release 1.0 are those
+of its final layout (commit 8c00102, run signoff_closure), and those of release 2.0 of its layout of run base2_final.
+
+==============================================  ==============  ==========================
+Figure                                          Release 1.0     Release 2.0
+==============================================  ==============  ==========================
+synthesized cells                               18,974          19,573
+synthesized registers                           2,742           2,766
+clock gates                                     21              22
+synthesized cell area at slow (um2)             291,521         295,260
+placed cells of the function                    22,496          22,837
+routed cells of the function                    23,925          24,639
+spare cells and their ties                      none            1,221, of 16,582 um2
+==============================================  ==============  ==========================
+
+The size of release 2.0 is thus about 19,600 synthesized and 25,000 routed cells of the function at 4 slots, below
+the requirements' estimate of 31,000.
