@@ -38,3 +38,15 @@ eco12_trial4,final,0.236,0.000,0.111,0,0,,Keep-outs of 1 um beside clock wires o
 eco12_final,final,0.235,0.000,0.108,0,0,,New reset and scan-enable buffers on the copy with most slack: s14_ -0.019 ns and s4_ -0.058 ns against release 1.0. Layout of the release 1.2 records; two builds gave the same DEF
 eco12_closure,signoff,0.221,0.000,0.118,0,0,1963790,ECO 1 at its cut points: whole sign-off with --record on the layout of commit d0b8e73. 28 checks passed; drc and lvs failed on a GDS that a build beside the run was rewriting and passed on the current GDS (drc and lvs alone). 515 cells added and 1346 nets rerouted. Power 94.7 mW. IR drop 0.090% on VSS. Area is the die
 release_1.2,signoff,0.221,0.000,0.118,0,0,1963790,make signoff from a fresh clone of commit b224103 in 2921 s: both layouts to GDS (each equal to the project's) and every project check on each passed; SIGNOFF PASS pzr with 29 checks and SIGNOFF PASS pzr-eco1 with 30 checks including record. Figures are those of pzr-eco1. Area is the die
+base2_old_tree,final,0.227,0.000,0.118,0,0,,Release 2.0 netlist without spares through the tree stage of release 1.0: core tree skew over registers and bank clock pins (read registers aside) 0.158 ns slow and 0.080 ns fast on extracted wires
+base2_rules,final,0.203,0.000,0.098,0,0,,As base2_old_tree with the tree stage's estimates taken from the extraction rules: skew 0.159 ns slow and 0.086 ns fast; the tree builder spends the skew on the data paths
+base2_skew_only,final,0.179,0.000,0.116,0,0,,As base2_old_tree with the tree built for skew alone (-no_timing) on the platform's wire values: skew 0.210 ns slow and 0.064 ns fast
+base2_rules_skew_only,final,0.149,0.000,0.108,0,0,,Extraction-rule estimates and a tree built for skew alone: skew 0.117 ns slow and 0.077 ns fast; insertion 0.4 ns later
+base2_rules_skew80,final,0.138,0.000,0.123,0,0,,Extraction-rule estimates and a timing-driven tree with an 80 ps skew limit: skew 0.143 ns slow and 0.072 ns fast. Not taken
+base2_delay_cells,final,0.141,0.000,0.138,0,0,,As base2_rules_skew_only with one delay cell ahead of each read register in place of stacked buffers: skew 0.121 ns slow and 0.076 ns fast; every read register behind one cell
+base2_spares,final,0.140,0.000,0.104,0,0,,As base2_delay_cells with the 37 spare clusters: the finish stage stopped on a skew of 0.172 ns slow (0.098 ns fast); global routes read 0.176 ns and the tree stage's estimates 0.134 ns
+base2_tree_repair,final,,,,0,0,,The tree repair of the placer on the global routes (repair_clock_tree -no_timing -max_skew 0.08): skew 0.149 ns slow and 0.093 ns fast; it counted the read registers' deliberate lead as skew. Not taken; its slacks were not kept
+base2_final,final,0.156,0.000,0.106,0,0,,The core tree balanced again on its global routes (25 leaves resized or delayed in the first round): skew 0.090 ns slow and 0.074 ns fast. The layout of release 2.0
+base2_axi_balance,final,0.151,0.000,0.105,0,0,,As base2_final with the axi_clk tree balanced the same way: axi_clk skew 0.136 ns slow against 0.106 ns. Not taken
+base2_signoff_trial,signoff,0.193,0.000,0.121,0,0,1963790,make signoff on base2_final: every project check passed with its failing case and 29 sign-off checks passed; record failed on the figures of release 1.0 (cell area 396630 um2 and wire length 1.485 m against 373153 and 1.435 m). Area is the die
+base2_record,signoff,0.193,0.000,0.121,0,0,1963790,Whole sign-off with --record on the layout of base2_final: SIGNOFF PASS pzr with 29 checks, the figures of release 2.0 recorded in runs/signoff.csv. Power 95.3 mW. IR drop 0.084% on VSS. Area is the die

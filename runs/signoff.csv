@@ -4,19 +4,19 @@ pzr,bench_interval_cycles_max,3
 pzr,bench_interval_cycles_min,3
 pzr,bench_latency_cycles_max,14
 pzr,bench_latency_cycles_min,14
-pzr,cell_area_um2,373153
+pzr,cell_area_um2,396626
 pzr,core_area_um2,1.91621e+06
 pzr,die_area_um2,1.96379e+06
 pzr,excepted_endpoints,0
 pzr,exceptions,1
-pzr,hold_slack_ns,0.10187
+pzr,hold_slack_ns,0.121231
 pzr,latency_spread_cycles,0
 pzr,period_ns,8.3167
-pzr,power_mw,94.5631
-pzr,setup_slack_ns,0.223507
-pzr,synth_cells,18966
-pzr,timed_endpoints,14767
-pzr,wire_length_um,1.43477e+06
+pzr,power_mw,95.294
+pzr,setup_slack_ns,0.193333
+pzr,synth_cells,19565
+pzr,timed_endpoints,15149
+pzr,wire_length_um,1.48476e+06
 pzr-eco1,bench_crossings,2062
 pzr-eco1,bench_interval_cycles_max,3
 pzr-eco1,bench_interval_cycles_min,3
