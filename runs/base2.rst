@@ -110,7 +110,7 @@ and the third found nothing to do::
 
 The balance runs before detailed routing, so no routed wire is held or moved for it. ``make finish-skew-fails``
 puts a delay cell ahead of one pairing register's clock in a copy of the routed design, routes it, and shows the
-finish stage stop at 0.683 ns. Two other tries were dropped. laypnr's own tree repair on the global routes
+finish stage stop at 0.650 ns. Two other tries were dropped. laypnr's own tree repair on the global routes
 (``repair_clock_tree -no_timing -max_skew 0.08``) judged the tree with the read registers in it, took their
 deliberate lead for skew, and left the group at 0.149 ns. Balancing the ``axi_clk`` tree the same way raised its
 skew from 0.106 to 0.136 ns at the slow corner, because its few leaves sit near the median and the buffers added
