@@ -5,8 +5,8 @@ SIM_CMD ?= poppy
 EQUIV_CMD ?= eqcheck
 TCLSH ?= tclsh
 
-# wire estimates of the tree stage from the extraction rules
-export PNR_ESTIMATE_HOOK := $(abspath tools/estimate_hook.tcl)
+# wire estimates and tree builder of the tree stage
+export PNR_TREE_HOOK := $(abspath tools/tree_hook.tcl)
 
 THREADS ?= 4
 BUILD ?= build
