@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 # on wire estimates taken from the extraction rules, because the layer values of the platform put the clock wires'
 # resistance at three times what extraction gives on Metal4 and Metal5. It is built for skew alone, without
 # looking at the data paths, since skew spent on timing left the gated branches 50 ps behind the rest.
-source $::env(PNR_ESTIMATE_HOOK)
+source $::env(PNR_TREE_HOOK)
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2 -no_timing
+build_clock_trees 8 0.15 0.2
 
 # no clock port drives registers without a buffer
 foreach port {core_clk axi_clk} {

@@ -19,7 +19,7 @@ global_route -congestion_report_file $build/8_grt.congestion.rpt
 # core tree balanced on its global routes, which extraction follows to within a few picoseconds
 source [file dirname [info script]]/bank_clocks.tcl
 source [file dirname [info script]]/clock_balance.tcl
-source $::env(PNR_ESTIMATE_HOOK)
+source $::env(PNR_TREE_HOOK)
 for {set round 0} {$round < 3} {incr round} {
     global_route -start_incremental
     estimate_parasitics -global_routing

@@ -69,7 +69,7 @@ Run                      Tree                                                   
 release 1.0              timing-driven, the platform's wire values                    0.197      0.068      0.224
 base2_old_tree           as release 1.0, release 2.0 netlist                          0.158      0.080      0.227
 base2_rules              wire estimates from the extraction rules                     0.159      0.086      0.203
-base2_skew_only          built for skew alone (``-no_timing``), platform's values     0.210      0.064      0.179
+base2_skew_only          built for skew alone, platform's values                      0.210      0.064      0.179
 base2_rules_skew_only    both                                                         0.117      0.077      0.149
 base2_rules_skew80       extraction rules, timing-driven, skew limit 80 ps             0.143      0.072      0.138
 base2_delay_cells        as base2_rules_skew_only, one delay cell a read register     0.121      0.076      0.141
@@ -110,9 +110,9 @@ and the third found nothing to do::
 
 The balance runs before detailed routing, so no routed wire is held or moved for it. ``make finish-skew-fails``
 puts a delay cell ahead of one pairing register's clock in a copy of the routed design, routes it, and shows the
-finish stage stop at 0.650 ns. Two other tries were dropped. laypnr's own tree repair on the global routes
-(``repair_clock_tree -no_timing -max_skew 0.08``) judged the tree with the read registers in it, took their
-deliberate lead for skew, and left the group at 0.149 ns. Balancing the ``axi_clk`` tree the same way raised its
+finish stage stop at 0.650 ns. Two other tries were dropped. The placer's own tree repair on the global routes, for skew
+alone with an 80 ps limit, judged the tree with the read registers in it, took their deliberate lead for skew, and
+left the group at 0.149 ns. Balancing the ``axi_clk`` tree the same way raised its
 skew from 0.106 to 0.136 ns at the slow corner, because its few leaves sit near the median and the buffers added
 more than they evened out.
 

@@ -45,9 +45,9 @@ base2_rules_skew_only,final,0.149,0.000,0.108,0,0,,Extraction-rule estimates and
 base2_rules_skew80,final,0.138,0.000,0.123,0,0,,Extraction-rule estimates and a timing-driven tree with an 80 ps skew limit: skew 0.143 ns slow and 0.072 ns fast. Not taken
 base2_delay_cells,final,0.141,0.000,0.138,0,0,,As base2_rules_skew_only with one delay cell ahead of each read register in place of stacked buffers: skew 0.121 ns slow and 0.076 ns fast; every read register behind one cell
 base2_spares,final,0.140,0.000,0.104,0,0,,As base2_delay_cells with the 37 spare clusters: the finish stage stopped on a skew of 0.172 ns slow (0.098 ns fast); global routes read 0.176 ns and the tree stage's estimates 0.134 ns
-base2_tree_repair,final,,,,0,0,,The tree repair of the placer on the global routes (repair_clock_tree -no_timing -max_skew 0.08): skew 0.149 ns slow and 0.093 ns fast; it counted the read registers' deliberate lead as skew. Not taken; its slacks were not kept
+base2_tree_repair,final,,,,0,0,,The tree repair of the placer on the global routes, for skew alone with an 80 ps limit: skew 0.149 ns slow and 0.093 ns fast; it counted the read registers' deliberate lead as skew. Not taken; its slacks were not kept
 base2_final,final,0.156,0.000,0.106,0,0,,The core tree balanced again on its global routes (25 leaves resized or delayed in the first round): skew 0.090 ns slow and 0.074 ns fast. The layout of release 2.0
 base2_axi_balance,final,0.151,0.000,0.105,0,0,,As base2_final with the axi_clk tree balanced the same way: axi_clk skew 0.136 ns slow against 0.106 ns. Not taken
 base2_signoff_trial,signoff,0.193,0.000,0.121,0,0,1963790,make signoff on base2_final: every project check passed with its failing case and 29 sign-off checks passed; record failed on the figures of release 1.0 (cell area 396630 um2 and wire length 1.485 m against 373153 and 1.435 m). Area is the die
 base2_record,signoff,0.193,0.000,0.121,0,0,1963790,Whole sign-off with --record on the layout of base2_final: SIGNOFF PASS pzr with 29 checks, the figures of release 2.0 recorded in runs/signoff.csv. Power 95.3 mW. IR drop 0.084% on VSS. Area is the die
-release_2.0,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 4478fe2 in 1606 s: the layout to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
+release_2.0_first,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 4478fe2 in 1606 s: the layout to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
