@@ -1,14 +1,20 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit 4478fe2, tagged ``v2.0``: the design built from RTL that holds the link mask, with 37 spare
+Release 2.0 is commit a126816, tagged ``v2.0``: the design built from RTL that holds the link mask, with 37 spare
 clusters and the core tree balanced on extracted wires (run record *Release 2.0, the next base*). It replaces release
 1.2 as the hand-off. It was built by one command, ``make signoff``, in a fresh clone of that commit with no build
-folder and an empty home folder. The command synthesized the RTL, built the layout to GDS, ran the project's checks
-with their failing cases, built and read back the hand-off views and ran the sign-off command. It ended with status 0
-after 1,606 s (27 minutes), at the Makefile's thread counts (8 for the layout, 4 for synthesis and the simulators'
-builds, 8 for the sign-off command). The DRC step took 1,293 s of it. The clone's ``10_final.def`` equals, byte for
-byte, that of the project's own tree, on which run base2_record recorded the figures.
+folder and an empty home folder (run release_2.0). The command synthesized the RTL, built the layout to GDS, ran the
+project's checks with their failing cases, built and read back the hand-off views and ran the sign-off command. It
+ended with status 0 after 1,786 s (30 minutes), at the Makefile's thread counts (8 for the layout, 4 for synthesis
+and the simulators' builds, 8 for the sign-off command). The DRC step took 1,482 s of it. The clone's
+``10_final.def`` equals, byte for byte, that of the project's own tree, on which run base2_record recorded the
+figures.
+
+An earlier build of commit 4478fe2 in the same way (run release_2.0_first) also passed, in 1,606 s, with the same
+figures. The release moved to commit a126816 because the tree builder's own options had stood in the tree stage's
+script. They now sit in the tools hook, which the stage calls with its settings, and the layout is unchanged: the
+DEF of either build is byte for byte the other's.
 
 Function
 --------
@@ -31,16 +37,16 @@ Sign-off
 
 ::
 
-    PASS  bench        16 of 16 items passed, 19 s
-    PASS  equiv        6 of 6 items passed, 104 s
-    PASS  slack        30 of 30 items passed, 129 s
-    PASS  clocks       16 of 16 items passed, 236 s
-    PASS  constrained  19 of 19 items passed, 235 s
-    PASS  ir           2 of 2 items passed, 378 s
-    PASS  rtl          6 of 6 items passed, 414 s
-    PASS  mutants      2 of 2 items passed, 425 s
-    PASS  lvs          10 of 10 items passed, 534 s
-    PASS  drc          3 of 3 items passed, 1293 s
+    PASS  bench        16 of 16 items passed, 22 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  slack        30 of 30 items passed, 175 s
+    PASS  clocks       16 of 16 items passed, 268 s
+    PASS  constrained  19 of 19 items passed, 268 s
+    PASS  rtl          6 of 6 items passed, 337 s
+    PASS  ir           2 of 2 items passed, 466 s
+    PASS  mutants      2 of 2 items passed, 476 s
+    PASS  lvs          10 of 10 items passed, 666 s
+    PASS  drc          3 of 3 items passed, 1482 s
     PASS  goals        7 of 7 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS pzr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults

@@ -51,3 +51,4 @@ base2_axi_balance,final,0.151,0.000,0.105,0,0,,As base2_final with the axi_clk t
 base2_signoff_trial,signoff,0.193,0.000,0.121,0,0,1963790,make signoff on base2_final: every project check passed with its failing case and 29 sign-off checks passed; record failed on the figures of release 1.0 (cell area 396630 um2 and wire length 1.485 m against 373153 and 1.435 m). Area is the die
 base2_record,signoff,0.193,0.000,0.121,0,0,1963790,Whole sign-off with --record on the layout of base2_final: SIGNOFF PASS pzr with 29 checks, the figures of release 2.0 recorded in runs/signoff.csv. Power 95.3 mW. IR drop 0.084% on VSS. Area is the die
 release_2.0_first,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 4478fe2 in 1606 s: the layout to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
+release_2.0,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit a126816 in 1786 s: the layout to GDS (DEF equal to the project's and to that of release_2.0_first) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
