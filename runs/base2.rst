@@ -5,7 +5,7 @@ Release 2.0 is built from RTL that holds the link mask of ECO 1 as its own text.
 releases 1.0 and 1.2, adds spare cells for a later fix on the metal layers alone, and balances the core clock tree
 so that its registers and bank clock pins, the read registers aside, end within 0.15 ns of each other at both
 corners on the extracted wires. The figures below come from the layout of run base2_final, built by the flow of
-commit 6c16c4c, which the later commits leave unchanged and which repeats it exactly at eight layout threads, and
+commit 6c16c4c, whose layout the later commits leave byte for byte unchanged at eight layout threads, and
 the sign-off figures from the run with ``--record`` on that layout (run base2_record).
 
 Spare cells
