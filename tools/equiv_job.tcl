@@ -25,6 +25,34 @@ proc copy_netlist {from to scan} {
     expr {$scan ? $tied : 0}
 }
 
+# spare flip-flops that a metal fix made into registers take the register names of the golden netlist, in the
+# candidate's copy alone, since the checker pairs registers by name
+proc rename_registers {golden candidate map_file} {
+    set channel [open $golden]
+    set golden_text [read $channel]
+    close $channel
+    set channel [open $candidate]
+    set text [read $channel]
+    close $channel
+    set channel [open $map_file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    foreach line $lines {
+        lassign $line instance register
+        set pattern "\\\\([string map {. \\. [ \\[ ] \\]} $register]\\\$\[A-Za-z0-9_\]+_) "
+        set names [lsort -unique [lmap {match name} [regexp -all -inline $pattern $golden_text] {set name}]]
+        if {[llength $names] != 1} { error "$register names [llength $names] registers in $golden" }
+        if {[regsub -all "(\\s)${instance}(\\s+\\()" $text "\\1\\\\[lindex $names 0] \\2" text] != 1} {
+            error "no instance $instance in $candidate"
+        }
+        puts "paired $instance with [lindex $names 0]"
+    }
+    set channel [open $candidate w]
+    puts -nonewline $channel $text
+    close $channel
+    llength $lines
+}
+
 # the checker refuses linked paths and inputs in its own folder
 set work [file normalize $work]
 set inputs [file join $work inputs]
@@ -53,6 +81,10 @@ switch -- $kind {
         if {[copy_netlist $candidate $inputs/netlist.v $scan] == 0 && $scan} { error "no scan data pin in $candidate" }
         puts $job "input_paths: \['inputs/golden.v', 'inputs/netlist.v'\]"
         puts $job "registers: paired"
+        if {[info exists ::env(EQUIV_MAP)] && $::env(EQUIV_MAP) ne ""} {
+            rename_registers $inputs/golden.v $inputs/netlist.v $::env(EQUIV_MAP)
+            puts $job "clock_gates: as_enables"
+        }
     }
     default {
         error "unknown kind $kind, rtl or layout"

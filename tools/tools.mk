@@ -69,6 +69,8 @@ synth-units: $(SYNTH_DIR)/pzr.v
 # Set EQUIV_NETLIST and EQUIV_SCAN before this file is included, since the rules below read them.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/pzr.v
 EQUIV_SCAN ?= 0
+EQUIV_MAP ?=
+export EQUIV_MAP
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_WALL ?= 1200
 
@@ -96,7 +98,7 @@ $(EQUIV_DIR)/rtl.proved: $(EQUIV_DIR)/rtl.sha256
 	$(call prove,rtl,$(EQUIV_DIR)/reference.v,$(SYNTH_DIR)/pzr.v,0)
 
 $(EQUIV_DIR)/layout.sha256: $(SYNTH_DIR)/pzr.v $(EQUIV_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_DIR)/pzr.v $(EQUIV_NETLIST) $(SLOW_LIBS) tools/equiv_job.tcl,$(shell $(EQUIV_CMD) --version) scan=$(EQUIV_SCAN))
+	$(call content_stamp,$(SYNTH_DIR)/pzr.v $(EQUIV_NETLIST) $(EQUIV_MAP) $(SLOW_LIBS) tools/equiv_job.tcl,$(shell $(EQUIV_CMD) --version) scan=$(EQUIV_SCAN))
 
 $(EQUIV_DIR)/layout.proved: $(EQUIV_DIR)/layout.sha256
 	$(call prove,layout,$(SYNTH_DIR)/pzr.v,$(EQUIV_NETLIST),$(EQUIV_SCAN))
