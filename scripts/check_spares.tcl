@@ -15,10 +15,11 @@ set cluster_cells {
 }
 # every logic cell has a cluster within about 150 um, the cluster pitch along the channels
 set reach_max 150.0
-# one new 8-bit field, staged on axi_clk and copied on core_clk
+# unused flip-flops beside the configuration registers, in all and on axi_clk
+# Release 2.0 keeps 16 and 8 for one new 8-bit field with its staging and core-set copies. A release that has used
+# some of them gives its own reserve in SPARE_RESERVE (15 and 7 for 2.1).
 set register_reach 150.0
-set near_flops_min 16
-set near_axi_flops_min 8
+set reserve [expr {[info exists ::env(SPARE_RESERVE)] ? $::env(SPARE_RESERVE) : "16 8"}]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -29,6 +30,11 @@ proc fail {topic message} {
     incr failures
 }
 proc pass {topic message} { puts "ok   $topic: $message" }
+if {![regexp {^\s*(\d+)\s+(\d+)\s*$} $reserve -> near_flops_min near_axi_flops_min]} {
+    fail reserve "SPARE_RESERVE is '$reserve', not the flip-flops in all and on axi_clk"
+    puts "spare check: $failures failures"
+    exit 1
+}
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $::dbu}]
@@ -86,6 +92,32 @@ if {[dict size $clusters] != $clusters_planned} {
     pass clusters "$clusters_planned clusters of $cells_per_cluster cells and their ties"
 }
 
+# spares in use
+set used {}
+set gates 0
+dict for {name spare} $spares {
+    lassign $spare inst cluster cell
+    if {[regexp {^tie(hi|lo)$} $cell]} continue
+    incr gates
+    set pins [spare_use $inst $cluster]
+    if {[llength $pins]} { dict set used $name $pins }
+}
+puts [format "used spares: %d of %d" [dict size $used] $gates]
+if {[dict size $used]} {
+    puts [format "  %-7s %-24s %-14s %s" cluster spare cell "nets on the signal pins, * where in use"]
+}
+foreach name [lsort -dictionary [dict keys $used]] {
+    lassign [dict get $spares $name] inst cluster cell
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [expr {[$iterm getNet] eq "NULL" ? "open" : [[$iterm getNet] getName]}]
+        lappend nets "$pin=$net[expr {[dict exists [dict get $used $name] $pin] ? {*} : {}}]"
+    }
+    puts [format "  %-7s %-24s %-14s %s" $cluster $name $cell [join [lsort $nets] " "]]
+}
+
 # reach of each spare type
 # Logic cells are binned on a 40 um grid. A bin's bound is the distance from its centre to the nearest spare plus
 # its half diagonal, and only bins whose bound passes the worst distance so far are measured cell by cell.
@@ -104,9 +136,9 @@ set half_diagonal [expr {$bin_size / sqrt(2)}]
 dict for {cell count} $cluster_cells {
     set places {}
     dict for {name spare} $spares {
-        if {[lindex $spare 2] eq $cell} { lappend places {*}[centre [lindex $spare 0]] }
+        if {[lindex $spare 2] eq $cell && ![dict exists $used $name]} { lappend places {*}[centre [lindex $spare 0]] }
     }
-    if {![llength $places]} { fail reach "no $cell spare"; continue }
+    if {![llength $places]} { fail reach "no unused $cell spare"; continue }
     set bounds {}
     dict for {bin members} $bins {
         lassign $bin column row
@@ -128,7 +160,7 @@ dict for {cell count} $cluster_cells {
         }
     }
     lassign $farthest x y name
-    set text [format "%-14s %3d spares, farthest logic cell %.0f um away (%s at %.0f %.0f)" \
+    set text [format "%-14s %3d unused spares, farthest logic cell %.0f um away (%s at %.0f %.0f)" \
         $cell [expr {[llength $places] / 2}] $worst $name $x $y]
     if {$worst > $reach_max} {
         fail reach "$text, beyond $reach_max um"
@@ -180,8 +212,9 @@ dict for {register group} $groups {
 }
 dict for {group count} $bits { pass registers "$count flip-flops of the $group" }
 
-# spare flip-flops beside them, by clock
+# unused spare flip-flops beside them, by clock
 set near {core_clk 0 axi_clk 0}
+set near_used 0
 set clocked {core_clk 0 axi_clk 0}
 set untraced {}
 dict for {name spare} $spares {
@@ -190,19 +223,26 @@ dict for {name spare} $spares {
     set clock [clock_port [$inst findITerm CLK]]
     if {$clock ni {core_clk axi_clk}} { lappend untraced $name; continue }
     dict incr clocked $clock
-    if {$cell eq "sdfrbpq_1" && [llength $places] && [nearest {*}[centre $inst] $places] <= $register_reach} { dict incr near $clock }
+    if {$cell ne "sdfrbpq_1" || ![llength $places] || [nearest {*}[centre $inst] $places] > $register_reach} continue
+    if {[dict exists $used $name]} {
+        incr near_used
+    } else {
+        dict incr near $clock
+    }
 }
 if {[llength $untraced]} {
     fail clocks "[llength $untraced] spare registers without a path from core_clk or axi_clk, such as [lrange $untraced 0 2]"
 } else {
     pass clocks "spare flip-flops and clock gates: [dict get $clocked core_clk] on core_clk, [dict get $clocked axi_clk] on axi_clk"
 }
-set text [format "%d spare flip-flops within %.0f um of the configuration registers, %d on core_clk and %d on axi_clk" \
-    [expr {[dict get $near core_clk] + [dict get $near axi_clk]}] $register_reach [dict get $near core_clk] [dict get $near axi_clk]]
-if {[dict get $near core_clk] + [dict get $near axi_clk] < $near_flops_min || [dict get $near axi_clk] < $near_axi_flops_min} {
+set reserved [expr {[dict get $near core_clk] + [dict get $near axi_clk]}]
+set text [format "%d unused spare flip-flops within %.0f um of the configuration registers, %d on core_clk and %d on axi_clk" \
+    $reserved $register_reach [dict get $near core_clk] [dict get $near axi_clk]]
+append text ", $near_used more in use there"
+if {$reserved < $near_flops_min || [dict get $near axi_clk] < $near_axi_flops_min} {
     fail registers "$text, fewer than $near_flops_min in all or $near_axi_flops_min on axi_clk"
 } else {
-    pass registers $text
+    pass registers "$text, reserve $near_flops_min with $near_axi_flops_min on axi_clk"
 }
 
 if {$failures} {

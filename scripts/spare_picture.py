@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import struct
 import sys
 import zlib
 
-def_path, width, out_path = sys.argv[1:4]
-width = int(width)
+parser = argparse.ArgumentParser()
+parser.add_argument('def_path')
+parser.add_argument('width', type=int)
+parser.add_argument('out_path')
+parser.add_argument('lef_paths', nargs='+')
+parser.add_argument('--used', help='spare list whose used spares are marked in red, with a legend')
+arguments = parser.parse_args()
+def_path, width, out_path = arguments.def_path, arguments.width, arguments.out_path
 
 sizes = {}
-for path in sys.argv[4:]:
+for path in arguments.lef_paths:
     macro = None
     with open(path) as lef:
         for line in lef:
@@ -49,7 +56,8 @@ def fill(name, master, x, y, orient, colour, pad=0):
             pixels[3 * (line + column):3 * (line + column) + 3] = colour
 
 
-# banks, then cells, then the spares on top and a pixel wider, so that a cluster shows at 640 pixels
+# banks, then cells, then the spares on top and a pixel wider, so that a cluster shows at 640 pixels, and spares in
+# use two pixels wider
 spares = [cell for cell in cells if cell[0].startswith('spare_')]
 if not spares:
     sys.exit(f'spare_picture: no cell named spare_ in {def_path}')
@@ -59,8 +67,62 @@ for cell in cells:
 for cell in cells:
     if cell[1].startswith('sg13g2_') and not re.match(r'sg13g2_(fill|decap)', cell[1]) and not cell[0].startswith('spare_'):
         fill(*cell, b'\x70\x70\x70')
+used = set()
+if arguments.used:
+    with open(arguments.used) as spare_list:
+        rows = [line.split() for line in spare_list if line.strip() and not line.startswith('#')]
+    listed = {row[0] for row in rows}
+    used = {row[0] for row in rows if len(row) > 6 and row[6] == 'used'}
+    placed = {cell[0] for cell in spares}
+    if listed != placed:
+        sys.exit(f'spare_picture: {arguments.used} lists {len(listed)} spares, {def_path} places {len(placed)} '
+                 f'({len(listed ^ placed)} differ)')
 for cell in spares:
-    fill(*cell, b'\xff\xb0\x20', pad=1)
+    if cell[0] not in used:
+        fill(*cell, b'\xff\xb0\x20', pad=1)
+for cell in spares:
+    if cell[0] in used:
+        fill(*cell, b'\xff\x20\x20', pad=2)
+
+# legend under the layout, in a 5 by 8 pixel font drawn at twice its size
+glyphs = {
+    'a': '...........###.....#.#####...#.####.....', 'b': '#....#....####.#...##...##...#####......',
+    'c': '...........#####....#....#.....####.....', 'e': '...........###.#...#######.....###......',
+    'i': '..#........##....#....#....#...###......', 'k': '#....#....#..#.#.#..##...#.#..#..#......',
+    'l': '.##....#....#....#....#....#...###......', 'n': '..........####.#...##...##...##...#.....',
+    'p': '..........####.#...##...#####.#....#....', 'r': '..........#.##.##..##....#....#.........',
+    's': '...........#####.....###.....#####......', 'u': '..........#...##...##...##..##.##.#.....',
+    ' ': '.' * 40,
+}
+
+
+def dot(column, row, colour):
+    if 0 <= column < width and 0 <= row < height:
+        pixels[3 * (row * width + column):3 * (row * width + column) + 3] = colour
+
+
+if arguments.used:
+    scale, gap = 2, 6
+    strip = 8 * scale + 2 * gap
+    pixels += bytearray(b'\x18\x18\x18' * width * strip)
+    height += strip
+    column = gap
+    top = height - strip + gap
+    for label, colour in (('banks', b'\x4a\x5a\x8a'), ('cells', b'\x70\x70\x70'),
+                          ('spares', b'\xff\xb0\x20'), ('spares in use', b'\xff\x20\x20')):
+        for row in range(top + 2 * scale, top + 7 * scale):
+            for swatch in range(column, column + 5 * scale):
+                dot(swatch, row, colour)
+        column += 5 * scale + gap
+        for letter in label:
+            for index, mark in enumerate(glyphs[letter]):
+                if mark != '#':
+                    continue
+                for dy in range(scale):
+                    for dx in range(scale):
+                        dot(column + (index % 5) * scale + dx, top + (index // 5) * scale + dy, b'\xe0\xe0\xe0')
+            column += 6 * scale
+        column += 3 * gap
 
 raw = b''.join(b'\x00' + bytes(pixels[3 * width * row:3 * width * (row + 1)]) for row in range(height))
 
@@ -74,4 +136,4 @@ with open(out_path, 'wb') as out:
     out.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)))
     out.write(chunk(b'IDAT', zlib.compress(raw, 9)))
     out.write(chunk(b'IEND', b''))
-print(f'picture: {len(spares)} spares of {len(cells)} cells marked in {out_path}')
+print(f'picture: {len(spares)} spares of {len(cells)} cells marked, {len(used)} of them in use, in {out_path}')
