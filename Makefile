@@ -1,5 +1,21 @@
 BUILD ?= build
 
+# ECO 2 (needs_core) builds from a patched copy of the sources, in folders of its own
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ifneq ($(ECO),)
+RTL_SOURCES = $(sort $(wildcard $(ECO2_SRC)/rtl/*.v))
+RTL_DIR = $(ECO2_SRC)/rtl
+RESET_TB = $(ECO2_SRC)/tests/reset/reset_tb.sv
+SYNTH_DIR = $(ECO2_DIR)/synth
+PNR_DIR = $(ECO2_DIR)/pnr
+EQUIV_DIR = $(ECO2_DIR)/equiv
+RESET_DIR = $(ECO2_DIR)/reset
+SCAN_DIR = $(ECO2_DIR)/scan
+COMMITTED_STAGE_TABLE = runs/stage_table_eco2.rst
+SPARE_RESERVE = 15 7
+endif
+
 include tools/tools.mk
 
 PNR_THREADS ?= 8
@@ -27,6 +43,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+ifeq ($(ECO),)
 $(eval $(call pnr_stage,1_floorplan,floorplan.tcl,,$(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call pnr_stage,2_scan,scan_swap.tcl,1_floorplan))
 $(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
@@ -37,6 +54,17 @@ $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
+else
+# ECO 2 on the routed database of release 2.0
+# The cut script joins spare cells at the cut points that the patched rtl names, and the patch is proved against
+# the patched rtl before the touched nets are routed on Metal1 to Metal4 with every other net held.
+ECO_BASE ?= $(BUILD)/pnr
+export ECO_BASE_DB = $(abspath $(ECO_BASE))/10_final.odb
+ECO_ROUTE_INPUTS = flow/eco2_route_held.tcl flow/eco2_route_load.tcl flow/def_splice.py tools/route_hook.tcl
+
+$(eval $(call pnr_stage,e1_cut,eco2_cut.tcl,,$(ECO_BASE)/10_final.sha256 $(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,9_route,eco2_route.tcl,e1_cut,$(ECO_ROUTE_INPUTS) $(ECO2_DIR)/cut.proved))
+endif
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 
 .PHONY: floorplan place
@@ -168,6 +196,14 @@ stage-table-fails: $(STAGE_TABLE)
 
 # clock insertion and skew of every sink and port group, one corner a session, beside those of release 1.0
 CLOCK_REPORTS = $(PNR_DIR)/clock_report_slow.txt $(PNR_DIR)/clock_report_fast.txt
+ifeq ($(ECO),)
+CLOCK_REFERENCE = tests/release_1.0
+CLOCK_COMPARE =
+else
+# ECO 2 changes no clock net, so every group must keep its sinks, insertion and skew
+CLOCK_REFERENCE = $(BUILD)/pnr
+CLOCK_COMPARE = --release "release 2.0" --unchanged 0.005
+endif
 
 .PHONY: clock-report clock-report-fails
 $(PNR_DIR)/clock_report_%.txt: $(PNR_DIR)/10_final.odb scripts/clock_report.tcl flow/bank_clocks.tcl $(PNR_FUNC_SDC)
@@ -178,7 +214,7 @@ clock-report: $(CLOCK_REPORTS)
 	@for corner in slow fast; do \
 	    echo "$$corner:"; grep -E '^(all sinks|read registers  |other core registers|bank clock pins)' $(PNR_DIR)/clock_report_$$corner.txt; \
 	    grep "core tree skew $$corner" $(PNR_DIR)/10_final.timing.rpt; \
-	    python3 scripts/compare_clock_reports.py $$corner tests/release_1.0/clock_report_$$corner.txt \
+	    python3 scripts/compare_clock_reports.py $(CLOCK_COMPARE) $$corner $(CLOCK_REFERENCE)/clock_report_$$corner.txt \
 	        $(PNR_DIR)/clock_report_$$corner.txt > $(PNR_DIR)/clock_compare_$$corner.txt || { cat $(PNR_DIR)/clock_compare_$$corner.txt; exit 1; }; \
 	    cat $(PNR_DIR)/clock_compare_$$corner.txt; done
 
@@ -443,35 +479,129 @@ check-pins-fails: $(HANDOFF_DIR)/pzr.lef
 	@grep '^FAIL' $(BAD_PINS)/check.log
 	@echo "check-pins rejects the moved pin, as it must"
 
-# spare clusters: their cells, their reach over the logic and their flip-flops beside the configuration registers
+# spare clusters: their cells, the spares in use, the reach of the unused ones over the logic, and the unused
+# flip-flops beside the configuration registers against the release's reserve (in all, and on axi_clk)
 SPARES_DEF ?= $(PNR_DIR)/10_final.def
 SPARES_STAGE = $(filter $(PNR_DIR)/%,$(SPARES_DEF:.def=.odb))
-CHECK_SPARES = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_spares.tcl
+SPARE_RESERVE ?= 16 8
+CHECK_SPARES = SPARE_RESERVE="$(SPARE_RESERVE)" openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_spares.tcl
 
 .PHONY: check-spares check-spares-fails
 check-spares: $(SPARES_STAGE)
 	CHECK_DEF=$(SPARES_DEF) $(CHECK_SPARES)
 
-# the check must reject a layout with one cluster taken out, and one with an axi_clk cluster beside the AXI registers
-# taken out
-BAD_SPARES = $(PNR_DIR)/bad_spares
+# the check must reject a layout with one cluster taken out, one with an axi_clk cluster beside the AXI registers
+# taken out, and one with one more axi_clk flip-flop there in use
+BAD_SPARES ?= $(PNR_DIR)/bad_spares
+BAD_SPARES_CASES = first:'^FAIL clusters: [0-9]* clusters, not' axi:'^FAIL registers: .* fewer than' \
+    used:'^FAIL registers: .* fewer than'
 
 check-spares-fails: $(SPARES_STAGE)
-	@mkdir -p $(BAD_SPARES)/first $(BAD_SPARES)/axi
+	@mkdir -p $(BAD_SPARES)/first $(BAD_SPARES)/axi $(BAD_SPARES)/used
 	GOOD_DEF=$(SPARES_DEF) BAD_DEF=$(BAD_SPARES)/first/spares.def openroad -no_init -exit tests/cases/bad_spares.tcl \
 	    > $(BAD_SPARES)/first/make.log 2>&1 || { tail -n 20 $(BAD_SPARES)/first/make.log; exit 1; }
 	SPARE_CLOCK=axi_clk GOOD_DEF=$(SPARES_DEF) BAD_DEF=$(BAD_SPARES)/axi/spares.def openroad -no_init -exit tests/cases/bad_spares.tcl \
 	    > $(BAD_SPARES)/axi/make.log 2>&1 || { tail -n 20 $(BAD_SPARES)/axi/make.log; exit 1; }
-	@for case in first:'^FAIL clusters: [0-9]* clusters, not' axi:'^FAIL registers: .* fewer than'; do \
+	SPARE_USE=axi_clk GOOD_DEF=$(SPARES_DEF) BAD_DEF=$(BAD_SPARES)/used/spares.def openroad -no_init -exit tests/cases/bad_spares.tcl \
+	    > $(BAD_SPARES)/used/make.log 2>&1 || { tail -n 20 $(BAD_SPARES)/used/make.log; exit 1; }
+	@for case in $(BAD_SPARES_CASES); do \
 	    name=$${case%%:*}; expected=$${case#*:}; grep '^cluster' $(BAD_SPARES)/$$name/make.log; \
 	    if CHECK_DEF=$(BAD_SPARES)/$$name/spares.def $(CHECK_SPARES) > $(BAD_SPARES)/$$name/check.log 2>&1; then \
-	        echo "check-spares passed a layout with a cluster taken out"; exit 1; fi; \
+	        echo "check-spares passed the layout of case $$name"; exit 1; fi; \
 	    grep -q "$$expected" $(BAD_SPARES)/$$name/check.log || { tail -n 20 $(BAD_SPARES)/$$name/check.log; exit 1; }; \
 	    grep '^FAIL' $(BAD_SPARES)/$$name/check.log | grep -v '^FAIL reach'; done
-	@echo "check-spares rejects both layouts without a cluster, as it must"
+	@echo "check-spares rejects both layouts without a cluster and the one with a flip-flop more in use, as it must"
 
 # layout picture with the spares marked
 runs/base2.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/base2.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	cp $(PNR_DIR)/base2.png $@
+
+# ECO 2 sources: the patches applied to a copy of the checkout, and every case regenerated from the patched model
+ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO2_COPIED = rtl model tb tests doc design.json
+
+.PHONY: eco2-src eco2-model-test
+$(ECO2_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO2_PATCHES) $(sort $(shell find $(ECO2_COPIED) -type f)) scripts/eco_design.py)
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO2_COPIED) $(ECO2_SRC)
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	cd $(ECO2_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py $(ECO2_SRC) > $@
+
+eco2-src: $(ECO2_DIR)/design.json
+
+eco2-model-test: eco2-src
+	cd $(ECO2_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
+
+# layout of ECO 2, after the release 2.0 layout that it starts from
+.PHONY: eco2-gds eco2-cut
+eco2-gds: gds eco2-src
+	$(MAKE) ECO=1 synth
+	$(MAKE) ECO=1 gds
+
+eco2-cut: gds eco2-src
+	$(MAKE) ECO=1 synth
+	$(MAKE) ECO=1 $(ECO2_DIR)/cut.proved
+
+ifneq ($(ECO),)
+# the patch proved against the patched rtl, through its synthesized netlist, before routing
+# The spare flip-flops that became registers are paired with the rtl's registers by the cut script's map.
+CUT_EQUIV_DIR = $(ECO2_DIR)/equiv_cut
+
+$(ECO2_DIR)/cut.proved: $(PNR_DIR)/e1_cut.odb
+	$(MAKE) --no-print-directory ECO=1 $(EQUIV_DIR)/rtl.proved
+	$(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(CUT_EQUIV_DIR) EQUIV_NETLIST=$(PNR_DIR)/e1_cut.v EQUIV_SCAN=1 \
+	    EQUIV_MAP=$(PNR_DIR)/e1_cut.map $(CUT_EQUIV_DIR)/layout.proved
+	cp $(CUT_EQUIV_DIR)/layout.proved $@
+endif
+
+# the cut script must stop on a missing cut point, and the proof must reject a read term without the AXI reset, a
+# staging copy on the core clock and a staging load that ignores strobe 1
+BAD_CUT = $(ECO2_DIR)/bad_cut
+BAD_CUT_CASES = renamed:'s/register u_pairing.s12_ambiguous\]/register u_pairing.s12_ambiguity]/' \
+    unreset:'s/read_term nor2_1 \[dict create A \$$selected_n B \$$reset\]/read_term nor2_1 [dict create A $$selected_n B $$selected_n]/' \
+    core_clock:'s/spare_flop staging axi_clk/spare_flop staging core_clk/' \
+    no_strobe:'s/dict create A \$$margin_enable B \$$strobe/dict create A $$margin_enable B $$margin_enable/'
+
+.PHONY: eco2-cut-fails
+eco2-cut-fails: eco2-cut
+	@for case in $(BAD_CUT_CASES); do \
+	    name=$${case%%:*}; edit=$${case#*:}; rm -rf $(BAD_CUT)/$$name; mkdir -p $(BAD_CUT)/$$name/flow; \
+	    cp flow/*.tcl $(BAD_CUT)/$$name/flow/; \
+	    sed -e "$$edit" flow/eco2_cut.tcl > $(BAD_CUT)/$$name/flow/eco2_cut.tcl; \
+	    if cmp -s flow/eco2_cut.tcl $(BAD_CUT)/$$name/flow/eco2_cut.tcl; then echo "$$name: the edit changes nothing"; exit 1; fi; \
+	done
+	@if STAGE_OUT=e1_cut PNR_DIR=$(BAD_CUT)/renamed $(PNR) $(BAD_CUT)/renamed/flow/eco2_cut.tcl > $(BAD_CUT)/renamed/cut.log 2>&1; then \
+	    echo "the cut script passed a missing cut point"; exit 1; fi
+	@grep -q 'cut: no register u_pairing.s12_ambiguity' $(BAD_CUT)/renamed/cut.log || { tail -n 20 $(BAD_CUT)/renamed/cut.log; exit 1; }
+	@echo "renamed: $$(grep -o 'cut: no register.*' $(BAD_CUT)/renamed/cut.log)"
+	@for name in unreset core_clock no_strobe; do \
+	    STAGE_OUT=e1_cut PNR_DIR=$(BAD_CUT)/$$name $(PNR) $(BAD_CUT)/$$name/flow/eco2_cut.tcl > $(BAD_CUT)/$$name/cut.log 2>&1 \
+	        || { tail -n 20 $(BAD_CUT)/$$name/cut.log; exit 1; }; \
+	    if $(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(BAD_CUT)/$$name/equiv EQUIV_NETLIST=$(BAD_CUT)/$$name/e1_cut.v \
+	            EQUIV_SCAN=1 EQUIV_MAP=$(BAD_CUT)/$$name/e1_cut.map $(BAD_CUT)/$$name/equiv/layout.proved > $(BAD_CUT)/$$name/equiv.log 2>&1; then \
+	        echo "the proof passed the $$name patch"; exit 1; fi; \
+	    grep -q 'Verdict: NOT-EQUIVALENT' $(BAD_CUT)/$$name/equiv/layout/equiv.log || { tail -n 5 $(BAD_CUT)/$$name/equiv.log; exit 1; }; \
+	    first=$$(grep -m 1 -o 'Found difference for PO: [^ ]*' $(BAD_CUT)/$$name/equiv/layout/equiv.log | cut -d ' ' -f 5); \
+	    echo "$$name: $$(grep -c 'Found difference for PO' $(BAD_CUT)/$$name/equiv/layout/equiv.log) registers differ, such as $$first"; \
+	done
+	@echo "the cut script and its proof reject every faulty patch, as they must"
+
+# the comparison must reject a reference whose AXI port group has one clock sink fewer
+.PHONY: clock-unchanged-fails
+clock-unchanged-fails: $(CLOCK_REPORTS)
+	@mkdir -p $(BAD_CLOCKS)/sinks
+	@for corner in slow fast; do \
+	    awk '/^AXI ports / && !done { sub(/axi_clk +[0-9]+/, "axi_clk " $$4 - 1); done = 1 } { print }' \
+	        $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt; \
+	    if python3 scripts/compare_clock_reports.py --release reference --unchanged 0.005 $$corner \
+	            $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/$$corner.log; then \
+	        echo "the comparison passed a lost sink at the $$corner corner"; exit 1; fi; \
+	    grep '^FAIL' $(BAD_CLOCKS)/sinks/$$corner.log; done
+	@echo "the comparison rejects the lost sink at both corners, as it must"

@@ -37,21 +37,44 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: compare_clock_reports.py CORNER RELEASE_REPORT REPORT")
+    args = sys.argv[1:]
+    release = "release 1.0"
+    tolerance = None
+    while args and args[0].startswith("--"):
+        option = args.pop(0)
+        if option == "--release" and args:
+            release = args.pop(0)
+        elif option == "--unchanged" and args:
+            tolerance = float(args.pop(0))
+        else:
+            args = []
+    if len(args) != 3:
+        print("usage: compare_clock_reports.py [--release NAME] [--unchanged NS] CORNER RELEASE_REPORT REPORT")
         return 1
-    corner, old_path, new_path = sys.argv[1:]
+    corner, old_path, new_path = args
     old, new = read(old_path), read(new_path)
     missing = [f"{label} ({clock})" for label, clock in GROUPS if (label, clock) not in old or (label, clock) not in new]
     if missing:
         print(f"FAIL groups missing from a report: {', '.join(missing)}")
         return 1
-    print(f"{corner} corner, release 1.0 against this layout (sinks, mean insertion and skew in ns)")
+    print(f"{corner} corner, {release} against this layout (sinks, mean insertion and skew in ns)")
     print(f"{'group':34} {'clock':9} {'sinks':>11} {'mean':>15} {'skew':>15}")
+    faults = []
     for key in GROUPS:
         a, b = old[key], new[key]
         print(f"{key[0]:34} {key[1]:9} {a[0]:5d} {b[0]:5d} {a[2]:7.3f} {b[2]:7.3f} {a[3] - a[1]:7.3f} {b[3] - b[1]:7.3f}")
-    return 0
+        if tolerance is None:
+            continue
+        if a[0] != b[0]:
+            faults.append(f"{key[0]} ({key[1]}) has {b[0]} sinks, {a[0]} in {release}")
+        for what, before, after in (("mean insertion", a[2], b[2]), ("skew", a[3] - a[1], b[3] - b[1])):
+            if abs(after - before) > tolerance:
+                faults.append(f"{key[0]} ({key[1]}) {what} is {after:.3f} ns, {before:.3f} ns in {release}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if tolerance is not None and not faults:
+        print(f"every group as in {release}, within {tolerance:.3f} ns")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
