@@ -561,6 +561,21 @@ $(ECO2_DIR)/cut.proved: $(PNR_DIR)/e1_cut.odb
 	cp $(CUT_EQUIV_DIR)/layout.proved $@
 endif
 
+
+# the comparison must reject a reference whose AXI port group has one clock sink fewer
+.PHONY: clock-unchanged-fails
+clock-unchanged-fails: $(CLOCK_REPORTS)
+	@mkdir -p $(BAD_CLOCKS)/sinks
+	@for corner in slow fast; do \
+	    awk '/^AXI ports / && !done { sub(/axi_clk +[0-9]+/, "axi_clk " $$4 - 1); done = 1 } { print }' \
+	        $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt; \
+	    if python3 scripts/compare_clock_reports.py --release reference --unchanged 0.005 $$corner \
+	            $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/$$corner.log; then \
+	        echo "the comparison passed a lost sink at the $$corner corner"; exit 1; fi; \
+	    grep '^FAIL' $(BAD_CLOCKS)/sinks/$$corner.log; done
+	@echo "the comparison rejects the lost sink at both corners, as it must"
+
+ifneq ($(ECO),)
 # the cut script must stop on a missing cut point, and the proof must reject a read term without the AXI reset, a
 # staging copy on the core clock and a staging load that ignores strobe 1
 BAD_CUT = $(ECO2_DIR)/bad_cut
@@ -570,7 +585,7 @@ BAD_CUT_CASES = renamed:'s/register u_pairing.s12_ambiguous\]/register u_pairing
     no_strobe:'s/dict create A \$$margin_enable B \$$strobe/dict create A $$margin_enable B $$margin_enable/'
 
 .PHONY: eco2-cut-fails
-eco2-cut-fails: eco2-cut
+eco2-cut-fails: $(ECO2_DIR)/cut.proved
 	@for case in $(BAD_CUT_CASES); do \
 	    name=$${case%%:*}; edit=$${case#*:}; rm -rf $(BAD_CUT)/$$name; mkdir -p $(BAD_CUT)/$$name/flow; \
 	    cp flow/*.tcl $(BAD_CUT)/$$name/flow/; \
@@ -592,16 +607,4 @@ eco2-cut-fails: eco2-cut
 	    echo "$$name: $$(grep -c 'Found difference for PO' $(BAD_CUT)/$$name/equiv/layout/equiv.log) registers differ, such as $$first"; \
 	done
 	@echo "the cut script and its proof reject every faulty patch, as they must"
-
-# the comparison must reject a reference whose AXI port group has one clock sink fewer
-.PHONY: clock-unchanged-fails
-clock-unchanged-fails: $(CLOCK_REPORTS)
-	@mkdir -p $(BAD_CLOCKS)/sinks
-	@for corner in slow fast; do \
-	    awk '/^AXI ports / && !done { sub(/axi_clk +[0-9]+/, "axi_clk " $$4 - 1); done = 1 } { print }' \
-	        $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt; \
-	    if python3 scripts/compare_clock_reports.py --release reference --unchanged 0.005 $$corner \
-	            $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/$$corner.log; then \
-	        echo "the comparison passed a lost sink at the $$corner corner"; exit 1; fi; \
-	    grep '^FAIL' $(BAD_CLOCKS)/sinks/$$corner.log; done
-	@echo "the comparison rejects the lost sink at both corners, as it must"
+endif
