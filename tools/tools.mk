@@ -8,6 +8,9 @@ TCLSH ?= tclsh
 # wire estimates and tree builder of the tree stage
 export PNR_TREE_HOOK := $(abspath tools/tree_hook.tcl)
 
+# router options, wiring check and pin access of the ECO's routing sessions
+export PNR_ROUTE_HOOK := $(abspath tools/route_hook.tcl)
+
 THREADS ?= 4
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
