@@ -203,7 +203,7 @@ CLOCK_REFERENCE = tests/release_1.0
 CLOCK_COMPARE =
 else
 # ECO 2 changes no clock net, so every group must keep its sinks, insertion and skew
-CLOCK_REFERENCE = $(BUILD)/pnr
+CLOCK_REFERENCE = $(ECO_BASE)
 CLOCK_COMPARE = --release "release 2.0" --unchanged 0.005
 endif
 

@@ -156,20 +156,28 @@ proc copies_of {net {inverse 0}} {
     return $copies
 }
 
-# the copy nearest a point that has a load to spare under the fanout limit of eight and no wire above Metal4
-proc nearest_copy {copies point} {
-    set best NULL
-    set best_distance inf
+# the copy with most setup slack through it among those within reach of a point that have a load to spare under the
+# fanout limit of eight and no wire above Metal4, the nearest of those within 0.05 ns of it
+# A new load on the nearest copy of the core reset cost the configuration copies behind it 0.04 ns.
+proc quiet_copy {copies point} {
+    global dbu
+    set candidates {}
     foreach net $copies {
-        if {[llength [loads_of $net]] >= 8 || [driver_of $net] eq "NULL" || ![clean $net]} continue
-        set d [distance [centre [[driver_of $net] getInst]] $point]
-        if {$d < $best_distance} {
-            set best $net
-            set best_distance $d
-        }
+        set driver [driver_of $net]
+        if {[llength [loads_of $net]] >= 8 || $driver eq "NULL" || ![clean $net]} continue
+        set d [distance [centre [$driver getInst]] $point]
+        if {$d / $dbu > 300} continue
+        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+        lappend candidates [list $net $slack $d]
     }
-    if {$best eq "NULL"} { error "cut: no copy of [[lindex $copies 0] getName] has a load to spare below Metal5" }
-    return $best
+    if {![llength $candidates]} { error "cut: no copy of [[lindex $copies 0] getName] within 300 um has a load to spare below Metal5" }
+    set most [lindex [lsort -real -decreasing -index 1 $candidates] 0 1]
+    set best [lindex [lsort -real -index 2 [lmap item $candidates {expr {[lindex $item 1] >= $most - 0.05 ? $item : [continue]}}]] 0]
+    puts [format "cut: reset copy %s, %.3f ns of slack, %.0f um away" [[lindex $best 0] getName] \
+        [lindex $best 1] [expr {[lindex $best 2] / $dbu}]]
+    return [lindex $best 0]
 }
 
 # spare cells
@@ -326,7 +334,7 @@ set staging [spare_flop staging axi_clk $margin_bits]
 set staging_q [pin_net $staging Q]
 set hold_n [spare_gate staging_hold nand2_1 [dict create A $margin_enable B $strobe] Y [list $staging]]
 set next [spare_gate staging_next mux2_1 [dict create S $hold_n A0 $write_data A1 $staging_q] X [list $staging]]
-set reset [nearest_copy $axi_reset [centre $staging]]
+set reset [quiet_copy $axi_reset [centre $staging]]
 set data [spare_gate staging_data nor2b_1 [dict create A $reset B_N $next] Y [list $staging]]
 join_pin $staging D $data
 
@@ -335,7 +343,7 @@ set core [spare_flop core_set core_clk $core_bits]
 set core_q [pin_net $core Q]
 set next [spare_gate core_next mux2_1 [dict create S $core_enable A0 $core_q A1 $staging_q] X [list $core]]
 set core_mux [[driver_of $next] getInst]
-set reset [nearest_copy $core_reset [centre $core]]
+set reset [quiet_copy $core_reset [centre $core]]
 set data [spare_gate core_data nor2b_1 [dict create A $reset B_N $next] Y [list $core]]
 join_pin $core D $data
 
@@ -343,7 +351,7 @@ join_pin $core D $data
 set copy [spare_flop pairing_copy core_clk $copy_bits]
 set copy_q [pin_net $copy Q]
 set next [spare_gate copy_next mux2_1 [dict create S $copy_enable A0 $copy_q A1 $core_q] X [list $copy]]
-set reset [nearest_copy $core_reset [centre $copy]]
+set reset [quiet_copy $core_reset [centre $copy]]
 set data [spare_gate copy_data nor2b_1 [dict create A $reset B_N $next] Y [list $copy]]
 join_pin $copy D $data
 
@@ -361,7 +369,7 @@ set flag_next [spare_gate flag_data nor2b_1 [dict create A $clear B_N $flag_data
 [$flag findITerm D] connect $flag_next
 
 # read data bit 11: needs_core at MARGIN's address, outside the AXI reset
-set reset [nearest_copy $axi_reset [centre $read_bit]]
+set reset [quiet_copy $axi_reset [centre $read_bit]]
 set selected_n [spare_gate read_select nand2_1 [dict create A $read_select B $staging_q] Y [list $read_bit]]
 set read_term [spare_gate read_term nor2_1 [dict create A $selected_n B $reset] Y [list $read_bit]]
 [$read_bit findITerm D] disconnect
