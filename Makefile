@@ -319,7 +319,7 @@ signoff: gds eco2-gds
 	$(MAKE) ECO=1 reset-sim reset-sim-fails
 	$(MAKE) ECO=1 reset-sim RESET_SOURCES=$(ECO2_DIR)/pnr/10_final.v RESET_DIR=$(ECO2_DIR)/reset_netlist
 	$(MAKE) ECO=1 clock-report clock-unchanged-fails
-	$(MAKE) ECO=1 stage-table stage-table-fails eco2-stages eco2-stages-fails
+	$(MAKE) ECO=1 stage-table stage-table-fails eco2-stages eco2-stages-fails eco2-paths
 	$(MAKE) ECO=1 handoff handoff-fails check-pins check-pins-fails
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_eco2.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT)
@@ -710,4 +710,14 @@ eco2-layers-fails: $(PNR_DIR)/10_final.odb
 	        $(ECO2_LAYERS)/Metal3.def > $(ECO2_LAYERS)/Metal3.log 2>&1; then echo "eco2-layers passed a changed held net"; exit 1; fi
 	@grep '^FAIL .* outside the touched list' $(ECO2_LAYERS)/Metal3.log || { tail -n 20 $(ECO2_LAYERS)/Metal3.log; exit 1; }
 	@echo "eco2-layers rejects both changes, as it must"
+endif
+
+ifneq ($(ECO),)
+# setup and hold of the patch's endpoints at each corner, in a session a corner, for the run record
+.PHONY: eco2-paths
+eco2-paths: $(PNR_DIR)/10_final.odb scripts/eco2_paths.tcl
+	@rm -f $(PNR_DIR)/eco2_paths.txt
+	@for corner in slow fast; do PATHS_CORNER=$$corner $(PNR) scripts/eco2_paths.tcl > $(PNR_DIR)/eco2_paths_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/eco2_paths_$$corner.log; exit 1; }; done
+	@grep -E '^(slow|fast) ' $(PNR_DIR)/eco2_paths.txt
 endif
