@@ -47,3 +47,26 @@ start = "build/pnr/10_final.def"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 is made from spare cells on the metal and via layers below Via4 alone"
+
+# goals from the patch (runs/eco2.rst): no cell of release 2.0 is added, removed, moved or resized; the cut touches 64
+# nets (spare inputs off their tie nets, the spare outputs, the joined signals and the flag's and read bit's old data
+# nets), the routing stage releases none beside new pins, and a margin of 8 covers nets released there in a rebuild
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 72
