@@ -7,7 +7,9 @@ mask of release 1.1, was reviewed in the same way against the requirements and r
 plan of release 1.2, which makes the same ECO as a netlist patch at its cut points, was reviewed against both plans
 of ECO 1 and the release 1.0 and 1.1 scripts and records, and gave M1 to M5. The plan of release 2.0, the next base
 built from RTL with spare cells and a rebalanced clock tree, was reviewed against the requirements and the release
-1.0 records and flow scripts, and its findings have a table of their own (`Review of release 2.0`_). Each row gives
+1.0 records and flow scripts, and its findings have a table of their own (`Review of release 2.0`_). The plan of
+release 2.1, ECO 2 made from the spare cells of release 2.0 on its metal layers alone, was reviewed against the
+requirements and the release 2.0 sources and records, and gave N1 to N7 (`Review of release 2.1`_). Each row gives
 the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
 exercises it. Testbench runs are named by their ``+test`` argument.
 
@@ -239,8 +241,9 @@ scan and a later metal-only fix.
        corner. ECO 1 needed 60 hold cells and three ``buf_4`` leaf buffers for one 8-bit field.
      - serious, for release 2.1
      - Each cluster holds two ``dlygate4sd3_1`` and one ``buf_4``.
-     - the spare check's count of every cluster's cells; the fix itself is tested by the metal-only ECO of release
-       2.1, timed at both corners, which has not yet been run
+     - the spare check's count of every cluster's cells; ECO 2 of release 2.1 pads the staging bit into the core
+       set with two spare ``dlygate4sd3_1`` and keeps 1.392 ns (slow) and 0.468 ns (fast) of hold there
+       (``make ECO=1 eco2-paths``; the sign-off slack check of ``pzr-eco2``)
    * - S4
      - On a 150 um grid the logic column holds two clusters a row, which puts 4 to 8 spare flip-flops within 150 um
        of the AXI registers and configuration copies, against 16 for one 8-bit field with its staging register and
@@ -268,3 +271,75 @@ The review also recomputed the cluster area from the LEF, the tie load inside a 
 the channel utilization with spares, the single delay cell ahead of each read register against the stage slack, and
 the reuse of the pins, outline and keep-out, and found them sound. The X channel rises to about 71%, under the
 floorplan check's 75% but with little margin for routing.
+
+Review of release 2.1
+---------------------
+
+The reviewer worked the plan of ECO 2 through the 2.0 cases, the cut proof, the routing of touched nets, the spare
+check and the timing of the new crossing, and found four serious and three minor faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The 2.0 case ``axi_protocol`` walks ones and zeros through every RW register. It writes 0x00000800 to MARGIN
+       and expects 0 on the read, and a later commit leaves bit 11 set with a margin of 0x700, after which three
+       valid words of core count 0 carry the flag. A check that every 2.0 case is unchanged fails on real data.
+     - serious
+     - Every case but ``axi_protocol`` must be identical. In ``axi_protocol`` each differing record must be a
+       MARGIN read that differs in bit 11 alone or a count-0 word that differs in the flag alone after a commit
+       with bit 11 set, and the check prints their count.
+     - ``make eco2-cases`` (48 MARGIN reads and 3 words) with three failing copies in ``make eco2-cases-fails``
+   * - N2
+     - The cut proof pairs registers by name, and the new registers are spare flip-flops with spare names, so the
+       proof stops with unmatched registers. Renaming the spares would break the spare check and the frozen
+       comparison.
+     - serious
+     - The cut script writes a map from the three spare flip-flops to the RTL's register names, which the proof
+       applies to its own copy of the candidate alone, taking library clock gates as enables.
+     - the cut proof before routing and ``make ECO=1 equiv`` on the final netlist; the equiv and rtl checks of
+       ``pzr-eco2``; ``make ECO=1 eco2-cut-fails``
+   * - N3
+     - The routing of touched nets strips every wire of a net whose pins change and routes it again with Metal5
+       open, so a joined net that had Metal5 comes back changed and the frozen layers fail.
+     - serious
+     - Cut points and joined nets are chosen among those with no shape above Metal4 (the pairing's enable net has
+       Metal5, so a spare ``nand2_1`` copies its driver), and the touched nets are routed on Metal2 to Metal4 with
+       every other net held.
+     - ``make ECO=1 eco2-layers`` (no shape on Via4 and above changed, only the 64 touched nets changed) with its
+       failing cases; the frozen check of ``pzr-eco2``
+   * - N4
+     - Release 2.0 has exactly 8 spare flip-flops on ``axi_clk`` beside the AXI registers and copies, the spare
+       check's bound, and the staging copy takes one, so the check fails on what is left.
+     - serious
+     - The specification states the reserve after the fix (15 flip-flops, 7 on ``axi_clk``), the check holds
+       release 2.1 to it and reports the spares in use apart.
+     - ``make ECO=1 check-spares`` (18 unused, 7 on ``axi_clk``; 23 spares in use) and its failing case with one
+       more ``axi_clk`` flip-flop in use
+   * - N5
+     - No 2.0 net carries the staging load term (MARGIN written with strobe 1), since bits 10:8 select on the
+       strobe behind the MARGIN clock gate.
+     - minor
+     - A spare ``nand2_1`` forms the term from the clock gate's enable and the registered strobe 1.
+     - the byte strobe case ``needs_core_strobe``; the cut proof, which rejects a load without the strobe
+   * - N6
+     - Four of the eight clusters beside the configuration copies are on ``axi_clk``, and a core-set copy on an
+       ``axi_clk`` flip-flop would miss every second one-cycle commit load.
+     - minor
+     - A flip-flop is the nearest free one on the clock of its copy.
+     - the commit cases; the clock report's groups, unchanged against 2.0; the cut proof, which rejects a staging
+       copy on ``core_clk``
+   * - N7
+     - A read term without the AXI reset leaves bit 11 of the read data register loaded during an AXI reset, which
+       only a proof sees.
+     - minor
+     - The read term takes a copy of the AXI reset.
+     - the cut proof, which rejects the term without the reset; ``make ECO=1 reset-sim`` on the patched RTL and the
+       routed netlist
+
