@@ -35,3 +35,21 @@ pzr-eco1,setup_slack_ns,0.221493
 pzr-eco1,synth_cells,19565
 pzr-eco1,timed_endpoints,14890
 pzr-eco1,wire_length_um,1.50858e+06
+pzr-eco2,bench_crossings,2062
+pzr-eco2,bench_interval_cycles_max,3
+pzr-eco2,bench_interval_cycles_min,3
+pzr-eco2,bench_latency_cycles_max,14
+pzr-eco2,bench_latency_cycles_min,14
+pzr-eco2,cell_area_um2,396626
+pzr-eco2,core_area_um2,1.91621e+06
+pzr-eco2,die_area_um2,1.96379e+06
+pzr-eco2,excepted_endpoints,0
+pzr-eco2,exceptions,1
+pzr-eco2,hold_slack_ns,0.121261
+pzr-eco2,latency_spread_cycles,0
+pzr-eco2,period_ns,8.3167
+pzr-eco2,power_mw,95.296
+pzr-eco2,setup_slack_ns,0.193399
+pzr-eco2,synth_cells,19496
+pzr-eco2,timed_endpoints,15155
+pzr-eco2,wire_length_um,1.48852e+06
