@@ -211,7 +211,7 @@
      identity_first, mask_links, pack_crossing, select_peaks, trigger_word,
  )
  
-@@ -1369,6 +1369,240 @@
+@@ -1369,6 +1369,281 @@
      return b
  
  
@@ -449,10 +449,51 @@
 +    return b
 +
 +
++def run_axi_staging(seed=23):
++    b = Builder("axi_staging", seed)
++    b.start()
++    b.settle()
++    b.traffic(4)
++    registers = RW_REGISTERS + [LINK_MASK]
++    value = 0xA5C3
++
++    # each register read at the edge that takes its write, which must return the old value, and at the next
++    t = b.axi_now()
++    for addr in registers:
++        b.write(addr, value, t)
++        b.read(addr, t + 1)
++        b.read(addr, t + 2)
++        t += 8
++
++    # the data of a CONTROL write that does not commit, taken ahead of its address while the held address still
++    # names the register written before, must leave that register alone
++    for addr in registers:
++        b.write(addr, ~value & 0xFFFF, t)
++        b.write(CONTROL, value & 0xFFFE, t + 4, aw=6, w=0)
++        b.read(addr, t + 14)
++        t += 20
++    while b.now() < 2 * t:
++        b.traffic(1)
++    b.traffic(4)
++
++    def check(model):
++        done = {(e[1], e[2]) for e in model.events if e[0] == "do_write"}
++        reads = [e for e in model.events if e[0] == "read"]
++        telling = set()
++        for k, (_, j, addr, data, _) in enumerate(reads):
++            later = [e[3] for e in reads[k + 1:] if e[2] == addr]
++            if (j, addr) in done and later and later[0] != data:
++                telling.add(addr)
++        if telling != set(registers):
++            raise RuntimeError(f"no old value read at the edge of a write to {sorted(set(registers) - telling)}")
++    b.checks.append(check)
++    return b
++
++
  RUNS = {
      "workload": run_workload,
      "ghost": run_ghost,
-@@ -1387,6 +1621,11 @@
+@@ -1387,6 +1662,12 @@
      "link_commit": run_link_commit,
      "link_saturation": run_link_saturation,
      "link_reset": run_link_reset,
@@ -461,6 +502,7 @@
 +    "needs_core_strobe": run_needs_core_strobe,
 +    "needs_core_axi_reset": run_needs_core_axi_reset,
 +    "needs_core_core_reset": run_needs_core_core_reset,
++    "axi_staging": run_axi_staging,
  }
  
  

@@ -17,13 +17,13 @@
 -      "+test=axi_protocol",
 +      "+test=core_reset+link_reset+needs_core_core_reset",
 +      "+test=axi_reset+needs_core_axi_reset",
-+      "+test=axi_protocol+needs_core_strobe",
++      "+test=axi_protocol+needs_core_strobe+axi_staging",
        "+test=mixed",
        "+test=mixed_long"
      ]
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -20,6 +20,43 @@
+@@ -20,6 +20,45 @@
  core cycles, so the next one starts on an axi edge. The runs are the plusargs entries of design.json.
  tb/run.sh runs them and stops when a folder here belongs to none of them.
  
@@ -62,6 +62,8 @@
 +                       the first cycle after each
 +needs_core_core_reset  core resets in traffic after which the implied commit applies the staged bit, with
 +                       accesses and ``link_start`` in the first cycle after each
++axi_staging            every RW register read at the edge that takes its write, and write data that arrives
++                       ahead of its address while the held address names the register written before
 +====================== =========================================================================================
 +
  Files

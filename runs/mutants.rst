@@ -275,3 +275,68 @@ No test was added, because no input reaches any survivor, and the RTL was left a
 ``signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j 4`` passed in 159 s. The bench passed
 all 12 runs with latency 14, interval 3 and 2,062 crossings, and coverage reached 470 of 470 lines and 162 of 162
 branches. ``make release-1.0-cases release-1.0-cases-fails`` passed, and so did the model's 31 tests.
+
+Release 2.1
+-----------
+
+The patched RTL of ECO 2 was drawn on with ``signoff run signoff/pzr_eco2.toml --only lock,design,bench,coverage,mutants``
+and once each with ``--seed 2`` and ``--seed 3``, each run alone at four jobs (143 s, 146 s and 146 s). The third
+draw was also run on the RTL of release 2.0, and again on release 2.1 with the case that it led to.
+
+================================  ==========================  ==========================  ===========================
+Draw                              Release 2.0                 Release 2.1                 Survivors in release 2.1
+================================  ==========================  ==========================  ===========================
+default, all modules              27 of 30                    27 of 30                    2, 24, 27
+default, control logic            20 of 20                    20 of 20                    none
+``--seed 2``, all modules         25 of 30, 1 equivalent      25 of 30, 1 equivalent      2, 15, 17, 24, 26
+``--seed 2``, control logic       20 of 20                    20 of 20                    none
+``--seed 3``, all modules         26 of 30                    27 of 30, 1 equivalent      6, 22, 23
+``--seed 3``, control logic       19 of 20                    20 of 20                    none
+================================  ==========================  ==========================  ===========================
+
+The default and second draws leave the survivors of release 2.0 and no other. The second draw put two mutants into the
+new logic, ``needs_core_copy`` inverted and the ``write_high`` condition of the staging register inverted, and the
+``needs_core`` cases caught both. The third draw, new with this release, first left the same survivors on both
+releases, none of them in the logic of ECO 2: 6, 10, 22 and 23 over all modules and 108 in control logic. Two of them
+are reachable and now have a test. The case ``axi_staging``, added by ECO 2's bench patch to the run
+``axi_protocol+needs_core_strobe+axi_staging``, reads every RW register at the edge that takes its write, and sends the
+data of a later write ahead of its address while the held address still names the register written before. The model
+stops generating it unless every register gets a read at its write edge that tells the old value from the new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Line and change
+     - Outcome
+   * - 10
+     - ``pzr_clock_gate.v:8``, the clock of ``u_core_cut_gate`` inverted
+     - reachable: CORE_CUT loads on the falling edge, so a read at the edge of its write returns the new value; ``axi_staging`` fails at axi edge 47 (``000001c3``, expected ``00000028``)
+   * - 108
+     - ``pzr_axi_regs.v:107``, ``do_write`` stuck at 1 in ``we_threshold``
+     - reachable: THRESHOLD loads whenever the held write address is 1; ``axi_staging`` fails at axi edge 84 (``0000a5c2``, expected ``00005a3c``)
+   * - 6
+     - ``pzr_best_second.v:52``, group 1, ``second[2]`` stuck at 1 in the second-key term
+     - no input: it can only raise group 1's second key, and group 0's second already holds the least of the other kept sums (as mutant 15)
+   * - 22
+     - ``pzr_best_second.v:27``, group 2, bit 1 of key 18 forced to 0 against key 21
+     - no input: the compare flips only for key 21 < key 18 <= key 21 + 2, while two swaps that raise no cost lead from 21 to 18, and sums never pass 0x7fc
+   * - 23
+     - ``pzr_pairing.v:160``, ``s5_tag[0]`` stuck at 0 in ``s8_start``
+     - no input: group 3 occurs only from a core reset to the first ``link_start``, with valid and marker low, and the extra loads have left s8 before the first valid crossing reaches it
+
+The reasons for 6 and 22 were also checked by a model of the search, term for term as in ``pzr_best_second``, that
+agreed with the model's sums on 3,000 random list pairs and found no difference under either mutant over every
+sorted pair of lists with energies 1 to 12 (mutant 6) or 1 to 7 (mutant 22), and on 100,000 random pairs with energies
+up to 511. No equivalence query was run, since without the sorted lists it would report both as different. With the
+new case the default draw still catches 27 of 30 and 20 of 20. The testbench of release 2.0 stays as released and
+lacks the new case.
+
+Twelve mutants of the new logic were also made by hand and run through ``tb/run.sh`` on the patched sources: the
+staging register's reset value and a lost AXI reset, strobe 0 in place of strobe 1, no read-back, a stuck core set, the
+pairing copy bypassed by the core set, and the flag gate on slot 0 alone, on all slots, inverted and on slot 3. Ten
+were caught. The two survivors are the reset values of ``cfg_needs_core`` and ``needs_core_copy``. After a core
+reset the implied commit loads the core set from staging at every edge until the first ``link_start``, and the pairing
+copy follows one edge behind, so both reset values are overwritten before the first crossing reaches ``r + 12``. No
+input reaches them, for the reason of survivor 10 of the first draw on release 1.0.
