@@ -54,3 +54,5 @@ release_2.0_first,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fres
 release_2.0,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit a126816 in 1786 s: the layout to GDS (DEF equal to the project's and to that of release_2.0_first) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
 eco2_first,signoff,0.156,0.000,0.106,0,0,1963790,make eco2-gds and the project checks of make signoff in the project tree: cut of 23 spares and 64 touched nets proved before routing; routing of the 64 nets on Metal2 to Metal4 in 25 s with no violation; every check of both layouts passed with its failing case; hand-off of release 2.1 built and read back. The make's own sign-off run of release 2.0 was stopped to free the cores for eco2_record. Slacks are the finish stage's. Area is the die
 eco2_record,signoff,0.193,0.000,0.121,0,0,1963790,signoff run signoff/pzr_eco2.toml --record on the layout of eco2_first in 1410 s: SIGNOFF PASS pzr-eco2 with 30 checks; frozen base layers clock tree pins outline and Via4 to TopMetal2 with 0 changes; 0 cells added removed moved or resized; 64 nets rerouted; figures of release 2.1 recorded in runs/signoff.csv. Power 95.3 mW. Area is the die
+release_2.1_first,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 8715b64 in 2920 s: releases 2.0 and 2.1 to GDS (DEFs equal to the project's) and every project check of both with its failing case passed; cut proved before routing; hand-off of release 2.1 built and read back; SIGNOFF PASS pzr (29 checks) and pzr-eco2 (30 checks) with record 20 of 20 on each. Area is the die
+release_2.1,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 661dd14 in 2808 s: releases 2.0 and 2.1 to GDS (DEFs equal to the project's and to those of release_2.1_first) and every project check of both with its failing case passed; cut proved before routing; hand-off of release 2.1 built and read back; SIGNOFF PASS pzr (29 checks) and pzr-eco2 (30 checks) with record 20 of 20 on each. Area is the die
