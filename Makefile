@@ -1,21 +1,5 @@
 BUILD ?= build
 
-# ECO 2 (needs_core) builds from a patched copy of the sources, in folders of its own
-ECO2_DIR = $(BUILD)/eco2
-ECO2_SRC = $(ECO2_DIR)/src
-ifneq ($(ECO),)
-RTL_SOURCES = $(sort $(wildcard $(ECO2_SRC)/rtl/*.v))
-RTL_DIR = $(ECO2_SRC)/rtl
-RESET_TB = $(ECO2_SRC)/tests/reset/reset_tb.sv
-SYNTH_DIR = $(ECO2_DIR)/synth
-PNR_DIR = $(ECO2_DIR)/pnr
-EQUIV_DIR = $(ECO2_DIR)/equiv
-RESET_DIR = $(ECO2_DIR)/reset
-SCAN_DIR = $(ECO2_DIR)/scan
-COMMITTED_STAGE_TABLE = runs/stage_table_eco2.rst
-SPARE_RESERVE = 15 7
-endif
-
 include tools/tools.mk
 
 PNR_THREADS ?= 8
@@ -43,7 +27,6 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-ifeq ($(ECO),)
 $(eval $(call pnr_stage,1_floorplan,floorplan.tcl,,$(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call pnr_stage,2_scan,scan_swap.tcl,1_floorplan))
 $(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
@@ -54,19 +37,6 @@ $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
-else
-# ECO 2 on the routed database of release 2.0
-# The cut script joins spare cells at the cut points that the patched rtl names, and the patch is proved against
-# the patched rtl before the touched nets are routed on Metal1 to Metal4 with every other net held.
-ECO_BASE ?= $(BUILD)/pnr
-export ECO_BASE_DB = $(abspath $(ECO_BASE))/10_final.odb
-export ECO_BASE_DEF = $(abspath $(ECO_BASE))/10_final.def
-ECO_ROUTE_INPUTS = flow/eco2_route_held.tcl flow/eco2_route_load.tcl flow/def_splice.py scripts/layer_shapes.py \
-    tools/route_hook.tcl
-
-$(eval $(call pnr_stage,e1_cut,eco2_cut.tcl,,$(ECO_BASE)/10_final.sha256 $(PNR_FUNC_SDC)))
-$(eval $(call pnr_stage,9_route,eco2_route.tcl,e1_cut,$(ECO_ROUTE_INPUTS) $(ECO2_DIR)/cut.proved))
-endif
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 
 .PHONY: floorplan place
@@ -198,14 +168,8 @@ stage-table-fails: $(STAGE_TABLE)
 
 # clock insertion and skew of every sink and port group, one corner a session, beside those of release 1.0
 CLOCK_REPORTS = $(PNR_DIR)/clock_report_slow.txt $(PNR_DIR)/clock_report_fast.txt
-ifeq ($(ECO),)
 CLOCK_REFERENCE = tests/release_1.0
 CLOCK_COMPARE =
-else
-# ECO 2 changes no clock net, so every group must keep its sinks, insertion and skew
-CLOCK_REFERENCE = $(ECO_BASE)
-CLOCK_COMPARE = --release "release 2.0" --unchanged 0.005
-endif
 
 .PHONY: clock-report clock-report-fails
 $(PNR_DIR)/clock_report_%.txt: $(PNR_DIR)/10_final.odb scripts/clock_report.tcl flow/bank_clocks.tcl $(PNR_FUNC_SDC)
@@ -293,17 +257,13 @@ check: model-test release-1.0-cases release-1.0-cases-fails
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
 	$(MAKE) check-spares check-spares-fails SPARES_DEF=$(PNR_DIR)/6_placed.def
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
-	$(MAKE) eco2-model-test eco2-cases eco2-cases-fails
-	signoff run signoff/pzr_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_eco2
 
-# whole sign-off: release 2.0 and ECO 2 to GDS, the project's own checks on each with their failing cases, the
-# hand-off views of release 2.1 with their read-back, and the sign-off command on both configurations, one after
-# the other
+# whole sign-off: the layout to GDS, the project's own checks with their failing cases, the hand-off views with
+# their read-back, and the sign-off command
 SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
-SIGNOFF_ECO2_OUT ?= $(BUILD)/signoff/pzr_eco2
 
 .PHONY: signoff
-signoff: gds eco2-gds
+signoff: gds
 	$(MAKE) check-routed check-routed-fails check-floorplan check-floorplan-fails
 	$(MAKE) check-spares check-spares-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/10_final.v EQUIV_SCAN=1
@@ -312,19 +272,8 @@ signoff: gds eco2-gds
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
 	$(MAKE) clock-report clock-report-fails finish-skew-fails
 	$(MAKE) stage-table stage-table-fails
-	$(MAKE) eco2-model-test eco2-cases eco2-cases-fails
-	$(MAKE) ECO=1 eco2-cut-fails
-	$(MAKE) ECO=1 check-routed check-routed-fails eco2-layers eco2-layers-fails
-	$(MAKE) ECO=1 check-spares check-spares-fails
-	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(ECO2_DIR)/pnr/10_final.v EQUIV_SCAN=1 EQUIV_MAP=$(ECO2_DIR)/pnr/e1_cut.map
-	$(MAKE) ECO=1 scan-sim scan-sim-fails eco2-chains eco2-chains-fails SCAN_STAGE=10_final
-	$(MAKE) ECO=1 reset-sim reset-sim-fails
-	$(MAKE) ECO=1 reset-sim RESET_SOURCES=$(ECO2_DIR)/pnr/10_final.v RESET_DIR=$(ECO2_DIR)/reset_netlist
-	$(MAKE) ECO=1 clock-report clock-unchanged-fails
-	$(MAKE) ECO=1 stage-table stage-table-fails eco2-stages eco2-stages-fails eco2-paths
-	$(MAKE) ECO=1 handoff handoff-fails check-pins check-pins-fails
+	$(MAKE) handoff handoff-fails check-pins check-pins-fails
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
-	signoff run signoff/pzr_eco2.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT)
 
 # the trigger words of the release 1.0 cases, regenerated by the model, against those of release 1.0
 # The link mask is 0 in every one of these cases, so release 2.0 must give the same words. The reference is the
@@ -381,17 +330,9 @@ release-1.0-cases-fails: $(MODEL_CASES)/done
 # hand-off views for the top level
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
 # takes figures of the slow one.
-# Release 2.1 hands off the ECO's GDS, netlist, parasitics and timing views with the abstract and constraints of
-# release 2.0, whose pins and outline it keeps.
-ifeq ($(ECO),)
-HANDOFF_DIR ?= $(BUILD)/handoff_2.0
+HANDOFF_DIR ?= $(BUILD)/handoff
 VIEW_BASE = $(PNR_DIR)
 SPEC_SOURCE = doc/specification.rst
-else
-HANDOFF_DIR ?= $(BUILD)/handoff
-VIEW_BASE = $(ECO_BASE)
-SPEC_SOURCE = $(ECO2_SRC)/doc/specification.rst
-endif
 
 HANDOFF_SDC ?= constraints/pzr_views.sdc
 HANDOFF_SHIFT_SDC ?= constraints/pzr_shift.sdc
@@ -445,16 +386,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pzr.gds pzr.v pzr.lef $(HANDOFF_MODE
 # every view read back: the abstract against the routed design, both timing views, the netlist timed in each mode at
 # each corner with its constraints and parasitics, and the GDS against the abstract
 # The committed stage table is handed over as it stands, and make stage-table holds it to the routed database.
-.PHONY: handoff handoff-2.0 handoff-views handoff-fails
-ifeq ($(ECO),)
-handoff: eco2-gds
-	$(MAKE) ECO=1 handoff
-
-handoff-2.0: gds
-	$(MAKE) handoff-views
-else
+.PHONY: handoff handoff-views handoff-fails
 handoff: handoff-views
-endif
 
 handoff-views: $(HANDOFF_VIEWS)
 	cp $(COMMITTED_STAGE_TABLE) $(HANDOFF_DIR)/stage_table.rst
@@ -554,216 +487,3 @@ runs/base2.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/base2.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	cp $(PNR_DIR)/base2.png $@
-
-# layout picture of release 2.1 with the spares in use in red
-runs/eco2.png: scripts/spare_picture.py
-	$(MAKE) ECO=1 $(BUILD)/handoff/spares.txt
-	$(PYTHON_EXE) scripts/spare_picture.py --used $(BUILD)/handoff/spares.txt $(ECO2_DIR)/pnr/10_final.def 640 $(ECO2_DIR)/pnr/eco2.png \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-	cp $(ECO2_DIR)/pnr/eco2.png $@
-
-# ECO 2 sources: the patches applied to a copy of the checkout, and every case regenerated from the patched model
-ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO2_COPIED = rtl model tb tests doc design.json
-
-.PHONY: eco2-src eco2-model-test
-$(ECO2_DIR)/src.sha256: FORCE
-	$(call content_stamp,$(ECO2_PATCHES) $(sort $(shell find $(ECO2_COPIED) -type f)) scripts/eco_design.py)
-
-$(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r $(ECO2_COPIED) $(ECO2_SRC)
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	cd $(ECO2_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
-	python3 scripts/eco_design.py $(ECO2_SRC) > $@
-
-eco2-src: $(ECO2_DIR)/design.json
-
-eco2-model-test: eco2-src
-	cd $(ECO2_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
-
-$(ECO2_SRC)/doc/specification.rst: $(ECO2_DIR)/design.json
-
-# ECO 2 cases: every case of release 2.0, regenerated by the patched model, against the committed one
-.PHONY: eco2-cases eco2-cases-fails
-eco2-cases: eco2-src
-	python3 scripts/compare_eco2_cases.py $(ECO2_SRC)/tests/cases --reference tests/cases
-
-# the comparison must reject a MARGIN read that differs in a bit other than bit 11, a word of core count 0 that loses
-# the flag before any commit of bit 11, and a word of core count 1 whose flag changes
-BAD_ECO2_CASES = $(ECO2_DIR)/bad_cases
-ECO2_PROTOCOL = $(ECO2_SRC)/tests/cases/axi_protocol
-
-eco2-cases-fails: eco2-src
-	rm -rf $(BAD_ECO2_CASES)
-	mkdir -p $(BAD_ECO2_CASES)
-	cp -r $(ECO2_SRC)/tests/cases $(BAD_ECO2_CASES)/read
-	awk 'NR == FNR { release[FNR] = $$0; next } \
-	    !done && $$0 != release[FNR] { digit = index("0123456789abcdef", substr($$0, 10, 1)) - 1; \
-	        $$0 = substr($$0, 1, 9) sprintf("%x", digit + 1 - 2 * (digit % 2)) substr($$0, 11); done = 1 } \
-	    { print }' tests/cases/axi_protocol/axi.hex $(ECO2_PROTOCOL)/axi.hex > $(BAD_ECO2_CASES)/read/axi_protocol/axi.hex
-	@! cmp -s $(ECO2_PROTOCOL)/axi.hex $(BAD_ECO2_CASES)/read/axi_protocol/axi.hex || { echo "no MARGIN read to change"; exit 1; }
-	@if python3 scripts/compare_eco2_cases.py $(BAD_ECO2_CASES)/read > $(BAD_ECO2_CASES)/read.log 2>&1; then \
-	    echo "compare_eco2_cases.py passed a MARGIN read changed in bit 8"; exit 1; fi
-	@grep -q '^FAIL axi_protocol/axi.hex: .*not bit 11 alone' $(BAD_ECO2_CASES)/read.log || { cat $(BAD_ECO2_CASES)/read.log; exit 1; }
-	cp -r $(ECO2_SRC)/tests/cases $(BAD_ECO2_CASES)/early
-	sed -i '0,/^3200000000000$$/s//3000000000000/' $(BAD_ECO2_CASES)/early/axi_protocol/trig.hex
-	@! cmp -s $(ECO2_PROTOCOL)/trig.hex $(BAD_ECO2_CASES)/early/axi_protocol/trig.hex || { echo "no flagged word to change"; exit 1; }
-	@if python3 scripts/compare_eco2_cases.py $(BAD_ECO2_CASES)/early > $(BAD_ECO2_CASES)/early.log 2>&1; then \
-	    echo "compare_eco2_cases.py passed a flag lost before any commit of bit 11"; exit 1; fi
-	@grep -q '^FAIL axi_protocol/trig.hex: .*no commit of bit 11' $(BAD_ECO2_CASES)/early.log || { cat $(BAD_ECO2_CASES)/early.log; exit 1; }
-	cp -r $(ECO2_SRC)/tests/cases $(BAD_ECO2_CASES)/count
-	sed -i '0,/^3[4-7]/{s/^34/36/;t;s/^35/37/;t;s/^36/34/;t;s/^37/35/}' $(BAD_ECO2_CASES)/count/axi_protocol/trig.hex
-	@! cmp -s $(ECO2_PROTOCOL)/trig.hex $(BAD_ECO2_CASES)/count/axi_protocol/trig.hex || { echo "no word of one core to change"; exit 1; }
-	@if python3 scripts/compare_eco2_cases.py $(BAD_ECO2_CASES)/count > $(BAD_ECO2_CASES)/count.log 2>&1; then \
-	    echo "compare_eco2_cases.py passed a flag changed at core count 1"; exit 1; fi
-	@grep -q '^FAIL axi_protocol/trig.hex: .*core count 1' $(BAD_ECO2_CASES)/count.log || { cat $(BAD_ECO2_CASES)/count.log; exit 1; }
-	@grep -h '^FAIL' $(BAD_ECO2_CASES)/read.log $(BAD_ECO2_CASES)/early.log $(BAD_ECO2_CASES)/count.log
-	@echo "compare_eco2_cases.py rejects the three altered copies, as it must"
-
-# layout of ECO 2, after the release 2.0 layout that it starts from
-.PHONY: eco2-gds eco2-cut
-eco2-gds: gds eco2-src
-	$(MAKE) ECO=1 synth
-	$(MAKE) ECO=1 gds
-
-eco2-cut: gds eco2-src
-	$(MAKE) ECO=1 synth
-	$(MAKE) ECO=1 $(ECO2_DIR)/cut.proved
-
-ifneq ($(ECO),)
-# the patch proved against the patched rtl, through its synthesized netlist, before routing
-# The spare flip-flops that became registers are paired with the rtl's registers by the cut script's map.
-CUT_EQUIV_DIR = $(ECO2_DIR)/equiv_cut
-
-$(ECO2_DIR)/cut.proved: $(PNR_DIR)/e1_cut.odb
-	$(MAKE) --no-print-directory ECO=1 $(EQUIV_DIR)/rtl.proved
-	$(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(CUT_EQUIV_DIR) EQUIV_NETLIST=$(PNR_DIR)/e1_cut.v EQUIV_SCAN=1 \
-	    EQUIV_MAP=$(PNR_DIR)/e1_cut.map $(CUT_EQUIV_DIR)/layout.proved
-	cp $(CUT_EQUIV_DIR)/layout.proved $@
-endif
-
-
-# the comparison must reject a reference whose AXI port group has one clock sink fewer
-.PHONY: clock-unchanged-fails
-clock-unchanged-fails: $(CLOCK_REPORTS)
-	@mkdir -p $(BAD_CLOCKS)/sinks
-	@for corner in slow fast; do \
-	    awk '/^AXI ports / && !done { sub(/axi_clk +[0-9]+/, "axi_clk " $$4 - 1); done = 1 } { print }' \
-	        $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt; \
-	    if python3 scripts/compare_clock_reports.py --release reference --unchanged 0.005 $$corner \
-	            $(BAD_CLOCKS)/sinks/clock_report_$$corner.txt $(PNR_DIR)/clock_report_$$corner.txt > $(BAD_CLOCKS)/sinks/$$corner.log; then \
-	        echo "the comparison passed a lost sink at the $$corner corner"; exit 1; fi; \
-	    grep '^FAIL' $(BAD_CLOCKS)/sinks/$$corner.log; done
-	@echo "the comparison rejects the lost sink at both corners, as it must"
-
-ifneq ($(ECO),)
-# the cut script must stop on a missing cut point, and the proof must reject a read term without the AXI reset, a
-# staging copy on the core clock and a staging load that ignores strobe 1
-BAD_CUT = $(ECO2_DIR)/bad_cut
-BAD_CUT_CASES = renamed:'s/register u_pairing.s12_ambiguous\]/register u_pairing.s12_ambiguity]/' \
-    unreset:'s/read_term nor2_1 \[dict create A \$$selected_n B \$$reset\]/read_term nor2_1 [dict create A $$selected_n B $$selected_n]/' \
-    core_clock:'s/spare_flop staging axi_clk/spare_flop staging core_clk/' \
-    no_strobe:'s/dict create A \$$margin_enable B \$$strobe/dict create A $$margin_enable B $$margin_enable/'
-
-.PHONY: eco2-cut-fails
-eco2-cut-fails: $(ECO2_DIR)/cut.proved
-	@for case in $(BAD_CUT_CASES); do \
-	    name=$${case%%:*}; edit=$${case#*:}; rm -rf $(BAD_CUT)/$$name; mkdir -p $(BAD_CUT)/$$name/flow; \
-	    cp flow/*.tcl $(BAD_CUT)/$$name/flow/; \
-	    sed -e "$$edit" flow/eco2_cut.tcl > $(BAD_CUT)/$$name/flow/eco2_cut.tcl; \
-	    if cmp -s flow/eco2_cut.tcl $(BAD_CUT)/$$name/flow/eco2_cut.tcl; then echo "$$name: the edit changes nothing"; exit 1; fi; \
-	done
-	@if STAGE_OUT=e1_cut PNR_DIR=$(BAD_CUT)/renamed $(PNR) $(BAD_CUT)/renamed/flow/eco2_cut.tcl > $(BAD_CUT)/renamed/cut.log 2>&1; then \
-	    echo "the cut script passed a missing cut point"; exit 1; fi
-	@grep -q 'cut: no register u_pairing.s12_ambiguity' $(BAD_CUT)/renamed/cut.log || { tail -n 20 $(BAD_CUT)/renamed/cut.log; exit 1; }
-	@echo "renamed: $$(grep -o 'cut: no register.*' $(BAD_CUT)/renamed/cut.log)"
-	@for name in unreset core_clock no_strobe; do \
-	    STAGE_OUT=e1_cut PNR_DIR=$(BAD_CUT)/$$name $(PNR) $(BAD_CUT)/$$name/flow/eco2_cut.tcl > $(BAD_CUT)/$$name/cut.log 2>&1 \
-	        || { tail -n 20 $(BAD_CUT)/$$name/cut.log; exit 1; }; \
-	    if $(MAKE) --no-print-directory ECO=1 EQUIV_DIR=$(BAD_CUT)/$$name/equiv EQUIV_NETLIST=$(BAD_CUT)/$$name/e1_cut.v \
-	            EQUIV_SCAN=1 EQUIV_MAP=$(BAD_CUT)/$$name/e1_cut.map $(BAD_CUT)/$$name/equiv/layout.proved > $(BAD_CUT)/$$name/equiv.log 2>&1; then \
-	        echo "the proof passed the $$name patch"; exit 1; fi; \
-	    grep -q 'Verdict: NOT-EQUIVALENT' $(BAD_CUT)/$$name/equiv/layout/equiv.log || { tail -n 5 $(BAD_CUT)/$$name/equiv.log; exit 1; }; \
-	    first=$$(grep -m 1 -o 'Found difference for PO: [^ ]*' $(BAD_CUT)/$$name/equiv/layout/equiv.log | cut -d ' ' -f 5); \
-	    echo "$$name: $$(grep -c 'Found difference for PO' $(BAD_CUT)/$$name/equiv/layout/equiv.log) registers differ, such as $$first"; \
-	done
-	@echo "the cut script and its proof reject every faulty patch, as they must"
-endif
-
-ifneq ($(ECO),)
-# scan chains of the ECO layout against those of release 2.0, which the spares in use keep
-define compare_chains
-cmp -s $(BUILD)/scan/chains.txt $(1) || { diff $(BUILD)/scan/chains.txt $(1) | head -n 4; \
-    echo "the chains of $(1) differ from those of release 2.0"; exit 1; }
-endef
-
-.PHONY: eco2-chains eco2-chains-fails
-eco2-chains: $(SCAN_DIR)/chains.txt
-	@$(call compare_chains,$(SCAN_DIR)/chains.txt)
-	@echo "every chain as in release 2.0: $$(wc -l < $(SCAN_DIR)/chains.txt) flip-flops"
-
-# the comparison must reject chains with two neighbours swapped
-eco2-chains-fails: $(SCAN_DIR)/chains.txt
-	@mkdir -p $(SCAN_DIR)/swapped
-	awk 'NR == 2 { held = $$0; next } NR == 3 { print; print held; next } { print }' $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/swapped/chains.txt
-	@if ( $(call compare_chains,$(SCAN_DIR)/swapped/chains.txt) ) > $(SCAN_DIR)/swapped/compare.log 2>&1; then \
-	    echo "the comparison passed swapped chains"; exit 1; fi
-	@tail -n 1 $(SCAN_DIR)/swapped/compare.log
-	@echo "the comparison rejects the swapped chains, as it must"
-endif
-
-ifneq ($(ECO),)
-# worst slack of each group against release 2.0
-# The patch reaches the flag stage, the AXI domain (staging and read data), and the core set and pairing copies,
-# which are spare flip-flops and fall among the other core registers by their names.
-ECO2_REACHED = s12_ "AXI domain" "other core registers"
-
-.PHONY: eco2-stages eco2-stages-fails
-eco2-stages: $(STAGE_TABLE)
-	python3 scripts/compare_stage_tables.py runs/stage_table.rst $(STAGE_TABLE) --reached $(ECO2_REACHED)
-
-# the comparison must reject a table whose s4_ slack moved by 30 ps
-eco2-stages-fails: $(STAGE_TABLE)
-	@mkdir -p $(BAD_STAGE_TABLE)
-	awk '/``s4_``/ { row = NR } row && NR == row + 2 { $$0 = sprintf("     - %.3f", $$2 - 0.030) } { print }' \
-	    $(STAGE_TABLE) > $(BAD_STAGE_TABLE)/moved.rst
-	@if python3 scripts/compare_stage_tables.py runs/stage_table.rst $(BAD_STAGE_TABLE)/moved.rst --reached $(ECO2_REACHED) \
-	    > $(BAD_STAGE_TABLE)/moved.log; then echo "the comparison passed a moved s4_ slack"; exit 1; fi
-	@grep '^FAIL' $(BAD_STAGE_TABLE)/moved.log
-	@echo "the comparison rejects the moved slack, as it must"
-endif
-
-ifneq ($(ECO),)
-# frozen layers and untouched nets of the ECO layout against release 2.0
-ECO2_LAYERS = $(ECO2_DIR)/layers
-
-.PHONY: eco2-layers eco2-layers-fails
-eco2-layers: $(PNR_DIR)/10_final.odb
-	$(PYTHON_EXE) scripts/layer_shapes.py --touched $(PNR_DIR)/9_route.routed $(ECO_BASE)/10_final.def $(PNR_DIR)/10_final.def
-
-# the check must reject a Metal5 segment moved by one track, and a Metal3 segment moved on a net that was not routed
-eco2-layers-fails: $(PNR_DIR)/10_final.odb
-	@mkdir -p $(ECO2_LAYERS)
-	@for layer in Metal5 Metal3; do \
-	    $(PYTHON_EXE) tests/cases/bad_layers.py $(PNR_DIR)/10_final.def $(PNR_DIR)/9_route.routed $$layer \
-	        $(ECO2_LAYERS)/$$layer.def || exit 1; done
-	@if $(PYTHON_EXE) scripts/layer_shapes.py $(ECO_BASE)/10_final.def $(ECO2_LAYERS)/Metal5.def \
-	        > $(ECO2_LAYERS)/Metal5.log 2>&1; then echo "eco2-layers passed a moved Metal5 segment"; exit 1; fi
-	@grep '^FAIL frozen layer Metal5' $(ECO2_LAYERS)/Metal5.log || { tail -n 20 $(ECO2_LAYERS)/Metal5.log; exit 1; }
-	@if $(PYTHON_EXE) scripts/layer_shapes.py --touched $(PNR_DIR)/9_route.routed $(ECO_BASE)/10_final.def \
-	        $(ECO2_LAYERS)/Metal3.def > $(ECO2_LAYERS)/Metal3.log 2>&1; then echo "eco2-layers passed a changed held net"; exit 1; fi
-	@grep '^FAIL .* outside the touched list' $(ECO2_LAYERS)/Metal3.log || { tail -n 20 $(ECO2_LAYERS)/Metal3.log; exit 1; }
-	@echo "eco2-layers rejects both changes, as it must"
-endif
-
-ifneq ($(ECO),)
-# setup and hold of the patch's endpoints at each corner, in a session a corner, for the run record
-.PHONY: eco2-paths
-eco2-paths: $(PNR_DIR)/10_final.odb scripts/eco2_paths.tcl
-	@rm -f $(PNR_DIR)/eco2_paths.txt
-	@for corner in slow fast; do PATHS_CORNER=$$corner $(PNR) scripts/eco2_paths.tcl > $(PNR_DIR)/eco2_paths_$$corner.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/eco2_paths_$$corner.log; exit 1; }; done
-	@grep -E '^(slow|fast) ' $(PNR_DIR)/eco2_paths.txt
-endif

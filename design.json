@@ -55,15 +55,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ghost",
+      "+test=ghost+needs_core",
       "+test=saturation+link_saturation",
       "+test=empty+link_plane",
       "+test=delay+link_each",
-      "+test=commit+link_commit",
+      "+test=commit+link_commit+needs_core_commit",
       "+test=sync",
-      "+test=core_reset+link_reset",
-      "+test=axi_reset",
-      "+test=axi_protocol",
+      "+test=core_reset+link_reset+needs_core_core_reset",
+      "+test=axi_reset+needs_core_axi_reset",
+      "+test=axi_protocol+needs_core_strobe+axi_staging",
       "+test=mixed",
       "+test=mixed_long"
     ]

@@ -3,8 +3,8 @@ Warkworth-PZR interface
 
 This document specifies what is seen at the ports and registers of ``pzr``, cycle by cycle where it matters. The
 function behind them is in *Warkworth-PZR specification*. Every input is sampled into a register at the block's edge,
-and every output is driven by a register. The ports and registers are those of release 2.0, and releases 1.1 and 1.2
-have the same.
+and every output is driven by a register. The ports are those of release 2.0, and releases 1.1 and 1.2 have the same.
+The registers are those of release 2.0 with one more field, MARGIN bit 11 (``needs_core``), which release 2.1 adds.
 
 Ports
 -----
@@ -60,6 +60,8 @@ Address  Name         Access  Bits   Field                                      
 0x08     PEAK_CUT     RW      8:0    peak energy cut on the 3-strip energy                    12
 0x0C     TOLERANCE    RW      8:0    largest mismatch of a core                               32
 0x10     MARGIN       RW      10:0   ghost margin                                             16
+                              11     ``needs_core``: the ghost flag is set only when the      0
+                                     best assignment has a core
 0x14     CORE_CUT     RW      9:0    core energy cut                                          40
 0x18     DELAY        RW      6:0    delay code ``d``, an alignment delay of ``d+1``          0
                                      crossings
@@ -75,6 +77,10 @@ Address  Name         Access  Bits   Field                                      
 A masked link is still captured and delayed, and the peak finder takes its strips as zero (*Warkworth-PZR
 specification*, section *Link mask*). LINK_MASK is part of the register map of release 2.0. Release 1.0 had no
 register at 0x24 and answered a read or write of it with SLVERR and read data 0.
+
+``needs_core`` lies in byte 1 of MARGIN and is written with ``s_axi_wstrb[1]``, together with bits 10:8, so a write
+with ``s_axi_wstrb[0]`` alone leaves it. Its effect on the flag is given in *Warkworth-PZR specification*, section
+*Core requirement of the flag*. Release 2.0 had no bit 11 in MARGIN, and the bit read 0 and ignored writes.
 
 Reads of the RW registers return the staging values, not the values in force. A configuration takes effect only
 through a commit, or through the implied commit that follows a core reset. Byte strobes apply per byte, and COMMIT

@@ -10,7 +10,7 @@ from directed import (  # noqa: E402
     core_bins, near_equal, peak_bins, peak_shapes, pick_more, scattered, search_bins, tie_bins,
 )
 from pzr_model import (  # noqa: E402
-    LINKS, STRIPS, Config, Cycle, ModelAmbiguity, PzrModel, ReadOp, WriteOp, assignment_sums, find_peaks,
+    LATENCY, LINKS, STRIPS, Config, Cycle, ModelAmbiguity, PzrModel, ReadOp, WriteOp, assignment_sums, find_peaks,
     identity_first, mask_links, pack_crossing, select_peaks, trigger_word,
 )
 
@@ -1369,6 +1369,281 @@ def run_link_reset(seed=17):
     return b
 
 
+# needs_core, MARGIN bit 11
+
+NEEDS_CORE = 0x800
+
+# the tie of the specification's pairing example gives no core and, for any margin above 0, the flag
+TIE = (plane_peaks([(5, 100), (20, 50), (35, 10)]), plane_peaks([(8, 50), (23, 10)]))
+TIE_CONFIG = {PEAK_CUT: 8, TOLERANCE: 32, CORE_CUT: 40}
+ONE_CORE = (plane_peaks([(10, 200), (30, 100)]), plane_peaks([(20, 190)]))
+TWO_CORES = (plane_peaks([(6, 200), (26, 150)]), plane_peaks([(12, 205), (40, 145)]))
+SINGLE = (plane_peaks([(10, 12)]), plane_peaks([(20, 12)]))
+
+GATE_FAULTS = ["gate_present", "gate_close", "gate_strong", "gate_two"]
+
+
+def expect_faults(b, faults):
+    """the case must fail on a design with any of the faults, in its trigger words or its axi outputs"""
+    def outputs(model):
+        axi = [(s.awready, s.wready, s.bvalid, s.arready, s.rvalid, s.rvalid and s.rdata) for s in model.axi_out]
+        return model.trig, axi
+
+    def check(model):
+        for fault in faults:
+            bad = PzrModel(b.slots, faults=[fault]).run(b.cycles, b.writes, b.reads)
+            if outputs(bad) == outputs(model):
+                raise RuntimeError(f"{b.name} gives the same outputs with the fault {fault}")
+    return check
+
+
+def tie_flags(model):
+    """ghost flags of the valid words whose crossing is the tie"""
+    return [model.trig[n][1] >> 45 & 1 for (x, y, _), (n, _, _) in zip(model.crossings, model.words)
+            if (x, y) == TIE]
+
+
+def expect_tie_flags():
+    def check(model):
+        flags = set(tie_flags(model))
+        if flags != {0, 1}:
+            raise RuntimeError(f"the tie shows only the flag values {sorted(flags)}")
+    return check
+
+
+def gate_crossings(rng, cfg):
+    """ambiguous crossings whose flag under needs_core tells a core from any other test of the best pairs"""
+    cfg = replace(cfg, needs_core=1)
+    crossings = []
+    for fault in GATE_FAULTS:
+        gate = fault[len("gate_"):]
+        for _ in range(20000):
+            x, y = near_equal(rng, SLOTS)
+            if trigger_word(x, y, cfg, SLOTS, gate=gate) != trigger_word(x, y, cfg, SLOTS):
+                crossings.append((x, y))
+                break
+        else:
+            raise RuntimeError(f"no crossing tells the gate {gate} from a core")
+    return crossings
+
+
+def tie_traffic(b, count):
+    """the tie at every second crossing, events between"""
+    for k in range(count):
+        b.cross(*(TIE if k % 2 == 0 else b.event()))
+
+
+def run_needs_core(seed=18):
+    b = Builder("needs_core", seed)
+    b.start()
+    b.configure(b.axi_now(), TIE_CONFIG)
+    b.settle()
+    b.traffic(2)
+    gates = gate_crossings(b.rng, Config(peak_cut=8, margin=0x7FF))
+    directed = [TIE, ONE_CORE, TWO_CORES, SINGLE, TIE]
+
+    # the tie and the gate crossings at both values of the bit, margins 16, 0x7FF and 0
+    for values in ({MARGIN: 16}, {MARGIN: NEEDS_CORE | 16}, {MARGIN: NEEDS_CORE | 0x7FF}, {MARGIN: 0x7FF},
+                   {MARGIN: NEEDS_CORE}, {MARGIN: NEEDS_CORE | 16, TOLERANCE: 60}, {MARGIN: 16, TOLERANCE: 32}):
+        b.reconfigure(values)
+        b.read(MARGIN)
+        for x, y in directed + gates:
+            b.cross(x, y)
+        b.traffic(4)
+
+    def check(model):
+        flags = [(word >> 46, word >> 45 & 1) for word in (model.trig[n][1] for n, _, _ in model.words)]
+        for count in (0, 1, 2):
+            if {(count, 0), (count, 1)} - set(flags):
+                raise RuntimeError(f"needs_core does not show both flags at core count {count}")
+    faults = ["needs_core_ignored", "needs_core_unread"] + GATE_FAULTS
+    b.checks += [check, expect_tie_flags(), expect_faults(b, faults)]
+    return b
+
+
+def run_needs_core_commit(seed=19):
+    b = Builder("needs_core_commit", seed)
+    b.start()
+    b.configure(b.axi_now(), {**TIE_CONFIG, DELAY: 2})
+    b.settle()
+    b.traffic(4)
+    first = b.now()
+
+    # commits in a stream of ties, with the flags expected at the crossing before the marked one and at it
+    steps = [({MARGIN: NEEDS_CORE | 16}, (1, 0)), ({MARGIN: 16}, (0, 1)),
+             ({MARGIN: NEEDS_CORE | 40, TOLERANCE: 30}, (1, 0)), ({CORE_CUT: 40}, (0, 0)), ({MARGIN: 40}, (0, 1))]
+    for values, _ in steps:
+        for _ in range(5):
+            b.cross(*TIE)
+        t = b.configure(b.axi_now(), values)
+        b.commit(t)
+        while b.now() < 2 * t + 60:
+            b.cross(*TIE)
+        b.read(MARGIN)
+        b.traffic(6)
+
+    def check(model):
+        markers = [e[1] for e in model.events if e[0] == "marker" and e[1] >= first]
+        if len(markers) != len(steps):
+            raise RuntimeError(f"{len(markers)} marked crossings, {len(steps)} commits")
+        for r, (_, want) in zip(markers, steps):
+            words = [model.trig[edge] for edge in (r - 3 + LATENCY, r + LATENCY)]
+            if any(valid != 1 or word >> 46 for valid, word in words):
+                raise RuntimeError(f"the tie around the marked crossing read at {r} gives {words}")
+            got = tuple(word >> 45 & 1 for _, word in words)
+            if got != want:
+                raise RuntimeError(f"flags {got} around the marked crossing read at {r}, {want} expected")
+    faults = ["early_copies", "needs_core_late", "needs_core_core_set", "needs_core_staging", "needs_core_ignored"]
+    b.checks += [check, expect_faults(b, faults)]
+    return b
+
+
+def run_needs_core_strobe(seed=20):
+    b = Builder("needs_core_strobe", seed)
+    b.start()
+    b.configure(b.axi_now(), TIE_CONFIG)
+    b.settle()
+    b.traffic(4)
+
+    # each write is read back, and some are committed and shown on the tie and a flagged core
+    steps = [(0xFFFFFFFF, 0x1, False), (0x00000800, 0x2, True), (0x00000000, 0x1, False),
+             (0xFFFFF7FF, 0x1, True), (0x00000710, 0x2, True), (0xFFFFFFFF, 0x1, False),
+             (0x00000000, 0xD, True), (0xFFFFFFFF, 0x2, True), (0xFFFFFFFF, 0xD, False),
+             (0x00000000, 0x2, True), (0xFFFFFFFF, 0x0, True)]
+    for data, strobes, commit in steps:
+        t = b.write(MARGIN, data, strb=strobes)
+        b.read(MARGIN, t + 6)
+        if commit:
+            b.commit(t + 8)
+            while b.now() < 2 * t + 70:
+                b.cross(*TIE)
+                b.cross(*ONE_CORE)
+        b.traffic(4)
+    b.checks += [expect_tie_flags(), expect_faults(b, ["needs_core_wrong_lane", "needs_core_unread",
+                                                       "needs_core_ignored"])]
+    return b
+
+
+def run_needs_core_axi_reset(seed=21):
+    b = Builder("needs_core_axi_reset", seed)
+    b.start()
+    b.configure(b.axi_now(), {**TIE_CONFIG, MARGIN: NEEDS_CORE | 16})
+    b.settle()
+    tie_traffic(b, 10)
+    b.read(MARGIN)
+    tie_traffic(b, 8)
+
+    # reset alone in mid-traffic; the core keeps the bit until the next commit
+    j = b.axi_now(2)
+    b.axi_reset(j, 6)
+    tie_traffic(b, 3)
+    end = j + 6
+    b.read(MARGIN, end - 3)
+    b.read(MARGIN, end)
+    b.write(TOLERANCE, 32, end)
+    tie_traffic(b, 16)
+    b.read(MARGIN)
+    b.commit()
+    tie_traffic(b, 16)
+
+    # a staged bit cleared by a short reset, then written in the first cycle after it and committed
+    b.write(MARGIN, NEEDS_CORE | 24)
+    tie_traffic(b, 4)
+    j = b.axi_now(1)
+    b.axi_reset(j, 2)
+    b.read(MARGIN, j + 2)
+    b.write(MARGIN, NEEDS_CORE | 20, j + 2)
+    tie_traffic(b, 8)
+    b.read(MARGIN)
+    b.commit()
+    tie_traffic(b, 16)
+    b.read(MARGIN)
+    faults = ["stale_axi_reset", "needs_core_kept_axi_reset", "needs_core_axi_reset_core", "needs_core_unread"]
+    b.checks += [expect_tie_flags(), expect_faults(b, faults)]
+    return b
+
+
+def run_needs_core_core_reset(seed=22):
+    b = Builder("needs_core_core_reset", seed)
+    b.start()
+    b.configure(b.axi_now(), TIE_CONFIG)
+    b.settle()
+    tie_traffic(b, 10)
+
+    # the bit staged and not committed leaves the core as it was
+    b.write(MARGIN, NEEDS_CORE | 16)
+    tie_traffic(b, 10)
+
+    # reset alone in mid-traffic, after which the implied commit applies the staged bit
+    first = b.now() + 1
+    b.core_reset(first, 7)
+    tie_traffic(b, 1)
+    while b.now() < first + 7:
+        b.idle(1)
+    b.read(MARGIN, b.axi_now())
+    b.read(STATUS, b.axi_now())
+    b.write(TOLERANCE, 32, b.axi_now())
+    tie_traffic(b, 20)
+
+    # a commit that clears the bit, cut by a core reset while it waits; the implied commit applies it
+    t = b.configure(b.axi_now(), {MARGIN: 16})
+    b.commit(t)
+    while b.now() < 2 * t + 24:
+        tie_traffic(b, 1)
+    first = b.now() + 1
+    b.core_reset(first, 5)
+    tie_traffic(b, 1)
+    while b.now() < first + 5:
+        b.idle(1)
+    b.read(MARGIN, b.axi_now())
+    tie_traffic(b, 20)
+    b.read(MARGIN)
+    b.checks += [expect_tie_flags(), expect_events(["marker_lost_reset", "sync"]),
+                 expect_faults(b, ["stale_after_reset", "needs_core_no_implied", "needs_core_ignored"])]
+    return b
+
+
+def run_axi_staging(seed=23):
+    b = Builder("axi_staging", seed)
+    b.start()
+    b.settle()
+    b.traffic(4)
+    registers = RW_REGISTERS + [LINK_MASK]
+    value = 0xA5C3
+
+    # each register read at the edge that takes its write, which must return the old value, and at the next
+    t = b.axi_now()
+    for addr in registers:
+        b.write(addr, value, t)
+        b.read(addr, t + 1)
+        b.read(addr, t + 2)
+        t += 8
+
+    # the data of a CONTROL write that does not commit, taken ahead of its address while the held address still
+    # names the register written before, must leave that register alone
+    for addr in registers:
+        b.write(addr, ~value & 0xFFFF, t)
+        b.write(CONTROL, value & 0xFFFE, t + 4, aw=6, w=0)
+        b.read(addr, t + 14)
+        t += 20
+    while b.now() < 2 * t:
+        b.traffic(1)
+    b.traffic(4)
+
+    def check(model):
+        done = {(e[1], e[2]) for e in model.events if e[0] == "do_write"}
+        reads = [e for e in model.events if e[0] == "read"]
+        telling = set()
+        for k, (_, j, addr, data, _) in enumerate(reads):
+            later = [e[3] for e in reads[k + 1:] if e[2] == addr]
+            if (j, addr) in done and later and later[0] != data:
+                telling.add(addr)
+        if telling != set(registers):
+            raise RuntimeError(f"no old value read at the edge of a write to {sorted(set(registers) - telling)}")
+    b.checks.append(check)
+    return b
+
+
 RUNS = {
     "workload": run_workload,
     "ghost": run_ghost,
@@ -1387,6 +1662,12 @@ RUNS = {
     "link_commit": run_link_commit,
     "link_saturation": run_link_saturation,
     "link_reset": run_link_reset,
+    "needs_core": run_needs_core,
+    "needs_core_commit": run_needs_core_commit,
+    "needs_core_strobe": run_needs_core_strobe,
+    "needs_core_axi_reset": run_needs_core_axi_reset,
+    "needs_core_core_reset": run_needs_core_core_reset,
+    "axi_staging": run_axi_staging,
 }
 
 

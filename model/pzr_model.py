@@ -26,7 +26,7 @@ REG_MASKS = {
     REG_THRESHOLD: 0xFFFF,
     REG_PEAK_CUT: 0x1FF,
     REG_TOLERANCE: 0x1FF,
-    REG_MARGIN: 0x7FF,
+    REG_MARGIN: 0xFFF,
     REG_CORE_CUT: 0x3FF,
     REG_DELAY: 0x7F,
     REG_LINK_MASK: 0xFF,
@@ -54,6 +54,7 @@ class Config:
     peak_cut: int = 12
     tolerance: int = 32
     margin: int = 16
+    needs_core: int = 0
     core_cut: int = 40
     delay: int = 0
     link_mask: int = 0
@@ -65,7 +66,8 @@ class Config:
             thr_y=(regs[REG_THRESHOLD] >> 8) & 0xFF,
             peak_cut=regs[REG_PEAK_CUT],
             tolerance=regs[REG_TOLERANCE],
-            margin=regs[REG_MARGIN],
+            margin=regs[REG_MARGIN] & 0x7FF,
+            needs_core=regs[REG_MARGIN] >> 11 & 1,
             core_cut=regs[REG_CORE_CUT],
             delay=regs[REG_DELAY],
             link_mask=regs[REG_LINK_MASK],
@@ -130,19 +132,30 @@ def identity_first(xs, ys, slots, search=assignment_sums):
     return tuple(search(xs, ys, slots)[0]) == tuple(range(slots))
 
 
-def pair_planes(xs, ys, slots, tolerance, margin, core_cut, plain_minimum=False):
+def pair_planes(xs, ys, slots, tolerance, margin, core_cut, plain_minimum=False, needs_core=0, gate="core"):
     p, best, second, nx, ny, mism = assignment_sums(xs, ys, slots, plain_minimum)
-    return decide(xs, ys, p, best, second, nx, ny, mism, tolerance, margin, core_cut)
+    return decide(xs, ys, p, best, second, nx, ny, mism, tolerance, margin, core_cut, needs_core, gate)
 
 
-def decide(xs, ys, p, best, second, nx, ny, mism, tolerance, margin, core_cut):
-    ambiguity = int(second is not None and second - best < margin)
+def decide(xs, ys, p, best, second, nx, ny, mism, tolerance, margin, core_cut, needs_core=0, gate="core"):
     cores = []
+    pairs = {"present": 0, "close": 0, "strong": 0}
     for i in range(len(p)):
         j = p[i]
-        if i < nx and j < ny and mism[i][j] <= tolerance and xs[i].e3 + ys[j].e3 >= core_cut:
+        present = i < nx and j < ny
+        close = present and mism[i][j] <= tolerance
+        strong = present and xs[i].e3 + ys[j].e3 >= core_cut
+        pairs["present"] += present
+        pairs["close"] += close
+        pairs["strong"] += strong
+        if close and strong:
             cores.append((xs[i].e3 + ys[j].e3, xs[i].strip, ys[j].strip))
     cores.sort(key=lambda c: (-c[0], c[1]))
+
+    # the gates other than a core stand for faulty designs
+    pairs["core"] = len(cores)
+    pairs["two"] = int(len(cores) >= 2)
+    ambiguity = int(second is not None and second - best < margin and (not needs_core or pairs[gate] > 0))
     return ambiguity, cores
 
 
@@ -163,11 +176,12 @@ def assemble_word(ambiguity, cores, clip):
     return word
 
 
-def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False):
+def trigger_word(x_energies, y_energies, cfg, slots=4, plain_minimum=False, gate="core"):
     x_energies, y_energies = mask_links(x_energies, y_energies, cfg.link_mask)
     xs = select_peaks(find_peaks(x_energies, cfg.thr_x, cfg.peak_cut), slots)
     ys = select_peaks(find_peaks(y_energies, cfg.thr_y, cfg.peak_cut), slots)
-    ambiguity, cores = pair_planes(xs, ys, slots, cfg.tolerance, cfg.margin, cfg.core_cut, plain_minimum)
+    ambiguity, cores = pair_planes(xs, ys, slots, cfg.tolerance, cfg.margin, cfg.core_cut, plain_minimum,
+                                   cfg.needs_core, gate)
     return assemble_word(ambiguity, cores, list_clip(xs, ys))
 
 
@@ -366,6 +380,7 @@ class PzrModel:
         last_read = None
         clear_edge = None
         staging_log = []
+        core_log = []
         pf_log = []
         pair_log = []
         self.trig = []
@@ -396,6 +411,7 @@ class PzrModel:
                     axi_known = True
                 drive = self.master.drive(j, cyc.axi_rst_n)
                 axi_next, hs, write_event = self.axi_edge(axi, core, drive, cyc.axi_rst_n, j)
+                axi_resets = not axi.rst_q
                 if write_event == "status_clear":
                     clear_edge = n + 1
                 self.master.advance(hs, cyc.axi_rst_n)
@@ -493,7 +509,7 @@ class PzrModel:
                     if c.truncated:
                         continue
                     if c.fill_valid and not c.flushed:
-                        self.emit(c, n, nxt, core, pf_log, pair_log)
+                        self.emit(c, n, nxt, core, (staging_log, core_log, pf_log, pair_log))
                     if c.marker:
                         if req_seen and core.commit_live:
                             nxt.commit_ack = 1
@@ -505,6 +521,10 @@ class PzrModel:
                 if not tracking and core.commit_ack and not req_seen:
                     nxt.commit_ack = 0
 
+            if axi_next is not None and axi_resets and "needs_core_axi_reset_core" in self.faults:
+                nxt.core_set = replace(nxt.core_set, needs_core=0)
+                nxt.pair_cfg = replace(nxt.pair_cfg, needs_core=0)
+            core_log.append(nxt.core_set)
             pf_log.append(nxt.pf_cfg)
             pair_log.append(nxt.pair_cfg)
             self.trig.append((nxt.trig_valid, nxt.trig_word))
@@ -555,11 +575,14 @@ class PzrModel:
             nxt.sync_error = 0
 
         if tracking:
+            implied = staging
+            if "needs_core_no_implied" in self.faults:
+                implied = replace(staging, needs_core=core.core_set.needs_core)
             if "stale_after_reset" not in self.faults:
-                nxt.core_set = staging
+                nxt.core_set = implied
                 nxt.link_delay = staging.delay
-                nxt.pf_cfg = staging
-                nxt.pair_cfg = staging
+                nxt.pf_cfg = implied
+                nxt.pair_cfg = implied
             nxt.commit_ack = req_seen
             nxt.commit_taken = 0
             nxt.commit_live = 0
@@ -584,7 +607,8 @@ class PzrModel:
                     nxt.pair_cfg = staging
         self.edge_info = (boundary, realign, tracking, marker_now)
 
-    def emit(self, c, n, nxt, core, pf_log, pair_log):
+    def emit(self, c, n, nxt, core, logs):
+        staging_log, core_log, pf_log, pair_log = logs
         if any(word is None for group in c.words for word in group):
             raise RuntimeError(f"valid crossing read at {c.r} uses unwritten bank words")
         pf = pf_log[c.r + 2]
@@ -594,10 +618,11 @@ class PzrModel:
         if not self.faults and (pair_log[c.r + 10] != pair or pair_log[c.r + 11] != pair):
             raise ModelAmbiguity(f"pairing copy changes under the crossing read at {c.r}")
         cfg = replace(pf, tolerance=pair.tolerance, margin=pair.margin, core_cut=pair.core_cut,
-                      link_mask=self.crossing_mask(c, pf_log))
+                      link_mask=self.crossing_mask(c, pf_log), needs_core=self.crossing_needs_core(c, logs))
         x, y = unpack_crossing(c.words)
         nxt.trig_valid = 1
-        nxt.trig_word = trigger_word(x, y, cfg, self.slots, "plain_minimum" in self.faults)
+        gate = next((fault[len("gate_"):] for fault in self.faults if fault.startswith("gate_")), "core")
+        nxt.trig_word = trigger_word(x, y, cfg, self.slots, "plain_minimum" in self.faults, gate)
         self.crossings.append((x, y, cfg))
         nxt.trig_count = (core.trig_count + 1) & 0xFFFFFFFF
         self.words.append((n, c.r - 1 - 3 * (c.delay + 1), c.delay))
@@ -619,10 +644,25 @@ class PzrModel:
                 return sum(1 << (link ^ step) for link in range(LINKS) if mask >> link & 1)
         return mask
 
+    def crossing_needs_core(self, c, logs):
+        """needs_core of the crossing read at c.r, or the one that a design with the fault would use"""
+        staging_log, core_log, pf_log, pair_log = logs
+        if "needs_core_ignored" in self.faults:
+            return 0
+        if "needs_core_late" in self.faults:
+            return pair_log[c.r + 6].needs_core
+        if "needs_core_core_set" in self.faults:
+            return core_log[c.r + 11].needs_core
+        if "needs_core_staging" in self.faults:
+            return staging_log[c.r + 12].needs_core
+        return pair_log[c.r + 9].needs_core
+
     def read_value(self, axi, core, index):
         regs = axi.regs
         if index == REG_CONTROL:
             return 0, OKAY
+        if index == REG_MARGIN and "needs_core_unread" in self.faults:
+            return regs[index] & 0x7FF, OKAY
         if index in REG_MASKS:
             return regs[index], OKAY
         if index == REG_STATUS:
@@ -639,6 +679,8 @@ class PzrModel:
         nxt.rst_q = rst_n
         if not axi.rst_q:
             nxt.regs = dict(REG_DEFAULTS) if "stale_axi_reset" not in self.faults else dict(axi.regs)
+            if "needs_core_kept_axi_reset" in self.faults:
+                nxt.regs[REG_MARGIN] |= axi.regs[REG_MARGIN] & 0x800
             nxt.aw_full = nxt.w_full = 0
             nxt.aw_addr = nxt.w_data = nxt.w_strb = 0
             nxt.awready = nxt.wready = nxt.bvalid = nxt.arready = nxt.rvalid = 0
@@ -671,6 +713,8 @@ class PzrModel:
                 for b in range(4):
                     if axi.w_strb >> b & 1:
                         new = (new & ~(0xFF << 8 * b)) | (axi.w_data & (0xFF << 8 * b))
+                if index == REG_MARGIN and "needs_core_wrong_lane" in self.faults:
+                    new = (new & ~0x800) | ((axi.w_data if axi.w_strb & 1 else old) & 0x800)
                 nxt.regs[index] = new & REG_MASKS[index]
             elif index == REG_STATUS:
                 if axi.w_strb & 1 and axi.w_data & 1:

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
 from directed import ranking  # noqa: E402
 from pzr_model import (  # noqa: E402
-    OKAY, SLVERR, Config, Cycle, PzrModel, Slot, assemble_word, assignment_sums, decide, find_peaks,
-    identity_first, kept_permutations, list_clip, mask_links, pack_crossing, select_peaks, trigger_word,
+    OKAY, REG_DEFAULTS, REG_MARGIN, SLVERR, Config, Cycle, PzrModel, Slot, assemble_word, assignment_sums, decide,
+    find_peaks, identity_first, kept_permutations, list_clip, mask_links, pack_crossing, select_peaks, trigger_word,
     unpack_crossing,
 )
 
@@ -278,6 +278,70 @@ class LinkMask(unittest.TestCase):
         self.assertEqual(fields(late.trig[r + 14][1])["lead"], 390)
 
 
+class NeedsCore(unittest.TestCase):
+    def test_tie_example(self):
+        x, y = gen_cases.TIE
+        cfg = Config(peak_cut=8)
+        self.assertEqual(fields(trigger_word(x, y, cfg)), dict(count=0, ambiguity=1, clip=0, dx=0, dy=0, lead=0,
+                                                               second=0, x=0, y=0))
+        self.assertEqual(trigger_word(x, y, replace(cfg, needs_core=1)), 0)
+        # a tolerance of 60 makes both pairs of the identity cores, and the flag stays
+        word = fields(trigger_word(x, y, replace(cfg, needs_core=1, tolerance=60)))
+        self.assertEqual((word["count"], word["ambiguity"], word["lead"], word["second"]), (2, 1, 150, 60))
+
+    def test_cores_keep_the_flag(self):
+        cfg = Config(peak_cut=8, margin=0x7FF, needs_core=1)
+        one = fields(trigger_word(*gen_cases.ONE_CORE, cfg))
+        self.assertEqual((one["count"], one["ambiguity"], one["lead"]), (1, 1, 390))
+        two = fields(trigger_word(*gen_cases.TWO_CORES, cfg))
+        self.assertEqual((two["count"], two["ambiguity"]), (2, 1))
+
+    def test_margin_still_rules(self):
+        cfg = Config(peak_cut=8, needs_core=1)
+        # one core and a second best 180 above the best
+        self.assertEqual(fields(trigger_word(*gen_cases.ONE_CORE, replace(cfg, margin=180)))["ambiguity"], 0)
+        self.assertEqual(fields(trigger_word(*gen_cases.ONE_CORE, replace(cfg, margin=181)))["ambiguity"], 1)
+        self.assertEqual(fields(trigger_word(*gen_cases.ONE_CORE, replace(cfg, margin=0)))["ambiguity"], 0)
+        # a single kept assignment
+        self.assertEqual(fields(trigger_word(*gen_cases.SINGLE, replace(cfg, margin=0x7FF)))["ambiguity"], 0)
+
+    def test_rule_over_small_lists(self):
+        # the flag under needs_core is the plain flag of a best assignment with a core, and clear without one
+        for xs in sorted_lists(4, 3):
+            for ys in sorted_lists(4, 3):
+                p, best, second, nx, ny, mism = assignment_sums(xs, ys, 3)
+                plain, cores = decide(xs, ys, p, best, second, nx, ny, mism, 1, 3, 4)
+                gated, same = decide(xs, ys, p, best, second, nx, ny, mism, 1, 3, 4, needs_core=1)
+                self.assertEqual(same, cores)
+                self.assertEqual(gated, plain if cores else 0)
+
+    def test_fields(self):
+        cfg = Config.from_registers({**REG_DEFAULTS, REG_MARGIN: 0x8FF})
+        self.assertEqual((cfg.margin, cfg.needs_core), (0xFF, 1))
+        cfg = Config.from_registers({**REG_DEFAULTS, REG_MARGIN: 0x7FF})
+        self.assertEqual((cfg.margin, cfg.needs_core), (0x7FF, 0))
+
+    def test_register(self):
+        b = gen_cases.Builder("margin_register", 1)
+        b.start()
+        b.settle()
+        t = b.axi_now()
+        b.write(gen_cases.MARGIN, 0xFFFFFFFF, t)
+        b.read(gen_cases.MARGIN, t + 8)
+        b.write(gen_cases.MARGIN, 0x00000000, t + 10, strb=0x1)
+        b.read(gen_cases.MARGIN, t + 18)
+        b.write(gen_cases.MARGIN, 0x00000000, t + 20, strb=0x2)
+        b.read(gen_cases.MARGIN, t + 28)
+        b.write(gen_cases.MARGIN, 0x00000800, t + 30, strb=0x2)
+        b.read(gen_cases.MARGIN, t + 38)
+        b.axi_reset(t + 40, 2)
+        b.read(gen_cases.MARGIN, t + 44)
+        b.idle(120)
+        model = b.finish()
+        reads = [e[3] for e in model.events if e[0] == "read"]
+        self.assertEqual(reads, [0xFFF, 0xF00, 0x000, 0x800, 16])
+
+
 class Findings(unittest.TestCase):
     """each serious finding's run must fail against a model with the finding's fault"""
 
@@ -326,6 +390,29 @@ class Findings(unittest.TestCase):
 
     def test_mask_after_core_reset(self):
         self.assertTrue(self.differs("link_reset", "stale_after_reset"))
+
+    def test_needs_core_ignored(self):
+        for run in ("needs_core", "needs_core_commit", "needs_core_strobe", "needs_core_core_reset"):
+            self.assertTrue(self.differs(run, "needs_core_ignored"))
+
+    def test_needs_core_gate(self):
+        for fault in gen_cases.GATE_FAULTS:
+            self.assertTrue(self.differs("needs_core", fault))
+
+    def test_needs_core_copy(self):
+        for fault in ("early_copies", "needs_core_late", "needs_core_core_set", "needs_core_staging"):
+            self.assertTrue(self.differs("needs_core_commit", fault))
+
+    def test_needs_core_strobe(self):
+        self.assertTrue(self.differs("needs_core_strobe", "needs_core_wrong_lane"))
+        self.assertTrue(self.differs("needs_core_strobe", "needs_core_unread"))
+
+    def test_needs_core_axi_reset(self):
+        for fault in ("needs_core_kept_axi_reset", "needs_core_axi_reset_core"):
+            self.assertTrue(self.differs("needs_core_axi_reset", fault))
+
+    def test_needs_core_core_reset(self):
+        self.assertTrue(self.differs("needs_core_core_reset", "needs_core_no_implied"))
 
 
 if __name__ == "__main__":

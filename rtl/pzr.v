@@ -69,6 +69,7 @@ module pzr #(
     wire [8:0]  stage_peak_cut;
     wire [8:0]  stage_tolerance;
     wire [10:0] stage_margin;
+    wire        stage_needs_core;
     wire [9:0]  stage_core_cut;
     wire [6:0]  stage_delay;
     wire [7:0]  stage_link_mask;
@@ -78,6 +79,7 @@ module pzr #(
     wire [8:0]  cfg_peak_cut;
     wire [8:0]  cfg_tolerance;
     wire [10:0] cfg_margin;
+    wire        cfg_needs_core;
     wire [9:0]  cfg_core_cut;
     wire [6:0]  cfg_delay;
     wire [7:0]  cfg_link_mask;
@@ -257,6 +259,7 @@ module pzr #(
         .cfg_track     (cfg_track),
         .cfg_tolerance (cfg_tolerance),
         .cfg_margin    (cfg_margin),
+        .cfg_needs_core (cfg_needs_core),
         .cfg_core_cut  (cfg_core_cut),
         .s5_x_list     (s5_x_list),
         .s5_y_list     (s5_y_list),
@@ -303,6 +306,7 @@ module pzr #(
         .stage_peak_cut  (stage_peak_cut),
         .stage_tolerance (stage_tolerance),
         .stage_margin    (stage_margin),
+        .stage_needs_core (stage_needs_core),
         .stage_core_cut  (stage_core_cut),
         .stage_delay     (stage_delay),
         .stage_link_mask (stage_link_mask),
@@ -316,6 +320,7 @@ module pzr #(
         .cfg_peak_cut    (cfg_peak_cut),
         .cfg_tolerance   (cfg_tolerance),
         .cfg_margin      (cfg_margin),
+        .cfg_needs_core  (cfg_needs_core),
         .cfg_core_cut    (cfg_core_cut),
         .cfg_delay       (cfg_delay),
         .cfg_link_mask   (cfg_link_mask),
@@ -371,6 +376,7 @@ module pzr #(
         .stage_peak_cut   (stage_peak_cut),
         .stage_tolerance  (stage_tolerance),
         .stage_margin     (stage_margin),
+        .stage_needs_core (stage_needs_core),
         .stage_core_cut   (stage_core_cut),
         .stage_delay      (stage_delay),
         .stage_link_mask  (stage_link_mask),

@@ -30,6 +30,7 @@ module pzr_axi_regs (
     output reg  [8:0]  stage_peak_cut,
     output reg  [8:0]  stage_tolerance,
     output reg  [10:0] stage_margin,
+    output reg         stage_needs_core,
     output reg  [9:0]  stage_core_cut,
     output reg  [6:0]  stage_delay,
     output reg  [7:0]  stage_link_mask,
@@ -254,11 +255,14 @@ module pzr_axi_regs (
     always @(posedge margin_clk) begin
         if (rst) begin
             stage_margin <= 11'd16;
+            stage_needs_core <= 1'b0;
         end else begin
             if (write_low)
                 stage_margin[7:0] <= write_data_q[7:0];
-            if (write_high)
+            if (write_high) begin
                 stage_margin[10:8] <= write_data_q[10:8];
+                stage_needs_core <= write_data_q[11];
+            end
         end
     end
 
@@ -296,7 +300,7 @@ module pzr_axi_regs (
             6'd1: read_value = {16'd0, stage_thr_y, stage_thr_x};
             6'd2: read_value = {23'd0, stage_peak_cut};
             6'd3: read_value = {23'd0, stage_tolerance};
-            6'd4: read_value = {21'd0, stage_margin};
+            6'd4: read_value = {20'd0, stage_needs_core, stage_margin};
             6'd5: read_value = {22'd0, stage_core_cut};
             6'd6: read_value = {25'd0, stage_delay};
             6'd7: read_value = {28'd0, commit_req, filled, synced, sync_error};

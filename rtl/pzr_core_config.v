@@ -7,6 +7,7 @@ module pzr_core_config (
     input  wire [8:0]  stage_peak_cut,
     input  wire [8:0]  stage_tolerance,
     input  wire [10:0] stage_margin,
+    input  wire        stage_needs_core,
     input  wire [9:0]  stage_core_cut,
     input  wire [6:0]  stage_delay,
     input  wire [7:0]  stage_link_mask,
@@ -20,6 +21,7 @@ module pzr_core_config (
     output reg  [8:0]  cfg_peak_cut,
     output reg  [8:0]  cfg_tolerance,
     output reg  [10:0] cfg_margin,
+    output reg         cfg_needs_core,
     output reg  [9:0]  cfg_core_cut,
     output reg  [6:0]  cfg_delay,
     output reg  [7:0]  cfg_link_mask,
@@ -51,6 +53,7 @@ module pzr_core_config (
             cfg_peak_cut <= 9'd12;
             cfg_tolerance <= 9'd32;
             cfg_margin <= 11'd16;
+            cfg_needs_core <= 1'b0;
             cfg_core_cut <= 10'd40;
             cfg_delay <= 7'd0;
             cfg_link_mask <= 8'd0;
@@ -60,6 +63,7 @@ module pzr_core_config (
             cfg_peak_cut <= stage_peak_cut;
             cfg_tolerance <= stage_tolerance;
             cfg_margin <= stage_margin;
+            cfg_needs_core <= stage_needs_core;
             cfg_core_cut <= stage_core_cut;
             cfg_delay <= stage_delay;
             cfg_link_mask <= stage_link_mask;

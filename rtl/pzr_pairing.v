@@ -8,6 +8,7 @@ module pzr_pairing #(
     input  wire                       cfg_track,
     input  wire [8:0]                 cfg_tolerance,
     input  wire [10:0]                cfg_margin,
+    input  wire                       cfg_needs_core,
     input  wire [9:0]                 cfg_core_cut,
     input  wire [17*PEAK_SLOTS-1:0]   s5_x_list,
     input  wire [17*PEAK_SLOTS-1:0]   s5_y_list,
@@ -277,16 +278,19 @@ module pzr_pairing #(
 
     reg [8:0]  tolerance_copy;
     reg [10:0] margin_copy;
+    reg        needs_core_copy;
     reg [9:0]  core_cut_copy;
 
     always @(posedge config_clk) begin
         if (rst) begin
             tolerance_copy <= TOLERANCE_RESET;
             margin_copy    <= MARGIN_RESET;
+            needs_core_copy <= 1'b0;
             core_cut_copy  <= CORE_CUT_RESET;
         end else begin
             tolerance_copy <= cfg_tolerance;
             margin_copy    <= cfg_margin;
+            needs_core_copy <= cfg_needs_core;
             core_cut_copy  <= cfg_core_cut;
         end
     end
@@ -547,7 +551,7 @@ module pzr_pairing #(
     always @(posedge s12_clk) begin
         s12_marker    <= s11_marker & ~rst;
         s12_valid     <= s11_valid & ~flush & ~rst;
-        s12_ambiguous <= ambiguous;
+        s12_ambiguous <= ambiguous & (~needs_core_copy | (|core));
         s12_clip      <= s11_clip;
         s12_core      <= core;
         s12_energy    <= core_energy;

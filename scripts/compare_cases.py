@@ -5,8 +5,10 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# the axi protocol case changes its register accesses with the link mask, so only its trigger words are held
-TRIGGER_ONLY = {"axi_protocol"}
+# The axi protocol case changed its register accesses with the link mask (release 2.0), and its writes of MARGIN
+# bit 11 (needs_core, release 2.1) take the flag from three words of core count 0. The lock holds its files as
+# released in 2.1, so this comparison leaves it out.
+LEFT_OUT = {"axi_protocol"}
 
 
 def records(path):
@@ -51,14 +53,14 @@ def main():
         print(f"FAIL no folder {args.cases}")
         return 1
     names = sorted(name for name in os.listdir(args.reference)
-                   if os.path.isfile(os.path.join(args.reference, name, "meta.hex")))
+                   if os.path.isfile(os.path.join(args.reference, name, "meta.hex")) and name not in LEFT_OUT)
     if not names:
         print(f"FAIL no case in {args.reference}")
         return 1
 
     failed = 0
     for name in names:
-        files = ["trig.hex"] if name in TRIGGER_ONLY else ["trig.hex", "words.hex"]
+        files = ["trig.hex", "words.hex"]
         faults = []
         for file in files:
             faults += compare(name, file, args.reference, args.cases)

@@ -1,0 +1,117 @@
+# Warkworth-PZR speed grade: the specification's limits with both clocks 10% faster. The grade stands for a chip
+# whose delays are all 10% longer, so each functional port budget keeps its share of the period (the product's
+# budget times 7.5606 / 8.3167). Uncertainty, scan shift, the outline and every other limit are the product's.
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size 31,000 cells; this value is a ceiling at twice that, because
+# synthesis settings alone move the count by half
+cells = 62000
+
+# core_clk and axi_clk come from the chip's clock unit, synchronous 2:1
+related_clocks = [["core_clk", "axi_clk"]]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# functional mode at the grade: core clock 132.26 MHz, AXI4-Lite clock 66.13 MHz
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.5606
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 15.1212
+uncertainty_ns = [0.05, 0.5]
+
+# scan shift: both clocks at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# link data and link_start, west edge (the link receivers abut): 3.7 ns in the product
+[[timing.port]]
+name = "link*"
+modes = ["func"]
+input_ns = [0.0, 3.3636]
+
+# trigger word, east edge (the serializer is farther away): 4.2 ns in the product
+[[timing.port]]
+name = "trig_*"
+modes = ["func"]
+output_ns = [0.0, 3.8182]
+load_ff = 20
+
+# AXI4-Lite, south edge: 6.7 ns in the product
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 6.0909]
+output_ns = [0.0, 6.0909]
+
+# domain resets from the chip's reset unit, south edge: 6.7 ns in the product
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+input_ns = [0.0, 6.0909]
+
+# scan ports in functional mode, south edge: 6.7 ns in the product
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0909]
+output_ns = [0.0, 6.0909]
+
+# scan shift stays at the tester's 25 MHz and 6.7 ns on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+
+# drivers and loads of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# outline fixed at RTL freeze: 1,716.48 x 1,144.08 um, 3:2, from 52% starting utilization
+# of the area left free by the banks, their halos and the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 1963780
+max = 1963800
+
+# throughput: one crossing every three core cycles, in every run
+[[goal]]
+figure = "bench_max_interval_cycles_max"
+max = 3
+
+[[goal]]
+figure = "bench_min_interval_cycles_min"
+min = 3
+
+# latency: at most 18 core cycles from the first bank read, the same for every crossing
+[[goal]]
+figure = "bench_max_latency_cycles_max"
+max = 18
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_cycles_max - bench_min_latency_cycles_min"
+max = 0
+
+# the sustained workload streams at least 2,000 crossings
+[[goal]]
+figure = "bench_crossings"
+min = 2000
