@@ -26,7 +26,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top pzr -parameter PEAK_SLOTS=$peak_slots $sources
-read_sdc -read_dir /opt/signoff constraints/pzr_flow.sdc
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_thread_count $threads
 
 synthesize -stages $out_dir/stages

@@ -37,7 +37,9 @@ FORCE:
 
 # synthesis
 SYNTH_DIR ?= $(BUILD)/synth
-SYNTH_INPUTS = $(RTL_SOURCES) $(SLOW_LIBS) constraints/pzr_flow.sdc tools/synth.tcl
+SYNTH_SDC ?= constraints/pzr_flow.sdc
+export SYNTH_SDC
+SYNTH_INPUTS = $(RTL_SOURCES) $(SLOW_LIBS) $(SYNTH_SDC) $(SYNTH_SDC:_flow.sdc=_func.sdc) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(shell $(SYNTH_CMD) --version) PEAK_SLOTS=$(PEAK_SLOTS))
