@@ -1,13 +1,17 @@
 BUILD ?= build
 
+# The layout is built at the speed grade (132.26 MHz), and the product's sign-off reads its own constraints
+# (120.24 MHz) on the same GDS.
+SYNTH_SDC ?= constraints/pzr_grade_flow.sdc
+
 include tools/tools.mk
 
 PNR_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_DIR)/pzr.v
-PNR_SDC ?= constraints/pzr_flow.sdc
-PNR_FUNC_SDC ?= constraints/pzr_func.sdc
+PNR_SDC ?= constraints/pzr_grade_flow.sdc
+PNR_FUNC_SDC ?= constraints/pzr_grade_func.sdc
 PNR = $(PNR_CMD) -threads $(PNR_THREADS) -exit
 PNR_VERSION := $(shell $(PNR_CMD) -version 2>/dev/null)
 export PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_FUNC_SDC FLOW_HOME
@@ -78,14 +82,14 @@ endef
 place-fails: $(PNR_DIR)/5_stitch.odb
 	@rm -rf $(FAILS_DIR)
 	@mkdir -p $(addprefix $(FAILS_DIR)/,unmatched unconstrained off_grid overlap open_supply)
-	@cp constraints/pzr_flow.sdc constraints/pzr_func.sdc $(FAILS_DIR)/unmatched
-	@echo 'set_false_path -from [get_ports link8_data*]' >> $(FAILS_DIR)/unmatched/pzr_flow.sdc
-	$(call stage_must_fail,unmatched,floorplan.tcl,PNR_SDC=$(FAILS_DIR)/unmatched/pzr_flow.sdc,names something)
-	@cp constraints/pzr_flow.sdc $(FAILS_DIR)/unconstrained
-	@sed '/$$link_inputs$$/d' constraints/pzr_func.sdc > $(FAILS_DIR)/unconstrained/pzr_func.sdc
-	@! cmp -s constraints/pzr_func.sdc $(FAILS_DIR)/unconstrained/pzr_func.sdc || { echo "no link input delay to remove"; exit 1; }
+	@cp $(PNR_SDC) $(PNR_FUNC_SDC) $(FAILS_DIR)/unmatched
+	@echo 'set_false_path -from [get_ports link8_data*]' >> $(FAILS_DIR)/unmatched/$(notdir $(PNR_SDC))
+	$(call stage_must_fail,unmatched,floorplan.tcl,PNR_SDC=$(FAILS_DIR)/unmatched/$(notdir $(PNR_SDC)),names something)
+	@cp $(PNR_SDC) $(FAILS_DIR)/unconstrained
+	@sed '/$$link_inputs$$/d' $(PNR_FUNC_SDC) > $(FAILS_DIR)/unconstrained/$(notdir $(PNR_FUNC_SDC))
+	@! cmp -s $(PNR_FUNC_SDC) $(FAILS_DIR)/unconstrained/$(notdir $(PNR_FUNC_SDC)) || { echo "no link input delay to remove"; exit 1; }
 	@cp $(PNR_DIR)/5_stitch.odb $(FAILS_DIR)/unconstrained
-	$(call stage_must_fail,unconstrained,repair.tcl,PNR_SDC=$(FAILS_DIR)/unconstrained/pzr_flow.sdc,constraints leave)
+	$(call stage_must_fail,unconstrained,repair.tcl,PNR_SDC=$(FAILS_DIR)/unconstrained/$(notdir $(PNR_SDC)),constraints leave)
 	@for fault in off_grid overlap open_supply; do \
 	    FAULT=$$fault GOOD_DB=$(PNR_DIR)/5_stitch.odb BAD_DB=$(FAILS_DIR)/$$fault/5_stitch.odb $(PNR) tests/cases/bad_placement.tcl \
 	        > $(FAILS_DIR)/$$fault/make.log 2>&1 || { tail -n 20 $(FAILS_DIR)/$$fault/make.log; exit 1; }; done
@@ -93,9 +97,9 @@ place-fails: $(PNR_DIR)/5_stitch.odb
 	$(call stage_must_fail,overlap,repair.tcl,,overlaps)
 	$(call stage_must_fail,open_supply,repair.tcl,,supply pins off)
 	@mkdir -p $(FAILS_DIR)/functional
-	@cp constraints/pzr_func.sdc $(FAILS_DIR)/functional
-	@echo 'set_max_delay 5.0 -to [get_ports trig_flag]' >> $(FAILS_DIR)/functional/pzr_func.sdc
-	@if $(MAKE) --no-print-directory place PNR_DIR=$(FAILS_DIR)/functional PNR_FUNC_SDC=$(FAILS_DIR)/functional/pzr_func.sdc \
+	@cp $(PNR_FUNC_SDC) $(FAILS_DIR)/functional
+	@echo 'set_max_delay 5.0 -to [get_ports trig_flag]' >> $(FAILS_DIR)/functional/$(notdir $(PNR_FUNC_SDC))
+	@if $(MAKE) --no-print-directory place PNR_DIR=$(FAILS_DIR)/functional PNR_FUNC_SDC=$(FAILS_DIR)/functional/$(notdir $(PNR_FUNC_SDC)) \
 	        > $(FAILS_DIR)/functional/make.log 2>&1; then echo "make place passed a functional constraint that names nothing"; exit 1; fi
 	@grep -q 'names something' $(FAILS_DIR)/functional/make.log || { tail -n 20 $(FAILS_DIR)/functional/make.log; exit 1; }
 	@test ! -e $(FAILS_DIR)/functional/6_placed.odb || { echo "the failed placement stage kept its checkpoint"; exit 1; }
@@ -243,6 +247,28 @@ runs/routed.png: $(PNR_DIR)/10_final.odb scripts/picture.tcl
 	    openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_routed.log; exit 1; }
 	cp $(PNR_DIR)/routed.png $@
 
+# the speed grade's design description against the product's: equal but for the clock periods, which are the
+# product's divided by 1.1
+GRADE_DESIGN = pzr_grade.json
+BAD_GRADE_DESIGN = $(BUILD)/bad_grade_design
+
+.PHONY: grade-design grade-design-fails
+grade-design:
+	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN)
+
+# the check must reject a grade description with a bench run changed and one with a period off by 1 ps
+grade-design-fails:
+	@mkdir -p $(BAD_GRADE_DESIGN)
+	sed '0,/"+test=ghost/s//"+test=ghosts/' $(GRADE_DESIGN) > $(BAD_GRADE_DESIGN)/bench.json
+	sed 's/"period_ns": 7.5606/"period_ns": 7.5616/' $(GRADE_DESIGN) > $(BAD_GRADE_DESIGN)/period.json
+	@for case in bench:'^FAIL bench: differs' period:'^FAIL core_clk period_ns'; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    ! cmp -s $(GRADE_DESIGN) $(BAD_GRADE_DESIGN)/$$name.json || { echo "$$name: the edit changes nothing"; exit 1; }; \
+	    if python3 scripts/check_grade_design.py design.json $(BAD_GRADE_DESIGN)/$$name.json > $(BAD_GRADE_DESIGN)/$$name.log; then \
+	        echo "check_grade_design.py passed the $$name case"; exit 1; fi; \
+	    grep "$$expected" $(BAD_GRADE_DESIGN)/$$name.log || { cat $(BAD_GRADE_DESIGN)/$$name.log; exit 1; }; done
+	@echo "check_grade_design.py rejects both altered copies, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
@@ -250,13 +276,16 @@ SIGNOFF_JOBS ?= 8
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-check: model-test release-1.0-cases release-1.0-cases-fails
+check: model-test release-1.0-cases release-1.0-cases-fails grade-design grade-design-fails
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
+	signoff run signoff/pzr_grade.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_grade_function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
+	$(MAKE) check-floorplan PNR_SDC=constraints/pzr_flow.sdc
 	$(MAKE) check-spares check-spares-fails SPARES_DEF=$(PNR_DIR)/6_placed.def
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
+	signoff run signoff/pzr_grade.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_grade_early
 
 # whole sign-off: the layout to GDS, the project's own checks with their failing cases, the hand-off views with
 # their read-back, and the sign-off command
