@@ -20,7 +20,7 @@ global_route -congestion_report_file $build/8_grt.congestion.rpt
 source [file dirname [info script]]/bank_clocks.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source $::env(PNR_TREE_HOOK)
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     global_route -start_incremental
     estimate_parasitics -global_routing
     set changed [balance_leaves 0.04]
@@ -39,6 +39,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
+source [file dirname [info script]]/port_padding.tcl
+pad_ports
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
