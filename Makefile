@@ -38,9 +38,9 @@ $(eval $(call pnr_stage,4_global,place.tcl,3_grid))
 $(eval $(call pnr_stage,4_spares,spares.tcl,4_global))
 $(eval $(call pnr_stage,5_stitch,scan_stitch.tcl,4_spares))
 $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
-$(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl tools/tree_hook.tcl))
-$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl tools/tree_hook.tcl))
-$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl))
+$(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl tools/tree_hook.tcl))
+$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl tools/tree_hook.tcl))
+$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/port_padding.tcl))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
 
 .PHONY: floorplan place
@@ -133,42 +133,58 @@ $(PNR_DIR)/pzr.gds: $(PNR_DIR)/10_final.odb flow/gds.py
 
 gds: $(PNR_DIR)/pzr.gds
 
-# worst setup slack per pipeline stage, from the routed database
-# The table is written into the build folder and compared with the committed one, which only stage-table-update
+# worst setup slack per pipeline stage, from the routed database, at the speed grade and at the product's clock
+# Each table is written into the build folder and compared with the committed one, which only stage-table-update
 # replaces.
-STAGE_TABLE = $(PNR_DIR)/stage_table.rst
-COMMITTED_STAGE_TABLE ?= runs/stage_table.rst
+STAGE_TABLE_CLOCKS = grade product
+STAGE_SDC_grade = $(PNR_FUNC_SDC)
+STAGE_SDC_product = constraints/pzr_func.sdc
+STAGE_LABEL_grade = 132.26 MHz, the speed grade
+STAGE_LABEL_product = 120.24 MHz, the product's clock
+COMMITTED_STAGE_TABLE_grade = runs/stage_table_grade.rst
+COMMITTED_STAGE_TABLE_product = runs/stage_table.rst
+STAGE_TABLES = $(STAGE_TABLE_CLOCKS:%=$(PNR_DIR)/stage_table_%.rst)
 
 define compare_stage_table
-diff -u $(1) $(STAGE_TABLE) || { echo "$(1) differs from the table of $(PNR_DIR)/10_final.odb"; exit 1; }
+diff -u $(1) $(2) || { echo "$(1) differs from the table of $(PNR_DIR)/10_final.odb"; exit 1; }
 endef
 
-.PHONY: stage-table-update stage-table-fails
-$(STAGE_TABLE): $(PNR_DIR)/10_final.odb scripts/stage_table.tcl $(PNR_FUNC_SDC)
-	$(PNR) scripts/stage_table.tcl > $(PNR_DIR)/stage_table.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/stage_table.log; exit 1; }
-	@tail -n 1 $(PNR_DIR)/stage_table.log
+.PHONY: stage-table-update stage-table-fails stage-table-placed
+$(PNR_DIR)/stage_table_%.rst: $(PNR_DIR)/10_final.odb scripts/stage_table.tcl $(PNR_FUNC_SDC) constraints/pzr_func.sdc
+	STAGE_TABLE_OUT=$@ STAGE_TABLE_CLOCK="$(STAGE_LABEL_$*)" PNR_FUNC_SDC=$(STAGE_SDC_$*) $(PNR) scripts/stage_table.tcl \
+	    > $(PNR_DIR)/stage_table_$*.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/stage_table_$*.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/stage_table_$*.log
 
-stage-table: $(STAGE_TABLE)
-	@$(call compare_stage_table,$(COMMITTED_STAGE_TABLE))
-	@echo "$(COMMITTED_STAGE_TABLE) matches $(PNR_DIR)/10_final.odb"
+stage-table: $(STAGE_TABLES)
+	@$(foreach clock,$(STAGE_TABLE_CLOCKS),$(call compare_stage_table,$(COMMITTED_STAGE_TABLE_$(clock)),$(PNR_DIR)/stage_table_$(clock).rst);)
+	@echo "$(foreach clock,$(STAGE_TABLE_CLOCKS),$(COMMITTED_STAGE_TABLE_$(clock))) match $(PNR_DIR)/10_final.odb"
 
-stage-table-update: $(STAGE_TABLE)
-	cp $(STAGE_TABLE) $(COMMITTED_STAGE_TABLE)
+stage-table-update: $(STAGE_TABLES)
+	$(foreach clock,$(STAGE_TABLE_CLOCKS),cp $(PNR_DIR)/stage_table_$(clock).rst $(COMMITTED_STAGE_TABLE_$(clock));)
 
-# the comparison must reject a committed table with one slack figure changed by 1 ps
+# the placed design at the grade, with ideal clocks, for the run record
+stage-table-placed: $(PNR_DIR)/6_placed.odb
+	STAGE_TABLE_STAGE=6_placed STAGE_TABLE_OUT=$(PNR_DIR)/stage_table_placed.rst STAGE_TABLE_CLOCK="$(STAGE_LABEL_grade)" \
+	    PNR_FUNC_SDC=$(STAGE_SDC_grade) $(PNR) scripts/stage_table.tcl > $(PNR_DIR)/stage_table_placed.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/stage_table_placed.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/stage_table_placed.log
+
+# the comparison must reject a committed table with one slack figure changed by 1 ps, at each clock
 BAD_STAGE_TABLE = $(PNR_DIR)/bad_stage_table
 
-stage-table-fails: $(STAGE_TABLE)
+stage-table-fails: $(STAGE_TABLES)
 	@mkdir -p $(BAD_STAGE_TABLE)
-	awk '!done && /^     - -?[0-9]+\.[0-9][0-9][0-9]$$/ { printf "     - %.3f\n", $$2 + 0.001; done = 1; next } { print }' \
-	    $(COMMITTED_STAGE_TABLE) > $(BAD_STAGE_TABLE)/stage_table.rst
-	@diff $(COMMITTED_STAGE_TABLE) $(BAD_STAGE_TABLE)/stage_table.rst | sed -n 's/^> //p' > $(BAD_STAGE_TABLE)/edited.txt; \
-	    test -s $(BAD_STAGE_TABLE)/edited.txt || { echo "no slack figure to change"; exit 1; }
-	@if ( $(call compare_stage_table,$(BAD_STAGE_TABLE)/stage_table.rst) ) > $(BAD_STAGE_TABLE)/compare.log 2>&1; then \
-	    echo "stage-table passed an edited table"; exit 1; fi
-	@grep -qxF -- "-$$(cat $(BAD_STAGE_TABLE)/edited.txt)" $(BAD_STAGE_TABLE)/compare.log || { cat $(BAD_STAGE_TABLE)/compare.log; exit 1; }
-	@grep -E '^[-+]     - |differs' $(BAD_STAGE_TABLE)/compare.log
-	@echo "stage-table rejects the edited table, as it must"
+	@for clock in $(STAGE_TABLE_CLOCKS); do \
+	    committed=$$(case $$clock in grade) echo $(COMMITTED_STAGE_TABLE_grade);; *) echo $(COMMITTED_STAGE_TABLE_product);; esac); \
+	    awk '!done && /^     - -?[0-9]+\.[0-9][0-9][0-9]$$/ { printf "     - %.3f\n", $$2 + 0.001; done = 1; next } { print }' \
+	        $$committed > $(BAD_STAGE_TABLE)/$$clock.rst; \
+	    diff $$committed $(BAD_STAGE_TABLE)/$$clock.rst | sed -n 's/^> //p' > $(BAD_STAGE_TABLE)/$$clock.edited; \
+	    test -s $(BAD_STAGE_TABLE)/$$clock.edited || { echo "no slack figure to change in $$committed"; exit 1; }; \
+	    if diff -u $(BAD_STAGE_TABLE)/$$clock.rst $(PNR_DIR)/stage_table_$$clock.rst > $(BAD_STAGE_TABLE)/$$clock.log 2>&1; then \
+	        echo "stage-table passed an edited table at the $$clock clock"; exit 1; fi; \
+	    grep -qxF -- "-$$(cat $(BAD_STAGE_TABLE)/$$clock.edited)" $(BAD_STAGE_TABLE)/$$clock.log || { cat $(BAD_STAGE_TABLE)/$$clock.log; exit 1; }; \
+	    echo "$$clock:"; grep -E '^[-+]     - ' $(BAD_STAGE_TABLE)/$$clock.log; done
+	@echo "stage-table rejects the edited tables, as it must"
 
 # clock insertion and skew of every sink and port group, one corner a session, beside those of release 1.0
 CLOCK_REPORTS = $(PNR_DIR)/clock_report_slow.txt $(PNR_DIR)/clock_report_fast.txt

@@ -51,7 +51,10 @@ set read_cells [delay_read_clocks 0.1]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
+source [file dirname [info script]]/port_padding.tcl
+hold_ports_out
 repair_timing -hold -hold_margin 0.1
+pad_ports
 detailed_placement
 estimate_parasitics -placement
 

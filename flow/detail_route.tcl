@@ -42,6 +42,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.1
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
+source [file dirname [info script]]/port_padding.tcl
+pad_ports
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
