@@ -56,6 +56,21 @@ CHECK = CHECK_SYNTH_RESULTS=$(SYNTH_DIR)/results.txt openroad -no_init -threads 
 check-floorplan: $(PNR_DIR)/6_placed.odb
 	CHECK_DEF=$(CHECK_DEF) $(CHECK)
 
+# utilization of the channels and columns at each stage from placement to the routed design, as the floorplan check
+# counts it; its bound applies to the placed design, so the later stages are reported, not judged. Global routing
+# accepts no overflow in this flow (no stage allows congestion), so every stage that ends has none.
+CHANNEL_STAGES = 6_placed 7_cts 8_grt 9_route 10_final
+
+.PHONY: channel-report
+channel-report: $(PNR_DIR)/10_final.odb
+	@rm -f $(PNR_DIR)/channels.txt
+	@for stage in $(CHANNEL_STAGES); do \
+	    CHECK_DEF=$(PNR_DIR)/$$stage.def $(CHECK) > $(PNR_DIR)/channels_$$stage.log 2>&1; \
+	    grep -E '^(ok|FAIL) +utilization: (x_channel|y_channel|logic_column|overall)' $(PNR_DIR)/channels_$$stage.log \
+	        | sed "s/^/$$stage /" >> $(PNR_DIR)/channels.txt; \
+	    test $$(grep -c "^$$stage " $(PNR_DIR)/channels.txt) -eq 4 || { tail -n 20 $(PNR_DIR)/channels_$$stage.log; exit 1; }; done
+	@cat $(PNR_DIR)/channels.txt
+
 # the check must reject a design with one bank turned the wrong way
 check-floorplan-fails: $(PNR_DIR)/6_placed.odb
 	@mkdir -p $(PNR_DIR)/bad_macro
@@ -311,6 +326,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/pzr
 signoff: gds
 	$(MAKE) check-routed check-routed-fails check-floorplan check-floorplan-fails
 	$(MAKE) check-spares check-spares-fails
+	$(MAKE) metal-fix-rehearsal metal-fix-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/10_final.v EQUIV_SCAN=1
 	$(MAKE) scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) reset-sim reset-sim-fails
@@ -403,11 +419,14 @@ $(HANDOFF_DIR)/pzr.lef: $(VIEW_BASE)/10_final.odb flow/setup.tcl flow/handoff_ab
 	    || { rm -f $@; tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 
 # constraints of each mode, written in a session of its own
-HANDOFF_MODES = func shift
-MODE_SDC_func = $(PNR_FUNC_SDC)
+# The product's functional mode, the speed grade's (pzr_grade_func.sdc) and the shift mode, which both share.
+HANDOFF_MODES = func grade_func shift
+MODE_SDC_func = constraints/pzr_func.sdc
+MODE_SDC_grade_func = constraints/pzr_grade_func.sdc
 MODE_SDC_shift = $(HANDOFF_SHIFT_SDC)
 
 $(HANDOFF_DIR)/pzr_func.sdc: $(MODE_SDC_func)
+$(HANDOFF_DIR)/pzr_grade_func.sdc: $(MODE_SDC_grade_func)
 $(HANDOFF_DIR)/pzr_shift.sdc: $(MODE_SDC_shift)
 $(HANDOFF_DIR)/pzr_%.sdc: $(VIEW_BASE)/10_final.odb flow/setup.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
@@ -435,7 +454,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pzr.gds pzr.v pzr.lef $(HANDOFF_MODE
 handoff: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
-	cp $(COMMITTED_STAGE_TABLE) $(HANDOFF_DIR)/stage_table.rst
+	cp $(COMMITTED_STAGE_TABLE_product) $(HANDOFF_DIR)/stage_table.rst
+	cp $(COMMITTED_STAGE_TABLE_grade) $(HANDOFF_DIR)/stage_table_grade.rst
 	$(HANDOFF_ENV) openroad -no_init -threads $(PNR_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/check.log; exit 1; }
 	@grep -E '^(FAIL|supply|signal|slow|fast|pzr|spec|stage)' $(HANDOFF_DIR)/check.log
@@ -446,6 +466,24 @@ handoff-views: $(HANDOFF_VIEWS)
 	$(CHECK_GDS) $(HANDOFF_DIR)/pzr.gds $(HANDOFF_DIR)/pzr.lef > $(HANDOFF_DIR)/gds_check.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/gds_check.log; exit 1; }
 	@grep -E '^(FAIL|gds)' $(HANDOFF_DIR)/gds_check.log
+
+# margin: worst setup slack at the slow corner from the hand-off netlist and SPEF, with the SPEF's capacitance as
+# handed over and scaled by 1.12, as the sign-off command's extraction scales it, in the product's and the grade's
+# functional modes
+MARGIN_DIR = $(BUILD)/margin
+
+.PHONY: margin
+margin: $(HANDOFF_DIR)/pzr.v $(HANDOFF_DIR)/pzr_slow.spef $(HANDOFF_DIR)/pzr_func.sdc $(HANDOFF_DIR)/pzr_grade_func.sdc \
+        scripts/margin.tcl scripts/scale_spef.py
+	@mkdir -p $(MARGIN_DIR)
+	python3 scripts/scale_spef.py 1.12 $(HANDOFF_DIR)/pzr_slow.spef $(MARGIN_DIR)/pzr_slow_scaled.spef
+	@rm -f $(MARGIN_DIR)/margin.txt
+	@for mode in func grade_func; do for spef in $(HANDOFF_DIR)/pzr_slow.spef $(MARGIN_DIR)/pzr_slow_scaled.spef; do \
+	    label="$$mode $$(case $$spef in *scaled*) echo scaled_1.12;; *) echo handed_over;; esac)"; \
+	    MARGIN_LABEL="$$label" MARGIN_NETLIST=$(HANDOFF_DIR)/pzr.v MARGIN_SDC=$(HANDOFF_DIR)/pzr_$$mode.sdc MARGIN_SPEF=$$spef \
+	        sta -no_init -exit scripts/margin.tcl > $(MARGIN_DIR)/margin.log 2>&1 || { tail -n 20 $(MARGIN_DIR)/margin.log; exit 1; }; \
+	    grep ' slack ' $(MARGIN_DIR)/margin.log >> $(MARGIN_DIR)/margin.txt; done; done
+	@cat $(MARGIN_DIR)/margin.txt
 
 # the GDS read-back must reject a renamed top cell, a missing and a moved pin label, a wire and a cell in the
 # keep-out, and a wider outline
@@ -532,3 +570,77 @@ runs/base2.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/base2.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	cp $(PNR_DIR)/base2.png $@
+
+# metal fix on a routed layout
+# A metal fix reconnects spare cells in a stage of its own, which lists the nets whose pins it changed in
+# <stage>.touched and destroys their wires. The route stage then routes those nets on Metal2 to Metal4 with every
+# other net held, and the result is compared with the base layout, on which nothing above Metal4 may change. The
+# rehearsal is such a fix that leaves the function as it is: in METAL_FIX_SPARES clusters, one input of a free spare
+# gate moves to the other tie net of its cluster.
+METAL_FIX_BASE ?= $(PNR_DIR)
+METAL_FIX_DIR ?= $(PNR_DIR)/metal_fix
+METAL_FIX_FAILS ?= $(PNR_DIR)/metal_fix_fails
+METAL_FIX_SPARES ?= 4
+METAL_FIX_BASE_DB = $(abspath $(METAL_FIX_BASE))/10_final.odb
+METAL_FIX_BASE_DEF = $(abspath $(METAL_FIX_BASE))/10_final.def
+METAL_FIX_SCRIPTS = flow/setup.tcl flow/metal_fix_rehearsal.tcl scripts/spare_procs.tcl flow/metal_fix_route.tcl \
+    flow/metal_fix_route_held.tcl flow/metal_fix_route_load.tcl flow/def_splice.py scripts/layer_shapes.py tools/route_hook.tcl
+METAL_FIX_ENV = METAL_FIX_BASE_DB=$(METAL_FIX_BASE_DB) METAL_FIX_BASE_DEF=$(METAL_FIX_BASE_DEF) METAL_FIX_SPARES=$(METAL_FIX_SPARES)
+
+# one stage of a metal fix: folder, stage, script, input stage
+define metal_fix_stage
+	@echo "layout: $(2)"
+	@start=$$(date +%s); \
+	STAGE_IN=$(4) STAGE_OUT=$(2) PNR_DIR=$(1) $(METAL_FIX_ENV) $(PNR) flow/$(3) > $(1)/$(2).log 2>&1 \
+	    || { rm -f $(1)/$(2).odb; tail -n 40 $(1)/$(2).log; exit 1; }; \
+	echo "layout: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(METAL_FIX_DIR)/2_route.odb: $(METAL_FIX_BASE)/10_final.odb $(METAL_FIX_SCRIPTS)
+	rm -rf $(METAL_FIX_DIR)
+	mkdir -p $(METAL_FIX_DIR)
+	$(call metal_fix_stage,$(METAL_FIX_DIR),1_rehearsal,metal_fix_rehearsal.tcl,)
+	$(call metal_fix_stage,$(METAL_FIX_DIR),2_route,metal_fix_route.tcl,1_rehearsal)
+
+.PHONY: metal-fix-rehearsal metal-fix-fails
+metal-fix-rehearsal: $(METAL_FIX_DIR)/2_route.odb
+	@cat $(METAL_FIX_DIR)/1_rehearsal.report
+	@grep -E '^route: (routing session|[0-9]+ (nets routed|router violations|wiring faults|antenna))' $(METAL_FIX_DIR)/2_route.log
+	$(PYTHON_EXE) scripts/layer_shapes.py --touched $(METAL_FIX_DIR)/2_route.routed $(METAL_FIX_BASE_DEF) \
+	    $(METAL_FIX_DIR)/2_route.def
+
+# The rehearsal must stop when it is asked for more spares than it finds clusters for. The route stage must stop on a
+# touched list that names a net the design does not have, and on one that leaves out a net without wires. The layer
+# comparison must reject a Metal5 segment moved by one track, and a Metal3 segment moved on a net that was not routed.
+METAL_FIX_FAILS_ROUTE = absent:'names no_such_net, which is not a signal net' left_out:'nets without wires are not listed'
+
+metal-fix-fails: $(METAL_FIX_DIR)/2_route.odb
+	rm -rf $(METAL_FIX_FAILS)
+	@mkdir -p $(METAL_FIX_FAILS)/too_many $(METAL_FIX_FAILS)/absent $(METAL_FIX_FAILS)/left_out $(METAL_FIX_FAILS)/layers
+	@if STAGE_OUT=1_rehearsal PNR_DIR=$(METAL_FIX_FAILS)/too_many $(METAL_FIX_ENV) METAL_FIX_SPARES=100 $(PNR) \
+	        flow/metal_fix_rehearsal.tcl > $(METAL_FIX_FAILS)/too_many/rehearsal.log 2>&1; then \
+	    echo "the rehearsal passed 100 spares"; exit 1; fi
+	@grep -q 'rehearsal: 100 spares asked for' $(METAL_FIX_FAILS)/too_many/rehearsal.log \
+	    || { tail -n 20 $(METAL_FIX_FAILS)/too_many/rehearsal.log; exit 1; }
+	@echo "too_many: $$(grep -m 1 -o 'rehearsal: 100 spares asked for.*' $(METAL_FIX_FAILS)/too_many/rehearsal.log)"
+	@for name in absent left_out; do \
+	    ln -s $(abspath $(METAL_FIX_DIR))/1_rehearsal.odb $(METAL_FIX_FAILS)/$$name/1_rehearsal.odb || exit 1; done
+	{ cat $(METAL_FIX_DIR)/1_rehearsal.touched; echo no_such_net; } > $(METAL_FIX_FAILS)/absent/1_rehearsal.touched
+	sed 1d $(METAL_FIX_DIR)/1_rehearsal.touched > $(METAL_FIX_FAILS)/left_out/1_rehearsal.touched
+	@for case in $(METAL_FIX_FAILS_ROUTE); do \
+	    name=$${case%%:*}; expected=$${case#*:}; folder=$(METAL_FIX_FAILS)/$$name; \
+	    if STAGE_IN=1_rehearsal STAGE_OUT=2_route PNR_DIR=$$folder $(METAL_FIX_ENV) $(PNR) flow/metal_fix_route.tcl \
+	            > $$folder/route.log 2>&1; then echo "the route stage passed the $$name list"; exit 1; fi; \
+	    grep -q "$$expected" $$folder/route.log || { tail -n 20 $$folder/route.log; exit 1; }; \
+	    echo "$$name: $$(grep -m 1 -o "[^ ]* $$expected.*" $$folder/route.log | cut -c 1-160)"; done
+	@for layer in Metal5 Metal3; do \
+	    $(PYTHON_EXE) tests/cases/bad_layers.py $(METAL_FIX_DIR)/2_route.def $(METAL_FIX_DIR)/2_route.routed $$layer \
+	        $(METAL_FIX_FAILS)/layers/$$layer.def || exit 1; done
+	@if $(PYTHON_EXE) scripts/layer_shapes.py $(METAL_FIX_BASE_DEF) $(METAL_FIX_FAILS)/layers/Metal5.def \
+	        > $(METAL_FIX_FAILS)/layers/Metal5.log 2>&1; then echo "layer_shapes.py passed a moved Metal5 segment"; exit 1; fi
+	@grep '^FAIL frozen layer Metal5' $(METAL_FIX_FAILS)/layers/Metal5.log || { tail -n 20 $(METAL_FIX_FAILS)/layers/Metal5.log; exit 1; }
+	@if $(PYTHON_EXE) scripts/layer_shapes.py --touched $(METAL_FIX_DIR)/2_route.routed $(METAL_FIX_BASE_DEF) \
+	        $(METAL_FIX_FAILS)/layers/Metal3.def > $(METAL_FIX_FAILS)/layers/Metal3.log 2>&1; then \
+	    echo "layer_shapes.py passed a changed held net"; exit 1; fi
+	@grep '^FAIL .* outside the touched list' $(METAL_FIX_FAILS)/layers/Metal3.log || { tail -n 20 $(METAL_FIX_FAILS)/layers/Metal3.log; exit 1; }
+	@echo "the rehearsal rejects the count, the route stage both lists and the layer comparison both changes, as they must"

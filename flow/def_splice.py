@@ -9,7 +9,7 @@ splice writes BASE with the NETS entry of every net in NETS.txt taken from ROUTE
 not in NETS.txt differs or is missing in AFTER, or when the text outside the NETS section differs."""
 
 # the spacing rule that the routing session gives the routed nets, which the stage's database does not define
-SESSION_RULE = re.compile(r' *\+ NONDEFAULTRULE eco_spaced\b')
+SESSION_RULE = re.compile(r' *\+ NONDEFAULTRULE metal_fix_spaced\b')
 
 
 def read_def(path):

@@ -3,14 +3,14 @@ source [file dirname [info script]]/setup.tcl
 set flow [file dirname [file normalize [info script]]]
 set stage $::env(STAGE_OUT)
 set input $::env(STAGE_IN)
-set base_def $::env(ECO_BASE_DEF)
-if {![file exists $base_def]} { error "no DEF of the base release at $base_def" }
+set base_def $::env(METAL_FIX_BASE_DEF)
+if {![file exists $base_def]} { error "no DEF of the base layout at $base_def" }
 read_libraries
 read_db $build/$input.odb
 set block [ord::get_db_block]
 source $::env(PNR_ROUTE_HOOK)
 
-# nets to route, those that the cut lists
+# nets to route, as the fix stage lists them
 set channel [open $build/$input.touched]
 set nets [lsort -unique [lsearch -all -inline -not [split [read $channel] \n] {}]]
 close $channel
@@ -58,8 +58,8 @@ foreach property [odb::dbProperty_getProperties $block] {
 close $channel
 
 # held wires over a pin
-# A pin that no net reached in release 2.0, such as a spare's output, can lie under the Metal2 of a held net, where
-# the router finds no way into it. Every held net whose Metal2 comes within 0.5 um of such a pin is then routed
+# A pin that no net reached in the base layout, such as a spare's output, can lie under the Metal2 of a held net,
+# where the router finds no way into it. Every held net whose Metal2 comes within 0.5 um of such a pin is then routed
 # again as well, and the stage stops on one with wires on Via4 or above, since those must stay.
 set frozen_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 set shapes [odb::dbWireShapeItr]
@@ -128,7 +128,7 @@ for {set round 1} {1} {incr round} {
     write_def $work/base.def
     set log $work/held_$round.log
     set start [clock seconds]
-    set failed [catch {exec {*}$session $flow/eco2_route_held.tcl > $log 2>@1}]
+    set failed [catch {exec {*}$session $flow/metal_fix_route_held.tcl > $log 2>@1}]
     set channel [open $log]
     puts -nonewline [read $channel]
     close $channel
@@ -172,9 +172,9 @@ foreach file {held.guide routed.guide} {
     close $guides
 }
 close $channel
-exec {*}$session $flow/eco2_route_load.tcl >@ stdout 2>@ stderr
+exec {*}$session $flow/metal_fix_route_load.tcl >@ stdout 2>@ stderr
 
-# held nets as in the stage's input, and the upper layers as in the base release
+# held nets as in the stage's input, and the upper layers as in the base layout
 proc compare_with {command message} {
     global build stage
     if {[catch {exec {*}$command} text]} {

@@ -54,8 +54,8 @@ puts "route: [llength $keepouts] keep-outs beside clock wires on Metal4"
 # capacitance, which cost unchanged paths 0.19 ns. Twice the spacing leaves the neighbouring track empty, also beside
 # the clock wires on Metal2 and Metal3, which have no keep-outs. The rule stays in this session, since the stage keeps
 # the wires and not the rule.
-create_ndr -name eco_spaced -spacing {Metal2 *2 Metal3 *2 Metal4 *2}
-set spaced [$block findNonDefaultRule eco_spaced]
+create_ndr -name metal_fix_spaced -spacing {Metal2 *2 Metal3 *2 Metal4 *2}
+set spaced [$block findNonDefaultRule metal_fix_spaced]
 set count 0
 dict for {name flag} $routed {
     set net [$block findNet $name]
@@ -65,7 +65,7 @@ dict for {name flag} $routed {
 }
 puts "route: $count routed nets at twice the spacing"
 
-# routed nets on Metal2 to Metal4, with the release's adjustments
+# routed nets on Metal2 to Metal4, with the flow's adjustments
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.3
