@@ -77,7 +77,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pzr_func.sdc"
+      "constraints/pzr_grade_func.sdc"
     ]
   },
   "goal": {
