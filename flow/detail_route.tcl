@@ -34,6 +34,10 @@ set before [net_pins]
 global_route -start_incremental
 source [file dirname [info script]]/bank_clocks.tcl
 puts "route: [delay_read_clocks 0.05] delay cells placed or enlarged ahead of read registers"
+# the core tree balanced once more on the extracted wires, which leave some leaves up to 40 ps earlier than the
+# global routes did; the new buffers' nets are routed with the rest below
+source [file dirname [info script]]/clock_balance.tcl
+balance_leaves 0.03
 # sign-off extracts the slow corner with 12% more capacitance than these nominal rules, and judges the scan
 # enable's nets, which the functional constraints hold constant, in both modes
 unset_case_analysis [get_ports scan_en]
