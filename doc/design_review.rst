@@ -9,7 +9,10 @@ of ECO 1 and the release 1.0 and 1.1 scripts and records, and gave M1 to M5. The
 built from RTL with spare cells and a rebalanced clock tree, was reviewed against the requirements and the release
 1.0 records and flow scripts, and its findings have a table of their own (`Review of release 2.0`_). The plan of
 release 2.1, ECO 2 made from the spare cells of release 2.0 on its metal layers alone, was reviewed against the
-requirements and the release 2.0 sources and records, and gave N1 to N7 (`Review of release 2.1`_). Each row gives
+requirements and the release 2.0 sources and records, and gave N1 to N7 (`Review of release 2.1`_). The plan of
+release 3.0, the same block signed off at a speed grade 10% above its clocks, was reviewed against the requirements
+and the release 2.1 records, stage table, constraints and flow scripts, and gave G1 to G7 (`Review of release 3.0`_).
+Each row gives
 the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
 exercises it. Testbench runs are named by their ``+test`` argument.
 
@@ -276,7 +279,10 @@ Review of release 2.1
 ---------------------
 
 The reviewer worked the plan of ECO 2 through the 2.0 cases, the cut proof, the routing of touched nets, the spare
-check and the timing of the new crossing, and found four serious and three minor faults.
+check and the timing of the new crossing, and found four serious and three minor faults. The make targets in the last
+column are those of commit 661dd14 (release 2.1), which rebuilds them. From release 3.0 on, the function of ECO 2 is
+part of the RTL and its cases are locked, and the routing of touched nets, the splice and the layer comparison stay
+as the metal-fix method (G7).
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +349,71 @@ check and the timing of the new crossing, and found four serious and three minor
      - the cut proof, which rejects the term without the reset; ``make ECO=1 reset-sim`` on the patched RTL and the
        routed netlist
 
+Review of release 3.0
+---------------------
+
+The reviewer read the plan of the speed grade with the requirements, the release 2.1 records, stage table,
+constraints and flow scripts, and found four serious and three minor faults. One part of G3 did not hold: the
+sign-off command's lock check does read the case hashes beside the lock, and passes on the sources with ECO 2 folded
+in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 7.5606 ns, functional budgets of 6.7 ns on ``core_rst_n``, ``scan_in`` and ``scan_out`` leave 0.61 ns after
+       the setup uncertainty, of which a scan flip-flop's setup takes 0.35 ns at the slow corner. The scan inputs of
+       release 2.1 would miss by about 0.11 ns with the smallest buffer on each net.
+     - serious
+     - The grade keeps each functional port budget at its share of the period (3.3636, 3.8182 and 6.0909 ns) and
+       scan shift at 6.7 ns and 25 MHz. The reset and scan port nets take the smallest hold padding that keeps
+       0.05 ns at both corners, a margin of their own beside the 0.1 ns of the rest.
+     - the port items of ``pzr-grade`` and ``pzr`` at both corners; ``make port-paths`` with its failing case; the
+       port study of release 2.1 in the run record *Release 3.0, the speed grade*
+   * - G2
+     - Skew planned for ``s13_`` is pulled back by the balance on the global routes and stops the finish stage,
+       and a skewed group moves the mean arrival that every port budget counts from.
+     - serious
+     - ``s13_`` and ``s4_`` close without planned skew. Logic would move forward into ``s14_`` if a placed report at
+       the grade named them; the first placement and layout at the grade met both without a change of the RTL.
+     - both stage tables (``make stage-table``, with a failing case at each clock); ``make clock-report``; the
+       finish stage's skew stop (``make finish-skew-fails``)
+   * - G3
+     - The locked pending list's one row ``*`` matches any key, so an item of the bench, coverage or mutants listed
+       by the project would end OPEN with exit 0 and CI would not stop an RTL change that moves a cycle.
+     - serious
+     - ``signoff/pending`` holds rows for the grade's timing items alone, and none while every item passes; no item
+       of the lock, design, bench, gate simulation, coverage, mutants, equivalence or of ``pzr`` is listed.
+     - CI (``make check``) with the function checks of both configurations; the pending list read at each landing
+   * - G4
+     - Release 3.0 is laid out anew, so insertion delay, link-input hold, trigger-word clock-to-output, the reset and
+       scan arcs and the abstract's antenna figures all move, and grade files named ``pzr_fast`` would clash with the
+       fast-corner views.
+     - serious
+     - The plan claims the floorplan and pins alone; the integration notes give each view's change against 2.1 at
+       both corners and what the top reruns. The grade's files are named ``pzr_grade``.
+     - ``make handoff`` with its read-back; ``make check-pins`` against release 1.2; *Warkworth-PZR integration
+       notes*, Changes from release 2.1
+   * - G5
+     - The plan quoted sign-off's +0.193 ns for the scan inputs, where the flow's stage table gives 0.147 ns.
+     - minor
+     - Both figures are given.
+     - the port study in the run record
+   * - G6
+     - At the grade ``s12_`` keeps only 0.80 ns and ``s5_`` 2.37 ns beside their neighbours.
+     - minor
+     - Logic moves forward into ``s14_``, never back into ``s12_``.
+     - both stage tables
+   * - G7
+     - Dropping ECO 2's routing scripts with its patches loses the held-net routing that N3 needed, while the spares
+       of release 3.0 exist for a metal fix.
+     - minor
+     - ECO 2's cut and patches leave main, and the routing of touched nets with every other net held, the splice
+       and the layer comparison stay as a metal-fix method with a rehearsal on every layout.
+     - ``make metal-fix-rehearsal`` and ``make metal-fix-fails``; ``make check-spares`` with its failing cases

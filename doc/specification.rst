@@ -270,12 +270,16 @@ has.
 Clocks and resets
 -----------------
 
-==============  ============  ===================================================================================
-Clock           Frequency     Use
-==============  ============  ===================================================================================
-``core_clk``    120.24 MHz    every unit, the banks (both ports), the trigger word; 4.8096 Gb/s over 40 bits
-``axi_clk``     60.12 MHz     the AXI4-Lite port and its staging registers
-==============  ============  ===================================================================================
+==============  ============  ============  ===================================================================
+Clock           Frequency     Speed grade   Use
+==============  ============  ============  ===================================================================
+``core_clk``    120.24 MHz    132.26 MHz    every unit, the banks (both ports), the trigger word; 4.8096 Gb/s
+                                            over 40 bits
+``axi_clk``     60.12 MHz     66.13 MHz     the AXI4-Lite port and its staging registers
+==============  ============  ============  ===================================================================
+
+The speed grade (`Speed grade`_) runs both clocks 10% faster, at 7.5606 and 15.1212 ns. The layout is built at the
+grade and signed off at both.
 
 Both clocks come from the chip's clock unit, and every rising edge of ``axi_clk`` coincides with a rising edge of
 ``core_clk``. Paths between the domains are timed as ordinary synchronous paths, so no synchronizer is needed. A core
@@ -331,27 +335,32 @@ about three times the extracted figure (2.49 ohm/um and 0.145 fF/um, against 0.6
 0.13 fF/um extracted), so a tree balanced on those values is skewed once extracted. The placement estimates still
 leave some leaves 50 to 100 ps early or late once their wires are routed, so the global-route stage balances the core
 tree again on its global routes, which extraction follows to within a few picoseconds. A leaf whose registers lie
-more than 40 ps from the group's median at the slow corner gets a larger driver when late, and a smaller driver or a
-buffer ahead of its driver when early, in up to three rounds. This is done before detailed routing, so no routed wire
-has to be held.
+more than 40 ps from the centre at the slow corner gets a larger driver when late, and a buffer ahead of its driver
+when early, in up to five rounds. The centre is the group's median, or 60 ps below its latest leaf where that lies
+further out, since the branches behind the clock gates are three or four levels deeper than the rest and end up to
+0.14 ns late with the largest drivers. Each size is tried and the one that brings the leaf nearest the centre is kept,
+and a late leaf at the largest size may take a larger buffer above it, kept only if the leaf gains. No leaf driver is
+made smaller, because a smaller driver gave 170 clock pins more than sign-off's 150 ps slew limit at the typical
+corner. This is done before detailed routing, and the routing stage balances once more on the extracted wires of its
+first route, which leave some leaves up to 40 ps earlier; the new buffers' nets are routed with the repairs.
 
 A read register must be clocked no earlier than its bank (see `Memories`_). Each takes its lead from one delay cell
 ahead of its clock pin, an ``sg13g2_dlygate4sd1_1`` that is replaced in place by the ``sd2`` or ``sd3`` cell where
 its registers are still early. Delay cells are never stacked. The tree stage places them for a lead of 0.1 ns and
 restores 0.05 ns after its repairs, and stops if a read register leads its bank. The routing stage restores 0.05 ns
 again on the extracted wires of the first detailed route, and the final timing report gives each bank's least lead
-(0.057 ns or more on the final layout).
+(0.057 ns or more on the final layout of release 2.0, 0.050 ns or more on that of release 3.0).
 
 ``make clock-report`` gives insertion and skew by group at both corners and sets them beside those of release 1.0,
-where 96 read registers sat behind stacks of two to four buffers. On the final layout of release 2.0:
+where 96 read registers sat behind stacks of two to four buffers. On the final layouts:
 
-=================================================  ============  ============
-Core tree, extracted wires                         Release 1.0   Release 2.0
-=================================================  ============  ============
-registers and bank clock pins in the group         2,370         2,452
-skew of the group, slow corner                     0.197 ns      0.090 ns
-skew of the group, fast corner                     0.068 ns      0.074 ns
-=================================================  ============  ============
+=================================================  ============  ============  ============
+Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0
+=================================================  ============  ============  ============
+registers and bank clock pins in the group         2,370         2,452         2,454
+skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns
+skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns
+=================================================  ============  ============  ============
 
 Memories
 --------
@@ -489,6 +498,9 @@ Port budgets
    word must leave 4.2 ns before the next edge, which leaves 3.87 ns. The AXI and scan ports have 6.7 ns outside, which
    leaves 16.6334 - 6.7 - 0.5 = 9.43 ns on ``axi_clk`` and, for a scan port of a ``core_clk`` chain in functional mode,
    8.3167 - 6.7 - 0.25 = 1.37 ns. The last figure is why every chain starts and ends at the south edge.
+   At the speed grade the same shares leave 7.5606 - 3.3636 - 0.25 = 3.95 ns for the links, 3.49 ns for the
+   trigger word, 15.1212 - 6.0909 - 0.5 = 8.53 ns on ``axi_clk`` and 7.5606 - 6.0909 - 0.25 = 1.22 ns for a scan or
+   reset port of ``core_clk`` (`Speed grade`_).
 
 Macro stack
    Four bank rows of 219.77 um, the spine of 10 um and the two halos of 12 um at the die edges take 913.08 um of the
@@ -568,6 +580,44 @@ Bit 11 of MARGIN read 0 and ignored writes in release 2.0. Every case of release
 AXI read data on release 2.1, except ``axi_protocol``, which walks ones and zeros through every bit of the RW
 registers. In that case 48 MARGIN reads return bit 11 as written, and 3 valid words of core count 0 that follow a
 commit with bit 11 set lose the flag. No other record of it changes.
+
+Speed grade
+-----------
+
+Release 3.0 is the block of release 2.1, cycle for cycle and pin for pin, closed at a speed grade 10% above its
+clocks, because a block that the trigger carries for years beside a process and dose monitor needs timing margin that
+a sign-off at its own clock does not show. One GDS is signed off twice: as ``pzr`` at 120.24 MHz on the limits of this
+specification, and as ``pzr-grade`` at 132.26 MHz.
+
+=============================  =======================  =======================
+Figure                         Product (``pzr``)        Grade (``pzr-grade``)
+=============================  =======================  =======================
+``core_clk``                   120.24 MHz, 8.3167 ns    132.26 MHz, 7.5606 ns
+``axi_clk``                    60.12 MHz, 16.6334 ns    66.13 MHz, 15.1212 ns
+links in                       3.7 ns                   3.3636 ns
+trigger word out               4.2 ns                   3.8182 ns
+AXI, resets, scan (function)   6.7 ns                   6.0909 ns
+scan shift, both clocks        25 MHz, 6.7 ns           25 MHz, 6.7 ns
+setup uncertainty              250 ps core, 500 ps AXI  the same
+hold uncertainty               50 ps                    the same
+=============================  =======================  =======================
+
+The grade stands for a chip whose delays are all 10% longer. The units that drive and take the block's ports slow
+down with it, so each functional port budget keeps its share of the period, the product's budget times
+7.5606 / 8.3167. Scan shift stays at the tester's rate, and the uncertainties stay in picoseconds. The grade's
+constraints are ``constraints/pzr_grade_func.sdc`` and, for the flow, ``constraints/pzr_grade_flow.sdc``;
+synthesis and layout read them, and the product's sign-off reads ``constraints/pzr_func.sdc`` on the same GDS.
+
+At the grade the reset and scan port paths keep a few tenths of a nanosecond: a scan flip-flop's setup takes
+0.35 ns at the slow corner of what the 6.0909 ns budget leaves. Their nets are therefore kept out of the layout's
+repairs and padded with the smallest cells that keep 0.05 ns of hold at both corners, against the 0.1 ns that the
+repairs keep elsewhere. Every port register stays within sign-off's spread from its clock's mean arrival.
+
+The RTL changes only where a placed report at the grade names a path, and keeps every word on its cycle. Synthesized
+and placed at the grade, every pipeline stage met 132.26 MHz with the RTL as it was, so the RTL of release 3.0 is
+that of commit d0e1500, which took the change of release 2.1 into its text (`Release 2.1`_), and the freeze of
+release 3.0 is declared there after the first full pass at the grade. The outline, bank places and orientations,
+channels, keep-out, grid and pins are those of release 2.0, and the 37 spare clusters stand at their places, all free.
 
 Size
 ----

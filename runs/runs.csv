@@ -56,3 +56,15 @@ eco2_first,signoff,0.156,0.000,0.106,0,0,1963790,make eco2-gds and the project c
 eco2_record,signoff,0.193,0.000,0.121,0,0,1963790,signoff run signoff/pzr_eco2.toml --record on the layout of eco2_first in 1410 s: SIGNOFF PASS pzr-eco2 with 30 checks; frozen base layers clock tree pins outline and Via4 to TopMetal2 with 0 changes; 0 cells added removed moved or resized; 64 nets rerouted; figures of release 2.1 recorded in runs/signoff.csv. Power 95.3 mW. Area is the die
 release_2.1_first,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 8715b64 in 2920 s: releases 2.0 and 2.1 to GDS (DEFs equal to the project's) and every project check of both with its failing case passed; cut proved before routing; hand-off of release 2.1 built and read back; SIGNOFF PASS pzr (29 checks) and pzr-eco2 (30 checks) with record 20 of 20 on each. Area is the die
 release_2.1,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 661dd14 in 2808 s: releases 2.0 and 2.1 to GDS (DEFs equal to the project's and to those of release_2.1_first) and every project check of both with its failing case passed; cut proved before routing; hand-off of release 2.1 built and read back; SIGNOFF PASS pzr (29 checks) and pzr-eco2 (30 checks) with record 20 of 20 on each. Area is the die
+grade_synthesis,synthesis,0.140,0.000,,,,1500634,synthesis at the grade (7.5606 ns) of the RTL with ECO 2 folded in (commit d0e1500): 19481 cells with 2769 registers; slack is its own layout estimate. Area is the cell area
+grade_place1,placement,0.068,0.000,,0,,1963790,first placement at the grade with ideal clocks: every group met (s1_ bank read 0.068; s4_ 0.287; s13_ 0.354; scan pins 0.717) so no placed report named a path for the RTL. Area is the die
+grade_route1,route,0.066,0.000,0.105,0,0,1963790,flow of release 2.1 at the grade: finish stage stopped on the core tree (0.187 ns at slow from 1.325 to 1.512) with the registers behind the clock gates 45 to 85 ps late at global route. Area is the die
+grade_route2,route,0.072,0.000,0.096,0,0,1963790,a late leaf at the largest size grows the buffer above it and five balance rounds: core tree 0.185 ns at slow; finish stage stopped
+grade_tree_skew80,cts,,,,,,1963790,tree builder's skew limit 0.08 ns in place of 0.15: the same tree as at 0.15 (131 ps at placement); dropped
+grade_centre,route,0.117,0.000,0.107,0,0,1963790,balance centre no more than 60 ps below the latest leaf: core tree 0.115 ns (slow) and 0.073 ns (fast); worst setup on the scan inputs and the bank read
+grade_measured,route,0.015,0.000,0.113,0,0,1963790,every leaf's driver size tried and measured: core tree 0.111 ns at slow; worst setup on the scan inputs (padding from the 0.1 ns hold repair); dropped for grade_centre
+grade_route5,route,0.112,0.000,0.050,0,0,1963790,grade_centre with the reset and scan ports padded to 0.05 ns of hold at both corners: scan inputs +0.35 to +0.40 ns of setup; core tree 0.120 ns at slow
+grade_first,signoff,,,,0,,1963790,signoff run signoff/pzr_grade.toml on grade_route5 (stopped by hand during DRC after 26 checks): slack passed; clocks FAIL with 170 of 2843 clock pins over the 150 ps slew limit at the typical corner (183.5 ps) where the balance had made leaf drivers smaller
+grade_slew_guard,route,0.077,0.000,0.085,0,0,1963790,no smaller leaf driver above 0.2 ns of slew (a buf_1 ahead instead) with the centre moving each round: core tree 0.224 ns at slow; finish stage stopped
+grade_buffers,grt,,,,0,,1963790,early leaves buffered with sg13g2_buf_1 and the centre fixed: latest leaf 1.547 ns at global route against 1.481 before; stopped by hand
+grade_route6,route,0.096,0.000,0.051,0,0,1963790,buffer ahead of an early leaf sized by measurement with the centre fixed and no smaller driver and one more balance on the first extraction: core tree 0.124 ns (slow) and 0.081 ns (fast); register clock pins at most 0.201 ns of slew at slow; DEF equal to that of the same flow in another folder. Release 3.0 layout
