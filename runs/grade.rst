@@ -148,29 +148,29 @@ DEF is byte for byte that of the same flow run in another build folder. Worst se
 database and its extraction at the slow corner (``runs/stage_table_grade.rst`` and ``runs/stage_table.rst``), beside
 release 2.1 timed the same way:
 
-======================  ===========  ===========  ===========  ===========
-Group                   3.0, grade   2.1, grade   3.0, product 2.1, product
-======================  ===========  ===========  ===========  ===========
-``in_``                 1.970        1.736        2.390        2.155
-``s1_``                 0.096        0.109        0.853        0.865
-``s2_``                 3.790        3.523        4.546        4.279
-``s3_``                 0.856        0.840        1.612        1.596
-``s4_``                 0.506        -0.014       1.263        0.742
-``s5_``                 1.958        2.365        2.714        3.121
-``s8_``                 1.416        1.601        2.172        2.357
-``s9_``                 1.706        0.847        2.462        1.603
-``s10_``                1.258        0.886        2.014        1.642
-``s11_``                1.871        1.569        2.627        2.325
-``s12_``                0.978        0.802        1.735        1.558
-``s13_``                0.403        -0.571       1.160        0.185
-``s14_``                1.952        3.535        2.708        4.291
-configuration copies    3.435        3.423        4.191        4.179
-other core registers    0.458        0.044        0.605        0.191
-AXI domain              1.819        1.636        2.575        2.393
-output ports            1.617        2.161        1.992        2.535
-scan pins               0.350        0.000        0.497        0.147
-scan outputs            0.375        0.401        0.522        0.548
-======================  ===========  ===========  ===========  ===========
+======================  ===========  ===========  ============  ============
+Group                   3.0, grade   2.1, grade   3.0, product  2.1, product
+======================  ===========  ===========  ============  ============
+``in_``                 1.970        1.736        2.390         2.155
+``s1_``                 0.096        0.109        0.853         0.865
+``s2_``                 3.790        3.523        4.546         4.279
+``s3_``                 0.856        0.840        1.612         1.596
+``s4_``                 0.506        -0.014       1.263         0.742
+``s5_``                 1.958        2.365        2.714         3.121
+``s8_``                 1.416        1.601        2.172         2.357
+``s9_``                 1.706        0.847        2.462         1.603
+``s10_``                1.258        0.886        2.014         1.642
+``s11_``                1.871        1.569        2.627         2.325
+``s12_``                0.978        0.802        1.735         1.558
+``s13_``                0.403        -0.571       1.160         0.185
+``s14_``                1.952        3.535        2.708         4.291
+configuration copies    3.435        3.423        4.191         4.179
+other core registers    0.458        0.044        0.605         0.191
+AXI domain              1.819        1.636        2.575         2.393
+output ports            1.617        2.161        1.992         2.535
+scan pins               0.350        0.000        0.497         0.147
+scan outputs            0.375        0.401        0.522         0.548
+======================  ===========  ===========  ============  ============
 
 ``s1_``, the bank read into the link capture, is the worst group at the grade. It has no logic: ``B_DOUT`` is valid
 6.908 ns after the bank's clock at the slow corner with the derate, and the read registers' clocks follow their
