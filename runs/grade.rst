@@ -202,14 +202,14 @@ is 0.06 ns earlier at slow.
 Utilization of the channels as the floorplan check counts it (``make channel-report``), spares included. Global
 routing accepts no overflow in this flow, and every stage ended with none:
 
-===========  ===========  ===========  ============  =======
-Stage        X channel    Y channel    logic column  overall
-===========  ===========  ===========  ============  =======
-placed       70.9%        70.0%        69.4%         69.9%
-clock tree   74.9%        74.8%        70.9%         72.7%
-global route 78.8%        78.6%        73.8%         76.1%
-routed       79.7%        79.7%        75.0%         77.2%
-===========  ===========  ===========  ============  =======
+=============  ===========  ===========  ============  =======
+Stage          X channel    Y channel    logic column  overall
+=============  ===========  ===========  ============  =======
+placed         70.9%        70.0%        69.4%         69.9%
+clock tree     74.9%        74.8%        70.9%         72.7%
+global route   78.8%        78.6%        73.8%         76.1%
+routed         79.7%        79.7%        75.0%         77.2%
+=============  ===========  ===========  ============  =======
 
 The check's 75% bound applies to the placed design, which keeps it. The routed channels hold 4 points more than in
 release 2.1 (75.6% and 75.4%), most of it from the global-route stage's timing repair at the grade, and routed with no
