@@ -52,9 +52,13 @@ place: $(PNR_DIR)/6_placed.odb
 CHECK_DEF ?= $(PNR_DIR)/6_placed.def
 CHECK = CHECK_SYNTH_RESULTS=$(SYNTH_DIR)/results.txt openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-fails
+.PHONY: check-floorplan check-floorplan-fails check-floorplan-product
 check-floorplan: $(PNR_DIR)/6_placed.odb
 	CHECK_DEF=$(CHECK_DEF) $(CHECK)
+
+# the same check with the product's constraints in place of the grade's, on the same placed design
+check-floorplan-product: $(PNR_DIR)/6_placed.odb
+	CHECK_DEF=$(CHECK_DEF) PNR_SDC=constraints/pzr_flow.sdc $(CHECK)
 
 # utilization of the channels and columns at each stage from placement to the routed design, as the floorplan check
 # counts it; its bound applies to the placed design, so the later stages are reported, not judged. Global routing
@@ -313,7 +317,7 @@ check: model-test release-1.0-cases release-1.0-cases-fails grade-design grade-d
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_placed.v EQUIV_SCAN=1
 	$(MAKE) check-floorplan check-floorplan-fails place-fails
-	$(MAKE) check-floorplan PNR_SDC=constraints/pzr_flow.sdc
+	$(MAKE) check-floorplan-product
 	$(MAKE) check-spares check-spares-fails SPARES_DEF=$(PNR_DIR)/6_placed.def
 	signoff run signoff/pzr.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_early
 	signoff run signoff/pzr_grade.toml --early $(PNR_DIR)/6_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_grade_early
@@ -335,7 +339,7 @@ signoff: gds
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
 	$(MAKE) clock-report clock-report-fails finish-skew-fails
 	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report
-	$(MAKE) handoff handoff-fails check-pins check-pins-fails margin
+	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_grade.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT)
 
@@ -673,3 +677,33 @@ metal-fix-fails: $(METAL_FIX_DIR)/2_route.odb
 	    echo "layer_shapes.py passed a changed held net"; exit 1; fi
 	@grep '^FAIL .* outside the touched list' $(METAL_FIX_FAILS)/layers/Metal3.log || { tail -n 20 $(METAL_FIX_FAILS)/layers/Metal3.log; exit 1; }
 	@echo "the rehearsal rejects the count, the route stage both lists and the layer comparison both changes, as they must"
+
+# timing views and abstract of the hand-off against those of an earlier release
+# VIEW_REFERENCE names the earlier release's hand-off folder (that of release 2.1 is built by make handoff in a
+# worktree of commit 661dd14). Both folders are read as they stand, so run make handoff first.
+VIEW_REFERENCE ?=
+COMPARE_VIEWS_FAILS = $(HANDOFF_DIR)/bad_views
+
+.PHONY: compare-views compare-views-fails
+compare-views:
+	@test -n "$(VIEW_REFERENCE)" || { echo "compare-views: VIEW_REFERENCE must name the earlier hand-off folder"; exit 1; }
+	python3 scripts/compare_views.py $(VIEW_REFERENCE) $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_views.txt \
+	    || { cat $(HANDOFF_DIR)/compare_views.txt; exit 1; }
+	@cat $(HANDOFF_DIR)/compare_views.txt
+
+# The comparison must stop on a folder without its fast timing view and on a view whose arc has lost a table.
+compare-views-fails:
+	@rm -rf $(COMPARE_VIEWS_FAILS)
+	@mkdir -p $(COMPARE_VIEWS_FAILS)/missing $(COMPARE_VIEWS_FAILS)/table
+	@ln -s $(abspath $(HANDOFF_DIR)/pzr_slow.lib) $(abspath $(HANDOFF_DIR)/pzr.lef) $(COMPARE_VIEWS_FAILS)/missing/
+	@ln -s $(abspath $(HANDOFF_DIR)/pzr_fast.lib) $(abspath $(HANDOFF_DIR)/pzr.lef) $(COMPARE_VIEWS_FAILS)/table/
+	@sed '/pin("core_rst_n")/,/pin(/ s/rise_constraint(/rise_table(/' $(HANDOFF_DIR)/pzr_slow.lib \
+	    > $(COMPARE_VIEWS_FAILS)/table/pzr_slow.lib
+	@for case in missing:'pzr_fast.lib: view missing' table:'core_rst_n .* has no rise_constraint table'; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    if python3 scripts/compare_views.py $(HANDOFF_DIR) $(COMPARE_VIEWS_FAILS)/$$name \
+	        > $(COMPARE_VIEWS_FAILS)/$$name.log 2>&1; then \
+	        echo "compare-views passed the $$name case"; exit 1; fi; \
+	    grep -E "^FAIL .*$$message" $(COMPARE_VIEWS_FAILS)/$$name.log \
+	        || { echo "compare-views failed the $$name case for another reason"; cat $(COMPARE_VIEWS_FAILS)/$$name.log; exit 1; }; \
+	done

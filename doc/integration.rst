@@ -1,33 +1,68 @@
 Warkworth-PZR integration notes
 ===============================
 
-``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and 25,852
+``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and 27,537
 standard cells besides fill, 1,221 of them spare cells and their tie cells. It runs on ``core_clk`` at 120.24 MHz and
-on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit. Its function and ports are specified in
-*Warkworth-PZR specification* and *Warkworth-PZR interface*.
+on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit, and release 3.0 is closed at a speed grade 10% above
+these clocks (`Speed grade`_). Its function and ports are specified in *Warkworth-PZR specification* and
+*Warkworth-PZR interface*.
 
-Release 2.1 is the hand-off. It is release 2.0 with one fix (ECO 2) made on the metal and via layers alone, which
-adds the configuration bit ``needs_core`` (`Configuration bit of release 2.1`_) and builds it from 23 of the spare
-cells of release 2.0. Every cell of release 2.0 keeps its master, place and orientation, no cell is added, and only
-wires and vias from Via1 to Metal4 change. The outline, pins, abstract, constraints and clock trees are those of
-release 2.0, so the top takes release 2.1 in place of release 2.0 without change (`Changes from release 2.0`_).
+Release 3.0 is the hand-off and replaces release 2.1. It is the block of release 2.1, cycle for cycle and pin for pin,
+with the configuration bit ``needs_core`` of release 2.1 (`Configuration bit of release 2.1`_) written into its RTL,
+and it is laid out anew at the speed grade. The one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product,
+and as ``pzr-grade`` at 132.26 MHz. The outline, pins, bank places and orientations, power grid and keep-out are those
+of releases 2.0 and 2.1, and ``make check-pins`` against release 1.2 passes, so the chip's floorplan takes release 3.0
+without re-planning. Every mask layer and every timing view changes, however, so the top cannot take release 3.0 in
+place of release 2.1 unchanged. The changes are given under `Changes from release 2.1`_, and what the top must run
+again under `Reruns at the top`_.
 
-Release 2.0 is built from RTL that holds the LINK_MASK register, which release 1.2 added as a netlist patch on the
-routed database of release 1.0. It has the function, latency, clocks and limits of release 1.2. Its outline, pins,
-bank places, power grid and keep-out are those of releases 1.0 and 1.2, so the chip's floorplan takes it in place of
-release 1.2 without change. Its layout adds 37 clusters of spare cells for a later fix on the metal layers alone (see
-`Spare cells`_), and its core clock tree is balanced for skew (*Warkworth-PZR specification*, Clock trees).
+Release 2.1 (commit 661dd14, tag ``v2.1``) is release 2.0 with ECO 2 made on its metal and via layers alone, and
+release 2.0 (commit a126816, tag ``v2.0``) is the base of that mask set. Each rebuilds its hand-off from its commit
+with ``make handoff``. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make
+handoff``, d5e25b3 with ``make handoff-1.1`` and b224103 with ``make handoff-1.2``.
 
-Every figure in these notes comes from the layout of release 2.1 (run eco2_first) and its views, unless another
-release is named. Figures of release 2.0 come from its layout (run base2_final) and from its views as
-``make handoff-2.0`` builds them.
+Every figure in these notes comes from the layout of release 3.0 (run grade_route6) and its views as ``make handoff``
+builds them, unless another release is named. Figures of release 2.1 come from its layout (run eco2_first) and from
+its views as ``make handoff`` builds them at commit 661dd14.
+
+Speed grade
+-----------
+
+The speed grade stands for a chip whose delays are all 10% longer. Both clocks run 10% faster, and each functional
+port budget keeps its share of the period, the product's budget times 7.5606 / 8.3167, because the units that drive
+and take the block's ports slow down with the chip. Scan shift stays at the tester's 25 MHz and 6.7 ns, and the clock
+uncertainties keep their values in picoseconds. The derivation is given in *Warkworth-PZR specification*, Speed
+grade.
+
+===============================  ===============================  ===============================
+Figure                           Product                          Speed grade
+===============================  ===============================  ===============================
+``core_clk``                     120.24 MHz, 8.3167 ns            132.26 MHz, 7.5606 ns
+``axi_clk``, synchronous 2:1     60.12 MHz, 16.6334 ns            66.13 MHz, 15.1212 ns
+link inputs, input delay         3.7 ns                           3.3636 ns
+trigger word, output delay       4.2 ns                           3.8182 ns
+AXI, resets and scan             6.7 ns                           6.0909 ns
+scan shift, both clocks          25 MHz, 6.7 ns                   25 MHz, 6.7 ns
+functional constraints           ``pzr_func.sdc``                 ``pzr_grade_func.sdc``
+shift constraints                ``pzr_shift.sdc``                ``pzr_shift.sdc``
+stage table                      ``stage_table.rst``              ``stage_table_grade.rst``
+sign-off configuration           ``pzr`` (``signoff/pzr.toml``)   ``pzr-grade``
+                                                                  (``signoff/pzr_grade.toml``)
+===============================  ===============================  ===============================
+
+The layout is built with the grade's constraints, and the product's sign-off reads the product's constraints on the
+same GDS. Both share the setup uncertainty of 250 ps on ``core_clk`` and 500 ps on ``axi_clk``, the hold uncertainty
+of 50 ps, the corners and the 5% derates. The timing views serve both, because no arc depends on the clock period:
+views written with the grade's periods have the same value at the first point of every table. A chip run at the grade
+times the block with ``pzr_grade_func.sdc``, and one run at the product's clocks with ``pzr_func.sdc``.
 
 Configuration bit of release 2.1
 --------------------------------
 
-Release 2.1 adds one field to MARGIN. The register map, with its byte strobes and read-back, is given in
-*Warkworth-PZR interface*, Registers, and the rule of the flag in *Warkworth-PZR specification*, Core requirement of
-the flag.
+Release 2.1 added one field to MARGIN, built from spare cells on the metal layers of release 2.0. Release 3.0 has it
+in its RTL with the same address, reset value and behaviour, so software written for release 2.1 runs unchanged. The
+register map, with its byte strobes and read-back, is given in *Warkworth-PZR interface*, Registers, and the rule of
+the flag in *Warkworth-PZR specification*, Core requirement of the flag.
 
 =======  ======  ===  ==============  =====  ======================================================================
 Address  Name    Bit  Field           Reset  When set
@@ -49,56 +84,55 @@ count, every other field, the latency of 14 cycles and the interval of 3 cycles 
 Views
 -----
 
-``make handoff`` builds the layout of release 2.1 (``make eco2-gds``), writes the views below into ``build/handoff``
-(``HANDOFF_DIR``) and then reads each one back (see `Checks`_). It starts from the routed database ``10_final.odb`` of
-the ECO layout in ``build/eco2/pnr`` and from its merged GDS. The abstract and both SDC files are written from the
-routed database of release 2.0 in ``build/pnr``, whose pins, outline and register names release 2.1 keeps.
-``make signoff`` builds these views as well. Only the files in the table make up the hand-off. ``make handoff-2.0``
-writes the views of release 2.0 into ``build/handoff_2.0``, and release 2.0 also rebuilds from commit a126816 (tag
-``v2.0``) with ``make handoff``. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: c822893 (tag ``v1.0``) with
-``make handoff``, d5e25b3 with ``make handoff-1.1`` and b224103 with ``make handoff-1.2``.
+``make handoff`` builds the layout of release 3.0 (``make gds``), writes the views below into ``build/handoff``
+(``HANDOFF_DIR``) and then reads each one back (see `Checks`_). Every view is written from the routed database
+``10_final.odb`` in ``build/pnr``, from its DEF and netlist, or from its merged GDS. ``make signoff`` builds these
+views as well. Only the files in the table make up the hand-off.
 
-======================  =====================================================  =======================================
-File                    Contents                                               Written by
-======================  =====================================================  =======================================
-``pzr.gds``             merged layout, with every standard cell and bank       ``make eco2-gds`` from the ECO's
-                        taken from the kit's own GDS                           ``10_final.def`` (``flow/gds.py``),
-                                                                               copied
-``pzr.lef``             abstract of release 2.0: outline, pins with antenna    ``make handoff`` from ``build/pnr``
-                        data, obstructions (see `Obstructions`_)               (``flow/handoff_abstract.tcl``)
-``pzr.v``               routed netlist without fill cells                      stage ``10_final`` of the ECO
+=========================  ==================================================  ==================================
+File                       Contents                                            Written by
+=========================  ==================================================  ==================================
+``pzr.gds``                merged layout, with every standard cell and bank    ``make gds`` from ``10_final.def``
+                           taken from the kit's own GDS                        (``flow/gds.py``), copied
+``pzr.lef``                abstract: outline, pins with antenna data,          ``make handoff``
+                           obstructions (see `Obstructions`_)                  (``flow/handoff_abstract.tcl``)
+``pzr.v``                  routed netlist without fill cells                   stage ``10_final``
                                                                                (``flow/finish.tcl``), copied
-``pzr_func.sdc``        functional constraints, ``scan_en`` held low           ``make handoff`` from ``build/pnr``
+``pzr_func.sdc``           the product's functional constraints, 120.24 MHz,   ``make handoff``
+                           ``scan_en`` held low                                (``flow/handoff_sdc.tcl``)
+``pzr_grade_func.sdc``     the grade's functional constraints, 132.26 MHz,     ``make handoff``
+                           ``scan_en`` held low                                (``flow/handoff_sdc.tcl``)
+``pzr_shift.sdc``          scan shift constraints, both clocks at 25 MHz       ``make handoff``
                                                                                (``flow/handoff_sdc.tcl``)
-``pzr_shift.sdc``       scan shift constraints, both clocks at 25 MHz          ``make handoff`` from ``build/pnr``
-                                                                               (``flow/handoff_sdc.tcl``)
-``pzr_slow.lib``        timing view at 1.08 V, 125 C, with the slow cell       ``make handoff``, slow session
-                        and SRAM Liberty                                       (``flow/handoff.tcl``)
-``pzr_fast.lib``        timing view at 1.32 V, -40 C, with the fast cell       ``make handoff``, fast session
-                        Liberty and the SRAM's -55 C view                      (``flow/handoff.tcl``)
-``pzr_slow.spef``       parasitics of the routed wires, for the slow view      with ``pzr_slow.lib``
-``pzr_fast.spef``       parasitics of the routed wires, for the fast view      with ``pzr_fast.lib``
-``specification.rst``   *Warkworth-PZR specification* of release 2.1           ``make handoff``, copied from the
-                                                                               patched sources in ``build/eco2/src``
-``stage_table.rst``     worst setup slack per pipeline stage at the slow       ``make ECO=1 stage-table`` from the
-                        corner                                                 ECO's ``10_final.odb``, copied from
-                                                                               ``runs/stage_table_eco2.rst``
-``spares.txt``          every spare cell with its place, clock and use (see    ``make handoff`` from the ECO's
-                        `Spare cells`_)                                        ``10_final.def``
+``pzr_slow.lib``           timing view at 1.08 V, 125 C, with the slow cell    ``make handoff``, slow session
+                           and SRAM Liberty                                    (``flow/handoff.tcl``)
+``pzr_fast.lib``           timing view at 1.32 V, -40 C, with the fast cell    ``make handoff``, fast session
+                           Liberty and the SRAM's -55 C view                   (``flow/handoff.tcl``)
+``pzr_slow.spef``          parasitics of the routed wires, for the slow view   with ``pzr_slow.lib``
+``pzr_fast.spef``          parasitics of the routed wires, for the fast view   with ``pzr_fast.lib``
+``specification.rst``      *Warkworth-PZR specification* of release 3.0        ``make handoff``, copied from
+                                                                               ``doc/specification.rst``
+``stage_table.rst``        worst setup slack per pipeline stage at the slow    copied from ``runs/stage_table.rst``
+                           corner, at 120.24 MHz
+``stage_table_grade.rst``  the same at 132.26 MHz                              copied from
+                                                                               ``runs/stage_table_grade.rst``
+``spares.txt``             every spare cell with its place, clock and use      ``make handoff`` from
+                           (see `Spare cells`_)                                ``10_final.def``
                                                                                (``scripts/spare_list.tcl``)
-======================  =====================================================  =======================================
+=========================  ==================================================  ==================================
 
 The trigger word of a crossing reaches ``trig_word`` 14 core cycles after the first bank read of that crossing, for
 every crossing. The specification states this latency, with the edge of every pipeline stage, under Pipeline and
-latency. The stage table in the hand-off is the committed one, and ``make ECO=1 stage-table`` fails unless it matches
-the routed database.
+latency. Both stage tables in the hand-off are the committed ones, and ``make stage-table`` fails unless each matches
+the routed database at its clock.
 
-Each SDC is written from the routed database of release 2.0 in a session of its own, from the block's constraints of
-that mode (``constraints/pzr_func.sdc`` and ``constraints/pzr_shift.sdc``). Written the same way from the database of
-release 2.1, both files are identical to these, because the fix keeps every register and clock pin that they name.
-The modes are named ``func`` and ``shift``, as in the sign-off configuration. The Liberty cell is named ``pzr`` in both
-views, in the libraries ``pzr_slow`` and ``pzr_fast``. The netlist, either SDC and either SPEF together time the block
-on its own, and serve for flat timing across the levels, with the SPEF read for the instance path of the block.
+Each SDC is written from the routed database in a session of its own, from the block's constraints of that mode
+(``constraints/pzr_func.sdc``, ``constraints/pzr_grade_func.sdc`` and ``constraints/pzr_shift.sdc``). The two
+functional files differ in the clock periods and the maximum port delays alone. Both sign-off configurations name
+their modes ``func`` and ``shift``, and ``pzr-grade`` reads the grade's functional constraints as its ``func`` mode.
+The Liberty cell is named ``pzr`` in both views, in the libraries ``pzr_slow`` and ``pzr_fast``. The netlist, any of
+the three SDC files and either SPEF together time the block on its own, and serve for flat timing across the levels,
+with the SPEF read for the instance path of the block.
 
 Timing views
 ~~~~~~~~~~~~
@@ -107,42 +141,41 @@ Each view is written in a session that holds its corner alone, because with both
 the slow corner's figures. The views are built from constraints that differ from the functional ones as follows:
 
 * The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
-  clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` they agree within 1 ps with
-  ``pzr.v`` timed from the same SPEF without derates, and are 5% below the derated arrival. A top must therefore
-  derate the block's instance like its own cells to count on-chip variation on the outputs.
+  clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` the late arcs agree within
+  2 ps with ``pzr.v`` timed from the same SPEF without derates and without a port load, and are 5% below the derated
+  arrival. A top must therefore derate the block's instance like its own cells to count on-chip variation on the
+  outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
-* ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode. The other arcs are within
-  1 ps of those of views written with ``scan_en`` held low.
+* ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode.
+* The clocks run at the product's periods, which no arc depends on.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read at the first point of each table (an ideal clock edge and the least load), in ns, from the views of
-run eco2_first built by ``make handoff``.
+below are read at the first point of each table (an ideal clock edge and the least load), in ns.
 
 ==========================================  ============  ============
 Figure                                      Slow          Fast
 ==========================================  ============  ============
-``core_clk`` insertion, least to most       1.15 to 1.64  0.54 to 0.74
-``axi_clk`` insertion, least to most        0.44 to 0.59  0.19 to 0.25
-``trig_word``, ``trig_valid`` clock-to-Q    1.80 to 2.37  0.81 to 1.06
-``s_axi_*`` outputs, clock-to-Q             1.06 to 1.26  0.44 to 0.53
-``scan_out``, clock-to-Q                    1.07 to 1.95  0.44 to 0.89
-Link inputs and ``link_start``, setup       0.78          0.23
-Link inputs and ``link_start``, hold        0.83          0.41
-``s_axi_*`` inputs, setup                   2.92          1.17
-``s_axi_*`` inputs, hold                    0.08          0.04
-``core_rst_n``, ``axi_rst_n``, setup        0.68          0.26
-``core_rst_n``, ``axi_rst_n``, hold         0.57          0.32
-``scan_in``, setup and hold                 0.32, 0.56    0.13, 0.32
-``scan_en``, setup                          6.90          2.93
+``core_clk`` insertion, least to most       1.09 to 1.61  0.47 to 0.69
+``axi_clk`` insertion, least to most        0.30 to 0.45  0.14 to 0.20
+``trig_word``, clock-to-Q                   1.81 to 2.01  0.77 to 0.85
+``trig_valid``, clock-to-Q                  2.65 to 2.84  1.11 to 1.20
+``s_axi_*`` outputs, clock-to-Q             0.92 to 1.18  0.39 to 0.50
+``scan_out``, clock-to-Q                    1.06 to 1.90  0.45 to 0.82
+Link inputs and ``link_start``, setup       0.61          0.23
+Link inputs and ``link_start``, hold        0.73          0.34
+``s_axi_*`` inputs, setup                   2.59          1.06
+``s_axi_*`` inputs, hold                    -0.06         -0.01
+``core_rst_n``, setup and hold              -0.60, 0.88   -0.27, 0.39
+``axi_rst_n``, setup and hold               0.59, 0.04    0.23, 0.02
+``scan_in``, setup and hold                 0.16, 0.89    0.05, 0.40
+``scan_en``, setup and hold                 0.41, 0.85    0.21, 0.34
+``core_clk`` minimum period                 7.21          2.88
+``axi_clk`` minimum period                  4.14          1.74
 ==========================================  ============  ============
 
-Setup and hold are the worst of each group, counted from the clock edge at the block's pin. The changes against
-release 2.0 are given under `Changes from release 2.0`_.
-
-Against release 1.2, ``core_clk`` reaches the block's registers 0.15 to 0.23 ns later at the slow corner and 0.12 to
-0.15 ns later at the fast one, with its tree balanced for skew in release 2.0. The hold at the inputs and the
-clock-to-Q of ``trig_word`` and the AXI outputs grow with it. The largest change is the hold of the link inputs,
-0.83 ns at the slow corner against 0.56 ns. The setup of ``scan_en`` grows from 5.36 to 6.90 ns at the slow corner.
+Setup and hold are the worst of each group, counted from the clock edge at the block's pin. The minimum period of
+``core_clk`` leaves 0.10 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. The changes against release
+2.1 are given under `Changes from release 2.1`_.
 
 Parasitics
 ~~~~~~~~~~
@@ -151,34 +184,35 @@ Both SPEF files are extracted with the platform's rules for the kit, which hold 
 carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
 capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
 handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
-views, at the first point of each table, within the ranges below in ps. They were measured on the views of run
-eco2_first.
+views, at the first point of each table, within the ranges below in ps.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
 =========================  ==============  ==============
-clock-to-Q                 +18 to +101     -46 to -7
-setup, ``scan_en``         +171 to +378    -143 to -65
-setup, other inputs        -54 to +150     -56 to +26
-hold                       -100 to +60     -30 to +34
-clock insertion            +7 to +56       -26 to -3
+clock-to-Q                 +10 to +121     -50 to -4
+setup                      -59 to +123     -47 to +27
+hold                       -68 to +65      -30 to +28
+clock insertion            +5 to +73       -28 to -2
 =========================  ==============  ==============
 
-A top that times against the sign-off command's corners should keep that much margin at the block's ports. The block's
-own paths move as well. Timed from these views alone in functional mode at the slow corner, the path from
-``u_pairing.s12_x_strip`` to ``u_classifier.s13_x_spacing`` keeps 0.185 ns of setup slack with the handed-over SPEF but
-only 0.010 ns with its capacitance scaled by 1.12, and becomes the worst of ``core_clk``. The sign-off command's own
-timing of this layout at the slow corner (configuration ``pzr-eco2``) finds 0.193 ns at worst. Its extraction holds 2%
-less capacitance than the handed-over SPEF (252.8 against 258.6 pF before scaling).
+A top that times against the sign-off command's corners should keep that much margin at the block's ports. The largest
+rise in clock-to-Q is that of ``trig_valid``, and the largest in setup that of ``s_axi_araddr[7]``. The block's own
+paths move as well. Timed from the hand-off netlist alone (``make margin``) at the slow corner, the worst setup slack
+of ``core_clk`` at the grade is 0.097 ns with the handed-over SPEF and 0.080 ns with its capacitance scaled by 1.12, on
+the path from the read data of bank 1 into link capture (``u_bank1.u_sram/B_DOUT[15]`` to
+``u_link_capture.s1_data[47]``). At 120.24 MHz the worst is the scan input ``scan_in[1]`` into the scan pin of a
+configuration copy, with 0.451 and 0.433 ns. The sign-off command's own timing of this layout at the slow corner finds
+0.058 ns on the same bank read path at the grade (run grade_record) and 0.466 ns on the same scan path at 120.24 MHz
+(run pzr_record). Its extraction holds 2% less capacitance than the handed-over SPEF (258.1 against 264.1 pF before
+scaling).
 
 Physical interface
 ------------------
 
-The abstract of release 2.1 is that of release 2.0, written from the routed database of release 2.0. An abstract
-written the same way from the database of release 2.1 equals it pin by pin, antenna figures included, and in its
-obstructions, because the fix changes no pin and no wire of a net that reaches a pin. Compared pin by pin with the
-abstract of release 1.2, it has the same outline, signal and supply pins and obstructions. The antenna figures differ
-at 389 of the 427 pins, because release 2.0 was placed and routed anew, and the pins are listed in another order.
+The abstract is written from the routed database of release 3.0. Compared pin by pin with the abstract of release
+2.1, it has the same outline, the same 427 signal and supply pins on the same layers and at the same places, and the
+same obstructions. The antenna figures differ at 377 of the 427 pins, because the block was placed and routed anew
+(see `Changes from release 2.1`_).
 
 Pins
 ~~~~
@@ -227,52 +261,61 @@ Clocks and resets
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
 with both edges at the same time at its pins. The domain crossings leave room for ``axi_clk`` to reach its pin up to
-0.20 ns before ``core_clk`` or up to 0.53 ns after it. Both limits are the worst hold slack of the paths from one
+0.24 ns before ``core_clk`` or up to 0.55 ns after it. Both limits are the worst hold slack of the paths from one
 domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``, so the hold
-uncertainty below is already counted. They were measured on the views of run eco2_first and are those of release 2.0
-within 0.1 ps. The new crossing of release 2.1, from the staging copy of ``needs_core`` into the core set, keeps
-0.468 ns of hold at the fast corner through its two delay cells, so it does not narrow the window. The top must keep
-the two pins within that window.
+uncertainty below is already counted. The first is set by the AXI staging copy of the delay into its core copy
+(``u_axi_regs.stage_delay[0]`` to ``u_core_config.cfg_delay[0]``) and the second by the crossing counter into the read
+data (``u_core_status.count_q[30]`` to ``u_axi_regs.s_axi_rdata[30]``). Hold does not depend on the period, so the
+window is the same at the grade. The top must keep the two pins within it.
 
-=============  ============  ======================  =====================
-Clock          Frequency     Setup uncertainty       Hold uncertainty
-=============  ============  ======================  =====================
-``core_clk``   120.24 MHz    250 ps                  50 ps
-``axi_clk``    60.12 MHz     500 ps                  50 ps
-=============  ============  ======================  =====================
+=============  ============  ============  ======================  =====================
+Clock          Product       Speed grade   Setup uncertainty       Hold uncertainty
+=============  ============  ============  ======================  =====================
+``core_clk``   120.24 MHz    132.26 MHz    250 ps                  50 ps
+``axi_clk``    60.12 MHz     66.13 MHz     500 ps                  50 ps
+=============  ============  ============  ======================  =====================
 
 ``core_rst_n`` and ``axi_rst_n`` are synchronous and active low, each sampled by a register on its own clock. Their
 clocks must run while they are asserted, and either can be asserted alone. What each reset alone does is stated in
 *Warkworth-PZR specification*, Clocks and resets.
 
 ``scan_en`` must be low in functional operation. In scan shift both clocks run at 25 MHz and every port gets the
-tester's 6.7 ns budget, as ``pzr_shift.sdc`` states. Chains 0 to 6 are on ``core_clk`` and hold 384 or 385 flip-flops
-each, and chain 7 is on ``axi_clk`` and holds 148. The 2,840 flip-flops of the chains include the 74 spare
-flip-flops, so the chains are longer than the 2,766 of release 1.2. The three spare flip-flops that hold
-``needs_core`` in release 2.1 keep their places, so every chain has the length and order of release 2.0.
+tester's 6.7 ns budget, as ``pzr_shift.sdc`` states, at either grade. Chains 0 to 6 are on ``core_clk`` and hold 384
+or 385 flip-flops each, and chain 7 is on ``axi_clk`` and holds 149. The 2,843 flip-flops of the chains include the
+74 spare flip-flops. Release 3.0 has three flip-flops more than release 2.1 (2,840), because the three registers of
+``needs_core`` are now registers of the RTL and every spare flip-flop is free again. Chains 2, 4 and 7 each hold one
+flip-flop more, and every chain is stitched anew by placement, so the tester's patterns must be generated anew.
 
 Port budgets
 ------------
 
-The block was closed against the delays below at both corners. Each counts from the mean arrival of its clock at the
-block's registers, not from the clock pin, so the top's own path to a port must fit the budget measured from the same
-edge. Their derivation is in *Warkworth-PZR specification*, Budgets.
+The block was closed against the delays below at both corners, the product's at 120.24 MHz and the grade's at 132.26
+MHz. Each counts from the mean arrival of its clock at the block's registers, not from the clock pin, so the top's own
+path to a port must fit the budget measured from the same edge. Their derivation is in *Warkworth-PZR specification*,
+Budgets and Speed grade.
 
-========================================================  ============  ============  ============  ======
-Ports                                                     Clock         Max, ns       Min, ns       Load
-========================================================  ============  ============  ============  ======
-``link*_data``, ``link_start``                            ``core_clk``  input 3.7     input 0.0     10 fF
-``trig_word``, ``trig_valid``                             ``core_clk``  output 4.2    output 0.0    20 fF
-``s_axi_*``                                               ``axi_clk``   6.7           0.0           10 fF
-``core_rst_n``                                            ``core_clk``  input 6.7     input 0.0     10 fF
-``axi_rst_n``                                             ``axi_clk``   input 6.7     input 0.0     10 fF
-``scan_en``, ``scan_in`` and ``scan_out`` of chains 0-6   ``core_clk``  6.7           0.0           10 fF
-``scan_in[7]``, ``scan_out[7]``                           ``axi_clk``   6.7           0.0           10 fF
-========================================================  ============  ============  ============  ======
+========================================================  ============  =========  =========  =======  ======
+Ports                                                     Clock         Product,   Grade,     Min,     Load
+                                                                        max, ns    max, ns    ns
+========================================================  ============  =========  =========  =======  ======
+``link*_data``, ``link_start`` (inputs)                   ``core_clk``  3.7        3.3636     0.0      10 fF
+``trig_word``, ``trig_valid`` (outputs)                   ``core_clk``  4.2        3.8182     0.0      20 fF
+``s_axi_*``                                               ``axi_clk``   6.7        6.0909     0.0      10 fF
+``core_rst_n``                                            ``core_clk``  6.7        6.0909     0.0      10 fF
+``axi_rst_n``                                             ``axi_clk``   6.7        6.0909     0.0      10 fF
+``scan_en``, ``scan_in`` and ``scan_out`` of chains 0-6   ``core_clk``  6.7        6.0909     0.0      10 fF
+``scan_in[7]``, ``scan_out[7]``                           ``axi_clk``   6.7        6.0909     0.0      10 fF
+========================================================  ============  =========  =========  =======  ======
 
-The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In ``pzr_func.sdc`` and
-``pzr_shift.sdc`` each port delay names the clock pin of one register near the mean arrival (``-reference_pin``),
-which exists only in ``pzr.v``.
+The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In each SDC every port
+delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in the
+``pzr.v`` of release 3.0: ``u_peak_finder.s3_y[159]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_axi_regs.stage_tolerance[5]$_DFFE_PP_/CLK`` for ``axi_clk``.
+
+The ports of the resets and the scan chains leave only a few tens of picoseconds of setup at the grade, so their nets
+are padded for their own hold margin of 0.05 ns at both corners, against the 0.1 ns of every other net
+(``flow/port_padding.tcl``). The setup arcs of these inputs are therefore smaller and their hold arcs larger than in
+release 2.1.
 
 SRAM models
 -----------
@@ -287,35 +330,36 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the pads
-to these pins, within what remains of the chip's limit. On the layout of run eco2_first the sign-off command
-(configuration ``pzr-eco2``) measured 0.93 mV (0.08%) on ``VDD`` and 1.01 mV (0.08%) on ``VSS``, as on release 2.0. The
-block draws about 95 mW: 95.3 mW at the typical corner on the workload run of that sign-off, 75.7 mW of it in the
-banks, as release 2.0 does, against 94.7 mW for release 1.2.
+to these pins, within what remains of the chip's limit. On the layout of release 3.0 the sign-off command measured
+1.61 mV (0.13%) on ``VDD`` and 1.08 mV (0.09%) on ``VSS`` at 120.24 MHz (run pzr_record), and 1.77 mV (0.15%) and
+1.19 mV (0.10%) at the grade (run grade_record). The block draws 96.0 mW at the typical corner on the workload run at
+120.24 MHz, 75.7 mW of it in the banks, and 105.6 mW at 132.26 MHz, 83.3 mW of it in the banks, against 95.3 mW for
+release 2.1.
 
 Spare cells
 -----------
 
-The layout holds 37 clusters of spare cells, spread through the channels and the logic column, so that a fix can be
-made on the metal and via layers alone. Release 2.1 uses 23 of them for ``needs_core``, which are part of the function
-from then on. The others take no part in the function and are left free for a later fix. Nothing is required of the
-top for them. They add no port, pin, constraint or timing arc to the views.
+The layout holds 37 clusters of spare cells at the places of release 2.0, spread through the channels and the logic
+column, so that a fix can be made on the metal and via layers alone. Release 3.0 has ``needs_core`` in its RTL, so
+none of them is in use. They take no part in the function, and nothing is required of the top for them. They add no
+port, pin, constraint or timing arc to the views.
 
-===================================================  ==========  ============  ===============
-Cells (``sg13g2_``)                                  A cluster   In all        In use in 2.1
-===================================================  ==========  ============  ===============
-``sdfrbpq_1``, scan flip-flop with reset             2           74            3
-``slgcp_1``, clock gate with test enable             1           37            0
-``nand2_1``, ``nor2_1``                              3 each      111 each      4 each
-``nor2b_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``   2 each      74 each       5, 0, 0, 0
-``mux2_1``, ``inv_1``, ``buf_2``, ``dlygate4sd3_1``  2 each      74 each       3, 1, 1, 2
-``buf_4``                                            1           37            0
+===================================================  ==========  ============
+Cells (``sg13g2_``)                                  A cluster   In all
+===================================================  ==========  ============
+``sdfrbpq_1``, scan flip-flop with reset             2           74
+``slgcp_1``, clock gate with test enable             1           37
+``nand2_1``, ``nor2_1``                              3 each      111 each
+``nor2b_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``   2 each      74 each
+``mux2_1``, ``inv_1``, ``buf_2``, ``dlygate4sd3_1``  2 each      74 each
+``buf_4``                                            1           37
 ``tielo``, ``tiehi``, for the tied inputs            6 and 1     222 and 37
-all cells                                            33          1,221         23
-===================================================  ==========  ============  ===============
+all cells                                            33          1,221
+===================================================  ==========  ============
 
-The cells in use come from clusters 20 to 22, 24 to 27, 29, 31 and 33, each the nearest free spare of its type to the
-cells that it joins. The specification gives the reserve that remains beside the AXI registers and configuration
-copies under Spare cells (15 flip-flops, 7 of them on ``axi_clk``).
+The reserve beside the AXI registers and configuration copies is that of release 2.0, 16 spare flip-flops within
+150 um of them, 8 of them on ``axi_clk``. ``make check-spares`` holds the layout to it and finds 20 there, 8 of them on
+``axi_clk``.
 
 ``spares.txt`` lists every one of these cells, tie cells included, on a line of its own after two comment lines:
 
@@ -330,80 +374,183 @@ orientation       as the DEF writes it (``N``, ``S``, ``FN``, ``FS``)
 clock             the clock port behind the cell's clock pin (``core_clk`` or ``axi_clk``), or ``-`` for a cell
                   without one
 use               ``used`` or ``unused``, or ``-`` for a tie cell
-pins              for a spare in use, the net on each pin in use, as ``pin=net`` (``Y=eco2_read_data``)
+pins              for a spare in use, the net on each pin in use, as ``pin=net``
 ================  ===============================================================================================
 
-Every spare flip-flop and clock gate is clocked and has a leaf of its clock tree: 99 on ``core_clk`` in 33 clusters and
-12 on ``axi_clk`` in the four clusters beside the AXI registers (clusters 20 to 23). Every spare flip-flop is
-a scan flip-flop in a chain of its own clock, with its scan enable on ``scan_en``, so the scan flush covers it (66 in
-chains 0 to 6 and 8 in chain 7). The reset pin of every spare flip-flop stays tied, those in use included, because
-every register of the design is reset through its data. Every other input of a spare that is not in use is tied to a
-constant by the tie cells of its cluster. The outputs of the spares not in use are left open, except the spare
-flip-flops' outputs on the scan path, so 868 spare outputs drive no load and have no parasitics in the SPEF. A flat
-timing of the top therefore finds 1,132 drivers without parasitics in the block, none of them with a load, against
-1,152 in release 2.0 and 264 in release 1.2, most of them the read data outputs of the banks' write ports.
+In release 3.0 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
+tree: 99 on ``core_clk`` in 33 clusters and 12 on ``axi_clk`` in the four clusters beside the AXI registers (clusters
+20 to 23). Every spare flip-flop is a scan flip-flop in a chain of its own clock, with its scan enable on
+``scan_en``, so the scan flush covers it (66 in chains 0 to 6 and 8 in chain 7). The reset pin of every spare
+flip-flop is tied inactive. Every other input of a spare is tied to a constant by the tie cells of its cluster. The
+outputs of the spares are left open, except the spare flip-flops' outputs on the scan path, so 888 spare outputs drive
+no load and have no parasitics in the SPEF. A flat timing of the top therefore finds 1,152 drivers without parasitics
+in the block, none of them with a load, as in release 2.0, against 1,132 in release 2.1 and 264 in release 1.2. Most
+of the others are the read data outputs of the banks' write ports.
 
 A later fix takes the cells it needs from the nearest clusters and wires them on the metal and via layers. The
 specification gives their places and the use of each cell under Spare cells.
 
-Changes from release 2.0
+Changes from release 2.1
 ------------------------
 
-Release 2.1 is made on the routed database of release 2.0, and these parts of the hand-off are unchanged:
+Release 3.0 is synthesized, placed and routed anew from its RTL at the speed grade. These parts of the hand-off are
+those of release 2.1:
 
-* The abstract and both SDC files are release 2.0's (see `Physical interface`_ and `Views`_). The fix moves no pin,
-  keeps the outline, adds no port and renames no register or clock pin.
-* The clock trees are release 2.0's. The three spare flip-flops in use were already clock sinks, and their loads go
-  through multiplexers, so no clock gate or sink is added. The clock report of the ECO finds every group's sinks,
-  mean insertion and skew within 5 ps of release 2.0 at both corners (``core_clk`` skew 0.090 ns slow and 0.074 ns
-  fast).
-* The cells, fill, power grid, Metal1, Via4 and every layer above it are release 2.0's. The fix changes wires and
-  vias from Via1 to Metal4 alone, on the 64 nets that it touches, and none of these nets reaches a pin.
-* The port budgets, latency, interval and limits are those of release 2.0.
+* The outline, the layer, shape and place of every signal and supply pin, and the obstructions of the abstract.
+* The function, the register map, the latency of 14 cycles and the interval of 3 cycles, the port budgets at
+  120.24 MHz and the limits of the product.
+* The bank places and orientations, the channels, the power grid, the keep-out and the places of the 37 spare
+  clusters.
 
-The sign-off command holds the layout of run eco2_first to the routed database of release 2.0 and finds no cell added,
-removed, moved or resized, 64 nets rerouted, and no change to the base layers, the clock tree, the pins, the outline,
-or Via4 and the layers above it. Its figures move as below, for release 2.0 on the layout of run base2_final and for
-release 2.1 with the configuration ``pzr-eco2``:
+Every other part changes: every cell, wire and via, and so every mask layer of the GDS, the clock trees, every
+timing arc, the input capacitance of the clock pins and of ``scan_en``, the antenna figures of the abstract, the
+reference registers of the SDC files and the length of the scan chains. The grade's constraints and stage table are
+new files of the hand-off.
 
-=========================================  ============  ============  =========
-Sign-off figure                            Release 2.0   Release 2.1   Change
-=========================================  ============  ============  =========
-worst setup slack, slow corner, ns         0.193         0.193         +0.07 ps
-worst hold slack, fast corner, ns          0.121         0.121         +0.03 ps
-wire capacitance, typical corner, pF       252.32        252.77        +0.45 pF
-power, typical corner, workload run, mW    95.294        95.296        +0.002 mW
-IR drop on ``VDD`` and ``VSS``, mV         0.93, 1.01    0.93, 1.01    none
-=========================================  ============  ============  =========
+Timing arcs
+~~~~~~~~~~~
 
-The timing views move by a few picoseconds, because the new wires change the capacitance of the nets beside them.
-The extraction gives 0.45 pF more in all (258.6 against 258.1 pF), up to 1.5 fF more or less on a net that the fix
-does not touch and up to 0.31 fF on a clock net. Measured on the views of run eco2_first against those of release 2.0
-built by ``make handoff-2.0``, every arc of either view is within 5 ps of release 2.0's except those below. The
-changes are in ps at the first point of each table, and the worst arc of each group is given in ns.
+Measured on the views of release 3.0 against those of release 2.1, at the first point of each table, in ns, with the
+worst of each group for setup and hold and the range for insertion and clock-to-Q:
 
-=================================  ======  ============  ================
-Arcs                               Corner  Change, ps    Worst, 2.0, 2.1
-=================================  ======  ============  ================
-``s_axi_araddr[7:2]``, setup       slow    +20 to +26    2.891, 2.917
-``s_axi_araddr[7:2]``, setup       fast    +9 to +11     1.158, 1.168
-``scan_en``, setup                 slow    +16 to +27    6.876, 6.896
-``scan_en``, setup                 fast    +7 to +10     2.926, 2.934
-``trig_valid``, clock-to-Q         slow    -7 to -6      2.381, 2.374
-``s_axi_rdata[24]``, clock-to-Q    slow    -6 to -5      1.101, 1.095
-``axi_clk`` minimum period         slow    +167          4.508, 4.675
-``axi_clk`` minimum period         fast    +67           1.877, 1.944
-=================================  ======  ============  ================
+=========================================  ======  ===============  ===============  ============
+Arcs                                       Corner  Release 2.1      Release 3.0      Change, ps
+=========================================  ======  ===============  ===============  ============
+``core_clk`` insertion                     slow    1.149 to 1.636   1.095 to 1.608   -55, -28
+``core_clk`` insertion                     fast    0.539 to 0.743   0.473 to 0.692   -66, -51
+``axi_clk`` insertion                      slow    0.435 to 0.587   0.304 to 0.451   -131, -136
+``axi_clk`` insertion                      fast    0.189 to 0.255   0.138 to 0.200   -51, -55
+``trig_word``, clock-to-Q                  slow    1.805 to 2.100   1.809 to 2.013   +4, -87
+``trig_word``, clock-to-Q                  fast    0.814 to 0.941   0.766 to 0.853   -49, -88
+``trig_valid``, clock-to-Q                 slow    2.246 to 2.374   2.650 to 2.837   +404, +463
+``trig_valid``, clock-to-Q                 fast    0.998 to 1.062   1.105 to 1.199   +107, +137
+``s_axi_*`` outputs, clock-to-Q            slow    1.060 to 1.258   0.919 to 1.181   -141, -77
+``s_axi_*`` outputs, clock-to-Q            fast    0.437 to 0.534   0.388 to 0.497   -49, -37
+``scan_out``, clock-to-Q                   slow    1.073 to 1.955   1.059 to 1.904   -14, -51
+``scan_out``, clock-to-Q                   fast    0.445 to 0.890   0.448 to 0.815   +3, -75
+link inputs and ``link_start``, setup      slow    0.782            0.611            -171
+link inputs and ``link_start``, setup      fast    0.232            0.235            +3
+link inputs and ``link_start``, hold       slow    0.834            0.730            -103
+link inputs and ``link_start``, hold       fast    0.407            0.339            -68
+``s_axi_*`` inputs, setup                  slow    2.917            2.594            -322
+``s_axi_*`` inputs, setup                  fast    1.168            1.056            -112
+``s_axi_*`` inputs, hold                   slow    0.085            -0.057           -142
+``s_axi_*`` inputs, hold                   fast    0.044            -0.014           -59
+``core_rst_n``, setup                      slow    -0.249           -0.596           -347
+``core_rst_n``, setup                      fast    -0.177           -0.272           -95
+``core_rst_n``, hold                       slow    0.574            0.881            +307
+``core_rst_n``, hold                       fast    0.320            0.391            +71
+``axi_rst_n``, setup                       slow    0.676            0.590            -86
+``axi_rst_n``, setup                       fast    0.265            0.228            -36
+``axi_rst_n``, hold                        slow    -0.017           0.036            +53
+``axi_rst_n``, hold                        fast    -0.003           0.024            +27
+``scan_in``, setup                         slow    0.324            0.161            -163
+``scan_in``, setup                         fast    0.127            0.049            -79
+``scan_in``, hold                          slow    0.562            0.891            +329
+``scan_in``, hold                          fast    0.319            0.399            +80
+``scan_en``, setup                         slow    6.896            0.409            -6,486
+``scan_en``, setup                         fast    2.934            0.207            -2,726
+``scan_en``, hold                          slow    0.420            0.855            +435
+``scan_en``, hold                          fast    0.272            0.344            +72
+``core_clk`` minimum period                slow    7.882            7.214            -668
+``core_clk`` minimum period                fast    3.309            2.880            -428
+``axi_clk`` minimum period                 slow    4.675            4.138            -537
+``axi_clk`` minimum period                 fast    1.944            1.741            -202
+=========================================  ======  ===============  ===============  ============
 
-The AXI read address reaches the read data register through the read multiplexer of the AXI registers, and the new
-wires of the read term of bit 11 run beside it. The first buffers of the ``scan_en`` tree lie near the AXI registers
-and gain up to 0.9 fF from the new wires there. The minimum period of ``axi_clk`` in the views is set by the copy of
-the AXI reset that now also clears the staging copy and the read term, and stays far below the period of 16.63 ns.
-The least insertion of ``axi_clk`` grows by 1.8 ps at the slow corner (0.4335 to 0.4352 ns), which turns 0.43 into
-0.44 in the table of `Timing views`_, and that of ``core_clk`` by 0.3 ps. In the read-back of `Checks`_ the setup
-slacks in shift mode drop by 7 to 26 ps, with the setup of ``scan_en``. The setup slack of ``axi_clk`` in functional
-mode and its hold slack at the slow corner each grow by 1 ps (2.393 against 2.392 ns, 0.358 against 0.357 ns), and
-every other slack of that table is release 2.0's to the picosecond.
+Both clocks reach the registers earlier from an ideal edge at the pin, ``axi_clk`` by about 0.13 ns at the slow corner.
+The link inputs need 0.10 ns less hold at the slow corner and the AXI inputs none. ``trig_valid`` reaches its port
+buffer through four cells that also drive the register's other loads, against one buffer in release 2.1, so its
+clock-to-Q grows by up to 0.46 ns at the slow corner, while the range of ``trig_word`` moves by less than 0.09 ns. The
+reset and scan inputs carry less hold padding (`Port budgets`_), so their setup falls and their hold grows by up to
+0.33 ns. ``scan_en`` now reaches its loads through a tree of large inverters (up to ``sg13g2_inv_16``) built by the
+timing repair, where release 2.1 had chains of the smallest buffers and inverters, so its setup falls from 6.90 to 0.41
+ns at the slow corner and its hold grows by 0.44 ns. In every group of the table the 22 inputs that reach no register
+(bits 1:0 of both AXI addresses, bits 31:16 of the write data and bits 3:2 of the strobes) have no arc in either
+release.
+
+The input capacitance of the clock pins and of ``scan_en`` grows several times, and the top's drivers of these nets
+must be sized for it. The figures are the largest of each group, in fF.
+
+==============================  ============  ============  ============  ============
+Pins                            2.1, slow     3.0, slow     2.1, fast     3.0, fast
+==============================  ============  ============  ============  ============
+``core_clk``                    21.4          88.4          24.2          89.8
+``axi_clk``                     67.8          87.3          78.6          97.1
+``scan_en``                     5.6           53.5          6.0           63.0
+link inputs, ``link_start``     10.9          15.8          11.2          16.1
+``s_axi_*`` inputs              6.3           12.7          6.7           14.1
+resets and ``scan_in``          11.3          10.7          11.7          12.1
+==============================  ============  ============  ============  ============
+
+Each clock pin reaches the first buffer of its tree over a longer Metal5 wire than in release 2.1 (74.1 um2 of Metal5
+on the net of ``core_clk`` against 4.7 um2, and 52.6 um2 on that of ``axi_clk`` against 18.1 um2). With the
+``sg13g2_buf_4`` of the block's constraints driving that wire, the mean insertion of all ``core_clk`` sinks at the slow
+corner is 1.461 ns against 1.349 ns in release 2.1 (0.624 against 0.627 ns at the fast corner), although the arcs from
+an ideal edge fall. That of ``axi_clk`` is 0.601 against 0.670 ns (0.256 against 0.287 ns), by ``make clock-report``.
+The core tree keeps its group within 0.124 ns at the slow corner and 0.081 ns at the fast one, against 0.090 and 0.074
+ns in release 2.1, under the 0.15 ns rule.
+
+Abstract
+~~~~~~~~
+
+The antenna figures differ at 377 of the 427 pins. The largest of each kind, with its pin and layer:
+
+==========================  ==================================  ==================================
+Figure                      Release 2.1                         Release 3.0
+==========================  ==================================  ==================================
+gate area, um2              3.869, ``axi_clk``, Metal5          3.869, ``scan_en``, Metal4
+diffusion area, um2         0.709, ``s_axi_arready``, Metal4    0.709, ``s_axi_arready``, Metal3
+partial metal area, um2     18.13, ``axi_clk``, Metal5          74.10, ``core_clk``, Metal5
+partial cut area, um2       0.036, ``axi_clk``, Via2            0.036, ``axi_clk``, Via2
+area ratio                  93.2, ``link1_data[11]``, Metal3    189.4, ``link7_data[30]``, Metal3
+side-area ratio             414.7, ``link1_data[11]``, Metal3   847.8, ``link7_data[30]``, Metal3
+cut ratio                   1.32, ``link7_data[13]``, TopVia1   1.32, ``link3_data[21]``, TopVia1
+==========================  ==================================  ==================================
+
+The area ratio of ``core_clk`` rises from 4.1 to 111.1 on Metal5, and 100 pins have an area ratio above 50, against
+91 in release 2.1. The figures are the writer's and are not checked against the layout, whose own antenna check the
+sign-off command runs.
+
+Sign-off
+~~~~~~~~
+
+Release 2.1 is given with the configuration ``pzr-eco2`` (run eco2_record), release 3.0 with ``pzr`` (run pzr_record)
+and ``pzr-grade`` (run grade_record) on the one GDS. Both configurations of release 3.0 give SIGNOFF PASS, with DRC,
+LVS and the antenna check clean.
+
+=========================================  ============  ==========================  ==========================
+Figure                                     Release 2.1   Release 3.0, ``pzr``        Release 3.0, ``pzr-grade``
+=========================================  ============  ==========================  ==========================
+clock                                      120.24 MHz    120.24 MHz                  132.26 MHz
+worst setup slack, slow corner, ns         0.193         0.466                       0.058
+worst hold slack, fast corner, ns          0.121         0.101                       0.101
+cell area, um2                             396,626       414,866                     414,866
+wire length, m                             1.489         1.526                       1.526
+wire capacitance, typical corner, pF       252.77        258.15                      258.15
+power, typical corner, workload run, mW    95.3          96.0                        105.6
+IR drop on ``VDD`` and ``VSS``, mV         0.93, 1.01    1.61, 1.08                  1.77, 1.19
+=========================================  ============  ==========================  ==========================
+
+The layout holds 27,537 standard cells besides fill against 25,852, 1,221 of them spare cells and their ties in
+both. The routed cells of the function grow from 24,631 to 26,316 with the repairs at the grade.
+
+Reruns at the top
+-----------------
+
+The pin check proves the pins and the outline alone. A top that used release 2.1 must run the following again with
+the views of release 3.0:
+
+* Its clock balance against the new insertion delay of both clocks and the new load of their pins
+  (`Changes from release 2.1`_), keeping ``axi_clk`` within the window of `Clocks and resets`_.
+* Its flat timing, with ``pzr.v``, the SPEF of each corner and the SDC of each mode at the grade it runs, at both
+  corners. The arcs of the links, the trigger word and the reset and scan ports all move, and the SDC files name
+  other reference registers.
+* DRC and LVS of the chip with ``pzr.gds``, in which every layer of the block changes.
+* Its antenna check with the abstract's new figures.
+* Its static IR drop with the power of release 3.0 (96.0 mW at 120.24 MHz, 105.6 mW at the grade) and the block's
+  share stated under `Static IR drop`_.
+* The scan patterns, for the chain lengths of `Clocks and resets`_.
 
 Checks
 ------
@@ -415,9 +562,9 @@ Checks
 * Metal1 to TopMetal1 are obstructed over the outline, and TopMetal2 in the keep-out only.
 * Both Liberty views read back, hold every signal pin, and every output's clock-to-output at the fast corner is below
   that at the slow corner. The constraints of the views hold no ``set_driving_cell``.
-* ``pzr.v`` links with the kit's Liberty at each corner and reads ``pzr_func.sdc`` and ``pzr_shift.sdc`` without a
-  warning. Every net with a load has parasitics in that corner's SPEF, and in each mode the setup and hold slack of
-  both clocks are positive at both corners.
+* ``pzr.v`` links with the kit's Liberty at each corner and reads each of the three SDC files without a warning.
+  Every net with a load has parasitics in that corner's SPEF, and in each mode the setup and hold slack of both
+  clocks are positive at both corners.
 * The GDS has exactly one top cell, ``pzr``. Its outline on the kit's boundary layer (prBoundary) equals the
   abstract's size and origin within one database unit, and no other shape reaches beyond it.
 * Every pin of the abstract has a label of its name in the top cell of the GDS, on the text layer of the pin's metal
@@ -427,32 +574,41 @@ Checks
 * ``spares.txt`` is written only when every cell named ``spare_`` follows the naming above and the clock pin of every
   spare flip-flop and clock gate leads back to a clock port.
 
-The routed design of the first check is that of release 2.1, so the abstract of release 2.0 is held to the layout
-that it stands for. The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties.
-It reads the labels of the top cell only, since the labels inside the kit's cells name the cells' own pins.
-``make handoff-fails`` writes damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire
-and a cell in the keep-out, a wider outline) and fails unless the read-back rejects each with its own fault.
+The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties. It reads the labels
+of the top cell only, since the labels inside the kit's cells name the cells' own pins. ``make handoff-fails`` writes
+damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the keep-out, a
+wider outline) and fails unless the read-back rejects each with its own fault.
 
 ``make check-pins`` compares the layer, shape and place of every pin in the abstract with a list of the pins of release
 1.2 (``tests/release_1.2/pins.txt``), generated from the abstract of release 1.2 by ``make release-1.2-pins``, and
 fails on any difference. ``make check-pins-fails`` moves ``core_clk`` by two tracks and fails unless the check
-rejects it. ``make signoff`` runs all four targets.
+rejects it. ``make signoff`` runs these targets.
 
-On the views of run eco2_first the abstract and the GDS passed: 427 signal and supply pins, 22 ``VDD`` and 23 ``VSS``
-straps, 98 outputs with a clock-to-output arc at each corner, all 427 pins labelled in the GDS, 32 layers clear of
-the keep-out, and every damaged copy rejected. The pin check found all 427 pins (470 shapes) as in the list of release
-1.2, and rejected the moved ``core_clk``. ``spares.txt`` lists 1,221 cells in 37 clusters, 23 of them in use. The
-timing read-back gave these worst slacks, in ns:
+``make compare-views VIEW_REFERENCE=<folder>`` sets the timing views and abstract of the hand-off beside those of an
+earlier hand-off folder, as in `Changes from release 2.1`_, and writes the table to ``compare_views.txt`` in the
+hand-off (``scripts/compare_views.py``). It fails when either folder lacks ``pzr_slow.lib``, ``pzr_fast.lib`` or
+``pzr.lef``, when an arc that it reads has no table, and when the two abstracts differ in their outline or pins. ``make
+compare-views-fails`` shows it rejecting a folder without ``pzr_fast.lib`` and a slow view whose ``core_rst_n`` arcs
+have lost their rise tables.
 
-==========  ========  ===================  ===================  ===================  ===================
-Mode        Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
-==========  ========  ===================  ===================  ===================  ===================
-``func``    slow      0.160                2.393                0.324                0.358
-``func``    fast      0.864                5.487                0.107                0.114
-``shift``   slow      24.736               27.380               0.324                0.358
-``shift``   fast      29.452               30.564               0.107                0.114
-==========  ========  ===================  ===================  ===================  ===================
+On the views of release 3.0 the abstract and the GDS passed: 427 signal and supply pins, 22 ``VDD`` and 23 ``VSS``
+straps, 98 outputs with a clock-to-output arc at each corner, all 427 pins labelled in the GDS, 32 layers clear of the
+keep-out, and every damaged copy rejected. The pin check found all 427 pins (470 shapes) as in the list of release 1.2.
+``spares.txt`` lists 1,221 cells in 37 clusters, none of them in use. The timing read-back gave these worst slacks, in
+ns:
 
-The views are not compared with flat timing of a top, and the antenna figures of the abstract are the writer's and are
-not checked against the layout. The GDS read-back compares the layout with the abstract only, and ``spares.txt`` is not
-read back. DRC and LVS of the layout are left to the sign-off command.
+==============  ========  ===================  ===================  ===================  ===================
+Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
+==============  ========  ===================  ===================  ===================  ===================
+``func``        slow      0.451                2.576                0.257                0.301
+``func``        fast      0.980                5.623                0.075                0.084
+``grade_func``  slow      0.097                1.819                0.257                0.301
+``grade_func``  fast      0.833                4.867                0.075                0.084
+``shift``       slow      31.027               29.944               0.257                0.301
+``shift``       fast      32.190               31.771               0.075                0.084
+==============  ========  ===================  ===================  ===================  ===================
+
+The worst hold of ``core_clk`` and ``axi_clk`` at the fast corner is that of the scan inputs into their chain heads,
+which keep the ports' own margin of 0.05 ns. The views are not compared with flat timing of a top. The GDS read-back
+compares the layout with the abstract only, and ``spares.txt`` is not read back. DRC, LVS and the antenna check of the
+layout are left to the sign-off command.
