@@ -340,3 +340,23 @@ were caught. The two survivors are the reset values of ``cfg_needs_core`` and ``
 reset the implied commit loads the core set from staging at every edge until the first ``link_start``, and the pairing
 copy follows one edge behind, so both reset values are overwritten before the first crossing reaches ``r + 12``. No
 input reaches them, for the reason of survivor 10 of the first draw on release 1.0.
+
+Release 3.0
+-----------
+
+The RTL of release 3.0 is that of release 2.1 with the patch of ECO 2 taken into its text, and the speed grade changed
+none of it. The sign-off draw caught 27 of 30 and 20 of 20 in control logic in runs pzr_record and grade_record, with
+the survivors of release 2.1's default draw. The other draws were run again on the sources of release 3.0
+(``signoff run signoff/pzr.toml --only mutants --seed N``):
+
+======  ======================  ==========================================================================
+Seed    Caught, all / control   Survivors
+======  ======================  ==========================================================================
+2       25 of 30 / passed       2, 15, 17, 24 and 26: the places of 2, 15, 17, 23 and 25 under Release 2.0
+3       27 of 30 / passed       6, 22 and 23, shown unreachable under Release 2.1 above
+======  ======================  ==========================================================================
+
+The second draw stays one below its bar of 26, for the same five survivors out of reach of any input, as it was on
+releases 1.0 and 2.0; the places were read from the runs' notes and agree line for line with the table under Release
+2.0, where the new logic of release 2.1 shifted the last two numbers by one. The locked testbench of release 2.1, which release 3.0 runs unchanged, holds the case
+``axi_staging`` that catches the two reachable survivors of the third draw.
