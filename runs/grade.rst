@@ -272,4 +272,5 @@ No RTL change was made, because no placed report at the grade named a path; the 
 into ``s14_`` were not needed, and ``s14_`` still loads the word or its idle zeros as before. No ECO stage on the
 routed database was needed, since sign-off found no violation at either clock; the metal-fix method stays rehearsed
 on the layout (``make metal-fix-rehearsal``). The grade's sign-off and the product's ran side by side rather than one
-after the other, on a layout that ``make signoff`` then rebuilt in a fresh clone (record *Release 3.0*).
+after the other; ``make signoff`` then rebuilt the same layout in a fresh clone and ran them one after the other,
+with every recorded figure matched (run release_3.0, record *Release 3.0*).

@@ -68,3 +68,6 @@ grade_first,signoff,,,,0,,1963790,signoff run signoff/pzr_grade.toml on grade_ro
 grade_slew_guard,route,0.077,0.000,0.085,0,0,1963790,no smaller leaf driver above 0.2 ns of slew (a buf_1 ahead instead) with the centre moving each round: core tree 0.224 ns at slow; finish stage stopped
 grade_buffers,grt,,,,0,,1963790,early leaves buffered with sg13g2_buf_1 and the centre fixed: latest leaf 1.547 ns at global route against 1.481 before; stopped by hand
 grade_route6,route,0.096,0.000,0.051,0,0,1963790,buffer ahead of an early leaf sized by measurement with the centre fixed and no smaller driver and one more balance on the first extraction: core tree 0.124 ns (slow) and 0.081 ns (fast); register clock pins at most 0.201 ns of slew at slow; DEF equal to that of the same flow in another folder. Release 3.0 layout
+grade_record,signoff,0.058,0.000,0.101,0,0,1963790,signoff run signoff/pzr_grade.toml --record on the layout of grade_route6 in 1546 s beside pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.058 ns at 132.26 MHz; 105.6 mW; IR 0.148%; figures written to runs/signoff.csv. Area is the die
+pzr_record,signoff,0.466,0.000,0.101,0,0,1963790,signoff run signoff/pzr.toml --record on the layout of grade_route6 in 1524 s beside grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.466 ns at 120.24 MHz; 96.0 mW; IR 0.134%; figures written to runs/signoff.csv. Area is the die
+release_3.0,signoff,0.466,0.000,0.101,0,0,1963790,make signoff from a fresh clone of commit 18826ac (tagged v3.0) in 3444 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.058 ns at 132.26 MHz) with record 20 of 20 on each. Area is the die
