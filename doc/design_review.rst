@@ -12,7 +12,9 @@ release 2.1, ECO 2 made from the spare cells of release 2.0 on its metal layers 
 requirements and the release 2.0 sources and records, and gave N1 to N7 (`Review of release 2.1`_). The plan of
 release 3.0, the same block signed off at a speed grade 10% above its clocks, was reviewed against the requirements
 and the release 2.1 records, stage table, constraints and flow scripts, and gave G1 to G7 (`Review of release 3.0`_).
-Each row gives
+The plan of release 4.0, which adds the memory test, was reviewed against the requirements, the specification and
+interface of release 3.0, the link capture, bank and AXI RTL, the release 3.0 run record and the kit's datasheet,
+Liberty and model of the bank, and gave B1 to B5 (`Review of release 4.0`_). Each row gives
 the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
 exercises it. Testbench runs are named by their ``+test`` argument.
 
@@ -417,3 +419,65 @@ in.
      - ECO 2's cut and patches leave main, and the routing of touched nets with every other net held, the splice
        and the layer comparison stay as a metal-fix method with a rehearsal on every layout.
      - ``make metal-fix-rehearsal`` and ``make metal-fix-fails``; ``make check-spares`` with its failing cases
+
+Review of release 4.0
+---------------------
+
+The reviewer read the plan of the memory test with the requirements, the specification and interface of release 3.0,
+the link capture, bank and AXI RTL, the release 3.0 run record and the kit's datasheet, Liberty and model of the
+two-port bank, and found three serious and two minor faults. Checked and found sound: the banks' share of the die,
+the idle edge where the address direction turns, ``3(d+1)`` never 0 modulo 512, the bank's lack of conflict
+handling, the Liberty's read arcs from ``B_CLK`` alone, the negative setup of the bank inputs, the unchanged ``s1_``
+read path, the ``d + 1`` invalid crossings after a fill restart and the decode of the new addresses. Not settled by
+reading: the core tree's skew with the new gated registers, coupling between bits of a word, and the routability of
+the channels with the test's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With port B reading ``a + 1`` at the edge that writes ``a``, the read returns the word before the write. A
+       decoder fault by which a write of 100 also reaches 101 is then overwritten before any read sees it, in every
+       element, and so are word couplings toward the next address (and toward the one before in the descending
+       elements). A model that runs the same schedule agrees with the RTL, so no comparison shows it.
+     - serious
+     - A read-write element takes two edges an address, so that every read follows the last write of its
+       neighbours. The testbench requires each planted fault to set its bank's fail bit, and no other, from the
+       specification's list of the faults found, before it compares the first failure with the model.
+     - the planted decoder and coupling faults in both address directions at addresses 0 and 511 (``bist_faults``
+       runs), on the RTL and both netlists
+   * - B2
+     - ``axi_protocol`` writes 5 to 0x28, which starts a run and invalidates most of its trigger words. ``mixed``
+       and ``mixed_long`` read 0x30 as an unmapped address, answered SLVERR in release 3.0 and OKAY in 4.0.
+     - serious
+     - The write goes to an address that stays unmapped, and the reads likewise, so every trigger word of release
+       3.0 stays. 156 case files of release 3.0 are locked by hash.
+     - the lock check in CI and in the project tree; ``make release-3.0-cases`` with its failing case
+   * - B3
+     - A plain test takes about 6,000 um2 of the X channel, which then holds 75.6% placed, over the floorplan
+       check's bound of 75%, before the broadcast selects are buffered and new bank inputs padded.
+     - serious
+     - The specification derives each channel's share in compact forms (one gate a written bit, two reductions of
+       each parity class a read word), keeps the hold padding on the nets that drive the bank pins and pads a
+       broadcast net at its root. With less than a point left, three spare clusters of each channel are removed.
+     - the floorplan check on each placed design; ``make channel-report`` at each stage; ``make check-spares``
+   * - B4
+     - The read address register has no reset. With ``d`` = 0 and ``core_rst_n`` sampled low while the write
+       pointer is 2, both ports address word 0 at the edge after.
+     - minor
+     - The read address register resets to 256 and the write pointer to 0. The bank model's assertion fails any edge
+       that addresses one word through both ports, in every run and through every reset.
+     - ``bist_reset`` (core resets at each pointer phase) and every run, against the assertion
+   * - B5
+     - A START performed at the ``axi_clk`` edge at which ``core_rst_n`` is sampled low is answered OKAY, but the
+       core is in reset when it would take it, so no run starts and a poll of ``done`` waits for ever.
+     - minor
+     - START is a request answered by the core: OKAY when taken, SLVERR when a run is busy or the core is in
+       reset. The procedure polls with a time limit.
+     - ``bist_reset`` and ``bist_start``: START during a core reset, at its edge and while busy

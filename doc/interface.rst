@@ -4,7 +4,8 @@ Warkworth-PZR interface
 This document specifies what is seen at the ports and registers of ``pzr``, cycle by cycle where it matters. The
 function behind them is in *Warkworth-PZR specification*. Every input is sampled into a register at the block's edge,
 and every output is driven by a register. The ports are those of release 2.0, and releases 1.1 and 1.2 have the same.
-The registers are those of release 2.0 with one more field, MARGIN bit 11 (``needs_core``), which release 2.1 adds.
+The registers are those of release 2.0 with one more field, MARGIN bit 11 (``needs_core``), which release 2.1 adds,
+and the three registers of the memory test at 0x28 to 0x30, which release 4.0 adds.
 
 Ports
 -----
@@ -72,11 +73,22 @@ Address  Name         Access  Bits   Field                                      
                               3      ``commit_busy``: a commit waits for its response         0
 0x20     TRIG_COUNT   R       31:0   trigger words emitted since core reset, wrapping         0
 0x24     LINK_MASK    RW      7:0    bit ``k`` set masks link ``k``                           0
+0x28     BIST_CONTROL W       0      START: write 1 to start a memory test run                0
+0x2C     BIST_STATUS  R       0      ``busy``: a run is going                                 0
+                              1      ``done``: a run finished since core reset or the last    0
+                                     START taken
+                              2      ``fail``: a bank failed in the last run                  0
+                              15:8   bit ``8+k``: bank ``k`` failed in the last run           0
+0x30     BIST_FAIL    R       8:0    address of the first failing read                        0
+                              11:9   element of that read, 1 to 5                             0
+                              12     background of that read                                  0
+                              15:13  lowest failing bank at that read                         0
 =======  ===========  ======  =====  =======================================================  =========
 
 A masked link is still captured and delayed, and the peak finder takes its strips as zero (*Warkworth-PZR
 specification*, section *Link mask*). LINK_MASK is part of the register map of release 2.0. Release 1.0 had no
-register at 0x24 and answered a read or write of it with SLVERR and read data 0.
+register at 0x24 and answered a read or write of it with SLVERR and read data 0. BIST_CONTROL, BIST_STATUS and
+BIST_FAIL are new in release 4.0, and release 3.0 answered an access to 0x28 to 0x30 with SLVERR and read data 0.
 
 ``needs_core`` lies in byte 1 of MARGIN and is written with ``s_axi_wstrb[1]``, together with bits 10:8, so a write
 with ``s_axi_wstrb[0]`` alone leaves it. Its effect on the flag is given in *Warkworth-PZR specification*, section
@@ -92,9 +104,11 @@ Responses
 ==========================================================  ======  =========================================
 Access                                                      Resp    Effect
 ==========================================================  ======  =========================================
-read or write of 0x00 to 0x24                               OKAY    as the table above
-write to TRIG_COUNT                                         SLVERR  none
-read or write of 0x28 to 0xFF                               SLVERR  none; read data 0
+read or write of 0x00 to 0x30                               OKAY    as the table above
+read of CONTROL or BIST_CONTROL                             OKAY    read data 0
+write to TRIG_COUNT, BIST_STATUS or BIST_FAIL               SLVERR  none
+START while a run is busy or the core is in reset           SLVERR  none (`Memory test`_)
+read or write of 0x34 to 0xFF                               SLVERR  none; read data 0
 ==========================================================  ======  =========================================
 
 AXI4-Lite timing
@@ -113,6 +127,9 @@ Write
 Commit
    A write of COMMIT is performed like any write, but its response is withheld until the core has applied it
    (`Commits`_). Until then no write address or data is accepted. Reads go on.
+
+Start
+   A write of START is withheld in the same way until the core answers it (`Memory test`_).
 
 Read
    ``s_axi_arready`` is high when no read response is pending and the port is out of reset. ``s_axi_rvalid`` rises at
@@ -145,6 +162,45 @@ AXI reset while a commit waits                         the request and the respo
                                                        it
 commit with the links silent after a core reset        answered at once, applied at the first ``link_start``
 =====================================================  ===========================================================
+
+Memory test
+-----------
+
+The memory test (*Warkworth-PZR specification*, section *Memory test*) is started by a write of START and read
+through BIST_STATUS and BIST_FAIL.
+
+START
+   A write of START (BIST_CONTROL bit 0 with ``s_axi_wstrb[0]``) is performed like any write, but its response is
+   withheld until the core has answered it, and until then no write address or data is accepted. The core answers at
+   the first core edge after the write is performed, so ``s_axi_bvalid`` rises at the next ``axi_clk`` edge, one cycle
+   later than for an ordinary write. The answer is OKAY when the core takes the START there: the edge is ``S``, the
+   last result clears and the run starts. It is SLVERR, with no effect, when a run is busy at that edge or the core is
+   in reset there, which includes a START performed at the ``axi_clk`` edge at which ``core_rst_n`` is sampled low. A
+   write to BIST_CONTROL without bit 0 or without ``s_axi_wstrb[0]`` is an ordinary write with OKAY and no effect.
+
+Status
+   BIST_STATUS and BIST_FAIL are core registers, read like TRIG_COUNT with their values after the core edge before the
+   read's address handshake. ``busy`` reads 1 from ``S`` until the done edge ``S + 10,256``, where ``done`` rises.
+   A bank's fail bit and ``fail`` set three edges after the failing read, and BIST_FAIL holds the first failing read
+   from then on. All of them clear at the next START taken and at a core reset.
+
+==================================================  =========================================================
+Case                                                Outcome
+==================================================  =========================================================
+START while a run is busy                           SLVERR; the run goes on and its result is kept
+START during a core reset, or performed at the      SLVERR; no run
+``axi_clk`` edge that samples ``core_rst_n`` low
+core reset at or after ``S``                        the run stops and its result clears; ``done`` stays 0
+AXI reset while START waits for its response        the response is dropped; a run taken goes on
+AXI reset during a run                              the run goes on; its result is readable after the reset
+START, or a status read, in the first cycle after   handled normally once the port is ready
+either reset
+START after the done edge                           a new run; the result of the last one clears at ``S``
+==================================================  =========================================================
+
+The procedure is to write START and wait for its response, then, if it is OKAY, poll ``BIST_STATUS.done`` with a
+time limit of at least 10,256 core cycles (85.3 us at 120.24 MHz), and read the fail bits and BIST_FAIL. A core reset
+during the run leaves ``done`` at 0, which the time limit catches.
 
 Links and framing
 -----------------

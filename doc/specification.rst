@@ -55,7 +55,8 @@ The input registers take every link word and ``link_start`` at every core edge, 
 Port B of every bank reads word ``w`` of a crossing at edge ``r + w``, where ``r`` is a boundary edge, from the
 address written at edge ``r - 3(d+1)``. The delay code ``d`` (0 to 127) thus delays the strips by ``d + 1`` crossings,
 from 3 to 384 words, which lines them up with the crystal trigger primitives. Because ``3(d+1)`` is never 0 modulo 512,
-the two ports never address the same word in one cycle. The read registers take ``B_DOUT`` at ``r + 1`` to ``r + 3``
+the two ports never address the same word in one cycle. The read address register resets to 256 while the write pointer resets to 0, so
+this also holds at every edge of a core reset and after it. The read registers take ``B_DOUT`` at ``r + 1`` to ``r + 3``
 with no logic in between. The crossing whose word 0 was sampled at ``e0`` is therefore read from
 
    r = e0 + 1 + 3(d + 1).
@@ -366,11 +367,208 @@ Memories
 --------
 
 Bank ``l`` is an ``RM_IHPSG13_2P_512x32_c2_bm_bist`` that stores link ``l``. Port A writes at every core edge and port
-B reads at every core edge. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs inactive and the bit masks all
-ones. At the slow corner ``B_DOUT`` is valid about 6.6 ns after the clock, or 6.9 ns with the 5% derate, which leaves
+B reads at every core edge, except while the memory test drives the banks (`Memory test`_). ``A_DLY`` and ``B_DLY``
+are tied high, the BIST inputs inactive and the bit masks all ones. At the slow corner ``B_DOUT`` is valid about 6.6 ns after the clock, or 6.9 ns with the 5% derate, which leaves
 about 1.1 ns of the 8.32 ns period less 0.25 ns of uncertainty. The read registers therefore take ``B_DOUT`` with no
 logic in between and stand next to the bank pins. The bank inputs need up to 1.2 ns of hold at the slow corner with
 uncertainty and derate, which the flow meets with delay cells on the driven pins.
+
+Memory test
+-----------
+
+The scan chains test every flip-flop, but the cells of the eight banks, 61% of the die, are reached by no chain. A
+memory test unit therefore runs March C- on all eight banks at once, at the core clock and through the banks'
+functional ports, started and read over AXI4-Lite (*Warkworth-PZR interface*, section *Memory test*). Port A writes and
+port B reads, as in the function. Each bank has its own comparison and its own fail bit.
+
+Algorithm
+~~~~~~~~~
+
+March C- runs six elements over all 512 words of every bank:
+
+======  ===========  ==========  ================================================
+Index   Element      Addresses   Operations at each address
+======  ===========  ==========  ================================================
+0       ⇕(w0)        0 to 511    write 0
+1       ⇑(r0,w1)     0 to 511    read and expect 0, then write 1
+2       ⇑(r1,w0)     0 to 511    read and expect 1, then write 0
+3       ⇓(r0,w1)     511 to 0    read and expect 0, then write 1
+4       ⇓(r1,w0)     511 to 0    read and expect 1, then write 0
+5       ⇕(r0)        0 to 511    read and expect 0
+======  ===========  ==========  ================================================
+
+The test runs the six elements twice, over two data backgrounds. In background 0 (solid) the word 0 is 0x00000000,
+and in background 1 (checkerboard) it is 0x55555555. The word 1 is the inverse of the word 0. Every even bit of a
+written word thus takes one value and every odd bit the other, which the compact comparison below relies on.
+
+Order of the bank edges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A run takes the banks for ``N`` = 10,253 consecutive core edges, its bank edges ``k`` = 0 to 10,252. At each bank
+edge exactly one of three things happens in every bank: an idle edge, at which both ports rest (``A_MEN`` and
+``B_MEN`` low), a write through port A with port B resting, or a read through port B with port A resting. The
+addresses and data are the same in all eight banks.
+
+Each element starts with one idle edge. Element 0 then writes one address per edge, element 5 reads one address
+per edge, and elements 1 to 4 take two edges per address: port B reads address ``a`` at one edge and port A writes
+``a`` at the next, then port B reads the next address. Background 0 takes bank edges 0 to 5,125, background 1 edges
+5,126 to 10,251, and edge 10,252 is a last idle edge. Within a background starting at edge ``G``, the elements start
+at ``G``, ``G`` + 513, ``G`` + 1,538, ``G`` + 2,563, ``G`` + 3,588 and ``G`` + 4,613. For an element starting at
+``E``, step ``i`` (0 to 511) addresses ``a = i`` in elements 0, 1, 2 and 5, and ``a = 511 - i`` in elements 3 and 4.
+It falls on edge ``E + 1 + i`` in elements 0 and 5, and on edges ``E + 1 + 2i`` (read) and ``E + 2 + 2i`` (write) in
+elements 1 to 4.
+
+Two edges per address are needed because the bank has no handling of a read and a write of one word at one edge
+(its datasheet), and because an overlapped order would hide faults. Were port B to read ``a + 1`` at the edge that
+writes ``a``, the read would return the word as it was before that write, and a decoder fault by which a write of
+``a`` also reaches ``a + 1`` would be overwritten before any read saw it, in every element. In the order above every
+read follows the last write of the words next to it.
+
+A read of a word comes at least one edge after the last write of that word. The idle edges keep this where the
+direction turns: element 2 ends by writing 511 and element 3 starts by reading it, and element 4 ends by writing 0
+and element 5 starts by reading it. The idle edges at the other element changes, at the change of background and at
+the end keep the sequence uniform and cost 9 edges. No edge of a run, and no edge of the function, addresses one
+word through both ports.
+
+Run, edge by edge
+~~~~~~~~~~~~~~~~~
+
+Let ``S`` be the core edge at which the core takes a START (*Warkworth-PZR interface*, section *Memory test*). Then:
+
+=======================  ==============================================================================================
+Edge                     Event
+=======================  ==============================================================================================
+``S``                    ``busy`` rises; ``done``, the fail bits and BIST_FAIL clear
+``S + 2``                bank edge 0, the first at which the test drives the banks (``T0``)
+``S + 2 + k``            bank edge ``k``
+``S + 10,255``           the function drives the banks again (``H = T0 + N``)
+``S + 10,256``           ``busy`` falls and ``done`` rises; the fail bits and BIST_FAIL hold their final values
+=======================  ==============================================================================================
+
+A read at bank edge ``x`` is taken by the read registers at ``x + 1`` and compared with the expected word at
+``x + 2``, where the bank's sticky fail bit sets on a mismatch. The unit sees it at ``x + 3``: the bank's bit in
+``BIST_STATUS`` sets there, and if it is the first failing read of the run, BIST_FAIL takes the lowest failing bank,
+the background, the element and the address of that read. The last read falls on bank edge 10,251, so the result is
+complete at ``S + 10,256``, the done edge, 10,256 core cycles after the START is taken: 85.30 us at 120.24 MHz and
+77.54 us at 132.26 MHz.
+
+Faults found
+~~~~~~~~~~~~
+
+The test finds every fault below in any bank, word and bit where it can be placed. The table gives the element and
+background (bg) of the first failing read. It does not depend on the contents before the run, except that a failing
+falling transition is seen in element 1 when the word's bit was 1 before the run.
+
+=====================================================================  =================  ===========
+Fault at word ``a``, bit ``i``                                         First found        Address
+=====================================================================  =================  ===========
+stuck at 0: the bit reads 0 whatever is written                        element 2, bg 0    ``a``
+stuck at 1: the bit reads 1 whatever is written                        element 1, bg 0    ``a``
+rising transition: a write does not change the bit from 0 to 1         element 2, bg 0    ``a``
+falling transition: a write does not change the bit from 1 to 0        element 3, bg 0    ``a``
+decoder, next: a write of ``a`` also writes its word into ``a + 1``    element 1, bg 0    ``a + 1``
+decoder, previous: a write of ``a`` also writes it into ``a - 1``      element 3, bg 0    ``a - 1``
+word coupling, up: a write that raises bit ``i`` of ``a`` inverts      element 1, bg 0    ``a + 1``
+bit ``i`` of ``a + 1``
+word coupling, down: as above, inverting bit ``i`` of ``a - 1``        element 2, bg 0    ``a - 1``
+bit coupling, up: a write that raises bit ``i`` of ``a`` sets bit      element 1, bg 1    ``a``
+``i + 1`` of ``a`` to 1, ``i`` even
+bit coupling, up, ``i`` odd                                            element 2, bg 1    ``a``
+bit coupling, down: as above, setting bit ``i - 1``, ``i`` even        element 1, bg 1    ``a``
+bit coupling, down, ``i`` odd                                          element 2, bg 1    ``a``
+=====================================================================  =================  ===========
+
+The solid background writes the same value into neighbouring bits, so a bit coupling that sets its victim to the
+value of a rising aggressor is masked there, and only the checkerboard finds it. A fault reaches the function's data
+too, and a faulty bank can spoil trigger words after the run as it does before.
+
+Function during a run
+~~~~~~~~~~~~~~~~~~~~~
+
+While the test drives the banks, from ``T0`` to ``H - 1``, no link word is written, and the function's write pointer
+and read address advance at every edge as before, so the alignment is kept. The input registers, the framing, the
+sticky ``STATUS.sync_error``, ``link_start`` checking and the commits run on, and a delay commit or a realignment
+during a run takes effect as it would without the run.
+
+Every crossing with a word read at or after ``T0`` is invalid: ``trig_valid`` stays low for it, ``trig_word`` is
+zero and ``TRIG_COUNT`` does not count it. A crossing whose three words were read before ``T0`` is processed and
+emitted as usual. The banks hold the test's words once the run has ended, so the fill restarts (`Fill`_) at the first
+boundary edge at or after ``H``, and exactly ``d + 1`` crossings from that edge on are invalid, as after a
+realignment. Crossings read between ``H`` and that boundary edge are invalid too. ``STATUS.filled`` is loaded at
+``r + 1`` from the crossing read at ``r`` as before, so it reads 1 for a crossing that was valid up to ``r`` and lost
+a later word to the run.
+
+A masked link's bank is tested like every other.
+
+Resets during a run
+~~~~~~~~~~~~~~~~~~~
+
+Core reset
+   With ``core_rst_n`` sampled low at edge ``k``, the core logic resets at ``k + 1`` as before. The run stops: the
+   banks see at most one more test edge, at ``k + 1``, and the function drives them from ``k + 2``. ``busy``,
+   ``done``, the fail bits and BIST_FAIL read 0 from ``k + 1``. The read address register resets to 256 and the write
+   pointer to 0, so the two ports address different words at every edge of a reset and after it.
+
+AXI reset
+   A run goes on, and its result stays readable once the AXI port is out of reset. A START waiting for its response
+   is dropped by the AXI side, and a run that the core had already taken goes on.
+
+Structure
+~~~~~~~~~
+
+The memory test unit, ``u_memory_test``, stands in the logic column beside the AXI registers and holds the START
+handshake, the sequencer, the status and BIST_FAIL. Its controls reach each channel through a register stage,
+``u_test_x`` for banks 0 to 3 and ``u_test_y`` for banks 4 to 7, which also holds the gates and the comparisons. The
+gates sit between the function's registers (the write pointer, the read address register and the input registers)
+and the bank pins, so no logic stands in front of those registers and none between ``B_DOUT`` and the read
+registers. Every bank input that the test drives is shared by the function and the test, and the hold padding of a
+bank input stays on the net that drives the pin. A net that the register stage broadcasts to the four banks of a
+channel is padded at its root.
+
+The macros' own test ports (``A_BIST_*`` and ``B_BIST_*``) stay tied off. The kit's Liberty times ``A_DOUT`` and
+``B_DOUT`` only from ``A_CLK`` and ``B_CLK`` and has no arc on ``A_BIST_EN`` or ``B_BIST_EN``, so a test through them
+would read untimed data and switch the macro's clock multiplexer unchecked. They would also add 16 clock pins to the
+core tree and about 55 new nets on every bank, each needing the banks' 1.2 ns of hold padding. The functional ports
+test at speed the read path that the function uses, and every path of the test is an ordinary single-cycle path of
+``core_clk`` with no exception.
+
+The written word needs one gate a bit, because every bit of a parity class takes one value: the bit is the input
+register's bit while the function drives the bank and the class value during a run. The enables ``A_MEN`` and
+``B_MEN``, tied high before, come from the register stage, high while no run is going. One address select serves the
+four banks of a channel on each port. Each bank's comparison checks a read word with an all-zero and an all-one
+reduction of each parity class, about 20 cells in place of the 43 of a bitwise comparison. It takes the read
+registers' outputs one cycle after them, with the expected class values delayed to match, and sets the bank's sticky
+fail bit, which the unit collects.
+
+The unit and the register stages are clock gated while no run is busy, so the workload's power stays that of release
+3.0. Each gate's enable holds the registered core reset, as every other. Every new flip-flop is a scan flip-flop on
+a chain of ``core_clk``.
+
+Share of the channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The channels bound the design. Placed in release 3.0, the X channel holds 90,773 of its 128,029 um2 of rows (70.9%),
+5,249 um2 under the floorplan check's 75%, and the Y channel 70.0%. One channel's share of the test, in the compact
+forms above and with the cell areas of the slow-corner Liberty, is:
+
+=========================================================  ======  ==========
+Part, one channel of four banks                            Cells   Area (um2)
+=========================================================  ======  ==========
+write data gates, 128 ``a21o_1``                           128     1,626
+address selects, 9 on each port, ``mux2_1``                18      327
+comparisons, 4 banks of about 22 cells                     88      943
+register stage and expected-value alignment, 20 flops      20      1,270
+sticky fail bits, 4 flops and their gates                  8       290
+clock gate                                                 1       31
+buffers of the broadcast selects (estimate)                24      350
+hold padding of the two enables at their roots (estimate)  8       131
+total                                                      295     4,968
+=========================================================  ======  ==========
+
+Added to the placed figures of release 3.0, this gives 74.8% in the X channel and 73.9% in the Y channel, less than
+one point under the bound. Three spare clusters of each channel are therefore removed, seven of its ten staying at
+their places, which frees 1,344 um2 a channel and gives about 73.7% and 72.8%. The spare check measures their reach
+again against its 150 um. The reserve beside the AXI registers is untouched.
 
 Floorplan
 ---------
