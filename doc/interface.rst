@@ -195,6 +195,7 @@ AXI reset while START waits for its response        the response is dropped; a r
 AXI reset during a run                              the run goes on; its result is readable after the reset
 START, or a status read, in the first cycle after   handled normally once the port is ready
 either reset
+START that the core answers at the done edge        SLVERR, since the run is busy up to that edge
 START after the done edge                           a new run; the result of the last one clears at ``S``
 ==================================================  =========================================================
 

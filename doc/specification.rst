@@ -495,8 +495,9 @@ zero and ``TRIG_COUNT`` does not count it. A crossing whose three words were rea
 emitted as usual. The banks hold the test's words once the run has ended, so the fill restarts (`Fill`_) at the first
 boundary edge at or after ``H``, and exactly ``d + 1`` crossings from that edge on are invalid, as after a
 realignment. Crossings read between ``H`` and that boundary edge are invalid too. ``STATUS.filled`` is loaded at
-``r + 1`` from the crossing read at ``r`` as before, so it reads 1 for a crossing that was valid up to ``r`` and lost
-a later word to the run.
+``r + 1`` from the crossing read at ``r`` as before. It reads 1 for a crossing whose word 0 was read before ``T0``
+with the fill complete, even if a later word was lost to the run, and 0 for every crossing read at or after ``T0``
+until the fill is complete again.
 
 A masked link's bank is tested like every other.
 
