@@ -129,8 +129,12 @@ module pzr_link_capture (
     reg  [8:0] read_addr_q;
     wire [8:0] read_offset = {1'b0, delay_copy, 1'b0} + {2'b00, delay_copy} + 9'd2;
 
+    // the reset value keeps the two ports apart through a reset
     always @(posedge clk) begin
-        read_addr_q <= wptr_q - read_offset;
+        if (rst)
+            read_addr_q <= 9'd256;
+        else
+            read_addr_q <= wptr_q - read_offset;
     end
 
     assign bank_read_addr = read_addr_q;
