@@ -12,10 +12,12 @@
     "rtl/pzr_group_select.v",
     "rtl/pzr_link_capture.v",
     "rtl/pzr_list_merge.v",
+    "rtl/pzr_memory_test.v",
     "rtl/pzr_pairing.v",
     "rtl/pzr_peak_finder.v",
     "rtl/pzr_peak_select.v",
-    "rtl/pzr_strip_peak.v"
+    "rtl/pzr_strip_peak.v",
+    "rtl/pzr_test_channel.v"
   ],
   "inc": [],
   "clocks": [

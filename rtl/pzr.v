@@ -92,10 +92,11 @@ module pzr #(
     wire marker_done;
 
     // link capture and banks
-    wire [8:0]   bank_write_addr;
-    wire [255:0] bank_write_data;
-    wire [8:0]   bank_read_addr;
+    wire [8:0]   capture_write_addr;
+    wire [255:0] capture_write_data;
+    wire [8:0]   capture_read_addr;
     wire [255:0] bank_read_data;
+    wire         test_drive;
 
     wire [255:0] s1_data;
     wire [3:0]   s1_tag;
@@ -121,9 +122,10 @@ module pzr #(
         .cfg_track       (cfg_track),
         .cfg_delay       (cfg_delay),
         .marker_attach   (marker_attach),
-        .bank_write_addr (bank_write_addr),
-        .bank_write_data (bank_write_data),
-        .bank_read_addr  (bank_read_addr),
+        .test_drive      (test_drive),
+        .bank_write_addr (capture_write_addr),
+        .bank_write_data (capture_write_data),
+        .bank_read_addr  (capture_read_addr),
         .bank_read_data  (bank_read_data),
         .s1_data         (s1_data),
         .s1_tag          (s1_tag),
@@ -135,68 +137,180 @@ module pzr #(
         .filled          (filled)
     );
 
+    // memory test and the gates at the bank pins
+    wire        start_req;
+    wire        start_ack;
+    wire        start_okay;
+    wire        test_busy;
+    wire        test_keep;
+    wire        test_write_enable;
+    wire        test_read_enable;
+    wire        test_force_even;
+    wire        test_force_odd;
+    wire [8:0]  test_address;
+    wire [15:0] test_status;
+    wire [15:0] test_failure;
+    wire [3:0]  x_fail;
+    wire [3:0]  y_fail;
+
+    pzr_memory_test u_memory_test (
+        .clk               (core_clk),
+        .rst               (core_rst),
+        .scan_en           (scan_en),
+        .start_req         (start_req),
+        .bank_fail         ({y_fail, x_fail}),
+        .start_ack         (start_ack),
+        .start_okay        (start_okay),
+        .busy              (test_busy),
+        .test_keep         (test_keep),
+        .test_write_enable (test_write_enable),
+        .test_read_enable  (test_read_enable),
+        .test_force_even   (test_force_even),
+        .test_force_odd    (test_force_odd),
+        .test_address      (test_address),
+        .status            (test_status),
+        .failure           (test_failure)
+    );
+
+    wire         x_write_enable;
+    wire [8:0]   x_write_addr;
+    wire [127:0] x_write_data;
+    wire         x_read_enable;
+    wire [8:0]   x_read_addr;
+
+    pzr_test_channel u_test_x (
+        .clk               (core_clk),
+        .rst               (core_rst),
+        .scan_en           (scan_en),
+        .busy              (test_busy),
+        .test_keep         (test_keep),
+        .test_write_enable (test_write_enable),
+        .test_read_enable  (test_read_enable),
+        .test_force_even   (test_force_even),
+        .test_force_odd    (test_force_odd),
+        .test_address      (test_address),
+        .write_addr        (capture_write_addr),
+        .write_data        (capture_write_data[127:0]),
+        .read_addr         (capture_read_addr),
+        .read_word         (s1_data[127:0]),
+        .bank_write_enable (x_write_enable),
+        .bank_write_addr   (x_write_addr),
+        .bank_write_data   (x_write_data),
+        .bank_read_enable  (x_read_enable),
+        .bank_read_addr    (x_read_addr),
+        .test_drive        (test_drive),
+        .fail              (x_fail)
+    );
+
+    wire         y_write_enable;
+    wire [8:0]   y_write_addr;
+    wire [127:0] y_write_data;
+    wire         y_read_enable;
+    wire [8:0]   y_read_addr;
+    wire         unused_y_test_drive;
+
+    pzr_test_channel u_test_y (
+        .clk               (core_clk),
+        .rst               (core_rst),
+        .scan_en           (scan_en),
+        .busy              (test_busy),
+        .test_keep         (test_keep),
+        .test_write_enable (test_write_enable),
+        .test_read_enable  (test_read_enable),
+        .test_force_even   (test_force_even),
+        .test_force_odd    (test_force_odd),
+        .test_address      (test_address),
+        .write_addr        (capture_write_addr),
+        .write_data        (capture_write_data[255:128]),
+        .read_addr         (capture_read_addr),
+        .read_word         (s1_data[255:128]),
+        .bank_write_enable (y_write_enable),
+        .bank_write_addr   (y_write_addr),
+        .bank_write_data   (y_write_data),
+        .bank_read_enable  (y_read_enable),
+        .bank_read_addr    (y_read_addr),
+        .test_drive        (unused_y_test_drive),
+        .fail              (y_fail)
+    );
+
     pzr_bank u_bank0 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[31:0]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[31:0])
+        .clk          (core_clk),
+        .write_enable (x_write_enable),
+        .write_addr   (x_write_addr),
+        .write_data   (x_write_data[31:0]),
+        .read_enable  (x_read_enable),
+        .read_addr    (x_read_addr),
+        .read_data    (bank_read_data[31:0])
     );
 
     pzr_bank u_bank1 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[63:32]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[63:32])
+        .clk          (core_clk),
+        .write_enable (x_write_enable),
+        .write_addr   (x_write_addr),
+        .write_data   (x_write_data[63:32]),
+        .read_enable  (x_read_enable),
+        .read_addr    (x_read_addr),
+        .read_data    (bank_read_data[63:32])
     );
 
     pzr_bank u_bank2 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[95:64]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[95:64])
+        .clk          (core_clk),
+        .write_enable (x_write_enable),
+        .write_addr   (x_write_addr),
+        .write_data   (x_write_data[95:64]),
+        .read_enable  (x_read_enable),
+        .read_addr    (x_read_addr),
+        .read_data    (bank_read_data[95:64])
     );
 
     pzr_bank u_bank3 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[127:96]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[127:96])
+        .clk          (core_clk),
+        .write_enable (x_write_enable),
+        .write_addr   (x_write_addr),
+        .write_data   (x_write_data[127:96]),
+        .read_enable  (x_read_enable),
+        .read_addr    (x_read_addr),
+        .read_data    (bank_read_data[127:96])
     );
 
     pzr_bank u_bank4 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[159:128]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[159:128])
+        .clk          (core_clk),
+        .write_enable (y_write_enable),
+        .write_addr   (y_write_addr),
+        .write_data   (y_write_data[31:0]),
+        .read_enable  (y_read_enable),
+        .read_addr    (y_read_addr),
+        .read_data    (bank_read_data[159:128])
     );
 
     pzr_bank u_bank5 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[191:160]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[191:160])
+        .clk          (core_clk),
+        .write_enable (y_write_enable),
+        .write_addr   (y_write_addr),
+        .write_data   (y_write_data[63:32]),
+        .read_enable  (y_read_enable),
+        .read_addr    (y_read_addr),
+        .read_data    (bank_read_data[191:160])
     );
 
     pzr_bank u_bank6 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[223:192]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[223:192])
+        .clk          (core_clk),
+        .write_enable (y_write_enable),
+        .write_addr   (y_write_addr),
+        .write_data   (y_write_data[95:64]),
+        .read_enable  (y_read_enable),
+        .read_addr    (y_read_addr),
+        .read_data    (bank_read_data[223:192])
     );
 
     pzr_bank u_bank7 (
-        .clk        (core_clk),
-        .write_addr (bank_write_addr),
-        .write_data (bank_write_data[255:224]),
-        .read_addr  (bank_read_addr),
-        .read_data  (bank_read_data[255:224])
+        .clk          (core_clk),
+        .write_enable (y_write_enable),
+        .write_addr   (y_write_addr),
+        .write_data   (y_write_data[127:96]),
+        .read_enable  (y_read_enable),
+        .read_addr    (y_read_addr),
+        .read_data    (bank_read_data[255:224])
     );
 
     // datapath
@@ -367,10 +481,14 @@ module pzr #(
         .s_axi_rdata      (s_axi_rdata),
         .s_axi_rresp      (s_axi_rresp),
         .commit_ack       (commit_ack),
+        .start_ack        (start_ack),
+        .start_okay       (start_okay),
         .sync_error       (sync_error),
         .synced           (synced),
         .filled           (filled),
         .trig_count       (trig_count),
+        .test_status      (test_status),
+        .test_failure     (test_failure),
         .stage_thr_x      (stage_thr_x),
         .stage_thr_y      (stage_thr_y),
         .stage_peak_cut   (stage_peak_cut),
@@ -381,6 +499,7 @@ module pzr #(
         .stage_delay      (stage_delay),
         .stage_link_mask  (stage_link_mask),
         .commit_req       (commit_req),
+        .start_req        (start_req),
         .sync_error_clear (sync_error_clear)
     );
 

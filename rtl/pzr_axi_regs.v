@@ -21,10 +21,14 @@ module pzr_axi_regs (
     output reg  [31:0] s_axi_rdata,
     output reg  [1:0]  s_axi_rresp,
     input  wire        commit_ack,
+    input  wire        start_ack,
+    input  wire        start_okay,
     input  wire        sync_error,
     input  wire        synced,
     input  wire        filled,
     input  wire [31:0] trig_count,
+    input  wire [15:0] test_status,
+    input  wire [15:0] test_failure,
     output reg  [7:0]  stage_thr_x,
     output reg  [7:0]  stage_thr_y,
     output reg  [8:0]  stage_peak_cut,
@@ -35,6 +39,7 @@ module pzr_axi_regs (
     output reg  [6:0]  stage_delay,
     output reg  [7:0]  stage_link_mask,
     output reg         commit_req,
+    output reg         start_req,
     output reg         sync_error_clear
 );
 
@@ -98,9 +103,12 @@ module pzr_axi_regs (
 
     // write decode
     wire do_write = aw_full_q & w_full_q;
-    wire write_error = (write_index_q == 6'd8) | (write_index_q >= 6'd10);
+    wire write_error = (write_index_q == 6'd8) | (write_index_q >= 6'd11);
     wire commit = do_write & (write_index_q == 6'd0) & write_strb_q[0] & write_data_q[0];
+    wire start = do_write & (write_index_q == 6'd10) & write_strb_q[0] & write_data_q[0];
     wire release_commit = commit_req & commit_ack;
+    wire release_start = start_req & start_ack;
+    wire plain_write = do_write & ~commit & ~start;
 
     wire write_low = write_strb_q[0];
     wire write_high = write_strb_q[1];
@@ -116,8 +124,10 @@ module pzr_axi_regs (
     // handshake state
     wire aw_full_next = (aw_full_q | hs_aw) & ~do_write;
     wire w_full_next = (w_full_q | hs_w) & ~do_write;
-    wire bvalid_next = (s_axi_bvalid & ~hs_b) | (do_write & ~commit) | release_commit;
+    wire bvalid_next = (s_axi_bvalid & ~hs_b) | plain_write | release_commit | release_start;
     wire commit_next = (commit_req & ~commit_ack) | commit;
+    wire start_next = (start_req & ~start_ack) | start;
+    wire write_held = bvalid_next | commit_next | start_next;
     wire rvalid_next = (s_axi_rvalid & ~hs_r) | hs_ar;
 
     always @(posedge clk) begin
@@ -131,22 +141,26 @@ module pzr_axi_regs (
             s_axi_arready <= 1'b0;
             s_axi_rvalid <= 1'b0;
             commit_req <= 1'b0;
+            start_req <= 1'b0;
             sync_error_clear <= 1'b0;
         end else begin
             aw_full_q <= aw_full_next;
             w_full_q <= w_full_next;
-            s_axi_awready <= run & ~aw_full_next & ~bvalid_next & ~commit_next;
-            s_axi_wready <= run & ~w_full_next & ~bvalid_next & ~commit_next;
+            s_axi_awready <= run & ~aw_full_next & ~write_held;
+            s_axi_wready <= run & ~w_full_next & ~write_held;
             s_axi_bvalid <= bvalid_next;
             s_axi_arready <= run & ~rvalid_next;
             s_axi_rvalid <= rvalid_next;
             commit_req <= commit_next;
+            start_req <= start_next;
             sync_error_clear <= we_status & write_low & write_data_q[0];
 
-            if (do_write & ~commit)
+            if (plain_write)
                 s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
             else if (release_commit)
                 s_axi_bresp <= RESP_OKAY;
+            else if (release_start)
+                s_axi_bresp <= start_okay ? RESP_OKAY : RESP_SLVERR;
         end
     end
 
@@ -306,6 +320,8 @@ module pzr_axi_regs (
             6'd7: read_value = {28'd0, commit_req, filled, synced, sync_error};
             6'd8: read_value = trig_count;
             6'd9: read_value = {24'd0, stage_link_mask};
+            6'd11: read_value = {16'd0, test_status};
+            6'd12: read_value = {16'd0, test_failure};
             default: read_value = 32'd0;
         endcase
     end
@@ -325,7 +341,7 @@ module pzr_axi_regs (
             s_axi_rresp <= RESP_OKAY;
         end else begin
             s_axi_rdata <= read_value;
-            s_axi_rresp <= (read_index >= 6'd10) ? RESP_SLVERR : RESP_OKAY;
+            s_axi_rresp <= (read_index >= 6'd13) ? RESP_SLVERR : RESP_OKAY;
         end
     end
 

@@ -1,17 +1,19 @@
 module pzr_bank (
     input  wire        clk,
+    input  wire        write_enable,
     input  wire [8:0]  write_addr,
     input  wire [31:0] write_data,
+    input  wire        read_enable,
     input  wire [8:0]  read_addr,
     output wire [31:0] read_data
 );
 
     wire [31:0] unused_a_dout;
 
-    // port a writes and port b reads at every edge, bist held off
+    // port a writes and port b reads, bist held off
     RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (1'b1),
+        .A_MEN       (write_enable),
         .A_WEN       (1'b1),
         .A_REN       (1'b0),
         .A_ADDR      (write_addr),
@@ -28,7 +30,7 @@ module pzr_bank (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
-        .B_MEN       (1'b1),
+        .B_MEN       (read_enable),
         .B_WEN       (1'b0),
         .B_REN       (1'b1),
         .B_ADDR      (read_addr),

@@ -14,6 +14,7 @@ module pzr_link_capture (
     input  wire         cfg_track,
     input  wire [6:0]   cfg_delay,
     input  wire         marker_attach,
+    input  wire         test_drive,
     output wire [8:0]   bank_write_addr,
     output wire [255:0] bank_write_data,
     output wire [8:0]   bank_read_addr,
@@ -110,10 +111,23 @@ module pzr_link_capture (
             delay_changed_q <= 1'b0;
     end
 
+    // the banks hold the memory test's words after a run, so the fill restarts at the first boundary after it
+    reg refill_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            refill_q <= 1'b0;
+        else if (test_drive)
+            refill_q <= 1'b1;
+        else if (boundary_next)
+            refill_q <= 1'b0;
+    end
+
     // fill tracking
     reg [6:0] fill_count_q;
 
-    wire restart = sync_edge | realign | (marker_taken & (delay_changed_q | delay_differs));
+    wire refill = refill_q & ~test_drive;
+    wire restart = sync_edge | realign | (marker_taken & (delay_changed_q | delay_differs)) | refill;
     wire fill_ok = ~restart & (fill_count_q >= delay_copy);
 
     always @(posedge clk) begin
@@ -139,7 +153,7 @@ module pzr_link_capture (
 
     assign bank_read_addr = read_addr_q;
 
-    // tag of the word read at the last edge
+    // tag of the word read at the last edge, never valid for a word read while the memory test drives the banks
     reg [1:0] read_group_q;
     reg       read_valid_q;
     reg       read_marker_q;
@@ -152,7 +166,7 @@ module pzr_link_capture (
             read_marker_q <= 1'b0;
         end else if (boundary_next) begin
             read_group_q <= 2'd0;
-            read_valid_q <= fill_ok;
+            read_valid_q <= fill_ok & ~test_drive;
             read_marker_q <= marker_taken | (realign & read_marker_q);
         end else if (read_group_q[1]) begin
             read_group_q <= 2'd3;
@@ -160,6 +174,7 @@ module pzr_link_capture (
             read_marker_q <= 1'b0;
         end else begin
             read_group_q <= read_group_q + 2'd1;
+            read_valid_q <= read_valid_q & ~test_drive;
         end
     end
 
