@@ -21,6 +21,9 @@ REG_DELAY = 6
 REG_STATUS = 7
 REG_TRIG_COUNT = 8
 REG_LINK_MASK = 9
+REG_BIST_CONTROL = 10
+REG_BIST_STATUS = 11
+REG_BIST_FAIL = 12
 
 REG_MASKS = {
     REG_THRESHOLD: 0xFFFF,
@@ -229,6 +232,196 @@ def unpack_crossing(words):
     return x, y
 
 
+# memory test
+
+BIST_EDGES = 10253
+BIST_FIRST_EDGE = 2
+BIST_DONE = 10256
+BACKGROUND_EDGES = 5126
+ELEMENT_STARTS = (0, 513, 1538, 2563, 3588, 4613)
+BACKGROUND_WORDS = (0x00000000, 0x55555555)
+WORD_MASK = 0xFFFFFFFF
+
+WRITE = 1
+READ = 2
+
+STUCK_AT_0 = 1
+STUCK_AT_1 = 2
+RISING_TRANSITION = 3
+FALLING_TRANSITION = 4
+DECODER_NEXT = 5
+DECODER_PREVIOUS = 6
+WORD_COUPLING_UP = 7
+WORD_COUPLING_DOWN = 8
+BIT_COUPLING_UP = 9
+BIT_COUPLING_DOWN = 10
+
+
+@dataclass(frozen=True)
+class Operation:
+    kind: int
+    address: int = 0
+    word: int = 0
+    background: int = 0
+    element: int = 0
+
+
+@functools.lru_cache(maxsize=None)
+def march_schedule():
+    """operations of each bank edge of a run, one tuple an edge"""
+    edges = [()] * BIST_EDGES
+    for background, zero in enumerate(BACKGROUND_WORDS):
+        one = zero ^ WORD_MASK
+        for element, start in enumerate(ELEMENT_STARTS):
+            first = background * BACKGROUND_EDGES + start + 1
+            for i in range(MEM_WORDS):
+                address = MEM_WORDS - 1 - i if element in (3, 4) else i
+                if element == 0:
+                    edges[first + i] = (Operation(WRITE, address, zero, background, element),)
+                elif element == 5:
+                    edges[first + i] = (Operation(READ, address, zero, background, element),)
+                else:
+                    expected = zero if element in (1, 3) else one
+                    edges[first + 2 * i] = (Operation(READ, address, expected, background, element),)
+                    edges[first + 2 * i + 1] = (Operation(WRITE, address, expected ^ WORD_MASK, background, element),)
+    return tuple(edges)
+
+
+def fail_word(operation, mask):
+    """BIST_FAIL of a failing read"""
+    bank = (mask & -mask).bit_length() - 1
+    return operation.address | operation.element << 9 | operation.background << 12 | bank << 13
+
+
+@dataclass(frozen=True)
+class BankFault:
+    kind: int
+    bank: int
+    address: int
+    bit: int
+
+
+def check_fault(fault):
+    """raise on a placement that the fault cannot have"""
+    last = MEM_WORDS - 1
+    impossible = {
+        DECODER_NEXT: fault.address == last,
+        DECODER_PREVIOUS: fault.address == 0,
+        WORD_COUPLING_UP: fault.address == last,
+        WORD_COUPLING_DOWN: fault.address == 0,
+        BIT_COUPLING_UP: fault.bit == 31,
+        BIT_COUPLING_DOWN: fault.bit == 0,
+    }
+    if not STUCK_AT_0 <= fault.kind <= BIT_COUPLING_DOWN:
+        raise ValueError(f"unknown fault type in {fault}")
+    if not (0 <= fault.bank < LINKS and 0 <= fault.address <= last and 0 <= fault.bit < 32):
+        raise ValueError(f"fault outside the banks: {fault}")
+    if impossible.get(fault.kind):
+        raise ValueError(f"fault with no victim: {fault}")
+
+
+class Banks:
+    """the eight banks, with faults that act on every write and hold stuck bits from the start"""
+
+    def __init__(self, faults=()):
+        self.words = [[None] * MEM_WORDS for _ in range(LINKS)]
+        self.faults = [dict() for _ in range(LINKS)]
+        for fault in faults:
+            check_fault(fault)
+            self.faults[fault.bank].setdefault(fault.address, []).append(fault)
+
+    def read(self, address):
+        return tuple(words[address] for words in self.words)
+
+    def write(self, address, values):
+        for bank, value in enumerate(values):
+            if self.faults[bank]:
+                self.faulty_write(bank, address, value)
+            else:
+                self.words[bank][address] = value
+
+    def test_edge(self, operations):
+        """one bank edge of a run in all banks: reads first, then writes; gives the failing banks and BIST_FAIL"""
+        mask = 0
+        record = 0
+        for operation in operations:
+            if operation.kind != READ:
+                continue
+            for bank, words in enumerate(self.words):
+                word = words[operation.address]
+                if word is None:
+                    raise RuntimeError(f"the test reads unwritten word {operation.address} of bank {bank}")
+                if word != operation.word:
+                    mask |= 1 << bank
+            if mask:
+                record = fail_word(operation, mask)
+        for operation in operations:
+            if operation.kind == WRITE:
+                self.write(operation.address, (operation.word,) * LINKS)
+        return mask, record
+
+    def forced(self, bank, address, word):
+        if word is None:
+            return None
+        for fault in self.faults[bank].get(address, ()):
+            if fault.kind == STUCK_AT_0:
+                word &= ~(1 << fault.bit)
+            elif fault.kind == STUCK_AT_1:
+                word |= 1 << fault.bit
+        return word
+
+    def faulty_write(self, bank, address, value):
+        targets = [address]
+        for fault in self.faults[bank].get(address, ()):
+            if fault.kind == DECODER_NEXT:
+                targets.append(address + 1)
+            elif fault.kind == DECODER_PREVIOUS:
+                targets.append(address - 1)
+        for target in targets:
+            self.store(bank, target, value)
+
+    def store(self, bank, address, value):
+        words = self.words[bank]
+        old = words[address]
+        new = value
+        victims = []
+        # an unknown old word has no transition to fail or to couple
+        if new is not None and old is not None:
+            for fault in self.faults[bank].get(address, ()):
+                bit = 1 << fault.bit
+                if fault.kind == RISING_TRANSITION and not old & bit:
+                    new &= ~bit
+                elif fault.kind == FALLING_TRANSITION and old & bit:
+                    new |= bit
+            raised = ~old & new
+            for fault in self.faults[bank].get(address, ()):
+                bit = 1 << fault.bit
+                if not raised & bit:
+                    continue
+                if fault.kind == WORD_COUPLING_UP:
+                    victims.append((address + 1, bit))
+                elif fault.kind == WORD_COUPLING_DOWN:
+                    victims.append((address - 1, bit))
+                elif fault.kind == BIT_COUPLING_UP:
+                    new |= bit << 1
+                elif fault.kind == BIT_COUPLING_DOWN:
+                    new |= bit >> 1
+        words[address] = self.forced(bank, address, new)
+        for victim, bit in victims:
+            if words[victim] is not None:
+                words[victim] = self.forced(bank, victim, words[victim] ^ bit)
+
+
+def march(banks, schedule=None):
+    """every bank edge of a run on its own: the failing reads as (bank edge, failing banks, BIST_FAIL)"""
+    failures = []
+    for edge, operations in enumerate(schedule or march_schedule()):
+        mask, record = banks.test_edge(operations)
+        if mask:
+            failures.append((edge, mask, record))
+    return failures
+
+
 # stimulus and the testbench's axi master
 
 @dataclass
@@ -324,6 +517,7 @@ class AxiState:
     rresp: int = 0
     commit_wait: int = 0
     commit_req: int = 0
+    start_req: int = 0
 
 
 @dataclass
@@ -335,6 +529,8 @@ class Crossing:
     words: list = field(default_factory=list)
     truncated: int = 0
     flushed: int = 0
+    lost: int = 0
+    word0_lost: int = 0
     pf_cfg: Config = None
     pair_cfg: Config = None
 
@@ -361,20 +557,32 @@ class CoreState:
     trig_word: int = 0
     trig_count: int = 0
     filled: int = 0
+    read_address: int = 256
+    start_answer: int = 0
+    start_resp: int = 0
+    bist_busy: int = 0
+    bist_done: int = 0
+    bist_fails: int = 0
+    bist_fail_word: int = 0
+    bist_start: int = 0
+    bist_results: tuple = ()
+    refill_from: int = None
 
 
 class PzrModel:
     """cycle model on core_clk; axi edges at even core edges"""
 
-    def __init__(self, slots=4, faults=()):
+    def __init__(self, slots=4, faults=(), bank_faults=()):
         self.slots = slots
         self.faults = set(faults)
+        self.bank_faults = tuple(bank_faults)
 
     def run(self, stim, writes, reads):
         self.master = Master(writes, reads)
         core = CoreState()
         axi = AxiState()
-        mem = [None] * MEM_WORDS
+        banks = Banks(self.bank_faults)
+        schedule = march_schedule()
         flight = []
         current = None
         last_read = None
@@ -390,6 +598,7 @@ class PzrModel:
         self.words = []
         self.crossings = []
         self.events = []
+        self.ports = []
         core_known = False
         axi_known = False
 
@@ -401,6 +610,7 @@ class PzrModel:
             staging = Config.from_registers(axi.regs)
             staging_log.append(staging)
             req_seen = axi.commit_req
+            start_seen = axi.start_req
             nxt = replace(core)
 
             # axi edge
@@ -421,8 +631,21 @@ class PzrModel:
             nxt.in_start_q = cyc.link_start
             nxt.in_link_q = cyc.links
 
-            # bank port a writes at every edge
-            mem[core.wptr] = core.in_link_q
+            # a run owns both ports from its first bank edge to the last, a reset edge included
+            bank_edge = n - core.bist_start - BIST_FIRST_EDGE
+            testing = core.bist_busy and 0 <= bank_edge < BIST_EDGES
+            if testing:
+                operations = schedule[bank_edge]
+                failed, record = banks.test_edge(operations)
+                if failed:
+                    nxt.bist_results = core.bist_results + ((n + 3, failed, record),)
+                write = [op.address for op in operations if op.kind == WRITE]
+                read = [op.address for op in operations if op.kind == READ]
+                ports = (write[0] if write else None, read[0] if read else None)
+            else:
+                banks.write(core.wptr, core.in_link_q)
+                ports = (core.wptr, self.port_b_address(core))
+            self.read_address_step(core, nxt, in_reset)
 
             if in_reset:
                 nxt.wptr = 0
@@ -442,6 +665,7 @@ class PzrModel:
                 nxt.trig_word = 0
                 nxt.trig_count = 0
                 nxt.filled = 0
+                self.unit_reset(n, core, nxt, start_seen)
                 for c in flight:
                     if c.marker:
                         self.events.append(("marker_lost_reset", n, c.r))
@@ -470,6 +694,12 @@ class PzrModel:
                     for c in flight:
                         if n <= c.r + 2:
                             c.truncated = 1
+                    # the banks hold the test's words once a run has handed them back
+                    if core.refill_from is not None and n >= core.refill_from:
+                        nxt.refill_from = None
+                        if "no_refill" not in self.faults:
+                            nxt.restart = n
+                            self.events.append(("refill", n))
                     if tracking:
                         delay = nxt.link_delay
                     elif marker_now:
@@ -487,11 +717,19 @@ class PzrModel:
                         self.events.append(("marker", n))
 
                 # s1 tag takes the word read at the previous edge
-                nxt.filled = int(last_read is not None and last_read.fill_valid and not realign)
+                # STATUS.filled: 0 for a crossing whose word 0 the memory test took
+                nxt.filled = int(last_read is not None and last_read.fill_valid and not last_read.word0_lost
+                                 and not realign)
                 last_read = None
                 if current is not None and current.r <= n <= current.r + 2:
                     address = (core.wptr - 3 * (current.delay + 1)) % MEM_WORDS
-                    current.words.append(mem[address])
+                    current.words.append(banks.read(address))
+                    if testing:
+                        current.lost = 1
+                        if n == current.r:
+                            current.word0_lost = 1
+                    else:
+                        ports = (ports[0], address)
                     last_read = current
 
                 # unit copies load as the marked crossing passes
@@ -508,7 +746,7 @@ class PzrModel:
                 for c in [c for c in flight if c.r + LATENCY == n]:
                     if c.truncated:
                         continue
-                    if c.fill_valid and not c.flushed:
+                    if c.fill_valid and not c.flushed and not c.lost:
                         self.emit(c, n, nxt, core, (staging_log, core_log, pf_log, pair_log))
                     if c.marker:
                         if req_seen and core.commit_live:
@@ -521,9 +759,14 @@ class PzrModel:
                 if not tracking and core.commit_ack and not req_seen:
                     nxt.commit_ack = 0
 
+                self.unit_edge(n, core, nxt, start_seen)
+
+            if axi_next is not None and axi_resets and "axi_reset_clears_result" in self.faults:
+                nxt.bist_fails = nxt.bist_fail_word = 0
             if axi_next is not None and axi_resets and "needs_core_axi_reset_core" in self.faults:
                 nxt.core_set = replace(nxt.core_set, needs_core=0)
                 nxt.pair_cfg = replace(nxt.pair_cfg, needs_core=0)
+            self.ports.append(ports)
             core_log.append(nxt.core_set)
             pf_log.append(nxt.pf_cfg)
             pair_log.append(nxt.pair_cfg)
@@ -537,7 +780,65 @@ class PzrModel:
 
         self.final_core = core
         self.final_axi = axi
+        self.banks = banks
         return self
+
+    def port_b_address(self, core):
+        """port b before the crossing read of the edge is known: the read address register until synchronized"""
+        if core.synced and "read_address_unreset" not in self.faults:
+            return (core.wptr - 3 * (core.link_delay + 1)) % MEM_WORDS
+        return core.read_address
+
+    def read_address_step(self, core, nxt, in_reset):
+        # without its reset value the register keeps loading the next address, 3(d + 1) words behind the writes
+        if "read_address_unreset" in self.faults:
+            nxt.read_address = (core.wptr + 1 - 3 * (core.link_delay + 1)) % MEM_WORDS
+        elif in_reset:
+            nxt.read_address = 256
+        else:
+            nxt.read_address = (core.read_address + 1) % MEM_WORDS
+
+    def start_request(self, n, core, nxt, start_seen, in_reset):
+        """the answer to a START, given at the first core edge that sees the request"""
+        if not start_seen or core.start_answer:
+            nxt.start_answer = int(start_seen and core.start_answer)
+            return False
+        busy = core.bist_busy and "restart_when_busy" not in self.faults
+        if busy and n == core.bist_start + BIST_DONE:
+            raise ModelAmbiguity(f"START answered at the done edge {n}")
+        taken = not busy and (not in_reset or "start_in_reset_okay" in self.faults)
+        nxt.start_answer = 1
+        nxt.start_resp = OKAY if taken else SLVERR
+        self.events.append(("start", n, nxt.start_resp))
+        return taken and not in_reset
+
+    def unit_reset(self, n, core, nxt, start_seen):
+        if core.bist_busy:
+            self.events.append(("bist_abort", n))
+        nxt.bist_busy = nxt.bist_done = nxt.bist_fails = nxt.bist_fail_word = 0
+        nxt.bist_results = ()
+        nxt.refill_from = None
+        self.start_request(n, core, nxt, start_seen, True)
+
+    def unit_edge(self, n, core, nxt, start_seen):
+        if core.bist_busy:
+            for edge, failed, record in core.bist_results:
+                if edge == n:
+                    if not nxt.bist_fails:
+                        nxt.bist_fail_word = record
+                    nxt.bist_fails |= failed
+            nxt.bist_results = tuple(result for result in nxt.bist_results if result[0] > n)
+            if n == core.bist_start + BIST_DONE:
+                nxt.bist_busy = 0
+                nxt.bist_done = 1
+                self.events.append(("bist_done", n))
+        if self.start_request(n, core, nxt, start_seen, False):
+            nxt.bist_busy = 1
+            nxt.bist_done = nxt.bist_fails = nxt.bist_fail_word = 0
+            nxt.bist_results = ()
+            nxt.bist_start = n
+            nxt.refill_from = n + BIST_FIRST_EDGE + BIST_EDGES
+            self.events.append(("bist_start", n))
 
     def core_edge(self, n, core, nxt, staging, staging_log, req_seen, clear_edge):
         nxt.wptr = (core.wptr + 1) % MEM_WORDS
@@ -670,6 +971,13 @@ class PzrModel:
             return value, OKAY
         if index == REG_TRIG_COUNT:
             return core.trig_count, OKAY
+        if index == REG_BIST_CONTROL:
+            return 0, OKAY
+        if index == REG_BIST_STATUS:
+            value = core.bist_busy | core.bist_done << 1 | int(core.bist_fails != 0) << 2 | core.bist_fails << 8
+            return value, OKAY
+        if index == REG_BIST_FAIL:
+            return core.bist_fail_word, OKAY
         return 0, SLVERR
 
     def axi_edge(self, axi, core, drive, rst_n, j):
@@ -685,7 +993,7 @@ class PzrModel:
             nxt.aw_addr = nxt.w_data = nxt.w_strb = 0
             nxt.awready = nxt.wready = nxt.bvalid = nxt.arready = nxt.rvalid = 0
             nxt.bresp = nxt.rresp = nxt.rdata = 0
-            nxt.commit_wait = nxt.commit_req = 0
+            nxt.commit_wait = nxt.commit_req = nxt.start_req = 0
             for key in ("awvalid", "wvalid", "arvalid"):
                 if drive[key]:
                     self.events.append(("valid_in_reset", j, key))
@@ -700,6 +1008,7 @@ class PzrModel:
             self.events.append(("handshake_as_reset_starts", j))
         do_write = axi.aw_full and axi.w_full
         commit = False
+        start = False
         ack_seen = core.commit_ack
         if do_write:
             index = (axi.aw_addr >> 2) & 0x3F
@@ -707,6 +1016,8 @@ class PzrModel:
             resp = OKAY
             if index == REG_CONTROL:
                 commit = bool(axi.w_strb & 1 and axi.w_data & 1)
+            elif index == REG_BIST_CONTROL:
+                start = bool(axi.w_strb & 1 and axi.w_data & 1)
             elif index in REG_MASKS:
                 old = axi.regs[index]
                 new = old
@@ -721,12 +1032,16 @@ class PzrModel:
                     event = "status_clear"
             else:
                 resp = SLVERR
-            if not commit:
+            if not commit and not start:
                 nxt.bresp = resp
         release = axi.commit_wait and ack_seen
         if release:
             nxt.bresp = OKAY
             self.events.append(("release", j))
+        answer = axi.start_req and core.start_answer
+        if answer:
+            nxt.bresp = core.start_resp
+            self.events.append(("start_resp", j, core.start_resp))
         if hs["aw"]:
             nxt.aw_addr = drive["awaddr"]
         if hs["w"]:
@@ -734,13 +1049,17 @@ class PzrModel:
             nxt.w_strb = drive["wstrb"]
         nxt.aw_full = int((axi.aw_full or hs["aw"]) and not do_write)
         nxt.w_full = int((axi.w_full or hs["w"]) and not do_write)
-        nxt.bvalid = int((axi.bvalid and not hs["b"]) or (do_write and not commit) or release)
+        nxt.bvalid = int((axi.bvalid and not hs["b"]) or (do_write and not commit and not start) or release or answer)
         nxt.commit_wait = int((axi.commit_wait and not ack_seen) or (do_write and commit))
         nxt.commit_req = int((axi.commit_req and not release) or (do_write and commit))
+        nxt.start_req = int((axi.start_req and not answer) or (do_write and start))
         if do_write and commit:
             self.events.append(("commit_req", j))
-        nxt.awready = int(run and not nxt.aw_full and not nxt.bvalid and not nxt.commit_wait)
-        nxt.wready = int(run and not nxt.w_full and not nxt.bvalid and not nxt.commit_wait)
+        if do_write and start:
+            self.events.append(("start_req", j))
+        held = nxt.bvalid or nxt.commit_wait or nxt.start_req
+        nxt.awready = int(run and not nxt.aw_full and not held)
+        nxt.wready = int(run and not nxt.w_full and not held)
         if hs["ar"]:
             value, resp = self.read_value(axi, core, (drive["araddr"] >> 2) & 0x3F)
             nxt.rdata = value

@@ -1,5 +1,6 @@
 import itertools
 import os
+import random
 import sys
 import unittest
 from dataclasses import replace
@@ -9,9 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
 from directed import ranking  # noqa: E402
 from pzr_model import (  # noqa: E402
-    OKAY, REG_DEFAULTS, REG_MARGIN, SLVERR, Config, Cycle, PzrModel, Slot, assemble_word, assignment_sums, decide,
-    find_peaks, identity_first, kept_permutations, list_clip, mask_links, pack_crossing, select_peaks, trigger_word,
-    unpack_crossing,
+    BIST_DONE, BIST_EDGES, BIT_COUPLING_DOWN, BIT_COUPLING_UP, DECODER_NEXT, DECODER_PREVIOUS, FALLING_TRANSITION,
+    LINKS, MEM_WORDS, OKAY, READ, REG_DEFAULTS, REG_MARGIN, RISING_TRANSITION, SLVERR, STUCK_AT_0, STUCK_AT_1, WRITE,
+    WORD_COUPLING_DOWN, WORD_COUPLING_UP, BankFault, Banks, Config, Cycle, Operation, PzrModel, Slot, assemble_word,
+    assignment_sums, decide, find_peaks, identity_first, kept_permutations, list_clip, march, march_schedule,
+    mask_links, pack_crossing, select_peaks, trigger_word, unpack_crossing,
 )
 
 
@@ -244,14 +247,14 @@ class LinkMask(unittest.TestCase):
         b.read(gen_cases.LINK_MASK, t)
         b.write(gen_cases.LINK_MASK, 0xFFFFFF5A, t + 2)
         b.write(gen_cases.LINK_MASK, 0x000000C3, t + 2, strb=0x2)
-        b.write(0x28, 0x11, t + 2)
+        b.write(gen_cases.UNMAPPED, 0x11, t + 2)
         b.read(gen_cases.LINK_MASK, t + 20)
-        b.read(0x28, t + 20)
+        b.read(gen_cases.UNMAPPED, t + 20)
         b.read(0xFC, t + 20)
         b.idle(60)
         model = b.finish()
         reads = [(e[2], e[3], e[4]) for e in model.events if e[0] == "read"]
-        self.assertEqual(reads, [(0x24, 0, OKAY), (0x24, 0x5A, OKAY), (0x28, 0, SLVERR), (0xFC, 0, SLVERR)])
+        self.assertEqual(reads, [(0x24, 0, OKAY), (0x24, 0x5A, OKAY), (0x34, 0, SLVERR), (0xFC, 0, SLVERR)])
         self.assertEqual([e[2] for e in model.events if e[0] == "bresp"], [OKAY, OKAY, SLVERR])
 
     def test_e1_crossing_before_the_marker(self):
@@ -342,16 +345,312 @@ class NeedsCore(unittest.TestCase):
         self.assertEqual(reads, [0xFFF, 0xF00, 0x000, 0x800, 16])
 
 
+# element, background and address offset of the first failing read, from the specification's table
+FOUND = {
+    STUCK_AT_0: (2, 0, 0),
+    STUCK_AT_1: (1, 0, 0),
+    RISING_TRANSITION: (2, 0, 0),
+    FALLING_TRANSITION: (3, 0, 0),
+    DECODER_NEXT: (1, 0, 1),
+    DECODER_PREVIOUS: (3, 0, -1),
+    WORD_COUPLING_UP: (1, 0, 1),
+    WORD_COUPLING_DOWN: (2, 0, -1),
+}
+
+
+def expected_find(fault, before):
+    """element, background and address at which the table finds the fault, given the word before the run"""
+    if fault.kind in (BIT_COUPLING_UP, BIT_COUPLING_DOWN):
+        return (1 if fault.bit % 2 == 0 else 2), 1, fault.address
+    if fault.kind == FALLING_TRANSITION and before >> fault.bit & 1:
+        return 1, 0, fault.address
+    element, background, offset = FOUND[fault.kind]
+    return element, background, fault.address + offset
+
+
+def placements(kind):
+    """every legal fault of a type at addresses 0, 511 and an inner one and bits 0, 31 and an inner one"""
+    faults = []
+    for address in (0, 511, 200):
+        for bit in (0, 31, 13, 14):
+            fault = BankFault(kind, 0, address, bit)
+            try:
+                Banks([fault])
+            except ValueError:
+                continue
+            faults.append(fault)
+    return faults
+
+
+def filled(faults, contents):
+    banks = Banks(faults)
+    for address in range(MEM_WORDS):
+        banks.write(address, tuple(contents(bank, address) for bank in range(LINKS)))
+    return banks
+
+
+def first_finds(failures, schedule=None):
+    """element, background and address of the first failing read of each bank"""
+    schedule = schedule or march_schedule()
+    finds = {}
+    for edge, mask, _ in failures:
+        read = next(op for op in schedule[edge] if op.kind == READ)
+        for bank in range(LINKS):
+            if mask >> bank & 1 and bank not in finds:
+                finds[bank] = (read.element, read.background, read.address)
+    return finds
+
+
+def overlapped(schedule):
+    """the order of B1: one address an edge, the read of the next address at the edge that writes the last"""
+    edges = []
+    pending = None
+    for operations in schedule:
+        if not operations or operations[0].element in (0, 5):
+            if pending:
+                edges.append((pending,))
+                pending = None
+            edges.append(operations)
+            continue
+        operation = operations[0]
+        if operation.kind == READ:
+            edges.append((operation, pending) if pending else (operation,))
+            pending = None
+        else:
+            pending = operation
+    return [edge for edge in edges if edge != (None,)]
+
+
+class MemoryTest(unittest.TestCase):
+    def assert_found(self, faults, before, failures):
+        finds = first_finds(failures)
+        for fault in faults:
+            self.assertEqual(finds.get(fault.bank), expected_find(fault, before(fault.bank, fault.address)), fault)
+        self.assertEqual(set(finds), {fault.bank for fault in faults})
+
+    def assert_clean(self, failures):
+        self.assertEqual(failures, [])
+
+    def test_schedule(self):
+        schedule = march_schedule()
+        self.assertEqual(len(schedule), BIST_EDGES)
+        kinds = [op.kind for edge in schedule for op in edge]
+        self.assertEqual((kinds.count(READ), kinds.count(WRITE), schedule.count(())), (5120, 5120, 13))
+        self.assertEqual([k for k, edge in enumerate(schedule) if not edge][:7], [0, 513, 1538, 2563, 3588, 4613, 5126])
+        self.assertEqual(max(k for k, edge in enumerate(schedule) if edge and edge[0].kind == READ), 10251)
+        self.assertEqual(schedule[514], (Operation(READ, 0, 0, 0, 1),))
+        self.assertEqual(schedule[515], (Operation(WRITE, 0, 0xFFFFFFFF, 0, 1),))
+        self.assertEqual(schedule[2564], (Operation(READ, 511, 0, 0, 3),))
+        self.assertEqual(schedule[5126 + 4614], (Operation(READ, 0, 0x55555555, 1, 5),))
+
+        # one operation an edge, and every read at least one edge after the last write of its word
+        written = {}
+        for k, edge in enumerate(schedule):
+            self.assertLessEqual(len(edge), 1)
+            for op in edge:
+                if op.kind == READ:
+                    self.assertLess(written[op.address], k)
+                else:
+                    written[op.address] = k
+
+    def test_no_failure_without_a_fault(self):
+        rng = random.Random(5)
+        for contents in (lambda bank, address: 0, lambda bank, address: rng.getrandbits(32)):
+            self.assert_clean(march(filled([], contents)))
+
+    def test_each_fault_found_where_the_table_says(self):
+        rng = random.Random(7)
+        patterns = {
+            "zeros": lambda bank, address: 0,
+            "ones": lambda bank, address: 0xFFFFFFFF,
+            "random": lambda bank, address: rng.getrandbits(32),
+        }
+        kinds = list(FOUND) + [BIT_COUPLING_UP, BIT_COUPLING_DOWN]
+        faults = [fault for kind in kinds for fault in placements(kind)]
+        for name, pattern in patterns.items():
+            words = {(bank, address): pattern(bank, address) for bank in range(LINKS) for address in range(MEM_WORDS)}
+            for first in range(0, len(faults), LINKS):
+                group = [BankFault(f.kind, bank, f.address, f.bit) for bank, f in enumerate(faults[first:first + 8])]
+                banks = filled(group, lambda bank, address: words[bank, address])
+                before = {fault.bank: banks.words[fault.bank][fault.address] for fault in group}
+                with self.subTest(contents=name, faults=group):
+                    self.assert_found(group, lambda bank, address: before[bank], march(banks))
+
+    def test_the_checks_fail_on_wrong_input(self):
+        fault = BankFault(STUCK_AT_1, 2, 511, 31)
+        failures = march(filled([fault], lambda bank, address: 0))
+        with self.assertRaises(AssertionError):
+            self.assert_clean(failures)
+        wrong = BankFault(STUCK_AT_0, 2, 511, 31)
+        with self.assertRaises(AssertionError):
+            self.assert_found([wrong], lambda bank, address: 0, failures)
+        with self.assertRaises(AssertionError):
+            self.assert_found([BankFault(STUCK_AT_1, 3, 511, 31)], lambda bank, address: 0, failures)
+
+    def test_first_failure_word(self):
+        faults = [BankFault(DECODER_NEXT, 3, 0, 0), BankFault(WORD_COUPLING_UP, 5, 0, 31),
+                  BankFault(STUCK_AT_0, 0, 0, 0)]
+        failures = march(filled(faults, lambda bank, address: 0))
+        edge, mask, record = failures[0]
+        # both faults show at the read of word 1 in element 1, and the lower bank is named
+        self.assertEqual((edge, mask), (516, 1 << 3 | 1 << 5))
+        self.assertEqual(record, 1 | 1 << 9 | 0 << 12 | 3 << 13)
+
+    def test_impossible_placements(self):
+        for fault in (BankFault(DECODER_NEXT, 0, 511, 0), BankFault(DECODER_PREVIOUS, 0, 0, 0),
+                      BankFault(WORD_COUPLING_UP, 0, 511, 3), BankFault(WORD_COUPLING_DOWN, 0, 0, 3),
+                      BankFault(BIT_COUPLING_UP, 0, 5, 31), BankFault(BIT_COUPLING_DOWN, 0, 5, 0),
+                      BankFault(11, 0, 5, 0), BankFault(STUCK_AT_0, 8, 5, 0), BankFault(STUCK_AT_0, 0, 512, 0)):
+            with self.assertRaises(ValueError):
+                Banks([fault])
+
+    def test_b1_overlapped_reads_miss_neighbour_faults(self):
+        faults = [BankFault(DECODER_NEXT, 0, 100, 0), BankFault(WORD_COUPLING_UP, 1, 100, 6),
+                  BankFault(DECODER_NEXT, 2, 0, 0), BankFault(WORD_COUPLING_UP, 3, 510, 31)]
+        variant = overlapped(march_schedule())
+        self.assertEqual(len(variant), BIST_EDGES - 8 * 511)
+        self.assertTrue(any(len(edge) == 2 for edge in variant))
+        found = first_finds(march(filled(faults, lambda bank, address: 0)))
+        self.assertEqual(found, {0: (1, 0, 101), 1: (1, 0, 101), 2: (1, 0, 1), 3: (1, 0, 511)})
+
+        # overlapped, the decoder faults escape every element, and the couplings are seen only by element 4
+        missed = first_finds(march(filled(faults, lambda bank, address: 0), variant), variant)
+        self.assertEqual(missed, {1: (4, 0, 101), 3: (4, 0, 511)})
+
+    def test_fault_reaches_the_function(self):
+        banks = Banks([BankFault(DECODER_PREVIOUS, 4, 256, 0), BankFault(STUCK_AT_1, 6, 7, 31)])
+        for address in range(250, 260):
+            banks.write(address, tuple(address * 16 + bank for bank in range(LINKS)))
+        self.assertEqual(banks.read(255)[4], 256 * 16 + 4)
+        self.assertEqual(banks.read(255)[3], 255 * 16 + 3)
+        self.assertIsNone(banks.read(7)[6])
+        banks.write(7, (0,) * LINKS)
+        self.assertEqual(banks.read(7)[6], 1 << 31)
+
+
+def start_case(name, delay=0):
+    """a case of the generator's builder, synchronized and in traffic"""
+    b = gen_cases.Builder(name, 3)
+    b.start()
+    b.configure(b.axi_now(), {gen_cases.DELAY: delay})
+    b.settle()
+    b.traffic(10)
+    return b
+
+
+class MemoryTestCycles(unittest.TestCase):
+    def test_done_edge_and_responses(self):
+        b = start_case("done_edge")
+        t = b.axi_now()
+        b.write(gen_cases.TOLERANCE, 7, t)
+        start = b.run_test(t + 6)
+        done = start + BIST_DONE
+        for edge in (start, done - 2, done):
+            b.read_at(gen_cases.BIST_STATUS, edge)
+        b.until(done + 20)
+        model = b.finish()
+        self.assertEqual([e[1] for e in model.events if e[0] == "bist_done"], [done])
+        self.assertEqual([e[3] for e in model.events if e[0] == "read"], [1, 1, 2])
+
+        # an ordinary write answers at the edge that performs it, a START one axi edge later
+        performed = [e[1] for e in model.events if e[0] == "do_write"][-2:]
+        rises = [j for j in range(1, len(model.axi_out)) if model.axi_out[j].bvalid and not model.axi_out[j - 1].bvalid]
+        self.assertEqual(rises[-2:], [performed[0], performed[1] + 1])
+        self.assertEqual(start, 2 * performed[1] + 1)
+
+        # the run drives the banks from S + 2 to S + 10,254 and hands them back at S + 10,255
+        self.assertEqual(model.ports[start + 1][1] is None, False)
+        self.assertEqual(model.ports[start + 2], (None, None))
+        self.assertEqual(model.ports[start + 3], (0, None))
+        self.assertEqual(model.ports[start + 2 + 10251], (None, 511))
+        self.assertEqual(model.ports[start + 10254], (None, None))
+        self.assertIsNotNone(model.ports[start + 10255][0])
+        words = [n for n, _, _ in model.words]
+        self.assertFalse([n for n in words if start + 2 <= n - 16 <= start + 10254])
+
+    def test_registers(self):
+        b = start_case("registers")
+        t = b.axi_now()
+        b.write(gen_cases.BIST_CONTROL, 0xFFFFFFFE, t)
+        b.write(gen_cases.BIST_CONTROL, 1, t, strb=0xE)
+        b.write(gen_cases.BIST_STATUS, 1, t)
+        b.write(gen_cases.BIST_FAIL, 1, t)
+        b.write(gen_cases.UNMAPPED, 1, t)
+        for addr in (gen_cases.BIST_CONTROL, gen_cases.BIST_STATUS, gen_cases.BIST_FAIL, gen_cases.UNMAPPED, 0xFC):
+            b.read(addr, t + 20)
+        b.idle(80)
+        model = b.finish()
+        self.assertEqual([e[2] for e in model.events if e[0] == "bresp"][1:], [OKAY, OKAY, SLVERR, SLVERR, SLVERR])
+        reads = [(e[2], e[3], e[4]) for e in model.events if e[0] == "read"]
+        self.assertEqual(reads, [(0x28, 0, OKAY), (0x2C, 0, OKAY), (0x30, 0, OKAY), (0x34, 0, SLVERR),
+                                 (0xFC, 0, SLVERR)])
+        self.assertFalse([e for e in model.events if e[0] in ("start", "bist_start")])
+
+    def test_start_and_core_reset(self):
+        b = start_case("start_reset")
+        start = b.run_test()
+        first = start + 301
+        b.until(first + 30)
+        b.core_reset(first, 6)
+        last = first + 6
+        b.read_at(gen_cases.BIST_STATUS, first - 1)
+        b.read_at(gen_cases.BIST_STATUS, first + 1)
+        # a START during the reset, then one performed at the edge that samples the next reset
+        b.write(gen_cases.BIST_CONTROL, 1, first // 2 + 1)
+        b.until(last + 40)
+        second = b.now() + b.now() % 2
+        b.core_reset(second, 4)
+        b.write(gen_cases.BIST_CONTROL, 1, second // 2 - 1)
+        b.idle(40)
+        model = b.finish()
+        self.assertEqual([e[2] for e in model.events if e[0] == "start"], [OKAY, SLVERR, SLVERR])
+        self.assertEqual([e[1] for e in model.events if e[0] == "bist_abort"], [first + 1])
+        self.assertEqual([e[3] & 1 for e in model.events if e[0] == "read"], [1, 0])
+        # the test acts at the reset edge, the function writes from the edge after
+        self.assertEqual(march_schedule()[first + 1 - start - 2], (Operation(WRITE, 299, 0, 0, 0),))
+        self.assertEqual(model.ports[first + 1], (299, None))
+        self.assertEqual(model.ports[first + 2], (0, 256))
+        faulty = PzrModel(faults=["start_in_reset_okay"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual([e[2] for e in faulty.events if e[0] == "start"], [OKAY, OKAY, OKAY])
+        self.assertEqual(len([e for e in faulty.events if e[0] == "bist_start"]), 1)
+
+    def test_b4_ports_apart_through_core_resets(self):
+        for delay in (0, 5):
+            b = start_case(f"b4_{delay}", delay=delay)
+            b.traffic(10)
+
+            # resets that act with the write pointer at 1 to 3d + 4, counted from the end of the reset before
+            first = b.now()
+            acting = []
+            for pointer in range(1, 3 * delay + 6):
+                b.core_reset(first, 3)
+                acting.append(first + 1)
+                first += 3 + pointer
+                b.until(first + 8)
+            b.traffic(4)
+            model = b.finish()
+            pointers = [model.ports[edge][0] for edge in acting]
+            self.assertEqual(pointers[1:], list(range(1, 3 * delay + 5)))
+            self.assertEqual([n for n, (a, r) in enumerate(model.ports) if a is not None and a == r], [])
+
+            # a read address without its reset value meets the write pointer after a reset at pointer 3d + 2
+            bad = PzrModel(faults=["read_address_unreset"]).run(b.cycles, b.writes, b.reads)
+            clash = [n for n, (a, r) in enumerate(bad.ports) if a is not None and a == r]
+            self.assertEqual(clash, [edge + 1 for edge, pointer in zip(acting, pointers) if pointer == 3 * delay + 2])
+
+
 class Findings(unittest.TestCase):
     """each serious finding's run must fail against a model with the finding's fault"""
 
     def differs(self, run, fault):
         b = gen_cases.build(run)
         good = b.model
-        bad = PzrModel(faults=[fault]).run(b.cycles, b.writes, b.reads)
-        axi = [(s.awready, s.wready, s.bvalid, s.arready, s.rvalid, s.rvalid and s.rdata) for s in good.axi_out]
-        axi_bad = [(s.awready, s.wready, s.bvalid, s.arready, s.rvalid, s.rvalid and s.rdata) for s in bad.axi_out]
-        return good.trig != bad.trig or axi != axi_bad
+        bad = PzrModel(faults=[fault], bank_faults=b.bank_faults).run(b.cycles, b.writes, b.reads)
+
+        def outputs(model):
+            return [(s.awready, s.wready, s.bvalid, s.bvalid and s.bresp, s.arready, s.rvalid, s.rvalid and s.rdata)
+                    for s in model.axi_out]
+        return good.trig != bad.trig or outputs(good) != outputs(bad)
 
     def test_r1_empty(self):
         self.assertTrue(self.differs("empty", "plain_minimum"))
@@ -413,6 +712,24 @@ class Findings(unittest.TestCase):
 
     def test_needs_core_core_reset(self):
         self.assertTrue(self.differs("needs_core_core_reset", "needs_core_no_implied"))
+
+    def test_fill_restart_after_a_run(self):
+        for run in ("bist_clean", "bist_clean_delay"):
+            self.assertTrue(self.differs(run, "no_refill"))
+
+    def test_start_while_busy(self):
+        self.assertTrue(self.differs("bist_start", "restart_when_busy"))
+
+    def test_b5_start_at_a_core_reset(self):
+        self.assertTrue(self.differs("bist_reset", "start_in_reset_okay"))
+
+    def test_result_through_an_axi_reset(self):
+        self.assertTrue(self.differs("bist_axi_reset", "axi_reset_clears_result"))
+
+    def test_b4_bist_reset_keeps_the_ports_apart(self):
+        b = gen_cases.build("bist_reset")
+        bad = PzrModel(faults=["read_address_unreset"], bank_faults=b.bank_faults).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(len([n for n, (a, r) in enumerate(bad.ports) if a is not None and a == r]), 1)
 
 
 if __name__ == "__main__":

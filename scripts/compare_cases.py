@@ -52,6 +52,8 @@ def main():
     if not os.path.isdir(args.cases):
         print(f"FAIL no folder {args.cases}")
         return 1
+    # The cases are those of the reference folder, so cases added since the release (those of the memory test) are
+    # left out: they have no words in the release to be compared with.
     names = sorted(name for name in os.listdir(args.reference)
                    if os.path.isfile(os.path.join(args.reference, name, "meta.hex")) and name not in LEFT_OUT)
     if not names:
