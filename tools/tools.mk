@@ -153,6 +153,9 @@ SCAN_NETLIST = $(PNR_DIR)/$(SCAN_STAGE).v
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_SIM = $(SIM_CMD) sim --top scan_tb -nospecify +define+FUNCTIONAL --threads 1 --build-threads $(THREADS) $(RESET_MODELS)
 
+# the routed netlist in a window of traffic, with or without a memory test run, dumped for the power estimate
+POWER_SIM = $(SIM_CMD) sim --top power_tb -nospecify +define+FUNCTIONAL --threads 1 --build-threads $(THREADS) $(RESET_MODELS)
+
 .PHONY: scan-sim scan-sim-fails
 .SECONDEXPANSION:
 scan-sim: $$(PNR_DIR)/$$(SCAN_STAGE).odb
