@@ -57,16 +57,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ghost+needs_core",
-      "+test=saturation+link_saturation",
-      "+test=empty+link_plane",
-      "+test=delay+link_each",
-      "+test=commit+link_commit+needs_core_commit",
-      "+test=sync",
-      "+test=core_reset+link_reset+needs_core_core_reset",
-      "+test=axi_reset+needs_core_axi_reset",
-      "+test=axi_protocol+needs_core_strobe+axi_staging",
-      "+test=mixed",
+      "+test=ghost+needs_core+bist_faults_1",
+      "+test=saturation+link_saturation+bist_faults_2",
+      "+test=empty+link_plane+bist_faults_3",
+      "+test=delay+link_each+bist_clean_delay",
+      "+test=commit+link_commit+needs_core_commit+bist_commit",
+      "+test=sync+bist_mask",
+      "+test=core_reset+link_reset+needs_core_core_reset+bist_reset",
+      "+test=axi_reset+needs_core_axi_reset+bist_axi_reset",
+      "+test=axi_protocol+needs_core_strobe+axi_staging+bist_start",
+      "+test=mixed+bist_clean",
       "+test=mixed_long"
     ]
   },

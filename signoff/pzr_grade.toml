@@ -11,8 +11,10 @@ synth = "build/synth/pzr.v"
 def = "build/$layout/10_final.def"
 gds = "build/$layout/pzr.gds"
 
+# the bank model plants the testbench's faults and checks the bank pins
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/pzr_bank_model.v"]
 
 # functional mode holds scan_en low; shift mode runs every port at the tester's 25 MHz with scan_en free, as in
 # the product

@@ -2,9 +2,11 @@
 
 module pzr_tb;
 
-    localparam int MAX_CYCLES = 16384;
+    localparam int MAX_CYCLES = 65536;
     localparam int MAX_AXI = MAX_CYCLES / 2;
     localparam int MAX_OPS = 1024;
+    localparam int MAX_FAULTS = pzr_bank_faults::MAX_FAULTS;
+    localparam bit [5:0] BIST_STATUS_WORD = 6'h0B;
 
     // ports
     reg core_clk = 1'b0;
@@ -82,6 +84,7 @@ module pzr_tb;
     reg [95:0] write_ops [0:MAX_OPS-1];
     reg [39:0] read_ops [0:MAX_OPS-1];
     reg [31:0] meta [0:3];
+    reg [39:0] fault_records [0:MAX_FAULTS-1];
 
     string test;
     string cases;
@@ -113,6 +116,16 @@ module pzr_tb;
     int previous_edge;
     int previous_origin;
     bit interval_seen;
+
+    // memory test
+    int fault_total;
+    bit [7:0] fault_banks;
+    int done_reads;
+    bit [7:0] fail_banks_seen;
+    bit plant_faults;
+    int conflict_edge;
+    int edge_count;
+    int first_reset_edge;
 
     task automatic mismatch(input string what);
         errors++;
@@ -180,8 +193,22 @@ module pzr_tb;
         end
     endtask
 
+    // A read of BIST_STATUS with done set must show exactly the banks of the planted faults, since the test finds
+    // every fault of its list. This is checked from faults.hex alone, apart from the model's expected read data.
+    task automatic check_memory_test(input int j, input reg [7:0] address);
+        bit [7:0] banks;
+        if (address[7:2] != BIST_STATUS_WORD || s_axi_rresp !== 2'b00 || s_axi_rdata[1] !== 1'b1)
+            return;
+        done_reads++;
+        banks = s_axi_rdata[15:8];
+        fail_banks_seen |= banks;
+        if (banks !== fault_banks || s_axi_rdata[2] !== (fault_banks != 0))
+            mismatch($sformatf("%s axi edge %0d: BIST_STATUS %08h has fail %b and bank bits %02h, the planted faults give %b and %02h",
+                               folder, j, s_axi_rdata, s_axi_rdata[2], banks, fault_banks != 0, fault_banks));
+    endtask
+
     // handshakes at the coming axi edge: the slave outputs are registers, stable until then
-    task automatic count_handshakes();
+    task automatic count_handshakes(input int j);
         if (s_axi_awvalid && s_axi_awready === 1'b1)
             aw_index++;
         if (s_axi_wvalid && s_axi_wready === 1'b1)
@@ -190,8 +217,10 @@ module pzr_tb;
             b_index++;
         if (s_axi_arvalid && s_axi_arready === 1'b1)
             ar_index++;
-        if (s_axi_rready && s_axi_rvalid === 1'b1)
+        if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+            check_memory_test(j, read_ops[r_index][7:0]);
             r_index++;
+        end
 
         // a transfer cut by the reset is issued again from its start
         if (axi_rst_n !== 1'b1) begin
@@ -280,6 +309,58 @@ module pzr_tb;
         end
     endtask
 
+    // The bank model checks its pins from the second core edge after the one that first samples core_rst_n low, when
+    // the reset has reached the pins. Before that a netlist starts from random register values.
+    task automatic track_pin_checks(input int n);
+        if (first_reset_edge < 0 && stim[n][257] == 1'b0)
+            first_reset_edge = edge_count;
+        if (first_reset_edge >= 0 && edge_count == first_reset_edge + 1)
+            pzr_bank_faults::checks_on = 1'b1;
+        pzr_bank_faults::conflict_planted = edge_count + 1 == conflict_edge;
+        if (edge_count + 1 == conflict_edge)
+            $display("planting a conflict of the bank ports at core edge %0d of the run", conflict_edge);
+        edge_count++;
+    endtask
+
+    // faults.hex of the case, if it has one, into the bank model
+    task automatic load_faults();
+        int file;
+        reg [39:0] record;
+        string place;
+        fault_total = 0;
+        fault_banks = 8'd0;
+        for (int k = 0; k < MAX_FAULTS; k++)
+            fault_records[k] = {40{1'b1}};
+        file = $fopen({folder, "faults.hex"}, "r");
+        if (file != 0) begin
+            $fclose(file);
+            $readmemh({folder, "faults.hex"}, fault_records);
+        end
+        while (fault_total < MAX_FAULTS && fault_records[fault_total] !== {40{1'b1}})
+            fault_total++;
+
+        for (int k = 0; k < fault_total; k++) begin
+            record = fault_records[k];
+            place = $sformatf("type %0d in bank %0d, word %0d, bit %0d", record[39:32], record[31:24], record[23:8], record[7:0]);
+            if (record[39:32] < 1 || record[39:32] > 10 || record[31:24] > 7 || record[23:8] > 511 || record[7:0] > 31
+                || (record[39:32] inside {8'd5, 8'd7} && record[23:8] == 511)
+                || (record[39:32] inside {8'd6, 8'd8} && record[23:8] == 0)
+                || (record[39:32] == 8'd9 && record[7:0] == 31)
+                || (record[39:32] == 8'd10 && record[7:0] == 0))
+                mismatch($sformatf("%s: fault %0d (%s) cannot be placed", folder, k, place));
+            fault_banks[record[26:24]] = 1'b1;
+            $display("fault %0d: %s", k, place);
+        end
+
+        pzr_bank_faults::fault_count = plant_faults ? fault_total : 0;
+        for (int k = 0; k < MAX_FAULTS; k++)
+            pzr_bank_faults::faults[k] = k < fault_total ? fault_records[k] : 40'd0;
+        if (fault_total > 0 && plant_faults)
+            $display("%s: %0d faults planted in banks %02h", folder, fault_total, fault_banks);
+        else if (fault_total > 0)
+            $display("%s: %0d faults in banks %02h, not planted (+plant_faults=0)", folder, fault_total, fault_banks);
+    endtask
+
     // one case folder from its own resets; it starts on an axi edge, as every case has an even length
     task automatic run_case(input string name);
         read_meta(name);
@@ -294,6 +375,9 @@ module pzr_tb;
             $readmemh({folder, "reads.hex"}, read_ops);
         $display("run %s: %0d core cycles, %0d writes, %0d reads, %0d trigger words, period %f ns",
                  folder, cycles, write_count, read_count, word_count, period_ns);
+        load_faults();
+        done_reads = 0;
+        fail_banks_seen = 8'd0;
 
         aw_index = 0;
         w_index = 0;
@@ -309,17 +393,18 @@ module pzr_tb;
         apply_stimulus(0);
         axi_rst_n = stim[0][258];
         drive_master(0);
-        count_handshakes();
+        count_handshakes(0);
 
         for (int n = 0; n < cycles; n++) begin
             @(negedge core_clk);
+            track_pin_checks(n);
             check_trigger(n);
             if (n % 2 == 0) begin
                 check_axi(n / 2);
                 if (n + 2 < cycles) begin
                     axi_rst_n = stim[n + 2][258];
                     drive_master(n / 2 + 1);
-                    count_handshakes();
+                    count_handshakes(n / 2 + 1);
                 end
             end
             if (n + 1 < cycles)
@@ -334,6 +419,15 @@ module pzr_tb;
             mismatch($sformatf("%s: %0d trigger words seen, expected %0d", folder, words_seen, word_count));
         if (!interval_seen)
             mismatch($sformatf("%s: no pair of consecutive valid trigger words to measure", folder));
+
+        if (fault_total > 0 || done_reads > 0)
+            $display("memory test %s: %0d reads of BIST_STATUS with done, bank fail bits %02h, faults in banks %02h",
+                     folder, done_reads, fail_banks_seen, fault_banks);
+        if (fault_total > 0 && done_reads == 0)
+            mismatch($sformatf("%s: %0d faults planted and no read of BIST_STATUS with done", folder, fault_total));
+        if (fault_total > 0 && pzr_bank_faults::banks_found != 8'hff)
+            mismatch($sformatf("%s: faults planted, and the bank model is in place in banks %02h only", folder,
+                               pzr_bank_faults::banks_found));
     endtask
 
     initial begin
@@ -357,6 +451,18 @@ module pzr_tb;
             cases = {cases, "/"};
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 8.3167;
+
+        // +plant_faults=0 and +plant_conflict=EDGE exist for the bench's own failing cases
+        if (!$value$plusargs("plant_faults=%d", plant_faults))
+            plant_faults = 1'b1;
+        if (!$value$plusargs("plant_conflict=%d", conflict_edge))
+            conflict_edge = -1;
+        edge_count = 0;
+        first_reset_edge = -1;
+        pzr_bank_faults::checks_on = 1'b0;
+        pzr_bank_faults::conflict_planted = 1'b0;
+        pzr_bank_faults::pin_errors = 0;
+        pzr_bank_faults::fault_count = 0;
         half = period_ns / 2.0;
         split_names(test);
         if (names.size() == 0) begin
@@ -398,6 +504,10 @@ module pzr_tb;
         $display("FIGURE latency_cycles_max %0d", latency_max);
         if (test == "workload")
             $display("FIGURE crossings %0d", words_seen);
+        if (pzr_bank_faults::pin_errors > 0)
+            mismatch($sformatf("%0d errors at the bank pins", pzr_bank_faults::pin_errors));
+        if (pzr_bank_faults::banks_found != 8'h00 && pzr_bank_faults::banks_found != 8'hff)
+            mismatch($sformatf("the bank model found its bank number in banks %02h only", pzr_bank_faults::banks_found));
         if (errors == 0)
             $display("BENCH PASS");
         else begin

@@ -8,6 +8,16 @@ period=${PERIOD_NS:-8.3167}
 jobs=${JOBS:-3}
 pdk=${PDK_ROOT:-/opt/pdk}
 sram=$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+plusargs=${PLUSARGS:-}
+
+# BANK_MODEL=kit builds with the kit's own bank model, which plants no fault and checks no pin
+bank_model=${BANK_MODEL:-own}
+case $bank_model in
+    own) banks=(tb/models/pzr_bank_model.v) ;;
+    kit) banks=(-DKIT_BANK_MODEL tb/models/pzr_bank_model.v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+                "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v") ;;
+    *) echo "BANK_MODEL is own or kit, not $bank_model"; exit 1 ;;
+esac
 
 cases=${CASES:-tests/cases/}
 
@@ -33,8 +43,7 @@ fi
 mkdir -p "$build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --top-module pzr_tb -DFUNCTIONAL -j "$jobs" -Mdir "$build/obj" -o pzr_tb \
-        rtl/*.v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-        "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" tb/models/sg13g2_slgcp_1.v tb/pzr_tb.sv \
+        "${banks[@]}" rtl/*.v tb/models/sg13g2_slgcp_1.v tb/pzr_tb.sv \
         > "$build/build.log" 2>&1; then
     tail -n 20 "$build/build.log"
     echo "build failed"
@@ -46,11 +55,12 @@ passed=0
 failed=0
 for run in "${runs[@]}"; do
     start=$(date +%s.%N)
-    "$build/obj/pzr_tb" +test="$run" +cases="$cases" +verilator+error+limit+1000 +period_ns="$period" > "$build/$run.log" 2>&1
+    "$build/obj/pzr_tb" +test="$run" +cases="$cases" +verilator+error+limit+1000 $plusargs +period_ns="$period" \
+        > "$build/$run.log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     # the simulator's own closing statistics start with a dash
     last=$(grep -v '^- ' "$build/$run.log" | tail -n 1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$run.log"; then
+    if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$run.log"; then
         passed=$((passed + 1))
         verdict=PASS
     else
