@@ -2009,15 +2009,20 @@ def run_bist_mask(seed=30):
     return b
 
 
-# type, bank, address and bit of each fault; the banks left out have none
+# type, bank, address and bit of each fault; the bank left out has none
+# Across the three cases every bank has a fault on an even and on an odd bit, and one that reads 0 where 1 is
+# expected and one that reads 1 where 0 is, so that each bank's comparison is failed in both parity classes and
+# both directions; banks 7, 3 and 4 are left fault-free in turn.
 FAULT_CASES = {
-    "bist_faults_1": (31, 0, [(STUCK_AT_0, 0, 0, 0), (DECODER_NEXT, 3, 0, 0), (WORD_COUPLING_UP, 5, 0, 31),
-                              (BIT_COUPLING_UP, 6, 511, 30)]),
-    "bist_faults_2": (32, 5, [(STUCK_AT_1, 1, 511, 31), (RISING_TRANSITION, 2, 200, 17),
-                              (WORD_COUPLING_DOWN, 4, 511, 0), (BIT_COUPLING_DOWN, 7, 0, 31)]),
-    "bist_faults_3": (33, 2, [(FALLING_TRANSITION, 0, 511, 0), (DECODER_PREVIOUS, 2, 511, 0),
-                              (BIT_COUPLING_DOWN, 5, 300, 12), (BIT_COUPLING_UP, 6, 0, 7),
-                              (STUCK_AT_0, 7, 511, 31)]),
+    "bist_faults_1": (31, 0, [(STUCK_AT_0, 0, 0, 0), (FALLING_TRANSITION, 1, 77, 2), (STUCK_AT_1, 2, 401, 4),
+                              (DECODER_NEXT, 3, 0, 0), (RISING_TRANSITION, 4, 129, 27),
+                              (WORD_COUPLING_UP, 5, 0, 31), (BIT_COUPLING_UP, 6, 511, 30)]),
+    "bist_faults_2": (32, 5, [(STUCK_AT_0, 0, 255, 31), (STUCK_AT_1, 1, 511, 31), (RISING_TRANSITION, 2, 200, 17),
+                              (WORD_COUPLING_DOWN, 4, 511, 0), (STUCK_AT_0, 5, 64, 8), (STUCK_AT_0, 6, 333, 22),
+                              (BIT_COUPLING_DOWN, 7, 0, 31)]),
+    "bist_faults_3": (33, 2, [(FALLING_TRANSITION, 0, 511, 0), (STUCK_AT_0, 1, 5, 5), (DECODER_PREVIOUS, 2, 511, 0),
+                              (STUCK_AT_1, 3, 12, 18), (BIT_COUPLING_DOWN, 5, 300, 12),
+                              (RISING_TRANSITION, 6, 0, 9), (STUCK_AT_0, 7, 511, 31)]),
 }
 
 
