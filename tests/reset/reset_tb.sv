@@ -45,21 +45,22 @@ module reset_tb;
     end
 
     // register map and reset values
-    localparam int REGISTERS = 10;
+    localparam int REGISTERS = 13;
     localparam logic [7:0] ADDRESS [REGISTERS] = '{8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14, 8'h18, 8'h1c, 8'h20,
-                                                   8'h24};
-    localparam logic [31:0] RESET_VALUE [REGISTERS] = '{0, 32'h0404, 12, 32, 16, 40, 0, 0, 0, 0};
+                                                   8'h24, 8'h28, 8'h2c, 8'h30};
+    localparam logic [31:0] RESET_VALUE [REGISTERS] = '{0, 32'h0404, 12, 32, 16, 40, 0, 0, 0, 0, 0, 0, 0};
     localparam logic [31:0] TEST_VALUE [REGISTERS] = '{0, 32'h3a5c, 32'h1a5, 32'h0c3, 32'hda5, 32'h2c7, 32'h55, 0, 0,
-                                                       32'ha5};
+                                                       32'ha5, 0, 0, 0};
     localparam string NAME [REGISTERS] = '{"CONTROL", "THRESHOLD", "PEAK_CUT", "TOLERANCE", "MARGIN", "CORE_CUT",
-                                           "DELAY", "STATUS", "TRIG_COUNT", "LINK_MASK"};
+                                           "DELAY", "STATUS", "TRIG_COUNT", "LINK_MASK", "BIST_CONTROL",
+                                           "BIST_STATUS", "BIST_FAIL"};
 
     function automatic bit staging(input int index);
-        return index != 0 && index != 7 && index != 8;
+        return index >= 1 && index <= 6 || index == 9;
     endfunction
 
     function automatic bit core_register(input int index);
-        return index == 7 || index == 8;
+        return index == 7 || index == 8 || index == 11 || index == 12;
     endfunction
 
     int errors = 0;
@@ -211,6 +212,7 @@ module reset_tb;
     initial begin
         logic [31:0] data;
         int earlier;
+        realtime started;
         int nonzero;
 
         for (int link = 0; link < 8; link++) link_data[link] = 0;
@@ -300,13 +302,38 @@ module reset_tb;
         if (data !== 32'hff) error($sformatf("LINK_MASK reads %h after the core reset, ff written", data));
         $display("%t core reset with every link masked: %0d trigger words, all 0", $time, trig_seen - earlier);
 
+        // a memory test run cut by a core reset, then one that runs to its end
+        axi_write(8'h28, 32'd1, 4'b0001);
+        repeat (200) @(posedge core_clk);
+        axi_read(8'h2c, data);
+        if (data !== 32'h1) error($sformatf("BIST_STATUS reads %h in a run, busy alone expected", data));
+        core_reset();
+        repeat (10) @(posedge core_clk);
+        axi_read(8'h2c, data);
+        if (data !== 0) error($sformatf("BIST_STATUS reads %h after a core reset in a run", data));
+        axi_read(8'h30, data);
+        if (data !== 0) error($sformatf("BIST_FAIL reads %h after a core reset in a run", data));
+        started = $realtime;
+        axi_write(8'h28, 32'd1, 4'b0001);
+        do begin
+            repeat (64) @(posedge core_clk);
+            axi_read(8'h2c, data);
+            earlier = int'(($realtime - started) / (2 * CORE_HALF));
+        end while (data === 32'h1 && earlier < 12000);
+        if (data !== 32'h2) error($sformatf("BIST_STATUS reads %h after %0d core cycles of a run, done alone expected",
+                                            data, earlier));
+        if (earlier < 10256) error($sformatf("BIST_STATUS reads done %0d core cycles after START, before its 10,256 edges",
+                                             earlier));
+        $display("%t memory test: a run cut by a core reset, then one whose done a read %0d core cycles after its START saw",
+                 $time, earlier);
+
         if (errors) $fatal(1, "reset-sim FAIL: %0d errors", errors);
         $display("reset-sim PASS: no unknown control output after any reset, registers read back at reset values");
         $finish;
     end
 
     initial begin
-        #200us;
+        #400us;
         $fatal(1, "reset-sim FAIL: timeout");
     end
 
