@@ -29,8 +29,10 @@ set pins_scan_enable {SCE}
 set pins_open {SCD}
 
 # pitches along the channels and up the logic column, and room kept from pins and the keep-out
-set channel_pitch 150.0
-set channel_east_pitch 110.0
+# The channels hold seven clusters each, four in their west two thirds and three in the east third, which leaves
+# room for the memory test's cells under the floorplan check's bound and keeps every spare within 150 um.
+set channel_pitch 235.0
+set channel_east_pitch 155.0
 set column_pitch 190.0
 set clearance 20.0
 set cluster_width 34.0

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] spare_procs.tcl]
 
 # targets
 # The spare stage places the clusters on its pitches, and the specification gives their count.
-set clusters_planned 37
+set clusters_planned 31
 set cluster_cells {
     sdfrbpq_1 2  slgcp_1 1  nand2_1 3  nor2_1 3  nor2b_1 2  a21oi_1 2  o21ai_1 2
     xnor2_1 2  mux2_1 2  inv_1 2  buf_2 2  dlygate4sd3_1 2  buf_4 1
