@@ -84,7 +84,16 @@ check-floorplan-fails: $(PNR_DIR)/6_placed.odb
 	    echo "check-floorplan passed a bank turned the wrong way"; exit 1; fi
 	@grep -q '^FAIL macro' $(PNR_DIR)/bad_macro/check.log || { tail -n 20 $(PNR_DIR)/bad_macro/check.log; exit 1; }
 	@grep '^FAIL' $(PNR_DIR)/bad_macro/check.log
-	@echo "check-floorplan rejects the broken design, as it must"
+	@if CHECK_DEF=$(CHECK_DEF) CHECK_PENDING=/dev/null $(CHECK) > $(PNR_DIR)/bad_macro/unlisted.log 2>&1; then \
+	    echo "check-floorplan passed a miss that signoff/pending does not list"; exit 1; fi
+	@grep -q '^FAIL utilization: start' $(PNR_DIR)/bad_macro/unlisted.log || { tail -n 20 $(PNR_DIR)/bad_macro/unlisted.log; exit 1; }
+	@grep '^FAIL' $(PNR_DIR)/bad_macro/unlisted.log
+	@printf 'floorplan-keepout  an item that passes\n' > $(PNR_DIR)/bad_macro/pending
+	@if CHECK_DEF=$(CHECK_DEF) CHECK_PENDING=$(PNR_DIR)/bad_macro/pending $(CHECK) > $(PNR_DIR)/bad_macro/stale.log 2>&1; then \
+	    echo "check-floorplan passed a pending row whose item passes"; exit 1; fi
+	@grep -q '^FAIL pending: .* floorplan-keepout, whose item passes' $(PNR_DIR)/bad_macro/stale.log || { tail -n 20 $(PNR_DIR)/bad_macro/stale.log; exit 1; }
+	@grep '^FAIL' $(PNR_DIR)/bad_macro/stale.log
+	@echo "check-floorplan rejects the broken design, an unlisted miss and a stale pending row, as it must"
 
 # the placement stage must stop on a name that matches nothing, an unconstrained endpoint, an illegal bank and a
 # supply pin off its net, and a failed stage must leave no checkpoint behind
@@ -304,6 +313,46 @@ grade-design-fails:
 	    grep "$$expected" $(BAD_GRADE_DESIGN)/$$name.log || { cat $(BAD_GRADE_DESIGN)/$$name.log; exit 1; }; done
 	@echo "check_grade_design.py rejects both altered copies, as it must"
 
+# the testbench's own memory test checks must fail a run whose planted faults leave no fail bit, one in which both
+# bank ports address one word, and a fault case with no finished run
+BENCH_FAILS = $(BUILD)/bench_fails
+BENCH_FAULT_CASES ?= tests/cases/
+BENCH_FAULT_RUN ?= bist_faults_1
+
+.PHONY: bench-fails bench-faults-fails bench-conflict-fails bench-done-fails
+bench-fails: bench-faults-fails bench-conflict-fails bench-done-fails
+
+bench-faults-fails:
+	@mkdir -p $(BENCH_FAILS)
+	@if BUILD_DIR=$(BENCH_FAILS)/unplanted CASES=$(BENCH_FAULT_CASES) PLUSARGS=+plant_faults=0 \
+	        bash tb/run.sh $(BENCH_FAULT_RUN) > $(BENCH_FAILS)/unplanted.log 2>&1; then \
+	    echo "the testbench passed $(BENCH_FAULT_RUN) with its faults not planted"; exit 1; fi
+	@grep -m 1 'BIST_STATUS .* has fail 0 and bank bits 00, the planted faults give 1' $(BENCH_FAILS)/unplanted/*.log \
+	    || { tail -n 20 $(BENCH_FAILS)/unplanted.log; exit 1; }
+	@echo "the testbench fails a fault case whose faults set no fail bit, as it must"
+
+bench-conflict-fails:
+	@mkdir -p $(BENCH_FAILS)
+	@if BUILD_DIR=$(BENCH_FAILS)/conflict PLUSARGS=+plant_conflict=200 bash tb/run.sh workload \
+	        > $(BENCH_FAILS)/conflict.log 2>&1; then \
+	    echo "the testbench passed a run with both bank ports on one word"; exit 1; fi
+	@grep -m 1 'port A and port B both address word' $(BENCH_FAILS)/conflict/workload.log \
+	    || { tail -n 20 $(BENCH_FAILS)/conflict.log; exit 1; }
+	@echo "the testbench fails a run with both bank ports on one word, as it must"
+
+# a case without a memory test run, given a stuck bit
+bench-done-fails:
+	@rm -rf $(BENCH_FAILS)/cases
+	@mkdir -p $(BENCH_FAILS)/cases
+	cp -r tests/cases/empty $(BENCH_FAILS)/cases/empty_faults
+	printf '// a stuck bit in a case that runs no memory test\n0100000000\n' > $(BENCH_FAILS)/cases/empty_faults/faults.hex
+	@if BUILD_DIR=$(BENCH_FAILS)/no_done CASES=$(BENCH_FAILS)/cases/ bash tb/run.sh empty_faults \
+	        > $(BENCH_FAILS)/no_done.log 2>&1; then \
+	    echo "the testbench passed a fault case with no finished run"; exit 1; fi
+	@grep -m 1 'faults planted and no read of BIST_STATUS with done' $(BENCH_FAILS)/no_done/empty_faults.log \
+	    || { tail -n 20 $(BENCH_FAILS)/no_done.log; exit 1; }
+	@echo "the testbench fails a fault case with no finished run, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
@@ -311,7 +360,11 @@ SIGNOFF_JOBS ?= 8
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-check: model-test release-1.0-cases release-1.0-cases-fails grade-design grade-design-fails
+# the model's own tests and the project's case and bench checks, each with its failing cases
+FUNCTION_CHECKS = model-test release-1.0-cases release-1.0-cases-fails release-3.0-cases release-3.0-cases-fails \
+    grade-design grade-design-fails bench-fails
+
+check: $(FUNCTION_CHECKS)
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
 	signoff run signoff/pzr_grade.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_grade_function
 	$(MAKE) place
@@ -330,6 +383,7 @@ SIGNOFF_GRADE_OUT ?= $(BUILD)/signoff/pzr_grade
 
 .PHONY: signoff
 signoff: gds
+	$(MAKE) $(FUNCTION_CHECKS)
 	$(MAKE) check-routed check-routed-fails check-floorplan check-floorplan-fails
 	$(MAKE) check-spares check-spares-fails
 	$(MAKE) metal-fix-rehearsal metal-fix-fails
@@ -339,7 +393,7 @@ signoff: gds
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
 	$(MAKE) clock-report clock-report-fails finish-skew-fails
 	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report
-	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin
+	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin memory-test-power
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_grade.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT)
 
@@ -394,6 +448,47 @@ release-1.0-cases-fails: $(MODEL_CASES)/done
 	@grep -q '^FAIL delay/words.hex: missing' $(BAD_CASES)/missing.log || { cat $(BAD_CASES)/missing.log; exit 1; }
 	@grep -h '^FAIL' $(BAD_CASES)/changed.log $(BAD_CASES)/missing.log
 	@echo "compare_cases.py rejects both altered copies, as it must"
+
+# every file of the release 3.0 cases, taken from its commit, against the regenerated cases
+# The script lists each file that release 4.0 changes with its reason and fails on any other change or a missing
+# file. The memory test's cases are new in release 4.0 and have nothing to be compared with.
+RELEASE_3.0 = 18826ac
+RELEASE_3.0_CASES = $(BUILD)/release_3.0_cases
+BAD_RELEASE_CASES = $(MODEL_CASES)/bad_release_3.0
+
+.PHONY: release-3.0-cases release-3.0-cases-fails
+$(RELEASE_3.0_CASES)/done:
+	rm -rf $(RELEASE_3.0_CASES)
+	mkdir -p $(RELEASE_3.0_CASES)
+	git archive $(RELEASE_3.0) tests/cases | tar -x -C $(RELEASE_3.0_CASES) --strip-components=2
+	touch $@
+
+release-3.0-cases: $(MODEL_CASES)/done $(RELEASE_3.0_CASES)/done
+	python3 scripts/compare_release_cases.py $(MODEL_CASES)/out --reference $(RELEASE_3.0_CASES)
+
+# the comparison must reject a changed locked file, a read list changed beyond the moved address, and a missing file
+release-3.0-cases-fails: $(MODEL_CASES)/done $(RELEASE_3.0_CASES)/done
+	rm -rf $(BAD_RELEASE_CASES)
+	mkdir -p $(BAD_RELEASE_CASES)
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_CASES)/locked
+	sed -i '2s/^\(..\)./\1f/' $(BAD_RELEASE_CASES)/locked/axi_protocol/axi.hex
+	@! cmp -s $(MODEL_CASES)/out/axi_protocol/axi.hex $(BAD_RELEASE_CASES)/locked/axi_protocol/axi.hex || { echo "no record to change"; exit 1; }
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/locked --reference $(RELEASE_3.0_CASES) > $(BAD_RELEASE_CASES)/locked.log 2>&1; then \
+	    echo "compare_release_cases.py passed a changed locked file"; exit 1; fi
+	@grep -q '^FAIL axi_protocol/axi.hex: changed' $(BAD_RELEASE_CASES)/locked.log || { cat $(BAD_RELEASE_CASES)/locked.log; exit 1; }
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_CASES)/reads
+	sed -i '0,/34$$/s/..34$$/0134/' $(BAD_RELEASE_CASES)/reads/mixed/reads.hex
+	@! cmp -s $(MODEL_CASES)/out/mixed/reads.hex $(BAD_RELEASE_CASES)/reads/mixed/reads.hex || { echo "no read to change"; exit 1; }
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/reads --reference $(RELEASE_3.0_CASES) > $(BAD_RELEASE_CASES)/reads.log 2>&1; then \
+	    echo "compare_release_cases.py passed a read changed beyond its address"; exit 1; fi
+	@grep -q '^FAIL mixed/reads.hex: record .*a field other than the address changed' $(BAD_RELEASE_CASES)/reads.log || { cat $(BAD_RELEASE_CASES)/reads.log; exit 1; }
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_CASES)/missing
+	rm $(BAD_RELEASE_CASES)/missing/sync/stim.hex
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/missing --reference $(RELEASE_3.0_CASES) > $(BAD_RELEASE_CASES)/missing.log 2>&1; then \
+	    echo "compare_release_cases.py passed a missing file"; exit 1; fi
+	@grep -q '^FAIL sync/stim.hex: missing' $(BAD_RELEASE_CASES)/missing.log || { cat $(BAD_RELEASE_CASES)/missing.log; exit 1; }
+	@grep -h '^FAIL' $(BAD_RELEASE_CASES)/locked.log $(BAD_RELEASE_CASES)/reads.log $(BAD_RELEASE_CASES)/missing.log
+	@echo "compare_release_cases.py rejects the three altered copies, as it must"
 
 # hand-off views for the top level
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
@@ -516,6 +611,30 @@ margin: $(HANDOFF_DIR)/pzr.v $(HANDOFF_DIR)/pzr_slow.spef $(HANDOFF_DIR)/pzr_fun
 	        sta -no_init -exit scripts/margin.tcl > $(MARGIN_DIR)/margin.log 2>&1 || { tail -n 20 $(MARGIN_DIR)/margin.log; exit 1; }; \
 	    grep ' slack ' $(MARGIN_DIR)/margin.log >> $(MARGIN_DIR)/margin.txt; done; done
 	@cat $(MARGIN_DIR)/margin.txt
+
+# power of a memory test run against traffic alone, on the routed netlist at the typical corner with the
+# hand-off parasitics: a flow estimate, beside sign-off's figure for the workload
+POWER_DIR = $(BUILD)/power
+
+.PHONY: memory-test-power
+memory-test-power: $(HANDOFF_DIR)/pzr.v $(HANDOFF_DIR)/pzr_slow.spef tests/power/power_tb.sv \
+        scripts/memory_test_power.tcl scripts/vcd_wires.py
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/power.txt
+	@for window in traffic memory_test; do for mode in func grade_func; do \
+	    half=$$(case $$mode in grade_func) echo 3.78030;; *) echo 4.15835;; esac); \
+	    $(POWER_SIM) $(HANDOFF_DIR)/pzr.v tests/power/power_tb.sv +vcd=$(POWER_DIR)/$$window.vcd +core_half_ns=$$half \
+	        $$( [ $$window = memory_test ] && echo +memory_test ) > $(POWER_DIR)/$${window}_$${mode}_sim.log 2>&1 \
+	        && grep -q '^power-sim PASS' $(POWER_DIR)/$${window}_$${mode}_sim.log \
+	        || { tail -n 20 $(POWER_DIR)/$${window}_$${mode}_sim.log; exit 1; }; \
+	    python3 scripts/vcd_wires.py $(POWER_DIR)/$$window.vcd $(POWER_DIR)/$${window}_wires.vcd && rm $(POWER_DIR)/$$window.vcd; \
+	    POWER_LABEL="$$window $$mode" POWER_NETLIST=$(HANDOFF_DIR)/pzr.v POWER_SDC=$(HANDOFF_DIR)/pzr_$$mode.sdc \
+	        POWER_SPEF=$(HANDOFF_DIR)/pzr_slow.spef POWER_VCD=$(POWER_DIR)/$${window}_wires.vcd \
+	        sta -no_init -exit scripts/memory_test_power.tcl > $(POWER_DIR)/$${window}_$$mode.log 2>&1 \
+	        || { tail -n 20 $(POWER_DIR)/$${window}_$$mode.log; exit 1; }; \
+	    grep ' flow estimate$$' $(POWER_DIR)/$${window}_$$mode.log >> $(POWER_DIR)/power.txt; \
+	    rm $(POWER_DIR)/$${window}_wires.vcd; done; done
+	@cat $(POWER_DIR)/power.txt
 
 # the GDS read-back must reject a renamed top cell, a missing and a moved pin label, a wire and a cell in the
 # keep-out, and a wider outline

@@ -33,6 +33,30 @@ proc fail {topic message} {
     incr failures
 }
 proc pass {topic message} { puts "ok   $topic: $message" }
+
+# a miss listed in signoff/pending under the project's own key is reported and counted apart, and a listed key
+# whose item passes is a failure, so that the row is removed once the target is met
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending_keys {}
+if {[file exists $pending_file]} {
+    set listing [open $pending_file]
+    foreach line [split [read $listing] "\n"] {
+        if {[regexp {^(\S+)\s+\S} $line -> key] && [string first : $key] < 0} { lappend pending_keys $key }
+    }
+    close $listing
+}
+set pending_seen {}
+set pending_count 0
+proc miss {topic key message} {
+    global pending_keys pending_seen pending_count
+    if {$key in $pending_keys} {
+        puts "PENDING $topic: $message (signoff/pending: $key)"
+        lappend pending_seen $key
+        incr pending_count
+    } else {
+        fail $topic $message
+    }
+}
 proc um {value} { expr {$value / $::dbu} }
 proc box_layers {box} {
     if {![$box isVia]} { return [[$box getTechLayer] getName] }
@@ -173,7 +197,7 @@ if {![regexp -line {^area (\S+)$} $text -> synth_area]} {
     set text [format "start %.1f%% (synthesized cells %.0f of %.0f um2 free, die %.2f x %.2f um)" \
         [expr {100 * $ratio}] $cell_area $start_free $die_width $die_height]
     if {abs($ratio - $start_utilization) > $start_tolerance} {
-        fail utilization "$text, not [expr {100 * $start_utilization}]%"
+        miss utilization floorplan-start-utilization "$text, not [expr {100 * $start_utilization}]%"
     } else {
         pass utilization $text
     }
@@ -378,8 +402,13 @@ if {$chained != [llength $scan_flops]} {
     pass scan "every one of $chained scan flops in a chain"
 }
 
+foreach key $pending_keys {
+    if {[string match floorplan-* $key] && $key ni $pending_seen} {
+        fail pending "signoff/pending lists $key, whose item passes"
+    }
+}
 if {$failures} {
     puts "floorplan check: $failures failures"
     exit 1
 }
-puts "floorplan check: passed"
+puts [expr {$pending_count ? "floorplan check: passed, with $pending_count listed miss" : "floorplan check: passed"}]
