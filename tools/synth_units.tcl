@@ -41,7 +41,9 @@ set units {
     pairing        {u_pairing}
     classifier     {u_classifier}
     axi_and_config {u_axi_regs u_core_config u_core_status}
-    memory_test    {u_memory_test u_test_x u_test_y}
+    memory_test    {u_memory_test}
+    test_x         {u_test_x}
+    test_y         {u_test_y}
 }
 
 set registers {}
