@@ -46,6 +46,7 @@ proc read_leads {bank} {
 # A register that is still early behind its delay cell gets the next larger cell in its place, so that each read
 # register waits behind one cell and never behind a stack.
 set read_clock_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set read_clock_loads 4
 
 proc delay_read_clocks {margin} {
     global read_clock_cells
@@ -66,8 +67,15 @@ proc delay_read_clocks {margin} {
                 }
                 replace_cell [get_cells [$driver getName]] [lindex $read_clock_cells [expr {$step + 1}]]
             } else {
-                insert_buffer -buffer_cell [lindex $read_clock_cells 0] -load_pins [get_pins $pins] \
-                    -buffer_name read_clock -net_name read_clock
+                # a delay cell drives at most four clock pins, since its weak output gave seven pins a slew of 163 ps
+                # at the typical corner, over sign-off's 150 ps for a clock pin
+                for {set first 0} {$first < [llength $pins]} {incr first $::read_clock_loads} {
+                    set chunk [lrange $pins $first [expr {$first + $::read_clock_loads - 1}]]
+                    insert_buffer -buffer_cell [lindex $read_clock_cells 0] -load_pins [get_pins $chunk] \
+                        -buffer_name read_clock -net_name read_clock
+                    incr changed
+                }
+                continue
             }
             incr changed
         }

@@ -15,17 +15,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_dr
 # Data paths came out about 6% slower extracted than on the global routes' estimate, and read registers up to 90 ps
 # earlier against their banks, so both are repaired once more. The nets whose pins changed or moved lose their wires
 # and are routed again. The setup margin covers the nets routed anew, which this round can only estimate.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-        }]]
-    }
-    return $pins
-}
+source [file dirname [info script]]/net_pins.tcl
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_route.first.spef
@@ -33,7 +23,7 @@ read_spef $build/9_route.first.spef
 set before [net_pins]
 global_route -start_incremental
 source [file dirname [info script]]/bank_clocks.tcl
-puts "route: [delay_read_clocks 0.05] delay cells placed or enlarged ahead of read registers"
+puts "route: [delay_read_clocks 0.08] delay cells placed or enlarged ahead of read registers"
 # the core tree balanced once more on the extracted wires, which leave some leaves up to 40 ps earlier than the
 # global routes did; the new buffers' nets are routed with the rest below
 source [file dirname [info script]]/clock_balance.tcl
