@@ -40,8 +40,9 @@ $(eval $(call pnr_stage,5_stitch,scan_stitch.tcl,4_spares))
 $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl tools/tree_hook.tcl))
-$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl))
-$(eval $(call pnr_stage,10_final,finish.tcl,9_route,flow/bank_clocks.tcl))
+$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl))
+$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/port_padding.tcl flow/net_pins.tcl))
+$(eval $(call pnr_stage,10_final,finish.tcl,9_eco,flow/bank_clocks.tcl))
 
 .PHONY: floorplan place
 floorplan: $(PNR_DIR)/3_grid.odb
@@ -63,7 +64,7 @@ check-floorplan-product: $(PNR_DIR)/6_placed.odb
 # utilization of the channels and columns at each stage from placement to the routed design, as the floorplan check
 # counts it; its bound applies to the placed design, so the later stages are reported, not judged. Global routing
 # accepts no overflow in this flow (no stage allows congestion), so every stage that ends has none.
-CHANNEL_STAGES = 6_placed 7_cts 8_grt 9_route 10_final
+CHANNEL_STAGES = 6_placed 7_cts 8_grt 9_route 9_eco 10_final
 
 .PHONY: channel-report
 channel-report: $(PNR_DIR)/10_final.odb
@@ -254,10 +255,10 @@ clock-report-fails: $(PNR_DIR)/10_final.odb
 BAD_SKEW = $(PNR_DIR)/bad_skew
 
 .PHONY: finish-skew-fails
-finish-skew-fails: $(PNR_DIR)/9_route.odb
+finish-skew-fails: $(PNR_DIR)/9_eco.odb
 	@rm -rf $(BAD_SKEW)
 	@mkdir -p $(BAD_SKEW)
-	GOOD_DB=$(PNR_DIR)/9_route.odb BAD_DB=$(BAD_SKEW)/9_route.odb $(PNR) tests/cases/bad_skew.tcl > $(BAD_SKEW)/make.log 2>&1 \
+	GOOD_DB=$(PNR_DIR)/9_eco.odb BAD_DB=$(BAD_SKEW)/9_eco.odb $(PNR) tests/cases/bad_skew.tcl > $(BAD_SKEW)/make.log 2>&1 \
 	    || { tail -n 20 $(BAD_SKEW)/make.log; exit 1; }
 	@if PNR_DIR=$(BAD_SKEW) $(PNR) flow/finish.tcl > $(BAD_SKEW)/finish.log 2>&1; then \
 	    echo "the finish stage passed a core tree with a delayed register"; exit 1; fi

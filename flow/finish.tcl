@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_corners
-read_db $build/9_route.odb
+read_db $build/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(PNR_FUNC_SDC)
 source $platform/setRC.tcl

@@ -1,0 +1,99 @@
+source [file dirname [info script]]/setup.tcl
+
+# ECO on the routed database: the last setup misses that the route stage's repair leaves, each fixed by the smallest
+# change that its cause allows, and only the touched nets routed again
+#   - a reset or scan output port whose buffer a hold repair grew into a delay cell, while the port keeps more hold
+#     than its margin: the cell steps down the padding ladder as long as both corners keep the port's hold margin
+#   - read registers clocked less than 0.05 ns after their bank: one more delay cell ahead of their clock pins, as
+#     the route stage gives them
+#   - reset and scan ports under their hold margin: padded as in the route stage, since the ports are timed from the
+#     mean arrival of the core tree, which the read registers' delay cells move
+read_corners
+read_db $build/9_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(PNR_FUNC_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+source [file dirname [info script]]/net_pins.tcl
+source [file dirname [info script]]/port_padding.tcl
+source [file dirname [info script]]/bank_clocks.tcl
+
+
+proc worst_setup {port} {
+    set options [expr {[get_property $port direction] eq "input" ? [list -from $port] : [list -to $port]}]
+    set path [lindex [find_timing_paths {*}$options -path_delay max -scene slow -sort_by_slack] 0]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+
+# the cell that drives an output port, wherever its input comes from
+proc port_driver {port} {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# an output port that misses setup behind a delay cell steps the cell down the ladder while its hold margin holds
+proc trim_ports {} {
+    set changes {}
+    foreach port [get_ports $::padded_port_names] {
+        if {[get_property $port direction] ne "output" || [set setup [worst_setup $port]] >= 0} continue
+        set inst [port_driver $port]
+        if {$inst eq ""} { error "[get_full_name $port] has no driver" }
+        set index [lsearch -exact $::port_padding_ladder [[$inst getMaster] getName]]
+        set first [[$inst getMaster] getName]
+        release_ports
+        while {$index > 0 && $setup < 0} {
+            set master [[$inst getMaster] getName]
+            replace_cell [get_cells [$inst getName]] [lindex $::port_padding_ladder [expr {$index - 1}]]
+            if {[port_hold_slack $port] < $::port_hold_margin} {
+                replace_cell [get_cells [$inst getName]] $master
+                break
+            }
+            incr index -1
+            set setup [worst_setup $port]
+        }
+        hold_ports_out
+        lappend changes [format "%s: %s %s to %s, setup %.3f ns, hold %.3f ns" [get_full_name $port] [$inst getName] \
+            $first [[$inst getMaster] getName] $setup [port_hold_slack $port]]
+    }
+    return $changes
+}
+
+# one round on extracted wires: the constraints are read again after the extraction, because they time the ports
+# from the register nearest the core tree's mean arrival, which the read registers' delay cells can change
+proc eco_round {round} {
+    global build platform block
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/9_eco.$round.spef
+    read_spef $build/9_eco.$round.spef
+    read_sdc $::env(PNR_FUNC_SDC)
+    set before [net_pins]
+    global_route -start_incremental
+    set changes [list "read registers: [delay_read_clocks 0.05] delay cells placed or enlarged"]
+    lappend changes "port padding: [pad_ports] changes"
+    lappend changes {*}[trim_ports]
+    detailed_placement
+    check_placement -verbose
+    set touched 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+    foreach line $changes { puts "eco round $round: $line" }
+    puts "eco round $round: $touched nets routed again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_eco.drc.rpt -verbose 1
+    global_connect
+}
+
+# the second round sees the first round's cells on their extracted wires
+eco_round 1
+eco_round 2
+
+save_stage 9_eco
