@@ -21,6 +21,9 @@ detailed_route -check_only -output_drc $build/10_final.drc.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/10_final.spef
 read_spef $build/10_final.spef
+# the constraints again, on the extracted wires: they time the ports from the register nearest the core tree's mean
+# arrival, and sign-off finds that register with its own extraction
+read_sdc $::env(PNR_FUNC_SDC)
 
 proc slack_lines {mode} {
     set lines {}
