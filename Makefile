@@ -723,6 +723,13 @@ runs/release_3.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	cp $(PNR_DIR)/release_3.0.png $@
 
+# the release 4.0 layout with its spares and the memory test's named cells (its flip-flops and the cells that
+# keep their names)
+runs/release_4.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/release_4.0.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark u_memory_test. u_test_x. u_test_y.
+	cp $(PNR_DIR)/release_4.0.png $@
+
 
 # metal fix on a routed layout
 # A metal fix reconnects spare cells in a stage of its own, which lists the nets whose pins it changed in

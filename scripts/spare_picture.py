@@ -11,6 +11,8 @@ parser.add_argument('width', type=int)
 parser.add_argument('out_path')
 parser.add_argument('lef_paths', nargs='+')
 parser.add_argument('--used', help='spare list whose used spares are marked in red, with a legend')
+parser.add_argument('--mark', nargs='+', default=[], help='name prefixes of cells marked in cyan as the memory test, '
+                    'with a legend')
 arguments = parser.parse_args()
 def_path, width, out_path = arguments.def_path, arguments.width, arguments.out_path
 
@@ -77,6 +79,11 @@ if arguments.used:
     if listed != placed:
         sys.exit(f'spare_picture: {arguments.used} lists {len(listed)} spares, {def_path} places {len(placed)} '
                  f'({len(listed ^ placed)} differ)')
+marked = [cell for cell in cells if any(cell[0].startswith(prefix) for prefix in arguments.mark)]
+if arguments.mark and not marked:
+    sys.exit(f'spare_picture: no cell named {" or ".join(arguments.mark)} in {def_path}')
+for cell in marked:
+    fill(*cell, b'\x30\xd8\xe8', pad=1)
 for cell in spares:
     if cell[0] not in used:
         fill(*cell, b'\xff\xb0\x20', pad=1)
@@ -92,6 +99,8 @@ glyphs = {
     'l': '.##....#....#....#....#....#...###......', 'n': '..........####.#...##...##...##...#.....',
     'p': '..........####.#...##...#####.#....#....', 'r': '..........#.##.##..##....#....#.........',
     's': '...........#####.....###.....#####......', 'u': '..........#...##...##...##..##.##.#.....',
+    'm': '..........##.#.#.#.##.#.##.#.##.#.#.....', 'o': '...........###.#...##...##...#.###......',
+    't': '.#....#...####..#....#....#..#..##......', 'y': '..........#...##...##...#.####....#.###.',
     ' ': '.' * 40,
 }
 
@@ -101,15 +110,19 @@ def dot(column, row, colour):
         pixels[3 * (row * width + column):3 * (row * width + column) + 3] = colour
 
 
-if arguments.used:
+if arguments.used or arguments.mark:
     scale, gap = 2, 6
     strip = 8 * scale + 2 * gap
     pixels += bytearray(b'\x18\x18\x18' * width * strip)
     height += strip
     column = gap
     top = height - strip + gap
-    for label, colour in (('banks', b'\x4a\x5a\x8a'), ('cells', b'\x70\x70\x70'),
-                          ('spares', b'\xff\xb0\x20'), ('spares in use', b'\xff\x20\x20')):
+    legend = [('banks', b'\x4a\x5a\x8a'), ('cells', b'\x70\x70\x70'), ('spares', b'\xff\xb0\x20')]
+    if arguments.used:
+        legend.append(('spares in use', b'\xff\x20\x20'))
+    if arguments.mark:
+        legend.append(('memory test', b'\x30\xd8\xe8'))
+    for label, colour in legend:
         for row in range(top + 2 * scale, top + 7 * scale):
             for swatch in range(column, column + 5 * scale):
                 dot(swatch, row, colour)
@@ -136,4 +149,5 @@ with open(out_path, 'wb') as out:
     out.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)))
     out.write(chunk(b'IDAT', zlib.compress(raw, 9)))
     out.write(chunk(b'IEND', b''))
-print(f'picture: {len(spares)} spares of {len(cells)} cells marked, {len(used)} of them in use, in {out_path}')
+print(f'picture: {len(spares)} spares of {len(cells)} cells marked, {len(used)} of them in use, '
+      f'{len(marked)} memory test cells, in {out_path}')
