@@ -76,6 +76,15 @@ channel-report: $(PNR_DIR)/10_final.odb
 	    test $$(grep -c "^$$stage " $(PNR_DIR)/channels.txt) -eq 4 || { tail -n 20 $(PNR_DIR)/channels_$$stage.log; exit 1; }; done
 	@cat $(PNR_DIR)/channels.txt
 
+# the hold padding of the banks' broadcast inputs on the routed design: delay cells on the trunk of each broadcast
+# net (ahead of all its bank pins) and on its branches; a report
+.PHONY: bank-roots
+bank-roots: $(PNR_DIR)/10_final.odb
+	CHECK_DEF=$(PNR_DIR)/10_final.def openroad -no_init -threads $(PNR_THREADS) -exit scripts/bank_roots.tcl \
+	    > $(PNR_DIR)/bank_roots.log 2>&1 || { tail -n 20 $(PNR_DIR)/bank_roots.log; exit 1; }
+	@grep '^bank roots:' $(PNR_DIR)/bank_roots.log > $(PNR_DIR)/bank_roots.txt
+	@cat $(PNR_DIR)/bank_roots.txt
+
 # the check must reject a design with one bank turned the wrong way
 check-floorplan-fails: $(PNR_DIR)/6_placed.odb
 	@mkdir -p $(PNR_DIR)/bad_macro
@@ -393,7 +402,7 @@ signoff: gds
 	$(MAKE) reset-sim reset-sim-fails
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
 	$(MAKE) clock-report clock-report-fails finish-skew-fails
-	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report
+	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report bank-roots
 	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin memory-test-power
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_grade.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT)
