@@ -480,6 +480,7 @@ module pzr #(
         .s_axi_rready     (s_axi_rready),
         .s_axi_rdata      (s_axi_rdata),
         .s_axi_rresp      (s_axi_rresp),
+        .core_rst         (core_rst),
         .commit_ack       (commit_ack),
         .start_ack        (start_ack),
         .start_okay       (start_okay),

@@ -20,6 +20,7 @@ module pzr_axi_regs (
     input  wire        s_axi_rready,
     output reg  [31:0] s_axi_rdata,
     output reg  [1:0]  s_axi_rresp,
+    input  wire        core_rst,
     input  wire        commit_ack,
     input  wire        start_ack,
     input  wire        start_okay,
@@ -39,7 +40,7 @@ module pzr_axi_regs (
     output reg  [6:0]  stage_delay,
     output reg  [7:0]  stage_link_mask,
     output reg         commit_req,
-    output reg         start_req,
+    output wire        start_req,
     output reg         sync_error_clear
 );
 
@@ -50,6 +51,15 @@ module pzr_axi_regs (
 
     // readies drop at the edge that first samples the reset port low
     wire run = rst_n & rst_q;
+
+    // START request
+    // The core sees a START only while the request is armed: a write address handshake since the last core reset
+    // arms it, and a core reset disarms it. A core reset that precedes the first AXI reset thus takes no request
+    // from the unreset AXI registers, and a request that a core reset disarms is answered SLVERR here.
+    reg start_held;
+    reg start_armed;
+
+    assign start_req = start_held & start_armed;
 
     // handshakes
     wire hs_aw = s_axi_awvalid & s_axi_awready;
@@ -107,7 +117,7 @@ module pzr_axi_regs (
     wire commit = do_write & (write_index_q == 6'd0) & write_strb_q[0] & write_data_q[0];
     wire start = do_write & (write_index_q == 6'd10) & write_strb_q[0] & write_data_q[0];
     wire release_commit = commit_req & commit_ack;
-    wire release_start = start_req & start_ack;
+    wire release_start = start_held & (start_ack | ~start_armed);
     wire plain_write = do_write & ~commit & ~start;
 
     wire write_low = write_strb_q[0];
@@ -126,7 +136,7 @@ module pzr_axi_regs (
     wire w_full_next = (w_full_q | hs_w) & ~do_write;
     wire bvalid_next = (s_axi_bvalid & ~hs_b) | plain_write | release_commit | release_start;
     wire commit_next = (commit_req & ~commit_ack) | commit;
-    wire start_next = (start_req & ~start_ack) | start;
+    wire start_next = (start_held & ~release_start) | start;
     wire write_held = bvalid_next | commit_next | start_next;
     wire rvalid_next = (s_axi_rvalid & ~hs_r) | hs_ar;
 
@@ -141,7 +151,8 @@ module pzr_axi_regs (
             s_axi_arready <= 1'b0;
             s_axi_rvalid <= 1'b0;
             commit_req <= 1'b0;
-            start_req <= 1'b0;
+            start_held <= 1'b0;
+            start_armed <= 1'b0;
             sync_error_clear <= 1'b0;
         end else begin
             aw_full_q <= aw_full_next;
@@ -152,7 +163,8 @@ module pzr_axi_regs (
             s_axi_arready <= run & ~rvalid_next;
             s_axi_rvalid <= rvalid_next;
             commit_req <= commit_next;
-            start_req <= start_next;
+            start_held <= start_next;
+            start_armed <= ~core_rst & (start_armed | hs_aw);
             sync_error_clear <= we_status & write_low & write_data_q[0];
 
             if (plain_write)
@@ -160,7 +172,7 @@ module pzr_axi_regs (
             else if (release_commit)
                 s_axi_bresp <= RESP_OKAY;
             else if (release_start)
-                s_axi_bresp <= start_okay ? RESP_OKAY : RESP_SLVERR;
+                s_axi_bresp <= start_ack & start_okay ? RESP_OKAY : RESP_SLVERR;
         end
     end
 
