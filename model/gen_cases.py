@@ -1691,11 +1691,20 @@ def bist_reads(model, addr):
 
 
 def expect_answers(answers):
-    """the START answers of the case, in order"""
+    """the core's answers to the START requests it sees, in order"""
     def check(model):
         got = [e[2] for e in model.events if e[0] == "start"]
         if got != answers:
             raise RuntimeError(f"START answers {got}, {answers} expected")
+    return check
+
+
+def expect_responses(responses):
+    """the START responses of the case, in order, as the AXI port gives them"""
+    def check(model):
+        got = [e[2] for e in model.events if e[0] == "start_resp"]
+        if got != responses:
+            raise RuntimeError(f"START responses {got}, {responses} expected")
     return check
 
 
@@ -1851,11 +1860,11 @@ def run_bist_reset(seed=27):
     b.write(BIST_CONTROL, 1, last // 2 - 5)
     b.read_at(BIST_STATUS, first + 7 | 1)
 
-    # START at the first edge after the reset, taken at last + 1, with a read and a write in that cycle
-    b.write(BIST_CONTROL, 1, last // 2 - 1)
-    b.read_at(BIST_STATUS, last + 1)
-    b.read_at(STATUS, last + 5)
-    again = last + 1
+    # START at the first AXI edge after the reset, the first at which its address handshake arms a request again,
+    # with a read of the status at the edge after the core takes it
+    again = b.run_test((last + 2) // 2)
+    b.read_at(BIST_STATUS, again | 1)
+    b.read_at(STATUS, (again + 4) | 1)
     done = again + BIST_DONE
     b.read_at(BIST_STATUS, again + 5000)
     b.read_at(BIST_STATUS, done)
@@ -1886,7 +1895,9 @@ def run_bist_reset(seed=27):
         runs = [e[1] for e in model.events if e[0] == "bist_start"]
         if len(aborts) != 1 or runs != [start, again]:
             raise RuntimeError(f"runs taken at {runs}, aborted at {aborts}")
-    b.checks += [check, expect_answers([OKAY, SLVERR, OKAY, SLVERR]), expect_result(0), expect_apart(),
+    # the START whose address arrives in the reset is disarmed by it and answered by the AXI side
+    b.checks += [check, expect_answers([OKAY, OKAY, SLVERR]), expect_responses([OKAY, SLVERR, OKAY, SLVERR]),
+                 expect_result(0), expect_apart(),
                  expect_faults(b, ["start_in_reset_okay"])]
     return b
 

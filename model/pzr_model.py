@@ -518,6 +518,7 @@ class AxiState:
     commit_wait: int = 0
     commit_req: int = 0
     start_req: int = 0
+    start_armed: int = 0
 
 
 @dataclass
@@ -610,7 +611,8 @@ class PzrModel:
             staging = Config.from_registers(axi.regs)
             staging_log.append(staging)
             req_seen = axi.commit_req
-            start_seen = axi.start_req
+            # the core sees a START only while an address handshake since the last core reset arms it
+            start_seen = axi.start_req and axi.start_armed
             nxt = replace(core)
 
             # axi edge
@@ -993,7 +995,7 @@ class PzrModel:
             nxt.aw_addr = nxt.w_data = nxt.w_strb = 0
             nxt.awready = nxt.wready = nxt.bvalid = nxt.arready = nxt.rvalid = 0
             nxt.bresp = nxt.rresp = nxt.rdata = 0
-            nxt.commit_wait = nxt.commit_req = nxt.start_req = 0
+            nxt.commit_wait = nxt.commit_req = nxt.start_req = nxt.start_armed = 0
             for key in ("awvalid", "wvalid", "arvalid"):
                 if drive[key]:
                     self.events.append(("valid_in_reset", j, key))
@@ -1038,10 +1040,11 @@ class PzrModel:
         if release:
             nxt.bresp = OKAY
             self.events.append(("release", j))
-        answer = axi.start_req and core.start_answer
+        # a request that a core reset has disarmed is answered here, since the core no longer sees it
+        answer = axi.start_req and (core.start_answer or not axi.start_armed)
         if answer:
-            nxt.bresp = core.start_resp
-            self.events.append(("start_resp", j, core.start_resp))
+            nxt.bresp = core.start_resp if core.start_answer else SLVERR
+            self.events.append(("start_resp", j, nxt.bresp))
         if hs["aw"]:
             nxt.aw_addr = drive["awaddr"]
         if hs["w"]:
@@ -1053,6 +1056,7 @@ class PzrModel:
         nxt.commit_wait = int((axi.commit_wait and not ack_seen) or (do_write and commit))
         nxt.commit_req = int((axi.commit_req and not release) or (do_write and commit))
         nxt.start_req = int((axi.start_req and not answer) or (do_write and start))
+        nxt.start_armed = int(core.rst_q and (axi.start_armed or hs["aw"]))
         if do_write and commit:
             self.events.append(("commit_req", j))
         if do_write and start:

@@ -603,7 +603,9 @@ class MemoryTestCycles(unittest.TestCase):
         b.write(gen_cases.BIST_CONTROL, 1, second // 2 - 1)
         b.idle(40)
         model = b.finish()
-        self.assertEqual([e[2] for e in model.events if e[0] == "start"], [OKAY, SLVERR, SLVERR])
+        # the START written in the reset is disarmed by it and answered by the AXI side; the core answers the other
+        self.assertEqual([e[2] for e in model.events if e[0] == "start"], [OKAY, SLVERR])
+        self.assertEqual([e[2] for e in model.events if e[0] == "start_resp"], [OKAY, SLVERR, SLVERR])
         self.assertEqual([e[1] for e in model.events if e[0] == "bist_abort"], [first + 1])
         self.assertEqual([e[3] & 1 for e in model.events if e[0] == "read"], [1, 0])
         # the test acts at the reset edge, the function writes from the edge after
@@ -611,7 +613,7 @@ class MemoryTestCycles(unittest.TestCase):
         self.assertEqual(model.ports[first + 1], (299, None))
         self.assertEqual(model.ports[first + 2], (0, 256))
         faulty = PzrModel(faults=["start_in_reset_okay"]).run(b.cycles, b.writes, b.reads)
-        self.assertEqual([e[2] for e in faulty.events if e[0] == "start"], [OKAY, OKAY, OKAY])
+        self.assertEqual([e[2] for e in faulty.events if e[0] == "start"], [OKAY, OKAY])
         self.assertEqual(len([e for e in faulty.events if e[0] == "bist_start"]), 1)
 
     def test_b4_ports_apart_through_core_resets(self):
