@@ -465,7 +465,9 @@ the channels with the test's cells.
      - serious
      - The specification derives each channel's share in compact forms (one gate a written bit, two reductions of
        each parity class a read word), keeps the hold padding on the nets that drive the bank pins and pads a
-       broadcast net at its root. With less than a point left, three spare clusters of each channel are removed.
+       broadcast net at its root. With less than a point left, three spare clusters of each channel are removed and
+       the seven left are re-spaced along it, since at their old places they stood up to 153 um from the cells they
+       serve.
      - the floorplan check on each placed design; ``make channel-report`` at each stage; ``make check-spares``
    * - B4
      - The read address register has no reset. With ``d`` = 0 and ``core_rst_n`` sampled low while the write
@@ -481,3 +483,26 @@ the channels with the test's cells.
      - START is a request answered by the core: OKAY when taken, SLVERR when a run is busy or the core is in
        reset. The procedure polls with a time limit.
      - ``bist_reset`` and ``bist_start``: START during a core reset, at its edge and while busy
+
+One more fault of release 4.0 was found after the review, by the reset simulation of the routed netlist, and is
+listed here with its fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B6
+     - With the core reset released before the AXI port is first reset, the AXI registers hold no defined state, and
+       the memory test takes ``start_req`` as it finds it: the four-state simulation of the routed netlist reads
+       BIST_STATUS, BIST_FAIL and ``trig_valid`` unknown after both resets, and on silicon a run could start by
+       itself. The RTL simulation passes, since an unknown condition takes the ``else`` branch there.
+     - minor
+     - START is armed by a write address handshake and disarmed by a core reset, in the AXI registers; the core sees
+       the request only while it is armed, and a disarmed request is answered SLVERR by the AXI side.
+     - ``make reset-sim`` on the routed netlist (core reset first); ``bist_reset`` (a START whose address comes in a
+       core reset)

@@ -178,6 +178,13 @@ START
    in reset there, which includes a START performed at the ``axi_clk`` edge at which ``core_rst_n`` is sampled low. A
    write to BIST_CONTROL without bit 0 or without ``s_axi_wstrb[0]`` is an ordinary write with OKAY and no effect.
 
+   The core sees a START only while it is armed. A write address handshake arms it, and every ``axi_clk`` edge at
+   which the registered core reset is active disarms it. A START whose address handshake came before a core reset
+   or during it, and which the core has not yet answered, is therefore answered SLVERR by the AXI registers at the
+   next ``axi_clk`` edge, with no run. A START whose address handshake comes at the first ``axi_clk`` edge after the
+   reset, or later, is taken as usual. This keeps a core reset released before the first AXI reset from taking a
+   request out of the AXI registers' unreset state.
+
 Status
    BIST_STATUS and BIST_FAIL are core registers, read like TRIG_COUNT with their values after the core edge before the
    read's address handshake. ``busy`` reads 1 from ``S`` until the done edge ``S + 10,256``, where ``done`` rises.
@@ -190,6 +197,8 @@ Case                                                Outcome
 START while a run is busy                           SLVERR; the run goes on and its result is kept
 START during a core reset, or performed at the      SLVERR; no run
 ``axi_clk`` edge that samples ``core_rst_n`` low
+START whose address handshake came before or        SLVERR from the AXI registers; no run
+during a core reset, not yet answered by the core
 core reset at or after ``S``                        the run stops and its result clears; ``done`` stays 0
 AXI reset while START waits for its response        the response is dropped; a run taken goes on
 AXI reset during a run                              the run goes on; its result is readable after the reset

@@ -508,7 +508,11 @@ Core reset
    With ``core_rst_n`` sampled low at edge ``k``, the core logic resets at ``k + 1`` as before. The run stops: the
    banks see at most one more test edge, at ``k + 1``, and the function drives them from ``k + 2``. ``busy``,
    ``done``, the fail bits and BIST_FAIL read 0 from ``k + 1``. The read address register resets to 256 and the write
-   pointer to 0, so the two ports address different words at every edge of a reset and after it.
+   pointer to 0, so the two ports address different words at every edge of a reset and after it. The core reset also
+   disarms START in the AXI registers, so that a START whose address arrived before the reset ended is answered
+   SLVERR there and never reaches the core; a START needs an address handshake after the reset (*Warkworth-PZR
+   interface*, section *Memory test*). Without this, a core reset released before the first AXI reset could take a
+   request from the AXI registers' unreset state and start a run.
 
 AXI reset
    A run goes on, and its result stays readable once the AXI port is out of reset. A START waiting for its response
@@ -567,9 +571,15 @@ total                                                      295     4,968
 =========================================================  ======  ==========
 
 Added to the placed figures of release 3.0, this gives 74.8% in the X channel and 73.9% in the Y channel, less than
-one point under the bound. Three spare clusters of each channel are therefore removed, seven of its ten staying at
-their places, which frees 1,344 um2 a channel and gives about 73.7% and 72.8%. The spare check measures their reach
-again against its 150 um. The reserve beside the AXI registers is untouched.
+one point under the bound. Three spare clusters of each channel are therefore removed, which frees 1,344 um2 a channel
+and gives about 73.7% and 72.8%. Kept at their places, seven of the ten clusters left spares 147 to 153 um from the
+cells they serve, over the spare check's 150 um, so the seven are re-spaced along the channel: four in its west two
+thirds at a pitch of 235 um and three in its east third at 155 um (`Spare cells`_). The reserve beside the AXI
+registers is untouched. The Y channel has 122,694 um2 of rows, the X channel 128,029 um2.
+
+Placed in release 4.0, the X channel holds 72.7% and the Y channel 72.7% (run record *Release 4.0, the memory test*
+gives the figures of every stage): the channels gained 3,677 um2 and 4,595 um2 of the function's cells against release
+3.0 and lost 1,345 um2 of spares each, within the 4,968 um2 derived above.
 
 Floorplan
 ---------
@@ -605,7 +615,8 @@ Spare cells
 -----------
 
 The layout carries spare cells so that a late fix can be made on the metal and via layers alone. They take no part in
-the function. The layout stage ``4_spares`` creates them after global placement in 37 clusters at planned places,
+the function. The layout stage ``4_spares`` creates them after global placement in 31 clusters at planned places
+(37 up to release 3.0),
 and they are legalized with the function's cells. The cells of a cluster suit the fixes that this block can expect:
 a configuration bit or field with its hold padding, a gate or a mask on a strip or a flag, a changed comparison and a
 select.
@@ -629,30 +640,31 @@ A cluster thus holds 26 spare cells of 397 um2 and 7 tie cells of 51 um2.
 =================================================  ======  ==========
 Spares of the layout                               Cells   Area (um2)
 =================================================  ======  ==========
-spare cells, 37 clusters of 26                     962     14,702
-tie cells of the spares, 7 a cluster               259     1,880
-spares in all, 4.4% of the placed cell area        1,221   16,582
+spare cells, 31 clusters of 26                     806     12,307
+tie cells of the spares, 7 a cluster               217     1,581
+spares in all, 3.6% of the placed cell area        1,023   13,893
 =================================================  ======  ==========
 
-Ten clusters stand along the middle of each channel, about 155 um apart in its west two thirds and 117 um apart in
-its east third, where the per-group selection packs the logic closer. Eight stand in two rows of four across the
+Seven clusters stand along the middle of each channel, four about 235 um apart in its west two thirds and three
+155 um apart in its east third, where the per-group selection packs the logic closer (ten a channel, 155 and 117 um
+apart, up to release 3.0, `Share of the channels`_). Eight stand in two rows of four across the
 south end of the logic column, beside the AXI registers and the configuration copies. Nine more stand up the logic
 column, two a row about 190 um apart, and the top row, level with the keep-out, holds one cluster west of it. Every
 cluster keeps 20 um from the banks' pin strips, the port pins and the keep-out. With the spares the placed cells fill
-the rows of each region as below, under the floorplan check's bound of 75%.
+the rows of each region as below, under the floorplan check's bound of 75%, placed in release 2.0 and in release 4.0.
 
-==============  ==============  ================
-Region          With spares     Without spares
-==============  ==============  ================
-X channel       70.6%           67.1%
-Y channel       70.1%           66.5%
-logic column    69.8%           67.1%
-overall         70.0%           67.0%
-==============  ==============  ================
+==============  ==============  ================  ==============  ================
+Region          2.0, spares     2.0, without      4.0, spares     4.0, without
+==============  ==============  ================  ==============  ================
+X channel       70.6%           67.1%             72.7%           70.2%
+Y channel       70.1%           66.5%             72.7%           70.1%
+logic column    69.8%           67.1%             72.8%           70.1%
+overall         70.0%           67.0%             72.7%           70.2%
+==============  ==============  ================  ==============  ================
 
 The spare check (``make check-spares``) counts the clusters and their cells, and measures for each type of spare the
 largest distance from a logic cell to the nearest spare of that type. It fails above 150 um, and on the final layout
-the largest distance is 122 to 131 um. One new 8-bit field with its staging register and core-set copy needs 16 spare
+the largest distance is 122 to 131 um (123 to 140 um in release 4.0). One new 8-bit field with its staging register and core-set copy needs 16 spare
 flip-flops within 150 um of the AXI registers and configuration copies, 8 of them on ``axi_clk``, and on the layout
 of release 2.0 the check counts 21 there, 8 on ``axi_clk``.
 
