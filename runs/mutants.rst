@@ -360,3 +360,50 @@ The second draw stays one below its bar of 26, for the same five survivors out o
 releases 1.0 and 2.0; the places were read from the runs' notes and agree line for line with the table under Release
 2.0, where the new logic of release 2.1 shifted the last two numbers by one. The locked testbench of release 2.1, which release 3.0 runs unchanged, holds the case
 ``axi_staging`` that catches the two reachable survivors of the third draw.
+
+Release 4.0
+-----------
+
+Release 4.0 adds the memory test unit and its two channels (``rtl/pzr_memory_test.v``, ``rtl/pzr_test_channel.v``),
+so each draw falls partly on new logic. The draws were run on the sources of release 4.0, each configuration and seed
+in a run of its own at four jobs (``signoff run signoff/pzr.toml --only mutants --seed N``, and the same for
+``signoff/pzr_grade.toml``; runs mut_pzr_sN and mut_pzr_grade_sN). Both configurations drew the same mutants and
+gave the same outcome at every seed.
+
+======  =====================  ====================  ================================================================
+Seed    All modules            Control logic         Survivors
+======  =====================  ====================  ================================================================
+1       28 of 30 (passed)      19 of 20 (passed)     1 and 26 (``pzr_best_second.v``, as in release 3.0); 110 in
+                                                     control logic
+2       25 of 30, 1            19 of 20 (passed)     2, 17, 19, 27 and 29, the five unreachable survivors of releases
+        equivalent (failed)                          1.0 to 3.0 at the places given under Release 2.0; 109 in control
+                                                     logic
+3       27 of 30, 1            20 of 20 (passed)     8, 27 and 28: the places of 6, 22 and 23 under Release 2.1
+        equivalent (passed)
+======  =====================  ====================  ================================================================
+
+The first default draw on the new sources (run check_function, before the fault cases were extended) caught 26 of
+30, with two survivors in the test channels: ``u_test_x.g_bank[0].odd_wrong`` stuck at 0 (bank 0's odd-bit class
+never failed, since its only planted faults sat on bit 0) and bit 11 of ``u_test_y.g_bank[2].even_bits`` stuck at
+1 in the all-ones reduction (bank 6 never read 0 on bit 22 where 1 was expected). The three fault cases now put a
+fault on an even and an odd bit, one read low and one read high, in every bank, with one bank left fault-free in each
+case, and both mutants are caught: the default draw catches 28 of 30.
+
+The two survivors of the control draws lie in the new unit, and no input reaches either:
+
+* Mutant 110 (seed 1): ``rst`` stuck at 1 in ``busy | rst``, the enable of ``u_test_y``'s clock gate, so the Y
+  channel's register stage is clocked at every edge. While no run is busy every input of that stage is constant
+  (``test_keep``, both enables high, both force bits low, and ``test_address`` from the unit's position register,
+  which holds), the stage has loaded those values at the last edges of the run, and its sticky fail bits have
+  cleared by then (``bist_keep`` high and ``bist_compare`` low). A probe of ``bist_faults_1`` on the RTL showed both
+  channels' fail bits at 0 from the first edge after ``busy`` falls, with the unit holding 7f. The mutant changes the
+  clock power only.
+* Mutant 109 (seed 2): ``bist_busy`` stuck at 1 as the condition of the branch that loads BIST_FAIL's bank field,
+  so the field may load while no run is busy. It loads only on ``first_fail``, which needs a channel fail bit set,
+  and the channels' fail bits are 0 whenever no run is busy: they clear before ``busy`` falls (as above), a core
+  reset clears them, and a new run clears the unit's copy at the START.
+
+The second draw stays one below its bar of 26 over all modules, as on every release since 1.0, with the same five
+survivors out of reach of any input; the RTL and the draw were left as they are. The command's own equivalence step
+proved neither control survivor equivalent, and no other proof was run; the reasons above come from the RTL and the
+probe.
