@@ -76,6 +76,22 @@ channel-report: $(PNR_DIR)/10_final.odb
 	    test $$(grep -c "^$$stage " $(PNR_DIR)/channels.txt) -eq 4 || { tail -n 20 $(PNR_DIR)/channels_$$stage.log; exit 1; }; done
 	@cat $(PNR_DIR)/channels.txt
 
+# worst setup and hold slack at each stage, both corners and both clocks, by one method for any layout folder
+# (STAGE_DIR, this layout by default), written to stage_slack.txt in it
+STAGE_DIR ?= $(PNR_DIR)
+STAGE_SLACK_STAGES ?= 6_placed 7_cts 8_grt 9_route 10_final
+
+.PHONY: stage-slack
+stage-slack: $(PNR_DIR)/10_final.odb
+	@rm -f $(STAGE_DIR)/stage_slack.txt
+	@for stage in $(STAGE_SLACK_STAGES); do for sdc in constraints/pzr_func.sdc constraints/pzr_grade_func.sdc; do \
+	    STAGE_DIR=$(STAGE_DIR) STAGE=$$stage STAGE_SDC=$$sdc $(PNR) scripts/stage_slack.tcl > $(STAGE_DIR)/stage_slack.log 2>&1 \
+	        || { tail -n 20 $(STAGE_DIR)/stage_slack.log; exit 1; }; \
+	    grep '^stage slack:' $(STAGE_DIR)/stage_slack.log >> $(STAGE_DIR)/stage_slack.txt; done; done
+	@test $$(grep -c '^stage slack:' $(STAGE_DIR)/stage_slack.txt) -eq $$(( $(words $(STAGE_SLACK_STAGES)) * 16 )) \
+	    || { echo "stage-slack: figures missing"; exit 1; }
+	@cat $(STAGE_DIR)/stage_slack.txt
+
 # the hold padding of the banks' broadcast inputs on the routed design: delay cells on the trunk of each broadcast
 # net (ahead of all its bank pins) and on its branches; a report
 .PHONY: bank-roots
