@@ -71,3 +71,19 @@ grade_route6,route,0.096,0.000,0.051,0,0,1963790,buffer ahead of an early leaf s
 grade_record,signoff,0.058,0.000,0.101,0,0,1963790,signoff run signoff/pzr_grade.toml --record on the layout of grade_route6 in 1546 s beside pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.058 ns at 132.26 MHz; 105.6 mW; IR 0.148%; figures written to runs/signoff.csv. Area is the die
 pzr_record,signoff,0.466,0.000,0.101,0,0,1963790,signoff run signoff/pzr.toml --record on the layout of grade_route6 in 1524 s beside grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.466 ns at 120.24 MHz; 96.0 mW; IR 0.134%; figures written to runs/signoff.csv. Area is the die
 release_3.0,signoff,0.466,0.000,0.101,0,0,1963790,make signoff from a fresh clone of commit 18826ac (tagged v3.0) in 3444 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.058 ns at 132.26 MHz) with record 20 of 20 on each. Area is the die
+rel30_rebuild,route,0.096,0.000,0.051,0,0,1963790,release 3.0 rebuilt from commit 18826ac in a worktree of its own for the comparison of release 4.0: both committed stage tables of 3.0 match its routed database; its hand-off is the reference of make compare-views
+mt_check_function,function,,,,,,,signoff run --only lock design bench coverage mutants on the release 4.0 sources before the fault cases were extended: passed; mutants 26 of 30 with two survivors in the test channels
+mt_route1,route,0.022,0.000,0.063,0,0,1963790,first release 4.0 layout at the grade: channels 72.7% placed; core tree 0.136 ns (slow) and 0.098 ns (fast)
+mt_first_grade,signoff,0.036,0.000,0.091,0,0,1963790,signoff run signoff/pzr_grade.toml on mt_route1: 28 checks passed; clocks failed on a slew of 162.68 ps at seven read registers of bank 5 behind one dlygate4sd1_1 (fix: at most four clock pins a read-clock delay cell)
+mt_route2,route,-0.027,-0.109,0.031,0,0,1963790,read-clock delay cells split: bank 5's read registers 0.021 ns behind their bank and the bank read into s1_data[187] 27 ps short at the grade (fix: route stage margin 0.08 ns)
+mt_route3,route,-0.025,-0.030,0.031,0,0,1963790,scan_out[6] 25 ps short behind a dlygate4sd3_1 that a hold repair grew with 0.289 ns of hold left; bank 3's read registers 1 ps short (fix: ECO stage 9_eco)
+mt_route4,route,0.003,0.000,-0.032,0,0,1963790,ECO stage: 11 read-register delay cells and two ports padded in two rounds (26 nets routed again); hold as the finish stage timed it with the constraints read before extraction
+mt_slack4_grade,signoff,0.034,0.000,0.091,0,0,1963790,signoff run signoff/pzr_grade.toml --only slack clocks electrical on mt_route4: passed
+mt_slack4,signoff,0.319,0.000,0.091,0,0,1963790,signoff run signoff/pzr.toml --only slack clocks electrical on mt_route4: passed
+mt_route5,route,0.003,0.000,0.057,0,0,1963790,finish stage reads the constraints after extraction; DEF equal to mt_route4. Both sign-offs passed on it (106.0 and 96.4 mW) but the reset simulation of its routed netlist read the memory test unknown after a core reset ahead of the first AXI reset (finding B6; fix in the RTL)
+mt_route_pad,route,,,,,,,trial of hold padding at the roots of broadcast bank inputs before the clock tree stage's repair: one root padded; the finish stage stopped on a core tree skew of 0.153 ns; not kept
+mt_route6,route,0.109,0.000,0.054,0,0,1963790,release 4.0 layout with the START arming: ECO stage changed nothing; core tree 0.143 ns (slow) and 0.118 ns (fast); no router violation; global route left one gcell edge one track over its adjusted capacity with free tracks (GRT-9010)
+mt_grade_record,signoff,0.100,0.000,0.070,0,0,1963790,signoff run signoff/pzr_grade.toml --record on mt_route6 in 12 minutes: SIGNOFF PASS pzr-grade with 29 checks; setup +0.100 ns at 132.26 MHz; 105.7 mW; IR 0.108%; figures written to runs/signoff.csv. Area is the die
+mt_pzr_record,signoff,0.524,0.000,0.070,0,0,1963790,signoff run signoff/pzr.toml --record on mt_route6 in 12 minutes after mt_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.524 ns at 120.24 MHz; 96.1 mW; IR 0.098%; figures written to runs/signoff.csv. Area is the die
+ir30,signoff,,,,,,1963790,signoff run signoff/pzr.toml --only ir on rel30_rebuild: worst node input4085 on VDD at (9.80 813.02) with 1.61 mV (0.134%); a 5 nm pin overlap at x 56.655 carries the dead end's 23.4 uA with a step of 0.57 mV
+mt_power,power,,,,,,,make memory-test-power on mt_route6 (flow estimate): traffic 104.0 and 114.0 mW and inside a memory test run 59.7 and 65.6 mW at 120.24 and 132.26 MHz
