@@ -52,38 +52,38 @@ Registers
 
 Addresses are byte addresses, decoded by bits 7:2. Bits 1:0 are ignored. Unlisted bits read 0 and ignore writes.
 
-=======  ===========  ======  =====  =======================================================  =========
-Address  Name         Access  Bits   Field                                                    Reset
-=======  ===========  ======  =====  =======================================================  =========
-0x00     CONTROL      W       0      COMMIT: write 1 to commit the staging registers          0
-0x04     THRESHOLD    RW      7:0    X plane peak threshold                                   4
-                              15:8   Y plane peak threshold                                   4
-0x08     PEAK_CUT     RW      8:0    peak energy cut on the 3-strip energy                    12
-0x0C     TOLERANCE    RW      8:0    largest mismatch of a core                               32
-0x10     MARGIN       RW      10:0   ghost margin                                             16
-                              11     ``needs_core``: the ghost flag is set only when the      0
-                                     best assignment has a core
-0x14     CORE_CUT     RW      9:0    core energy cut                                          40
-0x18     DELAY        RW      6:0    delay code ``d``, an alignment delay of ``d+1``          0
-                                     crossings
-0x1C     STATUS       R/W1C   0      ``sync_error``: a ``link_start`` was out of phase or     0
-                                     missing; write 1 to clear
-                              1      ``synced``: a ``link_start`` was seen since core reset   0
-                              2      ``filled``: the crossing read last was valid             0
-                              3      ``commit_busy``: a commit waits for its response         0
-0x20     TRIG_COUNT   R       31:0   trigger words emitted since core reset, wrapping         0
-0x24     LINK_MASK    RW      7:0    bit ``k`` set masks link ``k``                           0
-0x28     BIST_CONTROL W       0      START: write 1 to start a memory test run                0
-0x2C     BIST_STATUS  R       0      ``busy``: a run is going                                 0
-                              1      ``done``: a run finished since core reset or the last    0
-                                     START taken
-                              2      ``fail``: a bank failed in the last run                  0
-                              15:8   bit ``8+k``: bank ``k`` failed in the last run           0
-0x30     BIST_FAIL    R       8:0    address of the first failing read                        0
-                              11:9   element of that read, 1 to 5                             0
-                              12     background of that read                                  0
-                              15:13  lowest failing bank at that read                         0
-=======  ===========  ======  =====  =======================================================  =========
+=======  ============  ======  =====  =======================================================  =========
+Address  Name          Access  Bits   Field                                                    Reset
+=======  ============  ======  =====  =======================================================  =========
+0x00     CONTROL       W       0      COMMIT: write 1 to commit the staging registers          0
+0x04     THRESHOLD     RW      7:0    X plane peak threshold                                   4
+                               15:8   Y plane peak threshold                                   4
+0x08     PEAK_CUT      RW      8:0    peak energy cut on the 3-strip energy                    12
+0x0C     TOLERANCE     RW      8:0    largest mismatch of a core                               32
+0x10     MARGIN        RW      10:0   ghost margin                                             16
+                               11     ``needs_core``: the ghost flag is set only when the      0
+                                      best assignment has a core
+0x14     CORE_CUT      RW      9:0    core energy cut                                          40
+0x18     DELAY         RW      6:0    delay code ``d``, an alignment delay of ``d+1``          0
+                                      crossings
+0x1C     STATUS        R/W1C   0      ``sync_error``: a ``link_start`` was out of phase or     0
+                                      missing; write 1 to clear
+                               1      ``synced``: a ``link_start`` was seen since core reset   0
+                               2      ``filled``: the crossing read last was valid             0
+                               3      ``commit_busy``: a commit waits for its response         0
+0x20     TRIG_COUNT    R       31:0   trigger words emitted since core reset, wrapping         0
+0x24     LINK_MASK     RW      7:0    bit ``k`` set masks link ``k``                           0
+0x28     BIST_CONTROL  W       0      START: write 1 to start a memory test run                0
+0x2C     BIST_STATUS   R       0      ``busy``: a run is going                                 0
+                               1      ``done``: a run finished since core reset or the last    0
+                                      START taken
+                               2      ``fail``: a bank failed in the last run                  0
+                               15:8   bit ``8+k``: bank ``k`` failed in the last run           0
+0x30     BIST_FAIL     R       8:0    address of the first failing read                        0
+                               11:9   element of that read, 1 to 5                             0
+                               12     background of that read                                  0
+                               15:13  lowest failing bank at that read                         0
+=======  ============  ======  =====  =======================================================  =========
 
 A masked link is still captured and delayed, and the peak finder takes its strips as zero (*Warkworth-PZR
 specification*, section *Link mask*). LINK_MASK is part of the register map of release 2.0. Release 1.0 had no

@@ -5,15 +5,18 @@ Warkworth-PZR separates neutral-pion pairs from single photons in one 48 x 48 st
 layer of the barrel calorimeter Level-1 trigger. Eight front-end links deliver the strip energies of one bunch
 crossing in three core cycles, and the block emits one 48-bit trigger word per crossing at a fixed latency of 14 core
 cycles after the first bank read of that crossing. It is hardened as one flat level, ``pzr``, in IHP SG13G2 with a
-120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 26,000 standard cells after layout, 1,221 of them
-spare cells and their ties (see `Size`_).
+120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 27,000 standard cells after layout, 1,023 of them
+spare cells and their ties (see `Size`_). A memory test of the banks is started and read over the AXI port (`Memory
+test`_).
 
 The ports and registers are specified in *Warkworth-PZR interface*. This document states the function, the pipeline,
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
 (``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
 
-This document specifies release 3.0, which has the function of release 2.1 (`Release 2.1`_) in its RTL and is laid
-out anew. Figures of size, timing and layout are those of release 2.0 unless another release is named. Release 2.1
+This document specifies release 4.0, which adds the memory test to release 3.0 and is laid out anew at its speed
+grade (`Speed grade`_); while no run of the test is going, its function is that of release 3.0, which has the function
+of release 2.1 (`Release 2.1`_) in its RTL. Figures of size, timing and layout are those of release 2.0 unless another
+release is named. Release 3.0 rebuilds from commit 18826ac. Release 2.1
 rebuilds from commit 661dd14 and release 2.0 from commit a126816. The link mask (`Link mask`_) is part of the RTL of release 2.0. Release
 1.0 had no link mask. Releases 1.1 and 1.2 added it as ECOs on the routed database of release 1.0, release 1.1 with
 copies of the patched logic cones and release 1.2 as a netlist patch at the cut points that the RTL patch names.
@@ -899,3 +902,9 @@ spare cells and their ties                      none            1,221, of 16,582
 
 The size of release 2.0 is thus about 19,600 synthesized and 25,000 routed cells of the function at 4 slots, below
 the requirements' estimate of 31,000.
+
+Release 4.0 adds the memory test unit and its two channels: 664 cells, 111 flip-flops and 3 clock gates in synthesis
+(``make synth-units``, units ``memory_test``, ``test_x`` and ``test_y``; 10,805 um2), and three flip-flops elsewhere,
+the link capture's refill flag and the START request and its arming in the AXI registers, 114 in all. Its flat netlist has 20,600 cells after synthesis (sign-off's count) and 2,883 registers, and its
+final layout 27,096 standard cells besides fill, 1,023 of them spare cells and their ties in 31 clusters (run record
+*Release 4.0, the memory test*).
