@@ -580,8 +580,8 @@ cells they serve, over the spare check's 150 um, so the seven are re-spaced alon
 thirds at a pitch of 235 um and three in its east third at 155 um (`Spare cells`_). The reserve beside the AXI
 registers is untouched. The Y channel has 122,694 um2 of rows, the X channel 128,029 um2.
 
-Placed in release 4.0, the X channel holds 72.7% and the Y channel 72.7% (run record *Release 4.0, the memory test*
-gives the figures of every stage): the channels gained 3,677 um2 and 4,595 um2 of the function's cells against release
+Placed in release 4.0, the X channel holds 72.8% and the Y channel 72.2% (run record *Release 4.0, the memory test*
+gives the figures of every stage): the channels gained 3,793 um2 and 4,043 um2 of the function's cells against release
 3.0 and lost 1,345 um2 of spares each, within the 4,968 um2 derived above.
 
 Floorplan
@@ -659,15 +659,15 @@ the rows of each region as below, under the floorplan check's bound of 75%, plac
 ==============  ==============  ================  ==============  ================
 Region          2.0, spares     2.0, without      4.0, spares     4.0, without
 ==============  ==============  ================  ==============  ================
-X channel       70.6%           67.1%             72.7%           70.2%
-Y channel       70.1%           66.5%             72.7%           70.1%
+X channel       70.6%           67.1%             72.8%           70.3%
+Y channel       70.1%           66.5%             72.2%           69.7%
 logic column    69.8%           67.1%             72.8%           70.1%
-overall         70.0%           67.0%             72.7%           70.2%
+overall         70.0%           67.0%             72.6%           70.1%
 ==============  ==============  ================  ==============  ================
 
 The spare check (``make check-spares``) counts the clusters and their cells, and measures for each type of spare the
 largest distance from a logic cell to the nearest spare of that type. It fails above 150 um, and on the final layout
-the largest distance is 122 to 131 um (123 to 140 um in release 4.0). One new 8-bit field with its staging register and core-set copy needs 16 spare
+the largest distance is 122 to 131 um (123 to 149 um in release 4.0). One new 8-bit field with its staging register and core-set copy needs 16 spare
 flip-flops within 150 um of the AXI registers and configuration copies, 8 of them on ``axi_clk``, and on the layout
 of release 2.0 the check counts 21 there, 8 on ``axi_clk``.
 
