@@ -286,7 +286,7 @@ Weaknesses and what was not done
   9.39 ns at the slow corner against 0.41 ns in release 3.0, and its input capacitance 4.4 fF against 53.5 fF. Shift
   at 25 MHz leaves 33.3 ns and sign-off passes in shift mode, but launch-off-shift at the functional clock is not
   possible with it. No tree was built for it by hand.
-* The start utilization is 55.9% of the free area, against the 52% that sized the outline at the first RTL freeze,
+* The start utilization is 55.7% of the free area, against the 52% that sized the outline at the first RTL freeze,
   because release 4.0 keeps the outline and adds the memory test; it stands open in ``signoff/pending``.
 * Nine address selects are padded on their branches, not at their roots (above); every bank input's padding lies on
   the net between its select and the pin.
