@@ -257,9 +257,11 @@ The picture
    :alt: layout of release 4.0
 
 Banks in blue, cells in grey, the 31 spare clusters in orange, and the memory test's named cells (its flip-flops and
-the cells that keep their names) in cyan: the unit beside the AXI registers at the south of the logic column, the X
-channel's register stage at the west of the X channel and the Y channel's in the middle of the Y channel
-(``make runs/release_4.0.png``).
+the cells that keep their names) in cyan (``make runs/release_4.0.png``): the unit's status and check registers at the
+south end of the logic column beside the AXI registers; its position register, with the address registers of both
+channels, at the east end of the Y channel, where the placer drew them toward one another; the force and
+expected-value registers of each channel near its west end; and the X channel's comparison and fail bits in its east
+third, the Y channel's at its east end.
 
 What failed on the way
 ----------------------
