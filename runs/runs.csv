@@ -87,3 +87,4 @@ mt_grade_record,signoff,0.100,0.000,0.070,0,0,1963790,signoff run signoff/pzr_gr
 mt_pzr_record,signoff,0.524,0.000,0.070,0,0,1963790,signoff run signoff/pzr.toml --record on mt_route6 in 12 minutes after mt_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.524 ns at 120.24 MHz; 96.1 mW; IR 0.098%; figures written to runs/signoff.csv. Area is the die
 ir30,signoff,,,,,,1963790,signoff run signoff/pzr.toml --only ir on rel30_rebuild: worst node input4085 on VDD at (9.80 813.02) with 1.61 mV (0.134%); a 5 nm pin overlap at x 56.655 carries the dead end's 23.4 uA with a step of 0.57 mV
 mt_power,power,,,,,,,make memory-test-power on mt_route6 (flow estimate): traffic 104.0 and 114.0 mW and inside a memory test run 59.7 and 65.6 mW at 120.24 and 132.26 MHz
+release_4.0,signoff,0.524,0.000,0.070,0,0,1963790,make signoff from a fresh clone of commit 152296f (tagged v4.0) with an empty home folder in 1962 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.100 ns at 132.26 MHz) with record 20 of 20 on each. Area is the die
