@@ -85,12 +85,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# outline fixed at RTL freeze: 1,716.48 x 1,144.08 um, 3:2, from 52% starting utilization
-# of the area left free by the banks, their halos and the keep-out
+# outline of release 5.0, about 3:2, from 52% starting utilization: the 312,101 um2 of standard cells that the
+# RTL with the memory test synthesizes to, in the area left free by the banks, their halos and the keep-out
+# (1,403,662 um2 taken), within about half a point
 [[goal]]
 figure = "die_area_um2"
-min = 1963780
-max = 1963800
+min = 1998100
+max = 2009700
 
 # throughput: one crossing every three core cycles, in every run
 [[goal]]
