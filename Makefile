@@ -101,7 +101,8 @@ bank-roots: $(PNR_DIR)/10_final.odb
 	@grep '^bank roots:' $(PNR_DIR)/bank_roots.log > $(PNR_DIR)/bank_roots.txt
 	@cat $(PNR_DIR)/bank_roots.txt
 
-# the check must reject a design with one bank turned the wrong way
+# the check must reject a design with one bank turned the wrong way, one without the VDD strap at the core's west
+# edge, and a pending row whose item passes
 check-floorplan-fails: $(PNR_DIR)/6_placed.odb
 	@mkdir -p $(PNR_DIR)/bad_macro
 	BAD_DEF=$(PNR_DIR)/bad_macro/placed.def openroad -no_init -exit tests/cases/bad_macro.tcl > $(PNR_DIR)/bad_macro/make.log 2>&1 \
@@ -110,16 +111,18 @@ check-floorplan-fails: $(PNR_DIR)/6_placed.odb
 	    echo "check-floorplan passed a bank turned the wrong way"; exit 1; fi
 	@grep -q '^FAIL macro' $(PNR_DIR)/bad_macro/check.log || { tail -n 20 $(PNR_DIR)/bad_macro/check.log; exit 1; }
 	@grep '^FAIL' $(PNR_DIR)/bad_macro/check.log
-	@if CHECK_DEF=$(CHECK_DEF) CHECK_PENDING=/dev/null $(CHECK) > $(PNR_DIR)/bad_macro/unlisted.log 2>&1; then \
-	    echo "check-floorplan passed a miss that signoff/pending does not list"; exit 1; fi
-	@grep -q '^FAIL utilization: start' $(PNR_DIR)/bad_macro/unlisted.log || { tail -n 20 $(PNR_DIR)/bad_macro/unlisted.log; exit 1; }
-	@grep '^FAIL' $(PNR_DIR)/bad_macro/unlisted.log
+	BAD_DEF=$(PNR_DIR)/bad_macro/grid.def openroad -no_init -exit tests/cases/bad_grid.tcl > $(PNR_DIR)/bad_macro/grid_make.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/bad_macro/grid_make.log; exit 1; }
+	@if CHECK_DEF=$(PNR_DIR)/bad_macro/grid.def $(CHECK) > $(PNR_DIR)/bad_macro/grid.log 2>&1; then \
+	    echo "check-floorplan passed a grid without its west VDD strap"; exit 1; fi
+	@grep -q '^FAIL grid: .* rail ends beyond half a strap pitch' $(PNR_DIR)/bad_macro/grid.log || { tail -n 20 $(PNR_DIR)/bad_macro/grid.log; exit 1; }
+	@grep '^FAIL' $(PNR_DIR)/bad_macro/grid.log | cut -c 1-200
 	@printf 'floorplan-keepout  an item that passes\n' > $(PNR_DIR)/bad_macro/pending
 	@if CHECK_DEF=$(CHECK_DEF) CHECK_PENDING=$(PNR_DIR)/bad_macro/pending $(CHECK) > $(PNR_DIR)/bad_macro/stale.log 2>&1; then \
 	    echo "check-floorplan passed a pending row whose item passes"; exit 1; fi
 	@grep -q '^FAIL pending: .* floorplan-keepout, whose item passes' $(PNR_DIR)/bad_macro/stale.log || { tail -n 20 $(PNR_DIR)/bad_macro/stale.log; exit 1; }
 	@grep '^FAIL' $(PNR_DIR)/bad_macro/stale.log
-	@echo "check-floorplan rejects the broken design, an unlisted miss and a stale pending row, as it must"
+	@echo "check-floorplan rejects the turned bank, the grid without its west VDD strap and a stale pending row, as it must"
 
 # the placement stage must stop on a name that matches nothing, an unconstrained endpoint, an illegal bank and a
 # supply pin off its net, and a failed stage must leave no checkpoint behind

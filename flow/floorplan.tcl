@@ -6,8 +6,8 @@ link_design pzr
 read_constraints $::env(PNR_SDC)
 
 # die and rows, the core notched around the northeast keep-out
-set die_width 1716.48
-set die_height 1144.08
+set die_width 1729.44
+set die_height 1158.78
 set keepout 200
 set margin_x 7.68
 set margin_y 7.56

@@ -67,6 +67,9 @@ proc box_layers {box} {
 proc overlaps {box x0 y0 x1 y1} {
     expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}
 }
+proc centre {box} {
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
@@ -316,6 +319,59 @@ if {[llength $wrong]} {
     pass layers "signals on Metal1 to Metal5, supply pins on TopMetal1, nothing on TopMetal2"
 }
 
+# supply grid: every Metal1 rail end within half a strap pitch of a TopMetal1 strap of its net, joined to the rail
+# by a via stack, on the rail's side of the end
+set grid_faults {}
+set grid_ends 0
+foreach name {VDD VSS} {
+    set rails {}
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            set layers [box_layers $box]
+            if {[$box isVia]} {
+                if {[lindex $layers 0] eq "Metal1"} { lappend vias [centre $box] }
+            } elseif {$layers eq "Metal1"} {
+                lappend rails [list [um [$box xMin]] [um [$box xMax]] [lindex [centre $box] 1]]
+            } elseif {$layers eq "TopMetal1"} {
+                lappend straps [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+            }
+        }
+    }
+    set centres [lsort -real -unique [lmap strap $straps {expr {([lindex $strap 0] + [lindex $strap 1]) / 2}}]]
+    set gaps {}
+    for {set i 1} {$i < [llength $centres]} {incr i} {
+        dict incr gaps [format %.2f [expr {[lindex $centres $i] - [lindex $centres $i-1]}]]
+    }
+    if {![llength $rails] || ![dict size $gaps]} { fail grid "$name has [llength $rails] rails and [llength $straps] straps"; continue }
+    set pitch [lindex [lsort -integer -stride 2 -index 1 -decreasing $gaps] 0]
+    dict set grid_pitch $name $pitch
+    foreach rail $rails {
+        lassign $rail x0 x1 y
+        foreach end [list $x0 $x1] {
+            set reach inf
+            foreach strap $straps {
+                lassign $strap sx0 sx1 sy0 sy1
+                if {$sx0 < $x0 || $sx1 > $x1 || $y < $sy0 || $y > $sy1} continue
+                set joined 0
+                foreach via $vias {
+                    lassign $via vx vy
+                    if {$vx >= $sx0 && $vx <= $sx1 && abs($vy - $y) < 0.5} { set joined 1; break }
+                }
+                if {$joined} { set reach [expr {min($reach, abs(($sx0 + $sx1) / 2 - $end))}] }
+            }
+            incr grid_ends
+            if {$reach > $pitch / 2} { lappend grid_faults [format "%s rail at y %.2f ends at x %.2f, %s um from a strap" $name $y $end $reach] }
+        }
+    }
+}
+if {[llength $grid_faults]} {
+    fail grid "[llength $grid_faults] rail ends beyond half a strap pitch, such as [lrange $grid_faults 0 2]"
+} else {
+    pass grid "every one of $grid_ends rail ends within half a strap pitch ($grid_pitch) of a strap of its net"
+}
+
 # scan chains: follow each scan_in through buffers to scan_out
 proc loads_through_buffers {net} {
     set found {}
@@ -339,9 +395,6 @@ proc loads_through_buffers {net} {
         }
     }
     return $found
-}
-proc centre {box} {
-    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc distance {a b} { expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])} }
 
