@@ -37,7 +37,7 @@ $(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
 $(eval $(call pnr_stage,4_global,place.tcl,3_grid))
 $(eval $(call pnr_stage,4_spares,spares.tcl,4_global))
 $(eval $(call pnr_stage,5_stitch,scan_stitch.tcl,4_spares))
-$(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC)))
+$(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC) flow/scan_enable.tcl))
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl))
@@ -91,6 +91,17 @@ stage-slack: $(PNR_DIR)/10_final.odb
 	@test $$(grep -c '^stage slack:' $(STAGE_DIR)/stage_slack.txt) -eq $$(( $(words $(STAGE_SLACK_STAGES)) * 16 )) \
 	    || { echo "stage-slack: figures missing"; exit 1; }
 	@cat $(STAGE_DIR)/stage_slack.txt
+
+# the scan_en tree of a stage (STAGE, the routed design by default): cells passed on the way to each sink, the
+# delay from the pin and the setup and hold arcs that the timing views give it, at both corners and both clocks
+STAGE ?= 10_final
+
+.PHONY: scan-enable-report
+scan-enable-report: $(PNR_DIR)/10_final.odb
+	@STAGE_DIR=$(STAGE_DIR) STAGE=$(STAGE) $(PNR) scripts/scan_enable_report.tcl > $(STAGE_DIR)/scan_enable.log 2>&1 \
+	    || { tail -n 20 $(STAGE_DIR)/scan_enable.log; exit 1; }
+	@grep '^scan enable:' $(STAGE_DIR)/scan_enable.log | tee $(STAGE_DIR)/scan_enable_$(STAGE).txt
+	@test $$(grep -c 'arc' $(STAGE_DIR)/scan_enable_$(STAGE).txt) -eq 8 || { echo "scan-enable-report: arcs missing"; exit 1; }
 
 # the hold padding of the banks' broadcast inputs on the routed design: delay cells on the trunk of each broadcast
 # net (ahead of all its bank pins) and on its branches; a report

@@ -84,7 +84,9 @@ foreach tie [get_cells -filter "ref_name =~ sg13g2_tie*"] {
 puts "tie cells: $tie_count, each for at most $tie_fanout pins and $tie_load pF"
 set_dont_touch $tie_nets
 
-# port buffers, then limits and the scan_en tree
+source [file dirname [info script]]/scan_enable.tcl
+
+# port buffers, then limits
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
