@@ -83,6 +83,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer {*}[lmap value $keepout_box {expr {round($value * $dbu)}}]
 }
 
+# channel mouths
+# Wires between the channels' east ends and the logic column run up and down its west edge beside the banks, where
+# the cells' own wiring left one gcell edge over its capacity. A strip there, as high as the banks, is placed at half
+# density.
+set mouth_width 21.6
+set mouth_box [list $column_end [lindex $row_y 0] [expr {$column_end + $mouth_width}] [expr {[lindex $row_y 3] + $sram_height}]]
+create_blockage -region $mouth_box -max_density 50
+
 # rows cleared from halos and blockages
 cut_rows -halo_width_x $halo -halo_width_y $halo
 check_macros

@@ -44,7 +44,13 @@ pad_ports
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+# The router keeps the congestion markers of earlier routes and writes them again into a later route's report, so
+# they are cleared first, and the markers left afterwards are those of the last route.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+set over [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 
 # antennas, diodes beside the gates
 repair_antennas sg13g2_antennanp -ratio_margin 20
@@ -69,4 +75,6 @@ foreach scene {slow fast} {
     }
 }
 puts $report "antenna violations on global routes: [check_antennas]"
+puts $report "gcell edges over their adjusted capacity after the last global route: $over"
+puts "global route: gcell edges over their adjusted capacity after the last global route: $over"
 close $report

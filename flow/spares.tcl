@@ -66,7 +66,7 @@ set row_height [expr {[lindex $rows 0 3] - [lindex $rows 0 1]}]
 set column_west [tcl::mathfunc::min {*}[lmap row $rows {expr {[lindex $row 0] > $bank_east ? [lindex $row 0] : [continue]}}]]
 
 set ports [lmap term [$block getBTerms] {expr {[$term getSigType] in {POWER GROUND} ? [continue] : [box_um [$term getBBox]]}}]
-set keepouts [lmap blockage [$block getBlockages] {box_um [$blockage getBBox]}]
+set keepouts [lmap blockage [$block getBlockages] {expr {[$blockage getMaxDensity] > 0 ? [continue] : [box_um [$blockage getBBox]]}}]
 
 # channels: gaps between bank rows that hold cell rows, named by the plane of their banks
 set bands [lsort -real -index 0 -unique [lmap bank $banks {list [lindex $bank 2] [lindex $bank 4]}]]
