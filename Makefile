@@ -871,13 +871,17 @@ metal-fix-fails: $(METAL_FIX_DIR)/2_route.odb
 # timing views and abstract of the hand-off against those of an earlier release
 # VIEW_REFERENCE names the earlier release's hand-off folder (that of release 2.1 is built by make handoff in a
 # worktree of commit 661dd14). Both folders are read as they stand, so run make handoff first.
+# VIEW_NEW_OUTLINE=1 lets the outline and pin shapes differ, for a release with an outline of its own (release 5.0
+# against 4.0), whose pins the pin check holds.
 VIEW_REFERENCE ?=
+VIEW_NEW_OUTLINE ?=
 COMPARE_VIEWS_FAILS = $(HANDOFF_DIR)/bad_views
 
 .PHONY: compare-views compare-views-fails
 compare-views:
 	@test -n "$(VIEW_REFERENCE)" || { echo "compare-views: VIEW_REFERENCE must name the earlier hand-off folder"; exit 1; }
-	python3 scripts/compare_views.py $(VIEW_REFERENCE) $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_views.txt \
+	python3 scripts/compare_views.py $(if $(VIEW_NEW_OUTLINE),--new-outline) $(VIEW_REFERENCE) $(HANDOFF_DIR) \
+	    > $(HANDOFF_DIR)/compare_views.txt \
 	    || { cat $(HANDOFF_DIR)/compare_views.txt; exit 1; }
 	@cat $(HANDOFF_DIR)/compare_views.txt
 

@@ -274,6 +274,8 @@ def main():
         description="compare the timing views and abstract of two hand-off folders, arcs at the first table point")
     parser.add_argument("reference", type=Path, help="hand-off folder of the earlier release")
     parser.add_argument("release", type=Path, help="hand-off folder of the release")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the release has an outline of its own: pin shapes and the outline may differ, names not")
     arguments = parser.parse_args()
 
     try:
@@ -333,8 +335,11 @@ def main():
         new = largest(release_pins, key)
         print(f"{key:24s}  {old[0]:10.4f} {old[1] + ' ' + old[2]:29s}  {new[0]:10.4f} {new[1]} {new[2]}")
 
-    if reference_size != release_size or set(reference_pins) ^ set(release_pins) or moved:
-        print("FAIL the abstracts differ in their outline or pins")
+    if set(reference_pins) ^ set(release_pins):
+        print("FAIL the abstracts differ in their pins")
+        return 1
+    if not arguments.new_outline and (reference_size != release_size or moved):
+        print("FAIL the abstracts differ in their outline or pin shapes")
         return 1
     return 0
 
