@@ -506,3 +506,78 @@ listed here with its fix:
        the request only while it is armed, and a disarmed request is answered SLVERR by the AXI side.
      - ``make reset-sim`` on the routed netlist (core reset first); ``bist_reset`` (a START whose address comes in a
        core reset)
+
+Review of release 5.0
+---------------------
+
+The reviewer read the plan of release 5.0 with the requirements, the release 4.0 specification, integration notes and
+run record, the floorplan, grid, repair and spare scripts, the floorplan and pin checks, the constraints and the
+limits, and worked the floorplan script's row and pin formulas by hand. It found two serious and five minor faults.
+Checked and found sound: the outline arithmetic, the floorplan check's free area for the new die, the channel height
+and column width from the floorplan script, the goal window inside the check's one point, the trigger word below the
+keep-out, the scripts that work relative to the die, the spares' reach, ``scan_en`` in sign-off (shift meets 40 ns
+with any tree, and functional mode holds it low), the unchanged mutant draw, and release 3.0's drop diagnosis against
+the grid script. Not settled by reading: the placed and routed densities, timing at the grade, and the tree's spread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan bounded the ``scan_en`` tree below by the latest clock arrival at a scan flip-flop plus the hold
+       margin (1.77 ns at slow) and its setup arc above by 1 ns. The earliest ``core_clk`` sink arrives at 0.98 ns and
+       the enable's setup takes 0.18 to 0.51 ns, so the arc is at least 0.97 ns before any spread of the tree, and the
+       ``axi_clk`` sinks (0.29 to 0.45 ns) give at least 1.50 ns. A delay at the root only moves time from one arc to
+       the other.
+     - serious
+     - The lower bound comes from shift-mode hold at sign-off, which counts the input delay from the core tree's mean
+       arrival. Each arc is held to 1.5 ns at the slow corner, with the ``axi_clk`` and clock-gate sinks in the
+       derivation, and the clock gates, which arrive up to 1 ns before the flip-flops, take leaves straight under
+       their region buffer.
+     - ``make scan-enable-report`` on each layout; the arcs of the hand-off views at both corners; shift-mode hold
+       in sign-off
+   * - R2
+     - Scaled to exactly 3:2 (1,733.76 x 1,155.84 um) the X channel's halos leave 97.27 um, one row short of 26, so
+       X holds 25 rows and places at about 69.9%, not the 68.4% estimated.
+     - serious
+     - The channels are derived in whole rows: the least height on the grid at which X holds 26 rows, 1,158.78 um,
+       and a width of 1,729.44 um (2,004,040 um2, 51.98%).
+     - the floorplan check on each placed design; ``make channel-report`` at each stage
+   * - R3
+     - The plan moved each pin group by its region's shift. The floorplan script spreads each group over its span,
+       so ``link4_data[0]`` moves 0 um and ``link7_data[31]`` +5.88 um, and a check written to the shifts would
+       fail on nearly every pin.
+     - minor
+     - The pin check holds every pin to release 4.0's name, direction, edge, layer, size and order, and to its
+       group's span as the specification derives it. The integration notes give every pin's place in both releases
+       from both abstracts.
+     - ``make check-pins`` and ``make check-pins-fails`` (a pin out of its span, two pins swapped); ``make
+       pin-table``
+   * - R4
+     - The floorplan check fails a listed ``floorplan-*`` row whose item passes, so with the new outline at 51.98%
+       the row ``floorplan-start-utilization`` fails CI at every landing until it is removed.
+     - minor
+     - The row leaves ``signoff/pending`` in the commit that changes the outline.
+     - CI on that commit; ``make check-floorplan-fails`` (a stale row)
+   * - R5
+     - About 3,000 sinks need about 376 leaf buffers at a fanout of 8, and four region buffers feed 32, so at least
+       two levels lie between them, which adds to the spread in R1.
+     - minor
+     - The tree has as many levels as the fanout needs, and the specification states them by region.
+     - ``make scan-enable-report``; the run record of release 5.0
+   * - R6
+     - The outline comment of both limits files gave 1,716.48 x 1,144.08 um beside the new window.
+     - minor
+     - The comment gives the new derivation.
+     - ``signoff validate`` on both limits files
+   * - R7
+     - Once the lock holds release 5.0's window, ``signoff lock`` on commit 152296f in the project tree fails on
+       both limits files, so a rebuild of release 4.0 beside the lock fails its lock check.
+     - minor
+     - Release 4.0 rebuilds and signs off in a clone that does not see the lock, as every release run is made.
+     - the rebuild of 152296f in the release record of release 5.0

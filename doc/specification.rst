@@ -13,10 +13,13 @@ The ports and registers are specified in *Warkworth-PZR interface*. This documen
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
 (``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
 
-This document specifies release 4.0, which adds the memory test to release 3.0 and is laid out anew at its speed
-grade (`Speed grade`_); while no run of the test is going, its function is that of release 3.0, which has the function
-of release 2.1 (`Release 2.1`_) in its RTL. Figures of size, timing and layout are those of release 2.0 unless another
-release is named. Release 3.0 rebuilds from commit 18826ac. Release 2.1
+This document specifies release 5.0, the RTL, function, clocks, constraints and pin list of release 4.0 in an
+outline sized for the memory test (`Release 5.0`_), with a designed scan enable tree (`Scan enable tree`_). Release
+4.0 adds the memory test to release 3.0 and is laid out anew at its speed grade (`Speed grade`_); while no run of the
+test is going, its function is that of release 3.0, which has the function of release 2.1 (`Release 2.1`_) in its
+RTL. Release 4.0 keeps the outline and pins of release 3.0 and stays the block for the chip's current floorplan, and
+release 5.0 is the block for the next one. Figures of size, timing and layout are those of release 2.0 unless another
+release is named. Release 4.0 rebuilds from commit 152296f and release 3.0 from commit 18826ac. Release 2.1
 rebuilds from commit 661dd14 and release 2.0 from commit a126816. The link mask (`Link mask`_) is part of the RTL of release 2.0. Release
 1.0 had no link mask. Releases 1.1 and 1.2 added it as ECOs on the routed database of release 1.0, release 1.1 with
 copies of the patched logic cones and release 1.2 as a netlist patch at the cut points that the RTL patch names.
@@ -305,8 +308,12 @@ AXI reset alone
 
 The sign-off constraints hold ``scan_en`` low in functional mode and time every port at the tester's 25 MHz in
 shift mode, with no exception. The layout flow's own constraints free ``scan_en`` so that repairs see the shift
-paths, and give paths from it four core periods (33.3 ns). This is safe because ``scan_en`` changes only while the
-tester runs both clocks at 25 MHz, a period of 40 ns, and the shift mode times those paths in full at sign-off.
+paths, and give paths from it four core periods (30.24 ns at the grade). No tree meets one period there, because the
+scan ports' functional budget leaves about 1.2 ns after the core tree's mean arrival and the ``axi_clk`` sinks are
+clocked about 1 ns before it. The four periods are safe because ``scan_en`` changes only while the tester runs both
+clocks at 25 MHz: four periods less the functional budget (24.15 ns) are shorter than 40 ns less the shift budget of
+6.7 ns, and the hold check stays on the launching edge with the flow's larger margin, so a tree that meets the flow's
+paths meets the shift mode, which times every one of them in full at sign-off.
 
 Every flip-flop is a scan flip-flop, the spare flip-flops included (`Spare cells`_). Eight chains are stitched by
 placement: chains 0 to 6 on ``core_clk`` with 384 or 385 flip-flops each and chain 7 on ``axi_clk`` with 148, 2,840
@@ -358,13 +365,65 @@ again on the extracted wires of the first detailed route, and the final timing r
 ``make clock-report`` gives insertion and skew by group at both corners and sets them beside those of release 1.0,
 where 96 read registers sat behind stacks of two to four buffers. On the final layouts:
 
-=================================================  ============  ============  ============
-Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0
-=================================================  ============  ============  ============
-registers and bank clock pins in the group         2,370         2,452         2,454
-skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns
-skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns
-=================================================  ============  ============  ============
+=================================================  ============  ============  ============  ============
+Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0   Release 5.0
+=================================================  ============  ============  ============  ============
+registers and bank clock pins in the group         2,370         2,452         2,454         2,554
+skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns      0.122 ns
+skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns      0.107 ns
+=================================================  ============  ============  ============  ============
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives 3,001 pins: the scan enables of 2,945 flip-flops of both clocks, the spares' included, and the
+test enables of 56 clock gates, 25 of the function and 31 of the spares. The repair stage builds its tree from the
+placement before any repair, after taking out the buffers and inverter pairs that timing-driven placement put on the
+net. A root buffer (``sg13g2_buf_16``) stands by the south pin and drives one buffer for each region: the X channel,
+the Y channel and the logic column, split at the bank columns' east end and the spine, and the sinks on ``axi_clk``
+wherever they stand. Below each region buffer the flip-flops are split into groups of at most eight neighbours by
+halving along the wider spread, each group gets a leaf buffer at its centre, and the leaves are grouped again in the
+same way until one level has at most eight buffers. A leaf takes ``sg13g2_buf_4`` where its loads span at most
+120 um and ``sg13g2_buf_8`` beyond, and a branch ``sg13g2_buf_8`` up to 400 um and ``sg13g2_buf_16`` beyond. The
+clock gates are clocked near the roots of their trees, up to 1 ns before the flip-flops, so they get leaves of their
+own straight under their region buffer, two levels above the flip-flops' leaves. The tree's buffers and the nets they
+drive stay out of the repairs, so that hold padding, if a repair needs any, can only go on the pin's net, ahead of
+the root.
+
+=============  =====  ===========  ============================================  ==================
+Region         Sinks  Clock gates  Buffers by level, region buffer to leaves     Leaves of gates
+=============  =====  ===========  ============================================  ==================
+X channel      761    7            2, 12, 95                                     1
+Y channel      719    7            2, 12, 89                                     1
+logic column   1,355  27           3, 21, 166                                    4
+AXI registers  166    15           3, 19                                         2
+=============  =====  ===========  ============================================  ==================
+
+A flip-flop of a channel or the column thus sees five buffers from the pin, one of the AXI registers four, and a
+clock gate three (counts of the final layout, run r50_final).
+
+Sign-off bounds the tree's delay below by shift-mode hold, which counts the input delay from the core tree's mean
+arrival: each sink needs its clock's arrival less that mean, plus its hold time and the 0.05 ns hold uncertainty, at
+both corners. The core sinks lie within the tree's skew of the mean and the ``axi_clk`` sinks before it, so a tree of
+three buffers or more meets this with room. The shift period bounds it above at about 33 ns. The timing views give
+``scan_en`` a setup and a hold arc to each clock. The setup arc is the latest delay to a sink plus its setup time less
+its clock's earliest arrival, and the hold arc the latest arrival plus the hold time less the earliest delay, so for
+each clock the two add up to at least the spread of the sinks' arrivals, the tree's own spread, and the setup and
+hold times. A delay at the root only moves time from one arc to the other. Each arc must stay within 1.5 ns at the
+slow corner, at both clocks, which leaves the chip room to time its own scan enable into the block.
+``make scan-enable-report`` gives the tree's levels, delays and arcs on any layout stage.
+
+==============================  ==============================  ==============================
+Final layout (r50_final)        ``core_clk``                    ``axi_clk``
+==============================  ==============================  ==============================
+delay from the pin, slow        0.67 to 1.18 ns                 0.47 to 0.68 ns
+delay from the pin, fast        0.33 to 0.58 ns                 0.20 to 0.30 ns
+setup arc, slow                 0.621 ns                        0.493 ns
+hold arc, slow                  0.541 ns                        0.149 ns
+==============================  ==============================  ==============================
+
+In release 4.0 the placement's repair built ``scan_en`` into a deep tree of small buffers behind a hold delay cell at
+the pin, with a setup arc of 9.39 ns at the slow corner in its views (3.0: 0.41 ns).
 
 Memories
 --------
@@ -587,32 +646,65 @@ gives the figures of every stage): the channels gained 3,793 um2 and 4,043 um2 o
 Floorplan
 ---------
 
-The die is 1,716.48 x 1,144.08 um (1,963,790 um2), a 3:2 rectangle fixed at the first RTL freeze (see `Outline`_). The
-two SRAM columns take the west 1,419 um, and each plane's four banks face one horizontal channel.
+The die is 1,729.44 x 1,158.78 um (2,004,040 um2), about 3:2, sized for release 5.0 (see `Release 5.0`_). The two
+SRAM columns take the west 1,419 um, and each plane's four banks face one horizontal channel.
 
 =====================  ==========  ==========  ===========  ==================================
 Rows, north to south   West        East        Orientation  Pins face
 =====================  ==========  ==========  ===========  ==================================
 X north                bank 0      bank 1      R0           south, into the X channel
-X channel, 115.5 um
+X channel, 122.85 um
 X south                bank 2      bank 3      MX           north, into the X channel
 spine, 10 um
 Y north                bank 4      bank 5      R0           south, into the Y channel
-Y channel, 115.5 um
+Y channel, 122.85 um
 Y south                bank 6      bank 7      MX           north, into the Y channel
 =====================  ==========  ==========  ===========  ==================================
 
 The outer banks stand one 12 um halo from the die edge, and the channels take the rest of the height. Each channel
 holds its plane's input and read registers, its peak finder and, in its east third, the per-group selection. East of
-the columns a logic column 297.5 um wide holds the running-list merges, the pairing between
-them, the classifier and the AXI registers. The links enter on the west edge level with their plane's channel. The
-trigger word leaves in the middle of the east edge, below the keep-out. AXI, scan, clock and reset pins sit on the
-south edge under the logic column.
+the columns a logic column 310.46 um wide holds the running-list merges, the pairing between
+them, the classifier and the AXI registers. Up to release 4.0 the die was 1,716.48 x 1,144.08 um, with channels of
+115.5 um and a column 297.5 um wide. A strip 21.6 um wide along the column's west edge, from the Y channel to the X
+channel, is placed at half density, because the wires between the channels' east ends and the column run up and down
+beside the banks there.
+
+The links enter on the west edge level with their plane's channel. The trigger word leaves in the middle of the east
+edge, below the keep-out. AXI, scan, clock and reset pins sit on the south edge under the logic column. Each group
+is spread evenly over its span in the order of release 4.0, on the routing grid, so a larger outline stretches a
+group rather than moving it. A span runs from 4 um inside the channel's edges for the links, 60 um either side of
+the middle of the east edge for the trigger word, and from 10 um east of the bank columns' halo to 20 um short of the
+east edge on the south edge.
+
+============  =================================================  ===============  ====================  ====================
+Group         Pins, in order from the south or west end          Edge, layer      Span, release 5.0     Span, release 4.0
+============  =================================================  ===============  ====================  ====================
+X links       ``link_start``, ``link0_data[0]`` to                west, Metal3     y 808.16 to 923.01    y 800.81 to 908.31
+              ``link3_data[31]``
+Y links       ``link4_data[0]`` to ``link7_data[31]``             west, Metal3     y 235.77 to 350.62    y 235.77 to 343.27
+trigger word  ``trig_valid``, ``trig_word[0]`` to                 east, Metal3     y 519.39 to 639.39    y 512.04 to 632.04
+              ``trig_word[47]``
+south         scan, clocks, resets and AXI4-Lite                  south, Metal2    x 1,428.98 to         x 1,428.98 to
+                                                                                   1,709.44              1,696.48
+============  =================================================  ===============  ====================  ====================
+
+``make check-pins`` holds every pin of the hand-off abstract to release 4.0's name, direction, edge, layer, size and
+order, and its centre to its group's span. *Warkworth-PZR integration notes* give every pin's place in both
+releases.
 
 The 200 x 200 um square at the northeast corner is kept free of cells, signal wires and supply wires for the chip's
 process and total-dose monitor. Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5 and
 TopMetal1 straps, crosses the banks' Metal4 supply pins with Metal5, and offers its pins on TopMetal1. TopMetal2
 belongs to the chip.
+
+The TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, VSS from 21.28 um and VDD from 59.08 um, each joined to
+every rail that it crosses by a via stack. Every end of a Metal1 rail must lie within half a pitch (37.8 um) of a strap
+of its own net on the rail. The rails end at the core's west edge, at the bank columns' east end, at the keep-out's
+west side and at the core's east edge, and the regular straps leave four of these ends out of reach: the VDD rails at
+the west edge (51.4 um) and at the east edge (75.1 um), and the VSS rails at the bank columns (38.3 um) and at the
+keep-out (63.9 um). The grid stage finds the ends by query and adds one strap of the rail's net just inside each,
+clear of the other straps by 8 um, since the grid builder drops a strap that stands closer: VDD at 10.78 um and
+1,718.66 um, VSS at 1,430.14 um and 1,518.50 um. The floorplan check holds all 606 rail ends to half a pitch.
 
 Spare cells
 -----------
@@ -654,20 +746,22 @@ apart, up to release 3.0, `Share of the channels`_). Eight stand in two rows of 
 south end of the logic column, beside the AXI registers and the configuration copies. Nine more stand up the logic
 column, two a row about 190 um apart, and the top row, level with the keep-out, holds one cluster west of it. Every
 cluster keeps 20 um from the banks' pin strips, the port pins and the keep-out. With the spares the placed cells fill
-the rows of each region as below, under the floorplan check's bound of 75%, placed in release 2.0 and in release 4.0.
+the rows of each region as below, under the floorplan check's bound of 75%, placed in releases 2.0, 4.0 and 5.0.
+Release 5.0 places the 31 clusters by the same rules in its taller channels and wider column, and they keep clear of
+the keep-out but not of the half-density strip.
 
-==============  ==============  ================  ==============  ================
-Region          2.0, spares     2.0, without      4.0, spares     4.0, without
-==============  ==============  ================  ==============  ================
-X channel       70.6%           67.1%             72.8%           70.3%
-Y channel       70.1%           66.5%             72.2%           69.7%
-logic column    69.8%           67.1%             72.8%           70.1%
-overall         70.0%           67.0%             72.6%           70.1%
-==============  ==============  ================  ==============  ================
+==============  ============  ==============  ============  ==============  ============  ==============
+Region          2.0, spares   2.0, without    4.0, spares   4.0, without    5.0, spares   5.0, without
+==============  ============  ==============  ============  ==============  ============  ==============
+X channel       70.6%         67.1%           72.8%         70.3%           69.9%         67.7%
+Y channel       70.1%         66.5%           72.2%         69.7%           69.6%         67.3%
+logic column    69.8%         67.1%           72.8%         70.1%           66.7%         64.2%
+overall         70.0%         67.0%           72.6%         70.1%           68.1%         65.7%
+==============  ============  ==============  ============  ==============  ============  ==============
 
 The spare check (``make check-spares``) counts the clusters and their cells, and measures for each type of spare the
 largest distance from a logic cell to the nearest spare of that type. It fails above 150 um, and on the final layout
-the largest distance is 122 to 131 um (123 to 149 um in release 4.0). One new 8-bit field with its staging register and core-set copy needs 16 spare
+the largest distance is 122 to 131 um (123 to 149 um in release 4.0, 123 to 142 um in release 5.0). One new 8-bit field with its staging register and core-set copy needs 16 spare
 flip-flops within 150 um of the AXI registers and configuration copies, 8 of them on ``axi_clk``, and on the layout
 of release 2.0 the check counts 21 there, 8 on ``axi_clk``.
 
@@ -718,8 +812,9 @@ Port budgets
 
 Macro stack
    Four bank rows of 219.77 um, the spine of 10 um and the two halos of 12 um at the die edges take 913.08 um of the
-   1,144.08 um height, which leaves 115.5 um between the banks of each channel, 91.5 um of it outside the halos. Two
-   banks of 685.49 um with their halos take 1,418.98 um of the width.
+   1,158.78 um height, which leaves 122.85 um between the banks of each channel, 98.85 um of it outside the halos (in
+   release 4.0, 115.5 and 91.5 um of a 1,144.08 um height). Two banks of 685.49 um with their halos take 1,418.98 um of
+   the width.
 
 Tie cells
    The kit's tie cells have no timing arcs, so their drive is taken from the cell with the same output transistor. The
@@ -770,6 +865,53 @@ grid and the pins are those of release 1.0, so the chip's floorplan takes releas
 RTL of release 2.0 synthesizes to 295,260 um2 of standard cells, 52.7% of the free area. ``make check-pins`` compares
 every pin of the hand-off abstract of release 2.0 with a list of the pins of release 1.2, generated from its hand-off
 abstract.
+
+Release 5.0
+-----------
+
+Release 5.0 is the RTL, function, clocks, constraints and pin list of release 4.0 in an outline sized at the starting
+utilization of 52% again. Release 4.0 put the memory test into the outline of release 3.0, where its synthesized cells
+fill 55.7% of the free area. The RTL, ``design.json``, the synthesis settings, the testbench and its cases are those
+of release 4.0, and so are the clocks, modes, port budgets, uncertainties and limits, but for the die-area goal. The
+bank stack, orientations, halos, spine, keep-out and layers are unchanged, the 31 spare clusters keep their contents
+and are placed again by the same rules for the new channels and column, and the layout is built at the speed grade.
+
+The outline is derived from the 312,101 um2 of standard cells that sign-off's synthesis of release 4.0 gives
+(20,600 cells):
+
+=====================================================================  ==============
+Quantity                                                               um2
+=====================================================================  ==============
+free area at 52%, 312,101 / 0.52                                       600,194
+banks with halos and keep-out (release 4.0: 1,963,790 less 560,128)    1,403,662
+die, sum of the above                                                  2,003,856
+=====================================================================  ==============
+
+A 3:2 rectangle of that area is 1,733.7 x 1,155.8 um. The floorplan script derives the channel height from the die
+height, (height - 913.08) / 2, snaps each bank row to the 0.42 um grid and clears the halos from the rows, and the rows
+come in whole steps of 3.78 um. At exactly 3:2 each channel holds 25 rows, so the X channel, which carries more
+logic, would place at about 70%. The least height on the grid at which the X channel holds 26 rows is 1,158.78 um,
+with 25 rows in the Y channel. The width is the die area over that height, on the 0.48 um grid, 1,729.44 um. The die
+is then 2,004,040 um2 and 1.4925 wide to high, inside the die-area goal of 1,998,100 to 2,009,700 um2, and the
+floorplan check counts 600,378 um2 free and a starting utilization of 51.98%. The height adds 14.7 um to the
+channels and the width 13 um to the column, so the added area falls on all three regions about evenly.
+
+=============  ================  ================  ================  ================
+Region         Rows, 4.0 (um2)   Placed, 4.0       Rows, 5.0 (um2)   Placed, 5.0
+=============  ================  ================  ================  ================
+X channel      24 rows, 128,029  93,173 (72.8%)    26 rows, 138,698  97,014 (69.9%)
+Y channel      23 rows, 122,694  88,604 (72.2%)    25 rows, 133,363  92,832 (69.6%)
+logic column   286,770           208,663 (72.8%)   305,947           203,975 (66.7%)
+=============  ================  ================  ================  ================
+
+The placed figures count the spares and are those of the final layouts (4.0: run mt_route6; 5.0: run r50_final).
+Without the half-density strip at the column's west edge (`Floorplan`_) the regions placed at 68.4%, 68.0% and
+68.2%, as the outline intends; the strip moves about 1.5 points of cells from the column into the channels' east
+ends, and with it no gcell edge of the global route is over its adjusted capacity. Routed, the channels hold 75.9%
+and 77.0% (release 4.0: 78.5% and 78.9%).
+The run record *Release 5.0, an outline sized for the memory test* gives them at every stage. Release 4.0 stays the
+block for the chip's current floorplan, since it keeps the outline and pins of release 3.0, and it rebuilds from
+commit 152296f in a clone of its own, apart from the limits of release 5.0.
 
 Release 2.1
 -----------
@@ -908,3 +1050,7 @@ Release 4.0 adds the memory test unit and its two channels: 664 cells, 111 flip-
 the link capture's refill flag and the START request and its arming in the AXI registers, 114 in all. Its flat netlist has 20,600 cells after synthesis (sign-off's count) and 2,883 registers, and its
 final layout 27,096 standard cells besides fill, 1,023 of them spare cells and their ties in 31 clusters (run record
 *Release 4.0, the memory test*).
+
+Release 5.0 synthesizes to the same netlist as release 4.0. Its final layout has 27,058 standard cells besides fill,
+1,023 of them spare cells and their ties and 437 the buffers of the scan enable tree, which replace the 564 buffers
+and inverters of release 4.0's (run record *Release 5.0, an outline sized for the memory test*).
