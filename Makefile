@@ -786,6 +786,12 @@ runs/release_3.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	cp $(PNR_DIR)/release_3.0.png $@
 
+# the release 5.0 layout with its spares and the buffers of the scan enable tree
+runs/release_5.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/release_5.0.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark scan_enable_ --mark-label "scan enable tree"
+	cp $(PNR_DIR)/release_5.0.png $@
+
 # the release 4.0 layout with its spares and the memory test's named cells (its flip-flops and the cells that
 # keep their names)
 runs/release_4.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py

@@ -88,3 +88,14 @@ mt_pzr_record,signoff,0.524,0.000,0.070,0,0,1963790,signoff run signoff/pzr.toml
 ir30,signoff,,,,,,1963790,signoff run signoff/pzr.toml --only ir on rel30_rebuild: worst node input4085 on VDD at (9.80 813.02) with 1.61 mV (0.134%); a 5 nm pin overlap at x 56.655 carries the dead end's 23.4 uA with a step of 0.57 mV
 mt_power,power,,,,,,,make memory-test-power on mt_route6 (flow estimate): traffic 104.0 and 114.0 mW and inside a memory test run 59.7 and 65.6 mW at 120.24 and 132.26 MHz
 release_4.0,signoff,0.524,0.000,0.070,0,0,1963790,make signoff from a fresh clone of commit 152296f (tagged v4.0) with an empty home folder in 1962 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.100 ns at 132.26 MHz) with record 20 of 20 on each. Area is the die
+rel40_rebuild,signoff,0.100,0.000,0.070,0,0,1963790,make signoff in a fresh clone of commit 152296f outside the project tree with an empty home folder in about 30 minutes: SIGNOFF PASS pzr and pzr-grade with record 20 of 20; 10_final.def equal byte for byte to that of run release_4.0; its hand-off is the reference of compare-views. Area is the die
+r50_base,route,0.096,0.000,0.056,0,0,2004040,release 5.0 outline (1729.44 x 1158.78 um) with the rail-end straps and release 4.0's scan_en repair: core tree 0.105 ns (slow) and 0.143 ns (fast); one gcell edge over its adjusted capacity beside the X south bank's corner
+r50_tree,route,0.112,0.000,0.051,0,0,2004040,designed scan_en tree: hold repair first turned a free region buffer into a delay cell (1.17 ns); with the instances held the setup arc was 1.415 ns (root padding; a scattered leaf; a clock gate clocked at 0.378 ns five buffers deep)
+r50_gates,route,0.111,0.000,0.052,0,0,2004040,clock gates on their own leaves and buffers sized by span: scan_en setup arc 1.098 ns (core_clk) and 1.055 ns (axi_clk); regions placed 68.4/68.0/68.2%; one gcell edge over its adjusted capacity beside the Y north bank's corner (84 nets cross there)
+r50_routability,route,0.111,0.000,0.052,0,0,2004040,congestion-driven global placement on r50_gates: the same layout and the same edge over capacity; dropped
+r50_mouth,route,0.135,0.000,0.056,0,0,2004040,half-density strip 21.6 um wide at the column's west edge between the channels: the edge over capacity moved beside the X north bank's corner
+r50_final,route,0.108,0.000,0.062,0,0,2004040,strip as high as the banks: no gcell edge over its adjusted capacity after the last global route; no router or antenna violation; core tree 0.122 ns (slow) and 0.107 ns (fast); placed 69.9/69.6/66.7%; scan_en arcs 0.621 ns setup and 0.541 ns hold at slow; ECO stage: 6 port paddings
+r50_narrow,route,0.086,0.000,0.051,0,0,2004040,strip 14.4 um wide: two gcell edges over their adjusted capacity; the strip stays 21.6 um
+r50_grade_record,signoff,0.072,0.000,0.105,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r50_final in 12 minutes: SIGNOFF PASS pzr-grade with 29 checks; setup +0.072 ns at 132.26 MHz (bank 6 read into s1_data); 105.9 mW; IR 0.081%; figures written to runs/signoff.csv. Area is the die
+r50_pzr_record,signoff,0.518,0.000,0.105,0,0,2004040,signoff run signoff/pzr.toml --record on r50_final in 12 minutes after r50_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.518 ns at 120.24 MHz; 96.2 mW; IR 0.074%; figures written to runs/signoff.csv. Area is the die
+r50_power,power,,,,,,,make memory-test-power on r50_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.0 and 66.0 mW at 120.24 and 132.26 MHz

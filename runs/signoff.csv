@@ -4,19 +4,19 @@ pzr,bench_interval_cycles_max,3
 pzr,bench_interval_cycles_min,3
 pzr,bench_latency_cycles_max,14
 pzr,bench_latency_cycles_min,14
-pzr,cell_area_um2,415146
-pzr,core_area_um2,1.91621e+06
-pzr,die_area_um2,1.96379e+06
+pzr,cell_area_um2,419493
+pzr,core_area_um2,1.95673e+06
+pzr,die_area_um2,2.00404e+06
 pzr,excepted_endpoints,0
 pzr,exceptions,1
-pzr,hold_slack_ns,0.070377
+pzr,hold_slack_ns,0.105343
 pzr,latency_spread_cycles,0
 pzr,period_ns,8.3167
-pzr,power_mw,96.1126
-pzr,setup_slack_ns,0.524119
+pzr,power_mw,96.2474
+pzr,setup_slack_ns,0.517502
 pzr,synth_cells,20600
 pzr,timed_endpoints,15733
-pzr,wire_length_um,1.59004e+06
+pzr,wire_length_um,1.64529e+06
 pzr-eco1,bench_crossings,2062
 pzr-eco1,bench_interval_cycles_max,3
 pzr-eco1,bench_interval_cycles_min,3
@@ -58,16 +58,16 @@ pzr-grade,bench_interval_cycles_max,3
 pzr-grade,bench_interval_cycles_min,3
 pzr-grade,bench_latency_cycles_max,14
 pzr-grade,bench_latency_cycles_min,14
-pzr-grade,cell_area_um2,415146
-pzr-grade,core_area_um2,1.91621e+06
-pzr-grade,die_area_um2,1.96379e+06
+pzr-grade,cell_area_um2,419493
+pzr-grade,core_area_um2,1.95673e+06
+pzr-grade,die_area_um2,2.00404e+06
 pzr-grade,excepted_endpoints,0
 pzr-grade,exceptions,1
-pzr-grade,hold_slack_ns,0.070377
+pzr-grade,hold_slack_ns,0.105343
 pzr-grade,latency_spread_cycles,0
 pzr-grade,period_ns,7.5606
-pzr-grade,power_mw,105.723
-pzr-grade,setup_slack_ns,0.099956
+pzr-grade,power_mw,105.871
+pzr-grade,setup_slack_ns,0.071779
 pzr-grade,synth_cells,20600
 pzr-grade,timed_endpoints,15733
-pzr-grade,wire_length_um,1.59004e+06
+pzr-grade,wire_length_um,1.64529e+06

@@ -13,6 +13,7 @@ parser.add_argument('lef_paths', nargs='+')
 parser.add_argument('--used', help='spare list whose used spares are marked in red, with a legend')
 parser.add_argument('--mark', nargs='+', default=[], help='name prefixes of cells marked in cyan as the memory test, '
                     'with a legend')
+parser.add_argument('--mark-label', default='memory test', help='legend of the cells marked in cyan')
 arguments = parser.parse_args()
 def_path, width, out_path = arguments.def_path, arguments.width, arguments.out_path
 
@@ -121,7 +122,7 @@ if arguments.used or arguments.mark:
     if arguments.used:
         legend.append(('spares in use', b'\xff\x20\x20'))
     if arguments.mark:
-        legend.append(('memory test', b'\x30\xd8\xe8'))
+        legend.append((arguments.mark_label, b'\x30\xd8\xe8'))
     for label, colour in legend:
         for row in range(top + 2 * scale, top + 7 * scale):
             for swatch in range(column, column + 5 * scale):
@@ -150,4 +151,4 @@ with open(out_path, 'wb') as out:
     out.write(chunk(b'IDAT', zlib.compress(raw, 9)))
     out.write(chunk(b'IEND', b''))
 print(f'picture: {len(spares)} spares of {len(cells)} cells marked, {len(used)} of them in use, '
-      f'{len(marked)} memory test cells, in {out_path}')
+      f'{len(marked)} cells marked as {arguments.mark_label}, in {out_path}')
