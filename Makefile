@@ -93,8 +93,10 @@ stage-slack: $(PNR_DIR)/10_final.odb
 	@cat $(STAGE_DIR)/stage_slack.txt
 
 # the scan_en tree of a stage (STAGE, the routed design by default): cells passed on the way to each sink, the
-# delay from the pin and the setup and hold arcs that the timing views give it, at both corners and both clocks
+# delay from the pin and the setup and hold arcs that the timing views give it, at both corners and both clocks,
+# each arc at the slow corner held to the specification's 1.5 ns
 STAGE ?= 10_final
+SCAN_ARC_MAX ?= 1.5
 
 .PHONY: scan-enable-report
 scan-enable-report: $(PNR_DIR)/10_final.odb
@@ -102,6 +104,17 @@ scan-enable-report: $(PNR_DIR)/10_final.odb
 	    || { tail -n 20 $(STAGE_DIR)/scan_enable.log; exit 1; }
 	@grep '^scan enable:' $(STAGE_DIR)/scan_enable.log | tee $(STAGE_DIR)/scan_enable_$(STAGE).txt
 	@test $$(grep -c 'arc' $(STAGE_DIR)/scan_enable_$(STAGE).txt) -eq 8 || { echo "scan-enable-report: arcs missing"; exit 1; }
+	@awk -v limit=$(SCAN_ARC_MAX) '/ slow .* arc / { arc = $$NF == "ns" ? $$(NF - 1) : $$NF; if (arc + 0 > limit + 0) { print "FAIL scan enable: " $$0 ", over " limit " ns"; bad = 1 } } \
+	    END { exit bad }' $(STAGE_DIR)/scan_enable_$(STAGE).txt
+	@echo "scan enable: every arc at the slow corner within $(SCAN_ARC_MAX) ns"
+
+# the arc limit must reject the same layout against a limit of 0.5 ns
+.PHONY: scan-enable-report-fails
+scan-enable-report-fails: $(PNR_DIR)/10_final.odb
+	@if $(MAKE) --no-print-directory scan-enable-report SCAN_ARC_MAX=0.5 > $(STAGE_DIR)/scan_enable_fails.log 2>&1; then \
+	    echo "scan-enable-report passed arcs over 0.5 ns"; exit 1; fi
+	@grep '^FAIL scan enable' $(STAGE_DIR)/scan_enable_fails.log || { tail -n 20 $(STAGE_DIR)/scan_enable_fails.log; exit 1; }
+	@echo "scan-enable-report rejects arcs over its limit, as it must"
 
 # the hold padding of the banks' broadcast inputs on the routed design: delay cells on the trunk of each broadcast
 # net (ahead of all its bank pins) and on its branches; a report
@@ -433,6 +446,7 @@ signoff: gds
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
 	$(MAKE) clock-report clock-report-fails finish-skew-fails
 	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report bank-roots
+	$(MAKE) scan-enable-report scan-enable-report-fails
 	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin memory-test-power
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_grade.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT)
