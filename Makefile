@@ -654,6 +654,14 @@ port-paths-fails: $(PNR_DIR)/10_final.odb scripts/port_paths.tcl
 MARGIN_DIR = $(BUILD)/margin
 
 .PHONY: margin
+# the window within which axi_clk may reach its pin before or after core_clk, from the hand-off views
+.PHONY: clock-window
+clock-window: $(HANDOFF_DIR)/pzr.v $(HANDOFF_DIR)/pzr_fast.spef $(HANDOFF_DIR)/pzr_func.sdc scripts/clock_window.tcl
+	@WINDOW_NETLIST=$(HANDOFF_DIR)/pzr.v WINDOW_SDC=$(HANDOFF_DIR)/pzr_func.sdc WINDOW_SPEF=$(HANDOFF_DIR)/pzr_fast.spef \
+	    sta -no_init -exit scripts/clock_window.tcl > $(HANDOFF_DIR)/clock_window.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/clock_window.log; exit 1; }
+	@grep '^clock window:' $(HANDOFF_DIR)/clock_window.log
+
 margin: $(HANDOFF_DIR)/pzr.v $(HANDOFF_DIR)/pzr_slow.spef $(HANDOFF_DIR)/pzr_func.sdc $(HANDOFF_DIR)/pzr_grade_func.sdc \
         scripts/margin.tcl scripts/scale_spef.py
 	@mkdir -p $(MARGIN_DIR)

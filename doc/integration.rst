@@ -1,30 +1,39 @@
 Warkworth-PZR integration notes
 ===============================
 
-``pzr`` is a flat IHP SG13G2 block of 1,716.48 x 1,144.08 um that holds eight two-port 512 x 32 SRAM banks and 27,096
+``pzr`` is a flat IHP SG13G2 block of 1,729.44 x 1,158.78 um that holds eight two-port 512 x 32 SRAM banks and 27,058
 standard cells besides fill, 1,023 of them spare cells and their tie cells. It runs on ``core_clk`` at 120.24 MHz and
 on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit, and it is closed at a speed grade 10% above these clocks
 (`Speed grade`_). Its function and ports are specified in *Warkworth-PZR specification* and *Warkworth-PZR
 interface*.
 
-Release 4.0 is the hand-off and replaces release 3.0. It adds a memory test of the eight banks, started and read over
-AXI4-Lite (`Memory test`_); while no run is going it is the block of release 3.0, cycle for cycle and pin for pin. It
-is laid out anew at the speed grade, and the one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product, and as
-``pzr-grade`` at 132.26 MHz. The outline, pins, bank places and orientations, power grid and keep-out are those of
-releases 2.0 to 3.0, and ``make check-pins`` against release 1.2 passes, so the chip's floorplan takes release 4.0
-without re-planning. Every mask layer and every timing view changes, however, so the top cannot take release 4.0 in
-place of release 3.0 unchanged. The changes are given under `Changes from release 3.0`_, and what the top must run
-again under `Reruns at the top`_.
+Release 5.0 is the current hand-off. It is the RTL, function, clocks, constraints and pin list of release 4.0 in a new
+outline of 1,729.44 x 1,158.78 um (release 4.0: 1,716.48 x 1,144.08 um), sized so that the synthesized cells start at
+52% of the free area, and with a designed ``scan_en`` tree (`Scan enable tree`_). The one GDS is signed off twice: as
+``pzr`` at 120.24 MHz, the product, and as ``pzr-grade`` at 132.26 MHz. Every pin keeps the name, direction, layer,
+size and order along its edge of release 4.0, but the outline grows and 421 of the 425 signal pins move by up to
+14.70 um, so the chip's floorplan must be planned for the block (`Outline`_, `Pin places in releases 4.0 and 5.0`_).
+The changes are given under `Changes from release 4.0`_, and what the top must run again under `Reruns at the top`_.
 
-Release 3.0 (commit 18826ac, tag ``v3.0``) is the block of release 2.1 laid out at the grade; release 2.1 (commit
-661dd14, tag ``v2.1``) is release 2.0 with ECO 2 made on its metal and via layers alone, and release 2.0 (commit
-a126816, tag ``v2.0``) is the base of that mask set. Each rebuilds its hand-off from its commit with ``make handoff``.
-Releases 1.0, 1.1 and 1.2 are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make handoff``, d5e25b3 with
-``make handoff-1.1`` and b224103 with ``make handoff-1.2``.
+Release 4.0 (commit 152296f, tag ``v4.0``) stays the pin-compatible block for the chip's current floorplan, which was
+planned for the outline and pins of releases 2.0 to 4.0. Release 5.0 suits the next chip floorplan. Release 4.0 is
+rebuilt from its commit with ``make signoff`` in a clone of its own, outside this tree, because the project's locked
+limits now hold the die-area window of release 5.0 (1,998,100 to 2,009,700 um2), which the die of release 4.0
+(1,963,790 um2) lies outside. Run rel40_rebuild did this: both configurations gave SIGNOFF PASS, and its
+``10_final.def`` equals that of release 4.0 byte for byte.
 
-Every figure in these notes comes from the layout of release 4.0 (run mt_route6) and its views as ``make handoff``
-builds them, unless another release is named. Figures of release 3.0 come from its records and from its views as
-``make handoff`` builds them at commit 18826ac.
+Release 4.0 added a memory test of the eight banks to release 3.0 (`Memory test`_). Release 3.0 (commit 18826ac, tag
+``v3.0``) is the block of release 2.1 laid out at the grade; release 2.1 (commit 661dd14, tag ``v2.1``) is release 2.0
+with ECO 2 made on its metal and via layers alone, and release 2.0 (commit a126816, tag ``v2.0``) is the base of that
+mask set. Each of these three rebuilds its hand-off from its commit with ``make handoff``. Releases 1.0, 1.1 and 1.2
+are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make handoff``, d5e25b3 with ``make handoff-1.1`` and
+b224103 with ``make handoff-1.2``.
+
+Every figure of release 5.0 in these notes comes from its final layout (run r50_final) and the views that ``make
+handoff`` builds from it, or from its sign-off runs r50_pzr_record and r50_grade_record. Figures of release 4.0 come
+from its records (runs mt_route6, mt_pzr_record and mt_grade_record) and, where views are compared, from the hand-off
+of run rel40_rebuild. The run record *Release 5.0, an outline sized for the memory test* gives the layouts that led to
+release 5.0. Sections that describe older releases say so in their titles.
 
 Speed grade
 -----------
@@ -107,10 +116,11 @@ Power of a run
 
 A run draws less than traffic, since the invalid crossings stop the pipeline's gated registers and each bank makes one
 access an edge where the function makes two. ``make memory-test-power`` gives, as flow estimates from the routed
-netlist, the hand-off's slow SPEF and the typical Liberty over 2,048 core cycles: 59.7 mW inside a run against
-104.0 mW of random traffic at 120.24 MHz, and 65.6 mW against 114.0 mW at 132.26 MHz. While no run is going the unit
-and its channels are clock gated, and the workload draws 96.1 mW at 120.24 MHz and 105.7 mW at 132.26 MHz in
-sign-off, 0.1 mW more than release 3.0. A supply sized for the workload covers a run.
+netlist of run r50_final, the hand-off's slow SPEF and the typical Liberty over 2,048 core cycles: 60.0 mW inside a
+run against 104.0 mW of random traffic at 120.24 MHz, and 66.0 mW against 115.0 mW at 132.26 MHz (release 4.0: 59.7
+against 104.0 mW, and 65.6 against 114.0 mW). While no run is going the unit and its channels are clock gated, and
+the workload draws 96.2 mW at 120.24 MHz and 105.9 mW at 132.26 MHz in sign-off, 0.1 and 0.2 mW more than release
+4.0. A supply sized for the workload covers a run.
 
 Resets and START
 ~~~~~~~~~~~~~~~~
@@ -123,10 +133,10 @@ side. Software that resets the core writes START again after the reset.
 Configuration bit of release 2.1
 --------------------------------
 
-Release 2.1 added one field to MARGIN, built from spare cells on the metal layers of release 2.0. Releases 3.0 and
-4.0 have it in their RTL with the same address, reset value and behaviour, so software written for release 2.1 runs unchanged. The
-register map, with its byte strobes and read-back, is given in *Warkworth-PZR interface*, Registers, and the rule of
-the flag in *Warkworth-PZR specification*, Core requirement of the flag.
+Release 2.1 added one field to MARGIN, built from spare cells on the metal layers of release 2.0. Releases 3.0 to 5.0
+have it in their RTL with the same address, reset value and behaviour, so software written for release 2.1 runs
+unchanged. The register map, with its byte strobes and read-back, is given in *Warkworth-PZR interface*, Registers,
+and the rule of the flag in *Warkworth-PZR specification*, Core requirement of the flag.
 
 =======  ======  ===  ==============  =====  ======================================================================
 Address  Name    Bit  Field           Reset  When set
@@ -148,7 +158,7 @@ count, every other field, the latency of 14 cycles and the interval of 3 cycles 
 Views
 -----
 
-``make handoff`` builds the layout of release 4.0 (``make gds``), writes the views below into ``build/handoff``
+``make handoff`` builds the layout of release 5.0 (``make gds``), writes the views below into ``build/handoff``
 (``HANDOFF_DIR``) and then reads each one back (see `Checks`_). Every view is written from the routed database
 ``10_final.odb`` in ``build/pnr``, from its DEF and netlist, or from its merged GDS. ``make signoff`` builds these
 views as well. Only the files in the table make up the hand-off.
@@ -174,7 +184,7 @@ File                       Contents                                            W
                            Liberty and the SRAM's -55 C view                   (``flow/handoff.tcl``)
 ``pzr_slow.spef``          parasitics of the routed wires, for the slow view   with ``pzr_slow.lib``
 ``pzr_fast.spef``          parasitics of the routed wires, for the fast view   with ``pzr_fast.lib``
-``specification.rst``      *Warkworth-PZR specification* of release 4.0        ``make handoff``, copied from
+``specification.rst``      *Warkworth-PZR specification* of release 5.0        ``make handoff``, copied from
                                                                                ``doc/specification.rst``
 ``stage_table.rst``        worst setup slack per pipeline stage at the slow    copied from ``runs/stage_table.rst``
                            corner, at 120.24 MHz
@@ -207,39 +217,40 @@ the slow corner's figures. The views are built from constraints that differ from
 * The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
   clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` the late arcs agree within
   2 ps with ``pzr.v`` timed from the same SPEF without derates and without a port load, and are 5% below the derated
-  arrival. A top must therefore derate the block's instance like its own cells to count on-chip variation on the
-  outputs.
+  arrival. This was measured on the views of an earlier release and not again for release 5.0. A top must therefore
+  derate the block's instance like its own cells to count on-chip variation on the outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
 * ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode.
 * The clocks run at the product's periods, which no arc depends on.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read at the first point of each table (an ideal clock edge and the least load), in ns.
+below are read from the views of release 5.0 at the first point of each table (an ideal clock edge and the least
+load), in ns.
 
-==========================================  ============  ============
-Figure                                      Slow          Fast
-==========================================  ============  ============
-``core_clk`` insertion, least to most       0.98 to 1.72  0.43 to 0.72
-``axi_clk`` insertion, least to most        0.29 to 0.45  0.13 to 0.20
-``trig_word``, clock-to-Q                   1.75 to 2.18  0.74 to 0.92
-``trig_valid``, clock-to-Q                  2.31 to 2.46  0.97 to 1.05
-``s_axi_*`` outputs, clock-to-Q             0.97 to 1.14  0.41 to 0.48
-``scan_out``, clock-to-Q                    0.98 to 1.93  0.41 to 0.82
-Link inputs and ``link_start``, setup       0.89          0.33
-Link inputs and ``link_start``, hold        0.63          0.32
-``s_axi_*`` inputs, setup                   2.61          1.08
-``s_axi_*`` inputs, hold                    -0.05         -0.01
-``core_rst_n``, setup and hold              -0.57, 0.83   -0.26, 0.37
-``axi_rst_n``, setup and hold               0.53, 0.03    0.21, 0.02
-``scan_in``, setup and hold                 0.11, 0.83    0.04, 0.37
-``scan_en``, setup and hold                 9.39, 0.51    4.05, 0.24
-``core_clk`` minimum period                 7.20          2.86
-``axi_clk`` minimum period                  4.07          1.71
-==========================================  ============  ============
+==========================================  ==============  ==============
+Figure                                      Slow            Fast
+==========================================  ==============  ==============
+``core_clk`` insertion, least to most       0.978 to 1.555  0.405 to 0.682
+``axi_clk`` insertion, least to most        0.520 to 0.635  0.227 to 0.282
+``trig_word``, clock-to-Q                   1.841 to 2.084  0.782 to 0.877
+``trig_valid``, clock-to-Q                  2.584 to 2.757  1.074 to 1.155
+``s_axi_*`` outputs, clock-to-Q             1.066 to 1.328  0.449 to 0.568
+``scan_out``, clock-to-Q                    1.161 to 1.974  0.489 to 0.842
+Link inputs and ``link_start``, setup       0.659           0.240
+Link inputs and ``link_start``, hold        0.626           0.308
+``s_axi_*`` inputs, setup                   2.620           1.063
+``s_axi_*`` inputs, hold                    0.062           0.037
+``core_rst_n``, setup and hold              -0.503, 0.774   -0.228, 0.338
+``axi_rst_n``, setup and hold               0.532, 0.143    0.210, 0.068
+``scan_in``, setup and hold                 0.011, 0.840    -0.011, 0.369
+``scan_en``, setup and hold                 0.621, 0.541    0.287, 0.226
+``core_clk`` minimum period                 7.203           2.912
+``axi_clk`` minimum period                  3.619           1.494
+==========================================  ==============  ==============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin. The minimum period of
-``core_clk`` leaves 0.11 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. The changes against release
-3.0 are given under `Changes from release 3.0`_.
+``core_clk`` leaves 0.11 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. The arcs of ``scan_en`` to each
+clock are given under `Scan enable tree`_, and the changes against release 4.0 under `Changes from release 4.0`_.
 
 Parasitics
 ~~~~~~~~~~
@@ -249,7 +260,7 @@ carry the same resistance and capacitance. The sign-off command extracts with th
 capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
 handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
 views, at the first point of each table, within the ranges below in ps. These ranges were measured on the views of
-release 3.0 and were not measured again for release 4.0.
+release 3.0 and were not measured again for releases 4.0 and 5.0.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
@@ -260,24 +271,45 @@ hold                       -68 to +65      -30 to +28
 clock insertion            +5 to +73       -28 to -2
 =========================  ==============  ==============
 
-A top that times against the sign-off command's corners should keep that much margin at the block's ports. The largest
-rise in clock-to-Q is that of ``trig_valid``, and the largest in setup that of ``s_axi_araddr[7]``. The block's own
-paths move as well. Timed from the hand-off netlist alone (``make margin``) at the slow corner, the worst setup slack
-of ``core_clk`` at the grade is 0.109 ns with the handed-over SPEF and 0.089 ns with its capacitance scaled by 1.12, on
-the path from the read data of bank 4 into link capture (``u_bank4.u_sram/B_DOUT[5]`` to
-``u_link_capture.s1_data[133]``). At 120.24 MHz the worst is the memory test's ``bist_bank_fail[1]``, the last
-flip-flop of scan chain 5, into ``scan_out[5]``, with 0.506 and 0.495 ns. The sign-off command's own timing of this
-layout at the slow corner finds 0.100 ns on a bank read path at the grade (bank 3 into ``s1_data[120]``, run
-mt_grade_record) and 0.524 ns at 120.24 MHz on the scan input ``scan_in[5]`` into the head of chain 5 (run
-mt_pzr_record).
+A top that times against the sign-off command's corners should keep that much margin at the block's ports. On release
+3.0 the largest rise in clock-to-Q was that of ``trig_valid``, and the largest in setup that of ``s_axi_araddr[7]``.
+The block's own paths move as well. Timed from the hand-off netlist of release 5.0 alone (``make margin``) at the slow
+corner, the worst setup slack of ``core_clk`` at the grade is 0.108 ns with the handed-over SPEF and 0.104 ns with its
+capacitance scaled by 1.12, on the path from the read data of bank 6 into link capture (``u_bank6.u_sram/B_DOUT[4]``
+to ``u_link_capture.s1_data[196]``). At 120.24 MHz the worst is the memory test's ``bist_bank_fail[2]``, the last
+flip-flop of scan chain 6, into ``scan_out[6]``, with 0.475 and 0.459 ns. The sign-off command's own timing of this
+layout at the slow corner finds 0.072 ns on the same bank read path at the grade (run r50_grade_record) and 0.518 ns
+at 120.24 MHz from ``bist_bank_fail[6]`` into ``scan_out[2]`` (run r50_pzr_record).
 
 Physical interface
 ------------------
 
-The abstract is written from the routed database of release 4.0. Compared pin by pin with the abstract of release
-3.0, it has the same outline, the same 427 signal and supply pins on the same layers and at the same places, and the
-same obstructions. The antenna figures differ at 384 of the 427 pins, because the block was placed and routed anew
-(see `Changes from release 3.0`_).
+The abstract is written from the routed database of run r50_final. Compared pin by pin with the abstract of release
+4.0, it has the same 427 signal and supply pins, with the same names, directions, layers and sizes, in the same order
+along each edge. The outline is larger, 423 pins have other shapes (421 signal pins and both supplies), the
+obstructions follow the new outline and keep-out, and the antenna figures differ at 397 of the 427 pins (see
+`Changes from release 4.0`_).
+
+Outline
+~~~~~~~
+
+The die is 1,729.44 x 1,158.78 um, with its origin at the southwest corner. The bank stack and orientations, the 12 um
+halos, the 10 um spine, the keep-out and the layers are those of releases 2.0 to 4.0. Every bank keeps its x place
+(banks 0, 2, 4 and 6 at 12.00 um and banks 1, 3, 5 and 7 at 721.44 um), and the south bank row keeps its y place. The
+taller channels move the three upper rows north:
+
+=========  ======  ===================  ===================  ==========
+Bank row   Banks   y, release 4.0 (um)  y, release 5.0 (um)  Move (um)
+=========  ======  ===================  ===================  ==========
+X north    0, 1    912.24               926.94               +14.70
+X south    2, 3    577.08               584.22               +7.14
+Y north    4, 5    347.34               354.48               +7.14
+Y south    6, 7    12.18                12.18                0
+=========  ======  ===================  ===================  ==========
+
+The y places are the lower edges of the banks' placement boxes. Each channel between its plane's bank rows is
+122.85 um high (release 4.0: 115.5 um), and the logic column east of the bank columns is 310.46 um wide (297.5 um).
+The outline is derived from the synthesized cells in *Warkworth-PZR specification*, Release 5.0.
 
 Pins
 ~~~~
@@ -288,24 +320,38 @@ edge, counted from the southwest corner.
 ==================================================  ======  ======  =====================
 Pins                                                Edge    Layer   Position
 ==================================================  ======  ======  =====================
-``link_start``, ``link0_data`` to ``link3_data``    west    Metal3  y 801.36 to 908.04
-``link4_data`` to ``link7_data``                    west    Metal3  y 236.04 to 342.72
-``trig_valid``, ``trig_word``                       east    Metal3  y 513.24 to 630.84
-``scan_*``, ``core_clk``, ``axi_clk``, resets       south   Metal2  x 1,429.92 to 1,475.04
-``s_axi_*``                                         south   Metal2  x 1,477.44 to 1,695.36
+``link_start``, ``link0_data`` to ``link3_data``    west    Metal3  y 808.50 to 922.74
+``link4_data`` to ``link7_data``                    west    Metal3  y 236.04 to 350.28
+``trig_valid``, ``trig_word``                       east    Metal3  y 520.80 to 637.98
+``scan_*``, ``core_clk``, ``axi_clk``, resets       south   Metal2  x 1,429.92 to 1,477.44
+``s_axi_*``                                         south   Metal2  x 1,479.84 to 1,708.32
 ==================================================  ======  ======  =====================
 
-Links 0 to 3 carry the X plane and links 4 to 7 the Y plane. No pin lies on the north edge. The exact order stands
-in the abstract.
+Links 0 to 3 carry the X plane and links 4 to 7 the Y plane. No pin lies on the north edge. Each group is spread over
+its span of the new outline in the order of release 4.0, so a group is stretched rather than moved
+(*Warkworth-PZR specification*, Floorplan).
+
+Pin places in releases 4.0 and 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is generated by ``make pin-table`` from the abstract of release 4.0, rebuilt from commit 152296f, and that
+of release 5.0. Four pins keep their place: ``link4_data[0]``, ``scan_in[5]``, ``scan_in[6]`` and ``scan_out[6]``.
+The others move north by 0.42 to 14.70 um on the west edge and by 7.14 to 7.56 um on the east edge, and east by up to
+12.96 um on the south edge.
+
+.. include:: pin_table.rst
 
 Supplies
 ~~~~~~~~
 
-``VDD`` and ``VSS`` are offered as vertical TopMetal1 straps, 2.2 um wide, 22 for ``VDD`` and 23 for ``VSS``, each net
-at a pitch of 75.6 um with the two nets 37.8 um apart. They run from about y 7 to y 1,134.22, except the five straps
-east of x 1,516.48, which end at y 942.44 below the keep-out. The banks' array supply is joined to ``VDD`` inside the
-block. The top joins the straps from TopMetal2 with vias alone. TopMetal2 carries nothing of the block and is
-free for the top everywhere but in the keep-out.
+``VDD`` and ``VSS`` are offered as vertical TopMetal1 straps, 2.2 um wide, 24 for ``VDD`` and 25 for ``VSS``. The
+regular straps keep their x places of release 4.0, each net at a pitch of 75.6 um with the two nets 37.8 um apart
+(strap centres from x 21.28 um for ``VSS`` and from x 59.08 um for ``VDD``). Four straps are added where a rail end
+would otherwise lie more than half a pitch from a strap of its own net: ``VDD`` at x 10.78 um and 1,718.66 um, and
+``VSS`` at x 1,430.14 um and 1,518.50 um. The straps run from about y 7 to about y 1,149.5, except the six straps
+east of x 1,529.44, which end at y 957.14 below the keep-out. The banks' array supply is joined to ``VDD`` inside the
+block. The top joins the straps from TopMetal2 with vias alone. TopMetal2 carries nothing of the block and is free for
+the top everywhere but in the keep-out.
 
 Obstructions
 ~~~~~~~~~~~~
@@ -316,24 +362,25 @@ TopMetal2 only. The supply straps stay reachable as pins within the TopMetal1 ob
 Keep-out
 ~~~~~~~~
 
-The square of 200 x 200 um at the northeast corner (x 1,516.48 to 1,716.48, y 944.08 to 1,144.08) holds no cell, wire
+The square of 200 x 200 um at the northeast corner (x 1,529.44 to 1,729.44, y 958.78 to 1,158.78) holds no cell, wire
 or pin of the block, on any layer. It is kept for the chip's process and total-dose monitor. The abstract obstructs it
-on TopMetal2 as well, so the top must route no wire of its own across it.
+on TopMetal2 as well, so the top must route no wire of its own across it. It stays at the northeast corner, so its
+coordinates move with the outline (release 4.0: x 1,516.48 to 1,716.48, y 944.08 to 1,144.08).
 
 Clocks and resets
 -----------------
 
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
-with both edges at the same time at its pins. The domain crossings leave room for ``axi_clk`` to reach its pin up to
-0.24 ns before ``core_clk`` or up to 0.55 ns after it. Both limits are the worst hold slack of the paths from one
-domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``, so the hold
-uncertainty below is already counted. On release 4.0 the window is 0.22 ns before to 0.52 ns after: the first is set
-by the clear of the sticky sync error into the core status (``u_axi_regs.sync_error_clear`` to
-``u_core_status.sync_error_q``) and the second by the crossing counter into the read data
-(``u_core_status.count_q[16]`` to ``u_axi_regs.s_axi_rdata[16]``); on release 3.0 it was 0.24 ns before to 0.55 ns
-after. Hold does not depend on the period, so the window is the same at the grade. The top must keep the two pins
-within it.
+with both edges at the same time at its pins. The domain crossings of release 5.0 leave room for ``axi_clk`` to reach
+its pin up to 0.19 ns before ``core_clk`` or up to 0.42 ns after it. Both limits are the worst hold slack of the paths
+from one domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``,
+so the hold uncertainty below is already counted. The first is set by the memory test's start request into the core
+(``u_axi_regs.start_held`` to ``u_memory_test.bist_start_seen``) and the second by the crossing counter into the read
+data (``u_core_status.count_q[31]`` to ``u_axi_regs.s_axi_rdata[31]``). The window was 0.22 ns before to 0.52 ns after
+in release 4.0 and 0.24 ns before to 0.55 ns after in release 3.0. ``make clock-window`` times both on the hand-off
+views, and on the views of run rel40_rebuild it gives release 4.0's figures and paths again. Hold does not depend on
+the period, so the window is the same at the grade. The top must keep the two pins within it.
 
 =============  ============  ============  ======================  =====================
 Clock          Product       Speed grade   Setup uncertainty       Hold uncertainty
@@ -350,9 +397,53 @@ clocks must run while they are asserted, and either can be asserted alone. What 
 tester's 6.7 ns budget, as ``pzr_shift.sdc`` states, at either grade. Chains 0 to 6 are on ``core_clk`` and hold 399
 or 400 flip-flops each, and chain 7 is on ``axi_clk`` and holds 151. The 2,945 flip-flops of the chains include the
 62 spare flip-flops and the 114 flip-flops that the memory test adds, which scan covers like every other. Every chain
-is stitched anew by placement, so the tester's patterns must be generated anew. ``scan_en`` reaches its flip-flops
-through a deep tree of small buffers: its setup arc is 9.39 ns at the slow corner, which shift at 25 MHz allows, but
-it leaves no room for switching ``scan_en`` within one functional cycle.
+is stitched anew by placement, so the tester's patterns must be generated anew for release 5.0.
+
+Scan enable tree
+----------------
+
+``scan_en`` drives 3,001 pins: the scan enables of 2,945 flip-flops and the test enables of 56 clock gates. The repair
+stage builds its tree from the placement: a root ``sg13g2_buf_16`` by the pin, one buffer for each region (the X
+channel, the Y channel, the logic column and the registers on ``axi_clk``), and below each region buffer levels of at
+most eight loads down to leaves over groups of neighbouring flip-flops. The clock gates, which are clocked near the
+roots of their trees, get leaves of their own straight under their region buffer. The tree has 437 buffers (12
+``sg13g2_buf_16``, 73 ``sg13g2_buf_8`` and 352 ``sg13g2_buf_4``), and ``make scan-enable-report`` counts the buffers
+that each sink's path passes:
+
+===============================================  =====  ====================
+Sinks                                            Count  Buffers from the pin
+===============================================  =====  ====================
+flip-flops of the channels and the logic column  2,794  5
+flip-flops on ``axi_clk``                        151    4
+clock gates of every region                      56     3
+===============================================  =====  ====================
+
+In release 4.0 timing-driven placement and the repair built ``scan_en`` into 564 cells (mostly ``sg13g2_buf_1`` and
+small inverters), 2 to 31 deep behind a hold delay cell at the pin. The rules of the tree, its region levels and its
+bounds are given in *Warkworth-PZR specification*, Scan enable tree.
+
+The views give ``scan_en`` a setup and a hold arc to each clock. The table gives their first table points, in ns, with
+the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on runs r50_final
+and rel40_rebuild. The report's arcs equal those of the views of both releases.
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         ``core_clk``,   ``core_clk``,   ``axi_clk``,    ``axi_clk``,
+                               slow            fast            slow            fast
+=============================  ==============  ==============  ==============  ==============
+sinks                          2,835           2,835           166             166
+delay from the pin, late       0.673 to 1.176  0.328 to 0.583  0.468 to 0.682  0.204 to 0.297
+delay from the pin, early      0.604 to 1.002  0.290 to 0.492  0.411 to 0.578  0.176 to 0.249
+setup arc                      0.621           0.287           0.493           0.200
+hold arc                       0.541           0.226           0.149           0.069
+setup arc, release 4.0         9.386           4.053           7.414           3.193
+hold arc, release 4.0          0.505           0.242           -0.302          -0.115
+=============================  ==============  ==============  ==============  ==============
+
+The Liberty view of each corner holds the arcs of both clocks, so a top that times ``scan_en`` from either clock finds
+its own arc. The input capacitance of ``scan_en`` is that of the root buffer, 20.1 fF at the slow corner and 22.9 fF
+at the fast one (release 4.0: 4.4 and 4.7 fF). In sign-off, shift mode keeps a setup slack of 29.8 ns at the slow
+corner, and its worst hold (0.105 ns at the fast corner) lies on another path. No timing of the chip's own scan enable
+into the block was run.
 
 Port budgets
 ------------
@@ -377,12 +468,12 @@ Ports                                                     Clock         Product,
 
 The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In each SDC every port
 delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in the
-``pzr.v`` of release 4.0: ``u_peak_select.s5_x_list[35]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_axi_regs.stage_core_cut[9]$_DFFE_PP_/CLK`` for ``axi_clk``.
+``pzr.v`` of release 5.0: ``u_peak_finder.s3_y[28]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_axi_regs.s_axi_rdata[22]$_DFF_P_/CLK`` for ``axi_clk``.
 
 The ports of the resets and the scan chains leave only a few tens of picoseconds of setup at the grade, so their nets
 are padded for their own hold margin of 0.05 ns at both corners, against the 0.1 ns of every other net
-(``flow/port_padding.tcl``), as in release 3.0.
+(``flow/port_padding.tcl``), as in releases 3.0 and 4.0.
 
 SRAM models
 -----------
@@ -397,20 +488,21 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the pads
-to these pins, within what remains of the chip's limit. On the layout of release 4.0 the sign-off command measured
-1.18 mV (0.10%) on ``VDD`` and 1.10 mV (0.09%) on ``VSS`` at 120.24 MHz (run mt_pzr_record), and 1.30 mV (0.11%) and
-1.21 mV (0.10%) at the grade (run mt_grade_record). The block draws 96.1 mW at the typical corner on the workload run
-at 120.24 MHz, 75.7 mW of it in the banks, and 105.7 mW at 132.26 MHz, 83.3 mW of it in the banks, against 96.0 and
-105.6 mW for release 3.0. A memory test run draws less (`Memory test`_). Release 3.0's larger drop (1.61 mV on
-``VDD``) came from one place, a 5 nm overlap of two cells' supply pins at the west dead end of the X channel's rail,
-which release 4.0 does not have (run record *Release 4.0, the memory test*).
+to these pins, within what remains of the chip's limit. On the layout of release 5.0 the sign-off command measured
+0.885 mV (0.074%) on ``VDD`` and 0.839 mV (0.070%) on ``VSS`` at 120.24 MHz (run r50_pzr_record), and 0.974 mV
+(0.081%) and 0.923 mV (0.077%) at the grade (run r50_grade_record), against 1.18 and 1.10 mV, and 1.30 and 1.21 mV,
+in release 4.0. The worst nodes lie in the channels between straps: ``u_peak_finder.s2_data[79]`` at (316.9, 820.8) um
+on ``VDD`` and ``rebuffer3482`` at (342.4, 249.2) um on ``VSS``. The block draws 96.2 mW at the typical corner on the
+workload run at 120.24 MHz, 75.7 mW of it in the banks, and 105.9 mW at 132.26 MHz, 83.3 mW of it in the banks. A
+memory test run draws less (`Memory test`_).
 
 Spare cells
 -----------
 
 The layout holds 31 clusters of spare cells, spread through the channels and the logic column, so that a fix can be
-made on the metal and via layers alone; release 4.0 keeps seven a channel, re-spaced, where releases 2.0 to 3.0 had ten
-(*Warkworth-PZR specification*, Spare cells). None of them is in use. They take no part in the function, and nothing
+made on the metal and via layers alone. Releases 4.0 and 5.0 keep seven a channel, where releases 2.0 to 3.0 had ten,
+and release 5.0 places them again by the same rules for its channels and column (*Warkworth-PZR specification*,
+Spare cells). None of them is in use. They take no part in the function, and nothing
 is required of the top for them. They add no port, pin, constraint or timing arc to the views.
 
 ===================================================  ==========  ============
@@ -427,8 +519,8 @@ all cells                                            33          1,023
 ===================================================  ==========  ============
 
 The reserve beside the AXI registers and configuration copies is that of release 2.0, 16 spare flip-flops within
-150 um of them, 8 of them on ``axi_clk``. ``make check-spares`` holds the layout to it and finds 20 there, 8 of them on
-``axi_clk``.
+150 um of them, 8 of them on ``axi_clk``. ``make check-spares`` holds the layout to it, and on the layout of run
+r50_final it finds 20 there, 8 of them on ``axi_clk``.
 
 ``spares.txt`` lists every one of these cells, tie cells included, on a line of its own after two comment lines:
 
@@ -446,19 +538,269 @@ use               ``used`` or ``unused``, or ``-`` for a tie cell
 pins              for a spare in use, the net on each pin in use, as ``pin=net``
 ================  ===============================================================================================
 
-In release 4.0 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
+In release 5.0 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
 tree: 81 on ``core_clk`` and 12 on ``axi_clk`` in the four clusters beside the AXI registers. Every spare flip-flop
 is a scan flip-flop in a chain of its own clock, with its scan enable on ``scan_en``, so the scan flush covers it. The
 reset pin of every spare flip-flop is tied inactive. Every other input of a spare is tied to a constant by the tie
 cells of its cluster. The outputs of the spares are left open, except the spare flip-flops' outputs on the scan path,
-so 744 spare outputs (24 a cluster) drive no load and have no parasitics in the SPEF, against 888 in release 3.0. That
-count is taken from the cluster's make-up; a flat timing of the top with release 4.0 was not run.
+so 744 spare outputs (24 a cluster) drive no load and have no parasitics in the SPEF, as in release 4.0 (888 in
+release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 5.0 was not
+run.
 
 A later fix takes the cells it needs from the nearest clusters and wires them on the metal and via layers. The
 specification gives their places and the use of each cell under Spare cells.
 
-Changes from release 3.0
+Changes from release 4.0
 ------------------------
+
+Release 5.0 is synthesized, placed and routed anew from the RTL of release 4.0 at the speed grade, in the new
+outline. These parts of the hand-off are those of release 4.0:
+
+* The function, the register map with the memory test, the latency of 14 cycles and the interval of 3 cycles, the
+  clocks and modes, the port budgets at both clocks, the uncertainties and every limit but the die area.
+* The name, direction, layer and size of all 427 pins, and the order of the signal pins along each edge.
+* The bank stack and orientations, the x places of the banks, the halos, the spine, the layers, the size and corner of
+  the keep-out, and the x places of the regular supply straps.
+* The make-up of the 31 spare clusters and the lengths of the scan chains.
+
+Every other part changes: the outline, the places of 421 signal pins, the length of every supply strap and four added
+straps, the y places of six banks, every cell, wire and via and so every mask layer of the GDS, the clock trees, the
+``scan_en`` tree, every timing arc, the input capacitance of the clock, link, reset and ``scan_en`` pins, the antenna
+figures of the abstract, the reference registers of the SDC files, the stitching of the scan chains and the places of
+the spare clusters.
+
+Timing views and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views VIEW_REFERENCE=<hand-off of release 4.0> VIEW_NEW_OUTLINE=1`` was run once in full, with the
+hand-off of run rel40_rebuild as the reference. ``VIEW_NEW_OUTLINE=1`` lets the outline and the pin shapes differ and
+still fails on a pin name in one abstract only. It sets every arc group of the views at the first point of its
+table, at both corners, beside release 4.0 ("reference"), in ns or fF, with the change in ps or fF::
+
+    Liberty arc, first table point, ns        corner  reference        release          change, ps
+    core_clk insertion, least                 slow    0.976            0.978            +1
+    core_clk insertion, least                 fast    0.430            0.405            -25
+    core_clk insertion, most                  slow    1.719            1.555            -164
+    core_clk insertion, most                  fast    0.722            0.682            -39
+    axi_clk insertion, least                  slow    0.292            0.520            +228
+    axi_clk insertion, least                  fast    0.127            0.227            +100
+    axi_clk insertion, most                   slow    0.448            0.635            +187
+    axi_clk insertion, most                   fast    0.198            0.282            +85
+    core_clk minimum period                   slow    7.203            7.203            -0
+    core_clk minimum period                   fast    2.859            2.912            +54
+    axi_clk minimum period                    slow    4.073            3.619            -455
+    axi_clk minimum period                    fast    1.706            1.494            -211
+    trig_word, clock-to-Q                     slow    1.750 to 2.180   1.841 to 2.084   +91, -96
+    trig_word, clock-to-Q                     fast    0.744 to 0.918   0.782 to 0.877   +38, -41
+    trig_valid, clock-to-Q                    slow    2.308 to 2.456   2.584 to 2.757   +276, +301
+    trig_valid, clock-to-Q                    fast    0.974 to 1.048   1.074 to 1.155   +100, +107
+    s_axi_* outputs, clock-to-Q               slow    0.969 to 1.143   1.066 to 1.328   +97, +185
+    s_axi_* outputs, clock-to-Q               fast    0.409 to 0.481   0.449 to 0.568   +39, +87
+    scan_out, clock-to-Q                      slow    0.984 to 1.934   1.161 to 1.974   +177, +40
+    scan_out, clock-to-Q                      fast    0.410 to 0.823   0.489 to 0.842   +80, +19
+    link inputs and link_start, setup         slow    0.889            0.659            -230
+    link inputs and link_start, setup         fast    0.332            0.240            -92
+    link inputs and link_start, hold          slow    0.634            0.626            -8
+    link inputs and link_start, hold          fast    0.324            0.308            -16
+    s_axi_* inputs, setup                     slow    2.614            2.620            +6
+    s_axi_* inputs, setup                     fast    1.075            1.063            -11
+    s_axi_* inputs, hold                      slow    -0.053           0.062            +115
+    s_axi_* inputs, hold                      fast    -0.014           0.037            +51
+    core_rst_n, setup                         slow    -0.567           -0.503           +64
+    core_rst_n, setup                         fast    -0.263           -0.228           +35
+    core_rst_n, hold                          slow    0.827            0.774            -53
+    core_rst_n, hold                          fast    0.370            0.338            -32
+    axi_rst_n, setup                          slow    0.529            0.532            +4
+    axi_rst_n, setup                          fast    0.212            0.210            -2
+    axi_rst_n, hold                           slow    0.026            0.143            +117
+    axi_rst_n, hold                           fast    0.016            0.068            +52
+    scan_in, setup                            slow    0.107            0.011            -96
+    scan_in, setup                            fast    0.038            -0.011           -49
+    scan_in, hold                             slow    0.829            0.840            +11
+    scan_in, hold                             fast    0.368            0.369            +1
+    scan_en, setup                            slow    9.386            0.621            -8765
+    scan_en, setup                            fast    4.053            0.287            -3766
+    scan_en, hold                             slow    0.505            0.541            +36
+    scan_en, hold                             fast    0.242            0.226            -16
+
+    input capacitance, largest, fF            corner  reference        release          change, fF
+    core_clk                                  slow    81.8             54.1             -27.7
+    core_clk                                  fast    84.6             55.5             -29.1
+    axi_clk                                   slow    78.9             55.4             -23.5
+    axi_clk                                   fast    87.6             61.0             -26.6
+    scan_en                                   slow    4.4              20.1             +15.7
+    scan_en                                   fast    4.7              22.9             +18.2
+    link inputs and link_start                slow    22.7             27.8             +5.1
+    link inputs and link_start                fast    23.0             28.0             +5.0
+    s_axi_* inputs                            slow    12.4             11.8             -0.6
+    s_axi_* inputs                            fast    13.8             13.2             -0.6
+    core_rst_n, axi_rst_n                     slow    11.2             3.8              -7.4
+    core_rst_n, axi_rst_n                     fast    12.6             4.2              -8.4
+    scan_in                                   slow    6.3              6.5              +0.2
+    scan_in                                   fast    6.6              6.8              +0.2
+
+    pins without arcs                         slow    22               22               same pins
+    pins without arcs                         fast    22               22               same pins
+
+    abstract outline          1716.48 x 1144.08  1729.44 x 1158.78
+    abstract pins             427  427, 0 in one abstract only
+    pins with other shapes    423
+    obstructions              changed
+    pins with other antenna figures  397 of 427
+
+    largest antenna figure    reference                                 release
+    ANTENNAGATEAREA               3.2929 axi_clk Metal5                     2.9016 axi_clk Metal5
+    ANTENNADIFFAREA               0.7086 s_axi_arready Metal4               0.7086 s_axi_arready Metal2
+    ANTENNAPARTIALMETALAREA     100.4409 core_clk Metal4                   36.8460 core_clk Metal5
+    ANTENNAPARTIALCUTAREA         0.0361 axi_clk Via2                       0.0361 axi_clk Via2
+    ANTENNAMAXAREACAR           191.6740 link6_data[23] Metal5            195.4560 link3_data[11] Metal5
+    ANTENNAMAXSIDEAREACAR       861.1447 link6_data[23] Metal5            881.4606 link3_data[11] Metal5
+    ANTENNAMAXCUTCAR              1.3223 link0_data[30] TopVia1             1.3223 link1_data[22] TopVia1
+
+The main changes and their causes, where known:
+
+* ``scan_en`` needs 0.621 ns of setup at the slow corner against 9.386 ns, and 0.287 ns against 4.053 ns at the fast
+  corner, and loads 20.1 fF against 4.4 fF, because it now enters the designed tree through a ``sg13g2_buf_16``
+  (`Scan enable tree`_). Its hold arc moves by +36 ps at the slow corner and -16 ps at the fast one.
+* ``core_clk`` reaches its latest sinks 0.164 ns earlier at the slow corner, 1.555 against 1.719 ns. The core tree's
+  group keeps within 0.122 ns (slow) and 0.107 ns (fast), against 0.143 and 0.118 ns, under the 0.15 ns rule.
+* ``axi_clk`` reaches its registers 0.19 to 0.23 ns later at the slow corner (0.520 to 0.635 ns), and its pin loads
+  55.4 fF against 78.9 fF. With it the window of `Clocks and resets`_ narrows to 0.19 ns before and 0.42 ns after
+  ``core_clk``. The ``s_axi_*`` outputs leave up to 0.185 ns later. The ``s_axi_*`` inputs need 0.115 ns more hold at
+  the slow corner (0.062 ns, against -0.053 ns), and ``axi_rst_n`` 0.117 ns more.
+* ``trig_valid`` leaves 0.28 to 0.30 ns later at the slow corner, while the range of ``trig_word`` narrows to 1.841
+  to 2.084 ns.
+* The link inputs need 0.23 ns less setup at the slow corner and load up to 27.8 fF, 5.1 fF more.
+* ``scan_in`` needs 0.096 ns less setup at the slow corner, 0.011 ns, and ``core_rst_n`` and ``axi_rst_n`` load 3.8 fF
+  against 11.2 fF. The ports' hold padding was set again by the flow for their own margin of 0.05 ns.
+* In the abstract the outline and the shapes of 423 pins change (`Pin places in releases 4.0 and 5.0`_, and the
+  supply straps under `Supplies`_), and so do the obstructions, which follow the outline and the keep-out. The
+  antenna figures differ at 397 of the 427 pins. The largest partial metal area falls from 100.4 to 36.8 um2 (on
+  ``core_clk``), and the largest area ratio rises from 191.7 to 195.5 (on ``link3_data[11]``, Metal5).
+
+Sign-off
+~~~~~~~~
+
+Release 4.0 is given with runs mt_pzr_record and mt_grade_record, release 5.0 with runs r50_pzr_record and
+r50_grade_record, each pair on one GDS. All four give SIGNOFF PASS, with DRC, LVS and the antenna check clean.
+
+=========================================  ============  ============  ============  ============
+Figure                                     4.0, ``pzr``  5.0, ``pzr``  4.0, grade    5.0, grade
+=========================================  ============  ============  ============  ============
+clock                                      120.24 MHz    120.24 MHz    132.26 MHz    132.26 MHz
+worst setup slack, slow corner, ns         0.524         0.518         0.100         0.072
+worst setup slack, fast corner, ns         1.009         1.030         0.862         0.883
+worst hold slack, fast corner, ns          0.070         0.105         0.070         0.105
+worst hold slack, slow corner, ns          0.236         0.283         0.236         0.283
+die area, um2                              1,963,790     2,004,040     1,963,790     2,004,040
+cell area, um2                             415,146       419,493       415,146       419,493
+wire length, m                             1.590         1.645         1.590         1.645
+clock slew at the registers, typical, ps   125.7         135.2         125.7         135.2
+power, typical corner, workload run, mW    96.1          96.2          105.7         105.9
+IR drop on ``VDD`` and ``VSS``, mV         1.18, 1.10    0.89, 0.84    1.30, 1.21    0.97, 0.92
+=========================================  ============  ============  ============  ============
+
+The layout holds 27,058 standard cells besides fill against 27,096, 1,023 of them spare cells and their ties in
+both. The grade's worst path is the read of bank 6 into ``u_link_capture.s1_data[196]``, where the bank's clock to
+output takes 6.94 ns of the 7.56 ns period (release 4.0: bank 3 into ``s1_data[120]``). The worst hold at the fast
+corner is ``scan_in[0]`` into ``core_rst_q``, 35 ps more than in release 4.0. Wire length grows by 3.5% with the
+larger die and the tree's region nets.
+
+Reruns at the top
+-----------------
+
+The pin check proves the pin list, the order along each edge and each pin's span, and nothing more. A top that used
+release 4.0 must run the following again with the views of release 5.0:
+
+* Its floorplan for the new outline and pins: the block's place and the room around it, the top's pin routes to the
+  new pin places, and the keep-out at its new coordinates.
+* Its power grid connection to the block's TopMetal1 straps, which are longer and include four added straps:
+  ``VDD`` at x 10.78 um and 1,718.66 um, and ``VSS`` at x 1,430.14 um and 1,518.50 um.
+* Its clock balance against the new insertion delay of both clocks and the new load of their pins, keeping
+  ``axi_clk`` within the window of `Clocks and resets`_, now 0.19 ns before to 0.42 ns after ``core_clk``.
+* Its flat timing with the new views, with ``pzr.v``, the SPEF of each corner and the SDC of each mode at the grade it
+  runs, at both corners. Every arc moves, and the SDC files name other reference registers.
+* Its scan enable timing into the block, against the arcs of `Scan enable tree`_, and its scan patterns for the
+  chains as stitched in release 5.0.
+* Its static IR drop with the new pins and the power of release 5.0 (96.2 mW at 120.24 MHz, 105.9 mW at the grade),
+  within the block's share stated under `Static IR drop`_.
+* Its antenna check with the abstract's new figures.
+* DRC and LVS of the chip with ``pzr.gds``, in which every layer of the block changes.
+
+Software written for release 4.0 runs unchanged.
+
+Checks
+------
+
+``make handoff`` fails unless the following hold for its views:
+
+* Every port of the routed design has a pin in the abstract on the same layer and at the same place, and no pin is in
+  the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
+* Metal1 to TopMetal1 are obstructed over the outline, and TopMetal2 in the keep-out only.
+* Both Liberty views read back, hold every signal pin, and every output's clock-to-output at the fast corner is below
+  that at the slow corner. The constraints of the views hold no ``set_driving_cell``.
+* ``pzr.v`` links with the kit's Liberty at each corner and reads each of the three SDC files without a warning.
+  Every net with a load has parasitics in that corner's SPEF, and in each mode the setup and hold slack of both
+  clocks are positive at both corners.
+* The GDS has exactly one top cell, ``pzr``. Its outline on the kit's boundary layer (prBoundary) equals the
+  abstract's size and origin within one database unit, and no other shape reaches beyond it.
+* Every pin of the abstract has a label of its name in the top cell of the GDS, on the text layer of the pin's metal
+  and inside one of the pin's rectangles, and the top cell has no other label.
+* No shape of the GDS on any layer but the boundary lies inside the keep-out. The keep-out is taken from the
+  abstract's TopMetal2 obstruction, which must be the 200 x 200 um square at the northeast corner.
+* ``spares.txt`` is written only when every cell named ``spare_`` follows the naming above and the clock pin of every
+  spare flip-flop and clock gate leads back to a clock port.
+
+The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties. It reads the labels
+of the top cell only, since the labels inside the kit's cells name the cells' own pins. ``make handoff-fails`` writes
+damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the keep-out, a
+wider outline) and fails unless the read-back rejects each with its own fault.
+
+``make check-pins`` compares every pin of the abstract with a list of the pins of release 4.0
+(``tests/release_4.0/pins.txt``), generated from the abstract of release 4.0 by ``make release-4.0-pins``. It fails
+unless every pin keeps its name, direction, edge, layer and size, the pins keep their order along each edge, and each
+pin's centre lies within its group's span of the new outline (``tests/release_4.0/spans.txt``). ``make
+check-pins-fails`` moves ``core_clk`` out of its span and swaps ``axi_clk`` with ``axi_rst_n``, and fails unless the
+check rejects both. ``make signoff`` runs these targets.
+
+``make compare-views VIEW_REFERENCE=<folder>`` sets the timing views and abstract of the hand-off beside those of an
+earlier hand-off folder, as in `Changes from release 4.0`_, and writes the table to ``compare_views.txt`` in the
+hand-off (``scripts/compare_views.py``). It fails when either folder lacks ``pzr_slow.lib``, ``pzr_fast.lib`` or
+``pzr.lef``, when an arc that it reads has no table, and when the two abstracts differ in their pins. It also fails
+when they differ in their outline or pin shapes, unless ``VIEW_NEW_OUTLINE=1`` is given for a release with an outline
+of its own. ``make compare-views-fails`` shows it rejecting a folder without ``pzr_fast.lib`` and a slow view whose
+``core_rst_n`` arcs have lost their rise tables.
+
+On the views of release 5.0 the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD`` and 25 ``VSS``
+straps, 98 outputs with a clock-to-output arc at each corner (1.067 to 2.757 ns at the slow corner, 0.449 to 1.155 ns
+at the fast one), all 427 pins labelled in the GDS, and 32 layers clear of the keep-out. The pin check found all 427
+pins as in the list of release 4.0, the 425 edge pins in order and within their spans, and rejected the moved and the
+swapped pin. ``make compare-views-fails`` rejected both of its damaged folders. ``spares.txt`` lists 1,023 cells in 31
+clusters, none of them in use. The timing read-back gave these worst slacks, in ns:
+
+==============  ========  ===================  ===================  ===================  ===================
+Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
+==============  ========  ===================  ===================  ===================  ===================
+``func``        slow      0.475                2.555                0.221                0.295
+``func``        fast      1.003                5.640                0.062                0.091
+``grade_func``  slow      0.108                1.799                0.221                0.295
+``grade_func``  fast      0.856                4.884                0.062                0.091
+``shift``       slow      31.098               29.718               0.221                0.295
+``shift``       fast      32.189               31.674               0.062                0.091
+==============  ========  ===================  ===================  ===================  ===================
+
+The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. Shift-mode
+setup of ``core_clk`` is 31.098 ns at the slow corner against 22.380 ns in release 4.0, because ``scan_en`` no longer
+passes a deep tree. ``make handoff-fails`` was not run on the views of release 5.0; its damaged copies were last
+rejected on those of release 4.0. The views are not compared with flat timing of a top. The GDS read-back compares
+the layout with the abstract only, and ``spares.txt`` is not read back. DRC, LVS and the antenna check of the layout
+are left to the sign-off command, which passed them in runs r50_pzr_record and r50_grade_record.
+
+Changes of release 4.0 from release 3.0
+---------------------------------------
+
+This section is kept as the record of release 4.0's hand-off. Its figures are those of releases 3.0 and 4.0 and do
+not describe release 5.0.
 
 Release 4.0 is synthesized, placed and routed anew from its RTL at the speed grade. These parts of the hand-off are
 those of release 3.0:
@@ -602,6 +944,8 @@ The layout holds 27,096 standard cells besides fill against 27,537, 1,023 of the
 Changes of release 3.0 from release 2.1
 ---------------------------------------
 
+This section is kept as the record of release 3.0's hand-off, with the figures of releases 2.1 and 3.0.
+
 Release 3.0 is synthesized, placed and routed anew from its RTL at the speed grade. These parts of the hand-off are
 those of release 2.1:
 
@@ -744,15 +1088,15 @@ IR drop on ``VDD`` and ``VSS``, mV         0.93, 1.01    1.61, 1.08             
 The layout holds 27,537 standard cells besides fill against 25,852, 1,221 of them spare cells and their ties in
 both. The routed cells of the function grow from 24,631 to 26,316 with the repairs at the grade.
 
-Reruns at the top
------------------
+Reruns for release 4.0
+----------------------
 
-The pin check proves the pins and the outline alone. A top that used release 3.0 must run the following again with
-the views of release 4.0:
+This list is kept from the hand-off of release 4.0. The pin check proved the pins and the outline alone, and a top
+that used release 3.0 had to run the following again with the views of release 4.0:
 
 * Its clock balance against the new insertion delay of both clocks and the new load of their pins
-  (`Changes from release 3.0`_), keeping ``axi_clk`` within the window of `Clocks and resets`_, which is now 0.22 ns
-  before to 0.52 ns after ``core_clk``.
+  (`Changes of release 4.0 from release 3.0`_), keeping ``axi_clk`` within the window of release 4.0, 0.22 ns before
+  to 0.52 ns after ``core_clk``.
 * Its flat timing, with ``pzr.v``, the SPEF of each corner and the SDC of each mode at the grade it runs, at both
   corners. The arcs of the links, the trigger word, ``scan_en`` and the reset and scan ports all move, and the SDC
   files name other reference registers.
@@ -760,68 +1104,7 @@ the views of release 4.0:
 * Its antenna check with the abstract's new figures.
 * Its static IR drop with the power of release 4.0 (96.1 mW at 120.24 MHz, 105.7 mW at the grade) and the block's
   share stated under `Static IR drop`_.
-* The scan patterns, for the chain lengths of `Clocks and resets`_, and its scan enable timing for the new
-  ``scan_en`` arcs.
+* The scan patterns, for the chain lengths of release 4.0, and its scan enable timing for the ``scan_en`` arcs of
+  release 4.0.
 * Its software: the memory test's procedure and its registers (`Memory test`_). Software of release 3.0 that wrote
   0x28 to 0x30, where release 3.0 answered SLVERR, must move those accesses to an unmapped address from 0x34 on.
-
-Checks
-------
-
-``make handoff`` fails unless the following hold for its views:
-
-* Every port of the routed design has a pin in the abstract on the same layer and at the same place, and no pin is in
-  the abstract alone. ``VDD`` and ``VSS`` are on TopMetal1 only.
-* Metal1 to TopMetal1 are obstructed over the outline, and TopMetal2 in the keep-out only.
-* Both Liberty views read back, hold every signal pin, and every output's clock-to-output at the fast corner is below
-  that at the slow corner. The constraints of the views hold no ``set_driving_cell``.
-* ``pzr.v`` links with the kit's Liberty at each corner and reads each of the three SDC files without a warning.
-  Every net with a load has parasitics in that corner's SPEF, and in each mode the setup and hold slack of both
-  clocks are positive at both corners.
-* The GDS has exactly one top cell, ``pzr``. Its outline on the kit's boundary layer (prBoundary) equals the
-  abstract's size and origin within one database unit, and no other shape reaches beyond it.
-* Every pin of the abstract has a label of its name in the top cell of the GDS, on the text layer of the pin's metal
-  and inside one of the pin's rectangles, and the top cell has no other label.
-* No shape of the GDS on any layer but the boundary lies inside the keep-out. The keep-out is taken from the
-  abstract's TopMetal2 obstruction, which must be the 200 x 200 um square at the northeast corner.
-* ``spares.txt`` is written only when every cell named ``spare_`` follows the naming above and the clock pin of every
-  spare flip-flop and clock gate leads back to a clock port.
-
-The GDS read-back looks up every layer number in the kit's KLayout layer map and layer properties. It reads the labels
-of the top cell only, since the labels inside the kit's cells name the cells' own pins. ``make handoff-fails`` writes
-damaged copies of the GDS (a renamed top cell, a missing and a moved pin label, a wire and a cell in the keep-out, a
-wider outline) and fails unless the read-back rejects each with its own fault.
-
-``make check-pins`` compares the layer, shape and place of every pin in the abstract with a list of the pins of release
-1.2 (``tests/release_1.2/pins.txt``), generated from the abstract of release 1.2 by ``make release-1.2-pins``, and
-fails on any difference. ``make check-pins-fails`` moves ``core_clk`` by two tracks and fails unless the check
-rejects it. ``make signoff`` runs these targets.
-
-``make compare-views VIEW_REFERENCE=<folder>`` sets the timing views and abstract of the hand-off beside those of an
-earlier hand-off folder, as in `Changes from release 3.0`_, and writes the table to ``compare_views.txt`` in the
-hand-off (``scripts/compare_views.py``). It fails when either folder lacks ``pzr_slow.lib``, ``pzr_fast.lib`` or
-``pzr.lef``, when an arc that it reads has no table, and when the two abstracts differ in their outline or pins. ``make
-compare-views-fails`` shows it rejecting a folder without ``pzr_fast.lib`` and a slow view whose ``core_rst_n`` arcs
-have lost their rise tables.
-
-On the views of release 4.0 the abstract and the GDS passed: 427 signal and supply pins, 22 ``VDD`` and 23 ``VSS``
-straps, 98 outputs with a clock-to-output arc at each corner, all 427 pins labelled in the GDS, 32 layers clear of the
-keep-out, and every damaged copy rejected. The pin check found all 427 pins (470 shapes) as in the list of release 1.2.
-``spares.txt`` lists 1,023 cells in 31 clusters, none of them in use. The timing read-back gave these worst slacks, in
-ns:
-
-==============  ========  ===================  ===================  ===================  ===================
-Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
-==============  ========  ===================  ===================  ===================  ===================
-``func``        slow      0.506                2.405                0.206                0.271
-``func``        fast      1.019                5.554                0.057                0.085
-``grade_func``  slow      0.109                1.649                0.206                0.271
-``grade_func``  fast      0.872                4.798                0.057                0.085
-``shift``       slow      22.380               24.284               0.206                0.271
-``shift``       fast      28.440               29.278               0.057                0.085
-==============  ========  ===================  ===================  ===================  ===================
-
-The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. Shift-mode
-setup is lower than in release 3.0 (31.027 ns at slow) because of the deep ``scan_en`` tree. The views are not
-compared with flat timing of a top. The GDS read-back compares the layout with the abstract only, and ``spares.txt``
-is not read back. DRC, LVS and the antenna check of the layout are left to the sign-off command.
