@@ -99,3 +99,4 @@ r50_narrow,route,0.086,0.000,0.051,0,0,2004040,strip 14.4 um wide: two gcell edg
 r50_grade_record,signoff,0.072,0.000,0.105,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r50_final in 12 minutes: SIGNOFF PASS pzr-grade with 29 checks; setup +0.072 ns at 132.26 MHz (bank 6 read into s1_data); 105.9 mW; IR 0.081%; figures written to runs/signoff.csv. Area is the die
 r50_pzr_record,signoff,0.518,0.000,0.105,0,0,2004040,signoff run signoff/pzr.toml --record on r50_final in 12 minutes after r50_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.518 ns at 120.24 MHz; 96.2 mW; IR 0.074%; figures written to runs/signoff.csv. Area is the die
 r50_power,power,,,,,,,make memory-test-power on r50_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.0 and 66.0 mW at 120.24 and 132.26 MHz
+release_5.0,signoff,0.518,0.000,0.105,0,0,2004040,make signoff from a fresh clone of commit b6d3870 (tagged v5.0) with an empty home folder in 1885 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.072 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die
