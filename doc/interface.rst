@@ -5,7 +5,8 @@ This document specifies what is seen at the ports and registers of ``pzr``, cycl
 function behind them is in *Warkworth-PZR specification*. Every input is sampled into a register at the block's edge,
 and every output is driven by a register. The ports are those of release 2.0, and releases 1.1 and 1.2 have the same.
 The registers are those of release 2.0 with one more field, MARGIN bit 11 (``needs_core``), which release 2.1 adds,
-and the three registers of the memory test at 0x28 to 0x30, which release 4.0 adds.
+the three registers of the memory test at 0x28 to 0x30, which release 4.0 adds, and the three registers of the link
+spy at 0x34 to 0x3C, which release 6.0 adds.
 
 Ports
 -----
@@ -83,12 +84,22 @@ Address  Name          Access  Bits   Field                                     
                                11:9   element of that read, 1 to 5                             0
                                12     background of that read                                  0
                                15:13  lowest failing bank at that read                         0
+0x34     SPY_CONTROL   R/W     0      write: FREEZE, 1 requests a freeze of the banks and 0    0
+                                      its release; read: ``frozen``, a freeze is in force
+                               9:8    read: number in its crossing of the last word written    0
+                                      before the freeze (0 to 2), 3 when not synchronized
+                               24:16  read: bank address of that word (the write pointer)      0
+0x38     SPY_ADDRESS   RW      8:0    word to read                                             0
+                               14:12  bank to read                                             0
+0x3C     SPY_DATA      R       31:0   the word at SPY_ADDRESS, read while frozen               0
 =======  ============  ======  =====  =======================================================  =========
 
 A masked link is still captured and delayed, and the peak finder takes its strips as zero (*Warkworth-PZR
 specification*, section *Link mask*). LINK_MASK is part of the register map of release 2.0. Release 1.0 had no
 register at 0x24 and answered a read or write of it with SLVERR and read data 0. BIST_CONTROL, BIST_STATUS and
 BIST_FAIL are new in release 4.0, and release 3.0 answered an access to 0x28 to 0x30 with SLVERR and read data 0.
+SPY_CONTROL, SPY_ADDRESS and SPY_DATA are new in release 6.0, and release 5.0 answered an access to 0x34 to 0x3C with
+SLVERR and read data 0.
 
 ``needs_core`` lies in byte 1 of MARGIN and is written with ``s_axi_wstrb[1]``, together with bits 10:8, so a write
 with ``s_axi_wstrb[0]`` alone leaves it. Its effect on the flag is given in *Warkworth-PZR specification*, section
@@ -104,11 +115,16 @@ Responses
 ==========================================================  ======  =========================================
 Access                                                      Resp    Effect
 ==========================================================  ======  =========================================
-read or write of 0x00 to 0x30                               OKAY    as the table above
+read or write of 0x00 to 0x3C                               OKAY    as the table above
 read of CONTROL or BIST_CONTROL                             OKAY    read data 0
-write to TRIG_COUNT, BIST_STATUS or BIST_FAIL               SLVERR  none
-START while a run is busy or the core is in reset           SLVERR  none (`Memory test`_)
-read or write of 0x34 to 0xFF                               SLVERR  none; read data 0
+write to TRIG_COUNT, BIST_STATUS, BIST_FAIL or SPY_DATA     SLVERR  none
+START while a run is busy, while frozen or the core is in   SLVERR  none (`Memory test`_)
+reset
+write of SPY_CONTROL without ``s_axi_wstrb[0]``             SLVERR  none
+write of SPY_CONTROL during a core reset; a freeze while    SLVERR  none (`Link spy`_)
+a run is busy
+read of SPY_DATA while not frozen                           SLVERR  read data 0; no bank is read
+read or write of 0x40 to 0xFF                               SLVERR  none; read data 0
 ==========================================================  ======  =========================================
 
 AXI4-Lite timing
@@ -128,12 +144,21 @@ Commit
    A write of COMMIT is performed like any write, but its response is withheld until the core has applied it
    (`Commits`_). Until then no write address or data is accepted. Reads go on.
 
-Start
-   A write of START is withheld in the same way until the core answers it (`Memory test`_).
+Start and spy requests
+   A write of START, and a write of SPY_CONTROL, is withheld in the same way until the core answers it (`Memory
+   test`_, `Link spy`_).
 
 Read
    ``s_axi_arready`` is high when no read response is pending and the port is out of reset. ``s_axi_rvalid`` rises at
    the edge after the address handshake, and ``s_axi_rdata`` holds the register value from before that handshake edge.
+   A read of SPY_DATA takes one ``axi_clk`` edge more: ``s_axi_rvalid`` rises at the second edge after its handshake,
+   and ``s_axi_rdata`` holds the bank word at SPY_ADDRESS as SPY_ADDRESS stood before the handshake edge (`Link
+   spy`_). The read is in flight from its handshake edge to the next ``axi_clk`` edge, at which its response is loaded.
+
+Write of SPY_ADDRESS and read of SPY_DATA at one edge
+   A write of SPY_ADDRESS is not performed at an edge at which a read of SPY_DATA is handshaken. It is performed at
+   the next ``axi_clk`` edge, so the read returns the word at the old address and a read handshaken after that returns
+   the word at the new one. A write of SPY_ADDRESS performed at an earlier edge applies to the read.
 
 Read and write of one register at one edge
    A read whose address handshake falls on the edge at which a write to the same register is performed returns the
@@ -174,8 +199,8 @@ START
    withheld until the core has answered it, and until then no write address or data is accepted. The core answers at
    the first core edge after the write is performed, so ``s_axi_bvalid`` rises at the next ``axi_clk`` edge, one cycle
    later than for an ordinary write. The answer is OKAY when the core takes the START there: the edge is ``S``, the
-   last result clears and the run starts. It is SLVERR, with no effect, when a run is busy at that edge or the core is
-   in reset there, which includes a START performed at the ``axi_clk`` edge at which ``core_rst_n`` is sampled low. A
+   last result clears and the run starts. It is SLVERR, with no effect, when a run is busy at that edge, a freeze is
+   in force there (`Link spy`_) or the core is in reset there, which includes a START performed at the ``axi_clk`` edge at which ``core_rst_n`` is sampled low. A
    write to BIST_CONTROL without bit 0 or without ``s_axi_wstrb[0]`` is an ordinary write with OKAY and no effect.
 
    The core sees a START only while it is armed. A write address handshake arms it, and every ``axi_clk`` edge at
@@ -205,12 +230,98 @@ AXI reset during a run                              the run goes on; its result 
 START, or a status read, in the first cycle after   handled normally once the port is ready
 either reset
 START that the core answers at the done edge        SLVERR, since the run is busy up to that edge
+START while a freeze is in force                    SLVERR; no run, the freeze stays
 START after the done edge                           a new run; the result of the last one clears at ``S``
 ==================================================  =========================================================
 
 The procedure is to write START and wait for its response, then, if it is OKAY, poll ``BIST_STATUS.done`` with a
 time limit of at least 10,256 core cycles (85.3 us at 120.24 MHz), and read the fail bits and BIST_FAIL. A core reset
 during the run leaves ``done`` at 0, which the time limit catches.
+
+Link spy
+--------
+
+The link spy (*Warkworth-PZR specification*, section *Link spy*) freezes the eight banks so that any word of any bank
+can be read over AXI. Each bank holds the last 512 words of its link, about 170 crossings, which is what the alignment
+of the delay code ``d`` needs. While no freeze is in force the block behaves as release 5.0, cycle for cycle.
+
+Requests
+   A write of SPY_CONTROL with ``s_axi_wstrb[0]`` is a request: a freeze when bit 0 is 1, a release when it is 0. It
+   is performed like any write, and its response is withheld until the core answers it, with no write address or
+   data accepted until then. The core sees the request at the core edge after the write is performed, and answers it
+   there, except that a release waits while a read of SPY_DATA is in flight (at most two core edges). ``s_axi_bvalid``
+   rises at the ``axi_clk`` edge after the answer, so one ``axi_clk`` edge later than for an ordinary write, or two
+   when a release waited. The request shares START's arming: the core sees it only while a write address handshake
+   has come since the last core reset, and a request whose address handshake came before a core reset or during it is
+   answered SLVERR by the AXI registers with no effect.
+
+   ========================================================  =====================================================
+   Request, at the core edge that answers it                 Outcome
+   ========================================================  =====================================================
+   freeze, not frozen, no run busy, core out of reset        OKAY; the edge is ``f`` and the freeze starts
+   freeze while frozen                                       OKAY at once; no change
+   freeze while a memory test run is busy                    SLVERR; no freeze, the run goes on
+   release while frozen, core out of reset                   OKAY; the edge is ``u`` and the freeze ends
+   release while not frozen                                  OKAY at once; no change
+   any write of SPY_CONTROL while the core is in reset       SLVERR; no effect
+   write of SPY_CONTROL without ``s_axi_wstrb[0]``           SLVERR from the AXI registers; no effect
+   ========================================================  =====================================================
+
+Freeze and release
+   With the freeze taken at core edge ``f``, ``frozen`` reads 1 from ``f + 1``, port A of every bank writes nothing
+   from ``F0 = f + 2``, and from then on port B reads the bank that SPY_ADDRESS names, at the word it names, at every
+   core edge. With the release taken at ``u``, ``frozen`` reads 0 from ``u + 1`` and the function drives the banks
+   again from ``U0 = u + 2``. SPY_CONTROL bits 24:16 give the bank address that port A wrote at ``f + 1``, the last
+   word written before ``F0``, and bits 9:8 that word's number in its crossing. With ``p`` and ``n`` the two fields,
+   word ``w`` of crossing ``j`` lies at the address ``p - n + w - 3j`` (modulo 512), where crossing 0 is the one
+   that the last word belongs to, which holds words 0 to ``n`` only, and crossings 1, 2 and so on are the complete
+   ones before it, back to the oldest word kept. When the core is not synchronized at ``f + 1`` the word
+   number reads 3. Both fields keep their values after the release and clear at a core reset.
+
+SPY_DATA
+   A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` is answered at the next ``axi_clk`` edge, ``A + 2`` in core
+   edges, where ``s_axi_rvalid`` is loaded: it rises at the second ``axi_clk`` edge after the handshake. Port B reads
+   the word at core edge ``A`` from the address that SPY_ADDRESS held before ``A``, and the read registers take it at
+   ``A + 1``. The answer is OKAY with that word when ``frozen`` reads 1 both at ``A`` and at ``A + 2``, as the AXI
+   registers see a core register (its value after the core edge before theirs). Otherwise it is SLVERR with read data
+   0. A read handshaken at or after the ``axi_clk`` edge at which the freeze's response is seen is thus OKAY, and a
+   release is not taken while a read is in flight, so an OKAY read always carries the word it addressed. A word not
+   written since power-up reads unknown. Latency from the handshake to ``s_axi_rvalid`` seen high: two ``axi_clk``
+   periods, 33.27 ns at 60.12 MHz and 30.24 ns at 66.13 MHz.
+
+Procedure
+   Write SPY_CONTROL with FREEZE 1 and wait for the response. If it is OKAY, read SPY_CONTROL for the pointer and word
+   number, then for each word write SPY_ADDRESS and read SPY_DATA. Write SPY_CONTROL with FREEZE 0 and wait for the
+   response. From the response on, the trigger words of ``d + 1`` crossings and a little more are invalid, as after a
+   memory test run (*Warkworth-PZR specification*, section *Function during and after a freeze*).
+
+==================================================  =========================================================
+Case                                                Outcome
+==================================================  =========================================================
+read of SPY_DATA while not frozen                   SLVERR, read data 0; no bank is read
+read of SPY_DATA handshaken at the ``axi_clk`` edge SLVERR, since ``frozen`` does not read 1 there yet
+at which the freeze's response is loaded
+write of SPY_ADDRESS at the edge of a SPY_DATA      the write is performed at the next edge; the read returns the
+read's handshake                                    word at the old address
+release performed at the edge of a SPY_DATA read's  the release waits for the read; the read is OKAY with its word;
+handshake, or one edge after it                     the release is taken at ``A + 3``
+release performed one ``axi_clk`` edge before a     the release is taken at ``A - 1``; the read is SLVERR, since
+SPY_DATA read's handshake at ``A``                  ``frozen`` reads 0 at ``A + 2``
+START while frozen                                  SLVERR; no run
+freeze while a run is busy                          SLVERR; the run goes on
+freeze while not synchronized                       OKAY; the word number reads 3
+core reset while frozen                             the freeze ends; the core behaves as after any core reset
+core reset while a request waits for its answer     SLVERR
+SPY_DATA read in flight at a core reset             SLVERR, read data 0, since ``frozen`` reads 0 at its answer
+AXI reset while frozen                              the freeze stays in force; SPY_ADDRESS returns to 0
+AXI reset while a request waits for its response,   the response, or the read, is dropped; a request that the
+or a SPY_DATA read is in flight                     core has answered keeps its effect
+SPY_CONTROL write, or SPY_DATA read, in the first   handled normally once the port is ready; a request needs an
+cycle after either reset                            address handshake after the core reset
+==================================================  =========================================================
+
+The slave takes one write at a time and withholds a request's response, so a START cannot meet a waiting freeze, nor
+a commit a waiting release, and no rule is given for them.
 
 Links and framing
 -----------------

@@ -7,18 +7,20 @@ crossing in three core cycles, and the block emits one 48-bit trigger word per c
 cycles after the first bank read of that crossing. It is hardened as one flat level, ``pzr``, in IHP SG13G2 with a
 120.24 MHz core clock, eight two-port 512 x 32 SRAM banks and about 27,000 standard cells after layout, 1,023 of them
 spare cells and their ties (see `Size`_). A memory test of the banks is started and read over the AXI port (`Memory
-test`_).
+test`_), and a link spy freezes the banks and reads any of their words over it (`Link spy`_).
 
 The ports and registers are specified in *Warkworth-PZR interface*. This document states the function, the pipeline,
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
 (``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
 
-This document specifies release 5.0, the RTL, function, clocks, constraints and pin list of release 4.0 in an
-outline sized for the memory test (`Release 5.0`_), with a designed scan enable tree (`Scan enable tree`_). Release
-4.0 adds the memory test to release 3.0 and is laid out anew at its speed grade (`Speed grade`_); while no run of the
+This document specifies release 6.0, which adds the link spy to release 5.0 (`Link spy`_). While no freeze is in
+force it is release 5.0 cycle for cycle and pin for pin, in release 5.0's outline, pins, grid, spare clusters, clocks,
+constraints and limits. Release 5.0 is the RTL, function, clocks, constraints and pin list of release 4.0 in an
+outline sized for the memory test (`Release 5.0`_), with a designed scan enable tree (`Scan enable tree`_); it
+rebuilds from commit b6d3870. Release 6.0 replaces it as the block for the chip's next floorplan. Release 4.0 adds the memory test to release 3.0 and is laid out anew at its speed grade (`Speed grade`_); while no run of the
 test is going, its function is that of release 3.0, which has the function of release 2.1 (`Release 2.1`_) in its
-RTL. Release 4.0 keeps the outline and pins of release 3.0 and stays the block for the chip's current floorplan, and
-release 5.0 is the block for the next one. Figures of size, timing and layout are those of release 2.0 unless another
+RTL. Release 4.0 keeps the outline and pins of release 3.0 and stays the block for the chip's current floorplan.
+Figures of size, timing and layout are those of release 2.0 unless another
 release is named. Release 4.0 rebuilds from commit 152296f and release 3.0 from commit 18826ac. Release 2.1
 rebuilds from commit 661dd14 and release 2.0 from commit a126816. The link mask (`Link mask`_) is part of the RTL of release 2.0. Release
 1.0 had no link mask. Releases 1.1 and 1.2 added it as ECOs on the routed database of release 1.0, release 1.1 with
@@ -508,7 +510,9 @@ Edge                     Event
 =======================  ==============================================================================================
 
 A read at bank edge ``x`` is taken by the read registers at ``x + 1`` and compared with the expected word at
-``x + 2``, where the bank's sticky fail bit sets on a mismatch. The unit sees it at ``x + 3``: the bank's bit in
+``x + 2``, where the bank's sticky fail bit sets on a mismatch. The comparison takes a read only while a run is busy,
+so the link spy's reads (`Link spy`_) never set a fail bit, and the channels' fail bits clear at ``S`` with the
+unit's. The unit sees it at ``x + 3``: the bank's bit in
 ``BIST_STATUS`` sets there, and if it is the first failing read of the run, BIST_FAIL takes the lowest failing bank,
 the background, the element and the address of that read. The last read falls on bank edge 10,251, so the result is
 complete at ``S + 10,256``, the done edge, 10,256 core cycles after the START is taken: 85.30 us at 120.24 MHz and
@@ -642,6 +646,133 @@ registers is untouched. The Y channel has 122,694 um2 of rows, the X channel 128
 Placed in release 4.0, the X channel holds 72.8% and the Y channel 72.2% (run record *Release 4.0, the memory test*
 gives the figures of every stage): the channels gained 3,793 um2 and 4,043 um2 of the function's cells against release
 3.0 and lost 1,345 um2 of spares each, within the 4,968 um2 derived above.
+
+Link spy
+--------
+
+The delay code ``d`` lines each link's strips up with the crystal trigger primitives. Each bank holds the last 512
+words of its link, about 170 crossings, which is the data that settles the alignment. The link spy freezes the eight
+banks and reads any word of any bank over the AXI port, through SPY_CONTROL, SPY_ADDRESS and SPY_DATA
+(*Warkworth-PZR interface*, section *Link spy*). While no freeze is in force the block is release 5.0 cycle for cycle.
+
+Bank edges
+~~~~~~~~~~
+
+A write of SPY_CONTROL is a request, like START. The core answers it at the first core edge at which it sees it,
+except that a release waits while a read of SPY_DATA is in flight. The spy drives the banks through the memory test's
+register stage, which leads the banks by two edges, so its bank edges are stated as ``T0`` and ``H`` are for a run.
+Let ``f`` be the core edge at which the core takes a freeze and ``u`` the one at which it takes the release:
+
+=======================  ==============================================================================================
+Edge                     Event
+=======================  ==============================================================================================
+``f``                    the freeze is taken; the response is OKAY
+``f + 1``                ``frozen`` reads 1; port A writes its last word, whose address and number are captured
+``f + 2``                ``F0``, the first edge at which port A writes nothing and port B serves the spy
+``x``, ``F0 <= x < U0``  port B of the bank named in SPY_ADDRESS reads the word named there, as SPY_ADDRESS stood after
+                         core edge ``x - 2``; ``B_MEN`` of the other seven banks and ``A_MEN`` of all eight are low
+``u``                    the release is taken; the response is OKAY
+``u + 1``                ``frozen`` reads 0
+``u + 2``                ``U0``, the first edge at which the function drives the banks again
+=======================  ==============================================================================================
+
+A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` reads port B at core edge ``A``; the read registers take the
+word at ``A + 1``, and the AXI registers load it at ``A + 2``, the next ``axi_clk`` edge. It is answered OKAY when
+``frozen`` reads 1 at ``A`` and at ``A + 2``, so that every edge from ``A - 2`` to ``A + 1`` lies between ``f + 1``
+and ``u``; then port B reads the addressed word at ``A`` and the read registers still hold it at ``A + 2``. The core
+takes no release at ``A + 1`` and ``A + 2``, which keeps ``u + 1`` after ``A + 2``: a read answered OKAY always carries
+the word it addressed, never one that the function read after ``U0``. A write of SPY_ADDRESS is not performed at the
+edge of a SPY_DATA read's handshake, so the address and the bank selection stay as the read found them until it is
+answered.
+
+SPY_CONTROL reports the bank address that port A wrote at ``f + 1``, the write pointer of that edge, and the word's
+number in its crossing, the phase of the input registers at that edge, or 3 when the core is not synchronized. The
+crossings before the freeze are then found whatever the phase at the freeze: word ``w`` of the crossing that the last
+word belongs to lies at that address less its number plus ``w``, and each earlier crossing three words below, with
+no realignment in between. The write pointer and the read address advance at every edge through the freeze, as
+during a run, so the alignment is kept.
+
+Function during and after a freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function treats ``F0`` and ``U0`` as it treats ``T0`` and ``H`` of a run (`Function during a run`_):
+
+* Every crossing with a word read at or after ``F0`` is invalid: ``trig_valid`` stays low for it, ``trig_word`` is
+  zero, ``TRIG_COUNT`` does not count it, and ``STATUS.filled`` reads 0 for it. A crossing whose three words were read
+  before ``F0`` is processed and emitted as usual.
+* The banks hold no link words of the freeze, so the fill restarts at the first boundary edge at or after ``U0``, and
+  exactly ``d + 1`` crossings from that edge on are invalid. Crossings read between ``U0`` and that edge are invalid
+  too, as after a run.
+* The input registers, the phase, ``link_start`` checking, the sticky ``STATUS.sync_error`` and the commits run on. A
+  delay commit or a realignment during a freeze takes effect as it would without one, and a commit's response comes
+  as usual.
+* A masked link's bank is frozen and read like every other.
+
+The memory test and the spy both take the banks. A START while frozen is answered SLVERR and has no effect, and so is
+a freeze while a run is busy (including at the done edge, as START is). A spy after a run reads the test's last
+background. The spy's use of the register stage and port B selects does not arm the test's comparisons: the
+comparison takes a read only while a run is busy, and the channels' fail bits clear at ``S``, so a run after a freeze
+finds only the faults that it finds without one.
+
+Requests and resets
+~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ===============================================================
+Case                                                   Outcome
+=====================================================  ===============================================================
+freeze, not frozen, no run busy, out of reset          taken at ``f``; OKAY
+freeze while frozen, or release while not frozen       answered OKAY at the edge that sees it; no change
+freeze while a run is busy                             SLVERR; the run goes on
+release while frozen                                   taken at the first edge that sees it with no SPY_DATA read in
+                                                       flight, at most two edges later; OKAY
+START while frozen                                     SLVERR; no run; the freeze stays
+any write of SPY_CONTROL during a core reset, or       SLVERR, with no effect, from the core or, for a request that a
+whose address handshake came before or during one      core reset disarmed, from the AXI registers
+core reset alone while frozen                          the freeze ends at the reset: from ``k + 1`` (``core_rst_n``
+                                                       sampled low at ``k``) ``frozen``, the pointer and the word number
+                                                       read 0, and the function drives the banks from ``k + 2``, with
+                                                       the read address at 256 and the write pointer at 0; the fill
+                                                       restarts at the next ``link_start``
+core reset while a request waits for its answer        the request is answered SLVERR
+SPY_DATA read handshaken at ``A``, with ``core_rst_n``  SLVERR with read data 0, since ``frozen`` reads 0 at ``A + 2``;
+sampled low at an edge up to ``A``                     sampled low first at ``A + 1``, the read is OKAY with its word,
+                                                       which the read registers took at ``A + 1``
+AXI reset alone                                        a freeze in force stays in force; a request waiting for its
+                                                       response and a SPY_DATA read in flight are dropped;
+                                                       SPY_ADDRESS returns to 0; a request that the core has taken
+                                                       keeps its effect
+access in the first cycle after a core reset           a freeze needs an address handshake after the reset, as START
+                                                       does; a SPY_DATA read is SLVERR, since no freeze is in force
+access in the first cycle after an AXI reset           handled once the port is ready; with a freeze in force a
+                                                       SPY_DATA read returns word 0 of bank 0
+=====================================================  ===============================================================
+
+The requests share START's arming in the AXI registers: a request is seen by the core only while a write address
+handshake has come since the last core reset, so that a core reset released before the first AXI reset cannot take a
+request from the AXI registers' unreset state (review row B6). The slave takes one write at a time and withholds a
+request's response, so a START cannot meet a waiting freeze, nor a commit a waiting release, and no rule is written
+for them.
+
+Structure
+~~~~~~~~~
+
+The spy's core state, ``u_spy``, stands in the logic column beside the memory test unit: the request's answer, the
+freeze, ``frozen``, the captured pointer and word number, and the column's selection. It answers requests by the
+rules of START and shares START's arming. It drives the banks through the memory test unit's outputs to the register
+stages ``u_test_x`` and ``u_test_y``: while frozen the stage holds the function off the banks (``test_keep`` low), port
+A's enable low, and the SPY_ADDRESS word on both address selects, and it raises the read enable of the addressed
+bank alone. Each bank therefore has its own ``B_MEN`` register in the stage. SPY_ADDRESS is a staging register in the
+AXI registers, with no core copy; the address reaches the stage through the memory test unit's address output.
+
+The word goes from the read registers through a 4-to-1 selection of 32 bits in each channel, whose one-hot enables
+are the stage's ``B_MEN`` registers of its four banks gated by a stage register that is high only while frozen, and
+through a 2-to-1 selection of 32 bits in the column, whose enables are two registers of ``u_spy`` loaded with the
+stage, into the AXI read data. The enables are low while no freeze is in force, so the 64 wires from the channels to
+the column stay still on the workload. Nothing stands between ``B_DOUT`` and the read registers, or in front of the
+input registers. Every new path is an ordinary single-cycle path, ``core_clk`` to ``core_clk`` or ``core_clk`` to
+``axi_clk`` as the AXI read path already is, with no exception. Every new flip-flop is a scan flip-flop; those of
+``u_spy`` are clock gated while no freeze and no request is in force, and the stage's gate runs while frozen and one
+edge after.
 
 Floorplan
 ---------
