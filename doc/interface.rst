@@ -86,9 +86,9 @@ Address  Name          Access  Bits   Field                                     
                                15:13  lowest failing bank at that read                         0
 0x34     SPY_CONTROL   R/W     0      write: FREEZE, 1 requests a freeze of the banks and 0    0
                                       its release; read: ``frozen``, a freeze is in force
-                               9:8    read: number in its crossing of the last word written    0
+                               5:4    read: number in its crossing of the last word written    0
                                       before the freeze (0 to 2), 3 when not synchronized
-                               24:16  read: bank address of that word (the write pointer)      0
+                               16:8   read: bank address of that word (the write pointer)      0
 0x38     SPY_ADDRESS   RW      8:0    word to read                                             0
                                14:12  bank to read                                             0
 0x3C     SPY_DATA      R       31:0   the word at SPY_ADDRESS, read while frozen               0
@@ -151,13 +151,15 @@ Start and spy requests
 Read
    ``s_axi_arready`` is high when no read response is pending and the port is out of reset. ``s_axi_rvalid`` rises at
    the edge after the address handshake, and ``s_axi_rdata`` holds the register value from before that handshake edge.
-   A read of SPY_DATA takes one ``axi_clk`` edge more: ``s_axi_rvalid`` rises at the second edge after its handshake,
-   and ``s_axi_rdata`` holds the bank word at SPY_ADDRESS as SPY_ADDRESS stood before the handshake edge (`Link
-   spy`_). The read is in flight from its handshake edge to the next ``axi_clk`` edge, at which its response is loaded.
+   A read of SPY_DATA handshaken while a freeze is in force takes one ``axi_clk`` edge more: ``s_axi_rvalid`` rises at
+   the second edge after its handshake, and ``s_axi_rdata`` holds the bank word at SPY_ADDRESS as SPY_ADDRESS stood
+   before the handshake edge (`Link spy`_). Such a read is in flight from its handshake edge to the next ``axi_clk``
+   edge, at which its response is loaded. A read of SPY_DATA handshaken while no freeze is in force is answered as
+   any other read, with SLVERR and read data 0.
 
 Write of SPY_ADDRESS and read of SPY_DATA at one edge
-   A write of SPY_ADDRESS is not performed at an edge at which a read of SPY_DATA is handshaken. It is performed at
-   the next ``axi_clk`` edge, so the read returns the word at the old address and a read handshaken after that returns
+   A write of SPY_ADDRESS is not performed at an edge at which a read of SPY_DATA is handshaken while a freeze is in
+   force. It is performed at the next ``axi_clk`` edge, so the read returns the word at the old address and a read handshaken after that returns
    the word at the new one. A write of SPY_ADDRESS performed at an earlier edge applies to the read.
 
 Read and write of one register at one edge
@@ -271,21 +273,23 @@ Freeze and release
    With the freeze taken at core edge ``f``, ``frozen`` reads 1 from ``f + 1``, port A of every bank writes nothing
    from ``F0 = f + 2``, and from then on port B reads the bank that SPY_ADDRESS names, at the word it names, at every
    core edge. With the release taken at ``u``, ``frozen`` reads 0 from ``u + 1`` and the function drives the banks
-   again from ``U0 = u + 2``. SPY_CONTROL bits 24:16 give the bank address that port A wrote at ``f + 1``, the last
-   word written before ``F0``, and bits 9:8 that word's number in its crossing. With ``p`` and ``n`` the two fields,
+   again from ``U0 = u + 2``. SPY_CONTROL bits 16:8 give the bank address that port A wrote at ``f + 1``, the last
+   word written before ``F0``, and bits 5:4 that word's number in its crossing. With ``p`` and ``n`` the two fields,
    word ``w`` of crossing ``j`` lies at the address ``p - n + w - 3j`` (modulo 512), where crossing 0 is the one
    that the last word belongs to, which holds words 0 to ``n`` only, and crossings 1, 2 and so on are the complete
    ones before it, back to the oldest word kept. When the core is not synchronized at ``f + 1`` the word
    number reads 3. Both fields keep their values after the release and clear at a core reset.
 
 SPY_DATA
-   A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` is answered at the next ``axi_clk`` edge, ``A + 2`` in core
-   edges, where ``s_axi_rvalid`` is loaded: it rises at the second ``axi_clk`` edge after the handshake. Port B reads
-   the word at core edge ``A`` from the address that SPY_ADDRESS held before ``A``, and the read registers take it at
-   ``A + 1``. The answer is OKAY with that word when ``frozen`` reads 1 both at ``A`` and at ``A + 2``, as the AXI
-   registers see a core register (its value after the core edge before theirs). Otherwise it is SLVERR with read data
-   0. A read handshaken at or after the ``axi_clk`` edge at which the freeze's response is seen is thus OKAY, and a
-   release is not taken while a read is in flight, so an OKAY read always carries the word it addressed. A word not
+   A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` while ``frozen`` reads 1 there, as the AXI registers see a
+   core register (its value after the core edge before theirs), is in flight until the next ``axi_clk`` edge, ``A + 2``
+   in core edges, where it is answered and ``s_axi_rvalid`` is loaded: it rises at the second ``axi_clk`` edge after the
+   handshake. Port B reads the word at core edge ``A`` from the address that SPY_ADDRESS held before ``A``, and the
+   read registers take it at ``A + 1``. The answer is OKAY with that word when ``frozen`` still reads 1 at ``A + 2``,
+   and SLVERR with read data 0 otherwise. A read handshaken while ``frozen`` reads 0 is answered as any other read,
+   at once, with SLVERR and read data 0. A read handshaken at or after the ``axi_clk`` edge at which the freeze's
+   response is seen is thus OKAY, and a release is not taken while a read is in flight, so an OKAY read always carries
+   the word it addressed. A word not
    written since power-up reads unknown. Latency from the handshake to ``s_axi_rvalid`` seen high: two ``axi_clk``
    periods, 33.27 ns at 60.12 MHz and 30.24 ns at 66.13 MHz.
 
@@ -298,11 +302,12 @@ Procedure
 ==================================================  =========================================================
 Case                                                Outcome
 ==================================================  =========================================================
-read of SPY_DATA while not frozen                   SLVERR, read data 0; no bank is read
+read of SPY_DATA while not frozen                   SLVERR, read data 0, answered as any other read; no bank is
+                                                    read
 read of SPY_DATA handshaken at the ``axi_clk`` edge SLVERR, since ``frozen`` does not read 1 there yet
 at which the freeze's response is loaded
 write of SPY_ADDRESS at the edge of a SPY_DATA      the write is performed at the next edge; the read returns the
-read's handshake                                    word at the old address
+read's handshake while frozen                       word at the old address
 release performed at the edge of a SPY_DATA read's  the release waits for the read; the read is OKAY with its word;
 handshake, or one edge after it                     the release is taken at ``A + 3``
 release performed one ``axi_clk`` edge before a     the release is taken at ``A - 1``; the read is SLVERR, since

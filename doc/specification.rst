@@ -676,13 +676,14 @@ Edge                     Event
 ``u + 2``                ``U0``, the first edge at which the function drives the banks again
 =======================  ==============================================================================================
 
-A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` reads port B at core edge ``A``; the read registers take the
-word at ``A + 1``, and the AXI registers load it at ``A + 2``, the next ``axi_clk`` edge. It is answered OKAY when
-``frozen`` reads 1 at ``A`` and at ``A + 2``, so that every edge from ``A - 2`` to ``A + 1`` lies between ``f + 1``
-and ``u``; then port B reads the addressed word at ``A`` and the read registers still hold it at ``A + 2``. The core
+A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` while ``frozen`` reads 1 there reads port B at core edge ``A``;
+the read registers take the word at ``A + 1``, and the AXI registers load it at ``A + 2``, the next ``axi_clk`` edge.
+It is answered OKAY when ``frozen`` still reads 1 at ``A + 2``, so that every edge from ``A - 2`` to ``A + 1`` lies
+between ``f + 1`` and ``u``; then port B reads the addressed word at ``A`` and the read registers still hold it at
+``A + 2``. A read handshaken while ``frozen`` reads 0 is answered at once with SLVERR. The core
 takes no release at ``A + 1`` and ``A + 2``, which keeps ``u + 1`` after ``A + 2``: a read answered OKAY always carries
 the word it addressed, never one that the function read after ``U0``. A write of SPY_ADDRESS is not performed at the
-edge of a SPY_DATA read's handshake, so the address and the bank selection stay as the read found them until it is
+edge of such a read's handshake, so the address and the bank selection stay as the read found them until it is
 answered.
 
 SPY_CONTROL reports the bank address that port A wrote at ``f + 1``, the write pointer of that edge, and the word's

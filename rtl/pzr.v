@@ -105,6 +105,7 @@ module pzr #(
     wire         synced;
     wire         sync_error_set;
     wire         filled;
+    wire [1:0]   write_word;
 
     pzr_link_capture u_link_capture (
         .clk             (core_clk),
@@ -134,7 +135,8 @@ module pzr #(
         .synced          (synced),
         .marker_taken    (marker_taken),
         .sync_error_set  (sync_error_set),
-        .filled          (filled)
+        .filled          (filled),
+        .write_word      (write_word)
     );
 
     // memory test and the gates at the bank pins
@@ -152,16 +154,49 @@ module pzr #(
     wire [15:0] test_failure;
     wire [3:0]  x_fail;
     wire [3:0]  y_fail;
+    wire        test_clear;
+
+    // link spy
+    wire        spy_req;
+    wire        spy_freeze;
+    wire        spy_read_busy;
+    wire [8:0]  spy_address;
+    wire [2:0]  spy_bank;
+    wire        spy_ack;
+    wire        spy_okay;
+    wire        spy_frozen;
+    wire [31:0] spy_control;
+    wire [31:0] x_spy_word;
+    wire [31:0] y_spy_word;
+
+    pzr_spy u_spy (
+        .clk           (core_clk),
+        .rst           (core_rst),
+        .scan_en       (scan_en),
+        .spy_req       (spy_req),
+        .spy_freeze    (spy_freeze),
+        .read_busy     (spy_read_busy),
+        .test_busy     (test_busy),
+        .write_pointer (capture_write_addr),
+        .write_word    (write_word),
+        .spy_ack       (spy_ack),
+        .spy_okay      (spy_okay),
+        .frozen        (spy_frozen),
+        .control       (spy_control)
+    );
 
     pzr_memory_test u_memory_test (
         .clk               (core_clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
         .start_req         (start_req),
+        .spy_frozen        (spy_frozen),
+        .spy_address       (spy_address),
         .bank_fail         ({y_fail, x_fail}),
         .start_ack         (start_ack),
         .start_okay        (start_okay),
         .busy              (test_busy),
+        .test_clear        (test_clear),
         .test_keep         (test_keep),
         .test_write_enable (test_write_enable),
         .test_read_enable  (test_read_enable),
@@ -175,14 +210,19 @@ module pzr #(
     wire         x_write_enable;
     wire [8:0]   x_write_addr;
     wire [127:0] x_write_data;
-    wire         x_read_enable;
+    wire [3:0]   x_read_enable;
     wire [8:0]   x_read_addr;
 
-    pzr_test_channel u_test_x (
+    pzr_test_channel #(
+        .CHANNEL (0)
+    ) u_test_x (
         .clk               (core_clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
         .busy              (test_busy),
+        .test_clear        (test_clear),
+        .spy               (spy_frozen),
+        .spy_bank          (spy_bank),
         .test_keep         (test_keep),
         .test_write_enable (test_write_enable),
         .test_read_enable  (test_read_enable),
@@ -199,21 +239,27 @@ module pzr #(
         .bank_read_enable  (x_read_enable),
         .bank_read_addr    (x_read_addr),
         .test_drive        (test_drive),
-        .fail              (x_fail)
+        .fail              (x_fail),
+        .spy_word          (x_spy_word)
     );
 
     wire         y_write_enable;
     wire [8:0]   y_write_addr;
     wire [127:0] y_write_data;
-    wire         y_read_enable;
+    wire [3:0]   y_read_enable;
     wire [8:0]   y_read_addr;
     wire         unused_y_test_drive;
 
-    pzr_test_channel u_test_y (
+    pzr_test_channel #(
+        .CHANNEL (1)
+    ) u_test_y (
         .clk               (core_clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
         .busy              (test_busy),
+        .test_clear        (test_clear),
+        .spy               (spy_frozen),
+        .spy_bank          (spy_bank),
         .test_keep         (test_keep),
         .test_write_enable (test_write_enable),
         .test_read_enable  (test_read_enable),
@@ -230,7 +276,8 @@ module pzr #(
         .bank_read_enable  (y_read_enable),
         .bank_read_addr    (y_read_addr),
         .test_drive        (unused_y_test_drive),
-        .fail              (y_fail)
+        .fail              (y_fail),
+        .spy_word          (y_spy_word)
     );
 
     pzr_bank u_bank0 (
@@ -238,7 +285,7 @@ module pzr #(
         .write_enable (x_write_enable),
         .write_addr   (x_write_addr),
         .write_data   (x_write_data[31:0]),
-        .read_enable  (x_read_enable),
+        .read_enable  (x_read_enable[0]),
         .read_addr    (x_read_addr),
         .read_data    (bank_read_data[31:0])
     );
@@ -248,7 +295,7 @@ module pzr #(
         .write_enable (x_write_enable),
         .write_addr   (x_write_addr),
         .write_data   (x_write_data[63:32]),
-        .read_enable  (x_read_enable),
+        .read_enable  (x_read_enable[1]),
         .read_addr    (x_read_addr),
         .read_data    (bank_read_data[63:32])
     );
@@ -258,7 +305,7 @@ module pzr #(
         .write_enable (x_write_enable),
         .write_addr   (x_write_addr),
         .write_data   (x_write_data[95:64]),
-        .read_enable  (x_read_enable),
+        .read_enable  (x_read_enable[2]),
         .read_addr    (x_read_addr),
         .read_data    (bank_read_data[95:64])
     );
@@ -268,7 +315,7 @@ module pzr #(
         .write_enable (x_write_enable),
         .write_addr   (x_write_addr),
         .write_data   (x_write_data[127:96]),
-        .read_enable  (x_read_enable),
+        .read_enable  (x_read_enable[3]),
         .read_addr    (x_read_addr),
         .read_data    (bank_read_data[127:96])
     );
@@ -278,7 +325,7 @@ module pzr #(
         .write_enable (y_write_enable),
         .write_addr   (y_write_addr),
         .write_data   (y_write_data[31:0]),
-        .read_enable  (y_read_enable),
+        .read_enable  (y_read_enable[0]),
         .read_addr    (y_read_addr),
         .read_data    (bank_read_data[159:128])
     );
@@ -288,7 +335,7 @@ module pzr #(
         .write_enable (y_write_enable),
         .write_addr   (y_write_addr),
         .write_data   (y_write_data[63:32]),
-        .read_enable  (y_read_enable),
+        .read_enable  (y_read_enable[1]),
         .read_addr    (y_read_addr),
         .read_data    (bank_read_data[191:160])
     );
@@ -298,7 +345,7 @@ module pzr #(
         .write_enable (y_write_enable),
         .write_addr   (y_write_addr),
         .write_data   (y_write_data[95:64]),
-        .read_enable  (y_read_enable),
+        .read_enable  (y_read_enable[2]),
         .read_addr    (y_read_addr),
         .read_data    (bank_read_data[223:192])
     );
@@ -308,7 +355,7 @@ module pzr #(
         .write_enable (y_write_enable),
         .write_addr   (y_write_addr),
         .write_data   (y_write_data[127:96]),
-        .read_enable  (y_read_enable),
+        .read_enable  (y_read_enable[3]),
         .read_addr    (y_read_addr),
         .read_data    (bank_read_data[255:224])
     );
@@ -484,6 +531,11 @@ module pzr #(
         .commit_ack       (commit_ack),
         .start_ack        (start_ack),
         .start_okay       (start_okay),
+        .spy_ack          (spy_ack),
+        .spy_okay         (spy_okay),
+        .spy_control      (spy_control),
+        .x_spy_word       (x_spy_word),
+        .y_spy_word       (y_spy_word),
         .sync_error       (sync_error),
         .synced           (synced),
         .filled           (filled),
@@ -501,6 +553,11 @@ module pzr #(
         .stage_link_mask  (stage_link_mask),
         .commit_req       (commit_req),
         .start_req        (start_req),
+        .spy_req          (spy_req),
+        .spy_freeze       (spy_freeze),
+        .spy_read_busy    (spy_read_busy),
+        .spy_address      (spy_address),
+        .spy_bank         (spy_bank),
         .sync_error_clear (sync_error_clear)
     );
 

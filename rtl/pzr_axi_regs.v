@@ -24,6 +24,11 @@ module pzr_axi_regs (
     input  wire        commit_ack,
     input  wire        start_ack,
     input  wire        start_okay,
+    input  wire        spy_ack,
+    input  wire        spy_okay,
+    input  wire [31:0] spy_control,
+    input  wire [31:0] x_spy_word,
+    input  wire [31:0] y_spy_word,
     input  wire        sync_error,
     input  wire        synced,
     input  wire        filled,
@@ -41,6 +46,11 @@ module pzr_axi_regs (
     output reg  [7:0]  stage_link_mask,
     output reg         commit_req,
     output wire        start_req,
+    output wire        spy_req,
+    output wire        spy_freeze,
+    output reg         spy_read_busy,
+    output reg  [8:0]  spy_address,
+    output reg  [2:0]  spy_bank,
     output reg         sync_error_clear
 );
 
@@ -56,10 +66,13 @@ module pzr_axi_regs (
     // The core sees a START only while the request is armed: a write address handshake since the last core reset
     // arms it, and a core reset disarms it. A core reset that precedes the first AXI reset thus takes no request
     // from the unreset AXI registers, and a request that a core reset disarms is answered SLVERR here.
+    // spy requests share the arming
     reg start_held;
     reg start_armed;
+    reg spy_held;
 
     assign start_req = start_held & start_armed;
+    assign spy_req = spy_held & start_armed;
 
     // handshakes
     wire hs_aw = s_axi_awvalid & s_axi_awready;
@@ -111,14 +124,24 @@ module pzr_axi_regs (
         end
     end
 
+    // a SPY_DATA read while frozen is answered one edge after its handshake, and a write of SPY_ADDRESS at its
+    // handshake edge waits for it
+    wire [5:0] read_index = s_axi_araddr[7:2];
+    wire       spy_frozen = spy_control[0];
+    wire       spy_read = hs_ar & (read_index == 6'd15) & spy_frozen;
+
     // write decode
-    wire do_write = aw_full_q & w_full_q;
-    wire write_error = (write_index_q == 6'd8) | (write_index_q >= 6'd11);
+    wire do_write = aw_full_q & w_full_q & ~(spy_read & (write_index_q == 6'd14));
+    wire spy_control_write = write_index_q == 6'd13;
+    wire write_error = (write_index_q == 6'd8) | (write_index_q == 6'd11) | (write_index_q == 6'd12)
+                     | (write_index_q >= 6'd15) | (spy_control_write & ~write_strb_q[0]);
     wire commit = do_write & (write_index_q == 6'd0) & write_strb_q[0] & write_data_q[0];
     wire start = do_write & (write_index_q == 6'd10) & write_strb_q[0] & write_data_q[0];
+    wire spy = do_write & spy_control_write & write_strb_q[0];
     wire release_commit = commit_req & commit_ack;
     wire release_start = start_held & (start_ack | ~start_armed);
-    wire plain_write = do_write & ~commit & ~start;
+    wire release_spy = spy_held & (spy_ack | ~start_armed);
+    wire plain_write = do_write & ~commit & ~start & ~spy;
 
     wire write_low = write_strb_q[0];
     wire write_high = write_strb_q[1];
@@ -130,15 +153,20 @@ module pzr_axi_regs (
     wire we_delay = do_write & (write_index_q == 6'd6);
     wire we_status = do_write & (write_index_q == 6'd7);
     wire we_link_mask = do_write & (write_index_q == 6'd9);
+    wire we_spy_address = do_write & (write_index_q == 6'd14);
+
+    // no write data is taken while a request is held, so the held data carries the requested freeze
+    assign spy_freeze = write_data_q[0];
 
     // handshake state
     wire aw_full_next = (aw_full_q | hs_aw) & ~do_write;
     wire w_full_next = (w_full_q | hs_w) & ~do_write;
-    wire bvalid_next = (s_axi_bvalid & ~hs_b) | plain_write | release_commit | release_start;
+    wire bvalid_next = (s_axi_bvalid & ~hs_b) | plain_write | release_commit | release_start | release_spy;
     wire commit_next = (commit_req & ~commit_ack) | commit;
     wire start_next = (start_held & ~release_start) | start;
-    wire write_held = bvalid_next | commit_next | start_next;
-    wire rvalid_next = (s_axi_rvalid & ~hs_r) | hs_ar;
+    wire spy_next = (spy_held & ~release_spy) | spy;
+    wire write_held = bvalid_next | commit_next | start_next | spy_next;
+    wire rvalid_next = (s_axi_rvalid & ~hs_r) | (hs_ar & ~spy_read) | spy_read_busy;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -153,6 +181,8 @@ module pzr_axi_regs (
             commit_req <= 1'b0;
             start_held <= 1'b0;
             start_armed <= 1'b0;
+            spy_held <= 1'b0;
+            spy_read_busy <= 1'b0;
             sync_error_clear <= 1'b0;
         end else begin
             aw_full_q <= aw_full_next;
@@ -160,11 +190,13 @@ module pzr_axi_regs (
             s_axi_awready <= run & ~aw_full_next & ~write_held;
             s_axi_wready <= run & ~w_full_next & ~write_held;
             s_axi_bvalid <= bvalid_next;
-            s_axi_arready <= run & ~rvalid_next;
+            s_axi_arready <= run & ~rvalid_next & ~spy_read;
             s_axi_rvalid <= rvalid_next;
             commit_req <= commit_next;
             start_held <= start_next;
             start_armed <= ~core_rst & (start_armed | hs_aw);
+            spy_held <= spy_next;
+            spy_read_busy <= spy_read;
             sync_error_clear <= we_status & write_low & write_data_q[0];
 
             if (plain_write)
@@ -173,6 +205,8 @@ module pzr_axi_regs (
                 s_axi_bresp <= RESP_OKAY;
             else if (release_start)
                 s_axi_bresp <= start_ack & start_okay ? RESP_OKAY : RESP_SLVERR;
+            else if (release_spy)
+                s_axi_bresp <= spy_ack & spy_okay ? RESP_OKAY : RESP_SLVERR;
         end
     end
 
@@ -185,6 +219,7 @@ module pzr_axi_regs (
     wire core_cut_clk;
     wire delay_clk;
     wire link_mask_clk;
+    wire spy_address_clk;
 
     pzr_clock_gate u_thr_x_gate (
         .clk         (clk),
@@ -240,6 +275,13 @@ module pzr_axi_regs (
         .enable      ((we_link_mask & write_low) | rst),
         .test_enable (scan_en),
         .gated_clk   (link_mask_clk)
+    );
+
+    pzr_clock_gate u_spy_address_gate (
+        .clk         (clk),
+        .enable      ((we_spy_address & (write_low | write_high)) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (spy_address_clk)
     );
 
     always @(posedge thr_x_clk) begin
@@ -317,12 +359,31 @@ module pzr_axi_regs (
             stage_link_mask <= write_data_q[7:0];
     end
 
+    always @(posedge spy_address_clk) begin
+        if (rst) begin
+            spy_address <= 9'd0;
+            spy_bank <= 3'd0;
+        end else begin
+            if (write_low)
+                spy_address[7:0] <= write_data_q[7:0];
+            if (write_high) begin
+                spy_address[8] <= write_data_q[8];
+                spy_bank <= write_data_q[14:12];
+            end
+        end
+    end
+
     // read data, taken from the values before the edge
-    wire [5:0] read_index = s_axi_araddr[7:2];
+    // the column's 2-to-1 selection of the spy word is merged into the read data; SPY_ADDRESS cannot change
+    // between a spy read's handshake and its answer, so its bank picks the channel
+    wire [5:0] answer_index = spy_read_busy ? 6'd15 : read_index;
+    wire       spy_read_okay = spy_read_busy & spy_frozen;
+    wire       take_x = spy_read_okay & ~spy_bank[2];
+    wire       take_y = spy_read_okay & spy_bank[2];
     reg [31:0] read_value;
 
     always @(*) begin
-        case (read_index)
+        case (answer_index)
             6'd1: read_value = {16'd0, stage_thr_y, stage_thr_x};
             6'd2: read_value = {23'd0, stage_peak_cut};
             6'd3: read_value = {23'd0, stage_tolerance};
@@ -334,6 +395,9 @@ module pzr_axi_regs (
             6'd9: read_value = {24'd0, stage_link_mask};
             6'd11: read_value = {16'd0, test_status};
             6'd12: read_value = {16'd0, test_failure};
+            6'd13: read_value = spy_control;
+            6'd14: read_value = {17'd0, spy_bank, 3'd0, spy_address};
+            6'd15: read_value = (x_spy_word & {32{take_x}}) | (y_spy_word & {32{take_y}});
             default: read_value = 32'd0;
         endcase
     end
@@ -342,7 +406,7 @@ module pzr_axi_regs (
 
     pzr_clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (hs_ar | rst),
+        .enable      (hs_ar | spy_read_busy | rst),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
@@ -353,7 +417,7 @@ module pzr_axi_regs (
             s_axi_rresp <= RESP_OKAY;
         end else begin
             s_axi_rdata <= read_value;
-            s_axi_rresp <= (read_index >= 6'd13) ? RESP_SLVERR : RESP_OKAY;
+            s_axi_rresp <= (answer_index >= 6'd15) & ~spy_read_okay ? RESP_SLVERR : RESP_OKAY;
         end
     end
 

@@ -26,7 +26,8 @@ module pzr_link_capture (
     output wire         synced,
     output wire         marker_taken,
     output wire         sync_error_set,
-    output wire         filled
+    output wire         filled,
+    output wire [1:0]   write_word
 );
 
     // input registers
@@ -67,6 +68,9 @@ module pzr_link_capture (
     assign flush = realign;
     assign sync_error_set = realign | missing;
     assign synced = synced_q;
+
+    // number of the word that port a writes next, 3 while not synchronized
+    assign write_word = (synced_q | in_start_q) ? cur_phase : 2'd3;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -3,10 +3,13 @@ module pzr_memory_test (
     input  wire        rst,
     input  wire        scan_en,
     input  wire        start_req,
+    input  wire        spy_frozen,
+    input  wire [8:0]  spy_address,
     input  wire [7:0]  bank_fail,
     output wire        start_ack,
     output wire        start_okay,
     output wire        busy,
+    output wire        test_clear,
     output wire        test_keep,
     output wire        test_write_enable,
     output wire        test_read_enable,
@@ -78,7 +81,7 @@ module pzr_memory_test (
     );
 
     // start answer, given at the first edge of a request, in reset too
-    wire take = start_req & ~bist_start_seen & ~bist_busy & ~rst;
+    wire take = start_req & ~bist_start_seen & ~bist_busy & ~spy_frozen & ~rst;
 
     always @(posedge unit_clk) begin
         bist_start_seen <= start_req;
@@ -87,6 +90,7 @@ module pzr_memory_test (
 
     assign start_ack = bist_start_ack;
     assign start_okay = bist_start_okay;
+    assign test_clear = take;
 
     // bank position, two edges ahead of the banks
     reg        bist_drive;
@@ -107,7 +111,7 @@ module pzr_memory_test (
     assign test_read_enable = ~bist_drive | read_op;
     assign test_force_even = bist_drive & (word_one ^ edge_background);
     assign test_force_odd = bist_drive & word_one;
-    assign test_address = bist_position[8:0];
+    assign test_address = spy_frozen ? spy_address : bist_position[8:0];
 
     // the check position trails the bank position by four edges, the time from a read to its fail bit here
     reg [2:0]  bist_lag;

@@ -1,8 +1,13 @@
-module pzr_test_channel (
+module pzr_test_channel #(
+    parameter CHANNEL = 0
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
     input  wire         busy,
+    input  wire         test_clear,
+    input  wire         spy,
+    input  wire [2:0]   spy_bank,
     input  wire         test_keep,
     input  wire         test_write_enable,
     input  wire         test_read_enable,
@@ -16,40 +21,48 @@ module pzr_test_channel (
     output wire         bank_write_enable,
     output wire [8:0]   bank_write_addr,
     output wire [127:0] bank_write_data,
-    output wire         bank_read_enable,
+    output wire [3:0]   bank_read_enable,
     output wire [8:0]   bank_read_addr,
     output wire         test_drive,
-    output wire [3:0]   fail
+    output wire [3:0]   fail,
+    output wire [31:0]  spy_word
 );
 
+    reg  bist_spy;
     wire stage_clk;
 
     pzr_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (busy | rst),
+        .enable      (busy | spy | bist_spy | test_clear | rst),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
 
     // register stage, reset to the function's own values
+    // while frozen, port a rests and port b reads the addressed bank alone
     reg       bist_keep;
     reg       bist_write_enable;
-    reg       bist_read_enable;
+    reg [3:0] bist_read_enable;
     reg       bist_force_even;
     reg       bist_force_odd;
     reg [8:0] bist_address;
 
+    wire       spy_here = spy & (spy_bank[2] == (CHANNEL != 0));
+    wire [3:0] spy_select = {4{spy_here}} & (4'b0001 << spy_bank[1:0]);
+
     always @(posedge stage_clk) begin
         if (rst) begin
             bist_keep <= 1'b1;
+            bist_spy <= 1'b0;
             bist_write_enable <= 1'b1;
-            bist_read_enable <= 1'b1;
+            bist_read_enable <= 4'b1111;
             bist_force_even <= 1'b0;
             bist_force_odd <= 1'b0;
         end else begin
-            bist_keep <= test_keep;
-            bist_write_enable <= test_write_enable;
-            bist_read_enable <= test_read_enable;
+            bist_keep <= test_keep & ~spy;
+            bist_spy <= spy;
+            bist_write_enable <= test_write_enable & ~spy;
+            bist_read_enable <= spy ? spy_select : {4{test_read_enable}};
             bist_force_even <= test_force_even;
             bist_force_odd <= test_force_odd;
         end
@@ -79,7 +92,7 @@ module pzr_test_channel (
             bist_read_edge <= 1'b0;
             bist_compare <= 1'b0;
         end else begin
-            bist_read_edge <= ~bist_keep & bist_read_enable;
+            bist_read_edge <= busy & ~bist_keep & bist_read_enable[0];
             bist_compare <= bist_read_edge;
         end
         bist_read_even <= bist_force_even;
@@ -111,16 +124,22 @@ module pzr_test_channel (
         end
     endgenerate
 
-    // sticky fail bits, cleared while the function owns the banks and no comparison is left
+    // sticky fail bits, cleared at a start taken and while the function owns the banks with no comparison left
     reg [3:0] bist_fail;
 
     always @(posedge stage_clk) begin
-        if (rst | (bist_keep & ~bist_compare))
+        if (rst | test_clear | (bist_keep & ~bist_compare))
             bist_fail <= 4'd0;
         else if (bist_compare)
             bist_fail <= bist_fail | mismatch;
     end
 
     assign fail = bist_fail;
+
+    // spy selection of the read registers, still while not frozen
+    wire [3:0] spy_enable = {4{bist_spy}} & bist_read_enable;
+
+    assign spy_word = (read_word[31:0] & {32{spy_enable[0]}}) | (read_word[63:32] & {32{spy_enable[1]}})
+                    | (read_word[95:64] & {32{spy_enable[2]}}) | (read_word[127:96] & {32{spy_enable[3]}});
 
 endmodule
