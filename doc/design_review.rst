@@ -14,7 +14,9 @@ release 3.0, the same block signed off at a speed grade 10% above its clocks, wa
 and the release 2.1 records, stage table, constraints and flow scripts, and gave G1 to G7 (`Review of release 3.0`_).
 The plan of release 4.0, which adds the memory test, was reviewed against the requirements, the specification and
 interface of release 3.0, the link capture, bank and AXI RTL, the release 3.0 run record and the kit's datasheet,
-Liberty and model of the bank, and gave B1 to B5 (`Review of release 4.0`_). Each row gives
+Liberty and model of the bank, and gave B1 to B5 (`Review of release 4.0`_). The plan of release 5.0 gave R1 to R7
+(`Review of release 5.0`_), and the plan of release 6.0, which adds the link spy, was reviewed against release 5.0's
+documents, RTL, testbench and case formats and gave P1 to P8 (`Review of release 6.0`_). Each row gives
 the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
 exercises it. Testbench runs are named by their ``+test`` argument.
 
@@ -581,3 +583,78 @@ the grid script. Not settled by reading: the placed and routed densities, timing
      - minor
      - Release 4.0 rebuilds and signs off in a clone that does not see the lock, as every release run is made.
      - the rebuild of 152296f in the release record of release 5.0
+
+Review of release 6.0
+---------------------
+
+The reviewer read the plan of the link spy with the requirements, release 5.0's specification, interface, RTL,
+testbench and case formats, and worked cases through the plan. It found four serious and four minor faults. Checked
+and found sound: the lock (only five case files of release 5.0 touch 0x34, and the random cases keep their lists),
+the outline (the die stays inside the goal), the spy read path at the grade, the separation of the two ports while
+frozen and after a core reset, the X channel's density and the bench's case limits. Not settled by reading: the
+placed and routed densities with the spy's wires at the column's west edge, and timing at the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The spy drives the banks through the memory test's register stage, two edges behind the core. A freeze taken
+       at a boundary edge still lets port A write two more words, so a pointer reported from the take edge is off by
+       one, and after a release at ``d`` of 0 the first crossing reads addresses that port A never wrote.
+     - serious
+     - The specification states the bank edges ``F0 = f + 2`` and ``U0 = u + 2`` as it states ``T0`` and ``H``. The
+       invalid crossings, the fill restart at the first boundary edge at or after ``U0``, and the pointer and word
+       number (captured at ``f + 1``) come from them, and the freeze is not tied to a boundary edge.
+     - ``spy_release`` at ``d`` of 0, 1 and 127 with the first valid crossing; ``spy_read`` (pointer and word
+       number)
+   * - P2
+     - The stage's port B select also armed the comparison, so a spy read of a word with a 1 bit set a bank's fail
+       bit, which stayed through the release and made the next START report a good bank failing at element 0,
+       address 0.
+     - serious
+     - The comparison takes a read only while a run is busy, and the channels' fail bits clear at the edge at which
+       a START is taken.
+     - ``spy_bist``: spy reads of words with ones in every bank, a release, then a fault-free run with no failure
+   * - P3
+     - A SPY_DATA read in flight across a release was answered OKAY with a word that the function had read into the
+       read registers after ``U0``.
+     - serious
+     - A release is not taken while a SPY_DATA read is in flight, and a read is OKAY only when ``frozen`` reads 1 at
+       its handshake and its answer.
+     - ``spy_edge``: a release and a read at one edge and one edge apart
+   * - P4
+     - Moving the unmapped accesses to 0x40 broke the comparison with release 3.0's cases, which accepted moves to
+       0x34 alone, and its failing case edited a record that no longer exists.
+     - serious
+     - The comparison with release 3.0 takes 0x40, with the reason, its failing case edits a record that exists, and
+       a comparison with release 5.0's cases lists each moved access with its reason and has its own failing case.
+     - ``make check`` on the first landing; the failing-case targets of both comparisons
+   * - P5
+     - The plan listed a START meeting a waiting freeze and a commit meeting a waiting release, which the slave's one
+       write at a time makes impossible; rules for them would be dead logic.
+     - minor
+     - No rule and no case for them; the specification says why.
+     - none needed
+   * - P6
+     - The plan's 4,000 to 5,000 um2 for the spy left out the read multiplexer, the address select and the decode.
+     - minor
+     - The specification derives the spy's cells from sign-off's synthesis (5,856 um2, 52.96% starting utilization)
+       and makes the plan's cuts, since less than 1,000 um2 of room is left.
+     - the floorplan check
+   * - P7
+     - A release written during a core reset while frozen was OKAY by one rule and SLVERR by another.
+     - minor
+     - Every write of SPY_CONTROL during a core reset is answered SLVERR and has no effect.
+     - ``spy_reset``
+   * - P8
+     - Without a freeze, the selections would pass bank 0 and bank 4 words onto 64 wires about 2 mm long at every
+       edge, about 1 mW.
+     - minor
+     - The selections' enables are low while no freeze is in force.
+     - power on the workload against release 5.0

@@ -87,8 +87,10 @@ Address  Name          Access  Bits   Field                                     
 0x34     SPY_CONTROL   R/W     0      write: FREEZE, 1 requests a freeze of the banks and 0    0
                                       its release; read: ``frozen``, a freeze is in force
                                5:4    read: number in its crossing of the last word written    0
-                                      before the freeze (0 to 2), 3 when not synchronized
-                               16:8   read: bank address of that word (the write pointer)      0
+                                      before the freeze (0 to 2), 3 when not synchronized; 0
+                                      while not frozen
+                               16:8   read: bank address of that word (the write pointer); 0   0
+                                      while not frozen
 0x38     SPY_ADDRESS   RW      8:0    word to read                                             0
                                14:12  bank to read                                             0
 0x3C     SPY_DATA      R       31:0   the word at SPY_ADDRESS, read while frozen               0
@@ -278,7 +280,7 @@ Freeze and release
    word ``w`` of crossing ``j`` lies at the address ``p - n + w - 3j`` (modulo 512), where crossing 0 is the one
    that the last word belongs to, which holds words 0 to ``n`` only, and crossings 1, 2 and so on are the complete
    ones before it, back to the oldest word kept. When the core is not synchronized at ``f + 1`` the word
-   number reads 3. Both fields keep their values after the release and clear at a core reset.
+   number reads 3. Both fields read 0 while ``frozen`` reads 0.
 
 SPY_DATA
    A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` while ``frozen`` reads 1 there, as the AXI registers see a

@@ -757,23 +757,58 @@ for them.
 Structure
 ~~~~~~~~~
 
-The spy's core state, ``u_spy``, stands in the logic column beside the memory test unit: the request's answer, the
-freeze, ``frozen``, the captured pointer and word number, and the column's selection. It answers requests by the
-rules of START and shares START's arming. It drives the banks through the memory test unit's outputs to the register
-stages ``u_test_x`` and ``u_test_y``: while frozen the stage holds the function off the banks (``test_keep`` low), port
-A's enable low, and the SPY_ADDRESS word on both address selects, and it raises the read enable of the addressed
-bank alone. Each bank therefore has its own ``B_MEN`` register in the stage. SPY_ADDRESS is a staging register in the
-AXI registers, with no core copy; the address reaches the stage through the memory test unit's address output.
+The spy's core state stands in the logic column with the memory test unit, whose request handshake and arming it
+shares. The unit's answer registers answer a spy request as they answer START, and the unit refuses a START while
+frozen. The freeze itself is one register in ``u_spy``, loaded when the unit takes a request that changes it.
+``frozen`` as SPY_CONTROL reads it is high while the X stage holds the function off the banks and no run is busy,
+from ``f + 1`` to ``u``. The unit's position register is idle while frozen, so it takes the write pointer and the
+word number at ``f + 1``, and SPY_CONTROL shows them while ``frozen`` is high. The unit drives the banks through its
+outputs to the register stages ``u_test_x`` and ``u_test_y``: while frozen the stage holds the function off the banks
+(``test_keep`` low), port A's enable low, and the SPY_ADDRESS word on both address selects, and it raises the read
+enable of the addressed bank alone. Each bank therefore has its own ``B_MEN`` register in the stage. SPY_ADDRESS is a
+staging register in the AXI registers, with no core copy; the address reaches the stage through the memory test
+unit's address output.
 
 The word goes from the read registers through a 4-to-1 selection of 32 bits in each channel, whose one-hot enables
-are the stage's ``B_MEN`` registers of its four banks gated by a stage register that is high only while frozen, and
-through a 2-to-1 selection of 32 bits in the column, whose enables are two registers of ``u_spy`` loaded with the
-stage, into the AXI read data. The enables are low while no freeze is in force, so the 64 wires from the channels to
-the column stay still on the workload. Nothing stands between ``B_DOUT`` and the read registers, or in front of the
+are the stage's ``B_MEN`` registers of its four banks gated by a stage register that is high only while frozen. Since
+these enables are one-hot over all eight banks, the column's 2-to-1 selection is an OR of the two channels' words,
+gated by the SPY_DATA read being answered and merged into the AXI read data. The enables are low while no freeze is
+in force, so the 64 wires from the channels to the column stay still on the workload. Two rows of kit NAND cells
+(``pzr_select_join``) fix the structure that flat synthesis would otherwise mix. One ends each channel's selection,
+so that no gate combines the words of both channels and no spy wire crosses between the channels through the gap
+between the bank columns. The other joins the spy word to the read data at the read data registers, so that the
+rest of the read multiplexer and its sources stay in the column. Without it the placer drew the memory test unit,
+the status and configuration registers and the read data registers into the Y channel (run record *Release 6.0, the
+link spy*). Nothing stands between ``B_DOUT`` and the read registers, or in front of the
 input registers. Every new path is an ordinary single-cycle path, ``core_clk`` to ``core_clk`` or ``core_clk`` to
-``axi_clk`` as the AXI read path already is, with no exception. Every new flip-flop is a scan flip-flop; those of
-``u_spy`` are clock gated while no freeze and no request is in force, and the stage's gate runs while frozen and one
-edge after.
+``axi_clk`` as the AXI read path already is, with no exception. Every new flip-flop is a scan flip-flop. The freeze register is clocked only at a take and in reset, SPY_ADDRESS at
+its writes, and the stage's gate runs while frozen and one edge after, so no new register is clocked on the
+workload.
+
+Size of the spy
+~~~~~~~~~~~~~~~
+
+Sign-off's synthesis gives 21,277 cells, 2,906 registers and 1,523,068 um2 with the banks, against 20,608 cells,
+2,883 registers and 1,517,302 um2 for release 5.0, so the spy adds 669 cells, 23 registers, two clock gates and
+5,766 um2. The registers are the 12 of SPY_ADDRESS and the request and read flags in the AXI registers (14), the
+freeze in ``u_spy``, and four in each register stage (three more ``B_MEN`` registers and the freeze register). By
+unit, in the second synthesis that keeps the modules (``make synth-units``), the stages grow by 1,431 and 1,429 um2
+with their selections, the AXI registers by 2,342 um2, the memory test unit by 156 um2, ``u_spy`` holds 113 um2, and
+the rest moves by less than 550 um2 either way.
+
+The starting utilization in release 5.0's outline is 317,867 of 600,378 um2 free, 52.94%, which leaves 333 um2 under
+the floorplan check's 53.0%. The plan put the spy at 4,500 to 5,500 um2 and 52.7% to 52.9%. With less than 1,000 um2
+of room the spy's cells are cut first and the outline stays. The cuts are the plan's: the selections are built from
+one-hot enables, the column's selection is merged into the read data multiplexer, and SPY_ADDRESS has no core copy.
+Further, a spy request is answered by the memory test unit's START answer registers, the pointer and word number are
+held in the unit's idle position register, ``frozen`` as read comes from the stage that already holds the banks, the
+requested FREEZE is the held write data, which no write can change while a request is held, and a SPY_DATA read while
+not frozen is answered at once and needs no flag. The first coding, with registers of its own for all of these, gave
+1,523,861 um2 (53.08%).
+
+Flat synthesis moves by several hundred um2 between equivalent codings of the spy. The place of SPY_CONTROL's fields
+alone gave 1,523,158 to 1,523,919 um2 in an earlier coding, and the two rows of kit cells that fix the selections'
+structure cost about 800 um2 in a like one. A change to the RTL must therefore be checked against the room again.
 
 Floorplan
 ---------

@@ -162,27 +162,26 @@ module pzr #(
     wire        spy_read_busy;
     wire [8:0]  spy_address;
     wire [2:0]  spy_bank;
-    wire        spy_ack;
-    wire        spy_okay;
+    wire        spy_take;
+    wire        spy_seen;
+    wire [10:0] spy_capture;
     wire        spy_frozen;
     wire [31:0] spy_control;
     wire [31:0] x_spy_word;
     wire [31:0] y_spy_word;
 
     pzr_spy u_spy (
-        .clk           (core_clk),
-        .rst           (core_rst),
-        .scan_en       (scan_en),
-        .spy_req       (spy_req),
-        .spy_freeze    (spy_freeze),
-        .read_busy     (spy_read_busy),
-        .test_busy     (test_busy),
-        .write_pointer (capture_write_addr),
-        .write_word    (write_word),
-        .spy_ack       (spy_ack),
-        .spy_okay      (spy_okay),
-        .frozen        (spy_frozen),
-        .control       (spy_control)
+        .clk         (core_clk),
+        .rst         (core_rst),
+        .scan_en     (scan_en),
+        .spy_take    (spy_take),
+        .spy_freeze  (spy_freeze),
+        .test_drive  (test_drive),
+        .test_busy   (test_busy),
+        .capture     (spy_capture),
+        .frozen      (spy_frozen),
+        .frozen_seen (spy_seen),
+        .control     (spy_control)
     );
 
     pzr_memory_test u_memory_test (
@@ -190,11 +189,19 @@ module pzr #(
         .rst               (core_rst),
         .scan_en           (scan_en),
         .start_req         (start_req),
+        .spy_req           (spy_req),
+        .spy_freeze        (spy_freeze),
+        .spy_read_busy     (spy_read_busy),
         .spy_frozen        (spy_frozen),
+        .spy_seen          (spy_seen),
         .spy_address       (spy_address),
+        .write_pointer     (capture_write_addr),
+        .write_word        (write_word),
         .bank_fail         ({y_fail, x_fail}),
         .start_ack         (start_ack),
         .start_okay        (start_okay),
+        .spy_take          (spy_take),
+        .spy_capture       (spy_capture),
         .busy              (test_busy),
         .test_clear        (test_clear),
         .test_keep         (test_keep),
@@ -531,8 +538,6 @@ module pzr #(
         .commit_ack       (commit_ack),
         .start_ack        (start_ack),
         .start_okay       (start_okay),
-        .spy_ack          (spy_ack),
-        .spy_okay         (spy_okay),
         .spy_control      (spy_control),
         .x_spy_word       (x_spy_word),
         .y_spy_word       (y_spy_word),

@@ -24,8 +24,6 @@ module pzr_axi_regs (
     input  wire        commit_ack,
     input  wire        start_ack,
     input  wire        start_okay,
-    input  wire        spy_ack,
-    input  wire        spy_okay,
     input  wire [31:0] spy_control,
     input  wire [31:0] x_spy_word,
     input  wire [31:0] y_spy_word,
@@ -140,7 +138,7 @@ module pzr_axi_regs (
     wire spy = do_write & spy_control_write & write_strb_q[0];
     wire release_commit = commit_req & commit_ack;
     wire release_start = start_held & (start_ack | ~start_armed);
-    wire release_spy = spy_held & (spy_ack | ~start_armed);
+    wire release_spy = spy_held & (start_ack | ~start_armed);
     wire plain_write = do_write & ~commit & ~start & ~spy;
 
     wire write_low = write_strb_q[0];
@@ -206,7 +204,7 @@ module pzr_axi_regs (
             else if (release_start)
                 s_axi_bresp <= start_ack & start_okay ? RESP_OKAY : RESP_SLVERR;
             else if (release_spy)
-                s_axi_bresp <= spy_ack & spy_okay ? RESP_OKAY : RESP_SLVERR;
+                s_axi_bresp <= start_ack & start_okay ? RESP_OKAY : RESP_SLVERR;
         end
     end
 
@@ -374,12 +372,10 @@ module pzr_axi_regs (
     end
 
     // read data, taken from the values before the edge
-    // the column's 2-to-1 selection of the spy word is merged into the read data; SPY_ADDRESS cannot change
-    // between a spy read's handshake and its answer, so its bank picks the channel
+    // the channels' selections are one-hot over the eight banks, so the column's 2-to-1 selection is an or,
+    // merged into the read data
     wire [5:0] answer_index = spy_read_busy ? 6'd15 : read_index;
     wire       spy_read_okay = spy_read_busy & spy_frozen;
-    wire       take_x = spy_read_okay & ~spy_bank[2];
-    wire       take_y = spy_read_okay & spy_bank[2];
     reg [31:0] read_value;
 
     always @(*) begin
@@ -397,7 +393,6 @@ module pzr_axi_regs (
             6'd12: read_value = {16'd0, test_failure};
             6'd13: read_value = spy_control;
             6'd14: read_value = {17'd0, spy_bank, 3'd0, spy_address};
-            6'd15: read_value = (x_spy_word & {32{take_x}}) | (y_spy_word & {32{take_y}});
             default: read_value = 32'd0;
         endcase
     end
@@ -411,12 +406,29 @@ module pzr_axi_regs (
         .gated_clk   (read_clk)
     );
 
+    // the spy word joins the read data at the register, so that the rest of the multiplexer stays by its sources
+    wire [31:0] read_value_n = ~read_value;
+    wire [31:0] spy_value_n = ~((x_spy_word | y_spy_word) & {32{spy_read_okay}});
+    wire [31:0] read_data;
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 32; index = index + 1) begin : g_read
+            pzr_select_join u_read_join (
+                .low_n  (read_value_n[index]),
+                .high_n (spy_value_n[index]),
+                .joined (read_data[index])
+            );
+        end
+    endgenerate
+
     always @(posedge read_clk) begin
         if (rst) begin
             s_axi_rdata <= 32'd0;
             s_axi_rresp <= RESP_OKAY;
         end else begin
-            s_axi_rdata <= read_value;
+            s_axi_rdata <= read_data;
             s_axi_rresp <= (answer_index >= 6'd15) & ~spy_read_okay ? RESP_SLVERR : RESP_OKAY;
         end
     end

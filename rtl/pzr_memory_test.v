@@ -3,11 +3,19 @@ module pzr_memory_test (
     input  wire        rst,
     input  wire        scan_en,
     input  wire        start_req,
+    input  wire        spy_req,
+    input  wire        spy_freeze,
+    input  wire        spy_read_busy,
     input  wire        spy_frozen,
+    input  wire        spy_seen,
     input  wire [8:0]  spy_address,
+    input  wire [8:0]  write_pointer,
+    input  wire [1:0]  write_word,
     input  wire [7:0]  bank_fail,
     output wire        start_ack,
     output wire        start_okay,
+    output wire        spy_take,
+    output wire [10:0] spy_capture,
     output wire        busy,
     output wire        test_clear,
     output wire        test_keep,
@@ -75,17 +83,24 @@ module pzr_memory_test (
 
     pzr_clock_gate u_unit_gate (
         .clk         (clk),
-        .enable      (bist_busy | start_req | bist_start_seen | rst),
+        .enable      (bist_busy | start_req | spy_req | bist_start_seen | capture | rst),
         .test_enable (scan_en),
         .gated_clk   (unit_clk)
     );
 
-    // start answer, given at the first edge of a request, in reset too
-    wire take = start_req & ~bist_start_seen & ~bist_busy & ~spy_frozen & ~rst;
+    // answer to a start or spy request, given at the first edge that sees it, in reset too
+    // a spy release waits while a spy read is in flight
+    wire request = start_req | spy_req;
+    wire spy_wait = ~rst & spy_frozen & ~spy_freeze & spy_read_busy;
+    wire answer = request & ~bist_start_seen & ~(spy_req & spy_wait);
+    wire take = start_req & answer & ~bist_busy & ~spy_frozen & ~rst;
+    wire spy_okay = spy_req & ~rst & ~(spy_freeze & ~spy_frozen & bist_busy);
+
+    assign spy_take = answer & spy_okay & (spy_freeze ^ spy_frozen);
 
     always @(posedge unit_clk) begin
-        bist_start_seen <= start_req;
-        bist_start_ack <= start_req & ~bist_start_seen;
+        bist_start_seen <= request & (bist_start_seen | answer);
+        bist_start_ack <= answer;
     end
 
     assign start_ack = bist_start_ack;
@@ -112,6 +127,12 @@ module pzr_memory_test (
     assign test_force_even = bist_drive & (word_one ^ edge_background);
     assign test_force_odd = bist_drive & word_one;
     assign test_address = spy_frozen ? spy_address : bist_position[8:0];
+
+    // the position register is idle while frozen, so it keeps the pointer and word number that a freeze captures
+    // one edge after it is taken
+    wire capture = spy_frozen & ~spy_seen;
+
+    assign spy_capture = bist_position[10:0] & {11{spy_seen}};
 
     // the check position trails the bank position by four edges, the time from a read to its fail bit here
     reg [2:0]  bist_lag;
@@ -153,7 +174,10 @@ module pzr_memory_test (
             bist_fail_background <= 1'b0;
             bist_fail_bank <= 3'd0;
         end else begin
-            bist_start_okay <= take;
+            bist_start_okay <= take | (answer & spy_okay);
+
+            if (capture)
+                bist_position[10:0] <= {write_word, write_pointer};
 
             if (take) begin
                 bist_busy <= 1'b1;

@@ -137,9 +137,18 @@ module pzr_test_channel #(
     assign fail = bist_fail;
 
     // spy selection of the read registers, still while not frozen
-    wire [3:0] spy_enable = {4{bist_spy}} & bist_read_enable;
+    wire [3:0]  spy_enable = {4{bist_spy}} & bist_read_enable;
+    wire [31:0] spy_low_n = ~((read_word[31:0] & {32{spy_enable[0]}}) | (read_word[63:32] & {32{spy_enable[1]}}));
+    wire [31:0] spy_high_n = ~((read_word[95:64] & {32{spy_enable[2]}}) | (read_word[127:96] & {32{spy_enable[3]}}));
 
-    assign spy_word = (read_word[31:0] & {32{spy_enable[0]}}) | (read_word[63:32] & {32{spy_enable[1]}})
-                    | (read_word[95:64] & {32{spy_enable[2]}}) | (read_word[127:96] & {32{spy_enable[3]}});
+    generate
+        for (index = 0; index < 32; index = index + 1) begin : g_spy
+            pzr_select_join u_spy_join (
+                .low_n  (spy_low_n[index]),
+                .high_n (spy_high_n[index]),
+                .joined (spy_word[index])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -8,6 +8,7 @@ period=${PERIOD_NS:-8.3167}
 jobs=${JOBS:-3}
 pdk=${PDK_ROOT:-/opt/pdk}
 sram=$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 plusargs=${PLUSARGS:-}
 
 # BANK_MODEL=kit builds with the kit's own bank model, which plants no fault and checks no pin
@@ -43,7 +44,7 @@ fi
 mkdir -p "$build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --top-module pzr_tb -DFUNCTIONAL -j "$jobs" -Mdir "$build/obj" -o pzr_tb \
-        "${banks[@]}" rtl/*.v tb/models/sg13g2_slgcp_1.v tb/pzr_tb.sv \
+        "${banks[@]}" rtl/*.v tb/models/sg13g2_slgcp_1.v -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" tb/pzr_tb.sv \
         > "$build/build.log" 2>&1; then
     tail -n 20 "$build/build.log"
     echo "build failed"
