@@ -415,7 +415,7 @@ model-test:
 
 # the model's own tests and the project's case and bench checks, each with its failing cases
 FUNCTION_CHECKS = model-test release-1.0-cases release-1.0-cases-fails release-3.0-cases release-3.0-cases-fails \
-    grade-design grade-design-fails bench-fails
+    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails
 
 check: $(FUNCTION_CHECKS)
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
@@ -518,7 +518,7 @@ $(RELEASE_3.0_CASES)/done:
 	touch $@
 
 release-3.0-cases: $(MODEL_CASES)/done $(RELEASE_3.0_CASES)/done
-	python3 scripts/compare_release_cases.py $(MODEL_CASES)/out --reference $(RELEASE_3.0_CASES)
+	python3 scripts/compare_release_cases.py $(MODEL_CASES)/out --reference $(RELEASE_3.0_CASES) --release 3.0
 
 # the comparison must reject a changed locked file, a read list changed beyond the moved address, and a missing file
 release-3.0-cases-fails: $(MODEL_CASES)/done $(RELEASE_3.0_CASES)/done
@@ -527,22 +527,71 @@ release-3.0-cases-fails: $(MODEL_CASES)/done $(RELEASE_3.0_CASES)/done
 	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_CASES)/locked
 	sed -i '2s/^\(..\)./\1f/' $(BAD_RELEASE_CASES)/locked/axi_protocol/axi.hex
 	@! cmp -s $(MODEL_CASES)/out/axi_protocol/axi.hex $(BAD_RELEASE_CASES)/locked/axi_protocol/axi.hex || { echo "no record to change"; exit 1; }
-	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/locked --reference $(RELEASE_3.0_CASES) > $(BAD_RELEASE_CASES)/locked.log 2>&1; then \
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/locked --reference $(RELEASE_3.0_CASES) --release 3.0 > $(BAD_RELEASE_CASES)/locked.log 2>&1; then \
 	    echo "compare_release_cases.py passed a changed locked file"; exit 1; fi
 	@grep -q '^FAIL axi_protocol/axi.hex: changed' $(BAD_RELEASE_CASES)/locked.log || { cat $(BAD_RELEASE_CASES)/locked.log; exit 1; }
 	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_CASES)/reads
-	sed -i '0,/34$$/s/..34$$/0134/' $(BAD_RELEASE_CASES)/reads/mixed/reads.hex
+	sed -i '0,/40$$/s/..40$$/0140/' $(BAD_RELEASE_CASES)/reads/mixed/reads.hex
 	@! cmp -s $(MODEL_CASES)/out/mixed/reads.hex $(BAD_RELEASE_CASES)/reads/mixed/reads.hex || { echo "no read to change"; exit 1; }
-	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/reads --reference $(RELEASE_3.0_CASES) > $(BAD_RELEASE_CASES)/reads.log 2>&1; then \
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/reads --reference $(RELEASE_3.0_CASES) --release 3.0 > $(BAD_RELEASE_CASES)/reads.log 2>&1; then \
 	    echo "compare_release_cases.py passed a read changed beyond its address"; exit 1; fi
 	@grep -q '^FAIL mixed/reads.hex: record .*a field other than the address changed' $(BAD_RELEASE_CASES)/reads.log || { cat $(BAD_RELEASE_CASES)/reads.log; exit 1; }
 	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_CASES)/missing
 	rm $(BAD_RELEASE_CASES)/missing/sync/stim.hex
-	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/missing --reference $(RELEASE_3.0_CASES) > $(BAD_RELEASE_CASES)/missing.log 2>&1; then \
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_CASES)/missing --reference $(RELEASE_3.0_CASES) --release 3.0 > $(BAD_RELEASE_CASES)/missing.log 2>&1; then \
 	    echo "compare_release_cases.py passed a missing file"; exit 1; fi
 	@grep -q '^FAIL sync/stim.hex: missing' $(BAD_RELEASE_CASES)/missing.log || { cat $(BAD_RELEASE_CASES)/missing.log; exit 1; }
 	@grep -h '^FAIL' $(BAD_RELEASE_CASES)/locked.log $(BAD_RELEASE_CASES)/reads.log $(BAD_RELEASE_CASES)/missing.log
 	@echo "compare_release_cases.py rejects the three altered copies, as it must"
+
+# every file of the release 5.0 cases, taken from its commit, against the regenerated cases
+# Release 6.0 maps 0x34 to SPY_CONTROL, so the accesses of four cases to 0x34 as an unmapped address move to 0x40.
+# The script lists each of those files with its reason and fails on any other change or a missing file. The spy's
+# cases are new in release 6.0 and have nothing to be compared with.
+RELEASE_5.0 = b6d3870
+RELEASE_5.0_CASES = $(BUILD)/release_5.0_cases
+BAD_RELEASE_5.0_CASES = $(MODEL_CASES)/bad_release_5.0
+
+.PHONY: release-5.0-cases release-5.0-cases-fails
+$(RELEASE_5.0_CASES)/done:
+	rm -rf $(RELEASE_5.0_CASES)
+	mkdir -p $(RELEASE_5.0_CASES)
+	git archive $(RELEASE_5.0) tests/cases | tar -x -C $(RELEASE_5.0_CASES) --strip-components=2
+	touch $@
+
+release-5.0-cases: $(MODEL_CASES)/done $(RELEASE_5.0_CASES)/done
+	python3 scripts/compare_release_cases.py $(MODEL_CASES)/out --reference $(RELEASE_5.0_CASES) --release 5.0
+
+# the comparison must reject a changed locked file, a moved read changed beyond its address, a moved write at
+# another address than 0x40, and a missing file
+release-5.0-cases-fails: $(MODEL_CASES)/done $(RELEASE_5.0_CASES)/done
+	rm -rf $(BAD_RELEASE_5.0_CASES)
+	mkdir -p $(BAD_RELEASE_5.0_CASES)
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_5.0_CASES)/locked
+	sed -i '2s/^\(..\)./\1f/' $(BAD_RELEASE_5.0_CASES)/locked/bist_clean/axi.hex
+	@! cmp -s $(MODEL_CASES)/out/bist_clean/axi.hex $(BAD_RELEASE_5.0_CASES)/locked/bist_clean/axi.hex || { echo "no record to change"; exit 1; }
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_5.0_CASES)/locked --reference $(RELEASE_5.0_CASES) --release 5.0 > $(BAD_RELEASE_5.0_CASES)/locked.log 2>&1; then \
+	    echo "compare_release_cases.py passed a changed locked file"; exit 1; fi
+	@grep -q '^FAIL bist_clean/axi.hex: changed' $(BAD_RELEASE_5.0_CASES)/locked.log || { cat $(BAD_RELEASE_5.0_CASES)/locked.log; exit 1; }
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_5.0_CASES)/reads
+	sed -i '0,/40$$/s/..40$$/0140/' $(BAD_RELEASE_5.0_CASES)/reads/bist_start/reads.hex
+	@! cmp -s $(MODEL_CASES)/out/bist_start/reads.hex $(BAD_RELEASE_5.0_CASES)/reads/bist_start/reads.hex || { echo "no read to change"; exit 1; }
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_5.0_CASES)/reads --reference $(RELEASE_5.0_CASES) --release 5.0 > $(BAD_RELEASE_5.0_CASES)/reads.log 2>&1; then \
+	    echo "compare_release_cases.py passed a read changed beyond its address"; exit 1; fi
+	@grep -q '^FAIL bist_start/reads.hex: record .*a field other than the address changed' $(BAD_RELEASE_5.0_CASES)/reads.log || { cat $(BAD_RELEASE_5.0_CASES)/reads.log; exit 1; }
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_5.0_CASES)/address
+	sed -i 's/^\(.\{12\}\)400f00000005$$/\1440f00000005/' $(BAD_RELEASE_5.0_CASES)/address/axi_protocol/writes.hex
+	@! cmp -s $(MODEL_CASES)/out/axi_protocol/writes.hex $(BAD_RELEASE_5.0_CASES)/address/axi_protocol/writes.hex || { echo "no write to move"; exit 1; }
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_5.0_CASES)/address --reference $(RELEASE_5.0_CASES) --release 5.0 > $(BAD_RELEASE_5.0_CASES)/address.log 2>&1; then \
+	    echo "compare_release_cases.py passed a write moved to 0x44"; exit 1; fi
+	@grep -q '^FAIL axi_protocol/writes.hex: record .*address 0x34 became 0x44' $(BAD_RELEASE_5.0_CASES)/address.log || { cat $(BAD_RELEASE_5.0_CASES)/address.log; exit 1; }
+	cp -r $(MODEL_CASES)/out $(BAD_RELEASE_5.0_CASES)/missing
+	rm $(BAD_RELEASE_5.0_CASES)/missing/commit/trig.hex
+	@if python3 scripts/compare_release_cases.py $(BAD_RELEASE_5.0_CASES)/missing --reference $(RELEASE_5.0_CASES) --release 5.0 > $(BAD_RELEASE_5.0_CASES)/missing.log 2>&1; then \
+	    echo "compare_release_cases.py passed a missing file"; exit 1; fi
+	@grep -q '^FAIL commit/trig.hex: missing' $(BAD_RELEASE_5.0_CASES)/missing.log || { cat $(BAD_RELEASE_5.0_CASES)/missing.log; exit 1; }
+	@grep -h '^FAIL' $(BAD_RELEASE_5.0_CASES)/locked.log $(BAD_RELEASE_5.0_CASES)/reads.log $(BAD_RELEASE_5.0_CASES)/address.log $(BAD_RELEASE_5.0_CASES)/missing.log
+	@echo "compare_release_cases.py rejects the four altered copies, as it must"
 
 # hand-off views for the top level
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view

@@ -16,6 +16,8 @@
     "rtl/pzr_pairing.v",
     "rtl/pzr_peak_finder.v",
     "rtl/pzr_peak_select.v",
+    "rtl/pzr_select_join.v",
+    "rtl/pzr_spy.v",
     "rtl/pzr_strip_peak.v",
     "rtl/pzr_test_channel.v"
   ],
@@ -57,17 +59,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ghost+needs_core+bist_faults_1",
-      "+test=saturation+link_saturation+bist_faults_2",
-      "+test=empty+link_plane+bist_faults_3",
+      "+test=ghost+needs_core+bist_faults_1+spy_read",
+      "+test=saturation+link_saturation+bist_faults_2+spy_release",
+      "+test=empty+link_plane+bist_faults_3+spy_commit",
       "+test=delay+link_each+bist_clean_delay",
       "+test=commit+link_commit+needs_core_commit+bist_commit",
       "+test=sync+bist_mask",
-      "+test=core_reset+link_reset+needs_core_core_reset+bist_reset",
+      "+test=core_reset+link_reset+needs_core_core_reset+bist_reset+spy_reset",
       "+test=axi_reset+needs_core_axi_reset+bist_axi_reset",
-      "+test=axi_protocol+needs_core_strobe+axi_staging+bist_start",
+      "+test=axi_protocol+needs_core_strobe+axi_staging+bist_start+spy_edge",
       "+test=mixed+bist_clean",
-      "+test=mixed_long"
+      "+test=mixed_long+spy_bist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,8 +31,11 @@ LINK_MASK = 0x24
 BIST_CONTROL = 0x28
 BIST_STATUS = 0x2C
 BIST_FAIL = 0x30
+SPY_CONTROL = 0x34
+SPY_ADDRESS = 0x38
+SPY_DATA = 0x3C
 # the lowest address that no release maps
-UNMAPPED = 0x34
+UNMAPPED = 0x40
 REGISTERS = [CONTROL, THRESHOLD, PEAK_CUT, TOLERANCE, MARGIN, CORE_CUT, DELAY, STATUS, TRIG_COUNT]
 RW_REGISTERS = [THRESHOLD, PEAK_CUT, TOLERANCE, MARGIN, CORE_CUT, DELAY]
 
@@ -59,6 +62,7 @@ class Builder:
         self.axi_resets = []
         self.checks = []
         self.bank_faults = []
+        self.maker = self.event
 
     # link stream
 
@@ -80,7 +84,7 @@ class Builder:
         self.words(pack_crossing(x, y), starts)
 
     def traffic(self, count, maker=None):
-        maker = maker or self.event
+        maker = maker or self.maker
         for _ in range(count):
             x, y = maker()
             self.cross(x, y)
@@ -192,7 +196,7 @@ class Builder:
             self.traffic(20)
         else:
             raise StimulusConflict(f"{self.name}: the master did not finish its operations")
-        bad = [e for e in model.events if e[0] in ("handshake_as_reset_starts",)]
+        bad = [e for e in model.events if e[0] in ("handshake_as_reset_starts", "response_taken_in_reset")]
         if bad:
             raise StimulusConflict(f"{self.name}: {bad[:3]}")
         for check in self.checks:
@@ -229,6 +233,44 @@ class Builder:
         self.until(2 * t + 24)
         answers = [e for e in self.simulate().events if e[0] == "start" and e[1] > 2 * t]
         return answers[0][1]
+
+    # link spy
+
+    def dense(self):
+        """strips of any energy, so that every bank word differs from the words around it"""
+        rng = self.rng
+        return [rng.randrange(256) for _ in range(STRIPS)], [rng.randrange(256) for _ in range(STRIPS)]
+
+    def spy_control(self, value, t=None, **offsets):
+        """a write of SPY_CONTROL at t, with traffic until the core has answered it; gives the edge of the answer"""
+        t = self.write(SPY_CONTROL, value, t, **offsets)
+        self.until(2 * t + 24)
+        answers = [e[1] for e in self.simulate().events if e[0] == "spy" and e[1] > 2 * t]
+        return answers[0]
+
+    def peek(self, words, t=None):
+        """SPY_ADDRESS and then SPY_DATA for each bank and word, six axi edges apart; gives the next free axi edge"""
+        t = self.axi_now() if t is None else t
+        for bank, word in words:
+            self.write(SPY_ADDRESS, bank << 12 | word % MEM_WORDS, t)
+            self.read(SPY_DATA, t + 3)
+            t += 6
+        self.until(2 * t + 4)
+        return t
+
+    def number_edge(self, number, after=None):
+        """the first free axi edge from after on at which a freeze written there captures a word of that number"""
+        model = self.simulate()
+        phase = max(e[1] for e in model.events if e[0] in ("sync", "realign"))
+        t = self.axi_now() if after is None else after
+        while (2 * t + 4 - phase) % 3 != number:
+            t += 1
+        return t
+
+    def captured(self):
+        """the pointer and word number that SPY_CONTROL holds at the end of the stimulus so far"""
+        core = self.simulate().final_core
+        return core.spy_pointer, core.spy_number
 
     def read_at(self, addr, edge):
         """a read that returns the core registers as they are after the odd core edge given"""
@@ -2057,6 +2099,516 @@ def run_bist_faults(name):
     return b
 
 
+# link spy
+
+def spy_events(model, kind):
+    return [e for e in model.events if e[0] == kind]
+
+
+def spy_windows(model):
+    """(f, u) of every freeze taken, u None while it lasts and the negated reset edge when a core reset ended it"""
+    windows = []
+    for e in model.events:
+        if e[0] == "spy_freeze":
+            windows.append([e[1], None])
+        elif e[0] in ("spy_release", "spy_reset") and windows and windows[-1][1] is None:
+            windows[-1][1] = e[1] if e[0] == "spy_release" else -e[1]
+    return [tuple(w) for w in windows]
+
+
+def expect_spy_answers(answers):
+    """the core's answers to the SPY_CONTROL writes it sees, in order, as (response, freeze)"""
+    def check(model):
+        got = [(e[2], e[3]) for e in spy_events(model, "spy")]
+        if got != answers:
+            raise RuntimeError(f"SPY_CONTROL answers {got}, {answers} expected")
+    return check
+
+
+def expect_spy_responses(responses):
+    """the responses to the SPY_CONTROL requests, in order, as the AXI port gives them"""
+    def check(model):
+        got = [e[2] for e in spy_events(model, "spy_resp")]
+        if got != responses:
+            raise RuntimeError(f"SPY_CONTROL responses {got}, {responses} expected")
+    return check
+
+
+def expect_spy_data(okay, error):
+    """the numbers of SPY_DATA reads answered OKAY and SLVERR"""
+    def check(model):
+        reads = [e for e in model.events if e[0] == "read" and e[2] == SPY_DATA]
+        got = (sum(e[4] == OKAY for e in reads), sum(e[4] == SLVERR for e in reads))
+        if got != (okay, error):
+            raise RuntimeError(f"SPY_DATA reads OKAY and SLVERR {got}, {(okay, error)} expected")
+    return check
+
+
+def expect_telling(last=None):
+    """every SPY_DATA read answered OKAY before axi edge last differs from the same word of every other bank and
+    from the words one address bit away"""
+    def check(model):
+        for _, j, bank, word, value, others in spy_events(model, "spy_data"):
+            if (last is None or j < last) and value in others:
+                raise RuntimeError(f"the SPY_DATA read at axi edge {j} of bank {bank}, word {word} gives {value:08x}, "
+                                   f"which a wrong bank or address would give too")
+    return check
+
+
+def expect_crossing_words(b):
+    """each word read in a freeze is the link word sampled k edges before f, k words below the captured pointer,
+    and the captured number is that of the word sampled at f in its crossing"""
+    def check(model):
+        windows = spy_windows(model)
+        control = [e for e in model.events if e[0] == "read" and e[2] == SPY_CONTROL and e[3] & 1]
+        checked = 0
+        for _, j, bank, word, value, _ in spy_events(model, "spy_data"):
+            f = max(f for f, _ in windows if f < 2 * j)
+            pointer, number = next((e[3] >> 8, e[3] >> 4 & 3) for e in control if 2 * e[1] > f)
+            k = (pointer - word) % MEM_WORDS
+            if value != b.cycles[f - k].links[bank]:
+                raise RuntimeError(f"bank {bank}, word {word} holds {value:08x}, the link word sampled at "
+                                   f"{f - k} is {b.cycles[f - k].links[bank]:08x}")
+            starts = [b.cycles[n].link_start for n in range(f - number, f + 1)]
+            if number < 3 and starts != [1] + [0] * number:
+                raise RuntimeError(f"word number {number} captured at {f + 1}, link_start {starts}")
+            checked += 1
+        if not checked:
+            raise RuntimeError("no SPY_DATA read to check against the link words")
+    return check
+
+
+def boundaries(model, first, last):
+    """boundary edges from first to last, with no realignment after the last synchronization"""
+    phase = max(e[1] for e in model.events if e[0] in ("sync", "realign") and e[1] <= first)
+    return [n for n in range(first, last) if (n - phase) % 3 == 0]
+
+
+def expect_freeze_window(delays):
+    """around each freeze: every crossing read wholly before F0 is emitted, every one from F0 - 2 until d + 1
+    crossings after the first boundary at or after U0 is not, and the next one is"""
+    def check(model):
+        valid = {e0 + 1 + 3 * (d + 1): d for _, e0, d in model.words}
+        windows = spy_windows(model)
+        if len(windows) != len(delays):
+            raise RuntimeError(f"freezes {windows}, {len(delays)} expected")
+        for (f, u), delay in zip(windows, delays):
+            first, restart = f + 2, None
+            for r in boundaries(model, first - 30, u + 2 + 3 * (delay + 2)):
+                if r + 2 < first and r not in valid:
+                    raise RuntimeError(f"the crossing read at {r}, before F0 = {first}, is not emitted")
+                if r >= u + 2 and restart is None:
+                    restart = r
+                if r + 2 >= first and (restart is None or r < restart + 3 * (delay + 1)) and r in valid:
+                    raise RuntimeError(f"the crossing read at {r} is emitted, F0 = {first}, U0 = {u + 2}")
+            if valid.get(restart + 3 * (delay + 1)) != delay:
+                raise RuntimeError(f"no valid crossing read at {restart + 3 * (delay + 1)}, the first after the fill "
+                                   f"restart at {restart}")
+    return check
+
+
+def expect_unchanged(b, faults):
+    """the case must give the same outputs with each fault, because it stays clear of what the fault changes"""
+    def outputs(model):
+        axi = [(s.awready, s.wready, s.bvalid, s.bvalid and s.bresp, s.arready, s.rvalid, s.rvalid and s.rdata)
+               for s in model.axi_out]
+        return model.trig, axi
+
+    def check(model):
+        for fault in faults:
+            other = PzrModel(b.slots, faults=[fault], bank_faults=b.bank_faults).run(b.cycles, b.writes, b.reads)
+            if outputs(other) != outputs(model):
+                raise RuntimeError(f"{b.name} depends on the reading {fault}")
+    return check
+
+
+def crossing_words(pointer, number, crossings, banks=range(LINKS)):
+    """bank and address of every word of the crossings counted back from the captured word"""
+    return [(bank, pointer - number + w - 3 * j) for j in crossings for w in range(3) for bank in banks
+            if j or w <= number]
+
+
+def run_spy_read(seed=34):
+    b = Builder("spy_read", seed)
+    b.maker = b.dense
+    b.start()
+    b.configure(b.axi_now(), {LINK_MASK: 0x20})
+    b.settle()
+    b.until(MEM_WORDS + 40)
+
+    # d = 0: both ends of every bank, the last crossing and the one before it
+    f = b.spy_control(1, b.number_edge(1))
+    b.read(SPY_CONTROL)
+    b.traffic(4)
+    pointer, number = b.captured()
+    words = [(bank, address) for bank in range(LINKS) for address in (0, MEM_WORDS - 1)]
+    b.peek(words + crossing_words(pointer, number, (0, 1), (0, 3, 4, 5, 7)) + [(5, pointer + 1), (2, pointer + 2)])
+    b.read(SPY_CONTROL)
+    b.spy_control(0)
+    b.traffic(12)
+
+    # d = 127: the crossings that the delay reads, back to the oldest word
+    b.reconfigure({DELAY: 127})
+    b.traffic(140)
+    f = b.spy_control(1, b.number_edge(2))
+    b.read(SPY_CONTROL)
+    b.traffic(4)
+    pointer, number = b.captured()
+    b.peek(crossing_words(pointer, number, (127, 128), (1, 2, 5, 6)) + [(bank, pointer + 1) for bank in range(LINKS)])
+    b.read(SPY_CONTROL)
+    b.spy_control(0)
+    b.traffic(140)
+    faults = ["spy_pointer_early", "spy_port_a_writes", "spy_number_unsynced", "spy_no_invalid"]
+    b.checks += [expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 2), expect_telling(), expect_crossing_words(b),
+                 expect_faults(b, faults[:2] + faults[3:]), expect_unchanged(b, ["spy_filled_as_run"])]
+    return b
+
+
+def run_spy_release(seed=35):
+    b = Builder("spy_release", seed)
+    b.start()
+    b.settle()
+    b.until(MEM_WORDS + 40)
+    b.read(STATUS)
+
+    # F0 at word 1, 2 and 0 of a crossing, and the first boundary edge at U0, one and two edges after it
+    delays = (0, 1, 127)
+    for delay, number, lag in zip(delays, (0, 1, 2), (1, 2, 0)):
+        b.reconfigure({DELAY: delay})
+        b.traffic(delay + 6)
+        b.spy_control(1, b.number_edge(number))
+        b.read(STATUS)
+        b.peek([(delay % LINKS, 100 + delay), (7 - delay % LINKS, 300)])
+        b.spy_control(0, b.number_edge((3 - lag - 1) % 3))
+        b.traffic(delay + 12)
+        b.read(STATUS)
+        b.read(TRIG_COUNT)
+    b.traffic(4)
+    b.checks += [expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 3), expect_freeze_window(delays),
+                 expect_faults(b, ["spy_no_refill", "spy_refill_at_release", "spy_no_invalid"]),
+                 expect_unchanged(b, ["spy_filled_as_run"])]
+    return b
+
+
+def run_spy_reset(seed=36):
+    b = Builder("spy_reset", seed)
+    b.maker = b.dense
+    b.start()
+    b.configure(b.axi_now(), {DELAY: 3})
+    b.settle()
+    b.until(MEM_WORDS + 40)
+
+    # core reset alone in a freeze, sampled first at the edge after a SPY_DATA read's handshake, which is answered
+    # OKAY, while a release performed at that handshake waits for the read; in the first cycle after the reset
+    # SPY_CONTROL and SPY_DATA are read and a freeze is written
+    b.spy_control(1)
+    t = b.peek([(2, 77)])
+    b.write(SPY_ADDRESS, 0x6000 | 401, t)
+    b.write(SPY_CONTROL, 0, t + 5)
+    a = b.read(SPY_DATA, t + 6)
+    first = 2 * a + 1
+    b.until(first)
+    b.core_reset(first, 7)
+    while b.now() < first + 7:
+        b.idle(1)
+    t = b.axi_now()
+    b.read(SPY_CONTROL, t)
+    b.read(SPY_DATA, t)
+    b.write(SPY_CONTROL, 1, t)
+    b.traffic(20)
+    b.read(SPY_CONTROL)
+    b.read(SPY_DATA)
+    b.traffic(8)
+    b.spy_control(0)
+    b.traffic(12)
+
+    # the same with the core reset sampled first at the read's handshake: the read is answered SLVERR
+    b.spy_control(1)
+    t = b.axi_now()
+    b.write(SPY_ADDRESS, 0x1000 | 9, t)
+    b.write(SPY_CONTROL, 0, t + 5)
+    a = b.read(SPY_DATA, t + 6)
+    b.until(2 * a)
+    b.core_reset(2 * a, 4)
+    b.traffic(4)
+    t = b.axi_now()
+    b.read(SPY_CONTROL, t)
+    b.read(SPY_DATA, t)
+    b.traffic(20)
+
+    # a freeze performed at the edge that samples a core reset, and one whose address came before a core reset and
+    # whose data comes after it
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 1, t)
+    b.until(2 * t + 2)
+    b.core_reset(2 * t + 2, 3)
+    b.traffic(8)
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 1, t, w=6)
+    b.until(2 * t + 4)
+    b.core_reset(2 * t + 4, 4)
+    b.traffic(10)
+    b.read(SPY_CONTROL, b.axi_now())
+    b.traffic(20)
+
+    # AXI reset alone in a freeze: the freeze stays, SPY_ADDRESS returns to 0, and a read in the first cycle after it
+    # returns word 0 of bank 0
+    b.spy_control(1)
+    t = b.peek([(6, 300)])
+    b.traffic(2)
+    j = b.axi_now(1)
+    b.axi_reset(j, 3)
+    b.read(SPY_ADDRESS, j + 3)
+    b.read(SPY_DATA, j + 3)
+    b.read(SPY_CONTROL, j + 3)
+    b.traffic(10)
+
+    # AXI reset with a SPY_DATA read just answered, which the master issues again, and then with a release that the
+    # core takes at the edge before the reset acts, so that its response is dropped and the core keeps the release
+    t = b.axi_now()
+    b.write(SPY_ADDRESS, 0x4000 | 12, t)
+    a = b.read(SPY_DATA, t + 3)
+    b.until(2 * a + 1)
+    b.axi_reset(a + 1, 2)
+    b.traffic(8)
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 0, t)
+    b.until(2 * t + 2)
+    b.axi_reset(t + 1, 1)
+    b.traffic(8)
+    b.read(SPY_CONTROL, b.axi_now())
+    b.traffic(12)
+    b.read(SPY_CONTROL)
+    b.read(STATUS)
+    b.traffic(6)
+    faults = ["spy_unarmed", "spy_reset_release_okay", "spy_axi_reset_release", "spy_address_kept_axi_reset",
+              "spy_release_in_flight"]
+    answers = [(OKAY, 1), (SLVERR, 0), (OKAY, 0), (OKAY, 1), (SLVERR, 0), (SLVERR, 1), (OKAY, 1), (OKAY, 0), (OKAY, 0)]
+    responses = [OKAY, SLVERR, SLVERR, OKAY, OKAY, SLVERR, SLVERR, SLVERR, OKAY, OKAY]
+    b.checks += [expect_spy_answers(answers), expect_spy_responses(responses), expect_spy_data(6, 4),
+                 expect_events(["spy_reset", "sync"]), expect_faults(b, faults),
+                 expect_unchanged(b, ["spy_filled_as_run"])]
+    return b
+
+
+def run_spy_bist(seed=37):
+    b = Builder("spy_bist", seed)
+    b.maker = b.dense
+    b.start()
+    b.settle()
+    b.until(MEM_WORDS + 40)
+
+    # START while frozen, and spy reads of link words with ones in every bank
+    b.spy_control(1)
+    b.write(BIST_CONTROL, 1)
+    b.read(BIST_STATUS, b.axi_now(4))
+    b.traffic(8)
+    b.peek([(bank, 37 * bank + 5) for bank in range(LINKS)])
+    b.spy_control(0)
+    b.traffic(8)
+
+    # a fault-free run after them, with a freeze while it is busy and one answered at its done edge
+    start = b.run_test()
+    done = start + BIST_DONE
+    b.read_at(BIST_STATUS, start + 2)
+    b.write(SPY_CONTROL, 1, (start + 3000) // 2)
+    b.read(SPY_CONTROL, (start + 3000) // 2 + 4)
+    b.write(SPY_CONTROL, 1, (done - 3) // 2)
+    b.read_at(SPY_CONTROL, done + 4)
+    b.read_at(BIST_STATUS, done)
+    b.read_at(BIST_FAIL, done + 4)
+    b.until(done + 20)
+
+    # the test's last background in every bank, then START while frozen again
+    b.spy_control(1)
+    pointer, _ = b.captured()
+    b.peek([(bank, pointer + word) for bank in range(LINKS) for word in (1, 200 + bank, 400 - bank)])
+    b.write(BIST_CONTROL, 1)
+    b.read(BIST_STATUS, b.axi_now(4))
+    b.traffic(6)
+    b.spy_control(0)
+    b.traffic(12)
+    b.read(BIST_STATUS)
+    b.read(STATUS)
+    b.traffic(4)
+
+    def check(model):
+        background = [e[4] for e in spy_events(model, "spy_data") if e[1] > done // 2]
+        if len(background) != 3 * LINKS or set(background) != {0x55555555}:
+            raise RuntimeError(f"the spy after the run reads {sorted(set(background))}")
+        if [e[1] for e in model.events if e[0] == "bist_start"] != [start]:
+            raise RuntimeError("a START while frozen started a run")
+    b.checks += [check, expect_telling(last=done // 2), expect_answers([SLVERR, OKAY, SLVERR]),
+                 expect_spy_answers([(OKAY, 1), (OKAY, 0), (SLVERR, 1), (SLVERR, 1), (OKAY, 1), (OKAY, 0)]),
+                 expect_result(0), expect_refill(),
+                 expect_faults(b, ["spy_arms_comparison", "spy_start_when_frozen", "spy_freeze_when_busy"]),
+                 expect_unchanged(b, ["spy_filled_as_run"])]
+    return b
+
+
+def run_spy_commit(seed=38):
+    b = Builder("spy_commit", seed)
+    b.start()
+    b.configure(b.axi_now(), {DELAY: 2})
+    b.settle()
+    b.traffic(20)
+
+    # a delay commit in a freeze, then a crossing that slips a word early and realigns
+    f = b.spy_control(1)
+    t = b.configure(b.axi_now(), {DELAY: 9, THRESHOLD: 0x0605})
+    b.commit(t)
+    b.read(STATUS, t + 9)
+    b.traffic(30)
+    b.read(STATUS)
+    x, y = b.event()
+    b.words(pack_crossing(x, y)[:2], (1, 0))
+    b.traffic(12)
+    u = b.spy_control(0)
+    b.traffic(20)
+
+    # a commit that keeps the delay in a freeze, and a delay commit written behind the release, which is marked
+    # while the fill that the release restarts is still short
+    g = b.spy_control(1)
+    t = b.configure(b.axi_now(), {TOLERANCE: 20, CORE_CUT: 60})
+    b.commit(t)
+    b.traffic(30)
+    t = b.write(SPY_CONTROL, 0)
+    b.write(DELAY, 4, t)
+    b.commit(t)
+    b.traffic(30)
+    b.read(STATUS)
+    b.read(TRIG_COUNT)
+    b.traffic(4)
+
+    def check(model):
+        markers = [e[1] for e in model.events if e[0] == "marker"]
+        realigns = [e[1] for e in model.events if e[0] == "realign"]
+        second = [e[1] for e in model.events if e[0] == "spy_release"][-1]
+        restart = [e[1] for e in model.events if e[0] == "refill" and e[1] > second][0]
+        if not any(f + 2 < edge < u + 2 for edge in markers) or not any(g + 2 < edge < second + 2 for edge in markers):
+            raise RuntimeError(f"marked crossings read at {markers}, not in both freezes")
+        if not any(restart < edge < restart + 3 * 10 for edge in markers):
+            raise RuntimeError(f"marked crossings read at {markers}, none in the fill from {restart}")
+        if not any(f + 2 < edge < u + 2 for edge in realigns):
+            raise RuntimeError("no realignment in the freeze")
+        if len([e for e in model.events if e[0] == "delay_restart"]) != 2:
+            raise RuntimeError("the delay commits do not restart the fill twice")
+    b.checks += [check, expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 2), expect_events(["release", "marker_done"]),
+                 expect_faults(b, ["spy_no_refill"]), expect_unchanged(b, ["spy_filled_as_run"])]
+    return b
+
+
+def run_spy_edge(seed=39):
+    b = Builder("spy_edge", seed)
+    b.maker = b.dense
+    b.start()
+    b.settle()
+    b.until(MEM_WORDS + 40)
+
+    # writes that request nothing, SPY_DATA while not frozen, and a release while not frozen at a read's handshake
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 0xFFFFFFFF, t, strb=0xE)
+    b.write(SPY_DATA, 0x12345678, t)
+    b.write(UNMAPPED, 1, t)
+    b.write(SPY_ADDRESS, 0x7000 | 200, t)
+    for addr in (SPY_CONTROL, SPY_ADDRESS, SPY_DATA, UNMAPPED):
+        b.read(addr, t + 12)
+    b.traffic(12)
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 0xFFFFFFFE, t)
+    b.read(SPY_DATA, t + 1)
+    b.traffic(6)
+
+    # SPY_DATA handshaken at the edge that loads the freeze's response, and at the next free edge; a freeze while
+    # frozen
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 1, t)
+    b.read(SPY_DATA, t + 2)
+    b.read(SPY_DATA, t + 3)
+    b.write(SPY_CONTROL, 0xFFFFFFFF, t + 6)
+    b.traffic(12)
+
+    # a SPY_ADDRESS write performed at a SPY_DATA read's handshake waits an edge, so the read gets the old word
+    t = b.axi_now()
+    b.write(SPY_ADDRESS, 0x3000 | 123, t)
+    b.read(SPY_ADDRESS, t + 1)
+    b.read(SPY_DATA, t + 3)
+    b.write(SPY_ADDRESS, 0x5000 | 456, t + 5)
+    b.read(SPY_DATA, t + 6)
+    b.read(SPY_ADDRESS, t + 9)
+    b.read(SPY_DATA, t + 9)
+    b.traffic(14)
+
+    # a release performed at a SPY_DATA read's handshake, one edge after it and one edge before it
+    for lead in (1, 0, 2):
+        t = b.axi_now()
+        b.write(SPY_ADDRESS, 0x1000 * (lead + 2) | (50 + lead), t)
+        b.write(SPY_CONTROL, 0, t + 6 - lead)
+        b.read(SPY_DATA, t + 6)
+        b.traffic(10)
+        b.read(SPY_CONTROL)
+        b.traffic(6)
+        b.spy_control(1)
+
+    # a freeze while frozen performed at a SPY_DATA read's handshake is answered at once, as only a release waits
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 1, t + 5)
+    b.read(SPY_DATA, t + 6)
+    b.traffic(10)
+
+    # walking ones and zeros through SPY_ADDRESS, as whole words and through one byte lane, each read back and
+    # followed by a SPY_DATA read
+    t = b.axi_now()
+    for k in range(32):
+        steps = [(1 << k, 0xF), (~(1 << k), 0xF)]
+        if k < 16:
+            other = 0x2 if k < 8 else 0x1
+            steps = [(1 << k, 0xF), (~(1 << k), other), (~(1 << k), 0xF), (1 << k, other)]
+        for data, strb in steps:
+            b.write(SPY_ADDRESS, data, t, strb=strb)
+            b.read(SPY_ADDRESS, t + 2)
+            b.read(SPY_DATA, t + 2)
+            t += 6
+    b.until(2 * t + 8)
+    b.spy_control(0)
+    b.traffic(20)
+
+    # a freeze while not synchronized, with the pointer at 0x0AA, held across the first link_start
+    first = b.now() + 1
+    b.core_reset(first, 6)
+    b.idle(12)
+    model = b.simulate()
+    t = b.axi_now()
+    while (model.final_core.wptr + 2 * t + 4 - b.now()) % MEM_WORDS != 0x0AA:
+        t += 1
+    b.write(SPY_CONTROL, 1, t)
+    while b.now() < 2 * t + 16:
+        b.idle(1)
+    b.read(SPY_CONTROL)
+    b.traffic(10)
+    b.read(SPY_CONTROL)
+    b.peek([(4, 0x155), (3, 0x1AB)])
+    b.spy_control(0)
+    b.traffic(20)
+
+    def check(model):
+        held = spy_events(model, "spy_address_held")
+        waits = spy_events(model, "spy_wait")
+        if len(held) != 1 or len(waits) != 2:
+            raise RuntimeError(f"SPY_ADDRESS held at {held}, releases waiting at {waits}")
+        reads = [e[1] for e in model.events if e[0] == "read" and e[2] == SPY_DATA]
+        freezes = [e[1] for e in spy_events(model, "spy") if e[3] and (e[1] - 1) // 2 in reads]
+        if not freezes:
+            raise RuntimeError("no freeze while frozen answered at the edge after a SPY_DATA read's handshake")
+        control = [e[3] for e in model.events if e[0] == "read" and e[2] == SPY_CONTROL and e[3] & 1]
+        if not any(value >> 4 & 3 == 3 and value >> 8 == 0x0AA for value in control):
+            raise RuntimeError(f"no unsynchronized freeze at pointer 0x0AA in {[hex(v) for v in control]}")
+    faults = ["spy_release_in_flight", "spy_data_frozen_once", "spy_address_at_read", "spy_number_unsynced",
+              "spy_freeze_waits"]
+    b.checks += [check, expect_telling(), expect_faults(b, faults), expect_unchanged(b, ["spy_filled_as_run"])]
+    return b
+
+
 RUNS = {
     "workload": run_workload,
     "ghost": run_ghost,
@@ -2091,6 +2643,12 @@ RUNS = {
     "bist_faults_1": lambda: run_bist_faults("bist_faults_1"),
     "bist_faults_2": lambda: run_bist_faults("bist_faults_2"),
     "bist_faults_3": lambda: run_bist_faults("bist_faults_3"),
+    "spy_read": run_spy_read,
+    "spy_release": run_spy_release,
+    "spy_reset": run_spy_reset,
+    "spy_bist": run_spy_bist,
+    "spy_commit": run_spy_commit,
+    "spy_edge": run_spy_edge,
 }
 
 

@@ -24,6 +24,9 @@ REG_LINK_MASK = 9
 REG_BIST_CONTROL = 10
 REG_BIST_STATUS = 11
 REG_BIST_FAIL = 12
+REG_SPY_CONTROL = 13
+REG_SPY_ADDRESS = 14
+REG_SPY_DATA = 15
 
 REG_MASKS = {
     REG_THRESHOLD: 0xFFFF,
@@ -33,6 +36,7 @@ REG_MASKS = {
     REG_CORE_CUT: 0x3FF,
     REG_DELAY: 0x7F,
     REG_LINK_MASK: 0xFF,
+    REG_SPY_ADDRESS: 0x71FF,
 }
 
 REG_DEFAULTS = {
@@ -43,7 +47,11 @@ REG_DEFAULTS = {
     REG_CORE_CUT: 40,
     REG_DELAY: 0,
     REG_LINK_MASK: 0,
+    REG_SPY_ADDRESS: 0,
 }
+
+# SPY_CONTROL word number before the first link_start
+UNSYNCED_NUMBER = 3
 
 
 class ModelAmbiguity(Exception):
@@ -325,6 +333,9 @@ class Banks:
 
     def __init__(self, faults=()):
         self.words = [[None] * MEM_WORDS for _ in range(LINKS)]
+        # core edge of the last write of each word, set by the caller through now
+        self.written = [[None] * MEM_WORDS for _ in range(LINKS)]
+        self.now = 0
         self.faults = [dict() for _ in range(LINKS)]
         for fault in faults:
             check_fault(fault)
@@ -339,6 +350,7 @@ class Banks:
                 self.faulty_write(bank, address, value)
             else:
                 self.words[bank][address] = value
+                self.written[bank][address] = self.now
 
     def test_edge(self, operations):
         """one bank edge of a run in all banks: reads first, then writes; gives the failing banks and BIST_FAIL"""
@@ -407,9 +419,11 @@ class Banks:
                 elif fault.kind == BIT_COUPLING_DOWN:
                     new |= bit >> 1
         words[address] = self.forced(bank, address, new)
+        self.written[bank][address] = self.now
         for victim, bit in victims:
             if words[victim] is not None:
                 words[victim] = self.forced(bank, victim, words[victim] ^ bit)
+                self.written[bank][victim] = self.now
 
 
 def march(banks, schedule=None):
@@ -519,6 +533,10 @@ class AxiState:
     commit_req: int = 0
     start_req: int = 0
     start_armed: int = 0
+    spy_req: int = 0
+    spy_freeze: int = 0
+    spy_flight: int = 0
+    spy_flight_target: tuple = None
 
 
 @dataclass
@@ -534,6 +552,7 @@ class Crossing:
     word0_lost: int = 0
     pf_cfg: Config = None
     pair_cfg: Config = None
+    spy_hit: int = 0
 
 
 @dataclass
@@ -568,6 +587,15 @@ class CoreState:
     bist_start: int = 0
     bist_results: tuple = ()
     refill_from: int = None
+    spy_answer: int = 0
+    spy_resp: int = 0
+    spy_on: int = 0
+    frozen: int = 0
+    spy_pointer: int = 0
+    spy_number: int = 0
+    spy_word: int = None
+    spy_target: tuple = None
+    spy_stale: int = 0
 
 
 class PzrModel:
@@ -583,6 +611,7 @@ class PzrModel:
         core = CoreState()
         axi = AxiState()
         banks = Banks(self.bank_faults)
+        self.live_banks = banks
         schedule = march_schedule()
         flight = []
         current = None
@@ -600,6 +629,7 @@ class PzrModel:
         self.crossings = []
         self.events = []
         self.ports = []
+        self.spy_addresses = []
         core_known = False
         axi_known = False
 
@@ -608,11 +638,13 @@ class PzrModel:
             in_reset = not core.rst_q
             if n >= 1 and stim[n - 1].core_rst_n == 0:
                 core_known = True
+            banks.now = n
             staging = Config.from_registers(axi.regs)
             staging_log.append(staging)
             req_seen = axi.commit_req
             # the core sees a START only while an address handshake since the last core reset arms it
             start_seen = axi.start_req and axi.start_armed
+            self.spy_view = axi
             nxt = replace(core)
 
             # axi edge
@@ -636,6 +668,8 @@ class PzrModel:
             # a run owns both ports from its first bank edge to the last, a reset edge included
             bank_edge = n - core.bist_start - BIST_FIRST_EDGE
             testing = core.bist_busy and 0 <= bank_edge < BIST_EDGES
+            # the spy owns them from F0 to U0 - 1, one edge behind frozen
+            spying = core.frozen
             if testing:
                 operations = schedule[bank_edge]
                 failed, record = banks.test_edge(operations)
@@ -644,6 +678,10 @@ class PzrModel:
                 write = [op.address for op in operations if op.kind == WRITE]
                 read = [op.address for op in operations if op.kind == READ]
                 ports = (write[0] if write else None, read[0] if read else None)
+            elif spying:
+                if "spy_port_a_writes" in self.faults:
+                    banks.write(core.wptr, core.in_link_q)
+                ports = (None, self.spy_read(n, core, nxt, banks))
             else:
                 banks.write(core.wptr, core.in_link_q)
                 ports = (core.wptr, self.port_b_address(core))
@@ -719,18 +757,23 @@ class PzrModel:
                         self.events.append(("marker", n))
 
                 # s1 tag takes the word read at the previous edge
-                # STATUS.filled: 0 for a crossing whose word 0 the memory test took
+                # STATUS.filled: 0 for a crossing whose word 0 the memory test took, and for one with any word
+                # that the spy took, whose later words are known from frozen and the freeze one edge ahead
+                if last_read is not None and n == last_read.r + 1 and "spy_filled_as_run" not in self.faults:
+                    last_read.spy_hit |= core.frozen or core.spy_on
                 nxt.filled = int(last_read is not None and last_read.fill_valid and not last_read.word0_lost
-                                 and not realign)
+                                 and not last_read.spy_hit and not realign)
                 last_read = None
                 if current is not None and current.r <= n <= current.r + 2:
                     address = (core.wptr - 3 * (current.delay + 1)) % MEM_WORDS
                     current.words.append(banks.read(address))
-                    if testing:
+                    if testing or (spying and "spy_no_invalid" not in self.faults):
                         current.lost = 1
                         if n == current.r:
                             current.word0_lost = 1
-                    else:
+                        if spying and "spy_filled_as_run" not in self.faults:
+                            current.spy_hit = 1
+                    elif not spying:
                         ports = (ports[0], address)
                     last_read = current
 
@@ -765,10 +808,14 @@ class PzrModel:
 
             if axi_next is not None and axi_resets and "axi_reset_clears_result" in self.faults:
                 nxt.bist_fails = nxt.bist_fail_word = 0
+            if axi_next is not None and axi_resets and "spy_axi_reset_release" in self.faults and nxt.spy_on:
+                nxt.spy_on = 0
+                nxt.refill_from = n + 2
             if axi_next is not None and axi_resets and "needs_core_axi_reset_core" in self.faults:
                 nxt.core_set = replace(nxt.core_set, needs_core=0)
                 nxt.pair_cfg = replace(nxt.pair_cfg, needs_core=0)
             self.ports.append(ports)
+            self.spy_addresses.append(axi.regs[REG_SPY_ADDRESS] if axi_next is None else axi_next.regs[REG_SPY_ADDRESS])
             core_log.append(nxt.core_set)
             pf_log.append(nxt.pf_cfg)
             pair_log.append(nxt.pair_cfg)
@@ -808,7 +855,8 @@ class PzrModel:
         busy = core.bist_busy and "restart_when_busy" not in self.faults
         if busy and n == core.bist_start + BIST_DONE:
             raise ModelAmbiguity(f"START answered at the done edge {n}")
-        taken = not busy and (not in_reset or "start_in_reset_okay" in self.faults)
+        frozen = core.spy_on and "spy_start_when_frozen" not in self.faults
+        taken = not busy and not frozen and (not in_reset or "start_in_reset_okay" in self.faults)
         nxt.start_answer = 1
         nxt.start_resp = OKAY if taken else SLVERR
         self.events.append(("start", n, nxt.start_resp))
@@ -821,6 +869,10 @@ class PzrModel:
         nxt.bist_results = ()
         nxt.refill_from = None
         self.start_request(n, core, nxt, start_seen, True)
+        if core.spy_on:
+            self.events.append(("spy_reset", n))
+        nxt.spy_on = nxt.frozen = nxt.spy_pointer = nxt.spy_number = 0
+        self.spy_request(n, core, nxt, True)
 
     def unit_edge(self, n, core, nxt, start_seen):
         if core.bist_busy:
@@ -841,6 +893,69 @@ class PzrModel:
             nxt.bist_start = n
             nxt.refill_from = n + BIST_FIRST_EDGE + BIST_EDGES
             self.events.append(("bist_start", n))
+            if core.spy_stale:
+                # a fail bit that a spy read set stays up into the run, as a failure at element 0, address 0
+                bank = (core.spy_stale & -core.spy_stale).bit_length() - 1
+                nxt.bist_results = ((n + 3, core.spy_stale, bank << 13),)
+                nxt.spy_stale = 0
+
+        # the spy: frozen follows the freeze one edge later, and the edge after the freeze captures port A's word
+        nxt.frozen = core.spy_on
+        if core.spy_on and not core.frozen:
+            tracking, phase, syncing = self.phase_info
+            if syncing:
+                raise ModelAmbiguity(f"the freeze captures the word of the sync edge {n}")
+            nxt.spy_pointer = core.wptr
+            if "spy_pointer_early" in self.faults:
+                nxt.spy_pointer = (core.wptr - 1) % MEM_WORDS
+            nxt.spy_number = UNSYNCED_NUMBER if tracking and "spy_number_unsynced" not in self.faults else phase
+        self.spy_request(n, core, nxt, False)
+
+    def spy_request(self, n, core, nxt, in_reset):
+        """the answer to a write of SPY_CONTROL, given at the first core edge that sees it"""
+        axi = self.spy_view
+        seen = axi.spy_req and (axi.start_armed or "spy_unarmed" in self.faults)
+        if not seen or core.spy_answer:
+            nxt.spy_answer = int(seen and core.spy_answer)
+            return
+        freeze = axi.spy_freeze
+        resp = OKAY
+        if in_reset:
+            if "spy_reset_release_okay" not in self.faults or freeze:
+                resp = SLVERR
+        elif freeze and core.spy_on:
+            if axi.spy_flight and "spy_freeze_waits" in self.faults:
+                nxt.spy_answer = 0
+                return
+        elif freeze and core.bist_busy and "spy_freeze_when_busy" not in self.faults:
+            resp = SLVERR
+        elif freeze:
+            nxt.spy_on = 1
+            self.events.append(("spy_freeze", n))
+        elif core.spy_on:
+            # a release waits for a SPY_DATA read in flight, which must find the banks still frozen at its answer
+            if axi.spy_flight and "spy_release_in_flight" not in self.faults:
+                nxt.spy_answer = 0
+                self.events.append(("spy_wait", n))
+                return
+            nxt.spy_on = 0
+            if "spy_no_refill" not in self.faults:
+                nxt.refill_from = n if "spy_refill_at_release" in self.faults else n + 2
+            self.events.append(("spy_release", n))
+        nxt.spy_answer = 1
+        nxt.spy_resp = resp
+        self.events.append(("spy", n, resp, freeze))
+
+    def spy_read(self, n, core, nxt, banks):
+        """port B of the bank named in SPY_ADDRESS, as it stood two edges back; gives the word address"""
+        address = self.spy_addresses[n - 2]
+        bank = address >> 12 & 7
+        word = address & (MEM_WORDS - 1)
+        nxt.spy_word = banks.words[bank][word]
+        nxt.spy_target = (bank, word, banks.written[bank][word])
+        if "spy_arms_comparison" in self.faults and nxt.spy_word:
+            nxt.spy_stale = core.spy_stale | 1 << bank
+        return word
 
     def core_edge(self, n, core, nxt, staging, staging_log, req_seen, clear_edge):
         nxt.wptr = (core.wptr + 1) % MEM_WORDS
@@ -909,11 +1024,15 @@ class PzrModel:
                     nxt.pf_cfg = staging
                     nxt.pair_cfg = staging
         self.edge_info = (boundary, realign, tracking, marker_now)
+        self.phase_info = (tracking, cur_phase, tracking and core.in_start_q)
 
     def emit(self, c, n, nxt, core, logs):
         staging_log, core_log, pf_log, pair_log = logs
         if any(word is None for group in c.words for word in group):
-            raise RuntimeError(f"valid crossing read at {c.r} uses unwritten bank words")
+            if not self.faults:
+                raise RuntimeError(f"valid crossing read at {c.r} uses unwritten bank words")
+            # a faulty design may emit what the banks hold; any value stands for it
+            c.words = [tuple(word or 0 for word in group) for group in c.words]
         pf = pf_log[c.r + 2]
         pair = pair_log[c.r + 9]
         if not self.faults and (pf_log[c.r + 3] != pf or pf_log[c.r + 4] != pf):
@@ -980,7 +1099,37 @@ class PzrModel:
             return value, OKAY
         if index == REG_BIST_FAIL:
             return core.bist_fail_word, OKAY
+        if index == REG_SPY_CONTROL:
+            # the pointer and word number show only while frozen
+            return (core.frozen | core.spy_number << 4 | core.spy_pointer << 8) if core.frozen else 0, OKAY
         return 0, SLVERR
+
+    def spy_data(self, axi, core, j):
+        """the answer to a SPY_DATA read handshaken at the axi edge before j"""
+        frozen = core.frozen or "spy_data_frozen_once" in self.faults
+        if not frozen:
+            return 0, SLVERR
+        bank, word, written = core.spy_target
+        if "spy_address_at_read" in self.faults:
+            # the selection follows a write performed at the read's handshake
+            address = axi.regs[REG_SPY_ADDRESS]
+            return self.live_banks.words[address >> 12 & 7][address & (MEM_WORDS - 1)] or 0, OKAY
+        if self.faults:
+            return core.spy_word or 0, OKAY
+        if (bank, word) != axi.spy_flight_target:
+            raise RuntimeError(f"the SPY_DATA read answered at axi edge {j} took bank {bank}, word {word}, "
+                               f"not the address {axi.spy_flight_target} of its handshake")
+        # the first two edges of a stimulus write where the block left its pointer, which the model cannot know
+        if written is None or written < 2:
+            raise RuntimeError(f"SPY_DATA read at axi edge {j} of bank {bank}, word {word}, which the stimulus "
+                               f"did not write")
+        # the words that a wrong bank or one wrong address bit would have given
+        words = self.live_banks.words
+        others = tuple(words[other][word] for other in range(LINKS) if other != bank)
+        others += tuple(words[bank][word ^ 1 << bit] for bit in range(9))
+        others += tuple(words[bank ^ 1 << bit][word] for bit in range(3))
+        self.events.append(("spy_data", j - 1, bank, word, core.spy_word, others))
+        return core.spy_word, OKAY
 
     def axi_edge(self, axi, core, drive, rst_n, j):
         nxt = replace(axi, regs=dict(axi.regs))
@@ -996,9 +1145,16 @@ class PzrModel:
             nxt.awready = nxt.wready = nxt.bvalid = nxt.arready = nxt.rvalid = 0
             nxt.bresp = nxt.rresp = nxt.rdata = 0
             nxt.commit_wait = nxt.commit_req = nxt.start_req = nxt.start_armed = 0
+            nxt.spy_req = nxt.spy_freeze = nxt.spy_flight = 0
+            nxt.spy_flight_target = None
+            if "spy_address_kept_axi_reset" in self.faults:
+                nxt.regs[REG_SPY_ADDRESS] = axi.regs[REG_SPY_ADDRESS]
             for key in ("awvalid", "wvalid", "arvalid"):
                 if drive[key]:
                     self.events.append(("valid_in_reset", j, key))
+            # a response loaded at the edge that sampled the reset is still seen by the master at this one
+            if (drive["bready"] and axi.bvalid) or (drive["rready"] and axi.rvalid):
+                self.events.append(("response_taken_in_reset", j))
             return nxt, hs, event
         run = rst_n and axi.rst_q
         hs["aw"] = drive["awvalid"] and axi.awready
@@ -1009,8 +1165,15 @@ class PzrModel:
         if not rst_n and any(hs.values()):
             self.events.append(("handshake_as_reset_starts", j))
         do_write = axi.aw_full and axi.w_full
+        # a SPY_DATA read handshaken while frozen is answered an edge later, and a write of SPY_ADDRESS waits for it
+        spy_data_read = hs["ar"] and (drive["araddr"] >> 2) & 0x3F == REG_SPY_DATA and core.frozen
+        if do_write and spy_data_read and (axi.aw_addr >> 2) & 0x3F == REG_SPY_ADDRESS:
+            if "spy_address_at_read" not in self.faults:
+                do_write = False
+                self.events.append(("spy_address_held", j))
         commit = False
         start = False
+        spy = False
         ack_seen = core.commit_ack
         if do_write:
             index = (axi.aw_addr >> 2) & 0x3F
@@ -1020,6 +1183,10 @@ class PzrModel:
                 commit = bool(axi.w_strb & 1 and axi.w_data & 1)
             elif index == REG_BIST_CONTROL:
                 start = bool(axi.w_strb & 1 and axi.w_data & 1)
+            elif index == REG_SPY_CONTROL:
+                spy = bool(axi.w_strb & 1)
+                resp = OKAY if spy else SLVERR
+                nxt.spy_freeze = axi.w_data & 1 if spy else axi.spy_freeze
             elif index in REG_MASKS:
                 old = axi.regs[index]
                 new = old
@@ -1034,7 +1201,7 @@ class PzrModel:
                     event = "status_clear"
             else:
                 resp = SLVERR
-            if not commit and not start:
+            if not commit and not start and not spy:
                 nxt.bresp = resp
         release = axi.commit_wait and ack_seen
         if release:
@@ -1045,6 +1212,11 @@ class PzrModel:
         if answer:
             nxt.bresp = core.start_resp if core.start_answer else SLVERR
             self.events.append(("start_resp", j, nxt.bresp))
+        spy_armed = axi.start_armed or "spy_unarmed" in self.faults
+        spy_answer = axi.spy_req and (core.spy_answer or not spy_armed)
+        if spy_answer:
+            nxt.bresp = core.spy_resp if core.spy_answer else SLVERR
+            self.events.append(("spy_resp", j, nxt.bresp, axi.spy_freeze))
         if hs["aw"]:
             nxt.aw_addr = drive["awaddr"]
         if hs["w"]:
@@ -1052,25 +1224,39 @@ class PzrModel:
             nxt.w_strb = drive["wstrb"]
         nxt.aw_full = int((axi.aw_full or hs["aw"]) and not do_write)
         nxt.w_full = int((axi.w_full or hs["w"]) and not do_write)
-        nxt.bvalid = int((axi.bvalid and not hs["b"]) or (do_write and not commit and not start) or release or answer)
+        nxt.bvalid = int((axi.bvalid and not hs["b"]) or (do_write and not commit and not start and not spy) or release
+                         or answer or spy_answer)
         nxt.commit_wait = int((axi.commit_wait and not ack_seen) or (do_write and commit))
         nxt.commit_req = int((axi.commit_req and not release) or (do_write and commit))
         nxt.start_req = int((axi.start_req and not answer) or (do_write and start))
+        nxt.spy_req = int((axi.spy_req and not spy_answer) or (do_write and spy))
         nxt.start_armed = int(core.rst_q and (axi.start_armed or hs["aw"]))
         if do_write and commit:
             self.events.append(("commit_req", j))
         if do_write and start:
             self.events.append(("start_req", j))
-        held = nxt.bvalid or nxt.commit_wait or nxt.start_req
+        if do_write and spy:
+            self.events.append(("spy_req", j, nxt.spy_freeze))
+        held = nxt.bvalid or nxt.commit_wait or nxt.start_req or nxt.spy_req
         nxt.awready = int(run and not nxt.aw_full and not held)
         nxt.wready = int(run and not nxt.w_full and not held)
-        if hs["ar"]:
+        # a SPY_DATA read is answered one edge after its handshake, from the read registers
+        nxt.spy_flight = int(spy_data_read)
+        if spy_data_read:
+            address = axi.regs[REG_SPY_ADDRESS]
+            nxt.spy_flight_target = (address >> 12 & 7, address & (MEM_WORDS - 1))
+        if axi.spy_flight:
+            value, resp = self.spy_data(axi, core, j)
+            nxt.rdata = value
+            nxt.rresp = resp
+            self.events.append(("read", j - 1, 4 * REG_SPY_DATA, value, resp))
+        elif hs["ar"] and not spy_data_read:
             value, resp = self.read_value(axi, core, (drive["araddr"] >> 2) & 0x3F)
             nxt.rdata = value
             nxt.rresp = resp
             self.events.append(("read", j, drive["araddr"], value, resp))
-        nxt.rvalid = int((axi.rvalid and not hs["r"]) or hs["ar"])
-        nxt.arready = int(run and not nxt.rvalid)
+        nxt.rvalid = int((axi.rvalid and not hs["r"]) or (hs["ar"] and not spy_data_read) or axi.spy_flight)
+        nxt.arready = int(run and not nxt.rvalid and not nxt.spy_flight)
         if hs["b"]:
             self.events.append(("bresp", j, axi.bresp))
         return nxt, hs, event

@@ -254,7 +254,7 @@ class LinkMask(unittest.TestCase):
         b.idle(60)
         model = b.finish()
         reads = [(e[2], e[3], e[4]) for e in model.events if e[0] == "read"]
-        self.assertEqual(reads, [(0x24, 0, OKAY), (0x24, 0x5A, OKAY), (0x34, 0, SLVERR), (0xFC, 0, SLVERR)])
+        self.assertEqual(reads, [(0x24, 0, OKAY), (0x24, 0x5A, OKAY), (0x40, 0, SLVERR), (0xFC, 0, SLVERR)])
         self.assertEqual([e[2] for e in model.events if e[0] == "bresp"], [OKAY, OKAY, SLVERR])
 
     def test_e1_crossing_before_the_marker(self):
@@ -582,7 +582,7 @@ class MemoryTestCycles(unittest.TestCase):
         model = b.finish()
         self.assertEqual([e[2] for e in model.events if e[0] == "bresp"][1:], [OKAY, OKAY, SLVERR, SLVERR, SLVERR])
         reads = [(e[2], e[3], e[4]) for e in model.events if e[0] == "read"]
-        self.assertEqual(reads, [(0x28, 0, OKAY), (0x2C, 0, OKAY), (0x30, 0, OKAY), (0x34, 0, SLVERR),
+        self.assertEqual(reads, [(0x28, 0, OKAY), (0x2C, 0, OKAY), (0x30, 0, OKAY), (0x40, 0, SLVERR),
                                  (0xFC, 0, SLVERR)])
         self.assertFalse([e for e in model.events if e[0] in ("start", "bist_start")])
 
@@ -639,6 +639,325 @@ class MemoryTestCycles(unittest.TestCase):
             bad = PzrModel(faults=["read_address_unreset"]).run(b.cycles, b.writes, b.reads)
             clash = [n for n, (a, r) in enumerate(bad.ports) if a is not None and a == r]
             self.assertEqual(clash, [edge + 1 for edge, pointer in zip(acting, pointers) if pointer == 3 * delay + 2])
+
+
+SPY_CONTROL = gen_cases.SPY_CONTROL
+SPY_ADDRESS = gen_cases.SPY_ADDRESS
+SPY_DATA = gen_cases.SPY_DATA
+
+
+def spy_case(name, delay=0):
+    """a case in traffic of link words that differ from each other, every bank word written"""
+    b = start_case(name, delay)
+    b.maker = b.dense
+    b.until(MEM_WORDS + 40)
+    return b
+
+
+def performed(model, addr):
+    return [e[1] for e in model.events if e[0] == "do_write" and e[2] == addr]
+
+
+def reads_of(model, addr):
+    """handshake axi edge, value and response of every read of addr"""
+    return [(e[1], e[3], e[4]) for e in model.events if e[0] == "read" and e[2] == addr]
+
+
+def rises(model, name):
+    outputs = model.axi_out
+    return [j for j in range(1, len(outputs)) if getattr(outputs[j], name) and not getattr(outputs[j - 1], name)]
+
+
+def written_word(b, model, bank, address, before):
+    """the link word that port A last wrote at address before core edge before, from the stimulus"""
+    edge = max(n for n in range(before) if model.ports[n][0] == address)
+    return b.cycles[edge - 1].links[bank]
+
+
+class Spy(unittest.TestCase):
+    def test_freeze_and_release_edges(self):
+        b = spy_case("spy_edges")
+        t = b.axi_now()
+        b.write(SPY_CONTROL, 1, t)
+        for k in range(1, 8):
+            b.read(SPY_CONTROL, t + k)
+        b.write(SPY_ADDRESS, 5 << 12 | 17, t + 6)
+        b.write(SPY_CONTROL, 0, t + 12)
+        b.read(SPY_CONTROL, t + 13)
+        b.read(SPY_CONTROL, t + 14)
+        b.traffic(30)
+        model = b.finish()
+        first, second = performed(model, SPY_CONTROL)
+        moved = performed(model, SPY_ADDRESS)[0]
+        f, u = 2 * first + 1, 2 * second + 1
+        self.assertEqual([e[1] for e in model.events if e[0] == "spy_freeze"], [f])
+        self.assertEqual([e[1] for e in model.events if e[0] == "spy_release"], [u])
+
+        # each response one axi edge later than an ordinary write's
+        self.assertTrue({first + 1, second + 1} <= set(rises(model, "bvalid")))
+
+        # frozen reads 1 after core edges f + 1 to u, as the axi edge after them sees it, with the pointer
+        pointer = model.ports[f + 1][0]
+        for j, value, resp in reads_of(model, SPY_CONTROL):
+            frozen = int(f + 1 <= 2 * j - 1 <= u)
+            self.assertEqual((value & 1, resp), (frozen, OKAY), j)
+            self.assertEqual(value >> 8, pointer if frozen else 0)
+
+        # port A writes up to f + 1 and from u + 2 on; port B reads SPY_ADDRESS in between, as it stood two edges back
+        for n in range(f - 4, u + 8):
+            write, read = model.ports[n]
+            if f + 2 <= n <= u + 1:
+                self.assertEqual((write, read), (None, 17 if n - 2 >= 2 * moved else 0), n)
+            else:
+                self.assertEqual(write, (pointer + n - f - 1) % MEM_WORDS, n)
+                self.assertIsNotNone(read)
+
+    def test_captured_number(self):
+        for number in range(3):
+            b = spy_case(f"spy_number_{number}")
+            f = b.spy_control(1, b.number_edge(number))
+            b.read(SPY_CONTROL)
+            b.spy_control(0)
+            b.read(SPY_CONTROL)
+            b.traffic(10)
+            model = b.finish()
+            # the word sampled at f is word n of its crossing, so link_start was sampled n edges earlier
+            starts = [b.cycles[n].link_start for n in range(f - number, f + 1)]
+            self.assertEqual(starts, [1] + [0] * number)
+            # the fields show only while frozen
+            values = [value for _, value, _ in reads_of(model, SPY_CONTROL)]
+            self.assertEqual(values[0] >> 4 & 3, number)
+            self.assertEqual(values[0] >> 8, model.ports[f + 1][0])
+            self.assertEqual((values[0] & 1, values[1]), (1, 0))
+
+        # not synchronized at f + 1, and cleared by a core reset
+        b = spy_case("spy_unsynced")
+        first = b.now() + 1
+        b.core_reset(first, 6)
+        b.idle(40)
+        b.write(SPY_CONTROL, 1)
+        b.idle(30)
+        b.read(SPY_CONTROL)
+        b.traffic(10)
+        b.read(SPY_CONTROL)
+        first = b.now() + 1
+        b.core_reset(first, 4)
+        b.idle(8)
+        b.read(SPY_CONTROL, b.axi_now())
+        b.traffic(10)
+        model = b.finish()
+        values = [value for _, value, _ in reads_of(model, SPY_CONTROL)]
+        self.assertEqual([value >> 4 & 3 for value in values], [3, 3, 0])
+        self.assertEqual([value & 1 for value in values], [1, 1, 0])
+        self.assertEqual(values[2], 0)
+        faulty = PzrModel(faults=["spy_number_unsynced"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(reads_of(faulty, SPY_CONTROL)[0][1] >> 4 & 3, 0)
+
+    def test_spy_data(self):
+        b = spy_case("spy_data")
+        t = b.axi_now()
+        b.read(SPY_DATA, t)
+        b.write(SPY_CONTROL, 1, t + 3)
+        b.read(SPY_DATA, t + 5)
+        b.write(SPY_ADDRESS, 6 << 12 | 300, t + 8)
+        b.read(SPY_DATA, t + 10)
+        b.read(SPY_ADDRESS, t + 10)
+        b.traffic(20)
+        model = b.finish()
+        reads = reads_of(model, SPY_DATA)
+        freeze = [e[1] for e in model.events if e[0] == "spy_freeze"][0]
+
+        # not frozen, then handshaken at the edge that loads the freeze's response, then at the word written
+        self.assertEqual(reads[0][1:], (0, SLVERR))
+        self.assertEqual(reads[1][0], (freeze + 1) // 2)
+        self.assertEqual(reads[1][1:], (0, SLVERR))
+        self.assertEqual(reads[2][1:], (written_word(b, model, 6, 300, freeze + 2), OKAY))
+        self.assertEqual(reads_of(model, SPY_ADDRESS)[0][1], 6 << 12 | 300)
+
+        # while frozen rvalid rises at the second axi edge after the handshake, and otherwise at the first
+        for j, _, resp in reads:
+            answered = j if resp == SLVERR else j + 1
+            self.assertEqual((model.axi_out[answered - 1].rvalid, model.axi_out[answered].rvalid), (0, 1))
+            self.assertEqual(model.axi_out[j].arready, 0)
+
+    def test_release_waits_for_a_read(self):
+        # the release performed at the read's handshake A, one axi edge after it and one before it
+        for lead, wait, okay in ((1, 3, 1), (0, 3, 1), (2, -1, 0)):
+            b = spy_case(f"spy_wait_{lead}")
+            b.spy_control(1)
+            t = b.axi_now()
+            b.write(SPY_ADDRESS, 2 << 12 | 99, t)
+            b.write(SPY_CONTROL, 0, t + 6 - lead)
+            b.read(SPY_DATA, t + 6)
+            b.traffic(20)
+            model = b.finish()
+            handshake, value, resp = reads_of(model, SPY_DATA)[0]
+            release = [e[1] for e in model.events if e[0] == "spy_release"]
+            self.assertEqual(release, [2 * handshake + wait])
+            self.assertIn((release[0] + 1) // 2, rises(model, "bvalid"))
+            if okay:
+                self.assertEqual((value, resp), (written_word(b, model, 2, 99, release[0]), OKAY))
+            else:
+                self.assertEqual((value, resp), (0, SLVERR))
+            if lead == 1:
+                faulty = PzrModel(faults=["spy_release_in_flight"]).run(b.cycles, b.writes, b.reads)
+                self.assertEqual([e[1] for e in faulty.events if e[0] == "spy_release"], [2 * handshake + 1])
+
+    def test_freeze_while_frozen_does_not_wait(self):
+        b = spy_case("spy_no_wait")
+        b.spy_control(1)
+        t = b.axi_now()
+        b.write(SPY_CONTROL, 1, t + 5)
+        b.read(SPY_DATA, t + 6)
+        b.traffic(20)
+        model = b.finish()
+        handshake = reads_of(model, SPY_DATA)[0][0]
+        self.assertEqual([(e[1], e[2]) for e in model.events if e[0] == "spy"][-1], (2 * handshake + 1, OKAY))
+        self.assertIn(handshake + 1, rises(model, "bvalid"))
+        faulty = PzrModel(faults=["spy_freeze_waits"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual([e[1] for e in faulty.events if e[0] == "spy"][-1], 2 * handshake + 3)
+
+    def test_address_write_at_a_read(self):
+        b = spy_case("spy_held")
+        b.spy_control(1)
+        t = b.axi_now()
+        b.write(SPY_ADDRESS, 1 << 12 | 10, t)
+        b.write(SPY_ADDRESS, 3 << 12 | 20, t + 4)
+        b.read(SPY_DATA, t + 5)
+        b.read(SPY_DATA, t + 8)
+        b.traffic(20)
+        model = b.finish()
+        first, second = reads_of(model, SPY_DATA)
+        # the second write would be performed at the first read's handshake, and waits one edge
+        self.assertEqual(performed(model, SPY_ADDRESS)[1], first[0] + 1)
+        end = [e[1] for e in model.events if e[0] == "spy_freeze"][0] + 2
+        self.assertEqual(first[1], written_word(b, model, 1, 10, end))
+        self.assertEqual(second[1], written_word(b, model, 3, 20, end))
+        faulty = PzrModel(faults=["spy_address_at_read"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(reads_of(faulty, SPY_DATA)[0][1], second[1])
+
+    def test_invalid_crossings_and_fill(self):
+        # U0 two edges after a boundary edge, so that a fill restarted at the release would start at U0 - 1
+        for delay in (0, 5):
+            b = spy_case(f"spy_fill_{delay}", delay)
+            b.spy_control(1)
+            b.traffic(10)
+            u = b.spy_control(0, b.number_edge(0))
+            b.traffic(delay + 12)
+            model = b.finish()
+            self.assertEqual([e[1] for e in model.events if e[0] == "refill"], [u + 4])
+            check = gen_cases.expect_freeze_window([delay])
+            check(model)
+            for fault in ("spy_no_refill", "spy_refill_at_release", "spy_no_invalid"):
+                faulty = PzrModel(faults=[fault]).run(b.cycles, b.writes, b.reads)
+                with self.assertRaises(RuntimeError, msg=fault):
+                    check(faulty)
+
+    def test_filled_of_a_crossing_cut_by_the_freeze(self):
+        # the crossing read at f loses word 2 to the spy; STATUS.filled reads 0 for it, not 1 as after T0
+        b = spy_case("spy_filled")
+        t = b.number_edge(1)
+        b.write(SPY_CONTROL, 1, t)
+        b.read(gen_cases.STATUS, t + 3)
+        b.traffic(20)
+        model = b.finish()
+        f = [e[1] for e in model.events if e[0] == "spy_freeze"][0]
+        self.assertEqual(f, 2 * t + 3)
+        self.assertEqual(reads_of(model, gen_cases.STATUS)[0], (t + 3, 2, OKAY))
+        other = PzrModel(faults=["spy_filled_as_run"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(reads_of(other, gen_cases.STATUS)[0], (t + 3, 6, OKAY))
+
+    def test_memory_test_and_spy(self):
+        b = spy_case("spy_bist")
+        b.spy_control(1)
+        b.write(gen_cases.BIST_CONTROL, 1)
+        b.traffic(10)
+        b.peek([(bank, 3 * bank + 1) for bank in range(LINKS)])
+        b.spy_control(0)
+        start = b.run_test()
+        done = start + BIST_DONE
+        b.write(SPY_CONTROL, 1, (start + 100) // 2)
+        b.write(SPY_CONTROL, 1, (done - 3) // 2)
+        b.read_at(gen_cases.BIST_STATUS, done)
+        b.until(done + 20)
+        model = b.finish()
+        self.assertTrue(all(e[4] for e in model.events if e[0] == "spy_data"))
+        self.assertEqual([e[2] for e in model.events if e[0] == "start"], [SLVERR, OKAY])
+        self.assertEqual([e[1] for e in model.events if e[0] == "bist_start"], [start])
+        answers = [(e[1], e[2], e[3]) for e in model.events if e[0] == "spy"]
+        self.assertEqual(answers[2:], [(2 * ((start + 100) // 2 + 1) + 1, SLVERR, 1), (done, SLVERR, 1)])
+        self.assertEqual(reads_of(model, gen_cases.BIST_STATUS)[-1][1], 2)
+
+        # a spy read that armed the comparison would leave a fail bit for the run to find
+        faulty = PzrModel(faults=["spy_arms_comparison"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual(reads_of(faulty, gen_cases.BIST_STATUS)[-1][1] & 0xFF04, 0xFF04)
+        for fault in ("spy_start_when_frozen", "spy_freeze_when_busy"):
+            faulty = PzrModel(faults=[fault]).run(b.cycles, b.writes, b.reads)
+            self.assertNotEqual([e[2] for e in faulty.events if e[0] in ("start", "spy")],
+                                [e[2] for e in model.events if e[0] in ("start", "spy")])
+
+    def test_core_reset(self):
+        b = spy_case("spy_core_reset")
+        b.spy_control(1)
+        t = b.axi_now()
+        b.write(SPY_CONTROL, 1, t)
+        b.until(2 * t + 2)
+        first = 2 * t + 2
+        b.core_reset(first, 6)
+        b.traffic(4)
+        b.read(SPY_CONTROL, b.axi_now())
+        b.read(SPY_DATA, b.axi_now())
+        b.traffic(10)
+        model = b.finish()
+        # the request performed at the edge that samples the reset is seen in reset, and the freeze ends
+        self.assertEqual([(e[2], e[3]) for e in model.events if e[0] == "spy"], [(OKAY, 1), (SLVERR, 1)])
+        self.assertEqual([e[1] for e in model.events if e[0] == "spy_reset"], [first + 1])
+        self.assertEqual(model.ports[first + 1][0], None)
+        self.assertEqual(model.ports[first + 2], (0, 256))
+        self.assertEqual([r[1:] for r in reads_of(model, SPY_CONTROL)], [(0, OKAY)])
+        self.assertEqual([r[1:] for r in reads_of(model, SPY_DATA)], [(0, SLVERR)])
+
+        # a request whose address came before the reset and whose data came after it
+        b = spy_case("spy_disarmed")
+        t = b.axi_now()
+        b.write(SPY_CONTROL, 1, t, w=6)
+        b.until(2 * t + 4)
+        b.core_reset(2 * t + 4, 4)
+        b.traffic(10)
+        model = b.finish()
+        self.assertEqual([e for e in model.events if e[0] == "spy"], [])
+        self.assertEqual([e[2] for e in model.events if e[0] == "spy_resp"], [SLVERR])
+        faulty = PzrModel(faults=["spy_unarmed"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual([e[2] for e in faulty.events if e[0] == "spy_resp"], [OKAY])
+
+    def test_axi_reset(self):
+        b = spy_case("spy_axi_reset")
+        b.spy_control(1)
+        b.write(SPY_ADDRESS, 4 << 12 | 44)
+        b.traffic(6)
+        j = b.axi_now(1)
+        b.axi_reset(j, 3)
+        for addr in (SPY_CONTROL, SPY_ADDRESS, SPY_DATA):
+            b.read(addr, j + 3)
+        b.traffic(10)
+        model = b.finish()
+        control, address, data = (reads_of(model, addr)[0] for addr in (SPY_CONTROL, SPY_ADDRESS, SPY_DATA))
+        end = [e[1] for e in model.events if e[0] == "spy_freeze"][0] + 2
+        self.assertEqual((control[1] & 1, address[1]), (1, 0))
+        self.assertEqual(data[1:], (written_word(b, model, 0, 0, end), OKAY))
+        for fault in ("spy_axi_reset_release", "spy_address_kept_axi_reset"):
+            faulty = PzrModel(faults=[fault]).run(b.cycles, b.writes, b.reads)
+            self.assertNotEqual(reads_of(faulty, SPY_DATA), reads_of(model, SPY_DATA))
+
+    def test_unwritten_word(self):
+        b = start_case("spy_unwritten")
+        b.spy_control(1)
+        t = b.axi_now()
+        b.write(SPY_ADDRESS, 400, t)
+        b.read(SPY_DATA, t + 3)
+        b.traffic(10)
+        with self.assertRaises(RuntimeError):
+            b.finish()
 
 
 class Findings(unittest.TestCase):
@@ -727,6 +1046,30 @@ class Findings(unittest.TestCase):
 
     def test_result_through_an_axi_reset(self):
         self.assertTrue(self.differs("bist_axi_reset", "axi_reset_clears_result"))
+
+    def test_p1_spy_edges(self):
+        self.assertTrue(self.differs("spy_read", "spy_pointer_early"))
+        for fault in ("spy_refill_at_release", "spy_no_refill", "spy_no_invalid"):
+            self.assertTrue(self.differs("spy_release", fault))
+
+    def test_p2_spy_comparison(self):
+        self.assertTrue(self.differs("spy_bist", "spy_arms_comparison"))
+
+    def test_p3_release_during_a_read(self):
+        for fault in ("spy_release_in_flight", "spy_data_frozen_once"):
+            self.assertTrue(self.differs("spy_edge", fault))
+
+    def test_p7_spy_control_in_a_core_reset(self):
+        for fault in ("spy_reset_release_okay", "spy_unarmed"):
+            self.assertTrue(self.differs("spy_reset", fault))
+
+    def test_spy_rules(self):
+        for run, fault in (("spy_read", "spy_port_a_writes"), ("spy_edge", "spy_address_at_read"),
+                           ("spy_edge", "spy_number_unsynced"), ("spy_edge", "spy_freeze_waits"),
+                           ("spy_bist", "spy_start_when_frozen"),
+                           ("spy_bist", "spy_freeze_when_busy"), ("spy_reset", "spy_axi_reset_release"),
+                           ("spy_reset", "spy_address_kept_axi_reset")):
+            self.assertTrue(self.differs(run, fault), fault)
 
     def test_b4_bist_reset_keeps_the_ports_apart(self):
         b = gen_cases.build("bist_reset")

@@ -3,11 +3,13 @@ import argparse
 import os
 import sys
 
-UNMAPPED = 0x34
+# The first address that no release maps. Release 4.0 moved the unmapped accesses of release 3.0's cases to 0x34,
+# which release 6.0 maps to SPY_CONTROL, so every one of them stands at 0x40 now.
+UNMAPPED = 0x40
 
 
 def address_moved(column, old_addresses):
-    """each changed record differs in its address byte alone, from one of the old addresses to 0x34"""
+    """each changed record differs in its address byte alone, from one of the old addresses to 0x40"""
     def check(before, after):
         if before[:column] + before[column + 2:] != after[:column] + after[column + 2:]:
             return "a field other than the address changed"
@@ -19,18 +21,34 @@ def address_moved(column, old_addresses):
     return check
 
 
-# The files that release 4.0 changes, with the reason (review B2). The registers at 0x28 to 0x30 are new, so the
-# accesses that used them as unmapped addresses move to 0x34, which stays unmapped, and every response stays as
-# it was. A write is 24 bits of t, three offsets, the address and the strobes; a read is t, its offset and the address.
+# The files that later releases change in each release's cases, with the reason, and every response stays as it
+# was. A write is 24 bits of t, three offsets, the address and the strobes; a read is t, its offset and the address.
 CHANGES = {
-    ("axi_protocol", "writes.hex"): ("the write of 5 to 0x28, a START in release 4.0, moves to 0x34",
-                                     address_moved(12, {0x28})),
-    ("axi_protocol", "reads.hex"): ("the read of unmapped 0x28, BIST_CONTROL in release 4.0, moves to 0x34",
-                                    address_moved(8, {0x28})),
-    ("mixed", "reads.hex"): ("the reads of unmapped 0x30, BIST_FAIL in release 4.0, move to 0x34",
-                             address_moved(8, {0x30})),
-    ("mixed_long", "reads.hex"): ("the reads of unmapped 0x30, BIST_FAIL in release 4.0, move to 0x34",
-                                  address_moved(8, {0x30})),
+    # review B2 of release 4.0 and P4 of release 6.0: the registers at 0x28 to 0x30 are new in release 4.0, and
+    # 0x34 in release 6.0
+    "3.0": {
+        ("axi_protocol", "writes.hex"): ("the write of 5 to 0x28, a START since release 4.0, moves to 0x40",
+                                         address_moved(12, {0x28})),
+        ("axi_protocol", "reads.hex"): ("the read of unmapped 0x28, BIST_CONTROL since release 4.0, moves to 0x40",
+                                        address_moved(8, {0x28})),
+        ("mixed", "reads.hex"): ("the reads of unmapped 0x30, BIST_FAIL since release 4.0, move to 0x40",
+                                 address_moved(8, {0x30})),
+        ("mixed_long", "reads.hex"): ("the reads of unmapped 0x30, BIST_FAIL since release 4.0, move to 0x40",
+                                      address_moved(8, {0x30})),
+    },
+    # the link spy of release 6.0 maps 0x34 to 0x3C
+    "5.0": {
+        ("axi_protocol", "writes.hex"): ("the write of 5 to unmapped 0x34, a freeze request of SPY_CONTROL in "
+                                         "release 6.0, moves to 0x40", address_moved(12, {0x34})),
+        ("axi_protocol", "reads.hex"): ("the read of unmapped 0x34, SPY_CONTROL in release 6.0, moves to 0x40",
+                                        address_moved(8, {0x34})),
+        ("bist_start", "reads.hex"): ("the read of unmapped 0x34, SPY_CONTROL in release 6.0, moves to 0x40",
+                                      address_moved(8, {0x34})),
+        ("mixed", "reads.hex"): ("the reads of unmapped 0x34, SPY_CONTROL in release 6.0, move to 0x40",
+                                 address_moved(8, {0x34})),
+        ("mixed_long", "reads.hex"): ("the reads of unmapped 0x34, SPY_CONTROL in release 6.0, move to 0x40",
+                                      address_moved(8, {0x34})),
+    },
 }
 
 
@@ -39,7 +57,7 @@ def records(path):
         return [line.strip() for line in f if line.strip() and not line.startswith("//")]
 
 
-def compare(name, file, reference, regenerated):
+def compare(name, file, reference, regenerated, changes):
     """faults of one file, and the number of records that changed for the reason of the table"""
     old_path = os.path.join(reference, name, file)
     new_path = os.path.join(regenerated, name, file)
@@ -49,13 +67,13 @@ def compare(name, file, reference, regenerated):
     new = records(new_path)
     if old == new:
         return [], 0
-    if (name, file) not in CHANGES:
+    if (name, file) not in changes:
         changed = [index for index, (a, b) in enumerate(zip(old, new)) if a != b]
         return [f"{name}/{file}: changed, first at record {changed[0] if changed else min(len(old), len(new))}, "
                 f"and no reason is listed"], 0
     if len(old) != len(new):
         return [f"{name}/{file}: {len(new)} records, {len(old)} in the release"], 0
-    _, check = CHANGES[name, file]
+    _, check = changes[name, file]
     faults = []
     changed = 0
     for index, (before, after) in enumerate(zip(old, new)):
@@ -72,7 +90,10 @@ def main():
         description="compare every file of the cases of a release with the regenerated cases")
     parser.add_argument("cases", help="folder of the regenerated cases")
     parser.add_argument("--reference", required=True, help="folder of the release's cases")
+    parser.add_argument("--release", required=True, choices=sorted(CHANGES),
+                        help="the release of the reference, which selects its table of changed files")
     args = parser.parse_args()
+    changes = CHANGES[args.release]
 
     for folder in (args.cases, args.reference):
         if not os.path.isdir(folder):
@@ -93,11 +114,11 @@ def main():
         failed += [f"{name}/{file}: not in the release" for file in extra]
         for file in files:
             compared += 1
-            faults, changed = compare(name, file, args.reference, args.cases)
+            faults, changed = compare(name, file, args.reference, args.cases, changes)
             failed += faults
             if changed and not faults:
                 count = f"{changed} record{'s' if changed > 1 else ''}"
-                print(f"{name}/{file}: {count} changed, {CHANGES[name, file][0]}")
+                print(f"{name}/{file}: {count} changed, {changes[name, file][0]}")
 
     for line in failed:
         print(f"FAIL {line}")
