@@ -42,7 +42,6 @@ set units {
     classifier     {u_classifier}
     axi_and_config {u_axi_regs u_core_config u_core_status}
     memory_test    {u_memory_test}
-    spy            {u_spy}
     test_x         {u_test_x}
     test_y         {u_test_y}
 }
