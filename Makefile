@@ -41,7 +41,7 @@ $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC) flow/scan_e
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl tools/tree_hook.tcl))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl))
-$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/port_padding.tcl flow/net_pins.tcl))
+$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_eco,flow/bank_clocks.tcl))
 
 .PHONY: floorplan place

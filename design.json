@@ -16,8 +16,8 @@
     "rtl/pzr_pairing.v",
     "rtl/pzr_peak_finder.v",
     "rtl/pzr_peak_select.v",
+    "rtl/pzr_read_join.v",
     "rtl/pzr_select_join.v",
-    "rtl/pzr_spy.v",
     "rtl/pzr_strip_peak.v",
     "rtl/pzr_test_channel.v"
   ],

@@ -8,6 +8,12 @@ source [file dirname [info script]]/setup.tcl
 #     the route stage gives them
 #   - reset and scan ports under their hold margin: padded as in the route stage, since the ports are timed from the
 #     mean arrival of the core tree, which the read registers' delay cells move
+#   - leaves of the core tree that detailed routing left late or early: the global-route stage balanced the tree on
+#     estimated wires, and some leaf nets route up to 80 ps longer. A leaf more than 60 ps after the median that
+#     hangs behind one of that stage's balancing buffers gets the buffer resized towards the median. Then a leaf more
+#     than 120 ps before the latest gets a buffer ahead of its driver, sized to bring it 60 ps before the latest,
+#     unless its registers launch a path that the delay would take below 50 ps of setup slack, because delaying
+#     every early leaf took setup margin from the pairing's paths into the classifier.
 read_corners
 read_db $build/9_route.odb
 set ::clock_tree_built 1
@@ -19,6 +25,53 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/net_pins.tcl
 source [file dirname [info script]]/port_padding.tcl
 source [file dirname [info script]]/bank_clocks.tcl
+source [file dirname [info script]]/clock_balance.tcl
+
+proc launch_slack {driver} {
+    set least 1e9
+    foreach pin [dict get $::leaf_pins $driver] {
+        set path [lindex [find_timing_paths -from $pin -path_delay max -scene slow -sort_by_slack] 0]
+        if {$path ne ""} { set least [expr {min($least, [get_property $path slack])}] }
+    }
+    return $least
+}
+
+proc trim_late_leaves {window} {
+    set times [leaf_times]
+    set sorted [lsort -real [dict values $times]]
+    set centre [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set trimmed 0
+    dict for {driver time} $times {
+        if {$time <= $centre + $window || [$driver findITerm A] eq "NULL"} continue
+        set parent [net_driver [[$driver findITerm A] getNet]]
+        if {$parent eq "" || ![string match clock_balance* [$parent getName]]} continue
+        best_size $parent $driver [lindex $::clock_sizes 0] $centre
+        incr trimmed
+    }
+    return $trimmed
+}
+
+proc raise_early_leaves {spread} {
+    set times [leaf_times]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set centre [expr {$latest - $spread / 2}]
+    set delayed 0
+    set kept 0
+    dict for {driver time} $times {
+        if {$time >= $latest - $spread || [$driver findITerm A] eq "NULL"} continue
+        if {[launch_slack $driver] < $centre - $time + 0.05} {
+            incr kept
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$driver getName]/A] \
+            -buffer_name clock_balance -net_name clock_balance
+        best_size [net_driver [[$driver findITerm A] getNet]] $driver [lindex $::clock_sizes 0] $centre
+        incr delayed
+    }
+    puts [format "core tree: leaves from %.3f to %.3f ns, %d delayed, %d kept for setup" \
+        [tcl::mathfunc::min {*}[dict values $times]] $latest $delayed $kept]
+    return $delayed
+}
 
 
 proc worst_setup {port} {
@@ -74,6 +127,8 @@ proc eco_round {round} {
     set before [net_pins]
     global_route -start_incremental
     set changes [list "read registers: [delay_read_clocks 0.05] delay cells placed or enlarged"]
+    lappend changes "core tree: [trim_late_leaves 0.06] late leaves trimmed"
+    lappend changes "core tree: [raise_early_leaves 0.12] early leaves delayed"
     lappend changes "port padding: [pad_ports] changes"
     lappend changes {*}[trim_ports]
     detailed_placement

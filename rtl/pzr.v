@@ -162,27 +162,10 @@ module pzr #(
     wire        spy_read_busy;
     wire [8:0]  spy_address;
     wire [2:0]  spy_bank;
-    wire        spy_take;
-    wire        spy_seen;
-    wire [10:0] spy_capture;
     wire        spy_frozen;
     wire [31:0] spy_control;
-    wire [31:0] x_spy_word;
-    wire [31:0] y_spy_word;
-
-    pzr_spy u_spy (
-        .clk         (core_clk),
-        .rst         (core_rst),
-        .scan_en     (scan_en),
-        .spy_take    (spy_take),
-        .spy_freeze  (spy_freeze),
-        .test_drive  (test_drive),
-        .test_busy   (test_busy),
-        .capture     (spy_capture),
-        .frozen      (spy_frozen),
-        .frozen_seen (spy_seen),
-        .control     (spy_control)
-    );
+    wire [31:0] x_spy_word_n;
+    wire [31:0] y_spy_word_n;
 
     pzr_memory_test u_memory_test (
         .clk               (core_clk),
@@ -192,16 +175,15 @@ module pzr #(
         .spy_req           (spy_req),
         .spy_freeze        (spy_freeze),
         .spy_read_busy     (spy_read_busy),
-        .spy_frozen        (spy_frozen),
-        .spy_seen          (spy_seen),
+        .test_drive        (test_drive),
         .spy_address       (spy_address),
         .write_pointer     (capture_write_addr),
         .write_word        (write_word),
         .bank_fail         ({y_fail, x_fail}),
         .start_ack         (start_ack),
         .start_okay        (start_okay),
-        .spy_take          (spy_take),
-        .spy_capture       (spy_capture),
+        .spy_frozen        (spy_frozen),
+        .spy_control       (spy_control),
         .busy              (test_busy),
         .test_clear        (test_clear),
         .test_keep         (test_keep),
@@ -230,6 +212,7 @@ module pzr #(
         .test_clear        (test_clear),
         .spy               (spy_frozen),
         .spy_bank          (spy_bank),
+        .spy_read          (spy_read_busy),
         .test_keep         (test_keep),
         .test_write_enable (test_write_enable),
         .test_read_enable  (test_read_enable),
@@ -247,7 +230,7 @@ module pzr #(
         .bank_read_addr    (x_read_addr),
         .test_drive        (test_drive),
         .fail              (x_fail),
-        .spy_word          (x_spy_word)
+        .spy_word_n        (x_spy_word_n)
     );
 
     wire         y_write_enable;
@@ -267,6 +250,7 @@ module pzr #(
         .test_clear        (test_clear),
         .spy               (spy_frozen),
         .spy_bank          (spy_bank),
+        .spy_read          (spy_read_busy),
         .test_keep         (test_keep),
         .test_write_enable (test_write_enable),
         .test_read_enable  (test_read_enable),
@@ -284,7 +268,7 @@ module pzr #(
         .bank_read_addr    (y_read_addr),
         .test_drive        (unused_y_test_drive),
         .fail              (y_fail),
-        .spy_word          (y_spy_word)
+        .spy_word_n        (y_spy_word_n)
     );
 
     pzr_bank u_bank0 (
@@ -539,8 +523,8 @@ module pzr #(
         .start_ack        (start_ack),
         .start_okay       (start_okay),
         .spy_control      (spy_control),
-        .x_spy_word       (x_spy_word),
-        .y_spy_word       (y_spy_word),
+        .x_spy_word_n     (x_spy_word_n),
+        .y_spy_word_n     (y_spy_word_n),
         .sync_error       (sync_error),
         .synced           (synced),
         .filled           (filled),

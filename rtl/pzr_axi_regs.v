@@ -25,8 +25,8 @@ module pzr_axi_regs (
     input  wire        start_ack,
     input  wire        start_okay,
     input  wire [31:0] spy_control,
-    input  wire [31:0] x_spy_word,
-    input  wire [31:0] y_spy_word,
+    input  wire [31:0] x_spy_word_n,
+    input  wire [31:0] y_spy_word_n,
     input  wire        sync_error,
     input  wire        synced,
     input  wire        filled,
@@ -47,7 +47,7 @@ module pzr_axi_regs (
     output wire        spy_req,
     output wire        spy_freeze,
     output reg         spy_read_busy,
-    output reg  [8:0]  spy_address,
+    output wire [8:0]  spy_address,
     output reg  [2:0]  spy_bank,
     output reg         sync_error_clear
 );
@@ -217,7 +217,8 @@ module pzr_axi_regs (
     wire core_cut_clk;
     wire delay_clk;
     wire link_mask_clk;
-    wire spy_address_clk;
+    wire spy_address_low_clk;
+    wire spy_address_high_clk;
 
     pzr_clock_gate u_thr_x_gate (
         .clk         (clk),
@@ -275,11 +276,18 @@ module pzr_axi_regs (
         .gated_clk   (link_mask_clk)
     );
 
-    pzr_clock_gate u_spy_address_gate (
+    pzr_clock_gate u_spy_address_low_gate (
         .clk         (clk),
-        .enable      ((we_spy_address & (write_low | write_high)) | rst),
+        .enable      ((we_spy_address & write_low) | rst),
         .test_enable (scan_en),
-        .gated_clk   (spy_address_clk)
+        .gated_clk   (spy_address_low_clk)
+    );
+
+    pzr_clock_gate u_spy_address_high_gate (
+        .clk         (clk),
+        .enable      ((we_spy_address & write_high) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (spy_address_high_clk)
     );
 
     always @(posedge thr_x_clk) begin
@@ -357,23 +365,31 @@ module pzr_axi_regs (
             stage_link_mask <= write_data_q[7:0];
     end
 
-    always @(posedge spy_address_clk) begin
+    reg [7:0] spy_address_low;
+    reg       spy_address_high;
+
+    always @(posedge spy_address_low_clk) begin
+        if (rst)
+            spy_address_low <= 8'd0;
+        else
+            spy_address_low <= write_data_q[7:0];
+    end
+
+    always @(posedge spy_address_high_clk) begin
         if (rst) begin
-            spy_address <= 9'd0;
+            spy_address_high <= 1'b0;
             spy_bank <= 3'd0;
         end else begin
-            if (write_low)
-                spy_address[7:0] <= write_data_q[7:0];
-            if (write_high) begin
-                spy_address[8] <= write_data_q[8];
-                spy_bank <= write_data_q[14:12];
-            end
+            spy_address_high <= write_data_q[8];
+            spy_bank <= write_data_q[14:12];
         end
     end
 
+    assign spy_address = {spy_address_high, spy_address_low};
+
     // read data, taken from the values before the edge
     // the channels' selections are one-hot over the eight banks, so the column's 2-to-1 selection is an or,
-    // merged into the read data
+    // made at the read data registers
     wire [5:0] answer_index = spy_read_busy ? 6'd15 : read_index;
     wire       spy_read_okay = spy_read_busy & spy_frozen;
     reg [31:0] read_value;
@@ -406,19 +422,20 @@ module pzr_axi_regs (
         .gated_clk   (read_clk)
     );
 
-    // the spy word joins the read data at the register, so that the rest of the multiplexer stays by its sources
+    // the channels' words join the read data at the register, so that the rest of the multiplexer stays by its
+    // sources and no gate between the channels takes both words; they are zero but while a spy read is answered
     wire [31:0] read_value_n = ~read_value;
-    wire [31:0] spy_value_n = ~((x_spy_word | y_spy_word) & {32{spy_read_okay}});
     wire [31:0] read_data;
 
     genvar index;
 
     generate
         for (index = 0; index < 32; index = index + 1) begin : g_read
-            pzr_select_join u_read_join (
-                .low_n  (read_value_n[index]),
-                .high_n (spy_value_n[index]),
-                .joined (read_data[index])
+            pzr_read_join u_read_join (
+                .value_n  (read_value_n[index]),
+                .x_word_n (x_spy_word_n[index]),
+                .y_word_n (y_spy_word_n[index]),
+                .joined   (read_data[index])
             );
         end
     endgenerate

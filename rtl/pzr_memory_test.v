@@ -6,16 +6,15 @@ module pzr_memory_test (
     input  wire        spy_req,
     input  wire        spy_freeze,
     input  wire        spy_read_busy,
-    input  wire        spy_frozen,
-    input  wire        spy_seen,
+    input  wire        test_drive,
     input  wire [8:0]  spy_address,
     input  wire [8:0]  write_pointer,
     input  wire [1:0]  write_word,
     input  wire [7:0]  bank_fail,
     output wire        start_ack,
     output wire        start_okay,
-    output wire        spy_take,
-    output wire [10:0] spy_capture,
+    output wire        spy_frozen,
+    output wire [31:0] spy_control,
     output wire        busy,
     output wire        test_clear,
     output wire        test_keep,
@@ -78,6 +77,10 @@ module pzr_memory_test (
     reg bist_start_ack;
     reg bist_start_okay;
     reg bist_busy;
+    reg spy_freeze_q;
+
+    // the register stages hold the function off the banks for a run or a freeze, one edge after the unit
+    wire spy_seen = test_drive & ~bist_busy;
 
     wire unit_clk;
 
@@ -91,12 +94,10 @@ module pzr_memory_test (
     // answer to a start or spy request, given at the first edge that sees it, in reset too
     // a spy release waits while a spy read is in flight
     wire request = start_req | spy_req;
-    wire spy_wait = ~rst & spy_frozen & ~spy_freeze & spy_read_busy;
+    wire spy_wait = ~rst & spy_freeze_q & ~spy_freeze & spy_read_busy;
     wire answer = request & ~bist_start_seen & ~(spy_req & spy_wait);
-    wire take = start_req & answer & ~bist_busy & ~spy_frozen & ~rst;
-    wire spy_okay = spy_req & ~rst & ~(spy_freeze & ~spy_frozen & bist_busy);
-
-    assign spy_take = answer & spy_okay & (spy_freeze ^ spy_frozen);
+    wire take = start_req & answer & ~bist_busy & ~spy_freeze_q & ~rst;
+    wire spy_okay = spy_req & ~rst & ~(spy_freeze & ~spy_freeze_q & bist_busy);
 
     always @(posedge unit_clk) begin
         bist_start_seen <= request & (bist_start_seen | answer);
@@ -126,13 +127,15 @@ module pzr_memory_test (
     assign test_read_enable = ~bist_drive | read_op;
     assign test_force_even = bist_drive & (word_one ^ edge_background);
     assign test_force_odd = bist_drive & word_one;
-    assign test_address = spy_frozen ? spy_address : bist_position[8:0];
+    assign test_address = spy_freeze_q ? spy_address : bist_position[8:0];
 
     // the position register is idle while frozen, so it keeps the pointer and word number that a freeze captures
     // one edge after it is taken
-    wire capture = spy_frozen & ~spy_seen;
+    wire        capture = spy_freeze_q & ~spy_seen;
+    wire [10:0] spy_capture = bist_position[10:0] & {11{spy_seen}};
 
-    assign spy_capture = bist_position[10:0] & {11{spy_seen}};
+    assign spy_frozen = spy_freeze_q;
+    assign spy_control = {15'd0, spy_capture[8:0], 2'd0, spy_capture[10:9], 3'd0, spy_seen};
 
     // the check position trails the bank position by four edges, the time from a read to its fail bit here
     reg [2:0]  bist_lag;
@@ -165,6 +168,7 @@ module pzr_memory_test (
     always @(posedge unit_clk) begin
         if (rst) begin
             bist_start_okay <= 1'b0;
+            spy_freeze_q <= 1'b0;
             bist_busy <= 1'b0;
             bist_done <= 1'b0;
             bist_drive <= 1'b0;
@@ -175,6 +179,9 @@ module pzr_memory_test (
             bist_fail_bank <= 3'd0;
         end else begin
             bist_start_okay <= take | (answer & spy_okay);
+
+            if (answer & spy_okay)
+                spy_freeze_q <= spy_freeze;
 
             if (capture)
                 bist_position[10:0] <= {write_word, write_pointer};

@@ -8,6 +8,7 @@ module pzr_test_channel #(
     input  wire         test_clear,
     input  wire         spy,
     input  wire [2:0]   spy_bank,
+    input  wire         spy_read,
     input  wire         test_keep,
     input  wire         test_write_enable,
     input  wire         test_read_enable,
@@ -25,7 +26,7 @@ module pzr_test_channel #(
     output wire [8:0]   bank_read_addr,
     output wire         test_drive,
     output wire [3:0]   fail,
-    output wire [31:0]  spy_word
+    output wire [31:0]  spy_word_n
 );
 
     reg  bist_spy;
@@ -136,17 +137,19 @@ module pzr_test_channel #(
 
     assign fail = bist_fail;
 
-    // spy selection of the read registers, still while not frozen
-    wire [3:0]  spy_enable = {4{bist_spy}} & bist_read_enable;
-    wire [31:0] spy_low_n = ~((read_word[31:0] & {32{spy_enable[0]}}) | (read_word[63:32] & {32{spy_enable[1]}}));
-    wire [31:0] spy_high_n = ~((read_word[95:64] & {32{spy_enable[2]}}) | (read_word[127:96] & {32{spy_enable[3]}}));
+    // spy selection of the read registers, still but while a spy read is answered
+    wire [3:0]  spy_enable = {4{bist_spy & spy_read}} & bist_read_enable;
+    // banks 0 and 2 of a channel stand in the west column and banks 1 and 3 in the east one, so each half of the
+    // selection stays in its half of the channel
+    wire [31:0] spy_west_n = ~((read_word[31:0] & {32{spy_enable[0]}}) | (read_word[95:64] & {32{spy_enable[2]}}));
+    wire [31:0] spy_east_n = ~((read_word[63:32] & {32{spy_enable[1]}}) | (read_word[127:96] & {32{spy_enable[3]}}));
 
     generate
         for (index = 0; index < 32; index = index + 1) begin : g_spy
             pzr_select_join u_spy_join (
-                .low_n  (spy_low_n[index]),
-                .high_n (spy_high_n[index]),
-                .joined (spy_word[index])
+                .west_n (spy_west_n[index]),
+                .east_n (spy_east_n[index]),
+                .word_n (spy_word_n[index])
             );
         end
     endgenerate
