@@ -644,7 +644,7 @@ placed and routed densities with the spy's wires at the column's west edge, and 
    * - P6
      - The plan's 4,000 to 5,000 um2 for the spy left out the read multiplexer, the address select and the decode.
      - minor
-     - The specification derives the spy's cells from sign-off's synthesis (5,856 um2, 52.96% starting utilization)
+     - The specification derives the spy's cells from sign-off's synthesis (5,691 um2, 52.93% starting utilization)
        and makes the plan's cuts, since less than 1,000 um2 of room is left.
      - the floorplan check
    * - P7

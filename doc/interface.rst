@@ -279,8 +279,8 @@ Freeze and release
    word written before ``F0``, and bits 5:4 that word's number in its crossing. With ``p`` and ``n`` the two fields,
    word ``w`` of crossing ``j`` lies at the address ``p - n + w - 3j`` (modulo 512), where crossing 0 is the one
    that the last word belongs to, which holds words 0 to ``n`` only, and crossings 1, 2 and so on are the complete
-   ones before it, back to the oldest word kept. When the core is not synchronized at ``f + 1`` the word
-   number reads 3. Both fields read 0 while ``frozen`` reads 0.
+   ones before it, back to the oldest word kept. When no ``link_start`` has been sampled since the core reset
+   up to the word written at ``f + 1``, the word number reads 3. Both fields read 0 while ``frozen`` reads 0.
 
 SPY_DATA
    A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` while ``frozen`` reads 1 there, as the AXI registers see a

@@ -687,7 +687,8 @@ edge of such a read's handshake, so the address and the bank selection stay as t
 answered.
 
 SPY_CONTROL reports the bank address that port A wrote at ``f + 1``, the write pointer of that edge, and the word's
-number in its crossing, the phase of the input registers at that edge, or 3 when the core is not synchronized. The
+number in its crossing, the phase of the input registers at that edge. It is 3 when no ``link_start`` has been
+sampled since the core reset, and 0 when the word is the one sampled with the first ``link_start``. The
 crossings before the freeze are then found whatever the phase at the freeze: word ``w`` of the crossing that the last
 word belongs to lies at that address less its number plus ``w``, and each earlier crossing three words below, with
 no realignment in between. The write pointer and the read address advance at every edge through the freeze, as
@@ -699,7 +700,9 @@ Function during and after a freeze
 The function treats ``F0`` and ``U0`` as it treats ``T0`` and ``H`` of a run (`Function during a run`_):
 
 * Every crossing with a word read at or after ``F0`` is invalid: ``trig_valid`` stays low for it, ``trig_word`` is
-  zero, ``TRIG_COUNT`` does not count it, and ``STATUS.filled`` reads 0 for it. A crossing whose three words were read
+  zero and ``TRIG_COUNT`` does not count it. ``STATUS.filled`` follows the rule of a run: it reads 1 for a crossing
+  whose word 0 was read before ``F0`` with the fill complete, even if a later word was lost, and 0 for every crossing
+  read at or after ``F0`` until the fill is complete again. A crossing whose three words were read
   before ``F0`` is processed and emitted as usual.
 * The banks hold no link words of the freeze, so the fill restarts at the first boundary edge at or after ``U0``, and
   exactly ``d + 1`` crossings from that edge on are invalid. Crossings read between ``U0`` and that edge are invalid
@@ -757,58 +760,65 @@ for them.
 Structure
 ~~~~~~~~~
 
-The spy's core state stands in the logic column with the memory test unit, whose request handshake and arming it
-shares. The unit's answer registers answer a spy request as they answer START, and the unit refuses a START while
-frozen. The freeze itself is one register in ``u_spy``, loaded when the unit takes a request that changes it.
+The spy's core state is part of the memory test unit ``u_memory_test`` in the logic column, whose request handshake
+and arming it shares. The unit's answer registers answer a spy request as they answer START, and the unit refuses a
+START while frozen. The freeze is one register of the unit, loaded when it takes a request that changes it.
 ``frozen`` as SPY_CONTROL reads it is high while the X stage holds the function off the banks and no run is busy,
 from ``f + 1`` to ``u``. The unit's position register is idle while frozen, so it takes the write pointer and the
 word number at ``f + 1``, and SPY_CONTROL shows them while ``frozen`` is high. The unit drives the banks through its
 outputs to the register stages ``u_test_x`` and ``u_test_y``: while frozen the stage holds the function off the banks
 (``test_keep`` low), port A's enable low, and the SPY_ADDRESS word on both address selects, and it raises the read
 enable of the addressed bank alone. Each bank therefore has its own ``B_MEN`` register in the stage. SPY_ADDRESS is a
-staging register in the AXI registers, with no core copy; the address reaches the stage through the memory test
-unit's address output.
+staging register in the AXI registers, with a clock gate a byte and no core copy. The address reaches the stage
+through the memory test unit's address output.
 
-The word goes from the read registers through a 4-to-1 selection of 32 bits in each channel, whose one-hot enables
-are the stage's ``B_MEN`` registers of its four banks gated by a stage register that is high only while frozen. Since
-these enables are one-hot over all eight banks, the column's 2-to-1 selection is an OR of the two channels' words,
-gated by the SPY_DATA read being answered and merged into the AXI read data. The enables are low while no freeze is
-in force, so the 64 wires from the channels to the column stay still on the workload. Two rows of kit NAND cells
-(``pzr_select_join``) fix the structure that flat synthesis would otherwise mix. One ends each channel's selection,
-so that no gate combines the words of both channels and no spy wire crosses between the channels through the gap
-between the bank columns. The other joins the spy word to the read data at the read data registers, so that the
-rest of the read multiplexer and its sources stay in the column. Without it the placer drew the memory test unit,
-the status and configuration registers and the read data registers into the Y channel (run record *Release 6.0, the
-link spy*). Nothing stands between ``B_DOUT`` and the read registers, or in front of the
-input registers. Every new path is an ordinary single-cycle path, ``core_clk`` to ``core_clk`` or ``core_clk`` to
-``axi_clk`` as the AXI read path already is, with no exception. Every new flip-flop is a scan flip-flop. The freeze register is clocked only at a take and in reset, SPY_ADDRESS at
-its writes, and the stage's gate runs while frozen and one edge after, so no new register is clocked on the
-workload.
+The word goes from the read registers through a 4-to-1 selection of 32 bits in each channel and an OR of the two
+channels' words at the AXI read data registers. The selection's enables are the stage's ``B_MEN`` registers of its
+four banks, gated by a stage register that is high only while frozen and by the AXI registers' flag of a SPY_DATA
+read being answered. They are one-hot over all eight banks, so the OR is the column's 2-to-1 selection, and they are
+low while no freeze is in force, so the 64 wires from the channels to the column stay still on the workload and carry
+zero but for one ``axi_clk`` period a spy read. Each channel pairs the banks of one bank column, 0 with 2 and 1 with
+3, so that each half of the selection stays in its half of the channel.
+
+Two rows of kit cells fix the structure that flat synthesis would otherwise mix. An AND row (``pzr_select_join``)
+ends each channel's selection with the word inverted, so that no gate takes the words of both channels and no spy
+wire runs between the channels through the gap between the bank columns. A NAND row (``pzr_read_join``) joins both
+words to the read data at the read data registers, so that the rest of the read multiplexer and its sources stay in
+the column. Without these rows the placer drew the memory test unit, the status and configuration registers and the
+read data registers into the Y channel and overfilled the gap (run record *Release 6.0, the link spy*). The layout
+holds the read data registers and their NAND row by their pins during global placement and routes the 64 words on
+Metal4 and Metal5, where they can pass over the banks.
+
+Nothing stands between ``B_DOUT`` and the read registers, or in front of the input registers. Every new path is an
+ordinary single-cycle path, ``core_clk`` to ``core_clk``, ``core_clk`` to ``axi_clk`` as the AXI read path already is,
+or ``axi_clk`` to ``axi_clk`` through the channels for the read flag, with no exception. Every new flip-flop is a scan
+flip-flop. The freeze register is clocked with the unit, SPY_ADDRESS at its writes, and the stage's gate runs while
+frozen and one edge after, so no new register is clocked on the workload.
 
 Size of the spy
 ~~~~~~~~~~~~~~~
 
-Sign-off's synthesis gives 21,277 cells, 2,906 registers and 1,523,068 um2 with the banks, against 20,608 cells,
-2,883 registers and 1,517,302 um2 for release 5.0, so the spy adds 669 cells, 23 registers, two clock gates and
-5,766 um2. The registers are the 12 of SPY_ADDRESS and the request and read flags in the AXI registers (14), the
-freeze in ``u_spy``, and four in each register stage (three more ``B_MEN`` registers and the freeze register). By
-unit, in the second synthesis that keeps the modules (``make synth-units``), the stages grow by 1,431 and 1,429 um2
-with their selections, the AXI registers by 2,342 um2, the memory test unit by 156 um2, ``u_spy`` holds 113 um2, and
-the rest moves by less than 550 um2 either way.
+Sign-off's synthesis gives 21,271 cells, 2,906 registers and 1,522,993 um2 with the banks, against 20,608 cells,
+2,883 registers and 1,517,302 um2 for release 5.0, so the spy adds 663 cells, 23 registers, two clock gates and
+5,691 um2. The registers are the 12 of SPY_ADDRESS and the request and read flags in the AXI registers (14), the
+freeze in the memory test unit, and four in each register stage (three more ``B_MEN`` registers and the freeze
+register). By unit, in the second synthesis that keeps the modules (``make synth-units``), the stages grow by 1,482
+and 1,471 um2 with their selections and the AND rows, the AXI registers by 1,826 um2 with the NAND row, the memory
+test unit by 168 um2, and the rest moves by less than 420 um2 either way.
 
-The starting utilization in release 5.0's outline is 317,867 of 600,378 um2 free, 52.94%, which leaves 333 um2 under
+The starting utilization in release 5.0's outline is 317,792 of 600,378 um2 free, 52.93%, which leaves 408 um2 under
 the floorplan check's 53.0%. The plan put the spy at 4,500 to 5,500 um2 and 52.7% to 52.9%. With less than 1,000 um2
 of room the spy's cells are cut first and the outline stays. The cuts are the plan's: the selections are built from
 one-hot enables, the column's selection is merged into the read data multiplexer, and SPY_ADDRESS has no core copy.
 Further, a spy request is answered by the memory test unit's START answer registers, the pointer and word number are
 held in the unit's idle position register, ``frozen`` as read comes from the stage that already holds the banks, the
-requested FREEZE is the held write data, which no write can change while a request is held, and a SPY_DATA read while
-not frozen is answered at once and needs no flag. The first coding, with registers of its own for all of these, gave
-1,523,861 um2 (53.08%).
+requested FREEZE is the held write data, which no write can change while a request is held, a SPY_DATA read while
+not frozen is answered at once and needs no flag, and the selections' own enables replace a gate of the words at the
+read data. The first coding, with registers of its own for all of these, gave 1,523,861 um2 (53.08%).
 
-Flat synthesis moves by several hundred um2 between equivalent codings of the spy. The place of SPY_CONTROL's fields
-alone gave 1,523,158 to 1,523,919 um2 in an earlier coding, and the two rows of kit cells that fix the selections'
-structure cost about 800 um2 in a like one. A change to the RTL must therefore be checked against the room again.
+Flat synthesis moves by several hundred um2 between equivalent codings. The place of SPY_CONTROL's fields alone gave
+1,523,158 to 1,523,919 um2 in an earlier coding, and the rows of kit cells cost about 800 um2 in a like one. A change
+to the RTL must therefore be checked against the room again.
 
 Floorplan
 ---------
