@@ -2207,21 +2207,6 @@ def expect_freeze_window(delays):
     return check
 
 
-def expect_unchanged(b, faults):
-    """the case must give the same outputs with each fault, because it stays clear of what the fault changes"""
-    def outputs(model):
-        axi = [(s.awready, s.wready, s.bvalid, s.bvalid and s.bresp, s.arready, s.rvalid, s.rvalid and s.rdata)
-               for s in model.axi_out]
-        return model.trig, axi
-
-    def check(model):
-        for fault in faults:
-            other = PzrModel(b.slots, faults=[fault], bank_faults=b.bank_faults).run(b.cycles, b.writes, b.reads)
-            if outputs(other) != outputs(model):
-                raise RuntimeError(f"{b.name} depends on the reading {fault}")
-    return check
-
-
 def crossing_words(pointer, number, crossings, banks=range(LINKS)):
     """bank and address of every word of the crossings counted back from the captured word"""
     return [(bank, pointer - number + w - 3 * j) for j in crossings for w in range(3) for bank in banks
@@ -2260,7 +2245,7 @@ def run_spy_read(seed=34):
     b.traffic(140)
     faults = ["spy_pointer_early", "spy_port_a_writes", "spy_number_unsynced", "spy_no_invalid"]
     b.checks += [expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 2), expect_telling(), expect_crossing_words(b),
-                 expect_faults(b, faults[:2] + faults[3:]), expect_unchanged(b, ["spy_filled_as_run"])]
+                 expect_faults(b, faults[:2] + faults[3:])]
     return b
 
 
@@ -2272,11 +2257,16 @@ def run_spy_release(seed=35):
     b.read(STATUS)
 
     # F0 at word 1, 2 and 0 of a crossing, and the first boundary edge at U0, one and two edges after it
+    # STATUS is read while it holds the crossing that F0 cuts after its word 0, and again after the next crossing
     delays = (0, 1, 127)
+    cut = []
     for delay, number, lag in zip(delays, (0, 1, 2), (1, 2, 0)):
         b.reconfigure({DELAY: delay})
         b.traffic(delay + 6)
-        b.spy_control(1, b.number_edge(number))
+        f = b.spy_control(1, b.number_edge(number))
+        if number < 2:
+            cut.append(b.read_at(STATUS, f + 2))
+            b.read_at(STATUS, f + 6)
         b.read(STATUS)
         b.peek([(delay % LINKS, 100 + delay), (7 - delay % LINKS, 300)])
         b.spy_control(0, b.number_edge((3 - lag - 1) % 3))
@@ -2284,9 +2274,16 @@ def run_spy_release(seed=35):
         b.read(STATUS)
         b.read(TRIG_COUNT)
     b.traffic(4)
-    b.checks += [expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 3), expect_freeze_window(delays),
-                 expect_faults(b, ["spy_no_refill", "spy_refill_at_release", "spy_no_invalid"]),
-                 expect_unchanged(b, ["spy_filled_as_run"])]
+
+    def check(model):
+        reads = [(e[1], e[3] >> 2 & 1) for e in model.events if e[0] == "read" and e[2] == STATUS]
+        for j in cut:
+            window = [filled for edge, filled in reads if j <= edge <= j + 2]
+            if window != [1, 0]:
+                raise RuntimeError(f"STATUS.filled reads {window} from axi edge {j}, 1 and then 0 expected")
+    faults = ["spy_no_refill", "spy_refill_at_release", "spy_no_invalid", "spy_filled_any_word"]
+    b.checks += [check, expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 3), expect_freeze_window(delays),
+                 expect_faults(b, faults)]
     return b
 
 
@@ -2386,8 +2383,7 @@ def run_spy_reset(seed=36):
     answers = [(OKAY, 1), (SLVERR, 0), (OKAY, 0), (OKAY, 1), (SLVERR, 0), (SLVERR, 1), (OKAY, 1), (OKAY, 0), (OKAY, 0)]
     responses = [OKAY, SLVERR, SLVERR, OKAY, OKAY, SLVERR, SLVERR, SLVERR, OKAY, OKAY]
     b.checks += [expect_spy_answers(answers), expect_spy_responses(responses), expect_spy_data(6, 4),
-                 expect_events(["spy_reset", "sync"]), expect_faults(b, faults),
-                 expect_unchanged(b, ["spy_filled_as_run"])]
+                 expect_events(["spy_reset", "sync"]), expect_faults(b, faults)]
     return b
 
 
@@ -2441,8 +2437,7 @@ def run_spy_bist(seed=37):
     b.checks += [check, expect_telling(last=done // 2), expect_answers([SLVERR, OKAY, SLVERR]),
                  expect_spy_answers([(OKAY, 1), (OKAY, 0), (SLVERR, 1), (SLVERR, 1), (OKAY, 1), (OKAY, 0)]),
                  expect_result(0), expect_refill(),
-                 expect_faults(b, ["spy_arms_comparison", "spy_start_when_frozen", "spy_freeze_when_busy"]),
-                 expect_unchanged(b, ["spy_filled_as_run"])]
+                 expect_faults(b, ["spy_arms_comparison", "spy_start_when_frozen", "spy_freeze_when_busy"])]
     return b
 
 
@@ -2494,7 +2489,7 @@ def run_spy_commit(seed=38):
         if len([e for e in model.events if e[0] == "delay_restart"]) != 2:
             raise RuntimeError("the delay commits do not restart the fill twice")
     b.checks += [check, expect_spy_answers([(OKAY, 1), (OKAY, 0)] * 2), expect_events(["release", "marker_done"]),
-                 expect_faults(b, ["spy_no_refill"]), expect_unchanged(b, ["spy_filled_as_run"])]
+                 expect_faults(b, ["spy_no_refill"])]
     return b
 
 
@@ -2591,6 +2586,25 @@ def run_spy_edge(seed=39):
     b.spy_control(0)
     b.traffic(20)
 
+    # a freeze taken at the edge that samples the first link_start after a core reset, whose word is word 0
+    first = b.now() + 1
+    b.core_reset(first, 6)
+    b.idle(12)
+    t = b.axi_now()
+    b.write(SPY_CONTROL, 1, t)
+    # idle links find the edge that takes the freeze, and the links then start again at that edge
+    quiet = b.now()
+    b.idle(2 * t + 24 - quiet)
+    sync = [e[1] for e in b.simulate().events if e[0] == "spy" and e[1] > 2 * t][0]
+    del b.cycles[quiet:]
+    b.idle(sync - quiet)
+    b.traffic(6)
+    b.read(SPY_CONTROL)
+    pointer, _ = b.captured()
+    b.peek([(bank, pointer) for bank in range(LINKS)])
+    b.spy_control(0)
+    b.traffic(20)
+
     def check(model):
         held = spy_events(model, "spy_address_held")
         waits = spy_events(model, "spy_wait")
@@ -2603,9 +2617,16 @@ def run_spy_edge(seed=39):
         control = [e[3] for e in model.events if e[0] == "read" and e[2] == SPY_CONTROL and e[3] & 1]
         if not any(value >> 4 & 3 == 3 and value >> 8 == 0x0AA for value in control):
             raise RuntimeError(f"no unsynchronized freeze at pointer 0x0AA in {[hex(v) for v in control]}")
+        if control[-1] != (pointer << 8 | 1) or model.ports[sync + 1][0] != pointer:
+            raise RuntimeError(f"SPY_CONTROL reads {control[-1]:x} in the freeze taken with the first link_start")
+        if [n for n in range(first, sync + 1) if b.cycles[n].link_start] != [sync]:
+            raise RuntimeError(f"the freeze at {sync} is not taken with the first link_start after the core reset")
+        words = [(e[2], e[3], e[4]) for e in spy_events(model, "spy_data") if e[1] > sync // 2]
+        if words != [(bank, pointer, b.cycles[sync].links[bank]) for bank in range(LINKS)]:
+            raise RuntimeError(f"the spy reads {words} after the freeze taken with the first link_start")
     faults = ["spy_release_in_flight", "spy_data_frozen_once", "spy_address_at_read", "spy_number_unsynced",
-              "spy_freeze_waits"]
-    b.checks += [check, expect_telling(), expect_faults(b, faults), expect_unchanged(b, ["spy_filled_as_run"])]
+              "spy_freeze_waits", "spy_number_at_sync"]
+    b.checks += [check, expect_telling(), expect_faults(b, faults)]
     return b
 
 

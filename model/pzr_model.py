@@ -757,9 +757,9 @@ class PzrModel:
                         self.events.append(("marker", n))
 
                 # s1 tag takes the word read at the previous edge
-                # STATUS.filled: 0 for a crossing whose word 0 the memory test took, and for one with any word
-                # that the spy took, whose later words are known from frozen and the freeze one edge ahead
-                if last_read is not None and n == last_read.r + 1 and "spy_filled_as_run" not in self.faults:
+                # STATUS.filled stays 1 for a crossing that loses only a later word to a run or the spy. The
+                # fault clears it for a crossing with any word that the spy takes, known from frozen and the freeze.
+                if last_read is not None and n == last_read.r + 1 and "spy_filled_any_word" in self.faults:
                     last_read.spy_hit |= core.frozen or core.spy_on
                 nxt.filled = int(last_read is not None and last_read.fill_valid and not last_read.word0_lost
                                  and not last_read.spy_hit and not realign)
@@ -771,7 +771,7 @@ class PzrModel:
                         current.lost = 1
                         if n == current.r:
                             current.word0_lost = 1
-                        if spying and "spy_filled_as_run" not in self.faults:
+                        if spying and "spy_filled_any_word" in self.faults:
                             current.spy_hit = 1
                     elif not spying:
                         ports = (ports[0], address)
@@ -903,12 +903,12 @@ class PzrModel:
         nxt.frozen = core.spy_on
         if core.spy_on and not core.frozen:
             tracking, phase, syncing = self.phase_info
-            if syncing:
-                raise ModelAmbiguity(f"the freeze captures the word of the sync edge {n}")
             nxt.spy_pointer = core.wptr
             if "spy_pointer_early" in self.faults:
                 nxt.spy_pointer = (core.wptr - 1) % MEM_WORDS
-            nxt.spy_number = UNSYNCED_NUMBER if tracking and "spy_number_unsynced" not in self.faults else phase
+            # the word sampled with the first link_start is word 0, every word before it has no number
+            unnumbered = tracking and (not syncing or "spy_number_at_sync" in self.faults)
+            nxt.spy_number = UNSYNCED_NUMBER if unnumbered and "spy_number_unsynced" not in self.faults else phase
         self.spy_request(n, core, nxt, False)
 
     def spy_request(self, n, core, nxt, in_reset):

@@ -753,6 +753,30 @@ class Spy(unittest.TestCase):
         faulty = PzrModel(faults=["spy_number_unsynced"]).run(b.cycles, b.writes, b.reads)
         self.assertEqual(reads_of(faulty, SPY_CONTROL)[0][1] >> 4 & 3, 0)
 
+    def test_number_at_the_first_link_start(self):
+        # link_start sampled first at f, one edge before it, and one edge after it
+        for offset, number in ((0, 0), (-1, 1), (1, 3)):
+            b = spy_case(f"spy_sync_{offset}")
+            first = b.now() + 1
+            b.core_reset(first, 6)
+            b.idle(12)
+            t = b.axi_now()
+            b.write(SPY_CONTROL, 1, t)
+            f = 2 * t + 3
+            b.idle(f + offset - b.now())
+            b.traffic(6)
+            b.read(SPY_CONTROL)
+            b.traffic(4)
+            model = b.finish()
+            self.assertEqual([e[1] for e in model.events if e[0] == "spy_freeze"], [f])
+            self.assertEqual([e[1] for e in model.events if e[0] == "sync" and e[1] > first], [f + offset + 1])
+            value = reads_of(model, SPY_CONTROL)[0][1]
+            self.assertEqual((value & 1, value >> 4 & 3, value >> 8), (1, number, model.ports[f + 1][0]))
+
+            # a design that numbers the word only once synchronized gives 3 for the first one alone
+            faulty = PzrModel(faults=["spy_number_at_sync"]).run(b.cycles, b.writes, b.reads)
+            self.assertEqual(reads_of(faulty, SPY_CONTROL)[0][1] >> 4 & 3, 3 if offset == 0 else number)
+
     def test_spy_data(self):
         b = spy_case("spy_data")
         t = b.axi_now()
@@ -854,18 +878,27 @@ class Spy(unittest.TestCase):
                     check(faulty)
 
     def test_filled_of_a_crossing_cut_by_the_freeze(self):
-        # the crossing read at f loses word 2 to the spy; STATUS.filled reads 0 for it, not 1 as after T0
-        b = spy_case("spy_filled")
-        t = b.number_edge(1)
-        b.write(SPY_CONTROL, 1, t)
-        b.read(gen_cases.STATUS, t + 3)
-        b.traffic(20)
-        model = b.finish()
-        f = [e[1] for e in model.events if e[0] == "spy_freeze"][0]
-        self.assertEqual(f, 2 * t + 3)
-        self.assertEqual(reads_of(model, gen_cases.STATUS)[0], (t + 3, 2, OKAY))
-        other = PzrModel(faults=["spy_filled_as_run"]).run(b.cycles, b.writes, b.reads)
-        self.assertEqual(reads_of(other, gen_cases.STATUS)[0], (t + 3, 6, OKAY))
+        # F0 takes word 2 of the crossing read at f, or word 1 of the one read at f + 1; as after T0 of a run,
+        # STATUS.filled reads 1 for that crossing and 0 for the next, whose word 0 the spy took
+        # a read at axi edge j sees the register after core edge 2j - 1, so two reads see f + 2 and f + 6 or f + 4
+        # and f + 8
+        for number, k, expected in ((1, 3, [1, 0]), (1, 4, [0, 0]), (0, 3, [1, 0]), (0, 4, [1, 0])):
+            b = spy_case(f"spy_filled_{number}_{k}")
+            t = b.number_edge(number)
+            b.write(SPY_CONTROL, 1, t)
+            b.read(gen_cases.STATUS, t + k)
+            b.read(gen_cases.STATUS, t + k + 2)
+            b.traffic(20)
+            model = b.finish()
+            self.assertEqual([e[1] for e in model.events if e[0] == "spy_freeze"], [2 * t + 3])
+            reads = reads_of(model, gen_cases.STATUS)
+            self.assertEqual([j for j, _, _ in reads], [t + k, t + k + 2])
+            self.assertEqual([value >> 2 & 1 for _, value, _ in reads], expected, (number, k))
+            self.assertEqual([value & 3 for _, value, _ in reads], [2, 2])
+
+            # the reading in which any word lost to the spy clears it
+            other = PzrModel(faults=["spy_filled_any_word"]).run(b.cycles, b.writes, b.reads)
+            self.assertEqual([value >> 2 & 1 for _, value, _ in reads_of(other, gen_cases.STATUS)], [0, 0])
 
     def test_memory_test_and_spy(self):
         b = spy_case("spy_bist")
@@ -1049,7 +1082,7 @@ class Findings(unittest.TestCase):
 
     def test_p1_spy_edges(self):
         self.assertTrue(self.differs("spy_read", "spy_pointer_early"))
-        for fault in ("spy_refill_at_release", "spy_no_refill", "spy_no_invalid"):
+        for fault in ("spy_refill_at_release", "spy_no_refill", "spy_no_invalid", "spy_filled_any_word"):
             self.assertTrue(self.differs("spy_release", fault))
 
     def test_p2_spy_comparison(self):
@@ -1065,7 +1098,8 @@ class Findings(unittest.TestCase):
 
     def test_spy_rules(self):
         for run, fault in (("spy_read", "spy_port_a_writes"), ("spy_edge", "spy_address_at_read"),
-                           ("spy_edge", "spy_number_unsynced"), ("spy_edge", "spy_freeze_waits"),
+                           ("spy_edge", "spy_number_unsynced"), ("spy_edge", "spy_number_at_sync"),
+                           ("spy_edge", "spy_freeze_waits"),
                            ("spy_bist", "spy_start_when_frozen"),
                            ("spy_bist", "spy_freeze_when_busy"), ("spy_reset", "spy_axi_reset_release"),
                            ("spy_reset", "spy_address_kept_axi_reset")):

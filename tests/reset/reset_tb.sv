@@ -44,23 +44,28 @@ module reset_tb;
         #(CORE_HALF) core_clk = 0;
     end
 
-    // register map and reset values
-    localparam int REGISTERS = 13;
+    // register map, reset values and responses
+    // SPY_DATA answers SLVERR with data 0 while no freeze is in force
+    localparam logic [1:0] OKAY = 2'b00;
+    localparam logic [1:0] SLVERR = 2'b10;
+    localparam int REGISTERS = 16;
     localparam logic [7:0] ADDRESS [REGISTERS] = '{8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14, 8'h18, 8'h1c, 8'h20,
-                                                   8'h24, 8'h28, 8'h2c, 8'h30};
-    localparam logic [31:0] RESET_VALUE [REGISTERS] = '{0, 32'h0404, 12, 32, 16, 40, 0, 0, 0, 0, 0, 0, 0};
+                                                   8'h24, 8'h28, 8'h2c, 8'h30, 8'h34, 8'h38, 8'h3c};
+    localparam logic [31:0] RESET_VALUE [REGISTERS] = '{0, 32'h0404, 12, 32, 16, 40, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    localparam logic [1:0] RESET_RESPONSE [REGISTERS] = '{OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY,
+                                                          OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, SLVERR};
     localparam logic [31:0] TEST_VALUE [REGISTERS] = '{0, 32'h3a5c, 32'h1a5, 32'h0c3, 32'hda5, 32'h2c7, 32'h55, 0, 0,
-                                                       32'ha5, 0, 0, 0};
+                                                       32'ha5, 0, 0, 0, 0, 32'h5155, 0};
     localparam string NAME [REGISTERS] = '{"CONTROL", "THRESHOLD", "PEAK_CUT", "TOLERANCE", "MARGIN", "CORE_CUT",
                                            "DELAY", "STATUS", "TRIG_COUNT", "LINK_MASK", "BIST_CONTROL",
-                                           "BIST_STATUS", "BIST_FAIL"};
+                                           "BIST_STATUS", "BIST_FAIL", "SPY_CONTROL", "SPY_ADDRESS", "SPY_DATA"};
 
     function automatic bit staging(input int index);
-        return index >= 1 && index <= 6 || index == 9;
+        return index >= 1 && index <= 6 || index == 9 || index == 14;
     endfunction
 
     function automatic bit core_register(input int index);
-        return index == 7 || index == 8 || index == 11 || index == 12;
+        return index == 7 || index == 8 || index == 11 || index == 12 || index == 13 || index == 15;
     endfunction
 
     int errors = 0;
@@ -131,7 +136,7 @@ module reset_tb;
         #1 s_axi_bready = 0;
     endtask
 
-    task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    task automatic axi_read(input logic [7:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
         int cycles = 0;
         data = 'x;
         @(posedge axi_clk) #1;
@@ -146,7 +151,8 @@ module reset_tb;
             if (++cycles > 400) begin error($sformatf("no data for the read of %h", address)); return; end
         end while (s_axi_rvalid !== 1);
         data = s_axi_rdata;
-        if (s_axi_rresp !== 2'b00) error($sformatf("read of %h answered %b", address, s_axi_rresp));
+        if (s_axi_rresp !== expected)
+            error($sformatf("read of %h answered %b, %b expected", address, s_axi_rresp, expected));
         #1 s_axi_rready = 0;
     endtask
 
@@ -156,7 +162,7 @@ module reset_tb;
         int wrong = 0;
         for (int index = 0; index < REGISTERS; index++) begin
             if (core_register(index) && !core_reset_done) continue;
-            axi_read(ADDRESS[index], data);
+            axi_read(ADDRESS[index], data, RESET_RESPONSE[index]);
             if (data !== RESET_VALUE[index]) begin
                 error($sformatf("%s reads %h after %s, reset value %h", NAME[index], data, when, RESET_VALUE[index]));
                 wrong++;
@@ -326,6 +332,20 @@ module reset_tb;
                                              earlier));
         $display("%t memory test: a run cut by a core reset, then one whose done a read %0d core cycles after its START saw",
                  $time, earlier);
+
+        // a freeze that a core reset ends
+        axi_write(8'h34, 32'd1, 4'b0001);
+        axi_read(8'h34, data);
+        if ($isunknown(data) || data[0] !== 1) error($sformatf("SPY_CONTROL reads %h in a freeze", data));
+        axi_read(8'h3c, data);
+        if ($isunknown(data)) error($sformatf("SPY_DATA reads %h in a freeze", data));
+        core_reset();
+        repeat (10) @(posedge core_clk);
+        axi_read(8'h34, data);
+        if (data !== 0) error($sformatf("SPY_CONTROL reads %h after a core reset in a freeze", data));
+        axi_read(8'h3c, data, SLVERR);
+        if (data !== 0) error($sformatf("SPY_DATA reads %h after a core reset in a freeze", data));
+        $display("%t link spy: a freeze ended by a core reset", $time);
 
         if (errors) $fatal(1, "reset-sim FAIL: %0d errors", errors);
         $display("reset-sim PASS: no unknown control output after any reset, registers read back at reset values");
