@@ -863,6 +863,32 @@ runs/release_5.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark scan_enable_ --mark-label "scan enable tree"
 	cp $(PNR_DIR)/release_5.0.png $@
 
+# the release 6.0 layout with its spares and the link spy's named cells (its registers and kit rows)
+SPY_PREFIXES = u_test_x.g_spy u_test_y.g_spy u_axi_regs.g_read u_axi_regs.spy_ u_memory_test.spy_ \
+    u_test_x.bist_spy u_test_y.bist_spy u_test_x.bist_read_enable u_test_y.bist_read_enable
+
+runs/release_6.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/release_6.0.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark $(SPY_PREFIXES) --mark-label "link spy"
+	cp $(PNR_DIR)/release_6.0.png $@
+
+# the link spy's cells by region in the routed layout: its registers and kit rows by name, and the gates that feed
+# only them; the count must stop on a layout without the kit rows
+SPY_CELLS = python3 scripts/spy_cells.py
+SPY_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: spy-cells spy-cells-fails
+spy-cells: $(PNR_DIR)/10_final.odb
+	$(SPY_CELLS) $(PNR_DIR)/10_final.def $(SPY_LEFS)
+
+spy-cells-fails: $(PNR_DIR)/10_final.odb
+	@mkdir -p $(PNR_DIR)/bad_spy
+	sed 's/u_spy_join/u_other_join/g' $(PNR_DIR)/10_final.def > $(PNR_DIR)/bad_spy/10_final.def
+	@if $(SPY_CELLS) $(PNR_DIR)/bad_spy/10_final.def $(SPY_LEFS) > $(PNR_DIR)/bad_spy/count.log 2>&1; then \
+	    echo "spy-cells counted a layout without the channels' kit rows"; exit 1; fi
+	@grep '^FAIL .*no kit rows of the spy' $(PNR_DIR)/bad_spy/count.log
+	@echo "spy-cells stops on a layout without the kit rows, as it must"
+
 # the release 4.0 layout with its spares and the memory test's named cells (its flip-flops and the cells that
 # keep their names)
 runs/release_4.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
