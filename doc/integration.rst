@@ -1,19 +1,24 @@
 Warkworth-PZR integration notes
 ===============================
 
-``pzr`` is a flat IHP SG13G2 block of 1,729.44 x 1,158.78 um that holds eight two-port 512 x 32 SRAM banks and 27,058
+``pzr`` is a flat IHP SG13G2 block of 1,729.44 x 1,158.78 um that holds eight two-port 512 x 32 SRAM banks and 28,035
 standard cells besides fill, 1,023 of them spare cells and their tie cells. It runs on ``core_clk`` at 120.24 MHz and
 on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit, and it is closed at a speed grade 10% above these clocks
 (`Speed grade`_). Its function and ports are specified in *Warkworth-PZR specification* and *Warkworth-PZR
 interface*.
 
-Release 5.0 is the current hand-off. It is the RTL, function, clocks, constraints and pin list of release 4.0 in a new
-outline of 1,729.44 x 1,158.78 um (release 4.0: 1,716.48 x 1,144.08 um), sized so that the synthesized cells start at
-52% of the free area, and with a designed ``scan_en`` tree (`Scan enable tree`_). The one GDS is signed off twice: as
-``pzr`` at 120.24 MHz, the product, and as ``pzr-grade`` at 132.26 MHz. Every pin keeps the name, direction, layer,
-size and order along its edge of release 4.0, but the outline grows and 421 of the 425 signal pins move by up to
-14.70 um, so the chip's floorplan must be planned for the block (`Outline`_, `Pin places in releases 4.0 and 5.0`_).
-The changes are given under `Changes from release 4.0`_, and what the top must run again under `Reruns at the top`_.
+Release 6.0 is the current hand-off, for the chip's next floorplan. It adds the link spy to release 5.0: three
+registers at 0x34 to 0x3C that freeze the eight banks and read any of their words over AXI4-Lite (`Link spy`_). While
+no freeze is in force it is release 5.0 cycle for cycle, and it keeps release 5.0's outline, pins, grid, spare
+clusters, clocks, constraints and limits. The one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product, and
+as ``pzr-grade`` at 132.26 MHz. The changes are given under `Changes from release 5.0`_, and what the top must run
+again under `Reruns at the top`_.
+
+Release 5.0 (commit b6d3870, tag ``v5.0``) is the RTL, function, clocks, constraints and pin list of release 4.0 in an
+outline of 1,729.44 x 1,158.78 um (release 4.0: 1,716.48 x 1,144.08 um), with a designed ``scan_en`` tree. Every pin
+keeps the name, direction, layer, size and order along its edge of release 4.0, but 421 of the 425 signal pins move
+by up to 14.70 um (`Outline`_, `Pin places in releases 4.0 and 5.0`_). Release 6.0 keeps every pin of release 5.0 in
+place.
 
 Release 4.0 (commit 152296f, tag ``v4.0``) stays the pin-compatible block for the chip's current floorplan, which was
 planned for the outline and pins of releases 2.0 to 4.0. Release 5.0 suits the next chip floorplan. Release 4.0 is
@@ -29,11 +34,12 @@ mask set. Each of these three rebuilds its hand-off from its commit with ``make 
 are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make handoff``, d5e25b3 with ``make handoff-1.1`` and
 b224103 with ``make handoff-1.2``.
 
-Every figure of release 5.0 in these notes comes from its final layout (run r50_final) and the views that ``make
-handoff`` builds from it, or from its sign-off runs r50_pzr_record and r50_grade_record. Figures of release 4.0 come
-from its records (runs mt_route6, mt_pzr_record and mt_grade_record) and, where views are compared, from the hand-off
-of run rel40_rebuild. The run record *Release 5.0, an outline sized for the memory test* gives the layouts that led to
-release 5.0. Sections that describe older releases say so in their titles.
+Every figure of release 6.0 in these notes comes from its final layout (run r60_final) and the views that ``make
+handoff`` builds from it, or from its sign-off runs r60_pzr_record and r60_grade_record. Figures of release 5.0 come
+from its records (runs r50_final, r50_pzr_record and r50_grade_record) and, where views are compared, from the
+hand-off of its release run (run release_5.0, commit b6d3870). Figures of release 4.0 come from its records and from
+the hand-off of run rel40_rebuild. The run record *Release 6.0, the link spy* gives the layouts that led to release
+6.0. Sections that describe older releases say so in their titles.
 
 Speed grade
 -----------
@@ -82,15 +88,15 @@ Address  Register      R/W  Contents
 0x30     BIST_FAIL     R    the first failing read: lowest failing bank, background, element and address
 =======  ============  ===  ==========================================================================================
 
-Addresses 0x34 to 0xFC answer SLVERR, as 0x28 to 0xFC did in release 3.0.
+Addresses 0x40 to 0xFC answer SLVERR. Release 3.0 answered 0x28 to 0xFC so, and releases 4.0 and 5.0 0x34 to 0xFC.
 
 Procedure
 ~~~~~~~~~
 
 1. Write 1 to START (0x28, ``s_axi_wstrb[0]`` set) and wait for the write response. The block withholds it until the
    core has answered, one ``axi_clk`` cycle later than an ordinary write. OKAY means the run has started at that core
-   edge; SLVERR means no run started, because a run was busy, the core was in reset, or a core reset came between the
-   write address and the core's answer.
+   edge; SLVERR means no run started, because a run was busy, a freeze of the link spy was in force, the core was in
+   reset, or a core reset came between the write address and the core's answer.
 2. Poll ``BIST_STATUS.done`` with a time limit of at least 10,256 core cycles from the response: 85.30 us at
    120.24 MHz and 77.54 us at 132.26 MHz, plus the polling reads. ``busy`` reads 1 until the done edge. A core reset
    during the run stops it and leaves ``done`` at 0, which the time limit catches.
@@ -130,6 +136,70 @@ is active. A core reset released before the AXI port's first reset thus takes no
 unreset state, and a START whose address handshake came before or during a core reset is answered SLVERR by the AXI
 side. Software that resets the core writes START again after the reset.
 
+Link spy
+--------
+
+The link spy freezes the eight banks, which hold the last 512 words of each link (about 170 crossings), and reads any
+of their words over AXI4-Lite, so that the delay code ``d`` can be set from the data itself (*Warkworth-PZR
+specification*, Link spy; *Warkworth-PZR interface*, Link spy). Release 6.0 maps 0x34 to 0x3C, which answered SLVERR
+in releases 4.0 and 5.0:
+
+=======  ============  ===  ==========================================================================================
+Address  Register      R/W  Contents
+=======  ============  ===  ==========================================================================================
+0x34     SPY_CONTROL   R/W  write: bit 0, FREEZE, with ``s_axi_wstrb[0]``, requests a freeze (1) or its release (0);
+                            read: bit 0 ``frozen``, bits 5:4 the number in its crossing of the last word written before
+                            the freeze (3 before the first ``link_start`` after a core reset), bits 16:8 that word's
+                            bank address; both fields read 0 while not frozen
+0x38     SPY_ADDRESS   RW   word (8:0) and bank (14:12) to read; reset 0 by the AXI reset
+0x3C     SPY_DATA      R    the word at SPY_ADDRESS, while frozen
+=======  ============  ===  ==========================================================================================
+
+Procedure
+~~~~~~~~~
+
+1. Write 1 to FREEZE (0x34, ``s_axi_wstrb[0]`` set) and wait for the write response. The core answers at the core
+   edge after the write, ``f``, so the response comes one ``axi_clk`` cycle later than an ordinary write. OKAY means
+   the freeze is taken: port A of every bank writes nothing from ``F0 = f + 2``. SLVERR means no freeze, because a
+   memory test run was busy, the core was in reset, a core reset came between the write address and the answer, or
+   the write lacked ``s_axi_wstrb[0]``.
+2. Read SPY_CONTROL for the pointer ``p`` (bits 16:8) and the word number ``n`` (bits 5:4). Word ``w`` of the
+   crossing ``j`` crossings before the last one lies at address ``p - n + w - 3j`` modulo 512, the last crossing
+   holding words 0 to ``n`` only, as long as no realignment came in between.
+3. For each word, write SPY_ADDRESS and read SPY_DATA. The answer is OKAY with the word, or SLVERR with 0 if the freeze
+   ended, which only a core reset does. A write of SPY_ADDRESS takes effect for a read handshaken at any later
+   ``axi_clk`` edge. A masked link's bank is read like every other.
+4. Write 0 to FREEZE and wait for the response. A release waits up to two core edges for a SPY_DATA read in flight, so
+   its response comes one or two ``axi_clk`` cycles later than an ordinary write. The function drives the banks again
+   from ``U0 = u + 2``, where ``u`` is the core edge that took the release.
+
+A read of SPY_DATA answers one ``axi_clk`` cycle later than any other register: ``s_axi_rvalid`` rises at the second
+edge after the address handshake. From the handshake to the data that is 33.27 ns at 60.12 MHz and 30.24 ns at
+66.13 MHz, against 16.63 and 15.12 ns for the other registers. Reading one word, with its SPY_ADDRESS write and the
+responses, thus takes about five ``axi_clk`` cycles, and all 4,096 words of the banks about 0.34 ms at 60.12 MHz.
+
+Crossings lost to a freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A freeze costs the trigger as a memory test run does. Every crossing with a word read at or after ``F0`` is invalid:
+``trig_valid`` stays low, ``trig_word`` is 0 and TRIG_COUNT does not count it. The write pointer, the read address, the
+framing, ``link_start`` checking and the commits run on through the freeze, so the alignment is kept, and a delay
+commit or a realignment takes effect as it would without one. The fill restarts at the first boundary edge at or
+after ``U0``, so the ``d + 1`` crossings from there on are invalid, and so are those read between ``U0`` and that edge.
+``STATUS.filled`` follows the rule of a run (`Crossings lost to a run`_). A freeze from ``f`` to ``u`` thus costs
+about ``(u - f) / 3 + d + 2`` crossings.
+
+START while frozen, and a freeze while a run is busy, are answered SLVERR and have no effect. A spy after a run reads
+the test's last background, and the spy never sets a fail bit of the test. A core reset ends the freeze (``frozen``
+reads 0 from the edge after the reset is sampled), and a request that waits for its answer is answered SLVERR; a new
+freeze needs a write address handshake after the core reset, as START does. An AXI reset leaves a freeze in force,
+drops a waiting response or a read in flight, and returns SPY_ADDRESS to 0. The interface gives every case where
+requests meet.
+
+The spy's selections and their 64 wires to the column are still while no freeze is in force and carry a word only
+while a read is answered. On the workload the block draws 96.5 mW at 120.24 MHz and 106.2 mW at 132.26 MHz in
+sign-off, 0.3 mW more than release 5.0.
+
 Configuration bit of release 2.1
 --------------------------------
 
@@ -158,7 +228,7 @@ count, every other field, the latency of 14 cycles and the interval of 3 cycles 
 Views
 -----
 
-``make handoff`` builds the layout of release 5.0 (``make gds``), writes the views below into ``build/handoff``
+``make handoff`` builds the layout of release 6.0 (``make gds``), writes the views below into ``build/handoff``
 (``HANDOFF_DIR``) and then reads each one back (see `Checks`_). Every view is written from the routed database
 ``10_final.odb`` in ``build/pnr``, from its DEF and netlist, or from its merged GDS. ``make signoff`` builds these
 views as well. Only the files in the table make up the hand-off.
@@ -184,7 +254,7 @@ File                       Contents                                            W
                            Liberty and the SRAM's -55 C view                   (``flow/handoff.tcl``)
 ``pzr_slow.spef``          parasitics of the routed wires, for the slow view   with ``pzr_slow.lib``
 ``pzr_fast.spef``          parasitics of the routed wires, for the fast view   with ``pzr_fast.lib``
-``specification.rst``      *Warkworth-PZR specification* of release 5.0        ``make handoff``, copied from
+``specification.rst``      *Warkworth-PZR specification* of release 6.0        ``make handoff``, copied from
                                                                                ``doc/specification.rst``
 ``stage_table.rst``        worst setup slack per pipeline stage at the slow    copied from ``runs/stage_table.rst``
                            corner, at 120.24 MHz
@@ -217,40 +287,42 @@ the slow corner's figures. The views are built from constraints that differ from
 * The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
   clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` the late arcs agree within
   2 ps with ``pzr.v`` timed from the same SPEF without derates and without a port load, and are 5% below the derated
-  arrival. This was measured on the views of an earlier release and not again for release 5.0. A top must therefore
+  arrival. This was measured on the views of an earlier release and not again for releases 5.0 and 6.0. A top must therefore
   derate the block's instance like its own cells to count on-chip variation on the outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
 * ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode.
 * The clocks run at the product's periods, which no arc depends on.
 
 Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read from the views of release 5.0 at the first point of each table (an ideal clock edge and the least
+below are read from the views of release 6.0 at the first point of each table (an ideal clock edge and the least
 load), in ns.
 
 ==========================================  ==============  ==============
 Figure                                      Slow            Fast
 ==========================================  ==============  ==============
-``core_clk`` insertion, least to most       0.978 to 1.555  0.405 to 0.682
-``axi_clk`` insertion, least to most        0.520 to 0.635  0.227 to 0.282
-``trig_word``, clock-to-Q                   1.841 to 2.084  0.782 to 0.877
-``trig_valid``, clock-to-Q                  2.584 to 2.757  1.074 to 1.155
-``s_axi_*`` outputs, clock-to-Q             1.066 to 1.328  0.449 to 0.568
-``scan_out``, clock-to-Q                    1.161 to 1.974  0.489 to 0.842
-Link inputs and ``link_start``, setup       0.659           0.240
-Link inputs and ``link_start``, hold        0.626           0.308
-``s_axi_*`` inputs, setup                   2.620           1.063
-``s_axi_*`` inputs, hold                    0.062           0.037
-``core_rst_n``, setup and hold              -0.503, 0.774   -0.228, 0.338
-``axi_rst_n``, setup and hold               0.532, 0.143    0.210, 0.068
-``scan_in``, setup and hold                 0.011, 0.840    -0.011, 0.369
-``scan_en``, setup and hold                 0.621, 0.541    0.287, 0.226
-``core_clk`` minimum period                 7.203           2.912
-``axi_clk`` minimum period                  3.619           1.494
+``core_clk`` insertion, least to most       1.001 to 1.511  0.442 to 0.683
+``axi_clk`` insertion, least to most        0.401 to 0.547  0.176 to 0.247
+``trig_word``, clock-to-Q                   1.790 to 2.014  0.765 to 0.863
+``trig_valid``, clock-to-Q                  2.067 to 2.156  0.872 to 0.917
+``s_axi_*`` outputs, clock-to-Q             0.998 to 1.233  0.415 to 0.526
+``scan_out``, clock-to-Q                    0.999 to 1.839  0.415 to 0.794
+Link inputs and ``link_start``, setup       0.694           0.247
+Link inputs and ``link_start``, hold        0.633           0.286
+``s_axi_*`` inputs, setup                   3.399           1.373
+``s_axi_*`` inputs, hold                    0.065           0.033
+``core_rst_n``, setup and hold              -0.570, 0.851   -0.265, 0.384
+``axi_rst_n``, setup and hold               0.735, 0.224    0.282, 0.095
+``scan_in``, setup and hold                 0.081, 0.841    0.024, 0.384
+``scan_en``, setup and hold                 0.880, 0.362    0.387, 0.146
+``core_clk`` minimum period                 7.216           2.976
+``axi_clk`` minimum period                  6.041           2.450
 ==========================================  ==============  ==============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin. The minimum period of
-``core_clk`` leaves 0.11 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. The arcs of ``scan_en`` to each
-clock are given under `Scan enable tree`_, and the changes against release 4.0 under `Changes from release 4.0`_.
+``core_clk`` leaves 0.09 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. That of ``axi_clk`` is set by the
+spy's read flag, which enables the channels' selections and whose path through them ends at the read data registers.
+The arcs of ``scan_en`` to each clock are given under `Scan enable tree`_, and the changes against release 5.0 under
+`Changes from release 5.0`_.
 
 Parasitics
 ~~~~~~~~~~
@@ -260,7 +332,7 @@ carry the same resistance and capacitance. The sign-off command extracts with th
 capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
 handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
 views, at the first point of each table, within the ranges below in ps. These ranges were measured on the views of
-release 3.0 and were not measured again for releases 4.0 and 5.0.
+release 3.0 and were not measured again for releases 4.0 to 6.0.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
@@ -273,22 +345,23 @@ clock insertion            +5 to +73       -28 to -2
 
 A top that times against the sign-off command's corners should keep that much margin at the block's ports. On release
 3.0 the largest rise in clock-to-Q was that of ``trig_valid``, and the largest in setup that of ``s_axi_araddr[7]``.
-The block's own paths move as well. Timed from the hand-off netlist of release 5.0 alone (``make margin``) at the slow
-corner, the worst setup slack of ``core_clk`` at the grade is 0.108 ns with the handed-over SPEF and 0.104 ns with its
-capacitance scaled by 1.12, on the path from the read data of bank 6 into link capture (``u_bank6.u_sram/B_DOUT[4]``
-to ``u_link_capture.s1_data[196]``). At 120.24 MHz the worst is the memory test's ``bist_bank_fail[2]``, the last
-flip-flop of scan chain 6, into ``scan_out[6]``, with 0.475 and 0.459 ns. The sign-off command's own timing of this
-layout at the slow corner finds 0.072 ns on the same bank read path at the grade (run r50_grade_record) and 0.518 ns
-at 120.24 MHz from ``bist_bank_fail[6]`` into ``scan_out[2]`` (run r50_pzr_record).
+The block's own paths move as well. Timed from the hand-off netlist of release 6.0 alone (``make margin``) at the slow
+corner, the worst setup slack of ``core_clk`` at the grade is 0.096 ns with the handed-over SPEF, on the read data of
+bank 7 into link capture (``u_bank7.u_sram/B_DOUT[24]`` to ``u_link_capture.s1_data[248]``), and -0.012 ns with its
+capacitance scaled by 1.12, on the pairing's path into the classifier (``u_pairing.s12_x_strip[7]`` to
+``u_classifier.s13_x_spacing[3]``). A top that scales the block's wires by that much at the grade must therefore
+expect that path to miss by 12 ps; release 5.0 kept 0.104 ns there. At 120.24 MHz the worst is ``scan_in[6]`` into
+the memory test unit's ``bist_position[10]``, with 0.512 and 0.487 ns, and ``axi_clk`` keeps 0.918 and 0.631 ns at
+the grade on the spy's read path. The sign-off command's own timing of this layout at the slow corner finds 0.099 ns
+at the grade on the bank 7 read path (run r60_grade_record) and 0.528 ns at 120.24 MHz (run r60_pzr_record).
 
 Physical interface
 ------------------
 
-The abstract is written from the routed database of run r50_final. Compared pin by pin with the abstract of release
-4.0, it has the same 427 signal and supply pins, with the same names, directions, layers and sizes, in the same order
-along each edge. The outline is larger, 423 pins have other shapes (421 signal pins and both supplies), the
-obstructions follow the new outline and keep-out, and the antenna figures differ at 397 of the 427 pins (see
-`Changes from release 4.0`_).
+The abstract is written from the routed database of run r60_final. Compared pin by pin with the abstract of release
+5.0, it has the same outline, the same 427 signal and supply pins with the same shapes, and the same obstructions;
+only the antenna figures differ, at 398 of the 427 pins (see `Changes from release 5.0`_). Against release 4.0 the
+outline and the places of 421 signal pins differ, as in release 5.0.
 
 Outline
 ~~~~~~~
@@ -307,9 +380,10 @@ Y north    4, 5    347.34               354.48               +7.14
 Y south    6, 7    12.18                12.18                0
 =========  ======  ===================  ===================  ==========
 
-The y places are the lower edges of the banks' placement boxes. Each channel between its plane's bank rows is
-122.85 um high (release 4.0: 115.5 um), and the logic column east of the bank columns is 310.46 um wide (297.5 um).
-The outline is derived from the synthesized cells in *Warkworth-PZR specification*, Release 5.0.
+The y places are the lower edges of the banks' placement boxes, the same in releases 5.0 and 6.0. Each channel between
+its plane's bank rows is 122.85 um high (release 4.0: 115.5 um), and the logic column east of the bank columns is
+310.46 um wide (297.5 um). The outline is derived from the synthesized cells in *Warkworth-PZR specification*,
+Release 5.0, and release 6.0's cells start at 52.93% of its free area (Size of the spy).
 
 Pins
 ~~~~
@@ -335,7 +409,7 @@ Pin places in releases 4.0 and 5.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table is generated by ``make pin-table`` from the abstract of release 4.0, rebuilt from commit 152296f, and that
-of release 5.0. Four pins keep their place: ``link4_data[0]``, ``scan_in[5]``, ``scan_in[6]`` and ``scan_out[6]``.
+of release 5.0, whose pins release 6.0 keeps in place. Four pins keep their place: ``link4_data[0]``, ``scan_in[5]``, ``scan_in[6]`` and ``scan_out[6]``.
 The others move north by 0.42 to 14.70 um on the west edge and by 7.14 to 7.56 um on the east edge, and east by up to
 12.96 um on the south edge.
 
@@ -372,13 +446,14 @@ Clocks and resets
 
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
-with both edges at the same time at its pins. The domain crossings of release 5.0 leave room for ``axi_clk`` to reach
-its pin up to 0.19 ns before ``core_clk`` or up to 0.42 ns after it. Both limits are the worst hold slack of the paths
+with both edges at the same time at its pins. The domain crossings of release 6.0 leave room for ``axi_clk`` to reach
+its pin up to 0.18 ns before ``core_clk`` or up to 0.56 ns after it. Both limits are the worst hold slack of the paths
 from one domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``,
-so the hold uncertainty below is already counted. The first is set by the memory test's start request into the core
-(``u_axi_regs.start_held`` to ``u_memory_test.bist_start_seen``) and the second by the crossing counter into the read
-data (``u_core_status.count_q[31]`` to ``u_axi_regs.s_axi_rdata[31]``). The window was 0.22 ns before to 0.52 ns after
-in release 4.0 and 0.24 ns before to 0.55 ns after in release 3.0. ``make clock-window`` times both on the hand-off
+so the hold uncertainty below is already counted. The first is set by SPY_ADDRESS into the X stage's address
+register (``u_axi_regs.spy_address_low[1]`` to ``u_test_x.bist_address[1]``) and the second by the memory test's
+BIST_FAIL into the read data (``u_memory_test.bist_fail_address[6]`` to ``u_axi_regs.s_axi_rdata[6]``). The window
+was 0.19 ns before to 0.42 ns after in release 5.0, 0.22 ns before to 0.52 ns after in release 4.0 and 0.24 ns before
+to 0.55 ns after in release 3.0. ``make clock-window`` times both on the hand-off
 views, and on the views of run rel40_rebuild it gives release 4.0's figures and paths again. Hold does not depend on
 the period, so the window is the same at the grade. The top must keep the two pins within it.
 
@@ -394,55 +469,61 @@ clocks must run while they are asserted, and either can be asserted alone. What 
 *Warkworth-PZR specification*, Clocks and resets.
 
 ``scan_en`` must be low in functional operation. In scan shift both clocks run at 25 MHz and every port gets the
-tester's 6.7 ns budget, as ``pzr_shift.sdc`` states, at either grade. Chains 0 to 6 are on ``core_clk`` and hold 399
-or 400 flip-flops each, and chain 7 is on ``axi_clk`` and holds 151. The 2,945 flip-flops of the chains include the
-62 spare flip-flops and the 114 flip-flops that the memory test adds, which scan covers like every other. Every chain
-is stitched anew by placement, so the tester's patterns must be generated anew for release 5.0.
+tester's 6.7 ns budget, as ``pzr_shift.sdc`` states, at either grade. Chains 0 to 6 are on ``core_clk`` and hold 400
+or 401 flip-flops each, and chain 7 is on ``axi_clk`` and holds 165. The 2,968 flip-flops of the chains include the
+62 spare flip-flops, the 114 flip-flops that the memory test adds and the 23 that the link spy adds, which scan covers
+like every other. Every chain is stitched anew by placement, so the tester's patterns must be generated anew for
+release 6.0.
 
 Scan enable tree
 ----------------
 
-``scan_en`` drives 3,001 pins: the scan enables of 2,945 flip-flops and the test enables of 56 clock gates. The repair
+``scan_en`` drives 3,026 pins: the scan enables of 2,968 flip-flops and the test enables of 58 clock gates. The repair
 stage builds its tree from the placement: a root ``sg13g2_buf_16`` by the pin, one buffer for each region (the X
 channel, the Y channel, the logic column and the registers on ``axi_clk``), and below each region buffer levels of at
 most eight loads down to leaves over groups of neighbouring flip-flops. The clock gates, which are clocked near the
-roots of their trees, get leaves of their own straight under their region buffer. The tree has 437 buffers (12
-``sg13g2_buf_16``, 73 ``sg13g2_buf_8`` and 352 ``sg13g2_buf_4``), and ``make scan-enable-report`` counts the buffers
-that each sink's path passes:
+roots of their trees, get leaves of their own straight under their region buffer. The tree has 442 buffers (12
+``sg13g2_buf_16``, 72 ``sg13g2_buf_8`` and 358 ``sg13g2_buf_4``), and the route stage's hold repair put one
+``sg13g2_buf_1`` on the pin's net ahead of the root. ``make scan-enable-report`` counts the cells that each sink's path
+passes:
 
-===============================================  =====  ====================
-Sinks                                            Count  Buffers from the pin
-===============================================  =====  ====================
-flip-flops of the channels and the logic column  2,794  5
-flip-flops on ``axi_clk``                        151    4
-clock gates of every region                      56     3
-===============================================  =====  ====================
+===============================================  =====  ==================
+Sinks                                            Count  Cells from the pin
+===============================================  =====  ==================
+flip-flops of the channels and the logic column  2,803  6
+flip-flops on ``axi_clk``                        165    5
+clock gates of every region                      58     4
+===============================================  =====  ==================
 
 In release 4.0 timing-driven placement and the repair built ``scan_en`` into 564 cells (mostly ``sg13g2_buf_1`` and
 small inverters), 2 to 31 deep behind a hold delay cell at the pin. The rules of the tree, its region levels and its
 bounds are given in *Warkworth-PZR specification*, Scan enable tree.
 
 The views give ``scan_en`` a setup and a hold arc to each clock. The table gives their first table points, in ns, with
-the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on runs r50_final
-and rel40_rebuild. The report's arcs equal those of the views of both releases.
+the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on run r60_final,
+with release 5.0's arcs (run r50_final) and release 4.0's (run rel40_rebuild). The report's arcs equal those of the
+views.
 
 =============================  ==============  ==============  ==============  ==============
 Figure                         ``core_clk``,   ``core_clk``,   ``axi_clk``,    ``axi_clk``,
                                slow            fast            slow            fast
 =============================  ==============  ==============  ==============  ==============
-sinks                          2,835           2,835           166             166
-delay from the pin, late       0.673 to 1.176  0.328 to 0.583  0.468 to 0.682  0.204 to 0.297
-delay from the pin, early      0.604 to 1.002  0.290 to 0.492  0.411 to 0.578  0.176 to 0.249
-setup arc                      0.621           0.287           0.493           0.200
-hold arc                       0.541           0.226           0.149           0.069
+sinks                          2,844           2,844           182             182
+delay from the pin, late       0.886 to 1.433  0.421 to 0.702  0.676 to 0.938  0.296 to 0.407
+delay from the pin, early      0.779 to 1.200  0.366 to 0.586  0.605 to 0.771  0.258 to 0.332
+setup arc                      0.761           0.387           0.880           0.367
+hold arc                       0.362           0.146           -0.194          -0.073
+setup arc, release 5.0         0.621           0.287           0.493           0.200
+hold arc, release 5.0          0.541           0.226           0.149           0.069
 setup arc, release 4.0         9.386           4.053           7.414           3.193
 hold arc, release 4.0          0.505           0.242           -0.302          -0.115
 =============================  ==============  ==============  ==============  ==============
 
 The Liberty view of each corner holds the arcs of both clocks, so a top that times ``scan_en`` from either clock finds
-its own arc. The input capacitance of ``scan_en`` is that of the root buffer, 20.1 fF at the slow corner and 22.9 fF
-at the fast one (release 4.0: 4.4 and 4.7 fF). In sign-off, shift mode keeps a setup slack of 29.8 ns at the slow
-corner, and its worst hold (0.105 ns at the fast corner) lies on another path. No timing of the chip's own scan enable
+its own arc. The input capacitance of ``scan_en`` is that of the hold buffer at the pin, 5.4 fF at the slow corner and
+5.8 fF at the fast one (release 5.0: 20.1 and 22.9 fF, the root buffer's). The hold arc to ``axi_clk`` is negative:
+the enable may change up to 0.19 ns before the clock edge at the slow corner. In sign-off shift mode meets setup and
+hold on every path of ``scan_en``. No timing of the chip's own scan enable
 into the block was run.
 
 Port budgets
@@ -468,8 +549,8 @@ Ports                                                     Clock         Product,
 
 The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In each SDC every port
 delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in the
-``pzr.v`` of release 5.0: ``u_peak_finder.s3_y[28]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_axi_regs.s_axi_rdata[22]$_DFF_P_/CLK`` for ``axi_clk``.
+``pzr.v`` of release 6.0: ``u_classifier.s14_trig_word[18]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_axi_regs.write_data_q[2]$_DFF_P_/CLK`` for ``axi_clk``.
 
 The ports of the resets and the scan chains leave only a few tens of picoseconds of setup at the grade, so their nets
 are padded for their own hold margin of 0.05 ns at both corners, against the 0.1 ns of every other net
@@ -488,13 +569,13 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the pads
-to these pins, within what remains of the chip's limit. On the layout of release 5.0 the sign-off command measured
-0.885 mV (0.074%) on ``VDD`` and 0.839 mV (0.070%) on ``VSS`` at 120.24 MHz (run r50_pzr_record), and 0.974 mV
-(0.081%) and 0.923 mV (0.077%) at the grade (run r50_grade_record), against 1.18 and 1.10 mV, and 1.30 and 1.21 mV,
-in release 4.0. The worst nodes lie in the channels between straps: ``u_peak_finder.s2_data[79]`` at (316.9, 820.8) um
-on ``VDD`` and ``rebuffer3482`` at (342.4, 249.2) um on ``VSS``. The block draws 96.2 mW at the typical corner on the
-workload run at 120.24 MHz, 75.7 mW of it in the banks, and 105.9 mW at 132.26 MHz, 83.3 mW of it in the banks. A
-memory test run draws less (`Memory test`_).
+to these pins, within what remains of the chip's limit. On the layout of release 6.0 the sign-off command measured
+1.04 mV (0.087%) on ``VDD`` and 0.90 mV (0.075%) on ``VSS`` at 120.24 MHz (run r60_pzr_record), and 1.14 mV (0.095%)
+and 0.99 mV (0.083%) at the grade (run r60_grade_record), against 0.885 and 0.839 mV, and 0.974 and 0.923 mV, in
+release 5.0. The worst nodes lie in the Y channel between straps: ``rebuffer1921`` at (380.6, 328.4) um on ``VDD``
+and a flip-flop of the peak finder near (300.4, 332.9) um on ``VSS``. The block draws 96.5 mW at the typical corner on
+the workload run at 120.24 MHz, 75.7 mW of it in the banks, and 106.2 mW at 132.26 MHz, 83.3 mW of it in the banks.
+A memory test run draws less (`Memory test`_).
 
 Spare cells
 -----------
@@ -520,7 +601,7 @@ all cells                                            33          1,023
 
 The reserve beside the AXI registers and configuration copies is that of release 2.0, 16 spare flip-flops within
 150 um of them, 8 of them on ``axi_clk``. ``make check-spares`` holds the layout to it, and on the layout of run
-r50_final it finds 20 there, 8 of them on ``axi_clk``.
+r60_final it finds 20 there, 8 of them on ``axi_clk``.
 
 ``spares.txt`` lists every one of these cells, tie cells included, on a line of its own after two comment lines:
 
@@ -538,20 +619,158 @@ use               ``used`` or ``unused``, or ``-`` for a tie cell
 pins              for a spare in use, the net on each pin in use, as ``pin=net``
 ================  ===============================================================================================
 
-In release 5.0 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
+In release 6.0 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
 tree: 81 on ``core_clk`` and 12 on ``axi_clk`` in the four clusters beside the AXI registers. Every spare flip-flop
 is a scan flip-flop in a chain of its own clock, with its scan enable on ``scan_en``, so the scan flush covers it. The
 reset pin of every spare flip-flop is tied inactive. Every other input of a spare is tied to a constant by the tie
 cells of its cluster. The outputs of the spares are left open, except the spare flip-flops' outputs on the scan path,
 so 744 spare outputs (24 a cluster) drive no load and have no parasitics in the SPEF, as in release 4.0 (888 in
-release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 5.0 was not
+release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 6.0 was not
 run.
 
 A later fix takes the cells it needs from the nearest clusters and wires them on the metal and via layers. The
 specification gives their places and the use of each cell under Spare cells.
 
-Changes from release 4.0
+Changes from release 5.0
 ------------------------
+
+Release 6.0 is synthesized, placed and routed anew at the speed grade from the RTL of release 5.0 with the link spy
+added, in release 5.0's outline. These parts of the hand-off are those of release 5.0:
+
+* The function while no freeze is in force, the register map below 0x34, the latency of 14 cycles and the interval of
+  3 cycles, the clocks and modes, the port budgets at both clocks, the uncertainties and every limit.
+* The outline, every pin with its name, direction, layer, shape and place, the supply straps and the obstructions of
+  the abstract.
+* The bank stack, halos, spine, keep-out and layers, and the make-up of the 31 spare clusters.
+
+Every other part changes: the registers at 0x34 to 0x3C, every cell, wire and via and so every mask layer of the GDS
+but the banks', the clock trees, the ``scan_en`` tree, every timing arc, the input capacitance of the clock, link and
+``scan_en`` pins, the antenna figures of the abstract, the reference registers of the SDC files, the lengths and
+stitching of the scan chains and the places of the spare clusters' cells.
+
+Timing views and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views VIEW_REFERENCE=<hand-off of release 5.0>`` was run once in full, with the hand-off of the
+release 5.0 run (a clone of commit b6d3870) as the reference. It sets every arc group of the views at the first point
+of its table, at both corners, beside release 5.0 ("reference"), in ns or fF, with the change in ps or fF, and
+compares the abstracts::
+
+    Liberty arc, first table point, ns        corner  reference        release          change, ps
+    core_clk insertion, least                 slow    0.978            1.001            +23
+    core_clk insertion, least                 fast    0.405            0.442            +37
+    core_clk insertion, most                  slow    1.555            1.511            -44
+    core_clk insertion, most                  fast    0.682            0.683            +1
+    axi_clk insertion, least                  slow    0.520            0.401            -119
+    axi_clk insertion, least                  fast    0.227            0.176            -51
+    axi_clk insertion, most                   slow    0.635            0.547            -88
+    axi_clk insertion, most                   fast    0.282            0.247            -35
+    core_clk minimum period                   slow    7.203            7.216            +13
+    core_clk minimum period                   fast    2.912            2.976            +64
+    axi_clk minimum period                    slow    3.619            6.041            +2423
+    axi_clk minimum period                    fast    1.494            2.450            +955
+    trig_word, clock-to-Q                     slow    1.841 to 2.084   1.790 to 2.014   -51, -70
+    trig_word, clock-to-Q                     fast    0.782 to 0.877   0.765 to 0.863   -17, -14
+    trig_valid, clock-to-Q                    slow    2.584 to 2.757   2.067 to 2.156   -517, -601
+    trig_valid, clock-to-Q                    fast    1.074 to 1.155   0.872 to 0.917   -203, -238
+    s_axi_* outputs, clock-to-Q               slow    1.066 to 1.328   0.998 to 1.233   -68, -96
+    s_axi_* outputs, clock-to-Q               fast    0.449 to 0.568   0.415 to 0.526   -34, -41
+    scan_out, clock-to-Q                      slow    1.161 to 1.974   0.999 to 1.839   -162, -135
+    scan_out, clock-to-Q                      fast    0.489 to 0.842   0.415 to 0.794   -74, -48
+    link inputs and link_start, setup         slow    0.659            0.694            +35
+    link inputs and link_start, setup         fast    0.240            0.247            +7
+    link inputs and link_start, hold          slow    0.626            0.633            +8
+    link inputs and link_start, hold          fast    0.308            0.286            -23
+    s_axi_* inputs, setup                     slow    2.620            3.399            +780
+    s_axi_* inputs, setup                     fast    1.063            1.373            +310
+    s_axi_* inputs, hold                      slow    0.062            0.065            +3
+    s_axi_* inputs, hold                      fast    0.037            0.033            -5
+    core_rst_n, setup                         slow    -0.503           -0.570           -68
+    core_rst_n, setup                         fast    -0.228           -0.265           -37
+    core_rst_n, hold                          slow    0.774            0.851            +78
+    core_rst_n, hold                          fast    0.338            0.384            +46
+    axi_rst_n, setup                          slow    0.532            0.735            +202
+    axi_rst_n, setup                          fast    0.210            0.282            +72
+    axi_rst_n, hold                           slow    0.143            0.224            +81
+    axi_rst_n, hold                           fast    0.068            0.095            +27
+    scan_in, setup                            slow    0.011            0.081            +70
+    scan_in, setup                            fast    -0.011           0.024            +36
+    scan_in, hold                             slow    0.840            0.841            +1
+    scan_in, hold                             fast    0.369            0.384            +14
+    scan_en, setup                            slow    0.621            0.880            +259
+    scan_en, setup                            fast    0.287            0.387            +100
+    scan_en, hold                             slow    0.541            0.362            -179
+    scan_en, hold                             fast    0.226            0.146            -80
+    
+    input capacitance, largest, fF            corner  reference        release          change, fF
+    core_clk                                  slow    54.1             90.9             +36.8
+    core_clk                                  fast    55.5             93.7             +38.2
+    axi_clk                                   slow    55.4             76.0             +20.6
+    axi_clk                                   fast    61.0             82.1             +21.1
+    scan_en                                   slow    20.1             5.4              -14.7
+    scan_en                                   fast    22.9             5.8              -17.1
+    link inputs and link_start                slow    27.8             15.2             -12.6
+    link inputs and link_start                fast    28.0             15.5             -12.5
+    s_axi_* inputs                            slow    11.8             8.6              -3.2
+    s_axi_* inputs                            fast    13.2             8.9              -4.3
+    core_rst_n, axi_rst_n                     slow    3.8              4.6              +0.8
+    core_rst_n, axi_rst_n                     fast    4.2              5.0              +0.8
+    scan_in                                   slow    6.5              5.6              -0.9
+    scan_in                                   fast    6.8              5.9              -0.9
+    
+    pins without arcs                         slow    22               22               same pins
+    pins without arcs                         fast    22               22               same pins
+    
+    abstract outline          1729.44 x 1158.78  1729.44 x 1158.78
+    abstract pins             427  427, 0 in one abstract only
+    pins with other shapes    0
+    obstructions              same
+    pins with other antenna figures  398 of 427
+    
+    largest antenna figure    reference                                 release
+    ANTENNAGATEAREA               2.9016 axi_clk Metal5                     3.2162 axi_clk Metal5
+    ANTENNADIFFAREA               0.7086 s_axi_arready Metal2               0.7086 s_axi_arready Metal3
+    ANTENNAPARTIALMETALAREA      36.8460 core_clk Metal5                   65.8380 core_clk Metal5
+    ANTENNAPARTIALCUTAREA         0.0361 axi_clk Via2                       0.0361 axi_clk Via2
+    ANTENNAMAXAREACAR           195.4560 link3_data[11] Metal5            140.2198 link5_data[18] Metal3
+    ANTENNAMAXSIDEAREACAR       881.4606 link3_data[11] Metal5            626.3782 link5_data[18] Metal3
+    ANTENNAMAXCUTCAR              1.3223 link1_data[22] TopVia1             0.9918 link0_data[11] Via4
+
+The ``axi_clk`` tree is shallower and the core tree's spread narrower. The minimum period of ``axi_clk`` rises by
+2.4 ns at the slow corner with the spy's read paths, within its 15.12 ns at the grade. The setup arcs of the
+``s_axi_*`` inputs rise by 0.78 ns at the slow corner, where a SPY_DATA read's address handshake holds back a write of
+SPY_ADDRESS, and stay within the inputs' budget. ``trig_valid`` leaves its register 0.5 to 0.6 ns earlier. The
+clock pins load their trees' roots with 21 to 38 fF more, and ``scan_en`` loads only the hold buffer at its pin.
+
+Sign-off
+~~~~~~~~
+
+Release 5.0 is given with runs r50_pzr_record and r50_grade_record, release 6.0 with runs r60_pzr_record and
+r60_grade_record, each pair on one GDS. All four give SIGNOFF PASS, with DRC, LVS and the antenna check clean.
+
+=========================================  ============  ============  ============  ============
+Figure                                     5.0, ``pzr``  6.0, ``pzr``  5.0, grade    6.0, grade
+=========================================  ============  ============  ============  ============
+clock                                      120.24 MHz    120.24 MHz    132.26 MHz    132.26 MHz
+worst setup slack, slow corner, ns         0.518         0.528         0.072         0.099
+worst hold slack, ns                       0.105         0.078         0.105         0.078
+die area, um2                              2,004,040     2,004,040     2,004,040     2,004,040
+cell area, um2                             419,493       429,993       419,493       429,993
+wire length, m                             1.645         1.779         1.645         1.779
+power, typical corner, workload run, mW    96.2          96.5          105.9         106.2
+IR drop on ``VDD`` and ``VSS``, mV         0.89, 0.84    1.04, 0.90    0.97, 0.92    1.14, 0.99
+=========================================  ============  ============  ============  ============
+
+The layout holds 28,035 standard cells besides fill against 27,058, 1,023 of them spare cells and their ties in
+both. The grade's worst path is the read of bank 7 into ``u_link_capture.s1_data[247]``, where the bank's clock to
+output takes 6.95 ns of the 7.56 ns period (release 5.0: bank 6 into ``s1_data[196]``). Wire length grows by 8.2%
+with the spy's 64 words from the channels to the column and the enables along the channels.
+
+Changes of release 5.0 from release 4.0
+---------------------------------------
+
+This section is kept as the record of release 5.0's hand-off. Its figures are those of releases 4.0 and 5.0 and do
+not describe release 6.0.
 
 Release 5.0 is synthesized, placed and routed anew from the RTL of release 4.0 at the speed grade, in the new
 outline. These parts of the hand-off are those of release 4.0:
@@ -709,25 +928,26 @@ larger die and the tree's region nets.
 Reruns at the top
 -----------------
 
-The pin check proves the pin list, the order along each edge and each pin's span, and nothing more. A top that used
-release 4.0 must run the following again with the views of release 5.0:
+The pin check proves the pin list, the order along each edge and each pin's span, and ``make compare-views`` that the
+outline, pin shapes and obstructions are those of release 5.0. A top planned for release 5.0 keeps its floorplan, pin
+routes and power grid connection, and must run the following again with the views of release 6.0:
 
-* Its floorplan for the new outline and pins: the block's place and the room around it, the top's pin routes to the
-  new pin places, and the keep-out at its new coordinates.
-* Its power grid connection to the block's TopMetal1 straps, which are longer and include four added straps:
-  ``VDD`` at x 10.78 um and 1,718.66 um, and ``VSS`` at x 1,430.14 um and 1,518.50 um.
 * Its clock balance against the new insertion delay of both clocks and the new load of their pins, keeping
-  ``axi_clk`` within the window of `Clocks and resets`_, now 0.19 ns before to 0.42 ns after ``core_clk``.
+  ``axi_clk`` within the window of `Clocks and resets`_, now 0.18 ns before to 0.56 ns after ``core_clk``.
 * Its flat timing with the new views, with ``pzr.v``, the SPEF of each corner and the SDC of each mode at the grade it
   runs, at both corners. Every arc moves, and the SDC files name other reference registers.
 * Its scan enable timing into the block, against the arcs of `Scan enable tree`_, and its scan patterns for the
-  chains as stitched in release 5.0.
-* Its static IR drop with the new pins and the power of release 5.0 (96.2 mW at 120.24 MHz, 105.9 mW at the grade),
-  within the block's share stated under `Static IR drop`_.
+  chains as stitched in release 6.0.
+* Its static IR drop with the power of release 6.0 (96.5 mW at 120.24 MHz, 106.2 mW at the grade), within the block's
+  share stated under `Static IR drop`_.
 * Its antenna check with the abstract's new figures.
-* DRC and LVS of the chip with ``pzr.gds``, in which every layer of the block changes.
+* DRC and LVS of the chip with ``pzr.gds``, in which every layer of the block but the banks' changes.
+* Its software, if it reads 0x34 to 0x3C as unmapped addresses: they now answer as the link spy's registers.
 
-Software written for release 4.0 runs unchanged.
+A top planned for release 4.0 must also run everything that the move to release 5.0's outline asks
+(`Changes of release 5.0 from release 4.0`_): its floorplan for the new outline and pin places, and its power grid
+connection to the longer straps and the four added ones. Software written for releases 4.0 and 5.0 runs unchanged if
+it does not access 0x34 to 0x3C.
 
 Checks
 ------
@@ -764,43 +984,42 @@ check-pins-fails`` moves ``core_clk`` out of its span and swaps ``axi_clk`` with
 check rejects both. ``make signoff`` runs these targets.
 
 ``make compare-views VIEW_REFERENCE=<folder>`` sets the timing views and abstract of the hand-off beside those of an
-earlier hand-off folder, as in `Changes from release 4.0`_, and writes the table to ``compare_views.txt`` in the
+earlier hand-off folder, as in `Changes from release 5.0`_, and writes the table to ``compare_views.txt`` in the
 hand-off (``scripts/compare_views.py``). It fails when either folder lacks ``pzr_slow.lib``, ``pzr_fast.lib`` or
 ``pzr.lef``, when an arc that it reads has no table, and when the two abstracts differ in their pins. It also fails
 when they differ in their outline or pin shapes, unless ``VIEW_NEW_OUTLINE=1`` is given for a release with an outline
 of its own. ``make compare-views-fails`` shows it rejecting a folder without ``pzr_fast.lib`` and a slow view whose
 ``core_rst_n`` arcs have lost their rise tables.
 
-On the views of release 5.0 the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD`` and 25 ``VSS``
-straps, 98 outputs with a clock-to-output arc at each corner (1.067 to 2.757 ns at the slow corner, 0.449 to 1.155 ns
+On the views of release 6.0 the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD`` and 25 ``VSS``
+straps, 98 outputs with a clock-to-output arc at each corner (0.998 to 2.156 ns at the slow corner, 0.415 to 0.917 ns
 at the fast one), all 427 pins labelled in the GDS, and 32 layers clear of the keep-out. The pin check found all 427
 pins as in the list of release 4.0, the 425 edge pins in order and within their spans, and rejected the moved and the
-swapped pin. ``make compare-views-fails`` rejected both of its damaged folders. ``spares.txt`` lists 1,023 cells in 31
-clusters, none of them in use. The timing read-back gave these worst slacks, in ns:
+swapped pin. ``make handoff-fails`` rejected every damaged copy of the GDS and ``make compare-views-fails`` both of
+its damaged folders. ``spares.txt`` lists 1,023 cells in 31 clusters, none of them in use. The timing read-back gave
+these worst slacks, in ns:
 
 ==============  ========  ===================  ===================  ===================  ===================
 Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==============  ========  ===================  ===================  ===================  ===================
-``func``        slow      0.475                2.555                0.221                0.295
-``func``        fast      1.003                5.640                0.062                0.091
-``grade_func``  slow      0.108                1.799                0.221                0.295
-``grade_func``  fast      0.856                4.884                0.062                0.091
-``shift``       slow      31.098               29.718               0.221                0.295
-``shift``       fast      32.189               31.674               0.062                0.091
+``func``        slow      0.512                1.674                0.204                0.187
+``func``        fast      1.013                5.304                0.053                0.053
+``grade_func``  slow      0.096                0.918                0.204                0.187
+``grade_func``  fast      0.866                4.548                0.053                0.053
+``shift``       slow      30.979               29.031               0.204                0.187
+``shift``       fast      32.085               31.403               0.053                0.053
 ==============  ========  ===================  ===================  ===================  ===================
 
-The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. Shift-mode
-setup of ``core_clk`` is 31.098 ns at the slow corner against 22.380 ns in release 4.0, because ``scan_en`` no longer
-passes a deep tree. ``make handoff-fails`` was not run on the views of release 5.0; its damaged copies were last
-rejected on those of release 4.0. The views are not compared with flat timing of a top. The GDS read-back compares
-the layout with the abstract only, and ``spares.txt`` is not read back. DRC, LVS and the antenna check of the layout
-are left to the sign-off command, which passed them in runs r50_pzr_record and r50_grade_record.
+The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. The views are
+not compared with flat timing of a top. The GDS read-back compares the layout with the abstract only, and
+``spares.txt`` is not read back. DRC, LVS and the antenna check of the layout are left to the sign-off command, which
+passed them in runs r60_pzr_record and r60_grade_record.
 
 Changes of release 4.0 from release 3.0
 ---------------------------------------
 
 This section is kept as the record of release 4.0's hand-off. Its figures are those of releases 3.0 and 4.0 and do
-not describe release 5.0.
+not describe release 6.0.
 
 Release 4.0 is synthesized, placed and routed anew from its RTL at the speed grade. These parts of the hand-off are
 those of release 3.0:

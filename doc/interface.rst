@@ -306,8 +306,8 @@ Case                                                Outcome
 ==================================================  =========================================================
 read of SPY_DATA while not frozen                   SLVERR, read data 0, answered as any other read; no bank is
                                                     read
-read of SPY_DATA handshaken at the ``axi_clk`` edge SLVERR, since ``frozen`` does not read 1 there yet
-at which the freeze's response is loaded
+read of SPY_DATA handshaken at the ``axi_clk``      SLVERR, since ``frozen`` does not read 1 there yet
+edge at which the freeze's response is loaded
 write of SPY_ADDRESS at the edge of a SPY_DATA      the write is performed at the next edge; the read returns the
 read's handshake while frozen                       word at the old address
 release performed at the edge of a SPY_DATA read's  the release waits for the read; the read is OKAY with its word;

@@ -318,8 +318,8 @@ clocks at 25 MHz: four periods less the functional budget (24.15 ns) are shorter
 paths meets the shift mode, which times every one of them in full at sign-off.
 
 Every flip-flop is a scan flip-flop, the spare flip-flops included (`Spare cells`_). Eight chains are stitched by
-placement: chains 0 to 6 on ``core_clk`` with 384 or 385 flip-flops each and chain 7 on ``axi_clk`` with 148, 2,840
-in all, so no chain mixes clock domains and no lockup latch is needed. Each chain starts and ends at registers next to
+placement: chains 0 to 6 on ``core_clk`` with 400 or 401 flip-flops each and chain 7 on ``axi_clk`` with 165, 2,968
+in all (release 6.0), so no chain mixes clock domains and no lockup latch is needed. Each chain starts and ends at registers next to
 its south pins. ``scan_en`` selects shift and is also the test enable of every clock gate. Clock gates are the kit's
 ``sg13g2_slgcp_1`` behind one wrapper. Registers that load once per crossing are gated by their crossing token, and
 configuration registers by their load condition. Every gate's enable includes the registered reset of its domain,
@@ -332,9 +332,9 @@ clock, loaded through a multiplexer (`Release 2.1`_).
 Clock trees
 ~~~~~~~~~~~
 
-Each clock has one tree from its south pin. The tree of ``core_clk`` clocks 2,692 flip-flops, their clock gates and
-the ``A_CLK`` and ``B_CLK`` pins of the eight banks, and the tree of ``axi_clk`` clocks 148 flip-flops and their
-gates. Both count the spare flip-flops and clock gates among their sinks. A leaf drives at most eight clock pins, the
+Each clock has one tree from its south pin. The tree of ``core_clk`` clocks 2,803 flip-flops, their clock gates and
+the ``A_CLK`` and ``B_CLK`` pins of the eight banks, and the tree of ``axi_clk`` clocks 165 flip-flops and their
+gates (release 6.0). Both count the spare flip-flops and clock gates among their sinks. A leaf drives at most eight clock pins, the
 fanout limit of the kit's Liberty.
 
 The core tree is balanced over one group: the registers and bank clock pins of ``core_clk``, the read registers
@@ -355,7 +355,12 @@ further out, since the branches behind the clock gates are three or four levels 
 and a late leaf at the largest size may take a larger buffer above it, kept only if the leaf gains. No leaf driver is
 made smaller, because a smaller driver gave 170 clock pins more than sign-off's 150 ps slew limit at the typical
 corner. This is done before detailed routing, and the routing stage balances once more on the extracted wires of its
-first route, which leave some leaves up to 40 ps earlier; the new buffers' nets are routed with the repairs.
+first route, which leave some leaves up to 40 ps earlier; the new buffers' nets are routed with the repairs. The
+detailed routes of some leaf nets still come out up to 80 ps longer than their global routes, so the ECO stage looks
+at the leaves once more on extracted wires. A late leaf more than 60 ps after the median that hangs behind one of the
+global-route stage's balancing buffers gets that buffer resized towards the median, and a leaf more than 120 ps
+before the latest gets a buffer ahead of its driver, sized to bring it 60 ps before the latest, unless its registers
+launch a path that the delay would take below 50 ps of setup slack. Only the touched nets are routed again.
 
 A read register must be clocked no earlier than its bank (see `Memories`_). Each takes its lead from one delay cell
 ahead of its clock pin, an ``sg13g2_dlygate4sd1_1`` that is replaced in place by the ``sd2`` or ``sd3`` cell where
@@ -367,19 +372,19 @@ again on the extracted wires of the first detailed route, and the final timing r
 ``make clock-report`` gives insertion and skew by group at both corners and sets them beside those of release 1.0,
 where 96 read registers sat behind stacks of two to four buffers. On the final layouts:
 
-=================================================  ============  ============  ============  ============
-Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0   Release 5.0
-=================================================  ============  ============  ============  ============
-registers and bank clock pins in the group         2,370         2,452         2,454         2,554
-skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns      0.122 ns
-skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns      0.107 ns
-=================================================  ============  ============  ============  ============
+=================================================  ============  ============  ============  ============  ============
+Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0   Release 5.0   Release 6.0
+=================================================  ============  ============  ============  ============  ============
+registers and bank clock pins in the group         2,370         2,452         2,454         2,554         2,563
+skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns      0.122 ns      0.114 ns
+skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns      0.107 ns      0.088 ns
+=================================================  ============  ============  ============  ============  ============
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
 
-``scan_en`` drives 3,001 pins: the scan enables of 2,945 flip-flops of both clocks, the spares' included, and the
-test enables of 56 clock gates, 25 of the function and 31 of the spares. The repair stage builds its tree from the
+``scan_en`` drives 3,026 pins in release 6.0: the scan enables of 2,968 flip-flops of both clocks, the spares'
+included, and the test enables of 58 clock gates, 27 of the function and 31 of the spares. The repair stage builds its tree from the
 placement before any repair, after taking out the buffers and inverter pairs that timing-driven placement put on the
 net. A root buffer (``sg13g2_buf_16``) stands by the south pin and drives one buffer for each region: the X channel,
 the Y channel and the logic column, split at the bank columns' east end and the spine, and the sinks on ``axi_clk``
@@ -396,13 +401,14 @@ the root.
 Region         Sinks  Clock gates  Buffers by level, region buffer to leaves     Leaves of gates
 =============  =====  ===========  ============================================  ==================
 X channel      761    7            2, 12, 95                                     1
-Y channel      719    7            2, 12, 89                                     1
-logic column   1,355  27           3, 21, 166                                    4
-AXI registers  166    15           3, 19                                         2
+Y channel      715    7            2, 12, 89                                     1
+logic column   1,368  27           3, 21, 168                                    4
+AXI registers  182    17           3, 21                                         3
 =============  =====  ===========  ============================================  ==================
 
-A flip-flop of a channel or the column thus sees five buffers from the pin, one of the AXI registers four, and a
-clock gate three (counts of the final layout, run r50_final).
+A flip-flop of a channel or the column thus sees five buffers of the tree from the pin, one of the AXI registers
+four, and a clock gate three (counts of release 6.0's final layout, run r60_final). There the route stage's hold
+repair put one ``sg13g2_buf_1`` on the pin's net ahead of the root, so each sees one cell more.
 
 Sign-off bounds the tree's delay below by shift-mode hold, which counts the input delay from the core tree's mean
 arrival: each sink needs its clock's arrival less that mean, plus its hold time and the 0.05 ns hold uncertainty, at
@@ -416,13 +422,15 @@ slow corner, at both clocks, which leaves the chip room to time its own scan ena
 ``make scan-enable-report`` gives the tree's levels, delays and arcs on any layout stage.
 
 ==============================  ==============================  ==============================
-Final layout (r50_final)        ``core_clk``                    ``axi_clk``
+Final layout                    ``core_clk``, 6.0 (5.0)         ``axi_clk``, 6.0 (5.0)
 ==============================  ==============================  ==============================
-delay from the pin, slow        0.67 to 1.18 ns                 0.47 to 0.68 ns
-delay from the pin, fast        0.33 to 0.58 ns                 0.20 to 0.30 ns
-setup arc, slow                 0.621 ns                        0.493 ns
-hold arc, slow                  0.541 ns                        0.149 ns
+delay from the pin, slow        0.78 to 1.43 (0.67 to 1.18) ns  0.61 to 0.94 (0.47 to 0.68) ns
+delay from the pin, fast        0.37 to 0.70 (0.33 to 0.58) ns  0.26 to 0.41 (0.20 to 0.30) ns
+setup arc, slow                 0.761 (0.621) ns                0.880 (0.493) ns
+hold arc, slow                  0.362 (0.541) ns                -0.194 (0.149) ns
 ==============================  ==============================  ==============================
+
+Release 6.0's figures are those of run r60_final and release 5.0's of run r50_final.
 
 In release 4.0 the placement's repair built ``scan_en`` into a deep tree of small buffers behind a hold delay cell at
 the pin, with a setup arc of 9.39 ns at the slow corner in its views (3.0: 0.41 ns).
@@ -738,7 +746,7 @@ core reset alone while frozen                          the freeze ends at the re
                                                        the read address at 256 and the write pointer at 0; the fill
                                                        restarts at the next ``link_start``
 core reset while a request waits for its answer        the request is answered SLVERR
-SPY_DATA read handshaken at ``A``, with ``core_rst_n``  SLVERR with read data 0, since ``frozen`` reads 0 at ``A + 2``;
+SPY_DATA read handshaken at ``A``, ``core_rst_n``      SLVERR with read data 0, since ``frozen`` reads 0 at ``A + 2``;
 sampled low at an edge up to ``A``                     sampled low first at ``A + 1``, the read is OKAY with its word,
                                                        which the read registers took at ``A + 1``
 AXI reset alone                                        a freeze in force stays in force; a request waiting for its
@@ -1231,3 +1239,7 @@ final layout 27,096 standard cells besides fill, 1,023 of them spare cells and t
 Release 5.0 synthesizes to the same netlist as release 4.0. Its final layout has 27,058 standard cells besides fill,
 1,023 of them spare cells and their ties and 437 the buffers of the scan enable tree, which replace the 564 buffers
 and inverters of release 4.0's (run record *Release 5.0, an outline sized for the memory test*).
+
+Release 6.0 adds the link spy (`Size of the spy`_): 21,271 cells and 2,906 registers after synthesis (sign-off's count
+21,263), and 28,035 standard cells besides fill in its final layout, 1,023 of them spare cells and their ties (run
+record *Release 6.0, the link spy*).

@@ -100,3 +100,16 @@ r50_grade_record,signoff,0.072,0.000,0.105,0,0,2004040,signoff run signoff/pzr_g
 r50_pzr_record,signoff,0.518,0.000,0.105,0,0,2004040,signoff run signoff/pzr.toml --record on r50_final in 12 minutes after r50_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.518 ns at 120.24 MHz; 96.2 mW; IR 0.074%; figures written to runs/signoff.csv. Area is the die
 r50_power,power,,,,,,,make memory-test-power on r50_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.0 and 66.0 mW at 120.24 and 132.26 MHz
 release_5.0,signoff,0.518,0.000,0.105,0,0,2004040,make signoff from a fresh clone of commit b6d3870 (tagged v5.0) with an empty home folder in 1885 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.072 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die
+r60_first,route,0.085,0.000,0.181,590,,2004040,first link spy RTL: the memory test unit and the status and configuration registers drawn into the Y channel by the spy word merged into the read data; core tree 0.241 ns stopped the finish stage; wire 10% over release 5.0
+r60_trace,place,,,,,,2004040,placement variants: without the spy word in the read data the units stay in the column; a fence for them acted as an exclusive region and cost 0.43 ns at placement; holding the read data registers at their pins did not help
+r60_read_join,route,0.053,0.000,0.075,245,,2004040,kit cells join the spy word to the read data at its registers: units back in the column; 245 gcell edges over between the bank columns from a gate pairing banks 3 and 4
+r60_cuts,route,0.091,0.000,0.060,6,,2004040,register cuts of the specification; start 52.94%; 6 edges over; core tree 0.145 ns with insertion up to 1.76 ns
+r60_stages,route,0.134,0.000,0.072,7,,2004040,stage registers held at the channels' east ends with a pocket density cap: 7 edges over and 0.207 ns of skew; neither kept
+r60_pins,route,0.092,0.000,0.059,14,,2004040,NAND3 read join held at the read data pins: 14 edges over in the Y channel's middle; congestion-driven placement and the spy words on Metal4 and Metal5 changed nothing there
+r60_pairs,route,0.082,0.000,0.052,1,,2004040,each channel's selection pairs the banks of one bank column: 1 edge over and core tree 0.105 ns; synthesized area 53.09%
+r60_area,route,0.129,0.000,0.055,7,,2004040,selections enabled while a spy read is answered and the freeze in the memory test unit: start 52.93%; with the stage holds 7 edges over and 0.163 ns of skew after detailed routing
+r60_eco,route,-0.010,-0.010,0.055,7,,2004040,post-route balance of the core tree in the ECO stage: 0.116 to 0.140 ns but setup down to -0.040 ns until early leaves are delayed only where their launched paths keep the slack
+r60_final,route,0.096,0.000,0.053,0,0,2004040,no stage holds and no pocket cap; no gcell edge over its adjusted capacity; core tree 0.114 and 0.088 ns after the ECO stage delayed 15 early leaves; +0.503 ns at 120.24 MHz
+r60_pzr_record,signoff,0.528,0.000,0.078,0,0,2004040,signoff run signoff/pzr.toml --record on r60_final beside r60_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.528 ns at 120.24 MHz; 96.5 mW; IR 0.087%; figures written to runs/signoff.csv. Area is the die
+r60_grade_record,signoff,0.099,0.000,0.078,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r60_final beside r60_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.099 ns at 132.26 MHz (bank 7 read into s1_data); 106.2 mW; IR 0.095%; figures written to runs/signoff.csv. Area is the die
+r60_power,power,,,,,,,make memory-test-power on r60_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.5 and 66.6 mW at 120.24 and 132.26 MHz

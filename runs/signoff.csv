@@ -4,19 +4,19 @@ pzr,bench_interval_cycles_max,3
 pzr,bench_interval_cycles_min,3
 pzr,bench_latency_cycles_max,14
 pzr,bench_latency_cycles_min,14
-pzr,cell_area_um2,419493
+pzr,cell_area_um2,429993
 pzr,core_area_um2,1.95673e+06
 pzr,die_area_um2,2.00404e+06
 pzr,excepted_endpoints,0
 pzr,exceptions,1
-pzr,hold_slack_ns,0.105343
+pzr,hold_slack_ns,0.078252
 pzr,latency_spread_cycles,0
 pzr,period_ns,8.3167
-pzr,power_mw,96.2474
-pzr,setup_slack_ns,0.517502
-pzr,synth_cells,20600
-pzr,timed_endpoints,15733
-pzr,wire_length_um,1.64529e+06
+pzr,power_mw,96.5362
+pzr,setup_slack_ns,0.528411
+pzr,synth_cells,21263
+pzr,timed_endpoints,15854
+pzr,wire_length_um,1.77939e+06
 pzr-eco1,bench_crossings,2062
 pzr-eco1,bench_interval_cycles_max,3
 pzr-eco1,bench_interval_cycles_min,3
@@ -58,16 +58,16 @@ pzr-grade,bench_interval_cycles_max,3
 pzr-grade,bench_interval_cycles_min,3
 pzr-grade,bench_latency_cycles_max,14
 pzr-grade,bench_latency_cycles_min,14
-pzr-grade,cell_area_um2,419493
+pzr-grade,cell_area_um2,429993
 pzr-grade,core_area_um2,1.95673e+06
 pzr-grade,die_area_um2,2.00404e+06
 pzr-grade,excepted_endpoints,0
 pzr-grade,exceptions,1
-pzr-grade,hold_slack_ns,0.105343
+pzr-grade,hold_slack_ns,0.078252
 pzr-grade,latency_spread_cycles,0
 pzr-grade,period_ns,7.5606
-pzr-grade,power_mw,105.871
-pzr-grade,setup_slack_ns,0.071779
-pzr-grade,synth_cells,20600
-pzr-grade,timed_endpoints,15733
-pzr-grade,wire_length_um,1.64529e+06
+pzr-grade,power_mw,106.189
+pzr-grade,setup_slack_ns,0.098916
+pzr-grade,synth_cells,21263
+pzr-grade,timed_endpoints,15854
+pzr-grade,wire_length_um,1.77939e+06
