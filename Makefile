@@ -448,6 +448,7 @@ signoff: gds
 	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report bank-roots
 	$(MAKE) scan-enable-report scan-enable-report-fails
 	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin memory-test-power
+	$(MAKE) spy-cells spy-cells-fails
 	signoff run signoff/pzr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	signoff run signoff/pzr_grade.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT)
 
