@@ -113,3 +113,4 @@ r60_final,route,0.096,0.000,0.053,0,0,2004040,no stage holds and no pocket cap; 
 r60_pzr_record,signoff,0.528,0.000,0.078,0,0,2004040,signoff run signoff/pzr.toml --record on r60_final beside r60_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.528 ns at 120.24 MHz; 96.5 mW; IR 0.087%; figures written to runs/signoff.csv. Area is the die
 r60_grade_record,signoff,0.099,0.000,0.078,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r60_final beside r60_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.099 ns at 132.26 MHz (bank 7 read into s1_data); 106.2 mW; IR 0.095%; figures written to runs/signoff.csv. Area is the die
 r60_power,power,,,,,,,make memory-test-power on r60_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.5 and 66.6 mW at 120.24 and 132.26 MHz
+release_6.0,signoff,0.528,0.000,0.078,0,0,2004040,make signoff from a fresh clone of commit 8f00f5a (tagged v6.0) with an empty home folder in 1836 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; spy cells counted; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.099 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die

@@ -93,7 +93,10 @@ r60_free_stages and r60_final
    (fast) after the ECO stage delayed 15 early leaves and trimmed 2, +0.096 ns at the grade and +0.503 ns at
    120.24 MHz, hold +0.053 ns at fast.
 
-The stage holds and the pocket cap are not in the flow. The placement holds of the read data registers and their
+The global route was read at the column's west edge first, where the X channel's 32 words turn south at the channel's
+mouth (x 1,411 to 1,433 um, y 785 to 806 um). Runs r60_cuts, r60_stages, r60_area and the earlier layouts of the
+same structure left one to four edges over there; r60_final leaves none. The stage holds and the pocket cap are not
+in the flow. The placement holds of the read data registers and their
 NAND row, and the spy's words on Metal4 and Metal5, are.
 
 Sign-off
@@ -158,6 +161,29 @@ The worst static drop lies in the Y channel between straps, at ``rebuffer1921`` 
 (300, 333) um on VSS. The routed channels hold up to 77.6% of their area in cells against release 5.0's 77.0%, and
 they routed with no violation. The wire grew by 8.2%: the spy's 64 words run 1 to 2 mm from the channels to the
 column, about 0.1e6 um in all, and the selections' enables fan out along the channels.
+
+Function
+--------
+
+The six spy cases and the five moved files pass on the RTL in all 12 bench runs and, in sign-off, on the synthesized
+and routed netlists (gatesim 24 of 24). Coverage reaches every line and 237 of 238 branches; the one left is the
+``else`` of the memory test unit's ``bist_busy`` branch at ``pzr_memory_test.v:204``. The sign-off draw of mutants
+caught 28 of 30 over all modules and 20 of 20 in control logic, and the draw with ``--seed 2`` 26 of 30 (the bar) and
+19 of 20. Every spy mutant of both draws was caught, one of them (``~spy_freeze`` stuck at 1 in the release's wait)
+only after a step was added to ``spy_edge``: a freeze while frozen, performed at a SPY_DATA read's handshake. The
+survivors outside the spy are those of the run record *Mutant survivors* in ``pzr_best_second.v`` and
+``pzr_classifier.v``, and two more argued but not proved unreachable:
+
+* ``pzr_axi_regs.v:164``, ``~release_start`` stuck at 0 (seed 1). START and a spy request never wait together, so a
+  START is answered at the first core edge that sees it, or disarmed, and the hold always ends after one cycle.
+* ``pzr_memory_test.v:201``, ``bist_busy`` stuck at 1 in the logic of ``bist_fail_bank`` (seed 2). A channel's fail bit
+  sets only from a comparison armed while a run is busy, and the unit and the channels clear together at START and at a
+  core reset, so no fail bit is set while no run is busy and none is recorded. Monitors of both conditions, run through
+  all 12 bench runs on a copy of the RTL, never fired.
+
+The reset simulation reads SPY_CONTROL, SPY_ADDRESS and SPY_DATA after every reset in both orders and checks a freeze
+ended by a core reset, on the RTL and on the routed netlist. The scan simulation shifts a pattern through all eight
+chains of the routed netlist, the 23 new flip-flops included.
 
 What failed or went unchecked
 -----------------------------
