@@ -102,8 +102,9 @@ before the release commit (34aae83) with an empty home folder in 412 s.
 Release 5.0
 -----------
 
-Release 5.0 rebuilds from commit b6d3870: ``make signoff`` in a fresh clone of it, outside the project tree, is given
-below with its result (run rel50_rebuild). The hand-off of the release 5.0 run is the reference of ``make
+Release 5.0 rebuilds from commit b6d3870: ``make signoff`` in a fresh clone of it, outside the project tree, with an
+empty home folder, ended with status 0 after 1,691 s and SIGNOFF PASS for both configurations, record 20 of 20 on
+each, and its ``10_final.def`` equals that of run release_5.0 byte for byte (run rel50_rebuild). The hand-off of the release 5.0 run is the reference of ``make
 compare-views``, run once in full on the project's tree (*Warkworth-PZR integration notes*, Changes from release 5.0).
 
 Not run

@@ -114,3 +114,4 @@ r60_pzr_record,signoff,0.528,0.000,0.078,0,0,2004040,signoff run signoff/pzr.tom
 r60_grade_record,signoff,0.099,0.000,0.078,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r60_final beside r60_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.099 ns at 132.26 MHz (bank 7 read into s1_data); 106.2 mW; IR 0.095%; figures written to runs/signoff.csv. Area is the die
 r60_power,power,,,,,,,make memory-test-power on r60_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.5 and 66.6 mW at 120.24 and 132.26 MHz
 release_6.0,signoff,0.528,0.000,0.078,0,0,2004040,make signoff from a fresh clone of commit 8f00f5a (tagged v6.0) with an empty home folder in 1836 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; spy cells counted; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.099 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die
+rel50_rebuild,signoff,0.518,0.000,0.105,0,0,2004040,make signoff in a fresh clone of commit b6d3870 (v5.0) outside the project tree with an empty home folder in 1691 s: SIGNOFF PASS pzr and pzr-grade with record 20 of 20 each; 10_final.def equal to that of run release_5.0. Area is the die
