@@ -11,6 +11,12 @@ export PNR_TREE_HOOK := $(abspath tools/tree_hook.tcl)
 # router options, wiring check and pin access of the ECO's routing sessions
 export PNR_ROUTE_HOOK := $(abspath tools/route_hook.tcl)
 
+# seed of global placement
+export PNR_PLACE_HOOK := $(abspath tools/place_hook.tcl)
+
+# layers and greatest length of single nets, for the clock trees and the spy's words
+export PNR_NET_HOOK := $(abspath tools/net_hook.tcl)
+
 THREADS ?= 4
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
