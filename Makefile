@@ -700,8 +700,10 @@ port-paths-fails: $(PNR_DIR)/10_final.odb scripts/port_paths.tcl
 
 # margin: worst setup slack at the slow corner from the hand-off netlist and SPEF, with the SPEF's capacitance as
 # handed over and scaled by 1.12, as the sign-off command's extraction scales it, in the product's and the grade's
-# functional modes
+# functional modes, and the worst path into the classifier. The cells are timed with the library that sign-off
+# reads, and once more at the grade with the kit's later revision, which the layout is built against.
 MARGIN_DIR = $(BUILD)/margin
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 .PHONY: margin
 # the window within which axi_clk may reach its pin before or after core_clk, from the hand-off views
@@ -722,6 +724,11 @@ margin: $(HANDOFF_DIR)/pzr.v $(HANDOFF_DIR)/pzr_slow.spef $(HANDOFF_DIR)/pzr_fun
 	    MARGIN_LABEL="$$label" MARGIN_NETLIST=$(HANDOFF_DIR)/pzr.v MARGIN_SDC=$(HANDOFF_DIR)/pzr_$$mode.sdc MARGIN_SPEF=$$spef \
 	        sta -no_init -exit scripts/margin.tcl > $(MARGIN_DIR)/margin.log 2>&1 || { tail -n 20 $(MARGIN_DIR)/margin.log; exit 1; }; \
 	    grep ' slack ' $(MARGIN_DIR)/margin.log >> $(MARGIN_DIR)/margin.txt; done; done
+	@MARGIN_LABEL="grade_func scaled_1.12 kit_cells" MARGIN_CELLS=$(KIT_CELLS) MARGIN_NETLIST=$(HANDOFF_DIR)/pzr.v \
+	    MARGIN_SDC=$(HANDOFF_DIR)/pzr_grade_func.sdc MARGIN_SPEF=$(MARGIN_DIR)/pzr_slow_scaled.spef \
+	    sta -no_init -exit scripts/margin.tcl > $(MARGIN_DIR)/margin.log 2>&1 || { tail -n 20 $(MARGIN_DIR)/margin.log; exit 1; }
+	@grep ' slack ' $(MARGIN_DIR)/margin.log >> $(MARGIN_DIR)/margin.txt
+	@test $$(grep -c ' slack ' $(MARGIN_DIR)/margin.txt) -eq 15 || { echo "margin: figures missing"; exit 1; }
 	@cat $(MARGIN_DIR)/margin.txt
 
 # power of a memory test run against traffic alone, on the routed netlist at the typical corner with the

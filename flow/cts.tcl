@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_corners
 read_db $build/6_placed.odb
 read_sdc $::env(PNR_SDC)
-source $platform/setRC.tcl
+read_layer_rc
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ read_corners
 read_db $build/8_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(PNR_FUNC_SDC)
-source $platform/setRC.tcl
+read_layer_rc
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]

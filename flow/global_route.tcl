@@ -4,7 +4,7 @@ read_corners
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(PNR_FUNC_SDC)
-source $platform/setRC.tcl
+read_layer_rc
 set_dont_use $dont_use
 
 # signals on Metal2 to Metal5, pins on Metal1

@@ -9,11 +9,13 @@ set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/$sram_master.lef
-read_liberty $stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The views are timed with the platform's copy of the cell library, the revision that sign-off reads, so that the
+# top times the block as sign-off did. The layout is built against the kit's later revision, which is slower.
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram/lib/${sram_master}_$sram_corner.lib
 read_db $build/10_final.odb
 read_constraints $::env(HANDOFF_SDC)
-source $platform/setRC.tcl
+read_layer_rc
 
 # extracted wires
 # The platform's rules hold one nominal model, so both corners get the same resistance and capacitance.

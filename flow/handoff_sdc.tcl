@@ -9,7 +9,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/$sram_master.lef
 read_corners
 read_db $build/10_final.odb
-source $platform/setRC.tcl
+read_layer_rc
 
 # constraints of one mode on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

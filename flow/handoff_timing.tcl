@@ -1,4 +1,4 @@
-set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
@@ -8,7 +8,7 @@ set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 # netlist, constraints and parasitics of the hand-off, as the top reads them
-read_liberty $stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $cells/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 read_verilog $views/pzr.v
 link_design pzr

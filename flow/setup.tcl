@@ -31,7 +31,25 @@ proc load_stage {name} {
     read_libraries
     read_db $build/$name.odb
     read_constraints $::env(PNR_SDC)
+    read_layer_rc
+}
+
+# the platform's wire values, with the cuts at the technology LEF's resistance
+# The platform's file sets every via to a tenth of the LEF's resistance (2 ohm a cut on Via1 to Via4), while the
+# sign-off extraction takes the LEF's 20 ohm. The cuts are put back to the LEF's values so that estimates and
+# extraction in the flow and the hand-off count the vias as sign-off does. Estimates read set_layer_rc's value, in
+# kilohms, and extraction the technology layer's, in ohms, so both are set.
+proc read_layer_rc {} {
+    global platform
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} { dict set cuts [$layer getName] [$layer getResistance] }
+    }
     source $platform/setRC.tcl
+    dict for {name ohms} $cuts {
+        set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
 }
 
 proc save_stage {name} {

@@ -1,9 +1,8 @@
 # how far axi_clk may reach its pin before or after core_clk: the worst hold slack of the paths from each domain into
 # the other at the fast corner, from the hand-off netlist, the functional constraints and the fast SPEF
-set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-read_liberty $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 read_verilog $::env(WINDOW_NETLIST)
 link_design pzr

@@ -11,7 +11,7 @@ set report $::env(PORTS_REPORT)
 set views {slow {slow_1p08V_125C slow_1p08V_125C 1.12} fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}}
 if {![dict exists $views $corner]} { error "PORTS_CORNER must be slow or fast, not $corner" }
 lassign [dict get $views $corner] cell_corner bank_corner spread
-set libraries [list $stdcell/lib/sg13g2_stdcell_$cell_corner.lib $sram/lib/${sram_master}_$bank_corner.lib]
+set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner.lib $sram/lib/${sram_master}_$bank_corner.lib]
 if {[info exists ::env(PORTS_LIBERTY)]} { set libraries $::env(PORTS_LIBERTY) }
 foreach library $libraries { read_liberty $library }
 

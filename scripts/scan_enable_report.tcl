@@ -10,7 +10,7 @@ set stage $::env(STAGE)
 read_corners
 read_db $build/$stage.odb
 read_sdc constraints/pzr_views.sdc
-source $platform/setRC.tcl
+read_layer_rc
 if {$stage in {9_route 9_eco 10_final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/scan_enable.spef

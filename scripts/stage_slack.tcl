@@ -13,7 +13,7 @@ read_corners
 read_db $build/$stage.odb
 set ::clock_tree_built [expr {$stage ne "6_placed"}]
 read_sdc $sdc
-source $platform/setRC.tcl
+read_layer_rc
 if {$stage in {9_route 9_eco 10_final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/stage_slack.spef
