@@ -319,6 +319,58 @@ finish-skew-fails: $(PNR_DIR)/9_eco.odb
 	@grep -o 'the core tree passes its skew limit.*' $(BAD_SKEW)/finish.log | cut -c 1-200
 	@echo "the finish stage stops on the skewed tree, as it must"
 
+# latency of every balanced sink of the core tree on the global routes of 8_grt and on the route stage's first
+# extraction, which share netlist and placement, the tree's skew at the end of the route stage, and the leaves of the
+# tree that the route stage and the ECO stage change
+# CLOCK_STAGE_LAYOUT may name the folder of another layout, which is only read.
+CLOCK_STAGE_LAYOUT ?= $(PNR_DIR)
+CLOCK_STAGE_DIR ?= $(PNR_DIR)/clock_stages
+CLOCK_LATENCY_LIMIT ?= 0.030
+CLOCK_ROUTE_SKEW_LIMIT ?= 0.15
+CLOCK_ECO_LEAVES_LIMIT ?= 0
+CLOCK_FIRST_SPEF = $(CLOCK_STAGE_LAYOUT)/9_route.first.spef
+CLOCK_STAGE_INPUTS = flow/setup.tcl flow/bank_clocks.tcl $(PNR_FUNC_SDC)
+CLOCK_STAGE_LEAVES = $(foreach stage,8_grt 9_route 9_eco,$(CLOCK_STAGE_DIR)/leaves_$(stage).txt)
+CLOCK_LATENCY = $(PNR) scripts/clock_latency.tcl
+CLOCK_LEAVES = $(PNR) scripts/clock_leaves.tcl
+
+# arguments: latency on the first extraction, its SPEF, latency at the end of the route stage, leaves after the ECO
+# stage, further options
+define compare_clock_stages
+python3 scripts/compare_clock_stages.py --global-routes $(CLOCK_STAGE_DIR)/global.txt \
+    --first-route $(1) --first-spef $(2) --first-nets $(1:.txt=.nets) --route $(3) \
+    --leaves $(CLOCK_STAGE_DIR)/leaves_8_grt.txt $(CLOCK_STAGE_DIR)/leaves_9_route.txt $(4) \
+    --latency-limit $(CLOCK_LATENCY_LIMIT) --skew-limit $(CLOCK_ROUTE_SKEW_LIMIT) --eco-leaves-limit $(CLOCK_ECO_LEAVES_LIMIT) $(5)
+endef
+
+$(CLOCK_STAGE_DIR)/global.txt: $(CLOCK_STAGE_LAYOUT)/8_grt.odb scripts/clock_latency.tcl tools/tree_hook.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_WIRES=global CLOCK_OUT=$(@:.txt=) $(CLOCK_LATENCY) > $(@:.txt=.log) 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+# the first extraction is written by the route stage
+$(CLOCK_STAGE_DIR)/first.txt: $(CLOCK_STAGE_LAYOUT)/8_grt.odb $(CLOCK_STAGE_LAYOUT)/9_route.odb scripts/clock_latency.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_WIRES=$(CLOCK_FIRST_SPEF) CLOCK_OUT=$(@:.txt=) $(CLOCK_LATENCY) > $(@:.txt=.log) 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(CLOCK_STAGE_DIR)/route.txt: $(CLOCK_STAGE_LAYOUT)/9_route.odb scripts/clock_latency.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_WIRES=extract CLOCK_OUT=$(@:.txt=) $(CLOCK_LATENCY) > $(@:.txt=.log) 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(CLOCK_STAGE_DIR)/leaves_%.txt: $(CLOCK_STAGE_LAYOUT)/%.odb scripts/clock_leaves.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_OUT=$@ $(CLOCK_LEAVES) > $(@:.txt=.log) 2>&1 || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+CLOCK_STAGE_FILES = $(CLOCK_STAGE_DIR)/global.txt $(CLOCK_STAGE_DIR)/first.txt $(CLOCK_STAGE_DIR)/route.txt $(CLOCK_STAGE_LEAVES)
+
+.PHONY: clock-stages
+clock-stages: $(CLOCK_STAGE_FILES) scripts/compare_clock_stages.py
+	@$(call compare_clock_stages,$(CLOCK_STAGE_DIR)/first.txt,$(CLOCK_FIRST_SPEF),$(CLOCK_STAGE_DIR)/route.txt,$(CLOCK_STAGE_DIR)/leaves_9_eco.txt,\
+	    --route-log $(CLOCK_STAGE_LAYOUT)/9_route.log --eco-log $(CLOCK_STAGE_LAYOUT)/9_eco.log) > $(CLOCK_STAGE_DIR)/clock_stages.txt; \
+	    status=$$?; cat $(CLOCK_STAGE_DIR)/clock_stages.txt; exit $$status
+
 # keep-out, pin edges, layers and banks of the routed design
 ROUTED_DEF ?= $(PNR_DIR)/10_final.def
 CHECK_ROUTED = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_routed.tcl
