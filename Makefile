@@ -365,11 +365,48 @@ $(CLOCK_STAGE_DIR)/leaves_%.txt: $(CLOCK_STAGE_LAYOUT)/%.odb scripts/clock_leave
 
 CLOCK_STAGE_FILES = $(CLOCK_STAGE_DIR)/global.txt $(CLOCK_STAGE_DIR)/first.txt $(CLOCK_STAGE_DIR)/route.txt $(CLOCK_STAGE_LEAVES)
 
-.PHONY: clock-stages
+.PHONY: clock-stages clock-stages-fails
 clock-stages: $(CLOCK_STAGE_FILES) scripts/compare_clock_stages.py
 	@$(call compare_clock_stages,$(CLOCK_STAGE_DIR)/first.txt,$(CLOCK_FIRST_SPEF),$(CLOCK_STAGE_DIR)/route.txt,$(CLOCK_STAGE_DIR)/leaves_9_eco.txt,\
 	    --route-log $(CLOCK_STAGE_LAYOUT)/9_route.log --eco-log $(CLOCK_STAGE_LAYOUT)/9_eco.log) > $(CLOCK_STAGE_DIR)/clock_stages.txt; \
 	    status=$$?; cat $(CLOCK_STAGE_DIR)/clock_stages.txt; exit $$status
+
+# the report must fail on copies of the first extraction in which the first leaf net has 500 times its resistance,
+# has no section or lacks one of its pins, and on a copy of 9_route with a delay cell ahead of one leaf driver, taken
+# as the end of the route stage and as the result of the ECO stage
+BAD_CLOCK_STAGES = $(CLOCK_STAGE_DIR)/bad
+
+clock-stages-fails: $(CLOCK_STAGE_FILES) scripts/compare_clock_stages.py
+	@rm -rf $(BAD_CLOCK_STAGES)
+	@mkdir -p $(BAD_CLOCK_STAGES)
+	@leaf=$$(head -n 1 $(CLOCK_STAGE_DIR)/leaves_8_grt.txt | cut -f 1); net=$$(head -n 1 $(CLOCK_STAGE_DIR)/leaves_8_grt.txt | cut -f 2); \
+	for fault in resistance missing unlisted; do \
+	    python3 tests/cases/bad_clock_spef.py $$fault $$net $(CLOCK_FIRST_SPEF) $(BAD_CLOCK_STAGES)/$$fault.spef 500 || exit 1; \
+	    if CLOCK_DB=$(CLOCK_STAGE_LAYOUT)/8_grt.odb CLOCK_WIRES=$(BAD_CLOCK_STAGES)/$$fault.spef CLOCK_OUT=$(BAD_CLOCK_STAGES)/$$fault \
+	            $(CLOCK_LATENCY) > $(BAD_CLOCK_STAGES)/$$fault.log 2>&1 \
+	        && $(call compare_clock_stages,$(BAD_CLOCK_STAGES)/$$fault.txt,$(BAD_CLOCK_STAGES)/$$fault.spef,$(CLOCK_STAGE_DIR)/route.txt,$(CLOCK_STAGE_DIR)/leaves_9_route.txt) \
+	            > $(BAD_CLOCK_STAGES)/$$fault.report 2>&1; then \
+	        echo "clock-stages passed the $$fault case"; exit 1; fi; done; \
+	grep '^FAIL latency of' $(BAD_CLOCK_STAGES)/resistance.report | grep -F "(leaf $$leaf)" \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/resistance.report; exit 1; }; \
+	grep -h 'loaded nets have no wires' $(BAD_CLOCK_STAGES)/missing.log | grep -F "$$leaf/" \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/missing.log; exit 1; }; \
+	grep '^FAIL the first extraction and the global-route database differ on 1 nets' $(BAD_CLOCK_STAGES)/unlisted.report \
+	    | grep -F "such as $$net" || { tail -n 20 $(BAD_CLOCK_STAGES)/unlisted.report; exit 1; }
+	GOOD_DB=$(CLOCK_STAGE_LAYOUT)/9_route.odb BAD_DB=$(BAD_CLOCK_STAGES)/9_route.odb $(PNR) tests/cases/bad_clock_leaf.tcl \
+	    > $(BAD_CLOCK_STAGES)/make.log 2>&1 || { tail -n 20 $(BAD_CLOCK_STAGES)/make.log; exit 1; }
+	CLOCK_DB=$(BAD_CLOCK_STAGES)/9_route.odb CLOCK_OUT=$(BAD_CLOCK_STAGES)/leaves.txt $(CLOCK_LEAVES) > $(BAD_CLOCK_STAGES)/leaves.log 2>&1 \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/leaves.log; exit 1; }
+	CLOCK_DB=$(BAD_CLOCK_STAGES)/9_route.odb CLOCK_WIRES=extract CLOCK_OUT=$(BAD_CLOCK_STAGES)/route $(CLOCK_LATENCY) \
+	    > $(BAD_CLOCK_STAGES)/route.log 2>&1 || { tail -n 20 $(BAD_CLOCK_STAGES)/route.log; exit 1; }
+	@if $(call compare_clock_stages,$(CLOCK_STAGE_DIR)/first.txt,$(CLOCK_FIRST_SPEF),$(BAD_CLOCK_STAGES)/route.txt,$(BAD_CLOCK_STAGES)/leaves.txt) \
+	        > $(BAD_CLOCK_STAGES)/delayed.report 2>&1; then echo "clock-stages passed a delayed leaf"; exit 1; fi
+	@leaf=$$(sed -n 's/^delayed the leaf driver //p' $(BAD_CLOCK_STAGES)/make.log); test -n "$$leaf" || exit 1; \
+	for corner in slow fast; do grep "^FAIL core tree skew $$corner at the end of the route stage" $(BAD_CLOCK_STAGES)/delayed.report \
+	    | grep -F "(leaf $$leaf)" || { tail -n 20 $(BAD_CLOCK_STAGES)/delayed.report; exit 1; }; done; \
+	grep "^FAIL the ECO stage moved 1 of [0-9]* leaves" $(BAD_CLOCK_STAGES)/delayed.report | grep -F ": $$leaf" \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/delayed.report; exit 1; }
+	@echo "clock-stages fails on the changed extractions and on the delayed leaf, as it must"
 
 # keep-out, pin edges, layers and banks of the routed design
 ROUTED_DEF ?= $(PNR_DIR)/10_final.def
