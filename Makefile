@@ -319,6 +319,95 @@ finish-skew-fails: $(PNR_DIR)/9_eco.odb
 	@grep -o 'the core tree passes its skew limit.*' $(BAD_SKEW)/finish.log | cut -c 1-200
 	@echo "the finish stage stops on the skewed tree, as it must"
 
+# latency of every balanced sink of the core tree on the global routes of 8_grt and on the route stage's first
+# extraction, which share netlist and placement, the tree's skew at the end of the route stage, and the leaves of the
+# tree that the route stage and the ECO stage change
+# CLOCK_STAGE_LAYOUT may name the folder of another layout, which is only read.
+CLOCK_STAGE_LAYOUT ?= $(PNR_DIR)
+CLOCK_STAGE_DIR ?= $(PNR_DIR)/clock_stages
+CLOCK_LATENCY_LIMIT ?= 0.030
+CLOCK_ROUTE_SKEW_LIMIT ?= 0.15
+CLOCK_ECO_LEAVES_LIMIT ?= 0
+CLOCK_FIRST_SPEF = $(CLOCK_STAGE_LAYOUT)/9_route.first.spef
+CLOCK_STAGE_INPUTS = flow/setup.tcl flow/bank_clocks.tcl $(PNR_FUNC_SDC)
+CLOCK_STAGE_LEAVES = $(foreach stage,8_grt 9_route 9_eco,$(CLOCK_STAGE_DIR)/leaves_$(stage).txt)
+CLOCK_LATENCY = $(PNR) scripts/clock_latency.tcl
+CLOCK_LEAVES = $(PNR) scripts/clock_leaves.tcl
+
+# arguments: latency on the first extraction, its SPEF, latency at the end of the route stage, leaves after the ECO
+# stage, further options
+define compare_clock_stages
+python3 scripts/compare_clock_stages.py --global-routes $(CLOCK_STAGE_DIR)/global.txt \
+    --first-route $(1) --first-spef $(2) --first-nets $(1:.txt=.nets) --route $(3) \
+    --leaves $(CLOCK_STAGE_DIR)/leaves_8_grt.txt $(CLOCK_STAGE_DIR)/leaves_9_route.txt $(4) \
+    --latency-limit $(CLOCK_LATENCY_LIMIT) --skew-limit $(CLOCK_ROUTE_SKEW_LIMIT) --eco-leaves-limit $(CLOCK_ECO_LEAVES_LIMIT) $(5)
+endef
+
+$(CLOCK_STAGE_DIR)/global.txt: $(CLOCK_STAGE_LAYOUT)/8_grt.odb scripts/clock_latency.tcl tools/tree_hook.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_WIRES=global CLOCK_OUT=$(@:.txt=) $(CLOCK_LATENCY) > $(@:.txt=.log) 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+# the first extraction is written by the route stage
+$(CLOCK_STAGE_DIR)/first.txt: $(CLOCK_STAGE_LAYOUT)/8_grt.odb $(CLOCK_STAGE_LAYOUT)/9_route.odb scripts/clock_latency.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_WIRES=$(CLOCK_FIRST_SPEF) CLOCK_OUT=$(@:.txt=) $(CLOCK_LATENCY) > $(@:.txt=.log) 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(CLOCK_STAGE_DIR)/route.txt: $(CLOCK_STAGE_LAYOUT)/9_route.odb scripts/clock_latency.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_WIRES=extract CLOCK_OUT=$(@:.txt=) $(CLOCK_LATENCY) > $(@:.txt=.log) 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(CLOCK_STAGE_DIR)/leaves_%.txt: $(CLOCK_STAGE_LAYOUT)/%.odb scripts/clock_leaves.tcl $(CLOCK_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	CLOCK_DB=$< CLOCK_OUT=$@ $(CLOCK_LEAVES) > $(@:.txt=.log) 2>&1 || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+CLOCK_STAGE_FILES = $(CLOCK_STAGE_DIR)/global.txt $(CLOCK_STAGE_DIR)/first.txt $(CLOCK_STAGE_DIR)/route.txt $(CLOCK_STAGE_LEAVES)
+
+.PHONY: clock-stages clock-stages-fails
+clock-stages: $(CLOCK_STAGE_FILES) scripts/compare_clock_stages.py
+	@$(call compare_clock_stages,$(CLOCK_STAGE_DIR)/first.txt,$(CLOCK_FIRST_SPEF),$(CLOCK_STAGE_DIR)/route.txt,$(CLOCK_STAGE_DIR)/leaves_9_eco.txt,\
+	    --route-log $(CLOCK_STAGE_LAYOUT)/9_route.log --eco-log $(CLOCK_STAGE_LAYOUT)/9_eco.log) > $(CLOCK_STAGE_DIR)/clock_stages.txt; \
+	    status=$$?; cat $(CLOCK_STAGE_DIR)/clock_stages.txt; exit $$status
+
+# the report must fail on copies of the first extraction in which the first leaf net has 500 times its resistance,
+# has no section or lacks one of its pins, and on a copy of 9_route with a delay cell ahead of one leaf driver, taken
+# as the end of the route stage and as the result of the ECO stage
+BAD_CLOCK_STAGES = $(CLOCK_STAGE_DIR)/bad
+
+clock-stages-fails: $(CLOCK_STAGE_FILES) scripts/compare_clock_stages.py
+	@rm -rf $(BAD_CLOCK_STAGES)
+	@mkdir -p $(BAD_CLOCK_STAGES)
+	@leaf=$$(head -n 1 $(CLOCK_STAGE_DIR)/leaves_8_grt.txt | cut -f 1); net=$$(head -n 1 $(CLOCK_STAGE_DIR)/leaves_8_grt.txt | cut -f 2); \
+	for fault in resistance missing unlisted; do \
+	    python3 tests/cases/bad_clock_spef.py $$fault $$net $(CLOCK_FIRST_SPEF) $(BAD_CLOCK_STAGES)/$$fault.spef 500 || exit 1; \
+	    if CLOCK_DB=$(CLOCK_STAGE_LAYOUT)/8_grt.odb CLOCK_WIRES=$(BAD_CLOCK_STAGES)/$$fault.spef CLOCK_OUT=$(BAD_CLOCK_STAGES)/$$fault \
+	            $(CLOCK_LATENCY) > $(BAD_CLOCK_STAGES)/$$fault.log 2>&1 \
+	        && $(call compare_clock_stages,$(BAD_CLOCK_STAGES)/$$fault.txt,$(BAD_CLOCK_STAGES)/$$fault.spef,$(CLOCK_STAGE_DIR)/route.txt,$(CLOCK_STAGE_DIR)/leaves_9_route.txt) \
+	            > $(BAD_CLOCK_STAGES)/$$fault.report 2>&1; then \
+	        echo "clock-stages passed the $$fault case"; exit 1; fi; done; \
+	grep '^FAIL latency of' $(BAD_CLOCK_STAGES)/resistance.report | grep -F "(leaf $$leaf)" \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/resistance.report; exit 1; }; \
+	grep -h 'loaded nets have no wires' $(BAD_CLOCK_STAGES)/missing.log | grep -F "$$leaf/" \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/missing.log; exit 1; }; \
+	grep '^FAIL the first extraction and the global-route database differ on 1 nets' $(BAD_CLOCK_STAGES)/unlisted.report \
+	    | grep -F "such as $$net" || { tail -n 20 $(BAD_CLOCK_STAGES)/unlisted.report; exit 1; }
+	GOOD_DB=$(CLOCK_STAGE_LAYOUT)/9_route.odb BAD_DB=$(BAD_CLOCK_STAGES)/9_route.odb $(PNR) tests/cases/bad_clock_leaf.tcl \
+	    > $(BAD_CLOCK_STAGES)/make.log 2>&1 || { tail -n 20 $(BAD_CLOCK_STAGES)/make.log; exit 1; }
+	CLOCK_DB=$(BAD_CLOCK_STAGES)/9_route.odb CLOCK_OUT=$(BAD_CLOCK_STAGES)/leaves.txt $(CLOCK_LEAVES) > $(BAD_CLOCK_STAGES)/leaves.log 2>&1 \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/leaves.log; exit 1; }
+	CLOCK_DB=$(BAD_CLOCK_STAGES)/9_route.odb CLOCK_WIRES=extract CLOCK_OUT=$(BAD_CLOCK_STAGES)/route $(CLOCK_LATENCY) \
+	    > $(BAD_CLOCK_STAGES)/route.log 2>&1 || { tail -n 20 $(BAD_CLOCK_STAGES)/route.log; exit 1; }
+	@if $(call compare_clock_stages,$(CLOCK_STAGE_DIR)/first.txt,$(CLOCK_FIRST_SPEF),$(BAD_CLOCK_STAGES)/route.txt,$(BAD_CLOCK_STAGES)/leaves.txt) \
+	        > $(BAD_CLOCK_STAGES)/delayed.report 2>&1; then echo "clock-stages passed a delayed leaf"; exit 1; fi
+	@leaf=$$(sed -n 's/^delayed the leaf driver //p' $(BAD_CLOCK_STAGES)/make.log); test -n "$$leaf" || exit 1; \
+	for corner in slow fast; do grep "^FAIL core tree skew $$corner at the end of the route stage" $(BAD_CLOCK_STAGES)/delayed.report \
+	    | grep -F "(leaf $$leaf)" || { tail -n 20 $(BAD_CLOCK_STAGES)/delayed.report; exit 1; }; done; \
+	grep "^FAIL the ECO stage moved 1 of [0-9]* leaves" $(BAD_CLOCK_STAGES)/delayed.report | grep -F ": $$leaf" \
+	    || { tail -n 20 $(BAD_CLOCK_STAGES)/delayed.report; exit 1; }
+	@echo "clock-stages fails on the changed extractions and on the delayed leaf, as it must"
+
 # keep-out, pin edges, layers and banks of the routed design
 ROUTED_DEF ?= $(PNR_DIR)/10_final.def
 CHECK_ROUTED = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_routed.tcl
