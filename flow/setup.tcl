@@ -37,14 +37,21 @@ proc load_stage {name} {
 # the platform's wire values, with the cuts at the technology LEF's resistance
 # The platform's file sets every via to a tenth of the LEF's resistance (2 ohm a cut on Via1 to Via4), while the
 # sign-off extraction takes the LEF's 20 ohm. The cuts are put back to the LEF's values so that estimates and
-# extraction in the flow and the hand-off count the vias as sign-off does. Estimates read set_layer_rc's value, in
+# extraction in the flow and the hand-off count the vias as sign-off does. The values are read from the LEF itself,
+# since a database saved after the platform's file holds the tenth. Estimates read set_layer_rc's value, in
 # kilohms, and extraction the technology layer's, in ohms, so both are set.
 proc read_layer_rc {} {
     global platform
+    set channel [open $platform/lef/sg13g2_tech.lef]
+    set lef [read $channel]
+    close $channel
     set cuts {}
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} { dict set cuts [$layer getName] [$layer getResistance] }
+    foreach {-> name body} [regexp -all -inline {LAYER (\S+)\n(.*?)END \1\n} $lef] {
+        if {[regexp {TYPE\s+CUT} $body] && [regexp -line {^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            dict set cuts $name $ohms
+        }
     }
+    if {[lsort [dict keys $cuts]] ne {Cont TopVia1 TopVia2 Via1 Via2 Via3 Via4}} { error "cut resistances not found in the technology LEF" }
     source $platform/setRC.tcl
     dict for {name ohms} $cuts {
         set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]

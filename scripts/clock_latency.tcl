@@ -5,7 +5,7 @@ read_corners
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PNR_FUNC_SDC)
-source $platform/setRC.tcl
+read_layer_rc
 set block [ord::get_db_block]
 set out $::env(CLOCK_OUT)
 
