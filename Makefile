@@ -408,6 +408,16 @@ clock-stages-fails: $(CLOCK_STAGE_FILES) scripts/compare_clock_stages.py
 	    || { tail -n 20 $(BAD_CLOCK_STAGES)/delayed.report; exit 1; }
 	@echo "clock-stages fails on the changed extractions and on the delayed leaf, as it must"
 
+# share of each routing layer's tracks that the global routes of 8_grt take in the channels and the column, for
+# signals and for the clock trees; TRACK_LAYOUT may name the folder of another layout, which is only read
+TRACK_LAYOUT ?= $(PNR_DIR)
+
+.PHONY: track-use
+track-use: $(TRACK_LAYOUT)/8_grt.odb scripts/track_use.tcl
+	@TRACK_DB=$< $(PNR) scripts/track_use.tcl > $(BUILD)/track_use.log 2>&1 || { tail -n 20 $(BUILD)/track_use.log; exit 1; }
+	@grep '^track use:' $(BUILD)/track_use.log
+	@test $$(grep -c '^track use: .* tracks, ' $(BUILD)/track_use.log) -eq 12 || { echo "track-use: figures missing"; exit 1; }
+
 # keep-out, pin edges, layers and banks of the routed design
 ROUTED_DEF ?= $(PNR_DIR)/10_final.def
 CHECK_ROUTED = openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_routed.tcl
