@@ -7,6 +7,8 @@ SYNTH_SDC ?= constraints/pzr_grade_flow.sdc
 include tools/tools.mk
 
 PNR_THREADS ?= 8
+# seed of global placement; this value and the thread count above build the release layout
+PNR_SEED ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_DIR)/pzr.v
@@ -14,7 +16,7 @@ PNR_SDC ?= constraints/pzr_grade_flow.sdc
 PNR_FUNC_SDC ?= constraints/pzr_grade_func.sdc
 PNR = $(PNR_CMD) -threads $(PNR_THREADS) -exit
 PNR_VERSION := $(shell $(PNR_CMD) -version 2>/dev/null)
-export PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_FUNC_SDC FLOW_HOME
+export PNR_THREADS PNR_SEED PNR_DIR PNR_NETLIST PNR_SDC PNR_FUNC_SDC FLOW_HOME
 
 # layout stages
 # Each stage starts from the previous checkpoint and reruns only when the content of its scripts or of the
@@ -22,7 +24,7 @@ export PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_FUNC_SDC FLOW_HOME
 # constraints after it has written it.
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).sha256) $(4) FORCE
-	$$(call content_stamp,$(if $(3),$(PNR_DIR)/$(3).sha256) flow/setup.tcl flow/$(2) $(4),$$(PNR_VERSION))
+	$$(call content_stamp,$(if $(3),$(PNR_DIR)/$(3).sha256) flow/setup.tcl flow/$(2) $(4),$$(PNR_VERSION) seed $$(PNR_SEED))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	@echo "layout: $(1)"
@@ -31,18 +33,20 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 $(if $(3),| $(PNR_DIR)/$(3).odb)
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+CLOCK_ROUTING = flow/clock_routing.tcl tools/net_hook.tcl
+
 $(eval $(call pnr_stage,1_floorplan,floorplan.tcl,,$(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call pnr_stage,2_scan,scan_swap.tcl,1_floorplan))
 $(eval $(call pnr_stage,3_grid,grid.tcl,2_scan))
-$(eval $(call pnr_stage,4_global,place.tcl,3_grid))
+$(eval $(call pnr_stage,4_global,place.tcl,3_grid,tools/place_hook.tcl tools/net_hook.tcl))
 $(eval $(call pnr_stage,4_spares,spares.tcl,4_global))
 $(eval $(call pnr_stage,5_stitch,scan_stitch.tcl,4_spares))
 $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC) flow/scan_enable.tcl))
-$(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl tools/tree_hook.tcl))
-$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl tools/tree_hook.tcl))
-$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl))
-$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl))
-$(eval $(call pnr_stage,10_final,finish.tcl,9_eco,flow/bank_clocks.tcl))
+$(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl $(CLOCK_ROUTING) tools/tree_hook.tcl))
+$(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl $(CLOCK_ROUTING) tools/tree_hook.tcl))
+$(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl $(CLOCK_ROUTING)))
+$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl $(CLOCK_ROUTING)))
+$(eval $(call pnr_stage,10_final,finish.tcl,9_eco,flow/bank_clocks.tcl $(CLOCK_ROUTING)))
 
 .PHONY: floorplan place
 floorplan: $(PNR_DIR)/3_grid.odb

@@ -8,6 +8,17 @@ set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
+# one buffer for each bank's two clock pins, placed between them ahead of the tree
+# Left to itself the tree builder hangs the clock pins of three banks on one leaf, whose net then runs 570 um along
+# the bank column and reaches the far bank 30 ps after the near one. A buffer beside each bank gives its pins a short
+# net of their own, and the tree builder counts the buffer's delay when it balances the tree.
+foreach bank [get_cells -filter "ref_name == $sram_master"] {
+    set name [get_full_name $bank]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [list $name/A_CLK $name/B_CLK]] \
+        -buffer_name [lindex [split $name .] 0]_clock -net_name [lindex [split $name .] 0]_clock
+}
+detailed_placement
+
 # trees of both clocks, gated branches and bank clock pins included
 # The fanout limit of 8 in the kit's Liberty holds on clock nets too, so leaf clusters stop at 8. The tree is balanced
 # on wire estimates taken from the extraction rules, because the layer values of the platform put the clock wires'
@@ -28,6 +39,8 @@ foreach port {core_clk axi_clk} {
         puts "cts: buffer added at $port, which drove [llength $sinks] clock pins"
     }
 }
+
+source [file dirname [info script]]/clock_routing.tcl
 
 # port budgets from the built tree
 set ::clock_tree_built 1

@@ -8,6 +8,7 @@ read_layer_rc
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
+source [file dirname [info script]]/clock_routing.tcl
 
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_route.drc.rpt -verbose 1
 
@@ -24,10 +25,6 @@ set before [net_pins]
 global_route -start_incremental
 source [file dirname [info script]]/bank_clocks.tcl
 puts "route: [delay_read_clocks 0.08] delay cells placed or enlarged ahead of read registers"
-# the core tree balanced once more on the extracted wires, which leave some leaves up to 40 ps earlier than the
-# global routes did; the new buffers' nets are routed with the rest below
-source [file dirname [info script]]/clock_balance.tcl
-balance_leaves 0.03
 # sign-off extracts the slow corner with 12% more capacitance than these nominal rules, and judges the scan
 # enable's nets, which the functional constraints hold constant, in both modes
 unset_case_analysis [get_ports scan_en]
@@ -50,6 +47,7 @@ dict for {name pins} [net_pins] {
 }
 puts "route: $touched nets rerouted after repair"
 global_route -end_incremental
+route_clock_nets
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_route.drc.rpt -verbose 1
 global_connect
 

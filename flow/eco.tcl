@@ -22,6 +22,7 @@ read_layer_rc
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
+source [file dirname [info script]]/clock_routing.tcl
 source [file dirname [info script]]/net_pins.tcl
 source [file dirname [info script]]/port_padding.tcl
 source [file dirname [info script]]/bank_clocks.tcl
@@ -143,6 +144,7 @@ proc eco_round {round} {
     foreach line $changes { puts "eco round $round: $line" }
     puts "eco round $round: $touched nets routed again"
     global_route -end_incremental
+    route_clock_nets
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/9_eco.drc.rpt -verbose 1
     global_connect
 }

@@ -5,6 +5,7 @@ read_db $build/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(PNR_FUNC_SDC)
 read_layer_rc
+source [file dirname [info script]]/clock_routing.tcl
 
 # fill without decaps, whose Metal1 breaks the kit's M1.b rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,19 +11,20 @@ set_dont_use $dont_use
 # Crowding Metal2 slows the detailed router most, so it keeps the largest share of its tracks free. Metal3 carries
 # the channels' horizontal wiring, and at half its tracks the selection in the channels' east thirds overflowed.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source [file dirname [info script]]/clock_routing.tcl
 set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -congestion_report_file $build/8_grt.congestion.rpt
 
-# core tree balanced on its global routes, which extraction follows to within a few picoseconds
+# core tree balanced on its global routes, which the first detailed route follows to within about 35 ps
 source [file dirname [info script]]/bank_clocks.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source $::env(PNR_TREE_HOOK)
 for {set round 0} {$round < 5} {incr round} {
     global_route -start_incremental
     estimate_parasitics -global_routing
-    set changed [balance_leaves 0.04]
+    set changed [balance_leaves 0.03]
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
     if {!$changed} break
@@ -49,6 +50,18 @@ check_placement -verbose
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+set over [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+
+# the core tree checked again after the repairs, whose placement and routes can move its leaves
+for {set round 0} {$round < 3} {incr round} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    set changed [balance_leaves 0.03]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
+    if {!$changed} break
+}
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 set over [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 

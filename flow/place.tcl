@@ -44,10 +44,12 @@ set spy_nets [lmap iterm [concat {*}[lmap join [lsearch -all -inline [lmap inst 
 }]] {
     expr {[[$iterm getMTerm] getName] in {B C} ? [[$iterm getNet] getName] : [continue]}
 }]
-set_net_routing -layers Metal4-Metal5 [get_nets $spy_nets]
+source $::env(PNR_NET_HOOK)
+hold_net_route $spy_nets Metal4-Metal5
 puts "place: [llength $held] read data registers and joins held by their pins, [llength $spy_nets] spy words on Metal4 and Metal5"
 
-global_placement -timing_driven -density 0.62
+source $::env(PNR_PLACE_HOOK)
+global_placement -timing_driven -density 0.62 {*}$placement_options
 foreach inst $held { $inst setPlacementStatus PLACED }
 unset_dont_touch $tie_nets
 
