@@ -547,7 +547,7 @@ signoff: gds
 	$(MAKE) scan-sim scan-sim-fails SCAN_STAGE=10_final
 	$(MAKE) reset-sim reset-sim-fails
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
-	$(MAKE) clock-report clock-report-fails finish-skew-fails
+	$(MAKE) clock-report clock-report-fails finish-skew-fails clock-stages clock-stages-fails track-use
 	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report bank-roots
 	$(MAKE) scan-enable-report scan-enable-report-fails
 	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin memory-test-power

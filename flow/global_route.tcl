@@ -53,6 +53,15 @@ global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rp
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 set over [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 
+# The incremental route after the repairs left one gcell edge a track over its capacity in two of three placement
+# draws, with the clock nets routed first. A full route clears it, and the tree is checked on its routes below.
+if {$over} {
+    odb::dbMarkerCategory_destroy $markers
+    global_route -congestion_report_file $build/8_grt.congestion.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    puts "global route: $over gcell edges over their adjusted capacity after the repairs, [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}] after a full route"
+}
+
 # the core tree checked again after the repairs, whose placement and routes can move its leaves
 for {set round 0} {$round < 3} {incr round} {
     global_route -start_incremental
