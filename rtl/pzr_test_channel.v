@@ -79,6 +79,11 @@ module pzr_test_channel #(
     assign bank_read_addr = bist_keep ? read_addr : bist_address;
     assign bank_write_data = (write_data & {128{bist_keep}}) | {64{bist_force_odd, bist_force_even}};
 
+    // port b of the bank that SPY_ADDRESS named at the edge before reads alone while frozen
+    assert property (@(posedge clk) ~bist_keep & ~busy |-> (bank_read_enable & ~({4{$past(spy_bank[2]) == (CHANNEL != 0)}}
+        & (4'b0001 << $past(spy_bank[1:0])))) == 4'd0)
+        else $error("B_MEN of a bank other than the addressed one is high while frozen, channel %0d", CHANNEL);
+
     // expected classes, lined up with the read registers
     // port a rests at a read edge, so the force values carry the word that the read expects
     reg bist_read_edge;
@@ -153,5 +158,9 @@ module pzr_test_channel #(
             );
         end
     endgenerate
+
+    // the selection and its word to the column stay still while not frozen
+    assert property (@(posedge clk) bist_keep | busy |-> spy_enable == 4'd0 && &spy_word_n)
+        else $error("spy selection moved while not frozen, channel %0d", CHANNEL);
 
 endmodule
