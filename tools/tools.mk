@@ -178,3 +178,8 @@ scan-sim-fails: $$(PNR_DIR)/$$(SCAN_STAGE).odb
 	@grep -q 'scan-sim FAIL' $(SCAN_DIR)/crossed/sim.log || { tail -n 20 $(SCAN_DIR)/crossed/sim.log; exit 1; }
 	@grep -E '^chain|scan-sim FAIL' $(SCAN_DIR)/crossed/sim.log | sed 's/^.*scan-sim/scan-sim/'
 	@echo "scan-sim rejects the crossed chains, as it must"
+
+# the top-level testbench in the four-state simulator, on the rtl or on a copy of it, with the assertions checked
+BENCH_SIM = $(SIM_CMD) sim --top pzr_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
+    tb/models/pzr_bank_model.v tb/models/sg13g2_slgcp_1.v \
+    -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
