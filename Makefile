@@ -406,6 +406,50 @@ bench-done-fails:
 	    || { tail -n 20 $(BENCH_FAILS)/no_done.log; exit 1; }
 	@echo "the testbench fails a fault case with no finished run, as it must"
 
+# the bench runs of design.json in the four-state simulator, which checks the rtl's assertions as Verilator does
+BENCH_SIM_DIR = $(BUILD)/bench_sim
+BENCH_PERIOD = 8.3167
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_SIM_DIR)
+	@python3 -c 'import json; [print(entry.split("=", 1)[1]) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	    > $(BENCH_SIM_DIR)/runs.txt
+	@failed=0; while read run; do \
+	    $(BENCH_SIM) $(RTL_SOURCES) tb/pzr_tb.sv +test=$$run +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
+	        > $(BENCH_SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_SIM_DIR)/$$run.log)" = "BENCH PASS" ]; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$run $$verdict"; done < $(BENCH_SIM_DIR)/runs.txt; \
+	[ -s $(BENCH_SIM_DIR)/runs.txt ] && [ $$failed -eq 0 ]
+
+# each assertion of the test channel must stop a short run on a copy of the rtl that breaks its rule, in the
+# four-state simulator and in the testbench runner
+# A second bank's B_MEN raised while frozen breaks the first. The second breaks when the selection is enabled by a
+# spy read alone, because a core reset during a spy read then leaves it enabled while not frozen.
+ASSERTION_FAILS = $(BUILD)/assertion_fails
+
+define assertion_fails
+	@rm -rf $(ASSERTION_FAILS)/$(1)
+	@mkdir -p $(ASSERTION_FAILS)/$(1)/rtl
+	cp $(RTL_SOURCES) $(ASSERTION_FAILS)/$(1)/rtl/
+	sed -i "$(2)" $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v
+	@! cmp -s rtl/pzr_test_channel.v $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v || { echo "$(1): the edit changes nothing"; exit 1; }
+	@if $(BENCH_SIM) $(ASSERTION_FAILS)/$(1)/rtl/*.v tb/pzr_tb.sv +test=$(3) +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
+	        > $(ASSERTION_FAILS)/$(1)/sim.log 2>&1; then echo "$(1): the simulator passed the run"; exit 1; fi
+	@grep -m 1 '$(4)' $(ASSERTION_FAILS)/$(1)/sim.log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/sim.log; exit 1; }
+	cp -r tb $(ASSERTION_FAILS)/$(1)/
+	@if BUILD_DIR=$(abspath $(ASSERTION_FAILS)/$(1)/tb_build) CASES=$(abspath tests/cases)/ bash $(ASSERTION_FAILS)/$(1)/tb/run.sh $(3) \
+	        > $(ASSERTION_FAILS)/$(1)/runner.log 2>&1; then echo "$(1): the testbench runner passed the run"; exit 1; fi
+	@grep -h -m 1 '$(4)' $(ASSERTION_FAILS)/$(1)/tb_build/$(3).log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/runner.log; exit 1; }
+endef
+
+.PHONY: assertions-fails
+assertions-fails:
+	$(call assertion_fails,second_bank,s/spy ? spy_select :/spy ? spy_select | 4'b0001 :/,spy_read,B_MEN of a bank other than the addressed one is high while frozen)
+	$(call assertion_fails,loose_selection,s/{4{bist_spy \& spy_read}}/{4{spy_read}}/,spy_reset,spy selection moved while not frozen)
+	@echo "both assertions stop a run that breaks their rule, as they must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
@@ -415,7 +459,7 @@ model-test:
 
 # the model's own tests and the project's case and bench checks, each with its failing cases
 FUNCTION_CHECKS = model-test release-1.0-cases release-1.0-cases-fails release-3.0-cases release-3.0-cases-fails \
-    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails
+    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails bench-sim assertions-fails
 
 check: $(FUNCTION_CHECKS)
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
