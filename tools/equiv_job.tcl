@@ -60,6 +60,8 @@ file delete -force $work
 file mkdir $inputs
 
 set job [open $work/job.yaml w]
+set top pzr
+set clocks {core_clk axi_clk}
 switch -- $kind {
     rtl {
         file copy $golden $inputs/reference.v
@@ -86,14 +88,31 @@ switch -- $kind {
             puts $job "clock_gates: as_enables"
         }
     }
+    reset {
+        # the test column from reset, with axi_clk made from core_clk inside it, so core_clk is the only clock
+        file copy $golden $inputs/reference.v
+        file copy $golden.boxes $inputs/reference.v.boxes
+        file copy $candidate $inputs/netlist.v
+        puts $job "input_paths:"
+        puts $job "  - \['inputs/reference.v', 'inputs/reference.v.boxes'\]"
+        puts $job "  - \['inputs/netlist.v', 'inputs/reference.v.boxes'\]"
+        puts $job "mode: reset"
+        puts $job "reset: {core_rst_n: 0, axi_rst_n: 0}"
+        puts $job "reset_cycles: 8"
+        puts $job "golden_x: free"
+        puts $job "coarse_cells: true"
+        puts $job "trace_vcd: 'trace.vcd'"
+        set top pzr_test_column
+        set clocks core_clk
+    }
     default {
-        error "unknown kind $kind, rtl or layout"
+        error "unknown kind $kind, rtl, layout or reset"
     }
 }
-puts $job "verilog_design1_top: 'pzr'"
-puts $job "verilog_design2_top: 'pzr'"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join [lmap library $libraries { string cat ' $library ' }] {, }]\]"
-puts $job "clock: \['core_clk', 'axi_clk'\]"
+puts $job "clock: \[[join [lmap clock $clocks { string cat ' $clock ' }] {, }]\]"
 
 # two clocks, whose crossings the timer covers
 puts $job "control_rule: off"

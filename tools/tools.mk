@@ -183,3 +183,30 @@ scan-sim-fails: $$(PNR_DIR)/$$(SCAN_STAGE).odb
 BENCH_SIM = $(SIM_CMD) sim --top pzr_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
     tb/models/pzr_bank_model.v tb/models/sg13g2_slgcp_1.v \
     -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# proofs from reset on the test column (the AXI registers, the memory test unit and both channel stages), in which
+# axi_clk is made from core_clk; the reference is the rtl's, the candidate a synthesis of a copy of the rtl
+COLUMN_RTL = rtl/pzr_axi_regs.v rtl/pzr_memory_test.v rtl/pzr_test_channel.v rtl/pzr_clock_gate.v \
+    rtl/pzr_select_join.v rtl/pzr_read_join.v
+COLUMN_TOP = tests/equiv/pzr_test_column.v
+COLUMN_WALL ?= 300
+COLUMN_THREADS ?= 2
+
+$(EQUIV_DIR)/column/reference.sha256: FORCE
+	$(call content_stamp,$(COLUMN_RTL) $(COLUMN_TOP) $(SLOW_LIBS),$(shell $(SYNTH_CMD) --version))
+
+$(EQUIV_DIR)/column/reference.v: $(EQUIV_DIR)/column/reference.sha256
+	$(SYNTH_CMD) ref --top pzr_test_column $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/reference.findings -o $@ \
+	    $(COLUMN_RTL) $(COLUMN_TOP) > $(@D)/reference.log 2>&1 || { tail -n 40 $(@D)/reference.log; exit 1; }
+
+# $(1) holds the column's rtl files, changed or not; the verdict goes to $(1)/verdict, and only a proof passes
+define prove_from_reset
+	$(SYNTH_CMD) --top pzr_test_column $(addprefix --lib ,$(SLOW_LIBS)) --registers keep --same-polarity \
+	    --threads $(COLUMN_THREADS) -o $(1)/column.v $(addprefix $(1)/,$(notdir $(COLUMN_RTL))) $(COLUMN_TOP) \
+	    > $(1)/column.log 2>&1 || { tail -n 40 $(1)/column.log; exit 1; }
+	$(TCLSH) tools/equiv_job.tcl reset $(1)/equiv $(EQUIV_DIR)/column/reference.v $(1)/column.v none 0 \
+	    $(COLUMN_THREADS) $(COLUMN_WALL) $(SLOW_LIBS)
+	@cd "$$(realpath $(1)/equiv)" && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    case $$status in 0) verdict=proved ;; 1) verdict="not equivalent" ;; *) verdict="undecided (exit $$status)" ;; esac; \
+	    echo "$$verdict" > ../verdict; echo "$(notdir $(1)): $$verdict"; grep -m 1 'Verdict' equiv.log; [ $$status -eq 0 ]
+endef
