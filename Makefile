@@ -424,30 +424,30 @@ bench-sim:
 	[ -s $(BENCH_SIM_DIR)/runs.txt ] && [ $$failed -eq 0 ]
 
 # each assertion of the test channel must stop a short run on a copy of the rtl that breaks its rule, in the
-# four-state simulator and in the testbench runner
-# A second bank's B_MEN raised while frozen breaks the first. The second breaks when the selection is enabled by a
-# spy read alone, because a core reset during a spy read then leaves it enabled while not frozen.
+# four-state simulator and in the testbench runner; the sed scripts of tests/assertions make the copies
+# The first copy holds B_MEN of banks 0 and 4 high while frozen, which no port shows. In the second a spy read alone
+# enables the selection, and a core reset during a spy read then leaves it enabled while not frozen.
 ASSERTION_FAILS = $(BUILD)/assertion_fails
 
 define assertion_fails
 	@rm -rf $(ASSERTION_FAILS)/$(1)
 	@mkdir -p $(ASSERTION_FAILS)/$(1)/rtl
 	cp $(RTL_SOURCES) $(ASSERTION_FAILS)/$(1)/rtl/
-	sed -i "$(2)" $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v
+	sed -f tests/assertions/$(1).sed rtl/pzr_test_channel.v > $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v
 	@! cmp -s rtl/pzr_test_channel.v $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v || { echo "$(1): the edit changes nothing"; exit 1; }
-	@if $(BENCH_SIM) $(ASSERTION_FAILS)/$(1)/rtl/*.v tb/pzr_tb.sv +test=$(3) +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
+	@if $(BENCH_SIM) $(ASSERTION_FAILS)/$(1)/rtl/*.v tb/pzr_tb.sv +test=$(2) +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
 	        > $(ASSERTION_FAILS)/$(1)/sim.log 2>&1; then echo "$(1): the simulator passed the run"; exit 1; fi
-	@grep -m 1 '$(4)' $(ASSERTION_FAILS)/$(1)/sim.log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/sim.log; exit 1; }
+	@grep -m 1 '$(3)' $(ASSERTION_FAILS)/$(1)/sim.log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/sim.log; exit 1; }
 	cp -r tb $(ASSERTION_FAILS)/$(1)/
-	@if BUILD_DIR=$(abspath $(ASSERTION_FAILS)/$(1)/tb_build) CASES=$(abspath tests/cases)/ bash $(ASSERTION_FAILS)/$(1)/tb/run.sh $(3) \
+	@if BUILD_DIR=$(abspath $(ASSERTION_FAILS)/$(1)/tb_build) CASES=$(abspath tests/cases)/ bash $(ASSERTION_FAILS)/$(1)/tb/run.sh $(2) \
 	        > $(ASSERTION_FAILS)/$(1)/runner.log 2>&1; then echo "$(1): the testbench runner passed the run"; exit 1; fi
-	@grep -h -m 1 '$(4)' $(ASSERTION_FAILS)/$(1)/tb_build/$(3).log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/runner.log; exit 1; }
+	@grep -h -m 1 '$(3)' $(ASSERTION_FAILS)/$(1)/tb_build/$(2).log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/runner.log; exit 1; }
 endef
 
 .PHONY: assertions-fails
 assertions-fails:
-	$(call assertion_fails,second_bank,s/spy ? spy_select :/spy ? spy_select | 4'b0001 :/,spy_read,B_MEN of a bank other than the addressed one is high while frozen)
-	$(call assertion_fails,loose_selection,s/{4{bist_spy \& spy_read}}/{4{spy_read}}/,spy_reset,spy selection moved while not frozen)
+	$(call assertion_fails,second_bank,spy_read,B_MEN of a bank other than the addressed one is high while frozen)
+	$(call assertion_fails,loose_selection,spy_reset,spy selection moved while not frozen)
 	@echo "both assertions stop a run that breaks their rule, as they must"
 
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
