@@ -450,6 +450,34 @@ assertions-fails:
 	$(call assertion_fails,loose_selection,spy_reset,spy selection moved while not frozen)
 	@echo "both assertions stop a run that breaks their rule, as they must"
 
+# the two survivors of release 6.0's mutant draw that were argued unreachable, each applied by a sed script of
+# tests/equiv to a copy of the rtl and proved by the equivalence check to change no output of the test column from
+# reset; an undecided proof is a miss
+MUTANT_DIR = $(BUILD)/mutants
+MUTANT_PROOFS = release_start fail_bank
+
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs:
+	@failed=""; for name in $(MUTANT_PROOFS); do \
+	    $(MAKE) --no-print-directory $(MUTANT_DIR)/$$name/verdict || failed="$$failed $$name"; done; \
+	    if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+$(MUTANT_DIR)/%/verdict: tests/equiv/%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(EQUIV_DIR)/column/reference.v FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(COLUMN_RTL); do sed -f $< $$file > $(@D)/$$(basename $$file); done
+	@if cmp -s rtl/pzr_axi_regs.v $(@D)/pzr_axi_regs.v && cmp -s rtl/pzr_memory_test.v $(@D)/pzr_memory_test.v; then \
+	    echo "$*: the sed script changes nothing"; exit 1; fi
+	$(call prove_from_reset,$(@D))
+
+# the proof must reject a mutant of the first survivor's line that holds a START for good
+# The same line's mutant of the second survivor (fail_bank_never, BIST_FAIL's bank field never loaded) is no failing
+# case, because its first difference comes after a run's first 512 writes, deeper than the check's search goes.
+mutant-proofs-fails:
+	@if $(MAKE) --no-print-directory $(MUTANT_DIR)/release_never/verdict; then echo "release_never was proved"; exit 1; fi
+	@grep -qx 'not equivalent' $(MUTANT_DIR)/release_never/verdict || { cat $(MUTANT_DIR)/release_never/verdict; exit 1; }
+	@echo "the proof rejects a START held for good, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
