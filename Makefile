@@ -471,8 +471,8 @@ $(MUTANT_DIR)/%/verdict: tests/equiv/%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(EQUIV_D
 	$(call prove_from_reset,$(@D))
 
 # the proof must reject a mutant of the first survivor's line that holds a START for good
-# The same line's mutant of the second survivor (fail_bank_never, BIST_FAIL's bank field never loaded) is no failing
-# case, because its first difference comes after a run's first 512 writes, deeper than the check's search goes.
+# A mutant of the second survivor's line that never loads BIST_FAIL's bank field is no failing case, because its
+# first difference comes after a run's first 512 writes, deeper than the check's search reaches.
 mutant-proofs-fails:
 	@if $(MAKE) --no-print-directory $(MUTANT_DIR)/release_never/verdict; then echo "release_never was proved"; exit 1; fi
 	@grep -qx 'not equivalent' $(MUTANT_DIR)/release_never/verdict || { cat $(MUTANT_DIR)/release_never/verdict; exit 1; }
