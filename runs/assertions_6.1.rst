@@ -1,0 +1,149 @@
+Release 6.1, what the ports cannot show
+=======================================
+
+Two rules of the link spy (*Warkworth-PZR specification*, Link spy) were held in release 6.0 by the structure of the
+RTL and by the power figures alone. While frozen, port B reads no bank but the addressed one, and while not frozen
+the channels' selections and the column's OR of their words stay still. The testbench is locked and does not reach
+inside the design, so each rule is now an assertion in the test channel, which holds the B_MEN registers, the
+selection enables and the word that goes to the column. Release 6.0 also left two mutant survivors that were
+argued unreachable but not proved (run record *Release 6.0, the link spy*). This run tried to prove both equal to
+the RTL from reset.
+
+Assertions
+----------
+
+Both are concurrent assertions on ``core_clk`` in ``rtl/pzr_test_channel.v``, and each reports its message from its
+last line (85 and 164). Inside the channel, frozen is ``~bist_keep & ~busy``, which is SPY_CONTROL bit 0 as the X
+stage gives it. A B_MEN register loaded at edge ``x - 1`` is read by its bank at ``x`` and holds the bank that
+SPY_ADDRESS named after ``x - 2``, so the first assertion compares it with SPY_ADDRESS bits 14:12 one edge back.
+Frozen, as sampled at a bank edge, is high exactly from ``F0`` to ``U0 - 1``.
+
+=====================  ==========  ================================================================================
+Rule                   Line        Checked at every rising edge of ``core_clk``
+=====================  ==========  ================================================================================
+B_MEN while frozen     83          no B_MEN of the channel is high but that of the bank named one edge earlier
+Still selection        163         while not frozen, the four selection enables are low and the word to the column
+                                   is all ones (the inverted zero)
+=====================  ==========  ================================================================================
+
+The column's 2-to-1 selection is the NAND row at the read data registers, and its enables are the channels' own,
+so the second assertion covers both of its inputs. The AXI registers' flag of a SPY_DATA read is no part of the rule,
+because a core reset during a read leaves it high for an edge while frozen reads 0 (*Warkworth-PZR
+specification*, Requests and resets).
+
+The assertions have no reset term. From the bench's zero start in Verilator, frozen reads 1 before the first core
+edge with every B_MEN low, so the first rule holds and the second is not tried. In the four-state simulator
+everything is unknown until the reset acts and neither assertion is tried.
+
+Runs on the RTL
+---------------
+
+================================================  ==========================================================
+Run                                               Result
+================================================  ==========================================================
+``tb/run.sh``, 12 runs in Verilator               12 passed
+sign-off command, lock to mutants                 PASS for all five; bench 16 of 16, coverage 638 of 638 lines
+                                                  and 233 of 234 branches, mutants 28 of 30 and 20 of 20
+``make bench-sim``, 12 runs, four-state           12 passed, 4 s
+``make reset-sim``                                PASS in both reset orders
+================================================  ==========================================================
+
+The design check accepts the assertions (14 of 14 items), and the mutant draw is release 6.0's, with the same two
+survivors of the default seed. Coverage on release 6.0's RTL (8f00f5a) gives 640 of 640 lines and 237 of 238
+branches. With the assertions the command no longer counts the two parity selections of the channel
+(``even_wrong`` and ``odd_wrong``) as branches, for a reason that was not found. The one branch left is the same in
+both, the ``else`` of ``bist_busy`` in ``pzr_memory_test.v``.
+
+Failing cases
+-------------
+
+``make assertions-fails`` copies the RTL, changes one line of ``pzr_test_channel.v`` with a sed script of
+``tests/assertions``, and runs one case in the four-state simulator and in the testbench runner. It passes only if
+both runs fail with the assertion's message. It takes 20 s and runs in ``make check`` and ``make signoff``.
+
+=================  ===================================================  =========  ==================================
+Case               Change                                               Case run   Result
+=================  ===================================================  =========  ==================================
+second_bank        B_MEN of banks 0 and 4 ORed with the stage's         spy_read   both fail on line 85; the
+                   freeze register at the bank pins                                testbench's own checks pass
+loose_selection    the selection enabled by the spy read flag alone,    spy_reset  both fail on line 164; the
+                   without the stage register that is high only while              testbench also sees the word in a
+                   frozen                                                          SLVERR answer
+=================  ===================================================  =========  ==================================
+
+The first case is one that no port shows: the testbench ends with ``BENCH PASS``, and the run fails on the
+assertion alone. The first failures in the testbench runner::
+
+    [4669000] %Error: pzr_test_channel.v:85: Assertion failed in pzr_tb.dut.u_test_y: B_MEN of a bank other than the addressed one is high while frozen, channel 1
+    [6574000] %Error: pzr_test_channel.v:164: Assertion failed in pzr_tb.dut.u_test_x: spy selection moved while not frozen, channel 0
+
+Run on all 12 runs, the first change fails the six runs with a freeze and passes the other six, each with no error
+of the testbench's own.
+
+Synthesized netlist
+-------------------
+
+``make synth`` on this RTL and on a clone of 8f00f5a gave byte-equal netlists, so no proof was needed.
+
+==========================  ===============================  ===============================
+Figure                      Release 6.0 (8f00f5a)            With the assertions
+==========================  ===============================  ===============================
+SHA-256 of ``pzr.v``        ade0508a...10863c96              ade0508a...10863c96
+cells                       21,271                           21,271
+registers                   2,906                            2,906
+area, um2                   1,522,993                        1,522,993
+==========================  ===============================  ===============================
+
+Survivors
+---------
+
+Each survivor is a sed script in ``tests/equiv``, and both still pass all 12 bench runs in the four-state simulator:
+
+* ``release_start``: ``~release_start`` stuck at 0 where ``start_next`` is formed in ``pzr_axi_regs.v``, so a START
+  is held for one AXI cycle whatever the core answers.
+* ``fail_bank``: ``bist_busy`` stuck at 1 in the logic of ``bist_fail_bank`` in ``pzr_memory_test.v``, so BIST_FAIL's
+  bank field loads at a first fail whether or not a run is busy.
+
+The first proof of ``release_start`` took the whole block with both clocks listed and found a difference at
+``s_axi_awready`` in frame 20. In it ``core_clk`` and ``axi_clk`` tick together in every frame, so the core answers a
+START one AXI cycle late, which the chip's 2:1 clocks cannot do. Every later proof therefore makes ``axi_clk`` from
+``core_clk`` by a clock gate that opens at every second edge. ``make mutant-proofs`` proves each mutant on the test
+column (``tests/equiv/pzr_test_column.v``), which holds the AXI registers, the memory test unit and both channel
+stages with every other input free. A proof there covers the whole block, because the rest of the design is the
+same in both and its inputs to the column are a subset of the free ones. The proofs of the whole block used a
+wrapper that made ``axi_clk`` in the same way. It was not kept, since the column's proofs end the same way in a
+third to a half of the time.
+
+=================  =====================================  ===========================================
+Mutant             Design proved                          Result
+=================  =====================================  ===========================================
+release_start      block, both clocks ticking together    not equivalent, frame 20 (no 2:1 clocks)
+release_start      block, ``axi_clk`` from ``core_clk``   undecided after 477 s of search
+release_start      the same, unreset registers coupled    undecided after 829 s of search
+release_start      test column                            undecided after 271 s of search
+fail_bank          test column                            undecided after 268 s of search
+release_never      test column                            not equivalent, ``s_axi_wready`` in frame 49
+=================  =====================================  ===========================================
+
+Both survivors end undecided. The check found no relation between the registers of the two designs that it could
+prove, and no difference within the depth of its search. The first mutant is equal only under the fact that
+a held START meets the core's answer at the next ``axi_clk`` edge, which ties ``start_held`` to the clock phase and to
+``bist_start_seen`` and ``bist_start_ack``. The second needs the fact that no channel fail bit is set while no run is
+busy, which ties the fail bits to ``bist_keep``, ``bist_compare`` and the lag of the check position. Both facts tie
+several registers of one design together rather than pairing registers of the two, and the check found neither.
+
+``make mutant-proofs-fails`` shows the proof rejecting ``release_never``, the same line with ``~release_start``
+stuck at 1, which holds a START for good. The same line's mutant of ``fail_bank`` that never loads the field
+stayed undecided after 224 s, because its first difference comes after the 512 writes that open a run.
+
+What failed or went unchecked
+-----------------------------
+
+* Both survivors remain argued and not proved. Both proofs are misses, and neither mutant can be killed by a case if
+  the argument holds. ``make mutant-proofs`` fails on them and is therefore in neither ``make check`` nor
+  ``make signoff``.
+* The proof of ``release_start`` with registers that no reset sets chosen after the reset, which narrows the claim,
+  was also undecided, after 270 s.
+* The assertions act on the RTL only. Synthesis drops them, so the netlist runs of the sign-off command check
+  neither rule.
+* From a random start before the first reset, which no run on the RTL uses, either assertion could fire.
