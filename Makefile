@@ -424,7 +424,7 @@ bench-sim:
 	[ -s $(BENCH_SIM_DIR)/runs.txt ] && [ $$failed -eq 0 ]
 
 # each assertion of the test channel must stop a short run on a copy of the rtl that breaks its rule, in the
-# four-state simulator and in the testbench runner; the sed scripts of tests/assertions make the copies
+# four-state simulator and in the testbench runner; the sed scripts tests/cases/bad_*.sed make the copies
 # The first copy holds B_MEN of banks 0 and 4 high while frozen, which no port shows. In the second a spy read alone
 # enables the selection, and a core reset during a spy read then leaves it enabled while not frozen.
 ASSERTION_FAILS = $(BUILD)/assertion_fails
@@ -433,7 +433,7 @@ define assertion_fails
 	@rm -rf $(ASSERTION_FAILS)/$(1)
 	@mkdir -p $(ASSERTION_FAILS)/$(1)/rtl
 	cp $(RTL_SOURCES) $(ASSERTION_FAILS)/$(1)/rtl/
-	sed -f tests/assertions/$(1).sed rtl/pzr_test_channel.v > $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v
+	sed -f tests/cases/bad_$(1).sed rtl/pzr_test_channel.v > $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v
 	@! cmp -s rtl/pzr_test_channel.v $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v || { echo "$(1): the edit changes nothing"; exit 1; }
 	@if $(BENCH_SIM) $(ASSERTION_FAILS)/$(1)/rtl/*.v tb/pzr_tb.sv +test=$(2) +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
 	        > $(ASSERTION_FAILS)/$(1)/sim.log 2>&1; then echo "$(1): the simulator passed the run"; exit 1; fi
@@ -450,8 +450,8 @@ assertions-fails:
 	$(call assertion_fails,loose_selection,spy_reset,spy selection moved while not frozen)
 	@echo "both assertions stop a run that breaks their rule, as they must"
 
-# the two survivors of release 6.0's mutant draw that were argued unreachable, each applied by a sed script of
-# tests/equiv to a copy of the rtl and proved by the equivalence check to change no output of the test column from
+# the two survivors of release 6.0's mutant draw that were argued unreachable, each applied by its sed script
+# tests/cases/mutant_*.sed to a copy of the rtl and proved by the equivalence check to change no output of the test column from
 # reset; an undecided proof is a miss
 MUTANT_DIR = $(BUILD)/mutants
 MUTANT_PROOFS = release_start fail_bank
@@ -462,7 +462,7 @@ mutant-proofs:
 	    $(MAKE) --no-print-directory $(MUTANT_DIR)/$$name/verdict || failed="$$failed $$name"; done; \
 	    if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
 
-$(MUTANT_DIR)/%/verdict: tests/equiv/%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(EQUIV_DIR)/column/reference.v FORCE
+$(MUTANT_DIR)/%/verdict: tests/cases/mutant_%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(EQUIV_DIR)/column/reference.v FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@for file in $(COLUMN_RTL); do sed -f $< $$file > $(@D)/$$(basename $$file); done

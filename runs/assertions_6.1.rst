@@ -57,9 +57,9 @@ both, the ``else`` of ``bist_busy`` in ``pzr_memory_test.v``.
 Failing cases
 -------------
 
-``make assertions-fails`` copies the RTL, changes one line of ``pzr_test_channel.v`` with a sed script of
-``tests/assertions``, and runs one case in the four-state simulator and in the testbench runner. It passes only if
-both runs fail with the assertion's message. It takes 20 s and runs in ``make check`` and ``make signoff``.
+``make assertions-fails`` copies the RTL, changes one line of ``pzr_test_channel.v`` with a sed script
+(``tests/cases/bad_*.sed``), and runs one case in the four-state simulator and in the testbench runner. It passes
+only if both runs fail with the assertion's message. It takes 20 s and runs in ``make check`` and ``make signoff``.
 
 =================  ===================================================  =========  ==================================
 Case               Change                                               Case run   Result
@@ -97,7 +97,8 @@ area, um2                   1,522,993                        1,522,993
 Survivors
 ---------
 
-Each survivor is a sed script in ``tests/equiv``, and both still pass all 12 bench runs in the four-state simulator:
+Each survivor is a sed script (``tests/cases/mutant_*.sed``), and both still pass all 12 bench runs in the
+four-state simulator:
 
 * ``release_start``: ``~release_start`` stuck at 0 where ``start_next`` is formed in ``pzr_axi_regs.v``, so a START
   is held for one AXI cycle whatever the core answers.
