@@ -509,6 +509,78 @@ bench-done-fails:
 	    || { tail -n 20 $(BENCH_FAILS)/no_done.log; exit 1; }
 	@echo "the testbench fails a fault case with no finished run, as it must"
 
+# the bench runs of design.json in the four-state simulator, which checks the rtl's assertions as Verilator does
+BENCH_SIM_DIR = $(BUILD)/bench_sim
+BENCH_PERIOD = 8.3167
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_SIM_DIR)
+	@python3 -c 'import json; [print(entry.split("=", 1)[1]) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	    > $(BENCH_SIM_DIR)/runs.txt
+	@failed=0; while read run; do \
+	    $(BENCH_SIM) $(RTL_SOURCES) tb/pzr_tb.sv +test=$$run +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
+	        > $(BENCH_SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_SIM_DIR)/$$run.log)" = "BENCH PASS" ]; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$run $$verdict"; done < $(BENCH_SIM_DIR)/runs.txt; \
+	[ -s $(BENCH_SIM_DIR)/runs.txt ] && [ $$failed -eq 0 ]
+
+# each assertion of the test channel must stop a short run on a copy of the rtl that breaks its rule, in the
+# four-state simulator and in the testbench runner; the sed scripts tests/cases/bad_*.sed make the copies
+# The first copy holds B_MEN of banks 0 and 4 high while frozen, which no port shows. In the second a spy read alone
+# enables the selection, and a core reset during a spy read then leaves it enabled while not frozen.
+ASSERTION_FAILS = $(BUILD)/assertion_fails
+
+define assertion_fails
+	@rm -rf $(ASSERTION_FAILS)/$(1)
+	@mkdir -p $(ASSERTION_FAILS)/$(1)/rtl
+	cp $(RTL_SOURCES) $(ASSERTION_FAILS)/$(1)/rtl/
+	sed -f tests/cases/bad_$(1).sed rtl/pzr_test_channel.v > $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v
+	@! cmp -s rtl/pzr_test_channel.v $(ASSERTION_FAILS)/$(1)/rtl/pzr_test_channel.v || { echo "$(1): the edit changes nothing"; exit 1; }
+	@if $(BENCH_SIM) $(ASSERTION_FAILS)/$(1)/rtl/*.v tb/pzr_tb.sv +test=$(2) +cases=tests/cases/ +period_ns=$(BENCH_PERIOD) \
+	        > $(ASSERTION_FAILS)/$(1)/sim.log 2>&1; then echo "$(1): the simulator passed the run"; exit 1; fi
+	@grep -m 1 '$(3)' $(ASSERTION_FAILS)/$(1)/sim.log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/sim.log; exit 1; }
+	cp -r tb $(ASSERTION_FAILS)/$(1)/
+	@if BUILD_DIR=$(abspath $(ASSERTION_FAILS)/$(1)/tb_build) CASES=$(abspath tests/cases)/ bash $(ASSERTION_FAILS)/$(1)/tb/run.sh $(2) \
+	        > $(ASSERTION_FAILS)/$(1)/runner.log 2>&1; then echo "$(1): the testbench runner passed the run"; exit 1; fi
+	@grep -h -m 1 '$(3)' $(ASSERTION_FAILS)/$(1)/tb_build/$(2).log || { tail -n 20 $(ASSERTION_FAILS)/$(1)/runner.log; exit 1; }
+endef
+
+.PHONY: assertions-fails
+assertions-fails:
+	$(call assertion_fails,second_bank,spy_read,B_MEN of a bank other than the addressed one is high while frozen)
+	$(call assertion_fails,loose_selection,spy_reset,spy selection moved while not frozen)
+	@echo "both assertions stop a run that breaks their rule, as they must"
+
+# the two survivors of release 6.0's mutant draw that were argued unreachable, each applied by its sed script
+# tests/cases/mutant_*.sed to a copy of the rtl and proved by the equivalence check to change no output of the test column from
+# reset; an undecided proof is a miss
+MUTANT_DIR = $(BUILD)/mutants
+MUTANT_PROOFS = release_start fail_bank
+
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs:
+	@failed=""; for name in $(MUTANT_PROOFS); do \
+	    $(MAKE) --no-print-directory $(MUTANT_DIR)/$$name/verdict || failed="$$failed $$name"; done; \
+	    if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+$(MUTANT_DIR)/%/verdict: tests/cases/mutant_%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(EQUIV_DIR)/column/reference.v FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(COLUMN_RTL); do sed -f $< $$file > $(@D)/$$(basename $$file); done
+	@if cmp -s rtl/pzr_axi_regs.v $(@D)/pzr_axi_regs.v && cmp -s rtl/pzr_memory_test.v $(@D)/pzr_memory_test.v; then \
+	    echo "$*: the sed script changes nothing"; exit 1; fi
+	$(call prove_from_reset,$(@D))
+
+# the proof must reject a mutant of the first survivor's line that holds a START for good
+# A mutant of the second survivor's line that never loads BIST_FAIL's bank field is no failing case, because its
+# first difference comes after a run's first 512 writes, deeper than the check's search reaches.
+mutant-proofs-fails:
+	@if $(MAKE) --no-print-directory $(MUTANT_DIR)/release_never/verdict; then echo "release_never was proved"; exit 1; fi
+	@grep -qx 'not equivalent' $(MUTANT_DIR)/release_never/verdict || { cat $(MUTANT_DIR)/release_never/verdict; exit 1; }
+	@echo "the proof rejects a START held for good, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
@@ -518,7 +590,7 @@ model-test:
 
 # the model's own tests and the project's case and bench checks, each with its failing cases
 FUNCTION_CHECKS = model-test release-1.0-cases release-1.0-cases-fails release-3.0-cases release-3.0-cases-fails \
-    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails
+    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails bench-sim assertions-fails
 
 check: $(FUNCTION_CHECKS)
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
