@@ -2,17 +2,17 @@
 # Every net of the two trees, from the clock pin to the leaf drivers' and clock gates' outputs, gets its layers and a
 # greatest length, which makes the router take it before the signals and move it last. The length is the net's
 # global route plus 5%, so that its detailed route follows the global route on which the tree was balanced, or
-# twice the half perimeter of its pins before the first global route. Trunk nets run on Metal4 and Metal5, where
-# release 6.0's global route left a third or more of the tracks in the channels and the column free. Leaf nets, those
-# that reach register or bank clock pins, stay on Metal2 and Metal3 beside their pins: at 20 ohm a cut, the climb to
-# Metal4 and back at every pin costs a short leaf more than its wire, and it would take Metal2 and Metal3 tracks all
-# the same. A leaf whose pins span more than 150 um (a few configuration copies behind one clock gate) runs on the
-# trunk layers, since it crosses the full channels.
+# twice the half perimeter of its pins before the first global route. A net whose pins span more than 150 um runs on
+# Metal4 and Metal5, where release 6.0's global route left a third or more of the tracks in the channels and the
+# column free. Shorter nets, the leaves and the short nets between the buffers alike, stay on Metal2 and Metal3
+# beside their pins: at 20 ohm a cut, the climb to Metal4 and back costs a short net more than its wire, and it would
+# take Metal2 and Metal3 tracks at every pin all the same. Short trunk nets held to the upper layers left four gcell
+# edges over their capacity in one of three placement draws and had the ECO stage change 18 leaves in it.
 source $::env(PNR_NET_HOOK)
 
-set clock_trunk_layers Metal4-Metal5
-set clock_leaf_layers Metal2-Metal3
-set clock_leaf_span 150.0
+set clock_upper_layers Metal4-Metal5
+set clock_lower_layers Metal2-Metal3
+set clock_upper_span 150.0
 
 # the nets of both trees, traced from the clock pins through buffers, inverters, delay cells and clock gates, each
 # marked leaf where it reaches register or bank clock pins
@@ -58,7 +58,7 @@ proc half_perimeter {net} {
 }
 
 proc route_clock_nets {} {
-    global build clock_trunk_layers clock_leaf_layers clock_leaf_span
+    global build clock_upper_layers clock_lower_layers clock_upper_span
     set block [ord::get_db_block]
     set nets [clock_tree_nets]
     set routed [lmap name [dict keys $nets] {expr {[llength [[$block findNet $name] getGuides]] ? $name : [continue]}}]
@@ -71,18 +71,18 @@ proc route_clock_nets {} {
         }
         close $channel
     }
-    set count {trunk 0 long 0 leaf 0}
+    set count {upper,trunk 0 upper,leaf 0 lower,trunk 0 lower,leaf 0}
     dict for {name kind} $nets {
         set span [half_perimeter [$block findNet $name]]
-        if {$kind eq "leaf" && $span > $clock_leaf_span} { set kind long }
         set length [expr {[dict exists $global_length $name] ? 1.05 * [dict get $global_length $name] : 2.0 * $span}]
         set length [format %.1f [expr {max($length, 10.0)}]]
-        hold_net_route $name [expr {$kind eq "leaf" ? $clock_leaf_layers : $clock_trunk_layers}] $length
-        dict incr count $kind
+        set level [expr {$span > $clock_upper_span ? "upper" : "lower"}]
+        hold_net_route $name [set clock_${level}_layers] $length
+        dict incr count $level,$kind
     }
-    puts [format "clock routing: %d trunk nets and %d long leaf nets on %s, %d leaf nets on %s, %d with global routes" \
-        [dict get $count trunk] [dict get $count long] $clock_trunk_layers [dict get $count leaf] $clock_leaf_layers \
-        [dict size $global_length]]
+    puts [format "clock routing: %d trunk and %d leaf nets on %s, %d trunk and %d leaf nets on %s, %d with global routes" \
+        [dict get $count upper,trunk] [dict get $count upper,leaf] $clock_upper_layers \
+        [dict get $count lower,trunk] [dict get $count lower,leaf] $clock_lower_layers [dict size $global_length]]
 }
 
 route_clock_nets
