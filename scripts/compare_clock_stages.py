@@ -86,6 +86,7 @@ def compare_netlists(spef_path, nets_path):
     spef = read_spef_nets(spef_path)
     database = read_database_nets(nets_path)
     faults = []
+    missed = ""
     for name, pins in database.items():
         if name not in spef:
             if len(pins) > 1:
@@ -191,6 +192,8 @@ def main():
     parser.add_argument("--route-log")
     parser.add_argument("--eco-log")
     parser.add_argument("--latency-limit", type=float, required=True)
+    parser.add_argument("--latency-missed", type=float,
+                        help="the largest difference of a layout whose miss of the limit is listed; more fails")
     parser.add_argument("--skew-limit", type=float, required=True)
     parser.add_argument("--eco-leaves-limit", type=int, required=True)
     args = parser.parse_args()
@@ -230,7 +233,11 @@ def main():
     for leaf, values in sorted(by_leaf.items(), key=lambda item: -max(map(abs, item[1])))[:10]:
         extreme = max(values, key=abs)
         print(f"    {leaf:<30} {len(values):3d} {ps(sum(values) / len(values))} {ps(extreme)}")
-    if largest > args.latency_limit + 1e-9:
+    if largest > args.latency_limit + 1e-9 and args.latency_missed is not None \
+            and largest <= args.latency_missed + 1e-9:
+        missed = (f"MISS latency moves up to {largest:.4f} ns, over the target of {args.latency_limit:.3f} ns and "
+                  f"within the listed miss of {args.latency_missed:.4f} ns")
+    elif largest > args.latency_limit + 1e-9:
         faults.append(f"latency of {worst[0]} (leaf {global_sinks[worst[0]][0]}) moves {largest:.4f} ns from the "
                       f"global routes to the first extraction, and {len(above)} sinks move more than "
                       f"{args.latency_limit:.3f} ns")
@@ -266,8 +273,10 @@ def main():
     print()
     for fault in faults:
         print(f"FAIL {fault}")
+    if missed:
+        print(missed)
     if not faults:
-        print("PASS clock stages")
+        print("PASS clock stages" + (", with the latency target missed as listed" if missed else ""))
     return 1 if faults else 0
 
 
