@@ -1060,6 +1060,15 @@ runs/release_6.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark $(SPY_PREFIXES) --mark-label "link spy"
 	cp $(PNR_DIR)/release_6.0.png $@
 
+# the release 6.1 layout with its spares and the cells of both clock trees
+CLOCK_PREFIXES = clkbuf_ clock_balance u_bank0_clock u_bank1_clock u_bank2_clock u_bank3_clock u_bank4_clock \
+    u_bank5_clock u_bank6_clock u_bank7_clock core_clk_root axi_clk_root
+
+runs/release_6.1.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/release_6.1.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark $(CLOCK_PREFIXES) --mark-label "clock trees"
+	cp $(PNR_DIR)/release_6.1.png $@
+
 # the link spy's cells by region in the routed layout: its registers and kit rows by name, and the gates that feed
 # only them; the count must stop on a layout without the kit rows
 SPY_CELLS = python3 scripts/spy_cells.py
