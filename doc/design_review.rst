@@ -658,3 +658,81 @@ placed and routed densities with the spy's wires at the column's west edge, and 
      - minor
      - The selections' enables are low while no freeze is in force.
      - power on the workload against release 5.0
+
+Review of release 6.1
+---------------------
+
+The reviewer read the plan of release 6.1 against the requirements, release 6.0's run records and flow scripts and
+the layout tool's help, and found five serious and three minor faults. Checked and found sound: the outline and
+die-area goal, the grade's period, the locked limits, ``make margin`` at both clocks, the layout tool's layers and
+lengths for single nets and its placement seed, ``make compare-views`` against release 6.0's hand-off, the renewal of
+the record, the equivalence tool's reset mode, the 0.919 ns of room in the pairing stage, and whether the skew stop
+and the ``scan_en`` report can be measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The plan put the clock trunk on Metal4 and Metal5 as the least resistive layers, but Metal2 to Metal5 have the
+       same sheet resistance, and the clock layer rule never reaches nets that end at register clock pins, so the leaf
+       nets could keep detouring.
+     - serious
+     - Every net of both trees gets its layers and a greatest length in every stage from the tree on. The layers are
+       chosen by the span of a net's pins and the free tracks of release 6.0's global route, with short nets and
+       leaves beside their pins. A buffer between each bank's two clock pins gives every bank a short leaf.
+     - ``make clock-stages`` and ``make track-use`` on run r61_final (run record *Release 6.1, a closure that
+       holds*); the latency difference misses its 30 ps (37.5 ps)
+   * - C2
+     - The ECO stage's guard could keep bringing a route-stage skew of 0.12 to 0.15 ns back and spend setup slack
+       unseen.
+     - serious
+     - The number of leaves that the ECO stage delays or trims is a target of none in the release layout, and the
+       report counts them from the databases.
+     - ``make clock-stages``: no leaf changed in r61_final, one in seed 2's draw
+   * - C3
+     - The 30 ps target compared no defined pair of layouts, since the route stage changes the tree between the
+       global routes and the final layout.
+     - serious
+     - The report compares 8_grt's global routes with the route stage's first extraction, which share netlist and
+       placement, and counts the route stage's changes and the ECO stage's apart.
+     - ``make clock-stages`` and ``make clock-stages-fails`` (four bad inputs)
+   * - C4
+     - A margin fix across the pairing-to-classifier boundary was to be proven by the flow's equivalence check, which
+       pairs registers by name.
+     - serious
+     - A sequential proof from reset against release 6.0's RTL is required for such a change. None was needed: the
+       margin's gap lay in the analysis, and the RTL changed only by assertions, with a byte-equal netlist.
+     - ``make margin`` and sign-off on r61_final agree within 7 ps; ``make synth`` against 8f00f5a's netlist
+   * - C5
+     - The assertions for ``B_MEN`` and the still selections had no place, since the testbench is locked and the RTL
+       frozen.
+     - serious
+     - One assertion for each rule in the test channel, the only other RTL edit, each with a failing case on a broken
+       RTL copy. The two survivors were tried by proofs from reset.
+     - ``make assertions-fails``, every bench run on the RTL in both simulators (run record *Release 6.1, what the
+       ports cannot show*); both survivors' proofs are undecided and stay misses
+   * - C6
+     - Sign-off times the slow corner at 1.12 times nominal capacitance and found at least +0.099 ns on the path where
+       ``make margin`` at 1.12 found -0.012 ns.
+     - minor
+     - The 0.354 ns on that path were taken apart: 0.270 ns from the cell library revision, 0.094 ns from the
+       extraction, -0.010 ns from the via resistance, none from constraints or latencies. The views and the margin read
+       what sign-off reads.
+     - ``make margin`` and runs r61_grade_record and r61_pzr_record
+   * - C7
+     - Release 6.0's skew before the ECO stage was never recorded, so there was no baseline.
+     - minor
+     - Release 6.0 was rebuilt from 8f00f5a and read by the same report.
+     - run rel60_rebuild; ``make clock-stages`` on it (0.152 ns slow at the route stage, 16 leaves changed by the
+       ECO stage)
+   * - C8
+     - The wire length bar was new but called unchanged, and setup at 120.24 MHz had no floor.
+     - minor
+     - Wire length at most 2% over release 6.0's 1.779e6 um, and at least 0.416 ns at 120.24 MHz.
+     - run r61_pzr_record: 1.758e6 um and +0.522 ns

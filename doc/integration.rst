@@ -7,12 +7,18 @@ on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit, and it is closed a
 (`Speed grade`_). Its function and ports are specified in *Warkworth-PZR specification* and *Warkworth-PZR
 interface*.
 
-Release 6.0 is the current hand-off, for the chip's next floorplan. It adds the link spy to release 5.0: three
-registers at 0x34 to 0x3C that freeze the eight banks and read any of their words over AXI4-Lite (`Link spy`_). While
-no freeze is in force it is release 5.0 cycle for cycle, and it keeps release 5.0's outline, pins, grid, spare
-clusters, clocks, constraints and limits. The one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product, and
-as ``pzr-grade`` at 132.26 MHz. The changes are given under `Changes from release 5.0`_, and what the top must run
-again under `Reruns at the top`_.
+Release 6.1 is the current hand-off, for the chip's next floorplan. It is release 6.0 laid out anew, with clock nets
+routed first on layers of their own and a core tree that keeps on its detailed routes the balance it was built with,
+and with timing views made as sign-off times the block. Function, ports, registers, outline, pins, grid, spare
+clusters, clocks, constraints and limits are release 6.0's, and the synthesized netlist is release 6.0's byte for
+byte. The one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product, and as ``pzr-grade`` at 132.26 MHz. The
+changes are given under `Changes from release 6.0`_, and what the top must run again under `Reruns at the top`_.
+
+Release 6.0 (commit 8f00f5a, tag ``v6.0``) added the link spy to release 5.0: three registers at 0x34 to 0x3C that
+freeze the eight banks and read any of their words over AXI4-Lite (`Link spy`_). While no freeze is in force it is
+release 5.0 cycle for cycle, and it keeps release 5.0's outline, pins, grid, spare clusters, clocks, constraints and
+limits (`Changes from release 5.0`_). It rebuilds from its commit in a clone of its own (run rel60_rebuild: SIGNOFF
+PASS for both configurations and a ``10_final.def`` equal to its release run's).
 
 Release 5.0 (commit b6d3870, tag ``v5.0``) is the RTL, function, clocks, constraints and pin list of release 4.0 in an
 outline of 1,729.44 x 1,158.78 um (release 4.0: 1,716.48 x 1,144.08 um), with a designed ``scan_en`` tree. Every pin
@@ -34,8 +40,10 @@ mask set. Each of these three rebuilds its hand-off from its commit with ``make 
 are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make handoff``, d5e25b3 with ``make handoff-1.1`` and
 b224103 with ``make handoff-1.2``.
 
-Every figure of release 6.0 in these notes comes from its final layout (run r60_final) and the views that ``make
-handoff`` builds from it, or from its sign-off runs r60_pzr_record and r60_grade_record. Figures of release 5.0 come
+Every figure of release 6.1 in these notes comes from its final layout (run r61_final) and the views that ``make
+handoff`` builds from it, or from its sign-off runs r61_pzr_record and r61_grade_record. Figures of release 6.0 come
+from its records (runs r60_final, r60_pzr_record and r60_grade_record) and, where views are compared, from the
+hand-off of its rebuild (run rel60_rebuild, commit 8f00f5a). Figures of release 5.0 come
 from its records (runs r50_final, r50_pzr_record and r50_grade_record) and, where views are compared, from the
 hand-off of its release run (run release_5.0, commit b6d3870). Figures of release 4.0 come from its records and from
 the hand-off of run rel40_rebuild. The run record *Release 6.0, the link spy* gives the layouts that led to release
@@ -122,11 +130,10 @@ Power of a run
 
 A run draws less than traffic, since the invalid crossings stop the pipeline's gated registers and each bank makes one
 access an edge where the function makes two. ``make memory-test-power`` gives, as flow estimates from the routed
-netlist of run r50_final, the hand-off's slow SPEF and the typical Liberty over 2,048 core cycles: 60.0 mW inside a
-run against 104.0 mW of random traffic at 120.24 MHz, and 66.0 mW against 115.0 mW at 132.26 MHz (release 4.0: 59.7
-against 104.0 mW, and 65.6 against 114.0 mW). While no run is going the unit and its channels are clock gated, and
-the workload draws 96.2 mW at 120.24 MHz and 105.9 mW at 132.26 MHz in sign-off, 0.1 and 0.2 mW more than release
-4.0. A supply sized for the workload covers a run.
+netlist of run r61_final, the hand-off's slow SPEF and the typical Liberty over 2,048 core cycles: 61.0 mW inside a
+run against 105.0 mW of random traffic at 120.24 MHz, and 67.1 mW against 115.0 mW at 132.26 MHz (release 6.0: 60.5
+and 66.6 mW inside a run). While no run is going the unit and its channels are clock gated, and the workload draws
+96.9 mW at 120.24 MHz and 106.6 mW at 132.26 MHz in sign-off. A supply sized for the workload covers a run.
 
 Resets and START
 ~~~~~~~~~~~~~~~~
@@ -228,7 +235,7 @@ count, every other field, the latency of 14 cycles and the interval of 3 cycles 
 Views
 -----
 
-``make handoff`` builds the layout of release 6.0 (``make gds``), writes the views below into ``build/handoff``
+``make handoff`` builds the layout of release 6.1 (``make gds``), writes the views below into ``build/handoff``
 (``HANDOFF_DIR``) and then reads each one back (see `Checks`_). Every view is written from the routed database
 ``10_final.odb`` in ``build/pnr``, from its DEF and netlist, or from its merged GDS. ``make signoff`` builds these
 views as well. Only the files in the table make up the hand-off.
@@ -254,7 +261,7 @@ File                       Contents                                            W
                            Liberty and the SRAM's -55 C view                   (``flow/handoff.tcl``)
 ``pzr_slow.spef``          parasitics of the routed wires, for the slow view   with ``pzr_slow.lib``
 ``pzr_fast.spef``          parasitics of the routed wires, for the fast view   with ``pzr_fast.lib``
-``specification.rst``      *Warkworth-PZR specification* of release 6.0        ``make handoff``, copied from
+``specification.rst``      *Warkworth-PZR specification* of release 6.1        ``make handoff``, copied from
                                                                                ``doc/specification.rst``
 ``stage_table.rst``        worst setup slack per pipeline stage at the slow    copied from ``runs/stage_table.rst``
                            corner, at 120.24 MHz
@@ -293,46 +300,49 @@ the slow corner's figures. The views are built from constraints that differ from
 * ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode.
 * The clocks run at the product's periods, which no arc depends on.
 
-Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The figures
-below are read from the views of release 6.0 at the first point of each table (an ideal clock edge and the least
-load), in ns.
+Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The cells
+are timed with the platform's copy of the kit's cell library (revision 0.1.3), which the sign-off command reads, and
+the parasitics count 20 ohm for each via cut, as sign-off extracts them. The figures below are read from the views
+of release 6.1 at the first point of each table (an ideal clock edge and the least load), in ns.
 
 ==========================================  ==============  ==============
 Figure                                      Slow            Fast
 ==========================================  ==============  ==============
-``core_clk`` insertion, least to most       1.001 to 1.511  0.442 to 0.683
-``axi_clk`` insertion, least to most        0.401 to 0.547  0.176 to 0.247
-``trig_word``, clock-to-Q                   1.790 to 2.014  0.765 to 0.863
-``trig_valid``, clock-to-Q                  2.067 to 2.156  0.872 to 0.917
-``s_axi_*`` outputs, clock-to-Q             0.998 to 1.233  0.415 to 0.526
-``scan_out``, clock-to-Q                    0.999 to 1.839  0.415 to 0.794
-Link inputs and ``link_start``, setup       0.694           0.247
-Link inputs and ``link_start``, hold        0.633           0.286
-``s_axi_*`` inputs, setup                   3.399           1.373
-``s_axi_*`` inputs, hold                    0.065           0.033
-``core_rst_n``, setup and hold              -0.570, 0.851   -0.265, 0.384
-``axi_rst_n``, setup and hold               0.735, 0.224    0.282, 0.095
-``scan_in``, setup and hold                 0.081, 0.841    0.024, 0.384
-``scan_en``, setup and hold                 0.880, 0.362    0.387, 0.146
-``core_clk`` minimum period                 7.216           2.976
-``axi_clk`` minimum period                  6.041           2.450
+``core_clk`` insertion, least to most       1.019 to 1.497  0.460 to 0.721
+``axi_clk`` insertion, least to most        0.463 to 0.596  0.208 to 0.266
+``trig_word``, clock-to-Q                   1.754 to 1.973  0.788 to 0.871
+``trig_valid``, clock-to-Q                  2.075 to 2.117  0.896 to 0.915
+``s_axi_*`` outputs, clock-to-Q             1.012 to 1.220  0.440 to 0.521
+``scan_out``, clock-to-Q                    1.169 to 1.923  0.499 to 0.835
+Link inputs and ``link_start``, setup       0.744           0.256
+Link inputs and ``link_start``, hold        0.673           0.336
+``s_axi_*`` inputs, setup                   2.966           1.196
+``s_axi_*`` inputs, hold                    0.061           0.043
+``core_rst_n``, setup and hold              -0.489, 0.734   -0.254, 0.353
+``axi_rst_n``, setup and hold               0.692, 0.212    0.257, 0.099
+``scan_in``, setup and hold                 -0.091, 0.810   -0.050, 0.376
+``scan_en``, setup and hold                 1.125, 0.173    0.528, 0.045
+``core_clk`` minimum period                 7.201           2.802
+``axi_clk`` minimum period                  6.149           2.563
 ==========================================  ==============  ==============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin. The minimum period of
-``core_clk`` leaves 0.09 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. That of ``axi_clk`` is set by the
+``core_clk`` leaves 0.11 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. That of ``axi_clk`` is set by the
 spy's read flag, which enables the channels' selections and whose path through them ends at the read data registers.
-The arcs of ``scan_en`` to each clock are given under `Scan enable tree`_, and the changes against release 5.0 under
-`Changes from release 5.0`_.
+The arcs of ``scan_en`` to each clock are given under `Scan enable tree`_, and the changes against release 6.0 under
+`Changes from release 6.0`_.
 
 Parasitics
 ~~~~~~~~~~
 
 Both SPEF files are extracted with the platform's rules for the kit, which hold one nominal model, so the two files
-carry the same resistance and capacitance. The sign-off command extracts with the same rules but scales the
-capacitance to 1.12 times nominal at the slow corner and 0.88 times at the fast one. Views written from the
-handed-over SPEF with every ground and coupling capacitance scaled by these factors differ from the handed-over
-views, at the first point of each table, within the ranges below in ps. These ranges were measured on the views of
-release 3.0 and were not measured again for releases 4.0 to 6.0.
+carry the same resistance and capacitance. Each via cut counts the technology LEF's resistance (20 ohm on Via1 to
+Via4), as in the sign-off command's extraction, and not the tenth of it that the platform's wire file sets, which
+release 6.0's files carried. The sign-off command scales the capacitance, ground and coupling alike, to 1.12 times
+nominal at the slow corner and 0.88 times at the fast one. Views written from the handed-over SPEF with every ground
+and coupling capacitance scaled by these factors differ from the handed-over views, at the first point of each
+table, within the ranges below in ps. These ranges were measured on the views of release 3.0 and were not measured
+again for releases 4.0 to 6.1.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
@@ -345,15 +355,24 @@ clock insertion            +5 to +73       -28 to -2
 
 A top that times against the sign-off command's corners should keep that much margin at the block's ports. On release
 3.0 the largest rise in clock-to-Q was that of ``trig_valid``, and the largest in setup that of ``s_axi_araddr[7]``.
-The block's own paths move as well. Timed from the hand-off netlist of release 6.0 alone (``make margin``) at the slow
-corner, the worst setup slack of ``core_clk`` at the grade is 0.096 ns with the handed-over SPEF, on the read data of
-bank 7 into link capture (``u_bank7.u_sram/B_DOUT[24]`` to ``u_link_capture.s1_data[248]``), and -0.012 ns with its
-capacitance scaled by 1.12, on the pairing's path into the classifier (``u_pairing.s12_x_strip[7]`` to
-``u_classifier.s13_x_spacing[3]``). A top that scales the block's wires by that much at the grade must therefore
-expect that path to miss by 12 ps; release 5.0 kept 0.104 ns there. At 120.24 MHz the worst is ``scan_in[6]`` into
-the memory test unit's ``bist_position[10]``, with 0.512 and 0.487 ns, and ``axi_clk`` keeps 0.918 and 0.631 ns at
-the grade on the spy's read path. The sign-off command's own timing of this layout at the slow corner finds 0.099 ns
-at the grade on the bank 7 read path (run r60_grade_record) and 0.528 ns at 120.24 MHz (run r60_pzr_record).
+
+The block's own paths move as well. ``make margin`` times the hand-off netlist alone at the slow corner, with the
+library that the sign-off command reads, with the handed-over SPEF and with its capacitance scaled by 1.12. On
+release 6.1 (run r61_final) the worst setup slack of ``core_clk`` at the grade is +0.110 ns as handed over and
++0.116 ns scaled, both on the read data of bank 4 into link capture (``u_bank4.u_sram/B_DOUT[17]`` to
+``u_link_capture.s1_data[145]``). The sign-off command's own timing of the layout finds +0.123 ns on the same path
+(run r61_grade_record), 7 ps more. The pairing's paths into the classifier keep +0.318 ns at 1.12. At 120.24 MHz the
+worst is a scan path of the memory test unit to ``scan_out[1]``, +0.522 ns as handed over and +0.516 ns scaled,
+against +0.522 ns at sign-off (run r61_pzr_record), and ``axi_clk`` keeps +0.874 and +0.445 ns at the grade on the
+spy's read path.
+
+The SPEF files are extracted by the layout tool, whose nets carry about 2% more capacitance than the sign-off
+command's extraction with the same rules, so timing from them is slightly pessimistic on long paths (94 ps on a
+6 ns path of the pairing). The layout itself is built against the kit's later cell library (revision 0.1.4), which is
+about 3% slower than the revision that sign-off and the views take. At that revision the grade keeps +0.081 ns at
+1.12 on the pairing's path into the classifier (``make margin``). In release 6.0 the margin analysis took the later
+revision and the tenth of the via resistance, and found -0.012 ns on that path, where sign-off found +0.342 ns (run
+record *Release 6.1, a closure that holds*).
 
 Physical interface
 ------------------
@@ -446,13 +465,13 @@ Clocks and resets
 
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
-with both edges at the same time at its pins. The domain crossings of release 6.0 leave room for ``axi_clk`` to reach
-its pin up to 0.18 ns before ``core_clk`` or up to 0.56 ns after it. Both limits are the worst hold slack of the paths
+with both edges at the same time at its pins. The domain crossings of release 6.1 leave room for ``axi_clk`` to reach
+its pin up to 0.18 ns before ``core_clk`` or up to 0.60 ns after it. Both limits are the worst hold slack of the paths
 from one domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``,
 so the hold uncertainty below is already counted. The first is set by SPY_ADDRESS into the X stage's address
-register (``u_axi_regs.spy_address_low[1]`` to ``u_test_x.bist_address[1]``) and the second by the memory test's
+register (``u_axi_regs.spy_address_low[5]`` to ``u_test_x.bist_address[5]``) and the second by the memory test's
 BIST_FAIL into the read data (``u_memory_test.bist_fail_address[6]`` to ``u_axi_regs.s_axi_rdata[6]``). The window
-was 0.19 ns before to 0.42 ns after in release 5.0, 0.22 ns before to 0.52 ns after in release 4.0 and 0.24 ns before
+was 0.18 ns before to 0.56 ns after in release 6.0, 0.19 ns before to 0.42 ns after in release 5.0, 0.22 ns before to 0.52 ns after in release 4.0 and 0.24 ns before
 to 0.55 ns after in release 3.0. ``make clock-window`` times both on the hand-off
 views, and on the views of run rel40_rebuild it gives release 4.0's figures and paths again. Hold does not depend on
 the period, so the window is the same at the grade. The top must keep the two pins within it.
@@ -473,7 +492,7 @@ tester's 6.7 ns budget, as ``pzr_shift.sdc`` states, at either grade. Chains 0 t
 or 401 flip-flops each, and chain 7 is on ``axi_clk`` and holds 165. The 2,968 flip-flops of the chains include the
 62 spare flip-flops, the 114 flip-flops that the memory test adds and the 23 that the link spy adds, which scan covers
 like every other. Every chain is stitched anew by placement, so the tester's patterns must be generated anew for
-release 6.0.
+release 6.1.
 
 Scan enable tree
 ----------------
@@ -484,7 +503,7 @@ channel, the Y channel, the logic column and the registers on ``axi_clk``), and 
 most eight loads down to leaves over groups of neighbouring flip-flops. The clock gates, which are clocked near the
 roots of their trees, get leaves of their own straight under their region buffer. The tree has 442 buffers (12
 ``sg13g2_buf_16``, 72 ``sg13g2_buf_8`` and 358 ``sg13g2_buf_4``), and the route stage's hold repair put one
-``sg13g2_buf_1`` on the pin's net ahead of the root. ``make scan-enable-report`` counts the cells that each sink's path
+``sg13g2_dlygate4sd1_1`` on the pin's net ahead of the root (release 6.0: an ``sg13g2_buf_1``). ``make scan-enable-report`` counts the cells that each sink's path
 passes:
 
 ===============================================  =====  ==================
@@ -500,19 +519,22 @@ small inverters), 2 to 31 deep behind a hold delay cell at the pin. The rules of
 bounds are given in *Warkworth-PZR specification*, Scan enable tree.
 
 The views give ``scan_en`` a setup and a hold arc to each clock. The table gives their first table points, in ns, with
-the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on run r60_final,
-with release 5.0's arcs (run r50_final) and release 4.0's (run rel40_rebuild). The report's arcs equal those of the
-views.
+the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on run r61_final,
+with the arcs of releases 6.0 (run r60_final), 5.0 (run r50_final) and 4.0 (run rel40_rebuild). The report times the
+cells with the kit's later library, which the layout is built against, so its arcs of release 6.1 lie up to 34 ps
+from those of the views (`Changes from release 6.0`_); in release 6.0 the two were equal.
 
 =============================  ==============  ==============  ==============  ==============
 Figure                         ``core_clk``,   ``core_clk``,   ``axi_clk``,    ``axi_clk``,
                                slow            fast            slow            fast
 =============================  ==============  ==============  ==============  ==============
 sinks                          2,844           2,844           182             182
-delay from the pin, late       0.886 to 1.433  0.421 to 0.702  0.676 to 0.938  0.296 to 0.407
-delay from the pin, early      0.779 to 1.200  0.366 to 0.586  0.605 to 0.771  0.258 to 0.332
-setup arc                      0.761           0.387           0.880           0.367
-hold arc                       0.362           0.146           -0.194          -0.073
+delay from the pin, late       1.064 to 1.631  0.531 to 0.838  0.870 to 1.108  0.406 to 0.513
+delay from the pin, early      0.935 to 1.402  0.463 to 0.711  0.755 to 0.947  0.348 to 0.433
+setup arc                      1.141           0.540           1.014           0.445
+hold arc                       0.207           0.067           -0.279          -0.131
+setup arc, release 6.0         0.761           0.387           0.880           0.367
+hold arc, release 6.0          0.362           0.146           -0.194          -0.073
 setup arc, release 5.0         0.621           0.287           0.493           0.200
 hold arc, release 5.0          0.541           0.226           0.149           0.069
 setup arc, release 4.0         9.386           4.053           7.414           3.193
@@ -520,9 +542,10 @@ hold arc, release 4.0          0.505           0.242           -0.302          -
 =============================  ==============  ==============  ==============  ==============
 
 The Liberty view of each corner holds the arcs of both clocks, so a top that times ``scan_en`` from either clock finds
-its own arc. The input capacitance of ``scan_en`` is that of the hold buffer at the pin, 5.4 fF at the slow corner and
-5.8 fF at the fast one (release 5.0: 20.1 and 22.9 fF, the root buffer's). The hold arc to ``axi_clk`` is negative:
-the enable may change up to 0.19 ns before the clock edge at the slow corner. In sign-off shift mode meets setup and
+its own arc. The input capacitance of ``scan_en`` is that of the hold delay cell at the pin, 8.8 fF at the slow
+corner and 9.0 fF at the fast one (release 6.0: 5.4 and 5.8 fF, a buffer's; release 5.0: 20.1 and 22.9 fF, the root
+buffer's). The hold arc to ``axi_clk`` is negative: the enable may change up to 0.28 ns before the clock edge at the
+slow corner. In sign-off shift mode meets setup and
 hold on every path of ``scan_en``. No timing of the chip's own scan enable
 into the block was run.
 
@@ -549,8 +572,8 @@ Ports                                                     Clock         Product,
 
 The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In each SDC every port
 delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in the
-``pzr.v`` of release 6.0: ``u_classifier.s14_trig_word[18]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_axi_regs.write_data_q[2]$_DFF_P_/CLK`` for ``axi_clk``.
+``pzr.v`` of release 6.1: ``u_link_capture.in_link_q[135]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_axi_regs.write_data_q[14]$_DFF_P_/CLK`` for ``axi_clk``.
 
 The ports of the resets and the scan chains leave only a few tens of picoseconds of setup at the grade, so their nets
 are padded for their own hold margin of 0.05 ns at both corners, against the 0.1 ns of every other net
@@ -569,12 +592,11 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the pads
-to these pins, within what remains of the chip's limit. On the layout of release 6.0 the sign-off command measured
-1.04 mV (0.087%) on ``VDD`` and 0.90 mV (0.075%) on ``VSS`` at 120.24 MHz (run r60_pzr_record), and 1.14 mV (0.095%)
-and 0.99 mV (0.083%) at the grade (run r60_grade_record), against 0.885 and 0.839 mV, and 0.974 and 0.923 mV, in
-release 5.0. The worst nodes lie in the Y channel between straps: ``rebuffer1921`` at (380.6, 328.4) um on ``VDD``
-and a flip-flop of the peak finder near (300.4, 332.9) um on ``VSS``. The block draws 96.5 mW at the typical corner on
-the workload run at 120.24 MHz, 75.7 mW of it in the banks, and 106.2 mW at 132.26 MHz, 83.3 mW of it in the banks.
+to these pins, within what remains of the chip's limit. On the layout of release 6.1 the sign-off command measured
+1.02 mV on ``VDD`` and 1.08 mV (0.090%) on ``VSS`` at 120.24 MHz (run r61_pzr_record), and 1.12 mV and 1.19 mV
+(0.099%) at the grade (run r61_grade_record), against 1.04 and 0.90 mV, and 1.14 and 0.99 mV, in release 6.0. The
+block draws 96.9 mW at the typical corner on the workload run at 120.24 MHz, 75.7 mW of it in the banks, and
+106.6 mW at 132.26 MHz, 83.3 mW of it in the banks (release 6.0: 96.5 and 106.2 mW).
 A memory test run draws less (`Memory test`_).
 
 Spare cells
@@ -619,20 +641,135 @@ use               ``used`` or ``unused``, or ``-`` for a tie cell
 pins              for a spare in use, the net on each pin in use, as ``pin=net``
 ================  ===============================================================================================
 
-In release 6.0 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
+In release 6.1 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
 tree: 81 on ``core_clk`` and 12 on ``axi_clk`` in the four clusters beside the AXI registers. Every spare flip-flop
 is a scan flip-flop in a chain of its own clock, with its scan enable on ``scan_en``, so the scan flush covers it. The
 reset pin of every spare flip-flop is tied inactive. Every other input of a spare is tied to a constant by the tie
 cells of its cluster. The outputs of the spares are left open, except the spare flip-flops' outputs on the scan path,
 so 744 spare outputs (24 a cluster) drive no load and have no parasitics in the SPEF, as in release 4.0 (888 in
-release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 6.0 was not
+release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 6.1 was not
 run.
 
 A later fix takes the cells it needs from the nearest clusters and wires them on the metal and via layers. The
 specification gives their places and the use of each cell under Spare cells.
 
+Changes from release 6.0
+------------------------
+
+Release 6.1 is placed and routed anew at the speed grade from release 6.0's synthesized netlist, which synthesis
+gives again byte for byte: the RTL gains only two assertions, which synthesis leaves out. These parts of the hand-off
+are release 6.0's:
+
+* The function, the register map, the latency of 14 cycles and the interval of 3 cycles, the clocks and modes, the
+  port budgets at both clocks, the uncertainties and every limit.
+* The outline, every pin with its name, direction, layer, shape and place, the supply straps and the obstructions of
+  the abstract.
+* The bank stack, halos, spine, keep-out and layers, and the make-up of the 31 spare clusters.
+
+Every other part changes: every cell, wire and via and so every mask layer of the GDS but the banks', the clock trees
+(a buffer beside each bank's clock pins, clock nets on their own layers), the ``scan_en`` tree's cells, every timing
+arc, the input capacitance of the clock, link and ``scan_en`` pins, the antenna figures of the abstract, the reference
+registers of the SDC files, the lengths and stitching of the scan chains and the places of the spare clusters'
+cells. The views are now timed with the cell library revision that the sign-off command reads, and the SPEF files
+count 20 ohm a via cut (`Parasitics`_), so part of every arc's change comes from the views and not from the layout.
+
+Timing views and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views VIEW_REFERENCE=<hand-off of release 6.0>`` was run once in full, with the hand-off of the
+rebuild of release 6.0 (run rel60_rebuild) as the reference ("reference"), in ns or fF, with the change in ps or fF::
+
+    Liberty arc, first table point, ns        corner  reference        release          change, ps
+    core_clk insertion, least                 slow    1.001            1.019            +18
+    core_clk insertion, least                 fast    0.442            0.460            +18
+    core_clk insertion, most                  slow    1.511            1.497            -13
+    core_clk insertion, most                  fast    0.683            0.721            +37
+    axi_clk insertion, least                  slow    0.401            0.463            +62
+    axi_clk insertion, least                  fast    0.176            0.208            +31
+    axi_clk insertion, most                   slow    0.547            0.596            +49
+    axi_clk insertion, most                   fast    0.247            0.266            +19
+    core_clk minimum period                   slow    7.216            7.201            -16
+    core_clk minimum period                   fast    2.976            2.802            -174
+    axi_clk minimum period                    slow    6.041            6.149            +107
+    axi_clk minimum period                    fast    2.450            2.563            +114
+    trig_word, clock-to-Q                     slow    1.790 to 2.014   1.754 to 1.973   -35, -41
+    trig_word, clock-to-Q                     fast    0.765 to 0.863   0.788 to 0.871   +23, +8
+    trig_valid, clock-to-Q                    slow    2.067 to 2.156   2.075 to 2.117   +8, -38
+    trig_valid, clock-to-Q                    fast    0.872 to 0.917   0.896 to 0.915   +24, -2
+    s_axi_* outputs, clock-to-Q               slow    0.998 to 1.233   1.012 to 1.220   +13, -12
+    s_axi_* outputs, clock-to-Q               fast    0.415 to 0.526   0.440 to 0.521   +24, -5
+    scan_out, clock-to-Q                      slow    0.999 to 1.839   1.169 to 1.923   +170, +85
+    scan_out, clock-to-Q                      fast    0.415 to 0.794   0.499 to 0.835   +84, +42
+    link inputs and link_start, setup         slow    0.694            0.744            +50
+    link inputs and link_start, setup         fast    0.247            0.256            +9
+    link inputs and link_start, hold          slow    0.633            0.673            +40
+    link inputs and link_start, hold          fast    0.286            0.336            +50
+    s_axi_* inputs, setup                     slow    3.399            2.966            -433
+    s_axi_* inputs, setup                     fast    1.373            1.196            -177
+    s_axi_* inputs, hold                      slow    0.065            0.061            -5
+    s_axi_* inputs, hold                      fast    0.033            0.043            +11
+    core_rst_n, setup                         slow    -0.570           -0.489           +82
+    core_rst_n, setup                         fast    -0.265           -0.254           +11
+    core_rst_n, hold                          slow    0.851            0.734            -118
+    core_rst_n, hold                          fast    0.384            0.353            -31
+    axi_rst_n, setup                          slow    0.735            0.692            -42
+    axi_rst_n, setup                          fast    0.282            0.257            -25
+    axi_rst_n, hold                           slow    0.224            0.212            -12
+    axi_rst_n, hold                           fast    0.095            0.099            +4
+    scan_in, setup                            slow    0.081            -0.091           -172
+    scan_in, setup                            fast    0.024            -0.050           -74
+    scan_in, hold                             slow    0.841            0.810            -31
+    scan_in, hold                             fast    0.384            0.376            -7
+    scan_en, setup                            slow    0.880            1.125            +244
+    scan_en, setup                            fast    0.387            0.528            +141
+    scan_en, hold                             slow    0.362            0.173            -188
+    scan_en, hold                             fast    0.146            0.045            -102
+
+    input capacitance, largest, fF            corner  reference        release          change, fF
+    core_clk                                  slow    90.9             66.4             -24.5
+    core_clk                                  fast    93.7             68.8             -24.9
+    axi_clk                                   slow    76.0             52.9             -23.1
+    axi_clk                                   fast    82.1             56.5             -25.6
+    scan_en                                   slow    5.4              8.8              +3.4
+    scan_en                                   fast    5.8              9.0              +3.2
+    link inputs and link_start                slow    15.2             20.5             +5.3
+    link inputs and link_start                fast    15.5             20.7             +5.2
+    s_axi_* inputs                            slow    8.6              6.0              -2.6
+    s_axi_* inputs                            fast    8.9              6.3              -2.6
+    core_rst_n, axi_rst_n                     slow    4.6              5.4              +0.8
+    core_rst_n, axi_rst_n                     fast    5.0              5.7              +0.7
+    scan_in                                   slow    5.6              5.0              -0.6
+    scan_in                                   fast    5.9              5.2              -0.7
+
+    pins without arcs                         slow    22               22               same pins
+    pins without arcs                         fast    22               22               same pins
+
+    abstract outline          1729.44 x 1158.78  1729.44 x 1158.78
+    abstract pins             427  427, 0 in one abstract only
+    pins with other shapes    0
+    obstructions              same
+    pins with other antenna figures  392 of 427
+
+    largest antenna figure    reference                                 release
+    ANTENNAGATEAREA               3.2162 axi_clk Metal5                     2.1762 axi_clk Metal5
+    ANTENNADIFFAREA               0.7086 s_axi_arready Metal3               0.7086 s_axi_arready Metal3
+    ANTENNAPARTIALMETALAREA      65.8380 core_clk Metal5                   59.9529 core_clk Metal4
+    ANTENNAPARTIALCUTAREA         0.0361 axi_clk Via2                       0.0361 axi_clk Via2
+    ANTENNAMAXAREACAR           140.2198 link5_data[18] Metal3            170.3187 link3_data[12] Metal5
+    ANTENNAMAXSIDEAREACAR       626.3782 link5_data[18] Metal3            765.0458 link3_data[12] Metal5
+    ANTENNAMAXCUTCAR              0.9918 link0_data[11] Via4                1.3223 link3_data[12] TopVia1
+
+The outline, pins, shapes and obstructions are release 6.0's; the antenna figures differ at 392 of the 427 pins. The
+``core_clk`` insertion keeps its range within 37 ps. ``axi_clk`` is up to 62 ps later, and the window of `Clocks and
+resets`_ stays 0.18 ns before ``core_clk`` and widens to 0.60 ns after it. The input capacitance of both clock pins
+falls by about 24 fF. The ``scan_en`` setup arcs grow and its hold arcs shrink (1.125 and 0.173 ns at the slow corner
+to ``core_clk``), within 1.5 ns. The ``scan_in`` setup arcs are now below zero, so ``scan_in`` may change up to 91 ps
+after the clock edge at the pin.
+
 Changes from release 5.0
 ------------------------
+
+This section is kept as the record of release 6.0's hand-off. Its figures are those of releases 5.0 and 6.0.
 
 Release 6.0 is synthesized, placed and routed anew at the speed grade from the RTL of release 5.0 with the link spy
 added, in release 5.0's outline. These parts of the hand-off are those of release 5.0:
@@ -929,20 +1066,24 @@ Reruns at the top
 -----------------
 
 The pin check proves the pin list, the order along each edge and each pin's span, and ``make compare-views`` that the
-outline, pin shapes and obstructions are those of release 5.0. A top planned for release 5.0 keeps its floorplan, pin
-routes and power grid connection, and must run the following again with the views of release 6.0:
+outline, pin shapes and obstructions are those of release 6.0. A top planned for release 6.0 keeps its floorplan, pin
+routes, power grid connection and software, and must run the following again with the views of release 6.1:
 
 * Its clock balance against the new insertion delay of both clocks and the new load of their pins, keeping
-  ``axi_clk`` within the window of `Clocks and resets`_, now 0.18 ns before to 0.56 ns after ``core_clk``.
+  ``axi_clk`` within the window of `Clocks and resets`_, now 0.18 ns before to 0.60 ns after ``core_clk``.
 * Its flat timing with the new views, with ``pzr.v``, the SPEF of each corner and the SDC of each mode at the grade it
-  runs, at both corners. Every arc moves, and the SDC files name other reference registers.
+  runs, at both corners. Every arc moves, and the SDC files name other reference registers. A top that timed
+  release 6.0's views with the kit's later cell library should time these with the library that the sign-off command
+  reads, as they were made.
 * Its scan enable timing into the block, against the arcs of `Scan enable tree`_, and its scan patterns for the
-  chains as stitched in release 6.0.
-* Its static IR drop with the power of release 6.0 (96.5 mW at 120.24 MHz, 106.2 mW at the grade), within the block's
+  chains as stitched in release 6.1.
+* Its static IR drop with the power of release 6.1 (96.9 mW at 120.24 MHz, 106.6 mW at the grade), within the block's
   share stated under `Static IR drop`_.
 * Its antenna check with the abstract's new figures.
 * DRC and LVS of the chip with ``pzr.gds``, in which every layer of the block but the banks' changes.
-* Its software, if it reads 0x34 to 0x3C as unmapped addresses: they now answer as the link spy's registers.
+
+A top planned for release 5.0 must also run what the move to release 6.0 asked (`Changes from release 5.0`_): its
+software, if it reads 0x34 to 0x3C as unmapped addresses, since they answer as the link spy's registers.
 
 A top planned for release 4.0 must also run everything that the move to release 5.0's outline asks
 (`Changes of release 5.0 from release 4.0`_): its floorplan for the new outline and pin places, and its power grid
@@ -991,8 +1132,8 @@ when they differ in their outline or pin shapes, unless ``VIEW_NEW_OUTLINE=1`` i
 of its own. ``make compare-views-fails`` shows it rejecting a folder without ``pzr_fast.lib`` and a slow view whose
 ``core_rst_n`` arcs have lost their rise tables.
 
-On the views of release 6.0 the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD`` and 25 ``VSS``
-straps, 98 outputs with a clock-to-output arc at each corner (0.998 to 2.156 ns at the slow corner, 0.415 to 0.917 ns
+On the views of release 6.1 the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD`` and 25 ``VSS``
+straps, 98 outputs with a clock-to-output arc at each corner (1.012 to 2.117 ns at the slow corner, 0.440 to 0.915 ns
 at the fast one), all 427 pins labelled in the GDS, and 32 layers clear of the keep-out. The pin check found all 427
 pins as in the list of release 4.0, the 425 edge pins in order and within their spans, and rejected the moved and the
 swapped pin. ``make handoff-fails`` rejected every damaged copy of the GDS and ``make compare-views-fails`` both of
@@ -1002,24 +1143,24 @@ these worst slacks, in ns:
 ==============  ========  ===================  ===================  ===================  ===================
 Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==============  ========  ===================  ===================  ===================  ===================
-``func``        slow      0.512                1.674                0.204                0.187
-``func``        fast      1.013                5.304                0.053                0.053
-``grade_func``  slow      0.096                0.918                0.204                0.187
-``grade_func``  fast      0.866                4.548                0.053                0.053
-``shift``       slow      30.979               29.031               0.204                0.187
-``shift``       fast      32.085               31.403               0.053                0.053
+``func``        slow      0.522                1.630                0.268                0.240
+``func``        fast      1.034                5.185                0.094                0.075
+``grade_func``  slow      0.110                0.874                0.268                0.240
+``grade_func``  fast      0.887                4.429                0.094                0.075
+``shift``       slow      30.641               29.451               0.268                0.240
+``shift``       fast      31.932               31.575               0.094                0.075
 ==============  ========  ===================  ===================  ===================  ===================
 
 The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. The views are
 not compared with flat timing of a top. The GDS read-back compares the layout with the abstract only, and
 ``spares.txt`` is not read back. DRC, LVS and the antenna check of the layout are left to the sign-off command, which
-passed them in runs r60_pzr_record and r60_grade_record.
+passed them in runs r61_pzr_record and r61_grade_record.
 
 Changes of release 4.0 from release 3.0
 ---------------------------------------
 
 This section is kept as the record of release 4.0's hand-off. Its figures are those of releases 3.0 and 4.0 and do
-not describe release 6.0.
+not describe release 6.1.
 
 Release 4.0 is synthesized, placed and routed anew from its RTL at the speed grade. These parts of the hand-off are
 those of release 3.0:

@@ -13,11 +13,15 @@ The ports and registers are specified in *Warkworth-PZR interface*. This documen
 the clocks and resets, the floorplan and the budgets. All arithmetic is unsigned integer and the reference model
 (``model/pzr_model.py``) implements it bit for bit and cycle for cycle.
 
-This document specifies release 6.0, which adds the link spy to release 5.0 (`Link spy`_). While no freeze is in
+This document specifies release 6.1, which is release 6.0 laid out anew with a clock tree whose routes keep the
+balance it was built with (`Clock trees`_) and with views timed as sign-off times the block; its function, ports,
+registers, outline, pins, grid, spare clusters, clocks, constraints and limits are those of release 6.0, and it
+replaces release 6.0 as the block for the chip's next floorplan. Release 6.0 adds the link spy to release 5.0 (`Link
+spy`_) and rebuilds from commit 8f00f5a. While no freeze is in
 force it is release 5.0 cycle for cycle and pin for pin, in release 5.0's outline, pins, grid, spare clusters, clocks,
 constraints and limits. Release 5.0 is the RTL, function, clocks, constraints and pin list of release 4.0 in an
 outline sized for the memory test (`Release 5.0`_), with a designed scan enable tree (`Scan enable tree`_); it
-rebuilds from commit b6d3870. Release 6.0 replaces it as the block for the chip's next floorplan. Release 4.0 adds the memory test to release 3.0 and is laid out anew at its speed grade (`Speed grade`_); while no run of the
+rebuilds from commit b6d3870. Release 4.0 adds the memory test to release 3.0 and is laid out anew at its speed grade (`Speed grade`_); while no run of the
 test is going, its function is that of release 3.0, which has the function of release 2.1 (`Release 2.1`_) in its
 RTL. Release 4.0 keeps the outline and pins of release 3.0 and stays the block for the chip's current floorplan.
 Figures of size, timing and layout are those of release 2.0 unless another
@@ -342,25 +346,61 @@ aside. The group's skew must stay within 0.15 ns at both corners on the extracte
 each insertion taken midway between early and late arrival, which removes the derates. The finish stage stops when
 the skew passes this limit at either corner.
 
+Each bank's ``A_CLK`` and ``B_CLK`` pins hang on one ``sg13g2_buf_8`` placed between them before the tree is built,
+so that every bank has a short leaf of its own. Left to itself, the tree builder put the pins of three banks on one
+leaf whose net ran 570 um along the bank column and reached the far bank 30 ps after the near one (release 6.0). The
+tree builder counts these buffers' delay when it balances.
+
 The tree builder balances for skew alone, without regard to the data paths, on wire estimates that follow the
 platform's extraction rules. The platform's layer values put the resistance of a clock wire on Metal4 and Metal5 at
 about three times the extracted figure (2.49 ohm/um and 0.145 fF/um, against 0.6 to 0.8 ohm/um and 0.12 to
-0.13 fF/um extracted), so a tree balanced on those values is skewed once extracted. The placement estimates still
-leave some leaves 50 to 100 ps early or late once their wires are routed, so the global-route stage balances the core
-tree again on its global routes, which extraction follows to within a few picoseconds. A leaf whose registers lie
-more than 40 ps from the centre at the slow corner gets a larger driver when late, and a buffer ahead of its driver
-when early, in up to five rounds. The centre is the group's median, or 60 ps below its latest leaf where that lies
-further out, since the branches behind the clock gates are three or four levels deeper than the rest and end up to
-0.14 ns late with the largest drivers. Each size is tried and the one that brings the leaf nearest the centre is kept,
-and a late leaf at the largest size may take a larger buffer above it, kept only if the leaf gains. No leaf driver is
-made smaller, because a smaller driver gave 170 clock pins more than sign-off's 150 ps slew limit at the typical
-corner. This is done before detailed routing, and the routing stage balances once more on the extracted wires of its
-first route, which leave some leaves up to 40 ps earlier; the new buffers' nets are routed with the repairs. The
-detailed routes of some leaf nets still come out up to 80 ps longer than their global routes, so the ECO stage looks
-at the leaves once more on extracted wires. A late leaf more than 60 ps after the median that hangs behind one of the
-global-route stage's balancing buffers gets that buffer resized towards the median, and a leaf more than 120 ps
-before the latest gets a buffer ahead of its driver, sized to bring it 60 ps before the latest, unless its registers
-launch a path that the delay would take below 50 ps of setup slack. Only the touched nets are routed again.
+0.13 fF/um extracted), so a tree balanced on those values is skewed once extracted. Every estimate and extraction of
+the flow counts 20 ohm for each via cut on Via1 to Via4, the technology LEF's figure that sign-off extracts with
+(the platform's wire file sets a tenth of it). Release 6.0's layout, extracted with that figure, has a core tree of
+0.123 ns at the slow corner and 0.139 ns at the fast one, where the flow had measured 0.114 and 0.088 ns.
+
+The placement estimates still leave some leaves 50 to 100 ps early or late once their wires are routed, so the
+global-route stage balances the core tree again on its global routes. A leaf whose registers lie more than 30 ps
+from the centre at the slow corner gets a larger driver when late, and a buffer ahead of its driver when early, in up
+to five rounds, and up to three more after the stage's repairs. The centre is the group's median, or 60 ps below its
+latest leaf where that lies further out, since the branches behind the clock gates are three or four levels deeper
+than the rest and end up late with the largest drivers. Each size is tried and the one that brings the leaf nearest
+the centre is kept, and a late leaf at the largest size may take a larger buffer above it, kept only if the leaf
+gains. No leaf driver is made smaller, because a smaller driver gave 170 clock pins more than sign-off's 150 ps slew
+limit at the typical corner.
+
+The detailed routes must then keep the balance that the global routes gave. Every net of both trees, from the clock
+pin to the leaf drivers' and the clock gates' outputs, is given its layers and a greatest length (the net's global
+route plus 5%, or twice the half perimeter of its pins before the first global route), in every stage from the tree
+on. The router takes such nets before the signals and moves them last. Metal2 to Metal5 have the same sheet
+resistance, so the layers are chosen by their free tracks. On release 6.0's global route (run r60_final,
+``make track-use``) the signals took these shares of each layer's tracks:
+
+=========  ==========  ==========  ============
+Layer      X channel   Y channel   logic column
+=========  ==========  ==========  ============
+Metal2     68%         64%         71%
+Metal3     97%         96%         70%
+Metal4     43%         39%         60%
+Metal5     66%         65%         20%
+=========  ==========  ==========  ============
+
+A net whose pins span more than 150 um (the trunk from the root to the branches, and a few leaves of
+configuration copies behind one clock gate) therefore runs on Metal4 and Metal5. Shorter nets, the leaves and the
+short nets between buffers alike, stay on Metal2 and Metal3 beside their pins: at 20 ohm a cut, the climb to Metal4
+and back costs a short net more than its wire, and it would take Metal2 and Metal3 tracks at every pin all the same.
+With every trunk net on the upper layers, one of three placement draws kept four gcell edges over their capacity and
+had the ECO stage change 18 leaves. The clock report compares each balanced
+sink's latency on the global routes with that on the route stage's first extraction, which share the netlist and the
+placement (``make clock-stages``). The route stage adds no balancing buffer, because a buffer added on routed wires
+has bare nets until it is routed, and buffers sized on bare nets ended up to 90 ps late.
+
+The ECO stage looks at the leaves once more on extracted wires, as a guard for later changes on the metal layers.
+A late leaf more than 60 ps after the median that hangs behind one of the global-route stage's balancing buffers
+gets that buffer resized towards the median, and a leaf more than 120 ps before the latest gets a buffer ahead of its
+driver, sized to bring it 60 ps before the latest, unless its registers launch a path that the delay would take
+below 50 ps of setup slack. Only the touched nets are routed again. In the release layout the guard must change no
+leaf, so that the skew stop holds without setup slack being spent on it.
 
 A read register must be clocked no earlier than its bank (see `Memories`_). Each takes its lead from one delay cell
 ahead of its clock pin, an ``sg13g2_dlygate4sd1_1`` that is replaced in place by the ``sd2`` or ``sd3`` cell where
@@ -372,18 +412,21 @@ again on the extracted wires of the first detailed route, and the final timing r
 ``make clock-report`` gives insertion and skew by group at both corners and sets them beside those of release 1.0,
 where 96 read registers sat behind stacks of two to four buffers. On the final layouts:
 
-=================================================  ============  ============  ============  ============  ============
-Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0   Release 5.0   Release 6.0
-=================================================  ============  ============  ============  ============  ============
-registers and bank clock pins in the group         2,370         2,452         2,454         2,554         2,563
-skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns      0.122 ns      0.114 ns
-skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns      0.107 ns      0.088 ns
-=================================================  ============  ============  ============  ============  ============
+=================================================  ============  ============  ============  ============  ============  ============
+Core tree, extracted wires                         Release 1.0   Release 2.0   Release 3.0   Release 5.0   Release 6.0   Release 6.1
+=================================================  ============  ============  ============  ============  ============  ============
+registers and bank clock pins in the group         2,370         2,452         2,454         2,554         2,563         2,563
+skew of the group, slow corner                     0.197 ns      0.090 ns      0.124 ns      0.122 ns      0.114 ns      0.097 ns
+skew of the group, fast corner                     0.068 ns      0.074 ns      0.081 ns      0.107 ns      0.088 ns      0.104 ns
+=================================================  ============  ============  ============  ============  ============  ============
+
+Releases 1.0 to 6.0 were extracted with 2 ohm a via cut, release 6.1 with 20 ohm (run r61_final). With 20 ohm a cut
+release 6.0's layout gives 0.123 and 0.139 ns.
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
 
-``scan_en`` drives 3,026 pins in release 6.0: the scan enables of 2,968 flip-flops of both clocks, the spares'
+``scan_en`` drives 3,026 pins in release 6.1: the scan enables of 2,968 flip-flops of both clocks, the spares'
 included, and the test enables of 58 clock gates, 27 of the function and 31 of the spares. The repair stage builds its tree from the
 placement before any repair, after taking out the buffers and inverter pairs that timing-driven placement put on the
 net. A root buffer (``sg13g2_buf_16``) stands by the south pin and drives one buffer for each region: the X channel,
@@ -407,8 +450,8 @@ AXI registers  182    17           3, 21                                        
 =============  =====  ===========  ============================================  ==================
 
 A flip-flop of a channel or the column thus sees five buffers of the tree from the pin, one of the AXI registers
-four, and a clock gate three (counts of release 6.0's final layout, run r60_final). There the route stage's hold
-repair put one ``sg13g2_buf_1`` on the pin's net ahead of the root, so each sees one cell more.
+four, and a clock gate three (counts of release 6.1's final layout, run r61_final). There the route stage's hold
+repair put one delay cell on the pin's net ahead of the root, so each sees one cell more.
 
 Sign-off bounds the tree's delay below by shift-mode hold, which counts the input delay from the core tree's mean
 arrival: each sink needs its clock's arrival less that mean, plus its hold time and the 0.05 ns hold uncertainty, at
@@ -422,15 +465,18 @@ slow corner, at both clocks, which leaves the chip room to time its own scan ena
 ``make scan-enable-report`` gives the tree's levels, delays and arcs on any layout stage.
 
 ==============================  ==============================  ==============================
-Final layout                    ``core_clk``, 6.0 (5.0)         ``axi_clk``, 6.0 (5.0)
+Final layout                    ``core_clk``, 6.1 (6.0)         ``axi_clk``, 6.1 (6.0)
 ==============================  ==============================  ==============================
-delay from the pin, slow        0.78 to 1.43 (0.67 to 1.18) ns  0.61 to 0.94 (0.47 to 0.68) ns
-delay from the pin, fast        0.37 to 0.70 (0.33 to 0.58) ns  0.26 to 0.41 (0.20 to 0.30) ns
-setup arc, slow                 0.761 (0.621) ns                0.880 (0.493) ns
-hold arc, slow                  0.362 (0.541) ns                -0.194 (0.149) ns
+delay from the pin, slow        0.94 to 1.63 (0.78 to 1.43) ns  0.76 to 1.11 (0.61 to 0.94) ns
+delay from the pin, fast        0.46 to 0.84 (0.37 to 0.70) ns  0.35 to 0.51 (0.26 to 0.41) ns
+setup arc, slow                 1.141 (0.761) ns                1.014 (0.880) ns
+hold arc, slow                  0.207 (0.362) ns                -0.279 (-0.194) ns
 ==============================  ==============================  ==============================
 
-Release 6.0's figures are those of run r60_final and release 5.0's of run r50_final.
+Release 6.1's figures are those of run r61_final, with the kit's later cell library that the layout is built against,
+and release 6.0's of run r60_final. The tree's cells are those of release 6.0, and the route stage's hold repair put a
+delay cell (``sg13g2_dlygate4sd1_1``) on the pin's net ahead of the root, where release 6.0 had an ``sg13g2_buf_1``.
+With that cell and 20 ohm a via cut, the delay from the pin rose by about 0.2 ns.
 
 In release 4.0 the placement's repair built ``scan_en`` into a deep tree of small buffers behind a hold delay cell at
 the pin, with a setup arc of 9.39 ns at the slow corner in its views (3.0: 0.41 ns).

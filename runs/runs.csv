@@ -115,3 +115,21 @@ r60_grade_record,signoff,0.099,0.000,0.078,0,0,2004040,signoff run signoff/pzr_g
 r60_power,power,,,,,,,make memory-test-power on r60_final (flow estimate): traffic 104.0 and 115.0 mW and inside a memory test run 60.5 and 66.6 mW at 120.24 and 132.26 MHz
 release_6.0,signoff,0.528,0.000,0.078,0,0,2004040,make signoff from a fresh clone of commit 8f00f5a (tagged v6.0) with an empty home folder in 1836 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; margin timed; power of a memory test run estimated; spy cells counted; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.099 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die
 rel50_rebuild,signoff,0.518,0.000,0.105,0,0,2004040,make signoff in a fresh clone of commit b6d3870 (v5.0) outside the project tree with an empty home folder in 1691 s: SIGNOFF PASS pzr and pzr-grade with record 20 of 20 each; 10_final.def equal to that of run release_5.0. Area is the die
+rel60_rebuild,signoff,0.528,0.000,0.078,0,0,2004040,make signoff in a fresh clone of commit 8f00f5a (v6.0) outside the project tree with an empty home folder in 2177 s: SIGNOFF PASS pzr and pzr-grade; 10_final.def equal to that of run release_6.0; its hand-off is the reference of make compare-views. Area is the die
+r61_baseline,route,0.080,0.000,0.046,0,0,2004040,make clock-stages on rel60_rebuild with release 6.0's 2 ohm a via cut: largest latency difference 23 ps from global routes to the first extraction; core tree 0.152 and 0.100 ns at the end of the route stage; the route stage added 191 balancing buffers and the ECO stage changed 16 leaves; with 20 ohm a cut its final tree is 0.123 and 0.139 ns
+r61_vias,route,0.133,0.000,0.058,0,0,2004040,clock nets held to their layers with a greatest length and vias at 20 ohm a cut in estimates and extraction: 37 ps of difference; the route stage's new balancing buffers ended 50 to 87 ps late and the ECO stage made 21 changes (c1 with 20 ohm in extraction only: 52 ps)
+r61_no_rebalance,route,0.145,0.000,0.051,0,0,2004040,no balancing buffer added on routed wires: ECO stage changes no leaf; core tree 0.146 and 0.115 ns; 39 ps of difference
+r61_resize,route,0.094,0.000,0.051,0,0,2004040,route-stage balance by size alone on the first extraction: legalization moved cells and the ECO stage delayed up to 158 leaves; dropped
+r61_after_repairs,route,0.148,0.000,0.049,0,0,2004040,last balance of the global-route stage after its repairs: 31 ps of difference; core tree 0.144 and 0.104 ns; one leaf changed by the ECO stage
+r61_diameter,route,-0.059,-0.176,0.050,1,0,2004040,tree builder clusters of at most 120 and 250 um: insertion up by 0.2 and 0.9 ns and 46 to 59 ps of difference; dropped (worst of the three runs given)
+r61_bank_copies,route,0.061,0.000,0.055,0,0,2004040,copies of the bank leaves' drivers beside each bank: insertion up by 0.4 ns and the ECO stage changed 59 leaves; dropped
+r61_reach,route,0.120,0.000,0.057,2,0,2004040,late reach of the balance at 40 ps: 2 edges over and 0.179 ns at the route stage; dropped
+r61_spacing,route,0.110,0.000,0.051,1,0,2004040,double spacing on Metal4 and Metal5 for the trunk nets: 40 to 48 ps of difference and two leaves changed by the ECO stage (worst overflow of the two runs given); dropped
+r61_tree_repair,route,0.148,0.000,0.050,0,0,2004040,the layout tool's repair of the routed tree in the route stage measured 0.446 ns with gates and read registers and changed nothing; dropped
+r61_bank_buffers,route,0.131,0.000,0.064,0,0,2004040,a buffer between each bank's two clock pins: core tree 0.104 and 0.106 ns at the route stage; no leaf changed by the ECO stage; 34 ps of difference; seed 3 kept 4 gcell edges over and its ECO stage changed 18 leaves
+r61_final,route,0.085,0.000,0.060,0,0,2004040,clock nets' layers by the span of their pins (over 150 um on Metal4 and Metal5): no gcell edge over its adjusted capacity; core tree 0.097 and 0.104 ns at the route stage and after the finish stage; no leaf changed by the ECO stage; 37.5 ps of difference (target 30 ps missed); 1.758e6 um of wire
+r61_seed2,route,0.073,0.000,0.054,0,0,2004040,final flow with PNR_SEED 2: core tree 0.122 and 0.099 ns at the route stage and 0.114 and 0.099 ns after the ECO stage, which delayed one leaf; 38.5 ps of difference; +0.332 ns at 120.24 MHz (flow)
+r61_seed3,route,0.062,0.000,0.057,0,0,2004040,final flow with PNR_SEED 3: core tree 0.117 and 0.101 ns at the route stage, no leaf changed by the ECO stage; 59.9 ps of difference on one leaf of the Y channel's memory test registers; +0.209 ns at 120.24 MHz (flow)
+r61_pzr_record,signoff,0.522,0.000,0.079,0,0,2004040,signoff run signoff/pzr.toml --record on r61_final beside r61_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.522 ns at 120.24 MHz; 96.9 mW; IR 0.090%; wire 1.758e6 um; figures written to runs/signoff.csv. Area is the die
+r61_grade_record,signoff,0.123,0.000,0.079,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r61_final beside r61_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.123 ns at 132.26 MHz (bank 4 read into s1_data[145]); make margin +0.116 ns at 1.12 on the same path; 106.6 mW; IR 0.099%; figures written to runs/signoff.csv. Area is the die
+r61_power,power,,,,,,,make memory-test-power on r61_final (flow estimate): traffic 105.0 and 115.0 mW and inside a memory test run 61.0 and 67.1 mW at 120.24 and 132.26 MHz
