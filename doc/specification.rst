@@ -390,9 +390,12 @@ configuration copies behind one clock gate) therefore runs on Metal4 and Metal5.
 short nets between buffers alike, stay on Metal2 and Metal3 beside their pins: at 20 ohm a cut, the climb to Metal4
 and back costs a short net more than its wire, and it would take Metal2 and Metal3 tracks at every pin all the same.
 With every trunk net on the upper layers, one of three placement draws kept four gcell edges over their capacity and
-had the ECO stage change 18 leaves. The clock report compares each balanced
-sink's latency on the global routes with that on the route stage's first extraction, which share the netlist and the
-placement (``make clock-stages``). The route stage adds no balancing buffer, because a buffer added on routed wires
+had the ECO stage change 18 leaves.
+
+The clock report compares each balanced sink's latency on the global routes with that on the route stage's first
+extraction, which share the netlist and the placement (``make clock-stages``). The two must lie within 30 ps, a target
+that release 6.1 misses with 37.5 ps on whole leaves (run record *Release 6.1, a closure that holds*). The route
+stage adds no balancing buffer, because a buffer added on routed wires
 has bare nets until it is routed, and buffers sized on bare nets ended up to 90 ps late.
 
 The ECO stage looks at the leaves once more on extracted wires, as a guard for later changes on the metal layers.
@@ -407,7 +410,8 @@ ahead of its clock pin, an ``sg13g2_dlygate4sd1_1`` that is replaced in place by
 its registers are still early. Delay cells are never stacked. The tree stage places them for a lead of 0.1 ns and
 restores 0.05 ns after its repairs, and stops if a read register leads its bank. The routing stage restores 0.05 ns
 again on the extracted wires of the first detailed route, and the final timing report gives each bank's least lead
-(0.057 ns or more on the final layout of release 2.0, 0.050 ns or more on that of release 3.0).
+(0.057 ns or more on the final layout of release 2.0, 0.050 ns or more on that of release 3.0, and 0.080 ns or more on
+that of release 6.1).
 
 ``make clock-report`` gives insertion and skew by group at both corners and sets them beside those of release 1.0,
 where 96 read registers sat behind stacks of two to four buffers. On the final layouts:
