@@ -581,6 +581,44 @@ mutant-proofs-fails:
 	@grep -qx 'not equivalent' $(MUTANT_DIR)/release_never/verdict || { cat $(MUTANT_DIR)/release_never/verdict; exit 1; }
 	@echo "the proof rejects a START held for good, as it must"
 
+# A second proof of the same survivors with the open formal tools, since the equivalence check ended undecided on both.
+# Each is a miter of the test column and its mutant copy (tests/equiv/pzr_column_miter.*), proved from reset by
+# property-directed reachability; only PASS proves a survivor, and only FAIL with a trace passes the failing case.
+SURVIVOR_DIR = $(BUILD)/survivors
+SURVIVOR_WALL ?= 900
+SURVIVOR_FILES = $(wildcard tests/equiv/pzr_column_miter.*)
+
+.PHONY: survivor-proofs survivor-proofs-fails
+survivor-proofs:
+	@failed=""; for name in $(MUTANT_PROOFS); do \
+	    $(MAKE) --no-print-directory $(SURVIVOR_DIR)/$$name/status || failed="$$failed $$name"; done; \
+	    if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+# the mutant copy's modules take the prefix mutant_ so that both columns elaborate in one design
+$(SURVIVOR_DIR)/%/status: tests/cases/mutant_%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(SURVIVOR_FILES) FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/reference $(@D)/mutant $(@D)/cells
+	@for file in $(COLUMN_RTL) $(COLUMN_TOP); do cp $$file $(@D)/reference/; \
+	    sed -f $< $$file | sed 's/\bpzr_/mutant_pzr_/g' > $(@D)/mutant/$$(basename $$file); done
+	@if [ -z "$$(for file in $(COLUMN_RTL); do sed -f $< $$file | cmp -s - $$file || echo changed; done)" ]; then \
+	    echo "$*: the sed script changes nothing"; exit 1; fi
+	@cp tb/models/sg13g2_slgcp_1.v $(@D)/cells/
+	@awk '/^module sg13g2_(and2_1|nand3_1) /,/^endmodule/' $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    > $(@D)/cells/sg13g2_cells.v
+	@cp $(SURVIVOR_FILES) $(@D)/
+	@cd $(@D) && timeout $(SURVIVOR_WALL) sby -f pzr_column_miter.sby > sby.log 2>&1; code=$$?; \
+	    status=$$(cat pzr_column_miter/status 2>/dev/null | cut -d ' ' -f 1); \
+	    if [ $$code -eq 124 ]; then status="timeout"; elif [ -z "$$status" ]; then status="error (exit $$code)"; fi; \
+	    echo "$$status" > status; echo "$*: $$status"; grep -m 1 'summary: engine_0' sby.log; [ "$$status" = PASS ]
+
+# the miter must reject a mutant of the first survivor's line that holds a START for good, with a trace
+survivor-proofs-fails:
+	@if $(MAKE) --no-print-directory $(SURVIVOR_DIR)/release_never/status; then echo "release_never was proved"; exit 1; fi
+	@grep -qx FAIL $(SURVIVOR_DIR)/release_never/status || { cat $(SURVIVOR_DIR)/release_never/status; exit 1; }
+	@test -s $(SURVIVOR_DIR)/release_never/pzr_column_miter/engine_0/trace.vcd || { echo "no counterexample trace"; exit 1; }
+	@grep -m 1 'failed assertion' $(SURVIVOR_DIR)/release_never/sby.log
+	@echo "the miter rejects a START held for good, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
