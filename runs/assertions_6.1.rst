@@ -137,12 +137,85 @@ several registers of one design together rather than pairing registers of the tw
 stuck at 1, which holds a START for good. The same line's mutant of ``fail_bank`` that never loads the field
 stayed undecided after 224 s, because its first difference comes after the 512 writes that open a run.
 
+Second proof with the open formal tools
+---------------------------------------
+
+Since the equivalence check ended undecided on both survivors, each was tried again as a model check with
+SymbiYosys and Yosys. ``tests/equiv/pzr_column_miter.sv`` instantiates the test column twice, once from the RTL and
+once from the mutant copy, whose modules take the prefix ``mutant_``. Both columns take the same inputs, and all 418
+output bits are compared at every edge once both resets have been held low for the first eight ``core_clk`` edges,
+as in the reset mode of the equivalence check. The resets are free after that, so resets in mid-traffic are covered.
+``scan_en`` and the read words from the banks (``s1_data``) are free inputs, which covers every bank behaviour.
+The engine is property-directed reachability (``abc pdr``), which needs no bound and passes only with an inductive
+invariant.
+
+Two choices in the model were needed before any run gave an answer:
+
+* Every gated clock becomes an enable on ``core_clk`` (Yosys ``formalff -declockgate``, run twice so that the gates
+  of the AXI registers, which hang from ``axi_clk``, are taken as well), and every register then steps on the global
+  clock. One step of the proof is one ``core_clk`` edge, and the gates' latches, which take their enable while the
+  clock is low, become the enable before the edge. The script stops if a latch or a register on any other clock is
+  left.
+* Both columns power up in one state, as the same chip would. The script lists the 77 registers (279 bits) of one
+  column and ties each to its twin at the first step. With independent power-up states the two ``axi_phase``
+  registers can start in opposite phases, which gave a false difference at step 21, and a miter of the column
+  against an unchanged copy was not proved within 300 s. With the tie, that miter passes in 23 s.
+
+=================  ============================================  ============================================
+Mutant             Model                                         Result
+=================  ============================================  ============================================
+release_start      both clocks as signals, shared ``axi_phase``  undecided at 900 s, frame 110
+release_start      the same, register correspondence first       undecided at 900 s
+fail_bank          the same, register correspondence first       undecided at 900 s
+unchanged copy     the same, register correspondence first       undecided at 300 s
+unchanged copy     one clock, one power-up state                 PASS, 23 s
+release_never      one clock, one power-up state                 FAIL at step 19 with a trace, 28 s
+release_start      one clock, one power-up state                 undecided at 900 s, frame 202
+release_start      the same, register correspondence first       undecided at 900 s, frame 213
+release_start      the same, with the held START answered at     undecided at 900 s, frame 237
+                   the next AXI edge asserted as well
+fail_bank          one clock, one power-up state                 undecided at 900 s, frame 226
+=================  ============================================  ============================================
+
+``make survivor-proofs`` runs the two survivors with the committed model, each bounded by ``SURVIVOR_WALL``
+(900 s), and passes only when SymbiYosys reports PASS. A timeout, an unknown answer or a run that cannot start
+fails. On this release both runs went to the bound, in parallel on one core each::
+
+    release_start: timeout
+    fail_bank: timeout
+
+================  ===========  =================  ====================
+Survivor          Wall time    Frames reached     Result
+================  ===========  =================  ====================
+release_start     900 s        211                undecided, a miss
+fail_bank         900 s        233                undecided, a miss
+================  ===========  =================  ====================
+
+``make survivor-proofs-fails`` runs ``release_never`` through the same miter and passes only on FAIL with a trace.
+It takes 31 s::
+
+    release_never: FAIL
+    summary: engine_0 (abc pdr) returned FAIL
+    summary:   failed assertion pzr_column_miter._witness_.check_assert_pzr_column_miter_sv_174_5512 at pzr_column_miter.sv:174.13-174.49 step 19
+
+In the trace both resets are held for eight edges, and a START is then written while the core is in reset. The
+core answers it, and the RTL releases it at the next AXI edge with SLVERR. The mutant holds it, so at step 19 the
+RTL raises ``s_axi_wready`` and the mutant does not.
+
+The search does not settle, and the cause was not found. The frames grow by about one a second while each holds a
+few clauses, which suggests a search along a long counter. The memory test's bank and check positions (15 bits
+each) step through a run of about 10,000 edges, and the invariant that keeps their four-edge lag is not a short
+clause. Asserting the first survivor's fact beside the miter did not shorten the search. Neither survivor was
+proved, and no difference was found within the frames that were reached.
+
 What failed or went unchecked
 -----------------------------
 
-* Both survivors remain argued and not proved. Both proofs are misses, and neither mutant can be killed by a case if
-  the argument holds. ``make mutant-proofs`` fails on them and is therefore in neither ``make check`` nor
-  ``make signoff``.
+* Both survivors remain argued and not proved. Both proofs are misses in the equivalence check and in the model
+  check, and neither mutant can be killed by a case if the argument holds. ``make mutant-proofs`` and
+  ``make survivor-proofs`` fail on them and are therefore in neither ``make check`` nor ``make signoff``.
+* The model check's clock gates are replaced by enables in the model, which assumes that every enable is settled
+  before the edge, as the timing sign-off checks. A glitch on a gated clock is outside the proof.
 * The proof of ``release_start`` with registers that no reset sets chosen after the reset, which narrows the claim,
   was also undecided, after 270 s.
 * The assertions act on the RTL only. Synthesis drops them, so the netlist runs of the sign-off command check
