@@ -1,5 +1,6 @@
 module pzr_column_miter #(
-    parameter STATE_BITS = 1
+    parameter STATE_BITS = 1,
+    parameter RESET_STATE = 0
 ) (
     input  wire         core_rst_n,
     input  wire         axi_rst_n,
@@ -173,5 +174,15 @@ module pzr_column_miter #(
         if (reset_done)
             assert (reference_out == mutant_out);
     end
+
+    // both columns in one state when the resets are released
+    generate
+        if (RESET_STATE) begin : g_reset_state
+            always @(*) begin
+                if (reset_done)
+                    assert (reference_state == mutant_state);
+            end
+        end
+    endgenerate
 
 endmodule

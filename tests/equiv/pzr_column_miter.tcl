@@ -58,6 +58,9 @@ design -reset
 read_slang --allow-use-before-declare --ignore-assertions {*}$reference {*}$mutant {*}$cells
 read_verilog -defer -formal -sv pzr_column_miter.sv
 chparam -set STATE_BITS $bits pzr_column_miter
+if {[lindex $argv 0] eq "reset_state"} {
+    chparam -set RESET_STATE 1 pzr_column_miter
+}
 prep -top pzr_column_miter
 single_clock core_clk
 
