@@ -623,6 +623,50 @@ survivor-proofs-fails:
 	@grep -m 1 'failed assertion' $(SURVIVOR_DIR)/release_never/sby.log
 	@echo "the miter rejects a START held for good, as it must"
 
+# The survivors split into one fact each on a single copy of the test column, under the miter's reset and clock
+# model: the mutated expression equals the RTL's own at every edge after the reset sequence where its register takes
+# it (tests/equiv/pzr_column_facts.*). A bounded run of the miter (tests/equiv/pzr_column_reset.sby) shows that the
+# RTL and the mutant are in one state when the resets are released, which is all that the facts leave out. The sed
+# script of each survivor must still change the RTL, so the fact stays on the mutated line. Only PASS of both proves a
+# survivor, and only FAIL of the fact with a trace passes the failing case.
+FACT_DIR = $(BUILD)/survivor_facts
+FACT_FILES = $(wildcard tests/equiv/pzr_column_facts.*) tests/equiv/pzr_column_reset.sby
+
+.PHONY: survivor-invariants survivor-invariants-fails
+survivor-invariants:
+	@failed=""; for name in $(MUTANT_PROOFS); do \
+	    $(MAKE) --no-print-directory $(FACT_DIR)/$$name/status || failed="$$failed $$name"; done; \
+	    if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+$(FACT_DIR)/%/status: tests/cases/mutant_%.sed $(COLUMN_RTL) $(COLUMN_TOP) $(FACT_FILES) $(SURVIVOR_FILES) FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/rtl $(@D)/reference $(@D)/mutant $(@D)/cells
+	@for file in $(COLUMN_RTL) $(COLUMN_TOP); do cp $$file $(@D)/rtl/; cp $$file $(@D)/reference/; \
+	    sed -f $< $$file | sed 's/\bpzr_/mutant_pzr_/g' > $(@D)/mutant/$$(basename $$file); done
+	@if [ -z "$$(for file in $(COLUMN_RTL); do sed -f $< $$file | cmp -s - $$file || echo changed; done)" ]; then \
+	    echo "$*: the sed script changes nothing"; exit 1; fi
+	@cp tb/models/sg13g2_slgcp_1.v $(@D)/cells/
+	@awk '/^module sg13g2_(and2_1|nand3_1) /,/^endmodule/' $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    > $(@D)/cells/sg13g2_cells.v
+	@cp $(FACT_FILES) $(SURVIVOR_FILES) $(@D)/
+	@cd $(@D) && timeout $(SURVIVOR_WALL) sby -f pzr_column_reset.sby > reset.log 2>&1; code=$$?; \
+	    status=$$(cut -d ' ' -f 1 pzr_column_reset/status 2>/dev/null); \
+	    if [ $$code -eq 124 ]; then status="timeout"; elif [ -z "$$status" ]; then status="error (exit $$code)"; fi; \
+	    echo "$$status" > reset_status
+	@cd $(@D) && start=$$(date +%s); timeout $(SURVIVOR_WALL) sby -f pzr_column_facts.sby $* > sby.log 2>&1; code=$$?; \
+	    status=$$(cut -d ' ' -f 1 pzr_column_facts_$*/status 2>/dev/null); \
+	    if [ $$code -eq 124 ]; then status="timeout"; elif [ -z "$$status" ]; then status="error (exit $$code)"; fi; \
+	    echo "$$status" > status; echo "$*: fact $$status in $$(( $$(date +%s) - start )) s, state at reset release $$(cat reset_status)"; \
+	    grep -E 'summary: (engine_0 \(|successful)' sby.log; [ "$$status" = PASS ] && [ "$$(cat reset_status)" = PASS ]
+
+# the fact of a START held for good is false, and the proof must say so with a trace
+survivor-invariants-fails:
+	@if $(MAKE) --no-print-directory $(FACT_DIR)/release_never/status; then echo "release_never was proved"; exit 1; fi
+	@grep -qx FAIL $(FACT_DIR)/release_never/status || { cat $(FACT_DIR)/release_never/status; exit 1; }
+	@test -s $(FACT_DIR)/release_never/pzr_column_facts_release_never/engine_0/trace.vcd || { echo "no counterexample trace"; exit 1; }
+	@grep -m 1 'failed assertion' $(FACT_DIR)/release_never/sby.log
+	@echo "the fact of a START held for good fails, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
@@ -632,7 +676,8 @@ model-test:
 
 # the model's own tests and the project's case and bench checks, each with its failing cases
 FUNCTION_CHECKS = model-test release-1.0-cases release-1.0-cases-fails release-3.0-cases release-3.0-cases-fails \
-    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails bench-sim assertions-fails
+    release-5.0-cases release-5.0-cases-fails grade-design grade-design-fails bench-fails bench-sim assertions-fails \
+    survivor-invariants survivor-invariants-fails
 
 check: $(FUNCTION_CHECKS)
 	signoff run signoff/pzr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/check_function
