@@ -6,8 +6,9 @@ RTL and by the power figures alone. While frozen, port B reads no bank but the a
 the channels' selections and the column's OR of their words stay still. The testbench is locked and does not reach
 inside the design, so each rule is now an assertion in the test channel, which holds the B_MEN registers, the
 selection enables and the word that goes to the column. Release 6.0 also left two mutant survivors that were
-argued unreachable but not proved (run record *Release 6.0, the link spy*). This run tried to prove both equal to
-the RTL from reset.
+argued unreachable but not proved (run record *Release 6.0, the link spy*). The proofs of the two designs against
+each other stayed undecided, and a split proof on one copy of the design then proved both equal to the RTL from
+reset.
 
 Assertions
 ----------
@@ -208,13 +209,97 @@ each) step through a run of about 10,000 edges, and the invariant that keeps the
 clause. Asserting the first survivor's fact beside the miter did not shorten the search. Neither survivor was
 proved, and no difference was found within the frames that were reached.
 
+Split proof on one column
+-------------------------
+
+Each survivor was then split into a fact of the RTL alone. ``tests/equiv/pzr_column_facts.sv`` instantiates one copy
+of the test column under the miter's reset and clock model: the same script steps every register on ``core_clk``,
+both resets are held low for the first eight edges, and every input is free after that. The fact compares the
+RTL's expression with the mutated one, both written with the RTL's own signals, at every edge after the reset
+sequence at which the register that takes the expression is clocked and out of reset. A gated register is clocked
+at an edge when its gate holds its enable or test enable before that edge. The script ties the fact's wires to the
+column's nets before any optimization, and it stops if a net is missing or if any wire is left undriven, because
+an undriven wire would be a free input.
+
+=================  ====================================================  =====================  ======  ===========
+Survivor           Fact, at every edge after the reset sequence          Engine                 Time    Result
+=================  ====================================================  =====================  ======  ===========
+release_start      at every ``axi_clk`` edge with the AXI reset low,     ``abc pdr``            1 s     PASS
+                   ``start_held & ~release_start`` equals
+                   ``start_held & 1'b0``
+fail_bank          at every edge of the unit's clock with the core       ``smtbmc`` (Yices),    1 s     PASS
+                   reset low and no start taken, ``bist_busy &           k-induction, depth 10
+                   first_fail`` equals ``1'b1 & first_fail``
+release_never      at every ``axi_clk`` edge with the AXI reset low,     ``abc pdr``            1 s     FAIL at step
+                   ``start_held & ~release_start`` equals                                               16, trace
+                   ``start_held & 1'b1``
+=================  ====================================================  =====================  ======  ===========
+
+In words, a START that is held at an AXI edge is always released at that edge, and no first fail reaches the unit
+while no run is busy. PDR proved the first fact at once. It left the second undecided at 900 s (frame 783), and
+k-induction alone failed on states that no run reaches, such as a comparison left in a channel after the run. The
+second fact is therefore proved together with supporting facts, which are asserted and proved as well. No
+assumption is added beyond the reset sequence.
+
+The supporting facts hold at every edge after the reset sequence:
+
+* While no run is busy, no first fail is seen, and neither channel holds a read edge or a comparison.
+* While a run is busy, no freeze is held.
+* Until the check position moves (``bist_lag`` below 4), it holds ``FIRST_POSITION``, the bank position is
+  ``FIRST_POSITION`` stepped ``bist_lag`` times, and the banks are driven.
+* Once the check position moves, the bank position is four March C- steps ahead of it or has reached the end element.
+* While a run is busy and the bank position has not reached the end element, the banks are driven.
+* At the edge that ends a run, both channels keep their banks and hold no read edge or comparison.
+
+The harness holds its own copy of ``march_next`` for these facts. PDR on the fact with its supporting facts was
+still undecided when it was stopped at 300 s (frame 241), so k-induction is the engine of this fact.
+
+The mutated expression is read only in the non-reset branch of its own registers. ``start_next`` is taken by
+``start_held`` and, through ``write_held``, by ``s_axi_awready`` and ``s_axi_wready``, all on ``axi_clk``. The
+mutant's line of ``bist_fail_bank`` acts only where no start is taken, and where ``bist_busy`` is high it loads the
+value that the RTL loads. Where the fact holds, the mutant's next state is therefore the RTL's in every state that
+the RTL reaches.
+
+The facts leave out the reset sequence, because the power-up state is free and the first edges can act before
+either reset is sampled. A check of the miter that compared both columns' 279 register bits after the first edge
+failed at once, so the two designs do part there. ``tests/equiv/pzr_column_reset.sby`` runs the miter with its
+power-up tie for the nine edges up to the release of the resets and asserts that both columns are in one state at
+the eighth edge. The claim concerns that edge alone, so the bounded run covers every path to it and its pass is a
+proof. From the eighth edge both designs are in one state, take the same inputs and make the same step, so they
+stay equal at every edge.
+
+Both survivors are proved equivalent to the RTL from reset, and no test can kill either mutant. In the failing
+case a START is written while the core is held in reset, so the request is disarmed and released at the next AXI
+edge, where the fact of a START held for good does not hold. A bounded probe that was not kept reached a busy run
+with the check position moving and both channels driving at edge 20, so the nets of the supporting facts are live.
+
+``make survivor-invariants`` runs both survivors and passes only when the fact and the state at the release of the
+resets both give PASS. ``make survivor-invariants-fails`` runs ``release_never`` and passes only on FAIL with a
+trace. Both bound each run by ``SURVIVOR_WALL`` (900 s), fail on a timeout, an unknown answer or a run that cannot
+start, and join the function checks of ``make check`` and ``make signoff``::
+
+    release_start: fact PASS in 1 s, state at reset release PASS
+    fail_bank: fact PASS in 1 s, state at reset release PASS
+    release_never: fact FAIL in 1 s, state at reset release PASS
+    summary:   failed assertion pzr_column_facts._witness_.check_assert_pzr_column_facts_sv_184_1805 at pzr_column_facts.sv:184.21-184.82 step 16
+
+==================================  ===========  ==================================================
+Target                              Wall time    Result
+==================================  ===========  ==================================================
+``make survivor-invariants``        11 s         both survivors proved
+``make survivor-invariants-fails``  5 s          ``release_never`` fails with a trace, as it must
+==================================  ===========  ==================================================
+
 What failed or went unchecked
 -----------------------------
 
-* Both survivors remain argued and not proved. Both proofs are misses in the equivalence check and in the model
-  check, and neither mutant can be killed by a case if the argument holds. ``make mutant-proofs`` and
-  ``make survivor-proofs`` fail on them and are therefore in neither ``make check`` nor ``make signoff``.
-* The model check's clock gates are replaced by enables in the model, which assumes that every enable is settled
+* The survivors' proofs of the two designs against each other stay misses in the equivalence check and in the
+  model check. ``make mutant-proofs`` and ``make survivor-proofs`` still fail on them and are therefore in neither
+  ``make check`` nor ``make signoff``. The split proof settles both survivors, but the sign-off command's mutant
+  draw still counts them as survivors (28 of 30).
+* The proof of ``fail_bank`` rests on supporting facts that were written for it. Each is proved, but the fact
+  itself was not proved by an engine alone.
+* The model checks' clock gates are replaced by enables in the model, which assumes that every enable is settled
   before the edge, as the timing sign-off checks. A glitch on a gated clock is outside the proof.
 * The proof of ``release_start`` with registers that no reset sets chosen after the reset, which narrows the claim,
   was also undecided, after 270 s.
