@@ -714,9 +714,10 @@ and the ``scan_en`` report can be measured.
        frozen.
      - serious
      - One assertion for each rule in the test channel, the only other RTL edit, each with a failing case on a broken
-       RTL copy. The two survivors were tried by proofs from reset.
+       RTL copy. The two survivors are proved equal to the RTL from reset.
      - ``make assertions-fails``, every bench run on the RTL in both simulators (run record *Release 6.1, what the
-       ports cannot show*); both survivors' proofs are undecided and stay misses
+       ports cannot show*); ``make survivor-invariants`` proves both survivors, where the equivalence check's reset
+       mode ended undecided
    * - C6
      - Sign-off times the slow corner at 1.12 times nominal capacitance and found at least +0.099 ns on the path where
        ``make margin`` at 1.12 found -0.012 ns.
