@@ -8,9 +8,13 @@ that signed it off.
 =======  =======  =====  ==========================================================================================
 Release  Commit   Tag    Content, run record and release record
 =======  =======  =====  ==========================================================================================
+6.1      166438d  v6.1   Release 6.0 laid out anew: clock nets routed first on layers of their own, a buffer beside
+                         each bank's clock pins, no balancing buffer added on routed wires, and views timed with the
+                         library and via resistance that sign-off reads. Block for the chip's next floorplan.
+                         *Release 6.1, a closure that holds* (``runs/closure_6.1.rst``); ``runs/release_6.1.rst``.
 6.0      8f00f5a  v6.0   The link spy: SPY_CONTROL, SPY_ADDRESS and SPY_DATA freeze the banks and read any word
-                         over AXI4-Lite, in release 5.0's outline and pins. Block for the chip's next floorplan.
-                         *Release 6.0, the link spy* (``runs/spy_6.rst``); ``runs/release_6.0.rst``.
+                         over AXI4-Lite, in release 5.0's outline and pins. Rebuilds from its commit (run
+                         rel60_rebuild). *Release 6.0, the link spy* (``runs/spy_6.rst``); ``runs/release_6.0.rst``.
 5.0      b6d3870  v5.0   Release 4.0 in an outline sized for the memory test, with a designed ``scan_en`` tree.
                          *Release 5.0, an outline sized for the memory test* (``runs/outline_5.rst``);
                          ``runs/release_5.0.rst``.

@@ -133,3 +133,4 @@ r61_seed3,route,0.062,0.000,0.057,0,0,2004040,final flow with PNR_SEED 3: core t
 r61_pzr_record,signoff,0.522,0.000,0.079,0,0,2004040,signoff run signoff/pzr.toml --record on r61_final beside r61_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.522 ns at 120.24 MHz; 96.9 mW; IR 0.090%; wire 1.758e6 um; figures written to runs/signoff.csv. Area is the die
 r61_grade_record,signoff,0.123,0.000,0.079,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r61_final beside r61_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.123 ns at 132.26 MHz (bank 4 read into s1_data[145]); make margin +0.116 ns at 1.12 on the same path; 106.6 mW; IR 0.099%; figures written to runs/signoff.csv. Area is the die
 r61_power,power,,,,,,,make memory-test-power on r61_final (flow estimate): traffic 105.0 and 115.0 mW and inside a memory test run 61.0 and 67.1 mW at 120.24 and 132.26 MHz
+release_6.1,signoff,0.522,0.000,0.079,0,0,2004040,make signoff from a fresh clone of commit 166438d (tagged v6.1) with an empty home folder in 2383 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed (the clock report with its latency miss listed at 37.5 ps); hand-off built and read back; margin +0.116 ns at 1.12 at the grade; power of a memory test run estimated; spy cells counted; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.123 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die
