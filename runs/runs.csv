@@ -128,8 +128,8 @@ r61_spacing,route,0.110,0.000,0.051,1,0,2004040,double spacing on Metal4 and Met
 r61_tree_repair,route,0.148,0.000,0.050,0,0,2004040,the layout tool's repair of the routed tree in the route stage measured 0.446 ns with gates and read registers and changed nothing; dropped
 r61_bank_buffers,route,0.131,0.000,0.064,0,0,2004040,a buffer between each bank's two clock pins: core tree 0.104 and 0.106 ns at the route stage; no leaf changed by the ECO stage; 34 ps of difference; seed 3 kept 4 gcell edges over and its ECO stage changed 18 leaves
 r61_final,route,0.085,0.000,0.060,0,0,2004040,clock nets' layers by the span of their pins (over 150 um on Metal4 and Metal5): no gcell edge over its adjusted capacity; core tree 0.097 and 0.104 ns at the route stage and after the finish stage; no leaf changed by the ECO stage; 37.5 ps of difference (target 30 ps missed); 1.758e6 um of wire
-r61_seed2,route,0.073,0.000,0.054,0,0,2004040,final flow with PNR_SEED 2: core tree 0.122 and 0.099 ns at the route stage and 0.114 and 0.099 ns after the ECO stage, which delayed one leaf; 38.5 ps of difference; +0.332 ns at 120.24 MHz (flow)
-r61_seed3,route,0.062,0.000,0.057,0,0,2004040,final flow with PNR_SEED 3: core tree 0.117 and 0.101 ns at the route stage, no leaf changed by the ECO stage; 59.9 ps of difference on one leaf of the Y channel's memory test registers; +0.209 ns at 120.24 MHz (flow)
+r61_seed2,route,0.073,0.000,0.054,0,0,2004040,final flow with PNR_SEED 2: core tree 0.122 and 0.099 ns at the route stage and 0.114 and 0.099 ns after the ECO stage whose guard delayed one leaf; 38.5 ps of difference; +0.332 ns at 120.24 MHz (flow)
+r61_seed3,route,0.062,0.000,0.057,0,0,2004040,final flow with PNR_SEED 3: core tree 0.117 and 0.101 ns at the route stage and no leaf changed by the ECO stage; 59.9 ps of difference on one leaf of the Y channel's memory test registers; +0.209 ns at 120.24 MHz (flow)
 r61_pzr_record,signoff,0.522,0.000,0.079,0,0,2004040,signoff run signoff/pzr.toml --record on r61_final beside r61_grade_record: SIGNOFF PASS pzr with 29 checks; setup +0.522 ns at 120.24 MHz; 96.9 mW; IR 0.090%; wire 1.758e6 um; figures written to runs/signoff.csv. Area is the die
 r61_grade_record,signoff,0.123,0.000,0.079,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r61_final beside r61_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.123 ns at 132.26 MHz (bank 4 read into s1_data[145]); make margin +0.116 ns at 1.12 on the same path; 106.6 mW; IR 0.099%; figures written to runs/signoff.csv. Area is the die
 r61_power,power,,,,,,,make memory-test-power on r61_final (flow estimate): traffic 105.0 and 115.0 mW and inside a memory test run 61.0 and 67.1 mW at 120.24 and 132.26 MHz
