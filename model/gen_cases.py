@@ -196,7 +196,7 @@ class Builder:
             self.traffic(20)
         else:
             raise StimulusConflict(f"{self.name}: the master did not finish its operations")
-        bad = [e for e in model.events if e[0] in ("handshake_as_reset_starts", "response_taken_in_reset")]
+        bad = [e for e in model.events if e[0] == "handshake_as_reset_starts"]
         if bad:
             raise StimulusConflict(f"{self.name}: {bad[:3]}")
         for check in self.checks:

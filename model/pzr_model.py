@@ -558,6 +558,7 @@ class Crossing:
 @dataclass
 class CoreState:
     rst_q: int = 0
+    rst_late: int = 0
     in_start_q: int = 0
     in_link_q: tuple = (0,) * LINKS
     wptr: int = 0
@@ -642,7 +643,8 @@ class PzrModel:
             staging = Config.from_registers(axi.regs)
             staging_log.append(staging)
             req_seen = axi.commit_req
-            # the core sees a START only while an address handshake since the last core reset arms it
+            # the core sees a START only while an address handshake since the last core reset arms it, and a reset
+            # disarms it at every axi edge from the first one in reset up to the one at which the core runs again
             start_seen = axi.start_req and axi.start_armed
             self.spy_view = axi
             nxt = replace(core)
@@ -662,6 +664,7 @@ class PzrModel:
 
             # port registers
             nxt.rst_q = cyc.core_rst_n
+            nxt.rst_late = core.rst_q
             nxt.in_start_q = cyc.link_start
             nxt.in_link_q = cyc.links
 
@@ -1152,9 +1155,6 @@ class PzrModel:
             for key in ("awvalid", "wvalid", "arvalid"):
                 if drive[key]:
                     self.events.append(("valid_in_reset", j, key))
-            # a response loaded at the edge that sampled the reset is still seen by the master at this one
-            if (drive["bready"] and axi.bvalid) or (drive["rready"] and axi.rvalid):
-                self.events.append(("response_taken_in_reset", j))
             return nxt, hs, event
         run = rst_n and axi.rst_q
         hs["aw"] = drive["awvalid"] and axi.awready
@@ -1224,13 +1224,18 @@ class PzrModel:
             nxt.w_strb = drive["wstrb"]
         nxt.aw_full = int((axi.aw_full or hs["aw"]) and not do_write)
         nxt.w_full = int((axi.w_full or hs["w"]) and not do_write)
-        nxt.bvalid = int((axi.bvalid and not hs["b"]) or (do_write and not commit and not start and not spy) or release
-                         or answer or spy_answer)
+        # both valids drop with the readies at the edge that samples the reset
+        valid_run = run or "late_valids_axi_reset" in self.faults
+        plain_write = do_write and not commit and not start and not spy
+        nxt.bvalid = int(valid_run and ((axi.bvalid and not hs["b"]) or plain_write or release or answer or spy_answer))
         nxt.commit_wait = int((axi.commit_wait and not ack_seen) or (do_write and commit))
         nxt.commit_req = int((axi.commit_req and not release) or (do_write and commit))
         nxt.start_req = int((axi.start_req and not answer) or (do_write and start))
         nxt.spy_req = int((axi.spy_req and not spy_answer) or (do_write and spy))
-        nxt.start_armed = int(core.rst_q and (axi.start_armed or hs["aw"]))
+        # A one-cycle core reset sampled at an axi edge shows in rst_q between two axi edges only, so rst_late, one
+        # core edge later, disarms too. An address handshake at the edge that sees rst_late alone is after the reset.
+        held_armed = axi.start_armed and (core.rst_late or "short_reset_armed" in self.faults)
+        nxt.start_armed = int(core.rst_q and (held_armed or hs["aw"]))
         if do_write and commit:
             self.events.append(("commit_req", j))
         if do_write and start:
@@ -1255,7 +1260,8 @@ class PzrModel:
             nxt.rdata = value
             nxt.rresp = resp
             self.events.append(("read", j, drive["araddr"], value, resp))
-        nxt.rvalid = int((axi.rvalid and not hs["r"]) or (hs["ar"] and not spy_data_read) or axi.spy_flight)
+        nxt.rvalid = int(valid_run and ((axi.rvalid and not hs["r"]) or (hs["ar"] and not spy_data_read)
+                                        or axi.spy_flight))
         nxt.arready = int(run and not nxt.rvalid and not nxt.spy_flight)
         if hs["b"]:
             self.events.append(("bresp", j, axi.bresp))

@@ -189,6 +189,32 @@ class Cycles(unittest.TestCase):
             self.assertEqual(n - (e0 + 1 + 3 * (d + 1)), 14)
 
 
+class AxiReset(unittest.TestCase):
+    def test_valids_drop_at_the_reset_edge(self):
+        for count in (1, 2):
+            b = gen_cases.Builder("valids_at_reset", 1)
+            b.start()
+            b.settle()
+            b.traffic(10)
+            t = b.axi_now(1)
+            b.write(gen_cases.THRESHOLD, 0x0505, t, b=9)
+            b.read(gen_cases.PEAK_CUT, t, r=9)
+            j = t + 4
+            b.axi_reset(j, count)
+            b.traffic(20)
+            model = b.finish()
+            out = model.axi_out
+            self.assertEqual((out[j - 1].bvalid, out[j - 1].rvalid), (1, 1))
+            for edge in range(j, j + count + 1):
+                state = out[edge]
+                self.assertEqual((state.awready, state.wready, state.bvalid, state.arready, state.rvalid),
+                                 (0, 0, 0, 0, 0), edge)
+            self.assertEqual(model.master.restarts, 1)
+            faulty = PzrModel(faults=["late_valids_axi_reset"]).run(b.cycles, b.writes, b.reads)
+            self.assertEqual((faulty.axi_out[j].bvalid, faulty.axi_out[j].rvalid), (1, 1))
+            self.assertEqual((faulty.axi_out[j + 1].bvalid, faulty.axi_out[j + 1].rvalid), (0, 0))
+
+
 class LinkMask(unittest.TestCase):
     def test_masked_strips(self):
         x = list(range(1, 49))
@@ -616,6 +642,59 @@ class MemoryTestCycles(unittest.TestCase):
         self.assertEqual([e[2] for e in faulty.events if e[0] == "start"], [OKAY, OKAY])
         self.assertEqual(len([e for e in faulty.events if e[0] == "bist_start"]), 1)
 
+    def test_arming_around_a_core_reset(self):
+        """the arming after each axi edge around core resets of 1 to 3 cycles at both phases, in core edges: a reset
+        sampled low at k to last clears it at every axi edge from k + 1 to last + 2, and a write address handshake
+        arms it unless it falls from k + 1 to last + 1"""
+        # the old rule, which misses a one-cycle reset at an axi edge, differs there and nowhere else
+        missed = set()
+        for count in (1, 2, 3):
+            for before in range(-3, count + 5):
+                b = start_case(f"arming_{count}_{before}")
+                t = b.axi_now(2)
+                b.write(gen_cases.BIST_CONTROL, 0, t)
+                k = 2 * t - before
+                last = k + count - 1
+                b.core_reset(k, count)
+                b.until(2 * t + 20)
+                model = b.finish()
+                self.assertEqual(performed(model, gen_cases.BIST_CONTROL), [t + 1])
+                faulty = PzrModel(faults=["short_reset_armed"]).run(b.cycles, b.writes, b.reads)
+                armed = model.axi_out[t - 4].start_armed
+                self.assertEqual(armed, 1)
+                for j in range(t - 3, t + 8):
+                    cleared = k + 1 <= 2 * j <= last + 2
+                    blocked = k + 1 <= 2 * j <= last + 1
+                    armed = int((armed and not cleared) or (j == t and not blocked))
+                    self.assertEqual(model.axi_out[j].start_armed, armed, (count, before, j))
+                    if faulty.axi_out[j].start_armed != armed:
+                        missed.add((count, k % 2))
+        self.assertEqual(missed, {(1, 0)})
+
+    def test_start_and_one_cycle_core_reset(self):
+        b = start_case("start_one_cycle_reset")
+        t = b.axi_now(1)
+        b.write(gen_cases.BIST_CONTROL, 1, t, w=6)
+        b.core_reset(2 * t + 2, 1)
+        b.until(2 * t + 40)
+
+        # STARTs whose address handshake falls on the first axi edge after a one-cycle reset at each phase
+        edges = []
+        for parity in (0, 1):
+            first = b.now() + b.now() % 2 + parity
+            b.until(first)
+            b.core_reset(first, 1)
+            edges.append((first + 3) // 2)
+            b.write(gen_cases.BIST_CONTROL, 1, edges[-1])
+            b.until(2 * edges[-1] + 40)
+        model = b.finish()
+        self.assertEqual([e[2] for e in model.events if e[0] == "start_resp"], [SLVERR, OKAY, OKAY])
+        self.assertEqual([e[2] for e in model.events if e[0] == "start"], [OKAY, OKAY])
+        self.assertEqual([e[1] for e in model.events if e[0] == "bist_start"], [2 * j + 3 for j in edges])
+        self.assertEqual(len([e for e in model.events if e[0] == "bist_abort"]), 1)
+        faulty = PzrModel(faults=["short_reset_armed"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual([e[2] for e in faulty.events if e[0] == "start_resp"], [OKAY, OKAY, OKAY])
+
     def test_b4_ports_apart_through_core_resets(self):
         for delay in (0, 5):
             b = start_case(f"b4_{delay}", delay=delay)
@@ -962,6 +1041,27 @@ class Spy(unittest.TestCase):
         self.assertEqual([e[2] for e in model.events if e[0] == "spy_resp"], [SLVERR])
         faulty = PzrModel(faults=["spy_unarmed"]).run(b.cycles, b.writes, b.reads)
         self.assertEqual([e[2] for e in faulty.events if e[0] == "spy_resp"], [OKAY])
+
+    def test_one_cycle_core_reset(self):
+        b = spy_case("spy_one_cycle_reset")
+        t = b.axi_now(1)
+        b.write(SPY_CONTROL, 1, t, w=6)
+        b.core_reset(2 * t + 2, 1)
+        b.traffic(10)
+        b.read(SPY_CONTROL)
+        first = b.now() + b.now() % 2
+        b.until(first)
+        b.core_reset(first, 1)
+        b.write(SPY_CONTROL, 1, first // 2 + 1)
+        b.traffic(10)
+        b.read(SPY_CONTROL)
+        b.traffic(6)
+        model = b.finish()
+        self.assertEqual([e[2] for e in model.events if e[0] == "spy_resp"], [SLVERR, OKAY])
+        self.assertEqual([e[1] for e in model.events if e[0] == "spy_freeze"], [2 * (first // 2 + 2) + 1])
+        self.assertEqual([r[1] & 1 for r in reads_of(model, SPY_CONTROL)], [0, 1])
+        faulty = PzrModel(faults=["short_reset_armed"]).run(b.cycles, b.writes, b.reads)
+        self.assertEqual([e[2] for e in faulty.events if e[0] == "spy_resp"], [OKAY, OKAY])
 
     def test_axi_reset(self):
         b = spy_case("spy_axi_reset")
