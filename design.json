@@ -65,8 +65,8 @@
       "+test=delay+link_each+bist_clean_delay",
       "+test=commit+link_commit+needs_core_commit+bist_commit",
       "+test=sync+bist_mask",
-      "+test=core_reset+link_reset+needs_core_core_reset+bist_reset+spy_reset",
-      "+test=axi_reset+needs_core_axi_reset+bist_axi_reset",
+      "+test=core_reset+link_reset+needs_core_core_reset+bist_reset+spy_reset+start_short_reset+spy_short_reset",
+      "+test=axi_reset+needs_core_axi_reset+bist_axi_reset+axi_short_reset",
       "+test=axi_protocol+needs_core_strobe+axi_staging+bist_start+spy_edge",
       "+test=mixed+bist_clean",
       "+test=mixed_long+spy_bist"

@@ -2630,6 +2630,155 @@ def run_spy_edge(seed=39):
     return b
 
 
+# one-cycle resets
+
+def first_edge_after(first, count):
+    """the first axi edge at which the core runs again after a core reset sampled at edges first to first + count - 1"""
+    return (first + count + 2) // 2
+
+
+def run_start_short_reset(seed=40):
+    b = Builder("start_short_reset", seed)
+    b.start()
+    b.settle()
+    b.traffic(10)
+
+    # a one-cycle core reset sampled at the axi edge after a START's address handshake, then at the edge of the
+    # handshake, with the data later: the AXI registers answer SLVERR and no run starts; BIST_STATUS is read in the
+    # first cycle after each reset
+    for later in (1, 0):
+        t = b.axi_now(1)
+        b.write(BIST_CONTROL, 1, t, w=6)
+        first = 2 * (t + later)
+        b.core_reset(first, 1)
+        b.read(BIST_STATUS, first_edge_after(first, 1))
+        b.until(2 * t + 30)
+        b.read(BIST_STATUS)
+        b.traffic(6)
+
+    # a START whose address handshake falls on the first axi edge after a one-cycle core reset sampled at an even
+    # edge, and then at an odd edge, which also stops the first run: both are taken
+    runs = []
+    for parity in (0, 1):
+        first = b.now() + b.now() % 2 + parity
+        b.until(first)
+        b.core_reset(first, 1)
+        runs.append(b.run_test(first_edge_after(first, 1)))
+        b.read_at(BIST_STATUS, runs[-1])
+        b.traffic(4)
+
+    # a longer core reset ends the second run, with a status read in the first cycle after it
+    first = b.now() + 1
+    b.until(first)
+    b.core_reset(first, 4)
+    b.read(BIST_STATUS, first_edge_after(first, 4))
+    b.traffic(30)
+    b.read(BIST_STATUS)
+    b.traffic(4)
+
+    def check(model):
+        starts = [e[1] for e in model.events if e[0] == "bist_start"]
+        aborts = [e[1] for e in model.events if e[0] == "bist_abort"]
+        if starts != runs or len(aborts) != 2:
+            raise RuntimeError(f"runs taken at {starts}, aborted at {aborts}")
+        busy = [value & 1 for value in bist_reads(model, BIST_STATUS)]
+        if busy != [0, 0, 0, 0, 1, 1, 0, 0]:
+            raise RuntimeError(f"BIST_STATUS busy {busy}")
+    b.checks += [check, expect_answers([OKAY, OKAY]), expect_responses([SLVERR, SLVERR, OKAY, OKAY]),
+                 expect_apart(), expect_faults(b, ["short_reset_armed"])]
+    return b
+
+
+def run_spy_short_reset(seed=41):
+    b = Builder("spy_short_reset", seed)
+    b.maker = b.dense
+    b.start()
+    b.settle()
+    b.until(MEM_WORDS + 40)
+
+    # a freeze whose address handshake came one axi edge before a one-cycle core reset sampled at an axi edge, then
+    # at that edge, with the data later: SLVERR from the AXI registers and no freeze; SPY_CONTROL and SPY_DATA are
+    # read in the first cycle after each reset
+    for later in (1, 0):
+        t = b.axi_now(1)
+        b.write(SPY_CONTROL, 1, t, w=6)
+        first = 2 * (t + later)
+        b.core_reset(first, 1)
+        b.read(SPY_CONTROL, first_edge_after(first, 1))
+        b.read(SPY_DATA, first_edge_after(first, 1))
+        b.until(2 * t + 30)
+        b.read(SPY_CONTROL)
+        b.traffic(6)
+
+    # a freeze whose address handshake falls on the first axi edge after a one-cycle core reset at an even edge is
+    # taken; a release whose address came before the next such reset, which ends the freeze, is answered SLVERR
+    first = b.now() + b.now() % 2
+    b.until(first)
+    b.core_reset(first, 1)
+    b.spy_control(1, first_edge_after(first, 1))
+    b.read(SPY_CONTROL)
+    b.read(SPY_DATA)
+    b.traffic(4)
+    t = b.axi_now(1)
+    b.write(SPY_CONTROL, 0, t, w=6)
+    first = 2 * t + 2
+    b.core_reset(first, 1)
+    b.read(SPY_CONTROL, first_edge_after(first, 1))
+    b.until(2 * t + 30)
+
+    # the same freeze after a one-cycle core reset at an odd edge, then a release
+    first = b.now() + 1 - b.now() % 2
+    b.until(first)
+    b.core_reset(first, 1)
+    b.spy_control(1, first_edge_after(first, 1))
+    b.read(SPY_CONTROL)
+    b.traffic(4)
+    b.spy_control(0)
+    b.read(SPY_CONTROL)
+    b.traffic(20)
+
+    answers = [(OKAY, 1), (OKAY, 1), (OKAY, 0)]
+    responses = [SLVERR, SLVERR, OKAY, SLVERR, OKAY, OKAY]
+    b.checks += [expect_spy_answers(answers), expect_spy_responses(responses), expect_spy_data(1, 2),
+                 expect_events(["spy_reset"]), expect_faults(b, ["short_reset_armed"])]
+    return b
+
+
+def run_axi_short_reset(seed=42):
+    b = Builder("axi_short_reset", seed)
+    b.start()
+    b.configure(b.axi_now(), {TOLERANCE: 21, CORE_CUT: 70})
+    b.commit(b.axi_now() + 8)
+    b.settle()
+    b.traffic(20)
+
+    # a write response and a read response both held when a one-cycle AXI reset is sampled: both valids drop at that
+    # edge, and the master issues both transfers again, with bready and rready high from the first cycle after the
+    # reset, and then from a later one
+    resets = []
+    for held in (5, 8):
+        t = b.axi_now(1)
+        b.write(THRESHOLD, 0x0600 | held, t, b=held)
+        b.read(TOLERANCE, t, r=held)
+        b.axi_reset(t + 4, 1)
+        resets.append(t + 4)
+        b.read(STATUS, t + 5)
+        b.traffic(12)
+        b.read(THRESHOLD)
+        b.traffic(4)
+
+    def check(model):
+        for j in resets:
+            before, after = model.axi_out[j - 1], model.axi_out[j]
+            if not (before.bvalid and before.rvalid) or after.bvalid or after.rvalid:
+                raise RuntimeError(f"valids around the AXI reset at {j}: {before.bvalid}{before.rvalid} "
+                                   f"{after.bvalid}{after.rvalid}")
+        if model.master.restarts != 2:
+            raise RuntimeError(f"{model.master.restarts} transfers cut by a reset")
+    b.checks += [check, expect_faults(b, ["late_valids_axi_reset"])]
+    return b
+
+
 RUNS = {
     "workload": run_workload,
     "ghost": run_ghost,
@@ -2670,6 +2819,9 @@ RUNS = {
     "spy_bist": run_spy_bist,
     "spy_commit": run_spy_commit,
     "spy_edge": run_spy_edge,
+    "start_short_reset": run_start_short_reset,
+    "spy_short_reset": run_spy_short_reset,
+    "axi_short_reset": run_axi_short_reset,
 }
 
 

@@ -1205,6 +1205,11 @@ class Findings(unittest.TestCase):
                            ("spy_reset", "spy_address_kept_axi_reset")):
             self.assertTrue(self.differs(run, fault), fault)
 
+    def test_one_cycle_resets(self):
+        for run in ("start_short_reset", "spy_short_reset"):
+            self.assertTrue(self.differs(run, "short_reset_armed"), run)
+        self.assertTrue(self.differs("axi_short_reset", "late_valids_axi_reset"))
+
     def test_b4_bist_reset_keeps_the_ports_apart(self):
         b = gen_cases.build("bist_reset")
         bad = PzrModel(faults=["read_address_unreset"], bank_faults=b.bank_faults).run(b.cycles, b.writes, b.reads)
