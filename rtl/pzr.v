@@ -46,10 +46,12 @@ module pzr #(
 
     // reset port registers
     reg core_rst_q;
+    reg core_rst_late_q;
     reg axi_rst_q;
 
     always @(posedge core_clk) begin
         core_rst_q <= core_rst_n;
+        core_rst_late_q <= core_rst_q;
     end
 
     always @(posedge axi_clk) begin
@@ -57,6 +59,7 @@ module pzr #(
     end
 
     wire core_rst = ~core_rst_q;
+    wire core_rst_late = ~core_rst_late_q;
 
     // chains are stitched after placement
     assign scan_out = 8'd0;
@@ -519,6 +522,7 @@ module pzr #(
         .s_axi_rdata      (s_axi_rdata),
         .s_axi_rresp      (s_axi_rresp),
         .core_rst         (core_rst),
+        .core_rst_late    (core_rst_late),
         .commit_ack       (commit_ack),
         .start_ack        (start_ack),
         .start_okay       (start_okay),

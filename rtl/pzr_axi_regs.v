@@ -21,6 +21,7 @@ module pzr_axi_regs (
     output reg  [31:0] s_axi_rdata,
     output reg  [1:0]  s_axi_rresp,
     input  wire        core_rst,
+    input  wire        core_rst_late,
     input  wire        commit_ack,
     input  wire        start_ack,
     input  wire        start_okay,
@@ -57,13 +58,15 @@ module pzr_axi_regs (
 
     wire rst = ~rst_q;
 
-    // readies drop at the edge that first samples the reset port low
+    // readies and valids drop at the edge that first samples the reset port low
     wire run = rst_n & rst_q;
 
     // START request
     // The core sees a START only while the request is armed: a write address handshake since the last core reset
     // arms it, and a core reset disarms it. A core reset that precedes the first AXI reset thus takes no request
     // from the unreset AXI registers, and a request that a core reset disarms is answered SLVERR here.
+    // A core reset of one cycle sampled at an axi_clk edge is active between two axi_clk edges only, so its copy
+    // one core edge later also disarms. A handshake at the edge that sees only the copy is after the reset and arms.
     // spy requests share the arming
     reg start_held;
     reg start_armed;
@@ -187,12 +190,12 @@ module pzr_axi_regs (
             w_full_q <= w_full_next;
             s_axi_awready <= run & ~aw_full_next & ~write_held;
             s_axi_wready <= run & ~w_full_next & ~write_held;
-            s_axi_bvalid <= bvalid_next;
+            s_axi_bvalid <= run & bvalid_next;
             s_axi_arready <= run & ~rvalid_next & ~spy_read;
-            s_axi_rvalid <= rvalid_next;
+            s_axi_rvalid <= run & rvalid_next;
             commit_req <= commit_next;
             start_held <= start_next;
-            start_armed <= ~core_rst & (start_armed | hs_aw);
+            start_armed <= ~core_rst & ((start_armed & ~core_rst_late) | hs_aw);
             spy_held <= spy_next;
             spy_read_busy <= spy_read;
             sync_error_clear <= we_status & write_low & write_data_q[0];

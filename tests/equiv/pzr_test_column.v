@@ -75,10 +75,12 @@ module pzr_test_column (
 
     // reset port registers
     reg core_rst_q;
+    reg core_rst_late_q;
     reg axi_rst_q;
 
     always @(posedge core_clk) begin
         core_rst_q <= core_rst_n;
+        core_rst_late_q <= core_rst_q;
     end
 
     always @(posedge axi_clk) begin
@@ -86,6 +88,8 @@ module pzr_test_column (
     end
 
     assign core_rst = ~core_rst_q;
+
+    wire core_rst_late = ~core_rst_late_q;
 
     // memory test unit and link spy
     wire        start_req;
@@ -231,6 +235,7 @@ module pzr_test_column (
         .s_axi_rdata      (s_axi_rdata),
         .s_axi_rresp      (s_axi_rresp),
         .core_rst         (core_rst),
+        .core_rst_late    (core_rst_late),
         .commit_ack       (commit_ack),
         .start_ack        (start_ack),
         .start_okay       (start_okay),
