@@ -180,9 +180,9 @@ Procedure
    its response comes one or two ``axi_clk`` cycles later than an ordinary write. The function drives the banks again
    from ``U0 = u + 2``, where ``u`` is the core edge that took the release.
 
-A read of SPY_DATA answers one ``axi_clk`` cycle later than any other register: ``s_axi_rvalid`` rises at the second
-edge after the address handshake. From the handshake to the data that is 33.27 ns at 60.12 MHz and 30.24 ns at
-66.13 MHz, against 16.63 and 15.12 ns for the other registers. Reading one word, with its SPY_ADDRESS write and the
+A read of SPY_DATA answers one ``axi_clk`` cycle later than any other register: the master sees ``s_axi_rvalid`` high
+from the second edge after the address handshake. From the handshake to the data that is 33.27 ns at 60.12 MHz and
+30.24 ns at 66.13 MHz, against 16.63 and 15.12 ns for the other registers. Reading one word, with its SPY_ADDRESS write and the
 responses, thus takes about five ``axi_clk`` cycles, and all 4,096 words of the banks about 0.34 ms at 60.12 MHz.
 
 Crossings lost to a freeze

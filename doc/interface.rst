@@ -68,11 +68,19 @@ Address  Name          Access  Bits   Field                                     
 0x18     DELAY         RW      6:0    delay code ``d``, an alignment delay of ``d+1``          0
                                       crossings
 0x1C     STATUS        R/W1C   0      ``sync_error``: a ``link_start`` was out of phase or     0
-                                      missing; write 1 to clear
+                                      missing. A write of 1 clears it at the core edge after
+                                      the write is performed, unless an error sets it there
                                1      ``synced``: a ``link_start`` was seen since core reset   0
-                               2      ``filled``: the crossing read last was valid             0
-                               3      ``commit_busy``: a commit waits for its response         0
-0x20     TRIG_COUNT    R       31:0   trigger words emitted since core reset, wrapping         0
+                               2      ``filled``: word 0 of the crossing read last was read    0
+                                      with the fill complete and the banks driven by the
+                                      function (loaded at the edge after that read, as 0 when
+                                      a realignment falls on that edge)
+                               3      ``commit_busy``: a commit waits for its response, set    0
+                                      at the edge that performs the commit write and clear
+                                      from the edge that loads its response or by an AXI
+                                      reset
+0x20     TRIG_COUNT    R       31:0   trigger words emitted since core reset, each counted     0
+                                      from the edge that loads it, wrapping
 0x24     LINK_MASK     RW      7:0    bit ``k`` set masks link ``k``                           0
 0x28     BIST_CONTROL  W       0      START: write 1 to start a memory test run                0
 0x2C     BIST_STATUS   R       0      ``busy``: a run is going                                 0
@@ -133,31 +141,31 @@ AXI4-Lite timing
 ----------------
 
 The slave handles one write and one read at a time. Every ready and valid output is a register. The rules below are
-given per ``axi_clk`` edge, where a handshake is a valid and a ready both high at that edge.
+given per ``axi_clk`` edge, where a handshake is a valid and a ready both high at that edge. An output rises at the
+edge that loads it high, and the master sees it from the next edge.
 
 Write
    ``s_axi_awready`` is high when the slave holds no write address, no write response is pending or withheld and the
    port is out of reset. ``s_axi_wready`` follows the same rule with the write data. The address and the data may
    arrive in either order or together. At the first edge at which the slave already holds both, the write is
-   performed and ``s_axi_bvalid`` rises. Both readies are low from the edge of their handshake until the edge after
-   the response handshake.
+   performed and ``s_axi_bvalid`` rises. Each ready falls at the edge of its handshake, and both rise again at the
+   edge of the response handshake.
 
 Commit
    A write of COMMIT is performed like any write, but its response is withheld until the core has applied it
    (`Commits`_). Until then no write address or data is accepted. Reads go on.
 
 Start and spy requests
-   A write of START, and a write of SPY_CONTROL, is withheld in the same way until the core answers it (`Memory
-   test`_, `Link spy`_).
+   A write of START, and a write of SPY_CONTROL with ``s_axi_wstrb[0]``, is withheld in the same way until the core
+   answers it (`Memory test`_, `Link spy`_).
 
 Read
    ``s_axi_arready`` is high when no read response is pending and the port is out of reset. ``s_axi_rvalid`` rises at
-   the edge after the address handshake, and ``s_axi_rdata`` holds the register value from before that handshake edge.
-   A read of SPY_DATA handshaken while a freeze is in force takes one ``axi_clk`` edge more: ``s_axi_rvalid`` rises at
-   the second edge after its handshake, and ``s_axi_rdata`` holds the bank word at SPY_ADDRESS as SPY_ADDRESS stood
-   before the handshake edge (`Link spy`_). Such a read is in flight from its handshake edge to the next ``axi_clk``
-   edge, at which its response is loaded. A read of SPY_DATA handshaken while no freeze is in force is answered as
-   any other read, with SLVERR and read data 0.
+   the edge of the address handshake, and ``s_axi_rdata`` holds the register value from before that edge. A read of
+   SPY_DATA handshaken at ``A`` while a freeze is in force takes one ``axi_clk`` edge more: ``s_axi_rvalid`` rises at
+   the next ``axi_clk`` edge (``A + 2`` in core edges), and ``s_axi_rdata`` holds the bank word at SPY_ADDRESS as
+   SPY_ADDRESS stood before ``A`` (`Link spy`_). Such a read is in flight from ``A`` to ``A + 2``. A read of SPY_DATA
+   handshaken while no freeze is in force is answered as any other read, with SLVERR and read data 0.
 
 Write of SPY_ADDRESS and read of SPY_DATA at one edge
    A write of SPY_ADDRESS is not performed at an edge at which a read of SPY_DATA is handshaken while a freeze is in
@@ -171,12 +179,16 @@ Read and write of one register at one edge
 Commits
 -------
 
-A commit takes effect at the first boundary edge after the core sees the request, and applies to the crossing read at
-the next boundary edge and to every later one. Its response is given at the first ``axi_clk`` edge after that crossing
-has loaded the output registers, valid or not. With the core synchronized, ``s_axi_bvalid`` rises at most 22 core
-cycles after the edge at which the commit write is performed. With the core in reset or not yet synchronized, it
-rises at the next ``axi_clk`` edge, one cycle later than for an ordinary write, and the implied commit applies the
-values.
+A commit takes effect at the first boundary edge at or after the core edge that follows the ``axi_clk`` edge
+performing the write, and applies to the crossing read at the next boundary edge and to every later one. Its response
+is given at the first ``axi_clk`` edge after that crossing has loaded the output registers, valid or not. With the
+core synchronized, ``s_axi_bvalid`` rises at most 22 core cycles after the edge at which the commit write is
+performed, or 24 when a realignment cuts the read of the marked crossing and moves the marker to a later one. While
+``link_start`` keeps realigning, the response waits.
+
+A commit that the core sees in reset, or after it up to and including the boundary edge that the first ``link_start``
+makes (the edge after the one that samples it), is answered at once: ``s_axi_bvalid`` rises at the next ``axi_clk``
+edge, one cycle later than for an ordinary write, and the implied commit applies the values.
 
 =====================================================  ===========================================================
 Case                                                   Outcome
@@ -184,8 +196,10 @@ Case                                                   Outcome
 second commit while one waits                          not accepted until the first is answered; each crossing
                                                        sees one complete configuration
 write of a field while a commit waits                  not accepted until the commit is answered
-core reset while a commit waits                        the commit is answered; its values apply by the implied
-                                                       commit at the first ``link_start``
+core reset while a commit waits                        answered at the first edge of the reset (``k + 1``, with
+                                                       ``core_rst_n`` sampled low at ``k``), so ``s_axi_bvalid``
+                                                       rises at the next ``axi_clk`` edge; its values apply by the
+                                                       implied commit
 AXI reset while a commit waits                         the request and the response are dropped; a marker already
                                                        in the core finishes unanswered, and a new commit waits for
                                                        it
@@ -268,7 +282,7 @@ Requests
    release while frozen, core out of reset                   OKAY; the edge is ``u`` and the freeze ends
    release while not frozen                                  OKAY at once; no change
    any write of SPY_CONTROL while the core is in reset       SLVERR; no effect
-   write of SPY_CONTROL without ``s_axi_wstrb[0]``           SLVERR from the AXI registers; no effect
+   write of SPY_CONTROL without ``s_axi_wstrb[0]``           SLVERR, answered as an ordinary write; no effect
    ========================================================  =====================================================
 
 Freeze and release
@@ -285,15 +299,14 @@ Freeze and release
 SPY_DATA
    A read of SPY_DATA handshaken at ``axi_clk`` edge ``A`` while ``frozen`` reads 1 there, as the AXI registers see a
    core register (its value after the core edge before theirs), is in flight until the next ``axi_clk`` edge, ``A + 2``
-   in core edges, where it is answered and ``s_axi_rvalid`` is loaded: it rises at the second ``axi_clk`` edge after the
-   handshake. Port B reads the word at core edge ``A`` from the address that SPY_ADDRESS held before ``A``, and the
-   read registers take it at ``A + 1``. The answer is OKAY with that word when ``frozen`` still reads 1 at ``A + 2``,
-   and SLVERR with read data 0 otherwise. A read handshaken while ``frozen`` reads 0 is answered as any other read,
-   at once, with SLVERR and read data 0. A read handshaken at or after the ``axi_clk`` edge at which the freeze's
-   response is seen is thus OKAY, and a release is not taken while a read is in flight, so an OKAY read always carries
-   the word it addressed. A word not
-   written since power-up reads unknown. Latency from the handshake to ``s_axi_rvalid`` seen high: two ``axi_clk``
-   periods, 33.27 ns at 60.12 MHz and 30.24 ns at 66.13 MHz.
+   in core edges, where it is answered and ``s_axi_rvalid`` rises. Port B reads the word at core edge ``A`` from the
+   address that SPY_ADDRESS held before ``A``, and the read registers take it at ``A + 1``. The answer is OKAY with that
+   word when ``frozen`` still reads 1 at ``A + 2``, and SLVERR with read data 0 otherwise. A read handshaken while
+   ``frozen`` reads 0 is answered as any other read, at once, with SLVERR and read data 0. A read handshaken at or after
+   the ``axi_clk`` edge at which the freeze's response is seen is thus OKAY, and a release is not taken while a read is
+   in flight, so an OKAY read always carries the word it addressed. A word not written since power-up reads unknown.
+   Latency from the handshake to ``s_axi_rvalid`` seen high: two ``axi_clk`` periods, 33.27 ns at 60.12 MHz and 30.24 ns
+   at 66.13 MHz.
 
 Procedure
    Write SPY_CONTROL with FREEZE 1 and wait for the response. If it is OKAY, read SPY_CONTROL for the pointer and word
@@ -355,7 +368,7 @@ Case                                              Outcome
                                                   later synchronizes
 ``axi_rst_n`` sampled low at ``axi_clk`` edge     every AXI ready output low after that edge; AXI logic reset,
 ``k``                                             and every valid output low, from ``k+1``
-``axi_rst_n`` sampled high again at edge ``m``    readies rise after edge ``m+1``; the first handshake can fall on
+``axi_rst_n`` sampled high again at edge ``m``    readies rise at edge ``m+1``; the first handshake can fall on
                                                   edge ``m+2``
 access in the first cycle after either reset      held by the master until ready, then handled normally
 ================================================  ================================================================

@@ -61,8 +61,8 @@ Link capture and alignment delay
 
 The input registers take every link word and ``link_start`` at every core edge, with no logic in front of them. Let
 ``e0`` be the core edge at which ``link_start`` and word 0 of a crossing are sampled. Port A of bank ``l`` writes word
-``w`` of link ``l`` at edge ``e0 + 1 + w`` at the write pointer, which advances by one at every edge. The edge
-``e0 + 1`` is a boundary edge.
+``w`` of link ``l`` at edge ``e0 + 1 + w`` at the write pointer, which advances by one at every edge. Port A writes
+address 0 at the first edge after a core reset. The edge ``e0 + 1`` is a boundary edge.
 
 Port B of every bank reads word ``w`` of a crossing at edge ``r + w``, where ``r`` is a boundary edge, from the
 address written at edge ``r - 3(d+1)``. The delay code ``d`` (0 to 127) thus delays the strips by ``d + 1`` crossings,
@@ -201,7 +201,8 @@ Register              Clock         Loaded                                      
 
 The flag register loads at ``r + 12`` of the same crossing, so the marked crossing and every later one see the new
 value, and every earlier one the old. An AXI reset leaves the core copies as last committed. After a core reset the
-implied commit copies the staging bit into both core copies at every edge until the first ``link_start``.
+implied commit copies the staging bit into ``cfg_needs_core`` at every edge up to and including the boundary edge that
+the first ``link_start`` makes, and ``needs_core_copy`` follows one edge behind.
 
 Classifier and trigger word
 ---------------------------
@@ -260,19 +261,22 @@ Configuration
 -------------
 
 The AXI registers are staging registers in the ``axi_clk`` domain. A write of the commit bit requests a copy of all of
-them into one core-domain set. The core takes a request at the next boundary edge ``b``: it loads the core set and
-marks the crossing read at the following boundary edge (normally ``b + 3``). That crossing and every later one are
-processed with the new configuration in full, delay code included, and every earlier crossing with the old one in
-full. Each unit keeps its own copy of the fields it uses next to its logic and loads it as the marked crossing passes:
-the link capture takes the delay code for the marked read, the peak finder the thresholds, the peak energy cut and
-the link mask at ``r + 2``, and the pairing the tolerance, the margin, ``needs_core`` and the core energy cut at
-``r + 9``. No configuration net therefore crosses the die within a cycle.
+them into one core-domain set. The core takes a request at the first boundary edge ``b`` at or after the core edge that
+follows the ``axi_clk`` edge performing the write: it loads the core set and marks the crossing read at the following
+boundary edge (normally ``b + 3``). That crossing and every later one are processed with the new configuration in full,
+delay code included, and every earlier crossing with the old one in full. Each unit keeps its own copy of the fields it
+uses next to its logic and loads it as the marked crossing passes: the link capture takes the delay code for the marked
+read, the peak finder the thresholds, the peak energy cut and the link mask at ``r + 2``, and the pairing the tolerance,
+the margin, ``needs_core`` and the core energy cut at ``r + 9``. No configuration net therefore crosses the die within a
+cycle.
 
 The write response of a commit is withheld, and no other write is accepted, until the marked crossing has reached the
-classifier's output registers. The staging registers and the core set therefore never change under a marked crossing
-in flight. A commit changes the core set only when the core is synchronized. While the core is in reset every core copy
-holds its reset value. From the end of a core reset until the first ``link_start``, the core set and every unit copy
-follow the staging registers at every edge (an implied commit), and a commit is answered at once.
+classifier's output registers. The staging registers and the core set therefore never change under a marked crossing in
+flight. A commit changes the core set only when the core is synchronized. While the core is in reset every core copy
+holds its reset value. From the end of a core reset up to and including the boundary edge that the first ``link_start``
+makes (the edge after the one that samples it), the core set follows the staging registers at every edge, and every unit
+copy follows the core set one edge behind (an implied commit). A commit that the core sees in reset or by that edge is
+answered at once.
 
 If the committed delay code differs from the one in force, the fill restarts at the marked read. If a realignment cuts
 short the read of the marked crossing, the marker moves to the crossing read at the realignment's boundary edge, so
@@ -305,8 +309,9 @@ domain is reset at every edge of its clock that follows an edge at which the res
 Core reset alone
    The pipeline clears, ``trig_valid`` is held low, the phase becomes unsynchronized, the fill restarts at the next
    ``link_start``, ``TRIG_COUNT`` and ``STATUS`` clear, and every core copy of the configuration returns to its reset
-   value. A pending commit is answered, and its marker is dropped. The AXI registers keep their values, and the AXI
-   port keeps working.
+   value. A pending commit is answered at the first edge of the reset (``k + 1``, with ``core_rst_n`` sampled low at
+   ``k``), so ``s_axi_bvalid`` rises at the next ``axi_clk`` edge, and its marker is dropped. The AXI registers keep
+   their values, and the AXI port keeps working.
 
 AXI reset alone
    The staging registers return to their reset values, every ``s_axi_*ready`` and ``s_axi_*valid`` output is held
