@@ -138,10 +138,12 @@ and 66.6 mW inside a run). While no run is going the unit and its channels are c
 Resets and START
 ~~~~~~~~~~~~~~~~
 
-START is armed by a write address handshake and disarmed at every ``axi_clk`` edge at which the registered core reset
-is active. A core reset released before the AXI port's first reset thus takes no request from the AXI registers'
-unreset state, and a START whose address handshake came before or during a core reset is answered SLVERR by the AXI
-side. Software that resets the core writes START again after the reset.
+A write address handshake arms START at any ``axi_clk`` edge outside a core reset, and every ``axi_clk`` edge in a core
+reset or on the core edge after it clears the arming held from before, so that a reset of one core cycle disarms at
+either phase of ``axi_clk``. A core reset released before the AXI port's first reset thus takes no request from the AXI
+registers' unreset state. A START whose address handshake came before or during a core reset is answered SLVERR by the
+AXI side, and one whose address handshake comes at the first ``axi_clk`` edge after the reset is taken. Software that
+resets the core writes START again after the reset.
 
 Link spy
 --------

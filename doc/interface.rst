@@ -214,19 +214,26 @@ through BIST_STATUS and BIST_FAIL.
 
 START
    A write of START (BIST_CONTROL bit 0 with ``s_axi_wstrb[0]``) is performed like any write, but its response is
-   withheld until the core has answered it, and until then no write address or data is accepted. The core answers at
-   the first core edge after the write is performed, so ``s_axi_bvalid`` rises at the next ``axi_clk`` edge, one cycle
-   later than for an ordinary write. The answer is OKAY when the core takes the START there: the edge is ``S``, the
-   last result clears and the run starts. It is SLVERR, with no effect, when a run is busy at that edge, a freeze is
-   in force there (`Link spy`_) or the core is in reset there, which includes a START performed at the ``axi_clk`` edge at which ``core_rst_n`` is sampled low. A
-   write to BIST_CONTROL without bit 0 or without ``s_axi_wstrb[0]`` is an ordinary write with OKAY and no effect.
+   withheld until the core has answered it, and until then no write address or data is accepted. The core answers at the
+   first core edge after the write is performed, so ``s_axi_bvalid`` rises at the next ``axi_clk`` edge, one cycle later
+   than for an ordinary write. The answer is OKAY when the core takes the START there: the edge is ``S``, the last
+   result clears and the run starts. It is SLVERR, with no effect, when a run is busy at that edge, a freeze is in force
+   there (`Link spy`_) or the core is in reset there, which includes a START performed at the ``axi_clk`` edge at which
+   ``core_rst_n`` is sampled low. A write to BIST_CONTROL without bit 0 or without ``s_axi_wstrb[0]`` is an ordinary
+   write with OKAY and no effect.
 
-   The core sees a START only while it is armed. A write address handshake arms it, and every ``axi_clk`` edge at
-   which the registered core reset is active disarms it. A START whose address handshake came before a core reset
-   or during it, and which the core has not yet answered, is therefore answered SLVERR by the AXI registers at the
-   next ``axi_clk`` edge, with no run. A START whose address handshake comes at the first ``axi_clk`` edge after the
-   reset, or later, is taken as usual. This keeps a core reset released before the first AXI reset from taking a
-   request out of the AXI registers' unreset state.
+   The core sees a START only while it is armed. The AXI registers take the registered core reset and a copy of it one
+   core edge later. With ``core_rst_n`` sampled low at core edges ``k`` to ``b`` (``b = k`` for a reset of one cycle),
+   the core logic is in reset at ``k + 1`` to ``b + 1``. Every ``axi_clk`` edge from ``k + 1`` to ``b + 2`` clears the
+   arming held from before, and there is always at least one, so a reset of a single core cycle disarms at either phase
+   of ``axi_clk``. A write address handshake arms START at any ``axi_clk`` edge at which the registered core reset is
+   not active, which includes an edge at ``b + 2``, where only the later copy is active. After the reset the first edge
+   that can arm it is thus the first ``axi_clk`` edge at or after ``b + 2``, the first ``axi_clk`` edge after the reset.
+   A START whose address handshake came before a core reset or during it, and which the core has not yet answered, is
+   therefore answered SLVERR by the AXI registers, with no run, at the ``axi_clk`` edge after the one by which it is
+   both performed and disarmed. A START whose address handshake comes at the first ``axi_clk`` edge after the reset, or
+   later, is taken as usual. This keeps a core reset released before the first AXI reset from taking a request out of
+   the AXI registers' unreset state.
 
 Status
    BIST_STATUS and BIST_FAIL are core registers, read like TRIG_COUNT with their values after the core edge before the
@@ -264,14 +271,15 @@ can be read over AXI. Each bank holds the last 512 words of its link, about 170 
 of the delay code ``d`` needs. While no freeze is in force the block behaves as release 5.0, cycle for cycle.
 
 Requests
-   A write of SPY_CONTROL with ``s_axi_wstrb[0]`` is a request: a freeze when bit 0 is 1, a release when it is 0. It
-   is performed like any write, and its response is withheld until the core answers it, with no write address or
-   data accepted until then. The core sees the request at the core edge after the write is performed, and answers it
-   there, except that a release waits while a read of SPY_DATA is in flight (at most two core edges). ``s_axi_bvalid``
-   rises at the ``axi_clk`` edge after the answer, so one ``axi_clk`` edge later than for an ordinary write, or two
-   when a release waited. The request shares START's arming: the core sees it only while a write address handshake
-   has come since the last core reset, and a request whose address handshake came before a core reset or during it is
-   answered SLVERR by the AXI registers with no effect.
+   A write of SPY_CONTROL with ``s_axi_wstrb[0]`` is a request: a freeze when bit 0 is 1, a release when it is 0. It is
+   performed like any write, and its response is withheld until the core answers it, with no write address or data
+   accepted until then. The core sees the request at the core edge after the write is performed, and answers it there,
+   except that a release waits while a read of SPY_DATA is in flight (at most two core edges). ``s_axi_bvalid`` rises at
+   the ``axi_clk`` edge after the answer, so one ``axi_clk`` edge later than for an ordinary write, or two when a
+   release waited. The request shares START's arming (`Memory test`_): a request whose address handshake came before or
+   during a core reset, and which the core has not yet answered, is answered SLVERR by the AXI registers as START is,
+   with no effect, and one whose address handshake comes at the first ``axi_clk`` edge after the reset, or later, is
+   seen by the core as usual.
 
    ========================================================  =====================================================
    Request, at the core edge that answers it                 Outcome
@@ -366,12 +374,14 @@ Case                                              Outcome
 ``core_rst_n`` sampled low at edge ``k``          core logic reset from ``k+1``; ``trig_valid`` low after ``k+1``
 ``core_rst_n`` sampled high again at edge ``m``   core logic runs from ``m+1``; a ``link_start`` sampled at ``m`` or
                                                   later synchronizes
-``axi_rst_n`` sampled low at ``axi_clk`` edge     every AXI ready output low after that edge; AXI logic reset,
-``k``                                             and every valid output low, from ``k+1``
+``axi_rst_n`` sampled low at ``axi_clk`` edge     every AXI ready and valid output low after that edge, so a
+``k``                                             response not taken at that edge is dropped; AXI logic reset
+                                                  from ``k+1``
 ``axi_rst_n`` sampled high again at edge ``m``    readies rise at edge ``m+1``; the first handshake can fall on
                                                   edge ``m+2``
 access in the first cycle after either reset      held by the master until ready, then handled normally
 ================================================  ================================================================
 
-An AXI reset does not touch the core, and a core reset does not touch the AXI registers. No port accepts a transfer
-while the logic behind it is in reset: the links are ignored, and the AXI readies are low.
+An AXI reset does not touch the core, and a core reset touches the AXI registers only by disarming START and SPY_CONTROL
+requests (`Memory test`_). No port accepts a transfer while the logic behind it is in reset: the links are ignored, and
+the AXI readies are low.

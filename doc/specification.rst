@@ -311,11 +311,13 @@ Core reset alone
    ``link_start``, ``TRIG_COUNT`` and ``STATUS`` clear, and every core copy of the configuration returns to its reset
    value. A pending commit is answered at the first edge of the reset (``k + 1``, with ``core_rst_n`` sampled low at
    ``k``), so ``s_axi_bvalid`` rises at the next ``axi_clk`` edge, and its marker is dropped. The AXI registers keep
-   their values, and the AXI port keeps working.
+   their values, except that START and SPY_CONTROL requests are disarmed (`Resets during a run`_), and the AXI port
+   keeps working.
 
 AXI reset alone
-   The staging registers return to their reset values, every ``s_axi_*ready`` and ``s_axi_*valid`` output is held
-   low, and a pending commit request is dropped. The core keeps running on the configuration it last committed.
+   The staging registers return to their reset values, and a pending commit request is dropped. Every ``s_axi_*ready``
+   and ``s_axi_*valid`` output is loaded low at the edge that samples ``axi_rst_n`` low and held low through the reset,
+   so a response not taken at that edge is dropped. The core keeps running on the configuration it last committed.
 
 The sign-off constraints hold ``scan_en`` low in functional mode and time every port at the tester's 25 MHz in
 shift mode, with no exception. The layout flow's own constraints free ``scan_en`` so that repairs see the shift
@@ -638,10 +640,14 @@ Core reset
    banks see at most one more test edge, at ``k + 1``, and the function drives them from ``k + 2``. ``busy``,
    ``done``, the fail bits and BIST_FAIL read 0 from ``k + 1``. The read address register resets to 256 and the write
    pointer to 0, so the two ports address different words at every edge of a reset and after it. The core reset also
-   disarms START in the AXI registers, so that a START whose address arrived before the reset ended is answered
-   SLVERR there and never reaches the core; a START needs an address handshake after the reset (*Warkworth-PZR
-   interface*, section *Memory test*). Without this, a core reset released before the first AXI reset could take a
-   request from the AXI registers' unreset state and start a run.
+   disarms START in the AXI registers, which take the registered core reset and a copy of it one core edge later. Every
+   ``axi_clk`` edge at which either is active clears the arming, and a write address handshake arms only at an
+   ``axi_clk`` edge at which the registered core reset is not active. The later copy is needed because the registered
+   reset of a one-cycle core reset is active at one core edge alone, which need not be an ``axi_clk`` edge. A START
+   whose address handshake came before or during the reset is thus answered SLVERR with no run, and one whose address
+   handshake comes at the first ``axi_clk`` edge after the reset is taken (*Warkworth-PZR interface*, section *Memory
+   test*, gives the edges). Without the arming, a core reset released before the first AXI reset could take a request
+   from the AXI registers' unreset state and start a run.
 
 AXI reset
    A run goes on, and its result stays readable once the AXI port is out of reset. A START waiting for its response
@@ -814,11 +820,10 @@ access in the first cycle after an AXI reset           handled once the port is 
                                                        SPY_DATA read returns word 0 of bank 0
 =====================================================  ===============================================================
 
-The requests share START's arming in the AXI registers: a request is seen by the core only while a write address
-handshake has come since the last core reset, so that a core reset released before the first AXI reset cannot take a
-request from the AXI registers' unreset state (review row B6). The slave takes one write at a time and withholds a
-request's response, so a START cannot meet a waiting freeze, nor a commit a waiting release, and no rule is written
-for them.
+The requests share START's arming in the AXI registers (`Resets during a run`_), so that a core reset released before
+the first AXI reset cannot take a request from the AXI registers' unreset state (review row B6). The slave takes one
+write at a time and withholds a request's response, so a START cannot meet a waiting freeze, nor a commit a waiting
+release, and no rule is written for them.
 
 Structure
 ~~~~~~~~~
