@@ -138,10 +138,12 @@ and 66.6 mW inside a run). While no run is going the unit and its channels are c
 Resets and START
 ~~~~~~~~~~~~~~~~
 
-START is armed by a write address handshake and disarmed at every ``axi_clk`` edge at which the registered core reset
-is active. A core reset released before the AXI port's first reset thus takes no request from the AXI registers'
-unreset state, and a START whose address handshake came before or during a core reset is answered SLVERR by the AXI
-side. Software that resets the core writes START again after the reset.
+A write address handshake arms START at any ``axi_clk`` edge outside a core reset, and every ``axi_clk`` edge in a core
+reset or on the core edge after it clears the arming held from before, so that a reset of one core cycle disarms at
+either phase of ``axi_clk``. A core reset released before the AXI port's first reset thus takes no request from the AXI
+registers' unreset state. A START whose address handshake came before or during a core reset is answered SLVERR by the
+AXI side, and one whose address handshake comes at the first ``axi_clk`` edge after the reset is taken. Software that
+resets the core writes START again after the reset.
 
 Link spy
 --------
@@ -180,9 +182,9 @@ Procedure
    its response comes one or two ``axi_clk`` cycles later than an ordinary write. The function drives the banks again
    from ``U0 = u + 2``, where ``u`` is the core edge that took the release.
 
-A read of SPY_DATA answers one ``axi_clk`` cycle later than any other register: ``s_axi_rvalid`` rises at the second
-edge after the address handshake. From the handshake to the data that is 33.27 ns at 60.12 MHz and 30.24 ns at
-66.13 MHz, against 16.63 and 15.12 ns for the other registers. Reading one word, with its SPY_ADDRESS write and the
+A read of SPY_DATA answers one ``axi_clk`` cycle later than any other register: the master sees ``s_axi_rvalid`` high
+from the second edge after the address handshake. From the handshake to the data that is 33.27 ns at 60.12 MHz and
+30.24 ns at 66.13 MHz, against 16.63 and 15.12 ns for the other registers. Reading one word, with its SPY_ADDRESS write and the
 responses, thus takes about five ``axi_clk`` cycles, and all 4,096 words of the banks about 0.34 ms at 60.12 MHz.
 
 Crossings lost to a freeze
