@@ -21,12 +21,25 @@ def address_moved(column, old_addresses):
     return check
 
 
+def valids_dropped(before, after):
+    """a record of an edge that samples an AXI reset, with every ready low, where a held bvalid or rvalid now drops"""
+    flags = int(before[:2], 16)
+    if before[2:] != after[2:]:
+        return "a field other than the valids changed"
+    if not flags & 0x80 or flags & 0x68 or int(after[:2], 16) != flags & ~0x14:
+        return "not a valid dropped at an edge with every ready low"
+    return None
+
+
 # The files that later releases change in each release's cases, with the reason, and every response stays as it
-# was. A write is 24 bits of t, three offsets, the address and the strobes; a read is t, its offset and the address.
+# was, except a response held at the edge that samples an AXI reset, which drops there. A write is 24 bits of t,
+# three offsets, the address and the strobes; a read is t, its offset and the address.
 CHANGES = {
     # review B2 of release 4.0 and P4 of release 6.0: the registers at 0x28 to 0x30 are new in release 4.0, and
     # 0x34 in release 6.0
     "3.0": {
+        ("axi_reset", "axi.hex"): ("bvalid and rvalid drop at the edge that samples an AXI reset, with the readies, "
+                                   "where a response is held (axi edges 581 and 926)", valids_dropped),
         ("axi_protocol", "writes.hex"): ("the write of 5 to 0x28, a START since release 4.0, moves to 0x40",
                                          address_moved(12, {0x28})),
         ("axi_protocol", "reads.hex"): ("the read of unmapped 0x28, BIST_CONTROL since release 4.0, moves to 0x40",
@@ -38,6 +51,8 @@ CHANGES = {
     },
     # the link spy of release 6.0 maps 0x34 to 0x3C
     "5.0": {
+        ("axi_reset", "axi.hex"): ("bvalid and rvalid drop at the edge that samples an AXI reset, with the readies, "
+                                   "where a response is held (axi edges 581 and 926)", valids_dropped),
         ("axi_protocol", "writes.hex"): ("the write of 5 to unmapped 0x34, a freeze request of SPY_CONTROL in "
                                          "release 6.0, moves to 0x40", address_moved(12, {0x34})),
         ("axi_protocol", "reads.hex"): ("the read of unmapped 0x34, SPY_CONTROL in release 6.0, moves to 0x40",
