@@ -330,8 +330,7 @@ finish-skew-fails: $(PNR_DIR)/9_eco.odb
 CLOCK_STAGE_LAYOUT ?= $(PNR_DIR)
 CLOCK_STAGE_DIR ?= $(PNR_DIR)/clock_stages
 CLOCK_LATENCY_LIMIT ?= 0.030
-# The release layout misses the latency target (run record Release 6.1, a closure that holds), so make clock-stages
-# fails on it. make signoff lists the miss with the layout's figure and fails only where a rebuild moves further.
+# a listed miss of the latency target, in ns: the report then fails only where a layout moves further
 CLOCK_LATENCY_MISSED ?=
 CLOCK_ROUTE_SKEW_LIMIT ?= 0.15
 CLOCK_ECO_LEAVES_LIMIT ?= 0
@@ -707,7 +706,7 @@ signoff: gds
 	$(MAKE) reset-sim reset-sim-fails
 	$(MAKE) reset-sim RESET_SOURCES=$(PNR_DIR)/10_final.v RESET_DIR=$(BUILD)/reset_netlist
 	$(MAKE) clock-report clock-report-fails finish-skew-fails track-use
-	$(MAKE) clock-stages clock-stages-fails CLOCK_LATENCY_MISSED=0.0375
+	$(MAKE) clock-stages clock-stages-fails
 	$(MAKE) stage-table stage-table-fails port-paths port-paths-fails channel-report bank-roots
 	$(MAKE) scan-enable-report scan-enable-report-fails
 	$(MAKE) handoff handoff-fails check-pins check-pins-fails compare-views-fails margin memory-test-power

@@ -86,7 +86,6 @@ def compare_netlists(spef_path, nets_path):
     spef = read_spef_nets(spef_path)
     database = read_database_nets(nets_path)
     faults = []
-    missed = ""
     for name, pins in database.items():
         if name not in spef:
             if len(pins) > 1:
@@ -233,6 +232,7 @@ def main():
     for leaf, values in sorted(by_leaf.items(), key=lambda item: -max(map(abs, item[1])))[:10]:
         extreme = max(values, key=abs)
         print(f"    {leaf:<30} {len(values):3d} {ps(sum(values) / len(values))} {ps(extreme)}")
+    missed = ""
     if largest > args.latency_limit + 1e-9 and args.latency_missed is not None \
             and largest <= args.latency_missed + 1e-9:
         missed = (f"MISS latency moves up to {largest:.4f} ns, over the target of {args.latency_limit:.3f} ns and "
