@@ -45,7 +45,7 @@ $(eval $(call pnr_stage,6_placed,repair.tcl,5_stitch,$(PNR_FUNC_SDC) flow/scan_e
 $(eval $(call pnr_stage,7_cts,cts.tcl,6_placed,$(PNR_FUNC_SDC) flow/bank_clocks.tcl flow/port_padding.tcl $(CLOCK_ROUTING) tools/tree_hook.tcl))
 $(eval $(call pnr_stage,8_grt,global_route.tcl,7_cts,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl $(CLOCK_ROUTING) tools/tree_hook.tcl))
 $(eval $(call pnr_stage,9_route,detail_route.tcl,8_grt,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl $(CLOCK_ROUTING)))
-$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl $(CLOCK_ROUTING)))
+$(eval $(call pnr_stage,9_eco,eco.tcl,9_route,flow/bank_clocks.tcl flow/clock_balance.tcl flow/port_padding.tcl flow/net_pins.tcl flow/spare_reach.tcl $(CLOCK_ROUTING)))
 $(eval $(call pnr_stage,10_final,finish.tcl,9_eco,flow/bank_clocks.tcl $(CLOCK_ROUTING)))
 
 .PHONY: floorplan place
@@ -1142,7 +1142,7 @@ runs/release_6.0.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark $(SPY_PREFIXES) --mark-label "link spy"
 	cp $(PNR_DIR)/release_6.0.png $@
 
-# the release 6.1 layout with its spares and the cells of both clock trees
+# the release 6.1 and 6.2 layouts with their spares and the cells of both clock trees
 CLOCK_PREFIXES = clkbuf_ clock_balance u_bank0_clock u_bank1_clock u_bank2_clock u_bank3_clock u_bank4_clock \
     u_bank5_clock u_bank6_clock u_bank7_clock core_clk_root axi_clk_root
 
@@ -1150,6 +1150,11 @@ runs/release_6.1.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/release_6.1.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark $(CLOCK_PREFIXES) --mark-label "clock trees"
 	cp $(PNR_DIR)/release_6.1.png $@
+
+runs/release_6.2.png: $(PNR_DIR)/10_final.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(PNR_DIR)/10_final.def 640 $(PNR_DIR)/release_6.2.png $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --mark $(CLOCK_PREFIXES) --mark-label "clock trees"
+	cp $(PNR_DIR)/release_6.2.png $@
 
 # the link spy's cells by region in the routed layout: its registers and kit rows by name, and the gates that feed
 # only them; the count must stop on a layout without the kit rows

@@ -2,8 +2,8 @@ source [file dirname [info script]]/setup.tcl
 
 # ECO on the routed database: the last setup misses that the route stage's repair leaves, each fixed by the smallest
 # change that its cause allows, and only the touched nets routed again
-#   - a reset or scan output port whose buffer a hold repair grew into a delay cell, while the port keeps more hold
-#     than its margin: the cell steps down the padding ladder as long as both corners keep the port's hold margin
+#   - a reset or scan output port whose buffer, or a delay cell between it and the register, a hold repair grew
+#     beyond the port's hold margin: the cells step down the padding ladder as long as both corners keep the margin
 #   - read registers clocked less than 0.05 ns after their bank: one more delay cell ahead of their clock pins, as
 #     the route stage gives them
 #   - reset and scan ports under their hold margin: padded as in the route stage, since the ports are timed from the
@@ -14,6 +14,7 @@ source [file dirname [info script]]/setup.tcl
 #     than 120 ps before the latest gets a buffer ahead of its driver, sized to bring it 60 ps before the latest,
 #     unless its registers launch a path that the delay would take below 50 ps of setup slack, because delaying
 #     every early leaf took setup margin from the pairing's paths into the classifier.
+#   - spare gates that the legalizers pushed out of reach of a logic cell: moved back towards it
 read_corners
 read_db $build/9_route.odb
 set ::clock_tree_built 1
@@ -27,6 +28,7 @@ source [file dirname [info script]]/net_pins.tcl
 source [file dirname [info script]]/port_padding.tcl
 source [file dirname [info script]]/bank_clocks.tcl
 source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/spare_reach.tcl
 
 proc launch_slack {driver} {
     set least 1e9
@@ -90,29 +92,52 @@ proc port_driver {port} {
     return ""
 }
 
-# an output port that misses setup behind a delay cell steps the cell down the ladder while its hold margin holds
+# buffers and delay cells from an output port back towards its register, each driving the next alone
+# A hold repair of an earlier stage can put a delay cell on the register's branch to the port, ahead of the port's
+# own padding, where the input net is shared with the register's other loads.
+proc port_tail {port} {
+    set cells {}
+    set inst [port_driver $port]
+    while {$inst ne "" && [padding_cell $inst] && [$inst findITerm A] ne "NULL"} {
+        lappend cells $inst
+        set net [[$inst findITerm A] getNet]
+        if {[llength [net_loads $net]] != 1} break
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+    }
+    return $cells
+}
+
+# an output port gives up the padding that its hold margin does not need, cell by cell down the ladder, the cell
+# farthest from the port first, since the functional budget of the scan outputs leaves little setup
 proc trim_ports {} {
     set changes {}
     foreach port [get_ports $::padded_port_names] {
-        if {[get_property $port direction] ne "output" || [set setup [worst_setup $port]] >= 0} continue
-        set inst [port_driver $port]
-        if {$inst eq ""} { error "[get_full_name $port] has no driver" }
-        set index [lsearch -exact $::port_padding_ladder [[$inst getMaster] getName]]
-        set first [[$inst getMaster] getName]
+        if {[get_property $port direction] ne "output"} continue
+        set setup [worst_setup $port]
+        set cells [port_tail $port]
+        if {![llength $cells]} { error "[get_full_name $port] has no driver" }
         release_ports
-        while {$index > 0 && $setup < 0} {
-            set master [[$inst getMaster] getName]
-            replace_cell [get_cells [$inst getName]] [lindex $::port_padding_ladder [expr {$index - 1}]]
-            if {[port_hold_slack $port] < $::port_hold_margin} {
-                replace_cell [get_cells [$inst getName]] $master
-                break
+        foreach inst [lreverse $cells] {
+            set index [lsearch -exact $::port_padding_ladder [[$inst getMaster] getName]]
+            set first [[$inst getMaster] getName]
+            while {$index > 0} {
+                set master [[$inst getMaster] getName]
+                replace_cell [get_cells [$inst getName]] [lindex $::port_padding_ladder [expr {$index - 1}]]
+                if {[port_hold_slack $port] < $::port_hold_margin} {
+                    replace_cell [get_cells [$inst getName]] $master
+                    break
+                }
+                incr index -1
+                set setup [worst_setup $port]
             }
-            incr index -1
-            set setup [worst_setup $port]
+            if {[[$inst getMaster] getName] ne $first} {
+                lappend changes [format "%s: %s %s to %s, setup %.3f ns, hold %.3f ns" [get_full_name $port] \
+                    [$inst getName] $first [[$inst getMaster] getName] $setup [port_hold_slack $port]]
+            }
         }
         hold_ports_out
-        lappend changes [format "%s: %s %s to %s, setup %.3f ns, hold %.3f ns" [get_full_name $port] [$inst getName] \
-            $first [[$inst getMaster] getName] $setup [port_hold_slack $port]]
     }
     return $changes
 }
@@ -132,6 +157,7 @@ proc eco_round {round} {
     lappend changes "core tree: [raise_early_leaves 0.12] early leaves delayed"
     lappend changes "port padding: [pad_ports] changes"
     lappend changes {*}[trim_ports]
+    lappend changes {*}[lmap line [pull_spares] {format "spare reach: %s" $line}]
     detailed_placement
     check_placement -verbose
     set touched 0
