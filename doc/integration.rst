@@ -1,18 +1,24 @@
 Warkworth-PZR integration notes
 ===============================
 
-``pzr`` is a flat IHP SG13G2 block of 1,729.44 x 1,158.78 um that holds eight two-port 512 x 32 SRAM banks and 28,035
+``pzr`` is a flat IHP SG13G2 block of 1,729.44 x 1,158.78 um that holds eight two-port 512 x 32 SRAM banks and 28,262
 standard cells besides fill, 1,023 of them spare cells and their tie cells. It runs on ``core_clk`` at 120.24 MHz and
 on ``axi_clk`` at 60.12 MHz, both from the chip's clock unit, and it is closed at a speed grade 10% above these clocks
 (`Speed grade`_). Its function and ports are specified in *Warkworth-PZR specification* and *Warkworth-PZR
 interface*.
 
-Release 6.1 is the current hand-off, for the chip's next floorplan. It is release 6.0 laid out anew, with clock nets
-routed first on layers of their own and a core tree that keeps on its detailed routes the balance it was built with,
-and with timing views made as sign-off times the block. Function, ports, registers, outline, pins, grid, spare
-clusters, clocks, constraints and limits are release 6.0's, and the synthesized netlist is release 6.0's byte for
-byte. The one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product, and as ``pzr-grade`` at 132.26 MHz. The
-changes are given under `Changes from release 6.0`_, and what the top must run again under `Reruns at the top`_.
+Release 6.2 is the current hand-off, for the chip's next floorplan. It is release 6.1 with two mends of the AXI
+registers' reset behaviour, laid out anew. A core reset of a single core cycle now disarms a START or SPY_CONTROL
+request whose address handshake came before it (`Resets and START`_), and ``s_axi_bvalid`` and ``s_axi_rvalid`` drop at
+the ``axi_clk`` edge that samples ``axi_rst_n`` low. *Warkworth-PZR interface*, Memory test and Resets, gives both
+rules. Ports, registers, outline, pins, grid, the make-up of the spare clusters, clocks, constraints and limits are
+release 6.1's. The one GDS is signed off twice: as ``pzr`` at 120.24 MHz, the product, and as ``pzr-grade`` at
+132.26 MHz. The changes are given under `Changes from release 6.1`_, and what the top must run again under `Reruns at
+the top`_.
+
+Release 6.1 is release 6.0 laid out anew, with clock nets routed first on layers of their own and a core tree that
+keeps on its detailed routes the balance it was built with, and with timing views made as sign-off times the block.
+Its synthesized netlist is release 6.0's byte for byte (`Changes from release 6.0`_).
 
 Release 6.0 (commit 8f00f5a, tag ``v6.0``) added the link spy to release 5.0: three registers at 0x34 to 0x3C that
 freeze the eight banks and read any of their words over AXI4-Lite (`Link spy`_). While no freeze is in force it is
@@ -40,8 +46,10 @@ mask set. Each of these three rebuilds its hand-off from its commit with ``make 
 are rebuilt from their commits: c822893 (tag ``v1.0``) with ``make handoff``, d5e25b3 with ``make handoff-1.1`` and
 b224103 with ``make handoff-1.2``.
 
-Every figure of release 6.1 in these notes comes from its final layout (run r61_final) and the views that ``make
-handoff`` builds from it, or from its sign-off runs r61_pzr_record and r61_grade_record. Figures of release 6.0 come
+Every figure of release 6.2 in these notes comes from its final layout (run r62_final) and the views that ``make
+handoff`` builds from it, or from its sign-off runs r62_pzr_record and r62_grade_record. Figures that are marked as
+release 6.1's were measured on run r61_final and its sign-off runs r61_pzr_record and r61_grade_record, and where
+views are compared, on the hand-off rebuilt from the commit of release 6.1. Figures of release 6.0 come
 from its records (runs r60_final, r60_pzr_record and r60_grade_record) and, where views are compared, from the
 hand-off of its rebuild (run rel60_rebuild, commit 8f00f5a). Figures of release 5.0 come
 from its records (runs r50_final, r50_pzr_record and r50_grade_record) and, where views are compared, from the
@@ -130,10 +138,11 @@ Power of a run
 
 A run draws less than traffic, since the invalid crossings stop the pipeline's gated registers and each bank makes one
 access an edge where the function makes two. ``make memory-test-power`` gives, as flow estimates from the routed
-netlist of run r61_final, the hand-off's slow SPEF and the typical Liberty over 2,048 core cycles: 61.0 mW inside a
-run against 105.0 mW of random traffic at 120.24 MHz, and 67.1 mW against 115.0 mW at 132.26 MHz (release 6.0: 60.5
-and 66.6 mW inside a run). While no run is going the unit and its channels are clock gated, and the workload draws
-96.9 mW at 120.24 MHz and 106.6 mW at 132.26 MHz in sign-off. A supply sized for the workload covers a run.
+netlist of run r62_final, the hand-off's slow SPEF and the typical Liberty over 2,048 core cycles: 60.6 mW inside a
+run against 105.0 mW of random traffic at 120.24 MHz, and 66.6 mW against 115.0 mW at 132.26 MHz (release 6.1: 61.0
+and 67.1 mW inside a run). While no run is going the unit and its channels are clock gated, and the workload draws
+96.6 mW at 120.24 MHz and 106.3 mW at 132.26 MHz in sign-off (runs r62_pzr_record and r62_grade_record). A supply
+sized for the workload covers a run.
 
 Resets and START
 ~~~~~~~~~~~~~~~~
@@ -206,7 +215,7 @@ drops a waiting response or a read in flight, and returns SPY_ADDRESS to 0. The 
 requests meet.
 
 The spy's selections and their 64 wires to the column are still while no freeze is in force and carry a word only
-while a read is answered. On the workload the block draws 96.5 mW at 120.24 MHz and 106.2 mW at 132.26 MHz in
+while a read is answered. On the workload release 6.0 drew 96.5 mW at 120.24 MHz and 106.2 mW at 132.26 MHz in
 sign-off, 0.3 mW more than release 5.0.
 
 Configuration bit of release 2.1
@@ -237,7 +246,7 @@ count, every other field, the latency of 14 cycles and the interval of 3 cycles 
 Views
 -----
 
-``make handoff`` builds the layout of release 6.1 (``make gds``), writes the views below into ``build/handoff``
+``make handoff`` builds the layout of release 6.2 (``make gds``), writes the views below into ``build/handoff``
 (``HANDOFF_DIR``) and then reads each one back (see `Checks`_). Every view is written from the routed database
 ``10_final.odb`` in ``build/pnr``, from its DEF and netlist, or from its merged GDS. ``make signoff`` builds these
 views as well. Only the files in the table make up the hand-off.
@@ -263,7 +272,7 @@ File                       Contents                                            W
                            Liberty and the SRAM's -55 C view                   (``flow/handoff.tcl``)
 ``pzr_slow.spef``          parasitics of the routed wires, for the slow view   with ``pzr_slow.lib``
 ``pzr_fast.spef``          parasitics of the routed wires, for the fast view   with ``pzr_fast.lib``
-``specification.rst``      *Warkworth-PZR specification* of release 6.1        ``make handoff``, copied from
+``specification.rst``      *Warkworth-PZR specification* of release 6.2        ``make handoff``, copied from
                                                                                ``doc/specification.rst``
 ``stage_table.rst``        worst setup slack per pipeline stage at the slow    copied from ``runs/stage_table.rst``
                            corner, at 120.24 MHz
@@ -296,43 +305,41 @@ the slow corner's figures. The views are built from constraints that differ from
 * The 5% early and late derates on cells and nets are kept, and the setup and hold arcs include them. The
   clock-to-output arcs do not. At ``trig_word[0]``, ``trig_valid`` and ``s_axi_rvalid`` the late arcs agree within
   2 ps with ``pzr.v`` timed from the same SPEF without derates and without a port load, and are 5% below the derated
-  arrival. This was measured on the views of an earlier release and not again for releases 5.0 and 6.0. A top must therefore
+  arrival. This was measured on the views of an earlier release and not again for releases 5.0 to 6.2. A top must therefore
   derate the block's instance like its own cells to count on-chip variation on the outputs.
 * Clock uncertainty, driving cells, port loads and port delays are left out, because the top supplies its own.
 * ``scan_en`` is not held low, so that its setup and hold reach the top's shift mode.
 * The clocks run at the product's periods, which no arc depends on.
 
-Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The cells
-are timed with the platform's copy of the kit's cell library (revision 0.1.3), which the sign-off command reads, and
-the parasitics count 20 ohm for each via cut, as sign-off extracts them. The figures below are read from the views
-of release 6.1 at the first point of each table (an ideal clock edge and the least load), in ns.
+Both clocks are propagated through the block's trees, and the views carry the insertion delay of each. The cells are
+timed with the platform's copy of the kit's cell library (revision 0.1.3), which the sign-off command reads, and the
+parasitics count 20 ohm for each via cut, as sign-off extracts them. The figures below are read from the views of
+release 6.2 at the first point of each table (an ideal clock edge and the least load), in ns.
 
 ==========================================  ==============  ==============
 Figure                                      Slow            Fast
 ==========================================  ==============  ==============
-``core_clk`` insertion, least to most       1.019 to 1.497  0.460 to 0.721
-``axi_clk`` insertion, least to most        0.463 to 0.596  0.208 to 0.266
-``trig_word``, clock-to-Q                   1.754 to 1.973  0.788 to 0.871
-``trig_valid``, clock-to-Q                  2.075 to 2.117  0.896 to 0.915
-``s_axi_*`` outputs, clock-to-Q             1.012 to 1.220  0.440 to 0.521
-``scan_out``, clock-to-Q                    1.169 to 1.923  0.499 to 0.835
-Link inputs and ``link_start``, setup       0.744           0.256
-Link inputs and ``link_start``, hold        0.673           0.336
-``s_axi_*`` inputs, setup                   2.966           1.196
-``s_axi_*`` inputs, hold                    0.061           0.043
-``core_rst_n``, setup and hold              -0.489, 0.734   -0.254, 0.353
-``axi_rst_n``, setup and hold               0.692, 0.212    0.257, 0.099
-``scan_in``, setup and hold                 -0.091, 0.810   -0.050, 0.376
-``scan_en``, setup and hold                 1.125, 0.173    0.528, 0.045
-``core_clk`` minimum period                 7.201           2.802
-``axi_clk`` minimum period                  6.149           2.563
+``core_clk`` insertion, least to most       1.201 to 1.809  0.556 to 0.831
+``axi_clk`` insertion, least to most        0.318 to 0.471  0.148 to 0.220
+``trig_word``, clock-to-Q                   2.188 to 2.486  0.969 to 1.097
+``trig_valid``, clock-to-Q                  2.399 to 2.462  1.049 to 1.077
+``s_axi_*`` outputs, clock-to-Q             0.908 to 1.173  0.395 to 0.495
+``scan_out``, clock-to-Q                    1.151 to 2.337  0.487 to 1.025
+Link inputs and ``link_start``, setup       0.666           0.206
+Link inputs and ``link_start``, hold        0.944           0.440
+``s_axi_*`` inputs, setup                   3.271           1.324
+``s_axi_*`` inputs, hold                    -0.055          -0.005
+``core_rst_n``, setup and hold              -0.644, 0.904   -0.330, 0.437
+``axi_rst_n``, setup and hold               0.809, 0.060    0.308, 0.038
+``scan_in``, setup and hold                 0.064, 0.960    0.009, 0.456
+``scan_en``, setup and hold                 1.071, 0.417    0.487, 0.186
+``core_clk`` minimum period                 7.135           2.759
+``axi_clk`` minimum period                  5.560           2.371
 ==========================================  ==============  ==============
 
 Setup and hold are the worst of each group, counted from the clock edge at the block's pin. The minimum period of
-``core_clk`` leaves 0.11 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. That of ``axi_clk`` is set by the
-spy's read flag, which enables the channels' selections and whose path through them ends at the read data registers.
-The arcs of ``scan_en`` to each clock are given under `Scan enable tree`_, and the changes against release 6.0 under
-`Changes from release 6.0`_.
+``core_clk`` leaves 0.18 ns of the grade's 7.5606 ns after the 250 ps of uncertainty. The arcs of ``scan_en`` to each
+clock are given under `Scan enable tree`_, and the changes against release 6.1 under `Changes from release 6.1`_.
 
 Parasitics
 ~~~~~~~~~~
@@ -344,7 +351,7 @@ release 6.0's files carried. The sign-off command scales the capacitance, ground
 nominal at the slow corner and 0.88 times at the fast one. Views written from the handed-over SPEF with every ground
 and coupling capacitance scaled by these factors differ from the handed-over views, at the first point of each
 table, within the ranges below in ps. These ranges were measured on the views of release 3.0 and were not measured
-again for releases 4.0 to 6.1.
+again for releases 4.0 to 6.2.
 
 =========================  ==============  ==============
 Arc                        Slow            Fast
@@ -360,28 +367,31 @@ A top that times against the sign-off command's corners should keep that much ma
 
 The block's own paths move as well. ``make margin`` times the hand-off netlist alone at the slow corner, with the
 library that the sign-off command reads, with the handed-over SPEF and with its capacitance scaled by 1.12. On
-release 6.1 (run r61_final) the worst setup slack of ``core_clk`` at the grade is +0.110 ns as handed over and
-+0.116 ns scaled, both on the read data of bank 4 into link capture (``u_bank4.u_sram/B_DOUT[17]`` to
-``u_link_capture.s1_data[145]``). The sign-off command's own timing of the layout finds +0.123 ns on the same path
-(run r61_grade_record), 7 ps more. The pairing's paths into the classifier keep +0.318 ns at 1.12. At 120.24 MHz the
-worst is a scan path of the memory test unit to ``scan_out[1]``, +0.522 ns as handed over and +0.516 ns scaled,
-against +0.522 ns at sign-off (run r61_pzr_record), and ``axi_clk`` keeps +0.874 and +0.445 ns at the grade on the
-spy's read path.
+release 6.2 (run r62_final) the worst setup slack of ``core_clk`` at the grade is +0.132 ns as handed over and
++0.097 ns scaled, both on the path from the memory test's ``u_memory_test.bist_position[4]`` to ``scan_out[2]``, which
+the functional mode times as an output. The sign-off command's own timing of the layout finds +0.134 ns on the same
+path (run r62_grade_record), 2 ps more, and +0.175 ns on the worst register path, the read data of bank 0 into link
+capture (``u_bank0.u_sram/B_DOUT[25]`` to ``u_link_capture.s1_data[25]``). The pairing's paths into the classifier
+keep +0.412 ns at 1.12. At 120.24 MHz the same output path is the worst, +0.279 ns as handed over and +0.244 ns
+scaled, against +0.281 ns at sign-off (run r62_pzr_record). ``axi_clk`` keeps +1.168 and +0.762 ns at the grade on the
+read data path from the memory test's read enables (``u_test_y.bist_read_enable[0]`` to
+``u_axi_regs.s_axi_rdata[5]``).
 
 The SPEF files are extracted by the layout tool, whose nets carry about 2% more capacitance than the sign-off
-command's extraction with the same rules, so timing from them is slightly pessimistic on long paths (94 ps on a
-6 ns path of the pairing). The layout itself is built against the kit's later cell library (revision 0.1.4), which is
-about 3% slower than the revision that sign-off and the views take. At that revision the grade keeps +0.081 ns at
-1.12 on the pairing's path into the classifier (``make margin``). In release 6.0 the margin analysis took the later
-revision and the tenth of the via resistance, and found -0.012 ns on that path, where sign-off found +0.342 ns (run
-record *Release 6.1, a closure that holds*).
+command's extraction with the same rules, so timing from them is slightly pessimistic on long paths (94 ps on a 6 ns
+path of the pairing). The layout itself is built against the kit's later cell library (revision 0.1.4), which is about
+3% slower than the revision that sign-off and the views take. At that revision the grade keeps +0.143 ns at 1.12 on
+the pairing's path into the classifier, and +0.091 ns on the output path above (``make margin``). In release 6.0 the
+margin analysis took the later revision and the tenth of the via resistance, and found -0.012 ns on that path, where
+sign-off found +0.342 ns (run record *Release 6.1, a closure that holds*).
 
 Physical interface
 ------------------
 
-The abstract is written from the routed database of run r60_final. Compared pin by pin with the abstract of release
-5.0, it has the same outline, the same 427 signal and supply pins with the same shapes, and the same obstructions;
-only the antenna figures differ, at 398 of the 427 pins (see `Changes from release 5.0`_). Against release 4.0 the
+The abstract is written from the routed database of run r62_final. Compared pin by pin with the abstract of release
+6.1, it has the same outline, the same 427 signal and supply pins with the same shapes, and the same obstructions.
+Only the antenna figures differ, at 397 of the 427 pins (see `Changes from release 6.1`_). Releases 5.0 to 6.1 have
+the same outline, pins and obstructions. Against release 4.0 the
 outline and the places of 421 signal pins differ, as in release 5.0.
 
 Outline
@@ -467,16 +477,17 @@ Clocks and resets
 
 ``core_clk`` and ``axi_clk`` must come from the chip's clock unit in phase, with every rising edge of ``axi_clk`` on a
 rising edge of ``core_clk``. Paths between the two domains are timed as synchronous paths, and the block was closed
-with both edges at the same time at its pins. The domain crossings of release 6.1 leave room for ``axi_clk`` to reach
-its pin up to 0.18 ns before ``core_clk`` or up to 0.60 ns after it. Both limits are the worst hold slack of the paths
-from one domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``,
-so the hold uncertainty below is already counted. The first is set by SPY_ADDRESS into the X stage's address
-register (``u_axi_regs.spy_address_low[5]`` to ``u_test_x.bist_address[5]``) and the second by the memory test's
-BIST_FAIL into the read data (``u_memory_test.bist_fail_address[6]`` to ``u_axi_regs.s_axi_rdata[6]``). The window
-was 0.18 ns before to 0.56 ns after in release 6.0, 0.19 ns before to 0.42 ns after in release 5.0, 0.22 ns before to 0.52 ns after in release 4.0 and 0.24 ns before
-to 0.55 ns after in release 3.0. ``make clock-window`` times both on the hand-off
-views, and on the views of run rel40_rebuild it gives release 4.0's figures and paths again. Hold does not depend on
-the period, so the window is the same at the grade. The top must keep the two pins within it.
+with both edges at the same time at its pins. The domain crossings of release 6.2 leave room for ``axi_clk`` to reach
+its pin up to 0.25 ns before ``core_clk`` or up to 0.65 ns after it. Both limits are the worst hold slack of the paths
+from one domain to the other at the fast corner, with ``pzr.v`` timed from ``pzr_func.sdc`` and ``pzr_fast.spef``, so
+the hold uncertainty below is already counted. The first is set by the spy's bank selection into the Y channel's read
+enable (``u_axi_regs.spy_bank[2]`` to ``u_test_y.bist_read_enable[0]``) and the second by the late copy of the core
+reset into the arming of START (``core_rst_late_q`` to ``u_axi_regs.start_armed``). The window was 0.18 ns before to
+0.60 ns after in release 6.1, 0.18 ns before to 0.56 ns after in release 6.0, 0.19 ns before to 0.42 ns after in
+release 5.0, 0.22 ns before to 0.52 ns after in release 4.0 and 0.24 ns before to 0.55 ns after in release 3.0. ``make
+clock-window`` times both on the hand-off views, and on the views of run rel40_rebuild it gives release 4.0's figures
+and paths again. Hold does not depend on the period, so the window is the same at the grade. The top must keep the two
+pins within it.
 
 =============  ============  ============  ======================  =====================
 Clock          Product       Speed grade   Setup uncertainty       Hold uncertainty
@@ -491,27 +502,27 @@ clocks must run while they are asserted, and either can be asserted alone. What 
 
 ``scan_en`` must be low in functional operation. In scan shift both clocks run at 25 MHz and every port gets the
 tester's 6.7 ns budget, as ``pzr_shift.sdc`` states, at either grade. Chains 0 to 6 are on ``core_clk`` and hold 400
-or 401 flip-flops each, and chain 7 is on ``axi_clk`` and holds 165. The 2,968 flip-flops of the chains include the
-62 spare flip-flops, the 114 flip-flops that the memory test adds and the 23 that the link spy adds, which scan covers
-like every other. Every chain is stitched anew by placement, so the tester's patterns must be generated anew for
-release 6.1.
+or 401 flip-flops each, and chain 7 is on ``axi_clk`` and holds 165. The 2,969 flip-flops of the chains include the
+62 spare flip-flops, the 114 flip-flops that the memory test adds, the 23 that the link spy adds and the late copy of
+the core reset (``core_rst_late_q``), which scan covers like every other. Every chain is stitched anew by placement,
+so the tester's patterns must be generated anew for release 6.2.
 
 Scan enable tree
 ----------------
 
-``scan_en`` drives 3,026 pins: the scan enables of 2,968 flip-flops and the test enables of 58 clock gates. The repair
+``scan_en`` drives 3,027 pins: the scan enables of 2,969 flip-flops and the test enables of 58 clock gates. The repair
 stage builds its tree from the placement: a root ``sg13g2_buf_16`` by the pin, one buffer for each region (the X
 channel, the Y channel, the logic column and the registers on ``axi_clk``), and below each region buffer levels of at
 most eight loads down to leaves over groups of neighbouring flip-flops. The clock gates, which are clocked near the
-roots of their trees, get leaves of their own straight under their region buffer. The tree has 442 buffers (12
-``sg13g2_buf_16``, 72 ``sg13g2_buf_8`` and 358 ``sg13g2_buf_4``), and the route stage's hold repair put one
+roots of their trees, get leaves of their own straight under their region buffer. The tree has 443 buffers (11
+``sg13g2_buf_16``, 74 ``sg13g2_buf_8`` and 358 ``sg13g2_buf_4``), and the route stage's hold repair put one
 ``sg13g2_dlygate4sd1_1`` on the pin's net ahead of the root (release 6.0: an ``sg13g2_buf_1``). ``make scan-enable-report`` counts the cells that each sink's path
 passes:
 
 ===============================================  =====  ==================
 Sinks                                            Count  Cells from the pin
 ===============================================  =====  ==================
-flip-flops of the channels and the logic column  2,803  6
+flip-flops of the channels and the logic column  2,804  6
 flip-flops on ``axi_clk``                        165    5
 clock gates of every region                      58     4
 ===============================================  =====  ==================
@@ -521,20 +532,22 @@ small inverters), 2 to 31 deep behind a hold delay cell at the pin. The rules of
 bounds are given in *Warkworth-PZR specification*, Scan enable tree.
 
 The views give ``scan_en`` a setup and a hold arc to each clock. The table gives their first table points, in ns, with
-the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on run r61_final,
-with the arcs of releases 6.0 (run r60_final), 5.0 (run r50_final) and 4.0 (run rel40_rebuild). The report times the
-cells with the kit's later library, which the layout is built against, so its arcs of release 6.1 lie up to 34 ps
-from those of the views (`Changes from release 6.0`_); in release 6.0 the two were equal.
+the delay from the pin to the sinks of each clock, late and early, from ``make scan-enable-report`` on run r62_final,
+with the arcs of releases 6.1 (run r61_final), 6.0 (run r60_final), 5.0 (run r50_final) and 4.0 (run rel40_rebuild).
+The report times the cells with the kit's later library, which the layout is built against, so its arcs of releases
+6.1 and 6.2 lie up to 34 ps from those of the views (`Changes from release 6.0`_). In release 6.0 the two were equal.
 
 =============================  ==============  ==============  ==============  ==============
 Figure                         ``core_clk``,   ``core_clk``,   ``axi_clk``,    ``axi_clk``,
                                slow            fast            slow            fast
 =============================  ==============  ==============  ==============  ==============
-sinks                          2,844           2,844           182             182
-delay from the pin, late       1.064 to 1.631  0.531 to 0.838  0.870 to 1.108  0.406 to 0.513
-delay from the pin, early      0.935 to 1.402  0.463 to 0.711  0.755 to 0.947  0.348 to 0.433
-setup arc                      1.141           0.540           1.014           0.445
-hold arc                       0.207           0.067           -0.279          -0.131
+sinks                          2,845           2,845           182             182
+delay from the pin, late       0.995 to 1.756  0.485 to 0.925  0.860 to 1.091  0.400 to 0.504
+delay from the pin, early      0.871 to 1.511  0.423 to 0.791  0.745 to 0.934  0.345 to 0.427
+setup arc                      0.904           0.506           1.097           0.485
+hold arc                       0.451           0.208           -0.424          -0.183
+setup arc, release 6.1         1.141           0.540           1.014           0.445
+hold arc, release 6.1          0.207           0.067           -0.279          -0.131
 setup arc, release 6.0         0.761           0.387           0.880           0.367
 hold arc, release 6.0          0.362           0.146           -0.194          -0.073
 setup arc, release 5.0         0.621           0.287           0.493           0.200
@@ -544,12 +557,11 @@ hold arc, release 4.0          0.505           0.242           -0.302          -
 =============================  ==============  ==============  ==============  ==============
 
 The Liberty view of each corner holds the arcs of both clocks, so a top that times ``scan_en`` from either clock finds
-its own arc. The input capacitance of ``scan_en`` is that of the hold delay cell at the pin, 8.8 fF at the slow
-corner and 9.0 fF at the fast one (release 6.0: 5.4 and 5.8 fF, a buffer's; release 5.0: 20.1 and 22.9 fF, the root
-buffer's). The hold arc to ``axi_clk`` is negative: the enable may change up to 0.28 ns before the clock edge at the
-slow corner. In sign-off shift mode meets setup and
-hold on every path of ``scan_en``. No timing of the chip's own scan enable
-into the block was run.
+its own arc. The input capacitance of ``scan_en`` is that of the hold delay cell at the pin, 7.4 fF at the slow corner
+and 7.6 fF at the fast one (release 6.1: 8.8 and 9.0 fF; release 6.0: 5.4 and 5.8 fF, a buffer's; release 5.0: 20.1
+and 22.9 fF, the root buffer's). The hold arc to ``axi_clk`` is negative: the enable may change up to 0.42 ns before
+the clock edge at the slow corner. In sign-off shift mode meets setup and hold on every path of ``scan_en``. No timing
+of the chip's own scan enable into the block was run.
 
 Port budgets
 ------------
@@ -574,8 +586,8 @@ Ports                                                     Clock         Product,
 
 The block's constraints drive every input, the clocks included, with an ``sg13g2_buf_4``. In each SDC every port
 delay names the clock pin of one register near the mean arrival (``-reference_pin``), which exists only in the
-``pzr.v`` of release 6.1: ``u_link_capture.in_link_q[135]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_axi_regs.write_data_q[14]$_DFF_P_/CLK`` for ``axi_clk``.
+``pzr.v`` of release 6.2: ``u_pairing.s8_mismatch[107]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_axi_regs.write_data_q[8]$_DFF_P_/CLK`` for ``axi_clk``.
 
 The ports of the resets and the scan chains leave only a few tens of picoseconds of setup at the grade, so their nets
 are padded for their own hold margin of 0.05 ns at both corners, against the 0.1 ns of every other net
@@ -594,11 +606,11 @@ Static IR drop
 
 The block's share of the static IR-drop limit is 3% of the supply on each rail, measured from its TopMetal1 pins
 (*Warkworth-PZR specification*, Budgets). The drops of the levels add, so the top must keep its own drop, from the pads
-to these pins, within what remains of the chip's limit. On the layout of release 6.1 the sign-off command measured
-1.02 mV on ``VDD`` and 1.08 mV (0.090%) on ``VSS`` at 120.24 MHz (run r61_pzr_record), and 1.12 mV and 1.19 mV
-(0.099%) at the grade (run r61_grade_record), against 1.04 and 0.90 mV, and 1.14 and 0.99 mV, in release 6.0. The
-block draws 96.9 mW at the typical corner on the workload run at 120.24 MHz, 75.7 mW of it in the banks, and
-106.6 mW at 132.26 MHz, 83.3 mW of it in the banks (release 6.0: 96.5 and 106.2 mW).
+to these pins, within what remains of the chip's limit. On the layout of release 6.2 the sign-off command measured
+1.18 mV (0.098%) on ``VDD`` and 1.10 mV (0.092%) on ``VSS`` at 120.24 MHz (run r62_pzr_record), and 1.30 mV (0.108%)
+and 1.21 mV (0.101%) at the grade (run r62_grade_record), against 1.02 and 1.08 mV, and 1.12 and 1.19 mV, in release
+6.1. The block draws 96.6 mW at the typical corner on the workload run at 120.24 MHz, 75.7 mW of it in the banks, and
+106.3 mW at 132.26 MHz, 83.3 mW of it in the banks (release 6.1: 96.9 and 106.6 mW).
 A memory test run draws less (`Memory test`_).
 
 Spare cells
@@ -625,7 +637,9 @@ all cells                                            33          1,023
 
 The reserve beside the AXI registers and configuration copies is that of release 2.0, 16 spare flip-flops within
 150 um of them, 8 of them on ``axi_clk``. ``make check-spares`` holds the layout to it, and on the layout of run
-r60_final it finds 20 there, 8 of them on ``axi_clk``.
+r62_final it finds 20 there, 8 of them on ``axi_clk``. On that layout the same check fails its reach rule for the
+spare ``sg13g2_buf_4``: a logic cell by the west edge (``input4892``) lies 158 um from the nearest one, beyond the
+150 um allowed. Every other spare cell type is within 139 um of every logic cell.
 
 ``spares.txt`` lists every one of these cells, tie cells included, on a line of its own after two comment lines:
 
@@ -643,20 +657,124 @@ use               ``used`` or ``unused``, or ``-`` for a tie cell
 pins              for a spare in use, the net on each pin in use, as ``pin=net``
 ================  ===============================================================================================
 
-In release 6.1 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
+In release 6.2 every spare is ``unused``. Every spare flip-flop and clock gate is clocked and has a leaf of its clock
 tree: 81 on ``core_clk`` and 12 on ``axi_clk`` in the four clusters beside the AXI registers. Every spare flip-flop
 is a scan flip-flop in a chain of its own clock, with its scan enable on ``scan_en``, so the scan flush covers it. The
 reset pin of every spare flip-flop is tied inactive. Every other input of a spare is tied to a constant by the tie
 cells of its cluster. The outputs of the spares are left open, except the spare flip-flops' outputs on the scan path,
 so 744 spare outputs (24 a cluster) drive no load and have no parasitics in the SPEF, as in release 4.0 (888 in
-release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 6.1 was not
+release 3.0). That count is taken from the cluster's make-up, and a flat timing of the top with release 6.2 was not
 run.
 
 A later fix takes the cells it needs from the nearest clusters and wires them on the metal and via layers. The
 specification gives their places and the use of each cell under Spare cells.
 
+Changes from release 6.1
+------------------------
+
+Release 6.2 is synthesized, placed and routed anew at the speed grade from the RTL of release 6.1 with two mends of the
+AXI registers, with the committed flow (seed 1, 8 threads). These parts of the hand-off are release 6.1's:
+
+* The function but for the two reset cases below, the register map, the latency of 14 cycles and the interval of 3
+  cycles, the clocks and modes, the port budgets at both clocks, the uncertainties and every limit.
+* The outline, every pin with its name, direction, layer, shape and place, the supply straps and the obstructions of
+  the abstract.
+* The bank stack, halos, spine, keep-out and layers, and the make-up of the 31 spare clusters.
+
+The RTL changes in two places. A new ``core_clk`` register in the top level, ``core_rst_late_q``, copies the core reset
+port's register one core edge later, so that a core reset of a single core cycle disarms a START or SPY_CONTROL request
+whose address handshake came before it (`Resets and START`_). ``s_axi_bvalid`` and ``s_axi_rvalid`` now drop at the
+``axi_clk`` edge that samples ``axi_rst_n`` low. The synthesized netlist grows from 21,263 to 21,270 cells with one
+flip-flop more, which is scanned like the others, so the eight chains hold 2,969 flip-flops.
+
+Every other part changes: every cell, wire and via and so every mask layer of the GDS but the banks', the clock trees,
+the ``scan_en`` tree's cells, every timing arc, the input capacitance of the clock, link and ``scan_en`` pins, the
+antenna figures of the abstract, the reference registers of the SDC files, the stitching of the scan chains and the
+places of the spare clusters' cells. The layout holds 28,262 standard cells besides fill against 28,097 and 1.772 m of
+wire against 1.758 m. The core tree keeps its group within 0.096 ns (slow) and 0.112 ns (fast) at the route stage and
+after the finish stage, against 0.097 and 0.104 ns, and the ECO stage changed no leaf. Its largest latency difference
+from the global routes to the first extraction is 29.1 ps, within the target of 30 ps that release 6.1 missed at 37.5
+ps.
+
+Timing views and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 scripts/compare_views.py``, the script of ``make compare-views``, was run with the hand-off of release 6.1,
+rebuilt from its commit 166438d (tag ``v6.1``), as the reference and the hand-off of run r62_final as the release. The
+largest changes, at the first point of each table, in ns, with the change in ps:
+
+=========================================  ======  ===============  ===============  ============
+Arcs                                       Corner  Release 6.1      Release 6.2      Change, ps
+=========================================  ======  ===============  ===============  ============
+``core_clk`` insertion                     slow    1.019 to 1.497   1.201 to 1.809   +181, +312
+``core_clk`` insertion                     fast    0.460 to 0.721   0.556 to 0.831   +96, +110
+``axi_clk`` insertion                      slow    0.463 to 0.596   0.318 to 0.471   -144, -125
+``axi_clk`` minimum period                 slow    6.149            5.560            -589
+``trig_word``, clock-to-Q                  slow    1.754 to 1.973   2.188 to 2.486   +434, +514
+``trig_valid``, clock-to-Q                 slow    2.075 to 2.117   2.399 to 2.462   +324, +345
+``scan_out``, clock-to-Q                   slow    1.169 to 1.923   1.151 to 2.337   -17, +414
+link inputs and ``link_start``, hold       slow    0.673            0.944            +271
+``s_axi_*`` inputs, setup                  slow    2.966            3.271            +305
+``s_axi_*`` inputs, hold                   slow    0.061            -0.055           -115
+``core_rst_n``, hold                       slow    0.734            0.904            +170
+``axi_rst_n``, hold                        slow    0.212            0.060            -152
+``scan_in``, setup                         slow    -0.091           0.064            +156
+``scan_en``, hold                          slow    0.173            0.417            +244
+=========================================  ======  ===============  ===============  ============
+
+Every other arc group moves by less than 0.16 ns at the slow corner. The input capacitance of ``core_clk`` grows from
+66.4 to 93.3 fF and that of ``axi_clk`` from 52.9 to 90.0 fF at the slow corner, while the link inputs fall from 20.5
+to 11.2 fF and ``scan_en`` from 8.8 to 7.4 fF. The same 22 pins have no arcs in either release.
+
+The core tree reaches its sinks 0.18 to 0.31 ns later from the pin at the slow corner and the ``axi_clk`` tree 0.13 to
+0.14 ns earlier, so the window of `Clocks and resets`_ moves to 0.25 ns before and 0.65 ns after ``core_clk``. The
+trigger word and ``trig_valid`` leave their registers up to 0.51 ns later, still within the output budget, which
+sign-off checks. ``scan_in`` needs setup again (0.064 ns at the slow corner).
+
+The abstract keeps release 6.1's outline of 1,729.44 x 1,158.78 um, all 427 pins with the same shapes and the same
+obstructions. The antenna figures differ at 397 of the 427 pins:
+
+==========================  ==================================  ==================================
+Figure                      Release 6.1                         Release 6.2
+==========================  ==================================  ==================================
+gate area, um2              2.176, ``axi_clk``, Metal5          3.427, ``axi_clk``, Metal5
+diffusion area, um2         0.709, ``s_axi_arready``, Metal3    0.709, ``s_axi_arready``, Metal3
+partial metal area, um2     59.95, ``core_clk``, Metal4         78.32, ``core_clk``, Metal5
+partial cut area, um2       0.036, ``axi_clk``, Via2            0.036, ``axi_clk``, Via2
+area ratio                  170.3, ``link3_data[12]``, Metal5   107.3, ``link0_data[12]``, Metal3
+side-area ratio             765.0, ``link3_data[12]``, Metal5   478.4, ``link0_data[12]``, Metal3
+cut ratio                   1.32, ``link3_data[12]``, TopVia1   1.32, ``link4_data[25]``, TopVia1
+==========================  ==================================  ==================================
+
+Sign-off
+~~~~~~~~
+
+Release 6.2 is given with runs r62_pzr_record and r62_grade_record on the one GDS of run r62_final. Both give SIGNOFF
+PASS, with DRC, LVS and the antenna check clean.
+
+=========================================  ============  ============
+Figure                                     6.2, ``pzr``  6.2, grade
+=========================================  ============  ============
+clock                                      120.24 MHz    132.26 MHz
+worst setup slack, slow corner, ns         0.281         0.134
+worst setup slack, other paths, ns         0.531         0.175
+worst hold slack, fast corner, ns          0.092         0.092
+synthesized cells                          21,270        21,270
+placed cells besides fill                  28,262        28,262
+wire length, m                             1.772         1.772
+power, typical corner, workload run, mW    96.6          106.3
+IR drop on ``VDD`` and ``VSS``, mV         1.18, 1.10    1.30, 1.21
+=========================================  ============  ============
+
+The worst setup path at both clocks is the memory test's ``u_memory_test.bist_position[4]`` into ``scan_out[2]``,
+which the functional mode times as an output. Of the other paths, the worst at the grade is the read of bank 0 into
+``u_link_capture.s1_data[25]``, and at 120.24 MHz the core reset port into ``core_rst_q``. Figures of release 6.1 that
+these notes give and that were not measured again on release 6.2 are marked as release 6.1's where they stand.
+
 Changes from release 6.0
 ------------------------
+
+This section is kept as the record of release 6.1's hand-off. Its figures are those of releases 6.0 and 6.1.
 
 Release 6.1 is placed and routed anew at the speed grade from release 6.0's synthesized netlist, which synthesis
 gives again byte for byte: the RTL gains only two assertions, which synthesis leaves out. These parts of the hand-off
@@ -1067,22 +1185,31 @@ larger die and the tree's region nets.
 Reruns at the top
 -----------------
 
-The pin check proves the pin list, the order along each edge and each pin's span, and ``make compare-views`` that the
-outline, pin shapes and obstructions are those of release 6.0. A top planned for release 6.0 keeps its floorplan, pin
-routes, power grid connection and software, and must run the following again with the views of release 6.1:
+The pin check proves the pin list, the order along each edge and each pin's span, and the view comparison that the
+outline, pin shapes and obstructions are those of release 6.1. Every view of release 6.2 (GDS, abstract, netlist,
+both SPEF and Liberty files and the three SDC files) must replace that of release 6.1 at the top, because the netlist
+and every layout change and the views of the two releases must not be mixed. A top planned for release 6.1 keeps its
+floorplan, pin routes, power grid connection and software, and must run the following again with the views of
+release 6.2:
 
 * Its clock balance against the new insertion delay of both clocks and the new load of their pins, keeping
-  ``axi_clk`` within the window of `Clocks and resets`_, now 0.18 ns before to 0.60 ns after ``core_clk``.
+  ``axi_clk`` within the window of `Clocks and resets`_, now 0.25 ns before to 0.65 ns after ``core_clk``.
 * Its flat timing with the new views, with ``pzr.v``, the SPEF of each corner and the SDC of each mode at the grade it
-  runs, at both corners. Every arc moves, and the SDC files name other reference registers. A top that timed
-  release 6.0's views with the kit's later cell library should time these with the library that the sign-off command
-  reads, as they were made.
+  runs, at both corners. Every arc moves, the trigger word's by up to 0.51 ns, and the SDC files name other
+  reference registers. A top that timed release 6.0's views with the kit's later cell library should time these with
+  the library that the sign-off command reads, as they were made.
 * Its scan enable timing into the block, against the arcs of `Scan enable tree`_, and its scan patterns for the
-  chains as stitched in release 6.1.
-* Its static IR drop with the power of release 6.1 (96.9 mW at 120.24 MHz, 106.6 mW at the grade), within the block's
+  chains as stitched in release 6.2, with one flip-flop more.
+* Its static IR drop with the power of release 6.2 (96.6 mW at 120.24 MHz, 106.3 mW at the grade), within the block's
   share stated under `Static IR drop`_.
 * Its antenna check with the abstract's new figures.
 * DRC and LVS of the chip with ``pzr.gds``, in which every layer of the block but the banks' changes.
+
+Software written for release 6.1 runs unchanged. Software that resets the core writes START or FREEZE again after the
+reset, as `Resets and START`_ asks.
+
+A top planned for release 6.0 must also run what the move to release 6.1 asked (`Changes from release 6.0`_), which
+the list above covers.
 
 A top planned for release 5.0 must also run what the move to release 6.0 asked (`Changes from release 5.0`_): its
 software, if it reads 0x34 to 0x3C as unmapped addresses, since they answer as the link spy's registers.
@@ -1134,29 +1261,30 @@ when they differ in their outline or pin shapes, unless ``VIEW_NEW_OUTLINE=1`` i
 of its own. ``make compare-views-fails`` shows it rejecting a folder without ``pzr_fast.lib`` and a slow view whose
 ``core_rst_n`` arcs have lost their rise tables.
 
-On the views of release 6.1 the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD`` and 25 ``VSS``
-straps, 98 outputs with a clock-to-output arc at each corner (1.012 to 2.117 ns at the slow corner, 0.440 to 0.915 ns
-at the fast one), all 427 pins labelled in the GDS, and 32 layers clear of the keep-out. The pin check found all 427
-pins as in the list of release 4.0, the 425 edge pins in order and within their spans, and rejected the moved and the
-swapped pin. ``make handoff-fails`` rejected every damaged copy of the GDS and ``make compare-views-fails`` both of
-its damaged folders. ``spares.txt`` lists 1,023 cells in 31 clusters, none of them in use. The timing read-back gave
-these worst slacks, in ns:
+On the views of release 6.2 (run r62_final) the abstract and the GDS passed: 427 signal and supply pins, 24 ``VDD``
+and 25 ``VSS`` straps, 98 outputs with a clock-to-output arc at each corner (0.908 to 2.468 ns at the slow corner,
+0.395 to 1.095 ns at the fast one), all 427 pins labelled in the GDS, and 32 layers clear of the keep-out. The pin
+check found all 427 pins as in the list of release 4.0, the 425 edge pins in order and within their spans.
+``spares.txt`` lists 1,023 cells in 31 clusters, none of them in use. The targets that damage copies
+(``make handoff-fails``, ``make compare-views-fails`` and ``make check-pins-fails``) were run on the views of release
+6.1, where each rejected every damaged copy, and were not run again on release 6.2. The timing read-back gave these
+worst slacks, in ns:
 
 ==============  ========  ===================  ===================  ===================  ===================
 Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==============  ========  ===================  ===================  ===================  ===================
-``func``        slow      0.522                1.630                0.268                0.240
-``func``        fast      1.034                5.185                0.094                0.075
-``grade_func``  slow      0.110                0.874                0.268                0.240
-``grade_func``  fast      0.887                4.429                0.094                0.075
-``shift``       slow      30.641               29.451               0.268                0.240
-``shift``       fast      31.932               31.575               0.094                0.075
+``func``        slow      0.279                1.924                0.278                0.279
+``func``        fast      0.933                5.293                0.095                0.090
+``grade_func``  slow      0.132                1.168                0.278                0.279
+``grade_func``  fast      0.786                4.537                0.095                0.090
+``shift``       slow      30.701               29.248               0.278                0.279
+``shift``       fast      31.881               31.493               0.095                0.090
 ==============  ========  ===================  ===================  ===================  ===================
 
 The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. The views are
 not compared with flat timing of a top. The GDS read-back compares the layout with the abstract only, and
 ``spares.txt`` is not read back. DRC, LVS and the antenna check of the layout are left to the sign-off command, which
-passed them in runs r61_pzr_record and r61_grade_record.
+passed them in runs r62_pzr_record and r62_grade_record.
 
 Changes of release 4.0 from release 3.0
 ---------------------------------------
