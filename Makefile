@@ -666,6 +666,18 @@ survivor-invariants-fails:
 	@grep -m 1 'failed assertion' $(FACT_DIR)/release_never/sby.log
 	@echo "the fact of a START held for good fails, as it must"
 
+# release 6.2's new survivor, seen_one of u_best_final cleared early: the fact that makes it unobservable, for every
+# count of peaks, by an SMT solver on the model's sums; the failing case drops the sorted order of the peak lists
+.PHONY: survivor-lemma survivor-lemma-fails
+survivor-lemma:
+	python3 tests/equiv/best_final_lemma.py
+
+survivor-lemma-fails:
+	@if python3 tests/equiv/best_final_lemma.py --unsorted > $(BUILD)/survivor_lemma_unsorted.log 2>&1; then \
+	    echo "the fact held without the sorted order"; exit 1; fi
+	@grep -q "can lie below both" $(BUILD)/survivor_lemma_unsorted.log || { tail -n 5 $(BUILD)/survivor_lemma_unsorted.log; exit 1; }
+	@echo "the fact fails without the sorted order of the peak lists, as it must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
