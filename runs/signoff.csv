@@ -4,19 +4,19 @@ pzr,bench_interval_cycles_max,3
 pzr,bench_interval_cycles_min,3
 pzr,bench_latency_cycles_max,14
 pzr,bench_latency_cycles_min,14
-pzr,cell_area_um2,430860
+pzr,cell_area_um2,431829
 pzr,core_area_um2,1.95673e+06
 pzr,die_area_um2,2.00404e+06
 pzr,excepted_endpoints,0
 pzr,exceptions,1
-pzr,hold_slack_ns,0.079172
+pzr,hold_slack_ns,0.09243
 pzr,latency_spread_cycles,0
 pzr,period_ns,8.3167
-pzr,power_mw,96.8734
-pzr,setup_slack_ns,0.522013
-pzr,synth_cells,21263
-pzr,timed_endpoints,15854
-pzr,wire_length_um,1.75842e+06
+pzr,power_mw,96.6267
+pzr,setup_slack_ns,0.447935
+pzr,synth_cells,21270
+pzr,timed_endpoints,15859
+pzr,wire_length_um,1.77194e+06
 pzr-eco1,bench_crossings,2062
 pzr-eco1,bench_interval_cycles_max,3
 pzr-eco1,bench_interval_cycles_min,3
@@ -58,16 +58,16 @@ pzr-grade,bench_interval_cycles_max,3
 pzr-grade,bench_interval_cycles_min,3
 pzr-grade,bench_latency_cycles_max,14
 pzr-grade,bench_latency_cycles_min,14
-pzr-grade,cell_area_um2,430860
+pzr-grade,cell_area_um2,431829
 pzr-grade,core_area_um2,1.95673e+06
 pzr-grade,die_area_um2,2.00404e+06
 pzr-grade,excepted_endpoints,0
 pzr-grade,exceptions,1
-pzr-grade,hold_slack_ns,0.079172
+pzr-grade,hold_slack_ns,0.09243
 pzr-grade,latency_spread_cycles,0
 pzr-grade,period_ns,7.5606
-pzr-grade,power_mw,106.56
-pzr-grade,setup_slack_ns,0.12335
-pzr-grade,synth_cells,21263
-pzr-grade,timed_endpoints,15854
-pzr-grade,wire_length_um,1.75842e+06
+pzr-grade,power_mw,106.289
+pzr-grade,setup_slack_ns,0.175437
+pzr-grade,synth_cells,21270
+pzr-grade,timed_endpoints,15859
+pzr-grade,wire_length_um,1.77194e+06
