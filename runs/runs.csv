@@ -134,3 +134,10 @@ r61_pzr_record,signoff,0.522,0.000,0.079,0,0,2004040,signoff run signoff/pzr.tom
 r61_grade_record,signoff,0.123,0.000,0.079,0,0,2004040,signoff run signoff/pzr_grade.toml --record on r61_final beside r61_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; setup +0.123 ns at 132.26 MHz (bank 4 read into s1_data[145]); make margin +0.116 ns at 1.12 on the same path; 106.6 mW; IR 0.099%; figures written to runs/signoff.csv. Area is the die
 r61_power,power,,,,,,,make memory-test-power on r61_final (flow estimate): traffic 105.0 and 115.0 mW and inside a memory test run 61.0 and 67.1 mW at 120.24 and 132.26 MHz
 release_6.1,signoff,0.522,0.000,0.079,0,0,2004040,make signoff from a fresh clone of commit 166438d (tagged v6.1) with an empty home folder in 2383 s: the layout at the grade to GDS (DEF equal to the project's) and every project check with its failing case passed (the clock report with its latency miss listed at 37.5 ps); hand-off built and read back; margin +0.116 ns at 1.12 at the grade; power of a memory test run estimated; spy cells counted; SIGNOFF PASS pzr (29 checks) and pzr-grade (29 checks; setup +0.123 ns at 132.26 MHz) with record 20 of 20 on each and the die-area goal met. Area is the die
+r62_seed1,route,0.134,0.000,0.092,4,0,2004040,"one-cycle reset mend, committed flow with release 6.1's ECO stage, PNR_SEED 1: sign-off timing group +0.134 ns at 132.26 MHz and +0.281 ns at 120.24 MHz, both on scan_out[2] behind a delay cell of the tree stage's hold repair; tree two levels deeper; latency difference 29.1 ps, core tree 0.096 and 0.112 ns, ECO stage changes no leaf; spare check fails (buf_4 158 um from the link_start input buffer)"
+r62_seed2,route,0.125,0.000,0.079,4,0,2004040,"the same with PNR_SEED 2: +0.426 ns at 120.24 MHz; core tree 0.161 ns at the route stage and 68 leaves changed by the ECO stage, latency difference 36.2 ps; dropped"
+r62_seed3,route,0.089,0.000,0.087,9,0,2004040,"the same with PNR_SEED 3: +0.412 ns at 120.24 MHz; latency difference 36.1 ps, core tree 0.120 and 0.100 ns, no leaf changed by the ECO stage; dropped for the grade slack and the latency miss"
+r62_fixed_spares,route,0.099,0.000,0.069,18,0,2004040,"seed 1 with every spare cell fixed in place from the tree stage on (flow's own final timing at the grade, not sign-off): spare check passes at 144 um, but latency difference 47.2 ps, ECO stage changes 3 leaves, 18 gcell edges over; dropped"
+r62_final,route,0.175,0.000,0.092,4,0,2004040,"seed 1 with the ECO stage's spare reach and port trim: sign-off timing group +0.175 ns at 132.26 MHz (bank 0 into s1_data[25]) and +0.448 ns at 120.24 MHz (scan_out[0]); spare check 146 um; latency difference 29.1 ps, core tree 0.096 and 0.112 ns, no leaf changed by the ECO stage; no router violation"
+r62_pzr_record,signoff,0.448,0.000,0.092,4,0,2004040,"signoff run signoff/pzr.toml --record on r62_final beside r62_grade_record: SIGNOFF PASS pzr with 29 checks; 96.6 mW; static drop 0.098%; mutants 28 of 30 and 20 of 20"
+r62_grade_record,signoff,0.175,0.000,0.092,4,0,2004040,"signoff run signoff/pzr_grade.toml --record on r62_final beside r62_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; 106.3 mW; static drop 0.108%"
