@@ -16,8 +16,8 @@ The plan of release 4.0, which adds the memory test, was reviewed against the re
 interface of release 3.0, the link capture, bank and AXI RTL, the release 3.0 run record and the kit's datasheet,
 Liberty and model of the bank, and gave B1 to B5 (`Review of release 4.0`_). The plan of release 5.0 gave R1 to R7
 (`Review of release 5.0`_), and the plan of release 6.0, which adds the link spy, was reviewed against release 5.0's
-documents, RTL, testbench and case formats and gave P1 to P8 (`Review of release 6.0`_). Each row gives
-the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
+documents, RTL, testbench and case formats and gave P1 to P8 (`Review of release 6.0`_). Two faults found in release
+6.1 are A1 and A2 (`Faults found in release 6.1`_). Each row gives the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
 exercises it. Testbench runs are named by their ``+test`` argument.
 
 Findings up to release 1.2
@@ -31,7 +31,7 @@ Findings up to release 1.2
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - X empty and one Y peak of 100: every assignment sums to 100, so a plain minimum with second best sets the ghost
        flag on the commonest crossing. X peaks 200 and 100 with one Y peak of 190: two assignments both sum to 110.
@@ -222,7 +222,7 @@ scan and a later metal-only fix.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - S1
      - With the clock pins of every spare flip-flop and clock gate on a tie cell, the flow's constraint check after
        repair finds about 100 unclocked registers, reports their pins as unconstrained endpoints and stops the
@@ -296,7 +296,7 @@ as the metal-fix method (G7).
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - N1
      - The 2.0 case ``axi_protocol`` walks ones and zeros through every RW register. It writes 0x00000800 to MARGIN
        and expects 0 on the read, and a later commit leaves bit 11 set with a margin of 0x700, after which three
@@ -369,7 +369,7 @@ in.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - G1
      - At 7.5606 ns, functional budgets of 6.7 ns on ``core_rst_n``, ``scan_in`` and ``scan_out`` leave 0.61 ns after
        the setup uncertainty, of which a scan flip-flop's setup takes 0.35 ns at the slow corner. The scan inputs of
@@ -442,7 +442,7 @@ the channels with the test's cells.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - B1
      - With port B reading ``a + 1`` at the edge that writes ``a``, the read returns the word before the write. A
        decoder fault by which a write of 100 also reaches 101 is then overwritten before any read sees it, in every
@@ -497,7 +497,7 @@ listed here with its fix:
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - B6
      - With the core reset released before the AXI port is first reset, the AXI registers hold no defined state, and
        the memory test takes ``start_req`` as it finds it: the four-state simulation of the routed netlist reads
@@ -529,7 +529,7 @@ the grid script. Not settled by reading: the placed and routed densities, timing
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - The plan bounded the ``scan_en`` tree below by the latest clock arrival at a scan flip-flop plus the hold
        margin (1.77 ns at slow) and its setup arc above by 1 ns. The earliest ``core_clk`` sink arrives at 0.98 ns and
@@ -602,7 +602,7 @@ placed and routed densities with the spy's wires at the column's west edge, and 
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - P1
      - The spy drives the banks through the memory test's register stage, two edges behind the core. A freeze taken
        at a boundary edge still lets port A write two more words, so a pointer reported from the take edge is off by
@@ -737,3 +737,33 @@ and the ``scan_en`` report can be measured.
      - minor
      - Wire length at most 2% over release 6.0's 1.779e6 um, and at least 0.416 ns at 120.24 MHz.
      - run r61_pzr_record: 1.758e6 um and +0.522 ns
+
+Faults found in release 6.1
+---------------------------
+
+Two faults of release 6.1 at the reset edges of the AXI registers were found after its release, by working the reset
+rules of *Warkworth-PZR interface* and AXI4 through its RTL. Release 6.2 mends both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - A core reset of one cycle sampled at an even core edge was active between two ``axi_clk`` edges only, so a START
+       or freeze whose address came before it stayed armed and was taken after the reset.
+     - serious
+     - A ``core_clk`` copy of the registered reset one edge later also disarms; an address handshake at the edge that
+       sees only the copy arms, since it is the first ``axi_clk`` edge after the reset.
+     - cases ``start_short_reset`` and ``spy_short_reset``, which fail on release 6.1's RTL (run record *Release 6.2,
+       reset edges of the AXI registers*)
+   * - A2
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed high for one ``axi_clk`` cycle after ``axi_rst_n`` was sampled
+       low, against AXI4's rule for a slave in reset.
+     - serious
+     - Both valids are loaded low at the edge that samples the reset, with the readies.
+     - case ``axi_short_reset`` and the regenerated ``axi_reset`` and ``spy_reset``, which fail on release 6.1's RTL
