@@ -17,8 +17,8 @@ interface of release 3.0, the link capture, bank and AXI RTL, the release 3.0 ru
 Liberty and model of the bank, and gave B1 to B5 (`Review of release 4.0`_). The plan of release 5.0 gave R1 to R7
 (`Review of release 5.0`_), and the plan of release 6.0, which adds the link spy, was reviewed against release 5.0's
 documents, RTL, testbench and case formats and gave P1 to P8 (`Review of release 6.0`_). Two faults found in release
-6.1 are A1 and A2 (`Faults found in release 6.1`_). Each row gives the failing case, its severity, the fix that the specification now states, and the testbench run or flow step that
-exercises it. Testbench runs are named by their ``+test`` argument.
+6.1 are A1 and A2 (`Faults found in release 6.1`_). Each row gives the failing case, its severity, the fix that the
+specification now states, and the testbench run or flow step that exercises it. Testbench runs are named by their ``+test`` argument.
 
 Findings up to release 1.2
 --------------------------
