@@ -323,16 +323,16 @@ Figure                                      Slow            Fast
 ``axi_clk`` insertion, least to most        0.318 to 0.471  0.148 to 0.220
 ``trig_word``, clock-to-Q                   2.188 to 2.486  0.969 to 1.097
 ``trig_valid``, clock-to-Q                  2.399 to 2.462  1.049 to 1.077
-``s_axi_*`` outputs, clock-to-Q             0.908 to 1.173  0.395 to 0.495
-``scan_out``, clock-to-Q                    1.151 to 2.337  0.487 to 1.025
+``s_axi_*`` outputs, clock-to-Q             0.908 to 1.170  0.395 to 0.495
+``scan_out``, clock-to-Q                    1.149 to 2.181  0.486 to 0.957
 Link inputs and ``link_start``, setup       0.666           0.206
 Link inputs and ``link_start``, hold        0.944           0.440
 ``s_axi_*`` inputs, setup                   3.271           1.324
 ``s_axi_*`` inputs, hold                    -0.055          -0.005
-``core_rst_n``, setup and hold              -0.644, 0.904   -0.330, 0.437
-``axi_rst_n``, setup and hold               0.809, 0.060    0.308, 0.038
-``scan_in``, setup and hold                 0.064, 0.960    0.009, 0.456
-``scan_en``, setup and hold                 1.071, 0.417    0.487, 0.186
+``core_rst_n``, setup and hold              -0.645, 0.905   -0.330, 0.437
+``axi_rst_n``, setup and hold               0.809, 0.060    0.307, 0.038
+``scan_in``, setup and hold                 0.064, 0.959    0.009, 0.455
+``scan_en``, setup and hold                 1.072, 0.417    0.487, 0.186
 ``core_clk`` minimum period                 7.135           2.759
 ``axi_clk`` minimum period                  5.560           2.371
 ==========================================  ==============  ==============
@@ -367,21 +367,20 @@ A top that times against the sign-off command's corners should keep that much ma
 
 The block's own paths move as well. ``make margin`` times the hand-off netlist alone at the slow corner, with the
 library that the sign-off command reads, with the handed-over SPEF and with its capacitance scaled by 1.12. On
-release 6.2 (run r62_final) the worst setup slack of ``core_clk`` at the grade is +0.132 ns as handed over and
-+0.097 ns scaled, both on the path from the memory test's ``u_memory_test.bist_position[4]`` to ``scan_out[2]``, which
-the functional mode times as an output. The sign-off command's own timing of the layout finds +0.134 ns on the same
-path (run r62_grade_record), 2 ps more, and +0.175 ns on the worst register path, the read data of bank 0 into link
-capture (``u_bank0.u_sram/B_DOUT[25]`` to ``u_link_capture.s1_data[25]``). The pairing's paths into the classifier
-keep +0.412 ns at 1.12. At 120.24 MHz the same output path is the worst, +0.279 ns as handed over and +0.244 ns
-scaled, against +0.281 ns at sign-off (run r62_pzr_record). ``axi_clk`` keeps +1.168 and +0.762 ns at the grade on the
-read data path from the memory test's read enables (``u_test_y.bist_read_enable[0]`` to
-``u_axi_regs.s_axi_rdata[5]``).
+release 6.2 (run r62_final) the worst setup slack of ``core_clk`` at the grade is +0.179 ns as handed over and
++0.173 ns scaled, both on the read data of bank 0 into link capture (``u_bank0.u_sram/B_DOUT[25]`` to
+``u_link_capture.s1_data[25]``). The sign-off command's own timing of the layout finds +0.175 ns on the same path (run
+r62_grade_record), and +0.301 ns on the worst output path, from the memory test's ``u_memory_test.bist_lag[1]`` to
+``scan_out[0]``, which the functional mode times as an output. The pairing's paths into the classifier keep +0.412 ns
+at 1.12. At 120.24 MHz that output path is the worst, +0.439 ns as handed over and +0.409 ns scaled, against +0.448 ns
+at sign-off (run r62_pzr_record). ``axi_clk`` keeps +1.168 and +0.762 ns at the grade on the read data path from the
+memory test's read enables (``u_test_y.bist_read_enable[0]`` to ``u_axi_regs.s_axi_rdata[5]``).
 
 The SPEF files are extracted by the layout tool, whose nets carry about 2% more capacitance than the sign-off
 command's extraction with the same rules, so timing from them is slightly pessimistic on long paths (94 ps on a 6 ns
 path of the pairing). The layout itself is built against the kit's later cell library (revision 0.1.4), which is about
 3% slower than the revision that sign-off and the views take. At that revision the grade keeps +0.143 ns at 1.12 on
-the pairing's path into the classifier, and +0.091 ns on the output path above (``make margin``). In release 6.0 the
+the pairing's path into the classifier, and +0.142 ns on the read of bank 0 above (``make margin``). In release 6.0 the
 margin analysis took the later revision and the tenth of the via resistance, and found -0.012 ns on that path, where
 sign-off found +0.342 ns (run record *Release 6.1, a closure that holds*).
 
@@ -543,9 +542,9 @@ Figure                         ``core_clk``,   ``core_clk``,   ``axi_clk``,    `
 =============================  ==============  ==============  ==============  ==============
 sinks                          2,845           2,845           182             182
 delay from the pin, late       0.995 to 1.756  0.485 to 0.925  0.860 to 1.091  0.400 to 0.504
-delay from the pin, early      0.871 to 1.511  0.423 to 0.791  0.745 to 0.934  0.345 to 0.427
-setup arc                      0.904           0.506           1.097           0.485
-hold arc                       0.451           0.208           -0.424          -0.183
+delay from the pin, early      0.871 to 1.512  0.423 to 0.791  0.746 to 0.934  0.345 to 0.427
+setup arc                      0.905           0.506           1.098           0.485
+hold arc                       0.451           0.208           -0.425          -0.184
 setup arc, release 6.1         1.141           0.540           1.014           0.445
 hold arc, release 6.1          0.207           0.067           -0.279          -0.131
 setup arc, release 6.0         0.761           0.387           0.880           0.367
@@ -559,7 +558,7 @@ hold arc, release 4.0          0.505           0.242           -0.302          -
 The Liberty view of each corner holds the arcs of both clocks, so a top that times ``scan_en`` from either clock finds
 its own arc. The input capacitance of ``scan_en`` is that of the hold delay cell at the pin, 7.4 fF at the slow corner
 and 7.6 fF at the fast one (release 6.1: 8.8 and 9.0 fF; release 6.0: 5.4 and 5.8 fF, a buffer's; release 5.0: 20.1
-and 22.9 fF, the root buffer's). The hold arc to ``axi_clk`` is negative: the enable may change up to 0.42 ns before
+and 22.9 fF, the root buffer's). The hold arc to ``axi_clk`` is negative: the enable may change up to 0.425 ns before
 the clock edge at the slow corner. In sign-off shift mode meets setup and hold on every path of ``scan_en``. No timing
 of the chip's own scan enable into the block was run.
 
@@ -637,9 +636,9 @@ all cells                                            33          1,023
 
 The reserve beside the AXI registers and configuration copies is that of release 2.0, 16 spare flip-flops within
 150 um of them, 8 of them on ``axi_clk``. ``make check-spares`` holds the layout to it, and on the layout of run
-r62_final it finds 20 there, 8 of them on ``axi_clk``. On that layout the same check fails its reach rule for the
-spare ``sg13g2_buf_4``: a logic cell by the west edge (``input4892``) lies 158 um from the nearest one, beyond the
-150 um allowed. Every other spare cell type is within 139 um of every logic cell.
+r62_final it finds 20 there, 8 of them on ``axi_clk``. The same check finds every spare cell type within its reach of
+150 um from every logic cell. The farthest is the ``link_start`` input buffer by the west edge (``input4892``), 146 um
+from the nearest spare ``sg13g2_buf_4``.
 
 ``spares.txt`` lists every one of these cells, tie cells included, on a line of its own after two comment lines:
 
@@ -712,11 +711,11 @@ Arcs                                       Corner  Release 6.1      Release 6.2 
 ``axi_clk`` minimum period                 slow    6.149            5.560            -589
 ``trig_word``, clock-to-Q                  slow    1.754 to 1.973   2.188 to 2.486   +434, +514
 ``trig_valid``, clock-to-Q                 slow    2.075 to 2.117   2.399 to 2.462   +324, +345
-``scan_out``, clock-to-Q                   slow    1.169 to 1.923   1.151 to 2.337   -17, +414
+``scan_out``, clock-to-Q                   slow    1.169 to 1.923   1.149 to 2.181   -20, +257
 link inputs and ``link_start``, hold       slow    0.673            0.944            +271
 ``s_axi_*`` inputs, setup                  slow    2.966            3.271            +305
 ``s_axi_*`` inputs, hold                   slow    0.061            -0.055           -115
-``core_rst_n``, hold                       slow    0.734            0.904            +170
+``core_rst_n``, hold                       slow    0.734            0.905            +171
 ``axi_rst_n``, hold                        slow    0.212            0.060            -152
 ``scan_in``, setup                         slow    -0.091           0.064            +156
 ``scan_en``, hold                          slow    0.173            0.417            +244
@@ -756,8 +755,8 @@ PASS, with DRC, LVS and the antenna check clean.
 Figure                                     6.2, ``pzr``  6.2, grade
 =========================================  ============  ============
 clock                                      120.24 MHz    132.26 MHz
-worst setup slack, slow corner, ns         0.281         0.134
-worst setup slack, other paths, ns         0.531         0.175
+worst setup slack, output paths, ns        0.448         0.301
+worst setup slack, other paths, ns         0.532         0.175
 worst hold slack, fast corner, ns          0.092         0.092
 synthesized cells                          21,270        21,270
 placed cells besides fill                  28,262        28,262
@@ -766,10 +765,12 @@ power, typical corner, workload run, mW    96.6          106.3
 IR drop on ``VDD`` and ``VSS``, mV         1.18, 1.10    1.30, 1.21
 =========================================  ============  ============
 
-The worst setup path at both clocks is the memory test's ``u_memory_test.bist_position[4]`` into ``scan_out[2]``,
-which the functional mode times as an output. Of the other paths, the worst at the grade is the read of bank 0 into
-``u_link_capture.s1_data[25]``, and at 120.24 MHz the core reset port into ``core_rst_q``. Figures of release 6.1 that
-these notes give and that were not measured again on release 6.2 are marked as release 6.1's where they stand.
+At 120.24 MHz the worst setup path is the memory test's ``u_memory_test.bist_lag[1]`` into ``scan_out[0]``, which
+the functional mode times as an output, and of the other paths the core reset port into ``core_rst_q``. At the grade
+the read of bank 0 into ``u_link_capture.s1_data[25]`` is the worst, ahead of the same output path. The worst hold is
+``scan_in[7]`` into ``axi_rst_q`` at the fast corner, and the outputs keep 0.129 ns of hold there (``scan_out[3]``).
+Figures of release 6.1 that these notes give and that were not measured again on release 6.2 are marked as release
+6.1's where they stand.
 
 Changes from release 6.0
 ------------------------
@@ -1273,12 +1274,12 @@ worst slacks, in ns:
 ==============  ========  ===================  ===================  ===================  ===================
 Mode            Corner    Setup, ``core_clk``  Setup, ``axi_clk``   Hold, ``core_clk``   Hold, ``axi_clk``
 ==============  ========  ===================  ===================  ===================  ===================
-``func``        slow      0.279                1.924                0.278                0.279
-``func``        fast      0.933                5.293                0.095                0.090
-``grade_func``  slow      0.132                1.168                0.278                0.279
-``grade_func``  fast      0.786                4.537                0.095                0.090
-``shift``       slow      30.701               29.248               0.278                0.279
-``shift``       fast      31.881               31.493               0.095                0.090
+``func``        slow      0.439                1.924                0.279                0.279
+``func``        fast      1.001                5.293                0.096                0.090
+``grade_func``  slow      0.179                1.168                0.279                0.279
+``grade_func``  fast      0.854                4.537                0.096                0.090
+``shift``       slow      30.700               29.248               0.279                0.279
+``shift``       fast      31.881               31.493               0.096                0.090
 ==============  ========  ===================  ===================  ===================  ===================
 
 The worst hold of both clocks at the fast corner keeps the reset and scan ports' own margin of 0.05 ns. The views are
