@@ -8,6 +8,10 @@ that signed it off.
 =======  =======  =====  ==========================================================================================
 Release  Commit   Tag    Content, run record and release record
 =======  =======  =====  ==========================================================================================
+6.2      0fe95c7  v6.2   Release 6.1 with two mends at the reset edges of the AXI registers (a one-cycle core reset
+                         disarms START and spy requests; both valids drop at the edge that samples an AXI reset),
+                         laid out anew. Block for the chip's next floorplan. *Release 6.2, reset edges of the AXI
+                         registers* (``runs/reset_edges.rst``); ``runs/release_6.2.rst``.
 6.1      166438d  v6.1   Release 6.0 laid out anew: clock nets routed first on layers of their own, a buffer beside
                          each bank's clock pins, no balancing buffer added on routed wires, and views timed with the
                          library and via resistance that sign-off reads.

@@ -141,3 +141,4 @@ r62_fixed_spares,route,0.099,0.000,0.069,18,0,2004040,"seed 1 with every spare c
 r62_final,route,0.175,0.000,0.092,4,0,2004040,"seed 1 with the ECO stage's spare reach and port trim: sign-off timing group +0.175 ns at 132.26 MHz (bank 0 into s1_data[25]) and +0.448 ns at 120.24 MHz (scan_out[0]); spare check 146 um; latency difference 29.1 ps, core tree 0.096 and 0.112 ns, no leaf changed by the ECO stage; no router violation"
 r62_pzr_record,signoff,0.448,0.000,0.092,4,0,2004040,"signoff run signoff/pzr.toml --record on r62_final beside r62_grade_record: SIGNOFF PASS pzr with 29 checks; 96.6 mW; static drop 0.098%; mutants 28 of 30 and 20 of 20"
 r62_grade_record,signoff,0.175,0.000,0.092,4,0,2004040,"signoff run signoff/pzr_grade.toml --record on r62_final beside r62_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; 106.3 mW; static drop 0.108%"
+release_6.2,signoff,0.448,0.000,0.092,4,0,2004040,"make signoff from a fresh clone of commit 0fe95c7 (tagged v6.2) with an empty home folder in 2501 s: the layout at the grade to GDS (DEF equal to the project's), every project check with its failing case (clock stage report passing with 29.1 ps), the hand-off built and read back, and SIGNOFF PASS for pzr (+0.448 ns at 120.24 MHz) and pzr-grade (+0.175 ns at 132.26 MHz), record 20 of 20 each"
