@@ -45,11 +45,11 @@ base2_rules_skew_only,final,0.149,0.000,0.108,0,0,,Extraction-rule estimates and
 base2_rules_skew80,final,0.138,0.000,0.123,0,0,,Extraction-rule estimates and a timing-driven tree with an 80 ps skew limit: skew 0.143 ns slow and 0.072 ns fast. Not taken
 base2_delay_cells,final,0.141,0.000,0.138,0,0,,As base2_rules_skew_only with one delay cell ahead of each read register in place of stacked buffers: skew 0.121 ns slow and 0.076 ns fast; every read register behind one cell
 base2_spares,final,0.140,0.000,0.104,0,0,,As base2_delay_cells with the 37 spare clusters: the finish stage stopped on a skew of 0.172 ns slow (0.098 ns fast); global routes read 0.176 ns and the tree stage's estimates 0.134 ns
-base2_tree_repair,final,,,,0,0,,The tree repair of the placer on the global routes, for skew alone with an 80 ps limit: skew 0.149 ns slow and 0.093 ns fast; it counted the read registers' deliberate lead as skew. Not taken; its slacks were not kept
+base2_tree_repair,final,,,,0,0,,"The tree repair of the placer on the global routes, for skew alone with an 80 ps limit: skew 0.149 ns slow and 0.093 ns fast; it counted the read registers' deliberate lead as skew. Not taken; its slacks were not kept"
 base2_final,final,0.156,0.000,0.106,0,0,,The core tree balanced again on its global routes (25 leaves resized or delayed in the first round): skew 0.090 ns slow and 0.074 ns fast. The layout of release 2.0
 base2_axi_balance,final,0.151,0.000,0.105,0,0,,As base2_final with the axi_clk tree balanced the same way: axi_clk skew 0.136 ns slow against 0.106 ns. Not taken
 base2_signoff_trial,signoff,0.193,0.000,0.121,0,0,1963790,make signoff on base2_final: every project check passed with its failing case and 29 sign-off checks passed; record failed on the figures of release 1.0 (cell area 396630 um2 and wire length 1.485 m against 373153 and 1.435 m). Area is the die
-base2_record,signoff,0.193,0.000,0.121,0,0,1963790,Whole sign-off with --record on the layout of base2_final: SIGNOFF PASS pzr with 29 checks, the figures of release 2.0 recorded in runs/signoff.csv. Power 95.3 mW. IR drop 0.084% on VSS. Area is the die
+base2_record,signoff,0.193,0.000,0.121,0,0,1963790,"Whole sign-off with --record on the layout of base2_final: SIGNOFF PASS pzr with 29 checks, the figures of release 2.0 recorded in runs/signoff.csv. Power 95.3 mW. IR drop 0.084% on VSS. Area is the die"
 release_2.0_first,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit 4478fe2 in 1606 s: the layout to GDS (DEF equal to the project's) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
 release_2.0,signoff,0.193,0.000,0.121,0,0,1963790,make signoff from a fresh clone of commit a126816 in 1786 s: the layout to GDS (DEF equal to the project's and to that of release_2.0_first) and every project check with its failing case passed; hand-off built and read back; SIGNOFF PASS pzr with 29 checks including record. Area is the die
 eco2_first,signoff,0.156,0.000,0.106,0,0,1963790,make eco2-gds and the project checks of make signoff in the project tree: cut of 23 spares and 64 touched nets proved before routing; routing of the 64 nets on Metal2 to Metal4 in 25 s with no violation; every check of both layouts passed with its failing case; hand-off of release 2.1 built and read back. The make's own sign-off run of release 2.0 was stopped to free the cores for eco2_record. Slacks are the finish stage's. Area is the die
@@ -141,4 +141,5 @@ r62_fixed_spares,route,0.099,0.000,0.069,18,0,2004040,"seed 1 with every spare c
 r62_final,route,0.175,0.000,0.092,4,0,2004040,"seed 1 with the ECO stage's spare reach and port trim: sign-off timing group +0.175 ns at 132.26 MHz (bank 0 into s1_data[25]) and +0.448 ns at 120.24 MHz (scan_out[0]); spare check 146 um; latency difference 29.1 ps, core tree 0.096 and 0.112 ns, no leaf changed by the ECO stage; no router violation"
 r62_pzr_record,signoff,0.448,0.000,0.092,4,0,2004040,"signoff run signoff/pzr.toml --record on r62_final beside r62_grade_record: SIGNOFF PASS pzr with 29 checks; 96.6 mW; static drop 0.098%; mutants 28 of 30 and 20 of 20"
 r62_grade_record,signoff,0.175,0.000,0.092,4,0,2004040,"signoff run signoff/pzr_grade.toml --record on r62_final beside r62_pzr_record: SIGNOFF PASS pzr-grade with 29 checks; 106.3 mW; static drop 0.108%"
+r62_power,power,,,,,,,make memory-test-power on r62_final within the release run's make signoff (flow estimate): traffic 105.0 and 115.0 mW and inside a memory test run 60.6 and 66.6 mW at 120.24 and 132.26 MHz
 release_6.2,signoff,0.448,0.000,0.092,4,0,2004040,"make signoff from a fresh clone of commit 0fe95c7 (tagged v6.2) with an empty home folder in 2501 s: the layout at the grade to GDS (DEF equal to the project's), every project check with its failing case (clock stage report passing with 29.1 ps), the hand-off built and read back, and SIGNOFF PASS for pzr (+0.448 ns at 120.24 MHz) and pzr-grade (+0.175 ns at 132.26 MHz), record 20 of 20 each"
