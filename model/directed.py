@@ -1,3 +1,4 @@
+import functools
 import itertools
 
 from pzr_model import (
@@ -257,5 +258,192 @@ def scattered(rng, slots):
         plane = [0] * STRIPS
         for s in strips:
             plane[s] = rng.randint(13, 255)
+        planes.append(plane)
+    return planes[0], planes[1]
+
+
+# single faults of the search and of the core order
+
+@functools.lru_cache(maxsize=None)
+def search_faults(count):
+    """one beaten bit stuck where its row reads it, one flag stuck, or one row's seen_one cleared after a step"""
+    faults = []
+    for a in range(count):
+        for b in range(count):
+            for value in (0, 1):
+                if a != b or value:
+                    faults.append(("beaten", a, b, value))
+            faults.append(("clear", a, b))
+        for value in (0, 1):
+            faults.append(("first", a, value))
+            faults.append(("second", a, value))
+    return faults
+
+
+def beaten_rows(keys):
+    """row a holds the entries ranked ahead of entry a, ties to the lower position"""
+    return [[b != a and (keys[b] <= keys[a] if b < a else keys[b] < keys[a]) for b in range(len(keys))]
+            for a in range(len(keys))]
+
+
+def row_flags(row, fault=None):
+    kind = fault[0] if fault else None
+    one = two = False
+    for b, bit in enumerate(row):
+        if kind == "beaten" and fault[2] == b:
+            bit = bool(fault[3])
+        two = two or (one and bit)
+        one = one or bit
+        if kind == "clear" and fault[2] == b:
+            one = False
+    first, second = not one, one and not two
+    if kind == "first":
+        first = bool(fault[2])
+    elif kind == "second":
+        second = bool(fault[2])
+    return first, second
+
+
+def pick_flags(keys, indices, flags):
+    best_key = best_index = second_key = 0
+    for key, index, (first, second) in zip(keys, indices, flags):
+        if first:
+            best_key |= key
+            best_index |= index
+        if second:
+            second_key |= key
+    return best_key, best_index, second_key
+
+
+def best_second(keys, indices, fault=None):
+    flags = [row_flags(row, fault if fault and fault[1] == a else None) for a, row in enumerate(beaten_rows(keys))]
+    return pick_flags(keys, indices, flags)
+
+
+class GroupedSearch:
+    """the RTL's search over one crossing's kept sums: groups of eight, then a pick over their results"""
+
+    def __init__(self, keys):
+        self.groups = (len(keys) + 7) // 8
+        padded = list(keys) + [KEY_NONE] * (8 * self.groups - len(keys))
+        self.keys = [padded[8 * g:8 * g + 8] for g in range(self.groups)]
+        self.rows = [beaten_rows(k) for k in self.keys]
+        self.flags = [[row_flags(row) for row in rows] for rows in self.rows]
+        self.results = [pick_flags(k, range(8), f) for k, f in zip(self.keys, self.flags)]
+        self.final = self.final_inputs(self.results)
+        self.final_rows = beaten_rows(self.final[0])
+        self.final_flags = [row_flags(row) for row in self.final_rows]
+        self.found = pick_flags(*self.final, self.final_flags)
+
+    def final_inputs(self, results):
+        keys = [r[0] for r in results] + [r[2] for r in results]
+        indices = [(g << 3 if self.groups > 1 else 0) | r[1] for g, r in enumerate(results)] + [0] * self.groups
+        return keys, indices
+
+    def faulty(self, where, fault):
+        """best sum, best index and second sum with the fault in group where, or in the final pick"""
+        a = fault[1]
+        rows, flags = (self.final_rows, self.final_flags) if where == "final" else (self.rows[where], self.flags[where])
+        changed = row_flags(rows[a], fault)
+        if changed == flags[a]:
+            return self.found
+        flags = list(flags)
+        flags[a] = changed
+        if where == "final":
+            return pick_flags(*self.final, flags)
+        results = list(self.results)
+        results[where] = pick_flags(self.keys[where], range(8), flags)
+        return best_second(*self.final_inputs(results))
+
+
+def pairing_word(xs, ys, cfg, found, slots, flip=None):
+    """the word from a search result as the RTL forms it, with one bit of the core order key inverted"""
+    best_sum, best_index, second_sum = found
+    perms = list(itertools.permutations(range(slots)))
+    perm = perms[best_index] if best_index < len(perms) else (0,) * slots
+    nx = sum(s.present for s in xs)
+    ny = sum(s.present for s in ys)
+    core = []
+    energy = []
+    y_strip = []
+    for i in range(slots):
+        j = perm[i]
+        total = xs[i].e3 + ys[j].e3
+        core.append(i < nx and j < ny and abs(xs[i].e3 - ys[j].e3) <= cfg.tolerance and total >= cfg.core_cut)
+        energy.append(total)
+        y_strip.append(ys[j].strip)
+    ambiguous = second_sum != KEY_NONE and (second_sum - best_sum) % 2048 < cfg.margin
+    ambiguous = ambiguous and (not cfg.needs_core or any(core))
+
+    # order key {core, energy, ~x strip}
+    key = [core[a] << 16 | energy[a] << 6 | (~xs[a].strip & 63) for a in range(slots)]
+    if flip:
+        key[flip[0]] ^= 1 << flip[1]
+    first = []
+    second = []
+    for a in range(slots):
+        rank = sum(key[b] > key[a] if a < b else key[b] >= key[a] for b in range(slots) if b != a)
+        first.append(core[a] and rank == 0)
+        second.append(core[a] and rank == 1)
+    lead = next_energy = lead_x = lead_y = 0
+    for a in range(slots):
+        if first[a]:
+            lead, lead_x, lead_y = energy[a], xs[a].strip, y_strip[a]
+        if second[a]:
+            next_energy = energy[a]
+    dx = dy = 0
+    for a in range(slots):
+        for b in range(a + 1, slots):
+            if (first[a] or second[a]) and (first[b] or second[b]):
+                dx = abs(xs[b].strip - xs[a].strip)
+                dy = abs(y_strip[b] - y_strip[a])
+    count = min(sum(core), 2)
+    return (count << 46 | ambiguous << 45 | list_clip(xs, ys) << 44 | dx << 38 | dy << 32 | lead << 22
+            | next_energy << 12 | lead_x << 6 | lead_y)
+
+
+def fault_bins(x, y, cfg, slots):
+    """every single fault of the group searches, the final pick and the core order that changes the word"""
+    xs = select_peaks(find_peaks(x, cfg.thr_x, cfg.peak_cut), slots)
+    ys = select_peaks(find_peaks(y, cfg.thr_y, cfg.peak_cut), slots)
+    perms, sums, _, nx, ny, _ = ranking(xs, ys, slots)
+    kept = set(kept_permutations(nx, ny, slots))
+    search = GroupedSearch([sums[k] if k in kept else KEY_NONE for k in range(len(perms))])
+    real = pairing_word(xs, ys, cfg, search.found, slots)
+    words = {search.found: real}
+    bins = set()
+    places = [(g, search_faults(8)) for g in range(search.groups)] + [("final", search_faults(2 * search.groups))]
+    for where, faults in places:
+        for fault in faults:
+            found = search.faulty(where, fault)
+            if found not in words:
+                words[found] = pairing_word(xs, ys, cfg, found, slots)
+            if words[found] != real:
+                bins.add((where,) + fault)
+    for slot in range(slots):
+        for bit in range(17):
+            if pairing_word(xs, ys, cfg, search.found, slots, (slot, bit)) != real:
+                bins.add(("order", slot, bit))
+    return bins
+
+
+def pooled(rng, slots):
+    """peak counts drawn apart, energies from a pool of one to three values, peaks two to six strips apart and
+    some three strips wide, so that sums, cores and core energies tie"""
+    pool = [rng.randint(13, 255) for _ in range(rng.choice([1, 2, 2, 3]))]
+    planes = []
+    for _ in range(2):
+        count = rng.randint(1, slots)
+        wide = rng.random() < 0.3
+        gap = rng.choice([4, 5, 6]) if wide else rng.choice([2, 2, 3, 3, 4, 6])
+        first = rng.randint(1, STRIPS - 2 - gap * (count - 1))
+        plane = [0] * STRIPS
+        for k in range(count):
+            strip = first + k * gap
+            energy = rng.choice(pool)
+            plane[strip] = energy
+            if wide:
+                plane[strip - 1] = rng.randint(0, energy - 1)
+                plane[strip + 1] = rng.randint(0, energy)
         planes.append(plane)
     return planes[0], planes[1]

@@ -8,7 +8,9 @@ from dataclasses import replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
-from directed import ranking  # noqa: E402
+from directed import (  # noqa: E402
+    KEY_NONE, GroupedSearch, fault_bins, near_equal, pairing_word, pooled, ranking, scattered,
+)
 from pzr_model import (  # noqa: E402
     BIST_DONE, BIST_EDGES, BIT_COUPLING_DOWN, BIT_COUPLING_UP, DECODER_NEXT, DECODER_PREVIOUS, FALLING_TRANSITION,
     LINKS, MEM_WORDS, OKAY, READ, REG_DEFAULTS, REG_MARGIN, RISING_TRANSITION, SLVERR, STUCK_AT_0, STUCK_AT_1, WRITE,
@@ -164,6 +166,30 @@ class Search(unittest.TestCase):
                 seen = seen or words[0] != words[1]
             self.assertTrue(seen, f"no tie with group {group} changes the word")
 
+
+    def test_fault_copy_without_a_fault(self):
+        rng = random.Random(5)
+        for slots in (3, 4):
+            for _ in range(400):
+                cfg = Config(peak_cut=8, tolerance=rng.choice([5, 40, 0x1FF]), margin=rng.choice([1, 16, 200, 0x7FF]),
+                             core_cut=rng.choice([0, 40, 200]))
+                x, y = rng.choice([near_equal, scattered, pooled])(rng, slots)
+                xs = select_peaks(find_peaks(x, cfg.thr_x, cfg.peak_cut), slots)
+                ys = select_peaks(find_peaks(y, cfg.thr_y, cfg.peak_cut), slots)
+                perms, sums, _, nx, ny, _ = ranking(xs, ys, slots)
+                kept = set(kept_permutations(nx, ny, slots))
+                search = GroupedSearch([sums[k] if k in kept else KEY_NONE for k in range(len(perms))])
+                self.assertEqual(pairing_word(xs, ys, cfg, search.found, slots), trigger_word(x, y, cfg, slots))
+
+    def test_fault_bins(self):
+        # a lost identity and a lost second best both show, a fault on an assignment that never ranks second does not
+        x = plane([(10, (200,)), (30, (100,))])
+        y = plane([(5, (250,)), (20, (130,)), (35, (100,)), (45, (40,))])
+        bins = fault_bins(x, y, Config(peak_cut=8, tolerance=5, margin=16, core_cut=40), 4)
+        self.assertIn((0, "first", 0, 0), bins)
+        self.assertIn((0, "second", 2, 0), bins)
+        self.assertIn((0, "beaten", 4, 0, 0), bins)
+        self.assertNotIn((0, "beaten", 3, 5, 1), bins)
 
 class Cycles(unittest.TestCase):
     def stream(self, count, delay_cycles=0):
