@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ghost+needs_core+bist_faults_1+spy_read",
+      "+test=ghost+needs_core+bist_faults_1+spy_read+search_order",
       "+test=saturation+link_saturation+bist_faults_2+spy_release",
       "+test=empty+link_plane+bist_faults_3+spy_commit",
       "+test=delay+link_each+bist_clean_delay",

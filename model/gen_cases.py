@@ -7,7 +7,7 @@ from dataclasses import replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from directed import (  # noqa: E402
-    core_bins, near_equal, peak_bins, peak_shapes, pick_more, scattered, search_bins, tie_bins,
+    core_bins, fault_bins, near_equal, peak_bins, peak_shapes, pick_more, pooled, scattered, search_bins, tie_bins,
 )
 from pzr_model import (  # noqa: E402
     BIST_DONE, BIT_COUPLING_DOWN, BIT_COUPLING_UP, DECODER_NEXT, DECODER_PREVIOUS,
@@ -444,6 +444,46 @@ def run_ghost(seed=2):
     got = trigger_word(*tie, Config(peak_cut=8, tolerance=32, margin=16, core_cut=40), SLOTS)
     if (got >> 46, got >> 45 & 1) != (0, 1):
         raise RuntimeError(f"tied identity gives {got:012x}")
+    return b
+
+
+# fault bins that some crossing reaches with 4 slots; the other 457 cannot change the word of any crossing, because
+# peak selection sends both lists sorted from the highest energy down
+REACHABLE_FAULT_BINS = 385
+
+
+def run_search_order(seed=43):
+    b = Builder("search_order", seed)
+    rng = b.rng
+    b.start()
+    b.configure(b.axi_now(), {PEAK_CUT: 8})
+    b.settle()
+
+    # two tied cores two strips apart behind one core, with slot 0 too far apart to be a core
+    tied = (plane_peaks([(10, 200), (20, 150), (34, 100), (36, 100)]),
+            plane_peaks([(12, 180), (22, 150), (40, 101), (44, 101)]))
+
+    # 2 x 4 and 4 x 2 peaks where assignment 4 or 3 ranks third in group 0, behind a second best that ties the
+    # identity, and where its sum ORed with the second best crosses margin 16
+    third_y = (plane_peaks([(10, 200), (30, 100)]), plane_peaks([(5, 250), (20, 130), (35, 100), (45, 40)]))
+    third_x = (plane_peaks([(5, 228), (15, 207), (25, 201), (35, 199)]), plane_peaks([(10, 219), (30, 201)]))
+
+    # every single fault of the search and the core order that shows in the word, for each setting
+    covered = set()
+    for tolerance, core_cut, margin in ((5, 40, 16), (0x1FF, 0, 16), (0x1FF, 0, 0x7FF), (40, 40, 200)):
+        cfg = Config(peak_cut=8, tolerance=tolerance, margin=margin, core_cut=core_cut)
+        named = [tied, third_y, third_x] if tolerance == 5 else []
+        for x, y in named:
+            covered |= fault_bins(x, y, cfg, SLOTS)
+        picked = pick_more(lambda: (pooled if rng.random() < 0.6 else near_equal)(rng, SLOTS),
+                           lambda c: fault_bins(c[0], c[1], cfg, SLOTS), covered, 200, 300)
+        b.reconfigure({MARGIN: margin, TOLERANCE: tolerance, CORE_CUT: core_cut})
+        for x, y in named + picked:
+            b.cross(x, y)
+    b.fault_bins = len(covered)
+    if SLOTS == 4 and len(covered) < REACHABLE_FAULT_BINS:
+        raise RuntimeError(f"search_order reaches {len(covered)} fault bins, not {REACHABLE_FAULT_BINS}")
+    b.traffic(6)
     return b
 
 
@@ -2782,6 +2822,7 @@ def run_axi_short_reset(seed=42):
 RUNS = {
     "workload": run_workload,
     "ghost": run_ghost,
+    "search_order": run_search_order,
     "saturation": run_saturation,
     "empty": run_empty,
     "delay": run_delay,
@@ -2901,7 +2942,7 @@ def main():
         b = build(name)
         write_case(b, args.out)
         m = b.model
-        keys = ("peak_bins", "search_bins", "tie_bins", "core_bins")
+        keys = ("peak_bins", "search_bins", "tie_bins", "core_bins", "fault_bins")
         bins = "".join(f", {key} {getattr(b, key)}" for key in keys if hasattr(b, key))
         print(f"{name}: {len(b.cycles)} cycles, {len(m.words)} valid words, {len(b.writes)} writes, "
               f"{len(b.reads)} reads{bins}")
