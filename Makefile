@@ -678,6 +678,23 @@ survivor-lemma-fails:
 	@grep -q "can lie below both" $(BUILD)/survivor_lemma_unsorted.log || { tail -n 5 $(BUILD)/survivor_lemma_unsorted.log; exit 1; }
 	@echo "the fact fails without the sorted order of the peak lists, as it must"
 
+# the fault bins of search_order that no crossing can reach, among them four survivors of the mutant draw with seed 2
+# (two in group 1, one in group 0, one in the core order): for every pair of peak counts, an SMT solver finds no
+# sorted peak lists that meet a condition which any change of the word by the fault needs. The failing case drops
+# the sorted order. Neither target runs in make check.
+LEMMA_JOBS ?= 6
+
+.PHONY: search-lemma search-lemma-fails
+search-lemma:
+	python3 tests/equiv/search_lemma.py --jobs $(LEMMA_JOBS)
+
+search-lemma-fails:
+	@mkdir -p $(BUILD)
+	@if python3 tests/equiv/search_lemma.py --unsorted --jobs $(LEMMA_JOBS) > $(BUILD)/search_lemma_unsorted.log 2>&1; then \
+	    echo "the facts held without the sorted order"; exit 1; fi
+	@grep -q "bins unexplained" $(BUILD)/search_lemma_unsorted.log || { tail -n 5 $(BUILD)/search_lemma_unsorted.log; exit 1; }
+	@echo "the facts fail without the sorted order of the peak lists, as they must"
+
 # continuous integration: function, flow through placement, constraints, floorplan and equivalence
 SIGNOFF_JOBS ?= 8
 
