@@ -407,3 +407,55 @@ The second draw stays one below its bar of 26 over all modules, as on every rele
 survivors out of reach of any input; the RTL and the draw were left as they are. The command's own equivalence step
 proved neither control survivor equivalent, and no other proof was run; the reasons above come from the RTL and the
 probe.
+
+Release 6.2
+-----------
+
+The sign-off draw of release 6.2 caught 28 of 30 and 20 of 20 in runs r62_pzr_record and r62_grade_record. Its two
+survivors are ``~release_start`` stuck at 0 in ``pzr_axi_regs.v``, proved equivalent from reset by ``make
+survivor-invariants``, and ``seen_one`` of ``u_best_final`` cleared early, argued by ``make survivor-lemma`` (run record
+*Release 6.2, reset edges of the AXI registers*). The other draws were run again on the sources of release 6.2, whose
+RTL this section leaves unchanged (``signoff run signoff/pzr.toml --only mutants --seed N -j 6``; runs mut62_s2 and
+mut62_s3):
+
+======  ======================  =================================================================================
+Seed    Caught, all / control   Survivors
+======  ======================  =================================================================================
+2       26 of 30 / 19 of 20     2, 19, 21 and 29: the places of 2, 15, 17 and 23 under Release 2.0; 109 in
+                                control logic, ``bist_busy`` stuck at 1 in ``bist_fail_bank``
+3       28 of 30 / 20 of 20     8, bit 2 of the mask of group 1's ``second[2]`` stuck at 1, and 30, bit 1 of
+                                ``keys[2]`` of group 2 stuck at 0 in one comparison
+======  ======================  =================================================================================
+
+Both draws pass their bars. The second catches 26 of 30, exactly its bar, so one more survivor there would fail it.
+Its control survivor 109 is the second fact of ``make survivor-invariants``.
+
+The reasons under Release 2.0 for the four search and order survivors rested on queries from a scratch script. They
+are now a check of the project, and the search has a case of its own:
+
+* ``model/directed.py`` holds a copy of the three group searches, the final pick and the core order that takes one
+  fault at a time: a ``beaten`` bit stuck where its row reads it, a ``first`` or ``second`` flag stuck, ``seen_one``
+  cleared after a column, or an order key bit inverted. A fault bin is a fault that changes a crossing's trigger word.
+  There are 842 bins, 216 in each group, 126 in the final pick and 68 in the order. The model's tests hold the copy
+  to the model's word over 800 crossings at 3 and 4 slots.
+* The case ``search_order`` (400 core cycles, in the ghost run of both design descriptions) reaches 385 bins with three
+  named crossings and 21 picked ones, at four settings of tolerance, core cut and margin. The ghost case reaches 381
+  of them, and all other cases together 382. Its generator stops when it reaches fewer than 385.
+* ``make search-lemma`` shows for the other 457 bins, by an SMT solver in linear integer arithmetic at every pair of
+  peak counts, that no sorted peak lists meet a condition that every change of the word by the fault needs. Any answer
+  other than unsat fails it, and so does a count of unreachable bins other than 842 - 385. ``make search-lemma-fails``
+  drops the sorted order of the lists and leaves 436 bins unexplained.
+
+The four survivors of the second draw are among the 457. With each of them switched on, the ghost run with
+``search_order`` still ends in BENCH PASS. The bench check took 9.4 s with the new case, against 8.2 s before.
+
+Not covered:
+
+* The bins take a flag fault on the whole key, while the mutation tool often hits one bit of a key mask (mutant 8
+  of the third draw, mutant 30 of the second, which the ghost case catches at core edge 918 with ``a19b66d9a281``
+  expected and ``819b66d9a281`` seen).
+* The two survivors of the third draw are hidden by the fact that no sum of groups 1 and 2 lies below group 0's second.
+  For mutant 30 this was shown by a scratch query over every comparison choice, which is not kept.
+* The lemma works on the model's sums, kept table and sorted lists, with a relaxed description of peak strips. It is
+  no proof on the RTL pipeline. It counts the unreachable bins against the reached ones and does not compare the two
+  sets bin by bin.
